@@ -1,0 +1,332 @@
+.. ============================================================================
+.. interface.rst   ports, protocols and register map
+.. ============================================================================
+
+=======================================
+Pilotfish-SPL interface
+=======================================
+
+Pilotfish-SPL (level ``pilotfish_spl``) takes the decoded pixel stream of
+the link layer, four RGB888 pixels a cycle, and drives three panels: the
+cluster (panel 0), the center display (panel 1) and the passenger display
+(panel 2). Each panel shows its own crop of the input, re-timed to its own
+raster and locked to the input frame. This document gives what is seen at
+the ports and registers, fully enough to verify the block from. The
+internal structure is in the specification.
+
+1. Ports
+========
+
+The block has the ports below. Every port is synchronous to the clock
+named beside it. Widths are in bits.
+
+=========================  =====  ===  ========  ===========================================
+Port                       Width  Dir  Clock     Function
+=========================  =====  ===  ========  ===========================================
+``clk_core``               1      in   --        Core clock, 118 MHz (8.474 ns)
+``rst_core_n``             1      in   async     Core reset, active low
+``in_data``                96     in   clk_core  Four pixels, pixel k in bits 24k+23 to 24k
+``in_valid``               1      in   clk_core  ``in_data`` and the flags are valid
+``in_sol``                 1      in   clk_core  Word holds pixel 0 of a line
+``in_sof``                 1      in   clk_core  Word holds pixel 0 of line 0 of a frame
+``in_ready``               1      out  clk_core  The block accepts a word this cycle
+``panelP_data``            24     out  clk_core  Pixel, RGB888, zero outside the active window
+``panelP_valid``           1      out  clk_core  One pixel period of panel P starts
+``panelP_de``              1      out  clk_core  Pixel lies in the active window
+``panelP_hsync``           1      out  clk_core  Horizontal sync, active high
+``panelP_vsync``           1      out  clk_core  Vertical sync, active high
+``panelP_freq_word``       24     out  clk_core  Rate word M of the panel's synthesizer
+``panelP_freq_update``     1      out  clk_core  ``panelP_freq_word`` has changed
+``HCLK``                   1      in   --        Register port clock, 100 MHz, asynchronous
+``HRESETn``                1      in   HCLK      Register port reset, active low
+``HSEL`` ... ``HREADY``    --     in   HCLK      AHB-Lite slave inputs (``HADDR`` is 12 bits)
+``HRDATA``                 32     out  HCLK      Read data
+``HREADYOUT``              1      out  HCLK      Transfer done
+``HRESP``                  1      out  HCLK      1 for ERROR
+``scan_enable``            1      in   --        Scan shift, 0 in functional use
+``test_mode``              1      in   --        Scan test, 0 in functional use
+``scan_in``                8      in   --        Scan chain inputs
+``scan_out``               8      out  --        Scan chain outputs
+``bist_enable``            1      in   async     Run memory BIST
+``bist_done``              1      out  clk_core  BIST has finished
+``bist_fail``              1      out  clk_core  BIST found a fault
+=========================  =====  ===  ========  ===========================================
+
+P stands for 0, 1 or 2. ``scan_enable`` and ``test_mode`` must be 0 in
+functional and BIST use. In the RTL, ``scan_out`` is tied low and
+``scan_in`` is unused, because the chains are stitched after placement.
+
+2. Input stream
+===============
+
+A word is transferred in each rising edge of ``clk_core`` at which
+``in_valid`` and ``in_ready`` are both 1. The flags ``in_sol`` and ``in_sof``
+are read only in a transfer. Lane k of a word (``in_data[24k+23:24k]``)
+holds pixel 4j+k of its line, where j counts the transfers since the last
+``in_sol``. A line may hold up to 16,384 pixels (4,096 words), and a frame
+up to 4,095 lines. A transfer with ``in_sof`` must also have ``in_sol``. The
+block counts lines from the last ``in_sof``. Words of a line beyond the
+last crop are accepted and dropped.
+
+``in_ready`` comes straight from a register. It is 0 while ``rst_core_n``
+is 0 or BIST runs, and it falls only when a panel's write buffer cannot
+take the words still in flight, which happens only after bank conflicts
+(section 5). An underflow or an overrun never lowers it. In a sustained
+stream with legal settings (section 5) no bank conflict occurs, so the
+block accepts four pixels in every cycle.
+
+3. Panel outputs
+================
+
+``panelP_valid`` is 1 in one cycle for each pixel period of panel P. The
+other panel outputs change only in such a cycle and hold their value
+between them, except the frequency word. The raster of a panel is a grid
+of ``h_total`` by ``v_total`` pixel periods. With h and v counting from 0
+at the raster's origin:
+
+* ``panelP_de`` is 1 where ``h_active_start`` <= h < ``h_active_start`` +
+  ``crop_width`` and ``v_active_start`` <= v < ``v_active_start`` +
+  ``crop_height``.
+* ``panelP_hsync`` is 1 where ``h_sync_start`` <= h < ``h_sync_end``, and
+  ``panelP_vsync`` where ``v_sync_start`` <= v < ``v_sync_end``.
+* In the active window, pixel i of active line n is input pixel
+  (``crop_x`` + i) of input line (``crop_y`` + n) of the current input
+  frame. Outside it, ``panelP_data`` is 0.
+
+When a pixel of the active window is not available in time (it has not
+arrived, or its line was dropped as an overrun), the panel sends 0 for it
+with ``panelP_valid`` and ``panelP_de`` at 1, counts an underflow, and
+sends the next pixel in its place. The raster never stalls.
+
+A disabled panel holds ``panelP_valid``, ``panelP_data``, ``panelP_de``,
+``panelP_hsync`` and ``panelP_vsync`` at 0.
+
+4. Rate and lock
+================
+
+Each panel's pacer issues ``panelP_valid`` at a rate of exactly M / N of
+the core clock, where N = 2^24 - 1 and M is the word on
+``panelP_freq_word``. The same word drives the panel's fractional-N
+synthesizer, so the synthesizer's output is 118 MHz times M / N. M is the
+nominal ``rate_m`` plus a trim, clamped to 0 .. 2^24 - 1.
+``panelP_freq_update`` is 1 for one cycle in the cycle in which a new word
+first appears on ``panelP_freq_word``.
+
+The lock point of crop line n is ``phase`` core cycles after the start of
+input line ``crop_y`` + ``line_offset`` + n, where a line starts in the
+transfer that carries its ``in_sol``. The raster line that holds active
+line n starts with its pixel at h = 0 (v = ``v_active_start`` + n). The
+panel is locked when that line start lies within a quarter of a raster
+line of the lock point. Times are taken at the ports: the transfer's
+rising edge, and the edge after which ``panelP_valid`` is 1 for the pixel
+at h = 0. ``phase`` must be at least 16.
+
+When a panel is enabled, and after every apply that changes its crop,
+``line_offset``, ``phase`` or vertical timing, the raster is jammed: its
+outputs go idle (``panelP_valid`` at 0), and it restarts at h = 0, v =
+``v_active_start`` exactly at the lock point of crop line 0 of the next
+input frame. After that, the trim only follows drift. At each start of a
+raster line holding an active line whose lock point exists in the frame,
+the phase error (line start minus lock point, in core cycles, positive
+when the panel is late) is measured and a proportional-integral step sets
+the trim. With e the error and I the sum of the errors measured since the
+jam, the trim is e * 2^``kp_shift`` + I * 2^``ki_shift``, saturated to the
+range of a 24-bit signed number. An error that would push M further past a clamp is not summed
+into I, so I never winds up against the clamp. A line whose
+input line never arrives, as after the last line of a frame, is not
+measured and leaves the trim as it is. An error beyond a quarter line
+counts a loss of lock and jams the raster again at the next frame.
+A jam or a loss of lock clears I and the trim. A disabled panel, and a
+panel during BIST, sends ``rate_m`` as its frequency word. Between a jam
+and the restart, and during BIST, all panel outputs but the frequency
+word are 0. A panel
+at full rate (M clamped at 2^24 - 1) that is late shortens its next
+horizontal blanking by the error, at most ``catch_up`` pixel periods.
+
+5. Line store and shared resources
+==================================
+
+Each panel owns two line slots of 2,048 pixels and writes crop line n to
+slot n mod 2 while it reads line n - 1 from the other. The outcomes where
+requests meet are fixed as follows.
+
+======================================  =============================================================
+Requests that meet                      Outcome
+======================================  =============================================================
+Read and write at one slot in a cycle   The read wins. The write waits in the panel's write buffer.
+                                        ``in_ready`` falls only when that buffer cannot absorb the
+                                        words still in flight. No word is lost or reordered.
+Write of line n at a word that line     The write is dropped with the rest of line n for that panel.
+n - 2 has not yet read                  The line counts one overrun and its unread pixels underflow.
+                                        The input is not stalled.
+Read of a word not yet written          The read waits for the write. A pixel that is due before it
+                                        arrives is sent as 0 and counts an underflow.
+Read of a line dropped as an overrun    Its pixels are sent as 0 and count underflows.
+Panel disabled                          Its writes are dropped and it issues no reads.
+======================================  =============================================================
+
+The reads of active line n begin at the start (h = 0) of the raster line
+that holds it and end with its last active pixel. A setting of
+``line_offset`` and ``phase`` is legal when, in every line, those reads
+begin after the last write of crop line n and end before the first write
+of crop line n + 2. The specification derives that window from
+``crop_x``, ``crop_width``, the rate and the input line period. In a legal
+setting no underflow, overrun or bank conflict occurs in steady state,
+whatever the input's gaps. A setting outside the window shows up as
+underflows or overruns, and can lower ``in_ready`` only through bank
+conflicts.
+
+The longest stall that reads impose on a bank is FIFO_DEPTH / 4 cycles.
+Outside the legal window, reads and writes of one slot can meet, and each
+such burst can lower ``in_ready`` for up to that many cycles.
+
+``h_active_start`` must be at least 8, so that the first word of a line
+reaches the pixel FIFO before its first pixel is due.
+
+While a panel is jammed, its writes are dropped without counting overruns
+until the next input frame starts, and it issues no reads until it
+restarts. The slot state restarts at the first crop line of each input
+frame, so the crop must end at least one input line before the frame does
+(``crop_y`` + ``crop_height`` is less than the frame's line count, or the
+frame ends with idle lines).
+
+6. Register map
+===============
+
+The register port is an AHB-Lite slave with 32-bit registers. Addresses
+are byte addresses within the 4 KB window that ``HSEL`` selects. Bits
+not shown read 0 and ignore writes. RW registers reset to 0 on
+``HRESETn``. RO registers reflect the core and are described in
+section 6.3.
+
+6.1 Global registers
+--------------------
+
+The global registers lie at the start of the window.
+
+=======  ==========  ======  =============================================================
+Offset   Name        Access  Fields
+=======  ==========  ======  =============================================================
+0x000    ID          RO      [31:0] 0x50534C31
+0x004    APPLY       RW      Write: [0] 1 requests an apply. Read: [0] apply in flight,
+                             [1] apply waiting, [2] held copy valid
+0x008    STATUS      RO      [0] core active, [6:4] panel locked, [8] BIST done,
+                             [9] BIST fail
+0x00C    BIST        RO      [11:0] fail bit of each macro (2s for the 512x64 and
+                             2s + 1 for the 512x32 of slot s), [16] done, [17] fail
+=======  ==========  ======  =============================================================
+
+6.2 Panel registers
+-------------------
+
+Panel P has the registers below at offset 0x100 + 0x40 * P. Times in the
+horizontal direction count pixel periods, vertical ones count lines.
+
+=======  ===========  ======  ============================================================
+Offset   Name         Access  Fields
+=======  ===========  ======  ============================================================
+0x00     CONTROL      RW      [0] enable
+0x04     CROP_X       RW      [13:0] ``crop_x``, first input pixel of the crop
+0x08     CROP_Y       RW      [11:0] ``crop_y``, first input line of the crop
+0x0C     CROP_SIZE    RW      [11:0] ``crop_width`` (1 to 2,048), [27:16] ``crop_height``
+0x10     H_TIMING     RW      [13:0] ``h_total``, [29:16] ``h_active_start``
+0x14     H_SYNC       RW      [13:0] ``h_sync_start``, [29:16] ``h_sync_end``
+0x18     V_TIMING     RW      [11:0] ``v_total``, [27:16] ``v_active_start``
+0x1C     V_SYNC       RW      [11:0] ``v_sync_start``, [27:16] ``v_sync_end``
+0x20     LOCK         RW      [0] ``line_offset``, [31:16] ``phase`` (core cycles)
+0x24     RATE         RW      [23:0] ``rate_m``, nominal M
+0x28     TRIM         RW      [3:0] ``kp_shift``, [11:8] ``ki_shift``, [23:16] ``catch_up``
+0x30     FREQ_WORD    RO      [23:0] M in use
+0x34     PHASE_ERROR  RO      [15:0] last measured phase error, two's complement cycles
+0x38     ERRORS       RO      [15:0] underflow count (pixels), [31:16] overrun count (lines)
+0x3C     LOCK_STATUS  RO      [0] locked, [1] underflow seen, [15:8] loss-of-lock count
+=======  ===========  ======  ============================================================
+
+Every other address in the window is unmapped.
+
+6.3 Applies and status
+----------------------
+
+Writes to RW registers take effect in the core only through an apply.
+Writing 1 to APPLY[0] copies all panel registers into a held copy, which
+stays frozen until the core has loaded it, and then hands it to the core.
+A panel takes new values at its next input frame start, or at once when
+the apply disables it, enables it, or changes its crop, offset, phase or
+vertical timing (which also jams it, section 4). An apply written while one is in flight copies the registers at
+that moment into a waiting copy, which follows the first when it
+completes. A further apply replaces the waiting copy, so the core gets the
+values of the last apply written, never a mixture.
+
+The held copy, the waiting copy and the state of the handover survive
+``HRESETn`` alone and are cleared only when both resets are asserted
+together, so an apply that was written before ``HRESETn`` always completes.
+An apply written in the HCLK cycle in which the previous one completes goes
+straight to the held copy. After ``rst_core_n`` alone, the core reloads the
+held copy by itself if it is valid, and otherwise stays with every panel
+disabled.
+
+APPLY[0] reads 1 from the APPLY write until the core has loaded the held
+copy and the handover is complete, and also while the core reloads the
+held copy after ``rst_core_n``, which lasts as long as ``rst_core_n`` is
+held low. A read of APPLY in the cycle after writing it already shows [0]
+at 1.
+
+RO registers that reflect the core are refreshed from it continuously. A
+change in the core appears in them within 16 HCLK cycles. The counters
+saturate at their largest value and clear when the panel is enabled by an
+apply and at ``rst_core_n``.
+
+7. AHB-Lite behaviour
+=====================
+
+======================================================  =============================================
+Access                                                  Response
+======================================================  =============================================
+Word read or write of a mapped address                  OKAY with no wait state
+Write of an RO register or an RO field                  OKAY, the write is ignored
+Unmapped address, HSIZE other than word, or HADDR       Two-cycle ERROR, nothing written
+with bits [1:0] not 0
+IDLE or BUSY transfer, or HSEL at 0                     OKAY with no wait state, no action
+Read of an RW register in the cycle after a write to it  Returns the value written
+Any transfer while ``HRESETn`` is 0                     Not accepted. HREADYOUT is 1 and HRESP OKAY
+Transfer in the first cycle after ``HRESETn`` rises     Served normally
+Transfer while ``rst_core_n`` is 0                      Served normally, RO core fields read as in 6.3
+======================================================  =============================================
+
+8. Resets
+=========
+
+Each reset is asserted asynchronously and released on its own clock.
+``rst_core_n`` is released inside the block through a two-stage
+synchronizer on ``clk_core``. ``HRESETn`` must already be released on an
+HCLK edge, as AHB requires. Each reset must be held low for at least 40
+ns, which covers four periods of either clock and clears every
+handshake between them. Both resets count as asserted together when they
+overlap by at least 40 ns while HCLK runs, as at power-up.
+
+=====================  ==================================================================
+Event                  Outcome
+=====================  ==================================================================
+``rst_core_n`` alone   ``in_ready``, every ``panelP_valid``, ``bist_done`` and
+                       ``bist_fail`` are 0 while it is low. The register port keeps
+                       serving. After release the core reloads the held copy when it is
+                       valid, and ``in_ready`` rises within 8 core cycles.
+``HRESETn`` alone      The RW registers return to 0 and no apply arises from the
+                       reset. The core keeps its applied configuration and runs on. An
+                       apply written before the reset completes, and a waiting one
+                       follows it.
+Both together          Every register, the held copy and the core return to their reset
+                       state. No panel is enabled until the next apply.
+=====================  ==================================================================
+
+9. Memory BIST
+==============
+
+While ``bist_enable`` is 1, the block runs March C- on all twelve macros
+at the core clock, with ``in_ready`` and every ``panelP_valid`` at 0.
+``bist_done`` rises when the test ends, and ``bist_fail`` is then 1 if any
+macro failed. Both hold until ``bist_enable`` falls and then return to 0.
+The BIST register holds the result of the last test until the next test
+starts or ``rst_core_n`` is asserted. STATUS[9:8] follow ``bist_done`` and
+``bist_fail``. The line store's
+contents are lost, and each panel restarts its slots at the next frame.
