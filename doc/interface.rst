@@ -80,7 +80,8 @@ block accepts four pixels in every cycle.
 
 ``panelP_valid`` is 1 in one cycle for each pixel period of panel P. The
 other panel outputs change only in such a cycle and hold their value
-between them, except the frequency word. The raster of a panel is a grid
+between them, except the frequency word, and except that they all fall to
+0 at once when the panel is disabled or jammed or BIST starts (section 4). The raster of a panel is a grid
 of ``h_total`` by ``v_total`` pixel periods. With h and v counting from 0
 at the raster's origin:
 

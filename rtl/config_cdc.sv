@@ -1,0 +1,225 @@
+// ============================================================================
+// config_cdc.sv   apply handshake into the core configuration
+// ============================================================================
+
+module config_cdc
+  import pilotfish_pkg::*;
+(
+  // Register port side
+  input  logic                         HCLK,
+  input  logic                         HRESETn,
+  input  panel_config_t [PANELS-1:0]   registers,
+  input  logic                         apply_request,
+  output logic                         apply_in_flight,
+  output logic                         apply_waiting,
+  output logic                         held_valid,
+  output logic                         core_running,
+
+  // Core side
+  input  logic                         clk_core,
+  input  logic                         rst_core_n,
+  input  logic                         rst_n,
+  input  logic                         frame_start,
+  output panel_config_t [PANELS-1:0]   cfg,
+  output logic [PANELS-1:0]            jam,
+  output logic [PANELS-1:0]            counters_clear,
+  output logic                         core_active
+);
+
+  // ==========================================================================
+  // Register port side
+  // ==========================================================================
+
+  // Two copies: copy[current] is the held copy, and the other one takes every
+  // new apply and waits there until the handshake is idle
+  panel_config_t [1:0][PANELS-1:0] copy;
+  panel_config_t [PANELS-1:0]      held;
+  logic                            current;
+  logic                            waiting;
+  logic                            touched;
+  logic                            landed;
+  logic                            request;
+  logic                            acknowledge;
+  logic                            acknowledge_hclk;
+  logic                            core_active_hclk;
+  logic                            clear;
+  logic                            idle;
+  logic                            outstanding;
+  logic                            flip;
+  logic                            reload;
+
+  // Core reset as seen on HCLK. rst_core_n asserts it at once and HRESETn
+  // never touches it, so HRESETn alone cannot clear the handover.
+  sync_cell u_core_reset_sync (
+    .clk   (HCLK),
+    .rst_n (rst_core_n),
+    .d     (1'b1),
+    .q     (core_running)
+  );
+
+  sync_cell u_acknowledge_sync (
+    .clk   (HCLK),
+    .rst_n (1'b1),
+    .d     (acknowledge),
+    .q     (acknowledge_hclk)
+  );
+
+  sync_cell u_core_active_sync (
+    .clk   (HCLK),
+    .rst_n (1'b1),
+    .d     (core_active),
+    .q     (core_active_hclk)
+  );
+
+  // Capture at the edge that ends the APPLY data phase
+  always_ff @(posedge HCLK) begin
+    if (apply_request) begin
+      copy[!current] <= registers;
+    end
+  end
+
+  // HRESETn may fall during the data phase and clear the register file
+  // under the capture. Such an apply did not land, and the copy it
+  // overwrote is dropped.
+  always_ff @(posedge HCLK) begin
+    touched <= apply_request;
+    landed  <= apply_request && HRESETn;
+  end
+
+  // Commit and reload
+  assign clear       = !HRESETn && !core_running;
+  assign idle        = !request && !acknowledge_hclk;
+  assign outstanding = landed || (waiting && !touched);
+  assign flip        = idle && outstanding && !apply_request;
+  assign reload      = idle && !outstanding && !apply_request && !core_active_hclk;
+
+  // The handover has no asynchronous reset and clears only while both
+  // resets are low. The select clears one edge after the valid bit, so a
+  // clear cut short can never point a valid bit at the other copy.
+  always_ff @(posedge HCLK) begin
+    if (clear) begin
+      waiting    <= 1'b0;
+      request    <= 1'b0;
+      held_valid <= 1'b0;
+      if (!held_valid) begin
+        current <= 1'b0;
+      end
+    end else begin
+      waiting <= outstanding && !flip;
+
+      if (flip || reload) begin
+        request <= 1'b1;
+      end else if (acknowledge_hclk) begin
+        request <= 1'b0;
+      end
+
+      if (flip) begin
+        current    <= !current;
+        held_valid <= 1'b1;
+      end
+    end
+  end
+
+  assign held            = copy[current];
+  assign apply_in_flight = outstanding || (held_valid && (request || acknowledge_hclk));
+  assign apply_waiting   = outstanding && !flip;
+
+  // ==========================================================================
+  // Core side handshake
+  // ==========================================================================
+
+  panel_config_t [PANELS-1:0] shadow;
+  logic                       shadow_valid;
+  logic                       shadow_fresh;
+  logic                       request_core;
+  logic                       load_shadow;
+  logic                       compare;
+
+  sync_cell u_request_sync (
+    .clk   (clk_core),
+    .rst_n (rst_n),
+    .d     (request),
+    .q     (request_core)
+  );
+
+  assign load_shadow = request_core && !acknowledge;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      acknowledge  <= 1'b0;
+      core_active  <= 1'b0;
+      shadow_fresh <= 1'b0;
+    end else begin
+      shadow_fresh <= load_shadow;
+
+      if (load_shadow) begin
+        acknowledge <= 1'b1;
+        core_active <= 1'b1;
+      end else if (!request_core) begin
+        acknowledge <= 1'b0;
+      end
+    end
+  end
+
+  // Held copy sampled under the synchronized request. The shadow needs no
+  // reset, because nothing reads it before its first load.
+  always_ff @(posedge clk_core) begin
+    if (load_shadow) begin
+      shadow       <= held;
+      shadow_valid <= held_valid;
+    end
+  end
+
+  assign compare = shadow_fresh && shadow_valid;
+
+  // ==========================================================================
+  // Active configuration per panel
+  // ==========================================================================
+
+  logic [PANELS-1:0] restart;
+  logic [PANELS-1:0] enabling;
+  logic [PANELS-1:0] immediate;
+  logic [PANELS-1:0] deferred;
+  logic [PANELS-1:0] take;
+  logic [PANELS-1:0] pending;
+
+  always_comb begin
+    for (int p = 0; p < PANELS; p++) begin
+      restart[p] = shadow[p].crop_x         != cfg[p].crop_x
+                || shadow[p].crop_y         != cfg[p].crop_y
+                || shadow[p].crop_width     != cfg[p].crop_width
+                || shadow[p].crop_height    != cfg[p].crop_height
+                || shadow[p].line_offset    != cfg[p].line_offset
+                || shadow[p].phase          != cfg[p].phase
+                || shadow[p].v_total        != cfg[p].v_total
+                || shadow[p].v_active_start != cfg[p].v_active_start
+                || shadow[p].v_sync_start   != cfg[p].v_sync_start
+                || shadow[p].v_sync_end     != cfg[p].v_sync_end;
+
+      enabling[p]  = shadow[p].enable && !cfg[p].enable;
+      immediate[p] = compare && (!shadow[p].enable || !cfg[p].enable || restart[p]);
+      deferred[p]  = compare && !immediate[p];
+      take[p]      = immediate[p] || (frame_start && (pending[p] || deferred[p]));
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg            <= '0;
+      pending        <= '0;
+      jam            <= '0;
+      counters_clear <= '0;
+    end else begin
+      for (int p = 0; p < PANELS; p++) begin
+        if (take[p]) begin
+          cfg[p] <= shadow[p];
+        end
+
+        pending[p]        <= !take[p] && (pending[p] || deferred[p]);
+        jam[p]            <= compare && shadow[p].enable && (!cfg[p].enable || restart[p]);
+        counters_clear[p] <= compare && enabling[p];
+      end
+    end
+  end
+
+endmodule

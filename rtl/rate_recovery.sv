@@ -1,0 +1,595 @@
+// ============================================================================
+// rate_recovery.sv   pixel pacer, lock points and phase loop
+// ============================================================================
+
+module rate_recovery
+  import pilotfish_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  // The crop position and the raster fields other than h_total are not used here
+  // verilator lint_off UNUSEDSIGNAL
+  input  panel_config_t         cfg,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic                  jam,
+  input  logic                  bist_active,
+  input  logic                  counters_clear,
+  input  logic                  in_line_start,
+  input  logic [Y_BITS-1:0]     in_line_index,
+  input  logic                  active_start,
+  input  logic [Y_BITS-1:0]     active_line,
+  output logic                  pixel_tick,
+  output logic                  lock_point,
+  output logic [Y_BITS-1:0]     lock_line,
+  output logic                  shorten_valid,
+  output logic [7:0]            shorten,
+  output logic                  lock_lost,
+  output logic [RATE_BITS-1:0]  freq_word,
+  output logic                  freq_update,
+  output logic                  locked,
+  output logic [7:0]            lock_loss_count,
+  output logic [15:0]           phase_error
+);
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  // lock_point is issued 10 cycles before the lock point at the panel port, so
+  // that the raster is armed before its restart tick. With 2 cycles from the
+  // input transfer to the queue, a phase below 13 acts as 13.
+  localparam logic [PHASE_BITS-1:0] PHASE_LEAD  = 16'd12;
+  localparam logic [3:0]            FIRE_AGE    = 4'd7;
+  localparam logic [3:0]            EXACT_AGE   = 4'd9;
+  localparam int                    QUEUE_DEPTH = 3;
+
+  typedef enum logic [1:0] {
+    DETECT_IDLE,
+    DETECT_LOCK_FIRST,
+    DETECT_ACTIVE_FIRST
+  } detect_state_t;
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  logic enabled;
+  logic bist_seen;
+  logic jam_seen;
+  logic halt;
+  logic lost_now;
+  logic stop;
+  logic waiting;
+  logic frame_seen;
+  logic restart_fire;
+  logic measure_valid;
+  logic measure_lost;
+
+  // Controls from the register side are taken through a local register, because
+  // they fan out to most of the unit. raster_gen does the same, so both see a jam
+  // in the same cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enabled   <= 1'b0;
+      bist_seen <= 1'b0;
+      jam_seen  <= 1'b0;
+    end else begin
+      enabled   <= cfg.enable;
+      bist_seen <= bist_active;
+      jam_seen  <= jam;
+    end
+  end
+
+  assign halt     = !enabled || bist_seen || jam_seen;
+  assign lost_now = measure_valid && measure_lost;
+  assign stop     = halt || lost_now;
+
+  // A restart needs a frame start seen after the jam or the loss of lock
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting    <= 1'b1;
+      frame_seen <= 1'b0;
+    end else begin
+      if (stop)
+        waiting <= 1'b1;
+      else if (restart_fire)
+        waiting <= 1'b0;
+
+      if (stop || restart_fire)
+        frame_seen <= 1'b0;
+      else if (in_line_start && in_line_index == '0)
+        frame_seen <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Lock point queue
+  // ==========================================================================
+
+  logic [PHASE_BITS-1:0] cycle_count;
+  logic [Y_BITS:0]       line_base;
+  logic [PHASE_BITS-1:0] phase_delay;
+  logic [Y_BITS+1:0]     line_diff;
+  logic                  start_valid;
+  logic [Y_BITS-1:0]     start_line;
+
+  assign line_diff = {2'b00, in_line_index} - {1'b0, line_base};
+
+  // Crop line number of each input line start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_count <= '0;
+      line_base   <= '0;
+      phase_delay <= 16'd1;
+      start_valid <= 1'b0;
+      start_line  <= '0;
+    end else begin
+      cycle_count <= cycle_count + 16'd1;
+      line_base   <= {1'b0, cfg.crop_y} + {{Y_BITS{1'b0}}, cfg.line_offset};
+
+      if (cfg.phase > PHASE_LEAD)
+        phase_delay <= cfg.phase - PHASE_LEAD;
+      else
+        phase_delay <= 16'd1;
+
+      start_valid <= in_line_start && !halt && !line_diff[Y_BITS+1];
+      start_line  <= line_diff[Y_BITS-1:0];
+    end
+  end
+
+  logic [PHASE_BITS-1:0] queue_target [QUEUE_DEPTH];
+  logic [Y_BITS-1:0]     queue_line   [QUEUE_DEPTH];
+  logic [1:0]            queue_count;
+  logic [1:0]            queue_slot;
+  logic                  queue_match;
+  logic                  push;
+  logic                  push_taken;
+
+  assign queue_match = queue_count != 2'd0 && cycle_count == queue_target[0];
+  assign queue_slot  = queue_match ? queue_count - 2'd1 : queue_count;
+  assign push        = start_valid && !halt && start_line < cfg.crop_height;
+  assign push_taken  = push && queue_slot != 2'd3;
+
+  // Targets are pushed in time order, so only the head is compared
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        queue_target[i] <= '0;
+        queue_line[i]   <= '0;
+      end
+    end else if (halt) begin
+      queue_count <= '0;
+    end else begin
+      if (queue_match) begin
+        for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
+          queue_target[i] <= queue_target[i+1];
+          queue_line[i]   <= queue_line[i+1];
+        end
+      end
+
+      if (push_taken) begin
+        queue_target[queue_slot] <= cycle_count + phase_delay;
+        queue_line[queue_slot]   <= start_line;
+      end
+
+      queue_count <= queue_slot + {1'b0, push_taken};
+    end
+  end
+
+  // ==========================================================================
+  // Lock point and its exact time
+  // ==========================================================================
+
+  logic              emit;
+  logic              exact_busy;
+  logic              exact_restart;
+  logic [3:0]        exact_age;
+  logic [Y_BITS-1:0] exact_line;
+  logic              lock_exact;
+
+  // While waiting, only line 0 of a new frame is passed on, as the restart
+  assign emit = queue_match && !stop && (!waiting || (frame_seen && queue_line[0] == '0));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_point <= 1'b0;
+      lock_line  <= '0;
+    end else begin
+      lock_point <= emit;
+      if (emit)
+        lock_line <= queue_line[0];
+    end
+  end
+
+  // Age counter from lock_point to the pixel tick and the detector event. It
+  // times one lock point at a time, so a lock point followed by the next within
+  // 10 cycles is not measured.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      exact_busy    <= 1'b0;
+      exact_restart <= 1'b0;
+      exact_age     <= '0;
+      exact_line    <= '0;
+    end else if (stop) begin
+      exact_busy <= 1'b0;
+    end else if (emit) begin
+      exact_busy    <= 1'b1;
+      exact_restart <= waiting;
+      exact_age     <= '0;
+      exact_line    <= queue_line[0];
+    end else if (exact_busy) begin
+      exact_age <= exact_age + 4'd1;
+      if (exact_age == EXACT_AGE)
+        exact_busy <= 1'b0;
+    end
+  end
+
+  assign restart_fire = exact_busy && exact_restart && waiting && exact_age == FIRE_AGE && !stop;
+  assign lock_exact   = exact_busy && exact_age == EXACT_AGE;
+
+  // ==========================================================================
+  // Pacer
+  // ==========================================================================
+
+  logic [RATE_BITS-1:0] residue;
+  logic [RATE_BITS-1:0] pace_sum;
+  logic [RATE_BITS:0]   pace_sum_wrap;
+
+  // N = 2^24-1, so the sum reaches N exactly when the sum plus one carries out
+  assign pace_sum      = residue + freq_word;
+  assign pace_sum_wrap = {1'b0, residue} + {1'b0, freq_word} + 25'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      residue    <= '0;
+      pixel_tick <= 1'b0;
+    end else if (restart_fire) begin
+      residue    <= '0;
+      pixel_tick <= 1'b1;
+    end else if (stop || waiting) begin
+      residue    <= '0;
+      pixel_tick <= 1'b0;
+    end else if (pace_sum_wrap[RATE_BITS]) begin
+      residue    <= pace_sum_wrap[RATE_BITS-1:0];
+      pixel_tick <= 1'b1;
+    end else begin
+      residue    <= pace_sum;
+      pixel_tick <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Phase detector
+  // ==========================================================================
+
+  detect_state_t     detect_state;
+  detect_state_t     state_now;
+  logic [Y_BITS-1:0] detect_line;
+  logic [14:0]       detect_cycles;
+  logic [12:0]       detect_ticks;
+  logic              frame_begin;
+  logic              skip_valid;
+  logic [Y_BITS-1:0] skip_line;
+  logic              skip_now;
+  logic [Y_BITS-1:0] skip_line_now;
+  logic              lock_event;
+  logic              active_event;
+  logic              ticks_over;
+  logic              lock_again;
+  logic              pair_same;
+  logic              pair_active;
+  logic              pair_lock;
+  logic              late_over;
+  logic              measure;
+  logic              new_active;
+  logic              new_lock;
+  logic              detect_run;
+  logic [15:0]       error_next;
+  logic              lost_next;
+
+  // A deferred configuration is loaded at the edge after an input frame start.
+  // In the next cycle the pending event is dropped, and its partner is ignored
+  // when it arrives, so that it opens no pair that would time out as a false
+  // loss of lock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      frame_begin <= 1'b0;
+    else
+      frame_begin <= in_line_start && in_line_index == '0;
+  end
+
+  always_comb begin
+    if (frame_begin)
+      state_now = DETECT_IDLE;
+    else
+      state_now = detect_state;
+  end
+
+  assign skip_now      = frame_begin ? detect_state != DETECT_IDLE : skip_valid;
+  assign skip_line_now = frame_begin ? detect_line : skip_line;
+  assign lock_event    = lock_exact && !(skip_now && exact_line == skip_line_now);
+  assign active_event  = active_start && !(skip_now && active_line == skip_line_now);
+
+  // Loss of lock is judged in pixel periods against a quarter of h_total. The
+  // next lock point arriving before the line start also counts, because a panel
+  // stopped at M = 0 brings no pixel periods to count.
+  assign ticks_over  = detect_ticks > {1'b0, cfg.h_total[H_BITS-1:2]};
+  assign lock_again  = lock_event && state_now == DETECT_LOCK_FIRST && exact_line != detect_line;
+  assign detect_run  = !stop && !waiting;
+
+  assign pair_same   = lock_event && active_event && exact_line == active_line;
+  assign pair_active = active_event && state_now == DETECT_LOCK_FIRST && active_line == detect_line;
+  assign pair_lock   = lock_event && state_now == DETECT_ACTIVE_FIRST && exact_line == detect_line;
+  assign late_over   = state_now == DETECT_LOCK_FIRST && (ticks_over || lock_again);
+  assign measure     = pair_same || pair_active || pair_lock || late_over;
+  assign new_active  = active_event && !pair_same && !pair_active;
+  assign new_lock    = lock_event && !pair_same && !pair_lock;
+
+  always_comb begin
+    if (pair_same) begin
+      error_next = '0;
+      lost_next  = 1'b0;
+    end else if (pair_active) begin
+      error_next = {1'b0, detect_cycles};
+      lost_next  = ticks_over;
+    end else if (pair_lock) begin
+      error_next = 16'd0 - {1'b0, detect_cycles};
+      lost_next  = ticks_over;
+    end else begin
+      error_next = {1'b0, detect_cycles};
+      lost_next  = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      detect_state  <= DETECT_IDLE;
+      detect_line   <= '0;
+      detect_cycles <= '0;
+      detect_ticks  <= '0;
+    end else if (!detect_run) begin
+      detect_state <= DETECT_IDLE;
+    end else if (new_active) begin
+      detect_state  <= DETECT_ACTIVE_FIRST;
+      detect_line   <= active_line;
+      detect_cycles <= 15'd1;
+      detect_ticks  <= '0;
+    end else if (new_lock) begin
+      detect_state  <= DETECT_LOCK_FIRST;
+      detect_line   <= exact_line;
+      detect_cycles <= 15'd1;
+      detect_ticks  <= '0;
+    end else if (measure || frame_begin) begin
+      detect_state <= DETECT_IDLE;
+    end else begin
+      if (detect_cycles != '1)
+        detect_cycles <= detect_cycles + 15'd1;
+      if (pixel_tick && detect_ticks != '1)
+        detect_ticks <= detect_ticks + 13'd1;
+    end
+  end
+
+  // The skip holds until the next frame start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skip_valid <= 1'b0;
+      skip_line  <= '0;
+    end else begin
+      skip_valid <= detect_run && skip_now;
+      skip_line  <= skip_line_now;
+    end
+  end
+
+  // ==========================================================================
+  // Measurement and lock status
+  // ==========================================================================
+
+  logic measure_good;
+  logic error_positive;
+  logic error_negative;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      measure_valid <= 1'b0;
+      measure_lost  <= 1'b0;
+      phase_error   <= '0;
+    end else begin
+      measure_valid <= measure && detect_run;
+      if (measure && detect_run) begin
+        measure_lost <= lost_next;
+        phase_error  <= error_next;
+      end
+    end
+  end
+
+  assign measure_good   = measure_valid && !measure_lost;
+  assign error_positive = !phase_error[15] && phase_error != '0;
+  assign error_negative = phase_error[15];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      locked          <= 1'b0;
+      lock_lost       <= 1'b0;
+      lock_loss_count <= '0;
+    end else begin
+      if (halt || lost_now)
+        locked <= 1'b0;
+      else if (measure_good)
+        locked <= 1'b1;
+
+      lock_lost <= lost_now;
+
+      if (counters_clear)
+        lock_loss_count <= '0;
+      else if (lost_now && lock_loss_count != '1)
+        lock_loss_count <= lock_loss_count + 8'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Proportional-integral step
+  // ==========================================================================
+
+  // trim = e * 2^kp_shift + I * 2^ki_shift over five register stages. The two
+  // terms are wide enough that saturating their sum gives the exact trim.
+  logic signed [32:0] integrator_wide;
+  logic signed [31:0] integrator;
+  logic signed [30:0] proportional;
+  logic signed [31:0] integral_part;
+  logic signed [32:0] trim_sum;
+  logic signed [23:0] trim;
+  logic signed [25:0] rate_sum;
+  logic               step_limit;
+  logic               step_shift;
+  logic               step_combine;
+  logic               step_saturate;
+  logic               at_top;
+  logic               at_bottom;
+  logic               freeze;
+  logic               loop_clear;
+  logic signed [32:0] integrator_sum;
+  logic signed [31:0] integrator_next;
+  logic signed [46:0] integrator_shifted;
+  logic signed [31:0] integral_next;
+  logic signed [32:0] trim_sum_next;
+  logic signed [23:0] trim_next;
+
+  // An error is not summed when it would push M further past a clamp
+  assign at_top    = !rate_sum[25] && (rate_sum[24] || &rate_sum[23:0]);
+  assign at_bottom = rate_sum[25] || rate_sum == '0;
+  assign freeze    = (at_top && error_positive) || (at_bottom && error_negative);
+
+  // Sum of errors, 32 bits saturating
+  assign integrator_sum = {integrator[31], integrator} + {{17{phase_error[15]}}, phase_error};
+
+  always_comb begin
+    if (integrator_wide[32] != integrator_wide[31])
+      integrator_next = integrator_wide[32] ? 32'sh8000_0000 : 32'sh7fff_ffff;
+    else
+      integrator_next = integrator_wide[31:0];
+  end
+
+  // Integral term, saturated to 32 bits
+  assign integrator_shifted = {{15{integrator[31]}}, integrator} <<< cfg.ki_shift;
+
+  always_comb begin
+    if (integrator_shifted[46:31] != {16{integrator_shifted[46]}})
+      integral_next = integrator_shifted[46] ? 32'sh8000_0000 : 32'sh7fff_ffff;
+    else
+      integral_next = integrator_shifted[31:0];
+  end
+
+  // Trim, saturated to 24 bits
+  assign trim_sum_next = {{2{proportional[30]}}, proportional} + {integral_part[31], integral_part};
+
+  always_comb begin
+    if (trim_sum[32:23] != {10{trim_sum[32]}})
+      trim_next = trim_sum[32] ? 24'sh80_0000 : 24'sh7f_ffff;
+    else
+      trim_next = trim_sum[23:0];
+  end
+
+  // A jam, a loss of lock and a disabled panel restart from the nominal rate
+  assign loop_clear = !enabled || jam_seen || lost_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integrator_wide <= '0;
+      integrator      <= '0;
+      proportional    <= '0;
+      integral_part   <= '0;
+      trim_sum        <= '0;
+      trim            <= '0;
+      step_limit      <= 1'b0;
+      step_shift      <= 1'b0;
+      step_combine    <= 1'b0;
+      step_saturate   <= 1'b0;
+    end else if (loop_clear) begin
+      integrator_wide <= '0;
+      integrator      <= '0;
+      proportional    <= '0;
+      integral_part   <= '0;
+      trim_sum        <= '0;
+      trim            <= '0;
+      step_limit      <= 1'b0;
+      step_shift      <= 1'b0;
+      step_combine    <= 1'b0;
+      step_saturate   <= 1'b0;
+    end else begin
+      step_limit    <= measure_good;
+      step_shift    <= step_limit;
+      step_combine  <= step_shift;
+      step_saturate <= step_combine;
+
+      if (measure_good) begin
+        if (freeze)
+          integrator_wide <= {integrator[31], integrator};
+        else
+          integrator_wide <= integrator_sum;
+        proportional <= {{15{phase_error[15]}}, phase_error} <<< cfg.kp_shift;
+      end
+
+      if (step_limit)
+        integrator <= integrator_next;
+
+      if (step_shift)
+        integral_part <= integral_next;
+
+      if (step_combine)
+        trim_sum <= trim_sum_next;
+
+      if (step_saturate)
+        trim <= trim_next;
+    end
+  end
+
+  // ==========================================================================
+  // Rate word
+  // ==========================================================================
+
+  logic [RATE_BITS-1:0] rate_clamped;
+
+  always_comb begin
+    if (rate_sum[25])
+      rate_clamped = '0;
+    else if (rate_sum[24])
+      rate_clamped = '1;
+    else
+      rate_clamped = rate_sum[23:0];
+  end
+
+  // The trim is kept through BIST, but the word falls back to rate_m
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate_sum    <= '0;
+      freq_word   <= '0;
+      freq_update <= 1'b0;
+    end else begin
+      if (bist_seen)
+        rate_sum <= {2'b00, cfg.rate_m};
+      else
+        rate_sum <= {2'b00, cfg.rate_m} + {{2{trim[23]}}, trim};
+      freq_word   <= rate_clamped;
+      freq_update <= rate_clamped != freq_word;
+    end
+  end
+
+  // ==========================================================================
+  // Catch-up at full rate
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shorten_valid <= 1'b0;
+      shorten       <= '0;
+    end else begin
+      shorten_valid <= measure_good && !stop && error_positive && &freq_word && cfg.catch_up != '0;
+      if (phase_error[15:8] != '0 || phase_error[7:0] > cfg.catch_up)
+        shorten <= cfg.catch_up;
+      else
+        shorten <= phase_error[7:0];
+    end
+  end
+
+endmodule

@@ -1,0 +1,184 @@
+// ============================================================================
+// slot_control.sv   slot ownership, line tags and write-behind check
+// ============================================================================
+
+module slot_control
+  import pilotfish_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  clear,
+  input  logic                  counters_clear,
+
+  // Write candidate (W1)
+  input  logic                  write_valid,
+  input  logic [ADDR_BITS-1:0]  write_address,
+  input  logic [Y_BITS-1:0]     write_line,
+  output logic                  write_accept,
+
+  // Reader position
+  input  logic                  line_begin,
+  input  logic                  read_active,
+  input  logic [Y_BITS-1:0]     read_line,
+  input  logic [ADDR_BITS:0]    read_pointer,
+  input  logic                  pending_hit,
+  output logic                  readable,
+
+  // Status
+  output logic [15:0]           overrun_count
+);
+
+  // Each slot holds up to two lines: the current one, whose words 0 to
+  // current_count-1 have been accepted, and an older one still being read
+  // ahead of it (the guard). A live flag falls when the reader leaves that
+  // line, at a clear, and at a frame restart unless the reader is on it.
+
+  // ==========================================================================
+  // Slot state
+  // ==========================================================================
+
+  logic [1:0]                current_live;
+  logic [1:0][Y_BITS-1:0]    current_tag;
+  logic [1:0][ADDR_BITS:0]   current_count;
+  logic [1:0]                guard_live;
+  logic [1:0][Y_BITS-1:0]    guard_tag;
+  logic [1:0][ADDR_BITS:0]   guard_count;
+  logic                      armed;
+  logic                      dropping;
+
+  // ==========================================================================
+  // Releases
+  // ==========================================================================
+
+  logic       first;
+  logic       restart;
+  logic       leave;
+  logic [1:0] on_current;
+  logic [1:0] on_guard;
+  logic [1:0] leave_current;
+  logic [1:0] leave_guard;
+  logic [1:0] current_kept;
+  logic [1:0] guard_kept;
+
+  assign first   = write_address == '0;
+  assign restart = write_valid & ~clear & first & (write_line == '0);
+  assign leave   = read_active & line_begin;
+
+  // With a crop of one or two lines, both lines of a slot can carry the
+  // reader's line number, one from each frame. The reader then leaves the
+  // older one, which is the guard.
+  for (genvar s = 0; s < 2; s++) begin : g_release
+    assign on_current[s]    = read_active & (read_line == current_tag[s]);
+    assign on_guard[s]      = read_active & (read_line == guard_tag[s]);
+    assign leave_guard[s]   = leave & guard_live[s] & on_guard[s];
+    assign leave_current[s] = leave & on_current[s] & ~leave_guard[s];
+    assign current_kept[s]  = current_live[s] & ~clear & ~leave_current[s]
+                            & ~(restart & ~on_current[s]);
+    assign guard_kept[s]    = guard_live[s] & ~clear & ~leave_guard[s]
+                            & ~(restart & ~on_guard[s]);
+  end
+
+  // ==========================================================================
+  // Write-behind check
+  // ==========================================================================
+
+  logic slot;
+  logic writing;
+  logic attempt;
+  logic first_ok;
+  logic behind;
+  logic beyond;
+  logic next_ok;
+  logic allowed;
+  logic refuse;
+
+  // Word 0 may only replace a line that the reader has left or has begun. A
+  // later word must stay behind the read of the guarded line, or lie past its
+  // end, where nothing will be read.
+  assign slot     = write_line[0];
+  assign writing  = write_valid & ~clear & (armed | restart);
+  assign attempt  = writing & (first | ~dropping);
+  assign first_ok = ~guard_kept[slot] & (~current_kept[slot] | (on_current[slot] & (read_pointer != '0)));
+  assign behind   = on_guard[slot] & ({1'b0, write_address} < read_pointer);
+  assign beyond   = {1'b0, write_address} >= guard_count[slot];
+  assign next_ok  = ~guard_kept[slot] | behind | beyond;
+  assign allowed  = first ? first_ok : next_ok;
+
+  assign write_accept = attempt & allowed;
+  assign refuse       = attempt & ~allowed;
+
+  // ==========================================================================
+  // State update
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_live  <= '0;
+      current_tag   <= '0;
+      current_count <= '0;
+      guard_live    <= '0;
+      guard_tag     <= '0;
+      guard_count   <= '0;
+      armed         <= 1'b0;
+      dropping      <= 1'b0;
+    end else begin
+      current_live <= current_kept;
+      guard_live   <= guard_kept;
+
+      if (write_accept & first) begin
+        guard_live[slot]    <= current_kept[slot];
+        guard_tag[slot]     <= current_tag[slot];
+        guard_count[slot]   <= current_count[slot];
+        current_live[slot]  <= 1'b1;
+        current_tag[slot]   <= write_line;
+        current_count[slot] <= (ADDR_BITS+1)'(1);
+      end else if (write_accept) begin
+        current_count[slot] <= {1'b0, write_address} + 1'b1;
+      end
+
+      if (clear) begin
+        armed <= 1'b0;
+      end else if (restart) begin
+        armed <= 1'b1;
+      end
+
+      // A refused word drops the rest of its line
+      if (writing & first) begin
+        dropping <= ~first_ok;
+      end else if (refuse) begin
+        dropping <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Read check
+  // ==========================================================================
+
+  logic read_slot;
+  logic from_current;
+  logic from_guard;
+
+  // A word is readable once accepted and no longer waiting in the skid buffer
+  assign read_slot    = read_line[0];
+  assign from_current = current_live[read_slot] & (current_tag[read_slot] == read_line)
+                      & (read_pointer < current_count[read_slot]);
+  assign from_guard   = guard_live[read_slot] & (guard_tag[read_slot] == read_line)
+                      & (read_pointer < guard_count[read_slot]);
+  assign readable     = (from_current | from_guard) & ~pending_hit;
+
+  // ==========================================================================
+  // Overrun count
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overrun_count <= '0;
+    end else if (counters_clear) begin
+      overrun_count <= '0;
+    end else if (refuse & (overrun_count != '1)) begin
+      overrun_count <= overrun_count + 1'b1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,185 @@
+// ============================================================================
+// tb_stream_driver.sv   input stream on a fixed line schedule
+// ============================================================================
+
+`timescale 1ns/1ps
+
+package tb_stream_pkg;
+  import tb_pkg::*;
+
+  class tb_stream_driver;
+
+    virtual tb_ports vif;
+
+    // -----------------------------------------------------------------------
+    // Settings, written by the test between frames
+    // -----------------------------------------------------------------------
+
+    bit     running = 1'b0;
+    longint period_num = 256;
+    longint period_den = 1;
+    int     frame_lines = 8;
+    int     data_lines = 6;
+    int     line_pixels = 512;
+    int     gap_budget = 0;
+    int     gap_percent = 0;
+    bit     virus = 1'b0;
+
+    // Line k of the schedule starts at base + floor(k * period)
+    longint base_cycle = 0;
+    longint schedule_line = 0;
+    longint frame_base = 0;
+
+    // -----------------------------------------------------------------------
+    // Progress
+    // -----------------------------------------------------------------------
+
+    bit     sending = 1'b0;
+    longint line_frame = 0;
+    int     line_index = 0;
+    int     line_words = 0;
+    int     word = 0;
+    longint line_scheduled = 0;
+    longint frames_started = 0;
+
+    function new(virtual tb_ports v);
+      vif = v;
+    endfunction
+
+    function longint scheduled(longint k);
+      return base_cycle + (k * period_num) / period_den;
+    endfunction
+
+    // Start a schedule whose line 0 is a frame start at the given cycle
+    function void start(longint first_cycle);
+      base_cycle = first_cycle;
+      schedule_line = 0;
+      frame_base = frames_started;
+      running = 1'b1;
+    endfunction
+
+    // New line period from the next line on, keeping its start
+    function void retime(longint num, longint den);
+      base_cycle = scheduled(schedule_line) - (schedule_line * num) / den;
+      period_num = num;
+      period_den = den;
+    endfunction
+
+    function void stop();
+      running = 1'b0;
+    endfunction
+
+    // Cycle at which the current schedule reaches the start of its frame k
+    function longint frame_cycle(longint k);
+      return scheduled(k * frame_lines);
+    endfunction
+
+    // -----------------------------------------------------------------------
+    // Word presented for the next edge
+    // -----------------------------------------------------------------------
+
+    // Values for the next cycle, driven after the rising edge
+    logic [95:0] next_data = '0;
+    logic        next_valid = 1'b0;
+    logic        next_sol = 1'b0;
+    logic        next_sof = 1'b0;
+
+    function void present_idle();
+      next_valid = 1'b0;
+      if (virus)
+        next_data = ~vif.in_data;
+      else begin
+        next_data = {$urandom, $urandom, $urandom};
+        next_sol  = 1'($urandom);
+        next_sof  = 1'($urandom);
+      end
+    endfunction
+
+    function void present_word();
+      next_valid = 1'b1;
+      next_data  = input_word(line_frame, line_index, word, virus);
+      next_sol   = (word == 0);
+      next_sof   = (word == 0) && (line_index == 0);
+    endfunction
+
+    function void hold_word();
+      next_valid = vif.in_valid;
+      next_data  = vif.in_data;
+      next_sol   = vif.in_sol;
+      next_sof   = vif.in_sof;
+    endfunction
+
+    // Transfers are seen in the cycle before the edge that makes them
+    function void tick();
+      longint next;
+      int     lag;
+      int     remaining;
+      bit     accepted;
+      longint cycle;
+      cycle = vif.cycle;
+
+      // Transfer at this edge
+      accepted = vif.in_valid && vif.in_ready;
+      if (accepted) begin
+        if (vif.in_sol) begin
+          sol_cycle[line_key(line_frame, line_index)] = cycle + 1;
+          if (line_index == 0)
+            newest_frame = line_frame;
+        end
+        word++;
+        if (word == line_words)
+          sending = 1'b0;
+      end
+
+      // Next line of the schedule
+      if (!sending && running && cycle + 1 >= scheduled(schedule_line)) begin
+        line_frame = frame_base + schedule_line / frame_lines;
+        line_index = int'(schedule_line % frame_lines);
+        line_scheduled = scheduled(schedule_line);
+        schedule_line++;
+        if (line_index == 0)
+          frames_started++;
+        if (line_index < data_lines) begin
+          sending = 1'b1;
+          line_words = (line_pixels + 3) / 4;
+          word = 0;
+        end
+      end
+
+      // Hold an unaccepted word, else send or leave a gap
+      if (vif.in_valid && !accepted)
+        hold_word();
+      else if (sending) begin
+        next = scheduled(schedule_line);
+        lag = int'(cycle + 1 - line_scheduled) - word;
+        remaining = int'(next - (cycle + 1));
+        if (word != 0 && gap_percent > 0 && lag < gap_budget &&
+            remaining > line_words - word + 2 && $urandom_range(99) < gap_percent)
+          present_idle();
+        else
+          present_word();
+      end
+      else
+        present_idle();
+    endfunction
+
+    task run();
+      vif.in_data  = '0;
+      vif.in_valid = 1'b0;
+      vif.in_sol   = 1'b0;
+      vif.in_sof   = 1'b0;
+      forever begin
+        @(negedge vif.clk_core);
+        tick();
+        @(posedge vif.clk_core);
+        #0.2;
+        vif.in_data  = next_data;
+        vif.in_valid = next_valid;
+        vif.in_sol   = next_sol;
+        vif.in_sof   = next_sof;
+      end
+    endtask
+
+  endclass
+
+endpackage

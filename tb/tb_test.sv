@@ -1,0 +1,1798 @@
+// ============================================================================
+// tb_test.sv   test sequences of the splitter testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+package tb_test_pkg;
+  import tb_pkg::*;
+  import tb_ahb_pkg::*;
+  import tb_stream_pkg::*;
+  import tb_panel_pkg::*;
+
+  class tb_test;
+
+    virtual tb_ports vif;
+    tb_ahb_master    ahb;
+    tb_stream_driver stream;
+    tb_panel_monitor panels [3];
+
+    function new(virtual tb_ports ports, virtual tb_ahb_bus bus);
+      vif = ports;
+      ahb = new(bus);
+      stream = new(ports);
+      for (int p = 0; p < 3; p++)
+        panels[p] = new(ports, p);
+    endfunction
+
+    // =======================================================================
+    // Case data from the reference model
+    // =======================================================================
+
+    localparam int HEADER_WORDS = 16;
+    localparam int PHASE_WORDS  = 16;
+    localparam int PANEL_WORDS  = 48;
+
+    int phase_count = 0;
+
+    function int phase_base(int k);
+      return HEADER_WORDS + k * (PHASE_WORDS + 3 * PANEL_WORDS);
+    endfunction
+
+    function int panel_base(int k, int p);
+      return phase_base(k) + PHASE_WORDS + p * PANEL_WORDS;
+    endfunction
+
+    function panel_config_t case_config(int k, int p);
+      config_words_t w;
+      for (int j = 0; j < 11; j++)
+        w[j] = case_words[panel_base(k, p) + j];
+      return decode_config(w);
+    endfunction
+
+    function int case_class(int k, int p);
+      return int'(case_words[panel_base(k, p) + 11]);
+    endfunction
+
+    function int case_stream(int k, int j);
+      return int'(case_words[phase_base(k) + j]);
+    endfunction
+
+    // Every expectation of the scoreboard is recomputed here and compared with
+    // the reference model's, so both follow one reading of the specification
+    task load_case(string name);
+      string path;
+      path = {"tests/cases/", name, ".hex"};
+      for (int j = 0; j < 4096; j++)
+        case_words[j] = 32'hDEAD_BEEF;
+      $readmemh(path, case_words);
+      $readmemh("tests/cases/regmap.hex", register_table);
+      if (case_words[0] != ID_VALUE) begin
+        fail($sformatf("cannot read %s", path));
+        return;
+      end
+      phase_count = int'(case_words[2]);
+      for (int k = 0; k < phase_count; k++)
+        for (int p = 0; p < 3; p++)
+          check_case_panel(k, p);
+    endtask
+
+    task check_case_panel(int k, int p);
+      panel_config_t c;
+      longint        lowest;
+      longint        highest;
+      int            de;
+      int            hsync;
+      int            vsync;
+      logic [31:0]   signature;
+      int            b;
+      c = case_config(k, p);
+      b = panel_base(k, p);
+      if (case_class(k, p) == CLASS_OFF)
+        return;
+      for (int offset = 0; offset < 2; offset++) begin
+        legal_window(c, longint'(case_stream(k, 0)), longint'(case_stream(k, 1)),
+                     case_stream(k, 9), offset, lowest, highest);
+        if (lowest > highest) begin
+          lowest = 32'hFFFF_FFFF;
+          highest = 0;
+        end
+        if (32'(lowest) != case_words[b + 12 + 2 * offset] ||
+            32'(highest) != case_words[b + 13 + 2 * offset])
+          fail($sformatf("phase %0d panel %0d offset %0d: window %0d..%0d, model %0d..%0d", k, p,
+                         offset, lowest, highest, int'(case_words[b + 12 + 2 * offset]),
+                         int'(case_words[b + 13 + 2 * offset])));
+      end
+      raster_summary(c, de, hsync, vsync, signature);
+      if (32'(de) != case_words[b + 16] || 32'(hsync) != case_words[b + 17] ||
+          32'(vsync) != case_words[b + 18] || signature != case_words[b + 19])
+        fail($sformatf("phase %0d panel %0d: raster summary differs from the model", k, p));
+      if (32'(pacer_count(c.rate_m, 100000)) != case_words[b + 20])
+        fail($sformatf("phase %0d panel %0d: pacer count differs from the model", k, p));
+      if (32'(quarter_line(c)) != case_words[b + 21])
+        fail($sformatf("phase %0d panel %0d: quarter line differs from the model", k, p));
+      for (int n = 0; n < 8 && n < c.crop_height; n++)
+        if (crop_line_sum(c, 1, n, case_stream(k, 8) != 0) != case_words[b + 22 + n])
+          fail($sformatf("phase %0d panel %0d: crop line %0d differs from the model", k, p, n));
+      if (trim_signature(c) != case_words[b + 30])
+        fail($sformatf("phase %0d panel %0d: trim loop differs from the model", k, p));
+      if (c.phase < PHASE_MIN || c.h_active_start < 8)
+        fail($sformatf("phase %0d panel %0d: phase or h_active_start below its minimum", k, p));
+    endtask
+
+    // =======================================================================
+    // Register port tasks
+    // =======================================================================
+
+    panel_config_t applied [3];
+    panel_config_t staged [3];
+    int            panel_class [3];
+    bit            held_valid = 1'b0;
+
+    task write_panel(int p, panel_config_t c);
+      config_words_t w;
+      w = encode_config(c);
+      ahb.clear();
+      for (int j = 0; j < 11; j++)
+        ahb.push(1'b1, panel_register(p, 12'(4 * j)), w[j]);
+      ahb.run();
+      foreach (ahb.transfers[j])
+        if (ahb.transfers[j].error)
+          fail($sformatf("panel %0d register write %0d answered ERROR", p, j));
+      staged[p] = c;
+    endtask
+
+    task read_register(logic [11:0] address, output logic [31:0] value);
+      ahb.read_ok(address, value);
+    endtask
+
+    task wait_cycles(int n);
+      repeat (n) @(posedge vif.clk_core);
+    endtask
+
+    task wait_until(longint target);
+      while (vif.cycle < target)
+        @(posedge vif.clk_core);
+    endtask
+
+    // Apply and wait until no apply is in flight or waiting
+    task apply_wait(output longint done);
+      logic [31:0] value;
+      ahb.write_ok(REG_APPLY, 32'h1);
+      held_valid = 1'b1;
+      settle_apply(done);
+    endtask
+
+    task settle_apply(output longint done);
+      logic [31:0] value;
+      value = 32'h3;
+      for (int k = 0; k < 400 && value[1:0] != 0; k++)
+        read_register(REG_APPLY, value);
+      if (value[1:0] != 0)
+        fail($sformatf("apply still in flight: APPLY reads %08h", value));
+      if (!value[2])
+        fail($sformatf("held copy not valid after an apply: APPLY reads %08h", value));
+      done = vif.cycle;
+    endtask
+
+    // Before an apply: the scoreboard of every panel that changes waits, and
+    // a panel that will be jammed or disabled may drop its outputs to 0
+    function void begin_apply(panel_config_t next [3]);
+      for (int p = 0; p < 3; p++)
+        if (configs_differ(applied[p], next[p])) begin
+          panels[p].hold = 1'b1;
+          if (!applied[p].enable || !next[p].enable || jam_fields_differ(applied[p], next[p]))
+            panels[p].post(vif.cycle, EVENT_SUSPEND, applied[p]);
+          if (applied[p].enable && (!next[p].enable || jam_fields_differ(applied[p], next[p])))
+            panel_zero_change_ok[p] = 1'b1;
+          if (next[p].enable) begin
+            panel_expect_disabled[p] = 1'b0;
+            panel_word_check[p] = 1'b0;
+          end
+        end
+    endfunction
+
+    // Expected core behaviour once the core holds new settings.  Enable, a
+    // jam and a disable act at once; other changes at the next frame start.
+    function void expect_settings(panel_config_t next [3], longint from, longint done,
+                                  bit clear_all);
+      for (int p = 0; p < 3; p++) begin
+        panel_config_t old;
+        old = clear_all ? '{default: 0} : applied[p];
+        if (!next[p].enable) begin
+          if (old.enable || clear_all)
+            panels[p].post(done, EVENT_OFF, next[p]);
+          fork
+            automatic int q = p;
+            automatic longint rate = next[p].rate_m;
+            expect_disabled_after(q, rate, done + 4);
+          join_none
+        end
+        else if (!old.enable || jam_fields_differ(old, next[p])) begin
+          panels[p].post(from, EVENT_JAM, next[p], from, done);
+          if (!old.enable)
+            panels[p].clear_counters();
+          fork
+            automatic int q = p;
+            zero_change_until(q, done + 4);
+          join_none
+        end
+        else if (configs_differ(old, next[p]))
+          panels[p].post(from, EVENT_SOFT, next[p], from, done);
+        panels[p].hold = 1'b0;
+        applied[p] = next[p];
+      end
+    endfunction
+
+    task expect_disabled_after(int p, longint rate, longint target);
+      wait_until(target);
+      if (!applied[p].enable) begin
+        panel_expect_disabled[p] = 1'b1;
+        panel_word_check[p] = 1'b1;
+        panel_word_expected[p] = rate;
+      end
+    endtask
+
+    task zero_change_until(int p, longint target);
+      wait_until(target);
+      if (applied[p].enable)
+        panel_zero_change_ok[p] = 1'b0;
+    endtask
+
+    task apply_settings(panel_config_t next [3], int classes [3]);
+      longint from;
+      longint done;
+      for (int p = 0; p < 3; p++)
+        if (configs_differ(staged[p], next[p]))
+          write_panel(p, next[p]);
+      begin_apply(next);
+      from = vif.cycle;
+      apply_wait(done);
+      expect_settings(next, from, done, 1'b0);
+      for (int p = 0; p < 3; p++)
+        panel_class[p] = classes[p];
+    endtask
+
+    task apply_phase(int k);
+      panel_config_t next [3];
+      int            classes [3];
+      for (int p = 0; p < 3; p++) begin
+        next[p] = case_config(k, p);
+        classes[p] = case_class(k, p);
+        panel_model_sums_valid[p] = (k == 0) && classes[p] != CLASS_OFF;
+        for (int n = 0; n < 8; n++)
+          panel_model_sums[p][n] = case_words[panel_base(k, p) + 22 + n];
+      end
+      apply_settings(next, classes);
+    endtask
+
+    // =======================================================================
+    // Stream tasks
+    // =======================================================================
+
+    function void stream_settings(int k);
+      stream.period_num = longint'(case_stream(k, 0));
+      stream.period_den = longint'(case_stream(k, 1));
+      stream.frame_lines = case_stream(k, 2);
+      stream.data_lines = case_stream(k, 3);
+      stream.line_pixels = case_stream(k, 4);
+      stream.gap_budget = case_stream(k, 5);
+      stream.gap_percent = case_stream(k, 6);
+      stream.virus = case_stream(k, 8) != 0;
+      virus_pixels = stream.virus;
+    endfunction
+
+    // Scoreboard delay: a quarter line of the slowest raster and a margin
+    function void set_monitor_delay();
+      longint longest;
+      longest = 0;
+      for (int k = 0; k < phase_count; k++)
+        for (int p = 0; p < 3; p++)
+          if (case_class(k, p) != CLASS_OFF && quarter_line(case_config(k, p)) > longest)
+            longest = quarter_line(case_config(k, p));
+      monitor_delay = longest + 64;
+    endfunction
+
+    task start_stream(int k, int lead);
+      stream_settings(k);
+      stream.start(vif.cycle + lead);
+    endtask
+
+    task wait_frames(int frames);
+      longint target;
+      target = stream.frames_started + frames;
+      while (stream.frames_started < target)
+        @(posedge vif.clk_core);
+    endtask
+
+    // Wait for a line of the running frame, at a random point in it
+    task wait_mid_frame(int line);
+      if (line >= stream.data_lines)
+        line = stream.data_lines - 1;
+      while (!(stream.line_index == line && stream.sending))
+        @(posedge vif.clk_core);
+      wait_cycles($urandom_range(40));
+    endtask
+
+    task stop_stream_at_frame_end();
+      wait_frames(1);
+      stream.stop();
+      for (int p = 0; p < 3; p++)
+        panels[p].post(vif.cycle, EVENT_SUSPEND, applied[p]);
+    endtask
+
+    // =======================================================================
+    // Status checks
+    // =======================================================================
+
+    task check_status(int p, string label);
+      logic [31:0] errors;
+      logic [31:0] lock_status;
+      logic [31:0] word;
+      logic [31:0] phase_error;
+      longint      read_cycle;
+      longint      phase_cycle;
+      bit          measured;
+      longint      losses_low;
+      longint      losses_high;
+      longint      low;
+      longint      high;
+      longint      underflow;
+      longint      overrun;
+      int          cls;
+      cls = panel_class[p];
+      read_register(panel_register(p, REG_ERRORS), errors);
+      read_cycle = vif.cycle;
+      read_register(panel_register(p, REG_LOCK_STATUS), lock_status);
+      read_register(panel_register(p, REG_FREQ_WORD), word);
+      read_register(panel_register(p, REG_PHASE_ERROR), phase_error);
+      phase_cycle = vif.cycle;
+      wait_cycles(8);
+      low = panels[p].underflows_at(read_cycle - 24);
+      high = panels[p].underflows_at(read_cycle + 4);
+      low = (low > 65535) ? 65535 : low;
+      high = (high > 65535) ? 65535 : high;
+      underflow = longint'(errors[15:0]);
+      overrun = longint'(errors[31:16]);
+      $display("panel%0d %s: underflows %0d (seen %0d), overruns %0d, LOCK_STATUS %08h, M %06h, PHASE_ERROR %0d",
+               p, label, underflow, high, overrun, lock_status, word[23:0],
+               $signed(phase_error[15:0]));
+      if (!virus_pixels && (underflow < low || underflow > high))
+        fail($sformatf("panel%0d %s: underflow count %0d, %0d to %0d seen at the port", p, label,
+                       underflow, low, high));
+      if (lock_status[1] != (underflow != 0))
+        fail($sformatf("panel%0d %s: underflow seen bit %0b with count %0d", p, label,
+                       lock_status[1], underflow));
+      if (!panels[p].word_seen(longint'(word[23:0]), read_cycle - 30, read_cycle + 4))
+        fail($sformatf("panel%0d %s: FREQ_WORD %06h not on panel%0d_freq_word", p, label, word[23:0],
+                       p));
+      if (phase_error[31:16] != 0)
+        fail($sformatf("panel%0d %s: PHASE_ERROR reads %08h", p, label, phase_error));
+      if (lock_status[31:16] != 0 || lock_status[7:2] != 0)
+        fail($sformatf("panel%0d %s: LOCK_STATUS reads %08h", p, label, lock_status));
+
+      // The scoreboard measures line starts a little behind the ports
+      wait_cycles(int'(monitor_delay) + 16);
+      if (!panels[p].phase_error_seen(phase_error[15:0], phase_cycle, measured) && measured)
+        fail($sformatf("panel%0d %s: PHASE_ERROR %0d, not an error measured at the ports", p, label,
+                       $signed(phase_error[15:0])));
+      losses_low = panels[p].losses_at(read_cycle - 40);
+      losses_high = panels[p].losses_at(read_cycle + 8);
+      if (losses_low >= 0 && (lock_status[15:8] < ((losses_low > 255) ? 255 : losses_low) ||
+                              lock_status[15:8] > ((losses_high > 255) ? 255 : losses_high)))
+        fail($sformatf("panel%0d %s: %0d losses of lock counted, %0d to %0d seen at the ports", p,
+                       label, lock_status[15:8], losses_low, losses_high));
+      case (cls)
+        CLASS_LEGAL, CLASS_CONFLICT: begin
+          if (underflow != 0 || overrun != 0 || high != 0)
+            fail($sformatf("panel%0d %s: %0d underflows and %0d overruns in a legal setting", p,
+                           label, underflow, overrun));
+          if (lock_status[15:8] != 0)
+            fail($sformatf("panel%0d %s: %0d losses of lock counted", p, label, lock_status[15:8]));
+          if (!lock_status[0])
+            fail($sformatf("panel%0d %s: not locked", p, label));
+        end
+        CLASS_UNDERFLOW: begin
+          if (underflow == 0 || high == 0)
+            fail($sformatf("panel%0d %s: no underflow where one is certain", p, label));
+        end
+        CLASS_OVERRUN: begin
+          if (overrun == 0)
+            fail($sformatf("panel%0d %s: no overrun where one is certain", p, label));
+          if (underflow == 0)
+            fail($sformatf("panel%0d %s: an overrun line left no underflow", p, label));
+        end
+        default: ;
+      endcase
+    endtask
+
+    task check_all_status(string label);
+      for (int p = 0; p < 3; p++)
+        if (applied[p].enable)
+          check_status(p, label);
+    endtask
+
+    task check_throughput(string name, longint from_cycle, longint to_cycle,
+                                    bit figure);
+      real rate;
+      window_from = from_cycle;
+      window_to = to_cycle;
+      window_transfers = 0;
+      wait_until(to_cycle + 1);
+      rate = 4.0 * real'(window_transfers) / real'(to_cycle - from_cycle);
+      if (figure)
+        $display("FIGURE %s %0.4f", name, rate);
+      else
+        $display("%s %0.4f (%0d words in %0d cycles)", name, rate, window_transfers, to_cycle - from_cycle);
+      if (figure && rate < 4.0)
+        fail($sformatf("%s %0.4f below 4.0", name, rate));
+    endtask
+
+    // =======================================================================
+    // Resets
+    // =======================================================================
+
+    // Assert asynchronously now, release each on its own clock at the first
+    // edge after the hold time
+    longint core_release = 0;
+
+    function void core_reset_begins();
+      vif.rst_core_n = 1'b0;
+      since_release = 0;
+      for (int p = 0; p < 3; p++) begin
+        panels[p].hold = 1'b1;
+        panels[p].post(vif.cycle, EVENT_SUSPEND, applied[p]);
+        panels[p].clear_counters();
+      end
+    endfunction
+
+    task release_core();
+      @(posedge vif.clk_core);
+      #0.2;
+      vif.rst_core_n = 1'b1;
+      core_release = vif.cycle;
+    endtask
+
+    // While rst_core_n is low, APPLY[0] shows the reload that follows it,
+    // which happens only when the held copy is valid
+    task check_apply_in_core_reset(string label);
+      logic [31:0] value;
+      repeat (3) @(posedge vif.HCLK);
+      read_register(REG_APPLY, value);
+      if (value[0] != held_valid || value[2] != held_valid)
+        fail($sformatf("%s: APPLY reads %08h while rst_core_n is low, held copy %0s", label, value,
+                       held_valid ? "valid" : "not valid"));
+    endtask
+
+    task pulse_resets(bit core, bit bus, real hold_ns, bit check_apply = 1'b0);
+      #0.013;
+      if (core)
+        core_reset_begins();
+      if (bus)
+        vif.HRESETn = 1'b0;
+      if (core && bus)
+        held_valid = 1'b0;
+      fork
+        wait_ns(hold_ns);
+        if (check_apply && core && !bus)
+          check_apply_in_core_reset("rst_core_n alone");
+      join
+      fork
+        if (core)
+          release_core();
+        if (bus) begin
+          @(posedge vif.HCLK);
+          #0.2;
+          vif.HRESETn = 1'b1;
+        end
+      join
+      if (bus)
+        for (int p = 0; p < 3; p++)
+          staged[p] = '{default: 0};
+    endtask
+
+    // Wait until the core reports itself active, then expect the reload
+    task core_reload(bit reload_expected, bit follow = 1'b1);
+      logic [31:0] status;
+      longint      done;
+      logic [31:0] apply_status;
+      status = 0;
+      repeat (20) @(posedge vif.HCLK);
+      for (int k = 0; k < 200 && !status[0]; k++)
+        read_register(REG_STATUS, status);
+      if (!status[0])
+        fail("core not active after rst_core_n was released");
+      apply_status = 32'h1;
+      for (int k = 0; k < 200 && apply_status[0]; k++)
+        read_register(REG_APPLY, apply_status);
+      if (apply_status[0])
+        fail($sformatf("reload after rst_core_n not finished: APPLY reads %08h", apply_status));
+      if (apply_status[2] != reload_expected)
+        fail($sformatf("APPLY reads %08h after rst_core_n, held copy %0s", apply_status,
+                       reload_expected ? "valid" : "not valid"));
+      done = vif.cycle;
+      if (!follow)
+        for (int p = 0; p < 3; p++)
+          panels[p].hold = 1'b0;
+      else if (reload_expected) begin
+        panel_config_t next [3];
+        next = applied;
+        expect_settings(next, core_release, done, 1'b1);
+      end
+      else
+        for (int p = 0; p < 3; p++) begin
+          applied[p] = '{default: 0};
+          panels[p].post(done, EVENT_OFF, applied[p]);
+          panels[p].hold = 1'b0;
+          fork
+            automatic int q = p;
+            expect_disabled_after(q, 0, done + 4);
+          join_none
+        end
+    endtask
+
+    task boot();
+      vif.armed = 1'b0;
+      for (int p = 0; p < 3; p++) begin
+        applied[p] = '{default: 0};
+        staged[p] = '{default: 0};
+        panel_class[p] = CLASS_OFF;
+        panel_scoreboard[p] = 1'b1;
+        panel_lock_required[p] = 1'b0;
+        panel_expect_disabled[p] = 1'b0;
+        panel_zero_change_ok[p] = 1'b0;
+        panel_word_check[p] = 1'b0;
+        panel_model_sums_valid[p] = 1'b0;
+      end
+      vif.scan_in = 8'($urandom);
+      vif.rst_core_n = 1'b0;
+      vif.HRESETn = 1'b0;
+      #30;
+      vif.armed = 1'b1;
+      wait_ns(70 + $urandom_range(20));
+      fork
+        release_core();
+        begin
+          @(posedge vif.HCLK);
+          #0.2;
+          vif.HRESETn = 1'b1;
+        end
+      join
+      core_reload(1'b0);
+      wait_cycles(8);
+    endtask
+
+    // =======================================================================
+    // Sustained workload and power virus
+    // =======================================================================
+
+    task test_virus();
+      longint      start;
+      longint      line_start_cycle;
+      longint      from_cycle;
+      longint      to_cycle;
+      longint      input_toggles;
+      longint      output_toggles;
+      logic [95:0] previous_input;
+      logic [71:0] previous_output;
+      logic [71:0] outputs;
+      real         from_ns;
+      real         to_ns;
+      real         window_cycles;
+      load_case("virus");
+      set_monitor_delay();
+      boot();
+      apply_phase(0);
+      for (int p = 0; p < 3; p++)
+        panel_lock_required[p] = 1'b1;
+      start_stream(0, 16);
+      ready_mode = READY_STRICT;
+      start = stream.base_cycle;
+
+      // Steady-state throughput over frames 1 and 2
+      fork
+        check_throughput("input_pixels_per_cycle", stream.frame_cycle(1), stream.frame_cycle(3),
+                         1'b1);
+      join_none
+
+      // Window: crop line 2 of frame 1 is written to all three panels' slots
+      // while each panel shows line 1 from its other slot.  It opens at the
+      // first cycle in which all three panels show an active pixel, so that
+      // it holds only the full load, and must last 300 cycles.
+      line_start_cycle = stream.scheduled(stream.frame_lines + 2);
+      to_cycle = line_start_cycle + 504;
+      wait_until(line_start_cycle + 8);
+      @(negedge vif.clk_core);
+      while (vif.cycle < to_cycle && !(vif.panel_valid[0] && vif.panel_de[0] &&
+             vif.panel_valid[1] && vif.panel_de[1] && vif.panel_valid[2] && vif.panel_de[2]))
+        @(negedge vif.clk_core);
+      from_cycle = vif.cycle;
+      if (to_cycle - from_cycle < 300)
+        fail($sformatf("virus window: panels active for only %0d cycles of the line's writes",
+                       to_cycle - from_cycle));
+      from_ns = $realtime;
+      previous_input = vif.in_data;
+      previous_output = {vif.panel_data[2], vif.panel_data[1], vif.panel_data[0]};
+      input_toggles = 0;
+      output_toggles = 0;
+      while (vif.cycle < to_cycle) begin
+        @(negedge vif.clk_core);
+        outputs = {vif.panel_data[2], vif.panel_data[1], vif.panel_data[0]};
+        input_toggles += $countones(vif.in_data ^ previous_input);
+        output_toggles += $countones(outputs ^ previous_output);
+        previous_input = vif.in_data;
+        previous_output = outputs;
+        if (!(vif.in_valid && vif.in_ready))
+          fail("virus window: no input transfer in a cycle");
+        for (int p = 0; p < 3; p++)
+          if (!(vif.panel_valid[p] && vif.panel_de[p]))
+            fail($sformatf("virus window: panel%0d not showing an active pixel", p));
+      end
+      to_ns = $realtime;
+      if (!line_start(1, 2, start) || start != line_start_cycle + 1)
+        fail("virus window: crop line 2 of frame 1 did not start on schedule");
+      $display("FIGURE virus_from_ns %0.1f", from_ns);
+      $display("FIGURE virus_to_ns %0.1f", to_ns);
+      window_cycles = real'(to_cycle - from_cycle);
+      $display("FIGURE input_toggle_rate %0.4f", real'(input_toggles) / (96.0 * window_cycles));
+      $display("FIGURE output_toggle_rate %0.4f", real'(output_toggles) / (72.0 * window_cycles));
+
+      // Three frames, then the counters
+      while (stream.frames_started < 3)
+        @(posedge vif.clk_core);
+      wait_mid_frame(5);
+      check_all_status("virus");
+      wait_until(stream.frame_cycle(3) + 1);
+      stream.stop();
+      for (int p = 0; p < 3; p++)
+        panels[p].post(vif.cycle, EVENT_SUSPEND, applied[p]);
+      $display("FIGURE cycles %0d", vif.cycle);
+      if (vif.cycle >= 50000)
+        fail($sformatf("virus run took %0d cycles", vif.cycle));
+    endtask
+
+    // =======================================================================
+    // Crops
+    // =======================================================================
+
+    task test_crop();
+      load_case("crop");
+      set_monitor_delay();
+      boot();
+      apply_phase(0);
+      start_stream(0, 32);
+      ready_mode = READY_STRICT;
+      wait_frames(3);
+      wait_mid_frame(3);
+      check_all_status("lanes 1, 2, 3");
+      apply_phase(1);
+      wait_frames(3);
+      check_all_status("lanes 0, 1, 2 after a mid-frame apply");
+      stop_stream_at_frame_end();
+    endtask
+
+    task test_crop_edge();
+      load_case("crop_edge");
+      set_monitor_delay();
+      boot();
+      apply_phase(0);
+      start_stream(0, 32);
+      ready_mode = READY_STRICT;
+      wait_frames(2);
+      wait_mid_frame(2);
+      check_all_status("last x and widest crop");
+      stop_stream_at_frame_end();
+    endtask
+
+    // =======================================================================
+    // Bank conflicts and the skid buffer
+    // =======================================================================
+
+    task test_conflict();
+      load_case("conflict");
+      set_monitor_delay();
+      boot();
+      apply_phase(0);
+      for (int p = 0; p < 3; p++)
+        panel_lock_required[p] = 1'b1;
+      start_stream(0, 32);
+      ready_mode = READY_BOUNDED;
+      fork
+        check_throughput("conflict_input_pixels_per_cycle", stream.frame_cycle(1),
+                         stream.frame_cycle(3), 1'b0);
+      join_none
+      wait_frames(3);
+      wait_mid_frame(5);
+      check_all_status("reads chasing writes");
+      $display("in_ready fell %0d times, longest %0d cycles, %0d cycles low", low_stretches,
+               longest_low, low_cycles);
+      if (low_stretches == 0)
+        fail("reads and writes met at one bank without lowering in_ready");
+      stop_stream_at_frame_end();
+    endtask
+
+    // =======================================================================
+    // Legal window edges and settings beyond them
+    // =======================================================================
+
+    task test_window();
+      load_case("window");
+      set_monitor_delay();
+      boot();
+      apply_phase(0);
+      for (int p = 0; p < 3; p++)
+        panel_lock_required[p] = 1'b1;
+      start_stream(0, 32);
+      ready_mode = READY_STRICT;
+      check_throughput("window_lower_input_pixels_per_cycle", stream.frame_cycle(1),
+                       stream.frame_cycle(3), 1'b1);
+      wait_mid_frame(2);
+      check_all_status("edges, first set");
+      apply_phase(1);
+      wait_frames(1);
+      check_throughput("window_upper_input_pixels_per_cycle", stream.frame_cycle(5),
+                       stream.frame_cycle(7), 1'b1);
+      wait_mid_frame(2);
+      check_all_status("edges, second set");
+      stop_stream_at_frame_end();
+    endtask
+
+    task test_beyond();
+      load_case("beyond");
+      set_monitor_delay();
+      boot();
+      apply_phase(0);
+      start_stream(0, 32);
+      ready_mode = READY_BOUNDED;
+      check_throughput("beyond_first_input_pixels_per_cycle", stream.frame_cycle(1),
+                       stream.frame_cycle(3), 1'b0);
+      wait_mid_frame(2);
+      check_all_status("one step beyond, certain underflow");
+      apply_phase(1);
+      wait_frames(1);
+      check_throughput("beyond_second_input_pixels_per_cycle", stream.frame_cycle(5),
+                       stream.frame_cycle(7), 1'b0);
+      wait_mid_frame(2);
+      check_all_status("certain overrun, one step beyond");
+      $display("in_ready fell %0d times, longest %0d cycles", low_stretches, longest_low);
+      stop_stream_at_frame_end();
+    endtask
+
+    // =======================================================================
+    // Frame lock against a drifting input
+    // =======================================================================
+
+    task watch_words(int frames, output longint low [3], output longint high [3],
+                               output real mean [3], input int mean_frames);
+      longint sum [3];
+      longint samples;
+      longint target;
+      longint mean_from;
+      for (int p = 0; p < 3; p++) begin
+        low[p] = 64'h7FFF_FFFF;
+        high[p] = 0;
+        sum[p] = 0;
+      end
+      samples = 0;
+      target = stream.frames_started + frames;
+      mean_from = stream.frames_started + frames - mean_frames;
+      while (stream.frames_started < target) begin
+        @(negedge vif.clk_core);
+        for (int p = 0; p < 3; p++) begin
+          if (longint'(vif.panel_freq_word[p]) < low[p])
+            low[p] = longint'(vif.panel_freq_word[p]);
+          if (longint'(vif.panel_freq_word[p]) > high[p])
+            high[p] = longint'(vif.panel_freq_word[p]);
+          if (stream.frames_started > mean_from)
+            sum[p] += longint'(vif.panel_freq_word[p]);
+        end
+        if (stream.frames_started > mean_from)
+          samples++;
+      end
+      for (int p = 0; p < 3; p++)
+        mean[p] = real'(sum[p]) / real'(samples);
+    endtask
+
+    task check_lock_phase(string label, int direction, longint low [3],
+                                    longint high [3], real mean [3]);
+      longint bound;
+      for (int p = 0; p < 3; p++) begin
+        bound = RATE_N / 1000;
+        $display("panel%0d %s: M from %06h to %06h, mean %0.1f, nominal %06h", p, label, low[p],
+                 high[p], mean[p], applied[p].rate_m);
+        if (low[p] < applied[p].rate_m - bound || high[p] > applied[p].rate_m + bound)
+          fail($sformatf("panel%0d %s: M left nominal +-0.1%%", p, label));
+        if (applied[p].rate_m == RATE_N) begin
+          if (direction < 0 && low[p] >= RATE_N)
+            fail($sformatf("panel%0d %s: full-rate panel never slowed for a slower input", p, label));
+        end
+        else if (direction > 0 && mean[p] <= real'(applied[p].rate_m))
+          fail($sformatf("panel%0d %s: mean M %0.1f not above nominal for a faster input", p,
+                         label, mean[p]));
+        else if (direction < 0 && mean[p] >= real'(applied[p].rate_m))
+          fail($sformatf("panel%0d %s: mean M %0.1f not below nominal for a slower input", p,
+                         label, mean[p]));
+      end
+    endtask
+
+    task test_lock();
+      longint low [3];
+      longint high [3];
+      real    mean [3];
+      load_case("lock");
+      set_monitor_delay();
+      boot();
+      apply_phase(0);
+      for (int p = 0; p < 3; p++)
+        panel_lock_required[p] = 1'b1;
+      start_stream(0, 32);
+      ready_mode = READY_STRICT;
+
+      // Input lines 100 ppm shorter
+      wait_frames(2);
+      for (int p = 0; p < 3; p++)
+        panels[p].pacer_start();
+      watch_words(5, low, high, mean, 2);
+      for (int p = 0; p < 3; p++)
+        panels[p].pacer_check("with lines 100 ppm shorter");
+      check_lock_phase("lines 100 ppm shorter", 1, low, high, mean);
+      check_all_status("lines 100 ppm shorter");
+
+      // Input lines 100 ppm longer, from the next frame on
+      @(negedge vif.clk_core);
+      stream.retime(longint'(case_stream(1, 0)), longint'(case_stream(1, 1)));
+      wait_frames(1);
+      for (int p = 0; p < 3; p++)
+        panels[p].pacer_start();
+      watch_words(6, low, high, mean, 2);
+      for (int p = 0; p < 3; p++)
+        panels[p].pacer_check("with lines 100 ppm longer");
+      check_lock_phase("lines 100 ppm longer", -1, low, high, mean);
+      check_all_status("lines 100 ppm longer");
+      stop_stream_at_frame_end();
+    endtask
+
+    // =======================================================================
+    // Register port
+    // =======================================================================
+
+    logic [31:0] shadow [1024];
+
+    function bit table_flag(int index, int flag);
+      return (register_table[index][95:64] & flag) != 0;
+    endfunction
+
+    function logic [31:0] table_reset(int index);
+      return register_table[index][63:32];
+    endfunction
+
+    function logic [31:0] table_mask(int index);
+      return register_table[index][31:0];
+    endfunction
+
+    // Expected response of a transfer, and the register file after it
+    function bit model_transfer(ahb_transfer_t t, output bit check_data,
+                                          output logic [31:0] data);
+      int index;
+      index = int'(t.address[11:2]);
+      check_data = 1'b0;
+      data = 0;
+      if (!t.select || t.trans[1] == 1'b0)
+        return 1'b0;
+      if (t.size != 3'd2 || t.address[1:0] != 0 || !table_flag(index, FLAG_MAPPED))
+        return 1'b1;
+      if (t.write) begin
+        if (table_flag(index, FLAG_RW) && !table_flag(index, FLAG_APPLY))
+          shadow[index] = t.wdata & table_mask(index);
+      end
+      else if (table_flag(index, FLAG_RW) && !table_flag(index, FLAG_APPLY)) begin
+        check_data = 1'b1;
+        data = shadow[index];
+      end
+      else if (!table_flag(index, FLAG_CORE) && !table_flag(index, FLAG_APPLY)) begin
+        check_data = 1'b1;
+        data = table_reset(index);
+      end
+      return 1'b0;
+    endfunction
+
+    task run_and_check(string label);
+      bit          error;
+      bit          check_data;
+      logic [31:0] data;
+      ahb.run();
+      foreach (ahb.transfers[j]) begin
+        error = model_transfer(ahb.transfers[j], check_data, data);
+        if (ahb.transfers[j].error != error)
+          fail($sformatf("%s: %s of 0x%03h size %0d trans %0d sel %0d answered %s", label,
+                         ahb.transfers[j].write ? "write" : "read", ahb.transfers[j].address,
+                         ahb.transfers[j].size, ahb.transfers[j].trans,
+                         ahb.transfers[j].select, ahb.transfers[j].error ? "ERROR" : "OKAY"));
+        if (check_data && ahb.transfers[j].rdata !== data)
+          fail($sformatf("%s: read of 0x%03h gave %08h, expected %08h", label,
+                         ahb.transfers[j].address, ahb.transfers[j].rdata, data));
+      end
+    endtask
+
+    function void shadow_reset();
+      for (int j = 0; j < 1024; j++)
+        shadow[j] = table_reset(j);
+    endfunction
+
+    task check_reset_values(string label);
+      logic [31:0] value;
+      bit          error;
+      for (int j = 0; j < 1024; j++) begin
+        ahb.read(12'(4 * j), value, error);
+        if (error != !table_flag(j, FLAG_MAPPED))
+          fail($sformatf("%s: read of 0x%03h answered %s", label, 4 * j, error ? "ERROR" : "OKAY"));
+        if (table_flag(j, FLAG_MAPPED) && value !== table_reset(j) && !table_flag(j, FLAG_APPLY))
+          fail($sformatf("%s: 0x%03h reads %08h, reset value %08h", label, 4 * j, value,
+                         table_reset(j)));
+      end
+    endtask
+
+    function logic [11:0] random_mapped_rw();
+      int index;
+      index = $urandom_range(1023);
+      while (!table_flag(index, FLAG_RW) || table_flag(index, FLAG_APPLY))
+        index = $urandom_range(1023);
+      return 12'(4 * index);
+    endfunction
+
+    task test_regs();
+      logic [31:0] value;
+      logic [31:0] status;
+      logic [11:0] address;
+      bit          error;
+      load_case("regs");
+      set_monitor_delay();
+      boot();
+      shadow_reset();
+
+      // Reset values and responses of the whole window
+      check_reset_values("after both resets");
+
+      // Each RW register: ones, zeros, random, each read in the next cycle
+      ahb.clear();
+      for (int j = 0; j < 1024; j++)
+        if (table_flag(j, FLAG_RW) && !table_flag(j, FLAG_APPLY)) begin
+          ahb.push(1'b1, 12'(4 * j), 32'hFFFF_FFFF);
+          ahb.push(1'b0, 12'(4 * j), 0);
+          ahb.push(1'b1, 12'(4 * j), 32'h0);
+          ahb.push(1'b0, 12'(4 * j), 0);
+          ahb.push(1'b1, 12'(4 * j), $urandom);
+          ahb.push(1'b0, 12'(4 * j), 0);
+        end
+      run_and_check("read after write");
+
+      // Writes to RO registers are ignored
+      ahb.clear();
+      for (int j = 0; j < 1024; j++)
+        if (table_flag(j, FLAG_MAPPED) && !table_flag(j, FLAG_RW)) begin
+          ahb.push(1'b1, 12'(4 * j), $urandom);
+          ahb.push(1'b0, 12'(4 * j), 0);
+        end
+      run_and_check("write of RO registers");
+
+      // Unmapped addresses, other sizes and unaligned addresses
+      ahb.clear();
+      for (int j = 0; j < 1024; j++)
+        if (!table_flag(j, FLAG_MAPPED))
+          ahb.push(1'b1, 12'(4 * j), $urandom);
+      for (int j = 0; j < 1024; j++)
+        if (table_flag(j, FLAG_RW) && !table_flag(j, FLAG_APPLY)) begin
+          ahb.push(1'b1, 12'(4 * j), $urandom, 3'($urandom_range(1)));
+          ahb.push(1'b1, 12'(4 * j), $urandom, 3'($urandom_range(7, 3)));
+          ahb.push(1'b1, 12'(4 * j + $urandom_range(3, 1)), $urandom);
+          ahb.push(1'b0, 12'(4 * j + $urandom_range(3, 1)), 0);
+          ahb.push(1'b0, 12'(4 * j), 0, 3'($urandom_range(1)));
+        end
+      run_and_check("error responses");
+      ahb.clear();
+      for (int j = 0; j < 1024; j++)
+        if (table_flag(j, FLAG_MAPPED))
+          ahb.push(1'b0, 12'(4 * j), 0);
+      run_and_check("registers after error responses");
+
+      // IDLE, BUSY and unselected transfers take no action
+      ahb.clear();
+      for (int k = 0; k < 64; k++) begin
+        address = random_mapped_rw();
+        ahb.push(1'b1, address, $urandom, 3'd2, 2'($urandom_range(1)));
+        ahb.push(1'b1, address, $urandom, 3'd2, 2'b10, 1'b0);
+        ahb.push(1'b0, address, 0);
+      end
+      run_and_check("IDLE, BUSY and HSEL low");
+
+      // Random pipelined traffic against the model
+      ahb.clear();
+      for (int k = 0; k < 600; k++) begin
+        int kind;
+        kind = $urandom_range(9);
+        case (kind)
+          0, 1, 2: ahb.push(1'b1, random_mapped_rw(), $urandom);
+          3, 4, 5: ahb.push(1'b0, random_mapped_rw(), 0);
+          6: ahb.push(1'b0, 12'($urandom), 0);
+          7: ahb.push(1'($urandom), 12'($urandom), $urandom, 3'($urandom), 2'($urandom));
+          default: begin
+            address = random_mapped_rw();
+            ahb.push(1'b1, address, $urandom);
+            ahb.push(1'b0, address, 0);
+          end
+        endcase
+        if (ahb.transfers[ahb.transfers.size() - 1].address == REG_APPLY &&
+            ahb.transfers[ahb.transfers.size() - 1].write)
+          ahb.transfers[ahb.transfers.size() - 1].wdata[0] = 1'b0;
+      end
+      run_and_check("random traffic");
+
+      // Transfers while HRESETn is low are not accepted; the first transfer
+      // after its release is served
+      test_bus_reset_access("register run");
+
+      // Register port keeps serving while the core is in reset
+      wait_ns(0.3 + $urandom_range(7));
+      core_reset_begins();
+      check_apply_in_core_reset("rst_core_n before any apply");
+      wait_ns(40 + $urandom_range(20));
+      read_register(REG_ID, value);
+      if (value != ID_VALUE)
+        fail($sformatf("ID reads %08h while rst_core_n is low", value));
+      address = random_mapped_rw();
+      ahb.clear();
+      ahb.push(1'b1, address, $urandom);
+      ahb.push(1'b0, address, 0);
+      run_and_check("access while rst_core_n is low");
+      repeat (20) @(posedge vif.HCLK);
+      read_register(REG_STATUS, status);
+      if (status[0])
+        fail("STATUS shows the core active while rst_core_n is low");
+      release_core();
+      core_reload(1'b0);
+
+      // APPLY: in flight right after the write, held copy valid once done
+      for (int p = 0; p < 3; p++) begin
+        write_panel(p, '{default: 0});
+        for (int j = 0; j < 11; j++)
+          shadow[(12'h100 + 64 * p + 4 * j) >> 2] = 0;
+      end
+      ahb.clear();
+      ahb.push(1'b1, REG_APPLY, 32'h0);
+      ahb.push(1'b0, REG_APPLY, 0);
+      ahb.run();
+      if (ahb.transfers[1].rdata[1:0] != 0)
+        fail($sformatf("APPLY reads %08h after a write of 0", ahb.transfers[1].rdata));
+      ahb.clear();
+      ahb.push(1'b1, REG_APPLY, 32'h1);
+      ahb.push(1'b0, REG_APPLY, 0);
+      ahb.run();
+      if (!ahb.transfers[1].rdata[0])
+        fail($sformatf("APPLY reads %08h in the cycle after an apply", ahb.transfers[1].rdata));
+      held_valid = 1'b1;
+      value = 32'h3;
+      for (int k = 0; k < 100 && value[1:0] != 0; k++)
+        read_register(REG_APPLY, value);
+      if (value != 32'h4)
+        fail($sformatf("APPLY reads %08h after the apply, expected 00000004", value));
+      expect_settings(staged, vif.cycle, vif.cycle, 1'b0);
+
+      // Held copy survives HRESETn alone, not both resets
+      pulse_resets(1'b0, 1'b1, 40.0 + $urandom_range(10));
+      read_register(REG_APPLY, value);
+      if (value != 32'h4)
+        fail($sformatf("APPLY reads %08h after HRESETn alone, expected 00000004", value));
+      pulse_resets(1'b1, 1'b1, 40.0 + $urandom_range(10));
+      shadow_reset();
+      core_reload(1'b0);
+      read_register(REG_APPLY, value);
+      if (value != 32'h0)
+        fail($sformatf("APPLY reads %08h after both resets", value));
+
+      // Core fields with a running core: FREQ_WORD and counters follow the
+      // panels, and writes to them are ignored
+      apply_phase(0);
+      start_stream(0, 32);
+      wait_frames(3);
+      wait_mid_frame(2);
+      check_all_status("register run");
+      for (int p = 0; p < 3; p++)
+        ahb.write_ok(panel_register(p, REG_FREQ_WORD), $urandom);
+      for (int p = 0; p < 3; p++)
+        ahb.write_ok(panel_register(p, REG_ERRORS), 32'h0);
+      check_all_status("after writes to RO registers");
+      read_register(REG_STATUS, status);
+      if (!status[0] || status[9:8] != 0)
+        fail($sformatf("STATUS reads %08h with a running core", status));
+      stop_stream_at_frame_end();
+    endtask
+
+    // HRESETn alone during transfers, then an access in its first cycle after
+    task test_bus_reset_access(string label);
+      logic [11:0] address;
+      logic [31:0] value;
+
+      // Transfers during the reset are answered OKAY at once and do nothing
+      address = random_mapped_rw();
+      ahb.write_ok(address, 32'h5A5A_5A5A);
+      fork
+        begin
+          ahb.clear();
+          for (int k = 0; k < 12; k++) begin
+            ahb.push(1'b1, address, $urandom);
+            ahb.push(1'b0, REG_ID, 0);
+          end
+          ahb.run();
+        end
+        begin
+          repeat (3) @(posedge vif.HCLK);
+          wait_ns($urandom_range(9) + 0.5);
+          vif.HRESETn = 1'b0;
+          wait_ns(40.0 + $urandom_range(10));
+        end
+      join
+      foreach (ahb.transfers[k])
+        if (ahb.transfers[k].in_reset && (ahb.transfers[k].error || ahb.transfers[k].waits))
+          fail($sformatf("%s: transfer during HRESETn not answered OKAY at once", label));
+
+      // Release on an HCLK edge with a write, a read and a read of ID in the
+      // address phases of the first cycles after it
+      @(posedge vif.HCLK);
+      #0.2;
+      vif.HRESETn = 1'b1;
+      for (int p = 0; p < 3; p++)
+        staged[p] = '{default: 0};
+      shadow_reset();
+      ahb.clear();
+      ahb.push(1'b0, address, 0);
+      ahb.push(1'b1, address, 32'hA5A5_A5A5);
+      ahb.push(1'b0, address, 0);
+      ahb.push(1'b0, REG_ID, 0);
+      ahb.run(1'b1);
+      if (ahb.transfers[0].rdata != 0)
+        fail($sformatf("%s: 0x%03h reads %08h in the first cycle after HRESETn", label, address,
+                       ahb.transfers[0].rdata));
+      if (ahb.transfers[2].rdata != (32'hA5A5_A5A5 & table_mask(int'(address[11:2]))))
+        fail($sformatf("%s: write in the first cycles after HRESETn lost (%08h)", label,
+                       ahb.transfers[2].rdata));
+      if (ahb.transfers[3].rdata != ID_VALUE)
+        fail($sformatf("%s: ID reads %08h after HRESETn", label, ahb.transfers[3].rdata));
+      foreach (ahb.transfers[k])
+        if (ahb.transfers[k].error)
+          fail($sformatf("%s: ERROR in the first cycles after HRESETn", label));
+      ahb.write_ok(address, 32'h0);
+      shadow[address[11:2]] = 0;
+    endtask
+
+    // =======================================================================
+    // Resets in traffic
+    // =======================================================================
+
+    task check_rw_cleared(string label);
+      logic [31:0] value;
+      for (int p = 0; p < 3; p++)
+        for (int j = 0; j < 11; j++) begin
+          read_register(panel_register(p, 12'(4 * j)), value);
+          if (value != 0)
+            fail($sformatf("%s: panel %0d register 0x%02h reads %08h", label, p, 4 * j, value));
+        end
+    endtask
+
+    task core_reset_in_traffic(string label);
+      logic [31:0] value;
+      logic [31:0] errors;
+      logic [11:0] address;
+
+      // Mid-line, so that a word is offered in the first cycle after release
+      while (!(stream.sending && stream.word > 4 && stream.word < 60))
+        @(posedge vif.clk_core);
+      wait_ns($urandom_range(7) + 0.3);
+      core_reset_begins();
+      check_apply_in_core_reset(label);
+      read_register(REG_ID, value);
+      if (value != ID_VALUE)
+        fail($sformatf("%s: ID reads %08h while rst_core_n is low", label, value));
+      address = panel_register(1, 12'h24);
+      ahb.write_ok(address, 32'h0012_3456);
+      read_register(address, value);
+      if (value != 32'h0012_3456)
+        fail($sformatf("%s: RATE reads %08h while rst_core_n is low", label, value));
+      ahb.write_ok(address, 32'(staged[1].rate_m));
+      #40;
+      release_core();
+      wait_cycles(2);
+      if (!vif.in_valid)
+        fail($sformatf("%s: no word offered after rst_core_n", label));
+      core_reload(held_valid);
+      for (int p = 0; p < 3; p++) begin
+        read_register(panel_register(p, REG_ERRORS), errors);
+        if (errors != 0 && panel_class[p] != CLASS_UNDERFLOW)
+          fail($sformatf("%s: panel %0d ERRORS %08h after rst_core_n", label, p, errors));
+      end
+    endtask
+
+    task test_resets();
+      load_case("resets");
+      set_monitor_delay();
+      boot();
+
+      // No apply yet: rst_core_n alone leaves every panel disabled
+      for (int p = 0; p < 3; p++)
+        write_panel(p, case_config(0, p));
+      pulse_resets(1'b1, 1'b0, 40.0 + $urandom_range(10), 1'b1);
+      core_reload(1'b0);
+      wait_cycles(600);
+
+      // One apply, traffic, HRESETn alone: the core runs on
+      apply_phase(0);
+      start_stream(0, 32);
+      wait_frames(3);
+      wait_mid_frame(2);
+      test_bus_reset_access("HRESETn after one apply");
+      check_rw_cleared("HRESETn after one apply");
+      wait_frames(1);
+      check_all_status("after HRESETn alone");
+
+      // rst_core_n alone: the core reloads the held copy
+      core_reset_in_traffic("rst_core_n after HRESETn");
+      wait_frames(3);
+      wait_mid_frame(3);
+      check_all_status("after rst_core_n alone");
+
+      // A second apply, then both single resets again
+      apply_phase(1);
+      wait_frames(2);
+      wait_mid_frame(1);
+      test_bus_reset_access("HRESETn after two applies");
+      check_rw_cleared("HRESETn after two applies");
+      core_reset_in_traffic("rst_core_n after two applies");
+      wait_frames(3);
+      wait_mid_frame(3);
+      check_all_status("after rst_core_n, second set");
+
+      // Both together: everything returns to reset
+      pulse_resets(1'b1, 1'b1, 40.0 + $urandom_range(10));
+      core_reload(1'b0);
+      wait_cycles(16);
+      check_rw_cleared("both resets");
+      wait_frames(1);
+      stop_stream_at_frame_end();
+    endtask
+
+    // =======================================================================
+    // Resets at minimum length in each cycle of an apply
+    // =======================================================================
+
+    function panel_config_t with_tag(panel_config_t c, int tag);
+      c.rate_m = longint'(32'h0020_0000 + 32'(tag) * 32'h0004_0000);
+      c.crop_x = c.crop_x + tag;
+      c.kp_shift = 0;
+      c.ki_shift = 0;
+      return c;
+    endfunction
+
+    // Tag of the settings the core holds, from the words on the ports
+    function int core_tag(int p);
+      longint word;
+      word = longint'(vif.panel_freq_word[p]);
+      for (int tag = 0; tag < 48; tag++)
+        if (word > longint'(32'h0020_0000 + 32'(tag) * 32'h0004_0000) - 64'h2_0000 &&
+            word < longint'(32'h0020_0000 + 32'(tag) * 32'h0004_0000) + 64'h2_0000)
+          return tag;
+      return (word == 0) ? -1 : -2;
+    endfunction
+
+    task stage_tags(int base_phase, int tags [3]);
+      for (int p = 0; p < 3; p++)
+        write_panel(p, with_tag(case_config(base_phase, p), tags[p]));
+    endtask
+
+    task settle_and_tags(output int tags [3]);
+      logic [31:0] value;
+      value = 32'h3;
+      for (int k = 0; k < 100 && value[1:0] != 0; k++)
+        read_register(REG_APPLY, value);
+      if (value[1:0] != 0)
+        fail($sformatf("apply stuck after a reset: APPLY reads %08h", value));
+      wait_cycles(40);
+      for (int p = 0; p < 3; p++)
+        tags[p] = core_tag(p);
+    endtask
+
+    task test_reset_sweep();
+      int          old_tags [3];
+      int          new_tags [3];
+      int          seen [3];
+      int          fresh [3];
+      logic [31:0] value;
+      real         hold;
+      bit          error;
+      load_case("reset_sweep");
+      set_monitor_delay();
+      boot();
+      for (int p = 0; p < 3; p++)
+        panel_scoreboard[p] = 1'b0;
+      start_stream(0, 32);
+
+      for (int kind = 0; kind < 3; kind++)
+        for (int k = 0; k < 18; k++) begin
+          // Random start state: settings X applied, settings Y staged
+          for (int p = 0; p < 3; p++) begin
+            old_tags[p] = $urandom_range(7) * 3 + p;
+            new_tags[p] = (old_tags[p] + 3 * $urandom_range(7, 1)) % 24 + 24;
+          end
+          stage_tags($urandom_range(1), old_tags);
+          release_expectations();
+          ahb.write_ok(REG_APPLY, 32'h1);
+          settle_and_tags(seen);
+          if (seen != old_tags)
+            fail($sformatf("sweep: settings X (%0d %0d %0d) not taken (%0d %0d %0d)",
+                           old_tags[0], old_tags[1], old_tags[2], seen[0], seen[1], seen[2]));
+          wait_cycles($urandom_range(300));
+          stage_tags($urandom_range(1), new_tags);
+
+          // Reset k HCLK cycles and a random fraction after the address
+          // phase of the apply write
+          hold = 40.0 + $urandom_range(999) / 1000.0;
+          fork
+            ahb.write(REG_APPLY, 32'h1, error);
+            begin
+              @(posedge vif.HCLK);
+              repeat (k) @(posedge vif.HCLK);
+              wait_ps($urandom_range(9980));
+              pulse_resets(kind != 1, kind != 2, hold);
+            end
+          join
+          if (kind != 1)
+            core_reload(kind == 2, 1'b0);
+          settle_and_tags(seen);
+          read_register(REG_APPLY, value);
+          case (kind)
+            0: begin
+              if (value != 0)
+                fail($sformatf("sweep both, cycle %0d: APPLY reads %08h", k, value));
+              if (seen[0] != -1 || seen[1] != -1 || seen[2] != -1)
+                fail($sformatf("sweep both, cycle %0d: core still holds settings (%0d %0d %0d)", k,
+                               seen[0], seen[1], seen[2]));
+              for (int p = 0; p < 3; p++)
+                if (vif.panel_valid[p])
+                  fail($sformatf("sweep both, cycle %0d: panel%0d still running", k, p));
+            end
+            1: begin
+              // The write completes at the end of its data phase, in the
+              // second HCLK cycle; an apply written before the reset completes
+              if (value != 32'h4)
+                fail($sformatf("sweep HRESETn, cycle %0d: APPLY reads %08h", k, value));
+              if (k == 0 && seen != old_tags)
+                fail($sformatf("sweep HRESETn, cycle %0d: core holds %0d %0d %0d, not X", k,
+                               seen[0], seen[1], seen[2]));
+              if (k == 1 && seen != old_tags && seen != new_tags)
+                fail($sformatf("sweep HRESETn, cycle %0d: core holds %0d %0d %0d, neither X nor Y",
+                               k, seen[0], seen[1], seen[2]));
+              if (k >= 2 && seen != new_tags)
+                fail($sformatf("sweep HRESETn, cycle %0d: apply written before the reset lost, core holds %0d %0d %0d",
+                               k, seen[0], seen[1], seen[2]));
+            end
+            default: begin
+              if (value != 32'h4)
+                fail($sformatf("sweep rst_core_n, cycle %0d: APPLY reads %08h", k, value));
+              if (seen != new_tags)
+                fail($sformatf("sweep rst_core_n, cycle %0d: core holds %0d %0d %0d, not Y", k,
+                               seen[0], seen[1], seen[2]));
+            end
+          endcase
+          if (kind != 2)
+            check_rw_cleared_quick(kind, k);
+
+          // The handshake still works
+          for (int p = 0; p < 3; p++)
+            fresh[p] = 47 - 3 * $urandom_range(7) - p;
+          stage_tags($urandom_range(1), fresh);
+          release_expectations();
+          ahb.write_ok(REG_APPLY, 32'h1);
+          settle_and_tags(seen);
+          if (seen != fresh)
+            fail($sformatf("sweep %0d, cycle %0d: apply after the reset not taken (%0d %0d %0d)",
+                           kind, k, seen[0], seen[1], seen[2]));
+        end
+      apply_at_handover();
+      waiting_through_bus_reset();
+      stop_stream_at_frame_end();
+    endtask
+
+    // Two applies, the second waiting, then HRESETn alone in each cycle of
+    // the handover that follows: both were written, so the core ends with
+    // the second set
+    task waiting_through_bus_reset();
+      int            first_tags [3];
+      int            second_tags [3];
+      int            seen [3];
+      config_words_t words;
+      for (int k = 0; k < 16; k++) begin
+        for (int p = 0; p < 3; p++) begin
+          first_tags[p] = 3 * $urandom_range(7) + p;
+          second_tags[p] = (first_tags[p] + 3 * $urandom_range(7, 1)) % 24 + 24;
+        end
+        stage_tags(0, first_tags);
+        ahb.clear();
+        ahb.push(1'b1, REG_APPLY, 32'h1);
+        for (int p = 0; p < 3; p++) begin
+          words = encode_config(with_tag(case_config(0, p), second_tags[p]));
+          ahb.push(1'b1, panel_register(p, 12'h04), words[1]);
+          ahb.push(1'b1, panel_register(p, 12'h24), words[9]);
+        end
+        ahb.push(1'b1, REG_APPLY, 32'h1);
+        fork
+          ahb.run();
+          begin
+            @(posedge vif.HCLK);
+            repeat (9 + k) @(posedge vif.HCLK);
+            wait_ps($urandom_range(9980));
+            pulse_resets(1'b0, 1'b1, 40.0 + $urandom_range(999) / 1000.0);
+          end
+        join
+        settle_and_tags(seen);
+        if (seen != second_tags)
+          fail($sformatf("HRESETn %0d cycles after a waiting apply: core holds %0d %0d %0d, expected %0d %0d %0d",
+                         k, seen[0], seen[1], seen[2], second_tags[0], second_tags[1],
+                         second_tags[2]));
+        check_rw_cleared_quick(1, k);
+      end
+    endtask
+
+    function void release_expectations();
+      for (int p = 0; p < 3; p++) begin
+        panel_expect_disabled[p] = 1'b0;
+        panel_word_check[p] = 1'b0;
+        panel_zero_change_ok[p] = 1'b1;
+      end
+    endfunction
+
+    // An apply whose write ends in each HCLK cycle around the one in which
+    // the previous apply completes: the core must end with the second set
+    task apply_at_handover();
+      int first_tags [3];
+      int second_tags [3];
+      int seen [3];
+      int duration;
+      int lowest;
+      config_words_t words;
+
+      // Length of an apply, from back-to-back reads of APPLY after its write
+      for (int p = 0; p < 3; p++)
+        first_tags[p] = 3 * $urandom_range(7) + p;
+      stage_tags(0, first_tags);
+      ahb.clear();
+      ahb.push(1'b1, REG_APPLY, 32'h1);
+      for (int j = 0; j < 96; j++)
+        ahb.push(1'b0, REG_APPLY, 0);
+      ahb.run();
+      duration = -1;
+      for (int j = 1; j <= 96; j++)
+        if (duration < 0 && !ahb.transfers[j].rdata[0])
+          duration = j;
+        else if (duration >= 0 && ahb.transfers[j].rdata[0])
+          fail($sformatf("APPLY[0] reads 1 again %0d cycles after the write", j));
+      if (!ahb.transfers[1].rdata[0])
+        fail("APPLY[0] reads 0 in the cycle after the APPLY write");
+      if (duration < 0) begin
+        fail("apply not complete 96 HCLK cycles after its write");
+        return;
+      end
+      $display("apply completes %0d HCLK cycles after its write", duration);
+      lowest = (duration - 3 > 7) ? duration - 3 : 7;
+      if (lowest > duration)
+        fail($sformatf("apply completes after %0d cycles, too soon to stage a second one", duration));
+
+      for (int gap = lowest; gap <= duration + 3; gap++) begin
+        for (int p = 0; p < 3; p++) begin
+          first_tags[p] = 3 * $urandom_range(7) + p;
+          second_tags[p] = (first_tags[p] + 3 * $urandom_range(7, 1)) % 24 + 24;
+        end
+        stage_tags(0, first_tags);
+        ahb.clear();
+        ahb.push(1'b1, REG_APPLY, 32'h1);
+        for (int p = 0; p < 3; p++) begin
+          words = encode_config(with_tag(case_config(0, p), second_tags[p]));
+          ahb.push(1'b1, panel_register(p, 12'h04), words[1]);
+          ahb.push(1'b1, panel_register(p, 12'h24), words[9]);
+        end
+        while (ahb.transfers.size() < gap)
+          ahb.push(1'b0, REG_ID, 0, 3'd2, 2'b00);
+        ahb.push(1'b1, REG_APPLY, 32'h1);
+        ahb.run();
+        for (int p = 0; p < 3; p++)
+          staged[p] = with_tag(case_config(0, p), second_tags[p]);
+        settle_and_tags(seen);
+        if (seen != second_tags)
+          fail($sformatf("apply written %0d HCLK cycles after another: core holds %0d %0d %0d, expected %0d %0d %0d",
+                         gap, seen[0], seen[1], seen[2], second_tags[0], second_tags[1],
+                         second_tags[2]));
+      end
+    endtask
+
+    task check_rw_cleared_quick(int kind, int k);
+      logic [31:0] value;
+      for (int p = 0; p < 3; p++) begin
+        read_register(panel_register(p, 12'h24), value);
+        if (value != 0)
+          fail($sformatf("sweep %0d, cycle %0d: RATE of panel %0d reads %08h after HRESETn", kind,
+                         k, p, value));
+      end
+    endtask
+
+    // =======================================================================
+    // Applies in flight and changes in mid-frame
+    // =======================================================================
+
+    task test_apply();
+      panel_config_t next [3];
+      panel_config_t many [3];
+      int            classes [3];
+      logic [31:0]   value;
+      longint        done;
+      longint        from;
+      load_case("apply");
+      set_monitor_delay();
+      boot();
+      apply_phase(0);
+      for (int p = 0; p < 3; p++)
+        panel_lock_required[p] = 1'b1;
+      start_stream(0, 32);
+      ready_mode = READY_STRICT;
+      wait_frames(2);
+
+      // An apply written while one is in flight, then more register writes:
+      // the core ends with the second set
+      wait_mid_frame(2);
+      for (int p = 0; p < 3; p++) begin
+        next[p] = case_config(1, p);
+        many[p] = case_config(2, p);
+        classes[p] = CLASS_LEGAL;
+      end
+      begin_apply(next);
+      from = vif.cycle;
+      ahb.clear();
+      ahb.push(1'b1, panel_register(0, 12'h04), 32'(case_config(3, 0).crop_x));
+      ahb.push(1'b1, REG_APPLY, 32'h1);
+      ahb.push(1'b1, panel_register(0, 12'h04), 32'(next[0].crop_x));
+      ahb.push(1'b1, REG_APPLY, 32'h1);
+      for (int j = 0; j < 4; j++)
+        ahb.push(1'b0, REG_APPLY, 0);
+      ahb.run();
+
+      // The first apply is still in flight for several cycles, so the
+      // waiting bit must show in one of the four reads that follow
+      value = 0;
+      for (int j = 4; j < 8; j++)
+        value |= ahb.transfers[j].rdata;
+      $display("APPLY after an apply written during one in flight: %08h %08h %08h %08h",
+               ahb.transfers[4].rdata, ahb.transfers[5].rdata, ahb.transfers[6].rdata,
+               ahb.transfers[7].rdata);
+      if (!ahb.transfers[4].rdata[0] || !value[1])
+        fail($sformatf("APPLY reads %08h %08h %08h %08h after an apply written during one in flight",
+                       ahb.transfers[4].rdata, ahb.transfers[5].rdata, ahb.transfers[6].rdata,
+                       ahb.transfers[7].rdata));
+      for (int p = 0; p < 3; p++)
+        write_panel(p, many[p]);
+      settle_apply(done);
+      expect_settings(next, from, done, 1'b0);
+      wait_frames(3);
+      wait_mid_frame(2);
+      check_all_status("second of two applies");
+
+      // A third apply replaces the waiting copy
+      many[0].crop_x += 24;
+      begin_apply(many);
+      from = vif.cycle;
+      many[0].crop_x -= 24;
+      ahb.clear();
+      ahb.push(1'b1, REG_APPLY, 32'h1);
+      ahb.push(1'b1, panel_register(0, 12'h04), 32'(many[0].crop_x + 12));
+      ahb.push(1'b1, REG_APPLY, 32'h1);
+      ahb.push(1'b1, panel_register(0, 12'h04), 32'(many[0].crop_x + 24));
+      ahb.push(1'b1, REG_APPLY, 32'h1);
+      ahb.push(1'b1, panel_register(0, 12'h04), 32'(many[0].crop_x + 400));
+      ahb.run();
+      settle_apply(done);
+      many[0].crop_x += 24;
+      staged = many;
+      staged[0].crop_x += 376;
+      expect_settings(many, from, done, 1'b0);
+      wait_frames(3);
+      wait_mid_frame(2);
+      check_all_status("last of three applies");
+
+      // Changes in mid-frame, with and without a jam
+      apply_phase(0);
+      wait_frames(2);
+      wait_mid_frame(3);
+      apply_phase(4);
+      wait_frames(3);
+      wait_mid_frame(2);
+      check_all_status("mid-frame change");
+
+      // Panel 0 underflows, is disabled, then enabled: its counters clear.
+      // Its pixel 0 is due 46 cycles after the start of its input line and
+      // arrives in word 100, so every line underflows.
+      next = applied;
+      next[0].line_offset = 0;
+      next[0].phase = PHASE_MIN;
+      next[0].crop_x = 400;
+      classes = '{CLASS_UNDERFLOW, CLASS_LEGAL, CLASS_LEGAL};
+      panel_lock_required[0] = 1'b0;
+      ready_mode = READY_FREE;
+      apply_settings(next, classes);
+      wait_frames(2);
+      wait_mid_frame(3);
+      check_status(0, "underflowing");
+      apply_phase(5);
+      wait_frames(2);
+      check_status(1, "beside a disabled panel");
+      apply_phase(4);
+      panel_lock_required[0] = 1'b1;
+      repeat (20) @(posedge vif.HCLK);
+      read_register(panel_register(0, REG_ERRORS), value);
+      if (value != 0)
+        fail($sformatf("panel0 ERRORS %08h after it was enabled again", value));
+      wait_frames(3);
+      wait_mid_frame(2);
+      check_all_status("enabled again");
+      stop_stream_at_frame_end();
+    endtask
+
+    // =======================================================================
+    // Memory BIST
+    // =======================================================================
+
+    task test_bist();
+      logic [31:0] value;
+      longint      started;
+      longint      recovered [3];
+      load_case("bist");
+      set_monitor_delay();
+      boot();
+      apply_phase(0);
+      start_stream(0, 32);
+      wait_frames(2);
+      wait_mid_frame(2);
+
+      // Raised in mid-traffic
+      for (int p = 0; p < 3; p++) begin
+        panels[p].post(vif.cycle, EVENT_SUSPEND, applied[p]);
+        panel_zero_change_ok[p] = 1'b1;
+      end
+      wait_ns($urandom_range(8) + 0.2);
+      vif.bist_enable = 1'b1;
+      started = vif.cycle;
+      wait_cycles(5);
+      bist_quiet = 1'b1;
+      for (int p = 0; p < 3; p++) begin
+        panel_word_expected[p] = applied[p].rate_m;
+        panel_word_check[p] = 1'b1;
+      end
+      while (!vif.bist_done && vif.cycle < started + 60000) begin
+        @(negedge vif.clk_core);
+        if (vif.bist_fail && !vif.bist_done)
+          fail("bist_fail before bist_done");
+      end
+      $display("BIST took %0d core cycles", vif.cycle - started);
+      if (!vif.bist_done)
+        fail("bist_done never rose");
+      if (vif.cycle - started < 10 * 512)
+        fail($sformatf("BIST done after %0d cycles, shorter than March C- on 512 words",
+                       vif.cycle - started));
+      if (vif.bist_fail)
+        fail("bist_fail with fault-free macros");
+      repeat (20) @(posedge vif.HCLK);
+      read_register(REG_STATUS, value);
+      if (value[9:8] != 2'b01)
+        fail($sformatf("STATUS reads %08h after BIST", value));
+      read_register(REG_BIST, value);
+      if (value[17:16] != 2'b01 || value[11:0] != 0)
+        fail($sformatf("BIST reads %08h after a passing test", value));
+      repeat (50) begin
+        @(negedge vif.clk_core);
+        if (!vif.bist_done || vif.bist_fail)
+          fail("bist_done or bist_fail changed while bist_enable is high");
+      end
+
+      // Released: outputs return to 0 and the result stays in the register
+      vif.bist_enable = 1'b0;
+      bist_quiet = 1'b0;
+      for (int p = 0; p < 3; p++)
+        panel_word_check[p] = 1'b0;
+      wait_cycles(10);
+      if (vif.bist_done || vif.bist_fail)
+        fail("bist_done or bist_fail still high after bist_enable fell");
+      repeat (20) @(posedge vif.HCLK);
+      read_register(REG_BIST, value);
+      if (value[17:16] != 2'b01 || value[11:0] != 0)
+        fail($sformatf("BIST reads %08h after bist_enable fell", value));
+      read_register(REG_STATUS, value);
+      if (value[9:8] != 2'b00)
+        fail($sformatf("STATUS reads %08h after bist_enable fell", value));
+
+      // Panels recover within a few frames; the underflows of the frames
+      // whose lines were lost stay counted
+      wait_frames(3);
+      for (int p = 0; p < 3; p++) begin
+        panels[p].post(vif.cycle, EVENT_RESYNC, applied[p]);
+        panel_zero_change_ok[p] = 1'b0;
+        panel_class[p] = CLASS_ANY;
+      end
+      wait_frames(1);
+      wait_cycles(int'(monitor_delay));
+      for (int p = 0; p < 3; p++)
+        recovered[p] = panels[p].underflows_at(vif.cycle);
+      wait_frames(2);
+      wait_mid_frame(3);
+      for (int p = 0; p < 3; p++) begin
+        if (panels[p].syncs < 2)
+          fail($sformatf("panel%0d not synchronized again after BIST", p));
+        if (panels[p].underflows_at(vif.cycle) != recovered[p])
+          fail($sformatf("panel%0d underflows two frames after its recovery", p));
+      end
+      check_all_status("after BIST");
+
+      // rst_core_n clears the result
+      core_reset_in_traffic("rst_core_n after BIST");
+      repeat (20) @(posedge vif.HCLK);
+      read_register(REG_BIST, value);
+      if (value != 0)
+        fail($sformatf("BIST reads %08h after rst_core_n", value));
+      for (int p = 0; p < 3; p++) begin
+        panel_zero_change_ok[p] = 1'b0;
+        panel_class[p] = case_class(0, p);
+      end
+      wait_frames(2);
+      wait_mid_frame(3);
+      check_all_status("after rst_core_n");
+      stop_stream_at_frame_end();
+    endtask
+
+    // =======================================================================
+    // Run selection
+    // =======================================================================
+
+    task finish_bench();
+      wait_cycles(int'(monitor_delay) + 8);
+      monitor_delay = 0;
+      wait_cycles(2);
+      report_request = 1'b1;
+      wait_cycles(2);
+      if (error_count == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL %0d errors", error_count);
+      $finish;
+    endtask
+
+    task run_test(string test);
+      fork
+        stream.run();
+        panels[0].run();
+        panels[1].run();
+        panels[2].run();
+      join_none
+      case (test)
+        "virus":       test_virus();
+        "crop":        test_crop();
+        "crop_edge":   test_crop_edge();
+        "conflict":    test_conflict();
+        "window":      test_window();
+        "beyond":      test_beyond();
+        "lock":        test_lock();
+        "regs":        test_regs();
+        "resets":      test_resets();
+        "reset_sweep": test_reset_sweep();
+        "apply":       test_apply();
+        "bist":        test_bist();
+        default:       fail($sformatf("unknown test %s", test));
+      endcase
+      finish_bench();
+    endtask
+
+  endclass
+
+endpackage
