@@ -11,7 +11,13 @@ design work, by working concrete cases through it and recomputing its
 budgets. Only faults that could be shown with a failing case were reported.
 Each was fixed in the plan, and the Pilotfish-SPL specification holds the
 result. No requirement was eased. The revised plan was reviewed again in the
-same way, and that round found five more cases.
+same way, and that round found five more cases. The changes made to the plan
+while the interface and the specification were written got the same review,
+which found ten cases.
+
+The runs named below are the testbench runs (``+test=NAME``), the Murphi
+models ``slot_messages`` and ``write_pipeline`` (``make model``), and the
+project's own scripts.
 
 1. First review
 ===============
@@ -22,43 +28,43 @@ that cover them, are listed below.
 ====  ============================================  =========  ============================================  ==================================
 ID    Failing case                                  Severity   Fix                                           Covered by
 ====  ============================================  =========  ============================================  ==================================
-R1    A crop at ``crop_y`` = 600 with offset 1 was  High       One lock point. Active line n starts phase    Slot message model. ``test=lock``
-      jammed to input line 1 while its data                    cycles after input line ``crop_y`` +          with ``crop_y`` = 600.
-      arrived at line 600, and a raster with                   ``line_offset`` + n. The raster is jammed to  ``test=midframe`` with a mid-frame
-      active lines from line 25 and ``crop_y`` = 0             it at enable and at each apply that changes   apply of ``crop_y``.
-      sat 25 lines behind its slots. Every line                crop, offset, phase or vertical timing. The
-      underflowed or overran and the phase error               detector compares active line starts only,
+R1    A crop at ``crop_y`` = 600 with offset 1 was  High       One lock point. Active line n starts phase    ``slot_messages`` with ``crop_y``
+      jammed to input line 1 while its data                    cycles after input line ``crop_y`` +          different from ``v_active_start``.
+      arrived at line 600, and a raster with                   ``line_offset`` + n. The raster is jammed to  ``test=lock`` (``crop_y`` 1 against
+      active lines from line 25 and ``crop_y`` = 0             it at enable and at each apply that changes   ``v_active_start`` 2). ``test=crop``
+      sat 25 lines behind its slots. Every line                crop, offset, phase or vertical timing. The   and ``test=apply`` with mid-frame
+      underflowed or overran and the phase error               detector compares active line starts only,    applies that change ``crop_y``.
       reached hundreds of lines. A mid-run apply               and a quarter-line error re-jams at the next
       of ``crop_y`` did the same.                              frame.
-R2    With offset 2, or offset 1 and a panel about  High       A write may only follow behind the read       Slot pipeline model.
-      635 cycles late, writes of line n + 2 were               address, and one that would overtake it       ``test=window`` inside and beyond
-      held behind the reads of line n at one word              drops the rest of that line as an overrun.    both edges. ``test=conflict``.
-      per four cycles. ``in_ready`` was low for                Only bank conflicts lower ``in_ready``, for   ``test=virus`` with ``FIGURE
-      1,500 to 1,700 cycles a line and the input               at most ``FIFO_DEPTH``/4 cycles. Two slots    input_pixels_per_cycle``.
-      fell to about 2.3 pixels a cycle, starving               allow an offset of 0 or 1, and the
+R2    With offset 2, or offset 1 and a panel about  High       A write may only follow behind the read       ``write_pipeline``. ``test=window``
+      635 cycles late, writes of line n + 2 were               address, and one that would overtake it       inside both edges, ``test=beyond``
+      held behind the reads of line n at one word              drops the rest of that line as an overrun.    one step past them.
+      per four cycles. ``in_ready`` was low for                Only bank conflicts lower ``in_ready``, for   ``test=conflict``. ``test=virus``
+      1,500 to 1,700 cycles a line and the input               at most ``FIFO_DEPTH``/4 cycles. Two slots    with ``FIGURE
+      fell to about 2.3 pixels a cycle, starving               allow an offset of 0 or 1, and the            input_pixels_per_cycle``.
       all three panels.                                        specification derives the legal window.
 R3    At M = N with the input 30 to 100 ppm fast,   High       M is clamped at its full-rate value and the   ``test=lock`` with input lines 100
       a positive trim either asked the synthesizer             integrator is held while clamped. A           ppm shorter and longer than
-      for more than 118 MHz while valids stayed at             full-rate panel's ``h_total`` must not        ``h_total``, at full and at half
-      one a cycle, or, clamped, let the lag grow               exceed the input line period, and a late      rate, checking lock and the
-      by 74 to 260 cycles a frame until the slots              full-rate panel shortens its next horizontal  frequency word bound.
+      for more than 118 MHz while valids stayed at             full-rate panel's ``h_total`` must not        ``h_total``, at full, half and
+      one a cycle, or, clamped, let the lag grow               exceed the input line period, and a late      three-quarter rate, checking lock
+      by 74 to 260 cycles a frame until the slots              full-rate panel shortens its next horizontal  and the frequency word bound.
       overran.                                                 blanking by at most ``catch_up``.
 R4    With toggle signalling, ``HRESETn`` alone     High       A held copy loaded by the apply and frozen    ``test=resets``, each reset alone
       after an odd number of applies made the core             until acknowledged, and a four-phase level    after one and after two applies.
-      load reset values and disable every panel,               handshake that a reset of one domain can      ``test=apply``. Crossing check in
-      and after an even number nothing happened. A             neither start nor cancel (see S3). An apply   sign-off.
-      register write 10 ns after an apply landed               written in flight is queued. After
-      inside the core's sampling window.                       ``rst_core_n`` alone the core requests the
-                                                               held copy again.
-R5    A reset synchronizer on HCLK released the     High       The HCLK domain uses ``HRESETn`` directly,    ``test=resets`` with a write and a
-      slave two edges after ``HRESETn``, so a                  since AHB releases it on an HCLK edge, and    read in the first cycle after
-      transfer in the first cycle after release                the SDC times its release as an HCLK input.   ``HRESETn`` rises. Recovery and
-      landed on flops still in reset while                                                                   removal in every mode at both
-      ``HREADYOUT``, at its reset value of 1,                                                                corners.
+      load reset values and disable every panel,               handshake that a reset of one domain can      ``test=reset_sweep``.
+      and after an even number nothing happened. A             neither start nor cancel (see S3). An apply   ``test=apply``. Crossing check in
+      register write 10 ns after an apply landed               written in flight waits in a second copy.     sign-off.
+      inside the core's sampling window.                       After ``rst_core_n`` alone the core loads
+                                                               the held copy again.
+R5    A reset synchronizer on HCLK released the     High       The HCLK domain uses ``HRESETn`` directly,    ``test=regs`` and ``test=resets``
+      slave two edges after ``HRESETn``, so a                  since AHB releases it on an HCLK edge, and    with a write and reads in the first
+      transfer in the first cycle after release                the SDC times its release as an HCLK input.   cycles after ``HRESETn`` rises.
+      landed on flops still in reset while                                                                   Recovery and removal in every mode
+      ``HREADYOUT``, at its reset value of 1,                                                                at both corners.
       answered OKAY.
 R6    The macro input hold of up to 1.05 ns at the  High       The macro clock pins hang on a branch above   Routed timing in all three modes
-      slow corner and 0.41 ns at the fast one,                 the leaf level that arrives 0.8 to 1.0 ns     at both corners. Macro clock lead
-      against 0.12 to 0.35 ns of register                      early at the slow corner and at least 0.35    reported by the skew script.
+      slow corner and 0.41 ns at the fast one,                 the leaf level that arrives 0.8 to 1.0 ns     at both corners. No project script
+      against 0.12 to 0.35 ns of register                      early at the slow corner and at least 0.35    reports the macro clock lead yet.
       clock-to-output, left about -0.7 and -0.3 ns             ns early at the fast one. This also widens
       of slack on some 720 pins. Repair would have             the read capture budget from about 0.9 to
       put about 1,400 delay cells in the channels.             about 1.7 ns.
@@ -73,9 +79,9 @@ R8    Frame lock pairs one input line with one      Medium     Input lines may h
       and ``h_total`` near 2,200 the input carried             ``h_total``, with ``in_valid`` high in every  the locked throughput goal.
       at most 3.72 pixels a cycle, and idle cycles             cycle.
       did not toggle the write bus.
-R9    The synthesizer never received N, so M =      Medium     N is fixed at 2^24 - 1 and M is the word, so  Pacer check against the reference
-      500, N = 1,000 and M = 1, N = 2 gave one                 the rate is 118 MHz times M/N in steps of     model in every panel run.
-      rate and two different words. With N = 1,000             0.06 ppm.                                     ``test=lock``.
+R9    The synthesizer never received N, so M =      Medium     N is fixed at 2^24 - 1 and M is the word, so  ``test=lock``, which counts each
+      500, N = 1,000 and M = 1, N = 2 gave one                 the rate is 118 MHz times M/N in steps of     panel's valids against the sum of
+      rate and two different words. With N = 1,000             0.06 ppm.                                     its frequency words over N.
       one trim step was 0.1%, and the loop
       limit-cycled.
 R10   Inverting every input bit each cycle makes    Medium     Every input bit inverts each cycle, and       ``test=virus`` toggle rates. Its
@@ -94,27 +100,27 @@ The cases found in the revised plan are listed below in the same form.
 ====  ============================================  =========  ============================================  ==================================
 ID    Failing case                                  Severity   Fix                                           Covered by
 ====  ============================================  =========  ============================================  ==================================
-S1    Under the earlier window, which only kept     High       The legal window is redefined for a gapless   ``test=window`` at both window
-      reads behind writes, offset 0 with phase 50              input. The reads of line n, from h = 0 of     edges.
+S1    Under the earlier window, which only kept     High       The legal window is redefined for a gapless   ``test=window`` inside both edges,
+      reads behind writes, offset 0 with phase 50              input. The reads of line n, from h = 0 of     ``test=beyond`` one step past them.
       was legal. On a gapless input the reads of               its raster line to its last active pixel,
       line n then met the writes of line n at the              fall after the last write of crop line n and
       same slot and cost about 160 cycles of                   before the first write of crop line n + 2
       ``in_ready`` a line.                                     (Pilotfish-SPL specification, section 4.5).
-S2    With offset 1 and a full-height crop, the     High       The phase detector pairs an active line       ``test=lock`` with offset 1 and a
-      lock point of the last crop line lies on an              start with the lock point of the same crop    full-height crop.
-      input line that never arrives. The detector              line. When that input line never arrives, no
+S2    With offset 1 and a full-height crop, the     High       The phase detector pairs an active line       ``test=lock``, whose panel 2 crops
+      lock point of the last crop line lies on an              start with the lock point of the same crop    all 8 data lines of its frame at
+      input line that never arrives. The detector              line. When that input line never arrives, no  offset 1.
       measured against a missing line and counted              measurement is made and the trim is kept.
       a false loss of lock every frame.
 S3    If ``HRESETn`` cleared the held copy,         High       The held and waiting copies and the handover  ``test=resets``, each reset alone
       ``HRESETn`` followed by ``rst_core_n`` made              state have no reset. A valid bit, set by an   and both together at minimum
-      the core reload reset values and disable the             apply, is cleared on HCLK with the rest of    length.
-      panels. If it did not, both resets together              the handover only while ``HRESETn`` and the
-      left a stale copy that the core reloaded.                synchronized ``rst_core_n`` are both low.
+      the core reload reset values and disable the             apply, is cleared on HCLK with the rest of    length. ``test=regs`` (valid bit
+      panels. If it did not, both resets together              the handover only while ``HRESETn`` and the   after each reset).
+      left a stale copy that the core reloaded.                synchronized ``rst_core_n`` are both low.     ``test=reset_sweep``.
                                                                The core reloads after its own reset only a
                                                                valid copy.
-S4    A second apply written while the first was    High       An apply written while one is in flight       ``test=apply``.
-      in flight reloaded the held copy while the               captures the register file into a waiting
-      core could be sampling it, so the core could             copy, and a later apply replaces it. The
+S4    A second apply written while the first was    High       An apply written while one is in flight       ``test=apply``. ``test=reset_sweep``
+      in flight reloaded the held copy while the               captures the register file into a waiting     (an apply written during a
+      core could be sampling it, so the core could             copy, and a later apply replaces it. The      handover).
       load a mixture of two configurations.                    core receives the last apply written, never
                                                                a mixture.
 S5    Scan capture between the two clock domains    Medium     The tester pulses only one clock port in      Scan procedure. No bench run
@@ -124,7 +130,62 @@ S5    Scan capture between the two clock domains    Medium     The tester pulses
       chips fail patterns.
 ====  ============================================  =========  ============================================  ==================================
 
-3. Figures found sound
+3. Review of the changed plan
+=============================
+
+The plan was changed while the interface and the specification were written:
+the legal window, the phase detector's pairing, the held copy and its valid
+bit, the waiting copy, the per-panel active copies and the register map. The
+cases found in those changes are listed below.
+
+====  ============================================  =========  ============================================  ==================================
+ID    Failing case                                  Severity   Fix                                           Covered by
+====  ============================================  =========  ============================================  ==================================
+C1    Past the legal window a read burst met        High       The interface states the stall. The burst     ``test=conflict``, which requires
+      writes of the same slot and lowered                      limiter bounds it to ``FIFO_DEPTH``/4         ``in_ready`` to fall with no word
+      ``in_ready`` for up to ``FIFO_DEPTH``/4                  cycles, and each blocked cycle costs one      lost. ``test=beyond``.
+      cycles a burst, where the plan said the                  input transfer.
+      input never stalls.
+C2    With ``h_active_start`` below 7 at full       Medium     ``h_active_start`` must be at least 8         The rule, which the testbench
+      rate, the first pixel of a line was due                  (Pilotfish-SPL interface, section 5).         checks on every case.
+      before the line's first word, read from                                                                ``test=window``. No run uses 8
+      ``line_begin`` on, reached the FIFO.                                                                   itself, the smallest is 10.
+C3    An unaligned crop held its tail word until    Low        ``crop_realign`` sends the tail word in the   ``test=crop`` at every lane offset,
+      the next input word, which belongs to the                cycle after the crop's last input word.       ``test=crop_edge`` at the last
+      next line when the crop ends the line.                                                                 input pixel.
+C4    A detector event left pending at a jam or a   Medium     Pending events are dropped at every jam and   ``test=apply``, ``test=lock``.
+      configuration load paired with an event of               every load of an active copy, and the loop
+      the new setting, giving a false error and a              stays cleared from a jam or loss of lock
+      false loss of lock.                                      until the first pair after the restart.
+C5    With the apply machinery on ``HRESETn``, an   High       Request level, in-flight and waiting flags,   ``test=reset_sweep``, ``HRESETn``
+      apply written just before ``HRESETn`` was                both copies and the valid bit clear only      in each cycle of an apply and of a
+      lost, and the core kept the old settings.                while both resets are low, synchronously on   waiting one.
+                                                               HCLK. The AHB logic and the RW register
+                                                               file reset on ``HRESETn``.
+C6    "Both resets together" was undefined for a    Medium     The HCLK view of ``rst_core_n`` is a          ``scripts/xcheck_sim``, power-up
+      short overlap or one with HCLK stopped, so               ``sync_cell`` on HCLK that ``rst_core_n``     with both clocks running. Its
+      the handover might not clear at power-up.                asserts asynchronously and ``HRESETn``        late-HCLK variant runs but is not
+                                                               never resets. Together means an overlap of    judged, so a late HCLK start is
+                                                               at least 40 ns with HCLK running.             not covered yet.
+C7    An APPLY whose data phase ended in the cycle  Medium     It goes straight to the held copy, and the    ``test=reset_sweep``, an apply
+      in which the previous apply completed was                handover starts at the next edge.             ending in each HCLK cycle around
+      missed by the promotion of the waiting copy.                                                           the completion of another.
+C8    The size plan counted one configuration       Medium     Measured at the first synthesis. The size     First synthesis size record
+      copy, while the design holds five levels                 section and the outline follow the measured   (Pilotfish-SPL specification,
+      of about 3,180 flip-flops together.                      area, not the estimate.                       section 9).
+C9    A disable taken only at the next frame start  Medium     The active copy loads at once on a disable,   ``test=apply``, with mid-frame
+      left the panel running for up to a frame,                as on an enable or a jam. The raster          changes and a disable.
+      and a smaller total loaded in mid-line let               counters wrap on reaching or passing their
+      the raster counters run past it.                         total.
+C10   Reads in flight at a line start or a jam      Medium     Reads in flight at a flush are voided and     ``test=apply``, ``test=beyond``.
+      returned stale words into the FIFO and upset             never written. A jammed panel drops its
+      its credit, and a jammed panel counted                   writes without counting overruns and issues
+      overruns while it waited for its restart.                no reads until the next frame. A frame cut
+                                                               short by a jam may lack its vertical sync,
+                                                               which is documented, not prevented.
+====  ============================================  =========  ============================================  ==================================
+
+4. Figures found sound
 ======================
 
 The following figures of the plan were recomputed and held: the macro

@@ -35,9 +35,15 @@ Either reset may be asserted alone. While ``rst_core_n`` is low, ``in_ready``
 and every ``panelP_valid`` are low and the register port keeps serving. After
 it, the core reloads the last applied configuration by itself. While
 ``HRESETn`` is low alone, the core keeps its configuration and the panels run
-on, and an apply written before it completes. At power-up both resets must be
-low together for at least 40 ns while ``HCLK`` runs, because the block's held
-configuration copy has no reset and is cleared only when the two overlap.
+on, and an apply written before it completes. An APPLY write whose data phase
+``HRESETn`` cuts has no effect, and a waiting apply is lost with it.
+
+At power-up both resets must be low together, overlapping by at least 40 ns
+while ``HCLK`` runs. The block's held configuration copy has no reset and is
+cleared only at ``HCLK`` edges inside that overlap, so a chip that starts
+``HCLK`` after releasing the resets leaves the copy and its handover in an
+unknown state. The reset controller should therefore hold ``HRESETn`` until
+``HCLK`` has run for at least four periods with ``rst_core_n`` low.
 
 The frequency word of panel P sets its synthesizer to 118 MHz times
 M/(2^24 - 1), where M is ``panelP_freq_word``. The synthesizer must load a new
@@ -147,7 +153,7 @@ two clock trees are built separately and no mode times the skew between them,
 so a capture that pulsed both could make a path between the domains race and
 fail a good chip. Patterns that capture in the ``clk_core`` domain and in the
 ``HCLK`` domain are therefore applied in separate capture cycles, and the
-scan procedure states this rule.
+scan procedure states this rule. It needs no change in the block.
 
 Memory BIST runs March C- on all twelve macros at once. It is used as follows.
 
@@ -208,35 +214,60 @@ Step  Access                                   Purpose
 
 The nominal M is ``rate_m`` = round(f x (2^24 - 1) / 118 MHz) for a pixel
 clock f, so that ``h_total`` pixel periods match one input line period T in
-core cycles. A full-rate panel uses 16,777,215 and needs ``h_total`` <= T. Both
-TRIM shifts multiply the phase error, as the Pilotfish-SPL specification,
-section 5.4, describes.
+core cycles. A full-rate panel uses 16,777,215 and needs ``h_total`` <= T.
+
+TRIM holds the loop gains as left shifts, so the trim is e x 2^kp_shift +
+I x 2^ki_shift, where e is the phase error in core cycles and I the sum of
+the errors since the last jam. The settings below are recommended for an input
+line of about 2,200 core cycles. Their poles lie near 0.966, so an error
+decays with a time constant of about 29 lines (Pilotfish-SPL specification,
+section 5.4).
+
+==========  ==============  ============  ============
+Rate        ``rate_m``      ``kp_shift``  ``ki_shift``
+==========  ==============  ============  ============
+Full        16,777,215      9             4
+Half        8,388,608       8             4
+==========  ==============  ============  ============
+
+The gains scale with T/M, so ``kp_shift`` is lowered by one each time M
+halves. A ``kp_shift`` of 11 or more makes the frequency word jitter by more
+than 400 ppm at full rate.
 
 ``line_offset`` and ``phase`` must be set inside the legal window of the
 Pilotfish-SPL specification, section 4.5. With D = ``line_offset`` x T +
-``phase``, the two conditions are the following.
+``phase`` on a gapless input, the two conditions are the following.
 
 ::
 
-    D >= P(h_active_start) + j_last + 4
-    D <= 2T + j_first + 1 - P(crop_width - 1)
+    D >= j_last + 3 + tail
+    D + P(h_active_start + crop_width - 1) <= 2T + j_first + 1
 
-Here P(k) = ceil(k x (2^24 - 1) / M) is the time of k pixel periods in core
-cycles, j_first = floor((``crop_x`` + min(``crop_width``, 4) - 1) / 4) and
-j_last = floor((``crop_x`` + ``crop_width`` - 1) / 4). Any split of D with
-``phase`` >= 0 is legal, and a setting near the middle of the window leaves
-room for the tracking error. For the power virus (full rate, ``crop_x`` = 0,
-``crop_width`` = 2,048, ``h_active_start`` = 120, T = 2,200) the window is
-635 to 2,354, so ``line_offset`` = 0 with ``phase`` = 1,495 is central.
+Here P(k) = ceil(k x (2^24 - 1) / M) is the longest time of k pixel periods
+in core cycles, j_first = floor((``crop_x`` + min(``crop_width``, 4) - 1) / 4),
+j_last = floor((``crop_x`` + ``crop_width`` - 1) / 4), and tail is 1 when
+``crop_x`` mod 4 is not 0 and (``crop_x`` + ``crop_width`` - 1) mod 4 is at
+least ``crop_x`` mod 4, otherwise 0. Gaps in the input move the lower edge up
+by the idle cycles before the last crop word of a line. A setting near the
+middle of the window leaves room for the phase error. For the power virus
+(full rate, ``crop_x`` = 0, ``crop_width`` = 2,048, ``h_active_start`` = 100,
+T = 2,200) the window of D is 514 to 2,254. ``line_offset`` = 0 with ``phase``
+= 1,000 lies well inside it, while ``line_offset`` = 1 leaves only the phases
+from 16 to 54.
 
-Three more rules apply to the raster. ``h_active_start`` must be at least
-8. ``catch_up`` must not exceed ``h_total`` -
-max(``h_active_start`` + ``crop_width``, ``h_sync_end``). With an odd
-``crop_height`` the input must leave at least one line period between the last
-crop line of a frame and crop line 0 of the next.
+Four more rules apply to the settings. They are listed below.
+
+* ``phase`` must be at least 16.
+* ``h_active_start`` must be at least 8.
+* ``catch_up`` must not exceed ``h_total`` - max(``h_active_start`` +
+  ``crop_width``, ``h_sync_end``).
+* The crop must end at least one input line before the frame does, so
+  ``crop_y`` + ``crop_height`` must be less than the frame's line count, or the
+  frame must end with idle line periods.
 
 A panel in use is changed by writing its registers and then APPLY. A change of
 crop, ``line_offset``, ``phase`` or vertical timing jams the panel, and its
-picture is lost for up to one frame. Other changes take effect at the panel's
-next input frame start. An apply written while one is in flight waits, and a
-later one replaces it, so the core always receives the last values applied.
+picture is lost for up to one frame. A disable takes effect at once. Other
+changes take effect at the panel's next input frame start. An apply written
+while one is in flight waits, and a later one replaces it, so the core always
+receives the last values applied.

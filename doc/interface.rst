@@ -288,7 +288,8 @@ Write of an RO register or an RO field                  OKAY, the write is ignor
 Unmapped address, HSIZE other than word, or HADDR       Two-cycle ERROR, nothing written
 with bits [1:0] not 0
 IDLE or BUSY transfer, or HSEL at 0                     OKAY with no wait state, no action
-Read of an RW register in the cycle after a write to it  Returns the value written
+Read of an RW register in the cycle after a write       Returns the value written
+to the same register
 Any transfer while ``HRESETn`` is 0                     Not accepted. HREADYOUT is 1 and HRESP OKAY
 Transfer in the first cycle after ``HRESETn`` rises     Served normally
 Transfer while ``rst_core_n`` is 0                      Served normally, RO core fields read as in 6.3
@@ -315,7 +316,8 @@ Event                  Outcome
 ``HRESETn`` alone      The RW registers return to 0 and no apply arises from the
                        reset. The core keeps its applied configuration and runs on. An
                        apply written before the reset completes, and a waiting one
-                       follows it.
+                       follows it. An APPLY write whose data phase the reset cuts has
+                       no effect, and then a waiting apply is lost with it.
 Both together          Every register, the held copy and the core return to their reset
                        state. No panel is enabled until the next apply.
 =====================  ==================================================================

@@ -10,10 +10,10 @@ Pilotfish-SPL (level ``pilotfish_spl``) splits the decoded pixel stream of a
 cockpit deserializer into three panels. Each panel shows a crop of the
 input, re-timed to its own raster and locked to the input frame with a
 programmable line offset and phase. The block is one flat level in IHP SG13G2
-with twelve single-port SRAMs and about 32,000 standard cells. The core runs
-on ``clk_core`` at 118 MHz (8.474 ns), and the register port on ``HCLK`` at
-100 MHz, asynchronous to it. The ports, the register map and the behaviour
-seen at them are given in the Pilotfish-SPL interface.
+with twelve single-port SRAMs. The core runs on ``clk_core`` at 118 MHz
+(8.474 ns), and the register port on ``HCLK`` at 100 MHz, asynchronous to it.
+The ports, the register map and the behaviour seen at them are given in the
+Pilotfish-SPL interface.
 
 1. Function
 ===========
@@ -38,9 +38,9 @@ and a skid buffer presents it to the arbiter of the slot that holds the crop
 line. A panel writes crop line n into one of its two slots while it reads
 line n - 1 from the other. Reads return through the slot select to the panel's
 pixel FIFO, which the raster generator empties one pixel for each pixel period
-that the pacer issues. Rate recovery compares each active line start with its
-lock point, trims the pacer and sends the same rate word to the panel's
-synthesizer.
+that the pacer issues. Rate recovery compares the start of each raster line
+that holds an active line with its lock point, trims the pacer and sends the
+same rate word to the panel's synthesizer.
 
 2. Units
 ========
@@ -54,12 +54,12 @@ Unit                    Count  Clock     Function
 ``input_port``          1      clk_core  Port registers (W0), input line and frame counters,
                                          crop window test of each panel, ready register
 ``crop_realign``        3      clk_core  Shifts the panel's crop so that its first pixel lands
-                                         in lane 0 of slot word 0 (W1)
+                                         in lane 0 of slot word 0 (W1), sends the tail word
 ``write_skid``          3      clk_core  Presents the panel's words to the slot arbiter (W2),
                                          keeps those that lose, reports its fill to the ready
                                          register
-``slot_control``        3      clk_core  Ownership of the panel's two slots, line tags,
-                                         written-word pointer, write-behind check, overrun
+``slot_control``        3      clk_core  Line records of the panel's two slots, write-behind
+                                         check, read check, overrun count
 ``bank_arbiter``        6      clk_core  One per slot. Grants a read ahead of a write and
                                          decides in one cycle
 ``line_slot``           6      clk_core  One 512x64 and one 512x32 macro at one address, with
@@ -68,16 +68,16 @@ Unit                    Count  Clock     Function
 ``read_return``         3      clk_core  Selects the panel's read slot beside the pins and
                                          registers the word at the east end of the channel
 ``read_requester``      3      clk_core  Word addresses of the panel's line, requests reads
-                                         while the FIFO has room
+                                         while the FIFO has room, limits read bursts
 ``pixel_fifo``          3      clk_core  FIFO_DEPTH pixels of 24 bits, written four at a time,
                                          read one at a time
 ``raster_gen``          3      clk_core  Horizontal and vertical counters, syncs, active window,
                                          output registers, line starts for the requester
-``rate_recovery``       3      clk_core  M/N pacer, lock point, phase detector, trim and
+``rate_recovery``       3      clk_core  M/N pacer, lock points, phase detector, trim and
                                          frequency word
 ``ahb_regs``            1      HCLK      AHB-Lite slave and register file
 ``config_cdc``          1      both      Held and waiting copies, valid bit, apply handshake,
-                                         core shadow registers
+                                         core shadow and per-panel active copies
 ``status_cdc``          1      both      Status snapshots from the core to the HCLK registers
 ``mbist``               1      clk_core  March C- on the twelve macros through their BIST ports
 ======================  =====  ========  =====================================================
@@ -99,7 +99,7 @@ Wrapper            Contents
 ============================
 
 The edges of ``clk_core`` are numbered in this section. A register that loads
-at edge e holds its value in the cycle after e.
+at edge e holds its value in the cycle that begins at e, called cycle e.
 
 3.1 Write path
 --------------
@@ -117,16 +117,21 @@ W3       Macro input registers                       Channel      t + 3
 --       Array write                                 Macro row    t + 4
 =======  ==========================================  ===========  =============
 
-The arbiter grants in the cycle after edge t + 2, and the slot's written-word
-pointer advances at edge t + 3. A read request for the word can therefore be
-registered at edge t + 4 at the earliest, and it reads the array at edge
-t + 6, after the write.
+The write-behind check of section 4.2 runs in cycle t + 1 on the W1 word. The
+arbiter grants the skid head in cycle t + 2, and the word leaves the skid
+buffer at edge t + 3. A word is readable once it has passed the check and has
+left the skid buffer, so a read of it can be registered at edge t + 4 at the
+earliest, and it reads the array at edge t + 6, after the write.
 
-Slot word k holds crop pixels 4k to 4k + 3, which span two input words when
-``crop_x`` is not a multiple of four. W1 loads one edge after the input word
-that completes the slot word is in W0. The last slot word of a line is
-released with the input word that carries the crop's last pixel, without
-waiting for the next input word.
+Slot word k holds crop pixels 4k to 4k + 3. When ``crop_x`` is not a multiple
+of four, these span two input words, and ``crop_realign`` sends slot word k to
+W1 when the second of them is in W0. The crop's last input word may then leave
+pixels for one more slot word, the tail word. It is sent to W1 in the next
+cycle, in which the panel's input can produce no word, so it never waits for
+the next input word, which may belong to the next line. A tail word exists
+when ``crop_x`` mod 4 is not 0 and (``crop_x`` + ``crop_width`` - 1) mod 4 is
+at least ``crop_x`` mod 4. Words that arrive before the first ``in_sof`` after
+reset are ignored.
 
 3.2 Read path
 -------------
@@ -149,6 +154,10 @@ allowed, and the sixth is kept for a repeater register in case the routed
 read return needs one. Because a read wins over a write at its bank and a
 slot is read only by its owner, the five cycles hold for all reads.
 
+A raster line starts with ``line_begin`` in cycle L. The requester registers
+the first read of the line at edge L + 2, and its word can be popped from the
+FIFO in cycle L + 7.
+
 4. Line store
 =============
 
@@ -157,106 +166,144 @@ slot is read only by its owner, the five cycles hold for all reads.
 
 Panel p owns slots 2p and 2p + 1. A slot is one 512x64 and one 512x32 macro
 at the same address, 512 words of four pixels. A crop is therefore at most
-2,048 pixels wide. Crop line n of a frame, counted from ``crop_y``, is written to
-slot 2p + (n mod 2) from word address 0 and is read from there for active
+2,048 pixels wide. Crop line n of a frame, counted from ``crop_y``, is written
+to slot 2p + (n mod 2) from word address 0 and is read from there for active
 line n.
 
-The slot state restarts at crop line 0 of each input frame, which always goes
-to slot 2p. Line tags and overrun marks of the old frame are cleared, and a
-fault does not carry into the next frame. A line of the old frame that is
-still being read keeps its slot until its reads end, and the rules below treat
-it as line n - 2 of the new one.
+Line numbers restart at crop line 0 of each input frame, which always goes to
+slot 2p. At the first write of crop line 0, ``slot_control`` drops every line
+record that the reader is not on, so no record of an earlier frame is left
+for a read to match. A line of the old frame that is still being read keeps
+its record, and the rules below treat it as line n - 2 of the new frame.
 
 4.2 Ordering rules
 ------------------
 
-``slot_control`` enforces two ordering rules and ``bank_arbiter`` one
+``slot_control`` keeps two records for each slot, one for the current line
+and one for an older line that the reader has not yet left. Each record holds
+a live flag, the line number and the accepted count, which is the number of
+words from address 0 that passed the write-behind check. A record is released
+when the reader leaves its line at the next ``line_begin``, when the panel's
+store path is cleared, and at the start of a frame as described in 4.1.
+``slot_control`` enforces two ordering rules, and ``bank_arbiter`` one
 priority rule.
 
-1. Write-behind. A write of word a of line n may enter a slot while the panel
-   still reads line n - 2 there only if word a of line n - 2 has been read. A
-   write that would reach a word not yet read is not held. The rest of line n
-   is dropped for that panel, the line is marked incomplete, one overrun is
-   counted and the input is not stalled. A panel that has not started line
-   n - 2 when line n arrives is in overrun in the same way. A disabled panel
-   drops its writes and issues no reads, and so does a jammed panel until
-   the next input frame starts (section 5.5), without counting overruns.
-2. Read-after-write. A read of word a of line n is requested only after the
-   write of word a has been granted, as seen on the written-word pointer. A
-   pixel that the raster needs before it arrives, or that belongs to an
-   incomplete line, is sent as zero with ``panelP_valid`` high. The panel
-   counts an underflow, and ``pixel_fifo`` drops the late pixel when it
-   arrives, so the raster stays in step. The FIFO is flushed at each raster
-   line start.
+1. Write-behind. At word 0 of crop line n, a current line n - 2 that the
+   reader is on, and of which it has issued the first read, becomes the older
+   line, and line n takes the current record. A line n - 2 that the reader
+   has already left has no record any more. Line n is refused when the
+   reader has not begun line n - 2 or when the slot still holds an older
+   line. A later word a of line n is accepted while a lies below the reader's
+   registered read address, or at or beyond the older line's accepted count,
+   where nothing will be read. A refused word drops the rest of line n for
+   that panel and counts one overrun, and the input is not stalled. A
+   dropped older line protects only the words that it accepted, so writes of
+   line n beyond them proceed without an overrun. A disabled or jammed panel
+   drops its writes and issues no reads until the next input frame starts
+   (section 5.5), without counting overruns.
+2. Read after write. A read of word a of line n is requested only when a lies
+   below the accepted count of line n's record and the word is no longer
+   waiting in the panel's skid buffer, which compares its entries with the
+   read address. The word has then landed at its bank. A pixel that the
+   raster needs before its word arrives, or that belongs to a dropped line,
+   is sent as zero with ``panelP_valid`` high and counts an underflow.
+   ``pixel_fifo`` keeps the balance of pixels written less pixels popped. A
+   pop at a balance of zero or less sends nothing and moves the read position
+   on, so the late pixel is passed over when it arrives and the raster stays
+   in step.
 3. Read wins. When a read and a write reach one bank in the same cycle, the
    read is granted and the write stays in ``write_skid``.
 
-Only rule 3 ever lowers ``in_ready``. One panel's settings, drift, underflow
-or overrun therefore cannot throttle the input.
+Only rule 3 lowers ``in_ready``. One panel's underflow or overrun therefore
+cannot throttle the input, and its settings or drift can do so only through
+bank conflicts, which the legal window of section 4.5 excludes.
 
-4.3 Output FIFO depth
----------------------
+4.3 Output FIFO and read bursts
+-------------------------------
 
-``read_requester`` registers a request only while the FIFO has free room for
-all words already in flight and the new one. The refill loop runs from the
-pop that frees the room for a word to the first pop that can use that word.
-It is seven edges long: one for the FIFO count, one for the request register
-and five for the read of section 3.2. A full-rate panel pops six pixels in
-that time, and they must already be in the FIFO or in flight on top of the
-four pixels of room that the rule reserves for the new word. A full-rate
-panel therefore needs at least 10 entries, or 11 with the spare repeater
-stage in use.
+``read_requester`` issues a read only while the FIFO's fill, plus four pixels
+for each read in flight, leaves room for the new word. The refill loop runs
+from the pop that frees the room for a word to the first pop that can use
+that word. It is seven cycles long: one for the FIFO fill, one for the
+request register and five for the read of section 3.2. A full-rate panel pops
+six pixels in that time, and they must already be in the FIFO or in flight on
+top of the four pixels of room that the rule reserves for the new word. A
+full-rate panel therefore needs at least 10 entries, or 11 with the spare
+repeater stage in use.
 
-At a raster line start the FIFO is flushed and the requester issues
-FIFO_DEPTH/4 reads back to back. The first word is stored six edges after the
-line start and can be popped one edge later. The first active pixel may
-therefore come no earlier than seven cycles after h = 0. ``h_active_start`` must
-therefore be at least 8, which spans at least 8 core cycles at any rate and
-keeps one cycle for the spare stage.
+``line_begin`` flushes the FIFO. Reads still in flight for the previous line
+are voided at the same edge, so they no longer count against the room and
+their words are not written when they return. The first word of the new line
+can be popped in cycle L + 7 (section 3.2). The raster pops pixel h of a line
+at least h cycles after ``line_begin``, so with ``h_active_start`` at least 8,
+as the interface requires, the first active pixel comes one cycle after its
+word at the earliest. That cycle is kept for the spare repeater stage.
 
-The burst is also the longest stall that reads impose on a write, since reads
-win. The table below gives the margins at the depths that the size budget
-accepts.
+After a flush the FIFO is empty and the requester can issue reads back to
+back. A burst limiter inserts one idle cycle after FIFO_DEPTH/4 reads in a
+row, so a waiting write gets its bank within FIFO_DEPTH/4 cycles even while
+the raster pops during the burst. Without the limiter a pop during the burst
+lengthened it, to 13 reads at FIFO_DEPTH 48. The longest bursts measured on
+the RTL were 4, 8 and 12 reads at FIFO_DEPTH 16, 32 and 48. The table below
+gives the margins at the depths that the size budget accepts.
 
 ==========  ==================  =======================  ==================
-FIFO_DEPTH  Margin at full      Longest read stall on a  Flip-flops, three
-            rate (pixels)       bank (cycles)            FIFOs
+FIFO_DEPTH  Margin at full      Longest read stall on a  Flip-flops in the
+            rate (pixels)       bank (cycles)            rows of three FIFOs
 ==========  ==================  =======================  ==================
 16          6                   4                        1,152
 32          22                  8                        2,304
 48          38                  12                       3,456
 ==========  ==================  =======================  ==================
 
-Because any depth from 16 to 48 sustains a full-rate panel, FIFO_DEPTH is
-chosen for size (section 9). At 32 the FIFO rides through more than 20 cycles of
-disturbance, and a write waits at most 8 cycles for its bank. In a legal
-window (section 4.5) a panel's reads and writes never meet at one slot, so the
-stall occurs only outside it.
+Any depth from 16 to 48 sustains a full-rate panel, so FIFO_DEPTH is chosen
+for size (section 9). The RTL ran its legal settings without underflow or
+overrun at FIFO_DEPTH 16, 32, 36 and 48. Inside the legal window a panel's
+reads and writes do not meet at a slot, so the stall occurs only outside it.
 
 4.4 Skid buffer depth
 ---------------------
 
-Because ``in_ready`` comes straight from a register, all words that can still
-be accepted after a skid buffer's head first loses must fit in the buffer. With
-the decision taken from the grant of the current cycle, these are the words
-held in the stages below when the head loses.
+``in_ready`` comes straight from a register, so every word that can still
+reach a panel's skid buffer after the buffer starts to fill must fit in it.
+The register is loaded at each edge as follows.
 
-====================================  =====  ==========================================
-Word                                  Count  Reason
-====================================  =====  ==========================================
-Skid head (W2)                        1      Not granted, stays
-Realigned word (W1)                   1      Enters at the next edge
-Port word (W0)                        1      Enters one edge later
-Word accepted by the ready register   1      ``in_ready`` was already high for the next
-                                             edge when the decision was taken
-====================================  =====  ==========================================
+::
 
-Each skid buffer therefore holds four words, counting its head. ``in_ready`` is
-loaded with 1 only while the buffer of each enabled panel would hold at most
-one word after the current cycle. If the decision is taken from a registered fill
-count instead, one more word arrives and the depth is five. During a bank
-stall of s cycles on a gapless input, the input loses about s cycles, whatever
-the depth.
+    in_ready <= !bist_active and, for every panel p,
+                count_next(p) + w0_valid + in_ready <= SKID_DEPTH - 2
+
+Here count_next(p) is the buffer's fill after the edge, including the W1 word
+that the panel accepts, w0_valid counts the word in W0 whether or not it lies
+in the panel's crop, and the last term counts the transfer of the current
+cycle. The two entries kept back hold the transfer that the new ``in_ready``
+still allows and the tail word of an unaligned crop. The depth follows from
+the words that are held or on their way at the last edge that loads
+``in_ready`` high on a gapless input. If the head loses from then on, all of
+them end up in the buffer. They are listed below.
+
+=========================================  =====  =========================================
+Word                                       Count  Reason
+=========================================  =====  =========================================
+Head presented while streaming (W2)        1      Not granted from then on
+Word in W0                                 1      Enters the buffer two edges later
+Transfer in the cycle that computes        1      ``in_ready`` was high in that cycle
+``in_ready``
+Transfer allowed by that ``in_ready``      1      The ready register's own delay
+Tail word of an unaligned crop line        1      Sent in the cycle after the last input
+                                                  word
+=========================================  =====  =========================================
+
+``SKID_DEPTH`` is therefore 5. On a gapless input with no conflict the sum is
+3, so ``in_ready`` stays high. Each cycle in which a read takes a bank from a
+waiting write costs exactly one input transfer, whatever the depth.
+
+The pipeline model of the Pilotfish-SPL line slot protocol models (section
+3.4) found 4 entries, W2 included, and a threshold of 3 words the smallest
+safe buffer for its ready round trip. With 3 entries the buffer overflowed
+after three lost arbitrations, and a threshold of 2 words stalled a gapless
+input with no conflict. The model's realigner carries no partial word, so it
+has no tail word. The RTL keeps the fifth entry for that word.
 
 4.5 Legal window of line_offset and phase
 -----------------------------------------
@@ -264,106 +311,172 @@ the depth.
 The reads of active line n begin at the start (h = 0) of the raster line that
 holds it and end with its last active pixel. A setting of ``line_offset`` and
 ``phase`` is legal when these reads fall after the last write of crop line n
-and before the first write of crop line n + 2. A panel's reads and writes then
-do not meet at a slot, so a gapless input keeps four pixels a cycle, with no
-underflow and no overrun.
+and before the first write of crop line n + 2. A panel's reads and writes
+then do not meet at a slot, so a gapless input keeps four pixels a cycle with
+no underflow and no overrun.
 
-The window is derived for a gapless input with line period T core cycles.
-Input line y starts at edge t(y), which transfers its ``in_sol`` word, and its
-word j is transferred at edge t(y) + j. The symbols below are used.
-
-::
-
-    N        = 2^24 - 1
-    P(k)     = ceil(k * N / M)                           cycles spanned by k pixel periods
-    j_first  = floor((crop_x + min(crop_width, 4) - 1) / 4)  input word completing slot word 0
-    j_last   = floor((crop_x + crop_width - 1) / 4)          input word with the last crop pixel
-    D        = line_offset * T + phase                   lock delay from input line crop_y + n
-
-Active line n starts at edge A = t(y) + D, where y = ``crop_y`` + n. Its
-raster line starts no earlier than A - P(``h_active_start``), and its last
-active pixel comes no later than A + P(``crop_width`` - 1).
-
-The last word of crop line n is written into the array at edge
-t(y) + j_last + 4 (section 3.1), which is also the first edge at which a read
-of it can be registered. The raster line must not start before it.
+The window is derived for a gapless input whose lines start every T core
+cycles. Input line y starts at edge t(y), the transfer of its ``in_sol`` word,
+and its word j is transferred at edge t(y) + j. The raster line of active line
+n starts on its lock point, where the port shows h = 0, at edge t(y) + D with
+y = ``crop_y`` + n. ``line_begin`` of that line comes one cycle earlier, so L =
+t(y) + D - 1 in the terms of section 3.2. The symbols below are used.
 
 ::
 
-    (A)  D >= P(h_active_start) + j_last + 4
+    N        2^24 - 1
+    P(k)     ceil(k * N / M), the longest time of k pixel periods in core cycles
+    j_first  floor((crop_x + min(crop_width, 4) - 1) / 4), input word that completes slot word 0
+    j_last   floor((crop_x + crop_width - 1) / 4), input word with the last crop pixel
+    tail     1 when the crop ends with a tail word (section 3.1), otherwise 0
+    D        line_offset * T + phase
 
-The first word of crop line n + 2 arbitrates after edge t(y + 2) + j_first + 2.
-The last active pixel of line n must come before it.
+The last slot word of crop line n becomes readable in cycle t(y) + j_last +
+3 + tail (section 3.1). The requester decides the first read of active line n in
+cycle L + 1 = t(y) + D, and every word of line n must be readable by then. The
+first read then reaches its bank after the last write of line n.
 
 ::
 
-    (B)  D <= 2T + j_first + 1 - P(crop_width - 1)
+    (A)  D >= j_last + 3 + tail
 
-The window is not empty when 2T >= P(``h_active_start``) +
-P(``crop_width`` - 1) + (j_last - j_first) + 3. Both edges take the pacer at
-its slowest rounding. They assume that the active line starts on its lock
-point. A setting must therefore keep inside each edge by at least the largest phase
-error that the lock runs record. Since ``phase`` is at least 0, with
-``line_offset`` = 1 the lower edge of ``phase`` is max(0, (A) - T).
+The last active pixel of line n is popped at the latest in cycle
+L + P(``h_active_start`` + ``crop_width`` - 1). Word 0 of crop line n + 2
+meets the write-behind check in cycle t(y) + 2T + j_first + 1, and the pop
+must come in an earlier cycle.
+
+::
+
+    (B)  D + P(h_active_start + crop_width - 1) <= 2T + j_first + 1
+
+The window is not empty when 2T >= P(``h_active_start`` + ``crop_width`` - 1)
++ (j_last - j_first) + 2 + tail. ``phase`` must also be at least 16, so with
+``line_offset`` = 1 the lowest phase is max(16, (A) - T). Both edges assume
+that the raster line starts on its lock point. The trim holds it there only
+to within the phase error, so a setting must keep inside each edge by at
+least the largest phase error that the panel shows in use.
 
 The first example is the power virus. All three panels run at full rate
 (M = N, so P(k) = k) with ``crop_x`` = 0, ``crop_width`` = 2,048,
-``h_total`` = 2,200 and ``h_active_start`` = 120, and the input line is
-8,800 pixels (T = 2,200). Then j_first = 0 and j_last = 511.
+``h_total`` = 2,200 and ``h_active_start`` = 100, and the input line is
+8,800 pixels (T = 2,200). Then j_first = 0, j_last = 511 and tail = 0.
 
 ::
 
-    (A)  D >= 120 + 511 + 4            = 635
-    (B)  D <= 4,400 + 0 + 1 - 2,047    = 2,354
+    (A)  D >= 511 + 3 + 0               = 514
+    (B)  D <= 4,400 + 0 + 1 - 2,147     = 2,254
+
+At ``line_offset`` = 1 the phase is D - 2,200 and must lie from 16 to 54. The
+reads of a 2,048-pixel line fill almost the whole line period, so offset 1
+leaves only 39 cycles for the phase error. Offset 0 leaves the phase from 514
+to 2,254, and the testbench's virus run uses 1,000.
 
 The second example is a half-rate panel on the same input, with
 M = 8,388,608 (2^23), ``h_total`` = 1,100, ``h_active_start`` = 60,
 ``crop_x`` = 1,030 and ``crop_width`` = 1,024. Here P(k) = 2k for these
-lengths, j_first = 258 and j_last = 513.
+lengths, j_first = 258 and j_last = 513. The crop starts in lane 2 and ends in
+lane 1, so it has no tail word and tail = 0.
 
 ::
 
-    (A)  D >= 120 + 513 + 4            = 637
-    (B)  D <= 4,400 + 258 + 1 - 2,046  = 2,613
+    (A)  D >= 513 + 3 + 0               = 516
+    (B)  D <= 4,400 + 258 + 1 - 2,166   = 2,493
 
 The legal settings of the two examples are summarized below.
 
 ============  ============  ======================  ======================
 Example       Window of D   ``phase`` at offset 0   ``phase`` at offset 1
 ============  ============  ======================  ======================
-Virus         635 to 2,354  635 to 2,354            0 to 154
-Half rate     637 to 2,613  637 to 2,613            0 to 413
+Virus         514 to 2,254  514 to 2,254            16 to 54
+Half rate     516 to 2,493  516 to 2,493            16 to 293
 ============  ============  ======================  ======================
 
-For an input with gaps, the same two conditions apply to the actual transfer
-edges of the words concerned.
+For an input with gaps the same two conditions apply to the actual transfer
+edges. Edge (A) moves up by the idle cycles that come before the last crop
+word within its line, and T in (B) is the distance between the two line
+starts.
 
 4.6 Settings outside the window
 -------------------------------
 
-The window is a sufficient condition, and its edges are a few cycles inside
-the points where anything can be seen. Past either edge, the first effect to
-appear is a bank conflict between a read of line n and a write of line n or
-n + 2 at the same slot, which costs input cycles and brings the input below
-four pixels a cycle. Underflow appears below the window only
-when a read must wait for the write of the word that it needs, which is when
-D < j_first + 10 (10 for the virus, 268 for the half-rate example). Overrun
-appears above the window only when the writes of line n + 2, at one word a
-cycle, catch up with the reads of line n, which needs D to exceed edge (B) by
-more than j_last - j_first + 6 cycles. Between these points a setting shows
-only as lost input cycles.
+The window is a sufficient condition. Past either edge the first effect is a
+bank conflict between a read of line n and a write of line n or n + 2 at one
+slot. The read wins, and each such cycle costs one input transfer, up to
+FIFO_DEPTH/4 cycles in a burst.
+
+Below the window the reads of line n begin while its last words are still
+being written, and a read whose word has not landed waits for it. Pixel 0
+underflows when its word cannot reach the FIFO before it is due, which is
+when D + floor(``h_active_start`` * N / M) < j_first + 10. This never happens
+in the virus example, where ``phase`` is at least 16, and it happens below
+D = 149 in the half-rate example.
+
+Above the window the writes of line n + 2 begin while line n is still being
+read. A write that would reach a word not yet read drops the rest of line
+n + 2 as an overrun, and its pixels underflow when they are due. The overrun
+is certain when D > 2T + j_first, because word 0 of line n + 2 then meets the
+write-behind check before the reader has issued its first read of line n.
 
 4.7 Frame wrap
 --------------
 
-Within a frame, the next write into the slot of crop line n is line n + 2.
-After the last crop line h - 1 of a frame with an odd ``crop_height`` h, it is
-crop line 0 of the next frame, because the slot state restarts there. That
-write must still come at least two input line periods after the start of line
-h - 1. With an odd ``crop_height``, the input must therefore carry at least
-one line, or one line period without transfers, between the last crop line of
-a frame and crop line 0 of the next. An even ``crop_height`` needs no such
-gap.
+Within a frame the next write into the slot of crop line n is line n + 2. With
+an odd ``crop_height`` h, the last crop line h - 1 shares slot 2p with crop
+line 0 of the next frame. The record that the reader is on survives the
+frame start (section 4.1), so line 0 follows behind the reads of line h - 1
+under rule 1. The reads of line h - 1 must therefore also end before the first
+write of line 0 of the next frame. The protocol models found an overrun here
+in a setting that the n + 2 rule alone allowed (Pilotfish-SPL line slot
+protocol models, section 6.1).
+
+When a frame spans F line periods, lines without transfers included, line 0
+of the next frame starts F - h + 1 line periods after line h - 1. The
+interface requires the crop to end at least one input line before the frame
+does, so F is at least ``crop_y`` + h + 1 and the distance is at least two
+line periods. Edge (B) then covers the frame wrap too. With an even
+``crop_height``, slot 2p last holds line h - 2, which starts at least two
+line periods before line 0 of the next frame.
+
+4.8 Protocol model decisions
+----------------------------
+
+The line slot protocol was model-checked before its RTL was written, with
+the message model ``slot_messages`` and the pipeline model ``write_pipeline``
+(``make model``). Their decisions are placed in this specification as listed
+below. In four points the RTL keeps other bookkeeping than the models, and
+those points have not been model-checked.
+
+=========================================  =======  ==================================================
+Decision of the models                     Section  As built
+=========================================  =======  ==================================================
+A line tag is the crop line number and     4.1      The tag is the line number alone. Records that the
+the input frame parity                              reader is not on are dropped at the first write of
+                                                    each frame. Not model-checked
+Each slot keeps a newer and an older       4.2      Current and older records with live flag, line
+record (tag, accepted and landed counts)            number and accepted count
+Every line takes the newer record, even    4.2      A line refused at its first word leaves the
+one dropped at its first word                       records as they are. The record of the line before
+                                                    is released when the reader leaves that line. Not
+                                                    model-checked
+The write-behind check uses the            4.2      As decided
+registered read address and the older
+line's accepted count
+Reads use the landed count only            4.2      Accepted count and a lookup in the skid buffer,
+                                                    which together give the landed words
+Late landing notices for a line without    4.2      No notices exist, because the skid buffer is
+a record are ignored                                looked up directly
+The FIFO counts owed pixels and drops as   4.3      Flush and balance as decided. Reads in flight at a
+many late ones. A line start flushes it,            flush are voided at once and never written, so
+and reads in flight keep their room                 they need no room. Not model-checked
+A frame start does not clear the slot      4.1      The record that the reader is on is kept, so line
+records                                             0 follows behind it. The others are dropped. Not
+                                                    model-checked
+The legal window covers the frame wrap     4.7      Met by the interface's rule that the crop ends one
+for an odd ``crop_height``                          input line before the frame
+``in_ready`` counts every word in W0 and   4.4      Every W0 word counts, and the W1 word when the
+W1                                                  panel accepts it, which is every word that can
+                                                    enter its buffer
+=========================================  =======  ==================================================
 
 5. Panel timing and rate recovery
 =================================
@@ -371,85 +484,129 @@ gap.
 5.1 Pacer
 ---------
 
-Each cycle the pacer adds M to a residue modulo N and issues a pixel period
-(``panelP_valid``) on each wrap. N is fixed at 2^24 - 1, so the 24-bit M alone
-sets the rate, M/N of 118 MHz, in steps of 0.06 ppm. The M in use is the
-nominal ``rate_m`` plus the trim, clamped to 0 .. 2^24 - 1. It is sent on
-``panelP_freq_word`` with a one-cycle ``panelP_freq_update`` when it changes,
-so the synthesizer and the pacer run at one rate. While a panel is disabled
-its trim is held at zero and its word is ``rate_m``.
+Each cycle the pacer forms the residue plus M and the residue plus M + 1. When
+the second sum carries out of 24 bits, the first has reached N = 2^24 - 1, so
+the pacer issues a pixel period (``panelP_valid``) and keeps the second sum
+less 2^24. Otherwise it keeps the first sum. The rate is exactly M/N of
+118 MHz, in steps of 0.06 ppm. The M in use is the nominal ``rate_m`` plus the
+trim, clamped to 0 .. 2^24 - 1. It is sent on ``panelP_freq_word`` with a
+one-cycle ``panelP_freq_update`` when it changes, so the synthesizer and the
+pacer run at one rate. A disabled panel, and every panel during BIST, sends
+``rate_m``.
 
 5.2 Raster
 ----------
 
 ``raster_gen`` counts pixel periods against ``h_total`` and ``v_total`` and
-drives the syncs and ``panelP_de`` as the interface states. Its outputs are
-registered and drive the ports. It signals the start of each raster line
-(h = 0) to the requester in the cycle in which h = 0 appears at the port, and
-it pops one FIFO pixel for each active pixel.
+drives the syncs and ``panelP_de`` as the interface states. A counter wraps
+when its next value reaches or passes its total, so a smaller total loaded in
+mid-line or mid-frame ends that line or frame at once. Each pixel period
+passes through a registered pixel stage, in which the raster pops the FIFO for
+an active pixel, and reaches the port registers one cycle later.
+``line_begin`` is the pixel stage of h = 0 on a raster line that holds an
+active line. It starts the reads of the line and is the line start that the
+phase detector measures, and it comes one cycle ahead of the port's h = 0.
 
 5.3 Lock point and phase detector
 ---------------------------------
 
-The lock point of crop line n is ``phase`` cycles after the start of input
-line ``crop_y`` + ``line_offset`` + n, where an input line starts at the W0
-edge of its ``in_sol`` word. At each active line start the detector measures
-the error e, the active line start minus the lock point of the same crop line
-n, in core cycles, signed and saturated to 16 bits. It takes whichever of the
-two events comes first and waits for the other one of the same n.
+The lock point of crop line n is ``phase`` cycles after the transfer of the
+``in_sol`` word of input line ``crop_y`` + ``line_offset`` + n, taken at the
+ports as the edge after which ``panelP_valid`` is 1 for the pixel at h = 0.
+For each input line start, ``rate_recovery`` finds the crop line whose lock
+point it defines and queues that lock point, up to three at a time. It counts
+``phase`` - 12 cycles from the queue entry, which follows the transfer by two
+cycles, and issues ``lock_point`` to the raster 10 cycles before the lock
+point at the port, so that the raster can place its h = 0 there. A phase
+below 13 acts as 13, and the interface requires at least 16.
+
+The detector pairs ``line_begin`` of active line n with the lock point of the
+same crop line n, in whichever order they come, in a three-state machine. The
+error e is the number of core cycles between them, counted to 15 bits with
+saturation and positive when the panel is late. While it waits for the second
+event the detector also counts pixel periods. The panel loses lock when more
+than ``h_total``/4 pixel periods (``h_total`` shifted right by two) pass
+between the two events, or when the lock point of another crop line arrives
+while a line start is awaited, which catches a panel stopped at M = 0. A lock
+point that follows the previous one within 10 cycles is not measured.
 
 When the input line of a lock point never arrives, as for the last crop line
-of a full-height crop with ``line_offset`` = 1, no measurement is made and the
-trim is kept. The detector drops the pending line when the next ``in_sof``
-arrives or the raster is jammed, and no loss of lock is counted.
+at ``line_offset`` = 1 when the frame ends with idle line periods, no
+measurement is made and the trim is kept. The pending line start is dropped
+at the next frame start, and no loss of lock is counted. A deferred
+configuration load follows a frame start, so at every frame start the
+detector drops a half-formed pair and ignores its partner when it arrives.
+Pending events are also dropped at every jam.
 
-5.4 Trim
---------
+5.4 Trim and loop gains
+-----------------------
 
-The trim is a proportional-integral step taken at each measurement. Both
-shifts multiply.
+The trim is a proportional-integral step taken after each measurement, over
+five register stages. Both shifts are left shifts.
 
 ::
 
-    I     <- I + e * 2^ki_shift          (held while M is clamped)
-    trim  <- I + e * 2^kp_shift
+    I     <- I + e            (32 bits, saturating. Not summed while M is at or
+                               past a clamp in the direction of e)
+    trim  <- e * 2^kp_shift + I * 2^ki_shift, saturated to -2^23 .. 2^23 - 1
     M     <- clamp(rate_m + trim, 0, 2^24 - 1)
 
-A positive e means the panel is late, and a larger M makes it faster. A change
-of one cycle a line in the raster line period needs a change of about M/T in
-M, which is 7,600 at full rate with T = 2,200. The proportional step moves the
-phase by a fraction T * 2^kp_shift / M of the error at each line, about 0.13
-at ``kp_shift`` = 10 and 0.54 at 12 in that case, and a proportional loop
-alone is unstable once this fraction reaches 2. Right shifts could not reach a
-useful gain, because one step of M moves the phase by only 1/7,600 of a cycle
-a line.
+A raster line lasts ``h_total`` * N / M cycles, which is T at the nominal M.
+A trim of 1 shortens it by about T/M cycles, so from one measured line to the
+next the phase error changes by about -(T/M) * trim, plus the drift d of the
+input. With a = (T/M) * 2^kp_shift and b = (T/M) * 2^ki_shift the error
+follows the recursion below.
 
-5.5 Jam and loss of lock
-------------------------
+::
+
+    e(k+1) = (1 - a) * e(k) - b * I(k) + d,     I(k) = I(k-1) + e(k)
+
+Its poles are the roots of z^2 + (a + b - 2) z + (1 - a). The loop is stable
+for a > 0, b > 0 and 2a + b < 4, and the integrator removes a constant drift.
+A proportional loop alone is unstable once a reaches 2. Right shifts could
+not reach a useful gain, because one step of M moves the phase by only T/M,
+1/7,600 of a cycle a line at full rate with T = 2,200. The recommended gains
+and their poles at T = 2,200 are given below.
+
+=========  ==========  ============  ============  =====  ======  ===============  =====
+Rate       M           ``kp_shift``  ``ki_shift``  a      b       Poles            abs z
+=========  ==========  ============  ============  =====  ======  ===============  =====
+Full       2^24 - 1    9             4             0.067  0.0021  0.965 +- 0.030j  0.966
+Half       2^23        8             4             0.067  0.0042  0.964 +- 0.054j  0.966
+=========  ==========  ============  ============  =====  ======  ===============  =====
+
+At a pole radius of 0.966 the error decays with a time constant of about 29
+lines. Both a and b scale with T/M, so ``kp_shift`` drops by one each time M
+halves. Each
+cycle of error moves M by 2^kp_shift, which is 31 ppm of full scale at 9
+and 122 ppm at 11, and at 11 or more the word jitters by more than 400 ppm at
+full rate. The testbench places the poles of each panel itself, with a near
+0.15 and b near 0.01.
+
+At full rate M is clamped at 2^24 - 1, so the loop can only slow the panel
+down, and a late panel catches up as described in section 5.6.
+
+5.5 Jam, loss of lock and BIST
+------------------------------
 
 The raster is jammed when the panel is enabled, after an apply that changes
-its crop, ``line_offset``, ``phase`` or vertical timing, and at the frame after
-a loss of lock. It stops with its outputs at 0 and restarts at h = 0 of line
-``v_active_start``, so that active line 0 starts on the lock point of crop
-line 0 of the next input frame. The restart comes P(``h_active_start``) cycles
-before that lock point, so that the reads of line 0 begin at h = 0 like those
-of any other line. From the jam to the start of the next input frame the panel
-drops its writes without counting overruns and issues no reads. Its slot state
-restarts at that frame start, and crop line 0 is written as usual.
+its crop, ``line_offset``, ``phase`` or vertical timing, and after a loss of
+lock. Its outputs fall to 0 in the next cycle, and ``rate_recovery`` waits
+for the next input frame start. The raster then restarts at h = 0,
+v = ``v_active_start`` exactly on the lock point of crop line 0 of that frame.
+The pacer's residue is cleared at the restart, so the pixel periods run from
+the lock point, and the reads of line 0 begin at h = 0 like those of every
+other line. A frame cut short by a jam may end without its vertical sync.
 
-In a legal window the restart lies after the start of input line ``crop_y``.
-It is timed by counting D - P(``h_active_start``) cycles from that line start,
-taking T as the distance between the two latest input line starts when
-``line_offset`` is 1. P(``h_active_start``) is measured when the configuration
-is loaded, by running a copy of the pacer from a zero residue for
-``h_active_start`` periods. The pacer's residue is cleared at the restart, so
-the first active pixel falls on the lock point.
+A jam, a loss of lock and a disable clear I and the trim, so the loop
+restarts from ``rate_m``, and the loop stays cleared until the first
+measurement after the restart. From the jam to the next input frame start the
+panel drops its writes without counting overruns and issues no reads. Its
+slot state then restarts with crop line 0 of that frame.
 
-The panel is locked while the magnitude of e is at most a quarter line, which
-is the number of core cycles that the previous raster line took, divided by
-four. A larger error counts one loss of lock and jams the raster at the next
-frame. The trim is kept through a jam, and the loop does not restart from
-the nominal rate.
+BIST stops the raster and the detector in the same way, and the panel
+restarts at the first input frame after BIST. During BIST the frequency word
+is ``rate_m``, and I and the trim are kept and used again after it.
 
 5.6 Full-rate panels
 --------------------
@@ -480,119 +637,142 @@ is therefore served. The map is in the Pilotfish-SPL interface, section 6.
 6.2 Apply handshake
 -------------------
 
-Registers are written on HCLK and reach the core only through an apply. A
-write of 1 to APPLY[0] while no apply is in flight copies all panel registers
-into the held copy in ``config_cdc``, sets its valid bit and raises the
-request level. The held copy stays frozen until the handshake below has
-ended, so later register writes cannot tear it.
+Registers are written on HCLK and reach the core only through an apply.
+``config_cdc`` holds two copies of the panel registers on HCLK, which take
+turns as the held copy, frozen while it is handed over, and the waiting copy,
+which takes every new apply. The handover runs in the steps below.
 
-=====  ====================================================  =========================================
-Phase  HCLK side                                             Core side
-=====  ====================================================  =========================================
-1      Raises the request with the held copy stable
-2                                                            Sees the request through a ``sync_cell``,
-                                                             loads the held copy into its shadow
-                                                             registers at one edge, raises the
-                                                             acknowledge
-3      Sees the acknowledge, lowers the request
-4                                                            Sees the request low, lowers the
-                                                             acknowledge
-Idle   Sees the acknowledge low, starts a waiting apply
-=====  ====================================================  =========================================
+====  ===================================================  =========================================
+Step  HCLK side                                            Core side
+====  ===================================================  =========================================
+1     The edge that ends the APPLY data phase copies the
+      register file into the waiting copy
+2     At the next edge, when no handover runs, the two
+      copies swap roles, the valid bit is set and the
+      request level rises
+3                                                          Sees the request through a ``sync_cell``,
+                                                           loads the held copy and its valid bit into
+                                                           the shadow registers at one edge, raises
+                                                           the acknowledge and ``core_active``
+4     Sees the acknowledge through a ``sync_cell`` and
+      lowers the request
+5                                                          Sees the request low, lowers the
+                                                           acknowledge
+6     Sees the acknowledge low. The handover is idle,
+      and a waiting apply continues at step 2
+====  ===================================================  =========================================
 
 The core loads the held copy as qualified data, because the copy has been
-stable for at least two core cycles when the synchronized request rises. Each
-panel takes the new values at its next input frame start, or at once with a
-jam when the apply enables it or changes its crop, ``line_offset``, ``phase``
-or vertical timing. The core samples a rising request within three core
-cycles.
+stable for at least two core cycles when the synchronized request rises. An
+apply written while a handover runs overwrites the waiting copy, and a later
+one replaces it again, so the core receives the values of the last apply
+written and never a mixture. An APPLY whose data phase ends in the HCLK cycle
+in which the handover becomes idle goes straight to the held copy at step 2.
+An APPLY write whose data phase ``HRESETn`` cuts does not land. Its capture
+has by then overwritten the waiting copy with the cleared register file, so a
+waiting apply is lost with it, as the interface states. APPLY reads back the apply in flight (bit 0), the waiting apply (bit 1) and
+the valid bit (bit 2).
 
-6.3 Waiting copy
-----------------
+In the cycle after the shadow load, each panel compares the shadow with its
+active copy. The active copy is loaded at once, with a jam, when the apply
+enables the panel or changes its crop, ``line_offset``, ``phase`` or vertical
+timing, and at once without a jam when the apply disables it. Other changes
+are loaded at the panel's next input frame start, the W0 cycle of an accepted
+word with ``in_sof``. An apply that enables a panel also clears its counters.
 
-An apply written while one is in flight copies the register file into a
-second, waiting copy and marks it. A later apply before the first ends
-replaces the waiting copy. When the handshake reaches idle, the waiting copy
-moves into the held copy and a new handshake starts. The core thus receives
-the values of the last apply written, never a mixture. An apply written in the
-HCLK cycle in which the handshake returns to idle goes straight to the held
-copy. APPLY reads back the
-request in flight (bit 0), the waiting mark (bit 1) and the valid bit
-(bit 2).
+6.3 Configuration levels
+------------------------
+
+A panel's configuration is held at five levels, each of 212 bits a panel, as
+listed below.
+
+==================  ========  ===========  ===========================================================
+Level               Clock     Flip-flops   Loaded
+==================  ========  ===========  ===========================================================
+Register file       HCLK      636          By AHB writes. Cleared by ``HRESETn``
+Waiting copy        HCLK      636          At the end of each APPLY data phase. No reset
+Held copy           HCLK      636          Swaps with the waiting copy at step 2. No reset
+Core shadow         clk_core  636          At step 3. No reset, and not read before its first load
+Active copies       clk_core  3 x 212      From the shadow as in 6.2. Cleared by ``rst_core_n``
+Total                         3,180
+==================  ========  ===========  ===========================================================
 
 6.4 Resets of one domain
 ------------------------
 
-The HCLK side of the handover has no asynchronous reset. It comprises the
-held and waiting copies, the valid bit, the request level, the waiting mark and
-the synchronizer of the acknowledge, and it is cleared on HCLK only at an edge
-where
-``HRESETn`` and the HCLK-side copy of ``rst_core_n`` are both low. That copy
-passes through a ``sync_cell`` that ``HRESETn`` does not reset, or
-``HRESETn`` alone would clear the handover. ``rst_core_n`` clears the core
-side, including its acknowledge. A reset of one domain can therefore neither
-start an apply nor lose one.
+The handover state on HCLK has no asynchronous reset. It comprises the
+request level, the waiting flag, the valid bit and the copy select, and it is
+cleared synchronously on HCLK only at an edge where ``HRESETn`` and the HCLK
+view of ``rst_core_n`` are both low. That view is a ``sync_cell`` on HCLK
+(``core_running``) which ``rst_core_n`` asserts asynchronously and ``HRESETn``
+never resets. The valid bit clears at the first such edge and the copy select
+at the next, so a clear cut short cannot point a valid bit at the other copy.
+The AHB logic and the RW register file reset on ``HRESETn``, and
+``rst_core_n`` clears the core side, including its acknowledge. A reset of
+one domain can therefore neither start an apply nor lose one that was
+written, with the exception of 6.2 for an APPLY write cut by ``HRESETn``.
 
-==================  ===================================  ===================================  ==========================
-Event               HCLK side                            Core side                            Held copy and valid bit
-==================  ===================================  ===================================  ==========================
-``HRESETn`` alone   RW registers 0, handover kept. An    Keeps its configuration, runs on     Kept
-                    apply in flight completes and a      and continues the handshake
+==================  ======================================  ======================================  ===============
+Event               HCLK side                               Core side                               Handover
+==================  ======================================  ======================================  ===============
+``HRESETn`` alone   AHB logic and RW registers reset. An    Keeps its configuration, runs on and    Kept
+                    apply in flight completes, and a        continues the handshake
                     waiting one follows it
-``rst_core_n``      Serves, request level kept           Configuration cleared, acknowledge   Kept
-alone                                                    low. After release it raises a
-                                                         reload level when the valid bit is
-                                                         set, and loads the held copy
-                                                         through the handshake
-Both together       All reset, handover cleared          All reset, no reload                 Valid bit cleared
-==================  ===================================  ===================================  ==========================
+``rst_core_n``      Serves. Sees ``core_active`` low and,   Configuration and acknowledge           Kept
+alone               when no handover runs, raises the       cleared. After release it loads the
+                    request again without swapping copies   held copy. A copy that is not valid
+                                                            leaves every panel disabled
+Both together       All reset                               All reset, and the reload finds no      Cleared
+                                                            valid copy
+==================  ======================================  ======================================  ===============
 
-The HCLK side answers a reload level like an apply, without copying the
-register file again. After ``rst_core_n`` alone, ``in_ready`` rises
-within 8 core cycles of the release without waiting for the reload, and a
-panel stays disabled until its reload lands, which then jams it.
-
-At power-up both resets must be asserted together for the minimum length
-below while HCLK runs, because the handover starts at random values.
+After ``rst_core_n`` alone, ``in_ready`` rises within 8 core cycles of the
+release without waiting for the reload, and a panel stays disabled until the
+reload lands, which then jams it. Both resets count as asserted together
+when they overlap by at least 40 ns while HCLK runs, as at power-up. Without
+HCLK edges during the overlap nothing clears the handover, so at power-up its
+state would be unknown.
 
 6.5 Minimum reset length
 ------------------------
 
 Each reset is asserted asynchronously, so the flops of its own domain clear at
-once. A minimum length is needed only where the other domain must see the
-reset through a ``sync_cell`` before it ends. The register behind a
-``sync_cell`` responds to a level within three periods of its clock, whatever
-the phase of the change, counting two stages and the responding register. The
-cases are below.
+once. A level that crosses through a ``sync_cell`` is acted on within four
+edges of the receiving clock: one at which the first stage may go
+metastable, the two stages, and the edge of the register that decides. The
+cases are listed below.
 
 ====================================  ===================================================  ==================
 Case                                  What must happen before the reset ends               Time
 ====================================  ===================================================  ==================
-Both resets clear the handover        The HCLK side sees ``rst_core_n`` low and clears      3 x 10 = 30 ns
-                                      the handover at an edge where ``HRESETn`` is still
-                                      low
-``HRESETn`` alone                     Nothing in the core. The handover is untouched        One flop's minimum
-                                                                                            pulse
-``rst_core_n`` alone                  Nothing in the HCLK domain. ``reset_sync`` releases   One flop's minimum
-                                      the core two edges after the pin rises                pulse
+Both resets clear the handover        ``core_running`` falls at once, and two HCLK edges   2 x 10 = 20 ns
+                                      with ``HRESETn`` low clear the valid bit and then
+                                      the copy select
+``HRESETn`` alone                     Nothing in the core. The handover is untouched       One flop's minimum
+                                                                                           pulse
+``rst_core_n`` alone                  Nothing in the HCLK domain. ``reset_sync`` releases  One flop's minimum
+                                      the core two edges after the pin rises               pulse
 ====================================  ===================================================  ==================
 
-Both resets are specified at 40 ns, which adds one HCLK period to the longest
-case, and the two count as asserted together when they overlap by 40 ns while
-HCLK runs. A pulse of 40 ns spans four HCLK periods and 4.7 ``clk_core``
-periods, so logic that clears synchronously also sees at least four edges.
+Each reset is specified at 40 ns, which adds two HCLK periods to the longest
+case. It spans four HCLK periods and 4.7 ``clk_core`` periods, so every level
+that a reset drives through a ``sync_cell`` is acted on while it lasts. Both
+count as asserted together when they overlap by 40 ns while HCLK runs.
 
 6.6 Status path
 ---------------
 
-``status_cdc`` carries a snapshot of the status words with the same
-four-phase handshake. The core loads a snapshot and raises its request once
-the HCLK side's acknowledge has fallen, and the HCLK side copies the snapshot
-into the RO registers when it sees the request. A change just after a snapshot waits for
-the round in flight and the next one, which is three HCLK-side and two
-core-side responses, 3 x 30 ns + 2 x 25.4 ns = 141 ns or 14.1 HCLK cycles.
-With the registered ``HRDATA``, a change can be read within 16 HCLK cycles.
-``bist_enable`` enters ``clk_core`` through a ``sync_cell``.
+``status_cdc`` carries a snapshot of the status words with a two-phase
+toggle handshake. The core takes a snapshot and toggles its request whenever
+the acknowledge that it sees through a ``sync_cell`` equals its request. The
+HCLK side sees the request through a ``sync_cell`` and, when it differs from
+its acknowledge, copies the snapshot into the RO registers and sets the
+acknowledge to match. A round thus takes two crossings, where a four-phase
+handshake would take four. A change in the core reaches the RO registers
+within about 12.4 HCLK cycles, inside the 16 that the interface allows. The
+HCLK copy is not reset by ``HRESETn``, so the RO registers go on reflecting
+the core, and it is cleared while ``core_running`` is low. ``bist_enable``
+enters ``clk_core`` through a ``sync_cell``.
 
 7. Test
 =======
@@ -605,8 +785,8 @@ Full scan uses eight chains of balanced length on ``scan_in[7:0]`` and
 RTL ``scan_out`` is tied low. A lockup latch is placed where a chain passes
 from one clock to the other, because the two trees are built separately. No
 chain ends on a synchronizer's first stage, so that a node that can go
-metastable drives only its second stage and the next scan input, and not a route
-to a port.
+metastable drives only its second stage and the next scan input, and not a
+route to a port.
 
 Each clock gate is a ``clock_gate`` whose test enable is ``scan_enable``, so
 the gated flops shift. Gates sit on all panel paths, at the panel enable,
@@ -625,14 +805,16 @@ which no mode times, cannot fail a pattern.
 
 ``mbist`` runs March C- on all twelve macros in parallel through their BIST
 ports while the synchronized ``bist_enable`` is high, holding ``in_ready`` and
-the panel valids low. Its address, data bit, expected bit and controls are
-registered once in each slot, at the stage of the functional input registers.
-Each slot compares its capture register with the delayed expected bit and
-keeps a sticky fail bit per macro. Only a few lines therefore run along the
-channels.
-March C- takes ten operations per word, and one pass over 512 words takes
-5,120 cycles. ``bist_done`` rises at least four cycles after the last read, so that
-the last compare has landed, and ``bist_fail`` is then valid.
+the panel valids low. The macro allows no access in the cycle before or after
+``A_BIST_EN`` changes, so ``line_slot`` stops functional accesses one cycle
+before BIST takes the macros. The address, data bit, expected bit and
+controls are registered once in each slot, at the stage of the functional
+input registers, so only a few lines run along the channels. Each slot
+compares its capture register with the delayed expected bit and keeps a
+sticky fail bit per macro, which is updated four edges after ``mbist``
+presents a read. March C- takes ten operations per word, and one pass over
+512 words takes 5,120 cycles. ``mbist`` waits 8 cycles after its last read
+before it raises ``bist_done``, so ``bist_fail`` is then valid.
 
 8. Floorplan and clocking
 =========================
@@ -689,8 +871,12 @@ Cell area (mm2)      Core (mm2)  W (um)     Aspect ratio   Columns (um)
 0.77                 4.13        2,405      1.40           1,204
 ===================  ==========  =========  =============  ============
 
-The outline that joins the limits at RTL freeze is set from the measured
-figures below, not from the planning range above. They are entered from the
+The first synthesis (section 9) gave about 1.00 mm2 of cells at FIFO_DEPTH
+32, and scan replacement adds 0.18 mm2. At 1.18 mm2 the stack height alone
+would give an aspect ratio of about 1.67, so the channels and the south strip
+grow, to a height of about 1.88 mm at an aspect ratio of 1.4. The outline
+that joins the limits at RTL freeze is set from the measured figures below,
+not from the planning range or this estimate. They are entered from the
 first global placement of the frozen RTL and its run record.
 
 =========================  ====================================================
@@ -779,12 +965,57 @@ net, so the path from the pins to the farthest load may have about 0.21 ohm.
 The middle band's macros are farthest from the pins, and the clustered capture
 registers and clock buffers in its channel are the next hot spot.
 
-9. Size estimate
-================
+9. Size
+=======
 
-FIFO_DEPTH is the sizing parameter, from 16 to 48 in steps of four. The first
-synthesis of the full design sets it to the value that brings the cell count
-nearest 32,000. Each step of four entries changes the three FIFOs by
-3 x 4 x 24 = 288 flip-flops. The cell count at the chosen depth comes from that
-run and is recorded in the run records. If the count stays below the plan with
-FIFO_DEPTH at 48, the planned size is corrected rather than padded.
+FIFO_DEPTH is the sizing parameter, from 16 to 48 in steps of four, and is set
+to the value that brings the cell count nearest the planned 32,000. The first
+synthesis of the full design, at FIFO_DEPTH 32 with the ABC area script, gave
+the figures below against the plan.
+
+=======================================  ===============================  ==============
+Figure                                   First synthesis                  Plan
+=======================================  ===============================  ==============
+Cells, ABC buffers excluded              57,260 (1,002,461 um2)           about 32,000
+Cells, ABC buffers and tie cells         47,480 (931,482 um2)
+excluded
+Flip-flops                               12,379                           about 8,300
+Scan replacement                         Adds 179,684 um2
+=======================================  ===============================  ==============
+
+The flip-flops went to the parts below.
+
+=======================================  ==========  ==========================================
+Part                                     Flip-flops  Derivation
+=======================================  ==========  ==========================================
+Configuration levels (section 6.3)       3,180       5 levels x 3 panels x 212 bits
+Skid buffer entries                      1,590       3 x 5 entries x 106 bits (96 data,
+                                                     9 address, 1 slot select)
+Pixel FIFO rows                          2,304       3 x 32 pixels x 24 bits
+Rate recoveries                          1,272       3 x 424
+Status crossing (``status_cdc``)         530
+BIST controller (``mbist``)              50
+All other units                          3,453       By difference
+Total                                    12,379
+=======================================  ==========  ==========================================
+
+The plan gave 1,450 flip-flops to the core shadow, the register file, the AHB
+pipeline and the crossings together, while the five configuration levels and
+the status crossing take 3,710. The skid buffers take 1,590 against 960, and
+the rate recoveries alone take 1,272, where the plan gave 950 to them together
+with the requesters, rasters and output registers. The FIFOs match the plan.
+
+At FIFO_DEPTH 16 the FIFO rows lose 1,152 flip-flops with their read
+multiplexers, so the count is expected to stay far above 32,000 cells. FIFO_DEPTH is
+therefore set to 16, the accepted depth nearest 32,000 cells. It still
+sustains a full-rate panel with 6 pixels of margin and limits a read burst to
+4 cycles (section 4.3). Its cell count is entered below from the synthesis
+run at that depth. The planned size of about 32,000 cells is corrected to that
+figure, and no logic is removed or added to approach it.
+
+==========  ===============================  ===============================
+FIFO_DEPTH  Cells, ABC buffers excluded      Source
+==========  ===============================  ===============================
+32          57,260                           First synthesis
+16          From its synthesis run           Synthesis at FIFO_DEPTH 16
+==========  ===============================  ===============================

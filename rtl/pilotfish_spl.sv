@@ -5,7 +5,7 @@
 module pilotfish_spl
   import pilotfish_pkg::*;
 #(
-  parameter int FIFO_DEPTH = 32
+  parameter int FIFO_DEPTH = 16
 ) (
   // Core clock and reset
   input  logic        clk_core,
