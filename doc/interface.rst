@@ -122,7 +122,8 @@ line of the lock point. Times are taken at the ports: the transfer's
 rising edge, and the edge after which ``panelP_valid`` is 1 for the pixel
 at h = 0. ``phase`` must be at least 16.
 
-When a panel is enabled, and after every apply that changes its crop,
+When a panel is enabled, and after every apply that changes any bit of
+its crop,
 ``line_offset``, ``phase`` or vertical timing, the raster is jammed: its
 outputs go idle (``panelP_valid`` at 0), and it restarts at h = 0, v =
 ``v_active_start`` exactly at the lock point of crop line 0 of the next
@@ -140,7 +141,10 @@ counts a loss of lock and jams the raster again at the next frame.
 A jam or a loss of lock clears I and the trim. A disabled panel, and a
 panel during BIST, sends ``rate_m`` as its frequency word. Between a jam
 and the restart, and during BIST, all panel outputs but the frequency
-word are 0. A panel
+word are 0. Each
+proportional-integral step changes ``panelP_freq_word`` once, from the
+word of the step before to its new word, within half a raster line of the
+line start, and the word holds between steps. A panel
 at full rate (M clamped at 2^24 - 1) that is late shortens its next
 horizontal blanking by the error, at most ``catch_up`` pixel periods.
 
@@ -178,6 +182,13 @@ underflows or overruns, and can lower ``in_ready`` only through bank
 conflicts.
 
 The longest stall that reads impose on a bank is FIFO_DEPTH / 4 cycles.
+A panel reads the slot word that holds pixels 4k to 4k + 3 of active line
+n after the start of its raster line and before pixel 4k is due, and
+issues no reads outside the raster lines of active lines. A write of line
+n + 2 to that word is refused when the input transfer that completes the
+word comes earlier than that read. In a line dropped in part, the words
+before the refused one are shown, and every later pixel is sent as 0 and
+counted as an underflow.
 Outside the legal window, reads and writes of one slot can meet, and each
 such burst can lower ``in_ready`` for up to that many cycles.
 
@@ -328,7 +339,12 @@ Both together          Every register, the held copy and the core return to thei
 While ``bist_enable`` is 1, the block runs March C- on all twelve macros
 at the core clock, with ``in_ready`` and every ``panelP_valid`` at 0.
 ``bist_done`` rises when the test ends, and ``bist_fail`` is then 1 if any
-macro failed. Both hold until ``bist_enable`` falls and then return to 0.
+macro failed. Counting as edge 1 the first rising edge of ``clk_core`` at
+which ``bist_enable`` is 1, ``bist_done`` is 1 from edge 5,132 on. When
+``bist_enable`` is already 1 as ``rst_core_n`` is released, the test
+starts anew. Counting the first rising edge after the release as edge 1,
+``bist_done`` is then 1 from edge 5,134 on, and ``in_ready`` may be 1
+after edges 3 to 5, before the test takes the port. Both hold until ``bist_enable`` falls and then return to 0.
 The BIST register holds the result of the last test until the next test
 starts or ``rst_core_n`` is asserted. STATUS[9:8] follow ``bist_done`` and
 ``bist_fail``. The line store's

@@ -302,6 +302,7 @@ class Stream:
     data_lines: int
     width: int
     slack: int = 0
+    pitch: int = 1
 
 
 def crop_words(config):
@@ -344,6 +345,103 @@ def overrun_phase(config, stream, offset):
     first, _ = crop_words(config)
     bound = (2 - offset) * stream.period + first + stream.slack + PORT_SLACK
     return ceil(bound) + 1
+
+
+# ----------------------------------------------------------------------------
+# Writes that chase the reads of line n - 2
+# ----------------------------------------------------------------------------
+
+# Cycles from the input transfer that completes a slot word to its write
+WRITE_SLACK = 2
+
+
+def slot_words(config):
+    return (config.crop_width + 3) // 4
+
+
+def write_times(config, stream, start, k):
+    """Earliest and latest write of slot word k of a crop line whose input line starts at start.
+
+    Input word j is transferred at start + pitch * j with no stall.  Slot word
+    k is complete with the input word holding crop pixel 4k + 3, and a tail
+    word follows the last input word one cycle later.
+    """
+    first, last = crop_words(config)
+    j = (config.crop_x + 4 * k + 3) // 4
+    edge = start + stream.pitch * min(j, last) + (1 if j > last else 0)
+    return edge, edge + WRITE_SLACK
+
+
+def read_times(config, line_start, k):
+    """Earliest and latest read of slot word k of an active line at full rate.
+
+    The raster line starts at line_start (h = 0 at the port) and pixel i is
+    sent h_active_start + i cycles later.  The word is read from the line
+    start on, at most FIFO_PIXELS_MAX pixels ahead of the pixel being sent,
+    and before its first pixel is sent.
+    """
+    shown = line_start + config.h_active_start
+    earliest = max(line_start - 1, shown + 4 * k + 4 - FIFO_PIXELS_MAX - 2)
+    latest = shown + 4 * k - 1
+    return earliest, latest
+
+
+def chase_lines(config, stream):
+    """Outcome of each crop line of a frame: (kept_words, dropped_words).
+
+    Pixels of slot words below kept_words are shown, and those of words from
+    dropped_words on are sent as 0.  A line that is kept whole has both at the
+    slot word count.  In between, the line is shown up to the word at which
+    its writes caught the reads of line n - 2, and 0 from there on.  The
+    outcome is the same in every frame, so the first frame after a jam, whose
+    lines 0 and 1 follow no line, must agree with the frames after it.
+    Returns None when some line cannot be decided from the port times alone.
+    """
+    assert config.rate_m == N and stream.period.denominator == 1
+    period = int(stream.period)
+    words = slot_words(config)
+
+    def input_start(f, n):
+        return (f * stream.frame_lines + config.crop_y + n) * period
+
+    def raster_start(f, n):
+        return input_start(f, config.line_offset + n) + config.phase
+
+    outcome = []
+    for n in range(config.crop_height):
+        f = 1
+
+        # Every word must be written before its read, or line n underflows
+        for k in range(words):
+            if read_times(config, raster_start(f, n), k)[0] <= write_times(
+                    config, stream, input_start(f, n), k)[1]:
+                return None
+
+        # Line n - 2 of this frame, or the line of the last frame in the same
+        # slot, is the one whose reads the writes of line n may reach
+        if n >= 2:
+            older = (f, n - 2)
+        else:
+            previous = config.crop_height - 2 + (config.crop_height + n) % 2
+            older = (f - 1, previous) if previous >= 0 else None
+        kept = words
+        dropped = words
+        if older is not None:
+            older_start = raster_start(*older)
+            safe = [write_times(config, stream, input_start(f, n), k)[0] >=
+                    read_times(config, older_start, k)[1] for k in range(words)]
+            certain = [write_times(config, stream, input_start(f, n), k)[1] <
+                       read_times(config, older_start, k)[0] for k in range(words)]
+            kept = safe.index(False) if False in safe else words
+            dropped = certain.index(True) if True in certain else words
+            if kept < words and dropped == words:
+                return None
+            if n >= 2 and kept < words and outcome[n - 2][0] < words:
+                return None
+        if n < 2 and kept < words:
+            return None
+        outcome.append((kept, dropped))
+    return outcome
 
 
 def lock_point_line(config, n):

@@ -22,12 +22,13 @@ THREE_QUARTER = (3 * N) // 4
 GUARD = 32
 
 # Panel classes, as the testbench reads them
-OFF, LEGAL, STEP, UNDERFLOW, OVERRUN, CONFLICT, ANY = range(7)
+OFF, LEGAL, STEP, UNDERFLOW, OVERRUN, CONFLICT, ANY, CHASE = range(8)
 
 PHASE_WORDS = 16
 PANEL_WORDS = 48
 HEADER_WORDS = 16
 CROP_SUM_LINES = 8
+CHASE_LINES = 4
 
 # Errors fed to the trim loop of every panel, to compare its arithmetic
 TRIM_ERRORS = (0, 3, -2, 7, -5, 1, 0, -1, 4, -3, 12, -9)
@@ -43,13 +44,13 @@ RUNS = {
 # ----------------------------------------------------------------------------
 
 def stream(period, frame_lines, data_lines, width, gap_budget=0, gap_percent=0,
-           frames=3, virus=False, slack=None):
+           frames=3, virus=False, slack=None, pitch=1):
     period = Fraction(period)
     return {
         "period": period, "frame_lines": frame_lines, "data_lines": data_lines,
         "width": width, "gap_budget": gap_budget, "gap_percent": gap_percent,
         "frames": frames, "virus": virus,
-        "slack": gap_budget if slack is None else slack,
+        "slack": gap_budget if slack is None else slack, "pitch": pitch,
     }
 
 
@@ -69,7 +70,8 @@ def off_panel():
 
 
 def model_stream(s):
-    return model.Stream(s["period"], s["frame_lines"], s["data_lines"], s["width"], s["slack"])
+    return model.Stream(s["period"], s["frame_lines"], s["data_lines"], s["width"], s["slack"],
+                        s["pitch"])
 
 
 def check_panel(run, index, p, s, cls, config):
@@ -101,6 +103,11 @@ def check_panel(run, index, p, s, cls, config):
     if cls == OVERRUN:
         assert config.phase >= model.overrun_phase(config, stream_model, config.line_offset), \
             f"{where}: overrun not certain"
+    if cls == CHASE:
+        assert config.crop_height <= CHASE_LINES, f"{where}: more crop lines than the table holds"
+        outcome = model.chase_lines(config, stream_model)
+        assert outcome, f"{where}: outcome of some line not decided at the ports"
+        assert any(kept < model.slot_words(config) for kept, _ in outcome), f"{where}: no overrun"
 
 
 def case_table():
@@ -160,6 +167,12 @@ def case_table():
         ]),
     ]
 
+    # Writes of line n + 2 that catch the reads of line n, with an input word
+    # every other cycle and full-rate panels, so that the port times repeat
+    # in every frame
+    chase_stream = stream(800, 5, 5, 540, frames=4, pitch=2)
+    chase = dict(h_total=800, h_active=40, h_sync=(8, 30), v_total=5, v_active=1, v_sync=(0, 1))
+
     # One step beyond each edge, and settings that must underflow or overrun.
     # The lower edge of offset 1 is the smallest phase, so it has no step.
     runs["beyond"] = [
@@ -172,6 +185,12 @@ def case_table():
             panel(OVERRUN, 0, 0, 600, 4, offset=1, phase=900, **full),
             panel(STEP, 2, 1, 640, 3, offset=0, phase=901, **full),
             panel(STEP, 2500, 0, 700, 4, offset=0, phase=799, **full),
+        ]),
+        (chase_stream, [off_panel()] * 3),
+        (chase_stream, [
+            panel(CHASE, 0, 0, 520, 4, offset=1, phase=551, **chase),
+            panel(CHASE, 5, 0, 520, 4, offset=1, phase=566, **chase),
+            panel(CHASE, 11, 0, 520, 4, offset=1, phase=575, **chase),
         ]),
     ]
 
@@ -206,7 +225,8 @@ def case_table():
     runs["bist"] = [(small, set_b)]
 
     # Applies: base, one field changed, many changed, another single change,
-    # a mid-frame change with and without a jam, and a disable
+    # a mid-frame change with and without a jam, a disable, and a crop that
+    # moves by 256 pixels, so that only bit 8 of crop_x changes
     base = set_b
     one_change = [panel(LEGAL, 45, 0, 90, 4, 256, 30, (4, 20), 8, 1, (0, 1), 1, 100)] + base[1:]
     many_changes = [
@@ -221,8 +241,13 @@ def case_table():
         panel(LEGAL, 250, 0, 40, 3, 64, 10, (8, 12), 8, 1, (6, 7), 1, 90, QUARTER),
     ]
     disabled = [off_panel()] + mid_frame[1:]
+    moved = mid_frame[:2] + [
+        panel(LEGAL, 150, 0, 40, 3, 64, 10, (8, 12), 8, 1, (6, 7), 1, 60, QUARTER)]
+    bit_8 = mid_frame[:2] + [
+        panel(LEGAL, 406, 0, 40, 3, 64, 10, (8, 12), 8, 1, (6, 7), 1, 60, QUARTER)]
     runs["apply"] = [(small, base), (small, one_change), (small, many_changes),
-                     (small, other_change), (small, mid_frame), (small, disabled)]
+                     (small, other_change), (small, mid_frame), (small, disabled),
+                     (small, moved), (small, bit_8)]
     return runs
 
 
@@ -253,6 +278,9 @@ def panel_words(run, index, p, s, cls, config):
         else:
             words.append(0)
     words.append(model.trim_signature(config, TRIM_ERRORS))
+    outcome = model.chase_lines(config, stream_model) if cls == CHASE else []
+    for n in range(CHASE_LINES):
+        words += list(outcome[n]) if n < len(outcome) else [0, 0]
     words += [0] * (PANEL_WORDS - len(words))
     return words
 
@@ -263,7 +291,7 @@ def case_words(run, phases):
         period = s["period"]
         record = [period.numerator, period.denominator, s["frame_lines"], s["data_lines"],
                   s["width"], s["gap_budget"], s["gap_percent"], s["frames"], int(s["virus"]),
-                  s["slack"]]
+                  s["slack"], s["pitch"]]
         words += record + [0] * (PHASE_WORDS - len(record))
         for p, (cls, config) in enumerate(panels):
             words += panel_words(run, index, p, s, cls, config)

@@ -84,6 +84,20 @@ package tb_panel_pkg;
     longint valid_count = 0;
     longint last_valid = -1000000;
 
+    // Kept and dropped slot words of each crop line of a chase, from its
+    // first frame on
+    bit     chase_on = 1'b0;
+    longint chase_frame = 0;
+    int     chase_kept [CHASE_LINES];
+    int     chase_dropped [CHASE_LINES];
+    bit     chase_cut = 1'b0;
+    int     line_kept = 0;
+    int     line_dropped = 0;
+    longint chase_starts [longint];
+    longint chase_lines_modelled = 0;
+    longint chase_lines_cut = 0;
+    longint chase_lines_kept = 0;
+
     longint pixels_checked = 0;
     longint lines_checked = 0;
     longint syncs = 0;
@@ -108,6 +122,8 @@ package tb_panel_pkg;
     bit          trim_on = 1'b0;
     trim_state_t trim_state;
     history_t    trim_checks [$];
+    longint      trim_step_times [$];
+    longint      word_steady_from = -1;
     longint      trim_steps = 0;
     longint      trim_words_checked = 0;
     longint      trim_clamped = 0;
@@ -383,6 +399,7 @@ package tb_panel_pkg;
         soft_to = e.to_cycle;
         trim_on = 1'b0;
         trim_checks.delete();
+        trim_step_times.delete();
         loss_tracked = 1'b0;
         return;
       end
@@ -390,7 +407,10 @@ package tb_panel_pkg;
       settings = e.settings;
       trim_on = 1'b0;
       trim_checks.delete();
+      trim_step_times.delete();
       loss_pending = 1'b0;
+      if (e.kind != EVENT_SOFT)
+        chase_on = 1'b0;
       case (e.kind)
         EVENT_SUSPEND: state = STATE_SUSPEND;
         EVENT_JAM: begin
@@ -501,6 +521,11 @@ package tb_panel_pkg;
           state = STATE_SYNC;
           syncs++;
           exact_restarts++;
+          chase_on = panel_chase[P];
+          chase_frame = f;
+          chase_kept = panel_chase_kept[P];
+          chase_dropped = panel_chase_dropped[P];
+          chase_starts.delete();
           loss_pending = 1'b0;
           frame = f;
           h = 0;
@@ -510,6 +535,7 @@ package tb_panel_pkg;
           check_idle_until(s.time_cycle);
           trim_on = 1'b1;
           trim_state = '{default: 0};
+          word_steady_from = s.time_cycle;
           return;
         end
       end
@@ -599,6 +625,7 @@ package tb_panel_pkg;
       loss_pending = 1'b1;
       trim_on = 1'b0;
       trim_checks.delete();
+      trim_step_times.delete();
       if (panel_lock_required[P])
         fail($sformatf("panel%0d line %0d of frame %0d starts %0d cycles from its lock point",
                        P, n, frame, error));
@@ -777,6 +804,7 @@ package tb_panel_pkg;
           check.time_cycle = zero_cycle + half_line();
           check.value = word;
           trim_checks.push_back(check);
+          trim_step_times.push_back(zero_cycle);
         end
         else begin
           trim_on = 1'b0;
@@ -785,17 +813,38 @@ package tb_panel_pkg;
       end
     endfunction
 
-    // Each trim step shows on the port within half a line
+    // Each trim step shows on the port within half a line, as one change
+    // from the word of the step before.  Between steps the word holds.
     function void check_trim_words(longint now);
       longint seen;
+      longint step;
+      longint previous;
+      int     changes;
       while (trim_checks.size() > 0 && trim_checks[0].time_cycle <= now) begin
         history_t check;
         check = trim_checks.pop_front();
+        step = trim_step_times.pop_front();
         seen = word_at(check.time_cycle);
+        previous = word_at(step);
         trim_words_checked++;
         if (seen != check.value)
           fail($sformatf("panel%0d_freq_word %06h at cycle %0d, trim loop gives %06h", P, seen,
                          check.time_cycle, check.value));
+        changes = 0;
+        foreach (word_history[k])
+          if (word_history[k].time_cycle > word_steady_from && word_history[k].time_cycle <= step &&
+              word_steady_from >= 0)
+            fail($sformatf("panel%0d_freq_word %06h at cycle %0d, between two trim steps", P,
+                           word_history[k].value, word_history[k].time_cycle));
+          else if (word_history[k].time_cycle > step &&
+                   word_history[k].time_cycle <= check.time_cycle) begin
+            changes++;
+            if (word_history[k].value != check.value || changes > 1)
+              fail($sformatf("panel%0d_freq_word %06h at cycle %0d, in a trim step from %06h to %06h",
+                             P, word_history[k].value, word_history[k].time_cycle, previous,
+                             check.value));
+          end
+        word_steady_from = check.time_cycle;
       end
     endfunction
 
@@ -833,6 +882,98 @@ package tb_panel_pkg;
       end
     endfunction
 
+    // Outcome of a chase line from the port times: the transfers of its
+    // input words and the start of the older line in its slot.  On a
+    // stall-free input with the rasters on their lock points it must be the
+    // reference model's.
+    function void chase_line(int n);
+      longint older;
+      longint start;
+      longint words [$];
+      longint nominal [$];
+      int     first;
+      int     last;
+      bit     exact;
+      chase_starts[line_key(frame, n)] = line_begin_time;
+      line_kept = chase_kept[n];
+      line_dropped = chase_dropped[n];
+      older = -1;
+      if (n >= 2)
+        older = line_key(frame, n - 2);
+      else if (frame > chase_frame)
+        older = line_key(frame - 1, settings.crop_height - 2 + (settings.crop_height + n) % 2);
+      first = settings.crop_x / 4;
+      last = (settings.crop_x + settings.crop_width - 1) / 4;
+      if (older < 0) begin
+        if (chase_kept[n] < slot_words(settings))
+          fail($sformatf("panel%0d frame %0d line %0d: the model drops a line that follows none",
+                         P, frame, n));
+        return;
+      end
+      if (!chase_starts.exists(older) ||
+          !transfer_edges.exists(line_key(frame, settings.crop_y + n)) ||
+          transfer_edges[line_key(frame, settings.crop_y + n)].size() <= last ||
+          !line_start(frame, settings.crop_y + n, start)) begin
+        fail($sformatf("panel%0d frame %0d line %0d: port times of the chase not recorded", P,
+                       frame, n));
+        return;
+      end
+      words = transfer_edges[line_key(frame, settings.crop_y + n)][first:last];
+      line_outcome(settings, chase_starts[older], words, line_kept, line_dropped);
+      nominal_edges(settings, input_pitch, start, nominal);
+      exact = 1'b1;
+      foreach (nominal[j])
+        if (words[j] != nominal[j])
+          exact = 1'b0;
+      exact = exact && line_start(older / 4096, settings.crop_y +
+              settings.line_offset + int'(older % 4096), start) &&
+              chase_starts[older] == start + settings.phase;
+      if (exact) begin
+        chase_lines_modelled++;
+        if (line_kept != chase_kept[n] || line_dropped != chase_dropped[n])
+          fail($sformatf("panel%0d frame %0d line %0d: words %0d kept and %0d dropped, model %0d and %0d",
+                         P, frame, n, line_kept, line_dropped, chase_kept[n], chase_dropped[n]));
+      end
+      else if ((line_kept < slot_words(settings)) != (chase_kept[n] < slot_words(settings)))
+        fail($sformatf("panel%0d frame %0d line %0d: %0s at the port times, %0s in the model", P,
+                       frame, n, (line_kept < line_dropped) ? "dropped" : "kept",
+                       (chase_kept[n] < chase_dropped[n]) ? "dropped" : "kept"));
+    endfunction
+
+    // A line of a chase shows its words below the kept count, sends 0 from
+    // the dropped count on, and in between shows a run of words up to the
+    // one at which its writes were refused
+    function void check_chase_pixel(int n, int i, bit zero);
+      int word;
+      if (n >= CHASE_LINES)
+        return;
+      word = i / 4;
+      if (i == 0) begin
+        chase_cut = 1'b0;
+        chase_line(n);
+      end
+      if (zero && word < line_kept)
+        fail($sformatf("panel%0d frame %0d line %0d pixel %0d sent as 0, but slot word %0d is kept",
+                       P, frame, n, i, word));
+      else if (!zero && word >= line_dropped)
+        fail($sformatf("panel%0d frame %0d line %0d pixel %0d shown, but slot word %0d is dropped",
+                       P, frame, n, i, word));
+      else if (!zero && chase_cut)
+        fail($sformatf("panel%0d frame %0d line %0d pixel %0d shown after the line was dropped",
+                       P, frame, n, i));
+      else if (zero && !chase_cut && i % 4 != 0)
+        fail($sformatf("panel%0d frame %0d line %0d dropped from pixel %0d, inside a slot word",
+                       P, frame, n, i));
+      if (zero)
+        chase_cut = 1'b1;
+      if (i == settings.crop_width - 1) begin
+        if (chase_cut)
+          chase_lines_cut++;
+        else
+          chase_lines_kept++;
+      end
+    endfunction
+
     function void check_synchronized(sample_t s);
       logic [2:0]  expected_code;
       logic [23:0] expected;
@@ -848,6 +989,7 @@ package tb_panel_pkg;
         state = STATE_WAIT;
         trim_on = 1'b0;
         trim_checks.delete();
+        trim_step_times.delete();
         return;
       end
       if (h == 0) begin
@@ -866,6 +1008,8 @@ package tb_panel_pkg;
         end
         expected = expected_pixel(settings, frame, n, i, virus_pixels);
         pixels_checked++;
+        if (chase_on && frame >= chase_frame)
+          check_chase_pixel(n, i, s.data == 0 && expected != 0);
         if (s.data == 0 && expected != 0)
           line_zero = 1'b1;
         else if (s.data != expected)
@@ -890,6 +1034,9 @@ package tb_panel_pkg;
                P, pixels_checked, lines_checked, syncs, exact_restarts, sums_compared, underflows());
       $display("panel%0d: %0d line starts measured, largest error %0d cycles, %0d beyond a quarter line, %0d catch-ups",
                P, measured, max_error, lock_violations, catch_ups);
+      if (chase_lines_cut + chase_lines_kept > 0)
+        $display("panel%0d: %0d chase lines kept whole and %0d dropped in part, %0d of them timed as modelled",
+                 P, chase_lines_kept, chase_lines_cut, chase_lines_modelled);
       $display("panel%0d: %0d trim steps modelled, %0d words checked, %0d stops at a clamp, %0d changes at a frame start",
                P, trim_steps, trim_words_checked, trim_clamped, soft_switches);
     endfunction

@@ -119,7 +119,9 @@ module tb_pilotfish_spl;
       end
       else
         since_release++;
-      if (bist_high > 5 && ports.in_ready)
+      // With bist_enable high through a core reset, the test starts anew
+      // from the release, and in_ready may rise until it does
+      if (bist_high > 5 && ports.in_ready && !(ports.rst_core_n && since_release <= 6))
         fail("in_ready high while BIST runs");
       if (ports.rst_core_n && since_release == 9 && !bist_busy && !ports.in_ready)
         fail("in_ready not high 8 core cycles after rst_core_n was released");

@@ -28,6 +28,7 @@ package tb_pkg;
   localparam int CLASS_OVERRUN   = 4;
   localparam int CLASS_CONFLICT  = 5;
   localparam int CLASS_ANY       = 6;
+  localparam int CLASS_CHASE     = 7;
 
   // Register map
   localparam logic [11:0] REG_ID          = 12'h000;
@@ -261,6 +262,114 @@ package tb_pkg;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Writes of line n that reach the reads of line n - 2
+  // --------------------------------------------------------------------------
+
+  localparam int CHASE_LINES   = 4;
+  localparam int FIFO_PIXELS   = 48;
+  localparam int WRITE_SLACK   = 2;
+
+  function automatic int slot_words(panel_config_t c);
+    return (c.crop_width + 3) / 4;
+  endfunction
+
+  // Write of slot word k of a crop line, from the transfer edges of its input
+  // words (edges[0] for the crop's first input word).  A tail word follows the
+  // last input word one cycle later.
+  function automatic longint write_edge(panel_config_t c, longint edges [$], int k);
+    int j;
+    int first;
+    int last;
+    j = (c.crop_x + 4 * k + 3) / 4;
+    first = c.crop_x / 4;
+    last = (c.crop_x + c.crop_width - 1) / 4;
+    return edges[((j > last) ? last : j) - first] + ((j > last) ? 1 : 0);
+  endfunction
+
+  // Read of slot word k at full rate: from the raster line start on, at most
+  // FIFO_PIXELS ahead of the pixel being sent, and before pixel 4k is sent
+  function automatic void read_edges(panel_config_t c, longint line_start, int k,
+                                     output longint earliest, output longint latest);
+    longint shown;
+    shown = line_start + c.h_active_start;
+    earliest = shown + 4 * k + 4 - FIFO_PIXELS - 2;
+    if (earliest < line_start - 1)
+      earliest = line_start - 1;
+    latest = shown + 4 * k - 1;
+  endfunction
+
+  // Words of a crop line kept for certain, and the first word certainly
+  // dropped, when its writes may reach the reads of an older line that
+  // starts at older_start; both are the word count when the line is kept
+  function automatic void line_outcome(panel_config_t c, longint older_start,
+                                       longint edges [$], output int kept,
+                                       output int dropped);
+    longint earliest;
+    longint latest;
+    kept = slot_words(c);
+    dropped = slot_words(c);
+    for (int k = slot_words(c) - 1; k >= 0; k--) begin
+      read_edges(c, older_start, k, earliest, latest);
+      if (write_edge(c, edges, k) < latest)
+        kept = k;
+      if (write_edge(c, edges, k) + WRITE_SLACK < earliest)
+        dropped = k;
+    end
+  endfunction
+
+  // Transfer edges of a crop's input words on a stall-free input whose
+  // words follow every pitch cycles from the line start
+  function automatic void nominal_edges(panel_config_t c, int pitch, longint start,
+                                        output longint edges [$]);
+    edges.delete();
+    for (int j = c.crop_x / 4; j <= (c.crop_x + c.crop_width - 1) / 4; j++)
+      edges.push_back(start + longint'(pitch) * j);
+  endfunction
+
+  // Kept and dropped slot words of each crop line, the same in every frame;
+  // returns 0 when some line is not decided at the ports
+  function automatic bit chase_outcome(panel_config_t c, longint period, int frame_lines,
+                                       int pitch, output int kept [CHASE_LINES],
+                                       output int dropped [CHASE_LINES]);
+    int     words;
+    longint edges [$];
+    longint earliest;
+    longint latest;
+    int     older_frame;
+    int     older_line;
+    words = slot_words(c);
+    for (int n = 0; n < CHASE_LINES; n++) begin
+      kept[n] = 0;
+      dropped[n] = 0;
+    end
+    if (c.rate_m != RATE_N || c.crop_height > CHASE_LINES)
+      return 1'b0;
+    for (int n = 0; n < c.crop_height; n++) begin
+      nominal_edges(c, pitch, longint'(frame_lines + c.crop_y + n) * period, edges);
+      for (int k = 0; k < words; k++) begin
+        read_edges(c, longint'(frame_lines + c.crop_y + c.line_offset + n) * period + c.phase,
+                   k, earliest, latest);
+        if (earliest <= write_edge(c, edges, k) + WRITE_SLACK)
+          return 1'b0;
+      end
+      older_frame = 1;
+      older_line = n - 2;
+      if (n < 2) begin
+        older_frame = 0;
+        older_line = c.crop_height - 2 + (c.crop_height + n) % 2;
+      end
+      kept[n] = words;
+      dropped[n] = words;
+      if (older_line >= 0)
+        line_outcome(c, longint'(older_frame * frame_lines + c.crop_y + c.line_offset +
+                                 older_line) * period + c.phase, edges, kept[n], dropped[n]);
+      if (kept[n] < words && (dropped[n] == words || n < 2 || kept[n - 2] < words))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Trim loop
   // --------------------------------------------------------------------------
 
@@ -340,6 +449,11 @@ package tb_pkg;
   longint sol_cycle [longint];
   longint newest_frame = -1;
 
+  // Transfer edges of every word of a line, while record_transfers is set
+  bit     record_transfers = 1'b0;
+  int     input_pitch = 1;
+  longint transfer_edges [longint][$];
+
   function automatic longint line_key(longint frame, int line);
     return frame * 4096 + longint'(line);
   endfunction
@@ -387,6 +501,9 @@ package tb_pkg;
   longint      panel_word_expected [3];
   logic [31:0] panel_model_sums [3][8];
   bit          panel_model_sums_valid [3];
+  bit          panel_chase [3];
+  int          panel_chase_kept [3][CHASE_LINES];
+  int          panel_chase_dropped [3][CHASE_LINES];
   bit          bist_quiet = 1'b0;
   bit          virus_pixels = 1'b0;
   bit          trace_lock = 1'b0;

@@ -23,6 +23,7 @@ package tb_stream_pkg;
     int     line_pixels = 512;
     int     gap_budget = 0;
     int     gap_percent = 0;
+    int     pitch = 1;
     bit     virus = 1'b0;
 
     // Line k of the schedule starts at base + floor(k * period)
@@ -126,6 +127,8 @@ package tb_stream_pkg;
           if (line_index == 0)
             newest_frame = line_frame;
         end
+        if (record_transfers)
+          transfer_edges[line_key(line_frame, line_index)].push_back(cycle + 1);
         word++;
         if (word == line_words)
           sending = 1'b0;
@@ -153,7 +156,9 @@ package tb_stream_pkg;
         next = scheduled(schedule_line);
         lag = int'(cycle + 1 - line_scheduled) - word;
         remaining = int'(next - (cycle + 1));
-        if (word != 0 && gap_percent > 0 && lag < gap_budget &&
+        if (longint'(pitch) * word > cycle + 1 - line_scheduled)
+          present_idle();
+        else if (word != 0 && gap_percent > 0 && lag < gap_budget &&
             remaining > line_words - word + 2 && $urandom_range(99) < gap_percent)
           present_idle();
         else

@@ -116,6 +116,19 @@ package tb_test_pkg;
           fail($sformatf("phase %0d panel %0d: crop line %0d differs from the model", k, p, n));
       if (trim_signature(c) != case_words[b + 30])
         fail($sformatf("phase %0d panel %0d: trim loop differs from the model", k, p));
+      if (case_class(k, p) == CLASS_CHASE) begin
+        int kept [CHASE_LINES];
+        int dropped [CHASE_LINES];
+        if (!chase_outcome(c, longint'(case_stream(k, 0)), case_stream(k, 2),
+                           case_stream(k, 10), kept, dropped))
+          fail($sformatf("phase %0d panel %0d: outcome of the chase not decided", k, p));
+        for (int n = 0; n < CHASE_LINES; n++)
+          if (32'(kept[n]) != case_words[b + 31 + 2 * n] ||
+              32'(dropped[n]) != case_words[b + 32 + 2 * n])
+            fail($sformatf("phase %0d panel %0d line %0d: words %0d kept and %0d dropped, model %0d and %0d",
+                           k, p, n, kept[n], dropped[n], case_words[b + 31 + 2 * n],
+                           case_words[b + 32 + 2 * n]));
+      end
       if (c.phase < PHASE_MIN || c.h_active_start < 8)
         fail($sformatf("phase %0d panel %0d: phase or h_active_start below its minimum", k, p));
     endtask
@@ -262,6 +275,11 @@ package tb_test_pkg;
         panel_model_sums_valid[p] = (k == 0) && classes[p] != CLASS_OFF;
         for (int n = 0; n < 8; n++)
           panel_model_sums[p][n] = case_words[panel_base(k, p) + 22 + n];
+        panel_chase[p] = classes[p] == CLASS_CHASE;
+        for (int n = 0; n < CHASE_LINES; n++) begin
+          panel_chase_kept[p][n] = int'(case_words[panel_base(k, p) + 31 + 2 * n]);
+          panel_chase_dropped[p][n] = int'(case_words[panel_base(k, p) + 32 + 2 * n]);
+        end
       end
       apply_settings(next, classes);
     endtask
@@ -279,6 +297,8 @@ package tb_test_pkg;
       stream.gap_budget = case_stream(k, 5);
       stream.gap_percent = case_stream(k, 6);
       stream.virus = case_stream(k, 8) != 0;
+      stream.pitch = (case_stream(k, 10) > 1) ? case_stream(k, 10) : 1;
+      input_pitch = stream.pitch;
       virus_pixels = stream.virus;
     endfunction
 
@@ -396,6 +416,17 @@ package tb_test_pkg;
           if (underflow == 0 || high == 0)
             fail($sformatf("panel%0d %s: no underflow where one is certain", p, label));
         end
+        CLASS_CHASE: begin
+          chase_overruns(p, read_cycle, low, high);
+          if (low != high)
+            fail($sformatf("panel%0d %s: ERRORS read while a line may be dropped", p, label));
+          if (overrun < low || overrun > high)
+            fail($sformatf("panel%0d %s: %0d overruns counted, %0d to %0d lines dropped", p, label,
+                           overrun, low, high));
+          if (lock_status[15:8] != 0 || !lock_status[0])
+            fail($sformatf("panel%0d %s: LOCK_STATUS %08h in a chase at full rate", p, label,
+                           lock_status));
+        end
         CLASS_OVERRUN: begin
           if (overrun == 0)
             fail($sformatf("panel%0d %s: no overrun where one is certain", p, label));
@@ -405,6 +436,30 @@ package tb_test_pkg;
         default: ;
       endcase
     endtask
+
+    // Lines of a chase dropped in part, from the first frame after its jam:
+    // those whose writes certainly ended before the register was read, and
+    // those that had begun by then
+    function void chase_overruns(int p, longint read_cycle, output longint low,
+                                 output longint high);
+      panel_config_t c;
+      longint        start;
+      int            last;
+      c = applied[p];
+      last = (c.crop_x + c.crop_width - 1) / 4;
+      low = 0;
+      high = 0;
+      if (!panels[p].chase_on)
+        return;
+      for (longint f = panels[p].chase_frame; f <= newest_frame; f++)
+        for (int n = 0; n < c.crop_height && n < CHASE_LINES; n++)
+          if (panel_chase_kept[p][n] < slot_words(c) && line_start(f, c.crop_y + n, start)) begin
+            if (start + longint'(stream.pitch) * last + 8 < read_cycle - 32)
+              low++;
+            if (start < read_cycle + 4)
+              high++;
+          end
+    endfunction
 
     task check_all_status(string label);
       for (int p = 0; p < 3; p++)
@@ -538,6 +593,7 @@ package tb_test_pkg;
         staged[p] = '{default: 0};
         panel_class[p] = CLASS_OFF;
         panel_scoreboard[p] = 1'b1;
+        panel_chase[p] = 1'b0;
         panel_lock_required[p] = 1'b0;
         panel_expect_disabled[p] = 1'b0;
         panel_zero_change_ok[p] = 1'b0;
@@ -737,6 +793,57 @@ package tb_test_pkg;
       stop_stream_at_frame_end();
     endtask
 
+    // A panel reads active line n from the start (h = 0) of its raster line
+    // to its last active pixel, and in_ready falls only after a read takes a
+    // bank from a write, for at most STALL_LIMIT cycles.  Every cycle with
+    // in_ready low must therefore lie in or just after some panel's reads.
+    task stalls_beside_reads(longint from_cycle, longint to_cycle);
+      longint valids [3][1024];
+      longint count [3];
+      longint reads_from [$];
+      longint reads_to [$];
+      longint lows [$];
+      int     last [3];
+      bit     active [3];
+      bit     found;
+      int     start;
+      for (int p = 0; p < 3; p++) begin
+        active[p] = 1'b0;
+        last[p] = -1;
+        count[p] = 0;
+      end
+      while (vif.cycle < to_cycle) begin
+        @(negedge vif.clk_core);
+        for (int p = 0; p < 3; p++)
+          if (vif.panel_valid[p]) begin
+            valids[p][count[p] % 1024] = vif.cycle;
+            count[p]++;
+            start = applied[p].h_active_start;
+            if (vif.panel_de[p] && !active[p] && count[p] > start && start < 1024) begin
+              reads_from.push_back(valids[p][(count[p] - 1 - start) % 1024] - 2);
+              reads_to.push_back(vif.cycle);
+              last[p] = reads_to.size() - 1;
+            end
+            else if (vif.panel_de[p] && active[p] && last[p] >= 0)
+              reads_to[last[p]] = vif.cycle;
+            active[p] = vif.panel_de[p];
+          end
+        if (vif.cycle >= from_cycle && !vif.in_ready)
+          lows.push_back(vif.cycle);
+      end
+      $display("in_ready low in %0d cycles of the chase, beside %0d line reads", lows.size(),
+               reads_from.size());
+      foreach (lows[k]) begin
+        found = 1'b0;
+        foreach (reads_from[r])
+          if (lows[k] >= reads_from[r] && lows[k] <= reads_to[r] + STALL_LIMIT + 4)
+            found = 1'b1;
+        if (!found)
+          fail($sformatf("in_ready low at cycle %0d, while no panel reads an active line",
+                         lows[k]));
+      end
+    endtask
+
     task test_beyond();
       load_case("beyond");
       set_monitor_delay();
@@ -755,7 +862,34 @@ package tb_test_pkg;
       wait_mid_frame(2);
       check_all_status("certain overrun, one step beyond");
       $display("in_ready fell %0d times, longest %0d cycles", low_stretches, longest_low);
+
+      // Writes of line n + 2 that catch the reads of line n.  The counters
+      // clear as the panels are enabled again.
       stop_stream_at_frame_end();
+      while (stream.sending)
+        @(posedge vif.clk_core);
+      apply_phase(2);
+      apply_phase(3);
+      for (int p = 0; p < 3; p++)
+        panel_lock_required[p] = 1'b1;
+      record_transfers = 1'b1;
+      start_stream(3, 32);
+      ready_mode = READY_BOUNDED;
+      fork
+        stalls_beside_reads(stream.frame_cycle(1), stream.frame_cycle(5));
+      join_none
+      wait_frames(3);
+      wait_mid_frame(4);
+      check_all_status("writes reaching the reads of line n - 2");
+      wait_frames(2);
+      wait_mid_frame(4);
+      check_all_status("writes reaching the reads of line n - 2, later");
+      for (int p = 0; p < 3; p++)
+        if (panels[p].chase_lines_cut < 4 || panels[p].chase_lines_kept < 4)
+          fail($sformatf("panel%0d: %0d chase lines kept whole and %0d dropped in part", p,
+                         panels[p].chase_lines_kept, panels[p].chase_lines_cut));
+      stop_stream_at_frame_end();
+      record_transfers = 1'b0;
     endtask
 
     // =======================================================================
@@ -1004,6 +1138,25 @@ package tb_test_pkg;
         ahb.push(1'b0, address, 0);
       end
       run_and_check("IDLE, BUSY and HSEL low");
+
+      // Nor do they at APPLY, with HWDATA[0] at 1 in the cycle after them
+      ahb.clear();
+      for (int k = 0; k < 8; k++) begin
+        ahb.push(1'b1, REG_APPLY, 32'h1, 3'd2, 2'(k % 2));
+        ahb.push(1'b1, REG_APPLY, 32'h1, 3'd2, 2'b10, 1'b0);
+        ahb.push(1'b1, REG_APPLY, 32'h1, 3'd2, 2'b11, 1'b0);
+        ahb.push(1'b0, REG_APPLY, 0);
+      end
+      run_and_check("IDLE, BUSY and HSEL low at APPLY");
+      foreach (ahb.transfers[j])
+        if (!ahb.transfers[j].write && ahb.transfers[j].rdata != 0)
+          fail($sformatf("APPLY reads %08h after an IDLE, BUSY or unselected write of 1",
+                         ahb.transfers[j].rdata));
+      repeat (4) begin
+        read_register(REG_APPLY, value);
+        if (value != 0)
+          fail($sformatf("APPLY reads %08h after IDLE, BUSY and unselected writes of 1", value));
+      end
 
       // Random pipelined traffic against the model
       ahb.clear();
@@ -1638,6 +1791,16 @@ package tb_test_pkg;
       wait_frames(3);
       wait_mid_frame(2);
       check_all_status("enabled again");
+
+      // A change of crop_x alone jams the raster, whichever of its bits
+      apply_phase(6);
+      wait_frames(3);
+      wait_mid_frame(2);
+      check_all_status("crop of panel 2 moved");
+      apply_phase(7);
+      wait_frames(3);
+      wait_mid_frame(2);
+      check_all_status("bit 8 of crop_x of panel 2 changed");
       stop_stream_at_frame_end();
     endtask
 
@@ -1645,9 +1808,39 @@ package tb_test_pkg;
     // Memory BIST
     // =======================================================================
 
+    // Length of March C- on 512 words with its start and drain, counted in
+    // clk_core edges as described in the interface, section 9
+    localparam int BIST_EDGES       = 5132;
+    localparam int BIST_RESET_EDGES = 5134;
+
+    // Rising edges of clk_core from the next one to the one after which
+    // bist_done is 1.  With quiet set, the panels are held to 0 from the
+    // eighth edge on.
+    task bist_edges(bit quiet, output int edges);
+      edges = 0;
+      while (edges < 60000) begin
+        @(posedge vif.clk_core);
+        edges++;
+        if (quiet && edges == 8) begin
+          bist_quiet = 1'b1;
+          for (int p = 0; p < 3; p++) begin
+            panel_word_expected[p] = applied[p].rate_m;
+            panel_word_check[p] = 1'b1;
+          end
+        end
+        @(negedge vif.clk_core);
+        if (vif.bist_fail && !vif.bist_done)
+          fail("bist_fail before bist_done");
+        if (vif.bist_done)
+          break;
+      end
+      if (!vif.bist_done)
+        fail("bist_done never rose");
+    endtask
+
     task test_bist();
       logic [31:0] value;
-      longint      started;
+      int          edges;
       longint      recovered [3];
       load_case("bist");
       set_monitor_delay();
@@ -1664,24 +1857,12 @@ package tb_test_pkg;
       end
       wait_ns($urandom_range(8) + 0.2);
       vif.bist_enable = 1'b1;
-      started = vif.cycle;
-      wait_cycles(5);
-      bist_quiet = 1'b1;
-      for (int p = 0; p < 3; p++) begin
-        panel_word_expected[p] = applied[p].rate_m;
-        panel_word_check[p] = 1'b1;
-      end
-      while (!vif.bist_done && vif.cycle < started + 60000) begin
-        @(negedge vif.clk_core);
-        if (vif.bist_fail && !vif.bist_done)
-          fail("bist_fail before bist_done");
-      end
-      $display("BIST took %0d core cycles", vif.cycle - started);
-      if (!vif.bist_done)
-        fail("bist_done never rose");
-      if (vif.cycle - started < 10 * 512)
-        fail($sformatf("BIST done after %0d cycles, shorter than March C- on 512 words",
-                       vif.cycle - started));
+      bist_edges(1'b1, edges);
+      $display("BIST done at the %0d-th clk_core edge from the first one with bist_enable high",
+               edges);
+      if (edges != BIST_EDGES)
+        fail($sformatf("BIST done at edge %0d after bist_enable rose, not %0d", edges,
+                       BIST_EDGES));
       if (vif.bist_fail)
         fail("bist_fail with fault-free macros");
       repeat (20) @(posedge vif.HCLK);
@@ -1749,6 +1930,29 @@ package tb_test_pkg;
       wait_mid_frame(3);
       check_all_status("after rst_core_n");
       stop_stream_at_frame_end();
+
+      // bist_enable held high through rst_core_n alone: the test starts
+      // again from the release
+      wait_ns($urandom_range(8) + 0.2);
+      vif.bist_enable = 1'b1;
+      wait_cycles(200 + $urandom_range(200));
+      wait_ns($urandom_range(8) + 0.2);
+      core_reset_begins();
+      wait_ns(40.0 + $urandom_range(20));
+      release_core();
+      bist_edges(1'b1, edges);
+      $display("BIST done at the %0d-th clk_core edge from the release of rst_core_n", edges);
+      if (edges != BIST_RESET_EDGES)
+        fail($sformatf("BIST done at edge %0d after rst_core_n was released, not %0d", edges,
+                       BIST_RESET_EDGES));
+      if (vif.bist_fail)
+        fail("bist_fail with fault-free macros after rst_core_n");
+      core_reload(held_valid, 1'b0);
+      vif.bist_enable = 1'b0;
+      wait_cycles(10);
+      bist_quiet = 1'b0;
+      if (vif.bist_done || vif.bist_fail)
+        fail("bist_done or bist_fail still high after bist_enable fell");
     endtask
 
     // =======================================================================
