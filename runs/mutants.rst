@@ -1,0 +1,63 @@
+.. ============================================================================
+.. mutants.rst   mutant runs of the testbench
+.. ============================================================================
+
+=======================
+Run record: mutant runs
+=======================
+
+The mutant check of ``signoff run signoff/pilotfish_spl.toml --only
+mutants`` draws 30 mutants over all modules and 20 more in control logic,
+and needs 26 and 14 of them caught. It was run twice on the full RTL with
+``-j 4``.
+
+The table below compares the two runs.
+
+======================  ===========  ==========  =============================
+Run                     All modules  Control     Bench
+======================  ===========  ==========  =============================
+First (FIFO_DEPTH 32)   22 of 30     16 of 20    twelve runs as first landed
+Second (FIFO_DEPTH 16)  28 of 30     18 of 20    checks added as below
+======================  ===========  ==========  =============================
+
+The first run's survivors sat in the write-behind guard of
+``slot_control``, the jam compare of ``config_cdc`` (bit 8 of ``crop_x``),
+the BIST drain counter and BIST synchronizer, panel 1's realigner clear,
+the APPLY data-phase decode and the BIST hand-over in ``line_slot``. The
+bench then gained the checks below, each from a behaviour that the
+interface states:
+
+* ``test=beyond``: all three panels chase the writes of line n + 2 at full
+  rate with unaligned crops. Kept words must be exact, dropped words 0,
+  and the overrun count exact (two a frame).
+* ``test=apply``: a change of bit 8 of ``crop_x`` alone must jam the
+  raster, which restarts exactly at the lock point.
+* ``test=regs``: IDLE, BUSY and unselected writes of 1 to APPLY start no
+  apply.
+* ``test=bist``: ``bist_done`` rises at an exact edge count, also with
+  ``bist_enable`` held through a core reset.
+* every run: each trim step changes the frequency word exactly once.
+
+Four mutants of the second draw survive. They are judged invisible at the
+ports, and no test was found for them.
+
+=====  ==========================================  =============================================
+Draw   Mutant                                      Reason
+=====  ==========================================  =============================================
+8      BIST address bit 6 inverted in slot 2       March C- runs over a permuted but valid
+                                                   address order. Fault-free macros pass, the
+                                                   run time is unchanged and the store's
+                                                   contents are lost after BIST.
+19     Panel 1's realigner not cleared             After a clear, no write is taken until word 0
+                                                   of crop line 0 re-arms slot control. Outputs
+                                                   matched the unmutated design in all runs and
+                                                   in 48 disable and enable cycles of panel 1.
+92     ``pixel_tick`` register never reset          Its inputs are held in reset, so it loads 0
+                                                   at the first edge, and the reset synchronizer
+                                                   holds the core in reset for two edges.
+108    ``bist_active`` ignored in ``functional``    Differs only in the cycle after the BIST
+                                                   request falls, when the macro still ignores
+                                                   functional pins and the panels are cleared.
+=====  ==========================================  =============================================
+
+The twelve runs took 17.0 s of simulation under the sign-off command.
