@@ -195,6 +195,13 @@ such burst can lower ``in_ready`` for up to that many cycles.
 ``h_active_start`` must be at least 8, so that the first word of a line
 reaches the pixel FIFO before its first pixel is due.
 
+A panel takes as its input frame the last one whose input line
+``crop_y`` started at least 2 cycles before the raster line that holds
+its active line 0, and shows that frame. A panel whose lag behind its
+crop (``line_offset`` times the line period, plus ``phase``, plus the
+phase error) reaches one input frame or more can therefore show pixels of
+a later input frame without counting an error.
+
 While a panel is jammed, its writes are dropped without counting overruns
 until the next input frame starts, and it issues no reads until it
 restarts. The slot state restarts at the first crop line of each input

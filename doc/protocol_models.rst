@@ -14,8 +14,10 @@ read wins at the bank. Two Murphi models check these rules before the RTL
 exists. ``models/slot_messages.m`` checks the messages between the writer,
 the requester and the bank arbiters in any interleaving.
 ``models/write_pipeline.m`` checks the write path from the write-behind
-check through ``write_skid`` to the macro, one clock edge at a time. Both
-run with rumur (``make model``) outside CI.
+check through ``write_skid`` to the macro, one clock edge at a time. A
+third model, ``models/slot_rtl.m``, checks the slot bookkeeping as the RTL
+keeps it (section 10). All three run with rumur (``make model``) outside
+CI.
 
 
 1. Slot control state
@@ -236,7 +238,7 @@ Run                           States        Rules fired     Wall time
 Margin runs (3.4)             10,025        21,803          1 s
 ============================  ============  ==============  ============
 
-The whole target took 1 minute 51 seconds with compilation. Wall times
+These two models alone took 1 minute 51 seconds with compilation; section 10 gives the time of the whole target with ``slot_rtl``. Wall times
 varied by about two seconds between runs, and the state counts of the
 passing runs did not change.
 
@@ -453,5 +455,290 @@ because an idle edge is always possible.
 verifier into ``build/model`` and runs it. It needs the Debian package
 rumur. The target fails when a run finds an error or misses a cover
 point, and also when either margin run of section 3.4 does not fail in its
-expected way. The logs, with any counterexample trace, are kept in
-``build/model``.
+expected way, and when either copy of ``slot_rtl`` in section 10.5 does
+not show a word of the next frame. The logs, with any counterexample
+trace, are kept in ``build/model``.
+
+
+10. Model of the slot bookkeeping as built
+==========================================
+
+``slot_control``, ``read_requester`` and ``pixel_fifo`` keep the slot
+state with other bookkeeping than section 5 decided (Pilotfish-SPL
+specification, section 4.8). ``models/slot_rtl.m`` is the message model of
+section 2 with its slot control, requester and FIFO replaced by the rules
+of the RTL, so that those points are checked as built. Its first run found
+that tags of the line number alone let a panel show the next input frame
+(section 10.4). The RTL now carries the frame parity in every tag, and the
+model follows it.
+
+10.1 Rules as built
+-------------------
+
+The model follows the RTL in the rules below. Everything else is as in
+section 2.
+
+====================  ======================================================
+Rule                  As built and as modelled
+====================  ======================================================
+Line tag              The crop line number and the parity of its input
+                      frame. A ghost line count, modulo 12, travels with
+                      every record, word and read for the checks only.
+Frame parity          ``slot_control`` flips its input parity where input
+                      line ``crop_y`` starts, ahead of the crop words and
+                      lock points of that line. The requester takes the
+                      parity when active line 0 begins and keeps it for the
+                      rest of the frame.
+Frame start           At the first write of crop line 0, accepted or not,
+                      every record that does not carry the requester's tag
+                      is dropped. Before the first line start after a jam
+                      the requester is on no line, so all are dropped.
+Word 0 of a line      Accepted when the slot keeps no older record and its
+                      current record is released, or carries the
+                      requester's tag with at least one read issued. A
+                      refused word 0 leaves the records as they are.
+Later words           Accepted below the read address of the older line, or
+                      at or beyond its accepted count.
+Line start            Releases the older record if it carries the
+                      requester's tag, otherwise the current one, with the
+                      tag held before the line start. The FIFO is flushed,
+                      and the reads in flight are voided at once, so they
+                      leave the room and are never written.
+Read check            Word a is readable below the accepted count of a
+                      record with the requester's tag, while no entry of
+                      ``write_skid`` holds the same slot and address.
+Vertical blanking     ``line_begin`` comes at active lines only, so the
+                      requester stays on the last line of a frame, and may
+                      go on reading it, until line 0 of the next frame.
+====================  ======================================================
+
+10.2 Sizes and configurations
+-----------------------------
+
+The sizes of section 2.2 are kept where they apply. ``crop_y`` and
+``v_active_start`` are fixed at 0, because the records restart and the
+parity flips at crop line 0 rather than at the input frame start, and the
+requester sees active lines only, so neither changes what ``slot_control``
+keeps. The crop height and the lines outside the crop are chosen instead,
+as listed below.
+
+============================  ============  ==========================================
+Item                          Value         Reason
+============================  ============  ==========================================
+Words in a crop line          3             Write behind the reads, then overtake them
+Crop lines in a frame         1, 2, 3       With 1 or 2 lines, and for line 1 of 3, a
+                                            slot holds one line a frame, so a line
+                                            number returns every frame
+Input lines outside the crop  1, 2          The interface requires at least one
+Pixel FIFO                    2 words       Requester stops for room within a line
+Write buffer                  2 words       Input waits on a full buffer
+Lag                           0 to 4        ``line_offset`` plus whole lines of phase,
+                                            less than one input frame
+Phase in the line             0 to 3 words  Before, inside and after the crop words
+Ghost line count              Modulo 12     A multiple of every height, and more than
+                                            twice the lead of the writer (3 lines at
+                                            most)
+============================  ============  ==========================================
+
+The start state picks each of the 84 combinations whose lag is shorter
+than the frame of crop lines and lines outside it. An assumption of the
+model discards the others, because from a lag of one frame on the
+requester takes the parity of the next frame (section 10.5). The legal
+settings are those of section 2.2, lag 1 with the lock point before the
+crop and lag 0 with it after the crop, and the line outside the crop makes
+them legal at the frame wrap too.
+
+10.3 Checks
+-----------
+
+The model checks the properties of section 2.3 against the ghost line
+count, which gives every line its true frame:
+
+* records carry lines of their own slot, the frame bit of every record is
+  the parity of its frame, and two live records of a slot never carry the
+  same line, although they may carry the same line number,
+* every word the panel shows is the word written for that line and
+  address, or a zero counted as an underflow,
+* no word that a live record still makes readable is overwritten before
+  the requester has read it,
+* returns reach the FIFO in address order, and reads in flight never
+  exceed the FIFO room,
+* the model never deadlocks.
+
+A later word that is not the next word of its line's record, a requester
+out of step with the raster, and an overflow of the FIFO, the return queue
+or the write buffer are errors. In a legal setting no overrun, underflow
+or bank conflict may occur. A read of a wrong word is an error only when
+the word is shown, because in the blanking the requester may read words
+that the next line start flushes. Besides the cover points of section 2.3
+the run must reach a record dropped at a frame start, two records with one
+line number, a write beyond a dropped line, a read that waits for a word
+still in the write buffer, reads voided at a line start, a line shown at
+the largest lag, and a line shown while the next frame arrives.
+
+10.4 Tags of the line number alone
+----------------------------------
+
+As first built, the tag was the crop line number alone. The run of the
+model in that state, and one run per configuration at lags of 0 to 2, gave
+the results below.
+
+=====================================  ==========  ===========  ==========  ==========================
+Run, tags of the line number alone     States      Rules fired  Wall time   Result
+=====================================  ==========  ===========  ==========  ==========================
+``slot_rtl``, lags 0 to 2              18,799      47,535       Below 1 s   Wrong word shown
+One run per configuration, 72 runs     1,015,454   Not summed   44 s        13 fail, 59 pass
+=====================================  ==========  ===========  ==========  ==========================
+
+The failing configurations are listed below. Every legal setting passed,
+and so did every setting with 3 crop lines at these lags.
+
+==========  ===============  ===  ==============  ===================================
+Crop lines  Lines outside    Lag  Phase (words)   First error
+==========  ===============  ===  ==============  ===================================
+1           1                1    1 to 3          Panel shows a word of another line
+1           1                2    0 to 3          Panel shows a word of another line
+1           2                2    1 to 3          Panel shows a word of another line
+2           1                2    1 to 3          Panel shows a word of another line
+==========  ===============  ===  ==============  ===================================
+
+In every counterexample a line is shown with words of the same line of the
+next input frame, because the record that the requester reads carries its
+line number but belongs to the next frame. Three paths lead there.
+
+1. Record dropped at the frame start. The requester is still on line
+   n - 1 when line 0 of the next frame arrives, so the record of line n,
+   written but not yet begun, is dropped. Line n of the next frame then
+   takes the slot under the same tag while the raster is still in line n.
+2. Line dropped part way. Line n is dropped at word k behind the reads of
+   the line before it in the slot. While the requester is still on line n,
+   line n of the next frame in the same slot passes word 0 because a read
+   has been issued, and its words from k pass as lying beyond the accepted
+   count, so they become readable under the requester's tag.
+3. Jam. When the lag reaches a whole frame, line 0 of the next frame
+   arrives before the first line start, every record is dropped, and the
+   raster starts on line 0 of the first frame while the slot holds the
+   next one. From then on each frame shows the next.
+
+10.5 Frame parity and its limit
+-------------------------------
+
+With the parity in every tag, a record of the next frame no longer matches
+the requester, so each path above ends in zeros counted as underflows. A
+parity bit is enough because, below a lag of one frame, the requester
+reads lines of one frame while the writer is at most in the next. The
+requester takes the parity when active line 0 begins. That is the parity
+of the frame whose lock point the raster follows as long as the raster
+line of active line 0 starts at least 2 cycles after input line
+``crop_y`` of its own frame starts, and less than 2 cycles after that line
+of the next frame starts. The first holds because ``phase`` is at least
+16, unless the raster runs more than 14 cycles early. At a lag of one frame
+or more the requester takes the parity of the next frame and shows it, as
+the tags of the line number alone did at path 3, so the block cannot tell
+those frames apart.
+
+``make model`` runs ``slot_rtl`` as built and two copies that must fail:
+one with the parity removed from the tag compare, and one restricted to a
+lag of exactly one frame for every frame size. The runs below were
+measured with rumur 2025.02.02 and ``gcc -O2 -mcx16``, on 2 threads except
+the single-configuration runs, which used one.
+
+=====================================  ==========  ===========  ==========  =================================
+Run                                    States      Rules fired  Wall time   Result
+=====================================  ==========  ===========  ==========  =================================
+``slot_rtl``, lags below one frame     1,254,753   3,517,712    6 s         No error, all 17 cover points hit
+Nine configurations that failed        11,306 to   Not summed   Below 1 s   No error
+before, one run each                   32,307                   each
+Parity removed from the tag compare    71,116      199,749      Below 1 s   Word of the next frame, as
+                                                                            expected
+Lag of exactly one frame               816         1,184        Below 1 s   Word of the next frame, as
+                                                                            expected
+=====================================  ==========  ===========  ==========  =================================
+
+The combined run covers 9 of the 13 configurations that failed before and
+every lag of 3 and 4 lines that fits in a frame, among them the crop of 3
+lines that failed as built at a lag of 3. The other 4 failing
+configurations have a lag of 2 lines in 2-line frames, a whole frame, and
+still fail in the second copy. The single-configuration runs reach no
+error, and their status counts only the cover points that one
+configuration cannot reach. The state count of a failing run is the number
+explored up to the first error, and it varies from run to run with two
+threads. The whole ``make model`` target took 2 minutes 11 seconds with
+compilation.
+
+10.6 Bench tests
+----------------
+
+Each counterexample is given below as a bench test. All three use a
+gapless input of 512-pixel lines (128 cycles) and panel 0 at full rate
+with ``h_total`` 128, ``h_active_start`` 8, ``crop_x`` 0, ``crop_y`` 0,
+``crop_width`` 64, ``v_active_start`` 0 and ``v_total`` equal to the input
+frame's line count. For this crop the legal window of ``phase`` is 16 to
+184 at ``line_offset`` 0 and 16 to 56 at ``line_offset`` 1, so all three
+settings lie above it. The Pilotfish-SPL interface (section 5) then allows
+underflows and overruns only. Each test must show, for every active pixel,
+the pixel of the input frame whose lock point the raster line belongs to,
+or a zero counted as an underflow. Overruns may be counted.
+
+The tests were run in the testbench (``+test=beyond``) from a case file
+generated for the run and not kept, with two legal panels as panels 1 and
+2, on the RTL with tags of the line number alone and on the RTL with the
+frame parity. The table gives the wrong pixels of panel 0 over the whole
+run. Panels 1 and 2 showed no wrong pixel in either.
+
+====  ==================  =============  ===========================  ===========================
+Test  Input frame, crop   Lock setting   Line number alone            With frame parity
+====  ==================  =============  ===========================  ===========================
+A     2 lines, both       Offset 0,      576 of 576 checked pixels    576 of 576, unchanged,
+      sent, 1 crop line   phase 276      show the next frame (path    because the lag of 276
+                                         3). No error counted         cycles exceeds the frame
+                                                                      of 256
+B     3 lines, 2 sent,    Offset 0,      76 wrong pixels in lines 0   None. Underflows and
+      2 crop lines        phase 356      and 1 (paths 1 and 2)        overruns counted
+C     2 lines, both       Offset 1,      68 wrong pixels in line 0    None. Underflows and
+      sent, 1 crop line   phase 110      (path 2)                     overruns counted
+====  ==================  =============  ===========================  ===========================
+
+Test A lies beyond the limit of section 10.5, so the panel follows the
+next frame there by design. In the third phase of these runs the stream
+restarts with a first frame shorter than the lag of the legal panel 2, so
+for one raster frame panel 2 also lags by more than a frame. With the
+frame parity it sends that frame as zeros, counted as underflows (64
+pixels in test A and 128 in test B), until it loses lock and is jammed
+again. With the line number alone it had shown the last frame's lines
+there.
+
+10.7 Fault injection
+--------------------
+
+Copies of the model, each given one fault, show that the checks catch
+faults in the rest of the bookkeeping. The copies are not kept in the
+repository.
+
+==========================================  ========================================  ======
+Fault                                       Counterexample                            States
+==========================================  ========================================  ======
+Read check without the ``write_skid``       The requester reads word 0 of line 0      996
+lookup                                      while it still waits in the buffer, and
+                                            the panel shows an unwritten word
+                                            (6 steps)
+Reads in flight not voided at a line start  A read of line 0 issued just before the   8,896
+                                            line start of line 1 returns into its
+                                            FIFO and is shown as word 0 of line 1
+                                            (14 steps)
+==========================================  ========================================  ======
+
+10.8 What the model leaves out
+------------------------------
+
+The model holds one panel and has no clock, with the bounds of section
+2.4. In a setting outside the window the requester may wait any time
+before a read, so some traces have timings that the RTL cannot produce,
+and each counterexample must be checked against the RTL as in 10.6. The
+raster line starts exactly on its lock point and every input frame has the
+same length, so neither a phase error near the parity flip nor a frame
+shorter than the lag is modelled. The crop height stops at 3, ``crop_y``
+and ``v_active_start`` are 0, and the FIFO is counted in words. The model
+leaves out unaligned crops and the tail word, the burst limiter,
+``in_ready``, and every clear after the first jam (loss of lock, an apply,
+a disable and BIST). It carries no pixel values.

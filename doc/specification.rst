@@ -176,6 +176,15 @@ record that the reader is not on, so no record of an earlier frame is left
 for a read to match. A line of the old frame that is still being read keeps
 its record, and the rules below treat it as line n - 2 of the new frame.
 
+Every line tag also carries the parity of the input frame. The writer's
+parity flips at the start of input line ``crop_y`` of each frame, ahead of
+that line's crop words and lock points. The reader takes the writer's
+parity when active line 0 begins and keeps it for the frame. A record of
+one frame therefore never matches a read of the next, as long as the panel
+lags its crop by less than one input frame. A panel that lags by one frame
+or more can show a later frame's pixels without counting an error, which
+the interface states as a limit.
+
 4.2 Ordering rules
 ------------------
 
@@ -443,21 +452,24 @@ line periods before line 0 of the next frame.
 The line slot protocol was model-checked before its RTL was written, with
 the message model ``slot_messages`` and the pipeline model ``write_pipeline``
 (``make model``). Their decisions are placed in this specification as listed
-below. In four points the RTL keeps other bookkeeping than the models, and
-those points have not been model-checked.
+below. In four points the RTL keeps other bookkeeping than the models.
+A third model, ``slot_rtl``, follows the RTL's bookkeeping in those points
+and passes for every lag shorter than one input frame. Before the frame
+parity was added to the RTL's tags, it showed a panel displaying the next
+frame's pixels without an error (protocol models, section 10).
 
 =========================================  =======  ==================================================
 Decision of the models                     Section  As built
 =========================================  =======  ==================================================
-A line tag is the crop line number and     4.1      The tag is the line number alone. Records that the
-the input frame parity                              reader is not on are dropped at the first write of
-                                                    each frame. Not model-checked
+A line tag is the crop line number and     4.1      As decided. Records that the reader is not on are
+the input frame parity                              dropped at the first write of each frame, checked
+                                                    by ``slot_rtl``
 Each slot keeps a newer and an older       4.2      Current and older records with live flag, line
 record (tag, accepted and landed counts)            number and accepted count
 Every line takes the newer record, even    4.2      A line refused at its first word leaves the
 one dropped at its first word                       records as they are. The record of the line before
-                                                    is released when the reader leaves that line. Not
-                                                    model-checked
+                                                    is released when the reader leaves that line,
+                                                    checked by ``slot_rtl``
 The write-behind check uses the            4.2      As decided
 registered read address and the older
 line's accepted count
@@ -467,10 +479,10 @@ Late landing notices for a line without    4.2      No notices exist, because th
 a record are ignored                                looked up directly
 The FIFO counts owed pixels and drops as   4.3      Flush and balance as decided. Reads in flight at a
 many late ones. A line start flushes it,            flush are voided at once and never written, so
-and reads in flight keep their room                 they need no room. Not model-checked
+and reads in flight keep their room                 they need no room, checked by ``slot_rtl``
 A frame start does not clear the slot      4.1      The record that the reader is on is kept, so line
-records                                             0 follows behind it. The others are dropped. Not
-                                                    model-checked
+records                                             0 follows behind it. The others are dropped,
+                                                    checked by ``slot_rtl``
 The legal window covers the frame wrap     4.7      Met by the interface's rule that the crop ends one
 for an odd ``crop_height``                          input line before the frame
 ``in_ready`` counts every word in W0 and   4.4      Every W0 word counts, and the W1 word when the

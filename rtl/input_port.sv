@@ -30,6 +30,7 @@ module input_port
   output logic [Y_BITS-1:0]                    line_index,
 
   // Position of the W0 word in each crop
+  output logic [PANELS-1:0]                    crop_start,
   output logic [PANELS-1:0]                    crop_hit,
   output logic [PANELS-1:0]                    crop_last,
   output logic [PANELS-1:0][1:0]               crop_last_lane,
@@ -121,6 +122,7 @@ module input_port
     assign in_rows    = ~row[Y_BITS] & (row[Y_BITS-1:0] < cfg[p].crop_height);
     assign in_columns = (word_index >= first_word) & ({1'b0, word_index} <= last_word);
 
+    assign crop_start[p]     = line_start & (line_index == cfg[p].crop_y);
     assign crop_hit[p]       = valid_q & in_frame & in_rows & in_columns;
     assign crop_last[p]      = {1'b0, word_index} == last_word;
     assign crop_last_lane[p] = end_pixel[1:0];

@@ -228,6 +228,7 @@ module pilotfish_spl
   logic [WORD_BITS-1:0]              word_data;
   logic                              line_start;
   logic [Y_BITS-1:0]                 line_index;
+  logic [PANELS-1:0]                 crop_start;
   logic [PANELS-1:0]                 crop_hit;
   logic [PANELS-1:0]                 crop_last;
   logic [PANELS-1:0][1:0]            crop_last_lane;
@@ -251,6 +252,7 @@ module pilotfish_spl
     .frame_start    (frame_start),
     .line_start     (line_start),
     .line_index     (line_index),
+    .crop_start     (crop_start),
     .crop_hit       (crop_hit),
     .crop_last      (crop_last),
     .crop_last_lane (crop_last_lane),
@@ -310,11 +312,13 @@ module pilotfish_spl
       .rst_n          (rst_n),
       .clear          (panel_clear[p]),
       .counters_clear (counters_clear[p]),
+      .crop_start     (crop_start[p]),
       .write_valid    (realign_valid[p]),
       .write_address  (realign_address[p]),
       .write_line     (realign_line[p]),
       .write_accept   (write_accept[p]),
       .line_begin     (line_begin[p]),
+      .line_number    (line_number[p]),
       .read_active    (read_active[p]),
       .read_line      (read_line[p]),
       .read_pointer   (read_pointer[p]),

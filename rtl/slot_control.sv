@@ -10,6 +10,9 @@ module slot_control
   input  logic                  clear,
   input  logic                  counters_clear,
 
+  // Start of input line crop_y (W0)
+  input  logic                  crop_start,
+
   // Write candidate (W1)
   input  logic                  write_valid,
   input  logic [ADDR_BITS-1:0]  write_address,
@@ -18,6 +21,7 @@ module slot_control
 
   // Reader position
   input  logic                  line_begin,
+  input  logic [Y_BITS-1:0]     line_number,
   input  logic                  read_active,
   input  logic [Y_BITS-1:0]     read_line,
   input  logic [ADDR_BITS:0]    read_pointer,
@@ -28,23 +32,57 @@ module slot_control
   output logic [15:0]           overrun_count
 );
 
-  // Each slot holds up to two lines: the current one, whose words 0 to
-  // current_count-1 have been accepted, and an older one still being read
-  // ahead of it (the guard). A live flag falls when the reader leaves that
-  // line, at a clear, and at a frame restart unless the reader is on it.
-
   // ==========================================================================
   // Slot state
   // ==========================================================================
 
+  // Each slot holds up to two lines: the current one, whose words 0 to
+  // current_count-1 have been accepted, and an older one still being read
+  // ahead of it (the guard). A live flag falls when the reader leaves that
+  // line, at a clear, and at a frame restart unless the reader is on it.
+  // A tag is the line number with the parity of its input frame on top.
+
+  localparam int TAG_BITS = Y_BITS + 1;
+
   logic [1:0]                current_live;
-  logic [1:0][Y_BITS-1:0]    current_tag;
+  logic [1:0][TAG_BITS-1:0]  current_tag;
   logic [1:0][ADDR_BITS:0]   current_count;
   logic [1:0]                guard_live;
-  logic [1:0][Y_BITS-1:0]    guard_tag;
+  logic [1:0][TAG_BITS-1:0]  guard_tag;
   logic [1:0][ADDR_BITS:0]   guard_count;
   logic                      armed;
   logic                      dropping;
+
+  // ==========================================================================
+  // Frame parity
+  // ==========================================================================
+
+  logic                input_frame;
+  logic                read_frame;
+  logic [TAG_BITS-1:0] write_tag;
+  logic [TAG_BITS-1:0] read_tag;
+
+  // A tag holds the parity of the input frame, because a short crop puts the
+  // same line of two frames into one slot. The parity flips where input line
+  // crop_y starts, and the reader takes it when active line 0 begins. Its
+  // frame is therefore right only while active line 0 begins before input
+  // line crop_y of the next frame, a lag of less than one frame.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_frame <= 1'b0;
+      read_frame  <= 1'b0;
+    end else begin
+      if (crop_start) begin
+        input_frame <= ~input_frame;
+      end
+      if (line_begin & ~clear & (line_number == '0)) begin
+        read_frame <= input_frame;
+      end
+    end
+  end
+
+  assign write_tag = {input_frame, write_line};
+  assign read_tag  = {read_frame, read_line};
 
   // ==========================================================================
   // Releases
@@ -64,12 +102,11 @@ module slot_control
   assign restart = write_valid & ~clear & first & (write_line == '0);
   assign leave   = read_active & line_begin;
 
-  // With a crop of one or two lines, both lines of a slot can carry the
-  // reader's line number, one from each frame. The reader then leaves the
-  // older one, which is the guard.
+  // Both lines of a slot carry the reader's tag only when the panel lags by
+  // more than a frame. The reader then leaves the older one, the guard.
   for (genvar s = 0; s < 2; s++) begin : g_release
-    assign on_current[s]    = read_active & (read_line == current_tag[s]);
-    assign on_guard[s]      = read_active & (read_line == guard_tag[s]);
+    assign on_current[s]    = read_active & (read_tag == current_tag[s]);
+    assign on_guard[s]      = read_active & (read_tag == guard_tag[s]);
     assign leave_guard[s]   = leave & guard_live[s] & on_guard[s];
     assign leave_current[s] = leave & on_current[s] & ~leave_guard[s];
     assign current_kept[s]  = current_live[s] & ~clear & ~leave_current[s]
@@ -130,7 +167,7 @@ module slot_control
         guard_tag[slot]     <= current_tag[slot];
         guard_count[slot]   <= current_count[slot];
         current_live[slot]  <= 1'b1;
-        current_tag[slot]   <= write_line;
+        current_tag[slot]   <= write_tag;
         current_count[slot] <= (ADDR_BITS+1)'(1);
       end else if (write_accept) begin
         current_count[slot] <= {1'b0, write_address} + 1'b1;
@@ -161,9 +198,9 @@ module slot_control
 
   // A word is readable once accepted and no longer waiting in the skid buffer
   assign read_slot    = read_line[0];
-  assign from_current = current_live[read_slot] & (current_tag[read_slot] == read_line)
+  assign from_current = current_live[read_slot] & (current_tag[read_slot] == read_tag)
                       & (read_pointer < current_count[read_slot]);
-  assign from_guard   = guard_live[read_slot] & (guard_tag[read_slot] == read_line)
+  assign from_guard   = guard_live[read_slot] & (guard_tag[read_slot] == read_tag)
                       & (read_pointer < guard_count[read_slot]);
   assign readable     = (from_current | from_guard) & ~pending_hit;
 
