@@ -270,7 +270,8 @@ Writes to RW registers take effect in the core only through an apply.
 Writing 1 to APPLY[0] copies all panel registers into a held copy, which
 stays frozen until the core has loaded it, and then hands it to the core.
 A panel takes new values at its next input frame start, or at once when
-the apply disables it, enables it, or changes its crop, offset, phase or
+it is disabled after the apply (whether or not it was enabled before), when
+the apply enables it, or when the apply changes its crop, offset, phase or
 vertical timing (which also jams it, section 4). An apply written while one is in flight copies the registers at
 that moment into a waiting copy, which follows the first when it
 completes. A further apply replaces the waiting copy, so the core gets the

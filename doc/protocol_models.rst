@@ -367,6 +367,12 @@ lines 0 and 2 arrive before the panel has begun the line before them in
 slot 0 and overrun, with their pixels sent as zeros, and line 1 is shown.
 No pixel is wrong, and ``in_ready`` stays high.
 
+The RTL keeps other bookkeeping here (section 10): a line refused at its
+first word leaves the records as they are, and the frame start drops the
+records that the reader is not on. With these settings it shows lines 0
+and 1 of every frame and drops only line 2, one overrun a frame. The
+bench's ``test=beyond`` checks that outcome.
+
 6.5 Write buffer of 3 entries
 -----------------------------
 

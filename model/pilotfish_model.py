@@ -21,10 +21,6 @@ FRAME_LINES = 4095
 # Largest read lead of a panel (pixel FIFO of 48 entries, the top of its range)
 FIFO_PIXELS_MAX = 48
 
-# Cycles allowed between a port event and the internal event it stands for
-# (write pipeline, read pipeline and output registers)
-PORT_SLACK = 40
-
 # Smallest phase, in core cycles
 PHASE_MIN = 16
 
@@ -309,42 +305,66 @@ def crop_words(config):
     return config.crop_x // 4, (config.crop_x + config.crop_width - 1) // 4
 
 
-def window(config, stream, offset):
-    """Legal phases of an offset at the ports: (lowest, highest), or None.
+def window_words(config):
+    """Input words j_first and j_last of the window, and 1 when the crop has a tail word."""
+    lane = config.crop_x % 4
+    j_first = (config.crop_x + min(config.crop_width, 4) - 1) // 4
+    j_last = (config.crop_x + config.crop_width - 1) // 4
+    tail = int(lane != 0 and (config.crop_x + config.crop_width - 1) % 4 >= lane)
+    return j_first, j_last, tail
 
-    Reads of active line n run from h = 0 of its raster line, which starts
-    at the lock point, to its last active pixel.  They must begin after the
-    last write of crop line n and end before the first write of crop line
-    n + 2.  Writes are taken at their input transfers, which lag a gapless
-    input by up to the slack.
+
+def longest_periods(config, k):
+    """P(k): the longest time of k pixel periods in core cycles."""
+    return -(-k * N // config.rate_m)
+
+
+def window(config, stream, offset):
+    """Legal phases of an offset: (lowest, highest), or None.
+
+    D is line_offset * T + phase, the distance from the start of input line
+    crop_y + n to the lock point of crop line n, and the inequalities are
+      (A)  D >= j_last + 3 + tail
+      (B)  D + P(h_active_start + crop_width - 1) <= 2T + j_first + 1
+    Input word j is transferred pitch * j cycles after its line start, and
+    the last crop word up to the slack later.  Line starts lie on whole
+    cycles, so k line periods last at least floor(k T).
     """
-    first, last = crop_words(config)
-    period = config.pixel_period()
-    low = last + stream.slack - offset * stream.period
-    high = ((2 - offset) * stream.period + first -
-            (config.h_active_start + config.crop_width - 1) * period)
-    lowest = max(PHASE_MIN, floor(low) + 1)
-    highest = min(0xFFFF, ceil(high) - 1)
+    j_first, j_last, tail = window_words(config)
+    lead = floor(offset * stream.period)
+    span = floor((2 - offset) * stream.period)
+    low = stream.pitch * j_last + stream.slack + 3 + tail - lead
+    high = (span + stream.pitch * j_first + 1 -
+            longest_periods(config, config.h_active_start + config.crop_width - 1))
+    lowest = max(PHASE_MIN, low)
+    highest = min(0xFFFF, high)
     if lowest > highest:
         return None
     return lowest, highest
 
 
 def underflow_phase(config, stream, offset):
-    """Highest phase at which pixel 0 of the crop is due before its word arrives."""
-    first, _ = crop_words(config)
-    period = config.pixel_period()
-    return floor(first - offset * stream.period - config.h_active_start * period - PORT_SLACK)
+    """Highest phase at which pixel 0 of the crop is due before its word arrives.
+
+    Pixel 0 underflows when D + floor(h_active_start * N / M) < j_first + 10,
+    taken here with the longest D of the offset.
+    """
+    j_first, _, _ = window_words(config)
+    lead = ceil(offset * stream.period)
+    return (stream.pitch * j_first + 9 - floor(config.h_active_start * config.pixel_period()) -
+            lead)
 
 
 def overrun_phase(config, stream, offset):
-    """Lowest phase at which crop line n + 2 writes word 0 before line n reads it.
+    """Lowest phase at which word 0 of crop line n + 2 meets the write-behind
+    check before the reader has issued its first read of line n.
 
-    The reads of line n begin at its lock point, with word 0.
+    The overrun is certain when D > 2T + j_first, taken here with the
+    longest distance of the line starts and the latest word j_first.
     """
-    first, _ = crop_words(config)
-    bound = (2 - offset) * stream.period + first + stream.slack + PORT_SLACK
-    return ceil(bound) + 1
+    j_first, _, _ = window_words(config)
+    span = ceil((2 - offset) * stream.period)
+    return span + stream.pitch * j_first + stream.slack + 1
 
 
 # ----------------------------------------------------------------------------
@@ -391,15 +411,19 @@ def chase_lines(config, stream):
 
     Pixels of slot words below kept_words are shown, and those of words from
     dropped_words on are sent as 0.  A line that is kept whole has both at the
-    slot word count.  In between, the line is shown up to the word at which
-    its writes caught the reads of line n - 2, and 0 from there on.  The
-    outcome is the same in every frame, so the first frame after a jam, whose
-    lines 0 and 1 follow no line, must agree with the frames after it.
-    Returns None when some line cannot be decided from the port times alone.
+    slot word count, and a line refused at its first word has both at 0.  In
+    between, the line is shown up to the word at which its writes caught the
+    reads of the line before it in its slot, and 0 from there on.
+
+    In the first frame after a jam, lines 0 and 1 follow no line and are kept
+    whole.  The list gives the frames after it, which must all agree, and the
+    lines from 2 on of the first frame must agree with them too.  Returns
+    None when some line cannot be decided from the port times alone.
     """
     assert config.rate_m == N and stream.period.denominator == 1
     period = int(stream.period)
     words = slot_words(config)
+    height = config.crop_height
 
     def input_start(f, n):
         return (f * stream.frame_lines + config.crop_y + n) * period
@@ -407,26 +431,52 @@ def chase_lines(config, stream):
     def raster_start(f, n):
         return input_start(f, config.line_offset + n) + config.phase
 
-    outcome = []
-    for n in range(config.crop_height):
-        f = 1
-
-        # Every word must be written before its read, or line n underflows
-        for k in range(words):
-            if read_times(config, raster_start(f, n), k)[0] <= write_times(
-                    config, stream, input_start(f, n), k)[1]:
-                return None
-
-        # Line n - 2 of this frame, or the line of the last frame in the same
-        # slot, is the one whose reads the writes of line n may reach
+    def earlier(f, n):
+        """The line before line n in its slot, possibly of the frame before."""
         if n >= 2:
-            older = (f, n - 2)
-        else:
-            previous = config.crop_height - 2 + (config.crop_height + n) % 2
-            older = (f - 1, previous) if previous >= 0 else None
-        kept = words
-        dropped = words
-        if older is not None:
+            return f, n - 2
+        previous = height - 2 + (height + n) % 2
+        return (f - 1, previous) if previous >= 0 else None
+
+    def left(f, n):
+        """Raster line start at which the reader leaves line n."""
+        return raster_start(f, n + 1) if n + 1 < height else raster_start(f + 1, 0)
+
+    def frame_outcome(f, before):
+        # The first write of line 0 drops every record that the reader is
+        # not on, so a line of the frame before that it may not have begun
+        # must have no record
+        if before is not None:
+            for m in range(height):
+                if (raster_start(f - 1, m) + WRITE_SLACK > input_start(f, 0) and
+                        before[m] != (0, 0)):
+                    return None
+
+        outcome = []
+        for n in range(height):
+            # Every word must be written before its read, or line n underflows
+            for k in range(words):
+                if read_times(config, raster_start(f, n), k)[0] <= write_times(
+                        config, stream, input_start(f, n), k)[1]:
+                    return None
+
+            older = earlier(f, n)
+            if older is None or (older[0] < f and before is None):
+                outcome.append((words, words))
+                continue
+            older_outcome = outcome[older[1]] if older[0] == f else before[older[1]]
+
+            # A line refused at its first word takes no record, so line n is
+            # checked against the line before it, which the reader must have left
+            if older_outcome[0] == 0:
+                oldest = earlier(*older)
+                if (oldest is not None and oldest[0] >= 0 and
+                        left(*oldest) + WRITE_SLACK > input_start(f, n)):
+                    return None
+                if older_outcome[1] == 0:
+                    outcome.append((words, words))
+                    continue
+
             older_start = raster_start(*older)
             safe = [write_times(config, stream, input_start(f, n), k)[0] >=
                     read_times(config, older_start, k)[1] for k in range(words)]
@@ -434,14 +484,17 @@ def chase_lines(config, stream):
                        read_times(config, older_start, k)[0] for k in range(words)]
             kept = safe.index(False) if False in safe else words
             dropped = certain.index(True) if True in certain else words
-            if kept < words and dropped == words:
+            if kept < words and (dropped == words or older_outcome[0] < words):
                 return None
-            if n >= 2 and kept < words and outcome[n - 2][0] < words:
-                return None
-        if n < 2 and kept < words:
-            return None
-        outcome.append((kept, dropped))
-    return outcome
+            outcome.append((kept, dropped))
+        return outcome
+
+    first = frame_outcome(0, None)
+    second = frame_outcome(1, first) if first else None
+    third = frame_outcome(2, second) if second else None
+    if not third or third != second or first[2:] != second[2:]:
+        return None
+    return second
 
 
 def lock_point_line(config, n):

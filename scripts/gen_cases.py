@@ -21,8 +21,9 @@ THREE_QUARTER = (3 * N) // 4
 # Distance kept from each edge of the legal window
 GUARD = 32
 
-# Panel classes, as the testbench reads them
-OFF, LEGAL, STEP, UNDERFLOW, OVERRUN, CONFLICT, ANY, CHASE = range(8)
+# Panel classes, as the testbench reads them.  WRAP is a chase whose crop
+# reaches the end of the frame, so that line 0 follows the last crop line.
+OFF, LEGAL, STEP, UNDERFLOW, OVERRUN, CONFLICT, ANY, CHASE, WRAP = range(9)
 
 PHASE_WORDS = 16
 PANEL_WORDS = 48
@@ -86,9 +87,14 @@ def check_panel(run, index, p, s, cls, config):
     assert 1 <= config.crop_width <= model.SLOT_PIXELS, f"{where}: crop width"
     assert config.phase >= model.PHASE_MIN, f"{where}: phase below {model.PHASE_MIN}"
     assert config.h_active_start >= 8, f"{where}: h_active_start below 8"
-    assert model.crop_fits_frame(config, model_stream(s)), f"{where}: crop reaches the frame end"
+    if cls == WRAP:
+        assert not model.crop_fits_frame(config, model_stream(s)), f"{where}: no frame wrap"
+    else:
+        assert model.crop_fits_frame(config, model_stream(s)), f"{where}: crop reaches the frame end"
     line = config.line_cycles()
     assert abs(line - s["period"]) / s["period"] < Fraction(2, 10000), f"{where}: line rate"
+    lag = config.line_offset * s["period"] + config.phase
+    assert lag < s["frame_lines"] * s["period"], f"{where}: lag of a frame or more"
     stream_model = model_stream(s)
     legal = model.window(config, stream_model, config.line_offset)
     if cls == LEGAL:
@@ -103,7 +109,7 @@ def check_panel(run, index, p, s, cls, config):
     if cls == OVERRUN:
         assert config.phase >= model.overrun_phase(config, stream_model, config.line_offset), \
             f"{where}: overrun not certain"
-    if cls == CHASE:
+    if cls in (CHASE, WRAP):
         assert config.crop_height <= CHASE_LINES, f"{where}: more crop lines than the table holds"
         outcome = model.chase_lines(config, stream_model)
         assert outcome, f"{where}: outcome of some line not decided at the ports"
@@ -142,12 +148,27 @@ def case_table():
         ]),
     ]
 
-    # Reads that chase the writes of their own line, so the bank is contended
+    # Counterexamples of the line slot protocol models run on 128-cycle input
+    # lines and full-rate panels of 64 pixels, with v_total the frame's lines
+    slot = dict(h_total=128, h_active=8, h_sync=(0, 4), v_active=0, v_sync=(0, 1))
+
+    # Reads that chase the writes of their own line, so the bank is contended.
+    # The second set is the write buffer case of the models (a read burst that
+    # meets the last writes of its own line, crop_x 20 so that four of them
+    # meet) beside the stale older record case (reads of each line begin
+    # before its first write, so its first pixels underflow).  Lines of 448
+    # pixels leave room for the stalls in the line period.
     runs["conflict"] = [
         (stream(1200, 6, 5, 2048, frames=4, slack=128), [
             panel(CONFLICT, 0, 0, 1024, 4, 1200, 40, (8, 24), 6, 1, (0, 1), 0, 60),
             panel(CONFLICT, 1026, 1, 500, 4, 600, 20, (4, 14), 6, 1, (0, 1), 0, 320, HALF),
             panel(LEGAL, 300, 0, 200, 5, 300, 20, (4, 12), 6, 1, (0, 1), 1, 240, QUARTER),
+        ]),
+        (stream(128, 4, 4, 448), [off_panel()] * 3),
+        (stream(128, 4, 4, 448), [
+            panel(CONFLICT, 20, 0, 64, 3, v_total=4, offset=0, phase=16, **slot),
+            panel(UNDERFLOW, 72, 0, 64, 3, v_total=4, offset=0, phase=16, **slot),
+            panel(LEGAL, 256, 0, 64, 3, v_total=4, offset=1, phase=60, **slot),
         ]),
     ]
 
@@ -156,14 +177,14 @@ def case_table():
     full = dict(h_total=800, h_active=60, h_sync=(8, 40), v_total=5, v_active=1, v_sync=(0, 1))
     runs["window"] = [
         (window_stream, [
-            panel(LEGAL, 1001, 0, 700, 3, offset=0, phase=458, **full),
-            panel(LEGAL, 2, 1, 640, 3, offset=1, phase=68, **full),
+            panel(LEGAL, 1001, 0, 700, 3, offset=0, phase=460, **full),
+            panel(LEGAL, 2, 1, 640, 3, offset=1, phase=71, **full),
             panel(LEGAL, 2500, 0, 700, 4, offset=1, phase=48, **full),
         ]),
         (window_stream, [
-            panel(LEGAL, 1001, 0, 700, 3, offset=0, phase=1058, **full),
-            panel(LEGAL, 2, 1, 640, 3, offset=0, phase=193, **full),
-            panel(LEGAL, 2500, 0, 700, 4, offset=1, phase=633, **full),
+            panel(LEGAL, 1001, 0, 700, 3, offset=0, phase=1061, **full),
+            panel(LEGAL, 2, 1, 640, 3, offset=0, phase=195, **full),
+            panel(LEGAL, 2500, 0, 700, 4, offset=1, phase=635, **full),
         ]),
     ]
 
@@ -177,20 +198,50 @@ def case_table():
     # The lower edge of offset 1 is the smallest phase, so it has no step.
     runs["beyond"] = [
         (window_stream, [
-            panel(STEP, 1001, 0, 700, 3, offset=0, phase=425, **full),
-            panel(STEP, 2, 1, 640, 3, offset=1, phase=101, **full),
+            panel(STEP, 1001, 0, 700, 3, offset=0, phase=427, **full),
+            panel(STEP, 2, 1, 640, 3, offset=1, phase=104, **full),
             panel(UNDERFLOW, 1600, 0, 500, 4, offset=0, phase=200, **full),
         ]),
         (window_stream, [
             panel(OVERRUN, 0, 0, 600, 4, offset=1, phase=900, **full),
-            panel(STEP, 2, 1, 640, 3, offset=0, phase=901, **full),
-            panel(STEP, 2500, 0, 700, 4, offset=0, phase=799, **full),
+            panel(STEP, 2, 1, 640, 3, offset=0, phase=904, **full),
+            panel(STEP, 2500, 0, 700, 4, offset=0, phase=801, **full),
         ]),
         (chase_stream, [off_panel()] * 3),
         (chase_stream, [
             panel(CHASE, 0, 0, 520, 4, offset=1, phase=551, **chase),
             panel(CHASE, 5, 0, 520, 4, offset=1, phase=566, **chase),
             panel(CHASE, 11, 0, 520, 4, offset=1, phase=575, **chase),
+        ]),
+
+        # Cases B and C of the model of the slot bookkeeping: without the
+        # frame parity in the line tags, panel 0 shows lines of the next frame
+        (stream(128, 3, 2, 512), [
+            panel(ANY, 0, 0, 64, 2, v_total=3, offset=0, phase=356, **slot),
+            panel(LEGAL, 128, 0, 64, 2, v_total=3, offset=0, phase=134, **slot),
+            panel(LEGAL, 256, 0, 64, 2, v_total=3, offset=0, phase=166, **slot),
+        ]),
+        (stream(128, 2, 2, 512), [
+            panel(ANY, 0, 0, 64, 1, v_total=2, offset=1, phase=110, **slot),
+            panel(LEGAL, 128, 0, 64, 1, v_total=2, offset=0, phase=134, **slot),
+            panel(LEGAL, 256, 0, 64, 1, v_total=2, offset=0, phase=166, **slot),
+        ]),
+
+        # Slot tag left on a line refused at its first word: line 2 overruns
+        # in every frame, and line 0 of the next frame follows it unharmed.
+        # Panel 1 is the frame wrap setting below on frames with a spare line.
+        (stream(128, 4, 4, 512), [
+            panel(CHASE, 0, 0, 64, 3, v_total=4, offset=1, phase=192, **slot),
+            panel(LEGAL, 0, 0, 64, 3, v_total=4, offset=0, phase=125, **slot),
+            panel(LEGAL, 256, 0, 64, 3, v_total=4, offset=1, phase=60, **slot),
+        ]),
+
+        # Frame wrap with an odd crop_height that ends with the frame: line 0
+        # of the next frame follows the reads of line 2 and is dropped part way
+        (stream(128, 3, 3, 448), [
+            panel(WRAP, 0, 0, 64, 3, v_total=3, offset=0, phase=125, **slot),
+            panel(LEGAL, 128, 0, 64, 2, v_total=3, offset=0, phase=134, **slot),
+            panel(LEGAL, 256, 0, 64, 2, v_total=3, offset=1, phase=60, **slot),
         ]),
     ]
 
@@ -278,7 +329,7 @@ def panel_words(run, index, p, s, cls, config):
         else:
             words.append(0)
     words.append(model.trim_signature(config, TRIM_ERRORS))
-    outcome = model.chase_lines(config, stream_model) if cls == CHASE else []
+    outcome = model.chase_lines(config, stream_model) if cls in (CHASE, WRAP) else []
     for n in range(CHASE_LINES):
         words += list(outcome[n]) if n < len(outcome) else [0, 0]
     words += [0] * (PANEL_WORDS - len(words))
@@ -334,6 +385,16 @@ def self_check():
         count = model.pacer_count(HALF, 1001, residue)
         low, high = model.pacer_bounds(HALF * 1001)
         assert low <= count <= high
+
+    # Legal window: the two examples of the specification, with D at offset 0
+    virus = model.PanelConfig(crop_x=0, crop_width=2048, h_total=2200, h_active_start=100)
+    half = model.PanelConfig(crop_x=1030, crop_width=1024, h_total=1100, h_active_start=60,
+                             rate_m=HALF)
+    line = model.Stream(Fraction(2200), 6, 6, 8800)
+    assert model.window(virus, line, 0) == (514, 2254)
+    assert model.window(virus, line, 1) == (16, 54)
+    assert model.window(half, line, 0) == (516, 2493)
+    assert model.window(half, line, 1) == (16, 293)
 
     # Full-height crop at offset 1: its last line has no lock point in the frame
     lock_stream, lock_panels = case_table()["lock"][0]

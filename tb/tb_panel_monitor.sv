@@ -94,6 +94,8 @@ package tb_panel_pkg;
     int     line_kept = 0;
     int     line_dropped = 0;
     longint chase_starts [longint];
+    int     chase_kept_seen [longint];
+    int     chase_dropped_seen [longint];
     longint chase_lines_modelled = 0;
     longint chase_lines_cut = 0;
     longint chase_lines_kept = 0;
@@ -291,7 +293,8 @@ package tb_panel_pkg;
         if (panel_expect_disabled[P] && rst_core_n && (valid || code != 0 || data != 0))
           fail($sformatf("panel%0d disabled but drives valid %0b de %0b sync %0b%0b data %06h",
                          P, valid, de, code[1], code[2], data));
-        if (panel_word_check[P] && rst_core_n && longint'(freq_word) != panel_word_expected[P])
+        if (panel_word_check[P] && rst_core_n && longint'(freq_word) != panel_word_expected[P] &&
+            longint'(freq_word) != panel_word_in_apply[P])
           fail($sformatf("panel%0d_freq_word %06h, expected rate_m %06h", P, freq_word,
                          panel_word_expected[P]));
         if (valid && !de && data != 0)
@@ -526,6 +529,8 @@ package tb_panel_pkg;
           chase_kept = panel_chase_kept[P];
           chase_dropped = panel_chase_dropped[P];
           chase_starts.delete();
+          chase_kept_seen.delete();
+          chase_dropped_seen.delete();
           loss_pending = 1'b0;
           frame = f;
           h = 0;
@@ -888,6 +893,11 @@ package tb_panel_pkg;
     // reference model's.
     function void chase_line(int n);
       longint older;
+      longint next;
+      longint older_frame;
+      longint oldest_frame;
+      int     older_line;
+      int     oldest_line;
       longint start;
       longint words [$];
       longint nominal [$];
@@ -898,32 +908,54 @@ package tb_panel_pkg;
       line_kept = chase_kept[n];
       line_dropped = chase_dropped[n];
       older = -1;
-      if (n >= 2)
-        older = line_key(frame, n - 2);
-      else if (frame > chase_frame)
-        older = line_key(frame - 1, settings.crop_height - 2 + (settings.crop_height + n) % 2);
+      if (slot_earlier(settings, frame, n, older_frame, older_line) && older_frame >= chase_frame)
+        older = line_key(older_frame, older_line);
       first = settings.crop_x / 4;
       last = (settings.crop_x + settings.crop_width - 1) / 4;
-      if (older < 0) begin
-        if (chase_kept[n] < slot_words(settings))
-          fail($sformatf("panel%0d frame %0d line %0d: the model drops a line that follows none",
-                         P, frame, n));
-        return;
-      end
-      if (!chase_starts.exists(older) ||
-          !transfer_edges.exists(line_key(frame, settings.crop_y + n)) ||
+      if (!transfer_edges.exists(line_key(frame, settings.crop_y + n)) ||
           transfer_edges[line_key(frame, settings.crop_y + n)].size() <= last ||
-          !line_start(frame, settings.crop_y + n, start)) begin
+          !line_start(frame, settings.crop_y + n, start) ||
+          (older >= 0 && (!chase_starts.exists(older) || !chase_kept_seen.exists(older)))) begin
         fail($sformatf("panel%0d frame %0d line %0d: port times of the chase not recorded", P,
                        frame, n));
         return;
       end
-      words = transfer_edges[line_key(frame, settings.crop_y + n)][first:last];
-      line_outcome(settings, chase_starts[older], words, line_kept, line_dropped);
+
+      // Lines 0 and 1 of the first frame after a jam follow no line
+      if (older < 0) begin
+        line_kept = slot_words(settings);
+        line_dropped = slot_words(settings);
+        chase_kept_seen[line_key(frame, n)] = line_kept;
+        chase_dropped_seen[line_key(frame, n)] = line_dropped;
+        return;
+      end
+
+      // A line refused at its first word takes no record, so line n follows
+      // the line before it, which the reader must have left by line n's start
+      if (chase_kept_seen[older] == 0) begin
+        if (slot_earlier(settings, older_frame, older_line, oldest_frame, oldest_line) &&
+            oldest_frame >= chase_frame) begin
+          next = (oldest_line + 1 < settings.crop_height) ?
+                 line_key(oldest_frame, oldest_line + 1) : line_key(oldest_frame + 1, 0);
+          if (!chase_starts.exists(next) || chase_starts[next] + WRITE_SLACK > start)
+            fail($sformatf("panel%0d frame %0d line %0d: reader not off the line before a refused one",
+                           P, frame, n));
+        end
+        if (chase_dropped_seen[older] == 0) begin
+          line_kept = slot_words(settings);
+          line_dropped = slot_words(settings);
+        end
+      end
+      if (chase_kept_seen[older] != 0 || chase_dropped_seen[older] != 0) begin
+        words = transfer_edges[line_key(frame, settings.crop_y + n)][first:last];
+        line_outcome(settings, chase_starts[older], words, line_kept, line_dropped);
+      end
+      chase_kept_seen[line_key(frame, n)] = line_kept;
+      chase_dropped_seen[line_key(frame, n)] = line_dropped;
       nominal_edges(settings, input_pitch, start, nominal);
       exact = 1'b1;
       foreach (nominal[j])
-        if (words[j] != nominal[j])
+        if (transfer_edges[line_key(frame, settings.crop_y + n)][first + j] != nominal[j])
           exact = 1'b0;
       exact = exact && line_start(older / 4096, settings.crop_y +
               settings.line_offset + int'(older % 4096), start) &&

@@ -29,6 +29,7 @@ package tb_pkg;
   localparam int CLASS_CONFLICT  = 5;
   localparam int CLASS_ANY       = 6;
   localparam int CLASS_CHASE     = 7;
+  localparam int CLASS_WRAP      = 8;
 
   // Register map
   localparam logic [11:0] REG_ID          = 12'h000;
@@ -238,25 +239,33 @@ package tb_pkg;
     return floor_div(longint'(c.h_total) * RATE_N, 4 * c.rate_m);
   endfunction
 
-  // Legal phases of one offset at the ports; lowest > highest when empty
+  // Legal phases of one offset, lowest > highest when empty.  D is the
+  // distance from the start of input line crop_y + n to the lock point of
+  // crop line n, and a phase is legal when (A) D >= j_last + 3 + tail and
+  // (B) D + P(h_active_start + crop_width - 1) <= 2T + j_first + 1.  Input
+  // word j is transferred pitch * j cycles after its line start, and the
+  // last crop word up to the slack later.
   function automatic void legal_window(panel_config_t c, longint period_num, longint period_den,
-                                       int slack, int offset,
+                                       int slack, int pitch, int offset,
                                        output longint lowest, output longint highest);
-    longint first;
-    longint last;
-    longint den;
-    longint low_num;
-    longint high_num;
-    first = c.crop_x / 4;
-    last = (c.crop_x + c.crop_width - 1) / 4;
-    den = c.rate_m * period_den;
-    low_num = (last + slack) * den - longint'(offset) * period_num * c.rate_m;
-    high_num = longint'(2 - offset) * period_num * c.rate_m + first * den -
-               longint'(c.h_active_start + c.crop_width - 1) * RATE_N * period_den;
-    lowest = floor_div(low_num, den) + 1;
+    longint j_first;
+    longint j_last;
+    longint tail;
+    longint lane;
+    longint lead;
+    longint span;
+    longint longest;
+    lane = c.crop_x % 4;
+    j_first = (c.crop_x + ((c.crop_width < 4) ? c.crop_width : 4) - 1) / 4;
+    j_last = (c.crop_x + c.crop_width - 1) / 4;
+    tail = (lane != 0 && (c.crop_x + c.crop_width - 1) % 4 >= lane) ? 1 : 0;
+    lead = floor_div(longint'(offset) * period_num, period_den);
+    span = floor_div(longint'(2 - offset) * period_num, period_den);
+    longest = ceil_div(longint'(c.h_active_start + c.crop_width - 1) * RATE_N, c.rate_m);
+    lowest = longint'(pitch) * j_last + slack + 3 + tail - lead;
     if (lowest < PHASE_MIN)
       lowest = PHASE_MIN;
-    highest = ceil_div(high_num, den) - 1;
+    highest = span + longint'(pitch) * j_first + 1 - longest;
     if (highest > 65535)
       highest = 65535;
   endfunction
@@ -326,46 +335,136 @@ package tb_pkg;
       edges.push_back(start + longint'(pitch) * j);
   endfunction
 
-  // Kept and dropped slot words of each crop line, the same in every frame;
-  // returns 0 when some line is not decided at the ports
-  function automatic bit chase_outcome(panel_config_t c, longint period, int frame_lines,
-                                       int pitch, output int kept [CHASE_LINES],
-                                       output int dropped [CHASE_LINES]);
+  // Line before line n of frame f in its slot, which may be of the frame
+  // before, or 0 when there is none
+  function automatic bit slot_earlier(panel_config_t c, longint f, int n, output longint ef,
+                                      output int en);
+    ef = f;
+    en = n - 2;
+    if (n < 2) begin
+      ef = f - 1;
+      en = c.crop_height - 2 + (c.crop_height + n) % 2;
+    end
+    return en >= 0;
+  endfunction
+
+  // Start of input line n of frame f, and of the raster line of active line
+  // n, on a stream of whole line periods with the raster on its lock points
+  function automatic longint chase_input(panel_config_t c, longint period, int frame_lines,
+                                         longint f, int n);
+    return (f * frame_lines + c.crop_y + n) * period;
+  endfunction
+
+  function automatic longint chase_raster(panel_config_t c, longint period, int frame_lines,
+                                          longint f, int n);
+    return chase_input(c, period, frame_lines, f, c.line_offset + n) + c.phase;
+  endfunction
+
+  // Raster line start at which the reader leaves line n of frame f
+  function automatic longint chase_leave(panel_config_t c, longint period, int frame_lines,
+                                         longint f, int n);
+    if (n + 1 < c.crop_height)
+      return chase_raster(c, period, frame_lines, f, n + 1);
+    return chase_raster(c, period, frame_lines, f + 1, 0);
+  endfunction
+
+  // Kept and dropped slot words of each crop line of frame f, from those of
+  // the frame before, or 0 when some line is not decided.  In the first
+  // frame after a jam (first set), lines 0 and 1 follow no line.
+  function automatic bit chase_frame(panel_config_t c, longint period, int frame_lines, int pitch,
+                                     longint f, bit first, int before_kept [CHASE_LINES],
+                                     int before_dropped [CHASE_LINES],
+                                     output int kept [CHASE_LINES],
+                                     output int dropped [CHASE_LINES]);
     int     words;
     longint edges [$];
     longint earliest;
     longint latest;
-    int     older_frame;
+    longint older_frame;
     int     older_line;
+    longint oldest_frame;
+    int     oldest_line;
+    int     older_kept;
+    int     older_dropped;
     words = slot_words(c);
+    for (int n = 0; n < CHASE_LINES; n++) begin
+      kept[n] = 0;
+      dropped[n] = 0;
+    end
+
+    // The first write of line 0 drops every record that the reader is not
+    // on, so a line of the frame before that it may not have begun must
+    // have no record
+    if (!first)
+      for (int m = 0; m < c.crop_height; m++)
+        if (chase_raster(c, period, frame_lines, f - 1, m) + WRITE_SLACK >
+            chase_input(c, period, frame_lines, f, 0) &&
+            (before_kept[m] != 0 || before_dropped[m] != 0))
+          return 1'b0;
+
+    for (int n = 0; n < c.crop_height; n++) begin
+      nominal_edges(c, pitch, chase_input(c, period, frame_lines, f, n), edges);
+      for (int k = 0; k < words; k++) begin
+        read_edges(c, chase_raster(c, period, frame_lines, f, n), k, earliest, latest);
+        if (earliest <= write_edge(c, edges, k) + WRITE_SLACK)
+          return 1'b0;
+      end
+      kept[n] = words;
+      dropped[n] = words;
+      if (!slot_earlier(c, f, n, older_frame, older_line) || (older_frame < f && first))
+        continue;
+      older_kept = (older_frame == f) ? kept[older_line] : before_kept[older_line];
+      older_dropped = (older_frame == f) ? dropped[older_line] : before_dropped[older_line];
+
+      // A line refused at its first word takes no record, so line n is
+      // checked against the line before it, which the reader must have left
+      if (older_kept == 0) begin
+        if (slot_earlier(c, older_frame, older_line, oldest_frame, oldest_line) &&
+            oldest_frame >= 0 &&
+            chase_leave(c, period, frame_lines, oldest_frame, oldest_line) + WRITE_SLACK >
+            chase_input(c, period, frame_lines, f, n))
+          return 1'b0;
+        if (older_dropped == 0)
+          continue;
+      end
+      line_outcome(c, chase_raster(c, period, frame_lines, older_frame, older_line), edges,
+                   kept[n], dropped[n]);
+      if (kept[n] < words && (dropped[n] == words || older_kept < words))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Kept and dropped slot words of each crop line in the frames after the
+  // first one after a jam, which must all agree, or 0 when some line is not
+  // decided at the ports.  In the first frame lines 0 and 1 are kept whole,
+  // and the others must agree too.
+  function automatic bit chase_outcome(panel_config_t c, longint period, int frame_lines,
+                                       int pitch, output int kept [CHASE_LINES],
+                                       output int dropped [CHASE_LINES]);
+    int first_kept [CHASE_LINES];
+    int first_dropped [CHASE_LINES];
+    int later_kept [CHASE_LINES];
+    int later_dropped [CHASE_LINES];
     for (int n = 0; n < CHASE_LINES; n++) begin
       kept[n] = 0;
       dropped[n] = 0;
     end
     if (c.rate_m != RATE_N || c.crop_height > CHASE_LINES)
       return 1'b0;
-    for (int n = 0; n < c.crop_height; n++) begin
-      nominal_edges(c, pitch, longint'(frame_lines + c.crop_y + n) * period, edges);
-      for (int k = 0; k < words; k++) begin
-        read_edges(c, longint'(frame_lines + c.crop_y + c.line_offset + n) * period + c.phase,
-                   k, earliest, latest);
-        if (earliest <= write_edge(c, edges, k) + WRITE_SLACK)
-          return 1'b0;
-      end
-      older_frame = 1;
-      older_line = n - 2;
-      if (n < 2) begin
-        older_frame = 0;
-        older_line = c.crop_height - 2 + (c.crop_height + n) % 2;
-      end
-      kept[n] = words;
-      dropped[n] = words;
-      if (older_line >= 0)
-        line_outcome(c, longint'(older_frame * frame_lines + c.crop_y + c.line_offset +
-                                 older_line) * period + c.phase, edges, kept[n], dropped[n]);
-      if (kept[n] < words && (dropped[n] == words || n < 2 || kept[n - 2] < words))
+    if (!chase_frame(c, period, frame_lines, pitch, 0, 1'b1, kept, dropped, first_kept,
+                     first_dropped))
+      return 1'b0;
+    if (!chase_frame(c, period, frame_lines, pitch, 1, 1'b0, first_kept, first_dropped, kept,
+                     dropped))
+      return 1'b0;
+    if (!chase_frame(c, period, frame_lines, pitch, 2, 1'b0, kept, dropped, later_kept,
+                     later_dropped))
+      return 1'b0;
+    for (int n = 0; n < c.crop_height; n++)
+      if (later_kept[n] != kept[n] || later_dropped[n] != dropped[n] ||
+          (n >= 2 && (first_kept[n] != kept[n] || first_dropped[n] != dropped[n])))
         return 1'b0;
-    end
     return 1'b1;
   endfunction
 
@@ -499,6 +598,7 @@ package tb_pkg;
   bit          panel_zero_change_ok [3];
   bit          panel_word_check [3];
   longint      panel_word_expected [3];
+  longint      panel_word_in_apply [3] = '{-1, -1, -1};
   logic [31:0] panel_model_sums [3][8];
   bit          panel_model_sums_valid [3];
   bit          panel_chase [3];

@@ -92,7 +92,8 @@ package tb_test_pkg;
         return;
       for (int offset = 0; offset < 2; offset++) begin
         legal_window(c, longint'(case_stream(k, 0)), longint'(case_stream(k, 1)),
-                     case_stream(k, 9), offset, lowest, highest);
+                     case_stream(k, 9), (case_stream(k, 10) > 1) ? case_stream(k, 10) : 1,
+                     offset, lowest, highest);
         if (lowest > highest) begin
           lowest = 32'hFFFF_FFFF;
           highest = 0;
@@ -116,7 +117,7 @@ package tb_test_pkg;
           fail($sformatf("phase %0d panel %0d: crop line %0d differs from the model", k, p, n));
       if (trim_signature(c) != case_words[b + 30])
         fail($sformatf("phase %0d panel %0d: trim loop differs from the model", k, p));
-      if (case_class(k, p) == CLASS_CHASE) begin
+      if (case_class(k, p) == CLASS_CHASE || case_class(k, p) == CLASS_WRAP) begin
         int kept [CHASE_LINES];
         int dropped [CHASE_LINES];
         if (!chase_outcome(c, longint'(case_stream(k, 0)), case_stream(k, 2),
@@ -202,6 +203,11 @@ package tb_test_pkg;
             panel_expect_disabled[p] = 1'b0;
             panel_word_check[p] = 1'b0;
           end
+          else begin
+            // A disabled panel sends the rate_m that the core holds, which
+            // the apply may replace in any cycle until it completes
+            panel_word_in_apply[p] = next[p].rate_m;
+          end
         end
     endfunction
 
@@ -243,6 +249,7 @@ package tb_test_pkg;
         panel_expect_disabled[p] = 1'b1;
         panel_word_check[p] = 1'b1;
         panel_word_expected[p] = rate;
+        panel_word_in_apply[p] = -1;
       end
     endtask
 
@@ -275,7 +282,7 @@ package tb_test_pkg;
         panel_model_sums_valid[p] = (k == 0) && classes[p] != CLASS_OFF;
         for (int n = 0; n < 8; n++)
           panel_model_sums[p][n] = case_words[panel_base(k, p) + 22 + n];
-        panel_chase[p] = classes[p] == CLASS_CHASE;
+        panel_chase[p] = classes[p] == CLASS_CHASE || classes[p] == CLASS_WRAP;
         for (int n = 0; n < CHASE_LINES; n++) begin
           panel_chase_kept[p][n] = int'(case_words[panel_base(k, p) + 31 + 2 * n]);
           panel_chase_dropped[p][n] = int'(case_words[panel_base(k, p) + 32 + 2 * n]);
@@ -416,7 +423,7 @@ package tb_test_pkg;
           if (underflow == 0 || high == 0)
             fail($sformatf("panel%0d %s: no underflow where one is certain", p, label));
         end
-        CLASS_CHASE: begin
+        CLASS_CHASE, CLASS_WRAP: begin
           chase_overruns(p, read_cycle, low, high);
           if (low != high)
             fail($sformatf("panel%0d %s: ERRORS read while a line may be dropped", p, label));
@@ -437,9 +444,9 @@ package tb_test_pkg;
       endcase
     endtask
 
-    // Lines of a chase dropped in part, from the first frame after its jam:
-    // those whose writes certainly ended before the register was read, and
-    // those that had begun by then
+    // Lines of a chase dropped in part, from the first frame after its jam,
+    // whose lines 0 and 1 follow no line: those whose writes certainly ended
+    // before the register was read, and those that had begun by then
     function void chase_overruns(int p, longint read_cycle, output longint low,
                                  output longint high);
       panel_config_t c;
@@ -453,7 +460,8 @@ package tb_test_pkg;
         return;
       for (longint f = panels[p].chase_frame; f <= newest_frame; f++)
         for (int n = 0; n < c.crop_height && n < CHASE_LINES; n++)
-          if (panel_chase_kept[p][n] < slot_words(c) && line_start(f, c.crop_y + n, start)) begin
+          if (panel_chase_kept[p][n] < slot_words(c) && (f > panels[p].chase_frame || n >= 2) &&
+              line_start(f, c.crop_y + n, start)) begin
             if (start + longint'(stream.pitch) * last + 8 < read_cycle - 32)
               low++;
             if (start < read_cycle + 4)
@@ -745,6 +753,7 @@ package tb_test_pkg;
     // =======================================================================
 
     task test_conflict();
+      longint stretches;
       load_case("conflict");
       set_monitor_delay();
       boot();
@@ -764,6 +773,25 @@ package tb_test_pkg;
                longest_low, low_cycles);
       if (low_stretches == 0)
         fail("reads and writes met at one bank without lowering in_ready");
+      stop_stream_at_frame_end();
+
+      // A read burst that meets the last writes of its own line, beside reads
+      // that begin before the first write of their line
+      while (stream.sending)
+        @(posedge vif.clk_core);
+      apply_phase(1);
+      apply_phase(2);
+      start_stream(2, 32);
+      stretches = low_stretches;
+      fork
+        stalls_beside_reads(stream.frame_cycle(1), stream.frame_cycle(5));
+      join_none
+      wait_frames(5);
+      wait_mid_frame(2);
+      check_all_status("read bursts into the writes of their own line");
+      $display("in_ready fell %0d times on 128-cycle lines", low_stretches - stretches);
+      if (low_stretches == stretches)
+        fail("read bursts met no write of their own line");
       stop_stream_at_frame_end();
     endtask
 
@@ -888,6 +916,34 @@ package tb_test_pkg;
         if (panels[p].chase_lines_cut < 4 || panels[p].chase_lines_kept < 4)
           fail($sformatf("panel%0d: %0d chase lines kept whole and %0d dropped in part", p,
                          panels[p].chase_lines_kept, panels[p].chase_lines_cut));
+      stop_stream_at_frame_end();
+      record_transfers = 1'b0;
+
+      // Counterexamples of the line slot protocol models
+      slot_case(4, "case B", 1'b0);
+      slot_case(5, "case C", 1'b0);
+      slot_case(6, "line 2 refused at its first word", 1'b1);
+      slot_case(7, "frame wrap", 1'b0);
+    endtask
+
+    // One setting on a stream of its own, started after every panel has
+    // been disabled, so that each panel restarts on the stream's first frame
+    task slot_case(int k, string label, bit strict);
+      while (stream.sending)
+        @(posedge vif.clk_core);
+      apply_phase(2);
+      apply_phase(k);
+      for (int p = 0; p < 3; p++)
+        panel_lock_required[p] = 1'b1;
+      record_transfers = 1'b1;
+      start_stream(k, 32);
+      ready_mode = strict ? READY_STRICT : READY_BOUNDED;
+      wait_frames(3);
+      wait_mid_frame(1);
+      check_all_status(label);
+      wait_frames(2);
+      wait_mid_frame(1);
+      check_all_status({label, ", later"});
       stop_stream_at_frame_end();
       record_transfers = 1'b0;
     endtask
