@@ -680,7 +680,7 @@ gapless input of 512-pixel lines (128 cycles) and panel 0 at full rate
 with ``h_total`` 128, ``h_active_start`` 8, ``crop_x`` 0, ``crop_y`` 0,
 ``crop_width`` 64, ``v_active_start`` 0 and ``v_total`` equal to the input
 frame's line count. For this crop the legal window of ``phase`` is 16 to
-184 at ``line_offset`` 0 and 16 to 56 at ``line_offset`` 1, so all three
+186 at ``line_offset`` 0 and 16 to 58 at ``line_offset`` 1, so all three
 settings lie above it. The Pilotfish-SPL interface (section 5) then allows
 underflows and overruns only. Each test must show, for every active pixel,
 the pixel of the input frame whose lock point the raster line belongs to,
