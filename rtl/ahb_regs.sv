@@ -257,11 +257,25 @@ module ahb_regs
 
   assign bist_result_fail = |bist_macro_fail;
 
+  // Read select, decoded straight from HADDR. Each select bit drives one
+  // register's 32 bits, so HADDR does not fan out into a deep mux tree
+  // within its 4.7 ns budget.
+  logic [PANELS*16-1:0] panel_select;
+
+  always_comb begin
+    for (int p = 0; p < PANELS; p++) begin
+      for (int r = 0; r < 16; r++) begin
+        panel_select[p*16+r] = index[5:4] == 2'(p) && index[3:0] == 4'(r);
+      end
+    end
+  end
+
   always_comb begin
     panel_value = '0;
     for (int p = 0; p < PANELS; p++) begin
-      if (index[5:4] == 2'(p)) begin
-        panel_value = read_panel(registers[p], panel_status[p], index[3:0]);
+      for (int r = 0; r < 16; r++) begin
+        panel_value = panel_value
+                    | ({32{panel_select[p*16+r]}} & read_panel(registers[p], panel_status[p], 4'(r)));
       end
     end
   end

@@ -82,22 +82,26 @@ module raster_gen
   logic [V_BITS-1:0] v_count;
   logic [H_BITS:0]   h_end;
   logic [V_BITS:0]   v_end;
-  logic [H_BITS-1:0] short_end;
+  logic [H_BITS-1:0] short_last;
+  logic [H_BITS-1:0] h_last;
+  logic [V_BITS-1:0] v_last;
   logic              short_pending;
-  logic [H_BITS:0]   h_next;
-  logic [V_BITS:0]   v_next;
+  logic [H_BITS-1:0] h_next;
+  logic [V_BITS-1:0] v_next;
   logic              past_active;
   logic              line_done;
   logic              frame_done;
 
   // The counters wrap on >=, so that a smaller total loaded mid-line or
-  // mid-frame ends that line or frame at once
-  assign h_next      = {1'b0, h_count} + 15'd1;
-  assign v_next      = {1'b0, v_count} + 13'd1;
+  // mid-frame ends that line or frame at once. The last positions are
+  // registered totals less one, so the compare does not wait for the
+  // incrementer. A new total therefore acts one cycle after it is loaded.
+  assign h_next      = h_count + 1'b1;
+  assign v_next      = v_count + 1'b1;
   assign past_active = {1'b0, h_count} >= h_end;
-  assign line_done   = h_next >= {1'b0, cfg.h_total}
-                    || (short_pending && past_active && h_next >= {1'b0, short_end});
-  assign frame_done  = v_next >= {1'b0, cfg.v_total};
+  assign line_done   = h_count >= h_last
+                    || (short_pending && past_active && h_count >= short_last);
+  assign frame_done  = v_count >= v_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -106,11 +110,23 @@ module raster_gen
       v_count       <= '0;
       h_end         <= '0;
       v_end         <= '0;
-      short_end     <= '0;
+      h_last        <= '0;
+      v_last        <= '0;
+      short_last    <= '0;
       short_pending <= 1'b0;
     end else begin
       h_end <= {1'b0, cfg.h_active_start} + {3'b000, cfg.crop_width};
       v_end <= {1'b0, cfg.v_active_start} + {1'b0, cfg.crop_height};
+
+      // Last positions, with a total of 0 ending every line or frame
+      if (cfg.h_total == '0)
+        h_last <= '0;
+      else
+        h_last <= cfg.h_total - 1'b1;
+      if (cfg.v_total == '0)
+        v_last <= '0;
+      else
+        v_last <= cfg.v_total - 1'b1;
 
       if (stop) begin
         state         <= RASTER_IDLE;
@@ -123,9 +139,9 @@ module raster_gen
           if (frame_done)
             v_count <= '0;
           else
-            v_count <= v_next[V_BITS-1:0];
+            v_count <= v_next;
         end else begin
-          h_count <= h_next[H_BITS-1:0];
+          h_count <= h_next;
         end
       end else if (arm) begin
         state   <= RASTER_ARMED;
@@ -137,9 +153,9 @@ module raster_gen
       if (shorten_valid && state == RASTER_RUN && !stop) begin
         short_pending <= 1'b1;
         if (cfg.h_total > {6'd0, shorten})
-          short_end <= cfg.h_total - {6'd0, shorten};
+          short_last <= cfg.h_total - {6'd0, shorten} - 1'b1;
         else
-          short_end <= '0;
+          short_last <= '0;
       end
     end
   end
