@@ -273,6 +273,10 @@ module rate_recovery
   logic [Y_BITS-1:0] skip_line;
   logic              skip_now;
   logic [Y_BITS-1:0] skip_line_now;
+  logic              lock_skip_held;
+  logic              lock_skip_frame;
+  logic              active_skip_held;
+  logic              active_skip_frame;
   logic              lock_event;
   logic              active_event;
   logic              ticks_over;
@@ -308,8 +312,15 @@ module rate_recovery
 
   assign skip_now      = frame_begin ? detect_state != DETECT_IDLE : skip_valid;
   assign skip_line_now = frame_begin ? detect_line : skip_line;
-  assign lock_event    = lock_exact && !(skip_now && exact_line == skip_line_now);
-  assign active_event  = active_start && !(skip_now && active_line == skip_line_now);
+
+  // Both skip compares are made at once and chosen by frame_begin, so that
+  // frame_begin does not wait for a line compare on its way to the detector.
+  assign lock_skip_held    = skip_valid && exact_line == skip_line;
+  assign lock_skip_frame   = detect_state != DETECT_IDLE && exact_line == detect_line;
+  assign active_skip_held  = skip_valid && active_line == skip_line;
+  assign active_skip_frame = detect_state != DETECT_IDLE && active_line == detect_line;
+  assign lock_event    = lock_exact && !(frame_begin ? lock_skip_frame : lock_skip_held);
+  assign active_event  = active_start && !(frame_begin ? active_skip_frame : active_skip_held);
 
   // Loss of lock is judged in pixel periods against a quarter of h_total. The
   // next lock point arriving before the line start also counts, because a panel
