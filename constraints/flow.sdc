@@ -1,0 +1,47 @@
+# ============================================================================
+# flow.sdc   implementation constraints, test pins left free
+# ============================================================================
+
+# The flow runs without case analysis on scan_enable, test_mode and
+# bist_enable. Shift paths and the reset bypass are then timed at 118 MHz,
+# so they get hold repair and a buffered enable tree, and the func, bist and
+# shift constraints each hold a subset of these paths at sign-off.
+source constraints/at_speed.sdc
+
+# ----------------------------------------------------------------------------
+# BIST request
+# ----------------------------------------------------------------------------
+
+# bist_enable is held by case analysis in every sign-off mode. Here it is
+# free: a level that enters clk_core through a sync_cell, timed from the pin.
+# Its delay counts from the clock's edge, as for rst_core_n.
+set_input_delay -clock clk_core 0.0 [get_ports bist_enable]
+# Bound on its wire to the sync_cell, one clk_core period
+set_max_delay 8.474 -ignore_clock_latency -from [get_ports bist_enable]
+# The sync_cell resolves any arrival, so hold is not checked
+set_false_path -hold -from [get_ports bist_enable]
+
+# ----------------------------------------------------------------------------
+# Test pins into the HCLK domain
+# ----------------------------------------------------------------------------
+
+# In shift both clock ports carry the tester clock, so the test pins reach
+# the HCLK flops on the HCLK edge as well. Launched on clk_core, their arrival
+# holds the clk_core tree's latency, which the crossing bound to HCLK does
+# not give back, so that launch is cut at the scan pins of the HCLK flops,
+# and the HCLK launch at those of the clk_core flops. Neither occurs in any
+# mode: shift times the two clocks as one.
+set test_inputs [get_ports {scan_enable test_mode scan_in[*]}]
+set_input_delay {*}$bus_outside -max 4.237 -add_delay $test_inputs
+set_input_delay {*}$bus_outside -min 0.0   -add_delay $test_inputs
+# Scan pins appear when the flops are swapped, after synthesis.
+set hclk_scan_pins [get_pins -quiet -of_objects [all_registers -clock HCLK -cells] \
+  -filter "name == SCE || name == SCD"]
+set core_scan_pins [get_pins -quiet -of_objects [all_registers -clock clk_core -cells] \
+  -filter "name == SCE || name == SCD"]
+set gate_scan_pins [get_pins -quiet -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1"] \
+  -filter "name == SCE"]
+if { [llength $hclk_scan_pins] } {
+  set_false_path -setup -from [get_clocks clk_core] -to $hclk_scan_pins
+  set_false_path -setup -from [get_clocks HCLK] -to [concat $core_scan_pins $gate_scan_pins]
+}

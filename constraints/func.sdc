@@ -1,0 +1,16 @@
+# ============================================================================
+# func.sdc   functional mode constraints
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Scan is off in functional use
+set_case_analysis 0 [get_ports scan_enable]
+# The reset synchronizer is not bypassed in functional use
+set_case_analysis 0 [get_ports test_mode]
+# Memory BIST is idle in functional use
+set_case_analysis 0 [get_ports bist_enable]
+
+source constraints/at_speed.sdc

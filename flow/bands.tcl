@@ -1,0 +1,62 @@
+# ============================================================================
+# bands.tcl   band stack of the line store floorplan
+# ============================================================================
+
+# Band stack, in um, from the south edge of the core
+set ::south_strip    150.0
+set ::channel        120.0
+set ::band_gap        30.0
+set ::north_strip     30.0
+set ::row_gap         10.0
+
+# Outline targets
+set ::utilization      0.52
+set ::aspect_low       1.22
+set ::aspect_high      1.38
+set ::die_margin      30.24
+
+# Grids
+set ::site_width       0.48
+set ::row_height       3.78
+
+set ::macro_64 RM_IHPSG13_1P_512x64_c2_bm_bist
+set ::macro_32 RM_IHPSG13_1P_512x32_c2_bm_bist
+
+proc master_size { name } {
+  set master [[ord::get_db] findMaster $name]
+  if { $master eq "NULL" } {
+    utl::error FLW 901 "Macro $name has no LEF"
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr { [$master getWidth] / double($dbu) }] \
+    [expr { [$master getHeight] / double($dbu) }]]
+}
+
+proc snap { value step } {
+  return [expr { round($value / $step) * $step }]
+}
+
+# The south strip and the three channels take up any height that the outline
+# needs beyond the nominal stack, or give it back, so the six macro rows and
+# the gaps between bands keep their size.
+proc band_stack { core_height } {
+  set macro_height [lindex [master_size $::macro_64] 1]
+  set fixed [expr { 6 * $macro_height + 2 * $::band_gap + $::north_strip }]
+  set flexible [expr { $::south_strip + 3 * $::channel }]
+  set scale [expr { ($core_height - $fixed) / $flexible }]
+  return [list [expr { $::south_strip * $scale }] [expr { $::channel * $scale }]]
+}
+
+proc nominal_core_height { } {
+  set macro_height [lindex [master_size $::macro_64] 1]
+  return [expr { $::south_strip + 6 * $macro_height + 3 * $::channel \
+    + 2 * $::band_gap + $::north_strip }]
+}
+
+# Slot index from a macro's instance name
+proc macro_slot { inst } {
+  if { ![regexp {slot[^0-9]*([0-9]+)} [$inst getName] -> slot] } {
+    utl::error FLW 902 "No slot index in macro name [$inst getName]"
+  }
+  return $slot
+}

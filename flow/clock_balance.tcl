@@ -1,0 +1,209 @@
+# ============================================================================
+# clock_balance.tcl   balance the clk_core taps and set the macro lead
+# ============================================================================
+
+# The tree builder balances each tap's leaves, and each clock gate's, but not
+# one against another: gated registers come about 0.5 ns after the ungated
+# ones of their tap, and the taps differ by the length of the trunk. Delay
+# buffers bring every group of registers to the latest group's latency at
+# the slow corner, and the macro branches to that latency less the lead.
+# Latencies are compared without the derates, which post_cts.tcl sets again
+# with the constraints.
+
+set lead_target       0.88
+set balance_tolerance 0.05
+set delay_cell        sg13g2_buf_2
+
+# ----------------------------------------------------------------------------
+# Latencies
+# ----------------------------------------------------------------------------
+
+# Late rising arrival at a clock pin, in ns, at the slow corner. Arrivals
+# are brought up to date by a slack query after each change.
+proc clock_latency { iterm } {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  return [expr { [$path arrival] * 1e9 }]
+}
+
+# Clock pins of registers and macros below a net, through buffers but not
+# through clock gates; the gates are returned apart
+proc clock_leaves { net } {
+  set registers {}
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set gated [$inst findITerm GCLK]
+    set output [$inst findITerm X]
+    if { $output eq "NULL" } {
+      set output [$inst findITerm Y]
+    }
+    if { $gated ne "NULL" } {
+      lappend gates $inst
+    } elseif { $output eq "NULL" } {
+      lappend registers $iterm
+    } elseif { [$output getNet] ne "NULL" } {
+      lassign [clock_leaves [$output getNet]] below_registers below_gates
+      lappend registers {*}$below_registers
+      lappend gates {*}$below_gates
+    }
+  }
+  return [list $registers $gates]
+}
+
+proc mean_latency { iterms } {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr { $sum + [clock_latency $iterm] }]
+  }
+  return [expr { $sum / max(1, [llength $iterms]) }]
+}
+
+# Points below a tap where delay can be added, each with the registers it
+# clocks: a clock gate's input, the input of a subtree without gates, or a
+# register's own clock pin
+proc delay_points { net } {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set gated [$inst findITerm GCLK]
+    set output [$inst findITerm X]
+    if { $output eq "NULL" } {
+      set output [$inst findITerm Y]
+    }
+    if { $gated ne "NULL" } {
+      dict set points $iterm [lindex [clock_leaves [$gated getNet]] 0]
+    } elseif { $output eq "NULL" } {
+      dict set points $iterm [list $iterm]
+    } elseif { [$output getNet] ne "NULL" } {
+      lassign [clock_leaves [$output getNet]] registers gates
+      if { [llength $gates] } {
+        set points [dict merge $points [delay_points [$output getNet]]]
+      } elseif { [llength $registers] } {
+        dict set points $iterm $registers
+      }
+    }
+  }
+  return $points
+}
+
+# One more buffer ahead of a load pin, placed at the load so that the wire
+# of the net above keeps its length
+proc add_delay { name iterm cell } {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [[$iterm getInst] getLocation] x y
+  insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name $name \
+    -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+}
+
+# ----------------------------------------------------------------------------
+# Register groups
+# ----------------------------------------------------------------------------
+
+# Every group is brought to the latest group's latency as measured first.
+# A buffer at a tap's input delays all of its groups, so it is used while the
+# whole tap is early; then each early group gets its own. Each round adds at
+# most one buffer at each place, then measures again. The target stays fixed,
+# so a group that overshoots by part of a buffer is not chased.
+set block [ord::get_db_block]
+set taps {}
+foreach inst [$block getInsts] {
+  if { [string match clock_tap_* [$inst getName]] } {
+    dict set taps $inst [delay_points [[$inst findITerm X] getNet]]
+  }
+}
+
+set added 0
+set target ""
+for { set round 0 } { $round < 40 } { incr round } {
+  sta::worst_slack -max
+  set means {}
+  dict for {tap points} $taps {
+    dict for {point registers} $points {
+      dict set means $point [mean_latency $registers]
+    }
+  }
+  if { $target eq "" } {
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+  }
+
+  set early 0
+  dict for {tap points} $taps {
+    set latest [tcl::mathfunc::max {*}[lmap point [dict keys $points] { dict get $means $point }]]
+    if { $target - $latest > $balance_tolerance } {
+      add_delay clock_delay_$added [$tap findITerm A] $delay_cell
+      incr added
+      incr early
+      continue
+    }
+    foreach point [dict keys $points] {
+      if { $target - [dict get $means $point] > $balance_tolerance } {
+        add_delay clock_delay_$added $point $delay_cell
+        incr added
+        incr early
+      }
+    }
+  }
+  utl::info FLW 984 [format "Clock balance round %d: %d buffers added" $round $early]
+  if { !$early } {
+    break
+  }
+}
+utl::info FLW 985 [format "Clock taps at %.2f ns within %.2f ns after %d delay buffers in %d rounds" \
+  $target $balance_tolerance $added $round]
+
+# ----------------------------------------------------------------------------
+# Macro branch
+# ----------------------------------------------------------------------------
+
+# Each macro driver is delayed until its macros are clocked the lead ahead
+# of the earliest register that drives or captures their pins, since the
+# macro's input hold needs the lead from every one of them
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if { ![string match clock_macro_?_* [$net getName]] } {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set macro_pins [lindex [clock_leaves $net] 0]
+  set channel {}
+  foreach iterm $macro_pins {
+    set macro [$iterm getInst]
+    foreach pin [$macro getITerms] {
+      if { [$pin getNet] in [list NULL $net] || [[$pin getMTerm] getSigType] ni {SIGNAL CLOCK} } {
+        continue
+      }
+      set sta_pin [get_pins "[$macro getName]/[[$pin getMTerm] getName]"]
+      if { [$pin isInputSignal] } {
+        set found [get_fanin -to $sta_pin -startpoints_only -only_cells -flat]
+      } else {
+        set found [get_fanout -from $sta_pin -endpoints_only -only_cells -flat]
+      }
+      foreach cell $found {
+        set register [sta::sta_to_db_inst $cell]
+        if { $register ne "NULL" && [$register findITerm CLK] ne "NULL" } {
+          dict set channel [$register getName] [$register findITerm CLK]
+        }
+      }
+    }
+  }
+  set earliest [tcl::mathfunc::min {*}[lmap pin [dict values $channel] { clock_latency $pin }]]
+  for { set step 0 } { $step < 40 } { incr step } {
+    sta::worst_slack -max
+    set lead [expr { $earliest - [mean_latency $macro_pins] }]
+    if { $lead - $lead_target <= $balance_tolerance } {
+      break
+    }
+    add_delay clock_delay_$added [$driver findITerm A] $delay_cell
+    incr added
+  }
+  utl::info FLW 986 [format "%s: lead %.2f ns over the earliest of %d channel registers, on %d clock pins" \
+    [$net getName] $lead [dict size $channel] [llength $macro_pins]]
+}

@@ -1,0 +1,100 @@
+# ============================================================================
+# config.mk   OpenROAD flow settings of pilotfish_spl
+# ============================================================================
+
+export DESIGN_NAME = pilotfish_spl
+export PLATFORM    = ihp-sg13g2
+
+# ----------------------------------------------------------------------------
+# Sources, constraints and macros
+# ----------------------------------------------------------------------------
+
+export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export SDC_FILE       = constraints/flow.sdc
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS    = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# The platform ships no views of the 512x32 macro, so both come from the PDK
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
+# Synthesis maps against the corner where setup is judged
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND     = slang
+export ABC_CLOCK_PERIOD_IN_PS = 8474
+
+# The speed script gives slower logic on this kit than the area script
+export ABC_AREA               = 1
+
+# Cells are counted without the buffers that ABC leaves behind
+export REMOVE_ABC_BUFFERS     = 1
+
+# ----------------------------------------------------------------------------
+# Floorplan, macros and power grid
+# ----------------------------------------------------------------------------
+
+export PRE_FLOORPLAN_TCL   = flow/outline.tcl
+export MAKE_TRACKS         = flow/tracks.tcl
+export FASTROUTE_TCL       = flow/fastroute.tcl
+export POST_FLOORPLAN_TCL  = flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export TAPCELL_TCL         = flow/rows.tcl
+export PDN_TCL             = flow/pdn.tcl
+export POST_PDN_TCL        = flow/supply_pins.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL  = flow/pins.tcl
+export PLACE_DENSITY         = 0.60
+export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# clock_trunk.tcl builds the clk_core trunk and hands the tree builder the
+# nets below its taps; post_cts.tcl balances the taps, sets the macro lead
+# and repairs timing against the constraints read again with the tree.
+export PRE_CTS_TCL            = flow/clock_trunk.tcl
+export CTS_CLUSTER_SIZE       = 8
+export CTS_CLUSTER_DIAMETER   = 100
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/post_cts.tcl
+export FLOW_SDC               = constraints/flow.sdc
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Fill without decap cells, placed ahead of detailed routing
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_DETAIL_ROUTE_TCL = flow/fill.tcl
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+export HOLD_SLACK_MARGIN  = 0.05
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,115 @@
+# ============================================================================
+# flow.mk   synthesis to GDS through ORFS, stages by input hash
+# ============================================================================
+
+FLOW_WORK    = build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pilotfish_spl/base
+FLOW_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/pilotfish_spl/base
+FLOW_STAMPS  = $(FLOW_WORK)/stamps
+FLOW_CORES  ?= 8
+
+ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
+
+RTL_FILES        = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CONSTRAINTS      = $(wildcard constraints/*.sdc)
+SYNTH_INPUTS     = design.json $(RTL_FILES) $(CONSTRAINTS)
+FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc \
+  flow/bands.tcl flow/outline.tcl flow/tracks.tcl flow/fastroute.tcl \
+  flow/scan_replace.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_pins.tcl
+PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan.sha \
+  flow/scan_stitch.tcl flow/pins.tcl flow/placed_checks.tcl flow/place_repair.tcl
+CTS_INPUTS       = $(FLOW_STAMPS)/place.sha $(CONSTRAINTS) \
+  flow/clock_trunk.tcl flow/clock_balance.tcl flow/post_cts.tcl
+GRT_INPUTS       = $(FLOW_STAMPS)/cts.sha flow/fastroute.tcl
+ROUTE_INPUTS     = $(FLOW_STAMPS)/grt.sha flow/fill.tcl
+FINAL_INPUTS     = $(FLOW_STAMPS)/route.sha
+
+# A constraint whose object is missing only warns in OpenSTA
+UNMATCHED = '\[WARNING STA-[0-9]+\].*(not found|no valid objects)'
+
+.PHONY: synth floorplan place cts grt route final gds FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Input hashes
+# ----------------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs changes, not their dates:
+# each stamp is rewritten only when its hash differs. Of config.mk, a stage
+# hashes only the sections that it reads (named by their first word).
+config_sections = awk -v names="$(1)" 'BEGIN { split(names, wanted) } \
+  rule && /^\# [A-Z]/ { on = 0; for (i in wanted) if (index($$2, wanted[i]) == 1) on = 1 } \
+  { rule = /^\# -+$$/ } on' flow/config.mk
+
+define hash_inputs
+	@mkdir -p $(FLOW_STAMPS)
+	@{ sha256sum $(1); $(call config_sections,Sources Corners $(2)); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_STAMPS)/synth.sha: FORCE
+	$(call hash_inputs,$(SYNTH_INPUTS),Synthesis)
+
+$(FLOW_STAMPS)/floorplan.sha: $(FLOW_RESULTS)/1_synth.odb FORCE
+	$(call hash_inputs,$(FLOORPLAN_INPUTS),Floorplan)
+
+$(FLOW_STAMPS)/place.sha: $(FLOW_RESULTS)/2_floorplan.odb FORCE
+	$(call hash_inputs,$(PLACE_INPUTS),Placement Timing)
+
+$(FLOW_STAMPS)/cts.sha: $(FLOW_RESULTS)/3_place.odb FORCE
+	$(call hash_inputs,$(CTS_INPUTS),Clock Timing)
+
+$(FLOW_STAMPS)/grt.sha: $(FLOW_RESULTS)/4_cts.odb FORCE
+	$(call hash_inputs,$(GRT_INPUTS),Routing Timing)
+
+$(FLOW_STAMPS)/route.sha: $(FLOW_RESULTS)/5_1_grt.odb FORCE
+	$(call hash_inputs,$(ROUTE_INPUTS),Routing)
+
+$(FLOW_STAMPS)/final.sha: $(FLOW_RESULTS)/5_route.odb FORCE
+	$(call hash_inputs,$(FINAL_INPUTS),Routing)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	! grep -E $(UNMATCHED) $(FLOW_LOGS)/1_synth.log
+	@touch $@
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
+	$(ORFS) do-floorplan
+	! grep -E $(UNMATCHED) $(FLOW_LOGS)/2_*.log
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.sha
+	$(ORFS) do-place
+	! grep -E $(UNMATCHED) $(FLOW_LOGS)/3_*.log
+
+# Each stage writes its database before the next starts, so a change reruns
+# only the stages from the one whose inputs changed
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
+	$(ORFS) do-cts
+	! grep -E $(UNMATCHED) $(FLOW_LOGS)/4_*.log
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.sha
+	$(ORFS) do-finish
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
+gds: $(FLOW_RESULTS)/6_final.gds

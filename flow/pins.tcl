@@ -1,0 +1,80 @@
+# ============================================================================
+# pins.tcl   signal pins by interface and edge
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+# Bands, from the macro rows: band p spans the bottom of its flipped row to
+# the top of the row above it
+set bottoms {}
+set tops {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  if { [$inst getOrient] eq "MX" } {
+    lappend bottoms [expr { [$box yMin] / double($dbu) }]
+  } else {
+    lappend tops [expr { [$box yMax] / double($dbu) }]
+  }
+}
+set bottoms [lsort -unique -real $bottoms]
+set tops [lsort -unique -real $tops]
+if { [llength $bottoms] != 3 || [llength $tops] != 3 } {
+  utl::error FLW 930 "Expected three bands of macros, found rows at $bottoms and $tops"
+}
+
+proc port_names { pattern } {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { [[$bterm getNet] isSpecial] } {
+      continue
+    }
+    if { [string match $pattern [$bterm getName]] } {
+      lappend names [$bterm getName]
+    }
+  }
+  return $names
+}
+
+# Input stream, west, across the three bands
+set input_pins [port_names in_*]
+set_io_pin_constraint -pin_names $input_pins \
+  -region [format "left:%.2f-%.2f" [lindex $bottoms 0] [lindex $tops 2]]
+
+# Panel p, east, beside its own band
+set panel_pins {}
+foreach p {0 1 2} {
+  set pins [port_names panel${p}_*]
+  lappend panel_pins {*}$pins
+  set_io_pin_constraint -pin_names $pins \
+    -region [format "right:%.2f-%.2f" [lindex $bottoms $p] [lindex $tops $p]]
+}
+
+# Clocks, south, in the middle where the trunk starts
+set middle [expr { ([$die xMin] + [$die xMax]) / 2.0 / $dbu }]
+set clock_pins [concat [port_names clk_core] [port_names HCLK]]
+set_io_pin_constraint -pin_names $clock_pins \
+  -region [format "bottom:%.2f-%.2f" [expr { $middle - 30.0 }] [expr { $middle + 30.0 }]]
+
+# Register port, reset and test pins, south
+set south_pins {}
+foreach pattern {H* rst_core_n scan_* test_mode bist_*} {
+  lappend south_pins {*}[port_names $pattern]
+}
+set south_pins [lsearch -all -inline -not -exact $south_pins HCLK]
+set_io_pin_constraint -pin_names $south_pins -region bottom:*
+
+# Every signal port has its edge
+set assigned [concat $input_pins $panel_pins $clock_pins $south_pins]
+foreach name [port_names *] {
+  if { [lsearch -exact $assigned $name] < 0 } {
+    utl::error FLW 931 "Port $name has no edge"
+  }
+}
+if { [llength $assigned] != [llength [lsort -unique $assigned]] } {
+  utl::error FLW 932 "A port is given two edges"
+}

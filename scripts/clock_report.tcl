@@ -1,0 +1,148 @@
+# ============================================================================
+# clock_report.tcl   skew, insertion delay and macro clock lead
+# ============================================================================
+
+# Reads the database named by CLOCK_ODB (default: the flow's clock tree
+# stage) with the parasitics of CLOCK_SPEF, or placement estimates without
+# one. Run without CLOCK_CORNER, it runs itself once for each corner and
+# fails if either run fails.
+
+set odb_file build/flow/results/ihp-sg13g2/pilotfish_spl/base/4_cts.odb
+if { [info exists ::env(CLOCK_ODB)] } {
+  set odb_file $::env(CLOCK_ODB)
+}
+
+# ----------------------------------------------------------------------------
+# One run for each corner
+# ----------------------------------------------------------------------------
+
+if { ![info exists ::env(CLOCK_CORNER)] } {
+  set failed 0
+  foreach corner {slow fast} {
+    set ::env(CLOCK_CORNER) $corner
+    if { [catch { exec openroad -no_splash -exit [info script] >@ stdout 2>@ stderr }] } {
+      set failed 1
+    }
+  }
+  if { $failed } {
+    puts "CLOCK REPORT FAILED"
+    exit 1
+  }
+  puts "CLOCK REPORT PASSED"
+  exit 0
+}
+
+# Lead of the macro clock pins over their channel registers (ns), by corner
+set corner $::env(CLOCK_CORNER)
+set lead_bands {
+  slow {0.80 1.00}
+  fast {0.35 inf}
+}
+lassign [dict get $lead_bands $corner] lead_low lead_high
+
+# ----------------------------------------------------------------------------
+# Design and corner
+# ----------------------------------------------------------------------------
+
+set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+if { $corner eq "slow" } {
+  read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty $sram_libs/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+  read_liberty $sram_libs/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+} else {
+  read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  read_liberty $sram_libs/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+  read_liberty $sram_libs/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+}
+read_db $odb_file
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# Latencies are reported without the on-chip variation derates
+unset_timing_derate
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+if { [info exists ::env(CLOCK_SPEF)] } {
+  read_spef $::env(CLOCK_SPEF)
+  set parasitics [file tail $::env(CLOCK_SPEF)]
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+report_worst_slack -max > /dev/null
+puts "== [file tail $odb_file], $corner corner, $parasitics"
+
+proc latency { pin } {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  return [expr { [$path arrival] * 1e9 }]
+}
+
+proc summary { values } {
+  set sorted [lsort -real $values]
+  set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+  return [list [lindex $sorted 0] $mean [lindex $sorted end]]
+}
+
+# ----------------------------------------------------------------------------
+# Insertion delay and skew of the register leaves
+# ----------------------------------------------------------------------------
+
+set macro_pins [get_pins -of_objects [get_cells -filter "is_memory == 1"] -filter "is_clock == 1"]
+if { [llength $macro_pins] == 0 } {
+  set macro_pins [get_pins {*u_macro/A_CLK *u_macro/A_BIST_CLK}]
+}
+set macro_names [lmap pin $macro_pins { get_full_name $pin }]
+puts [format "%-10s %8s %10s %10s %10s %10s" Clock Leaves "Min (ns)" "Mean (ns)" "Max (ns)" "Skew (ns)"]
+foreach clock {clk_core HCLK} {
+  set latencies {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -cells] -filter "is_clock == 1"] {
+    if { [get_full_name $pin] ni $macro_names } {
+      lappend latencies [latency $pin]
+    }
+  }
+  lassign [summary $latencies] low mean high
+  puts [format "%-10s %8d %10.3f %10.3f %10.3f %10.3f" $clock [llength $latencies] \
+    $low $mean $high [expr { $high - $low }]]
+}
+
+# ----------------------------------------------------------------------------
+# Macro lead
+# ----------------------------------------------------------------------------
+
+# The channel registers of a macro drive its inputs or capture its outputs.
+# Every register to macro pair must lie within the band.
+set failures 0
+puts [format "%-52s %5s %10s %10s %10s %8s" "Macro clock pin" Regs "Lead min" "Lead mean" "Lead max" Verdict]
+foreach pin $macro_pins {
+  set macro [get_cells -of_objects $pin]
+  set registers {}
+  foreach data [get_pins -of_objects $macro -filter "direction == input && is_clock == 0"] {
+    lappend registers {*}[get_fanin -to $data -startpoints_only -only_cells -flat]
+  }
+  foreach data [get_pins -of_objects $macro -filter "direction == output"] {
+    lappend registers {*}[get_fanout -from $data -endpoints_only -only_cells -flat]
+  }
+  set macro_latency [latency $pin]
+  set leads {}
+  set registers [lsearch -all -inline -not -exact [lsort -unique $registers] $macro]
+  foreach clock_pin [get_pins -of_objects $registers -filter "is_clock == 1"] {
+    lappend leads [expr { [latency $clock_pin] - $macro_latency }]
+  }
+  if { [llength $leads] == 0 } {
+    puts [format "%-52s %5d %10s %10s %10s %8s" [get_full_name $pin] 0 - - - FAIL]
+    incr failures
+    continue
+  }
+  lassign [summary $leads] low mean high
+  set verdict [expr { $low >= $lead_low && $high <= $lead_high ? "PASS" : "FAIL" }]
+  if { $verdict eq "FAIL" } {
+    incr failures
+  }
+  puts [format "%-52s %5d %10.3f %10.3f %10.3f %8s" [get_full_name $pin] [llength $leads] \
+    $low $mean $high $verdict]
+}
+puts [format "Macro lead at the %s corner must lie in %.2f to %s ns: %d of %d clock pins outside" \
+  $corner $lead_low $lead_high $failures [llength $macro_pins]]
+if { $failures } {
+  exit 1
+}

@@ -1,0 +1,83 @@
+# ============================================================================
+# pilotfish_spl.toml   sign-off configuration of the splitter
+# ============================================================================
+
+include = "signoff/pilotfish_spl.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/pilotfish_spl/base/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/pilotfish_spl/base/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/pilotfish_spl/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/bist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_enable = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are added in the floorplan and placement steps, and the chains drive scan_out in place of the RTL's ties"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to the other"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+modes  = ["func", "bist"]
+reason = "asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses reset_sync, so the tester drives the core reset from its pin"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["bist_enable"]
+reason = "outside level into a sync_cell"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_cdc.request", "u_config_cdc.acknowledge", "u_config_cdc.core_active"]
+reason = "levels of the four-phase apply handshake and the core state, each into a sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_cdc.copy", "u_config_cdc.current", "u_config_cdc.held_valid"]
+reason = "held configuration copy, stable while the request is up and loaded under the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_status_cdc.request", "u_status_cdc.acknowledge"]
+reason = "toggles of the status handshake, each into a sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_status_cdc.hold"]
+reason = "status snapshot, stable until the acknowledge returns and copied under the synchronized request"
