@@ -52,10 +52,10 @@ Draw   Mutant                                      Reason
                                                    of crop line 0 re-arms slot control. Outputs
                                                    matched the unmutated design in all runs and
                                                    in 48 disable and enable cycles of panel 1.
-92     ``pixel_tick`` register never reset          Its inputs are held in reset, so it loads 0
+92     ``pixel_tick`` register never reset         Its inputs are held in reset, so it loads 0
                                                    at the first edge, and the reset synchronizer
                                                    holds the core in reset for two edges.
-108    ``bist_active`` ignored in ``functional``    Differs only in the cycle after the BIST
+108    ``bist_active`` ignored in ``functional``   Differs only in the cycle after the BIST
                                                    request falls, when the macro still ignores
                                                    functional pins and the panels are cleared.
 =====  ==========================================  =============================================

@@ -1,0 +1,40 @@
+.. ============================================================================
+.. runs.rst   table of flow runs
+.. ============================================================================
+
+==================
+Pilotfish-SPL runs
+==================
+
+Every flow run that decided something is listed below, with the commit of
+its RTL and the stage it reached. Timing is at the slow corner (1.08 V,
+125 C) with 5% derates and the specification's uncertainty, in ``func``;
+``bist`` gave the same figures in every run listed. WNS and TNS are setup,
+hold is the worst hold slack with ideal clocks. No run has reached global
+route, so overflow and DRC counts are not yet measured.
+
+==========================  ========  ============  =========  ========  ========  ========  ===  ============  ===========
+Run                         RTL       Stage         WNS (ns)   TNS (ns)  Hold      Overflow  DRC  Cells         Core area
+==========================  ========  ============  =========  ========  ========  ========  ===  ============  ===========
+Synthesis, FIFO_DEPTH 32    b35bce0   synthesis     --         --        --        --        --   48,508 [1]_   --
+Synthesis, FIFO_DEPTH 16    b35bce0   synthesis     --         --        --        --        --   46,291 [1]_   --
+Trial placement             [4]_      placement     -0.67      -4.62     -0.71     --        --   57,260 [2]_   4.92 mm2
+Placement without repair    b35bce0   placement     -1.47      -35.39    -0.68     --        --   --            4.78 mm2
+Placement without repair    590de85   placement     -1.34      -74.68    -0.70     --        --   68,947 [3]_   4.79 mm2
+Placement with repair       417aa7f   placement     -0.01      -0.02     -0.70     --        --   --            4.79 mm2
+==========================  ========  ============  =========  ========  ========  ========  ===  ============  ===========
+
+.. [1] Synthesized cells without ABC buffers and tie cells.
+.. [2] Placed cells with tie cells, without ABC buffers.
+.. [4] The RTL as it stood before its first commit, at FIFO_DEPTH 32.
+.. [3] Placed cells, tie cells and placement buffers included; fill and
+   taps excluded. Standard-cell area 1.246 mm2 and macro area 1.379 mm2
+   over a core of 4.790 mm2 (2,568.96 by 1,863.54 um, aspect 1.379):
+   52% at global placement and 54.8% after placement repair.
+
+The hold figure is the input hold of the SRAMs with ideal clocks, which
+the macro clock branch of the clock tree is designed to clear. It is not
+repaired at placement.
+
+The records of the runs that changed the design are in
+``size_fifo_depth.rst``, ``placement_timing.rst`` and ``mutants.rst``.
