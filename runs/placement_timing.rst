@@ -42,5 +42,11 @@ b35bce0, no repair         -1.47       -35.39      ``raster_gen.h_count``
 417aa7f, repair in flow    -0.01       -0.02       --
 =========================  ==========  ==========  ==============================
 
+That figure comes from a run at six threads, timed afterwards with each
+mode's SDC. A clean checkout of commit 2409159 run through ``.ci/run`` at
+eight threads reported -0.02 ns (TNS -0.12 ns) in the flow's own session
+after the repair, with the flow SDC and both corners loaded. The
+thread count is pinned at eight in CI.
+
 Not yet checked: timing with a built clock tree, with routed parasitics,
 at the fast corner and in ``shift``. Hold is not repaired at placement.
