@@ -686,17 +686,24 @@ waiting apply is lost with it, as the interface states. APPLY reads back the app
 the valid bit (bit 2).
 
 In the cycle after the shadow load, each panel compares the shadow with its
-active copy. The active copy is loaded at once, with a jam, when the apply
-enables the panel or changes its crop, ``line_offset``, ``phase`` or vertical
-timing, and at once without a jam when the apply disables it. Other changes
-are loaded at the panel's next input frame start, the W0 cycle of an accepted
-word with ``in_sof``. An apply that enables a panel also clears its counters.
+active copy. An apply that enables the panel is loaded in that cycle, with a
+jam, and one that disables it is loaded in that cycle without one. For a panel
+that stays enabled the result of the compare is registered, and the active
+copy is loaded in the next cycle, with a jam, when the apply changes its crop,
+``line_offset``, ``phase`` or vertical timing. Other changes are loaded at the
+panel's next input frame start, the W0 cycle of an accepted word with
+``in_sof``. Such a panel is not loaded in its compare cycle, and a frame start
+in that cycle is served in the next one. The crop's first and last word, its
+last lane, its words per line and its end row are registers loaded at the same
+edge as the active copy, so the crop compares of the input port need no adder.
+An apply that enables a panel also clears its counters.
 
 6.3 Configuration levels
 ------------------------
 
-A panel's configuration is held at five levels, each of 212 bits a panel, as
-listed below.
+A panel's configuration is held at five levels, each of 212 bits a panel, and
+its active copy comes with 50 bits of crop bounds derived from it, as listed
+below.
 
 ==================  ========  ===========  ===========================================================
 Level               Clock     Flip-flops   Loaded
@@ -706,7 +713,8 @@ Waiting copy        HCLK      636          At the end of each APPLY data phase. 
 Held copy           HCLK      636          Swaps with the waiting copy at step 2. No reset
 Core shadow         clk_core  636          At step 3. No reset, and not read before its first load
 Active copies       clk_core  3 x 212      From the shadow as in 6.2. Cleared by ``rst_core_n``
-Total                         3,180
+Crop bounds         clk_core  3 x 50       With the active copy. Reset to the values of a zero configuration
+Total                         3,330
 ==================  ========  ===========  ===========================================================
 
 6.4 Resets of one domain

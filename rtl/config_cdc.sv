@@ -23,7 +23,14 @@ module config_cdc
   output panel_config_t [PANELS-1:0]   cfg,
   output logic [PANELS-1:0]            jam,
   output logic [PANELS-1:0]            counters_clear,
-  output logic                         core_active
+  output logic                         core_active,
+
+  // Crop bounds, loaded with cfg
+  output logic [PANELS-1:0][COLUMN_BITS-1:0] first_word,
+  output logic [PANELS-1:0][COLUMN_BITS:0]   last_word,
+  output logic [PANELS-1:0][1:0]             last_lane,
+  output logic [PANELS-1:0][ADDR_BITS:0]     line_words,
+  output logic [PANELS-1:0][Y_BITS:0]        end_row
 );
 
   // ==========================================================================
@@ -177,7 +184,13 @@ module config_cdc
   // ==========================================================================
 
   logic [PANELS-1:0] restart;
+  logic [PANELS-1:0] changed;
   logic [PANELS-1:0] enabling;
+  logic [PANELS-1:0] switching;
+  logic [PANELS-1:0] holding;
+  logic [PANELS-1:0] decide;
+  logic [PANELS-1:0] missed;
+  logic [PANELS-1:0] at_frame;
   logic [PANELS-1:0] immediate;
   logic [PANELS-1:0] deferred;
   logic [PANELS-1:0] take;
@@ -195,11 +208,26 @@ module config_cdc
                 || shadow[p].v_active_start != cfg[p].v_active_start
                 || shadow[p].v_sync_start   != cfg[p].v_sync_start
                 || shadow[p].v_sync_end     != cfg[p].v_sync_end;
+    end
+  end
 
+  // The compare gathers cfg from the whole die, so its result is registered
+  // and a panel that stays enabled decides a cycle later. Its cfg is not
+  // loaded in the compare cycle, to keep that result true, and a frame start
+  // there is served in the next.
+  always_ff @(posedge clk_core) begin
+    changed <= restart;
+  end
+
+  always_comb begin
+    for (int p = 0; p < PANELS; p++) begin
       enabling[p]  = shadow[p].enable && !cfg[p].enable;
-      immediate[p] = compare && (!shadow[p].enable || !cfg[p].enable || restart[p]);
-      deferred[p]  = compare && !immediate[p];
-      take[p]      = immediate[p] || (frame_start && (pending[p] || deferred[p]));
+      switching[p] = compare && (!shadow[p].enable || !cfg[p].enable);
+      holding[p]   = compare && shadow[p].enable && cfg[p].enable;
+      immediate[p] = switching[p] || (decide[p] && changed[p]);
+      deferred[p]  = decide[p] && !changed[p];
+      at_frame[p]  = (frame_start && !holding[p]) || missed[p];
+      take[p]      = immediate[p] || (at_frame[p] && (pending[p] || deferred[p]));
     end
   end
 
@@ -207,6 +235,8 @@ module config_cdc
     if (!rst_n) begin
       cfg            <= '0;
       pending        <= '0;
+      decide         <= '0;
+      missed         <= '0;
       jam            <= '0;
       counters_clear <= '0;
     end else begin
@@ -216,8 +246,38 @@ module config_cdc
         end
 
         pending[p]        <= !take[p] && (pending[p] || deferred[p]);
-        jam[p]            <= compare && shadow[p].enable && (!cfg[p].enable || restart[p]);
+        decide[p]         <= holding[p];
+        missed[p]         <= holding[p] && frame_start;
+        jam[p]            <= (compare && enabling[p]) || (decide[p] && changed[p]);
         counters_clear[p] <= compare && enabling[p];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Crop bounds
+  // ==========================================================================
+
+  // Bounds of each crop, loaded at the same edge as cfg so that the crop
+  // compares need no adder. Reset values are those of a zero cfg.
+  for (genvar p = 0; p < PANELS; p++) begin : g_bounds
+    logic [X_BITS:0] end_pixel;
+
+    assign end_pixel = {1'b0, shadow[p].crop_x} + {{(X_BITS-WIDTH_BITS+1){1'b0}}, shadow[p].crop_width} - 1'b1;
+
+    always_ff @(posedge clk_core or negedge rst_n) begin
+      if (!rst_n) begin
+        first_word[p] <= '0;
+        last_word[p]  <= '1;
+        last_lane[p]  <= '1;
+        line_words[p] <= '0;
+        end_row[p]    <= '0;
+      end else if (take[p]) begin
+        first_word[p] <= shadow[p].crop_x[X_BITS-1:2];
+        last_word[p]  <= end_pixel[X_BITS:2];
+        last_lane[p]  <= end_pixel[1:0];
+        line_words[p] <= shadow[p].crop_width[ADDR_BITS+2:2] + {{ADDR_BITS{1'b0}}, |shadow[p].crop_width[1:0]};
+        end_row[p]    <= {1'b0, shadow[p].crop_y} + {1'b0, shadow[p].crop_height};
       end
     end
   end

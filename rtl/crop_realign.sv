@@ -15,11 +15,13 @@ module crop_realign
   input  logic [1:0]            last_lane,
 
   // W0 word and its crop position
+  input  logic                  valid,
   input  logic [WORD_BITS-1:0]  word_data,
   input  logic                  hit,
+  input  logic                  first,
   input  logic                  last,
   input  logic [Y_BITS-1:0]     line,
-  input  logic [ADDR_BITS:0]    word,
+  input  logic [ADDR_BITS-1:0]  word,
 
   // Realigned word (W1)
   output logic                  out_valid,
@@ -38,6 +40,8 @@ module crop_realign
   logic                          hold;
   logic                          emit;
   logic                          flush;
+  logic                          held_load;
+  logic                          out_load;
   logic [WORD_BITS-1:PIXEL_BITS] held_data;
   logic [ADDR_BITS-1:0]          held_address;
   logic [Y_BITS-1:0]             held_line;
@@ -50,10 +54,16 @@ module crop_realign
   // word always lies left of the crop and is not kept.
   assign aligned     = first_lane == 2'd0;
   assign tail        = ~aligned & (last_lane >= first_lane);
-  assign joined      = hit & ~aligned & (word != '0);
+  assign joined      = hit & ~aligned & ~first;
   assign hold        = enable & hit & ~aligned;
   assign emit        = enable & (flush | (hit & aligned) | joined);
-  assign word_before = word[ADDR_BITS-1:0] - 1'b1;
+  assign word_before = word - 1'b1;
+
+  // Both gated groups load on every input word, a superset of hold and emit,
+  // to keep the gate enables shallow. The held word is read before the next
+  // input word loads over it, and the output registers only under out_valid.
+  assign held_load   = enable & valid & ~aligned;
+  assign out_load    = enable & (valid | flush);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -86,14 +96,14 @@ module crop_realign
 
   clock_gate u_held_gate (
     .clk         (clk),
-    .enable      (hold),
+    .enable      (held_load),
     .scan_enable (scan_enable),
     .gated_clk   (held_clk)
   );
 
   always_ff @(posedge held_clk) begin
     held_data    <= word_data[WORD_BITS-1:PIXEL_BITS];
-    held_address <= word[ADDR_BITS-1:0];
+    held_address <= word;
     held_line    <= line;
   end
 
@@ -105,7 +115,7 @@ module crop_realign
 
   clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (emit),
+    .enable      (out_load),
     .scan_enable (scan_enable),
     .gated_clk   (out_clk)
   );
@@ -116,7 +126,7 @@ module crop_realign
       out_address <= held_address;
       out_line    <= held_line;
     end else begin
-      out_address <= aligned ? word[ADDR_BITS-1:0] : word_before;
+      out_address <= aligned ? word : word_before;
       out_line    <= line;
     end
   end

@@ -21,6 +21,9 @@ module input_port
 
   // Crop windows
   input  panel_config_t [PANELS-1:0]           cfg,
+  input  logic [PANELS-1:0][COLUMN_BITS-1:0]   first_word,
+  input  logic [PANELS-1:0][COLUMN_BITS:0]     last_word,
+  input  logic [PANELS-1:0][Y_BITS:0]          end_row,
 
   // Accepted word (W0)
   output logic                                 word_valid,
@@ -32,10 +35,10 @@ module input_port
   // Position of the W0 word in each crop
   output logic [PANELS-1:0]                    crop_start,
   output logic [PANELS-1:0]                    crop_hit,
+  output logic [PANELS-1:0]                    crop_first,
   output logic [PANELS-1:0]                    crop_last,
-  output logic [PANELS-1:0][1:0]               crop_last_lane,
   output logic [PANELS-1:0][Y_BITS-1:0]        crop_line,
-  output logic [PANELS-1:0][ADDR_BITS:0]       crop_word
+  output logic [PANELS-1:0][ADDR_BITS-1:0]     crop_word
 );
 
   // ==========================================================================
@@ -76,11 +79,14 @@ module input_port
   logic [COLUMN_BITS-1:0] word_count;
   logic [COLUMN_BITS-1:0] word_index;
   logic [Y_BITS-1:0]      line_count;
+  logic [Y_BITS-1:0]      next_line;
   logic                   framed;
   logic                   in_frame;
 
+  // next_line holds line_count + 1, to keep the incrementer off the crop
+  // compares
   assign word_index = sol_q ? '0 : word_count;
-  assign line_index = sof_q ? '0 : (sol_q ? line_count + 1'b1 : line_count);
+  assign line_index = sof_q ? '0 : (sol_q ? next_line : line_count);
   assign in_frame   = framed | sof_q;
 
   // Words ahead of the first frame start after reset belong to no line
@@ -88,10 +94,12 @@ module input_port
     if (!rst_n) begin
       word_count <= '0;
       line_count <= '0;
+      next_line  <= Y_BITS'(1);
       framed     <= 1'b0;
     end else if (valid_q) begin
       word_count <= word_index + 1'b1;
       line_count <= line_index;
+      next_line  <= line_index + 1'b1;
       framed     <= in_frame;
     end
   end
@@ -105,28 +113,22 @@ module input_port
   // ==========================================================================
 
   for (genvar p = 0; p < PANELS; p++) begin : g_window
-    logic [X_BITS:0]        end_pixel;
-    logic [COLUMN_BITS:0]   last_word;
-    logic [COLUMN_BITS-1:0] first_word;
-    logic [ADDR_BITS:0]     column;
-    logic [Y_BITS:0]        row;
+    logic [ADDR_BITS-1:0]   column;
+    logic [Y_BITS-1:0]      row;
     logic                   in_rows;
     logic                   in_columns;
 
-    assign end_pixel  = {1'b0, cfg[p].crop_x} + {{(X_BITS-WIDTH_BITS+1){1'b0}}, cfg[p].crop_width} - 1'b1;
-    assign last_word  = end_pixel[X_BITS:2];
-    assign first_word = cfg[p].crop_x[X_BITS-1:2];
-    assign column     = word_index[ADDR_BITS:0] - first_word[ADDR_BITS:0];
-    assign row        = {1'b0, line_index} - {1'b0, cfg[p].crop_y};
+    assign column     = word_index[ADDR_BITS-1:0] - first_word[p][ADDR_BITS-1:0];
+    assign row        = line_index - cfg[p].crop_y;
 
-    assign in_rows    = ~row[Y_BITS] & (row[Y_BITS-1:0] < cfg[p].crop_height);
-    assign in_columns = (word_index >= first_word) & ({1'b0, word_index} <= last_word);
+    assign in_rows    = (line_index >= cfg[p].crop_y) & ({1'b0, line_index} < end_row[p]);
+    assign in_columns = (word_index >= first_word[p]) & ({1'b0, word_index} <= last_word[p]);
 
     assign crop_start[p]     = line_start & (line_index == cfg[p].crop_y);
     assign crop_hit[p]       = valid_q & in_frame & in_rows & in_columns;
-    assign crop_last[p]      = {1'b0, word_index} == last_word;
-    assign crop_last_lane[p] = end_pixel[1:0];
-    assign crop_line[p]      = row[Y_BITS-1:0];
+    assign crop_first[p]     = word_index[ADDR_BITS:0] == first_word[p][ADDR_BITS:0];
+    assign crop_last[p]      = {1'b0, word_index} == last_word[p];
+    assign crop_line[p]      = row;
     assign crop_word[p]      = column;
   end
 

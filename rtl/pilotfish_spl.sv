@@ -121,6 +121,13 @@ module pilotfish_spl
   logic [PANELS-1:0]          counters_clear;
   logic                       frame_start;
 
+  // Crop bounds
+  logic [PANELS-1:0][COLUMN_BITS-1:0] first_word;
+  logic [PANELS-1:0][COLUMN_BITS:0]   last_word;
+  logic [PANELS-1:0][1:0]             last_lane;
+  logic [PANELS-1:0][ADDR_BITS:0]     line_words;
+  logic [PANELS-1:0][Y_BITS:0]        end_row;
+
   ahb_regs u_ahb_regs (
     .HCLK             (HCLK),
     .HRESETn          (HRESETn),
@@ -163,7 +170,12 @@ module pilotfish_spl
     .cfg             (cfg),
     .jam             (jam),
     .counters_clear  (counters_clear),
-    .core_active     (core_active)
+    .core_active     (core_active),
+    .first_word      (first_word),
+    .last_word       (last_word),
+    .last_lane       (last_lane),
+    .line_words      (line_words),
+    .end_row         (end_row)
   );
 
   // ==========================================================================
@@ -230,10 +242,10 @@ module pilotfish_spl
   logic [Y_BITS-1:0]                 line_index;
   logic [PANELS-1:0]                 crop_start;
   logic [PANELS-1:0]                 crop_hit;
+  logic [PANELS-1:0]                 crop_first;
   logic [PANELS-1:0]                 crop_last;
-  logic [PANELS-1:0][1:0]            crop_last_lane;
   logic [PANELS-1:0][Y_BITS-1:0]     crop_line;
-  logic [PANELS-1:0][ADDR_BITS:0]    crop_word;
+  logic [PANELS-1:0][ADDR_BITS-1:0]  crop_word;
   logic [PANELS-1:0]                 skid_absorb;
 
   input_port u_input_port (
@@ -247,6 +259,9 @@ module pilotfish_spl
     .skid_absorb    (skid_absorb),
     .bist_active    (bist_active),
     .cfg            (cfg),
+    .first_word     (first_word),
+    .last_word      (last_word),
+    .end_row        (end_row),
     .word_valid     (word_valid),
     .word_data      (word_data),
     .frame_start    (frame_start),
@@ -254,8 +269,8 @@ module pilotfish_spl
     .line_index     (line_index),
     .crop_start     (crop_start),
     .crop_hit       (crop_hit),
+    .crop_first     (crop_first),
     .crop_last      (crop_last),
-    .crop_last_lane (crop_last_lane),
     .crop_line      (crop_line),
     .crop_word      (crop_word)
   );
@@ -295,9 +310,11 @@ module pilotfish_spl
       .scan_enable (scan_enable),
       .enable      (~panel_clear[p]),
       .first_lane  (cfg[p].crop_x[1:0]),
-      .last_lane   (crop_last_lane[p]),
+      .last_lane   (last_lane[p]),
+      .valid       (word_valid),
       .word_data   (word_data),
       .hit         (crop_hit[p]),
+      .first       (crop_first[p]),
       .last        (crop_last[p]),
       .line        (crop_line[p]),
       .word        (crop_word[p]),
@@ -332,6 +349,7 @@ module pilotfish_spl
       .rst_n         (rst_n),
       .scan_enable   (scan_enable),
       .flush         (panel_clear[p]),
+      .offer         (realign_valid[p]),
       .push          (write_accept[p]),
       .push_data     (realign_data[p]),
       .push_address  (realign_address[p]),
@@ -431,7 +449,7 @@ module pilotfish_spl
       .clk             (clk_core),
       .rst_n           (rst_n),
       .clear           (panel_clear[p]),
-      .crop_width      (cfg[p].crop_width),
+      .words           (line_words[p]),
       .line_begin      (line_begin[p]),
       .line_number     (line_number[p]),
       .active          (read_active[p]),

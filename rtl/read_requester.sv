@@ -10,7 +10,7 @@ module read_requester
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   clear,
-  input  logic [WIDTH_BITS-1:0]  crop_width,
+  input  logic [ADDR_BITS:0]     words,
 
   // Raster line start
   input  logic                   line_begin,
@@ -63,13 +63,11 @@ module read_requester
   localparam int BURST_LIMIT = FIFO_DEPTH / LANES;
   localparam int BURST_BITS  = $clog2(BURST_LIMIT + 1);
 
-  logic [ADDR_BITS:0]    words;
   logic [BURST_BITS-1:0] burst;
   logic                  issue;
 
   // A gap after FIFO_DEPTH/4 reads in a row lets a waiting write through,
   // which bounds the stall even while the raster drains the FIFO
-  assign words = crop_width[ADDR_BITS+2:2] + {{ADDR_BITS{1'b0}}, |crop_width[1:0]};
   assign issue = active & ~clear & ~line_begin & (pointer < words) & readable & room
                & (burst != BURST_BITS'(BURST_LIMIT));
 

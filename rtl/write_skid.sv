@@ -10,7 +10,8 @@ module write_skid
   input  logic                  scan_enable,
   input  logic                  flush,
 
-  // Accepted writes (W1)
+  // Offered and accepted writes (W1)
+  input  logic                  offer,
   input  logic                  push,
   input  logic [WORD_BITS-1:0]  push_data,
   input  logic [ADDR_BITS-1:0]  push_address,
@@ -91,9 +92,12 @@ module write_skid
   for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_entry
     logic entry_clk;
 
+    // Every offered word loads the entry at the write pointer, so the gate
+    // enable skips the slot checks. Ready leaves room for every offered word,
+    // so that entry is free or popped at the same edge.
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (push & (write_pointer == POINTER_BITS'(i))),
+      .enable      (offer & (write_pointer == POINTER_BITS'(i))),
       .scan_enable (scan_enable),
       .gated_clk   (entry_clk)
     );
