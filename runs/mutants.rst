@@ -18,6 +18,8 @@ Run                     All modules  Control     Bench
 ======================  ===========  ==========  =============================
 First (FIFO_DEPTH 32)   22 of 30     16 of 20    twelve runs as first landed
 Second (FIFO_DEPTH 16)  28 of 30     18 of 20    checks added as below
+Third (registered       26 of 30     17 of 20    compare-cycle sweep added to
+crop bounds)                                     ``test=apply``
 ======================  ===========  ==========  =============================
 
 The first run's survivors sat in the write-behind guard of
@@ -60,4 +62,33 @@ Draw   Mutant                                      Reason
                                                    functional pins and the panels are cleared.
 =====  ==========================================  =============================================
 
-The twelve runs took 17.0 s of simulation under the sign-off command.
+The third run is of the RTL whose crop bounds, words per line and apply
+compare are registers (specification section 6.2). The draw moved with the
+code, so its numbers name other mutants than those above. Its survivors are
+listed below. Three of them were open when the run was made.
+
+=======  =============================================  ==================================================
+Draw     Mutant                                         Status
+=======  =============================================  ==================================================
+all 8    Words-per-line rounding forced to 1, so a      Invisible at the ports. The extra read at word W
+         width that is a multiple of 4 asks for one     is never issued, because rule 2 of section 4.2
+         more word                                      allows a read only below the words written, and a
+                                                        crop change jams the panel and clears its records.
+                                                        Port traces of four runs were equal with and
+                                                        without the mutant.
+all 9    BIST address bit 6 inverted in slot 2          As draw 8 of the second run
+all 19   Panel 1's realigner not cleared                As draw 19 of the second run
+all 30   Catch-up shortening taken only while the       Open. No run lets a full-rate panel fall far
+         raster is idle                                 enough behind to shorten a blanking, so the
+                                                        shortening of section 5.6 is not checked.
+ctl 92   ``pixel_tick`` register never reset            As draw 92 of the second run
+ctl 95,  The frame-start guard of the compare cycle     Open. The sweep of ``test=apply`` places an input
+ctl 110  forced open                                    frame start in each cycle around the compare
+                                                        cycle and checks panel 1's frequency word. It
+                                                        fails with the guard forced open on panel 1, but
+                                                        the drawn mutant forces it on another panel, which
+                                                        the sweep does not watch.
+=======  =============================================  ==================================================
+
+The twelve runs took 17.0 s of simulation under the sign-off command in the
+second run, and 27.1 s of wall time in the third.

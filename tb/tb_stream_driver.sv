@@ -31,6 +31,9 @@ package tb_stream_pkg;
     longint schedule_line = 0;
     longint frame_base = 0;
 
+    // A frame start waits for this cycle, which lets a test place it
+    longint frame_hold = 0;
+
     // -----------------------------------------------------------------------
     // Progress
     // -----------------------------------------------------------------------
@@ -135,7 +138,8 @@ package tb_stream_pkg;
       end
 
       // Next line of the schedule
-      if (!sending && running && cycle + 1 >= scheduled(schedule_line)) begin
+      if (!sending && running && cycle + 1 >= scheduled(schedule_line) &&
+          (schedule_line % frame_lines != 0 || cycle + 1 >= frame_hold)) begin
         line_frame = frame_base + schedule_line / frame_lines;
         line_index = int'(schedule_line % frame_lines);
         line_scheduled = scheduled(schedule_line);

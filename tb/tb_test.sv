@@ -1734,6 +1734,194 @@ package tb_test_pkg;
     // Applies in flight and changes in mid-frame
     // =======================================================================
 
+    // =======================================================================
+    // Frame start in the compare cycle of an apply
+    // =======================================================================
+
+    localparam int SWEEP_STEPS = 12;
+
+    longint sweep_update;
+    longint sweep_word;
+    bit     sweep_watched;
+
+    // First freq_update of a panel from the frame start on
+    task watch_frame_word(int p, longint frame_start);
+      sweep_update = -1;
+      sweep_word = -1;
+      while (vif.cycle <= frame_start + 40 && sweep_update < 0) begin
+        @(negedge vif.clk_core);
+        if (vif.cycle >= frame_start && vif.panel_freq_update[p]) begin
+          sweep_update = vif.cycle;
+          sweep_word = longint'(vif.panel_freq_word[p]);
+        end
+      end
+      sweep_watched = 1'b1;
+    endtask
+
+    // A rate_m change waits for the frame start when a second apply arrives.
+    // Step by step the frame start moves one core cycle later against the
+    // edge at which the request of the second apply reaches clk_core, so it
+    // crosses the cycle in which the core compares that apply with the
+    // panel.  Earlier frame starts load the first value, later ones the
+    // second, and the first frame start that loads the second must do so
+    // one cycle later than the rest.
+    task compare_cycle_sweep(int p);
+      panel_config_t first [3];
+      panel_config_t second [3];
+      panel_config_t restore [3];
+      int            classes [3];
+      longint        rate;
+      longint        from;
+      longint        done;
+      longint        start_line;
+      longint        target;
+      longint        frame_start;
+      longint        core_edge;
+      longint        request_edge;
+      real           core_time;
+      real           hclk_time;
+      real           period;
+      real           lead;
+      real           margin;
+      int            offset [SWEEP_STEPS];
+      int            delay [SWEEP_STEPS];
+      bit            loaded [SWEEP_STEPS];
+      bit            measured [SWEEP_STEPS];
+      int            boundary;
+      int            normal;
+      int            lowest;
+      int            highest;
+      string         note;
+      restore = applied;
+      for (int q = 0; q < 3; q++)
+        classes[q] = panel_class[q];
+      rate = applied[p].rate_m;
+
+      for (int k = 0; k < SWEEP_STEPS; k++) begin
+        longint step_sign;
+        step_sign = (k % 2 == 0) ? 1 : -1;
+        measured[k] = 1'b0;
+
+        // First apply, deferred to the next frame start
+        wait_mid_frame(2);
+        first = applied;
+        first[p].rate_m = rate + step_sign;
+        apply_settings(first, classes);
+        second = first;
+        second[p].rate_m = rate + 2 * step_sign;
+        write_panel(p, second[p]);
+
+        // Hold the next frame start until the second apply is on its way
+        start_line = ((stream.schedule_line + stream.frame_lines - 1) / stream.frame_lines) *
+                     stream.frame_lines;
+        stream.frame_hold = stream.scheduled(start_line) + 100000;
+        target = stream.frames_started + 1;
+        wait_until(stream.scheduled(start_line));
+
+        // The request rises at the HCLK edge after the APPLY data phase,
+        // which follows two idle transfers.  Its first clk_core edge is
+        // found from the clock times, and a step whose edges lie closer
+        // than 50 ps is not counted.
+        @(posedge vif.clk_core);
+        #0.1;
+        core_edge = vif.cycle;
+        core_time = $realtime - 0.1;
+        @(posedge vif.clk_core);
+        period = $realtime - core_time;
+        @(posedge vif.HCLK);
+        hclk_time = $realtime;
+        @(posedge vif.HCLK);
+        lead = $realtime + 5.0 * ($realtime - hclk_time) - core_time;
+        request_edge = core_edge + longint'($floor(lead / period)) + 1;
+        margin = lead - $floor(lead / period) * period;
+        stream.frame_hold = request_edge + k - 4;
+
+        begin_apply(second);
+        from = vif.cycle;
+        ahb.clear();
+        ahb.push(1'b0, REG_APPLY, 0, 3'd2, 2'b00);
+        ahb.push(1'b0, REG_APPLY, 0, 3'd2, 2'b00);
+        ahb.push(1'b1, REG_APPLY, 32'h1);
+        ahb.run(1'b1);
+        held_valid = 1'b1;
+        while (!(stream.frames_started >= target && newest_frame == stream.line_frame))
+          @(posedge vif.clk_core);
+        frame_start = sol_cycle[line_key(newest_frame, 0)];
+        sweep_watched = 1'b0;
+        fork
+          watch_frame_word(p, frame_start);
+        join_none
+        settle_apply(done);
+        expect_settings(second, from, done, 1'b0);
+        wait (sweep_watched);
+        stream.frame_hold = 0;
+
+        offset[k] = int'(frame_start - request_edge);
+        delay[k] = int'(sweep_update - frame_start);
+        loaded[k] = sweep_word == second[p].rate_m;
+        measured[k] = margin > 0.05 && margin < period - 0.05;
+        note = measured[k] ? "" : ", edges too close";
+        $display("compare sweep step %0d: frame start %0d cycles from the request edge, M %06h after %0d cycles%s",
+                 k, offset[k], sweep_word, delay[k], note);
+        if (sweep_update < 0)
+          fail($sformatf("panel%0d_freq_word unchanged 40 cycles after the frame start that follows a rate_m apply",
+                         p));
+        else if (sweep_word != first[p].rate_m && sweep_word != second[p].rate_m)
+          fail($sformatf("panel%0d_freq_word %06h after a frame start, expected rate_m %06h or %06h",
+                         p, sweep_word, first[p].rate_m, second[p].rate_m));
+        if (sweep_update < 0)
+          measured[k] = 1'b0;
+      end
+
+      // Offsets seen, and the first that loads the second apply
+      lowest = 1 << 30;
+      highest = -(1 << 30);
+      boundary = 1 << 30;
+      for (int k = 0; k < SWEEP_STEPS; k++)
+        if (measured[k]) begin
+          if (offset[k] < lowest)
+            lowest = offset[k];
+          if (offset[k] > highest)
+            highest = offset[k];
+          if (loaded[k] && offset[k] < boundary)
+            boundary = offset[k];
+        end
+      normal = -1;
+      for (int k = 0; k < SWEEP_STEPS; k++)
+        if (measured[k] && offset[k] == boundary + 1)
+          normal = delay[k];
+      if (boundary <= lowest || boundary >= highest || normal < 0) begin
+        fail($sformatf("compare sweep: offsets %0d to %0d do not cross the compare cycle", lowest,
+                       highest));
+        return;
+      end
+      for (int k = 0; k < SWEEP_STEPS; k++) begin
+        if (!measured[k])
+          continue;
+        if (loaded[k] != (offset[k] >= boundary))
+          fail($sformatf("compare sweep: frame start %0d cycles from the request edge loads the %0s apply",
+                         offset[k], loaded[k] ? "second" : "first"));
+        else if (offset[k] == boundary && delay[k] != normal + 1)
+          fail($sformatf("frame start in the compare cycle of an apply: panel%0d_freq_word changes %0d cycles after it, expected %0d, one more than at the other frame starts",
+                         p, delay[k], normal + 1));
+        else if (offset[k] != boundary && delay[k] != normal)
+          fail($sformatf("compare sweep: panel%0d_freq_word changes %0d cycles after the frame start, %0d at the others",
+                         p, delay[k], normal));
+      end
+      for (int k = lowest; k <= highest; k++) begin
+        bit seen;
+        seen = 1'b0;
+        for (int j = 0; j < SWEEP_STEPS; j++)
+          seen |= measured[j] && offset[j] == k;
+        if (!seen && k >= boundary - 1 && k <= boundary + 1)
+          fail($sformatf("compare sweep: no step with the frame start %0d cycles from the request edge", k));
+      end
+      $display("compare sweep: the second apply is first loaded %0d cycles from the request edge, otherwise after %0d cycles",
+               boundary, normal);
+
+      apply_settings(restore, classes);
+    endtask
+
     task test_apply();
       panel_config_t next [3];
       panel_config_t many [3];
@@ -1857,6 +2045,12 @@ package tb_test_pkg;
       wait_frames(3);
       wait_mid_frame(2);
       check_all_status("bit 8 of crop_x of panel 2 changed");
+
+      // A frame start in the compare cycle of an apply
+      compare_cycle_sweep(1);
+      wait_frames(2);
+      wait_mid_frame(2);
+      check_all_status("frame starts across the compare cycle");
       stop_stream_at_frame_end();
     endtask
 
