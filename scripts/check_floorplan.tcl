@@ -91,10 +91,9 @@ set row_keys [lsort -integer [dict keys $rows]]
 set orientation_ok [expr { [llength $row_keys] == 6 }]
 set order_ok $orientation_ok
 set detail ""
-foreach key $row_keys index {0 1 2 3 4 5} {
-  if { $key eq "" } {
-    break
-  }
+set index -1
+foreach key $row_keys {
+  incr index
   set expected [expr { $index % 2 ? "R0" : "MX" }]
   set members [lsort -command { apply {{a b} { expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] }} } } \
     [dict get $rows $key]]
@@ -358,6 +357,10 @@ verdict [expr { $low eq "Metal2" && $high eq "Metal5" }] routing/layers "signals
 # Scan
 # ----------------------------------------------------------------------------
 
+# Repair strings up to 90 buffers on the scan_enable tree after the clock
+# tree, so the bound on a trace back only stops a loop
+set trace_depth 1000
+
 proc is_buffer { inst } {
   return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
 }
@@ -387,7 +390,7 @@ proc sinks { net } {
 
 # Driver of a net through buffers
 proc source_of { net } {
-  for { set depth 0 } { $depth < 64 && $net ne "NULL" } { incr depth } {
+  for { set depth 0 } { $depth < $::trace_depth && $net ne "NULL" } { incr depth } {
     foreach bterm [$net getBTerms] {
       if { [$bterm getIoType] eq "INPUT" } {
         return $bterm
@@ -407,7 +410,7 @@ proc source_of { net } {
 
 proc clock_port { inst } {
   set net [[$inst findITerm CLK] getNet]
-  for { set depth 0 } { $depth < 64 && $net ne "NULL" } { incr depth } {
+  for { set depth 0 } { $depth < $::trace_depth && $net ne "NULL" } { incr depth } {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
@@ -491,7 +494,9 @@ for { set chain 0 } { $chain < 8 } { incr chain } {
       }
       flop {
         set flop_clock [clock_port $target]
-        if { $clock ne "" && $flop_clock ne $clock && !$pending_lockup } {
+        if { $flop_clock eq "" } {
+          lappend chain_faults "chain $chain: [$target getName] has no clock from a port"
+        } elseif { $clock ne "" && $flop_clock ne $clock && !$pending_lockup } {
           lappend chain_faults "chain $chain passes from $clock to $flop_clock without a lockup latch"
         }
         set pending_lockup 0

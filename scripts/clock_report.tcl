@@ -3,9 +3,12 @@
 # ============================================================================
 
 # Reads the database named by CLOCK_ODB (default: the flow's clock tree
-# stage) with the parasitics of CLOCK_SPEF, or placement estimates without
-# one. Run without CLOCK_CORNER, it runs itself once for each corner and
-# fails if either run fails.
+# stage). CLOCK_SPEF names the parasitics, with %s standing for the corner.
+# Without it, a routed database is extracted first, and an unrouted one
+# takes placement estimates. Run without CLOCK_CORNER, it runs itself once
+# for each corner and fails if either run fails.
+
+source [file join [file dirname [info script]] corners.tcl]
 
 set odb_file build/flow/results/ihp-sg13g2/pilotfish_spl/base/4_cts.odb
 if { [info exists ::env(CLOCK_ODB)] } {
@@ -18,7 +21,27 @@ if { [info exists ::env(CLOCK_ODB)] } {
 
 if { ![info exists ::env(CLOCK_CORNER)] } {
   set failed 0
-  foreach corner {slow fast} {
+  if { ![info exists ::env(CLOCK_SPEF)] } {
+    read_db $odb_file
+    if { [is_routed [ord::get_db_block]] } {
+      set work build/scripts/clock
+      if { [info exists ::env(CLOCK_WORK)] } {
+        set work $::env(CLOCK_WORK)
+      }
+      file mkdir $work
+      set targets {}
+      foreach corner $corner_names {
+        dict set targets $corner $work/[file rootname [file tail $odb_file]].$corner.spef
+      }
+      if { [catch { write_corner_spefs $work/[file rootname [file tail $odb_file]].nominal.spef $targets } message] } {
+        puts "ERROR: $message"
+        puts "CLOCK REPORT FAILED"
+        exit 1
+      }
+      set ::env(CLOCK_SPEF) $work/[file rootname [file tail $odb_file]].%s.spef
+    }
+  }
+  foreach corner $corner_names {
     set ::env(CLOCK_CORNER) $corner
     if { [catch { exec openroad -no_splash -exit [info script] >@ stdout 2>@ stderr }] } {
       set failed 1
@@ -44,16 +67,7 @@ lassign [dict get $lead_bands $corner] lead_low lead_high
 # Design and corner
 # ----------------------------------------------------------------------------
 
-set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-if { $corner eq "slow" } {
-  read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty $sram_libs/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-  read_liberty $sram_libs/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-} else {
-  read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-  read_liberty $sram_libs/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
-  read_liberty $sram_libs/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
-}
+read_corner_liberty $corner
 read_db $odb_file
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -61,11 +75,15 @@ set_propagated_clock [all_clocks]
 
 # Latencies are reported without the on-chip variation derates
 unset_timing_derate
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 if { [info exists ::env(CLOCK_SPEF)] } {
-  read_spef $::env(CLOCK_SPEF)
-  set parasitics [file tail $::env(CLOCK_SPEF)]
+  set spef [format $::env(CLOCK_SPEF) $corner]
+  read_corner_spef $spef
+  set parasitics [file tail $spef]
+} elseif { [is_routed [ord::get_db_block]] } {
+  puts "ERROR: [file tail $odb_file] is routed but has no extracted parasitics"
+  exit 1
 } else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }

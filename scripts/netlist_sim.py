@@ -52,16 +52,18 @@ def netlist(source, work):
 def legal_names(path, work):
     """Copy of a netlist in which no instance shares a net's name."""
     text = open(path).read()
-    nets = set(re.findall(r"^\s*wire\s+(?:\[[^\]]*\]\s*)?([A-Za-z_][\w$]*)\s*;", text, re.M))
+    nets = set(re.findall(r"^\s*wire\s+(?:\[[^\]]*\]\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*;", text, re.M))
     clashes = []
 
+    # Escaped names end at white space, so the new name keeps the space
     def rename(match):
-        if match.group(2) in nets:
-            clashes.append(match.group(2))
-            return f"{match.group(1)}{match.group(2)}_cell{match.group(3)}"
+        name = match.group(2).rstrip()
+        if name in nets:
+            clashes.append(name)
+            return f"{match.group(1)}{name}_cell{match.group(2)[len(name):]}{match.group(3)}"
         return match.group(0)
 
-    text = re.sub(r"^(\s*[A-Za-z_]\w*\s+)([A-Za-z_][\w$]*)(\s*\()", rename, text, flags=re.M)
+    text = re.sub(r"^(\s*[A-Za-z_]\w*\s+)(\\\S+\s|[A-Za-z_][\w$]*)(\s*\()", rename, text, flags=re.M)
     if not clashes:
         return path
     # Verilog keeps nets and instances in one name space, so the netlist as

@@ -12,7 +12,15 @@ SCRIPTS_THREADS ?= 3
 SIGNOFF_OUT     ?=
 DROP_OUT        ?= build/scripts/drop
 
-.PHONY: scan-sim bist-sim xcheck tm2 drop-map scripts-check
+FINAL_GDS       ?= $(basename $(FINAL_ODB)).gds
+HANDOFF_DIR     ?= build/handoff
+CLOCK_WORK      ?= build/scripts/clock
+
+# Parasitics for the clock report, %s standing for the corner; by default
+# the report extracts the routed database itself
+CLOCK_SPEF      ?=
+
+.PHONY: scan-sim bist-sim xcheck tm2 drop-map floorplan-final clock-report handoff scripts-check
 
 # ----------------------------------------------------------------------------
 # Netlist simulations
@@ -38,8 +46,46 @@ drop-map:
 	scripts/drop_map $(FINAL_ODB) --out $(DROP_OUT) --threads $(SCRIPTS_THREADS) \
 	  $(if $(SIGNOFF_OUT),--signoff $(SIGNOFF_OUT))
 
+floorplan-final:
+	CHECK_ODB=$(FINAL_ODB) openroad -exit -no_splash scripts/check_floorplan.tcl
+
+clock-report:
+	CLOCK_ODB=$(FINAL_ODB) CLOCK_WORK=$(CLOCK_WORK) $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) \
+	  openroad -exit -no_splash -threads $(SCRIPTS_THREADS) scripts/clock_report.tcl
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_VIEWS = pilotfish_spl.gds pilotfish_spl.lef pilotfish_spl.v \
+  pilotfish_spl_slow.lib pilotfish_spl_fast.lib pilotfish_spl.slow.spef pilotfish_spl.fast.spef \
+  func.sdc shift.sdc bist.sdc at_speed.sdc
+
+# Old views are removed first, and every view is checked after the run
+# even when a step failed, so the target fails on any missing or empty file.
+# func.sdc and bist.sdc source at_speed.sdc, so it goes along.
+handoff:
+	@mkdir -p $(HANDOFF_DIR)
+	@rm -f $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+	@failed=0; \
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/pilotfish_spl.gds || failed=1; \
+	cp constraints/func.sdc constraints/shift.sdc constraints/bist.sdc constraints/at_speed.sdc $(HANDOFF_DIR) || failed=1; \
+	HANDOFF_ODB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  openroad -exit -no_splash -threads $(SCRIPTS_THREADS) scripts/handoff.tcl || failed=1; \
+	for view in $(HANDOFF_VIEWS); do \
+	  if [ -s $(HANDOFF_DIR)/$$view ]; then \
+	    printf 'PASS  %-28s %12d bytes\n' $$view $$(stat -c %s $(HANDOFF_DIR)/$$view); \
+	  else \
+	    printf 'FAIL  %-28s missing or empty\n' $$view; failed=1; \
+	  fi; \
+	done; exit $$failed
+
+# ----------------------------------------------------------------------------
+# All checks
+# ----------------------------------------------------------------------------
+
 # Every check runs, and the target fails if any of them failed
 scripts-check:
-	@failed=0; for target in scan-sim bist-sim xcheck tm2 drop-map; do \
+	@failed=0; for target in scan-sim bist-sim xcheck tm2 drop-map floorplan-final clock-report; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed=1; \
 	done; exit $$failed
