@@ -22,6 +22,16 @@ set_max_delay 8.474 -ignore_clock_latency -from [get_ports bist_enable]
 set_false_path -hold -from [get_ports bist_enable]
 
 # ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+
+# scan_enable and test_mode change only between shift and capture, which the
+# shift constraints time at 25 MHz. Here they keep their hold checks, and
+# their setup at 118 MHz, which a 12,000-load enable cannot meet behind the
+# clock tree's latency, is not repaired.
+set_false_path -setup -from [get_ports {scan_enable test_mode}]
+
+# ----------------------------------------------------------------------------
 # Test pins into the HCLK domain
 # ----------------------------------------------------------------------------
 

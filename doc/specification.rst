@@ -916,6 +916,15 @@ output registers fill the east column of about 600 um, each at its band's
 height. The macros block Metal1 to Metal4, so no signal crosses a row
 vertically.
 
+The global placer is left to find this arrangement, except for the register
+port, which is fenced in the south strip at the middle of the south edge
+until global placement ends. Fences for the columns and channels were tried
+and gave longer wires, as the run record on routing shows. Because no signal
+can cross a row, a net whose loads lie in more than one channel, or in a
+channel and the south strip, is fed through the columns before global
+routing: the loads of each channel hang on a buffer at the channel's nearer
+mouth, and the mouths hang on buffers in their column.
+
 A channel holds the macro input registers, the capture registers, the
 arbiters and the slot select. Write data, read data and controls run along it
 on Metal3 and Metal5, about 230 wires: 96 of write data, 96 of read data, 9 of

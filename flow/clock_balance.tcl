@@ -99,7 +99,7 @@ proc add_delay { name iterm cell } {
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   lassign [[$iterm getInst] getLocation] x y
-  insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name $name \
+  insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_out \
     -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
 }
 
@@ -116,7 +116,10 @@ set block [ord::get_db_block]
 set taps {}
 foreach inst [$block getInsts] {
   if { [string match clock_tap_* [$inst getName]] } {
-    dict set taps $inst [delay_points [[$inst findITerm X] getNet]]
+    set points [delay_points [[$inst findITerm X] getNet]]
+    if { [dict size $points] } {
+      dict set taps $inst $points
+    }
   }
 }
 

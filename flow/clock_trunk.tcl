@@ -56,7 +56,7 @@ proc clock_buffer { name master x y input } {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
   return $output
@@ -200,6 +200,16 @@ foreach iterm $sinks {
   }
   $iterm disconnect
   $iterm connect [dict get $taps $tap]
+}
+
+# A region without registers keeps no tap
+dict for {name net} $taps {
+  if { [llength [$net getITerms]] == 1 } {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    dict unset taps $name
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -65,8 +65,10 @@ export POST_PDN_TCL        = flow/supply_pins.tcl
 # ----------------------------------------------------------------------------
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = flow/fences.tcl
 export PRE_IO_PLACEMENT_TCL  = flow/pins.tcl
 export PLACE_DENSITY         = 0.60
+
 export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 
 # ----------------------------------------------------------------------------
@@ -88,6 +90,16 @@ export FLOW_SDC               = constraints/flow.sdc
 # Routing
 # ----------------------------------------------------------------------------
 
+# The layer adjustments of the floorplan are set again for global routing
+export PRE_GLOBAL_ROUTE_TCL = flow/route_prep.tcl
+
+# Global routing has not yet reached zero overflow: about 3,800 remain over
+# the band 0 rows, where channel 0's own nets leave the channel. Routing
+# goes on with them, and detailed routing is bounded to 30 passes, so that
+# the layout and its sign-off exist while the overflow is worked on.
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export DETAILED_ROUTE_END_ITERATION = 30
+
 # Fill without decap cells, placed ahead of detailed routing
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_DETAIL_ROUTE_TCL = flow/fill.tcl
@@ -96,5 +108,15 @@ export PRE_DETAIL_ROUTE_TCL = flow/fill.tcl
 # Timing repair
 # ----------------------------------------------------------------------------
 
-export HOLD_SLACK_MARGIN  = 0.05
+export HOLD_SLACK_MARGIN   = 0.05
 export SKIP_REPORT_METRICS = 1
+
+# Setup repair covers the worst fifth of the failing endpoints, which bounds
+# its run time while paths that need RTL changes remain. Buffer removal
+# stalls on this design (see place_repair.tcl).
+export TNS_END_PERCENT     = 20
+export SKIP_BUFFER_REMOVAL = 1
+
+# Gate cloning copied a clock gate without its clock and supply connections,
+# leaving 26 flops unclocked, so it is turned off
+export SKIP_GATE_CLONING   = 1

@@ -136,12 +136,12 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     if { $previous_clock ne "" && $clock ne $previous_clock } {
       set latch [new_cell sg13g2_dllrq_1 "scan_lockup_$lockups" $previous_inst]
       set tie [new_cell sg13g2_tiehi "scan_lockup_tie_$lockups" $previous_inst]
-      set tie_net [new_net "scan_lockup_tie_$lockups"]
+      set tie_net [new_net "scan_lockup_tie_${lockups}_high"]
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm GATE_N] connect [pin_net $previous_inst CLK]
       [$latch findITerm D] connect $previous_net
-      set previous_net [new_net "scan_lockup_$lockups"]
+      set previous_net [new_net "scan_lockup_${lockups}_q"]
       [$latch findITerm Q] connect $previous_net
       incr lockups
     }

@@ -2,8 +2,12 @@
 # pilotfish_spl.toml   sign-off configuration of the splitter
 # ============================================================================
 
-include = "signoff/pilotfish_spl.limits.toml"
-design  = "design.json"
+include  = "signoff/pilotfish_spl.limits.toml"
+design   = "design.json"
+
+# About 70,000 placed cells and twelve macros: every tool's time-out is
+# tripled
+patience = 3
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/pilotfish_spl/base/1_2_yosys.v"
@@ -81,3 +85,19 @@ reason = "toggles of the status handshake, each into a sync_cell"
 scheme = "qualified"
 from   = ["u_status_cdc.hold"]
 reason = "status snapshot, stable until the acknowledge returns and copied under the synchronized request"
+
+# ----------------------------------------------------------------------------
+# Outline at RTL freeze
+# ----------------------------------------------------------------------------
+
+# The core that 52% utilization gives at global placement of the frozen RTL
+# (commit bb89d6c), with scan flops: 2,571.84 x 1,871.10 um
+[[goal]]
+figure = "core_area_um2"
+max    = 4812200
+
+[[goal]]
+figure = "core_aspect"
+value  = "core_width_um / core_height_um"
+min    = 1.2
+max    = 1.4

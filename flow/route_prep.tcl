@@ -1,0 +1,12 @@
+# ============================================================================
+# route_prep.tcl   layer settings and channel feeds before global routing
+# ============================================================================
+
+source [file join [file dirname [info script]] fastroute.tcl]
+
+# Buffering and repair put some buffers across a macro row from their
+# loads. Those nets are fed through the columns, and the new buffers are
+# legalized.
+source [file join [file dirname [info script]] fanout_trees.tcl]
+detailed_placement
+check_placement
