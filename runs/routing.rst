@@ -75,10 +75,14 @@ placement parasitics.
 =======
 
 Global routing of the committed flow (the last row) leaves 3,836 of
-overflow, nearly all over the band 0 rows where channel 0's own nets (its
-capture data, its gated clocks and the HCLK tree of the configuration
-copies) leave the channel. Detailed routing was started on it anyway, with
-``-allow_congestion`` and at most 30 passes, so that a routed layout and a
-whole sign-off run exist. That goes against the rule of starting detailed
-routing only with no overflow, and its result carries the overflow as
-routing violations; the routing items in the pending list give their count.
+overflow and 8.80 m of wire, nearly all of the overflow over the band 0
+rows where channel 0's own nets (its capture data, its gated clocks and the
+HCLK tree of the configuration copies) leave the channel. Detailed routing
+was started on it anyway, with ``-allow_congestion`` and at most 5 passes,
+so that a routed layout exists. That goes against the rule of starting
+detailed routing only with no overflow, and the layout carries the overflow
+as routing violations. The repairs after global routing and the antenna
+repair are skipped in this state (``flow/config.mk``), because each
+incremental route reran the router's extra passes. A first detailed
+routing with 30 passes stood at 37,541 violations 80% into its first pass,
+after 6.5 minutes, and was stopped for time.

@@ -1,0 +1,65 @@
+.. ============================================================================
+.. clock_tree.rst   clock tree of the committed flow
+.. ============================================================================
+
+=========================
+Run record: clock tree
+=========================
+
+The clk_core tree is built by ``flow/clock_trunk.tcl``: a trunk of
+sg13g2_buf_16 stages along the south strip and up both columns, fourteen
+taps (a column tap at each band, a tap at each end of each channel and two
+in the south strip), and one macro driver for each band and side. The tree
+builder makes the leaf trees below the taps and below each clock gate, and
+the HCLK tree. ``flow/clock_balance.tcl`` then brings every group of
+registers to the latest group's latency and delays each macro driver until
+its macros lead the earliest register at their pins by 0.88 ns at the slow
+corner.
+
+The figures below are from ``scripts/clock_report.tcl`` on the clock-tree
+database of run B of the routing record (commit d21d42a's flow, RTL bb89d6c,
+8 threads), with placement parasitics, so they are not yet those of the
+routed layout. The flow's log of that run reads "Clock taps at 3.76 ns
+within 0.05 ns after 456 delay buffers in 26 rounds". After the tree and its
+repair the flow measured a setup WNS of -0.33 ns (TNS -0.71 ns) and a hold
+WNS of +0.03 ns at the slow corner in its own constraints.
+
+=========  ======  ======  =======  =======  =======  ========
+Clock      Corner  Leaves  Min      Mean     Max      Skew
+=========  ======  ======  =======  =======  =======  ========
+clk_core   slow    9,271   3.619    3.861    4.141    0.523
+HCLK       slow    2,229   1.378    1.506    1.642    0.263
+clk_core   fast    9,271   1.737    1.857    2.183    0.446
+HCLK       fast    2,229   0.678    0.737    0.850    0.172
+=========  ======  ======  =======  =======  =======  ========
+
+Latencies are in ns. The macro lead is measured at each macro clock pin
+against every register that drives or captures that macro's pins. Its
+limits are 0.8 to 1.0 ns at the slow corner and at least 0.35 ns at the fast
+corner. The table below gives the lead at the ``A_CLK`` pins, whose
+``A_BIST_CLK`` pins read the same.
+
+=========  ================  ====================  ====================
+Slot       Macro             Slow min/mean/max     Fast min/mean/max
+=========  ================  ====================  ====================
+0          512x32            0.865 0.939 1.134     0.409 0.569 0.782
+0          512x64            0.818 0.967 1.201     0.444 0.611 0.818
+1          512x32            0.779 0.926 1.116     0.425 0.570 0.761
+1          512x64            0.819 0.969 1.216     0.460 0.628 0.828
+2          512x32            0.904 0.942 1.052     0.384 0.466 0.520
+2          512x64            0.884 0.917 1.041     0.389 0.476 0.527
+3          512x32            0.890 0.947 1.054     0.384 0.472 0.505
+3          512x64            0.870 0.918 1.043     0.389 0.478 0.507
+4          512x32            0.857 0.900 0.985     0.351 0.436 0.499
+4          512x64            0.827 0.866 0.968     0.344 0.434 0.488
+5          512x32            0.818 0.930 1.001     0.351 0.444 0.496
+5          512x64            0.795 0.898 0.974     0.344 0.440 0.483
+=========  ================  ====================  ====================
+
+The check fails on 20 of 24 pins at the slow corner and 4 at the fast one.
+The balance sets each driver's lead against the earliest register only,
+and the registers beside one macro spread by 0.1 to 0.4 ns, most in band 0,
+so the latest register sees up to 1.216 ns. The lead cannot be narrowed by
+the macro branch alone: in band 2 the slow maximum is already at 1.0 ns
+while the fast minimum is 0.344 ns. Narrowing the spread of the channel
+registers' latencies is the fix, and it is open.
