@@ -107,6 +107,10 @@ export DETAILED_ROUTE_END_ITERATION = 5
 export SKIP_INCREMENTAL_REPAIR      = 1
 export SKIP_ANTENNA_REPAIR          = 1
 
+# Diodes from antenna repair after detailed routing find no free site,
+# because the fill is placed before routing, and the stage then stops
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # Fill without decap cells, placed ahead of detailed routing
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_DETAIL_ROUTE_TCL = flow/fill.tcl

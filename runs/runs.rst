@@ -9,9 +9,10 @@ Pilotfish-SPL runs
 Every flow run that decided something is listed below, with the commit of
 its RTL and the stage it reached. Timing is at the slow corner (1.08 V,
 125 C) with 5% derates and the specification's uncertainty, in ``func``;
-``bist`` gave the same figures in every run listed. WNS and TNS are setup,
-hold is the worst hold slack with ideal clocks. No run has reached global
-route, so overflow and DRC counts are not yet measured.
+``bist`` gave the same figures in every placement run listed. WNS and TNS
+are setup, and hold is the worst hold slack, with ideal clocks at placement
+and the built tree after it, in the flow's own constraints and with
+placement parasitics. Overflow is the global router's total.
 
 ==========================  ========  ============  =========  ========  ========  ========  ===  ============  ===========
 Run                         RTL       Stage         WNS (ns)   TNS (ns)  Hold      Overflow  DRC  Cells         Core area
@@ -22,11 +23,15 @@ Trial placement             [4]_      placement     -0.67      -4.62     -0.71  
 Placement without repair    b35bce0   placement     -1.47      -35.39    -0.68     --        --   --            4.78 mm2
 Placement without repair    590de85   placement     -1.34      -74.68    -0.70     --        --   68,947 [3]_   4.79 mm2
 Placement with repair       417aa7f   placement     -0.01      -0.02     -0.70     --        --   --            4.79 mm2
+Run A, fences [5]_          bb89d6c   global route  -0.48      -1.72     +0.05     60,431    --   --            4.81 mm2
+Run B, committed flow [5]_  bb89d6c   global route  -0.33      -0.71     +0.03     3,836     --   --            4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  ===  ============  ===========
 
 .. [1] Synthesized cells without ABC buffers and tie cells.
 .. [2] Placed cells with tie cells, without ABC buffers.
 .. [4] The RTL as it stood before its first commit, at FIFO_DEPTH 32.
+.. [5] After the clock tree and its repair. The runs are described in
+   ``routing.rst`` and the tree in ``clock_tree.rst``.
 .. [3] Placed cells, tie cells and placement buffers included; fill and
    taps excluded. Standard-cell area 1.246 mm2 and macro area 1.379 mm2
    over a core of 4.790 mm2 (2,568.96 by 1,863.54 um, aspect 1.379):
@@ -37,4 +42,5 @@ the macro clock branch of the clock tree is designed to clear. It is not
 repaired at placement.
 
 The records of the runs that changed the design are in
-``size_fifo_depth.rst``, ``placement_timing.rst`` and ``mutants.rst``.
+``size_fifo_depth.rst``, ``placement_timing.rst``, ``mutants.rst``,
+``routing.rst``, ``clock_tree.rst`` and ``rtl_freeze.rst``.
