@@ -9,13 +9,13 @@ to the input. It is one flat level, `pilotfish_spl`, in IHP SG13G2 at
 96-bit line slots, an AHB-Lite register port on its own 100 MHz clock, full
 scan and memory BIST.
 
-![Placed design](runs/placed.png)
+![Layout](runs/layout.png)
 
-The picture shows a placement of an earlier RTL (commit b35bce0) on the
-floorplan: three horizontal bands of two SRAM rows each, the input stream on
-the west edge, the panel outputs on the east edge, and the register port,
-test pins and clocks on the south edge. The power grid is drawn over the
-cells.
+The picture is the first GDS, from the flow of commit f771046 on the frozen
+RTL: three horizontal bands of two SRAM rows each (yellow), with the
+channels between them, the west and east columns beside them and the south
+strip below. Metal fill covers most of the picture. The layout still holds
+routing violations, mostly over the band 0 rows.
 
 ## Status
 
@@ -23,8 +23,8 @@ The design is **not signed off**. The RTL is frozen at bb89d6c, and the flow
 of commit f771046 takes it through scan, the clock tree of the plan, global
 and detailed routing to a GDS. Global routing still ends with overflow over
 the band 0 rows, detailed routing was started with it against the rule and
-bounded to five passes, and the whole sign-off run has not yet been made on
-the layout. The figures below come from the runs that `runs/` names, on
+bounded to five passes, and only some sign-off groups have run on the
+layout (`runs/signoff_partial.rst`). The figures below come from the runs that `runs/` names, on
 RTL bb89d6c unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
@@ -38,12 +38,15 @@ RTL bb89d6c unless the row says otherwise.
 | Utilization at global placement | 52% | 52.1% | RTL freeze, `runs/rtl_freeze.rst` |
 | Outline aspect ratio | 1.2 to 1.4 | 1.375 (2,571.84 x 1,871.10 um core) | RTL freeze |
 | Global routing overflow | none | 3,836 | `runs/routing.rst` |
-| Detailed routing violations | none | 2,452 after 5 passes and 398 antenna violations, in a run whose database was lost to a stop in antenna repair; it is being routed again | detailed routing, `runs/routing.rst` |
-| Setup WNS after the clock tree, func, slow corner | met | -0.33 ns (TNS -0.71 ns), placement parasitics | flow, `runs/clock_tree.rst` |
-| Hold WNS after the clock tree | met | +0.03 ns, placement parasitics | flow |
-| Macro clock lead, slow / fast | 0.8 to 1.0 ns / at least 0.35 ns | 0.779 to 1.216 ns / 0.344 ns and up | `scripts/clock_report.tcl` |
-| clk_core skew, slow corner | reported | 0.523 ns (insertion 3.62 to 4.14 ns) | `scripts/clock_report.tcl` |
-| Timing with extracted parasitics, all modes | met | not yet measured | no whole sign-off run |
+| Detailed routing violations | none | 2,452 after 5 passes; the sign-off checker finds 2,737 markers and 357 shorts | `runs/signoff_partial.rst` |
+| Antenna | no violation | 398 nets | `runs/signoff_partial.rst` |
+| Setup WNS, func, slow corner, extracted | met | -3.62 ns (368 endpoints) | `runs/signoff_partial.rst` |
+| Hold WNS, func / shift, slow corner, extracted | met | -1.42 ns / -2.39 ns | `runs/signoff_partial.rst` |
+| Macro clock lead, slow / fast | 0.8 to 1.0 ns / at least 0.35 ns | 0.779 to 1.216 ns / 0.344 ns and up (placement parasitics) | `runs/clock_tree.rst` |
+| clk_core skew, slow corner | reported | 0.523 ns, insertion 3.62 to 4.14 ns (placement parasitics) | `runs/clock_tree.rst` |
+| Memory BIST on the final netlist | all twelve macros pass | 12 of 12 | `scripts/bist_sim` |
+| Scan shift on the final netlist | every chain passes | 4 of 8 | `scripts/scan_shift_sim` |
+| TopMetal2 spacing | 5 um | 5.000 um smallest gap | `scripts/tm2_spacing` |
 | Static IR drop at 1.25 times virus power | 24 mV | not yet measured | no whole sign-off run |
 | DRC and LVS | clean | not yet measured | no whole sign-off run |
 
@@ -70,13 +73,17 @@ Open (each stands in `signoff/pending` with its figure):
   overflow, with `-allow_congestion` and at most five passes, so that a
   routed layout exists. The repairs after global routing and the antenna
   repairs are skipped in that state.
-- The whole sign-off run on the routed layout, and with it timing on
-  extracted parasitics in all modes, power, static drop, DRC and LVS.
+- The whole sign-off run on the routed layout: gatesim, equivalence,
+  crossings, power, static drop, DRC and LVS have not run, and routing,
+  antenna, slack, clocks, electrical and constrained fail with the figures
+  in `signoff/pending`.
+- Two realigner clock gates were cloned by repair although gate cloning is
+  off; the clones have no clock, which leaves 155 flops unclocked and fails
+  4 of 8 scan chains on the final netlist.
 - No ECO stage on the routed database yet.
 - The macro clock lead misses its window at both corners, because the
   channel registers' latencies spread by up to 0.4 ns (`runs/clock_tree.rst`).
-- Scan shift and BIST simulations, the drop maps and the clock report have
-  not yet run on the final netlist and layout.
+- The drop maps and the clock report have not yet run on the routed layout.
 - Three mutants survive without a test (`runs/mutants.rst`).
 - A late HCLK start at power-up leaves the apply state unknown (review
   finding C6); the integration notes require HCLK to run during reset.
