@@ -63,10 +63,12 @@ proc mean_latency { iterms } {
 }
 
 # Points below a tap where delay can be added, each with the registers it
-# clocks: a clock gate's input, the input of a subtree without gates, or a
-# register's own clock pin
+# clocks: a clock gate's input, the input of a subtree without gates, or the
+# registers that a net with gates clocks directly, as one group behind one
+# buffer (::point_loads holds that group's pins under its first pin)
 proc delay_points { net } {
   set points {}
+  set direct {}
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } {
       continue
@@ -80,7 +82,7 @@ proc delay_points { net } {
     if { $gated ne "NULL" } {
       dict set points $iterm [lindex [clock_leaves [$gated getNet]] 0]
     } elseif { $output eq "NULL" } {
-      dict set points $iterm [list $iterm]
+      lappend direct $iterm
     } elseif { [$output getNet] ne "NULL" } {
       lassign [clock_leaves [$output getNet]] registers gates
       if { [llength $gates] } {
@@ -90,17 +92,36 @@ proc delay_points { net } {
       }
     }
   }
+  if { [llength $direct] } {
+    dict set points [lindex $direct 0] $direct
+    set ::point_loads([lindex $direct 0]) $direct
+  }
   return $points
 }
 
-# One more buffer ahead of a load pin, placed at the load so that the wire
-# of the net above keeps its length
-proc add_delay { name iterm cell } {
-  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+proc point_loads { point } {
+  if { [info exists ::point_loads($point)] } {
+    return $::point_loads($point)
+  }
+  return [list $point]
+}
+
+# One more buffer ahead of load pins, placed at their middle so that the
+# wire of the net above keeps its length
+proc add_delay { name iterms cell } {
+  set pins {}
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $iterms {
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    lassign [[$iterm getInst] getLocation] x y
+    set sx [expr { $sx + $x }]
+    set sy [expr { $sy + $y }]
+  }
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  lassign [[$iterm getInst] getLocation] x y
-  insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_out \
-    -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+  set count [llength $iterms]
+  insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name -net_name ${name}_out \
+    -location [list [expr { $sx / $count / $dbu }] [expr { $sy / $count / $dbu }]]
 }
 
 # ----------------------------------------------------------------------------
@@ -112,55 +133,67 @@ proc add_delay { name iterm cell } {
 # whole tap is early; then each early group gets its own. Each round adds at
 # most one buffer at each place, then measures again. The target stays fixed,
 # so a group that overshoots by part of a buffer is not chased.
+# clk_core's taps and HCLK's are balanced apart, each to its own latest
+# group.
 set block [ord::get_db_block]
-set taps {}
-foreach inst [$block getInsts] {
-  if { [string match clock_tap_* [$inst getName]] } {
-    set points [delay_points [[$inst findITerm X] getNet]]
-    if { [dict size $points] } {
-      dict set taps $inst $points
-    }
-  }
-}
-
 set added 0
-set target ""
-for { set round 0 } { $round < 40 } { incr round } {
-  sta::worst_slack -max
-  set means {}
-  dict for {tap points} $taps {
-    dict for {point registers} $points {
-      dict set means $point [mean_latency $registers]
-    }
-  }
-  if { $target eq "" } {
-    set target [tcl::mathfunc::max {*}[dict values $means]]
-  }
-
-  set early 0
-  dict for {tap points} $taps {
-    set latest [tcl::mathfunc::max {*}[lmap point [dict keys $points] { dict get $means $point }]]
-    if { $target - $latest > $balance_tolerance } {
-      add_delay clock_delay_$added [$tap findITerm A] $delay_cell
-      incr added
-      incr early
-      continue
-    }
-    foreach point [dict keys $points] {
-      if { $target - [dict get $means $point] > $balance_tolerance } {
-        add_delay clock_delay_$added $point $delay_cell
-        incr added
-        incr early
+foreach pattern {clock_tap_* clock_hclk_tap_*} {
+  set taps {}
+  foreach inst [$block getInsts] {
+    if { [string match $pattern [$inst getName]] } {
+      set points [delay_points [[$inst findITerm X] getNet]]
+      if { [dict size $points] } {
+        dict set taps $inst $points
       }
     }
   }
-  utl::info FLW 984 [format "Clock balance round %d: %d buffers added" $round $early]
-  if { !$early } {
-    break
+
+  set target ""
+  for { set round 0 } { $round < 40 } { incr round } {
+    sta::worst_slack -max
+    set means {}
+    dict for {tap points} $taps {
+      dict for {point registers} $points {
+        dict set means $point [mean_latency $registers]
+      }
+    }
+    if { $target eq "" } {
+      set target [tcl::mathfunc::max {*}[dict values $means]]
+      # The latest groups, which set the target
+      foreach point [lrange [lsort -stride 2 -index 1 -real -decreasing $means] 0 15] {
+        if { [string match *dbITerm $point] } {
+          utl::info FLW 987 [format "%s latest: %.2f ns at %s/%s, %d registers" $pattern \
+            [dict get $means $point] [[$point getInst] getName] [[$point getMTerm] getName] \
+            [llength [point_loads $point]]]
+        }
+      }
+    }
+
+    set early 0
+    dict for {tap points} $taps {
+      set latest [tcl::mathfunc::max {*}[lmap point [dict keys $points] { dict get $means $point }]]
+      if { $target - $latest > $balance_tolerance } {
+        add_delay clock_delay_$added [$tap findITerm A] $delay_cell
+        incr added
+        incr early
+        continue
+      }
+      foreach point [dict keys $points] {
+        if { $target - [dict get $means $point] > $balance_tolerance } {
+          add_delay clock_delay_$added [point_loads $point] $delay_cell
+          incr added
+          incr early
+        }
+      }
+    }
+    utl::info FLW 984 [format "Clock balance round %d: %d buffers added" $round $early]
+    if { !$early } {
+      break
+    }
   }
+  utl::info FLW 985 [format "%s taps at %.2f ns within %.2f ns after %d delay buffers in %d rounds" \
+    $pattern $target $balance_tolerance $added $round]
 }
-utl::info FLW 985 [format "Clock taps at %.2f ns within %.2f ns after %d delay buffers in %d rounds" \
-  $target $balance_tolerance $added $round]
 
 # ----------------------------------------------------------------------------
 # Macro branch

@@ -45,6 +45,118 @@ set east_column [expr { ($rows_east + [$core xMax]) / 2 }]
 set middle [expr { ([$core xMin] + [$core xMax]) / 2 }]
 set trunk_y [expr { [$core yMin] + round(8.0 * $dbu) }]
 
+# The tap region of a point (dbu): the south strip's halves, and in each band
+# the west column, the channel's halves and the east column. Bands reach
+# halfway into the gaps between them.
+set regions [dict create bottoms $band_bottoms tops $band_tops \
+  west $rows_west east $rows_east middle $middle]
+proc ::clock_region { x y regions } {
+  set bottoms [dict get $regions bottoms]
+  set tops [dict get $regions tops]
+  if { $y < [lindex $bottoms 0] } {
+    return [expr { $x < [dict get $regions middle] ? "south_west" : "south_east" }]
+  }
+  set band 0
+  foreach upper {1 2} {
+    if { 2 * $y > [lindex $tops [expr { $upper - 1 }]] + [lindex $bottoms $upper] } {
+      set band $upper
+    }
+  }
+  set west [dict get $regions west]
+  set east [dict get $regions east]
+  if { $x < $west } {
+    return west_$band
+  } elseif { $x > $east } {
+    return east_$band
+  } elseif { 2 * $x < $west + $east } {
+    return channel_${band}_west
+  }
+  return channel_${band}_east
+}
+
+# ----------------------------------------------------------------------------
+# Clock gates over several regions
+# ----------------------------------------------------------------------------
+
+# A clock gate whose registers the placer spread over several bands (or a
+# band and the south strip), or over more than 650 um of one band, gets a
+# copy for each further band, or each further tap region of a band so
+# spread, with the same enables and clock and the registers there. Left
+# whole, the tree builder clones such a gate itself and leaves the clone's
+# clock input unconnected (seen on the realigners' held-data gates of panels
+# 0 and 2, whose registers spanned 1,900 um: 155 registers without a clock).
+# Each gate sits at the middle of its registers. Gates within one band's
+# reach stay whole, so that the taps keep few groups to balance.
+set gate_copies 0
+set gate_reach [expr { round(650.0 * $dbu) }]
+foreach inst [$block getInsts] {
+  set gclk [$inst findITerm GCLK]
+  if { $gclk eq "NULL" || [$gclk getNet] eq "NULL" } {
+    continue
+  }
+  set net [$gclk getNet]
+  set bands {}
+  foreach iterm [$net getITerms] {
+    if { $iterm eq $gclk } {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set region [::clock_region $x [expr { ([$box yMin] + [$box yMax]) / 2 }] $regions]
+    set band [expr { [regexp {([0-9])} $region -> digit] ? $digit : "south" }]
+    dict lappend bands $band [list $region $x $iterm]
+  }
+  set groups {}
+  dict for {band members} $bands {
+    set xs [lmap member $members { lindex $member 1 }]
+    set split [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $gate_reach }]
+    foreach member $members {
+      dict lappend groups [expr { $split ? [lindex $member 0] : "band_$band" }] [lindex $member 2]
+    }
+  }
+  if { [dict size $groups] < 2 } {
+    continue
+  }
+  set keep ""
+  dict for {region iterms} $groups {
+    if { $keep eq "" || [llength $iterms] > [llength [dict get $groups $keep]] } {
+      set keep $region
+    }
+  }
+  dict for {region iterms} $groups {
+    set sx 0
+    set sy 0
+    foreach iterm $iterms {
+      set box [[$iterm getInst] getBBox]
+      incr sx [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      incr sy [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    }
+    set x [expr { $sx / [llength $iterms] }]
+    set y [expr { $sy / [llength $iterms] }]
+    if { $region eq $keep } {
+      $inst setLocation $x $y
+      continue
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$region"]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    foreach term [$inst getITerms] {
+      if { [$term isInputSignal] && [$term getNet] ne "NULL" } {
+        [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
+      }
+    }
+    set output [odb::dbNet_create $block "[$net getName]_$region"]
+    $output setSigType CLOCK
+    [$copy findITerm GCLK] connect $output
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr gate_copies
+  }
+}
+utl::info FLW 982 "$gate_copies clock gate copies for registers in further tap regions"
+
 # ----------------------------------------------------------------------------
 # Buffers
 # ----------------------------------------------------------------------------
@@ -177,27 +289,8 @@ foreach iterm $sinks {
     continue
   }
   set box [$inst getBBox]
-  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  if { $y < [lindex $band_bottoms 0] } {
-    set tap [expr { $x < $middle ? "south_west" : "south_east" }]
-  } else {
-    set band 0
-    foreach upper {1 2} {
-      if { 2 * $y > [lindex $band_tops [expr { $upper - 1 }]] + [lindex $band_bottoms $upper] } {
-        set band $upper
-      }
-    }
-    if { $x < $rows_west } {
-      set tap west_$band
-    } elseif { $x > $rows_east } {
-      set tap east_$band
-    } elseif { 2 * $x < $rows_west + $rows_east } {
-      set tap channel_${band}_west
-    } else {
-      set tap channel_${band}_east
-    }
-  }
+  set tap [::clock_region [expr { ([$box xMin] + [$box xMax]) / 2 }] \
+    [expr { ([$box yMin] + [$box yMax]) / 2 }] $regions]
   $iterm disconnect
   $iterm connect [dict get $taps $tap]
 }
@@ -213,14 +306,73 @@ dict for {name net} $taps {
 }
 
 # ----------------------------------------------------------------------------
+# HCLK
+# ----------------------------------------------------------------------------
+
+# The register port lies in the south strip, and the configuration copies
+# follow their users into band 0's columns and channel. Built by the tree
+# builder from the port, HCLK's tree ran straight across band 0's bottom row,
+# where no vertical track exists. It gets the same shape as clk_core's: a
+# trunk along the south strip and up the columns, and a tap in each region
+# that holds its registers, at the clk_core tap's place.
+set hclk_net [[$block findBTerm HCLK] getNet]
+set hclk_groups {}
+foreach iterm [$hclk_net getITerms] {
+  set box [[$iterm getInst] getBBox]
+  dict lappend hclk_groups [::clock_region [expr { ([$box xMin] + [$box xMax]) / 2 }] \
+    [expr { ([$box yMin] + [$box yMax]) / 2 }] $regions] $iterm
+}
+set pin_box [[$block findBTerm HCLK] getBBox]
+set hclk_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+set hclk_y [expr { $trunk_y + round(16.0 * $dbu) }]
+set hclk_root [clock_buffer clock_hclk_root sg13g2_buf_16 $hclk_x $hclk_y $hclk_net]
+set hclk_taps {}
+set hclk_columns {}
+dict for {region iterms} $hclk_groups {
+  if { [string match south_* $region] } {
+    set x [expr { $region eq "south_west" ? ([$core xMin] + $middle) / 2 : ($middle + [$core xMax]) / 2 }]
+    set y [expr { ([$core yMin] + [lindex $band_bottoms 0]) / 2 + round(16.0 * $dbu) }]
+    set feed [trunk_run clock_hclk_trunk_$region $hclk_root $hclk_x $hclk_y $x $hclk_y]
+  } else {
+    regexp {([0-9])} $region -> band
+    set channel_y [lindex $channel_middles $band]
+    if { [string match west_* $region] || [string match *_west $region] } {
+      set column $west_column
+    } else {
+      set column $east_column
+    }
+    if { ![dict exists $hclk_columns $column] } {
+      dict set hclk_columns $column [trunk_run clock_hclk_trunk_[expr { $column == $west_column ? "west" : "east" }] \
+        $hclk_root $hclk_x $hclk_y $column $hclk_y]
+    }
+    set south [dict get $hclk_columns $column]
+    set feed [trunk_run clock_hclk_trunk_${region}_up $south $column $hclk_y \
+      [expr { $column + round(16.0 * $dbu) }] $channel_y]
+    set band_y [expr { ([lindex $band_bottoms $band] + [lindex $band_tops $band]) / 2 }]
+    switch -glob $region {
+      west_* { set x $west_column; set y $band_y }
+      east_* { set x $east_column; set y $band_y }
+      *_west { set x [expr { $rows_west + round(40.0 * $dbu) }]; set y $channel_y }
+      default { set x [expr { $rows_east - round(40.0 * $dbu) }]; set y $channel_y }
+    }
+  }
+  set tap [clock_buffer clock_hclk_tap_$region sg13g2_buf_8 $x [expr { $y + round(16.0 * $dbu) }] $feed]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $tap
+  }
+  dict set hclk_taps $region $tap
+}
+
+# ----------------------------------------------------------------------------
 # Leaf trees
 # ----------------------------------------------------------------------------
 
 # The tree builder makes the leaf trees below the taps and below each clock
 # gate, and the HCLK tree. Listed nets are not buffered again, so the trunk
 # stays as built here.
-set clock_nets [list [[[$block findBTerm HCLK] getNet] getName]]
-dict for {name net} $taps {
+set clock_nets {}
+foreach net [concat [dict values $taps] [dict values $hclk_taps]] {
   lappend clock_nets [$net getName]
 }
 foreach inst [$block getInsts] {
@@ -235,4 +387,4 @@ set ::env(CTS_ARGS) [list -clk_nets [join $clock_nets] -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets -apply_ndr none]
-utl::info FLW 981 "clk_core trunk with [dict size $taps] taps and [dict size $macro_drivers] macro drivers, [llength $clock_nets] nets for the tree builder"
+utl::info FLW 981 "clk_core trunk with [dict size $taps] taps and [dict size $macro_drivers] macro drivers, HCLK trunk with [dict size $hclk_taps] taps, [llength $clock_nets] nets for the tree builder"

@@ -2,6 +2,8 @@
 # post_cts.tcl   balance the tree, then port budgets and timing repair
 # ============================================================================
 
+source [file join [file dirname [info script]] clock_pins.tcl]
+
 # Clock nets get parasitics only while their clocks are propagated
 set_propagated_clock [all_clocks]
 unset_timing_derate
