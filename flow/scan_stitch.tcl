@@ -60,10 +60,16 @@ foreach inst [$block getInsts] {
   set along [expr { $stripe % 2 ? -$x : $x }]
   dict lappend domains $clock [list $stripe $along $inst]
 }
-set order {}
-foreach clock [lsort [dict keys $domains]] {
+# clk_core comes last, so that every chain ends on a clk_core flop: scan_out
+# is timed against clk_core, and a chain that ended on an HCLK flop would
+# carry HCLK into clk_core at the port in the functional modes
+set clocks [lsort [dict keys $domains]]
+set clocks [concat [lsearch -all -inline -not -exact $clocks clk_core] \
+  [lsearch -all -inline -exact $clocks clk_core]]
+set ordered {}
+foreach clock $clocks {
   foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $domains $clock]]] {
-    lappend order [list $clock [lindex $entry 2]]
+    dict lappend ordered $clock [list $clock [lindex $entry 2]]
   }
 }
 
@@ -108,12 +114,28 @@ proc q_net { inst } {
 }
 
 # Chains
-set total [llength $order]
+# Each chain takes an even share of each clock's flops, in the clock order
+# above, and the chains' lengths differ by one flop at most
+set total 0
+dict for {clock entries} $ordered {
+  incr total [llength $entries]
+}
+set taken [dict map {clock entries} $ordered { expr 0 }]
 set lockups 0
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
-  set first [expr { $chain * $total / $chain_count }]
-  set last [expr { ($chain + 1) * $total / $chain_count - 1 }]
-  set members [lrange $order $first $last]
+  set length [expr { ($chain + 1) * $total / $chain_count - $chain * $total / $chain_count }]
+  set members {}
+  foreach clock $clocks {
+    set entries [dict get $ordered $clock]
+    set count [llength $entries]
+    set share [expr { ($chain + 1) * $count / $chain_count - $chain * $count / $chain_count }]
+    if { $clock eq [lindex $clocks end] } {
+      set share [expr { $length - [llength $members] }]
+    }
+    set first [dict get $taken $clock]
+    lappend members {*}[lrange $entries $first [expr { $first + $share - 1 }]]
+    dict set taken $clock [expr { $first + $share }]
+  }
 
   set end [llength $members]
   while { $end > 0 && ![may_end_chain {*}[lindex $members [expr { $end - 1 }]]] } {
