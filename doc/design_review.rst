@@ -195,3 +195,40 @@ about 230 wires), the pin counts on each edge, the port budgets inside the
 block, the five-cycle read latency against the bound of six, the macro power
 in the virus window (about 57 mW at typical), and the split of the drop
 budget.
+
+5. Review of the channel heights
+================================
+
+Global routing of the frozen RTL left overflow over band 0's rows, and the
+channels were given different heights within the frozen outline
+(Pilotfish-SPL specification, section 8.3). The change was reviewed in the
+same way as the plan, against the requirements and the plan's physical
+section, with the mouth counts and track capacity measured on the routed
+run. The first proposal gave 163 um to the south strip and 184, 166 and 120
+um to the channels. The review found the three cases below, and the heights
+became 118, 190, 175 and 150 um.
+
+====  ============================================  =========  ============================================  ==================================
+ID    Failing case                                  Severity   Fix                                           Covered by
+====  ============================================  =========  ============================================  ==================================
+H1    Channel 2 at 120 um (145,320 um2) would hold  High       Channel 2 at 150 um. Its cells were at 0.66   Global routing of the run with the
+      its 119,000 um2 of cells at 0.82, against a              already at 149 um and its mouths routed       new heights (run record on
+      placement density of 0.60. The cells pushed              without overflow. At 150 um they stand at     routing).
+      out would add nets to its mouths.                        0.66 again, above the placer's bin target,
+                                                               which 164 um would meet only with the other
+                                                               channels below their mouth counts.
+H2    Channels 0 and 1 at 184 and 166 um would      Medium     190 and 175 um, for about 95% and 93% of      Global routing of the run with the
+      carry 98.6% and 98.4% of their mouth tracks,             their mouths, with the south strip at 118     same heights.
+      and a 184 um channel may span only 24 whole              um. The register port fence (0.08 mm2 of
+      routing cells (672 tracks for 682 nets).                 cells at 55%) still fits there.
+H3    The plan's physical section still gives 120   Low        The specification, section 8.3, states the    Document review.
+      um channels, a 150 um strip and about 230                heights, the measured mouth counts and the
+      wires a channel, against 543 to 682 measured             track capacity per micrometre.
+      mouth nets.
+====  ============================================  =========  ============================================  ==================================
+
+The review found no fault in the outline (1,871.04 um of stack in the
+1,871.10 um core, aspect 1.375, utilization unchanged), the macro rows and
+pins, the clock reach (a channel is still fed from both ends, 605.5 um each),
+the drop to the middle band (its channel centre moves about 20 um, 2% less
+drop on the TopMetal1 share) or the TopMetal2 spacing.

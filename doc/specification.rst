@@ -843,8 +843,8 @@ before it raises ``bist_done``, so ``bist_fail`` is then valid.
 --------------
 
 The data flows from west to east, with one horizontal band per panel. A band
-holds slot 2p as a row at the bottom with its pins facing up, a 120 um
-channel, and slot 2p + 1 as a row at the top with its pins facing down. In
+holds slot 2p as a row at the bottom with its pins facing up, a channel, and
+slot 2p + 1 as a row at the top with its pins facing down. In
 each row the 512x64 macro (784.48 x 191.34 um) is at the west end and the
 512x32 (416.64 x 191.34 um) at the east end, so a row is 1,201.12 um wide and
 the bits of the two slots face each other across the channel. The core height
@@ -927,10 +927,27 @@ mouth, and the mouths hang on buffers in their column.
 
 A channel holds the macro input registers, the capture registers, the
 arbiters and the slot select. Write data, read data and controls run along it
-on Metal3 and Metal5, about 230 wires: 96 of write data, 96 of read data, 9 of
-address and the controls and BIST lines. At the 0.42 um pitch of both layers,
-120 um gives 285 tracks a layer, of which about 400 of the 570 remain after
-pin access and power.
+on Metal3 and Metal5: 96 wires of write data, 96 of read data, 9 of address
+and the controls and BIST lines. The placed design puts more through each
+mouth than these. With equal channels of 149 um, 682 and 631 nets entered
+channel 0 from the west and east columns, 543 and 614 channel 1, and 206 and
+293 channel 2, and global routing found about 3.76 tracks per micrometre of
+channel height (28 to 33 in each 7.2 um routing cell). Channel 0 overflowed,
+and its nets detoured through the south strip across band 0's bottom row.
+The channels therefore differ, within the outline of the frozen RTL:
+
+===========================  ===========  ======================  ==========
+Part                         Height (um)  Mouth nets (at 149 um)  Tracks
+===========================  ===========  ======================  ==========
+South strip                  118          --                      --
+Channel 0                    190          682 and 631             714
+Channel 1                    175          543 and 614             658
+Channel 2                    150          206 and 293             564
+===========================  ===========  ======================  ==========
+
+Channel 2 keeps its height for its cells, about 0.12 mm2, at the placement
+density of 0.60. The register port fence, 0.08 mm2 of cells at 55%, fits in
+the lower south strip.
 
 8.4 Clock tree
 --------------

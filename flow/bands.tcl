@@ -3,8 +3,14 @@
 # ============================================================================
 
 # Band stack, in um, from the south edge of the core
-set ::south_strip    150.0
-set ::channel        120.0
+# The channels differ. At 149 um each, the mouths of channel 0 carried 682
+# and 631 nets and overflowed, those of channel 1 543 and 614, and those of
+# channel 2 206 and 293 (run record on routing). A channel of h um has about
+# 3.76 h tracks across its mouth, so channels 0 and 1 are sized for about 95%
+# of their mouths, and channel 2 for its cells at the placement density. The
+# south strip gives up the height, and the stack keeps the frozen outline.
+set ::south_strip    118.0
+set ::channels       {190.0 175.0 150.0}
 set ::band_gap        30.0
 set ::north_strip     30.0
 set ::row_gap         10.0
@@ -36,20 +42,20 @@ proc snap { value step } {
   return [expr { round($value / $step) * $step }]
 }
 
-# The south strip and the three channels take up any height that the outline
+# The south strip and the three channels take up, in proportion, any height that the outline
 # needs beyond the nominal stack, or give it back, so the six macro rows and
 # the gaps between bands keep their size.
 proc band_stack { core_height } {
   set macro_height [lindex [master_size $::macro_64] 1]
   set fixed [expr { 6 * $macro_height + 2 * $::band_gap + $::north_strip }]
-  set flexible [expr { $::south_strip + 3 * $::channel }]
+  set flexible [expr { $::south_strip + [tcl::mathop::+ {*}$::channels] }]
   set scale [expr { ($core_height - $fixed) / $flexible }]
-  return [list [expr { $::south_strip * $scale }] [expr { $::channel * $scale }]]
+  return [list [expr { $::south_strip * $scale }] [lmap channel $::channels { expr { $channel * $scale } }]]
 }
 
 proc nominal_core_height { } {
   set macro_height [lindex [master_size $::macro_64] 1]
-  return [expr { $::south_strip + 6 * $macro_height + 3 * $::channel \
+  return [expr { $::south_strip + 6 * $macro_height + [tcl::mathop::+ {*}$::channels] \
     + 2 * $::band_gap + $::north_strip }]
 }
 

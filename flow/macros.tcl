@@ -12,7 +12,7 @@ set core_y [expr { [$core yMin] / double($dbu) }]
 set core_width [expr { [$core dx] / double($dbu) }]
 set core_height [expr { [$core dy] / double($dbu) }]
 
-lassign [band_stack $core_height] south channel
+lassign [band_stack $core_height] south channels
 lassign [master_size $::macro_64] width_64 macro_height
 lassign [master_size $::macro_32] width_32
 
@@ -26,10 +26,14 @@ set x_32 [snap [expr { $x_64 + $width_64 + $::row_gap }] $::site_width]
 
 # Slot 2p is the bottom row of band p, flipped so that its pins face up into
 # the channel; slot 2p+1 is the top row with its pins facing down. Offsets
-# are whole rows, so every band is alike.
-set south [snap $south $::row_height]
-set upper_offset [snap [expr { $macro_height + $channel }] $::row_height]
-set band_pitch [snap [expr { 2 * $macro_height + $channel + $::band_gap }] $::row_height]
+# are whole rows.
+set band_bottoms {}
+set band_y [snap $south $::row_height]
+foreach channel $channels {
+  lappend band_bottoms $band_y
+  lappend upper_offsets [snap [expr { $macro_height + $channel }] $::row_height]
+  set band_y [expr { $band_y + [snap [expr { 2 * $macro_height + $channel + $::band_gap }] $::row_height] }]
+}
 set placed {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -37,12 +41,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set slot [macro_slot $inst]
-  set y [expr { $core_y + $south + ($slot / 2) * $band_pitch }]
+  set y [expr { $core_y + [lindex $band_bottoms [expr { $slot / 2 }]] }]
   if { $slot % 2 == 0 } {
     set orientation MX
   } else {
     set orientation R0
-    set y [expr { $y + $upper_offset }]
+    set y [expr { $y + [lindex $upper_offsets [expr { $slot / 2 }]] }]
   }
 
   if { $master eq $::macro_64 } {

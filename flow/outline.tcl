@@ -61,11 +61,12 @@ if { $core_width / $core_height < $::aspect_low } {
 set core_height [expr { ceil($core_height / $::row_height) * $::row_height }]
 set core_width [snap [expr { $core_area / $core_height }] $::site_width]
 
-lassign [band_stack $core_height] south channel
+lassign [band_stack $core_height] south channels
 utl::info FLW 910 [format "Macros %.0f um2, cells %.0f um2 with %.0f um2 of scan" \
   $macro_area $cell_area $scan_growth]
-utl::info FLW 911 [format "Core %.2f x %.2f um, aspect %.3f, south strip %.1f um, channels %.1f um" \
-  $core_width $core_height [expr { $core_width / $core_height }] $south $channel]
+utl::info FLW 911 [format "Core %.2f x %.2f um, aspect %.3f, south strip %.1f um, channels %s um" \
+  $core_width $core_height [expr { $core_width / $core_height }] $south \
+  [join [lmap channel $channels { format %.1f $channel }] ", "]]
 
 set margin $::die_margin
 set ::env(CORE_AREA) [list $margin $margin \

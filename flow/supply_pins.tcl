@@ -8,6 +8,9 @@ set layer [[ord::get_db_tech] findLayer TopMetal2]
 set core [$block getCoreArea]
 set pin_length [expr { round(20.0 * $dbu) }]
 
+# Pin shapes on the kit's 5 nm drawing grid
+set grid [expr { round(0.005 * $dbu) }]
+
 foreach {net_name type} {VDD POWER VSS GROUND} {
   set net [$block findNet $net_name]
 
@@ -43,6 +46,7 @@ foreach {net_name type} {VDD POWER VSS GROUND} {
   foreach strap [list $south $north] {
     foreach fraction {0.1667 0.5 0.8333} {
       set center [expr { [$core xMin] + round($fraction * [$core dx]) }]
+      set center [expr { round($center / double($grid)) * $grid }]
       set pin [odb::dbBPin_create $bterm]
       odb::dbBox_create $pin $layer [expr { $center - $pin_length / 2 }] [$strap yMin] \
         [expr { $center + $pin_length / 2 }] [$strap yMax]
