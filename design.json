@@ -71,7 +71,7 @@
       "FUNCTIONAL"
     ],
     "plusargs": [
-      "+test=virus +seed=1",
+      "+test=virus",
       "+test=crop +seed=2",
       "+test=crop_edge +seed=3",
       "+test=conflict +seed=4",

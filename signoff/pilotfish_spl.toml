@@ -45,6 +45,11 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock to the other"
 
+[[allow]]
+what   = "unread_input"
+names  = ["HTRANS[0]"]
+reason = "AHB-Lite: a transfer is NONSEQ or SEQ, which HTRANS[1] alone tells; the register port handles both alike, so HTRANS[0] is not read"
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
@@ -61,10 +66,9 @@ from   = ["rst_core_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses reset_sync, so the tester drives the core reset from its pin"
 
-[[crossing]]
-scheme = "synchroniser"
-from   = ["bist_enable"]
-reason = "outside level into a sync_cell"
+# bist_enable enters through a sync_cell, but every mode that the crossing
+# search reads holds it by case analysis (0 in func, 1 in bist), and shift is
+# not searched, so no crossing from it exists to list.
 
 [[crossing]]
 scheme = "synchroniser"
