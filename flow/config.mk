@@ -93,19 +93,10 @@ export FLOW_SDC               = constraints/flow.sdc
 # The layer adjustments of the floorplan are set again for global routing
 export PRE_GLOBAL_ROUTE_TCL = flow/route_prep.tcl
 
-# Global routing has not yet reached zero overflow: about 3,800 remain over
-# the band 0 rows, where channel 0's own nets leave the channel. Routing
-# goes on with them, and detailed routing is bounded to 5 passes, so that
-# the layout and its sign-off exist while the overflow is worked on.
-export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 5
-
-# With overflow left, each incremental global route after repair runs the
-# router's extra passes again (over 10 minutes each), so the repairs after
-# global routing and the antenna repair there are skipped for now. Timing
-# stays that of the clock tree's repair.
-export SKIP_INCREMENTAL_REPAIR      = 1
-export SKIP_ANTENNA_REPAIR          = 1
+# Global routing ends without overflow since the channels were resized
+# (run record on routing), so the repairs after it and its antenna repair
+# run, and detailed routing takes as many passes as it needs
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # Diodes from antenna repair after detailed routing find no free site,
 # because the fill is placed before routing, and the stage then stops

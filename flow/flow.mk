@@ -21,14 +21,16 @@ PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan.sha \
   flow/scan_stitch.tcl flow/pins.tcl flow/fences.tcl flow/placed_checks.tcl flow/place_repair.tcl
 CTS_INPUTS       = $(FLOW_STAMPS)/place.sha $(CONSTRAINTS) \
   flow/clock_trunk.tcl flow/clock_balance.tcl flow/post_cts.tcl
-GRT_INPUTS       = $(FLOW_STAMPS)/cts.sha flow/fastroute.tcl flow/route_prep.tcl flow/fanout_trees.tcl
+GRT_INPUTS       = $(FLOW_STAMPS)/cts.sha flow/fastroute.tcl flow/route_prep.tcl flow/channel_buffers.tcl \
+  flow/fanout_trees.tcl
 ROUTE_INPUTS     = $(FLOW_STAMPS)/grt.sha flow/fill.tcl
+ECO_INPUTS       = $(FLOW_STAMPS)/route.sha $(CONSTRAINTS) flow/eco.tcl
 FINAL_INPUTS     = $(FLOW_STAMPS)/route.sha
 
 # A constraint whose object is missing only warns in OpenSTA
 UNMATCHED = '\[WARNING STA-[0-9]+\].*(not found|no valid objects)'
 
-.PHONY: synth floorplan place cts grt route final gds FORCE
+.PHONY: synth floorplan place cts grt route eco final gds FORCE
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -66,6 +68,9 @@ $(FLOW_STAMPS)/grt.sha: $(FLOW_RESULTS)/4_cts.odb FORCE
 $(FLOW_STAMPS)/route.sha: $(FLOW_RESULTS)/5_1_grt.odb FORCE
 	$(call hash_inputs,$(ROUTE_INPUTS),Routing)
 
+$(FLOW_STAMPS)/eco.sha: $(FLOW_RESULTS)/5_route.odb FORCE
+	$(call hash_inputs,$(ECO_INPUTS),Routing Timing)
+
 $(FLOW_STAMPS)/final.sha: $(FLOW_RESULTS)/5_route.odb FORCE
 	$(call hash_inputs,$(FINAL_INPUTS),Routing)
 
@@ -99,6 +104,15 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The ECO stage (flow/eco.tcl) is not yet part of the chain to GDS: it
+# writes 5_4_eco.odb beside the routed database. ORFS's run target pipes
+# the log through tee, so success is read from the database it writes.
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.sha
+	rm -f $@ $(FLOW_RESULTS)/5_4_eco.sdc
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $@ && test -s $(FLOW_RESULTS)/5_4_eco.sdc
+	! grep -E '^\[ERROR|^Error' $(FLOW_LOGS)/5_4_eco.log
+
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.sha
 	$(ORFS) do-finish
 
@@ -111,5 +125,6 @@ place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
+eco: $(FLOW_RESULTS)/5_4_eco.odb
 final: $(FLOW_RESULTS)/6_final.odb
 gds: $(FLOW_RESULTS)/6_final.gds

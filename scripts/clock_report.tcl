@@ -161,6 +161,54 @@ foreach pin $macro_pins {
 }
 puts [format "Macro lead at the %s corner must lie in %.2f to %s ns: %d of %d clock pins outside" \
   $corner $lead_low $lead_high $failures [llength $macro_pins]]
+
+# ----------------------------------------------------------------------------
+# Clock-path slew
+# ----------------------------------------------------------------------------
+
+# Every pin on a clock net, against the transition limit of the at-speed
+# constraints (func and bist read the same file; the shift constraints set
+# none, so the Liberty limits hold there and are left to the sign-off)
+set limit ""
+set sdc [open constraints/at_speed.sdc]
+foreach line [split [read $sdc] "\n"] {
+  regexp {^\s*set_max_transition\s+([0-9.]+)\s+\[current_design\]} $line -> limit
+}
+close $sdc
+if { $limit eq "" } {
+  puts "ERROR: no set_max_transition on the design in constraints/at_speed.sdc"
+  exit 1
+}
+set clock_pins 0
+set over 0
+set worst 0.0
+set worst_pin ""
+foreach net [sta::find_all_clk_nets] {
+  foreach iterm [$net getITerms] {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slew [get_property $pin slew_max]
+    if { $slew eq "" } {
+      continue
+    }
+    incr clock_pins
+    if { $slew > $worst } {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+    if { $slew > $limit } {
+      incr over
+    }
+  }
+}
+if { $clock_pins == 0 } {
+  puts "ERROR: no clock net found"
+  exit 1
+}
+puts [format "Clock-path slew at the %s corner, func and bist: %d clock-tree pins, worst %.3f ns at %s, %d over %.2f ns" \
+  $corner $clock_pins $worst $worst_pin $over $limit]
+if { $over } {
+  incr failures
+}
 if { $failures } {
   exit 1
 }
