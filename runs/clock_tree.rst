@@ -63,3 +63,60 @@ so the latest register sees up to 1.216 ns. The lead cannot be narrowed by
 the macro branch alone: in band 2 the slow maximum is already at 1.0 ns
 while the fast minimum is 0.344 ns. Narrowing the spread of the channel
 registers' latencies is the fix, and it is open.
+
+Run D3
+======
+
+Run D3 (routing record, section 6) adds three changes to the tree. Clock
+gates whose registers spread over several bands, or over more than 650 um
+of one band, get a copy for each further band or tap region before the
+tree is built (150 copies), after the tree builder had cloned two such gates
+and left the clones without a clock. HCLK gets a trunk and six taps in
+place of one tree from its port. The balance groups the registers that a
+gated net clocks directly behind one buffer. The flow's log reads
+"clock_tap_* taps at 2.77 ns within 0.05 ns after 432 delay buffers in 17
+rounds" and "clock_hclk_tap_* taps at 1.65 ns ... 2 rounds". After the tree
+and its repair, the flow measured a setup WNS of -0.18 ns (TNS -0.66 ns)
+and a hold WNS of +0.05 ns at the slow corner in its own constraints.
+
+The figures below are from ``scripts/clock_report.tcl`` on run D3's
+clock-tree database (8 threads), with placement parasitics.
+
+=========  ======  ======  =======  =======  =======  ========
+Clock      Corner  Leaves  Min      Mean     Max      Skew
+=========  ======  ======  =======  =======  =======  ========
+clk_core   slow    9,426   2.617    2.808    3.018    0.402
+HCLK       slow    2,236   1.522    1.634    1.701    0.178
+clk_core   fast    9,426   1.256    1.359    1.462    0.207
+HCLK       fast    2,236   0.759    0.820    0.925    0.167
+=========  ======  ======  =======  =======  =======  ========
+
+=========  ================  ====================  ====================
+Slot       Macro             Slow min/mean/max     Fast min/mean/max
+=========  ================  ====================  ====================
+0          512x32            0.883 0.927 0.983     0.346 0.381 0.419
+0          512x64            0.866 0.913 0.989     0.361 0.404 0.445
+1          512x32            0.841 0.898 0.981     0.347 0.368 0.419
+1          512x64            0.872 0.912 0.995     0.352 0.404 0.454
+2          512x32            0.901 0.975 1.085     0.376 0.432 0.485
+2          512x64            0.912 0.953 1.090     0.381 0.430 0.490
+3          512x32            0.911 0.961 1.091     0.376 0.421 0.489
+3          512x64            0.915 0.973 1.095     0.381 0.438 0.493
+4          512x32            0.914 0.944 0.964     0.325 0.407 0.450
+4          512x64            0.890 0.923 0.970     0.334 0.407 0.447
+5          512x32            0.898 0.935 0.993     0.326 0.404 0.443
+5          512x64            0.885 0.923 0.998     0.333 0.409 0.452
+=========  ================  ====================  ====================
+
+The lead now fails on 8 of 24 pins at the slow corner (band 1, up to
+1.095 ns) and on 12 at the fast corner (bands 0 and 2, down to 0.325 ns),
+against 20 and 4 in run B. The window at the slow corner is 0.2 ns wide, and
+the registers beside one macro still spread by 0.06 to 0.18 ns, so one lead
+target for every driver does not fit both corners. It stays open.
+
+The report now also gives the slew at every pin of every clock net against
+the at-speed constraints' limit of 0.75 ns. On run D3's tree the worst is
+0.214 ns at the slow corner and 0.199 ns at the fast corner, on 19,637
+pins. The check was seen to fail once: with the limit set to 0.10 ns in a
+copy of the constraints, it reported 507 pins over and exited with an
+error.

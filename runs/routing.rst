@@ -71,18 +71,63 @@ B        Adjustments of the flow, feeds              -0.03   -0.33   306       3
 WNS figures are in ns, at the slow corner in the flow's constraints, with
 placement parasitics.
 
-4. Open
-=======
+4. Run B's layout
+=================
 
-Global routing of the committed flow (the last row) leaves 3,836 of
-overflow and 8.80 m of wire, nearly all of the overflow over the band 0
-rows where channel 0's own nets (its capture data, its gated clocks and the
-HCLK tree of the configuration copies) leave the channel. Detailed routing
-was started on it anyway, with ``-allow_congestion`` and at most 5 passes,
-so that a routed layout exists. That goes against the rule of starting
-detailed routing only with no overflow, and the layout carries the overflow
-as routing violations. The repairs after global routing and the antenna
-repair are skipped in this state (``flow/config.mk``), because each
-incremental route reran the router's extra passes. A first detailed
-routing with 30 passes stood at 37,541 violations 80% into its first pass,
-after 6.5 minutes, and was stopped for time.
+Global routing of run B left 3,836 of overflow and 8.80 m of wire, nearly
+all of it over the band 0 rows. Detailed routing was started on it anyway,
+with ``-allow_congestion`` and at most 5 passes, so that a routed layout
+existed for a first whole sign-off run. That went against the rule of
+starting detailed routing only with no overflow, and that layout carries
+the overflow as routing violations (2,452 after 5 passes).
+
+5. Cause, second look
+=====================
+
+The congestion report of run B and of run D1 below placed the horizontal
+overflow inside channel 0 at its two mouths only (x from 600 to 700 um and
+from 1,700 to 1,900 um), and none along the middle of the channel. The
+vertical overflow over the rows came from nets that could not pass the
+mouth and detoured through the south strip, crossing band 0's bottom row
+where it has no vertical track. Counting the nets with pins both inside a
+channel and in a column, at 149 um a channel, gave 682 (west) and 631
+(east) for channel 0, 543 and 614 for channel 1, and 206 and 293 for
+channel 2, against about 560 tracks across a 149 um mouth. Of the 855 nets
+through channel 0's west mouth in run D1, 368 reached only buffers inside
+the channel.
+
+The whole sign-off run on run B's layout also showed that the tree builder,
+not repair, had cloned the realigners' held-data clock gates, and that the
+HCLK tree ran straight across band 0's bottom row.
+
+6. Fixes, second round
+======================
+
+* Clock gates whose registers spread over several bands, or over more than
+  650 um of one band, get a copy for each further band or tap region
+  before the tree is built, and HCLK gets a trunk and taps like clk_core
+  (``flow/clock_trunk.tcl``).
+* The channels differ: 190, 175 and 150 um, with the south strip at
+  118 um, within the frozen outline (``flow/bands.tcl``; specification,
+  section 8.3; design review, section 5).
+* Buffers whose tree of buffers has no pin in their own channel move to
+  the nearer column before the feeds (``flow/channel_buffers.tcl``).
+
+Run D1 had a first version of the heights (163, 184, 166 and 120 um) and a
+fault in the clock trunk script that left six taps without a tree, so its
+timing is not comparable; it still overflowed at channel 0's mouths. Run D3
+has all three fixes.
+
+=======  ==========================================  ======  ======  ========  ================
+Run      Placement and routing settings              Placed  Tree    Moved     Overflow
+                                                     WNS     WNS     buffers   (wirelength)
+=======  ==========================================  ======  ======  ========  ================
+D1       Heights 163/184/166/120, faulty trunk       --      --      --        5,733 (9.05 m)
+D3       Heights 118/190/175/150, all fixes          -0.01   -0.18   196       0 (7.54 m)
+=======  ==========================================  ======  ======  ========  ================
+
+WNS figures are in ns, at the slow corner in the flow's constraints, with
+placement parasitics and the built tree, both runs on 8 threads. Run D3's
+global routing ended without overflow, so the flow now starts detailed
+routing only without overflow, and the repairs after global routing and
+the antenna repair are on again (``flow/config.mk``).

@@ -25,6 +25,9 @@ Placement without repair    590de85   placement     -1.34      -74.68    -0.70  
 Placement with repair       417aa7f   placement     -0.01      -0.02     -0.70     --        --   --            4.79 mm2
 Run A, fences [5]_          bb89d6c   global route  -0.48      -1.72     +0.05     60,431    --   --            4.81 mm2
 Run B, committed flow [5]_  bb89d6c   global route  -0.33      -0.71     +0.03     3,836     --   --            4.81 mm2
+Run D1, first heights [6]_  bb89d6c   global route  --         --        --        5,733     --   --            4.81 mm2
+Run D3, new heights [6]_    bb89d6c   global route  -0.18      -0.66     +0.05     0         --   --            4.81 mm2
+Run D3, layout [7]_         bb89d6c   GDS           -1.04      -20.74    -1.02     0         0    --            4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  ===  ============  ===========
 
 .. [1] Synthesized cells without ABC buffers and tie cells.
@@ -32,6 +35,13 @@ Run B, committed flow [5]_  bb89d6c   global route  -0.33      -0.71     +0.03  
 .. [4] The RTL as it stood before its first commit, at FIFO_DEPTH 32.
 .. [5] After the clock tree and its repair. The runs are described in
    ``routing.rst`` and the tree in ``clock_tree.rst``.
+.. [6] Channel heights and the clock and scan changes of the second round
+   of the routing record. Run D1's clock trunk left six taps without a
+   tree, so its timing is not listed.
+.. [7] Whole sign-off run on the GDS of run D3 (the flow of commit 794e439),
+   extracted, in the specification's constraints: setup in func at the slow
+   corner, its total over the missing endpoints, hold in shift at the slow
+   corner, and the sign-off DRC check on the kit's rules (``signoff.rst``).
 .. [3] Placed cells, tie cells and placement buffers included; fill and
    taps excluded. Standard-cell area 1.246 mm2 and macro area 1.379 mm2
    over a core of 4.790 mm2 (2,568.96 by 1,863.54 um, aspect 1.379):
@@ -43,4 +53,5 @@ repaired at placement.
 
 The records of the runs that changed the design are in
 ``size_fifo_depth.rst``, ``placement_timing.rst``, ``mutants.rst``,
-``routing.rst``, ``clock_tree.rst`` and ``rtl_freeze.rst``.
+``routing.rst``, ``clock_tree.rst``, ``rtl_freeze.rst`` and
+``signoff.rst``.

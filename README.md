@@ -11,44 +11,47 @@ scan and memory BIST.
 
 ![Layout](runs/layout.png)
 
-The picture is the first GDS, from the flow of commit f771046 on the frozen
-RTL: three horizontal bands of two SRAM rows each (yellow), with the
-channels between them, the west and east columns beside them and the south
-strip below. Metal fill covers most of the picture. The layout still holds
-routing violations, mostly over the band 0 rows.
+The picture is the GDS of run D3, from the flow of commit 794e439 on the
+frozen RTL: three horizontal bands of two SRAM rows each (yellow), with the
+channels between them (190, 175 and 150 um from the bottom), the west and
+east columns beside them and the south strip below. Metal fill covers most
+of the picture.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at bb89d6c, and the flow
-of commit f771046 takes it through scan, the clock tree of the plan, global
-and detailed routing to a GDS. Global routing still ends with overflow over
-the band 0 rows, detailed routing was started with it against the rule and
-bounded to five passes, and only some sign-off groups have run on the
-layout (`runs/signoff_partial.rst`). The figures below come from the runs that `runs/` names, on
-RTL bb89d6c unless the row says otherwise.
+The design is **not signed off**: the whole sign-off run on the routed
+layout ends SIGNOFF OPEN, with slack, electrical and antenna misses in
+`signoff/pending`. The RTL is frozen at bb89d6c. The flow of commit 794e439
+takes it through scan, the clock tree, global routing without overflow,
+detailed routing without violation, fill and the GDS. The figures below come
+from the runs that `runs/` names, on RTL bb89d6c; the layout figures are
+from the whole sign-off run on run D3 (`runs/signoff.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Input throughput, virus run | 4 pixels a cycle | 4.0 | `test=virus` |
 | Virus run length | under 50,000 cycles | 39,733 | `test=virus` |
-| Size | about 32,000 cells | 98,394 in the synthesized netlist as the sign-off counts it, ABC buffers included; the size check passes | `signoff --only size` |
-| Testbench, twelve runs | all pass | 12 of 12 | `signoff --only bench` |
-| Coverage | 90% lines and branches | 98.8% lines, 96.0% branches | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff --only mutants` |
+| Size | about 32,000 cells | 98,394 in the synthesized netlist as the sign-off counts it, ABC buffers included; the size check passes | `signoff`, size |
+| Testbench, twelve runs | all pass | 12 of 12 on the RTL and on the final netlist | `signoff`, bench and gatesim |
+| Coverage | 90% lines and branches | 98.8% lines, 96.0% branches | `signoff`, coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff`, mutants |
 | Utilization at global placement | 52% | 52.1% | RTL freeze, `runs/rtl_freeze.rst` |
 | Outline aspect ratio | 1.2 to 1.4 | 1.375 (2,571.84 x 1,871.10 um core) | RTL freeze |
-| Global routing overflow | none | 3,836 | `runs/routing.rst` |
-| Detailed routing violations | none | 2,452 after 5 passes; the sign-off checker finds 2,737 markers and 357 shorts | `runs/signoff_partial.rst` |
-| Antenna | no violation | 398 nets | `runs/signoff_partial.rst` |
-| Setup WNS, func, slow corner, extracted | met | -3.62 ns (368 endpoints) | `runs/signoff_partial.rst` |
-| Hold WNS, func / shift, slow corner, extracted | met | -1.42 ns / -2.39 ns | `runs/signoff_partial.rst` |
-| Macro clock lead, slow / fast | 0.8 to 1.0 ns / at least 0.35 ns | 0.779 to 1.216 ns / 0.344 ns and up (placement parasitics) | `runs/clock_tree.rst` |
-| clk_core skew, slow corner | reported | 0.523 ns, insertion 3.62 to 4.14 ns (placement parasitics) | `runs/clock_tree.rst` |
+| Global routing overflow | none | 0 (7.54 m of wire) | `runs/routing.rst` |
+| Detailed routing, DRC, LVS | clean | no violation; DRC and LVS pass | `runs/signoff.rst` |
+| Equivalence, crossings, structure | pass | pass | `runs/signoff.rst` |
+| Antenna | no violation | 90 nets | `runs/signoff.rst` |
+| Setup WNS, func and bist, slow corner | met | -1.04 ns (70 endpoints) | `runs/signoff.rst` |
+| Hold WNS, func and bist | met | +0.013 ns worst (fast corner) | `runs/signoff.rst` |
+| Hold WNS, shift | met | -1.02 ns slow, -0.44 ns fast (HCLK into clk_core) | `runs/signoff.rst` |
+| Slew, load, fanout | within Liberty and SDC limits | 958 pins over the slew limit at the slow corner, 15 over their load, 4 over the fanout | `runs/signoff.rst` |
+| Power, virus run | reported | 111.28 mW | `runs/signoff.rst` |
+| Static IR drop at 1.25 times virus power | 24 mV | 4.68 mV (3.74 mV at the measured power) | `runs/signoff.rst`, `scripts/drop_map` |
+| Macro clock lead, slow / fast | 0.8 to 1.0 ns / at least 0.35 ns | 0.86 to 1.15 ns / 0.363 ns and up | `scripts/clock_report.tcl` |
+| Clock-path slew | 0.75 ns | 0.203 ns worst | `scripts/clock_report.tcl` |
 | Memory BIST on the final netlist | all twelve macros pass | 12 of 12 | `scripts/bist_sim` |
-| Scan shift on the final netlist | every chain passes | 4 of 8 | `scripts/scan_shift_sim` |
+| Scan shift on the final netlist | every chain passes | 8 of 8 | `scripts/scan_shift_sim` |
 | TopMetal2 spacing | 5 um | 5.000 um smallest gap | `scripts/tm2_spacing` |
-| Static IR drop at 1.25 times virus power | 24 mV | not yet measured | no whole sign-off run |
-| DRC and LVS | clean | not yet measured | no whole sign-off run |
 
 ## Closed and open
 
@@ -56,34 +59,38 @@ Closed:
 
 - Specification, interface and design review, the protocol models, the RTL
   with its testbench and reference model (frozen at bb89d6c).
-- Scan in eight chains of 1,456 and 1,457 flops, with a lockup latch at the
-  clock change, stitched by placement.
+- Scan in eight chains of 1,456 and 1,457 flops, each ending on a clk_core
+  flop after one lockup latch, stitched by placement.
 - The clock tree of the plan: a trunk along the south strip and up both
-  columns, each channel fed from both ends, and the macro clock branch.
-- Constraints for `func`, `shift` and `bist`, the flow from RTL to GDS, the
-  hand-off views (`make handoff`) and the project's own checks
-  (`make scripts-check`).
+  columns, each channel fed from both ends, the macro clock branch, and an
+  HCLK trunk of the same shape. Clock gates spread over several regions
+  get a copy in each.
+- The channels resized within the frozen outline (design review, section
+  5), and global routing without overflow.
+- Detailed routing, fill and the GDS, with DRC, LVS, equivalence, the bench
+  on the final netlist, crossings, power and static drop passing in the
+  whole sign-off run.
+- Constraints for `func`, `shift` and `bist`, the hand-off views (`make
+  handoff`) and the project's own checks (`make scripts-check`), all run on
+  the final layout.
 - RTL freeze with its outline (`runs/rtl_freeze.rst`).
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Global routing ends with 3,836 of overflow over the band 0 rows, where
-  channel 0's own nets leave the channel (`runs/routing.rst`). Detailed
-  routing was started with it, against the rule of starting only without
-  overflow, with `-allow_congestion` and at most five passes, so that a
-  routed layout exists. The repairs after global routing and the antenna
-  repairs are skipped in that state.
-- The whole sign-off run on the routed layout: gatesim, equivalence,
-  crossings, power, static drop, DRC and LVS have not run, and routing,
-  antenna, slack, clocks, electrical and constrained fail with the figures
-  in `signoff/pending`.
-- Two realigner clock gates were cloned by repair although gate cloning is
-  off; the clones have no clock, which leaves 155 flops unclocked and fails
-  4 of 8 scan chains on the final netlist.
-- No ECO stage on the routed database yet.
-- The macro clock lead misses its window at both corners, because the
-  channel registers' latencies spread by up to 0.4 ns (`runs/clock_tree.rst`).
-- The drop maps and the clock report have not yet run on the routed layout.
+- Setup at the slow corner misses by 1.04 ns on 70 endpoints, from the
+  input port's line start to the realigners' output valid.
+- Hold in `shift` misses by up to 1.02 ns on about 630 paths from the HCLK
+  configuration copy into its clk_core shadow, because the HCLK tree is
+  1.2 ns earlier than clk_core's. Balancing the HCLK taps to clk_core's
+  latency is the fix, not yet run.
+- Slew on the enables of the copied clock gates (worst 2.08 ns), 15 macro
+  outputs over their load, and fanout 16 on two tree buffers below the
+  south taps.
+- 90 nets break an antenna rule.
+- The ECO stage (`flow/eco.tcl`, `make eco`) repairs the routed database
+  but its routing does not finish yet, so it is out of the chain to GDS.
+- The macro clock lead misses 1.0 ns at the slow corner on all 24 pins;
+  the registers beside one macro spread by about the window's width.
 - Three mutants survive without a test (`runs/mutants.rst`).
 - A late HCLK start at power-up leaves the apply state unknown (review
   finding C6); the integration notes require HCLK to run during reset.
@@ -111,6 +118,7 @@ run --early` on the placed database and the floorplan check. Other targets:
 | `make front` | The sign-off command's lock, design and bench checks |
 | `make model` | The three Murphi models |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow stages, rerun when their inputs' content changes |
+| `make eco` | The ECO stage on the routed database (open: its routing does not finish) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
 | `make signoff` | From a clean checkout to GDS, then the whole sign-off run and `scripts-check` |
