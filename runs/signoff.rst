@@ -12,9 +12,12 @@ detailed routing with no violation after 16 passes. ``signoff run
 signoff/pilotfish_spl.toml --record`` ran every check on its GDS, database
 and synthesized netlist, with ``func``, ``shift`` and ``bist`` timed at the
 slow, typical and fast corners, and power and static drop from
-``test=virus``. Its verdict is SIGNOFF OPEN: everything that fails stands in
-``signoff/pending``. The figures below are that run's. Excerpts of its log
-are in ``signoff/``.
+``test=virus``. Its verdict is SIGNOFF OPEN, with 26 checks passed and
+antenna, slack and electrical open, each in ``signoff/pending``; the run
+wrote its main figures to ``signoff.csv``. The figures below are that
+run's. ``signoff/summary.txt`` holds its status lines, and
+``signoff/setup_func_slow.txt`` and ``signoff/hold_shift_slow.txt`` its
+worst setup and hold paths.
 
 1. Passed
 =========
