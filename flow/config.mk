@@ -98,19 +98,26 @@ export PRE_GLOBAL_ROUTE_TCL = flow/route_prep.tcl
 # run, and detailed routing takes as many passes as it needs
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
-# Diodes from antenna repair after detailed routing find no free site,
-# because the fill is placed before routing, and the stage then stops
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Antenna repair after detailed routing reads the real wires. Fill follows
+# it, so its diodes find free sites.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# Fill without decap cells, placed ahead of detailed routing
+# Fill without decap cells, after routing
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-export PRE_DETAIL_ROUTE_TCL = flow/fill.tcl
 
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 
-export HOLD_SLACK_MARGIN   = 0.05
+# Wire loads come from a fit to extraction (set_rc.tcl), which the stages
+# from placement on read. Their spread about the fit (0.2 rms on long nets)
+# is covered by the slew and load margins. The fit is of the slow corner,
+# so hold at the fast corner reads longer wires than it has, and its margin
+# is larger than the tree's skew alone would ask.
+export LAYER_PARASITICS_FILE = flow/set_rc.tcl
+export SLEW_MARGIN         = 20
+export CAP_MARGIN          = 20
+export HOLD_SLACK_MARGIN   = 0.08
 export SKIP_REPORT_METRICS = 1
 
 # Setup repair covers the worst fifth of the failing endpoints, which bounds

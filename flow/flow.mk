@@ -18,12 +18,13 @@ FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc \
   flow/bands.tcl flow/outline.tcl flow/tracks.tcl flow/fastroute.tcl \
   flow/scan_replace.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_pins.tcl
 PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan.sha \
-  flow/scan_stitch.tcl flow/pins.tcl flow/fences.tcl flow/placed_checks.tcl flow/place_repair.tcl
+  flow/scan_stitch.tcl flow/pins.tcl flow/fences.tcl flow/placed_checks.tcl flow/place_repair.tcl \
+  flow/set_rc.tcl
 CTS_INPUTS       = $(FLOW_STAMPS)/place.sha $(CONSTRAINTS) \
   flow/clock_trunk.tcl flow/clock_balance.tcl flow/post_cts.tcl
 GRT_INPUTS       = $(FLOW_STAMPS)/cts.sha flow/fastroute.tcl flow/route_prep.tcl flow/channel_buffers.tcl \
   flow/fanout_trees.tcl
-ROUTE_INPUTS     = $(FLOW_STAMPS)/grt.sha flow/fill.tcl
+ROUTE_INPUTS     = $(FLOW_STAMPS)/grt.sha
 ECO_INPUTS       = $(FLOW_STAMPS)/route.sha $(CONSTRAINTS) flow/eco.tcl
 FINAL_INPUTS     = $(FLOW_STAMPS)/route.sha
 
