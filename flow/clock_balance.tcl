@@ -14,6 +14,12 @@ set lead_target       0.88
 set balance_tolerance 0.05
 set delay_cell        sg13g2_buf_2
 
+# A group short by more than long_delay gets one delay gate (0.66 ns at the
+# slow corner into a buffer's input) in place of six or seven buffers. It
+# drives a single clock pin only, since its output stage is weak.
+set long_cell         sg13g2_dlygate4sd3_1
+set long_delay        0.70
+
 # ----------------------------------------------------------------------------
 # Latencies
 # ----------------------------------------------------------------------------
@@ -133,8 +139,10 @@ proc add_delay { name iterms cell } {
 # whole tap is early; then each early group gets its own. Each round adds at
 # most one buffer at each place, then measures again. The target stays fixed,
 # so a group that overshoots by part of a buffer is not chased.
-# clk_core's taps and HCLK's are balanced apart, each to its own latest
-# group.
+# clk_core's taps are balanced first. HCLK's then go to the later of their
+# own latest group and clk_core's, because in shift both ports carry the
+# tester clock and the configuration copy on HCLK is captured by its shadow
+# on clk_core: an earlier HCLK tree is a hold miss there.
 set block [ord::get_db_block]
 set added 0
 foreach pattern {clock_tap_* clock_hclk_tap_*} {
@@ -159,6 +167,9 @@ foreach pattern {clock_tap_* clock_hclk_tap_*} {
     }
     if { $target eq "" } {
       set target [tcl::mathfunc::max {*}[dict values $means]]
+      if { [info exists core_target] } {
+        set target [expr { max($target, $core_target) }]
+      }
       # The latest groups, which set the target
       foreach point [lrange [lsort -stride 2 -index 1 -real -decreasing $means] 0 15] {
         if { [string match *dbITerm $point] } {
@@ -173,14 +184,20 @@ foreach pattern {clock_tap_* clock_hclk_tap_*} {
     dict for {tap points} $taps {
       set latest [tcl::mathfunc::max {*}[lmap point [dict keys $points] { dict get $means $point }]]
       if { $target - $latest > $balance_tolerance } {
-        add_delay clock_delay_$added [$tap findITerm A] $delay_cell
+        set cell [expr { $target - $latest > $long_delay ? $long_cell : $delay_cell }]
+        add_delay clock_delay_$added [$tap findITerm A] $cell
         incr added
         incr early
         continue
       }
       foreach point [dict keys $points] {
         if { $target - [dict get $means $point] > $balance_tolerance } {
-          add_delay clock_delay_$added [point_loads $point] $delay_cell
+          set loads [point_loads $point]
+          set cell $delay_cell
+          if { $target - [dict get $means $point] > $long_delay && [llength $loads] == 1 } {
+            set cell $long_cell
+          }
+          add_delay clock_delay_$added $loads $cell
           incr added
           incr early
         }
@@ -193,6 +210,9 @@ foreach pattern {clock_tap_* clock_hclk_tap_*} {
   }
   utl::info FLW 985 [format "%s taps at %.2f ns within %.2f ns after %d delay buffers in %d rounds" \
     $pattern $target $balance_tolerance $added $round]
+  if { $pattern eq "clock_tap_*" } {
+    set core_target $target
+  }
 }
 
 # ----------------------------------------------------------------------------
