@@ -42,7 +42,8 @@ ci:
 # ----------------------------------------------------------------------------
 
 # Rebuilds the layout from the committed files, then runs every check of
-# the sign-off command and the project's own scripts
+# the sign-off command and the project's own scripts, which take the
+# parasitics and drop of that sign-off run
 signoff: gds
 	signoff run $(CONFIG)
-	$(MAKE) scripts-check
+	$(MAKE) scripts-check SIGNOFF_OUT=build/signoff/pilotfish_spl

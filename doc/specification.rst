@@ -957,9 +957,10 @@ strip to the west and east columns, up each column, and into each channel from
 both ends, so no leaf is more than about 650 um from a trunk. The tree builder
 balances the register leaves among themselves. The macros' clock pins
 (``A_CLK`` and ``A_BIST_CLK``) hang on a separate branch, taken above the leaf
-level, which arrives 0.8 to 1.0 ns before the channel registers at the slow
-corner and at least 0.35 ns before them at the fast corner. The lead is set by
-the checks below.
+level. The branch is designed to arrive 0.8 to 1.0 ns before the channel
+registers at the slow corner and at least 0.35 ns before them at the fast
+corner. This lead is the design aim of the branch, derived from the checks
+below, and not a limit of its own.
 
 =========================  ======  ================================================  ===================
 Check                      Corner  Figures                                           Effect of the lead
@@ -978,6 +979,34 @@ The macro's hold time rises with the slew at its clock pin, to 1.11 ns on
 below about 0.2 ns at the slow corner. The upper end of 1.0 ns bounds the
 branch's variation, and no delay cells are needed on the 720 macro input
 pins. Capture registers sit within 50 um of their pins.
+
+What the branch must achieve is stated at the macro pins. In the sign-off
+timing of the routed layout, with the extracted parasitics of each corner
+and the constraints of each mode (``func``, ``shift`` and ``bist``), every
+macro pin must keep the margins below at the slow and the fast corner. The
+pins are grouped by the clock pin that the macro's Liberty relates them to:
+``A_BIST_*`` with ``A_BIST_CLK``, every other pin with ``A_CLK``. A load is
+judged at the driver of each net on those pins, which is the macro itself
+for ``A_DOUT``.
+
+======================  ==============================  ======================
+Check at a macro pin    Margin                          Limit
+======================  ==============================  ======================
+Setup slack             At least 0.05 ns                0
+Hold slack              At least 0.05 ns                0
+Slew                    At least 0.05 ns under          Liberty pin limit
+                        its limit                       (0.595 ns on inputs)
+                                                        or 0.75 ns, the lower
+Load                    At least 5 fF under its limit   64 fF on ``A_DOUT``,
+                                                        the driver's limit on
+                                                        inputs
+======================  ==============================  ======================
+
+The load margin is about the share of the macro output's 64 fF limit that
+0.05 ns takes of the inputs' 0.595 ns slew limit. ``scripts/clock_report.tcl``
+measures these in a separate session for each corner and mode and prints
+each clock pin's lead beside its worst slacks. A lead outside the aim is
+only a finding where one of the slacks misses its margin.
 
 8.5 Power grid and drop budget
 ------------------------------

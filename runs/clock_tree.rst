@@ -120,3 +120,60 @@ the at-speed constraints' limit of 0.75 ns. On run D3's tree the worst is
 pins. The check was seen to fail once: with the limit set to 0.10 ns in a
 copy of the constraints, it reported 507 pins over and exited with an
 error.
+
+Macro pin slacks on the routed layout
+=====================================
+
+The lead is now the design aim of the macro branch, and the report judges
+what the lead is for: setup, hold, slew and load at every macro pin, with
+0.05 ns of margin (5 fF for load), in ``func``, ``shift`` and ``bist`` at
+the slow and fast corners. Each corner and mode is timed in its own
+session, with the constraints of the mode and the extracted parasitics of
+the corner. On run D3's layout it ran as ``make clock-report`` with
+``SIGNOFF_OUT`` naming the whole sign-off run of ``signoff.rst``, so it read
+that run's ``parasitics/slow_1p08V_125C.spef`` and
+``parasitics/fast_1p32V_m40C.spef``. Every one of the six sessions failed.
+
+The worst slack of each kind over the 24 macro clock pins is given below
+for ``func``. ``bist`` gave the same figures, and ``shift`` the same except
+setup (32.877 ns slow, 37.118 ns fast), because its constraints set no
+design-wide slew limit and the macro's own 0.595 ns limit was the binding
+one in every mode.
+
+======  ============  =========  ========  =========  ==========  ===========
+Corner  Lead (ns)     Setup      Hold      Slew       Load (fF)   Under
+======  ============  =========  ========  =========  ==========  ===========
+Slow    0.855-1.149   1.351      0.016     -0.190     -45.4       12 of 24
+Fast    0.363-0.494   5.592      0.032     0.029      -22.9       6 of 24
+======  ============  =========  ========  =========  ==========  ===========
+
+Some lines of the slow session read::
+
+    g_slot[2].u_line_slot.u_wide.u_macro/A_CLK         slew    -0.190 ns at A_ADDR[0]
+    g_slot[1].u_line_slot.u_wide.u_macro/A_CLK         load     -45.4 fF at A_DOUT[27]
+    g_slot[5].u_line_slot.u_wide.u_macro/A_CLK         hold     0.016 ns at A_DIN[48]
+    Macro pins, func mode, slow corner: 12 of 24 clock pins with a slack under 0.050 ns (setup, hold, slew) or 5.0 fF (load); lead aim 0.80 to 1.00 ns
+
+Setup passes with more than 1.3 ns everywhere, so the read path has the
+room that the lead was meant to give it. The misses are of three kinds.
+Inputs of 9 macros (address, data and write enable) see more than the
+0.595 ns slew limit of the macro's Liberty at the slow corner, and three
+more clock pins keep less than 0.05 ns of it. These are the pins that the
+sign-off's electrical check lists in ``shift``. ``A_DOUT`` of three macros
+in slots 0 and 1 drives up to 109 fF, against 64 fF. The input hold of the
+512x64 macros is met everywhere but by only 0.016 to 0.045 ns in slots 3 to
+5 at the slow corner and in slots 1 and 3 to 5 at the fast one. The lead on
+those clock pins is 0.855 to 1.137 ns at the slow corner, within or above
+the aim, so the thin hold is not explained by a short branch. Those paths
+were not examined further. Buffering the macro input nets and the long
+``A_DOUT`` nets after routing is the next fix, with delay on the few tight
+``A_DIN`` hold paths.
+
+The check was seen to fail on bad input, each time in the ``func`` session
+at the slow corner alone. With ``CLOCK_MARGIN=3.0`` it reported 24 of 24
+clock pins under the margin and exited 1. With the slow SPEF cut after its
+40,000th net it stopped with "leaves 33894 drivers without full
+parasitics" and exited 1, and with the file cut in the middle of a line
+with the reader's syntax error. With the margins set to -1 ns and
+-100 fF, where every miss above is inside the bar, it reported 0 of 24 and
+exited 0.

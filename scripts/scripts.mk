@@ -16,11 +16,21 @@ FINAL_GDS       ?= $(basename $(FINAL_ODB)).gds
 HANDOFF_DIR     ?= build/handoff
 CLOCK_WORK      ?= build/scripts/clock
 
-# Parasitics for the clock report, %s standing for the corner; by default
-# the report extracts the routed database itself
-CLOCK_SPEF      ?=
+# Parasitics for the clock report, %s standing for the sign-off corner
+# (slow_1p08V_125C, fast_1p32V_m40C). A sign-off run's own extraction is
+# used when SIGNOFF_OUT is set; otherwise the report extracts the routed
+# database itself.
+CLOCK_SPEF      ?= $(if $(SIGNOFF_OUT),$(SIGNOFF_OUT)/parasitics/%s.spef)
 
-.PHONY: scan-sim bist-sim xcheck tm2 drop-map floorplan-final clock-report handoff scripts-check
+# Margins at the macro pins: setup, hold and slew in ns, load in fF
+CLOCK_MARGIN      ?= 0.05
+CLOCK_LOAD_MARGIN ?= 5.0
+
+# Layout pictures, drawn by KLayout's Python module
+PICTURE_OUT     ?= build/scripts/pictures
+KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: scan-sim bist-sim xcheck tm2 drop-map floorplan-final clock-report pictures handoff scripts-check
 
 # ----------------------------------------------------------------------------
 # Netlist simulations
@@ -51,7 +61,19 @@ floorplan-final:
 
 clock-report:
 	CLOCK_ODB=$(FINAL_ODB) CLOCK_WORK=$(CLOCK_WORK) $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) \
+	  CLOCK_MARGIN=$(CLOCK_MARGIN) CLOCK_LOAD_MARGIN=$(CLOCK_LOAD_MARGIN) \
 	  openroad -exit -no_splash -threads $(SCRIPTS_THREADS) scripts/clock_report.tcl
+
+# The layout without fill cells, with cell density, clock tree and grid, and
+# the clock tree alone over the macro outlines
+pictures:
+	@mkdir -p $(PICTURE_OUT)
+	LAYOUT_ODB=$(FINAL_ODB) LAYOUT_MARKS=$(PICTURE_OUT)/clock.txt \
+	  openroad -exit -no_splash scripts/clock_geometry.tcl
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(FINAL_GDS) $(PICTURE_OUT)/layout.png \
+	  --view layout --clock $(PICTURE_OUT)/clock.txt
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(FINAL_GDS) $(PICTURE_OUT)/clock_tree.png \
+	  --view clock --clock $(PICTURE_OUT)/clock.txt
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -11,11 +11,14 @@ scan and memory BIST.
 
 ![Layout](runs/layout.png)
 
-The picture is the GDS of run D3, from the flow of commit 794e439 on the
-frozen RTL: three horizontal bands of two SRAM rows each (yellow), with the
-channels between them (190, 175 and 150 um from the bottom), the west and
-east columns beside them and the south strip below. Metal fill covers most
-of the picture.
+The picture is drawn from the GDS of run D3, from the flow of commit 794e439
+on the frozen RTL, by `make pictures`: three horizontal bands of two SRAM
+rows each (yellow), with the channels between them (190, 175 and 150 um
+from the bottom), the west and east columns beside them and the south strip
+below. Grey squares give the standard-cell density in steps of 20%, fill
+cells left out. The clock trunk and every clock buffer are purple, the macro
+clock branch red, and the TopMetal1 and TopMetal2 straps of the grid blue and
+green. `runs/clock_tree.png` shows the whole clock tree alone.
 
 ## Status
 
@@ -46,8 +49,9 @@ from the whole sign-off run on run D3 (`runs/signoff.rst`).
 | Hold WNS, shift | met | -1.02 ns slow, -0.44 ns fast (HCLK into clk_core) | `runs/signoff.rst` |
 | Slew, load, fanout | within Liberty and SDC limits | 958 pins over the slew limit at the slow corner, 15 over their load, 4 over the fanout | `runs/signoff.rst` |
 | Power, virus run | reported | 111.28 mW | `runs/signoff.rst` |
-| Static IR drop at 1.25 times virus power | 24 mV | 4.68 mV (3.74 mV at the measured power) | `runs/signoff.rst`, `scripts/drop_map` |
-| Macro clock lead, slow / fast | 0.8 to 1.0 ns / at least 0.35 ns | 0.86 to 1.15 ns / 0.363 ns and up | `scripts/clock_report.tcl` |
+| Static IR drop at 1.25 times virus power | 24 mV | 4.68 mV (3.74 mV at the measured power) | `runs/ir_drop.rst`, `scripts/drop_map` |
+| Setup, hold, slew and load at the macro pins, every mode, slow and fast | 0.05 ns of margin (load 5 fF) | 12 of 24 macro clock pins under at slow, 6 at fast: slew -0.190 ns, load -45.4 fF, hold +0.016 ns worst | `scripts/clock_report.tcl`, `runs/clock_tree.rst` |
+| Macro clock lead (design aim), slow / fast | 0.8 to 1.0 ns / at least 0.35 ns | 0.855 to 1.149 ns / 0.363 to 0.494 ns | `scripts/clock_report.tcl` |
 | Clock-path slew | 0.75 ns | 0.203 ns worst | `scripts/clock_report.tcl` |
 | Memory BIST on the final netlist | all twelve macros pass | 12 of 12 | `scripts/bist_sim` |
 | Scan shift on the final netlist | every chain passes | 8 of 8 | `scripts/scan_shift_sim` |
