@@ -152,3 +152,12 @@ The analysis is static and at the typical corner only, as the sign-off
 check runs it. No grid or clock-tree change followed this run, because both
 rails hold the limit, so no after map exists yet. The macro current rests
 on the typical SRAM model, as said above.
+
+``scripts/drop_map`` without a sign-off run falls back on OpenROAD's own
+analysis with a vectorless estimate (every input toggling each cycle,
+placement parasitics). On the same database it gave 235.0 mW and a worst
+drop of 13.04 mV on VDD (at 600, 942 um, the south edge of channel 1's west
+mouth) and 9.25 mV on VSS, 16.30 mV at 1.25 times that power. Its power is
+twice the virus window's, and its drop for each milliwatt is also higher
+(0.055 against 0.034 mV), which was not traced. It is a cross-check only,
+and the figures above are the sign-off run's.
