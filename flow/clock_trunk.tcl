@@ -174,10 +174,13 @@ proc clock_buffer { name master x y input } {
   return $output
 }
 
-# Trunk stages of 400 um at most, from (x1, y1) up to the stage that ends at
-# (x2, y2); returns the net at the far end
+# Trunk stages of 650 um at most, from (x1, y1) up to the stage that ends at
+# (x2, y2); returns the net at the far end. Stages of 400 um put channel 2
+# 1.36 ns down the trunk at the slow corner, 0.15 ns a stage, and made it the
+# latest tap; a buf_16 over 650 um of Metal3 adds about 0.1 ns of wire delay
+# and keeps the slew near 0.2 ns.
 proc trunk_run { name input x1 y1 x2 y2 } {
-  set step [expr { 400.0 * [[ord::get_db_tech] getDbUnitsPerMicron] }]
+  set step [expr { 650.0 * [[ord::get_db_tech] getDbUnitsPerMicron] }]
   set stages [expr { max(1, int(ceil(hypot($x2 - $x1, $y2 - $y1) / $step))) }]
   set net $input
   for { set i 1 } { $i <= $stages } { incr i } {
