@@ -52,7 +52,8 @@ run on ``clk_core``.
 Unit                    Count  Clock     Function
 ======================  =====  ========  =====================================================
 ``input_port``          1      clk_core  Port registers (W0), input line and frame counters,
-                                         crop window test of each panel, ready register
+                                         crop position of each panel one cycle ahead,
+                                         ready register
 ``crop_realign``        3      clk_core  Shifts the panel's crop so that its first pixel lands
                                          in lane 0 of slot word 0 (W1), sends the tail word
 ``write_skid``          3      clk_core  Presents the panel's words to the slot arbiter (W2),
@@ -122,6 +123,17 @@ arbiter grants the skid head in cycle t + 2, and the word leaves the skid
 buffer at edge t + 3. A word is readable once it has passed the check and has
 left the skid buffer, so a read of it can be registered at edge t + 4 at the
 earliest, and it reads the array at edge t + 6, after the write.
+
+The W0 stage also holds each panel's crop position of the word: whether the
+word lies in the crop window, whether it is the crop's first or last word,
+the start of the crop's first line, and the crop line and word index. These
+registers load at edge t with the port registers. Their compares run in the
+cycle before, on the next values of the line and word counters and on the
+crop bounds that load at edge t, once for each value of ``in_sol`` and
+``in_sof``, which only select among the results. A realigner's registers are
+therefore reached from W0 through a few gates, and the crop compares never
+cross the die. The positions are the same, cycle for cycle, as those of
+compares made on the W0 word itself.
 
 Slot word k holds crop pixels 4k to 4k + 3. When ``crop_x`` is not a multiple
 of four, these span two input words, and ``crop_realign`` sends slot word k to
@@ -693,17 +705,21 @@ copy is loaded in the next cycle, with a jam, when the apply changes its crop,
 ``line_offset``, ``phase`` or vertical timing. Other changes are loaded at the
 panel's next input frame start, the W0 cycle of an accepted word with
 ``in_sof``. Such a panel is not loaded in its compare cycle, and a frame start
-in that cycle is served in the next one. The crop's first and last word, its
-last lane, its words per line and its end row are registers loaded at the same
-edge as the active copy, so the crop compares of the input port need no adder.
+in that cycle is served in the next one. The crop's first word is taken from
+the active ``crop_x``. Its last word, last lane, words per line and end row
+are registers loaded at the same edge as the active copy. The sums for the last word, last lane and end row are
+formed from the held copy and registered at the shadow load, beside the
+shadow. The values that the bounds will hold after the next edge are then
+known without an adder, and the input port makes its crop compares with them
+one cycle ahead (section 3.1).
 An apply that enables a panel also clears its counters.
 
 6.3 Configuration levels
 ------------------------
 
-A panel's configuration is held at five levels, each of 212 bits a panel, and
-its active copy comes with 50 bits of crop bounds derived from it, as listed
-below.
+A panel's configuration is held at five levels, each of 212 bits a panel. Its
+shadow comes with 28 bits of staged crop sums and its active copy with 38 bits
+of crop bounds derived from it, as listed below.
 
 ==================  ========  ===========  ===========================================================
 Level               Clock     Flip-flops   Loaded
@@ -713,8 +729,9 @@ Waiting copy        HCLK      636          At the end of each APPLY data phase. 
 Held copy           HCLK      636          Swaps with the waiting copy at step 2. No reset
 Core shadow         clk_core  636          At step 3. No reset, and not read before its first load
 Active copies       clk_core  3 x 212      From the shadow as in 6.2. Cleared by ``rst_core_n``
-Crop bounds         clk_core  3 x 50       With the active copy. Reset to the values of a zero configuration
-Total                         3,330
+Staged crop sums    clk_core  3 x 28       At step 3, from the held copy. No reset
+Crop bounds         clk_core  3 x 38       With the active copy. Reset to the values of a zero configuration
+Total                         3,378
 ==================  ========  ===========  ===========================================================
 
 6.4 Resets of one domain

@@ -26,11 +26,14 @@ module config_cdc
   output logic                         core_active,
 
   // Crop bounds, loaded with cfg
-  output logic [PANELS-1:0][COLUMN_BITS-1:0] first_word,
-  output logic [PANELS-1:0][COLUMN_BITS:0]   last_word,
   output logic [PANELS-1:0][1:0]             last_lane,
   output logic [PANELS-1:0][ADDR_BITS:0]     line_words,
-  output logic [PANELS-1:0][Y_BITS:0]        end_row
+
+  // Crop window of the next cycle
+  output logic [PANELS-1:0][Y_BITS-1:0]      next_crop_y,
+  output logic [PANELS-1:0][COLUMN_BITS-1:0] next_first_word,
+  output logic [PANELS-1:0][COLUMN_BITS:0]   next_last_word,
+  output logic [PANELS-1:0][Y_BITS:0]        next_end_row
 );
 
   // ==========================================================================
@@ -258,26 +261,46 @@ module config_cdc
   // Crop bounds
   // ==========================================================================
 
-  // Bounds of each crop, loaded at the same edge as cfg so that the crop
-  // compares need no adder. Reset values are those of a zero cfg.
+  // The crop's end is summed from the held copy as the shadow loads, so the
+  // bounds that load with cfg are known a cycle ahead without an adder. The
+  // input port compares its next word with them. The first word is the top
+  // of cfg's crop_x. Reset values are those of a zero cfg.
   for (genvar p = 0; p < PANELS; p++) begin : g_bounds
-    logic [X_BITS:0] end_pixel;
+    logic [X_BITS:0]        end_pixel;
+    logic [COLUMN_BITS:0]   staged_last_word;
+    logic [1:0]             staged_last_lane;
+    logic [Y_BITS:0]        staged_end_row;
+    logic [COLUMN_BITS:0]   last_word;
+    logic [Y_BITS:0]        end_row;
 
-    assign end_pixel = {1'b0, shadow[p].crop_x} + {{(X_BITS-WIDTH_BITS+1){1'b0}}, shadow[p].crop_width} - 1'b1;
+    assign end_pixel = {1'b0, held[p].crop_x} + {{(X_BITS-WIDTH_BITS+1){1'b0}}, held[p].crop_width} - 1'b1;
+
+    always_ff @(posedge clk_core) begin
+      if (load_shadow) begin
+        staged_last_word <= end_pixel[X_BITS:2];
+        staged_last_lane <= end_pixel[1:0];
+        staged_end_row   <= {1'b0, held[p].crop_y} + {1'b0, held[p].crop_height};
+      end
+    end
+
+    assign next_crop_y[p]     = take[p] ? shadow[p].crop_y : cfg[p].crop_y;
+    assign next_first_word[p] = take[p] ? shadow[p].crop_x[X_BITS-1:2] : cfg[p].crop_x[X_BITS-1:2];
+    assign next_last_word[p]  = take[p] ? staged_last_word : last_word;
+    assign next_end_row[p]    = take[p] ? staged_end_row : end_row;
 
     always_ff @(posedge clk_core or negedge rst_n) begin
       if (!rst_n) begin
-        first_word[p] <= '0;
-        last_word[p]  <= '1;
+        last_word     <= '1;
+        end_row       <= '0;
         last_lane[p]  <= '1;
         line_words[p] <= '0;
-        end_row[p]    <= '0;
-      end else if (take[p]) begin
-        first_word[p] <= shadow[p].crop_x[X_BITS-1:2];
-        last_word[p]  <= end_pixel[X_BITS:2];
-        last_lane[p]  <= end_pixel[1:0];
-        line_words[p] <= shadow[p].crop_width[ADDR_BITS+2:2] + {{ADDR_BITS{1'b0}}, |shadow[p].crop_width[1:0]};
-        end_row[p]    <= {1'b0, shadow[p].crop_y} + {1'b0, shadow[p].crop_height};
+      end else begin
+        last_word  <= next_last_word[p];
+        end_row    <= next_end_row[p];
+        if (take[p]) begin
+          last_lane[p]  <= staged_last_lane;
+          line_words[p] <= shadow[p].crop_width[ADDR_BITS+2:2] + {{ADDR_BITS{1'b0}}, |shadow[p].crop_width[1:0]};
+        end
       end
     end
   end

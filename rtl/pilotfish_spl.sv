@@ -122,11 +122,12 @@ module pilotfish_spl
   logic                       frame_start;
 
   // Crop bounds
-  logic [PANELS-1:0][COLUMN_BITS-1:0] first_word;
-  logic [PANELS-1:0][COLUMN_BITS:0]   last_word;
   logic [PANELS-1:0][1:0]             last_lane;
   logic [PANELS-1:0][ADDR_BITS:0]     line_words;
-  logic [PANELS-1:0][Y_BITS:0]        end_row;
+  logic [PANELS-1:0][Y_BITS-1:0]      next_crop_y;
+  logic [PANELS-1:0][COLUMN_BITS-1:0] next_first_word;
+  logic [PANELS-1:0][COLUMN_BITS:0]   next_last_word;
+  logic [PANELS-1:0][Y_BITS:0]        next_end_row;
 
   ahb_regs u_ahb_regs (
     .HCLK             (HCLK),
@@ -171,11 +172,12 @@ module pilotfish_spl
     .jam             (jam),
     .counters_clear  (counters_clear),
     .core_active     (core_active),
-    .first_word      (first_word),
-    .last_word       (last_word),
     .last_lane       (last_lane),
     .line_words      (line_words),
-    .end_row         (end_row)
+    .next_crop_y     (next_crop_y),
+    .next_first_word (next_first_word),
+    .next_last_word  (next_last_word),
+    .next_end_row    (next_end_row)
   );
 
   // ==========================================================================
@@ -249,30 +251,30 @@ module pilotfish_spl
   logic [PANELS-1:0]                 skid_absorb;
 
   input_port u_input_port (
-    .clk            (clk_core),
-    .rst_n          (rst_n),
-    .in_data        (in_data),
-    .in_valid       (in_valid),
-    .in_sol         (in_sol),
-    .in_sof         (in_sof),
-    .in_ready       (in_ready),
-    .skid_absorb    (skid_absorb),
-    .bist_active    (bist_active),
-    .cfg            (cfg),
-    .first_word     (first_word),
-    .last_word      (last_word),
-    .end_row        (end_row),
-    .word_valid     (word_valid),
-    .word_data      (word_data),
-    .frame_start    (frame_start),
-    .line_start     (line_start),
-    .line_index     (line_index),
-    .crop_start     (crop_start),
-    .crop_hit       (crop_hit),
-    .crop_first     (crop_first),
-    .crop_last      (crop_last),
-    .crop_line      (crop_line),
-    .crop_word      (crop_word)
+    .clk             (clk_core),
+    .rst_n           (rst_n),
+    .in_data         (in_data),
+    .in_valid        (in_valid),
+    .in_sol          (in_sol),
+    .in_sof          (in_sof),
+    .in_ready        (in_ready),
+    .skid_absorb     (skid_absorb),
+    .bist_active     (bist_active),
+    .next_crop_y     (next_crop_y),
+    .next_first_word (next_first_word),
+    .next_last_word  (next_last_word),
+    .next_end_row    (next_end_row),
+    .word_valid      (word_valid),
+    .word_data       (word_data),
+    .frame_start     (frame_start),
+    .line_start      (line_start),
+    .line_index      (line_index),
+    .crop_start      (crop_start),
+    .crop_hit        (crop_hit),
+    .crop_first      (crop_first),
+    .crop_last       (crop_last),
+    .crop_line       (crop_line),
+    .crop_word       (crop_word)
   );
 
   // ==========================================================================
