@@ -90,8 +90,7 @@ Worst path into a realigner register        4.19 ns, sol_q   1.23 ns, flush
 Worst path within ``clk_core``              4.19 ns          5.53 ns,
                                                              valid_q to
                                                              crop_line
-Worst path from ``in_valid``, ``in_sol``    5.5 + 0.11 ns    5.5 + 1.55 ns
-or ``in_sof``
+Worst path from the stream control inputs   5.5 + 0.11 ns    5.5 + 1.55 ns
 ==========================================  ===============  ===============
 
 The long compare chain now ends at the W0 registers. It starts at
