@@ -126,6 +126,12 @@ export SKIP_REPORT_METRICS = 1
 export TNS_END_PERCENT     = 20
 export SKIP_BUFFER_REMOVAL = 1
 
+# Rebuffering strung up to 40 sg13g2_buf_1 in series on the register
+# port's HADDR to HRDATA paths (run E2, 5 ns of added delay), so setup
+# repair only sizes, swaps pins and splits loads; long wires are left to
+# design repair
+export SETUP_MOVE_SEQUENCE = sizeup,swap,split
+
 # Gate cloning copied a clock gate without its clock and supply connections,
 # leaving 26 flops unclocked, so it is turned off
 export SKIP_GATE_CLONING   = 1
