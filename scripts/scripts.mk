@@ -14,6 +14,8 @@ DROP_OUT        ?= build/scripts/drop
 
 FINAL_GDS       ?= $(basename $(FINAL_ODB)).gds
 HANDOFF_DIR     ?= build/handoff
+SIGNOFF_RUN     ?= build/signoff/pilotfish_spl
+SCRIPTS_RECORD  ?= build/scripts/results.txt
 CLOCK_WORK      ?= build/scripts/clock
 
 # Parasitics for the clock report, %s standing for the corner; by default
@@ -57,35 +59,26 @@ clock-report:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-HANDOFF_VIEWS = pilotfish_spl.gds pilotfish_spl.lef pilotfish_spl.v \
-  pilotfish_spl_slow.lib pilotfish_spl_fast.lib pilotfish_spl.slow.spef pilotfish_spl.fast.spef \
-  func.sdc shift.sdc bist.sdc at_speed.sdc
-
-# Old views are removed first, and every view is checked after the run
-# even when a step failed, so the target fails on any missing or empty file.
-# func.sdc and bist.sdc source at_speed.sdc, so it goes along.
+# The views come from the sign-off run that judged FINAL_ODB, and the
+# target fails on any missing input or check
 handoff:
-	@mkdir -p $(HANDOFF_DIR)
-	@rm -f $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
-	@failed=0; \
-	cp $(FINAL_GDS) $(HANDOFF_DIR)/pilotfish_spl.gds || failed=1; \
-	cp constraints/func.sdc constraints/shift.sdc constraints/bist.sdc constraints/at_speed.sdc $(HANDOFF_DIR) || failed=1; \
-	HANDOFF_ODB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF_DIR) \
-	  openroad -exit -no_splash -threads $(SCRIPTS_THREADS) scripts/handoff.tcl || failed=1; \
-	for view in $(HANDOFF_VIEWS); do \
-	  if [ -s $(HANDOFF_DIR)/$$view ]; then \
-	    printf 'PASS  %-28s %12d bytes\n' $$view $$(stat -c %s $(HANDOFF_DIR)/$$view); \
-	  else \
-	    printf 'FAIL  %-28s missing or empty\n' $$view; failed=1; \
-	  fi; \
-	done; exit $$failed
+	HANDOFF_ODB=$(FINAL_ODB) HANDOFF_GDS=$(FINAL_GDS) HANDOFF_DIR=$(HANDOFF_DIR) SIGNOFF_RUN=$(SIGNOFF_RUN) \
+	  SCRIPTS_RECORD=$(SCRIPTS_RECORD) HANDOFF_THREADS=$(SCRIPTS_THREADS) scripts/handoff
 
 # ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 
-# Every check runs, and the target fails if any of them failed
+# Every check runs, and the target fails if any of them failed. Each
+# check's output goes to its log, and its verdict to SCRIPTS_RECORD, which
+# the run records and the hand-off quote.
 scripts-check:
+	@mkdir -p $(dir $(SCRIPTS_RECORD))logs
+	@echo "$(FINAL_ODB) $$(sha256sum $(FINAL_ODB) | cut -c1-16), commit $$(git rev-parse --short HEAD)" > $(SCRIPTS_RECORD).new
 	@failed=0; for target in scan-sim bist-sim xcheck tm2 drop-map floorplan-final clock-report; do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed=1; \
-	done; exit $$failed
+	  log=$(dir $(SCRIPTS_RECORD))logs/$$target.log; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target > $$log 2>&1; then verdict=PASS; \
+	  else verdict=FAIL; failed=1; fi; \
+	  cat $$log; \
+	  printf '%-5s %-16s %s\n' $$verdict $$target "$$(grep -E 'PASS|FAIL' $$log | grep -v '^make' | tail -n 1 | cut -c1-150)" >> $(SCRIPTS_RECORD).new; \
+	done; mv $(SCRIPTS_RECORD).new $(SCRIPTS_RECORD); cat $(SCRIPTS_RECORD); exit $$failed
