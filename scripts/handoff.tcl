@@ -1,57 +1,65 @@
 # ============================================================================
-# handoff.tcl   netlist, abstract, parasitics and timing models
+# handoff.tcl   netlist, abstract, timing models and mode constraints
 # ============================================================================
 
-# Run without HANDOFF_CORNER, it writes the netlist, the abstract and the
-# parasitics, then runs itself once for each corner to write its model.
+# Without HANDOFF_STEP it writes the netlist and the abstract, then runs
+# itself once for each corner and step, so that every session has exactly
+# one corner loaded. The parasitics are the sign-off run's own.
 
-source [file join [file dirname [info script]] corners.tcl]
+set script  [file normalize [info script]]
+set scripts [file dirname $script]
+source $scripts/corners.tcl
 
-set odb_file build/flow/results/ihp-sg13g2/pilotfish_spl/base/6_final.odb
-if { [info exists ::env(HANDOFF_ODB)] } {
-  set odb_file $::env(HANDOFF_ODB)
+set odb_file $::env(HANDOFF_ODB)
+set out      $::env(HANDOFF_DIR)
+set work     $::env(HANDOFF_WORK)
+set threads  $::env(HANDOFF_THREADS)
+set design   pilotfish_spl
+set modes    {func shift bist}
+file mkdir $out $out/sdc $work
+
+proc corner_spef { corner } {
+  return $::out/$::design.$corner.spef
 }
-set out build/handoff
-if { [info exists ::env(HANDOFF_DIR)] } {
-  set out $::env(HANDOFF_DIR)
-}
-set design pilotfish_spl
-file mkdir $out $out/model
 
 # ----------------------------------------------------------------------------
-# Netlist, abstract and parasitics
+# Netlist and abstract
 # ----------------------------------------------------------------------------
 
-if { ![info exists ::env(HANDOFF_CORNER)] } {
+if { ![info exists ::env(HANDOFF_STEP)] } {
   read_db $odb_file
-  set block [ord::get_db_block]
-
   write_verilog $out/$design.v
-  write_abstract_lef $out/$design.lef
+
+  # Pins stay on their edges; every layer that the block occupies is
+  # blocked over the whole outline, because the grid covers it on
+  # TopMetal1 and TopMetal2 and the signals fill Metal1 to Metal5.
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef
 
   set failed 0
-  if { [is_routed $block] } {
-    set targets {}
-    foreach corner $corner_names {
-      dict set targets $corner $out/$design.$corner.spef
-    }
-    if { [catch { write_corner_spefs $out/model/$design.nominal.spef $targets } message] } {
-      puts "ERROR: $message"
-      set failed 1
-    }
-  } else {
-    puts "ERROR: [file tail $odb_file] has no routed signal net, so no SPEF is written"
-    set failed 1
-  }
-
   foreach corner $corner_names {
-    set ::env(HANDOFF_CORNER) $corner
-    if { [catch { exec openroad -no_splash -exit [info script] >@ stdout 2>@ stderr }] } {
+    foreach step [concat model ports $modes] {
+      set ::env(HANDOFF_CORNER) $corner
+      set ::env(HANDOFF_STEP) $step
+      set log $work/$step.$corner.log
+      if { [catch { exec openroad -no_splash -exit -threads $threads $script > $log 2>@1 }] } {
+        puts "ERROR: $step at the $corner corner failed, see $log"
+        set failed 1
+      } else {
+        puts "$step $corner: [exec tail -n 1 $log]"
+      }
+    }
+
+    # The model on its own, in OpenSTA, against the block's figures
+    set log $work/port_timing.$corner.log
+    if { [catch { exec env PORT_SIDE=model PORT_CORNER=$corner PORT_OUT=$work PORT_MODEL=$out/${design}_$corner.lib \
+      sta -no_splash -exit $scripts/port_timing.tcl > $log 2>@1 }] } {
       set failed 1
     }
+    puts [exec tail -n 1 $log]
   }
 
-  # Each model is read back and must have a pin for every signal port
+  # Each model must have a pin for every signal port
+  set block [ord::get_db_block]
   foreach corner $corner_names {
     set model $out/${design}_$corner.lib
     if { ![file exists $model] || [catch { read_liberty $model }] } {
@@ -76,52 +84,56 @@ if { ![info exists ::env(HANDOFF_CORNER)] } {
         lappend missing [$bterm getName]
       }
     }
-    puts "[file tail $model]: read back, [expr { $ports - [llength $missing] }] of $ports signal ports [lrange $missing 0 4]"
+    puts "[file tail $model]: [expr { $ports - [llength $missing] }] of $ports signal ports [lrange $missing 0 4]"
     if { [llength $missing] } {
       set failed 1
     }
   }
+
   if { $failed } {
-    puts "HANDOFF FAILED"
+    puts "HANDOFF VIEWS FAILED"
     exit 1
   }
-  puts "HANDOFF WRITTEN"
+  puts "HANDOFF VIEWS WRITTEN"
   exit 0
 }
 
 # ----------------------------------------------------------------------------
-# Timing model of one corner
+# One corner
 # ----------------------------------------------------------------------------
 
 set corner $::env(HANDOFF_CORNER)
+set step   $::env(HANDOFF_STEP)
 read_corner_liberty $corner
 read_db $odb_file
+read_corner_spef [corner_spef $corner]
 set ::clock_tree_built 1
 
-# The model is written from the functional constraints with every
-# set_driving_cell left out, because write_timing_model folds the port's
-# driver into each arc and the integrator adds its own.
-rename set_driving_cell set_driving_cell_as_read
-set dropped_drivers 0
-proc set_driving_cell { args } {
-  incr ::dropped_drivers
-}
-read_sdc constraints/func.sdc
-rename set_driving_cell ""
-rename set_driving_cell_as_read set_driving_cell
-set_propagated_clock [all_clocks]
-write_sdc -no_timestamp $out/model/func_model_$corner.sdc
-puts "func.sdc read with $dropped_drivers set_driving_cell commands left out"
-
-set spef $out/$design.$corner.spef
-if { [is_routed [ord::get_db_block]] } {
-  read_corner_spef $spef
-  set parasitics [file tail $spef]
-} else {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "placement estimate"
+# Mode constraints as sign-off reads them, written back with every port
+# budget resolved to its reference register, so that they need neither
+# the constraint folder nor the sign-off command's helper
+if { $step in $modes } {
+  read_sdc constraints/$step.sdc
+  write_sdc -no_timestamp $out/sdc/$step.$corner.sdc
+  puts "$step.$corner.sdc written"
+  exit 0
 }
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
-puts "${design}_$corner.lib: [file tail $odb_file], $parasitics"
+# The model is written under plain constraints in the functional mode, in
+# a session of its own. Written from func.sdc, or after any timing report
+# in the same session, its clock-to-output came out 20 to 50 ps away from
+# the block's own figure, and timing read after write_timing_model moved
+# too (runs/handoff.rst).
+source $scripts/port_timing.tcl
+plain_constraints
+set_case_analysis 0 [get_ports {scan_enable test_mode bist_enable}]
+if { $step eq "model" } {
+  write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+  puts "${design}_$corner.lib written from [file tail $odb_file] and [file tail [corner_spef $corner]]"
+  exit 0
+}
+
+set ::env(PORT_CORNER) $corner
+set ::env(PORT_OUT) $work
+block_side
+puts "port timing of the block at the $corner corner written"
