@@ -25,21 +25,24 @@ Port              Source                       Rate or length       Requirement
 ``clk_core``      Chip core clock              118 MHz (8.474 ns)   Drives the data path, panels and BIST
 ``HCLK``          AHB-Lite fabric clock        100 MHz (10.0 ns)    Any phase and frequency relation to
                                                                     ``clk_core``
-``rst_core_n``    Chip reset controller        At least 40 ns low   Asserted asynchronously, released inside
+``rst_core_n``    Chip reset controller        See below            Asserted asynchronously, released inside
                                                                     through a two-stage synchronizer
-``HRESETn``       AHB-Lite reset               At least 40 ns low   Asserted asynchronously, released on an HCLK
+``HRESETn``       AHB-Lite reset               See below            Asserted asynchronously, released on an HCLK
                                                                     edge, timed as an HCLK input
 ================  ===========================  ===================  ==============================================
 
-Either reset may be asserted alone. While ``rst_core_n`` is low, ``in_ready``
+Each reset must be held low for at least the minimum length that the
+Pilotfish-SPL specification, section 6.5, gives for it, and both count as
+asserted together only when they overlap by the time given there. Either
+reset may be asserted alone. While ``rst_core_n`` is low, ``in_ready``
 and every ``panelP_valid`` are low and the register port keeps serving. After
 it, the core reloads the last applied configuration by itself. While
 ``HRESETn`` is low alone, the core keeps its configuration and the panels run
 on, and an apply written before it completes. An APPLY write whose data phase
 ``HRESETn`` cuts has no effect, and a waiting apply is lost with it.
 
-At power-up both resets must be low together, overlapping by at least 40 ns
-while ``HCLK`` runs. The block's held configuration copy has no reset and is
+At power-up both resets must be low together, overlapping while ``HCLK``
+runs by at least the time of the specification, section 6.5. The block's held configuration copy has no reset and is
 cleared only at ``HCLK`` edges inside that overlap, so a chip that starts
 ``HCLK`` after releasing the resets leaves the copy and its handover in an
 unknown state. The reset controller should therefore hold ``HRESETn`` until
@@ -75,14 +78,35 @@ All ports           All                                shift       10 ns in, out
 The input, ready and panel registers sit at their pins, and ``HRDATA``,
 ``HREADYOUT`` and ``HRESP`` come from registers. The constraints assume a
 ``sg13g2_buf_4`` driving each input, a ``sg13g2_buf_8`` driving each clock
-port and 10 fF on each output. The Liberty model carries the block's clock
-insertion delay from its clock ports, so chip-level timing should use the
-model once it exists.
+port and 10 fF on each output. Each external delay counts from the mean clock
+arrival at the block's registers, and the hand-off SDC names the register
+whose clock pin stands for it (``-reference_pin``).
+
+The Liberty models carry the clock insertion delay from the clock ports, so
+chip-level timing uses the model with ideal clocks at the block's ports.
+They are written without drivers and without derates, so the chip applies
+its own drivers and its 5% OCV derate to the model's arcs as to any cell.
+With that derate the model's clock-to-output matches the block's own STA,
+but the setup and hold values at the inputs are not derated, and the model
+is then optimistic at ``in_*`` and ``H*`` by up to the margins below. The
+chip must add them to the model's setup and hold at those ports, or time
+them against the budgets above, which sign-off covers with OCV. The margins
+are the largest over every port of each group in run D3.
+
+=========  ============================  ==============  ==============
+Corner     Ports                         Setup margin    Hold margin
+=========  ============================  ==============  ==============
+Slow       ``in_*``                      0.21 ns         0.21 ns
+Slow       ``H*``                        0.32 ns         0.14 ns
+Fast       ``in_*``                      0.09 ns         0.09 ns
+Fast       ``H*``                        0.13 ns         0.06 ns
+=========  ============================  ==============  ==============
 
 3. Edges and pin order
 ======================
 
-The pins lie on the edges below. The north edge carries only supply pins.
+The 370 signal pins lie on the edges below, on Metal2 (south) and Metal3
+(west and east). The north edge carries only supply pins.
 
 =====  ===========================  ============================================================
 Edge   Interface                    Order
@@ -91,7 +115,7 @@ West   Input stream (100 pins)      From south to north ``in_data[0]`` to ``in_d
                                     ``in_valid``, ``in_sol``, ``in_sof``, ``in_ready``, then
                                     ``in_data[48]`` to ``in_data[95]``. The controls lie at the
                                     height of band 1.
-East   Panels (55 pins each)        Panel 0 at the south beside band 0, panel 1 in the middle,
+East   Panels (53 pins each)        Panel 0 at the south beside band 0, panel 1 in the middle,
                                     panel 2 at the north. Within a group from south to north
                                     ``panelP_data[0]`` to ``[23]``, ``panelP_valid``,
                                     ``panelP_de``, ``panelP_hsync``, ``panelP_vsync``,
@@ -126,9 +150,54 @@ The drop limit of 24 mV per rail at 1.25 times power-virus power is the
 block's own share. It is measured from ideal sources at the block's pins. At
 chip level the drop of the chip grid up to these pins adds to it, so the chip
 must budget its grid separately within what is left of the chip's total.
-The measured power and drop are in the block's IR report.
 
-5. Test
+In the whole sign-off run on run D3, the virus window drew 111.28 mW at the
+typical corner (1.2 V), and the worst static drop was 3.74 mV on ``VDD`` and
+3.48 mV on ``VSS`` (4.68 and 4.35 mV at 1.25 times the power). The current
+through each pin, summed from the analysis's own resistor currents, is given
+below. The three south pins carry 58% of each rail's current.
+
+=====  =======  ===========  ============  ============  ====================
+Edge   x (um)   ``VDD`` mA   ``VSS`` mA    Share         At 1.25 times, mA
+=====  =======  ===========  ============  ============  ====================
+North  459.0    12.95        12.75         14%           16.2, 15.9
+North  1,316.2  13.47        14.10         15%           16.8, 17.6
+North  2,173.4  12.52        11.74         13%           15.7, 14.7
+South  459.0    18.05        18.43         20%           22.6, 23.0
+South  1,316.2  16.60        17.06         18%           20.8, 21.3
+South  2,173.4  19.14        18.66         20%           23.9, 23.3
+=====  =======  ===========  ============  ============  ====================
+
+Each rail carries 92.7 mA in all, which matches 111.28 mW at 1.2 V. A chip
+supply must deliver up to 24 mA into each south pin at 1.25 times virus
+power. The drop maps and the figures are in the hand-off's IR report.
+
+5. Macros and layers
+====================
+
+The twelve SRAMs are ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (six) and
+``RM_IHPSG13_1P_512x32_c2_bm_bist`` (six) of the kit, placed in three bands,
+one for each panel, as the Pilotfish-SPL specification, section 8.1,
+describes. The rows of each band face each other across its channel. The
+table below gives the lower left corner of each macro in run D3.
+
+====  ================  ==================  ===========  =============
+Slot  512x64 at (um)    512x32 at (um)      Orientation  Panel
+====  ================  ==================  ===========  =============
+0     613.44, 147.42    1,407.84, 147.42    FS           0 (cluster)
+1     613.44, 529.20    1,407.84, 529.20    N            0
+2     613.44, 748.44    1,407.84, 748.44    FS           1 (center)
+3     613.44, 1,115.10  1,407.84, 1,115.10  N            1
+4     613.44, 1,334.34  1,407.84, 1,334.34  FS           2 (passenger)
+5     613.44, 1,674.54  1,407.84, 1,674.54  N            2
+====  ================  ==================  ===========  =============
+
+Signals are routed on Metal1 to Metal5 and the grid uses TopMetal1 and
+TopMetal2 over the whole block. The abstract therefore blocks every one of
+the seven layers over the whole outline, and the chip may route over the
+block on no layer. Chip wires reach the pins from outside the outline.
+
+6. Test
 =======
 
 The block has the test modes below.
@@ -147,13 +216,34 @@ Full scan uses eight chains of balanced length, from ``scan_in[k]`` to
 from the final netlist. A lockup latch sits where a chain passes from one
 clock domain to the other. ``test_mode`` lets the ``rst_core_n`` pin control
 the core reset directly, and both reset pins must be held high during shift.
+In run D3 the chains hold 1,456 and 1,457 flops, each with one lockup latch.
 
-In a capture cycle the tester must pulse only one of the two clock ports. The
-two clock trees are built separately and no mode times the skew between them,
-so a capture that pulsed both could make a path between the domains race and
-fail a good chip. Patterns that capture in the ``clk_core`` domain and in the
-``HCLK`` domain are therefore applied in separate capture cycles, and the
-scan procedure states this rule. It needs no change in the block.
+The scan procedure is as follows.
+
+1. Hold ``bist_enable`` at 0, ``test_mode`` at 1 and both reset pins high.
+2. Shift with ``scan_enable`` at 1, both clock ports driven from one 25 MHz
+   tester clock (40 ns period). The tester applies ``scan_in`` and samples
+   ``scan_out`` within the budgets of the ``shift`` constraints, counted from
+   the mean clock arrival at the registers as in section 2: inputs valid
+   from 10 ns after the rising edge until the next rising edge, outputs
+   valid at most 10 ns before that edge, with no hold time asked of the
+   tester. A chain shifts one bit at each rising edge, so the first bit in
+   appears at ``scan_out[k]`` after as many edges as the chain has flops.
+3. Capture with ``scan_enable`` at 0. ``scan_enable`` changes at least one
+   tester period before the capture pulse and after it, because it is timed
+   as a 25 MHz input. Each capture cycle pulses exactly one of the two clock
+   ports, at the 25 MHz tester rate. The other port stays low.
+4. Return ``scan_enable`` to 1 and shift the next pattern in while the
+   captured one shifts out.
+
+The capture rule follows from the clock trees. They are built separately and
+no mode times the skew between them, so a capture that pulsed both ports
+could make a path between the domains race and fail a good chip. Patterns
+that capture in the ``clk_core`` domain and in the ``HCLK`` domain are
+therefore applied in separate capture cycles. Capture is not at speed. Its
+paths are those of ``func`` with ``test_mode`` at 1, which sign-off times at
+118 and 100 MHz, so a 40 ns capture has margin. No capture pattern has been
+simulated, since the project has no pattern generator.
 
 Memory BIST runs March C- on all twelve macros at once. It is used as follows.
 
@@ -169,28 +259,82 @@ Memory BIST runs March C- on all twelve macros at once. It is used as follows.
 ``in_ready`` and the panel valids are low while BIST runs. The line store's
 contents are lost, and each panel restarts its slots at the next input frame.
 
-6. Hand-off views
+7. Hand-off views
 =================
 
-The views below are built by the repository's Makefile from one sign-off
-run.
+``make handoff`` builds the views below in ``build/handoff`` from the
+routed database and the sign-off run that judged it. The target stops if
+the database, GDS or mode constraints differ from those that the sign-off
+run read, or if scan shift and memory BIST have not passed on that
+netlist. ``MANIFEST`` names every file with its SHA-256, the commit, the
+sign-off run, its verdict and the open items.
 
-===============  =================================================================
-View             Content
-===============  =================================================================
-GDS              Layout of the block
-LEF              Abstract with outline, pins and blockages
-Liberty          Timing model at the slow (1.08 V, 125 C) and fast (1.32 V) corners
-Netlist          Final gate-level netlist with scan chains
-SPEF             Extracted parasitics for each corner
-SDC              One set for each mode: ``func``, ``shift`` and ``bist``
-Register map     Pilotfish-SPL interface, section 6
-Virus vector     Activity of the sustained workload run (``test=virus``)
-IR report        Static drop on each rail at 1.25 times virus power
-===============  =================================================================
+==========================  ===========================================================
+File                        Content
+==========================  ===========================================================
+``pilotfish_spl.gds``       Layout of the block
+``pilotfish_spl.lef``       Abstract with outline, pins on their edges, supply pins on
+                            TopMetal2 and blockages on the seven layers in use
+``pilotfish_spl_slow.lib``  Timing model at 1.08 V, 125 C, written in its own session
+``pilotfish_spl_fast.lib``  Timing model at 1.32 V, -40 C, written in its own session
+``pilotfish_spl.v``         Final netlist with scan chains and lockup latches
+``pilotfish_spl.*.spef``    The sign-off run's parasitics at the slow and fast corners
+``sdc/MODE.CORNER.sdc``     Constraints of ``func``, ``shift`` and ``bist``, with
+                            each port budget resolved to its reference register
+``register_map.json``       Register map, generated from the Pilotfish-SPL interface,
+                            section 6
+``virus/``                  The virus case (``virus.hex``), the switching activity
+                            of its power window as the power check read it, and the
+                            testbench log with the window's limits
+``ir/``                     Drop report and voltages of each rail, drop maps and the
+                            current of each supply pin
+``tests/``                  Results of scan shift, BIST and the other own checks on
+                            the final netlist, and the model's port timing check
+==========================  ===========================================================
 
-7. Programming a panel
-======================
+8. What the chip provides
+=========================
+
+The chip must provide the following.
+
+* ``clk_core`` at 118 MHz and ``HCLK`` at 100 MHz, with ``HCLK`` running
+  during the power-up reset (section 1).
+* Both resets, asserted together at power-up for the length of the
+  Pilotfish-SPL specification, section 6.5, and ``HRESETn`` released on an
+  ``HCLK`` edge.
+* The link layer beside the west edge and the panel serializers beside the
+  east edge, within the external delays of section 2.
+* Twelve supply connections on TopMetal2 at the pins of section 4, its own
+  grid drop within what the chip's budget leaves after the block's share.
+* No routing over the block, and no supply strap across it.
+* ``scan_enable``, ``test_mode`` and ``bist_enable`` tied to 0 in functional
+  use, and a tester access that follows the procedures of section 6.
+* A fractional-N synthesizer for each panel that loads ``panelP_freq_word``
+  when ``panelP_freq_update`` is high.
+
+9. What was run
+===============
+
+Every figure of these notes comes from run D3, its whole sign-off run (SIGNOFF
+OPEN) and the project's own checks on the same database. The design is not
+signed off. Setup misses by 1.04 ns at the slow corner on 70 endpoints, among
+them register port paths from ``HADDR`` to the ``HRDATA`` registers (0.66 ns),
+hold in ``shift`` misses by up to 1.02 ns between the two clocks, and slew,
+load, fanout and antenna misses stand open.
+
+The following were run on the final netlist and layout: scan shift through
+all eight chains, March C- on all twelve macros with a seeded macro fault
+seen to fail, the four-state reset check, the abstract check against the GDS,
+and the comparison of each timing model with the block's own STA.
+
+The following were not run: capture patterns and any fault coverage, a
+simulation with timing annotation, chip-level timing with the models, and
+the drop of any chip grid. The fast model's port figures rest on the fast
+corner of the kit's SRAM models at -55 C, while the standard cells are
+characterized at -40 C.
+
+10. Programming a panel
+=======================
 
 All registers are 32-bit words and must be written with word accesses. Panel
 P's registers start at 0x100 + 0x40 x P. A panel is brought up by the

@@ -51,6 +51,7 @@ from the whole sign-off run on run D3 (`runs/signoff.rst`).
 | Clock-path slew | 0.75 ns | 0.203 ns worst | `scripts/clock_report.tcl` |
 | Memory BIST on the final netlist | all twelve macros pass | 12 of 12 | `scripts/bist_sim` |
 | Scan shift on the final netlist | every chain passes | 8 of 8 | `scripts/scan_shift_sim` |
+| Timing model against the block, every stream, panel and register port | agree | within 3 ps at slow and fast; inputs 0.32 ns optimistic under OCV, given as chip margin | `runs/handoff.rst` |
 | TopMetal2 spacing | 5 um | 5.000 um smallest gap | `scripts/tm2_spacing` |
 
 ## Closed and open
@@ -72,7 +73,8 @@ Closed:
   whole sign-off run.
 - Constraints for `func`, `shift` and `bist`, the hand-off views (`make
   handoff`) and the project's own checks (`make scripts-check`), all run on
-  the final layout.
+  the final layout. The hand-off of run D3 comes from its sign-off run,
+  which is OPEN, so it is not a release (`runs/handoff.rst`).
 - RTL freeze with its outline (`runs/rtl_freeze.rst`).
 
 Open (each stands in `signoff/pending` with its figure):
@@ -122,8 +124,8 @@ run --early` on the placed database and the floorplan check. Other targets:
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
 | `make signoff` | From a clean checkout to GDS, then the whole sign-off run and `scripts-check` |
-| `make scripts-check` | Scan shift and BIST on the final netlist, the four-state check, TopMetal2 spacing, drop maps, floorplan and clock report |
-| `make handoff` | GDS, LEF, Liberty (slow, fast), netlist, SPEF (slow, fast) and the mode SDCs in `build/handoff` |
+| `make scripts-check` | Scan shift and BIST on the final netlist, the four-state check, TopMetal2 spacing, drop maps, floorplan and clock report; verdicts in `build/scripts/results.txt` |
+| `make handoff` | From the routed database and its sign-off run (`SIGNOFF_RUN`), into `build/handoff`: GDS, LEF, Liberty (slow, fast), netlist, SPEF (slow, fast), the SDC of each mode, the register map (JSON), the virus vector, the IR report with drop maps and supply pin currents, and a `MANIFEST` of checksums, commit and sign-off run |
 
 `build/` holds every result and may be a link to a cache folder. The flow
 runs on 8 threads (`FLOW_CORES`), and its results repeat at that count.
