@@ -163,10 +163,12 @@ C5    With the apply machinery on ``HRESETn``, an   High       Request level, in
                                                                HCLK. The AHB logic and the RW register
                                                                file reset on ``HRESETn``.
 C6    "Both resets together" was undefined for a    Medium     The HCLK view of ``rst_core_n`` is a          ``scripts/xcheck_sim``, power-up
-      short overlap or one with HCLK stopped, so               ``sync_cell`` on HCLK that ``rst_core_n``     with both clocks running. Its
-      the handover might not clear at power-up.                asserts asynchronously and ``HRESETn``        late-HCLK variant runs but is not
-                                                               never resets. Together means an overlap of    judged, so a late HCLK start is
-                                                               at least 40 ns with HCLK running.             not covered yet.
+      short overlap or one with HCLK stopped, so               ``sync_cell`` on HCLK that ``rst_core_n``     with both clocks running, and
+      the handover might not clear at power-up.                asserts asynchronously and ``HRESETn``        with HCLK starting 40 ns before
+                                                               never resets. Together means an overlap of    both resets rise, both judged.
+                                                               at least 40 ns with both clocks running,      ``test=resets``, both resets for
+                                                               counted from the start of a late HCLK, as     exactly 40 ns.
+                                                               a requirement on the chip.
 C7    An APPLY whose data phase ended in the cycle  Medium     It goes straight to the held copy, and the    ``test=reset_sweep``, an apply
       in which the previous apply completed was                handover starts at the next edge.             ending in each HCLK cycle around
       missed by the promotion of the waiting copy.                                                           the completion of another.

@@ -26,9 +26,11 @@ Port              Source                       Rate or length       Requirement
 ``HCLK``          AHB-Lite fabric clock        100 MHz (10.0 ns)    Any phase and frequency relation to
                                                                     ``clk_core``
 ``rst_core_n``    Chip reset controller        At least 40 ns low   Asserted asynchronously, released inside
-                                                                    through a two-stage synchronizer
+                                                                    through a two-stage synchronizer.
+                                                                    ``clk_core`` runs while it is low
 ``HRESETn``       AHB-Lite reset               At least 40 ns low   Asserted asynchronously, released on an HCLK
-                                                                    edge, timed as an HCLK input
+                                                                    edge, timed as an HCLK input. HCLK runs
+                                                                    while it is low
 ================  ===========================  ===================  ==============================================
 
 Either reset may be asserted alone. While ``rst_core_n`` is low, ``in_ready``
@@ -38,12 +40,14 @@ it, the core reloads the last applied configuration by itself. While
 on, and an apply written before it completes. An APPLY write whose data phase
 ``HRESETn`` cuts has no effect, and a waiting apply is lost with it.
 
-At power-up both resets must be low together, overlapping by at least 40 ns
-while ``HCLK`` runs. The block's held configuration copy has no reset and is
-cleared only at ``HCLK`` edges inside that overlap, so a chip that starts
-``HCLK`` after releasing the resets leaves the copy and its handover in an
-unknown state. The reset controller should therefore hold ``HRESETn`` until
-``HCLK`` has run for at least four periods with ``rst_core_n`` low.
+At power-up both resets must be low together for at least 40 ns while both
+clocks run. The block's held configuration copy has no reset and is cleared
+only at ``HCLK`` edges inside that overlap. A clock that starts after the
+resets fall counts only from its start, so ``HCLK`` must start while both
+resets are low, and the reset controller must hold both low for at least
+40 ns after ``HCLK`` starts. A chip that starts ``HCLK`` after releasing a
+reset leaves the copy and its handover in an unknown state, and the first
+apply may then never complete.
 
 The frequency word of panel P sets its synthesizer to 118 MHz times
 M/(2^24 - 1), where M is ``panelP_freq_word``. The synthesizer must load a new

@@ -321,9 +321,10 @@ Each reset is asserted asynchronously and released on its own clock.
 ``rst_core_n`` is released inside the block through a two-stage
 synchronizer on ``clk_core``. ``HRESETn`` must already be released on an
 HCLK edge, as AHB requires. Each reset must be held low for at least 40
-ns, which covers four periods of either clock and clears every
-handshake between them. Both resets count as asserted together when they
-overlap by at least 40 ns while HCLK runs, as at power-up.
+ns while its own clock runs, which covers four periods of either clock and
+clears every handshake between them. Both resets count as asserted together
+when they overlap by at least 40 ns while both clocks run, as at power-up.
+When HCLK starts during the reset, the overlap counts from its start.
 
 =====================  ==================================================================
 Event                  Outcome

@@ -625,8 +625,8 @@ is ``rate_m``, and I and the trim are kept and used again after it.
 
 At full rate (M clamped at 2^24 - 1) a panel cannot speed up, so its
 ``h_total`` must not exceed the input line period T. When such a panel is
-late, it ends its next raster line min(e, ``catch_up``) pixel periods early,
-cutting that much horizontal blanking. ``catch_up`` must not exceed
+late, it ends the raster line that started late min(e, ``catch_up``) pixel
+periods early, cutting that much horizontal blanking. ``catch_up`` must not exceed
 ``h_total`` - max(``h_active_start`` + ``crop_width``, ``h_sync_end``), so that
 no active pixel or sync period is cut. With ``h_total`` = T and an input
 100 ppm fast, the virus panel falls behind by 0.22 cycles a line and is caught
@@ -748,10 +748,8 @@ Both together       All reset                               All reset, and the r
 
 After ``rst_core_n`` alone, ``in_ready`` rises within 8 core cycles of the
 release without waiting for the reload, and a panel stays disabled until the
-reload lands, which then jams it. Both resets count as asserted together
-when they overlap by at least 40 ns while HCLK runs, as at power-up. Without
-HCLK edges during the overlap nothing clears the handover, so at power-up its
-state would be unknown.
+reload lands, which then jams it. When both resets are asserted, they count
+as asserted together only under the overlap rule of 6.5.
 
 6.5 Minimum reset length
 ------------------------
@@ -775,9 +773,27 @@ Both resets clear the handover        ``core_running`` falls at once, and two HC
 ====================================  ===================================================  ==================
 
 Each reset is specified at 40 ns, which adds two HCLK periods to the longest
-case. It spans four HCLK periods and 4.7 ``clk_core`` periods, so every level
-that a reset drives through a ``sync_cell`` is acted on while it lasts. Both
-count as asserted together when they overlap by 40 ns while HCLK runs.
+case. Any 40 ns window holds at least four rising edges of HCLK and four of
+``clk_core``, so every level that a reset drives through a ``sync_cell`` is
+acted on while it lasts. The chip must meet the lengths below.
+
+===========================  ===================  ====================================
+Reset                        Minimum              Clock running throughout
+===========================  ===================  ====================================
+``rst_core_n`` alone         40 ns low            ``clk_core``
+``HRESETn`` alone            40 ns low            HCLK
+Both together                40 ns of overlap     HCLK and ``clk_core``
+===========================  ===================  ====================================
+
+Two resets that overlap by less than this, or without HCLK running, do not
+count as asserted together. At power-up a clock may start after the resets
+fall, and the overlap is then counted from its start. HCLK must therefore
+start while both resets are low and run for at least 40 ns before either
+rises. Without two rising HCLK edges inside the overlap the valid bit, the
+copy select and the request level keep their power-up values, and an apply
+can then hand unknown settings to the core or never complete. The four-state
+check starts HCLK 300 ns into the reset and releases both resets 40 ns later,
+which leaves four rising edges inside the overlap.
 
 6.6 Status path
 ---------------

@@ -292,10 +292,15 @@ def case_table():
         panel(LEGAL, 250, 0, 40, 3, 64, 10, (8, 12), 8, 1, (6, 7), 1, 90, QUARTER),
     ]
     disabled = [off_panel()] + mid_frame[1:]
-    moved = mid_frame[:2] + [
-        panel(LEGAL, 150, 0, 40, 3, 64, 10, (8, 12), 8, 1, (6, 7), 1, 60, QUARTER)]
-    bit_8 = mid_frame[:2] + [
-        panel(LEGAL, 406, 0, 40, 3, 64, 10, (8, 12), 8, 1, (6, 7), 1, 60, QUARTER)]
+
+    # Panel 0 leaves full rate with the moved crop, because the compare
+    # sweep that follows reads rate_m on every freq_word, and a full-rate
+    # panel's trim hides it at the clamp
+    half_rate = panel(LEGAL, 70, 0, 90, 4, 128, 20, (2, 10), 8, 1, (0, 1), 0, 190, HALF)
+    moved = [half_rate, mid_frame[1],
+             panel(LEGAL, 150, 0, 40, 3, 64, 10, (8, 12), 8, 1, (6, 7), 1, 60, QUARTER)]
+    bit_8 = [half_rate, mid_frame[1],
+             panel(LEGAL, 406, 0, 40, 3, 64, 10, (8, 12), 8, 1, (6, 7), 1, 60, QUARTER)]
     runs["apply"] = [(small, base), (small, one_change), (small, many_changes),
                      (small, other_change), (small, mid_frame), (small, disabled),
                      (small, moved), (small, bit_8)]

@@ -14,11 +14,12 @@ module xcheck_tb;
   localparam int  LINE_GAP         = 16;
   localparam int  FRAME_LINES      = 6;
   localparam int  FRAMES           = 4;
+  localparam real WATCHDOG_NS      = 50000.0;
 
   logic        clk_core    = 1'b0;
   logic        HCLK        = 1'b0;
-  logic        rst_core_n  = 1'b0;
-  logic        HRESETn     = 1'b0;
+  logic        rst_core_n;
+  logic        HRESETn;
   logic [95:0] in_data     = '0;
   logic        in_valid    = 1'b0;
   logic        in_sol      = 1'b0;
@@ -45,11 +46,13 @@ module xcheck_tb;
   logic [23:0] panel_freq_word [3];
 
   real         hclk_start_ns = 0.0;
+  real         overlap_ns    = RESET_MINIMUM_NS;
   bit          checking      = 1'b0;
   int          unknown_core  = 0;
   int          unknown_hclk  = 0;
   int          unknown_first = 0;
   int          toggles       = 0;
+  int          wrong_reads   = 0;
   logic [31:0] read_data;
 
   // ==========================================================================
@@ -58,9 +61,11 @@ module xcheck_tb;
 
   always #(CORE_HALF_PERIOD) clk_core = !clk_core;
 
-  // HCLK runs from power-up unless +hclk_start_ns holds it low until then
+  // HCLK runs from power-up unless +hclk_start_ns holds it low until then.
+  // A late HCLK rises first half a period after its start.
   initial begin
     void'($value$plusargs("hclk_start_ns=%f", hclk_start_ns));
+    void'($value$plusargs("overlap_ns=%f", overlap_ns));
     #(hclk_start_ns);
     forever #(HCLK_HALF_PERIOD) HCLK = !HCLK;
   end
@@ -198,6 +203,17 @@ module xcheck_tb;
     data = HRDATA;
   endtask
 
+  // A register read that is unknown or differs from the handover state
+  // that the reset and the apply must leave
+  task automatic expect_read(input string name, input logic [31:0] data, input logic [31:0] mask,
+                             input logic [31:0] expected);
+    $display("%s 0x%08x, expected 0x%08x under mask 0x%08x", name, data, expected, mask);
+    if ($isunknown(data & mask) || (data & mask) !== expected) begin
+      $display("unknown or wrong: %s", name);
+      wrong_reads++;
+    end
+  endtask
+
   // ==========================================================================
   // Input frames
   // ==========================================================================
@@ -227,28 +243,52 @@ module xcheck_tb;
   // Sequence
   // ==========================================================================
 
+  // An unknown output can stall the stream or the register port for good
   initial begin
-    // Power-up with both resets low; outputs are judged once the reset has
-    // been held for its minimum length
+    #(hclk_start_ns + WATCHDOG_NS);
+    $display("unknown samples: %0d on clk_core outputs, %0d on HCLK outputs, run stalled",
+             unknown_core, unknown_hclk);
+    $display("XCHECK FAIL");
+    $finish;
+  end
+
+  initial begin
+    // Power-up: both resets fall from unknown to low after 1 ns, so that the
+    // asynchronous resets act at once and not at the first clock edge.
+    // Outputs are judged once the reset has been held for its minimum
+    // length.
+    #1.0;
+    rst_core_n = 1'b0;
+    HRESETn    = 1'b0;
     #(RESET_MINIMUM_NS);
     checking = 1'b1;
     #(RESET_NS - RESET_MINIMUM_NS);
-    if (hclk_start_ns > 0.0)
-      HRESETn = 1'b1;
+    if (hclk_start_ns > 0.0) begin
+      // Late HCLK: both resets rise together overlap_ns after HCLK starts,
+      // which leaves the fewest rising HCLK edges inside the overlap
+      if ($realtime < hclk_start_ns + overlap_ns)
+        #(hclk_start_ns + overlap_ns - $realtime);
+      HRESETn    = 1'b1;
+      rst_core_n = 1'b1;
+    end
     else begin
       @(negedge HCLK);
       HRESETn = 1'b1;
+      @(negedge clk_core);
+      rst_core_n = 1'b1;
     end
-    @(negedge clk_core);
-    rst_core_n = 1'b1;
     unknown_first = unknown_core + unknown_hclk;
     if ($realtime < hclk_start_ns + 20.0)
       #(hclk_start_ns + 20.0 - $realtime);
     repeat (50) @(posedge clk_core);
 
-    // Panel 0: 16 by 2 crop, raster of 32 by 6 at full rate
+    // Both resets together leave no valid copy and no apply in flight
     ahb_read(12'h000, read_data);
-    $display("ID 0x%08x", read_data);
+    expect_read("ID", read_data, 32'hFFFF_FFFF, 32'h5053_4C31);
+    ahb_read(12'h004, read_data);
+    expect_read("APPLY after reset", read_data, 32'h7, 32'h0);
+
+    // Panel 0: 16 by 2 crop, raster of 32 by 6 at full rate
     ahb_write(12'h10C, {4'd0, 12'd2, 4'd0, 12'd16});
     ahb_write(12'h110, {2'd0, 14'd8, 2'd0, 14'd32});
     ahb_write(12'h114, {2'd0, 14'd28, 2'd0, 14'd26});
@@ -261,15 +301,17 @@ module xcheck_tb;
 
     send_frames();
     repeat (200) @(posedge clk_core);
+    // The apply has landed: valid copy, nothing waiting or in flight
     ahb_read(12'h004, read_data);
-    $display("APPLY [2:0] %b (valid, waiting, in flight)", read_data[2:0]);
+    expect_read("APPLY after the apply", read_data, 32'h7, 32'h4);
     ahb_read(12'h008, read_data);
-    $display("STATUS [0] core active %b, [6:4] locked %b", read_data[0], read_data[6:4]);
+    expect_read("STATUS core active", read_data, 32'h1, 32'h1);
 
     $display("unknown samples: %0d on clk_core outputs, %0d on HCLK outputs (%0d during reset)",
              unknown_core, unknown_hclk, unknown_first);
     $display("panel0_valid high in %0d cycles", toggles);
-    if (unknown_core == 0 && unknown_hclk == 0)
+    $display("register reads unknown or wrong: %0d", wrong_reads);
+    if (unknown_core == 0 && unknown_hclk == 0 && wrong_reads == 0 && toggles > 0)
       $display("XCHECK PASS");
     else
       $display("XCHECK FAIL");

@@ -64,6 +64,8 @@ package tb_panel_pkg;
     int            v = 0;
     longint        frame = 0;
     int            catch_up_left = 0;
+    int            cut_expected = -1;
+    int            cut_taken = 0;
     bit            last_de = 1'b0;
     bit            line_zero = 1'b0;
     logic [31:0]   line_sum = 0;
@@ -109,6 +111,8 @@ package tb_panel_pkg;
     longint max_error = 0;
     longint last_error = 0;
     longint catch_ups = 0;
+    longint cuts_checked = 0;
+    longint cuts_late = 0;
     longint sums_compared = 0;
 
     longint   underflow_total = 0;
@@ -216,6 +220,17 @@ package tb_panel_pkg;
           return 1'b1;
       end
       return current == value;
+    endfunction
+
+    // True when the word was on the port in every cycle of the interval
+    function bit word_steady(longint value, longint from_cycle, longint to_cycle);
+      if (word_at(from_cycle) != value)
+        return 1'b0;
+      foreach (word_history[k])
+        if (word_history[k].time_cycle > from_cycle && word_history[k].time_cycle <= to_cycle &&
+            word_history[k].value != value)
+          return 1'b0;
+      return 1'b1;
     endfunction
 
     // True when a phase error measured at the ports around a register read
@@ -395,6 +410,7 @@ package tb_panel_pkg;
     endfunction
 
     function void take_event(event_t e);
+      cut_expected = -1;
       if (e.kind == EVENT_SOFT && state == STATE_SYNC && grid_kept(settings, e.settings)) begin
         soft_pending = 1'b1;
         soft_settings = e.settings;
@@ -536,6 +552,7 @@ package tb_panel_pkg;
           h = 0;
           v = settings.v_active_start;
           catch_up_left = 0;
+          cut_expected = -1;
           check_rate_until(s.time_cycle);
           check_idle_until(s.time_cycle);
           trim_on = 1'b1;
@@ -727,6 +744,7 @@ package tb_panel_pkg;
           h = settings.h_active_start;
           v = settings.v_active_start;
           catch_up_left = 0;
+          cut_expected = -1;
           line_begin_time = zero_cycle;
           line_begin_v = v;
           line_begin_frame = f;
@@ -768,6 +786,7 @@ package tb_panel_pkg;
           v = vv;
           frame = ff;
           catch_up_left -= k;
+          cut_taken += k;
           catch_ups++;
           return 1'b1;
         end
@@ -777,12 +796,27 @@ package tb_panel_pkg;
       return 1'b0;
     endfunction
 
+    // A late full-rate panel ends the raster line of that line start exactly
+    // min(e, catch_up) pixel periods early, and a panel on time ends it at
+    // h_total.  The cut shows as a skip before the next active pixel.
+    function void check_cut();
+      if (cut_expected >= 0) begin
+        cuts_checked++;
+        if (cut_taken != cut_expected)
+          fail($sformatf("panel%0d raster line before frame %0d line v %0d: %0d pixel periods cut, expected %0d",
+                         P, frame, v, cut_taken, cut_expected));
+      end
+      cut_expected = -1;
+      cut_taken = 0;
+    endfunction
+
     // Phase error of a line start (h = 0 of the line holding active line n)
     function void measure(int n, longint zero_cycle);
       longint start;
       longint error;
       longint word;
       history_t record;
+      check_cut();
       if (!line_start(frame, settings.crop_y + settings.line_offset + n, start))
         return;
       error = zero_cycle - (start + settings.phase);
@@ -801,6 +835,14 @@ package tb_panel_pkg;
       if (magnitude(error) > quarter_line(settings)) begin
         count_loss(zero_cycle, error, n, zero_cycle + ((error < 0) ? -error : 0));
         return;
+      end
+
+      // Catch-up owed by this raster line, judged while M stays clamped
+      if (settings.rate_m == RATE_N && settings.catch_up != 0 &&
+          word_steady(RATE_N, zero_cycle - 16, zero_cycle + 16)) begin
+        cut_expected = (error <= 0) ? 0 : (error < settings.catch_up) ? int'(error) : settings.catch_up;
+        if (error > 0)
+          cuts_late++;
       end
       if (trim_on) begin
         if (trim_step(settings, trim_state, error, word)) begin
@@ -1019,6 +1061,7 @@ package tb_panel_pkg;
                        P, h, v, {s.code[0], s.code[1], s.code[2]},
                        {expected_code[0], expected_code[1], expected_code[2]}));
         state = STATE_WAIT;
+        cut_expected = -1;
         trim_on = 1'b0;
         trim_checks.delete();
         trim_step_times.delete();
@@ -1066,6 +1109,8 @@ package tb_panel_pkg;
                P, pixels_checked, lines_checked, syncs, exact_restarts, sums_compared, underflows());
       $display("panel%0d: %0d line starts measured, largest error %0d cycles, %0d beyond a quarter line, %0d catch-ups",
                P, measured, max_error, lock_violations, catch_ups);
+      $display("panel%0d: %0d raster line lengths checked against catch-up, %0d of them after a late start",
+               P, cuts_checked, cuts_late);
       if (chase_lines_cut + chase_lines_kept > 0)
         $display("panel%0d: %0d chase lines kept whole and %0d dropped in part, %0d of them timed as modelled",
                  P, chase_lines_kept, chase_lines_cut, chase_lines_modelled);

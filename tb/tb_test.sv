@@ -527,7 +527,9 @@ package tb_test_pkg;
                        held_valid ? "valid" : "not valid"));
     endtask
 
-    task pulse_resets(bit core, bit bus, real hold_ns, bit check_apply = 1'b0);
+    // With exact set, both rise hold_ns after they fell, which is an HCLK
+    // edge when the pulse starts just after one
+    task pulse_resets(bit core, bit bus, real hold_ns, bit check_apply = 1'b0, bit exact = 1'b0);
       #0.013;
       if (core)
         core_reset_begins();
@@ -540,15 +542,24 @@ package tb_test_pkg;
         if (check_apply && core && !bus)
           check_apply_in_core_reset("rst_core_n alone");
       join
-      fork
-        if (core)
-          release_core();
-        if (bus) begin
-          @(posedge vif.HCLK);
-          #0.2;
-          vif.HRESETn = 1'b1;
+      if (exact) begin
+        if (core) begin
+          vif.rst_core_n = 1'b1;
+          core_release = vif.cycle;
         end
-      join
+        if (bus)
+          vif.HRESETn = 1'b1;
+      end
+      else
+        fork
+          if (core)
+            release_core();
+          if (bus) begin
+            @(posedge vif.HCLK);
+            #0.2;
+            vif.HRESETn = 1'b1;
+          end
+        join
       if (bus)
         for (int p = 0; p < 3; p++)
           staged[p] = '{default: 0};
@@ -1459,8 +1470,12 @@ package tb_test_pkg;
       wait_mid_frame(3);
       check_all_status("after rst_core_n, second set");
 
-      // Both together: everything returns to reset
-      pulse_resets(1'b1, 1'b1, 40.0 + $urandom_range(10));
+      // Both together for exactly the minimum of 40 ns, from 0.2 ns after
+      // an HCLK edge to 0.2 ns after the fourth edge that follows:
+      // everything returns to reset
+      @(posedge vif.HCLK);
+      #0.187;
+      pulse_resets(1'b1, 1'b1, 40.0, 1'b0, 1'b1);
       core_reload(1'b0);
       wait_cycles(16);
       check_rw_cleared("both resets");
@@ -1740,37 +1755,48 @@ package tb_test_pkg;
 
     localparam int SWEEP_STEPS = 12;
 
-    longint sweep_update;
-    longint sweep_word;
-    bit     sweep_watched;
+    longint sweep_update [3];
+    longint sweep_word [3];
+    longint sweep_before [3];
+    bit     sweep_watched [3];
 
-    // First freq_update of a panel from the frame start on
+    // First freq_update of a panel from the frame start on, and the word
+    // before it
     task watch_frame_word(int p, longint frame_start);
-      sweep_update = -1;
-      sweep_word = -1;
-      while (vif.cycle <= frame_start + 40 && sweep_update < 0) begin
+      sweep_update[p] = -1;
+      sweep_word[p] = -1;
+      sweep_before[p] = longint'(vif.panel_freq_word[p]);
+      while (vif.cycle <= frame_start + 40 && sweep_update[p] < 0) begin
         @(negedge vif.clk_core);
         if (vif.cycle >= frame_start && vif.panel_freq_update[p]) begin
-          sweep_update = vif.cycle;
-          sweep_word = longint'(vif.panel_freq_word[p]);
+          sweep_update[p] = vif.cycle;
+          sweep_word[p] = longint'(vif.panel_freq_word[p]);
         end
+        else
+          sweep_before[p] = longint'(vif.panel_freq_word[p]);
       end
-      sweep_watched = 1'b1;
+      sweep_watched[p] = 1'b1;
     endtask
 
     // A rate_m change waits for the frame start when a second apply arrives.
     // Step by step the frame start moves one core cycle later against the
     // edge at which the request of the second apply reaches clk_core, so it
     // crosses the cycle in which the core compares that apply with the
-    // panel.  Earlier frame starts load the first value, later ones the
+    // panels.  Earlier frame starts load the first value, later ones the
     // second, and the first frame start that loads the second must do so
-    // one cycle later than the rest.
-    task compare_cycle_sweep(int p);
+    // one cycle later than the rest.  Every panel takes part, because each
+    // has its own compare result.  The word is rate_m plus a trim that holds
+    // between line starts, so the step of the word gives the rate_m loaded.
+    // No panel may run at full rate, where the word stays at the clamp.
+    task compare_cycle_sweep();
       panel_config_t first [3];
       panel_config_t second [3];
       panel_config_t restore [3];
       int            classes [3];
-      longint        rate;
+      longint        rate [3];
+      longint        held [3];
+      longint        first_step;
+      longint        second_step;
       longint        from;
       longint        done;
       longint        start_line;
@@ -1784,18 +1810,25 @@ package tb_test_pkg;
       real           lead;
       real           margin;
       int            offset [SWEEP_STEPS];
-      int            delay [SWEEP_STEPS];
-      bit            loaded [SWEEP_STEPS];
+      int            delay [3][SWEEP_STEPS];
+      bit            loaded [3][SWEEP_STEPS];
       bit            measured [SWEEP_STEPS];
+      bit            changed [3][SWEEP_STEPS];
       int            boundary;
       int            normal;
       int            lowest;
       int            highest;
       string         note;
       restore = applied;
-      for (int q = 0; q < 3; q++)
+      for (int q = 0; q < 3; q++) begin
         classes[q] = panel_class[q];
-      rate = applied[p].rate_m;
+        rate[q] = applied[q].rate_m;
+        held[q] = rate[q];
+        if (!applied[q].enable || rate[q] > RATE_N - 2) begin
+          fail($sformatf("compare sweep: panel%0d is disabled or at full rate", q));
+          return;
+        end
+      end
 
       for (int k = 0; k < SWEEP_STEPS; k++) begin
         longint step_sign;
@@ -1805,11 +1838,14 @@ package tb_test_pkg;
         // First apply, deferred to the next frame start
         wait_mid_frame(2);
         first = applied;
-        first[p].rate_m = rate + step_sign;
+        for (int q = 0; q < 3; q++)
+          first[q].rate_m = rate[q] + step_sign;
         apply_settings(first, classes);
         second = first;
-        second[p].rate_m = rate + 2 * step_sign;
-        write_panel(p, second[p]);
+        for (int q = 0; q < 3; q++) begin
+          second[q].rate_m = rate[q] + 2 * step_sign;
+          write_panel(q, second[q]);
+        end
 
         // Hold the next frame start until the second apply is on its way
         start_line = ((stream.schedule_line + stream.frame_lines - 1) / stream.frame_lines) *
@@ -1847,77 +1883,90 @@ package tb_test_pkg;
         while (!(stream.frames_started >= target && newest_frame == stream.line_frame))
           @(posedge vif.clk_core);
         frame_start = sol_cycle[line_key(newest_frame, 0)];
-        sweep_watched = 1'b0;
-        fork
-          watch_frame_word(p, frame_start);
-        join_none
+        for (int q = 0; q < 3; q++) begin
+          sweep_watched[q] = 1'b0;
+          fork
+            automatic int watched = q;
+            watch_frame_word(watched, frame_start);
+          join_none
+        end
         settle_apply(done);
         expect_settings(second, from, done, 1'b0);
-        wait (sweep_watched);
+        wait (sweep_watched[0] && sweep_watched[1] && sweep_watched[2]);
         stream.frame_hold = 0;
 
         offset[k] = int'(frame_start - request_edge);
-        delay[k] = int'(sweep_update - frame_start);
-        loaded[k] = sweep_word == second[p].rate_m;
         measured[k] = margin > 0.05 && margin < period - 0.05;
         note = measured[k] ? "" : ", edges too close";
-        $display("compare sweep step %0d: frame start %0d cycles from the request edge, M %06h after %0d cycles%s",
-                 k, offset[k], sweep_word, delay[k], note);
-        if (sweep_update < 0)
-          fail($sformatf("panel%0d_freq_word unchanged 40 cycles after the frame start that follows a rate_m apply",
-                         p));
-        else if (sweep_word != first[p].rate_m && sweep_word != second[p].rate_m)
-          fail($sformatf("panel%0d_freq_word %06h after a frame start, expected rate_m %06h or %06h",
-                         p, sweep_word, first[p].rate_m, second[p].rate_m));
-        if (sweep_update < 0)
-          measured[k] = 1'b0;
+        for (int q = 0; q < 3; q++) begin
+          first_step = first[q].rate_m - held[q];
+          second_step = second[q].rate_m - held[q];
+          delay[q][k] = int'(sweep_update[q] - frame_start);
+          loaded[q][k] = sweep_word[q] - sweep_before[q] == second_step;
+          changed[q][k] = sweep_update[q] >= 0;
+          held[q] = loaded[q][k] ? second[q].rate_m : first[q].rate_m;
+          $display("compare sweep step %0d: frame start %0d cycles from the request edge, panel%0d M %06h to %06h after %0d cycles%s",
+                   k, offset[k], q, sweep_before[q], sweep_word[q], delay[q][k], note);
+          if (sweep_update[q] < 0)
+            fail($sformatf("panel%0d_freq_word unchanged 40 cycles after the frame start that follows a rate_m apply",
+                           q));
+          else if (sweep_word[q] - sweep_before[q] != first_step &&
+                   sweep_word[q] - sweep_before[q] != second_step)
+            fail($sformatf("panel%0d_freq_word %06h to %06h after a frame start, expected a step of %0d or %0d",
+                           q, sweep_before[q], sweep_word[q], first_step, second_step));
+        end
       end
 
-      // Offsets seen, and the first that loads the second apply
+      // Offsets seen, and for each panel the first that loads the second apply
       lowest = 1 << 30;
       highest = -(1 << 30);
-      boundary = 1 << 30;
       for (int k = 0; k < SWEEP_STEPS; k++)
         if (measured[k]) begin
           if (offset[k] < lowest)
             lowest = offset[k];
           if (offset[k] > highest)
             highest = offset[k];
-          if (loaded[k] && offset[k] < boundary)
-            boundary = offset[k];
         end
-      normal = -1;
-      for (int k = 0; k < SWEEP_STEPS; k++)
-        if (measured[k] && offset[k] == boundary + 1)
-          normal = delay[k];
-      if (boundary <= lowest || boundary >= highest || normal < 0) begin
-        fail($sformatf("compare sweep: offsets %0d to %0d do not cross the compare cycle", lowest,
-                       highest));
-        return;
-      end
-      for (int k = 0; k < SWEEP_STEPS; k++) begin
-        if (!measured[k])
+
+      for (int q = 0; q < 3; q++) begin
+        boundary = 1 << 30;
+        for (int k = 0; k < SWEEP_STEPS; k++)
+          if (measured[k] && changed[q][k] && loaded[q][k] && offset[k] < boundary)
+            boundary = offset[k];
+        normal = -1;
+        for (int k = 0; k < SWEEP_STEPS; k++)
+          if (measured[k] && changed[q][k] && offset[k] == boundary + 1)
+            normal = delay[q][k];
+        if (boundary <= lowest || boundary >= highest || normal < 0) begin
+          fail($sformatf("compare sweep: panel%0d, offsets %0d to %0d do not cross the compare cycle",
+                         q, lowest, highest));
           continue;
-        if (loaded[k] != (offset[k] >= boundary))
-          fail($sformatf("compare sweep: frame start %0d cycles from the request edge loads the %0s apply",
-                         offset[k], loaded[k] ? "second" : "first"));
-        else if (offset[k] == boundary && delay[k] != normal + 1)
-          fail($sformatf("frame start in the compare cycle of an apply: panel%0d_freq_word changes %0d cycles after it, expected %0d, one more than at the other frame starts",
-                         p, delay[k], normal + 1));
-        else if (offset[k] != boundary && delay[k] != normal)
-          fail($sformatf("compare sweep: panel%0d_freq_word changes %0d cycles after the frame start, %0d at the others",
-                         p, delay[k], normal));
+        end
+        for (int k = 0; k < SWEEP_STEPS; k++) begin
+          if (!measured[k] || !changed[q][k])
+            continue;
+          if (loaded[q][k] != (offset[k] >= boundary))
+            fail($sformatf("compare sweep: frame start %0d cycles from the request edge loads the %0s apply into panel %0d",
+                           offset[k], loaded[q][k] ? "second" : "first", q));
+          else if (offset[k] == boundary && delay[q][k] != normal + 1)
+            fail($sformatf("frame start in the compare cycle of an apply: panel%0d_freq_word changes %0d cycles after it, expected %0d, one more than at the other frame starts",
+                           q, delay[q][k], normal + 1));
+          else if (offset[k] != boundary && delay[q][k] != normal)
+            fail($sformatf("compare sweep: panel%0d_freq_word changes %0d cycles after the frame start, %0d at the others",
+                           q, delay[q][k], normal));
+        end
+        for (int k = boundary - 1; k <= boundary + 1; k++) begin
+          bit seen;
+          seen = 1'b0;
+          for (int j = 0; j < SWEEP_STEPS; j++)
+            seen |= measured[j] && changed[q][j] && offset[j] == k;
+          if (!seen)
+            fail($sformatf("compare sweep: panel%0d, no step with the frame start %0d cycles from the request edge",
+                           q, k));
+        end
+        $display("compare sweep: panel%0d first loads the second apply %0d cycles from the request edge, otherwise after %0d cycles",
+                 q, boundary, normal);
       end
-      for (int k = lowest; k <= highest; k++) begin
-        bit seen;
-        seen = 1'b0;
-        for (int j = 0; j < SWEEP_STEPS; j++)
-          seen |= measured[j] && offset[j] == k;
-        if (!seen && k >= boundary - 1 && k <= boundary + 1)
-          fail($sformatf("compare sweep: no step with the frame start %0d cycles from the request edge", k));
-      end
-      $display("compare sweep: the second apply is first loaded %0d cycles from the request edge, otherwise after %0d cycles",
-               boundary, normal);
 
       apply_settings(restore, classes);
     endtask
@@ -2047,7 +2096,7 @@ package tb_test_pkg;
       check_all_status("bit 8 of crop_x of panel 2 changed");
 
       // A frame start in the compare cycle of an apply
-      compare_cycle_sweep(1);
+      compare_cycle_sweep();
       wait_frames(2);
       wait_mid_frame(2);
       check_all_status("frame starts across the compare cycle");
