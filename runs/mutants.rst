@@ -92,3 +92,63 @@ ctl 110  forced open                                    frame start in each cycl
 
 The twelve runs took 17.0 s of simulation under the sign-off command in the
 second run, and 27.1 s of wall time in the third.
+
+Fourth run: frame-start guard and catch-up
+==========================================
+
+The RTL of the third run was drawn again with ``-j 2``, first with the bench
+as it stood and then with the checks below. The draw is the same in both,
+and its numbers differ from the third run's for the frame-start guard. Three
+mutants had no test.
+
+* Draw ctl 95 forces open the frame-start guard of panel 2's compare cycle
+  (``!holding[p]`` stuck at 1 in ``at_frame``), and draw ctl 110 that of
+  panel 1, which the old sweep already caught in this draw. With the guard
+  open, a frame start in the compare cycle loads a waiting change at once
+  instead of one cycle later (specification section 6.2). The sweep of
+  ``test=apply`` now steps ``rate_m`` on all three panels together and reads
+  the step of each panel's frequency word, so it no longer depends on a zero
+  trim. Panel 0 leaves full rate for it in the last two phases of the apply
+  case (``gen_cases.py``), because a full-rate panel's word stays at the
+  clamp. A copy of the RTL with the guard forced open on panel 0 alone also
+  fails the sweep.
+* Draw all 30 takes the catch-up shortening only while the raster is idle,
+  so a late full-rate panel never shortens a line. The panel monitor now
+  requires every measured line of a full-rate panel at the clamp to end
+  exactly min(e, ``catch_up``) pixel periods early, and on time when e is 0
+  or less (specification section 5.6). ``test=lock`` has input lines 100 ppm
+  shorter than panel 0's raster line, and checks 44 line lengths, 7 of them
+  after a late start.
+
+Each mutant was run alone on the bench built with the draw's mutated netlist
+(``+signoff_mutant=N``). Without a mutant all twelve runs pass.
+
+=====================================  ==================  =====================================================
+Mutant                                 Run that fails      First error
+=====================================  ==================  =====================================================
+ctl 95, guard open on panel 2          ``test=apply``      panel2_freq_word changes 3 cycles after it, expected 4
+ctl 110, guard open on panel 1         ``test=apply``      panel1_freq_word changes 3 cycles after it, expected 4
+all 30, catch-up only while idle       ``test=lock``       panel0 raster line before frame 1 line v 7: 0 pixel
+                                                           periods cut, expected 1 (61 errors, largest error 4)
+=====================================  ==================  =====================================================
+
+The whole check, ``signoff run signoff/pilotfish_spl.toml --only
+lock,design,bench,coverage,mutants``, gave the figures below. A hung run
+counts as caught.
+
+==========================  ============  ============
+Figure                      Before        After
+==========================  ============  ============
+All modules                 26 of 30      27 of 30
+Control logic               18 of 20      19 of 20
+Bench                       16 of 16      16 of 16
+Lines covered               not run       98.8%
+Branches covered            not run       96.0%
+==========================  ============  ============
+
+The survivors left are all 8 (words-per-line rounding), all 9 (BIST address
+bit 6), all 19 (panel 1's realigner clear) and ctl 92 (``pixel_tick``
+reset), each judged invisible at the ports in the table of the third run.
+Catch-up is checked only with e of 1, because no run makes a panel later
+than that, so min(e, ``catch_up``) with e above ``catch_up`` is not
+exercised.

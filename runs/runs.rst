@@ -53,5 +53,5 @@ repaired at placement.
 
 The records of the runs that changed the design are in
 ``size_fifo_depth.rst``, ``placement_timing.rst``, ``mutants.rst``,
-``routing.rst``, ``clock_tree.rst``, ``rtl_freeze.rst`` and
-``signoff.rst``.
+``routing.rst``, ``clock_tree.rst``, ``rtl_freeze.rst``,
+``reset_overlap.rst`` and ``signoff.rst``.

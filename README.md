@@ -34,7 +34,7 @@ from the whole sign-off run on run D3 (`runs/signoff.rst`).
 | Size | about 32,000 cells | 98,394 in the synthesized netlist as the sign-off counts it, ABC buffers included; the size check passes | `signoff`, size |
 | Testbench, twelve runs | all pass | 12 of 12 on the RTL and on the final netlist | `signoff`, bench and gatesim |
 | Coverage | 90% lines and branches | 98.8% lines, 96.0% branches | `signoff`, coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff`, mutants |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff`, mutants (`runs/mutants.rst`) |
 | Utilization at global placement | 52% | 52.1% | RTL freeze, `runs/rtl_freeze.rst` |
 | Outline aspect ratio | 1.2 to 1.4 | 1.375 (2,571.84 x 1,871.10 um core) | RTL freeze |
 | Global routing overflow | none | 0 (7.54 m of wire) | `runs/routing.rst` |
@@ -91,9 +91,6 @@ Open (each stands in `signoff/pending` with its figure):
   but its routing does not finish yet, so it is out of the chain to GDS.
 - The macro clock lead misses 1.0 ns at the slow corner on all 24 pins;
   the registers beside one macro spread by about the window's width.
-- Three mutants survive without a test (`runs/mutants.rst`).
-- A late HCLK start at power-up leaves the apply state unknown (review
-  finding C6); the integration notes require HCLK to run during reset.
 
 ## Tools
 
