@@ -54,4 +54,5 @@ repaired at placement.
 The records of the runs that changed the design are in
 ``size_fifo_depth.rst``, ``placement_timing.rst``, ``mutants.rst``,
 ``routing.rst``, ``clock_tree.rst``, ``rtl_freeze.rst``,
-``signoff.rst``, ``ir_drop.rst`` and ``handoff.rst``.
+``signoff.rst``, ``ir_drop.rst``, ``handoff.rst`` and
+``reset_overlap.rst``.
