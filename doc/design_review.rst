@@ -232,3 +232,117 @@ The review found no fault in the outline (1,871.04 um of stack in the
 pins, the clock reach (a channel is still fed from both ends, 605.5 um each),
 the drop to the middle band (its channel centre moves about 20 um, 2% less
 drop on the TopMetal1 share) or the TopMetal2 spacing.
+
+6. Review of the crop compares one cycle ahead
+==============================================
+
+After RTL freeze the crop compares of the input port were moved one cycle
+ahead, to remove the path from ``sol_q`` through the compares into the
+realigners, which missed setup by 1.04 ns on the routed layout. The change
+is described in the Pilotfish-SPL specification, sections 3.1, 6.2 and 6.3,
+and in the RTL freeze run record. It was reviewed against the requirements,
+the plan and the RTL of ``input_port`` and ``config_cdc``. The plan claims
+that every output of ``pilotfish_spl`` is unchanged cycle for cycle.
+
+The frozen and the changed RTL were run side by side in two review benches
+that are not part of the repository. The first holds both top levels on the
+same inputs and compares every port at each falling edge of ``clk_core``,
+together with the crop positions, active copies, jams and crop bounds. It ran
+the twelve testbench runs with seeds 1 to 5, with HCLK at a random phase,
+and all 60 runs passed with no difference. The second compares
+``config_cdc`` and ``input_port`` alone under random stimulus: lines of 1 to
+6 words, frames of 1 to 5 lines, idle cycles with random flags, applies of
+random crops, both resets and BIST, at HCLK periods of 8.4, 10.0 and 15.0 ns.
+Three runs of 2.36 million core cycles found no difference outside reset. A
+planted fault (the next first word taken without the load) made it fail at
+once.
+
+The cases below were worked through the changed plan. In each of them the
+plan gives the frozen behaviour, and the requirements are met as before.
+
+======================================  ================================================  ===============================
+Case                                    What the plan gives                               Seen in
+======================================  ================================================  ===============================
+Apply landing at a frame start while    A change of crop, offset, phase or vertical       ``test=apply`` (20 loads at a
+words stream at full rate               timing loads one cycle after its decision, with   frame start). Unit comparison
+                                        a jam, whatever the frame start does. Other       (30,000 to 54,000 a run)
+                                        changes load at the edge after the ``in_sof``
+                                        word is in W0, and leave the bounds as they are
+Frame start in the compare cycle        No load in that cycle. It is served in the next,  ``test=apply`` and
+                                        where a crop change also loads through the jam    ``test=reset_sweep``, once each
+Enable change and jam mid-frame         Load in the compare or the decision cycle. The    ``test=apply``,
+                                        next W0 word is compared with the new bounds      ``test=reset_sweep``
+                                        while the panel is cleared (see F2)
+Idle cycles across a line start         With ``valid_q`` low the next values are the      Every run with gaps
+                                        counters' own. The flags are read only in a
+                                        transfer, since the hit and start carry it
+Line start directly after a frame       The next line is 1 after an ``in_sof`` word       Unit comparison only (F6)
+start
+Crop at column 0 and at the last        Word 0 compares at ``in_sol``. The last word      ``test=crop`` (column 0),
+column                                  compares with the line's last word                ``test=crop_edge`` (16,383)
+``crop_y`` = 0 and the last row         Row 0 compares at ``in_sof``. The end row is the  ``test=crop_edge``,
+                                        staged sum loaded with the active copy            ``test=virus``
+Reset release with words streaming      No transfer while ``in_ready`` is low. The crop   ``test=resets``,
+                                        first, last, line and word registers keep old     ``test=reset_sweep``
+                                        values during reset, which no realigner reads
+BIST start and end                      ``in_ready`` low, so no transfer and no hit       ``test=bist``
+======================================  ================================================  ===============================
+
+The findings are listed below. None of them changes a port, and all are
+open, because the review leaves the RTL and the specification as they are.
+
+====  ============================================  =========  ============================================  ==================================
+ID    Failing case                                  Severity   Fix or status                                 Covered by
+====  ============================================  =========  ============================================  ==================================
+F1    The next bounds are selected by ``take``,     High       Open. A load at a frame start never changes   Review synthesis of the two
+      which includes the load at a frame start,                the crop, because a crop change always        modules. Both review benches with
+      so from ``valid_q`` and ``sof_q`` in W0.                 loads through the jam path. The bounds can    ``immediate``: no difference in
+      The worst ``clk_core`` path runs from the                therefore be selected by ``immediate``,       the twelve runs, nor in 9.4
+      W0 registers into ``config_cdc``, through                which comes from registers. That variant      million unit cycles with 85,000
+      the bound multiplexers and a 13-bit                      matched the frozen RTL, and its worst path    loads at a frame start, none with
+      compare, and back to the W0 crop registers.              through ``valid_q`` fell to 3.36 ns. The      a crop change. Sign-off timing on
+      A review synthesis (slow corner, no wires)               layout must be timed again in either case.    a new layout, not run.
+      gives 4.00 ns and 24 cells, and the freeze
+      record 5.53 ns, against 4.19 ns for the
+      removed path, which took 8.6 ns routed.
+      The compares do cross the die, and the
+      -1.04 ns miss is not shown closed.
+F2    In the cycle after any load that changes a    Medium     Open. The selection rests on the module       Lockstep bench with the bounds one
+      crop, the panel is cleared (jam, or enable               proofs of the freeze record alone. Either     cycle late: all twelve runs pass.
+      low), so the crop position of that W0 word               keep those proofs with the sign-off record,
+      reaches only the frame parity of                         or drop the selection and prove that a
+      ``slot_control``. With the bounds taken one              parity flip in a cleared cycle is harmless.
+      cycle late, the twelve runs pass and every
+      port equals the frozen RTL. No run notices
+      a fault in the one-cycle-ahead selection.
+F3    ``in_sol``, ``in_sof`` and ``in_valid`` now   Medium     Open. Place the crop registers beside the     Sign-off timing and port skew on a
+      reach 75 crop registers through about four               port registers and time the stream inputs     new layout, not run.
+      gates, besides their port registers. The                 with wires and the clock tree.
+      freeze record gives 5.5 + 1.55 ns, against
+      5.5 + 0.11 ns before, of the 8.22 ns left
+      after uncertainty. The fan-out tree and the
+      wire from the west pins come on top, and the
+      75 registers join the port skew rule.
+F4    The staged sums are formed from the held      Low        Open. The copy is still stable for two core   Crossing check and timing, not
+      copy on HCLK, so the qualified crossing now              cycles before the load, within the 8.474 ns   run.
+      carries a 15-bit and a 13-bit adder per                  wire bound.
+      panel ahead of 84 new receiving registers.
+F5    The 75 crop registers load at every edge,     Low        Open. Gate them with the panel enable, or     Not covered.
+      also for a disabled panel, with no clock                 state them with the W0 port registers in the
+      gate, where the requirements ask for clock               specification, section 7.1.
+      gates on every panel path.
+F6    In 60 testbench runs no line start follows    Low        Open. Add such inputs to ``test=apply`` or    Unit comparison.
+      a frame start directly, a load at a frame                ``test=crop_edge``.
+      start occurs only in ``test=apply`` and
+      ``test=reset_sweep``, and a frame start in
+      the compare cycle twice.
+F7    The change adds 1,557 cells and 183           Low        Open. Measure utilization at global           Not run.
+      flip-flops to the modules that it touches,               placement again.
+      after the outline was set at 52.1%
+      utilization.
+====  ============================================  =========  ============================================  ==================================
+
+The flip-flop counts of section 6.3 (28 and 38 bits a panel, 3,378 in all)
+were recomputed and hold. The counters' next values stay one and two above
+their counters through idle cycles and wrap at 4,096 words, and the bounds
+reset to the values of a zero configuration as before.
