@@ -96,7 +96,9 @@ export PRE_GLOBAL_ROUTE_TCL = flow/route_prep.tcl
 # Global routing ends without overflow since the channels were resized
 # (run record on routing), so the repairs after it and its antenna repair
 # run, and detailed routing takes as many passes as it needs
-export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+# Run F ended its 30 rip-up rounds with 3 gcells over by one track at the
+# mouth of channel 0 (Metal5), so the router gets more rounds
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 
 # Antenna repair after detailed routing reads the real wires. Fill follows
 # it, so its diodes find free sites.

@@ -40,10 +40,15 @@ proc port_names { pattern } {
   return $names
 }
 
-# Input stream, west, across the three bands
-set input_pins [port_names in_*]
+# Input stream, west, across the three bands. The controls and ready sit
+# together at the middle, beside the stream control fence (rows.tcl).
+set control_pins {in_valid in_sol in_sof in_ready}
+set input_pins [lsearch -all -inline -not -regexp [port_names in_*] {^in_(valid|sol|sof|ready)$}]
 set_io_pin_constraint -pin_names $input_pins \
   -region [format "left:%.2f-%.2f" [lindex $bottoms 0] [lindex $tops 2]]
+set control_y [expr { ([lindex $bottoms 0] + [lindex $tops 2]) / 2.0 }]
+set_io_pin_constraint -pin_names $control_pins \
+  -region [format "left:%.2f-%.2f" [expr { $control_y - 15.0 }] [expr { $control_y + 15.0 }]]
 
 # Panel p, east, beside its own band
 set panel_pins {}
@@ -69,7 +74,7 @@ set south_pins [lsearch -all -inline -not -exact $south_pins HCLK]
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
 
 # Every signal port has its edge
-set assigned [concat $input_pins $panel_pins $clock_pins $south_pins]
+set assigned [concat $input_pins $control_pins $panel_pins $clock_pins $south_pins]
 foreach name [port_names *] {
   if { [lsearch -exact $assigned $name] < 0 } {
     utl::error FLW 931 "Port $name has no edge"

@@ -121,3 +121,5 @@ foreach inst $port_cells {
 utl::info FLW 970 [format "Register port fence %.0f x %.0f um, %d cells of %.0f um2" \
   [expr { $fence_sites * $site_width / double($dbu) }] [expr { ($fence_top - $fence_bottom) / double($dbu) }] \
   [llength $port_cells] [expr { $port_area / double($dbu * $dbu) }]]
+
+source [file join [file dirname [info script]] stream_fence.tcl]
