@@ -4,6 +4,13 @@
 
 source [file join [file dirname [info script]] fastroute.tcl]
 
+# Run F2 left 85 gcells over at channel 0's mouths and along the east edge
+# of its rows, 80 of them across on Metal3 and Metal5 (1 to 6 tracks over
+# 28 to 31). Global routing keeps back less of those two layers than the
+# placer assumed.
+set_global_routing_layer_adjustment Metal3 0.05
+set_global_routing_layer_adjustment Metal5 0.00
+
 # Buffering and repair put some buffers across a macro row from their
 # loads. Buffers that serve one column leave the channels, the nets that
 # still cross a row are fed through the columns, and the buffers are

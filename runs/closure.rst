@@ -1,0 +1,112 @@
+.. ============================================================================
+.. closure.rst   runs of the sign-off closure
+.. ============================================================================
+
+=============================
+Run record: sign-off closure
+=============================
+
+The whole sign-off run on run D3's layout ended SIGNOFF OPEN with setup,
+hold in ``shift``, electrical and antenna misses (``signoff.rst``). The runs
+below took those misses one class at a time. Each ran on 8 threads with its
+own build folder. Timing is the flow's own, at the slow corner in the
+flow's constraints, with the wire parasitics of ``flow/set_rc.tcl`` from run
+E on.
+
+1. Causes found on run D3
+=========================
+
+1.1 Slew and load
+-----------------
+
+The flow's last design repair, after global routing, had found 135 slews
+over the limit and left none. Sign-off found 959. The flow's wire loads
+were those of the platform, and the extracted loads of the long nets were
+1.66 times larger (``parasitics.rst``). A 1-drive buffer drove three
+copies of one clock gate 1,300 um apart through 0.31 pF, and a buf_2 drove
+one load 1,217 um away through 0.53 pF.
+
+1.2 Copied clock gates
+----------------------
+
+The gates copied into each band and region before the tree share their
+enable nets with the original, and no design repair ran between the copies
+and timing repair after the tree. On run E2 one such enable, from a nor3_1,
+reached five gates with 8.6 ns of slew, and the gating check missed by
+2.78 ns.
+
+1.3 Shift hold
+--------------
+
+The HCLK taps were balanced to HCLK's own latest group (1.65 ns) and
+clk_core's to its own (2.77 ns). In ``shift`` both ports carry the tester
+clock, and the configuration copy on HCLK feeds its shadow on clk_core, so
+the difference was a hold miss of 1.02 ns.
+
+1.4 Read capture registers
+--------------------------
+
+Global placement pulled some capture registers up to 345 um from their
+macro data pins towards their loads (slot 1's ``read_data[27]``, 109 fF on
+``A_DOUT[27]`` against 64 fF).
+
+1.5 Setup
+---------
+
+The worst path ran from ``u_input_port.sol_q`` through the word and line
+index select and the crop compares to a realigner's ``out_valid`` 1 mm away,
+in one cycle. The crop compares are now made a cycle ahead and registered
+at the port (``rtl_freeze.rst``, design review section 6).
+
+2. Fixes
+========
+
+The table below lists each change with the run that first carried it.
+
+=============================================  ================================  =======
+Change                                         Where                             Run
+=============================================  ================================  =======
+Wire parasitics fitted to extraction, slew     ``flow/set_rc.tcl``,              E
+and load margins of 20%, hold margin 0.08 ns   ``flow/config.mk``
+HCLK taps balanced to clk_core's latency       ``flow/clock_balance.tcl``        E
+Delay gates for shortfalls over 0.7 ns         ``flow/clock_balance.tcl``        E
+Clock nets over fanout 8 split                 ``flow/post_cts.tcl``             E
+Capture registers put at their macro pins      ``flow/fences.tcl``               E
+Fill after routing, antenna repair after it    ``flow/config.mk``                E
+Trunk stages of 650 um                         ``flow/clock_trunk.tcl``          E2
+Design repair after the tree                   ``flow/post_cts.tcl``             E2
+Crop compares a cycle ahead                    ``rtl/input_port.sv``,            F
+                                               ``rtl/config_cdc.sv``
+Setup repair without rebuffering               ``flow/config.mk``                F
+Stream control fence and control pins          ``flow/stream_fence.tcl``,        F2
+                                               ``flow/pins.tcl``
+60 rounds of global routing                    ``flow/config.mk``                F2
+=============================================  ================================  =======
+
+3. Runs
+=======
+
+Run E (RTL bb89d6c) placed with the fitted parasitics and built the tree
+with the new balance: clk_core's taps at 3.08 ns after 356 delay buffers,
+HCLK's brought to the same. After timing repair the tree stage read -0.68 ns
+(``u_ahb_regs.HRDATA[22]``). Global routing ended without overflow, and its
+design repair found 435 slews (135 on run D3) and inserted 849 buffers. The
+incremental global routing after that repair had not finished after 30
+minutes, and the run was stopped.
+
+Run E2 built the tree again on run E's placement with 650 um trunk stages
+(taps at 2.97 ns). Without design repair after the tree, it read -5.82 ns
+before timing repair, on a write skid's gating check behind a shared
+enable (1.2). With that repair it read -0.88 ns, and timing repair reached
+-0.19 ns before hold repair. Rebuffering had strung up to 40 sg13g2_buf_1
+in series on ``HADDR`` to ``HRDATA``.
+
+Run F (RTL with the compares a cycle ahead) read -1.30 ns after the tree.
+36 endpoints missed, 28 of them from ``in_sol``, which now picks 75 crop
+registers 5.5 ns into the cycle, and the placer had put those registers
+450 um from the pin. Its global routing ended with 3 gcells over by one
+Metal5 track at channel 0's west mouth.
+
+Run F2 fenced the stream controls at their pins and read -0.09 ns after the
+tree (6 endpoints, TNS -0.32 ns), with clk_core's taps at 2.96 ns after
+326 delay buffers (432 on run D3).
