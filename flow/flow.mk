@@ -24,13 +24,14 @@ CTS_INPUTS       = $(FLOW_STAMPS)/place.sha $(CONSTRAINTS) \
 GRT_INPUTS       = $(FLOW_STAMPS)/cts.sha flow/fastroute.tcl flow/route_prep.tcl flow/channel_buffers.tcl \
   flow/fanout_trees.tcl
 ROUTE_INPUTS     = $(FLOW_STAMPS)/grt.sha flow/fill.tcl
-ECO_INPUTS       = $(FLOW_STAMPS)/route.sha $(CONSTRAINTS) flow/eco.tcl
-FINAL_INPUTS     = $(FLOW_STAMPS)/route.sha
+ECO_INPUTS       = $(FLOW_STAMPS)/route.sha $(CONSTRAINTS) flow/eco.tcl flow/extract.tcl
+FILL_INPUTS      = $(FLOW_STAMPS)/eco.sha flow/fill_routed.tcl
+FINAL_INPUTS     = $(FLOW_STAMPS)/fill.sha
 
 # A constraint whose object is missing only warns in OpenSTA
 UNMATCHED = '\[WARNING STA-[0-9]+\].*(not found|no valid objects)'
 
-.PHONY: synth floorplan place cts grt route eco final gds FORCE
+.PHONY: synth floorplan place cts grt route eco fill final gds FORCE
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -68,8 +69,11 @@ $(FLOW_STAMPS)/grt.sha: $(FLOW_RESULTS)/4_cts.odb FORCE
 $(FLOW_STAMPS)/route.sha: $(FLOW_RESULTS)/5_1_grt.odb FORCE
 	$(call hash_inputs,$(ROUTE_INPUTS),Routing)
 
-$(FLOW_STAMPS)/eco.sha: $(FLOW_RESULTS)/5_route.odb FORCE
+$(FLOW_STAMPS)/eco.sha: $(FLOW_RESULTS)/5_2_route.odb FORCE
 	$(call hash_inputs,$(ECO_INPUTS),Routing Timing)
+
+$(FLOW_STAMPS)/fill.sha: $(FLOW_RESULTS)/5_4_eco.odb FORCE
+	$(call hash_inputs,$(FILL_INPUTS),Routing)
 
 $(FLOW_STAMPS)/final.sha: $(FLOW_RESULTS)/5_route.odb FORCE
 	$(call hash_inputs,$(FINAL_INPUTS),Routing)
@@ -101,17 +105,23 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
 	$(ORFS) do-5_1_grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_STAMPS)/route.sha
+	$(ORFS) do-5_2_route
 
-# The ECO stage (flow/eco.tcl) is not yet part of the chain to GDS: it
-# writes 5_4_eco.odb beside the routed database. ORFS's run target pipes
-# the log through tee, so success is read from the database it writes.
+# The ECO stage and the fill after it run through ORFS's run target, which
+# pipes the log through tee, so success is read from the files they write.
+# The fill stage writes 5_route.odb and its SDC, which the final stage reads.
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.sha
 	rm -f $@ $(FLOW_RESULTS)/5_4_eco.sdc
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -s $@ && test -s $(FLOW_RESULTS)/5_4_eco.sdc
 	! grep -E '^\[ERROR|^Error' $(FLOW_LOGS)/5_4_eco.log
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/fill.sha
+	rm -f $@ $(FLOW_RESULTS)/5_route.sdc
+	$(ORFS) run RUN_SCRIPT=flow/fill_routed.tcl RUN_LOG_NAME_STEM=5_5_fill
+	test -s $@ && test -s $(FLOW_RESULTS)/5_route.sdc
+	! grep -E '^\[ERROR|^Error' $(FLOW_LOGS)/5_5_fill.log
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.sha
 	$(ORFS) do-finish
@@ -124,7 +134,8 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
-route: $(FLOW_RESULTS)/5_route.odb
+route: $(FLOW_RESULTS)/5_2_route.odb
 eco: $(FLOW_RESULTS)/5_4_eco.odb
+fill: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
 gds: $(FLOW_RESULTS)/6_final.gds
