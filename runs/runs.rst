@@ -28,6 +28,7 @@ Run B, committed flow [5]_  bb89d6c   global route  -0.33      -0.71     +0.03  
 Run D1, first heights [6]_  bb89d6c   global route  --         --        --        5,733     --   --            4.81 mm2
 Run D3, new heights [6]_    bb89d6c   global route  -0.18      -0.66     +0.05     0         --   --            4.81 mm2
 Run D3, layout [7]_         bb89d6c   GDS           -1.04      -20.74    -1.02     0         0    --            4.81 mm2
+Run D3, ECO stage [8]_      bb89d6c   ECO routing   --         --        --        --        809  74,278        4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  ===  ============  ===========
 
 .. [1] Synthesized cells without ABC buffers and tie cells.
@@ -42,6 +43,12 @@ Run D3, layout [7]_         bb89d6c   GDS           -1.04      -20.74    -1.02  
    extracted, in the specification's constraints: setup in func at the slow
    corner, its total over the missing endpoints, hold in shift at the slow
    corner, and the sign-off DRC check on the kit's rules (``signoff.rst``).
+.. [8] The ECO stage on run D3's routed database, on 4 threads
+   (``eco.rst``). Its detailed routing was stopped after ten passes with
+   the 809 violations listed, so no timing after it was measured. Before
+   repair the stage measured -1.04 ns and -22.44 ns of setup and +0.016 ns
+   of hold, extracted, in the flow's constraints. The cells are those
+   after repair without fill: 191 buffers and 146 diodes added.
 .. [3] Placed cells, tie cells and placement buffers included; fill and
    taps excluded. Standard-cell area 1.246 mm2 and macro area 1.379 mm2
    over a core of 4.790 mm2 (2,568.96 by 1,863.54 um, aspect 1.379):
@@ -53,5 +60,5 @@ repaired at placement.
 
 The records of the runs that changed the design are in
 ``size_fifo_depth.rst``, ``placement_timing.rst``, ``mutants.rst``,
-``routing.rst``, ``clock_tree.rst``, ``rtl_freeze.rst`` and
-``signoff.rst``.
+``routing.rst``, ``clock_tree.rst``, ``rtl_freeze.rst``,
+``signoff.rst`` and ``eco.rst``.

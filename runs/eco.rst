@@ -1,0 +1,193 @@
+.. ============================================================================
+.. eco.rst   ECO stage on the routed database of run D3
+.. ============================================================================
+
+=========================
+Run record: ECO stage
+=========================
+
+The ECO stage (``flow/eco.tcl``) repairs slew, load, fanout, setup and hold
+on the detail-routed database, legalises the new and resized cells and
+routes again only what changed. It reads ``5_2_route.odb`` and writes
+``5_4_eco.odb``, which ``flow/fill_routed.tcl`` fills to make the
+``5_route.odb`` of the final stage. The runs below were made on the routed
+database of run D3 (RTL bb89d6c, flow of commit 794e439), whose fill had
+been placed before detailed routing, on 4 threads.
+
+1. Causes
+=========
+
+1.1 Every net was routed again
+------------------------------
+
+The routed database keeps the global router's guides of every net: all
+73,894 routed nets of run D3 hold guides. The detailed router routes every
+net that has guides, and it does so beside the wires that the net already
+has. The earlier ECO, which took the wires off only the changed nets, shows
+this in its own lines. The router read as many guides as the first routing
+of the design did, and its track assignment placed as many wires::
+
+    first routing   [INFO DRT-0157] Number of guides:     632394
+                    [INFO DRT-0184] Done with 202631 vertical wires in 8 frboxes and 319438 horizontal wires ...
+    earlier ECO     [INFO DRT-0157] Number of guides:     630795
+                    [INFO DRT-0184] Done with 202185 vertical wires in 8 frboxes and 319056 horizontal wires ...
+
+Its first pass then stood at 248,553 violations at 30% and 508,112 at 60%
+(8,738 and 19,613 in the first routing), as expected when every net is
+routed a second time beside its own wires. That log ends there; the
+787,674 of the earlier script's comment is not in a kept log. The stage now clears the guides of each net that keeps its
+wires, so that only the nets without wires are routed::
+
+    [INFO DRT-0157] Number of guides:     37919
+    [INFO DRT-0184] Done with 12651 vertical wires in 8 frboxes and 17424 horizontal wires ...
+
+1.2 Diagonal segments
+---------------------
+
+``extract_parasitics`` rewrites the wire of every net that it extracts.
+The router writes each segment as a path of its own, with an extended point
+at the pin (``PATH Metal2 PX(969120 420 0) P(969120 2100)`` for
+``HRDATA[18]``). The extractor joins them into one path from the driver
+that ends on that point (``... TVIA P(969120 2100) TVIA PX(969120 420 0)
+BTERM``). Where the path turns a corner just before such a point, the
+router pairs the point with the one two places before it and reads a
+diagonal segment. On run D2's database the net named in the first error
+was rewritten as follows::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(636, 406.67) end=(638.88, 407.4), layer Metal2 on net net1820
+    after extraction: PATH Metal1 P(638880 413280) ITERM TVIA P(638880 407400) P(636000 407400) PX(636000 406670 0) ITERM
+
+A survey of the wires at each step of the stage on run D3's database found
+the rewrite in extraction alone. Removing the fill, starting incremental
+global routing, repair and legalisation left every remaining wire as it
+was.
+
+=============================  ================  ======  ========
+Database                       Extended points   Nets    Read as
+                               after a path's            diagonal
+                               start
+=============================  ================  ======  ========
+Run D3, as routed              1,768             1,509   0
+The same after extraction      2,884             2,287   1,691
+=============================  ================  ======  ========
+
+The last column counts the extended points that the pairing rule above
+turns into a diagonal. Routing the extracted database after repair stopped
+on them with an error of ``detailed_route`` (DRT-1010), and the 81 nets
+that the router named before it stopped were all among those counted. The
+stage therefore extracts each database in an openroad session of its own
+(``flow/extract.tcl``) and reads the SPEF back, so that the wires it writes
+are the router's.
+
+1.3 Global routing of the whole design
+--------------------------------------
+
+With every wire taken off, ``global_route -end_incremental`` had to route
+all 73,894 nets in its incremental mode, and stopped::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+1.4 Slow convergence beside kept wires
+--------------------------------------
+
+With only the unwired nets guided, routing no longer multiplies, but it
+converges slowly. The remaining violations are shorts and spacing between
+two signal nets on Metal2 to Metal5 (940 shorts, 205 spacing and one cut
+short after the fifth pass of the second try). The router can move only
+the nets that it routes, and the kept wires around them hold their tracks.
+New and resized cells also stand where the router had left room only for
+fill, so the first try was followed by a second one that also takes the
+wires off every net with a pin on a cell within 1 um of a new or changed
+cell in the same row::
+
+    [INFO FLW-0970] 622 cells new or changed, 1118 nets changed, 1308 nets beside them unwired
+    [INFO FLW-0971] Detailed routing of 3886 nets without wires
+
+That helped only a little (section 3). This cause is open.
+
+2. Stage
+========
+
+One round of the stage runs as follows:
+
+1. Extraction of the input in a session of its own, read at the slow corner
+   with the capacitance raised by 12% and at the fast corner lowered by
+   12%, as sign-off does with the kit's nominal rules. On run D3 this gave
+   the sign-off figures of ``func`` at the slow corner (WNS -1.04 ns, 958
+   slew pins, 90 antenna nets).
+2. ``remove_fillers``, ``global_route -start_incremental``, and the pins
+   and places of every cell and net.
+3. ``repair_antennas`` for any violation left by the route stage, then
+   ``repair_design``, ``repair_timing -setup`` and ``repair_timing -hold``
+   (margin ``HOLD_SLACK_MARGIN``).
+4. ``detailed_placement`` with every cell LOCKED whose master did not
+   change, and PLACED again after.
+5. ``odb::dbWire_destroy`` on every net whose pins changed or moved and on
+   the nets beside the new and changed cells, ``global_route
+   -end_incremental``, guides cleared on every net that still has wires,
+   and ``detailed_route``.
+6. ``check_antennas``, and while it finds violations (three rounds at
+   most), ``repair_antennas`` and step 5 again.
+7. ``5_4_eco.odb`` and its SDC, extraction of that database, and the
+   figures after.
+
+Note that ``global_route -end_incremental`` also reroutes, and unwires,
+some nets that did not change (1,745 in a trial on run D3).
+
+3. Results
+==========
+
+The figures before repair are the stage's own, on the extracted input.
+They are those of the sign-off run on the same layout (WNS -1.04 ns, 958
+slew pins, 90 antenna nets). Setup is at the slow corner, in the flow's
+constraints.
+
+=======================  ==========  =========================================
+Figure                   Before      Repair (its own estimate)
+=======================  ==========  =========================================
+Setup WNS (ns)           -1.040      -0.114
+Setup TNS (ns)           -22.440     -0.2
+Setup endpoints          68          3
+Hold WNS, slow (ns)      +0.016      +0.050 after 34 hold buffers
+Hold WNS, fast (ns)      +0.017      --
+Slew violations          958         0 of 298 nets, 157 buffers
+Capacitance violations   16          0
+Fanout violations        6           0
+Antenna nets             90          146 diodes inserted
+Cells                    73,941      74,278 (191 buffers, 146 diodes added,
+                                     298 cells resized)
+=======================  ==========  =========================================
+
+Neither try reached the end of detailed routing in the time given to this
+work, so no figure after routing was measured. The table below gives the
+router's violations after each pass, with the first routing of the whole
+design on 8 threads for comparison. On 4 threads a pass of the ECO took
+about 9 minutes for the first and 3 to 4 for each later one, after 4
+minutes of pin access.
+
+======  ===============  ==========================  ==========================
+Pass    First routing    First try (2,701 nets)      Second try (3,886 nets)
+======  ===============  ==========================  ==========================
+0       49,321           34,019                      37,235
+1       21,699           5,374                       5,560
+2       21,040           4,654                       4,615
+3       1,439            2,176                       1,856
+4       294              1,561                       1,466
+5       182              1,449                       1,146
+6       160              1,214                       994
+7       135              1,093                       906
+8       135              --                          879
+9       81               --                          809
+======  ===============  ==========================  ==========================
+
+The second try was stopped after its tenth pass, 53 minutes into the
+stage, of which 50 were detailed routing (4 of them pin access).
+
+4. Not checked
+==============
+
+No figure after routing was measured, and neither the fill stage
+(``flow/fill_routed.tcl``) nor the final stage was run on an ECO database.
+The chain in ``flow/flow.mk`` was checked with ``make -n fill`` only. The
+antenna rounds after routing did not run. The stage was run only on a
+database with fill, which it removes first. Sign-off was not run.
