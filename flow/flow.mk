@@ -25,7 +25,7 @@ CTS_INPUTS       = $(FLOW_STAMPS)/place.sha $(CONSTRAINTS) \
 GRT_INPUTS       = $(FLOW_STAMPS)/cts.sha flow/fastroute.tcl flow/route_prep.tcl flow/channel_buffers.tcl \
   flow/fanout_trees.tcl
 ROUTE_INPUTS     = $(FLOW_STAMPS)/grt.sha
-ECO_INPUTS       = $(FLOW_STAMPS)/route.sha $(CONSTRAINTS) flow/eco.tcl
+ECO_INPUTS       = $(FLOW_STAMPS)/route.sha $(CONSTRAINTS) flow/eco.tcl flow/extract.tcl
 FINAL_INPUTS     = $(FLOW_STAMPS)/route.sha
 
 # A constraint whose object is missing only warns in OpenSTA
@@ -105,9 +105,11 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The ECO stage (flow/eco.tcl) is not yet part of the chain to GDS: it
-# writes 5_4_eco.odb beside the routed database. ORFS's run target pipes
-# the log through tee, so success is read from the database it writes.
+# The ECO stage (flow/eco.tcl) is not part of the chain to GDS, because its
+# detailed routing beside the kept wires does not converge yet (record:
+# runs/eco.rst). It reads 5_2_route.odb and writes 5_4_eco.odb beside the
+# routed database. ORFS's run target pipes the log through tee, so success
+# is read from the database it writes.
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.sha
 	rm -f $@ $(FLOW_RESULTS)/5_4_eco.sdc
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
