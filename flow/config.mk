@@ -94,8 +94,13 @@ export FLOW_SDC               = constraints/flow.sdc
 export PRE_GLOBAL_ROUTE_TCL = flow/route_prep.tcl
 
 # Global routing ends without overflow since the channels were resized
-# (run record on routing), so the repairs after it and its antenna repair
-# run, and detailed routing takes as many passes as it needs
+# (run record on routing). The repairs after it and its antenna repair run
+# in grt_repair.tcl, each followed by a global routing of the whole design,
+# in place of the flow's incremental routing, which did not end on runs E
+# and F2. Detailed routing takes as many passes as it needs.
+export SKIP_INCREMENTAL_REPAIR      = 1
+export SKIP_ANTENNA_REPAIR          = 1
+export POST_GLOBAL_ROUTE_TCL        = flow/grt_repair.tcl
 # Run F ended its 30 rip-up rounds with 3 gcells over by one track at the
 # mouth of channel 0 (Metal5), so the router gets more rounds
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose

@@ -81,6 +81,10 @@ Setup repair without rebuffering               ``flow/config.mk``               
 Stream control fence and control pins          ``flow/stream_fence.tcl``,        F2
                                                ``flow/pins.tcl``
 60 rounds of global routing                    ``flow/config.mk``                F2
+Metal3 and Metal5 held back less in global     ``flow/route_prep.tcl``           F2
+routing than in placement
+Repairs on global routes, each followed by a   ``flow/grt_repair.tcl``           F2
+whole global routing
 =============================================  ================================  =======
 
 3. Runs
@@ -110,3 +114,15 @@ Metal5 track at channel 0's west mouth.
 Run F2 fenced the stream controls at their pins and read -0.09 ns after the
 tree (6 endpoints, TNS -0.32 ns), with clk_core's taps at 2.96 ns after
 326 delay buffers (432 on run D3).
+
+Run F2's first global routing ended its 60 rounds with 85 gcells over, at
+channel 0's west and east mouths and along the east edge of its rows, 80 of
+them across on Metal3 and Metal5 (1 to 6 tracks over 28 to 31). With those
+layers held back by 0.05 and none in global routing only (0.10 and 0.05
+before), the same placement routed without overflow after 33 rounds. Its
+design repair on the global routes then found 463 slews and inserted 494
+buffers, and the flow's incremental routing of the repaired nets again ran
+without an end, as on run E, where routing the whole design takes 3.5
+minutes. The repairs after global routing now run in
+``flow/grt_repair.tcl``, each followed by a global routing of the whole
+design.
