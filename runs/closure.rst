@@ -126,3 +126,19 @@ without an end, as on run E, where routing the whole design takes 3.5
 minutes. The repairs after global routing now run in
 ``flow/grt_repair.tcl``, each followed by a global routing of the whole
 design.
+
+With Metal3 and Metal5 kept whole in global routing, run F2's first global
+routing and both whole routings after the repairs ended without overflow.
+Design repair on the global routes found 421 slews and inserted 381
+buffers, and 215 diodes cleared the router's antenna count. Setup on the
+global routes read -1.67 ns (TNS -97.8 ns) after timing repair, against
+-0.09 ns after the tree. The endpoints that miss are the rate recovery's
+line and cycle detectors (51), the raster generators' counters (26), the
+register port's read data (12) and a few others. The worst path, in
+``g_read[1]``, runs from the raster generator's ``state[1]`` in the east
+column to its ``v_count[1]`` in the west column, 2.5 mm of wire in one
+cycle, with two segments of 0.63 and 0.66 pF that add 1.7 ns each. The
+placement estimate had put them shorter, because the global routes detour
+through the channel mouths. Setup repair no longer inserts buffers
+(rebuffering built chains of 40 on ``HADDR``), so those wires stayed as
+design repair left them.
