@@ -152,3 +152,79 @@ reset), each judged invisible at the ports in the table of the third run.
 Catch-up is checked only with e of 1, because no run makes a panel later
 than that, so min(e, ``catch_up``) with e above ``catch_up`` is not
 exercised.
+
+Fifth run: crop start below the first input line
+================================================
+
+The RTL whose crop compares run one cycle ahead of the W0 registers
+(specification, section 3.1) was drawn again with ``-j 3``. The bench as it
+stood caught 27 of 30 over all modules and 18 of 20 in control logic. One
+control mutant was new.
+
+* Draw ctl 92 holds ``new_line_top`` of panel 2 at 0 in ``input_port``. The
+  crop start of panel 2 then never rises when ``crop_y`` is above 0, so the
+  frame parity of its slot tags never flips (specification, section 4.1),
+  and its tags carry the line number alone. A panel that lags its crop by
+  less than one input frame must show its own frame, or zeros counted as
+  underflows (interface, section 5). Without the parity it shows pixels of
+  the next frame in case C of the protocol models (Pilotfish-SPL line slot
+  protocol models, section 10.6). That case ran on panel 0 with ``crop_y``
+  0, where the crop start comes from the frame start compare. No run had a
+  panel with ``crop_y`` above 0 still reading a line when the same line of
+  the next frame arrived, and only then does the parity decide what is
+  shown.
+* ``test=beyond`` now runs case C once more, on all three panels, with
+  input frames of three 128-cycle lines, ``crop_x`` 0, ``crop_y`` 1, one crop
+  line, ``line_offset`` 1 and ``phase`` 238. Each panel lags its crop by
+  366 cycles, 18 less than the frame, so line 0 of the next frame overtakes
+  the reads of line 0 and is dropped part way. Every pixel shown must be
+  that of the frame the raster follows, or a zero counted as an underflow.
+  The underflow counts read back must match the zeros seen at the ports.
+
+The mutant was run alone in the bench built with the draw's mutated netlist
+(``+signoff_mutant=92``), on the beyond run of seed 6, before and after the
+change.
+
+=========================  ==============  ==============================================
+Bench                      Mutant 92       Without a mutant
+=========================  ==============  ==============================================
+As it stood                BENCH PASS      BENCH PASS
+With the new case          BENCH FAIL, 80  BENCH PASS. Panels 0 to 2 count 3 or 4 overruns
+                           errors          and 52 to 72 underflows by the later read
+=========================  ==============  ==============================================
+
+The first error with the mutant is ``panel2 frame 42 line 0 pixel 36:
+9940c1, expected 7ba554``. The value is pixel 36 of frame 43, the next
+input frame, and no earlier pixel of that line is in error.
+
+The whole check, ``signoff run signoff/pilotfish_spl.toml --only
+lock,design,bench,coverage,mutants -j 3``, gave the figures below.
+
+==========================  ============  ============
+Figure                      Before        After
+==========================  ============  ============
+All modules                 27 of 30      27 of 30
+Control logic               18 of 20      19 of 20
+Bench                       16 of 16      16 of 16
+Lines covered               98.9%         98.9%
+Branches covered            96.2%         96.2%
+==========================  ============  ============
+
+The twelve runs took 22.0 s of simulation, against 20.9 s before. Mutant
+92 is now caught by ``test=beyond``. The survivors left are listed below. Each is the mutant of an earlier
+draw under another number, and none was given a new test.
+
+=======  =============================================  ==================================================
+Draw     Mutant                                         Status
+=======  =============================================  ==================================================
+all 9    Words-per-line rounding of panel 0 forced to   As draw all 8 of the third run
+         1
+all 10   BIST address bit 6 inverted in slot 2          As draw 8 of the second run
+all 19   Panel 1's realigner not cleared                As draw 19 of the second run
+ctl 94   ``pixel_tick`` register of panel 0 never       As draw 92 of the second run
+         reset
+=======  =============================================  ==================================================
+
+The new case checks the frame parity of crops that start on input line 1
+after a full line. A line start directly after a frame start (an input line
+0 of one word) is still not run, as the design review notes under F6.

@@ -227,6 +227,16 @@ def case_table():
             panel(LEGAL, 256, 0, 64, 1, v_total=2, offset=0, phase=166, **slot),
         ]),
 
+        # Case C on every panel with the crop on input line 1 of 3, so that the
+        # frame parity flips at a line start and not at the frame start.  The
+        # lag is 18 cycles short of a frame, and line 0 of the next frame
+        # overtakes the reads of line 0.
+        (stream(128, 3, 3, 512), [
+            panel(ANY, 0, 1, 64, 1, v_total=3, offset=1, phase=238, **slot),
+            panel(ANY, 0, 1, 64, 1, v_total=3, offset=1, phase=238, **slot),
+            panel(ANY, 0, 1, 64, 1, v_total=3, offset=1, phase=238, **slot),
+        ]),
+
         # Slot tag left on a line refused at its first word: line 2 overruns
         # in every frame, and line 0 of the next frame follows it unharmed.
         # Panel 1 is the frame wrap setting below on frames with a spare line.

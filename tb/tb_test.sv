@@ -933,8 +933,9 @@ package tb_test_pkg;
       // Counterexamples of the line slot protocol models
       slot_case(4, "case B", 1'b0);
       slot_case(5, "case C", 1'b0);
-      slot_case(6, "line 2 refused at its first word", 1'b1);
-      slot_case(7, "frame wrap", 1'b0);
+      slot_case(6, "case C on input line 1", 1'b0);
+      slot_case(7, "line 2 refused at its first word", 1'b1);
+      slot_case(8, "frame wrap", 1'b0);
     endtask
 
     // One setting on a stream of its own, started after every panel has
