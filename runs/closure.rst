@@ -142,3 +142,7 @@ placement estimate had put them shorter, because the global routes detour
 through the channel mouths. Setup repair no longer inserts buffers
 (rebuffering built chains of 40 on ``HADDR``), so those wires stayed as
 design repair left them.
+
+Run F2c repeated run F2's global routing stage with buffer insertion back
+in setup repair. It read -1.34 ns (TNS -83.9 ns) against -1.67 ns, on the
+same endpoints, so rebuffering alone does not close the cross-die paths.

@@ -35,7 +35,7 @@ on that database. The record of run D3 reads as follows.
 The chain trace found 11,654 scan flops, all on a chain, and one lockup
 latch in each of the eight chains. Each chain shifted 257 or 258 random bits
 through in order at 25 MHz. The clock report fails on the macro clock lead
-at the slow corner, which stands in ``signoff/pending`` (``clock_lead``).
+at the slow corner, which stands in ``signoff/pending`` (``macro_pins``).
 
 ``scripts/bist_sim --corrupt "g_slot[3].u_line_slot.u_narrow"`` holds bit 0
 of that macro's read data at 1. The run failed as it should, with only that

@@ -29,8 +29,20 @@ Run D1, first heights [6]_  bb89d6c   global route  --         --        --     
 Run D3, new heights [6]_    bb89d6c   global route  -0.18      -0.66     +0.05     0         --   --            4.81 mm2
 Run D3, layout [7]_         bb89d6c   GDS           -1.04      -20.74    -1.02     0         0    --            4.81 mm2
 Run D3, ECO stage [8]_      bb89d6c   ECO routing   --         --        --        --        809  74,278        4.81 mm2
+Run E [9]_                  bb89d6c   clock tree    -0.68      -9.96     +0.08     --        --   --            4.81 mm2
+Run E2 [9]_                 bb89d6c   clock tree    -1.12      -5.56     +0.08     --        --   --            4.81 mm2
+Run F [9]_                  e98d3e3   clock tree    -1.30      -16.91    +0.08     3         --   --            4.81 mm2
+Run F2 [9]_                 e98d3e3   clock tree    -0.09      -0.32     +0.08     --        --   --            4.81 mm2
+Run F2 [9]_                 e98d3e3   global route  -1.67      -97.76    -0.01     0         --   --            4.81 mm2
+Run F2c [9]_                e98d3e3   global route  -1.34      -83.94    -0.01     0         --   --            4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  ===  ============  ===========
 
+.. [9] Runs of the sign-off closure (``closure.rst``), with the wire loads
+   fitted to extraction, so their figures read more of each long wire than
+   those of the runs above. From run F on the RTL has the crop compares a
+   cycle ahead (e98d3e3). Run F2's tree is that of the flow of commit
+   94b1f88, its global routing that of ab2ed25. Run F's overflow is that of
+   its global routing, which stopped.
 .. [1] Synthesized cells without ABC buffers and tie cells.
 .. [2] Placed cells with tie cells, without ABC buffers.
 .. [4] The RTL as it stood before its first commit, at FIFO_DEPTH 32.

@@ -22,13 +22,20 @@ green. `runs/clock_tree.png` shows the whole clock tree alone.
 
 ## Status
 
-The design is **not signed off**: the whole sign-off run on the routed
-layout ends SIGNOFF OPEN, with slack, electrical and antenna misses in
-`signoff/pending`. The RTL is frozen at bb89d6c. The flow of commit 794e439
-takes it through scan, the clock tree, global routing without overflow,
-detailed routing without violation, fill and the GDS. The figures below come
-from the runs that `runs/` names, on RTL bb89d6c; the layout figures are
-from the whole sign-off run on run D3 (`runs/signoff.rst`).
+The design is **not signed off**. The last whole sign-off run is that of
+run D3 (RTL bb89d6c, flow of commit 794e439, figures recorded at commit
+3c6ab63 in `runs/signoff.csv`), which ends SIGNOFF OPEN with slack,
+electrical and antenna misses. Since then the crop compares were moved a
+cycle ahead in the RTL after the sign-off timing report (`runs/rtl_freeze.rst`),
+and the flow was changed class by class (`runs/closure.rst`): wire loads
+fitted to extraction, HCLK balanced to clk_core, design repair after the
+tree, capture registers at their macro pins, a stream control fence, fill
+after routing with antenna repair, and repairs after global routing each
+followed by a whole global routing. Run F2 carries all of these and routes
+globally without overflow, but its setup on the global routes reads
+-1.67 ns, on paths that cross the die in one cycle, so it has not been
+signed off. The table gives run D3's sign-off figures unless it names
+another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,11 +43,13 @@ from the whole sign-off run on run D3 (`runs/signoff.rst`).
 | Virus run length | under 50,000 cycles | 39,733 | `test=virus` |
 | Size | about 32,000 cells | 98,394 in the synthesized netlist as the sign-off counts it, ABC buffers included; the size check passes | `signoff`, size |
 | Testbench, twelve runs | all pass | 12 of 12 on the RTL and on the final netlist | `signoff`, bench and gatesim |
-| Coverage | 90% lines and branches | 98.8% lines, 96.0% branches | `signoff`, coverage |
+| Coverage | 90% lines and branches | 98.9% lines, 96.2% branches (current RTL) | `signoff`, coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff`, mutants (`runs/mutants.rst`) |
 | Utilization at global placement | 52% | 52.1% | RTL freeze, `runs/rtl_freeze.rst` |
 | Outline aspect ratio | 1.2 to 1.4 | 1.375 (2,571.84 x 1,871.10 um core) | RTL freeze |
-| Global routing overflow | none | 0 (7.54 m of wire) | `runs/routing.rst` |
+| Global routing overflow | none | 0 (7.54 m of wire); run F2: 0 after each repair | `runs/routing.rst`, `runs/closure.rst` |
+| Setup WNS on the global routes, slow corner | met | run F2: -1.67 ns (TNS -97.8 ns) | `runs/closure.rst` |
+| clk_core tree, slow corner, placement estimate | about 2 ns, delay buffers in the tens | run F2: taps at 2.96 ns after 326 delay buffers (run D3: 2.77 ns, 432, platform wire loads) | `runs/closure.rst` |
 | Detailed routing, DRC, LVS | clean | no violation; DRC and LVS pass | `runs/signoff.rst` |
 | Equivalence, crossings, structure | pass | pass | `runs/signoff.rst` |
 | Antenna | no violation | 90 nets | `runs/signoff.rst` |
@@ -63,40 +72,47 @@ from the whole sign-off run on run D3 (`runs/signoff.rst`).
 Closed:
 
 - Specification, interface and design review, the protocol models, the RTL
-  with its testbench and reference model (frozen at bb89d6c).
+  with its testbench and reference model. The RTL was frozen at bb89d6c and
+  changed once since, after the sign-off timing report: the crop compares
+  run a cycle ahead, proven equal to the frozen RTL at the module level and
+  run in lockstep with it on the bench (design review, section 6).
+- Tests for mutants 95, 110 and 30 of the earlier draw and control mutant
+  92 of the current one, and the reset minimums with a judged late-HCLK
+  case in the four-state check (`runs/mutants.rst`, `runs/reset_overlap.rst`).
 - Scan in eight chains of 1,456 and 1,457 flops, each ending on a clk_core
   flop after one lockup latch, stitched by placement.
 - The clock tree of the plan: a trunk along the south strip and up both
   columns, each channel fed from both ends, the macro clock branch, and an
-  HCLK trunk of the same shape. Clock gates spread over several regions
-  get a copy in each.
+  HCLK trunk of the same shape, balanced to clk_core's latency.
 - The channels resized within the frozen outline (design review, section
   5), and global routing without overflow.
-- Detailed routing, fill and the GDS, with DRC, LVS, equivalence, the bench
-  on the final netlist, crossings, power and static drop passing in the
-  whole sign-off run.
+- On run D3: detailed routing, fill and the GDS, with DRC, LVS,
+  equivalence, the bench on the final netlist, crossings, power and static
+  drop passing in the whole sign-off run (`runs/signoff.rst`,
+  `runs/ir_drop.rst`).
 - Constraints for `func`, `shift` and `bist`, the hand-off views (`make
-  handoff`) and the project's own checks (`make scripts-check`), all run on
-  the final layout. The hand-off of run D3 comes from its sign-off run,
-  which is OPEN, so it is not a release (`runs/handoff.rst`).
-- RTL freeze with its outline (`runs/rtl_freeze.rst`).
+  handoff`) and the project's own checks (`make scripts-check`), run on run
+  D3's layout. The hand-off of run D3 comes from its sign-off run, which is
+  OPEN, so it is not a release (`runs/handoff.rst`).
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Setup at the slow corner misses by 1.04 ns on 70 endpoints, from the
-  input port's line start to the realigners' output valid.
-- Hold in `shift` misses by up to 1.02 ns on about 630 paths from the HCLK
-  configuration copy into its clk_core shadow, because the HCLK tree is
-  1.2 ns earlier than clk_core's. Balancing the HCLK taps to clk_core's
-  latency is the fix, not yet run.
-- Slew on the enables of the copied clock gates (worst 2.08 ns), 15 macro
-  outputs over their load, and fanout 16 on two tree buffers below the
-  south taps.
-- 90 nets break an antenna rule.
-- The ECO stage (`flow/eco.tcl`, `make eco`) repairs the routed database
-  but its routing does not finish yet, so it is out of the chain to GDS.
-- The macro clock lead misses 1.0 ns at the slow corner on all 24 pins;
-  the registers beside one macro spread by about the window's width.
+- Setup: run D3 missed by 1.04 ns on the input port's line start. That path
+  is gone, but run F2 reads -1.67 ns on its global routes on paths of the
+  rate recovery, the raster generators and the register port that cross
+  the die in one cycle (`runs/closure.rst`).
+- Hold in `shift` (run D3: -1.02 ns): HCLK is now balanced to clk_core,
+  not yet measured by a sign-off run.
+- Slew, load and fanout (run D3: 958 slew pins, 15 macro outputs over
+  their load, fanout 16 below the south taps): the fixes are in the flow,
+  not yet measured on a routed layout.
+- Antenna (run D3: 90 nets): fill now follows routing and its antenna
+  repair, not yet measured on a routed layout.
+- The ECO stage (`flow/eco.tcl`, `make eco`): both causes of its failure
+  are found and fixed, but routing beside the kept wires converges too
+  slowly, so it is out of the chain to GDS (`runs/eco.rst`).
+- Setup, hold, slew and load at the macro pins (`macro_pins`): 12 of 24
+  macro clock pins under the 0.05 ns margin on run D3.
 
 ## Tools
 
