@@ -146,3 +146,39 @@ design repair left them.
 Run F2c repeated run F2's global routing stage with buffer insertion back
 in setup repair. It read -1.34 ns (TNS -83.9 ns) against -1.67 ns, on the
 same endpoints, so rebuffering alone does not close the cross-die paths.
+
+Run F2's detailed routing started with no overflow and -1.67 ns of setup on
+the global routes, so with timing far from met, to learn whether the
+layout routes at all with the mouths at full capacity. It had not finished
+at the end of the session. Its violations by pass, from the router's own
+lines:
+
+=====  ==========  =====  ==========
+Pass   Violations  Pass   Violations
+=====  ==========  =====  ==========
+0      69,092      6      1,824
+1      33,229      7      1,589
+2      31,726      8      1,275
+3      5,706       9      857
+4      3,375       10     456
+5      2,303       11     348
+=====  ==========  =====  ==========
+
+Run D3 reached none after 16 passes from 49,321. Of the 456 left after
+pass 10, 325 were shorts and 131 spacing faults, and 360 of them lay at
+x = 1,800 to 1,900 um, where the east ends of band 0's rows meet the south
+strip and channel 0's east mouth. The rest lay at the west mouth and in
+the south strip. These are the gcells that global routing filled to the
+last track once Metal3 and Metal5 were kept whole, so the mouths of
+channel 0 are the bound on this floorplan, and the next step is to take
+traffic out of them (fewer fed nets, or channel heights moved towards
+channel 0 within the outline) rather than to add capacity in global
+routing.
+
+4. Not done
+===========
+
+No routed database of these runs reached the sign-off command, so the
+fixes for hold in ``shift``, slew, load, fanout and antennas are not yet
+measured, and no drop map after the clock-tree change was made. The ECO
+stage stays out of the chain (``eco.rst``).
