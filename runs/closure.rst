@@ -150,7 +150,7 @@ same endpoints, so rebuffering alone does not close the cross-die paths.
 Run F2's detailed routing started with no overflow and -1.67 ns of setup on
 the global routes, so with timing far from met, to learn whether the
 layout routes at all with the mouths at full capacity. It had not finished
-at the end of the session. Its violations by pass, from the router's own
+when this record was written. Its violations by pass, from the router's own
 lines:
 
 =====  ==========  =====  ==========
