@@ -173,7 +173,10 @@ last track once Metal3 and Metal5 were kept whole, so the mouths of
 channel 0 are the bound on this floorplan, and the next step is to take
 traffic out of them (fewer fed nets, or channel heights moved towards
 channel 0 within the outline) rather than to add capacity in global
-routing.
+routing. Of the 830 nets that the router's congestion report named in the
+28 gcells left over after design repair (Metal3 held back by 0.05), 333
+were the column feeds of ``flow/fanout_trees.tcl`` (1,961 fed nets on run
+F2, 1,691 on run D3) and 313 were nets of repair buffers.
 
 4. Not done
 ===========
