@@ -149,9 +149,9 @@ same endpoints, so rebuffering alone does not close the cross-die paths.
 
 Run F2's detailed routing started with no overflow and -1.67 ns of setup on
 the global routes, so with timing far from met, to learn whether the
-layout routes at all with the mouths at full capacity. It had not finished
-when this record was written. Its violations by pass, from the router's own
-lines:
+layout routes at all with the mouths at full capacity. It was stopped after
+pass 12, whose last passes took 10 to 20 minutes each for a few dozen
+violations. Its violations by pass, from the router's own lines:
 
 =====  ==========  =====  ==========
 Pass   Violations  Pass   Violations
@@ -162,6 +162,7 @@ Pass   Violations  Pass   Violations
 3      5,706       9      857
 4      3,375       10     456
 5      2,303       11     348
+--     --          12     295
 =====  ==========  =====  ==========
 
 Run D3 reached none after 16 passes from 49,321. Of the 456 left after

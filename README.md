@@ -34,8 +34,8 @@ after routing with antenna repair, and repairs after global routing each
 followed by a whole global routing. Run F2 carries all of these and routes
 globally without overflow, but its setup on the global routes reads
 -1.67 ns, on paths that cross the die in one cycle, and its detailed
-routing converged slowly at channel 0's mouths (348 violations after 11
-passes when this was written), so it has not been signed off. The table gives run D3's sign-off figures unless it names
+routing converged slowly at channel 0's mouths and was stopped with 295
+violations after 12 passes, so it has not been signed off. The table gives run D3's sign-off figures unless it names
 another run.
 
 | Target | Specification | Measured | Run |
