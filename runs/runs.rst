@@ -35,6 +35,7 @@ Run F [9]_                  e98d3e3   clock tree    -1.30      -16.91    +0.08  
 Run F2 [9]_                 e98d3e3   clock tree    -0.09      -0.32     +0.08     --        --   --            4.81 mm2
 Run F2 [9]_                 e98d3e3   global route  -1.67      -97.76    -0.01     0         --   --            4.81 mm2
 Run F2c [9]_                e98d3e3   global route  -1.34      -83.94    -0.01     0         --   --            4.81 mm2
+Run F2 [9]_                 e98d3e3   detail route  --         --        --        --        295  --            4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  ===  ============  ===========
 
 .. [9] Runs of the sign-off closure (``closure.rst``), with the wire loads
@@ -42,7 +43,8 @@ Run F2c [9]_                e98d3e3   global route  -1.34      -83.94    -0.01  
    those of the runs above. From run F on the RTL has the crop compares a
    cycle ahead (e98d3e3). Run F2's tree is that of the flow of commit
    94b1f88, its global routing that of ab2ed25. Run F's overflow is that of
-   its global routing, which stopped.
+   its global routing, which stopped. Run F2's detailed routing was stopped
+   after 12 passes with the violations listed.
 .. [1] Synthesized cells without ABC buffers and tie cells.
 .. [2] Placed cells with tie cells, without ABC buffers.
 .. [4] The RTL as it stood before its first commit, at FIFO_DEPTH 32.
