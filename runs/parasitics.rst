@@ -2,9 +2,9 @@
 .. parasitics.rst   wire parasitics of the flow against extraction
 .. ============================================================================
 
-=====================================
+=======================================
 Run record: wire parasitics of the flow
-=====================================
+=======================================
 
 1. Cause
 ========
