@@ -34,6 +34,9 @@ package tb_stream_pkg;
     // A frame start waits for this cycle, which lets a test place it
     longint frame_hold = 0;
 
+    // Line 0 of each frame carries one word, and line 1 follows it at once
+    bit     short_first_line = 1'b0;
+
     // -----------------------------------------------------------------------
     // Progress
     // -----------------------------------------------------------------------
@@ -43,6 +46,7 @@ package tb_stream_pkg;
     int     line_index = 0;
     int     line_words = 0;
     int     word = 0;
+    bit     short_line = 1'b0;
     longint line_scheduled = 0;
     longint frames_started = 0;
 
@@ -119,6 +123,7 @@ package tb_stream_pkg;
       int     lag;
       int     remaining;
       bit     accepted;
+      bit     rush;
       longint cycle;
       cycle = vif.cycle;
 
@@ -137,18 +142,20 @@ package tb_stream_pkg;
           sending = 1'b0;
       end
 
-      // Next line of the schedule
-      if (!sending && running && cycle + 1 >= scheduled(schedule_line) &&
+      // Next line of the schedule, or line 1 at once after a short line 0
+      rush = short_line && line_index == 0;
+      if (!sending && running && (cycle + 1 >= scheduled(schedule_line) || rush) &&
           (schedule_line % frame_lines != 0 || cycle + 1 >= frame_hold)) begin
         line_frame = frame_base + schedule_line / frame_lines;
         line_index = int'(schedule_line % frame_lines);
-        line_scheduled = scheduled(schedule_line);
+        line_scheduled = rush ? cycle + 1 : scheduled(schedule_line);
         schedule_line++;
         if (line_index == 0)
           frames_started++;
+        short_line = short_first_line && line_index == 0;
         if (line_index < data_lines) begin
           sending = 1'b1;
-          line_words = (line_pixels + 3) / 4;
+          line_words = short_line ? 1 : (line_pixels + 3) / 4;
           word = 0;
         end
       end

@@ -1972,6 +1972,160 @@ package tb_test_pkg;
       apply_settings(restore, classes);
     endtask
 
+    // =======================================================================
+    // Crop change at a raster line start
+    // =======================================================================
+
+    // Write APPLY so that its request reaches clk_core at a given edge.  As
+    // in the compare sweep, two idle transfers come first and the request
+    // rises five HCLK periods after the start.  Nothing is written when no
+    // HCLK edge gives that core edge with 50 ps to spare.
+    task apply_at_edge(panel_config_t next [3], longint target, output bit hit,
+                       output longint from, output longint done);
+      longint core_edge;
+      longint request_edge;
+      real    core_time;
+      real    period;
+      real    hclk_time;
+      real    hclk_period;
+      real    lead;
+      real    margin;
+      hit = 1'b0;
+      @(posedge vif.clk_core);
+      #0.1;
+      core_edge = vif.cycle;
+      core_time = $realtime - 0.1;
+      @(posedge vif.clk_core);
+      period = $realtime - core_time;
+      @(posedge vif.HCLK);
+      hclk_time = $realtime;
+      @(posedge vif.HCLK);
+      hclk_period = $realtime - hclk_time;
+      forever begin
+        lead = $realtime + 5.0 * hclk_period - core_time;
+        request_edge = core_edge + longint'($floor(lead / period)) + 1;
+        margin = lead - $floor(lead / period) * period;
+        if (request_edge >= target)
+          break;
+        @(posedge vif.HCLK);
+      end
+      if (request_edge != target || margin < 0.05 || margin > period - 0.05)
+        return;
+
+      hit = 1'b1;
+      begin_apply(next);
+      from = vif.cycle;
+      ahb.clear();
+      ahb.push(1'b0, REG_APPLY, 0, 3'd2, 2'b00);
+      ahb.push(1'b0, REG_APPLY, 0, 3'd2, 2'b00);
+      ahb.push(1'b1, REG_APPLY, 32'h1);
+      ahb.run(1'b1);
+      held_valid = 1'b1;
+      settle_apply(done);
+      expect_settings(next, from, done, 1'b0);
+    endtask
+
+    // Apply the first settings, then the second so that panel 0's jam acts in
+    // the cycle in which W0 holds the in_sol word of a given line, counted
+    // from line 0 of the first frame after the first apply.  The first
+    // settings put a raster step to h = 0 of active line 1 in that cycle.
+    // The request edge comes four edges before the load, for the two
+    // synchronizer stages, the shadow load and the registered compare
+    // (specification, section 6.2).  After the restart every pixel must be
+    // shown and no error counted.
+    task jam_at_line_start(panel_config_t old_settings [3], panel_config_t new_settings [3], int line,
+                           string label);
+      int     classes [3];
+      longint period;
+      longint first;
+      longint target;
+      longint from;
+      longint done;
+      bit     hit;
+      period = stream.scheduled(1) - stream.scheduled(0);
+      classes = panel_class;
+      classes[0] = CLASS_LEGAL;
+      apply_settings(old_settings, classes);
+      write_panel(0, new_settings[0]);
+
+      // A frame moves HCLK against clk_core by about half a period, so a
+      // request edge that no HCLK edge gives is met a frame later
+      while (!(stream.sending && stream.line_index == 0))
+        @(posedge vif.clk_core);
+      first = stream.schedule_line - 1;
+      wait_cycles(2);
+      target = sol_cycle[line_key(stream.line_frame, 0)] +
+               stream.scheduled(first + line) - stream.scheduled(first);
+      hit = 1'b0;
+      for (int attempt = 0; attempt < 4 && !hit; attempt++) begin
+        apply_at_edge(new_settings, target - 4, hit, from, done);
+        $display("%s: in_sol at edge %0d, request %0s", label, target,
+                 hit ? "at the edge 4 before it" : "cannot meet the edge 4 before it");
+        target += longint'(stream.frame_lines) * period;
+      end
+      if (!hit) begin
+        fail($sformatf("%s: no HCLK edge placed the request", label));
+        return;
+      end
+      wait_frames(1);
+      wait_mid_frame(4);
+      check_all_status(label);
+    endtask
+
+    // Panel 0 lags its two crop lines by almost a frame, so its raster steps
+    // to h = 0 of active line 1 in the cycle in which W0 holds the in_sol
+    // word of input line 1 of the next frame.  The raster reaches the port
+    // two cycles later (pixel stage and port register), hence the phase of
+    // seven line periods and two cycles.  With two crop lines no line n + 2
+    // exists, and the next write into each slot is the same line of the next
+    // frame, which the reads end ahead of.  The apply moves crop_y from 1 to
+    // 0, so that word starts a crop line for the old bounds only.
+    task crop_change_at_line_start();
+      panel_config_t lagging [3];
+      panel_config_t moved [3];
+      longint        period;
+      period = stream.scheduled(1) - stream.scheduled(0);
+      lagging = applied;
+      lagging[0] = case_config(0, 0);
+      lagging[0].crop_y = 1;
+      lagging[0].crop_height = 2;
+      lagging[0].line_offset = 0;
+      lagging[0].phase = int'((stream.frame_lines - 1) * period + 2);
+      moved = lagging;
+      moved[0].crop_y = 0;
+      moved[0].line_offset = 1;
+      moved[0].phase = 100;
+      jam_at_line_start(lagging, moved, stream.frame_lines + 1, "crop moved at a raster line start");
+    endtask
+
+    // =======================================================================
+    // Line start directly after a frame start
+    // =======================================================================
+
+    // Line 0 of each frame is one word and line 1 starts in the next cycle,
+    // so the line after a frame start follows the frame start directly.
+    // Panels 0 and 2 begin their crops on that line, panel 0 in its word 0,
+    // and every lock point lies on line 2 or later, where the line period is
+    // kept.
+    task line_after_frame_start();
+      panel_config_t next [3];
+      int            classes [3];
+      for (int p = 0; p < 3; p++) begin
+        next[p] = case_config(0, p);
+        classes[p] = CLASS_LEGAL;
+      end
+      next[0].crop_x = 0;
+      next[0].crop_y = 1;
+      next[1].crop_y = 2;
+      next[2].crop_y = 1;
+      apply_settings(next, classes);
+      stream.short_first_line = 1'b1;
+      wait_frames(2);
+      wait_mid_frame(4);
+      check_all_status("line 1 directly after a one-word line 0");
+      stream.short_first_line = 1'b0;
+    endtask
+
     task test_apply();
       panel_config_t next [3];
       panel_config_t many [3];
@@ -2101,6 +2255,11 @@ package tb_test_pkg;
       wait_frames(2);
       wait_mid_frame(2);
       check_all_status("frame starts across the compare cycle");
+
+      // A crop change whose jam meets a raster line start, then a line that
+      // follows its frame start directly
+      crop_change_at_line_start();
+      line_after_frame_start();
       stop_stream_at_frame_end();
     endtask
 
