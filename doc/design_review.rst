@@ -278,8 +278,8 @@ Enable change and jam mid-frame         Load in the compare or the decision cycl
 Idle cycles across a line start         With ``valid_q`` low the next values are the      Every run with gaps
                                         counters' own. The flags are read only in a
                                         transfer, since the hit and start carry it
-Line start directly after a frame       The next line is 1 after an ``in_sof`` word       Unit comparison only (F6)
-start
+Line start directly after a frame       The next line is 1 after an ``in_sof`` word       ``test=apply``, every frame of
+start                                                                                     one step (F6)
 Crop at column 0 and at the last        Word 0 compares at ``in_sol``. The last word      ``test=crop`` (column 0),
 column                                  compares with the line's last word                ``test=crop_edge`` (16,383)
 ``crop_y`` = 0 and the last row         Row 0 compares at ``in_sof``. The end row is the  ``test=crop_edge``,
@@ -292,6 +292,7 @@ BIST start and end                      ``in_ready`` low, so no transfer and no 
 
 The findings are listed below. None of them changes a port, and all are
 open, because the review leaves the RTL and the specification as they are.
+F2 and F6 have since gained tests.
 
 ====  ============================================  =========  ============================================  ==================================
 ID    Failing case                                  Severity   Fix or status                                 Covered by
@@ -309,14 +310,15 @@ F1    The next bounds are selected by ``take``,     High       Open. A load at a
       removed path, which took 8.6 ns routed.
       The compares do cross the die, and the
       -1.04 ns miss is not shown closed.
-F2    In the cycle after any load that changes a    Medium     Open. The selection rests on the module       Lockstep bench with the bounds one
-      crop, the panel is cleared (jam, or enable               proofs of the freeze record alone. Either     cycle late: all twelve runs pass.
-      low), so the crop position of that W0 word               keep those proofs with the sign-off record,
-      reaches only the frame parity of                         or drop the selection and prove that a
-      ``slot_control``. With the bounds taken one              parity flip in a cleared cycle is harmless.
-      cycle late, the twelve runs pass and every
-      port equals the frozen RTL. No run notices
-      a fault in the one-cycle-ahead selection.
+F2    In the cycle after any load that changes a    Medium     Seen by a test, through F8 below. A jam in    ``test=apply``, crop moved at a
+      crop, the panel is cleared (jam, or enable               the cycle in which the raster steps to h = 0  raster line start: 90 underflows
+      low), so the crop position of that W0 word               of active line 1 leaves the reader on that    with the bounds one cycle late,
+      reaches only the frame parity of                         line with the old parity, so the flip of      none on the RTL. With the trial
+      ``slot_control``. With the bounds taken one              that cycle decides whether a line of the      gating of F8 as well, the late
+      cycle late, the twelve runs pass and every               next frame is released. Once F8 is fixed, a   bounds pass ``test=apply``.
+      port equals the frozen RTL. No run notices               fault in the selection may reach no port
+      a fault in the one-cycle-ahead selection.                again, and the module proofs or the parity
+                                                               argument must then stand for it.
 F3    ``in_sol``, ``in_sof`` and ``in_valid`` now   Medium     Open. Place the crop registers beside the     Sign-off timing and port skew on a
       reach 75 crop registers through about four               port registers and time the stream inputs     new layout, not run.
       gates, besides their port registers. The                 with wires and the clock tree.
@@ -333,15 +335,42 @@ F5    The 75 crop registers load at every edge,     Low        Open. Gate them w
       also for a disabled panel, with no clock                 state them with the W0 port registers in the
       gate, where the requirements ask for clock               specification, section 7.1.
       gates on every panel path.
-F6    In 60 testbench runs no line start follows    Low        Open. Add such inputs to ``test=apply`` or    Unit comparison.
-      a frame start directly, a load at a frame                ``test=crop_edge``.
-      start occurs only in ``test=apply`` and
-      ``test=reset_sweep``, and a frame start in
-      the compare cycle twice.
+F6    In 60 testbench runs no line start follows    Low        Closed for the line start. Line 0 of every    ``test=apply``, line 1 directly
+      a frame start directly, a load at a frame                frame is one word in a step of                after a one-word line 0. A copy
+      start occurs only in ``test=apply`` and                  ``test=apply``, and two panels start their    without the ``in_sof`` term of the
+      ``test=reset_sweep``, and a frame start in               crops on line 1, one in its word 0. Loads     next line passed the twelve runs
+      the compare cycle twice.                                 at a frame start remain in ``test=apply``     before and now fails with 540
+                                                               (twelve in the compare sweep) and             underflows.
+                                                               ``test=reset_sweep``.
 F7    The change adds 1,557 cells and 183           Low        Open. Measure utilization at global           Not run.
       flip-flops to the modules that it touches,               placement again.
       after the outline was set at 52.1%
       utilization.
+====  ============================================  =========  ============================================  ==================================
+
+The cases written for F2 found two faults of the RTL at the ports, listed
+below. Both cases are in ``test=apply`` but run only with ``+jam_misses=1``
+or ``+jam_misses=2``, because a failing run would stop the mutant check, and
+both stand in the pending list until the RTL is fixed.
+
+====  ============================================  =========  ============================================  ==================================
+ID    Failing case                                  Severity   Fix or status                                 Covered by
+====  ============================================  =========  ============================================  ==================================
+F8    A jam in the cycle in which the raster steps  Medium     Open. The raster stops one cycle after the    ``+jam_misses=1``: 90 underflows
+      to h = 0 of active line n >= 1 lets that                 jam, and the read requester takes that        in a legal setting.
+      line start reach the read requester one                  ``line_begin`` after the clear. A trial copy
+      cycle after the clear. The reader stays on               that gates it with the jam passed
+      line n with the old frame parity until the               ``test=apply`` with ``+jam_misses=1``.
+      restart, and releases a line of the next
+      frame that carries that parity. Panel 0
+      lagging by almost a frame, jammed at a
+      frame start that moves crop_y from 0 to 1,
+      loses active line 1 after its restart.
+F9    A crop change applied before the new crop's   Medium     Open. The write side is armed again by the    ``+jam_misses=2``: 2 overruns in
+      first line in the same frame (crop_y 1 to 2,             first write of crop line 0 after the          a legal setting.
+      applied in input line 1) writes that frame               one-cycle clear, where the interface drops
+      after the jam. With the reader idle, lines 2             the panel's writes without overruns until
+      and 3 are refused and count 2 overruns.                  the next input frame starts.
 ====  ============================================  =========  ============================================  ==================================
 
 The flip-flop counts of section 6.3 (28 and 38 bits a panel, 3,378 in all)

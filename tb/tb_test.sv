@@ -2098,6 +2098,47 @@ package tb_test_pkg;
       jam_at_line_start(lagging, moved, stream.frame_lines + 1, "crop moved at a raster line start");
     endtask
 
+    // As above, with the apply moving crop_y from 0 to 1 and its jam acting
+    // at the frame start, where W0 holds the in_sol word of input line 0.
+    // This case fails on the RTL (signoff/pending), so it runs only with
+    // +jam_misses=1.
+    task frame_start_at_line_start();
+      panel_config_t lagging [3];
+      panel_config_t moved [3];
+      longint        period;
+      period = stream.scheduled(1) - stream.scheduled(0);
+      lagging = applied;
+      lagging[0] = case_config(0, 0);
+      lagging[0].crop_height = 2;
+      lagging[0].line_offset = 0;
+      lagging[0].phase = int'((stream.frame_lines - 1) * period + 2);
+      moved = lagging;
+      moved[0].crop_y = 1;
+      moved[0].line_offset = 1;
+      moved[0].phase = 100;
+      jam_at_line_start(lagging, moved, stream.frame_lines, "frame start at a raster line start");
+    endtask
+
+    // A crop change applied in input line 1 moves the four crop lines of
+    // panel 0 from input line 1 to 2, so the new crop starts later in the
+    // frame of its jam.  Those writes must be dropped without an overrun
+    // until the next frame starts.  This case fails on the RTL
+    // (signoff/pending), so it runs only with +jam_misses=2.
+    task crop_ahead_of_jam();
+      panel_config_t next [3];
+      int            classes [3];
+      next = applied;
+      classes = panel_class;
+      next[0].crop_y = 2;
+      classes[0] = CLASS_LEGAL;
+      write_panel(0, next[0]);
+      wait_mid_frame(1);
+      apply_settings(next, classes);
+      wait_frames(1);
+      wait_mid_frame(4);
+      check_all_status("crop start later in the frame of its jam");
+    endtask
+
     // =======================================================================
     // Line start directly after a frame start
     // =======================================================================
@@ -2127,6 +2168,7 @@ package tb_test_pkg;
     endtask
 
     task test_apply();
+      int            miss;
       panel_config_t next [3];
       panel_config_t many [3];
       int            classes [3];
@@ -2260,6 +2302,12 @@ package tb_test_pkg;
       // follows its frame start directly
       crop_change_at_line_start();
       line_after_frame_start();
+      if ($value$plusargs("jam_misses=%d", miss))
+        case (miss)
+          1: frame_start_at_line_start();
+          2: crop_ahead_of_jam();
+          default: fail($sformatf("no case %0d of +jam_misses", miss));
+        endcase
       stop_stream_at_frame_end();
     endtask
 
