@@ -2038,6 +2038,7 @@ package tb_test_pkg;
       int     classes [3];
       longint period;
       longint first;
+      longint frame;
       longint target;
       longint from;
       longint done;
@@ -2053,6 +2054,7 @@ package tb_test_pkg;
       while (!(stream.sending && stream.line_index == 0))
         @(posedge vif.clk_core);
       first = stream.schedule_line - 1;
+      frame = stream.line_frame + line / stream.frame_lines;
       wait_cycles(2);
       target = sol_cycle[line_key(stream.line_frame, 0)] +
                stream.scheduled(first + line) - stream.scheduled(first);
@@ -2061,12 +2063,22 @@ package tb_test_pkg;
         apply_at_edge(new_settings, target - 4, hit, from, done);
         $display("%s: in_sol at edge %0d, request %0s", label, target,
                  hit ? "at the edge 4 before it" : "cannot meet the edge 4 before it");
-        target += longint'(stream.frame_lines) * period;
+        if (!hit) begin
+          target += longint'(stream.frame_lines) * period;
+          frame++;
+        end
       end
       if (!hit) begin
         fail($sformatf("%s: no HCLK edge placed the request", label));
         return;
       end
+
+      // The line must have started on its schedule
+      while (!sol_cycle.exists(line_key(frame, line % stream.frame_lines)))
+        @(posedge vif.clk_core);
+      if (sol_cycle[line_key(frame, line % stream.frame_lines)] != target)
+        fail($sformatf("%s: in_sol at edge %0d, planned for %0d", label,
+                       sol_cycle[line_key(frame, line % stream.frame_lines)], target));
       wait_frames(1);
       wait_mid_frame(4);
       check_all_status(label);
@@ -2163,6 +2175,9 @@ package tb_test_pkg;
       stream.short_first_line = 1'b1;
       wait_frames(2);
       wait_mid_frame(4);
+      if (sol_cycle[line_key(newest_frame, 1)] != sol_cycle[line_key(newest_frame, 0)] + 1)
+        fail($sformatf("frame %0d: line 1 starts at edge %0d, line 0 at %0d", newest_frame,
+                       sol_cycle[line_key(newest_frame, 1)], sol_cycle[line_key(newest_frame, 0)]));
       check_all_status("line 1 directly after a one-word line 0");
       stream.short_first_line = 1'b0;
     endtask
