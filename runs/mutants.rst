@@ -228,3 +228,55 @@ ctl 94   ``pixel_tick`` register of panel 0 never       As draw 92 of the second
 The new case checks the frame parity of crops that start on input line 1
 after a full line. A line start directly after a frame start (an input line
 0 of one word) is still not run, as the design review notes under F6.
+
+Sixth run: crop change at a raster line start and a one-word line 0
+====================================================================
+
+Two findings of the design review (section 6) named faults that no run
+noticed: the crop bounds taken one cycle late (F2), and the line number after
+a frame start when line 1 follows it directly (F6). ``test=apply`` gained a
+case for each.
+
+* Panel 0 lags its two crop lines by almost a frame, and an apply that moves
+  ``crop_y`` from 1 to 0 is placed from the clock times so that its jam acts
+  as the raster steps to h = 0 of active line 1, while W0 holds the in_sol
+  word of input line 1.
+* Line 0 of each frame is one word and line 1 starts in the next cycle.
+  Panels 0 and 2 start their crops on line 1, panel 0 in its word 0.
+
+Each fault was planted in a copy of the RTL outside the repository and run on
+``test=apply``, seed 11.
+
+===================================  ==============  ========================================
+Copy                                 Bench before    Bench after
+===================================  ==============  ========================================
+Bounds one cycle late                12 of 12 pass   BENCH FAIL, 90 underflows in a legal
+(``config_cdc``)                                     setting
+No ``in_sof`` term in the next line  12 of 12 pass   BENCH FAIL, 540 underflows in a legal
+number (``input_port``)                              setting
+===================================  ==============  ========================================
+
+The late bounds are seen only through a fault of the RTL that the first case
+brought out: the raster's ``line_begin`` in the jam cycle reaches the read
+requester after the clear (design review, F8). With that ``line_begin`` gated
+by the jam in a trial copy, the late bounds pass ``test=apply`` again. A
+second case found that a crop starting later in the frame of its jam counts
+overruns (F9). Both cases run only with ``+jam_misses``, because a failing
+run would stop this check.
+
+The sign-off command gave the figures below, with ``--only bench,coverage``
+at 04043fc and ``--only mutants`` at 9708787, whose bench lacks only the two
+checks that the planned input lines started where planned.
+
+==========================  ============  ============
+Figure                      Before        After
+==========================  ============  ============
+All modules                 27 of 30      27 of 30
+Control logic               19 of 20      19 of 20
+Bench                       16 of 16      16 of 16
+Lines covered               98.9%         98.9%
+Branches covered            96.2%         96.2%
+==========================  ============  ============
+
+The twelve runs took 21.0 s of simulation. The survivors are those of the
+fifth run (all 9, all 10, all 19, ctl 94), and none was given a new test.
