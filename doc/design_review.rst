@@ -359,9 +359,9 @@ ID    Failing case                                  Severity   Fix or status    
 F8    A jam in the cycle in which the raster steps  Medium     Open. The raster stops one cycle after the    ``+jam_misses=1``: 90 underflows
       to h = 0 of active line n >= 1 lets that                 jam, and the read requester takes that        in a legal setting.
       line start reach the read requester one                  ``line_begin`` after the clear. A trial copy
-      cycle after the clear. The reader stays on               that gates it with the jam passed
-      line n with the old frame parity until the               ``test=apply`` with ``+jam_misses=1``.
-      restart, and releases a line of the next
+      cycle after the clear. The reader stays on               that gates it with the jam passed the
+      line n with the old frame parity until the               twelve runs and ``+jam_misses=1``. The
+      restart, and releases a line of the next                 frozen RTL has the same fault.
       frame that carries that parity. Panel 0
       lagging by almost a frame, jammed at a
       frame start that moves crop_y from 0 to 1,
@@ -370,7 +370,8 @@ F9    A crop change applied before the new crop's   Medium     Open. The write s
       first line in the same frame (crop_y 1 to 2,             first write of crop line 0 after the          a legal setting.
       applied in input line 1) writes that frame               one-cycle clear, where the interface drops
       after the jam. With the reader idle, lines 2             the panel's writes without overruns until
-      and 3 are refused and count 2 overruns.                  the next input frame starts.
+      and 3 are refused and count 2 overruns.                  the next input frame starts. The frozen RTL
+                                                               has the same fault.
 ====  ============================================  =========  ============================================  ==================================
 
 The flip-flop counts of section 6.3 (28 and 38 bits a panel, 3,378 in all)
