@@ -64,6 +64,7 @@ export POST_PDN_TCL        = flow/supply_pins.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
+export PRE_GLOBAL_PLACE_TCL          = flow/place_hold.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = flow/fences.tcl
 export PRE_IO_PLACEMENT_TCL  = flow/pins.tcl
@@ -125,6 +126,13 @@ export LAYER_PARASITICS_FILE = flow/set_rc.tcl
 export SLEW_MARGIN         = 20
 export CAP_MARGIN          = 20
 export HOLD_SLACK_MARGIN   = 0.08
+
+# Design repair at placement and after the tree puts repeaters on wires
+# longer than this. With the fitted loads (2.07 ohm and 0.215 fF a micron),
+# 2.5 mm of unbuffered wire takes about 1.4 ns of its own, and about 1 ns
+# in 400 um steps. On the global routes the same repair added 2,298
+# buffers and run G3's routing overflowed, so it is not used there.
+export MAX_WIRE_UM         = 400
 export SKIP_REPORT_METRICS = 1
 
 # Setup repair covers the worst fifth of the failing endpoints, which bounds

@@ -183,15 +183,22 @@ foreach net [$block getNets] {
     continue
   }
 
-  # Loads by region; a net is rebuilt when a load sits in a channel or the
-  # south strip other than the driver's
+  # Loads by region; a net is rebuilt when a load sits in a channel other
+  # than the driver's, or in the south strip with the driver in a channel.
+  # The columns run down to the strip with no row between, so a column's
+  # net reaches the strip without a feed. Fed anyway, run F2 had 385 feeds
+  # standing in the strip at the two mouths, 259 of them at the east mouth
+  # where its detailed routing stalled.
   set by_region {}
   foreach load $loads {
     dict lappend by_region [region_of [lindex $load 1] [lindex $load 2]] $load
   }
   set apart 0
   dict for {region members} $by_region {
-    if { $region in {S C0 C1 C2} && $region ne $driver_region } {
+    if { $region in {C0 C1 C2} && $region ne $driver_region } {
+      set apart 1
+    }
+    if { $region eq "S" && $driver_region in {C0 C1 C2} } {
       set apart 1
     }
   }
@@ -209,7 +216,7 @@ foreach net [$block getNets] {
       lappend west {*}$members
     } elseif { $region eq "E" } {
       lappend east {*}$members
-    } elseif { $region eq $driver_region } {
+    } elseif { $region eq $driver_region || ($region eq "S" && $driver_region in {W E}) } {
       lappend local {*}[reduce_loads $members ""]
     } else {
       set roots [reduce_loads $members ""]

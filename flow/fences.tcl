@@ -2,10 +2,18 @@
 # fences.tcl   end the fences, pull capture registers to their pins
 # ============================================================================
 
+set block [ord::get_db_block]
+
+# Held nets back to design repair
+foreach net [$block getNets] {
+  if { [$net isDoNotTouch] } {
+    $net setDoNotTouch 0
+  }
+}
+
 # Buffers from timing repair and the clock tree join no group, and the
 # detailed placer would push them out of every fence, so the fences end here
 # with the members where global placement put them.
-set block [ord::get_db_block]
 foreach group [$block getGroups] {
   foreach inst [$group getInsts] {
     $group removeInst $inst

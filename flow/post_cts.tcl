@@ -50,7 +50,8 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # original, so one enable reached gates up to 1,300 um apart from a 1-drive
 # gate (8.6 ns of slew into a gating check). Design repair runs here, where
 # the copies are made, rather than only after global routing.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
+  -max_wire_length $::env(MAX_WIRE_UM)
 detailed_placement
 
 # Port budgets count from the mean clock arrival at the registers, which

@@ -123,3 +123,4 @@ utl::info FLW 970 [format "Register port fence %.0f x %.0f um, %d cells of %.0f 
   [llength $port_cells] [expr { $port_area / double($dbu * $dbu) }]]
 
 source [file join [file dirname [info script]] stream_fence.tcl]
+source [file join [file dirname [info script]] read_fence.tcl]
