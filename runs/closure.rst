@@ -179,7 +179,107 @@ routing. Of the 830 nets that the router's congestion report named in the
 were the column feeds of ``flow/fanout_trees.tcl`` (1,961 fed nets on run
 F2, 1,691 on run D3) and 313 were nets of repair buffers.
 
-4. Not done
+4. Second round: fences and feeds
+=================================
+
+4.1 Cause
+---------
+
+Run F2's global routes missed by 1.67 ns. Read back from its database with
+a whole global routing (-1.54 ns), the failing paths ran inside one unit.
+Global placement had spread each panel's raster generator and rate
+recovery over the die, pulled west by the slot control and the input's
+line counters and east by the panel pins.
+
+=============================================  ==========================  ======================
+Unit on run F2's placement                     x, 10th to 90th percentile  y, 10th to 90th
+=============================================  ==========================  ======================
+``g_read[0].u_raster_gen`` (161 cells named)   187 to 2,159 um             181 to 748 um
+``g_read[1].u_raster_gen``                     356 to 2,143 um             257 to 1,050 um
+``g_read[1].u_rate_recovery``                  170 to 2,550 um             525 to 842 um
+``g_read[2].u_rate_recovery``                  394 to 2,575 um             207 to 835 um
+=============================================  ==========================  ======================
+
+The worst path ran from ``g_read[1].u_raster_gen.state[1]`` at
+(1,987, 646) um to ``v_count[1]`` at (358, 585) um, and the rate recovery's
+``measure_lost`` at x = 2,160 um reached its line detectors at x = 300 um
+(-0.71 ns). Panel 2's rate recovery sat in band 0. Of run F2's 1,966
+column feeds, 385 stood in the south strip at the mouths, 259 of them at
+the east mouth, where its detailed routing stalled. They came from nets
+between the strip and the columns, which no macro row separates.
+
+4.2 Fixes
+---------
+
+=============================================  ================================  =======
+Change                                         Where                             Run
+=============================================  ================================  =======
+Each panel's raster generator and rate         ``flow/read_fence.tcl``           G
+recovery fenced in the east column, 300 x
+300 um at its band's channel
+Repeaters on wires over 400 um at placement    ``flow/place_repair.tcl``,        G
+and after the tree                             ``flow/post_cts.tcl``
+No column feeds between a column and the       ``flow/fanout_trees.tcl``         G
+south strip
+Nets of over 1,000 loads held through global   ``flow/place_hold.tcl``,          G4
+placement                                      ``flow/fences.tcl``
+=============================================  ================================  =======
+
+4.3 Runs
+--------
+
+Run G stopped in timing-driven global placement, in the rebuffering of the
+core reset (3,546 loads, from the reset multiplexer into every fence)::
+
+    [CRITICAL RSZ-2008] buffering pin _124708_/X: wire step options empty
+
+The same line stopped run G1 with the fences inclusive instead of
+exclusive, and again with the resizer's changes kept virtual
+(``GPL_KEEP_OVERFLOW`` = 0). Run G2 held the nets of over 1,000 loads
+untouched through global placement (the reset, both clocks,
+``scan_enable`` and one more), and its global placement finished. Run G4
+continued from that placement, with the held nets released for design
+repair. Run G3 is the control: the
+same flow without the read fences.
+
+==========  ===============  ==============  ==========================================
+Run         Placement        Clock tree      Global routes
+==========  ===============  ==============  ==========================================
+F2          --               -0.09 / -0.32   -1.67 / -97.8, overflow 0
+G3          -0.20 / -3.24    -0.42 / -11.6   overflow 88 after design repair with
+                                             repeaters on the global routes (2,298
+                                             buffers); stopped
+G4          -0.78 / -5.94    -1.43 / -17.4   -1.52 / -22.4, overflow 0, 1,219 feeds
+==========  ===============  ==============  ==========================================
+
+Setup is given as WNS / TNS in ns, in the flow's constraints at the slow
+corner. Run G3 inserted 2,298 repeaters on the global routes and overflowed
+by 88, so the repeaters are put in at placement and after the tree only.
+Run G4's global routing stage ran with that change, 377 buffers from design
+repair, and no overflow after any of its three routings. Run G4's global
+placement ran on 4 threads, and so did its tree and global routing.
+
+Read back with a whole global routing, run G4 misses on 49 endpoints:
+
+===============================================  =========  ==========
+Endpoints                                        Count      Worst (ns)
+===============================================  =========  ==========
+``u_ahb_regs.HRDATA``, from ``HADDR``            20         -1.50
+``u_input_port`` crop registers, from            25         -1.06
+``word_valid`` and ``shadow_valid``
+``u_config_cdc`` staged bounds of panel 2        3          -0.20
+``g_read[2].u_rate_recovery.line_base``          2          -0.08
+===============================================  =========  ==========
+
+No path inside a raster generator or rate recovery misses. The crop
+register paths are design review finding F1 (section 6): the next bounds
+are selected through the W0 registers. The register port's read path
+crosses the strip several times: the AND-OR chain of ``HRDATA[13]`` runs
+from its select at x = 940 um to gates at 1,948, 771, 1,928, 2,022 and back
+to 940 um, because the registers of one bit lie along the whole fence
+(1,573 by 94 um on run G4).
+
+5. Not done
 ===========
 
 No routed database of these runs reached the sign-off command, so the

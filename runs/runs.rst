@@ -36,6 +36,12 @@ Run F2 [9]_                 e98d3e3   clock tree    -0.09      -0.32     +0.08  
 Run F2 [9]_                 e98d3e3   global route  -1.67      -97.76    -0.01     0         --   --            4.81 mm2
 Run F2c [9]_                e98d3e3   global route  -1.34      -83.94    -0.01     0         --   --            4.81 mm2
 Run F2 [9]_                 e98d3e3   detail route  --         --        --        --        295  --            4.81 mm2
+Run G3 [10]_                e98d3e3   placement     -0.20      -3.24     --        --        --   --            4.81 mm2
+Run G3 [10]_                e98d3e3   clock tree    -0.42      -11.59    +0.08     --        --   --            4.81 mm2
+Run G3 [10]_                e98d3e3   global route  --         --        --        88        --   --            4.81 mm2
+Run G4 [10]_                e98d3e3   placement     -0.78      -5.94     --        --        --   --            4.81 mm2
+Run G4 [10]_                e98d3e3   clock tree    -1.43      -17.42    -0.03     --        --   --            4.81 mm2
+Run G4 [10]_                e98d3e3   global route  -1.52      -22.42    +0.08     0         --   --            4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  ===  ============  ===========
 
 .. [9] Runs of the sign-off closure (``closure.rst``), with the wire loads
@@ -45,6 +51,10 @@ Run F2 [9]_                 e98d3e3   detail route  --         --        --     
    94b1f88, its global routing that of ab2ed25. Run F's overflow is that of
    its global routing, which stopped. Run F2's detailed routing was stopped
    after 12 passes with the violations listed.
+.. [10] Second round of the closure (``closure.rst``, section 4), the flow
+   of commit efc325a: run G4 with the read fences, run G3 without them.
+   Run G3's overflow is that of the routing after design repair with
+   repeaters on the global routes, which the flow no longer does.
 .. [1] Synthesized cells without ABC buffers and tie cells.
 .. [2] Placed cells with tie cells, without ABC buffers.
 .. [4] The RTL as it stood before its first commit, at FIFO_DEPTH 32.
