@@ -12,13 +12,21 @@
 
 set lead_target       0.88
 set balance_tolerance 0.05
-set delay_cell        sg13g2_buf_2
+set ::delay_cell      sg13g2_buf_2
 
-# A group short by more than long_delay gets one delay gate (0.66 ns at the
-# slow corner into a buffer's input) in place of six or seven buffers. It
-# drives a single clock pin only, since its output stage is weak.
-set long_cell         sg13g2_dlygate4sd3_1
-set long_delay        0.70
+# A site that drives a single pin (a tap, feeder or gate input) takes the
+# longest delay gate that its shortfall covers, by their delays at the slow
+# corner into a buffer's input. Their output stage is weak, so a group of
+# pins takes sg13g2_buf_2 (0.13 ns) only.
+set ::delay_cells {sg13g2_dlygate4sd3_1 0.66 sg13g2_dlygate4sd2_1 0.37 sg13g2_dlygate4sd1_1 0.28}
+proc delay_gate { shortfall } {
+  foreach {cell delay} $::delay_cells {
+    if { $shortfall >= $delay } {
+      return $cell
+    }
+  }
+  return $::delay_cell
+}
 
 # ----------------------------------------------------------------------------
 # Latencies
@@ -71,8 +79,10 @@ proc mean_latency { iterms } {
 # Points below a tap where delay can be added, each with the registers it
 # clocks: a clock gate's input, the input of a subtree without gates, or the
 # registers that a net with gates clocks directly, as one group behind one
-# buffer (::point_loads holds that group's pins under its first pin)
-proc delay_points { net } {
+# buffer (::point_loads holds that group's pins under its first pin). The
+# buffer inputs passed on the way down are kept in ::point_above, so that a
+# feeder whose points are all early can be delayed once for all of them.
+proc delay_points { net { above {} } } {
   set points {}
   set direct {}
   foreach iterm [$net getITerms] {
@@ -87,20 +97,23 @@ proc delay_points { net } {
     }
     if { $gated ne "NULL" } {
       dict set points $iterm [lindex [clock_leaves [$gated getNet]] 0]
+      set ::point_above($iterm) $above
     } elseif { $output eq "NULL" } {
       lappend direct $iterm
     } elseif { [$output getNet] ne "NULL" } {
       lassign [clock_leaves [$output getNet]] registers gates
       if { [llength $gates] } {
-        set points [dict merge $points [delay_points [$output getNet]]]
+        set points [dict merge $points [delay_points [$output getNet] [concat $above [list $iterm]]]]
       } elseif { [llength $registers] } {
         dict set points $iterm $registers
+        set ::point_above($iterm) $above
       }
     }
   }
   if { [llength $direct] } {
     dict set points [lindex $direct 0] $direct
     set ::point_loads([lindex $direct 0]) $direct
+    set ::point_above([lindex $direct 0]) $above
   }
   return $points
 }
@@ -184,18 +197,43 @@ foreach pattern {clock_tap_* clock_hclk_tap_*} {
     dict for {tap points} $taps {
       set latest [tcl::mathfunc::max {*}[lmap point [dict keys $points] { dict get $means $point }]]
       if { $target - $latest > $balance_tolerance } {
-        set cell [expr { $target - $latest > $long_delay ? $long_cell : $delay_cell }]
-        add_delay clock_delay_$added [$tap findITerm A] $cell
+        add_delay clock_delay_$added [$tap findITerm A] [delay_gate [expr { $target - $latest }]]
         incr added
         incr early
         continue
       }
+      # The latest group below each feeder
+      set below {}
       foreach point [dict keys $points] {
+        foreach pin $::point_above($point) {
+          if { ![dict exists $below $pin] || [dict get $below $pin] < [dict get $means $point] } {
+            dict set below $pin [dict get $means $point]
+          }
+        }
+      }
+      set delayed {}
+      foreach point [dict keys $points] {
+        set site ""
+        foreach pin $::point_above($point) {
+          if { $target - [dict get $below $pin] > $balance_tolerance } {
+            set site $pin
+            break
+          }
+        }
+        if { $site ne "" } {
+          if { $site ni $delayed } {
+            lappend delayed $site
+            add_delay clock_delay_$added [list $site] [delay_gate [expr { $target - [dict get $below $site] }]]
+            incr added
+            incr early
+          }
+          continue
+        }
         if { $target - [dict get $means $point] > $balance_tolerance } {
           set loads [point_loads $point]
-          set cell $delay_cell
-          if { $target - [dict get $means $point] > $long_delay && [llength $loads] == 1 } {
-            set cell $long_cell
+          set cell $::delay_cell
+          if { [llength $loads] == 1 } {
+            set cell [delay_gate [expr { $target - [dict get $means $point] }]]
           }
           add_delay clock_delay_$added $loads $cell
           incr added
@@ -257,7 +295,7 @@ foreach net [$block getNets] {
     if { $lead - $lead_target <= $balance_tolerance } {
       break
     }
-    add_delay clock_delay_$added [$driver findITerm A] $delay_cell
+    add_delay clock_delay_$added [$driver findITerm A] $::delay_cell
     incr added
   }
   utl::info FLW 986 [format "%s: lead %.2f ns over the earliest of %d channel registers, on %d clock pins" \

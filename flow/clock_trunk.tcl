@@ -74,6 +74,63 @@ proc ::clock_region { x y regions } {
   return channel_${band}_east
 }
 
+# Middle of the instances of some pins (dbu)
+proc ::clock_centre { iterms } {
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set sx [expr { $sx + ([$box xMin] + [$box xMax]) / 2 }]
+    set sy [expr { $sy + ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  set count [llength $iterms]
+  return [list [expr { round($sx / $count) }] [expr { round($sy / $count) }]]
+}
+
+# Items {x y iterm} split into groups of at most size, and of at most span
+# (dbu) across their box if given, halving along the longer side of the box
+proc ::clock_split { items size { span 0 } } {
+  set count [llength $items]
+  if { $count <= 1 } {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { $count <= $size && ($span == 0 || $width + $height <= $span) } {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr { $width >= $height ? 0 : 1 }] $items]
+  set groups [expr { max(2, ($count + $size - 1) / $size) }]
+  set cut [expr { round(double($count) * ($groups / 2) / $groups) }]
+  return [concat [::clock_split [lrange $sorted 0 [expr { $cut - 1 }]] $size $span] \
+    [::clock_split [lrange $sorted $cut end] $size $span]]
+}
+
+# A copy of a clock gate, with the same clock and enables, at the middle of
+# the given registers, which move to its output
+proc ::clock_gate_copy { inst suffix iterms } {
+  set block [ord::get_db_block]
+  set net [[$inst findITerm GCLK] getNet]
+  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$suffix"]
+  $copy setLocation {*}[::clock_centre $iterms]
+  $copy setPlacementStatus PLACED
+  foreach term [$inst getITerms] {
+    if { [$term isInputSignal] && [$term getNet] ne "NULL" } {
+      [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
+    }
+  }
+  set output [odb::dbNet_create $block "[$net getName]_$suffix"]
+  $output setSigType CLOCK
+  [$copy findITerm GCLK] connect $output
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $copy
+}
+
 # ----------------------------------------------------------------------------
 # Clock gates over several regions
 # ----------------------------------------------------------------------------
@@ -124,38 +181,40 @@ foreach inst [$block getInsts] {
     }
   }
   dict for {region iterms} $groups {
-    set sx 0
-    set sy 0
-    foreach iterm $iterms {
-      set box [[$iterm getInst] getBBox]
-      incr sx [expr { ([$box xMin] + [$box xMax]) / 2 }]
-      incr sy [expr { ([$box yMin] + [$box yMax]) / 2 }]
-    }
-    set x [expr { $sx / [llength $iterms] }]
-    set y [expr { $sy / [llength $iterms] }]
     if { $region eq $keep } {
-      $inst setLocation $x $y
-      continue
+      $inst setLocation {*}[::clock_centre $iterms]
+    } else {
+      ::clock_gate_copy $inst $region $iterms
+      incr gate_copies
     }
-    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$region"]
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    foreach term [$inst getITerms] {
-      if { [$term isInputSignal] && [$term getNet] ne "NULL" } {
-        [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
-      }
-    }
-    set output [odb::dbNet_create $block "[$net getName]_$region"]
-    $output setSigType CLOCK
-    [$copy findITerm GCLK] connect $output
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    incr gate_copies
   }
 }
 utl::info FLW 982 "$gate_copies clock gate copies for registers in further tap regions"
+
+# A gate with more than 64 registers gets a copy for each further 64, so
+# that every gated tree is the gate, one buffer beside it and one level of
+# leaf buffers. The 96-register gates of panel 1's pixel FIFO took a third
+# level, 0.15 ns later than the rest. Every gate then sits at the middle of
+# its registers.
+set gate_parts 0
+foreach inst [$block getInsts] {
+  set gclk [$inst findITerm GCLK]
+  if { $gclk eq "NULL" || [$gclk getNet] eq "NULL" } {
+    continue
+  }
+  set loads [lmap iterm [[$gclk getNet] getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+  if { [llength $loads] == 0 } {
+    continue
+  }
+  set items [lmap iterm $loads { list {*}[::clock_centre [list $iterm]] $iterm }]
+  set groups [::clock_split $items 64]
+  foreach group [lrange $groups 1 end] {
+    incr gate_parts
+    ::clock_gate_copy $inst part_$gate_parts [lmap item $group { lindex $item 2 }]
+  }
+  $inst setLocation {*}[::clock_centre [lmap item [lindex $groups 0] { lindex $item 2 }]]
+}
+utl::info FLW 983 "$gate_parts clock gate copies for groups over 64 registers"
 
 # ----------------------------------------------------------------------------
 # Buffers
@@ -203,16 +262,27 @@ set pin_box [$clock_port getBBox]
 set root_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
 set root [clock_buffer clock_root sg13g2_buf_16 $root_x $trunk_y $port_net]
 
-# Along the south strip to each column, then up the column. A band node sits
-# at the column's end of each channel.
+# Along the south strip to each column, then up the column beside the macro
+# rows, which is the shortest way into the channels. A band node sits at the
+# channel's mouth, and its taps hang on a branch buffer beside it, so that
+# each trunk stage drives little more than its own wire: with the taps on the
+# trunk net, a stage with a channel tap 730 um away took 0.37 ns. The macro
+# drivers of bands 0 and 1 hang on the branch too, and those of band 2 on
+# the node itself, ahead of the branch, because band 2's macros are the
+# furthest from the root and need their lead over registers clocked as late.
+set spine_offset [expr { round(40.0 * $dbu) }]
 set band_nodes {}
-foreach side {west east} column [list $west_column $east_column] {
+set macro_nodes {}
+foreach side {west east} column [list [expr { $rows_west - $spine_offset }] [expr { $rows_east + $spine_offset }]] {
   set corner [trunk_run clock_trunk_${side}_south $root $root_x $trunk_y $column $trunk_y]
   set net $corner
   set y $trunk_y
   foreach band {0 1 2} channel_y $channel_middles {
     set net [trunk_run clock_trunk_${side}_$band $net $column $y $column $channel_y]
-    dict set band_nodes $side $band $net
+    set branch_x [expr { $side eq "west" ? $column - round(10.0 * $dbu) : $column + round(10.0 * $dbu) }]
+    set branch [clock_buffer clock_branch_${side}_$band sg13g2_buf_16 $branch_x $channel_y $net]
+    dict set band_nodes $side $band $branch
+    dict set macro_nodes $side $band [expr { $band < 2 ? $branch : $net }]
     set y $channel_y
   }
   dict set band_nodes $side south $corner
@@ -222,25 +292,27 @@ foreach side {west east} column [list $west_column $east_column] {
 # Taps
 # ----------------------------------------------------------------------------
 
-# Column taps at the middle of each band beside the rows, channel taps at
-# both ends of each channel, and one tap in each half of the south strip
-set taps {}
-foreach band {0 1 2} bottom $band_bottoms top $band_tops channel_y $channel_middles {
-  set band_y [expr { ($bottom + $top) / 2 }]
-  dict set taps west_$band [clock_buffer clock_tap_west_$band sg13g2_buf_8 \
-    $west_column $band_y [dict get $band_nodes west $band]]
-  dict set taps east_$band [clock_buffer clock_tap_east_$band sg13g2_buf_8 \
-    $east_column $band_y [dict get $band_nodes east $band]]
-  dict set taps channel_${band}_west [clock_buffer clock_tap_channel_${band}_west sg13g2_buf_8 \
-    [expr { $rows_west + round(20.0 * $dbu) }] $channel_y [dict get $band_nodes west $band]]
-  dict set taps channel_${band}_east [clock_buffer clock_tap_channel_${band}_east sg13g2_buf_8 \
-    [expr { $rows_east - round(20.0 * $dbu) }] $channel_y [dict get $band_nodes east $band]]
+# Registers and clock gates by tap region
+set region_sinks {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  lassign [::clock_centre [list $iterm]] x y
+  dict lappend region_sinks [::clock_region $x $y $regions] $iterm
 }
-set south_y [expr { ([$core yMin] + [lindex $band_bottoms 0]) / 2 }]
-dict set taps south_west [clock_buffer clock_tap_south_west sg13g2_buf_8 \
-  [expr { ([$core xMin] + $middle) / 2 }] $south_y [dict get $band_nodes west south]]
-dict set taps south_east [clock_buffer clock_tap_south_east sg13g2_buf_8 \
-  [expr { ($middle + [$core xMax]) / 2 }] $south_y [dict get $band_nodes east south]]
+
+# One tap in each region that holds sinks, at their middle, fed from the
+# band node of its side (the corner node for the south strip)
+set taps {}
+dict for {region iterms} $region_sinks {
+  set side [expr { [string match *west* $region] ? "west" : "east" }]
+  set band [expr { [regexp {([0-9])} $region -> digit] ? $digit : "south" }]
+  lassign [::clock_centre $iterms] x y
+  dict set taps $region [clock_buffer clock_tap_$region sg13g2_buf_16 $x $y \
+    [dict get $band_nodes $side $band]]
+}
 
 # ----------------------------------------------------------------------------
 # Macro branch
@@ -250,7 +322,9 @@ dict set taps south_east [clock_buffer clock_tap_south_east sg13g2_buf_8 \
 # the register leaves, so that they are clocked ahead of the channel
 # registers (clock_balance.tcl sets the lead). One driver per band and side
 # sits in the channel at the macros' clock pins: the 512x64 pair on the west,
-# the 512x32 pair on the east.
+# the 512x32 pair on the east. The driver has no feed buffer ahead of it:
+# with one, band 2's west macros led their channel registers by only 0.55 ns
+# once the register trees were built here.
 set macro_drivers {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
@@ -264,47 +338,110 @@ foreach iterm $sinks {
   }
   set side [expr { [$box xMin] == $rows_west ? "west" : "east" }]
   if { ![dict exists $macro_drivers $band,$side] } {
-    set feed [clock_buffer clock_macro_feed_${band}_$side sg13g2_buf_8 \
-      [expr { $side eq "west" ? $rows_west + round(40.0 * $dbu) : $rows_east - round(40.0 * $dbu) }] \
-      [lindex $channel_middles $band] [dict get $band_nodes $side $band]]
     set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
     foreach pin [[$inst getMaster] getMTerms] {
       if { [$pin getName] eq "A_CLK" } {
         set pin_x [expr { [$box xMin] + [[lindex [[lindex [$pin getMPins] 0] getGeometry] 0] xMin] }]
       }
     }
-    dict set macro_drivers $band,$side [clock_buffer clock_macro_${band}_$side sg13g2_buf_8 \
-      $pin_x [lindex $channel_middles $band] $feed]
+    dict set macro_drivers $band,$side [clock_buffer clock_macro_${band}_$side sg13g2_buf_16 \
+      $pin_x [lindex $channel_middles $band] [dict get $macro_nodes $side $band]]
   }
   $iterm disconnect
   $iterm connect [dict get $macro_drivers $band,$side]
 }
 
 # ----------------------------------------------------------------------------
-# Register leaves
+# Leaf trees
 # ----------------------------------------------------------------------------
 
-# Each register and clock gate goes to the tap of its region. Bands reach
-# halfway into the gaps between them; the south strip lies below band 0.
-foreach iterm $sinks {
-  set inst [$iterm getInst]
-  if { [[$inst getMaster] isBlock] } {
-    continue
+# The tree builder's binary trees took 8 to 9 levels of sg13g2_buf_16 below
+# a column tap and 3 to 4 below each clock gate, about 0.12 ns a level at the
+# slow corner, and put the gated registers 0.2 to 0.45 ns after the ungated
+# ones of their tap. The trees below the taps are therefore built here, eight
+# loads to a buffer, which is the Liberty fanout limit.
+
+# Buffers the load pins a level at a time, eight to a buffer at the middle
+# of its loads, until at most top inputs remain; returns those inputs. The
+# loads of a first-level buffer lie within leaf_span (dbu) if given.
+proc ::clock_levels { name iterms top cell { leaf_span 0 } } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set items [lmap iterm $iterms { list {*}[::clock_centre [list $iterm]] $iterm }]
+  set level 0
+  while { [llength $items] > $top } {
+    set next {}
+    set index 0
+    foreach group [::clock_split $items 8 [expr { $level == 0 ? $leaf_span : 0 }]] {
+      set loads [lmap item $group { lindex $item 2 }]
+      lassign [::clock_centre $loads] x y
+      set inst [odb::dbInst_create $block $master ${name}_${level}_$index]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_${level}_${index}_out]
+      $output setSigType CLOCK
+      [$inst findITerm X] connect $output
+      foreach load $loads {
+        $load disconnect
+        $load connect $output
+      }
+      lappend next [list $x $y [$inst findITerm A]]
+      incr index
+    }
+    set items $next
+    set master [[ord::get_db] findMaster sg13g2_buf_16]
+    incr level
   }
-  set box [$inst getBBox]
-  set tap [::clock_region [expr { ([$box xMin] + [$box xMax]) / 2 }] \
-    [expr { ([$box yMin] + [$box yMax]) / 2 }] $regions]
-  $iterm disconnect
-  $iterm connect [dict get $taps $tap]
+  return [lmap item $items { lindex $item 2 }]
 }
 
-# A region without registers keeps no tap
-dict for {name net} $taps {
-  if { [llength [$net getITerms]] == 1 } {
-    set driver [[lindex [$net getITerms] 0] getInst]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    dict unset taps $name
+# A leaf buffer of ungated registers takes those within 100 um (width and
+# height of their box): leaves of eight registers 370 um apart in the sparse
+# south strip came 0.1 ns after their neighbours. Gated trees keep full
+# leaves, because a ninth leaf below a gate takes a further level.
+set leaf_span [expr { round(100.0 * $dbu) }]
+
+# Below each tap: the ungated registers behind one root, so that the balance
+# can delay them at one pin, and the clock gates fed directly or through one
+# level of feeders. The first buffer of a gate's tree sits beside the gate,
+# because the gate's drive is 1.
+set gate_count 0
+dict for {region iterms} $region_sinks {
+  set registers {}
+  set gates {}
+  foreach iterm $iterms {
+    if { [[$iterm getInst] findITerm GCLK] ne "NULL" } {
+      lappend gates $iterm
+    } else {
+      lappend registers $iterm
+    }
+  }
+  set inputs {}
+  if { [llength $registers] } {
+    set inputs [::clock_levels clock_leaf_$region $registers 1 sg13g2_buf_8 $leaf_span]
+  }
+  foreach gate_clock $gates {
+    set gate [$gate_clock getInst]
+    set gated [[$gate findITerm GCLK] getNet]
+    set loads [lmap iterm [$gated getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    lassign [$gate getLocation] x y
+    set first [::clock_levels clock_gated_$gate_count $loads 1 sg13g2_buf_8]
+    $first disconnect
+    $first connect $gated
+    if { [string match clock_gated_* [[$first getInst] getName]] } {
+      [$first getInst] setLocation [expr { $x + round(6.0 * $dbu) }] $y
+    }
+    incr gate_count
+  }
+  set room [expr { 8 - [llength $inputs] }]
+  lappend inputs {*}[::clock_levels clock_feed_$region $gates $room sg13g2_buf_16]
+  set tap_net [dict get $taps $region]
+  foreach iterm $inputs {
+    $iterm disconnect
+    $iterm connect $tap_net
   }
 }
 
@@ -368,19 +505,17 @@ dict for {region iterms} $hclk_groups {
 }
 
 # ----------------------------------------------------------------------------
-# Leaf trees
+# Tree builder
 # ----------------------------------------------------------------------------
 
-# The tree builder makes the leaf trees below the taps and below each clock
-# gate, and the HCLK tree. Listed nets are not buffered again, so the trunk
-# stays as built here.
-set clock_nets {}
-foreach net [concat [dict values $taps] [dict values $hclk_taps]] {
-  lappend clock_nets [$net getName]
-}
+# The tree builder makes HCLK's leaf trees below its taps, and below any
+# clock gate on them. Listed nets are not buffered again, so the trunks
+# stay as built here.
+set clock_nets [lmap net [dict values $hclk_taps] { $net getName }]
 foreach inst [$block getInsts] {
   set gated [$inst findITerm GCLK]
-  if { $gated ne "NULL" && [$gated getNet] ne "NULL" } {
+  if { $gated ne "NULL" && [$gated getNet] ne "NULL"
+       && [[$inst findITerm CLK] getNet] in [dict values $hclk_taps] } {
     lappend clock_nets [[$gated getNet] getName]
   }
 }
@@ -390,4 +525,4 @@ set ::env(CTS_ARGS) [list -clk_nets [join $clock_nets] -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets -apply_ndr none]
-utl::info FLW 981 "clk_core trunk with [dict size $taps] taps and [dict size $macro_drivers] macro drivers, HCLK trunk with [dict size $hclk_taps] taps, [llength $clock_nets] nets for the tree builder"
+utl::info FLW 981 "clk_core trunk with [dict size $taps] taps, $gate_count gated trees and [dict size $macro_drivers] macro drivers, HCLK trunk with [dict size $hclk_taps] taps, [llength $clock_nets] nets for the tree builder"
