@@ -986,13 +986,18 @@ the lower south strip.
 --------------
 
 The clock enters at the middle of the south edge. A trunk runs along the south
-strip to the west and east columns, up each column, and into each channel from
-both ends, so no leaf is more than about 650 um from a trunk. The tree builder
-balances the register leaves among themselves, and delay buffers bring each
-group of registers to the latest group's latency. HCLK has a trunk of the
-same shape, and its taps are brought to clk_core's latency, because in
-``shift`` both clock ports carry the tester clock and the configuration copy
-on HCLK is captured by its shadow on clk_core. The macros' clock pins
+strip to the west and east columns, up each column beside the macro rows, and
+into each channel from both ends. Each column, channel half and south strip
+half has a tap at the middle of its registers and clock gates. The trees below
+the taps are built by the flow's own script with eight loads to a buffer, the
+Liberty fanout limit. The ungated registers of a tap hang behind one root, and
+each clock gate is fed from its tap directly or through one feeder buffer, with
+one buffer beside the gate and one level of leaf buffers below it. Delay
+buffers bring each group of registers to the latest group's latency. HCLK has
+a trunk of the same kind, with leaf trees from the tree builder, and its taps
+are brought to clk_core's latency, because in ``shift`` both clock ports carry
+the tester clock and the configuration copy on HCLK is captured by its shadow
+on clk_core. The macros' clock pins
 (``A_CLK`` and ``A_BIST_CLK``) hang on a separate branch, taken above the leaf
 level. The branch is designed to arrive 0.8 to 1.0 ns before the channel
 registers at the slow corner and at least 0.35 ns before them at the fast

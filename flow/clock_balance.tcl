@@ -2,11 +2,12 @@
 # clock_balance.tcl   balance the clk_core taps and set the macro lead
 # ============================================================================
 
-# The tree builder balances each tap's leaves, and each clock gate's, but not
-# one against another: gated registers come about 0.5 ns after the ungated
-# ones of their tap, and the taps differ by the length of the trunk. Delay
-# buffers bring every group of registers to the latest group's latency at
-# the slow corner, and the macro branches to that latency less the lead.
+# The trees below each tap, and below each clock gate, are balanced within
+# themselves but not one against another: gated registers come 0.3 to
+# 0.4 ns after the ungated ones of their tap, gates further from their tap
+# come later, and the taps differ by the length of the trunk. Delay buffers
+# bring every group of registers to the latest group's latency at the slow
+# corner, and the macro branches to that latency less the lead.
 # Latencies are compared without the derates, which post_cts.tcl sets again
 # with the constraints.
 

@@ -453,8 +453,9 @@ dict for {region iterms} $region_sinks {
 # follow their users into band 0's columns and channel. Built by the tree
 # builder from the port, HCLK's tree ran straight across band 0's bottom row,
 # where no vertical track exists. It gets the same shape as clk_core's: a
-# trunk along the south strip and up the columns, and a tap in each region
-# that holds its registers, at the clk_core tap's place.
+# trunk along the south strip and up the middle of each column, and a tap
+# in each region that holds its registers, at the band's middle in a column
+# or 40 um into a channel.
 set hclk_net [[$block findBTerm HCLK] getNet]
 set hclk_groups {}
 foreach iterm [$hclk_net getITerms] {
