@@ -279,6 +279,59 @@ from its select at x = 940 um to gates at 1,948, 771, 1,928, 2,022 and back
 to 940 um, because the registers of one bit lie along the whole fence
 (1,573 by 94 um on run G4).
 
+4.4 Clock tree
+--------------
+
+Run F2's tree, with its delay buffers taken out, had clk_core's registers
+at 1.02 to 2.99 ns before balancing. Its trunk stages drove 1,200 um nets
+with four loads each, about 0.3 ns a stage, and the tree builder put 8 to
+9 levels of buf_16 under a column tap and 3 to 4 on each side of a clock
+gate. The gated groups came 0.2 to 0.45 ns after the ungated registers of
+their tap, and every other group was delayed to the latest of them
+(``clock_tap_channel_2_west``, a capture gate of slot 5 with 47 registers
+at 2.97 ns). flow/clock_trunk.tcl now builds clk_core's trees below the
+taps itself, eight loads to a buffer, copies gates of over 64 registers,
+puts each gate at the middle of its registers and each tap at the middle of
+its sinks, and runs the column trunk 40 um from the macro rows. The balance
+delays a feeder once for all its early gates and takes the delay gate that
+a shortfall covers. The table gives the tree stage on run F2's placement,
+at the slow corner with the fitted wire loads.
+
+=============================================  ======================  ======================
+Figure                                         Flow of efc325a         Flow of b29fb76
+=============================================  ======================  ======================
+clk_core registers, min / mean / max           2.845 / 3.012 / 3.136   2.436 / 2.525 / 2.643
+Skew within clk_core, slow / fast              0.291 / 0.303 ns        0.207 / 0.236 ns
+Delay buffers, clk_core + HCLK + macro         326 + 33 + 21           127 + 21 + 13
+HCLK at the crossing registers                 2.931 to 3.143 ns       2.507 to 2.619 ns
+Macro clock lead, slow / fast                  0.820 to 1.068 /        0.819 to 1.004 /
+                                               0.309 to 0.510 ns       0.346 to 0.514 ns
+Setup WNS / TNS after the stage's repair       -0.09 / -0.32 ns        -0.04 / -0.07 ns
+Hold buffers at the stage                      408                     112
+Clock buffer area                              139,807 um2             70,651 um2
+=============================================  ======================  ======================
+
+The insertion of about 2 ns is not reached. A repeated buf_16 trunk costs
+about 0.5 ns a millimetre with these wire loads, band 2's node is reached at
+1.19 ns, and the tap, feeder, gate (sg13g2_slgcp_1, the only clock gate, of
+drive 1) and gated tree add about 1.3 ns. Of the 127 delay buffers, 79 sit
+at single gates whose groups spread by 0.1 to 0.2 ns within one tap. At
+the fast corner the delay cells shrink to about 0.42 of their slow delay
+and the trunk wire does not, so the fast skew stays near 0.25 ns.
+
+A global routing of the same placement with the new tree (no overflow,
+336 repair buffers) read setup -1.30 ns (TNS -102.7 ns), and 222 hold
+buffers left hold at -0.06 ns. On the global routes the tree's registers
+read 1.77 to 2.35 ns (skew 0.575 ns; run F2's tree 0.938 ns), so a tree
+balanced on the placement estimate loses much of its balance once routed.
+The clock wires keep the platform's resistance in flow/set_rc.tcl
+(2.49 ohm a micron against about 1.6 from the fitted layers); with 1.61
+the routed skew read 0.485 ns, so the resistance is not the whole cause.
+Balancing on the global routes' parasitics is not done. Three variants
+were dropped: a trunk up the gap between the macros of each row (target
+2.44 ns but fast skew 0.284 ns), weaker first buffers before delay (skew
+0.33 to 0.37 ns) and delay gates on the macro branch (lead 1.068 ns).
+
 5. Not done
 ===========
 
