@@ -187,7 +187,10 @@ module raster_gen
     end else begin
       pixel_valid  <= issue;
       fifo_pop     <= issue && in_window;
-      line_begin   <= issue && in_rows && h_count == '0;
+
+      // A line start issued in the jam cycle is dropped, because it would
+      // reach the read requester in the cycle after the panel's clear
+      line_begin   <= issue && in_rows && h_count == '0 && !jam;
 
       if (issue) begin
         pixel_de    <= in_window;
