@@ -302,6 +302,7 @@ module pilotfish_spl
   logic [PANELS-1:0]                    line_begin;
   logic [PANELS-1:0][Y_BITS-1:0]        line_number;
   logic [PANELS-1:0]                    lock_lost;
+  logic [PANELS-1:0]                    frame_open;
 
   for (genvar p = 0; p < PANELS; p++) begin : g_write
     assign panel_clear[p] = ~cfg[p].enable | jam[p] | lock_lost[p] | bist_active;
@@ -332,6 +333,7 @@ module pilotfish_spl
       .clear          (panel_clear[p]),
       .counters_clear (counters_clear[p]),
       .crop_start     (crop_start[p]),
+      .frame_open     (frame_open[p]),
       .write_valid    (realign_valid[p]),
       .write_address  (realign_address[p]),
       .write_line     (realign_line[p]),
@@ -537,6 +539,7 @@ module pilotfish_spl
       .shorten_valid   (shorten_valid),
       .shorten         (shorten),
       .lock_lost       (lock_lost[p]),
+      .frame_open      (frame_open[p]),
       .freq_word       (panel_freq_word[p]),
       .freq_update     (panel_freq_update[p]),
       .locked          (status[p].locked),

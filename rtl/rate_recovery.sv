@@ -24,6 +24,7 @@ module rate_recovery
   output logic                  shorten_valid,
   output logic [7:0]            shorten,
   output logic                  lock_lost,
+  output logic                  frame_open,
   output logic [RATE_BITS-1:0]  freq_word,
   output logic                  freq_update,
   output logic                  locked,
@@ -101,6 +102,12 @@ module rate_recovery
         frame_seen <= 1'b1;
     end
   end
+
+  // The write side arms again only on crop line 0 of the frame that the
+  // restart takes, so that a frame the raster will not show is not written.
+  // halt keeps it low in the cycle after a jam, when a frame start of the jam
+  // cycle has set frame_seen and the stop has not yet cleared it.
+  assign frame_open = !halt && (!waiting || frame_seen);
 
   // ==========================================================================
   // Lock point queue

@@ -13,6 +13,9 @@ module slot_control
   // Start of input line crop_y (W0)
   input  logic                  crop_start,
 
+  // Raster running, or its restart frame started
+  input  logic                  frame_open,
+
   // Write candidate (W1)
   input  logic                  write_valid,
   input  logic [ADDR_BITS-1:0]  write_address,
@@ -99,7 +102,7 @@ module slot_control
   logic [1:0] guard_kept;
 
   assign first   = write_address == '0;
-  assign restart = write_valid & ~clear & first & (write_line == '0);
+  assign restart = write_valid & ~clear & frame_open & first & (write_line == '0);
   assign leave   = read_active & line_begin;
 
   // Both lines of a slot carry the reader's tag only when the panel lags by
