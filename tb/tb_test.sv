@@ -2112,8 +2112,8 @@ package tb_test_pkg;
 
     // As above, with the apply moving crop_y from 0 to 1 and its jam acting
     // at the frame start, where W0 holds the in_sol word of input line 0.
-    // This case fails on the RTL (signoff/pending), so it runs only with
-    // +jam_misses=1.
+    // The line start of active line 1 in the jam cycle must not reach the
+    // reader, or a line of the frame after the restart is lost.
     task frame_start_at_line_start();
       panel_config_t lagging [3];
       panel_config_t moved [3];
@@ -2134,8 +2134,7 @@ package tb_test_pkg;
     // A crop change applied in input line 1 moves the four crop lines of
     // panel 0 from input line 1 to 2, so the new crop starts later in the
     // frame of its jam.  Those writes must be dropped without an overrun
-    // until the next frame starts.  This case fails on the RTL
-    // (signoff/pending), so it runs only with +jam_misses=2.
+    // until the next frame starts.
     task crop_ahead_of_jam();
       panel_config_t next [3];
       int            classes [3];
@@ -2183,7 +2182,6 @@ package tb_test_pkg;
     endtask
 
     task test_apply();
-      int            miss;
       panel_config_t next [3];
       panel_config_t many [3];
       int            classes [3];
@@ -2313,16 +2311,14 @@ package tb_test_pkg;
       wait_mid_frame(2);
       check_all_status("frame starts across the compare cycle");
 
-      // A crop change whose jam meets a raster line start, then a line that
-      // follows its frame start directly
+      // A crop change whose jam meets a raster line start, a line that
+      // follows its frame start directly, a crop that starts later in the
+      // frame of its jam, and a jam at the frame start that meets a raster
+      // line start
       crop_change_at_line_start();
       line_after_frame_start();
-      if ($value$plusargs("jam_misses=%d", miss))
-        case (miss)
-          1: frame_start_at_line_start();
-          2: crop_ahead_of_jam();
-          default: fail($sformatf("no case %0d of +jam_misses", miss));
-        endcase
+      crop_ahead_of_jam();
+      frame_start_at_line_start();
       stop_stream_at_frame_end();
     endtask
 
