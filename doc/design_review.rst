@@ -349,29 +349,29 @@ F7    The change adds 1,557 cells and 183           Low        Open. Measure uti
 ====  ============================================  =========  ============================================  ==================================
 
 The cases written for F2 found two faults of the RTL at the ports, listed
-below. Both cases are in ``test=apply`` but run only with ``+jam_misses=1``
-or ``+jam_misses=2``, because a failing run would stop the mutant check, and
-both stand in the pending list until the RTL is fixed.
+below. Both are fixed, and both cases run in ``test=apply``.
 
 ====  ============================================  =========  ============================================  ==================================
 ID    Failing case                                  Severity   Fix or status                                 Covered by
 ====  ============================================  =========  ============================================  ==================================
-F8    A jam in the cycle in which the raster steps  Medium     Open. The raster stops one cycle after the    ``+jam_misses=1``: 90 underflows
-      to h = 0 of active line n >= 1 lets that                 jam, and the read requester takes that        in a legal setting.
-      line start reach the read requester one                  ``line_begin`` after the clear. A trial copy
-      cycle after the clear. The reader stays on               that gates it with the jam passed the
-      line n with the old frame parity until the               twelve runs and ``+jam_misses=1``. The
-      restart, and releases a line of the next                 frozen RTL has the same fault.
+F8    A jam in the cycle in which the raster steps  Medium     Fixed. ``raster_gen`` drops a                 ``test=apply``, jam at a frame
+      to h = 0 of active line n >= 1 lets that                 ``line_begin`` issued in the jam cycle        start that meets the raster's step
+      line start reach the read requester one                  (specification, section 5.5). A module        to active line 1. Without the fix
+      cycle after the clear. The reader stays on               proof shows every other output of the         it fails with 90 underflows.
+      line n with the old frame parity until the               unit unchanged, and ``line_begin``
+      restart, and releases a line of the next                 changed only in the cycle after a jam.
       frame that carries that parity. Panel 0
       lagging by almost a frame, jammed at a
       frame start that moves crop_y from 0 to 1,
       loses active line 1 after its restart.
-F9    A crop change applied before the new crop's   Medium     Open. The write side is armed again by the    ``+jam_misses=2``: 2 overruns in
-      first line in the same frame (crop_y 1 to 2,             first write of crop line 0 after the          a legal setting.
-      applied in input line 1) writes that frame               one-cycle clear, where the interface drops
-      after the jam. With the reader idle, lines 2             the panel's writes without overruns until
-      and 3 are refused and count 2 overruns.                  the next input frame starts. The frozen RTL
-                                                               has the same fault.
+F9    A crop change applied before the new crop's   Medium     Fixed. ``slot_control`` arms its writes       ``test=apply``, crop moved from
+      first line in the same frame (crop_y 1 to 2,             again only while ``rate_recovery`` runs or    input line 1 to 2 within input
+      applied in input line 1) writes that frame               has taken the frame start of its restart      line 1. Without the fix it fails
+      after the jam. With the reader idle, lines 2             (``frame_open``, specification, section       with 2 overruns.
+      and 3 are refused and count 2 overruns.                  5.5), so a frame that the raster will not
+                                                               show is not written. A module proof shows
+                                                               the unit unchanged while no word 0 of crop
+                                                               line 0 arrives during that wait.
 ====  ============================================  =========  ============================================  ==================================
 
 The flip-flop counts of section 6.3 (28 and 38 bits a panel, 3,378 in all)

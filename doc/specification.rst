@@ -616,17 +616,28 @@ down, and a late panel catches up as described in section 5.6.
 The raster is jammed when the panel is enabled, after an apply that changes
 its crop, ``line_offset``, ``phase`` or vertical timing, and after a loss of
 lock. Its outputs fall to 0 in the next cycle, and ``rate_recovery`` waits
-for the next input frame start. The raster then restarts at h = 0,
+for the next input frame start. Because the jam reaches ``rate_recovery``
+through its own register, that is the first frame start whose W0 cycle comes
+at least two cycles after the jam, or at least one cycle after the
+measurement that loses lock. The raster then restarts at h = 0,
 v = ``v_active_start`` exactly on the lock point of crop line 0 of that frame.
 The pacer's residue is cleared at the restart, so the pixel periods run from
 the lock point, and the reads of line 0 begin at h = 0 like those of every
 other line. A frame cut short by a jam may end without its vertical sync.
+A ``line_begin`` issued in the jam cycle is dropped, because the read
+requester is cleared in that cycle and would otherwise take the line in the
+next one and stay on it until the restart.
 
 A jam, a loss of lock and a disable clear I and the trim, so the loop
 restarts from ``rate_m``, and the loop stays cleared until the first
 measurement after the restart. From the jam to the next input frame start the
 panel drops its writes without counting overruns and issues no reads. Its
-slot state then restarts with crop line 0 of that frame.
+slot state then restarts with crop line 0 of that frame. ``slot_control``
+arms its writes again at the first word of crop line 0 only while
+``rate_recovery`` runs or has taken the frame start of its restart
+(``frame_open``). A crop that starts later in the frame of its jam is
+therefore not written, and neither is a frame whose start came too soon
+after the jam.
 
 BIST stops the raster and the detector in the same way, and the panel
 restarts at the first input frame after BIST. During BIST the frequency word
