@@ -280,3 +280,18 @@ Branches covered            96.2%         96.2%
 
 The twelve runs took 21.0 s of simulation. The survivors are those of the
 fifth run (all 9, all 10, all 19, ctl 94), and none was given a new test.
+
+Seventh run: line start and writes after a jam
+==============================================
+
+The RTL with the fixes of design review F8 and F9 was drawn again with
+``-j 3``, and its bench runs both cases in ``test=apply``. The edits moved
+the draw. It caught 26 of 30 over all modules and 19 of 20 in control
+logic, with 98.9% of lines and 96.2% of branches covered and 22.8 s of
+simulation (Pilotfish-SPL run record, RTL freeze).
+
+Four survivors are those of the sixth run (all 9, all 10, all 19, ctl 94).
+Draw all 30 is new. It holds at 0 the term of panel 1's phase detector that
+counts a loss of lock when the lock point of another crop line arrives
+while a line start is awaited. That term alone catches a panel stopped at
+M = 0, and no run stops a panel, so it is open and has no test yet.

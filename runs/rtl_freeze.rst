@@ -102,3 +102,96 @@ and a fan-out tree inside the input budget. The sign-off
 98.9% of lines and 96.2% of branches, and 26 of 30 and 17 of 20 mutants.
 Synthesis, layout, crossings and timing of the whole design were not rerun
 for this change.
+
+Change after freeze: line start and writes after a jam
+======================================================
+
+The crop-change cases of ``test=apply`` found two faults at the ports that
+the frozen RTL has as well (design review, F8 and F9). The bench reported
+them as below.
+
+::
+
+    ERROR at 879385.113 ns: panel0 frame start at a raster line start: 90 underflows and 0 overruns in a legal setting
+    ERROR at 844497.655 ns: panel0 crop start later in the frame of its jam: 0 underflows and 2 overruns in a legal setting
+
+The jam is a one-cycle pulse, and ``raster_gen`` sees it through its own
+register. When the raster steps to h = 0 of an active line in the jam
+cycle, the registered ``line_begin`` arrives in the cycle after the panel's
+clear. The read requester then goes back onto that line with the old frame
+parity and stays there until the restart, where the first write of crop
+line 0 keeps the record that it is on and the reader's first line start
+releases it. ``raster_gen`` now drops a ``line_begin`` issued in the jam
+cycle. That adds one input to the pixel stage register and none to the
+counters.
+
+``slot_control`` dropped its writes for only the cycle of the clear. The
+next first word of crop line 0 armed the writes again, so a crop that starts
+later in the frame of its jam was written while ``rate_recovery`` waited for
+the next frame start, and with the reader idle crop lines 2 and 3 were
+refused.
+``rate_recovery`` now gives ``frame_open``, which is high while it runs or
+once it has taken the frame start of its restart, from its own registers.
+``slot_control`` arms again only while ``frame_open`` is high, so the write
+side takes the same frame as the restart after a jam, an enable, a loss of
+lock and BIST. Both units gained a port, wired in ``pilotfish_spl``. The
+ports of the block, the register map and the pipeline are unchanged.
+
+Each changed unit was compared with the unit before this change in a miter
+under SymbiYosys. The table below gives the properties. Each proof closed
+by k-induction at depth 2. Each miter also failed on a stricter property
+that the change is meant to break, as listed.
+
+===================  ============================================  =======  =====================================
+Unit                 Property proven                               Engine   Stricter property, failed at
+===================  ============================================  =======  =====================================
+``raster_gen``       Every output equal, except ``line_begin``     Yices    ``line_begin`` always equal, step 4
+                     and ``active_start``, which equal the old
+                     ones gated by the jam of the cycle before
+``slot_control``     Every output and register equal while each    Yices    No assumption on ``frame_open``,
+                     word 0 of crop line 0 comes with              step 1
+                     ``frame_open`` high
+``rate_recovery``    Every output of the old unit equal, and       Z3       ``frame_open`` always high, step 1
+                     ``frame_open`` high from a restart to the
+                     next stop while no halt is seen
+===================  ============================================  =======  =====================================
+
+The whole block was also run in lockstep with the RTL before this change on
+the twelve runs, with the bench driving the new copy and every output
+compared in every cycle. Eleven runs were equal in every cycle. In
+``test=apply`` the outputs differed only in the two new cases. The old copy
+read back 2 overruns in the F9 case, and in the F8 case it lowered
+``in_ready`` for 3 cycles and then sent zeros on panel 0. The other panels
+of the old copy then differed too, because the input followed the new copy's
+``in_ready``. The top level was not proven, and neither was the claim that
+``frame_open`` is low at a first word of crop line 0 only after a jam, a
+loss of lock, a disable or BIST, which rests on the construction of
+``waiting`` in ``rate_recovery``.
+
+The sign-off command gave the figures below, with ``--only bench,coverage``
+and then ``--only mutants`` on 3 cores. Before the change, the two cases ran
+only with plusargs and failed. Mutants were drawn again, because the edits
+moved the draw.
+
+==================================  ===============  ===============
+Figure                              Before           After
+==================================  ===============  ===============
+F8 case, panel 0 underflows         90               0
+F9 case, panel 0 overruns           2                0
+Bench items                         16 of 16         16 of 16
+Simulation of the twelve runs       21.0 s           22.8 s
+Lines covered                       98.9%            98.9%
+Branches covered                    96.2%            96.2%
+Mutants, all modules                27 of 30         26 of 30
+Mutants, control logic              19 of 20         19 of 20
+==================================  ===============  ===============
+
+The survivors are all 9 (words-per-line rounding), all 10 (BIST address bit
+6), all 19 (panel 1's realigner clear) and control 94 (``pixel_tick``
+reset), as in the sixth mutant run, and all 30, new to the draw, which holds
+panel 1's lock-point-again term of the phase detector at 0. No run stops a
+panel at M = 0, where that term alone detects the loss of lock. Yosys (flat,
+ABC with the slow Liberty, no timing) gives 1,143 to 1,126 cells for
+``raster_gen``, 3,270 to 3,313 for ``rate_recovery`` and 701 to 711 for
+``slot_control``, within ABC's variation. Synthesis, layout and timing of the
+whole design were not rerun for this change.

@@ -43,9 +43,9 @@ another run.
 | Input throughput, virus run | 4 pixels a cycle | 4.0 | `test=virus` |
 | Virus run length | under 50,000 cycles | 39,733 | `test=virus` |
 | Size | about 32,000 cells | 98,394 in the synthesized netlist as the sign-off counts it, ABC buffers included; the size check passes | `signoff`, size (run D3, RTL bb89d6c; not measured on the current RTL) |
-| Testbench, twelve runs | all pass | 12 of 12 on the RTL and on run D3's final netlist; 16 of 16 bench items on the current RTL, 21.0 s of simulation | `signoff`, bench and gatesim (run D3); `signoff --only` bench at commit 04043fc |
-| Coverage | 90% lines and branches | 98.9% lines, 96.2% branches | `signoff --only` coverage at commit 04043fc (current RTL) |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only` mutants at commit 9708787, the bench of 04043fc less two checks of its stimulus (`runs/mutants.rst`) |
+| Testbench, twelve runs | all pass | 12 of 12 on the RTL and on run D3's final netlist; 16 of 16 bench items on the current RTL, 22.8 s of simulation | `signoff`, bench and gatesim (run D3); `signoff --only` bench at commit 6a34cb3 |
+| Coverage | 90% lines and branches | 98.9% lines, 96.2% branches | `signoff --only` coverage at commit 6a34cb3 (current RTL) |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff --only` mutants at commit 6a34cb3 (`runs/rtl_freeze.rst`) |
 | Utilization at global placement | 52% | 52.1% | RTL freeze, `runs/rtl_freeze.rst` |
 | Outline aspect ratio | 1.2 to 1.4 | 1.375 (2,571.84 x 1,871.10 um core) | RTL freeze |
 | Global routing overflow | none | 0 (7.54 m of wire); run F2: 0 after each repair | `runs/routing.rst`, `runs/closure.rst` |
@@ -74,9 +74,11 @@ Closed:
 
 - Specification, interface and design review, the protocol models, the RTL
   with its testbench and reference model. The RTL was frozen at bb89d6c and
-  changed once since, after the sign-off timing report: the crop compares
-  run a cycle ahead, proven equal to the frozen RTL at the module level and
-  run in lockstep with it on the bench (design review, section 6).
+  changed twice since. After the sign-off timing report the crop compares
+  run a cycle ahead, and after two failing bench cases the line start and
+  the writes after a jam follow the restart (design review, section 6, F8
+  and F9). Each change was proven at the module level against the RTL
+  before it and run in lockstep with it on the bench (`runs/rtl_freeze.rst`).
 - Tests for mutants 95, 110 and 30 of the earlier draw and control mutant
   92 of the current one, and the reset minimums with a judged late-HCLK
   case in the four-state check (`runs/mutants.rst`, `runs/reset_overlap.rst`).
@@ -114,12 +116,6 @@ Open (each stands in `signoff/pending` with its figure):
   slowly, so it is out of the chain to GDS (`runs/eco.rst`).
 - Setup, hold, slew and load at the macro pins (`macro_pins`): 12 of 24
   macro clock pins under the 0.05 ns margin on run D3.
-- Two faults of the RTL after a crop change (`jam_line_start`,
-  `jam_frame_writes`; design review, section 6, F8 and F9): a jam as the
-  raster starts an active line loses a line after the restart, and a crop
-  that starts later in the frame of its jam counts overruns. Their cases are
-  in `test=apply` with `+jam_misses=1` and `+jam_misses=2`, outside the
-  twelve runs, and fail on the RTL.
 
 ## Tools
 
