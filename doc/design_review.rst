@@ -292,7 +292,8 @@ BIST start and end                      ``in_ready`` low, so no transfer and no 
 
 The findings are listed below. None of them changes a port, and all are
 open, because the review leaves the RTL and the specification as they are.
-F2 and F6 have since gained tests.
+F2 and F6 have since gained tests. The test of F2 saw its fault only
+through F8, which is now fixed.
 
 ====  ============================================  =========  ============================================  ==================================
 ID    Failing case                                  Severity   Fix or status                                 Covered by
@@ -310,15 +311,15 @@ F1    The next bounds are selected by ``take``,     High       Open. A load at a
       removed path, which took 8.6 ns routed.
       The compares do cross the die, and the
       -1.04 ns miss is not shown closed.
-F2    In the cycle after any load that changes a    Medium     Seen by a test, through F8 below. A jam in    ``test=apply``, crop moved at a
-      crop, the panel is cleared (jam, or enable               the cycle in which the raster steps to h = 0  raster line start: 90 underflows
-      low), so the crop position of that W0 word               of active line 1 leaves the reader on that    with the bounds one cycle late,
-      reaches only the frame parity of                         line with the old parity, so the flip of      none on the RTL. With the trial
-      ``slot_control``. With the bounds taken one              that cycle decides whether a line of the      gating of F8 as well, the late
-      cycle late, the twelve runs pass and every               next frame is released. Once F8 is fixed, a   bounds pass ``test=apply``.
-      port equals the frozen RTL. No run notices               fault in the selection may reach no port
-      a fault in the one-cycle-ahead selection.                again, and the module proofs or the parity
-                                                               argument must then stand for it.
+F2    In the cycle after any load that changes a    Medium     Not seen by a test since F8 was fixed.        Module proofs of ``input_port``
+      crop, the panel is cleared (jam, or enable               Before, a jam as the raster stepped to h = 0  and ``config_cdc`` against the
+      low), so the crop position of that W0 word               of active line 1 left the reader on that      frozen RTL (RTL freeze record).
+      reaches only the frame parity of                         line with the old parity, and the flip of     ``test=apply`` failed with the
+      ``slot_control``. With the bounds taken one              that cycle decided whether a line of the      late bounds (90 underflows) only
+      cycle late, the twelve runs pass and every               next frame was released. With F8 and F9       while F8 was open.
+      port equals the frozen RTL. No run notices               fixed, a copy with the bounds one cycle
+      a fault in the one-cycle-ahead selection.                late passed all twelve runs, so the module
+                                                               proofs stand for the selection.
 F3    ``in_sol``, ``in_sof`` and ``in_valid`` now   Medium     Open. Place the crop registers beside the     Sign-off timing and port skew on a
       reach 75 crop registers through about four               port registers and time the stream inputs     new layout, not run.
       gates, besides their port registers. The                 with wires and the clock tree.
