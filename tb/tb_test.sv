@@ -1051,7 +1051,37 @@ package tb_test_pkg;
         panels[p].pacer_check("with lines 100 ppm longer");
       check_lock_phase("lines 100 ppm longer", -1, low, high, mean);
       check_all_status("lines 100 ppm longer");
+      stopped_panels();
       stop_stream_at_frame_end();
+    endtask
+
+    // With M at 0 a panel never starts the line after its restart, and only
+    // the lock point of a later crop line finds the loss of lock
+    // (specification, section 5.3).  A panel restarts at most once a frame,
+    // so the five frames that the load and the waits span count at least
+    // one loss and at most five.
+    task stopped_panels();
+      panel_config_t next [3];
+      int            classes [3];
+      logic [31:0]   value;
+      longint        first;
+      next = applied;
+      for (int p = 0; p < 3; p++) begin
+        next[p].rate_m = 0;
+        classes[p] = CLASS_ANY;
+        panel_scoreboard[p] = 1'b0;
+      end
+      apply_settings(next, classes);
+      wait_frames(1);
+      first = newest_frame;
+      wait_frames(3);
+      for (int p = 0; p < 3; p++) begin
+        read_register(panel_register(p, REG_LOCK_STATUS), value);
+        $display("panel%0d stopped at M = 0 for frames %0d to %0d: LOCK_STATUS %08h", p, first,
+                 newest_frame, value);
+        if (value[15:8] < 1 || value[15:8] > 5)
+          fail($sformatf("panel%0d stopped at M = 0: %0d losses of lock counted", p, value[15:8]));
+      end
     endtask
 
     // =======================================================================
