@@ -286,12 +286,26 @@ Seventh run: line start and writes after a jam
 
 The RTL with the fixes of design review F8 and F9 was drawn again with
 ``-j 3``, and its bench runs both cases in ``test=apply``. The edits moved
-the draw. It caught 26 of 30 over all modules and 19 of 20 in control
-logic, with 98.9% of lines and 96.2% of branches covered and 22.8 s of
-simulation (Pilotfish-SPL run record, RTL freeze).
+the draw. The bench as it stood caught 26 of 30 over all modules and 19 of
+20 in control logic. Draw all 30 was new. It holds at 0 the term of panel
+1's phase detector that counts a loss of lock when the lock point of another
+crop line arrives while a line start is awaited. That term alone catches a
+panel stopped at M = 0 (specification, section 5.3), and no run stopped a
+panel.
 
-Four survivors are those of the sixth run (all 9, all 10, all 19, ctl 94).
-Draw all 30 is new. It holds at 0 the term of panel 1's phase detector that
-counts a loss of lock when the lock point of another crop line arrives
-while a line start is awaited. That term alone catches a panel stopped at
-M = 0, and no run stops a panel, so it is open and has no test yet.
+``test=lock`` now ends with all three panels at ``rate_m`` 0 for four
+frames, and each must count at least one loss of lock and at most five. A
+copy with the term held at 0 on every panel counts none and fails. The
+whole check then gave the figures below.
+
+==========================  ============  ============
+Figure                      Before        After
+==========================  ============  ============
+All modules                 26 of 30      27 of 30
+Control logic               19 of 20      19 of 20
+Bench                       16 of 16      16 of 16
+Lines covered               98.9%         99.1%
+Branches covered            96.2%         96.5%
+==========================  ============  ============
+
+The survivors are those of the sixth run (all 9, all 10, all 19, ctl 94).

@@ -158,8 +158,10 @@ Unit                 Property proven                               Engine   Stri
 
 The whole block was also run in lockstep with the RTL before this change on
 the twelve runs, with the bench driving the new copy and every output
-compared in every cycle. Eleven runs were equal in every cycle. In
-``test=apply`` the outputs differed only in the two new cases. The old copy
+compared in every cycle (563,160 ``clk_core`` cycles). Eleven runs were
+equal in every cycle, among them ``test=lock`` with its M = 0 case below, in
+which every panel loses lock and restarts in each frame. In ``test=apply``
+the outputs differed only in the two new cases. The old copy
 read back 2 overruns in the F9 case, and in the F8 case it lowered
 ``in_ready`` for 3 cycles and then sent zeros on panel 0. The other panels
 of the old copy then differed too, because the input followed the new copy's
@@ -168,10 +170,18 @@ of the old copy then differed too, because the input followed the new copy's
 loss of lock, a disable or BIST, which rests on the construction of
 ``waiting`` in ``rate_recovery``.
 
+The first draw of mutants after the change caught 26 of 30 over all modules.
+Its new survivor, all 30, held panel 1's lock-point-again term of the phase
+detector at 0. That term alone finds the loss of lock of a panel stopped at
+M = 0 (specification, section 5.3), and no run stopped a panel. ``test=lock``
+now ends with all three panels at M = 0 for four frames and requires at least
+one loss of lock on each. A copy with the term held at 0 on every panel
+fails it with no loss counted.
+
 The sign-off command gave the figures below, with ``--only bench,coverage``
-and then ``--only mutants`` on 3 cores. Before the change, the two cases ran
-only with plusargs and failed. Mutants were drawn again, because the edits
-moved the draw.
+and then ``--only mutants`` on 3 cores, at the commit that added the M = 0
+case. Before the change, the F8 and F9 cases ran only with plusargs and
+failed.
 
 ==================================  ===============  ===============
 Figure                              Before           After
@@ -179,19 +189,19 @@ Figure                              Before           After
 F8 case, panel 0 underflows         90               0
 F9 case, panel 0 overruns           2                0
 Bench items                         16 of 16         16 of 16
-Simulation of the twelve runs       21.0 s           22.8 s
-Lines covered                       98.9%            98.9%
-Branches covered                    96.2%            96.2%
-Mutants, all modules                27 of 30         26 of 30
+Simulation of the twelve runs       21.0 s           29.2 s
+Lines covered                       98.9%            99.1%
+Branches covered                    96.2%            96.5%
+Mutants, all modules                27 of 30         27 of 30
 Mutants, control logic              19 of 20         19 of 20
 ==================================  ===============  ===============
 
-The survivors are all 9 (words-per-line rounding), all 10 (BIST address bit
-6), all 19 (panel 1's realigner clear) and control 94 (``pixel_tick``
-reset), as in the sixth mutant run, and all 30, new to the draw, which holds
-panel 1's lock-point-again term of the phase detector at 0. No run stops a
-panel at M = 0, where that term alone detects the loss of lock. Yosys (flat,
-ABC with the slow Liberty, no timing) gives 1,143 to 1,126 cells for
-``raster_gen``, 3,270 to 3,313 for ``rate_recovery`` and 701 to 711 for
-``slot_control``, within ABC's variation. Synthesis, layout and timing of the
-whole design were not rerun for this change.
+The machine was shared during these runs. Without the M = 0 case the twelve
+runs took 22.8 s, and in the run above ``test=beyond``, which did not
+change, took 6.8 s against 2.6 s alone. The survivors are those of the sixth
+mutant run: all 9 (words-per-line rounding), all 10 (BIST address bit 6),
+all 19 (panel 1's realigner clear) and control 94 (``pixel_tick`` reset).
+Yosys (flat, ABC with the slow Liberty, no timing) gives 1,143 to 1,126
+cells for ``raster_gen``, 3,270 to 3,313 for ``rate_recovery`` and 701 to
+711 for ``slot_control``, within ABC's variation. Synthesis, layout and
+timing of the whole design were not rerun for this change.

@@ -43,9 +43,9 @@ another run.
 | Input throughput, virus run | 4 pixels a cycle | 4.0 | `test=virus` |
 | Virus run length | under 50,000 cycles | 39,733 | `test=virus` |
 | Size | about 32,000 cells | 98,394 in the synthesized netlist as the sign-off counts it, ABC buffers included; the size check passes | `signoff`, size (run D3, RTL bb89d6c; not measured on the current RTL) |
-| Testbench, twelve runs | all pass | 12 of 12 on the RTL and on run D3's final netlist; 16 of 16 bench items on the current RTL, 22.8 s of simulation | `signoff`, bench and gatesim (run D3); `signoff --only` bench at commit 6a34cb3 |
-| Coverage | 90% lines and branches | 98.9% lines, 96.2% branches | `signoff --only` coverage at commit 6a34cb3 (current RTL) |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff --only` mutants at commit 6a34cb3 (`runs/rtl_freeze.rst`) |
+| Testbench, twelve runs | all pass | 12 of 12 on the RTL and on run D3's final netlist; 16 of 16 bench items on the current RTL, 29.2 s of simulation on a shared machine | `signoff`, bench and gatesim (run D3); `signoff --only` bench at commit 14a4d35 |
+| Coverage | 90% lines and branches | 99.1% lines, 96.5% branches | `signoff --only` coverage at commit 14a4d35 (current RTL) |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only` mutants at commit 14a4d35 (`runs/rtl_freeze.rst`) |
 | Utilization at global placement | 52% | 52.1% | RTL freeze, `runs/rtl_freeze.rst` |
 | Outline aspect ratio | 1.2 to 1.4 | 1.375 (2,571.84 x 1,871.10 um core) | RTL freeze |
 | Global routing overflow | none | 0 (7.54 m of wire); run F2: 0 after each repair | `runs/routing.rst`, `runs/closure.rst` |
