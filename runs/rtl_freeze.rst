@@ -119,19 +119,19 @@ The jam is a one-cycle pulse, and ``raster_gen`` sees it through its own
 register. When the raster steps to h = 0 of an active line in the jam
 cycle, the registered ``line_begin`` arrives in the cycle after the panel's
 clear. The read requester then goes back onto that line with the old frame
-parity and stays there until the restart, where the first write of crop
-line 0 keeps the record that it is on and the reader's first line start
-releases it. ``raster_gen`` now drops a ``line_begin`` issued in the jam
-cycle. That adds one input to the pixel stage register and none to the
-counters.
+parity and stays there until the restart. When the same line of a later
+frame carries that parity, its record counts as the reader's, and the
+reader's first line start after the restart releases it, so that line is
+lost. ``raster_gen`` now drops a ``line_begin`` issued in the jam cycle.
+That adds one input to the pixel stage register and none to the counters.
 
 ``slot_control`` dropped its writes for only the cycle of the clear. The
 next first word of crop line 0 armed the writes again, so a crop that starts
 later in the frame of its jam was written while ``rate_recovery`` waited for
 the next frame start, and with the reader idle crop lines 2 and 3 were
-refused.
-``rate_recovery`` now gives ``frame_open``, which is high while it runs or
-once it has taken the frame start of its restart, from its own registers.
+refused. ``rate_recovery`` now gives ``frame_open``, which is high while it
+runs or once it has taken the frame start of its restart, from its own
+registers.
 ``slot_control`` arms again only while ``frame_open`` is high, so the write
 side takes the same frame as the restart after a jam, an enable, a loss of
 lock and BIST. Both units gained a port, wired in ``pilotfish_spl``. The
@@ -161,9 +161,9 @@ the twelve runs, with the bench driving the new copy and every output
 compared in every cycle (563,160 ``clk_core`` cycles). Eleven runs were
 equal in every cycle, among them ``test=lock`` with its M = 0 case below, in
 which every panel loses lock and restarts in each frame. In ``test=apply``
-the outputs differed only in the two new cases. The old copy
-read back 2 overruns in the F9 case, and in the F8 case it lowered
-``in_ready`` for 3 cycles and then sent zeros on panel 0. The other panels
+the outputs differed only in the two new cases. The old copy read back 2
+overruns in the F9 case, and in the F8 case it lowered ``in_ready`` for 3
+cycles and sent zeros for 90 pixels of panel 0. The other panels
 of the old copy then differed too, because the input followed the new copy's
 ``in_ready``. The top level was not proven, and neither was the claim that
 ``frame_open`` is low at a first word of crop line 0 only after a jam, a
