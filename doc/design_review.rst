@@ -292,7 +292,8 @@ BIST start and end                      ``in_ready`` low, so no transfer and no 
 
 The findings are listed below. None of them changes a port, and all are
 open, because the review leaves the RTL and the specification as they are.
-F2 and F6 have since gained tests.
+F2 and F6 have since gained tests. The test of F2 saw its fault only
+through F8, which is now fixed.
 
 ====  ============================================  =========  ============================================  ==================================
 ID    Failing case                                  Severity   Fix or status                                 Covered by
@@ -310,15 +311,15 @@ F1    The next bounds are selected by ``take``,     High       Open. A load at a
       removed path, which took 8.6 ns routed.
       The compares do cross the die, and the
       -1.04 ns miss is not shown closed.
-F2    In the cycle after any load that changes a    Medium     Seen by a test, through F8 below. A jam in    ``test=apply``, crop moved at a
-      crop, the panel is cleared (jam, or enable               the cycle in which the raster steps to h = 0  raster line start: 90 underflows
-      low), so the crop position of that W0 word               of active line 1 leaves the reader on that    with the bounds one cycle late,
-      reaches only the frame parity of                         line with the old parity, so the flip of      none on the RTL. With the trial
-      ``slot_control``. With the bounds taken one              that cycle decides whether a line of the      gating of F8 as well, the late
-      cycle late, the twelve runs pass and every               next frame is released. Once F8 is fixed, a   bounds pass ``test=apply``.
-      port equals the frozen RTL. No run notices               fault in the selection may reach no port
-      a fault in the one-cycle-ahead selection.                again, and the module proofs or the parity
-                                                               argument must then stand for it.
+F2    In the cycle after any load that changes a    Medium     Not seen by a test since F8 was fixed.        Module proofs of ``input_port``
+      crop, the panel is cleared (jam, or enable               Before, a jam as the raster stepped to h = 0  and ``config_cdc`` against the
+      low), so the crop position of that W0 word               of active line 1 left the reader on that      frozen RTL (RTL freeze record).
+      reaches only the frame parity of                         line with the old parity, and the flip of     ``test=apply`` failed with the
+      ``slot_control``. With the bounds taken one              that cycle decided whether a line of the      late bounds (90 underflows) only
+      cycle late, the twelve runs pass and every               next frame was released. With F8 and F9       while F8 was open.
+      port equals the frozen RTL. No run notices               fixed, a copy with the bounds one cycle
+      a fault in the one-cycle-ahead selection.                late passed all twelve runs, so the module
+                                                               proofs stand for the selection.
 F3    ``in_sol``, ``in_sof`` and ``in_valid`` now   Medium     Open. Place the crop registers beside the     Sign-off timing and port skew on a
       reach 75 crop registers through about four               port registers and time the stream inputs     new layout, not run.
       gates, besides their port registers. The                 with wires and the clock tree.
@@ -349,29 +350,29 @@ F7    The change adds 1,557 cells and 183           Low        Open. Measure uti
 ====  ============================================  =========  ============================================  ==================================
 
 The cases written for F2 found two faults of the RTL at the ports, listed
-below. Both cases are in ``test=apply`` but run only with ``+jam_misses=1``
-or ``+jam_misses=2``, because a failing run would stop the mutant check, and
-both stand in the pending list until the RTL is fixed.
+below. Both are fixed, and both cases run in ``test=apply``.
 
 ====  ============================================  =========  ============================================  ==================================
 ID    Failing case                                  Severity   Fix or status                                 Covered by
 ====  ============================================  =========  ============================================  ==================================
-F8    A jam in the cycle in which the raster steps  Medium     Open. The raster stops one cycle after the    ``+jam_misses=1``: 90 underflows
-      to h = 0 of active line n >= 1 lets that                 jam, and the read requester takes that        in a legal setting.
-      line start reach the read requester one                  ``line_begin`` after the clear. A trial copy
-      cycle after the clear. The reader stays on               that gates it with the jam passed the
-      line n with the old frame parity until the               twelve runs and ``+jam_misses=1``. The
-      restart, and releases a line of the next                 frozen RTL has the same fault.
+F8    A jam in the cycle in which the raster steps  Medium     Fixed. ``raster_gen`` drops a                 ``test=apply``, jam at a frame
+      to h = 0 of active line n >= 1 lets that                 ``line_begin`` issued in the jam cycle        start that meets the raster's step
+      line start reach the read requester one                  (specification, section 5.5). A module        to active line 1. Without the fix
+      cycle after the clear. The reader stays on               proof shows every other output of the         it fails with 90 underflows.
+      line n with the old frame parity until the               unit unchanged, and ``line_begin``
+      restart, and releases a line of the next                 changed only in the cycle after a jam.
       frame that carries that parity. Panel 0
       lagging by almost a frame, jammed at a
       frame start that moves crop_y from 0 to 1,
       loses active line 1 after its restart.
-F9    A crop change applied before the new crop's   Medium     Open. The write side is armed again by the    ``+jam_misses=2``: 2 overruns in
-      first line in the same frame (crop_y 1 to 2,             first write of crop line 0 after the          a legal setting.
-      applied in input line 1) writes that frame               one-cycle clear, where the interface drops
-      after the jam. With the reader idle, lines 2             the panel's writes without overruns until
-      and 3 are refused and count 2 overruns.                  the next input frame starts. The frozen RTL
-                                                               has the same fault.
+F9    A crop change applied before the new crop's   Medium     Fixed. ``slot_control`` arms its writes       ``test=apply``, crop moved from
+      first line in the same frame (crop_y 1 to 2,             again only while ``rate_recovery`` runs or    input line 1 to 2 within input
+      applied in input line 1) writes that frame               has taken the frame start of its restart      line 1. Without the fix it fails
+      after the jam. With the reader idle, lines 2             (``frame_open``, specification, section       with 2 overruns.
+      and 3 are refused and count 2 overruns.                  5.5), so a frame that the raster will not
+                                                               show is not written. A module proof shows
+                                                               the unit unchanged while no word 0 of crop
+                                                               line 0 arrives during that wait.
 ====  ============================================  =========  ============================================  ==================================
 
 The flip-flop counts of section 6.3 (28 and 38 bits a panel, 3,378 in all)

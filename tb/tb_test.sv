@@ -1051,7 +1051,37 @@ package tb_test_pkg;
         panels[p].pacer_check("with lines 100 ppm longer");
       check_lock_phase("lines 100 ppm longer", -1, low, high, mean);
       check_all_status("lines 100 ppm longer");
+      stopped_panels();
       stop_stream_at_frame_end();
+    endtask
+
+    // With M at 0 a panel never starts the line after its restart, and only
+    // the lock point of a later crop line finds the loss of lock
+    // (specification, section 5.3).  A panel restarts at most once a frame,
+    // so the five frames that the load and the waits span count at least
+    // one loss and at most five.
+    task stopped_panels();
+      panel_config_t next [3];
+      int            classes [3];
+      logic [31:0]   value;
+      longint        first;
+      next = applied;
+      for (int p = 0; p < 3; p++) begin
+        next[p].rate_m = 0;
+        classes[p] = CLASS_ANY;
+        panel_scoreboard[p] = 1'b0;
+      end
+      apply_settings(next, classes);
+      wait_frames(1);
+      first = newest_frame;
+      wait_frames(3);
+      for (int p = 0; p < 3; p++) begin
+        read_register(panel_register(p, REG_LOCK_STATUS), value);
+        $display("panel%0d stopped at M = 0 for frames %0d to %0d: LOCK_STATUS %08h", p, first,
+                 newest_frame, value);
+        if (value[15:8] < 1 || value[15:8] > 5)
+          fail($sformatf("panel%0d stopped at M = 0: %0d losses of lock counted", p, value[15:8]));
+      end
     endtask
 
     // =======================================================================
@@ -2112,8 +2142,8 @@ package tb_test_pkg;
 
     // As above, with the apply moving crop_y from 0 to 1 and its jam acting
     // at the frame start, where W0 holds the in_sol word of input line 0.
-    // This case fails on the RTL (signoff/pending), so it runs only with
-    // +jam_misses=1.
+    // The line start of active line 1 in the jam cycle must not reach the
+    // reader, or a line of the frame after the restart is lost.
     task frame_start_at_line_start();
       panel_config_t lagging [3];
       panel_config_t moved [3];
@@ -2134,8 +2164,7 @@ package tb_test_pkg;
     // A crop change applied in input line 1 moves the four crop lines of
     // panel 0 from input line 1 to 2, so the new crop starts later in the
     // frame of its jam.  Those writes must be dropped without an overrun
-    // until the next frame starts.  This case fails on the RTL
-    // (signoff/pending), so it runs only with +jam_misses=2.
+    // until the next frame starts.
     task crop_ahead_of_jam();
       panel_config_t next [3];
       int            classes [3];
@@ -2183,7 +2212,6 @@ package tb_test_pkg;
     endtask
 
     task test_apply();
-      int            miss;
       panel_config_t next [3];
       panel_config_t many [3];
       int            classes [3];
@@ -2313,16 +2341,14 @@ package tb_test_pkg;
       wait_mid_frame(2);
       check_all_status("frame starts across the compare cycle");
 
-      // A crop change whose jam meets a raster line start, then a line that
-      // follows its frame start directly
+      // A crop change whose jam meets a raster line start, a line that
+      // follows its frame start directly, a crop that starts later in the
+      // frame of its jam, and a jam at the frame start that meets a raster
+      // line start
       crop_change_at_line_start();
       line_after_frame_start();
-      if ($value$plusargs("jam_misses=%d", miss))
-        case (miss)
-          1: frame_start_at_line_start();
-          2: crop_ahead_of_jam();
-          default: fail($sformatf("no case %0d of +jam_misses", miss));
-        endcase
+      crop_ahead_of_jam();
+      frame_start_at_line_start();
       stop_stream_at_frame_end();
     endtask
 
