@@ -157,35 +157,38 @@ proc unwire_changed { pins_before places_before } {
   }
   set changed [dict size $nets]
 
-  # A new or changed cell stands where the router left room only for fill,
-  # so its pins can crowd the wires at the pins beside it. Those nets are
-  # routed again too, since the router leaves a net without guides as it is.
-  set rows {}
-  set moved {}
+  # The detailed router never moves a wire that it is not given to route,
+  # and a new or changed cell stands where the first routing left room only
+  # for fill. Kept wires over it on Metal1 and Metal2 then short its pins'
+  # vias on every pass. The nets of those wires are routed again too, and
+  # each cell's box takes in two Metal2 tracks on either side.
+  set micron [$block getDbUnitsPerMicron]
+  set margin [expr { round(0.96 * $micron) }]
+  set bin [expr { 10 * $micron }]
+  set boxes {}
+  set moved 0
   dict for {name place} [cell_places] {
-    set box [[$block findInst $name] getBBox]
     if { [dict exists $places_before $name] && [dict get $places_before $name] eq $place } {
-      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $name]
-    } else {
-      lappend moved [list [$box yMin] [$box xMin] [$box xMax]]
-    }
-  }
-  set margin [$block getDbUnitsPerMicron]
-  foreach cell $moved {
-    lassign $cell y low high
-    if { ![dict exists $rows $y] } {
       continue
     }
-    foreach neighbour [dict get $rows $y] {
-      lassign $neighbour left right name
-      if { $left < $high + $margin && $right > $low - $margin } {
-        foreach iterm [[$block findInst $name] getITerms] {
-          set net [$iterm getNet]
-          if { $net ne "NULL" && ![$net isSpecial] } {
-            dict set nets [$net getName] 1
-          }
-        }
+    incr moved
+    set box [[$block findInst $name] getBBox]
+    set x0 [expr { [$box xMin] - $margin }]
+    set x1 [expr { [$box xMax] + $margin }]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    for { set bx [expr { $x0 / $bin }] } { $bx <= $x1 / $bin } { incr bx } {
+      for { set by [expr { $y0 / $bin }] } { $by <= $y1 / $bin } { incr by } {
+        dict lappend boxes $bx,$by [list $x0 $y0 $x1 $y1]
       }
+    }
+  }
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $nets [$net getName]] } {
+      continue
+    }
+    if { [wire_over [$net getWire] $boxes $bin] } {
+      dict set nets [$net getName] 1
     }
   }
 
@@ -195,8 +198,49 @@ proc unwire_changed { pins_before places_before } {
       odb::dbWire_destroy $wire
     }
   }
-  utl::info FLW 970 "[llength $moved] cells new or changed, $changed nets changed,\
-    [expr { [dict size $nets] - $changed }] nets beside them unwired"
+  utl::info FLW 970 "$moved cells new or changed, $changed nets changed,\
+    [expr { [dict size $nets] - $changed }] nets over them unwired"
+}
+
+# Whether a wire has a shape on Metal1 or Metal2, or a via between Metal1
+# and Metal3, inside one of the boxes, which are listed under every 10 um
+# square that they touch
+proc wire_over { wire boxes bin } {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $path_shape] } {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via eq "NULL" || ![string match {Via[12]*} [$via getName]] } {
+          continue
+        }
+      } elseif { [[$shape getTechLayer] getName] ni {Metal1 Metal2} } {
+        continue
+      }
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      for { set bx [expr { $x0 / $bin }] } { $bx <= $x1 / $bin } { incr bx } {
+        for { set by [expr { $y0 / $bin }] } { $by <= $y1 / $bin } { incr by } {
+          if { ![dict exists $boxes $bx,$by] } {
+            continue
+          }
+          foreach box [dict get $boxes $bx,$by] {
+            lassign $box left bottom right top
+            if { $x0 < $right && $x1 > $left && $y0 < $top && $y1 > $bottom } {
+              return 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return 0
 }
 
 # The routed database keeps the guides of every net, and the router routes
