@@ -277,9 +277,10 @@ route_unwired
 # ----------------------------------------------------------------------------
 
 # Rerouted nets can break the antenna rules again. Diodes change the pins of
-# their nets, which are then routed like the nets that repair changed.
+# their nets, which are then routed like the nets that repair changed. Each
+# round costs a detailed routing, pin access included.
 set rounds 0
-while { [check_antennas] > 0 && $rounds < 3 } {
+while { [check_antennas] > 0 && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
   global_route -start_incremental
   set pins_before [net_pins]
   set places_before [cell_places]
@@ -289,6 +290,14 @@ while { [check_antennas] > 0 && $rounds < 3 } {
   route_unwired
   incr rounds
 }
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
