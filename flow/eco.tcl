@@ -267,8 +267,12 @@ proc route_unwired { } {
   detailed_route {*}$arguments
 }
 
+# Without -allow_congestion, incremental global routing clears its overflow
+# by rerouting, and so unwiring, nets that did not change (1,751 after the
+# repair on run D3). Their new routes then held half of the detailed
+# router's violations, at the mouths of channel 0 and in the south strip.
 unwire_changed $pins_before $places_before
-global_route -end_incremental \
+global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 route_unwired
 
@@ -286,7 +290,7 @@ while { [check_antennas] > 0 && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) }
   set places_before [cell_places]
   repair_antennas
   unwire_changed $pins_before $places_before
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   route_unwired
   incr rounds
 }
