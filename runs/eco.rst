@@ -123,13 +123,15 @@ One round of the stage runs as follows:
 4. ``detailed_placement`` with every cell LOCKED whose master did not
    change, and PLACED again after.
 5. ``odb::dbWire_destroy`` on every net whose pins changed or moved and on
-   the nets beside the new and changed cells, ``global_route
-   -end_incremental``, guides cleared on every net that still has wires,
-   and ``detailed_route``.
-6. ``check_antennas``, and while it finds violations (three rounds at
-   most), ``repair_antennas`` and step 5 again.
-7. ``5_4_eco.odb`` and its SDC, extraction of that database, and the
-   figures after.
+   every net with a Metal1 or Metal2 shape, or a Via1 or Via2, over a new
+   or changed cell widened by two Metal2 tracks a side, ``global_route
+   -end_incremental -allow_congestion``, guides cleared on every net that
+   still has wires, and ``detailed_route``.
+6. ``check_antennas``, and while it finds violations (at most
+   ``MAX_REPAIR_ANTENNAS_ITER_DRT`` rounds), ``repair_antennas`` and step 5
+   again.
+7. Fill placed again, ``global_connect``, ``5_4_eco.odb`` and its SDC,
+   extraction of that database, and the figures after.
 
 Note that ``global_route -end_incremental`` also reroutes, and unwires,
 some nets that did not change (1,745 in a trial on run D3).
@@ -183,7 +185,53 @@ Pass    First routing    First try (2,701 nets)      Second try (3,886 nets)
 The second try was stopped after its tenth pass, 53 minutes into the
 stage, of which 50 were detailed routing (4 of them pin access).
 
-4. Not checked
+4. Third try
+============
+
+The router never moves a kept wire. After a routed trial all 73,610 kept
+nets matched run D3's DEF, and every violation lay between a routed net
+and a kept one, or on a routed net alone. Two causes were found in the
+router's reports.
+
+1. Kept Metal2 wires over the old fill sites shorted the vias of the new
+   cells' pins. In a trial with 104 hold buffers only, 104 of the 107
+   violations left after pass 3 lay on a new cell. The stage now unwires
+   every net with a Metal1 or Metal2 shape over a new or changed cell.
+2. Without ``-allow_congestion`` the incremental global routing unwired
+   1,751 unchanged nets to clear its overflow, and 649 of 1,146 violations
+   after pass 5 of the second try lay on them (307 at channel 0's mouths).
+   With it, 4 unchanged nets are unwired, and the guides keep an overflow
+   of 305 (at most 4 tracks across and 3 along).
+
+The repair did not crowd the mouths: of 771 new or changed cells, 7 went
+to channel 0's west mouth, 18 to its east mouth and 257 to the south strip.
+
+==================================  =====================  ===================  ============
+Trial on run D3                     Nets routed            Violations by pass   Time
+==================================  =====================  ===================  ============
+104 hold buffers, old rule          389                    1,011, 163, 170,     stopped after
+                                                           107                  pass 3
+104 hold buffers, nets over new     544                    1,887, 208, 167, 0   21 min
+cells unwired
+Full repair, both fixes             3,395                  32,181, 2,945,       stopped at
+                                                           2,283, 252, 85, 55,  70 min
+                                                           55, 27, 27, 25, 25
+==================================  =====================  ===================  ============
+
+The hold-only trial routed clean. Extracted after it, hold rose from
++0.016 to +0.155 ns at the slow corner and from +0.017 to +0.078 ns at the
+fast corner, setup stayed at -1.04 ns, and the antenna count went from 90
+to 92. The full repair (146 diodes, 234 buffers and 176 resized cells from
+design repair, 123 resized by setup repair from -0.70 to -0.11 ns, 105
+hold buffers) stopped at 25 violations: 14 Metal4 shorts to VDD or VSS on
+nets of new buffers at the corners of channel 0's mouths, beside the
+upright Metal4 supply pins of slot 1's macros, and 11 Metal2 and Metal5
+shorts at the same mouths and in the south strip. Its wire length was
+6,348,156 um against run D3's 6,197,133 um. These trials ran on 3 threads
+beside other jobs; the stage in ``flow/eco.tcl`` has not yet run end to
+end as ``make eco``.
+
+5. Not checked
 ==============
 
 No figure after routing was measured, and neither the fill stage
