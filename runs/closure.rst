@@ -265,10 +265,10 @@ Read back with a whole global routing, run G4 misses on 49 endpoints:
 Endpoints                                        Count      Worst (ns)
 ===============================================  =========  ==========
 ``u_ahb_regs.HRDATA``, from ``HADDR``            20         -1.50
-``u_input_port`` crop registers, from            25         -1.06
+``u_input_port`` crop registers, from            24         -1.06
 ``word_valid`` and ``shadow_valid``
-``u_config_cdc`` staged bounds of panel 2        3          -0.20
-``g_read[2].u_rate_recovery.line_base``          2          -0.08
+``u_config_cdc`` staged bounds of panel 2        3          -0.03
+``g_read[2].u_rate_recovery.line_base``          2          -0.10
 ===============================================  =========  ==========
 
 No path inside a raster generator or rate recovery misses. The crop
