@@ -265,6 +265,10 @@ module config_cdc
   // bounds that load with cfg are known a cycle ahead without an adder. The
   // input port compares its next word with them. The first word is the top
   // of cfg's crop_x. Reset values are those of a zero cfg.
+  //
+  // The bounds follow immediate loads alone. A load held for a frame start
+  // carries cfg's own crop, because a crop change always loads at once, and
+  // this keeps the W0 frame start out of the input port's compares.
   for (genvar p = 0; p < PANELS; p++) begin : g_bounds
     logic [X_BITS:0]        end_pixel;
     logic [COLUMN_BITS:0]   staged_last_word;
@@ -283,10 +287,10 @@ module config_cdc
       end
     end
 
-    assign next_crop_y[p]     = take[p] ? shadow[p].crop_y : cfg[p].crop_y;
-    assign next_first_word[p] = take[p] ? shadow[p].crop_x[X_BITS-1:2] : cfg[p].crop_x[X_BITS-1:2];
-    assign next_last_word[p]  = take[p] ? staged_last_word : last_word;
-    assign next_end_row[p]    = take[p] ? staged_end_row : end_row;
+    assign next_crop_y[p]     = immediate[p] ? shadow[p].crop_y : cfg[p].crop_y;
+    assign next_first_word[p] = immediate[p] ? shadow[p].crop_x[X_BITS-1:2] : cfg[p].crop_x[X_BITS-1:2];
+    assign next_last_word[p]  = immediate[p] ? staged_last_word : last_word;
+    assign next_end_row[p]    = immediate[p] ? staged_end_row : end_row;
 
     always_ff @(posedge clk_core or negedge rst_n) begin
       if (!rst_n) begin
