@@ -8,7 +8,7 @@ CONFIG = signoff/pilotfish_spl.toml
 include flow/flow.mk
 include scripts/scripts.mk
 
-.PHONY: all bench front early check-floorplan model ci signoff
+.PHONY: all bench front early check-floorplan model proof ci signoff
 
 all: place
 
@@ -23,6 +23,9 @@ bench: front
 
 model:
 	$(MAKE) -C models model
+
+proof:
+	$(MAKE) -C formal proof
 
 # ----------------------------------------------------------------------------
 # Placed design

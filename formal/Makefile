@@ -1,0 +1,41 @@
+# ============================================================================
+# Makefile   equivalence proofs of RTL changes after freeze
+# ============================================================================
+
+SBY       ?= sby
+BUILD     ?= $(CURDIR)/../build/formal
+RTL       := $(CURDIR)/../rtl
+
+# config_cdc as it stood before its bounds were selected by immediate
+REFERENCE := efc325a
+
+SOURCES := pilotfish_pkg.sv sync_cell.sv reset_sync.sv config_cdc.sv
+
+.PHONY: proof bounds bounds-fault
+
+proof: bounds bounds-fault
+
+# ----------------------------------------------------------------------------
+# Bounds selection in config_cdc
+# ----------------------------------------------------------------------------
+
+$(BUILD)/bounds $(BUILD)/bounds_fault:
+	mkdir -p $@
+
+$(BUILD)/%/config_cdc_reference.sv: | $(BUILD)/%
+	git -C $(CURDIR) show $(REFERENCE):rtl/config_cdc.sv \
+	  | sed 's/^module config_cdc$$/module config_cdc_reference/' > $@
+
+bounds: $(BUILD)/bounds/config_cdc_reference.sv
+	cp $(addprefix $(RTL)/,$(SOURCES)) config_cdc_bounds.sv config_cdc_bounds.sby $(BUILD)/bounds/
+	cd $(BUILD)/bounds && $(SBY) -f config_cdc_bounds.sby prove
+
+# The bounds selected by switching alone miss a crop change through the
+# jam, so the miter must fail on them.
+bounds-fault: $(BUILD)/bounds_fault/config_cdc_reference.sv
+	cp $(addprefix $(RTL)/,$(SOURCES)) config_cdc_bounds.sv config_cdc_bounds.sby $(BUILD)/bounds_fault/
+	sed -i 's/= immediate\[p\] ?/= switching[p] ?/' $(BUILD)/bounds_fault/config_cdc.sv
+	grep -c '= switching\[p\] ?' $(BUILD)/bounds_fault/config_cdc.sv | grep -qx 4
+	cd $(BUILD)/bounds_fault && { $(SBY) -f config_cdc_bounds.sby fault > fault.log 2>&1; \
+	  grep -q 'DONE (FAIL' fault.log || { echo "planted fault not found"; exit 1; }; }
+	@echo "planted fault found: $$(grep -m1 'failed assertion' $(BUILD)/bounds_fault/fault.log)"

@@ -1,0 +1,303 @@
+// ============================================================================
+// config_cdc_bounds.sv   config_cdc against its reference, bounds selection
+// ============================================================================
+
+module config_cdc_bounds
+  import pilotfish_pkg::*;
+(
+  input  logic                         HCLK,
+  input  logic                         HRESETn,
+  input  panel_config_t [PANELS-1:0]   registers,
+  input  logic                         apply_request,
+  input  logic                         clk_core,
+  input  logic                         rst_core_n,
+  input  logic                         test_mode,
+  input  logic                         frame_start
+);
+
+  // Without multiclock every step is an edge of both clocks. rst_n comes
+  // from reset_sync, as at the top.
+  logic rst_n;
+
+  reset_sync u_reset_sync (
+    .clk         (clk_core),
+    .rst_async_n (rst_core_n),
+    .test_mode   (test_mode),
+    .rst_n       (rst_n)
+  );
+
+  // ==========================================================================
+  // Reference and changed module
+  // ==========================================================================
+
+  logic                               reference_apply_in_flight;
+  logic                               reference_apply_waiting;
+  logic                               reference_held_valid;
+  logic                               reference_core_running;
+  panel_config_t [PANELS-1:0]         reference_cfg;
+  logic [PANELS-1:0]                  reference_jam;
+  logic [PANELS-1:0]                  reference_counters_clear;
+  logic                               reference_core_active;
+  logic [PANELS-1:0][1:0]             reference_last_lane;
+  logic [PANELS-1:0][ADDR_BITS:0]     reference_line_words;
+  logic [PANELS-1:0][Y_BITS-1:0]      reference_next_crop_y;
+  logic [PANELS-1:0][COLUMN_BITS-1:0] reference_next_first_word;
+  logic [PANELS-1:0][COLUMN_BITS:0]   reference_next_last_word;
+  logic [PANELS-1:0][Y_BITS:0]        reference_next_end_row;
+
+  logic                               changed_apply_in_flight;
+  logic                               changed_apply_waiting;
+  logic                               changed_held_valid;
+  logic                               changed_core_running;
+  panel_config_t [PANELS-1:0]         changed_cfg;
+  logic [PANELS-1:0]                  changed_jam;
+  logic [PANELS-1:0]                  changed_counters_clear;
+  logic                               changed_core_active;
+  logic [PANELS-1:0][1:0]             changed_last_lane;
+  logic [PANELS-1:0][ADDR_BITS:0]     changed_line_words;
+  logic [PANELS-1:0][Y_BITS-1:0]      changed_next_crop_y;
+  logic [PANELS-1:0][COLUMN_BITS-1:0] changed_next_first_word;
+  logic [PANELS-1:0][COLUMN_BITS:0]   changed_next_last_word;
+  logic [PANELS-1:0][Y_BITS:0]        changed_next_end_row;
+
+  config_cdc_reference u_reference (
+    .HCLK            (HCLK),
+    .HRESETn         (HRESETn),
+    .registers       (registers),
+    .apply_request   (apply_request),
+    .apply_in_flight (reference_apply_in_flight),
+    .apply_waiting   (reference_apply_waiting),
+    .held_valid      (reference_held_valid),
+    .core_running    (reference_core_running),
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_core_n),
+    .rst_n           (rst_n),
+    .frame_start     (frame_start),
+    .cfg             (reference_cfg),
+    .jam             (reference_jam),
+    .counters_clear  (reference_counters_clear),
+    .core_active     (reference_core_active),
+    .last_lane       (reference_last_lane),
+    .line_words      (reference_line_words),
+    .next_crop_y     (reference_next_crop_y),
+    .next_first_word (reference_next_first_word),
+    .next_last_word  (reference_next_last_word),
+    .next_end_row    (reference_next_end_row)
+  );
+
+  config_cdc u_changed (
+    .HCLK            (HCLK),
+    .HRESETn         (HRESETn),
+    .registers       (registers),
+    .apply_request   (apply_request),
+    .apply_in_flight (changed_apply_in_flight),
+    .apply_waiting   (changed_apply_waiting),
+    .held_valid      (changed_held_valid),
+    .core_running    (changed_core_running),
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_core_n),
+    .rst_n           (rst_n),
+    .frame_start     (frame_start),
+    .cfg             (changed_cfg),
+    .jam             (changed_jam),
+    .counters_clear  (changed_counters_clear),
+    .core_active     (changed_core_active),
+    .last_lane       (changed_last_lane),
+    .line_words      (changed_line_words),
+    .next_crop_y     (changed_next_crop_y),
+    .next_first_word (changed_next_first_word),
+    .next_last_word  (changed_next_last_word),
+    .next_end_row    (changed_next_end_row)
+  );
+
+  // ==========================================================================
+  // Start
+  // ==========================================================================
+
+  // Both start in reset, from the same power-up contents of the registers
+  // that have no reset
+  logic started = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    started <= 1'b1;
+  end
+
+  always_comb begin
+    if (!started) begin
+      assume (!rst_core_n);
+      assume (u_reference.copy == u_changed.copy);
+      assume (u_reference.current == u_changed.current);
+      assume (u_reference.waiting == u_changed.waiting);
+      assume (u_reference.request == u_changed.request);
+      assume (u_reference.held_valid == u_changed.held_valid);
+      assume (u_reference.touched == u_changed.touched);
+      assume (u_reference.landed == u_changed.landed);
+      assume (u_reference.shadow == u_changed.shadow);
+      assume (u_reference.shadow_valid == u_changed.shadow_valid);
+      assume (u_reference.changed == u_changed.changed);
+      assume (u_reference.u_acknowledge_sync.stage1 == u_changed.u_acknowledge_sync.stage1);
+      assume (u_reference.u_acknowledge_sync.stage2 == u_changed.u_acknowledge_sync.stage2);
+      assume (u_reference.u_core_active_sync.stage1 == u_changed.u_core_active_sync.stage1);
+      assume (u_reference.u_core_active_sync.stage2 == u_changed.u_core_active_sync.stage2);
+    end
+  end
+
+  for (genvar p = 0; p < PANELS; p++) begin : g_start
+    always_comb begin
+      if (!started) begin
+        assume (u_reference.g_bounds[p].staged_last_word == u_changed.g_bounds[p].staged_last_word);
+        assume (u_reference.g_bounds[p].staged_last_lane == u_changed.g_bounds[p].staged_last_lane);
+        assume (u_reference.g_bounds[p].staged_end_row == u_changed.g_bounds[p].staged_end_row);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  always_comb begin
+    assert (reference_apply_in_flight == changed_apply_in_flight);
+    assert (reference_apply_waiting == changed_apply_waiting);
+    assert (reference_held_valid == changed_held_valid);
+    assert (reference_core_running == changed_core_running);
+    assert (reference_cfg == changed_cfg);
+    assert (reference_jam == changed_jam);
+    assert (reference_counters_clear == changed_counters_clear);
+    assert (reference_core_active == changed_core_active);
+    assert (reference_last_lane == changed_last_lane);
+    assert (reference_line_words == changed_line_words);
+    assert (reference_next_crop_y == changed_next_crop_y);
+    assert (reference_next_first_word == changed_next_first_word);
+    assert (reference_next_last_word == changed_next_last_word);
+    assert (reference_next_end_row == changed_next_end_row);
+  end
+
+`ifdef INDUCTION
+  // ==========================================================================
+  // Invariants for the induction
+  // ==========================================================================
+
+  // Set by the first shadow load, after which the staged sums match it
+  logic loaded = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (u_reference.load_shadow) begin
+      loaded <= 1'b1;
+    end
+  end
+
+  // Register correspondence
+  always_comb begin
+    if (started) begin
+      assert (u_reference.copy == u_changed.copy);
+      assert (u_reference.current == u_changed.current);
+      assert (u_reference.waiting == u_changed.waiting);
+      assert (u_reference.touched == u_changed.touched);
+      assert (u_reference.landed == u_changed.landed);
+      assert (u_reference.request == u_changed.request);
+      assert (u_reference.held_valid == u_changed.held_valid);
+      assert (u_reference.acknowledge == u_changed.acknowledge);
+      assert (u_reference.core_active == u_changed.core_active);
+      assert (u_reference.shadow_fresh == u_changed.shadow_fresh);
+      assert (u_reference.shadow == u_changed.shadow);
+      assert (u_reference.shadow_valid == u_changed.shadow_valid);
+      assert (u_reference.changed == u_changed.changed);
+      assert (u_reference.pending == u_changed.pending);
+      assert (u_reference.decide == u_changed.decide);
+      assert (u_reference.missed == u_changed.missed);
+      assert (u_reference.u_request_sync.stage1 == u_changed.u_request_sync.stage1);
+      assert (u_reference.u_request_sync.stage2 == u_changed.u_request_sync.stage2);
+      assert (u_reference.u_acknowledge_sync.stage1 == u_changed.u_acknowledge_sync.stage1);
+      assert (u_reference.u_acknowledge_sync.stage2 == u_changed.u_acknowledge_sync.stage2);
+      assert (u_reference.u_core_active_sync.stage1 == u_changed.u_core_active_sync.stage1);
+      assert (u_reference.u_core_active_sync.stage2 == u_changed.u_core_active_sync.stage2);
+      assert (u_reference.u_core_reset_sync.stage1 == u_changed.u_core_reset_sync.stage1);
+      assert (u_reference.u_core_reset_sync.stage2 == u_changed.u_core_reset_sync.stage2);
+      if (!loaded) begin
+        assert (!u_reference.shadow_fresh);
+        assert (u_reference.decide == '0);
+        assert (u_reference.pending == '0);
+        assert (u_reference.missed == '0);
+      end
+    end
+  end
+
+  // Core reset as HCLK sees it. With the clocks tied, the core's reset
+  // release and core_running step together, and no request passes into the
+  // core before core_running rises. A decision in flight needs core_running,
+  // so held_valid cannot fall under it.
+  always_comb begin
+    if (started) begin
+      assert (u_reset_sync.stage1 == u_reference.u_core_reset_sync.stage1);
+      assert (u_reset_sync.stage2 == u_reference.u_core_reset_sync.stage2);
+      if (!u_reference.u_core_reset_sync.stage1) begin
+        assert (!u_reference.u_request_sync.stage1);
+      end
+      if (!u_reference.core_running) begin
+        assert (!u_reference.u_request_sync.stage2);
+        assert (!u_reference.acknowledge);
+        assert (!u_reference.shadow_fresh);
+        assert (u_reference.decide == '0);
+        assert (u_reference.pending == '0);
+        assert (u_reference.missed == '0);
+      end
+      if (u_reference.shadow_fresh) begin
+        assert (u_reference.acknowledge);
+        assert (u_reference.decide == '0);
+        assert (u_reference.missed == '0);
+      end
+      if (u_reference.shadow_fresh && u_reference.shadow_valid) begin
+        assert (u_reference.held_valid);
+      end
+      if (u_reference.decide != '0 || u_reference.pending != '0) begin
+        assert (u_reference.held_valid);
+        assert (u_reference.shadow_valid);
+      end
+    end
+  end
+
+  // Per panel: the bounds against cfg and the shadow, and the crop of a
+  // load that waits for a frame start
+  for (genvar p = 0; p < PANELS; p++) begin : g_panel
+    logic [X_BITS:0]      shadow_end;
+    logic [X_BITS:0]      cfg_end;
+    logic [Y_BITS:0]      shadow_bottom;
+    logic [Y_BITS:0]      cfg_bottom;
+    logic                 same_crop;
+
+    assign shadow_end    = {1'b0, u_reference.shadow[p].crop_x} + {{(X_BITS-WIDTH_BITS+1){1'b0}}, u_reference.shadow[p].crop_width} - 1'b1;
+    assign cfg_end       = {1'b0, u_reference.cfg[p].crop_x} + {{(X_BITS-WIDTH_BITS+1){1'b0}}, u_reference.cfg[p].crop_width} - 1'b1;
+    assign shadow_bottom = {1'b0, u_reference.shadow[p].crop_y} + {1'b0, u_reference.shadow[p].crop_height};
+    assign cfg_bottom    = {1'b0, u_reference.cfg[p].crop_y} + {1'b0, u_reference.cfg[p].crop_height};
+    assign same_crop     = u_reference.shadow[p].crop_x == u_reference.cfg[p].crop_x
+                        && u_reference.shadow[p].crop_y == u_reference.cfg[p].crop_y
+                        && u_reference.shadow[p].crop_width == u_reference.cfg[p].crop_width
+                        && u_reference.shadow[p].crop_height == u_reference.cfg[p].crop_height;
+
+    always_comb begin
+      if (started) begin
+        assert (u_reference.g_bounds[p].staged_last_word == u_changed.g_bounds[p].staged_last_word);
+        assert (u_reference.g_bounds[p].staged_last_lane == u_changed.g_bounds[p].staged_last_lane);
+        assert (u_reference.g_bounds[p].staged_end_row == u_changed.g_bounds[p].staged_end_row);
+        assert (u_reference.g_bounds[p].last_word == u_changed.g_bounds[p].last_word);
+        assert (u_reference.g_bounds[p].end_row == u_changed.g_bounds[p].end_row);
+        assert (u_reference.g_bounds[p].last_word == cfg_end[X_BITS:2]);
+        assert (u_reference.g_bounds[p].end_row == cfg_bottom);
+        if (loaded) begin
+          assert (u_reference.g_bounds[p].staged_last_word == shadow_end[X_BITS:2]);
+          assert (u_reference.g_bounds[p].staged_last_lane == shadow_end[1:0]);
+          assert (u_reference.g_bounds[p].staged_end_row == shadow_bottom);
+        end
+        if (u_reference.pending[p] && !u_reference.shadow_fresh && !u_reference.decide[p]) begin
+          assert (same_crop);
+        end
+        if (u_reference.decide[p] && !u_reference.changed[p]) begin
+          assert (same_crop);
+        end
+      end
+    end
+  end
+`endif
+
+endmodule
