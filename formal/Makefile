@@ -11,7 +11,7 @@ REFERENCE := efc325a
 
 SOURCES := pilotfish_pkg.sv sync_cell.sv reset_sync.sv config_cdc.sv
 
-.PHONY: proof bounds bounds-fault
+.PHONY: proof bounds bounds-fault bounds-apart
 
 proof: bounds bounds-fault
 
@@ -19,7 +19,7 @@ proof: bounds bounds-fault
 # Bounds selection in config_cdc
 # ----------------------------------------------------------------------------
 
-$(BUILD)/bounds $(BUILD)/bounds_fault:
+$(BUILD)/bounds $(BUILD)/bounds_fault $(BUILD)/bounds_apart:
 	mkdir -p $@
 
 $(BUILD)/%/config_cdc_reference.sv: | $(BUILD)/%
@@ -39,3 +39,9 @@ bounds-fault: $(BUILD)/bounds_fault/config_cdc_reference.sv
 	cd $(BUILD)/bounds_fault && { $(SBY) -f config_cdc_bounds.sby fault > fault.log 2>&1; \
 	  grep -q 'DONE (FAIL' fault.log || { echo "planted fault not found"; exit 1; }; }
 	@echo "planted fault found: $$(grep -m1 'failed assertion' $(BUILD)/bounds_fault/fault.log)"
+
+# With the clocks apart, abc pdr has not closed on the change, so this task
+# stays out of proof
+bounds-apart: $(BUILD)/bounds_apart/config_cdc_reference.sv
+	cp $(addprefix $(RTL)/,$(SOURCES)) config_cdc_bounds.sv config_cdc_bounds.sby $(BUILD)/bounds_apart/
+	cd $(BUILD)/bounds_apart && $(SBY) -f config_cdc_bounds.sby apart
