@@ -290,25 +290,25 @@ Reset release with words streaming      No transfer while ``in_ready`` is low. T
 BIST start and end                      ``in_ready`` low, so no transfer and no hit       ``test=bist``
 ======================================  ================================================  ===============================
 
-The findings are listed below. None of them changes a port, and all are
-open, because the review leaves the RTL and the specification as they are.
-F2 and F6 have since gained tests.
+The findings are listed below. None of them changes a port. The review left
+the RTL and the specification as they were, F1 has since been fixed, and F2
+and F6 have gained tests.
 
 ====  ============================================  =========  ============================================  ==================================
 ID    Failing case                                  Severity   Fix or status                                 Covered by
 ====  ============================================  =========  ============================================  ==================================
-F1    The next bounds are selected by ``take``,     High       Open. A load at a frame start never changes   Review synthesis of the two
-      which includes the load at a frame start,                the crop, because a crop change always        modules. Both review benches with
-      so from ``valid_q`` and ``sof_q`` in W0.                 loads through the jam path. The bounds can    ``immediate``: no difference in
-      The worst ``clk_core`` path runs from the                therefore be selected by ``immediate``,       the twelve runs, nor in 9.4
-      W0 registers into ``config_cdc``, through                which comes from registers. That variant      million unit cycles with 85,000
-      the bound multiplexers and a 13-bit                      matched the frozen RTL, and its worst path    loads at a frame start, none with
-      compare, and back to the W0 crop registers.              through ``valid_q`` fell to 3.36 ns. The      a crop change. Sign-off timing on
-      A review synthesis (slow corner, no wires)               layout must be timed again in either case.    a new layout, not run.
-      gives 4.00 ns and 24 cells, and the freeze
-      record 5.53 ns, against 4.19 ns for the
-      removed path, which took 8.6 ns routed.
-      The compares do cross the die, and the
+F1    The next bounds are selected by ``take``,     High       Fixed. The bounds are selected by             The proof, ``make proof``, and its
+      which includes the load at a frame start,                ``immediate``. The argument above is proved   figures are in the RTL freeze run
+      so from ``valid_q`` and ``sof_q`` in W0.                 by a miter of ``config_cdc`` against the RTL  record. It was not closed with the
+      The worst ``clk_core`` path runs from the                before the fix, which closes by k-induction   clocks apart. Both review benches:
+      W0 registers into ``config_cdc``, through                with the clocks tied, so a load held for a    no difference in the twelve runs,
+      the bound multiplexers and a 13-bit                      frame start carries the active crop. No       nor in 9.4 million unit cycles. The
+      compare, and back to the W0 crop registers.              path from ``valid_q`` or ``sof_q`` reaches    twelve runs, coverage and mutants
+      A review synthesis (slow corner, no wires)               the bounds, and the review synthesis gives    pass on the fix. Sign-off timing on
+      gives 4.00 ns and 24 cells, and the freeze               3.36 ns from W0 to the crop registers. The    a new layout, not run.
+      record 5.53 ns, against 4.19 ns for the                  path from ``shadow_valid`` through the
+      removed path, which took 8.6 ns routed.                  select stays at 3.95 ns (3.93 before), and
+      The compares do cross the die, and the                   the layout must be timed again.
       -1.04 ns miss is not shown closed.
 F2    In the cycle after any load that changes a    Medium     Seen by a test, through F8 below. A jam in    ``test=apply``, crop moved at a
       crop, the panel is cleared (jam, or enable               the cycle in which the raster steps to h = 0  raster line start: 90 underflows

@@ -711,7 +711,11 @@ are registers loaded at the same edge as the active copy. The sums for the last 
 formed from the held copy and registered at the shadow load, beside the
 shadow. The values that the bounds will hold after the next edge are then
 known without an adder, and the input port makes its crop compares with them
-one cycle ahead (section 3.1).
+one cycle ahead (section 3.1). A load at a frame start never changes the crop,
+because a crop change is loaded at once, in the compare cycle or the one after
+it. The bounds therefore take the shadow's values only at those immediate
+loads, which are decided from registers, and the W0 frame start does not reach
+the crop compares.
 An apply that enables a panel also clears its counters.
 
 6.3 Configuration levels

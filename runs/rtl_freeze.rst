@@ -102,3 +102,96 @@ and a fan-out tree inside the input budget. The sign-off
 98.9% of lines and 96.2% of branches, and 26 of 30 and 17 of 20 mutants.
 Synthesis, layout, crossings and timing of the whole design were not rerun
 for this change.
+
+Change after freeze: crop bounds selected from registers
+=========================================================
+
+On the global routes of run G4 (flow of commit efc325a), 49 endpoints missed
+setup in ``clk_core`` at the slow corner. 24 of them were crop registers of
+the input port, reached from ``u_input_port.word_valid`` (22) and from
+``u_config_cdc.shadow_valid`` (2). The worst lines of the report were these::
+
+   -1.056 u_input_port.word_valid$_DFF_PN0_/Q    90,1020  -> u_input_port.crop_word[8]$_DFF_P_/D    66,960
+   -1.026 u_input_port.word_valid$_DFF_PN0_/Q    90,1020  -> u_input_port.crop_hit[0]$_DFF_PN0_/D   100,979
+   -0.149 u_config_cdc.shadow_valid$_DFFE_PP_/Q  808,427  -> u_input_port.crop_hit[2]$_DFF_PN0_/D   131,1050
+
+This is the path of design review finding F1. The W0 frame start enters
+``take`` in ``config_cdc``, ``take`` selects the next crop bounds, and the
+bounds go back to the 13-bit compares of the input port. Start and end sit
+together at the west edge, while the select is made in ``config_cdc``, so the
+path crosses the die twice in one cycle.
+
+The bounds multiplexers are now selected by ``immediate``, the loads of the
+compare and decision cycles, in place of ``take``. A load that waits for a
+frame start is made only when the registered compare found no change of crop,
+``line_offset``, ``phase`` or vertical timing, so it carries the crop of the
+active copy and the bounds already hold its values. ``immediate`` comes from
+registers of ``config_cdc``, and no path from ``valid_q`` or ``sof_q``
+reaches the bounds. OpenSTA on ``config_cdc`` synthesized alone finds no path
+from ``frame_start`` to a ``next_*`` output, where the RTL of efc325a had
+them. The active copy still loads by ``take``. No module port
+changed, and the outputs of ``pilotfish_spl`` are unchanged cycle for cycle.
+
+The identity was proved on a miter of ``config_cdc`` and its RTL of commit
+efc325a (``formal/config_cdc_bounds.sv``, run by ``make proof``), which share
+every input. ``rst_n`` is made from ``rst_core_n`` by ``reset_sync`` as at the
+top level, so it needs no assumption. Both copies start in reset from the same
+power-up contents of the registers that have no reset. ``HRESETn``,
+``test_mode``, ``frame_start`` and the register file are free in every cycle.
+Every output is asserted equal in every cycle. The table below gives the
+results of the three tasks.
+
+=========  ======================================  ==========================
+Task       Setting                                 Result
+=========  ======================================  ==========================
+prove      Clocks tied, smtbmc with Yices,         PASS, k-induction at
+           k-induction with the invariants below   depth 4, 2 min 45 s on
+                                                   one thread
+fault      Bounds selected by ``switching``        FAIL as required, at
+           alone, abc pdr                          step 8, in 1 min 32 s
+apart      HCLK and clk_core as independent        Not closed. Stopped after
+           clocks, abc pdr, no invariants          50 min with neither a
+                                                   proof nor a counterexample
+=========  ======================================  ==========================
+
+The induction needed invariants, which are asserted and proved with the
+miter. Every register of the two copies is equal, the bounds registers hold
+the sums of the active copy's crop, and the staged sums hold those of the
+shadow once the shadow has loaded. While ``core_running`` is low, no request
+has passed into the core and no decision is in flight, so ``held_valid``
+cannot fall under a pending load. The decisive ones are that a pending load
+outside its compare and decision cycles carries the crop of the active copy,
+and so does a decision cycle whose compare found no change.
+
+The table below gives the review synthesis of ``config_cdc`` with
+``input_port`` (read_slang, ``abc -D 8474`` on the slow Liberty, then
+``repair_design`` for fan-out 8 in OpenROAD), timed without wires or clock
+tree, as in design review section 6. W0 stands for ``valid_q`` and ``sof_q``.
+
+==========================================  ===============  ===============
+Figure                                      efc325a          This change
+==========================================  ===============  ===============
+W0 to a crop register                       4.00 ns          3.36 ns
+W0 through the end-row bounds               3.36 ns          no path
+``shadow_valid`` to a crop register         3.93 ns          3.95 ns
+Worst path within ``clk_core``              4.00 ns, W0      3.95 ns,
+                                                             ``shadow_valid``
+Cells (flip-flops)                          10,473 (2,873)   10,577 (2,873)
+==========================================  ===============  ===============
+
+The sign-off ``bench,coverage`` passed on this RTL: all twelve runs, 98.9% of
+lines (967 of 978) and 96.2% of branches (382 of 397). ``mutants`` caught
+27 of 30 and 19 of 20, as before. One of the control mutants was the new
+select of ``next_last_word`` stuck at the active copy, which
+``test=crop`` caught.
+
+The path from ``shadow_valid`` through ``immediate`` and the compares
+remains at its former length. It missed by -0.149 ns on run G4 and may still
+miss. The three endpoints in ``g_bounds[2].staged_last_word`` and
+``staged_end_row`` (-0.025 ns on run G4) are reached from ``current`` on
+HCLK through the held copy and the adders of finding F4, and this change
+does not touch them. The proof holds for tied clocks only. With the clocks
+apart, abc pdr found the planted fault at step 19 in 12 min 47 s, but it did
+not close on the change itself (``make -C formal bounds-apart``, kept out of
+``make proof``). Synthesis, layout and sign-off timing
+were not rerun, and the top level was not proved as a whole.
