@@ -65,13 +65,27 @@ set clock_pins [concat [port_names clk_core] [port_names HCLK]]
 set_io_pin_constraint -pin_names $clock_pins \
   -region [format "bottom:%.2f-%.2f" [expr { $middle - 30.0 }] [expr { $middle + 30.0 }]]
 
-# Register port, reset and test pins, south
-set south_pins {}
-foreach pattern {H* rst_core_n scan_* test_mode bist_*} {
+# Register port, south, under the register port fence (rows.tcl);
+# reset and test pins, south
+set register_pins [lsearch -all -inline -not -exact [port_names H*] HCLK]
+set fence_west_um ""
+foreach region [[ord::get_db_block] getRegions] {
+  if { [$region getName] eq "register_port" } {
+    set box [lindex [$region getBoundaries] 0]
+    set fence_west_um [expr { [$box xMin] / double($dbu) }]
+    set fence_east_um [expr { [$box xMax] / double($dbu) }]
+  }
+}
+if { $fence_west_um eq "" } {
+  utl::error FLW 932 "No register port fence to place the register port pins by"
+}
+set_io_pin_constraint -pin_names $register_pins \
+  -region [format "bottom:%.2f-%.2f" $fence_west_um $fence_east_um]
+set south_pins $register_pins
+foreach pattern {rst_core_n scan_* test_mode bist_*} {
   lappend south_pins {*}[port_names $pattern]
 }
-set south_pins [lsearch -all -inline -not -exact $south_pins HCLK]
-set_io_pin_constraint -pin_names $south_pins -region bottom:*
+set_io_pin_constraint -pin_names [lrange $south_pins [llength $register_pins] end] -region bottom:*
 
 # Every signal port has its edge
 set assigned [concat $input_pins $control_pins $panel_pins $clock_pins $south_pins]

@@ -78,9 +78,9 @@ foreach row [$block getRows] {
 # Register port fence
 # HADDR arrives 5.0 ns into the 10 ns HCLK cycle and selects HRDATA in the
 # same cycle, so the register file, its read mux and the output registers are
-# fenced in the south strip at the middle of the south edge, where the
-# register port pins are placed. Left free, they follow their loads up the
-# east column and the read path crosses the die twice.
+# fenced together, and pins.tcl puts the register port pins under the fence.
+# Left free, they follow their loads up the east column and the read path
+# crosses the die twice.
 set port_cells {}
 set port_area 0.0
 foreach cell [get_fanin -to [get_pins u_ahb_regs.*/D] -only_cells -flat] {
@@ -93,12 +93,14 @@ foreach cell [get_fanin -to [get_pins u_ahb_regs.*/D] -only_cells -flat] {
   set port_area [expr { $port_area + [$master getWidth] * [$master getHeight] }]
 }
 
-# The fence spans the south strip below the band 0 halo, at 55% density.
-# Four rows along the edge stay outside it for the port buffers, which join
-# no group.
-set lowest [$core yMax]
+# The fence is a box in the south-west corner, in the strip and the foot of
+# the west column, at 55% density. Spread along the strip (1,573 um on run
+# G4), the read mux visited registers at both ends up to five times on one
+# HRDATA bit and missed by 1.5 ns on the global routes. Four rows along the
+# edge stay outside it for the port buffers, which join no group.
+set macro_west [$core xMax]
 foreach inst $macros {
-  set lowest [expr { min($lowest, [[$inst getBBox] yMin]) }]
+  set macro_west [expr { min($macro_west, [[$inst getBBox] xMin]) }]
 }
 
 # Its edges lie on the site and row grid, so that the detailed placer keeps
@@ -107,13 +109,14 @@ set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 set fence_bottom [expr { [$core yMin] + 4 * $row_height }]
-set fence_top [expr { [$core yMin] + (($lowest - round(10.0 * $dbu) - [$core yMin]) / $row_height) * $row_height }]
-set fence_sites [expr { round($port_area / 0.55 / ($fence_top - $fence_bottom) / $site_width) }]
-set fence_west [expr { [$core xMin] + (([$core dx] / $site_width - $fence_sites) / 2) * $site_width }]
+set fence_west [expr { [$core xMin] + 8 * $site_width }]
+set fence_sites [expr { ($macro_west - round(20.0 * $dbu) - $fence_west) / $site_width }]
+set fence_rows [expr { int(ceil($port_area / 0.55 / ($fence_sites * $site_width) / $row_height)) }]
+set fence_top [expr { $fence_bottom + $fence_rows * $row_height }]
+set fence_east [expr { $fence_west + $fence_sites * $site_width }]
 set region [odb::dbRegion_create $block register_port]
 $region setRegionType EXCLUSIVE
-odb::dbBox_create $region $fence_west $fence_bottom \
-  [expr { $fence_west + $fence_sites * $site_width }] $fence_top
+odb::dbBox_create $region $fence_west $fence_bottom $fence_east $fence_top
 set group [odb::dbGroup_create $region register_port]
 foreach inst $port_cells {
   $group addInst $inst
