@@ -45,3 +45,27 @@ bounds-fault: $(BUILD)/bounds_fault/config_cdc_reference.sv
 bounds-apart: $(BUILD)/bounds_apart/config_cdc_reference.sv
 	cp $(addprefix $(RTL)/,$(SOURCES)) config_cdc_bounds.sv config_cdc_bounds.sby $(BUILD)/bounds_apart/
 	cd $(BUILD)/bounds_apart && $(SBY) -f config_cdc_bounds.sby apart
+
+# ----------------------------------------------------------------------------
+# Line start and write arming after a jam
+# ----------------------------------------------------------------------------
+
+# Each unit against its RTL before the fixes of design review F8 and F9. The
+# prove task must pass; the plain task drops the miter's assumption or
+# widens its claim to plain equality, and must fail.
+JAM_REFERENCE := efc325a
+
+jam-raster: UNIT = raster_gen
+jam-slot:   UNIT = slot_control
+jam-rate:   UNIT = rate_recovery
+
+jam-raster jam-slot jam-rate:
+	mkdir -p $(BUILD)/$@
+	git -C $(CURDIR) show $(JAM_REFERENCE):rtl/$(UNIT).sv \
+	  | sed 's/^module $(UNIT)$$/module $(UNIT)_old/' > $(BUILD)/$@/$(UNIT)_old.sv
+	grep -q '^module $(UNIT)_old$$' $(BUILD)/$@/$(UNIT)_old.sv
+	cp $(RTL)/pilotfish_pkg.sv $(RTL)/$(UNIT).sv $(subst jam-,jam_,$@).sv $(subst jam-,jam_,$@).sby $(BUILD)/$@/
+	cd $(BUILD)/$@ && $(SBY) -f $(subst jam-,jam_,$@).sby prove
+	cd $(BUILD)/$@ && { $(SBY) -f $(subst jam-,jam_,$@).sby plain > plain.log 2>&1; \
+	  grep -q 'DONE (FAIL' plain.log || { echo "plain property held: the miter cannot fail"; exit 1; }; }
+	@echo "$@: proven; plain property fails: $$(grep -m1 'failed assertion\|Assert failed' $(BUILD)/$@/plain.log)"

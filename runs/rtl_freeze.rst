@@ -140,7 +140,10 @@ ports of the block, the register map and the pipeline are unchanged.
 Each changed unit was compared with the unit before this change in a miter
 under SymbiYosys. The table below gives the properties. Each proof closed
 by k-induction at depth 2. Each miter also failed on a stricter property
-that the change is meant to break, as listed.
+that the change is meant to break, as listed. The miters are in
+``formal/`` (``jam_raster``, ``jam_slot``, ``jam_rate``), run against the
+RTL of commit efc325a by ``make proof``, which requires each proof to pass
+and each stricter property to fail; both held when they were added.
 
 ===================  ============================================  =======  =====================================
 Unit                 Property proven                               Engine   Stricter property, failed at

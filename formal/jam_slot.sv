@@ -1,0 +1,77 @@
+// ============================================================================
+// jam_slot.sv   slot_control against its RTL before the frame arming
+// ============================================================================
+
+module jam_slot
+  import pilotfish_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  clear,
+  input  logic                  counters_clear,
+  input  logic                  crop_start,
+  input  logic                  frame_open,
+  input  logic                  write_valid,
+  input  logic [ADDR_BITS-1:0]  write_address,
+  input  logic [Y_BITS-1:0]     write_line,
+  input  logic                  line_begin,
+  input  logic [Y_BITS-1:0]     line_number,
+  input  logic                  read_active,
+  input  logic [Y_BITS-1:0]     read_line,
+  input  logic [ADDR_BITS:0]    read_pointer,
+  input  logic                  pending_hit
+);
+
+  logic a_accept, b_accept, a_readable, b_readable;
+  logic [15:0] a_overruns, b_overruns;
+
+  slot_control_old u_old (
+    .clk, .rst_n, .clear, .counters_clear, .crop_start, .write_valid, .write_address,
+    .write_line, .write_accept (a_accept), .line_begin, .line_number, .read_active,
+    .read_line, .read_pointer, .pending_hit, .readable (a_readable), .overrun_count (a_overruns)
+  );
+
+  slot_control u_new (
+    .clk, .rst_n, .clear, .counters_clear, .crop_start, .frame_open, .write_valid, .write_address,
+    .write_line, .write_accept (b_accept), .line_begin, .line_number, .read_active,
+    .read_line, .read_pointer, .pending_hit, .readable (b_readable), .overrun_count (b_overruns)
+  );
+
+  logic started = 1'b0;
+  always_ff @(posedge clk) started <= 1'b1;
+
+  // Outside the jam cases: no word 0 of crop line 0 comes while the raster
+  // waits for the frame of its restart
+  always_comb begin
+    if (!started) assume (!rst_n);
+`ifndef PLAIN
+    if (write_valid && !clear && write_address == '0 && write_line == '0) assume (frame_open);
+`endif
+  end
+
+  always_comb begin
+    if (started) begin
+      assert (a_accept == b_accept);
+      assert (a_readable == b_readable);
+      assert (a_overruns == b_overruns);
+    end
+  end
+
+`ifdef INDUCTION
+  always_comb begin
+    if (started) begin
+      assert (u_old.current_live == u_new.current_live);
+      assert (u_old.current_tag == u_new.current_tag);
+      assert (u_old.current_count == u_new.current_count);
+      assert (u_old.guard_live == u_new.guard_live);
+      assert (u_old.guard_tag == u_new.guard_tag);
+      assert (u_old.guard_count == u_new.guard_count);
+      assert (u_old.armed == u_new.armed);
+      assert (u_old.dropping == u_new.dropping);
+      assert (u_old.input_frame == u_new.input_frame);
+      assert (u_old.read_frame == u_new.read_frame);
+    end
+  end
+`endif
+
+endmodule
