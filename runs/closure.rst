@@ -279,7 +279,51 @@ from its select at x = 940 um to gates at 1,948, 771, 1,928, 2,022 and back
 to 940 um, because the registers of one bit lie along the whole fence
 (1,573 by 94 um on run G4).
 
-4.4 Clock tree
+Run G4's detailed routing started with no overflow and -1.52 ns of setup on
+the global routes, against the rule of starting only with timing nearly
+met, to measure the class fixes on a routed layout. It converged more slowly
+than run F2's and was stopped in pass 10, because it could not end in the
+session: the router has no bound on its passes in this flow, and its output
+is written only at the end.
+
+=====  ==========  ==========  =====  ==========  ==========
+Pass   Run G4      Run F2      Pass   Run G4      Run F2
+=====  ==========  ==========  =====  ==========  ==========
+0      80,496      69,092      5      3,769       2,303
+1      41,498      33,229      6      3,150       1,824
+2      40,794      31,726      7      2,754       1,589
+3      8,541       5,706       8      2,238       1,275
+4      5,314       3,375       9      1,513       857
+=====  ==========  ==========  =====  ==========  ==========
+
+After pass 8, 1,378 of the 2,238 were shorts (929 on Metal2) and 704
+spacing faults. Its passes ran on 8 threads beside 8 to 12 threads of other
+jobs, 6 to 17 minutes each. No report of the violations' places was
+written.
+
+4.4 Register port box
+---------------------
+
+Run H moved the register port fence from the strip (1,573 by 94 um) to a
+box of 567 by 265 um in the south-west corner, at the foot of the west
+column, with the register port pins on the south edge under it. Its first
+global placement stopped with the same RSZ-2008 on a 49-load net inside the
+box, so every net with a pin on a fenced cell is held through global
+placement (8,786 nets), and design repair buffers them afterwards.
+
+==========  ===============  ==============  ============================
+Run         Placement        Clock tree      Worst HRDATA after the tree
+==========  ===============  ==============  ============================
+G4          -0.78 / -5.94    -1.43 / -17.4   -1.43 ns
+H           -0.05 / -0.20    -0.65 / -4.54   -0.65 ns
+==========  ===============  ==============  ============================
+
+Run H had the tree of the flow of efc325a (taps at 3.09 ns after 372 delay
+buffers). After its tree, in_data[47] missed by 0.18 ns: the W0 data
+registers lay at the east end of the channels (x = 1,856 um). Its global
+routing was stopped to free threads for run J, which carries the same box.
+
+4.5 Clock tree
 --------------
 
 Run F2's tree, with its delay buffers taken out, had clk_core's registers

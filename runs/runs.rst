@@ -42,6 +42,9 @@ Run G3 [10]_                e98d3e3   global route  --         --        --     
 Run G4 [10]_                e98d3e3   placement     -0.78      -5.94     --        --        --   --            4.81 mm2
 Run G4 [10]_                e98d3e3   clock tree    -1.43      -17.42    -0.03     --        --   --            4.81 mm2
 Run G4 [10]_                e98d3e3   global route  -1.52      -22.42    +0.08     0         --   --            4.81 mm2
+Run G4 [10]_                e98d3e3   detail route  --         --        --        --        1513 --            4.81 mm2
+Run H [10]_                 e98d3e3   placement     -0.05      -0.20     --        --        --   --            4.81 mm2
+Run H [10]_                 e98d3e3   clock tree    -0.65      -4.54     +0.07     --        --   --            4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  ===  ============  ===========
 
 .. [9] Runs of the sign-off closure (``closure.rst``), with the wire loads
@@ -54,7 +57,9 @@ Run G4 [10]_                e98d3e3   global route  -1.52      -22.42    +0.08  
 .. [10] Second round of the closure (``closure.rst``, section 4), the flow
    of commit efc325a: run G4 with the read fences, run G3 without them.
    Run G3's overflow is that of the routing after design repair with
-   repeaters on the global routes, which the flow no longer does.
+   repeaters on the global routes, which the flow no longer does. Run G4's
+   detailed routing was stopped in pass 10 with the violations of pass 9.
+   Run H has the register port box of commit 6497bec.
 .. [1] Synthesized cells without ABC buffers and tie cells.
 .. [2] Placed cells with tie cells, without ABC buffers.
 .. [4] The RTL as it stood before its first commit, at FIFO_DEPTH 32.
