@@ -14,38 +14,38 @@ are setup, and hold is the worst hold slack, with ideal clocks at placement
 and the built tree after it, in the flow's own constraints and with
 placement parasitics. Overflow is the global router's total.
 
-==========================  ========  ============  =========  ========  ========  ========  ===  ============  ===========
-Run                         RTL       Stage         WNS (ns)   TNS (ns)  Hold      Overflow  DRC  Cells         Core area
-==========================  ========  ============  =========  ========  ========  ========  ===  ============  ===========
-Synthesis, FIFO_DEPTH 32    b35bce0   synthesis     --         --        --        --        --   48,508 [1]_   --
-Synthesis, FIFO_DEPTH 16    b35bce0   synthesis     --         --        --        --        --   46,291 [1]_   --
-Trial placement             [4]_      placement     -0.67      -4.62     -0.71     --        --   57,260 [2]_   4.92 mm2
-Placement without repair    b35bce0   placement     -1.47      -35.39    -0.68     --        --   --            4.78 mm2
-Placement without repair    590de85   placement     -1.34      -74.68    -0.70     --        --   68,947 [3]_   4.79 mm2
-Placement with repair       417aa7f   placement     -0.01      -0.02     -0.70     --        --   --            4.79 mm2
-Run A, fences [5]_          bb89d6c   global route  -0.48      -1.72     +0.05     60,431    --   --            4.81 mm2
-Run B, committed flow [5]_  bb89d6c   global route  -0.33      -0.71     +0.03     3,836     --   --            4.81 mm2
-Run D1, first heights [6]_  bb89d6c   global route  --         --        --        5,733     --   --            4.81 mm2
-Run D3, new heights [6]_    bb89d6c   global route  -0.18      -0.66     +0.05     0         --   --            4.81 mm2
-Run D3, layout [7]_         bb89d6c   GDS           -1.04      -20.74    -1.02     0         0    --            4.81 mm2
-Run D3, ECO stage [8]_      bb89d6c   ECO routing   --         --        --        --        809  74,278        4.81 mm2
-Run E [9]_                  bb89d6c   clock tree    -0.68      -9.96     +0.08     --        --   --            4.81 mm2
-Run E2 [9]_                 bb89d6c   clock tree    -1.12      -5.56     +0.08     --        --   --            4.81 mm2
-Run F [9]_                  e98d3e3   clock tree    -1.30      -16.91    +0.08     3         --   --            4.81 mm2
-Run F2 [9]_                 e98d3e3   clock tree    -0.09      -0.32     +0.08     --        --   --            4.81 mm2
-Run F2 [9]_                 e98d3e3   global route  -1.67      -97.76    -0.01     0         --   --            4.81 mm2
-Run F2c [9]_                e98d3e3   global route  -1.34      -83.94    -0.01     0         --   --            4.81 mm2
-Run F2 [9]_                 e98d3e3   detail route  --         --        --        --        295  --            4.81 mm2
-Run G3 [10]_                e98d3e3   placement     -0.20      -3.24     --        --        --   --            4.81 mm2
-Run G3 [10]_                e98d3e3   clock tree    -0.42      -11.59    +0.08     --        --   --            4.81 mm2
-Run G3 [10]_                e98d3e3   global route  --         --        --        88        --   --            4.81 mm2
-Run G4 [10]_                e98d3e3   placement     -0.78      -5.94     --        --        --   --            4.81 mm2
-Run G4 [10]_                e98d3e3   clock tree    -1.43      -17.42    -0.03     --        --   --            4.81 mm2
-Run G4 [10]_                e98d3e3   global route  -1.52      -22.42    +0.08     0         --   --            4.81 mm2
-Run G4 [10]_                e98d3e3   detail route  --         --        --        --        1513 --            4.81 mm2
-Run H [10]_                 e98d3e3   placement     -0.05      -0.20     --        --        --   --            4.81 mm2
-Run H [10]_                 e98d3e3   clock tree    -0.65      -4.54     +0.07     --        --   --            4.81 mm2
-==========================  ========  ============  =========  ========  ========  ========  ===  ============  ===========
+==========================  ========  ============  =========  ========  ========  ========  =====  ============  ===========
+Run                         RTL       Stage         WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Cells         Core area
+==========================  ========  ============  =========  ========  ========  ========  =====  ============  ===========
+Synthesis, FIFO_DEPTH 32    b35bce0   synthesis     --         --        --        --        --     48,508 [1]_   --
+Synthesis, FIFO_DEPTH 16    b35bce0   synthesis     --         --        --        --        --     46,291 [1]_   --
+Trial placement             [4]_      placement     -0.67      -4.62     -0.71     --        --     57,260 [2]_   4.92 mm2
+Placement without repair    b35bce0   placement     -1.47      -35.39    -0.68     --        --     --            4.78 mm2
+Placement without repair    590de85   placement     -1.34      -74.68    -0.70     --        --     68,947 [3]_   4.79 mm2
+Placement with repair       417aa7f   placement     -0.01      -0.02     -0.70     --        --     --            4.79 mm2
+Run A, fences [5]_          bb89d6c   global route  -0.48      -1.72     +0.05     60,431    --     --            4.81 mm2
+Run B, committed flow [5]_  bb89d6c   global route  -0.33      -0.71     +0.03     3,836     --     --            4.81 mm2
+Run D1, first heights [6]_  bb89d6c   global route  --         --        --        5,733     --     --            4.81 mm2
+Run D3, new heights [6]_    bb89d6c   global route  -0.18      -0.66     +0.05     0         --     --            4.81 mm2
+Run D3, layout [7]_         bb89d6c   GDS           -1.04      -20.74    -1.02     0         0      --            4.81 mm2
+Run D3, ECO stage [8]_      bb89d6c   ECO routing   --         --        --        --        809    74,278        4.81 mm2
+Run E [9]_                  bb89d6c   clock tree    -0.68      -9.96     +0.08     --        --     --            4.81 mm2
+Run E2 [9]_                 bb89d6c   clock tree    -1.12      -5.56     +0.08     --        --     --            4.81 mm2
+Run F [9]_                  e98d3e3   clock tree    -1.30      -16.91    +0.08     3         --     --            4.81 mm2
+Run F2 [9]_                 e98d3e3   clock tree    -0.09      -0.32     +0.08     --        --     --            4.81 mm2
+Run F2 [9]_                 e98d3e3   global route  -1.67      -97.76    -0.01     0         --     --            4.81 mm2
+Run F2c [9]_                e98d3e3   global route  -1.34      -83.94    -0.01     0         --     --            4.81 mm2
+Run F2 [9]_                 e98d3e3   detail route  --         --        --        --        295    --            4.81 mm2
+Run G3 [10]_                e98d3e3   placement     -0.20      -3.24     --        --        --     --            4.81 mm2
+Run G3 [10]_                e98d3e3   clock tree    -0.42      -11.59    +0.08     --        --     --            4.81 mm2
+Run G3 [10]_                e98d3e3   global route  --         --        --        88        --     --            4.81 mm2
+Run G4 [10]_                e98d3e3   placement     -0.78      -5.94     --        --        --     --            4.81 mm2
+Run G4 [10]_                e98d3e3   clock tree    -1.43      -17.42    -0.03     --        --     --            4.81 mm2
+Run G4 [10]_                e98d3e3   global route  -1.52      -22.42    +0.08     0         --     --            4.81 mm2
+Run G4 [10]_                e98d3e3   detail route  --         --        --        --        1,513  --            4.81 mm2
+Run H [10]_                 e98d3e3   placement     -0.05      -0.20     --        --        --     --            4.81 mm2
+Run H [10]_                 e98d3e3   clock tree    -0.65      -4.54     +0.07     --        --     --            4.81 mm2
+==========================  ========  ============  =========  ========  ========  ========  =====  ============  ===========
 
 .. [9] Runs of the sign-off closure (``closure.rst``), with the wire loads
    fitted to extraction, so their figures read more of each long wire than
