@@ -309,3 +309,16 @@ Branches covered            96.2%         96.5%
 ==========================  ============  ============
 
 The survivors are those of the sixth run (all 9, all 10, all 19, ctl 94).
+
+Eighth run: bounds selected from registers
+==========================================
+
+The check ran on commit aba5295, which carries the fixes of design review
+F1, F8 and F9 together, on 3 threads. It caught 27 of 30 mutants in all
+modules and 19 of 20 in control logic. The survivors are all 10 (BIST
+address bit 6 in slot 2), all 19 (panel 1's realigner clear), ctl 94
+(``pixel_tick`` reset) and all 29, which forces the words-per-line rounding
+of one panel to 1 in ``config_cdc``. That is the mutant of draw all 8 of
+the second run at another panel's bit, judged invisible at the ports there,
+and it was given no new test. The bench passed 16 of 16 items on the same
+RTL, with 99.1% of lines and 96.5% of branches covered.
