@@ -376,6 +376,43 @@ were dropped: a trunk up the gap between the macros of each row (target
 2.44 ns but fast skew 0.284 ns), weaker first buffers before delay (skew
 0.33 to 0.37 ns) and delay gates on the macro branch (lead 1.068 ns).
 
+4.6 Run J
+---------
+
+Run J is the first run of the current RTL (F1, F8 and F9 fixed, the RTL of
+aba5295) with the current flow (the register port box and hold of
+6497bec, the tree of b29fb76), on 4 threads. Run J2 is the same with the
+in_data registers fenced in a 40 um strip along the west edge.
+
+==========  ===============  ==============  ==================================
+Run         Placement        Clock tree      Tree
+==========  ===============  ==============  ==================================
+G4          -0.78 / -5.94    -1.43 / -17.4   taps at 2.96 ns, 326 delay buffers
+J           -0.04 / -0.14    -0.19 / -0.61   taps at 2.53 ns, 165 delay buffers
+J2          --               -0.40 / -3.26   taps at 2.53 ns, 155 delay buffers
+==========  ===============  ==============  ==================================
+
+After run J's tree 14 endpoints miss: HRDATA (5, worst -0.19 ns), the
+input port's ``crop_first[1]`` from ``in_sol`` (-0.11 ns), and eight within
+0.03 ns (``bist_active`` to a read requester, a raster's ``pixel_hsync``,
+and configuration copies from ``HWDATA[0]``). No path from the W0 frame start through the bounds remains, and no
+raster or rate recovery path misses. Hold is +0.08 ns after repair. The W0
+data registers still lie at the east end of the channels
+(``word_data[71]`` at x = 1,906 um) with their slack near zero; the strip of
+run J2 did not improve the tree stage, so it was not kept.
+
+Run J's first global routing ran its 60 rounds and ended with 16 gcells
+over by one track (Metal3 4, Metal4 3, Metal5 9), all at channel 1's mouths
+(x = 583 to 626 um and 1,836 to 1,850 um, y = 943 to 1,116 um), so the
+stage stopped with GRT-0116 and its repairs did not run. Its wire was
+9.87 m against 8.38 m on run G4. The half-perimeter of the placed nets
+after the tree reads the same way: 6.00 m of signal nets against 5.38 m on
+run G4, and 0.31 m of clock nets against 0.35 m. The likely cause is the
+register port box: the register file's copies in ``config_cdc`` and the
+status registers that HRDATA reads now sit in the south-west corner, while
+their other ends stay spread over the die. That was not measured net by
+net, and run J also has the new RTL and tree, so the share of each change
+is not known. Run J2's global routing was not run to its end.
 5. Not done
 ===========
 

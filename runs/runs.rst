@@ -45,6 +45,10 @@ Run G4 [10]_                e98d3e3   global route  -1.52      -22.42    +0.08  
 Run G4 [10]_                e98d3e3   detail route  --         --        --        --        1,513  --            4.81 mm2
 Run H [10]_                 e98d3e3   placement     -0.05      -0.20     --        --        --     --            4.81 mm2
 Run H [10]_                 e98d3e3   clock tree    -0.65      -4.54     +0.07     --        --     --            4.81 mm2
+Run J [10]_                 aba5295   placement     -0.04      -0.14     --        --        --     --            4.81 mm2
+Run J [10]_                 aba5295   clock tree    -0.19      -0.61     +0.08     --        --     --            4.81 mm2
+Run J [10]_                 aba5295   global route  --         --        --        16        --     --            4.81 mm2
+Run J2 [10]_                aba5295   clock tree    -0.40      -3.26     +0.08     --        --     --            4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  =====  ============  ===========
 
 .. [9] Runs of the sign-off closure (``closure.rst``), with the wire loads
@@ -59,7 +63,9 @@ Run H [10]_                 e98d3e3   clock tree    -0.65      -4.54     +0.07  
    Run G3's overflow is that of the routing after design repair with
    repeaters on the global routes, which the flow no longer does. Run G4's
    detailed routing was stopped in pass 10 with the violations of pass 9.
-   Run H has the register port box of commit 6497bec.
+   Run H has the register port box of commit 6497bec. Runs J and J2 have
+   the RTL of aba5295 and the flow of 6497bec with the tree of b29fb76;
+   run J2 adds a fence for the in_data registers.
 .. [1] Synthesized cells without ABC buffers and tie cells.
 .. [2] Placed cells with tie cells, without ABC buffers.
 .. [4] The RTL as it stood before its first commit, at FIFO_DEPTH 32.

@@ -25,33 +25,48 @@ green. `runs/clock_tree.png` shows the whole clock tree alone.
 The design is **not signed off**. The last whole sign-off run is that of
 run D3 (RTL bb89d6c, flow of commit 794e439, figures recorded at commit
 3c6ab63 in `runs/signoff.csv`), which ends SIGNOFF OPEN with slack,
-electrical and antenna misses. Since then the crop compares were moved a
-cycle ahead in the RTL after the sign-off timing report (`runs/rtl_freeze.rst`),
-and the flow was changed class by class (`runs/closure.rst`): wire loads
-fitted to extraction, HCLK balanced to clk_core, design repair after the
-tree, capture registers at their macro pins, a stream control fence, fill
-after routing with antenna repair, and repairs after global routing each
-followed by a whole global routing. Run F2 carries all of these and routes
-globally without overflow, but its setup on the global routes reads
--1.67 ns, on paths that cross the die in one cycle, and its detailed
-routing converged slowly at channel 0's mouths and was stopped with 295
-violations after 12 passes, so it has not been signed off. The table gives run D3's sign-off figures unless it names
-another run.
+electrical and antenna misses. The table gives run D3's sign-off figures
+unless it names another run.
+
+Since then the flow and the RTL were changed at the causes that the
+routed timing showed (`runs/closure.rst`, `runs/rtl_freeze.rst`). In the
+flow: wire loads fitted to extraction, HCLK balanced to clk_core, each
+panel's raster generator and rate recovery fenced beside its band, the
+register port in a box in the south-west corner with its pins under it,
+repeaters on long wires, no column feeds into the south strip, and a clock
+tree whose leaf trees the trunk script builds (2.52 ns, skew 0.21 ns and
+161 delay buffers at the tree stage, against 2.96 ns, 0.29 ns and 380). In
+the RTL: the next crop bounds come from registers (design review F1), and
+the line start and the writes after a jam follow the restart (F8 and F9,
+found by new bench cases). Each RTL change is proven against the RTL
+before it by k-induction at the module level (`make proof`): equal outside
+the jam cases for F8 and F9, and equal with the clocks tied for F1.
+
+Run J carries the current RTL and flow (commit 6497bec's flow on the RTL of
+aba5295, 4 threads). After its tree it reads -0.19 ns of setup (TNS
+-0.61 ns) and +0.08 ns of hold, against -1.43 ns (TNS -17.4 ns) on run G4
+(RTL of e98d3e3, flow of efc325a). Run J's global routing, however, ended
+with 16 gcells over by one track at channel 1's mouths, with 18% more wire
+than run G4, most likely from the register port box, so the current flow
+does not yet route. Run G4 routed globally without overflow at -1.52 ns
+(TNS -22.4 ns); its detailed routing converged more slowly than run F2's
+and was stopped in pass 10 with 1,513 violations. No layout of these runs
+reached the sign-off command.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Input throughput, virus run | 4 pixels a cycle | 4.0 | `test=virus` |
 | Virus run length | under 50,000 cycles | 39,733 | `test=virus` |
 | Size | about 32,000 cells | 98,394 in the synthesized netlist as the sign-off counts it, ABC buffers included; the size check passes | `signoff`, size (run D3, RTL bb89d6c; not measured on the current RTL) |
-| Testbench, twelve runs | all pass | 12 of 12 on the RTL and on run D3's final netlist; 16 of 16 bench items on the current RTL, 29.2 s of simulation on a shared machine | `signoff`, bench and gatesim (run D3); `signoff --only` bench at commit 14a4d35 |
-| Coverage | 90% lines and branches | 99.1% lines, 96.5% branches | `signoff --only` coverage at commit 14a4d35 (current RTL) |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only` mutants at commit 14a4d35 (`runs/rtl_freeze.rst`) |
+| Testbench, twelve runs | all pass | 12 of 12 on the RTL and on run D3's final netlist; 16 of 16 bench items on the current RTL | `signoff`, bench and gatesim (run D3); `signoff --only` bench at commit aba5295 |
+| Coverage | 90% lines and branches | 99.1% lines, 96.5% branches | `signoff --only` coverage at commit aba5295 (current RTL) |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only` mutants at commit 15f5db4, the RTL of aba5295 (`runs/mutants.rst`) |
 | Utilization at global placement | 52% | 52.1% | RTL freeze, `runs/rtl_freeze.rst` |
 | Outline aspect ratio | 1.2 to 1.4 | 1.375 (2,571.84 x 1,871.10 um core) | RTL freeze |
-| Global routing overflow | none | 0 (7.54 m of wire); run F2: 0 after each repair | `runs/routing.rst`, `runs/closure.rst` |
-| Setup WNS on the global routes, slow corner | met | run F2: -1.67 ns (TNS -97.8 ns) | `runs/closure.rst` |
-| clk_core tree, slow corner, placement estimate | about 2 ns, delay buffers in the tens | run F2: taps at 2.96 ns after 326 delay buffers (run D3: 2.77 ns, 432, platform wire loads) | `runs/closure.rst` |
-| Detailed routing, DRC, LVS | clean | no violation; DRC and LVS pass | `runs/signoff.rst` |
+| Global routing overflow | none | 0 (7.54 m of wire); runs F2 and G4: 0 after each repair (G4: 8.38 m); run J: 16 (9.87 m) | `runs/routing.rst`, `runs/closure.rst` |
+| Setup WNS on the global routes, slow corner | met | run G4: -1.52 ns (TNS -22.4 ns; run F2: -1.67 ns, TNS -97.8 ns); run J after the tree: -0.19 ns (TNS -0.61 ns) | `runs/closure.rst` |
+| clk_core tree, slow corner, placement estimate | about 2 ns, delay buffers in the tens | run J: taps at 2.53 ns after 165 delay buffers (run F2: 2.96 ns, 326; run D3: 2.77 ns, 432); skew 0.21 ns on run F2's placement, 0.575 ns on its global routes | `runs/closure.rst` |
+| Detailed routing, DRC, LVS | clean | no violation; DRC and LVS pass. Run G4: stopped in pass 10 with 1,513 violations after pass 9 | `runs/signoff.rst`, `runs/closure.rst` |
 | Equivalence, crossings, structure | pass | pass | `runs/signoff.rst` |
 | Antenna | no violation | 90 nets | `runs/signoff.rst` |
 | Setup WNS, func and bist, slow corner | met | -1.04 ns (70 endpoints) | `runs/signoff.rst` |
@@ -74,21 +89,22 @@ Closed:
 
 - Specification, interface and design review, the protocol models, the RTL
   with its testbench and reference model. The RTL was frozen at bb89d6c and
-  changed twice since. After the sign-off timing report the crop compares
-  run a cycle ahead, and after two failing bench cases the line start and
-  the writes after a jam follow the restart (design review, section 6, F8
-  and F9). Each change was proven at the module level against the RTL
-  before it and run in lockstep with it on the bench (`runs/rtl_freeze.rst`).
-- Tests for mutants 95, 110 and 30 of the earlier draw and control mutant
-  92 of the current one, and the reset minimums with a judged late-HCLK
+  changed three times since, each change proven at the module level against
+  the RTL before it (`runs/rtl_freeze.rst`; the last two by `make proof`):
+  the crop compares a cycle ahead; the line start and the writes after a jam follow the restart
+  (design review, section 6, F8 and F9, found by bench cases that now run in
+  `test=apply`); and the next crop bounds selected from registers (F1).
+- Tests for mutants 95, 110 and 30 of an earlier draw, control mutant 92
+  and the M = 0 loss of lock, and the reset minimums with a judged late-HCLK
   case in the four-state check (`runs/mutants.rst`, `runs/reset_overlap.rst`).
 - Scan in eight chains of 1,456 and 1,457 flops, each ending on a clk_core
   flop after one lockup latch, stitched by placement.
-- The clock tree of the plan: a trunk along the south strip and up both
-  columns, each channel fed from both ends, the macro clock branch, and an
-  HCLK trunk of the same shape, balanced to clk_core's latency.
 - The channels resized within the frozen outline (design review, section
-  5), and global routing without overflow.
+  5), and global routing without overflow on runs D3, F2 and G4.
+- Placement of the plan's regions: each panel's raster generator and rate
+  recovery in the east column at its band, the stream controls at their
+  pins, and the register port in the south-west corner under its pins
+  (`runs/closure.rst`, section 4).
 - On run D3: detailed routing, fill and the GDS, with DRC, LVS,
   equivalence, the bench on the final netlist, crossings, power and static
   drop passing in the whole sign-off run (`runs/signoff.rst`,
@@ -100,22 +116,33 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Setup: run D3 missed by 1.04 ns on the input port's line start. That path
-  is gone, but run F2 reads -1.67 ns on its global routes on paths of the
-  rate recovery, the raster generators and the register port that cross
-  the die in one cycle (`runs/closure.rst`).
-- Hold in `shift` (run D3: -1.02 ns): HCLK is now balanced to clk_core,
-  not yet measured by a sign-off run.
+- Setup: run D3 missed by 1.04 ns in sign-off. Run J, with the current RTL
+  and flow, reads -0.19 ns after the tree (14 endpoints: the register
+  port's read data, a stream control input and eight within 0.03 ns).
+- Global routing of the current flow: run J ended with 16 gcells over by
+  one track at channel 1's mouths and 9.87 m of wire (run G4: none, 8.38 m).
+  The register port box, which took HRDATA from -1.43 to -0.65 ns after the
+  tree, most likely brought the extra wire; not yet separated from the new
+  RTL and tree (`runs/closure.rst`, section 4.6).
+- Detailed routing of the current flow: run G4's did not converge in the
+  session (1,513 violations after pass 9, at pass 9 against 857 on run F2).
+- Hold in `shift` (run D3: -1.02 ns): HCLK is balanced to clk_core, not yet
+  measured by a sign-off run.
 - Slew, load and fanout (run D3: 958 slew pins, 15 macro outputs over
   their load, fanout 16 below the south taps): the fixes are in the flow,
   not yet measured on a routed layout.
 - Antenna (run D3: 90 nets): fill now follows routing and its antenna
   repair, not yet measured on a routed layout.
-- The ECO stage (`flow/eco.tcl`, `make eco`): both causes of its failure
-  are found and fixed, but routing beside the kept wires converges too
-  slowly, so it is out of the chain to GDS (`runs/eco.rst`).
+- The clock-tree aims (`clock_tree`): 2.52 ns and 161 delay buffers at the
+  tree stage against about 2 ns and tens, and on the global routes the
+  tree's skew reads 0.575 ns, so it must be balanced on routed parasitics.
+- The ECO stage (`eco_stage`): a hold-only ECO on run D3 routes clean, the
+  full repair stops at 25 violations at channel 0's mouths, and the stage
+  has not run end to end, so it is out of the chain to GDS (`runs/eco.rst`).
 - Setup, hold, slew and load at the macro pins (`macro_pins`): 12 of 24
   macro clock pins under the 0.05 ns margin on run D3.
+- The proof of F1 with the two clocks running apart has not closed
+  (stopped at 50 minutes), so only the tied-clock proof stands.
 
 ## Tools
 
@@ -139,8 +166,9 @@ run --early` on the placed database and the floorplan check. Other targets:
 |---|---|
 | `make front` | The sign-off command's lock, design and bench checks |
 | `make model` | The three Murphi models |
+| `make proof` | The module proofs of the RTL changes after freeze (SymbiYosys; needs the git history) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow stages, rerun when their inputs' content changes |
-| `make eco` | The ECO stage on the routed database (open: its routing does not finish) |
+| `make eco` | The ECO stage on the routed database (open: the full repair's routing does not converge) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
 | `make signoff` | From a clean checkout to GDS, then the whole sign-off run and `scripts-check` |
@@ -155,6 +183,7 @@ runs on 8 threads (`FLOW_CORES`), and its results repeat at that count.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
+| `formal/` | Miters and proofs of the RTL changes after freeze |
 | `tb/` | Testbench |
 | `model/` | Python reference model |
 | `models/` | Murphi models of the line-slot protocol |
