@@ -161,8 +161,8 @@ The test command, which CI runs on every landing:
 It runs `signoff run signoff/pilotfish_spl.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement, `signoff
 run --early` on the placed database and the floorplan check. On a clean
-clone of commit fa72304 with an empty HOME it passed 4 of 4 steps in
-3,440 s; the placed database read -0.04 ns of setup (TNS -0.14 ns) with
+clone of commit fa72304 with an empty HOME it passed 4 of 4 steps, which
+took 3,441 s together; the placed database read -0.04 ns of setup (TNS -0.14 ns) with
 ideal clocks, and 52.2% utilization without buffers. The later commits
 change only documents and the pending list. Other targets:
 
