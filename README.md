@@ -124,8 +124,9 @@ Open (each stands in `signoff/pending` with its figure):
   The register port box, which took HRDATA from -1.43 to -0.65 ns after the
   tree, most likely brought the extra wire; not yet separated from the new
   RTL and tree (`runs/closure.rst`, section 4.6).
-- Detailed routing of the current flow: run G4's did not converge in the
-  session (1,513 violations after pass 9, at pass 9 against 857 on run F2).
+- Detailed routing: run G4's (flow of efc325a) converged more slowly than
+  run F2's and was stopped in pass 10 (1,513 violations after pass 9,
+  against 857 on run F2); both stand in the row `routability`.
 - Hold in `shift` (run D3: -1.02 ns): HCLK is balanced to clk_core, not yet
   measured by a sign-off run.
 - Slew, load and fanout (run D3: 958 slew pins, 15 macro outputs over
@@ -142,7 +143,8 @@ Open (each stands in `signoff/pending` with its figure):
 - Setup, hold, slew and load at the macro pins (`macro_pins`): 12 of 24
   macro clock pins under the 0.05 ns margin on run D3.
 - The proof of F1 with the two clocks running apart has not closed
-  (stopped at 50 minutes), so only the tied-clock proof stands.
+  (stopped at 50 minutes), so only the tied-clock proof stands
+  (`bounds_proof`).
 
 ## Tools
 
