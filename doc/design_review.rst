@@ -379,3 +379,59 @@ The flip-flop counts of section 6.3 (28 and 38 bits a panel, 3,378 in all)
 were recomputed and hold. The counters' next values stay one and two above
 their counters through idle cycles and wrap at 4,096 words, and the bounds
 reset to the values of a zero configuration as before.
+
+7. Review of the placement regions
+==================================
+
+After run G4 the flow placed three groups of cells in fixed regions during
+global placement: the register port (``ahb_regs`` and the fan-in of its
+registers) in a box of 567 by 265 um in the south-west corner with its pins
+on the south edge under it, each panel's ``raster_gen`` and
+``rate_recovery`` in a 300 um square in the east column at its band, and
+the stream control cones at the west edge (items 1 to 3 of the review, in
+that order). The change was reviewed against
+the requirements alone, with the macro and cell sizes of the kit, and the
+numbers marked as estimates were worked from the requirements' register
+list. The review follows.
+
+The change is sound in direction. The longest span of the read multiplexer falls from 1,573 um to a half-perimeter of 832 um. About 1,100 flops (``sg13g2_dfrbp_1`` is 52.6 um²) and the read multiplexer come to roughly 80,000 um², 53% of the 150,255 um² box (estimate). At most 107 register port pins fit under the box at one every 5 um, and the four free rows (15.1 um) below it leave room for port buffers. The edge assignments of Requirements, section 3 are kept, and test, BIST and reset pins keep about 1,000 um of south edge. The power virus of Requirements, section 4 leaves the register port idle, and its HCLK tree (about 10 pF at 100 MHz, near 1.4 mW) cannot move the static drop. The longer HCLK trunk helps the ``HADDR`` capture path and leaves about 3 ns of the 4.7 ns ``HRDATA`` output budget (estimate).
+
+The macro rows begin at 587 um and are at least 1,201 um long (784.48 um plus 416.64 um), so the configuration copies in the box sit over 1,200 um west of the panels. Requirements, section 1.d implies about 180 configuration bits and 40 status bits per panel, so near 660 nets must cross rows that block Metal1 to Metal4. The horizontal layers are Metal3 and Metal5 at 0.42 um pitch, and the 150 um south strip gives about 357 tracks on each while also carrying BIST and scan. The rest enters band 0's channel mouth just above the box or crosses the macros on Metal5, which Requirements, Known risks reserves for the crossbar and grid. Before the change these nets could rise through the east column on Metal2 and Metal4.
+
+Traced through the status synchronizers, the fan-in cone of ``ahb_regs`` reaches the frequency word of ``rate_recovery`` and the ``raster_gen`` line start that trims it. Item 2 fences both in the east column, so one instance falls in two regions, and deeper tracing pulls most of the core into the box.
+
+The change gives no placed figure for ``HRDATA``. If the 1.45 ns miss scales with wire length, wire must have been at least 3.1 ns of the old 6.2 ns path (1.45 / (1 - 0.53)) for the box to close it.
+
+Item 3 names four pins but fences only three input cones. The ready output has 2.72 ns after its 5.5 ns output delay and 0.25 ns uncertainty, and its register is not fenced.
+
+Item 2 packs each panel's clocked logic into 0.09 mm², where the clustered clock buffers of Requirements, section 5 form, and Exit criterion 2 asks for drop maps before and after each clock-tree change.
+
+The findings are summarized in the following table.
+
++----+--------------------------------------+----------+----------------------------------------------------+
+| ID | Case                                 | Severity | Fix                                                |
++====+======================================+==========+====================================================+
+| R1 | About 660 nets cross 1,200 um of     | High     | Load shadows as a 32-bit word burst (about 17      |
+|    | macro rows against 714 strip tracks  |          | clk_core cycles in vertical blanking, about 40     |
+|    |                                      |          | nets) and guide status nets along the strip        |
++----+--------------------------------------+----------+----------------------------------------------------+
+| R2 | Box cone overlaps the fences of      | Medium   | Stop the cone at clk_core registers, list members  |
+|    | item 2                               |          | by instance, fail on an instance in two regions    |
++----+--------------------------------------+----------+----------------------------------------------------+
+| R3 | ``HRDATA`` closure argued, not shown | Medium   | Report the path after a trial placement, with one  |
+|    |                                      |          | read wait state (14.7 ns) as fallback              |
++----+--------------------------------------+----------+----------------------------------------------------+
+| R4 | Ready register not fenced with its   | Low      | Add it to the region of item 3                     |
+|    | pin (2.72 ns)                        |          |                                                    |
++----+--------------------------------------+----------+----------------------------------------------------+
+| R5 | Clock sinks clustered at a hot spot, | Low      | Keep before and after drop maps in runs/, add the  |
+|    | fences unchecked                     |          | fences and pin map to the CI floorplan check       |
++----+--------------------------------------+----------+----------------------------------------------------+
+
+Run J, the first run with the box, ended its global routing with 16 gcells
+over by one track at channel 1's mouths and 11.5% more placed signal wire
+than run G4 (run record on the closure, section 4.6), which agrees with R1.
+R2 rests on the fan-in cone reaching through the status synchronizers. The
+cone of ``rows.tcl`` is taken through combinational arcs and ends at the
+register outputs, so it should not reach the rate recovery, but no check
+that each instance lies in one region was run. All five findings are open.
