@@ -411,27 +411,27 @@ The findings are summarized in the following table.
 +----+--------------------------------------+----------+----------------------------------------------------+
 | ID | Case                                 | Severity | Fix                                                |
 +====+======================================+==========+====================================================+
-| R1 | About 660 nets cross 1,200 um of     | High     | Load shadows as a 32-bit word burst (about 17      |
+| P1 | About 660 nets cross 1,200 um of     | High     | Load shadows as a 32-bit word burst (about 17      |
 |    | macro rows against 714 strip tracks  |          | clk_core cycles in vertical blanking, about 40     |
 |    |                                      |          | nets) and guide status nets along the strip        |
 +----+--------------------------------------+----------+----------------------------------------------------+
-| R2 | Box cone overlaps the fences of      | Medium   | Stop the cone at clk_core registers, list members  |
+| P2 | Box cone overlaps the fences of      | Medium   | Stop the cone at clk_core registers, list members  |
 |    | item 2                               |          | by instance, fail on an instance in two regions    |
 +----+--------------------------------------+----------+----------------------------------------------------+
-| R3 | ``HRDATA`` closure argued, not shown | Medium   | Report the path after a trial placement, with one  |
+| P3 | ``HRDATA`` closure argued, not shown | Medium   | Report the path after a trial placement, with one  |
 |    |                                      |          | read wait state (14.7 ns) as fallback              |
 +----+--------------------------------------+----------+----------------------------------------------------+
-| R4 | Ready register not fenced with its   | Low      | Add it to the region of item 3                     |
+| P4 | Ready register not fenced with its   | Low      | Add it to the region of item 3                     |
 |    | pin (2.72 ns)                        |          |                                                    |
 +----+--------------------------------------+----------+----------------------------------------------------+
-| R5 | Clock sinks clustered at a hot spot, | Low      | Keep before and after drop maps in runs/, add the  |
+| P5 | Clock sinks clustered at a hot spot, | Low      | Keep before and after drop maps in runs/, add the  |
 |    | fences unchecked                     |          | fences and pin map to the CI floorplan check       |
 +----+--------------------------------------+----------+----------------------------------------------------+
 
 Run J, the first run with the box, ended its global routing with 16 gcells
 over by one track at channel 1's mouths and 11.5% more placed signal wire
-than run G4 (run record on the closure, section 4.6), which agrees with R1.
-R2 rests on the fan-in cone reaching through the status synchronizers. The
+than run G4 (run record on the closure, section 4.6), which agrees with P1.
+P2 rests on the fan-in cone reaching through the status synchronizers. The
 cone of ``rows.tcl`` is taken through combinational arcs and ends at the
 register outputs, so it should not reach the rate recovery, but no check
 that each instance lies in one region was run. All five findings are open.
