@@ -412,7 +412,8 @@ register port box: the register file's copies in ``config_cdc`` and the
 status registers that HRDATA reads now sit in the south-west corner, while
 their other ends stay spread over the die. That was not measured net by
 net, and run J also has the new RTL and tree, so the share of each change
-is not known. Run J2's global routing was not run to its end.
+is not known. Run J2's first global routing also ended over, with 5
+gcells and 10.30 m of wire.
 5. Not done
 ===========
 

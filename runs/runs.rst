@@ -49,6 +49,7 @@ Run J [10]_                 aba5295   placement     -0.04      -0.14     --     
 Run J [10]_                 aba5295   clock tree    -0.19      -0.61     +0.08     --        --     --            4.81 mm2
 Run J [10]_                 aba5295   global route  --         --        --        16        --     --            4.81 mm2
 Run J2 [10]_                aba5295   clock tree    -0.40      -3.26     +0.08     --        --     --            4.81 mm2
+Run J2 [10]_                aba5295   global route  --         --        --        5         --     --            4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  =====  ============  ===========
 
 .. [9] Runs of the sign-off closure (``closure.rst``), with the wire loads
