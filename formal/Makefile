@@ -11,9 +11,9 @@ REFERENCE := efc325a
 
 SOURCES := pilotfish_pkg.sv sync_cell.sv reset_sync.sv config_cdc.sv
 
-.PHONY: proof bounds bounds-fault bounds-apart
+.PHONY: proof bounds bounds-fault bounds-apart jam-raster jam-slot jam-rate
 
-proof: bounds bounds-fault
+proof: bounds bounds-fault jam-raster jam-slot jam-rate
 
 # ----------------------------------------------------------------------------
 # Bounds selection in config_cdc
