@@ -36,6 +36,9 @@ Run F2 [9]_                 e98d3e3   clock tree    -0.09      -0.32     +0.08  
 Run F2 [9]_                 e98d3e3   global route  -1.67      -97.76    -0.01     0         --     --            4.81 mm2
 Run F2c [9]_                e98d3e3   global route  -1.34      -83.94    -0.01     0         --     --            4.81 mm2
 Run F2 [9]_                 e98d3e3   detail route  --         --        --        --        295    --            4.81 mm2
+Run G [10]_                 e98d3e3   placement     stopped    --        --        --        --     --            4.81 mm2
+Run G1 [10]_                e98d3e3   placement     stopped    --        --        --        --     --            4.81 mm2
+Run G2 [10]_                e98d3e3   placement     --         --        --        --        --     --            4.81 mm2
 Run G3 [10]_                e98d3e3   placement     -0.20      -3.24     --        --        --     --            4.81 mm2
 Run G3 [10]_                e98d3e3   clock tree    -0.42      -11.59    +0.08     --        --     --            4.81 mm2
 Run G3 [10]_                e98d3e3   global route  --         --        --        88        --     --            4.81 mm2
@@ -61,6 +64,9 @@ Run J2 [10]_                aba5295   global route  --         --        --     
    after 12 passes with the violations listed.
 .. [10] Second round of the closure (``closure.rst``, section 4), the flow
    of commit efc325a: run G4 with the read fences, run G3 without them.
+   Runs G and G1 (inclusive fences, then virtual resizing) stopped in
+   global placement with RSZ-2008; run G2 held the large nets and finished
+   its global placement, from which run G4 continued.
    Run G3's overflow is that of the routing after design repair with
    repeaters on the global routes, which the flow no longer does. Run G4's
    detailed routing was stopped in pass 10 with the violations of pass 9.

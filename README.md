@@ -61,12 +61,12 @@ reached the sign-off command.
 | Testbench, twelve runs | all pass | 12 of 12 on the RTL and on run D3's final netlist; 16 of 16 bench items on the current RTL | `signoff`, bench and gatesim (run D3); `signoff --only` bench at commit aba5295 |
 | Coverage | 90% lines and branches | 99.1% lines, 96.5% branches | `signoff --only` coverage at commit aba5295 (current RTL) |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only` mutants at commit 15f5db4, the RTL of aba5295 (`runs/mutants.rst`) |
-| Utilization at global placement | 52% | 52.1% | RTL freeze, `runs/rtl_freeze.rst` |
+| Utilization at global placement | 52% | 52.1%; 52.2% on the current RTL and flow | RTL freeze, `runs/rtl_freeze.rst`; CI floorplan check on a clean clone of fa72304 |
 | Outline aspect ratio | 1.2 to 1.4 | 1.375 (2,571.84 x 1,871.10 um core) | RTL freeze |
-| Global routing overflow | none | 0 (7.54 m of wire); runs F2 and G4: 0 after each repair (G4: 8.38 m); run J: 16 (9.87 m) | `runs/routing.rst`, `runs/closure.rst` |
-| Setup WNS on the global routes, slow corner | met | run G4: -1.52 ns (TNS -22.4 ns; run F2: -1.67 ns, TNS -97.8 ns); run J after the tree: -0.19 ns (TNS -0.61 ns) | `runs/closure.rst` |
-| clk_core tree, slow corner, placement estimate | about 2 ns, delay buffers in the tens | run J: taps at 2.53 ns after 165 delay buffers (run F2: 2.96 ns, 326; run D3: 2.77 ns, 432); skew 0.21 ns on run F2's placement, 0.575 ns on its global routes | `runs/closure.rst` |
-| Detailed routing, DRC, LVS | clean | no violation; DRC and LVS pass. Run G4: stopped in pass 10 with 1,513 violations after pass 9 | `runs/signoff.rst`, `runs/closure.rst` |
+| Global routing overflow | none | run D3: 0 (7.54 m of wire); runs F2 and G4: 0 after each repair (G4: 8.38 m); run J: 16 (9.87 m) | `runs/routing.rst` (run D3, flow of 794e439); `runs/closure.rst` (run F2, flow of ab2ed25; run G4, flow of efc325a, RTL e98d3e3; run J, flow of 6497bec, RTL aba5295) |
+| Setup WNS on the global routes, slow corner | met | run G4: -1.52 ns (TNS -22.4 ns; run F2: -1.67 ns, TNS -97.8 ns); run J after the tree: -0.19 ns (TNS -0.61 ns) | `runs/closure.rst` (run G4: flow of efc325a, RTL e98d3e3; run J: flow of 6497bec, RTL aba5295) |
+| clk_core tree, slow corner, placement estimate | about 2 ns, delay buffers in the tens | run J: taps at 2.53 ns after 165 delay buffers (run F2: 2.96 ns, 326; run D3: 2.77 ns, 432); skew 0.21 ns on run F2's placement, 0.575 ns on its global routes | `runs/closure.rst` (run J: flow of 6497bec with the tree of b29fb76; tree skew: flow of b29fb76) |
+| Detailed routing, DRC, LVS | clean | run D3: no violation; DRC and LVS pass. Run G4: stopped in pass 10 with 1,513 violations after pass 9 | `runs/signoff.rst` (run D3); `runs/closure.rst` (run G4, flow of efc325a) |
 | Equivalence, crossings, structure | pass | pass | `runs/signoff.rst` |
 | Antenna | no violation | 90 nets | `runs/signoff.rst` |
 | Setup WNS, func and bist, slow corner | met | -1.04 ns (70 endpoints) | `runs/signoff.rst` |
@@ -142,6 +142,12 @@ Open (each stands in `signoff/pending` with its figure):
   has not run end to end, so it is out of the chain to GDS (`runs/eco.rst`).
 - Setup, hold, slew and load at the macro pins (`macro_pins`): 12 of 24
   macro clock pins under the 0.05 ns margin on run D3.
+- Design review section 7 of the placement regions: five findings open
+  (`placement_review`), P1 (configuration nets from the register port box
+  across the rows) high.
+- The F9 fix's `frame_open` crosses the die from the east column into the
+  write side; timed only at run J's tree stage, not on routes
+  (`frame_open_path`).
 - The proof of F1 with the two clocks running apart has not closed
   (stopped at 50 minutes), so only the tied-clock proof stands
   (`bounds_proof`).
