@@ -77,15 +77,23 @@ foreach row [$block getRows] {
 
 # Register port fence
 # HADDR arrives 5.0 ns into the 10 ns HCLK cycle and selects HRDATA in the
-# same cycle, so the register file, its read mux and the output registers are
-# fenced together, and pins.tcl puts the register port pins under the fence.
-# Left free, they follow their loads up the east column and the read path
-# crosses the die twice.
+# same cycle, so the address decode, the read mux and the port's own
+# registers are fenced together, and pins.tcl puts the register port pins
+# under the fence. Left free, they follow their loads up the east column and
+# the read path crosses the die twice (run G4). The register file itself
+# stays outside: its outputs are stable from the start of the cycle, and
+# with its 636 flops in the fence (run J) the configuration copies crowded
+# the west column and channel 1's mouths overflowed.
 set port_cells {}
 set port_area 0.0
-foreach cell [get_fanin -to [get_pins u_ahb_regs.*/D] -only_cells -flat] {
+set port_pins [get_pins u_ahb_regs.*/D -filter "full_name !~ u_ahb_regs.registers*"]
+foreach cell [get_fanin -to $port_pins -only_cells -flat] {
   set inst [sta::sta_to_db_inst $cell]
-  if { $inst eq "NULL" || [[$inst getMaster] isBlock] } {
+  if { $inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst findITerm GATE] ne "NULL" } {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  if { [$inst findITerm CLK] ne "NULL" && (![string match u_ahb_regs.* $name] || [string match u_ahb_regs.registers* $name]) } {
     continue
   }
   lappend port_cells $inst
