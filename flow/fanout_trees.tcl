@@ -13,7 +13,11 @@
 
 set ::tree_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 set ::tree_fanout 8
-set ::tree_count  0
+# Names go on from an earlier call in the same session
+if { ![info exists ::tree_count] } {
+  set ::tree_count 0
+}
+set first_count $::tree_count
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -245,4 +249,4 @@ foreach net [$block getNets] {
     [lindex $load 0] connect $net
   }
 }
-utl::info FLW 991 "$::tree_count buffers feed $rebuilt nets through the columns"
+utl::info FLW 991 "[expr { $::tree_count - $first_count }] buffers feed $rebuilt nets through the columns"

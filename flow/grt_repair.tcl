@@ -20,7 +20,13 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 # Slew, load and fanout
+# Design repair buffers along Steiner trees and puts some buffers across the
+# macro rows from their loads, so the channel buffers and feeds of
+# route_prep.tcl are made again after it. On run K5's database this took
+# the routing after the repair from 142 gcells over to 22.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+source [file join [file dirname [info script]] channel_buffers.tcl]
+source [file join [file dirname [info script]] fanout_trees.tcl]
 detailed_placement
 route_whole
 

@@ -101,7 +101,7 @@ foreach cell [get_fanin -to $port_pins -only_cells -flat] {
   set port_area [expr { $port_area + [$master getWidth] * [$master getHeight] }]
 }
 
-# The fence is a box in the south-west corner, in the strip and the foot of
+# The fence is a flat box in the south-west corner of the strip, as wide as
 # the west column, at 55% density. Spread along the strip (1,573 um on run
 # G4), the read mux visited registers at both ends up to five times on one
 # HRDATA bit and missed by 1.5 ns on the global routes. Four rows along the
