@@ -435,3 +435,49 @@ P2 rests on the fan-in cone reaching through the status synchronizers. The
 cone of ``rows.tcl`` is taken through combinational arcs and ends at the
 register outputs, so it should not reach the rate recovery, but no check
 that each instance lies in one region was run. All five findings are open.
+
+8. Review of the west column regions
+====================================
+
+Run J's global routing ended over at channel 1's mouths with the register
+port box in the south-west corner (section 7, P1). Three changes to the
+placement regions of the west column were reviewed in turn against the
+requirements alone, each by a reviewer who had only the requirements and
+the change: fences for each panel's realigner and skid buffer (W rows),
+the same with a fence for the two held configuration copies, their select
+and muxes above the box (C rows), and a register port box that holds only
+the port's decode, read mux and own registers (B rows). The findings that
+concern the placed design are listed in the following table.
+
+====  ============================================  =========  ============================================
+ID    Failing case                                  Severity   Fix or status
+====  ============================================  =========  ============================================
+W1    Panel 0's write fence overlaps the register   High       The script moves the fence up onto the box
+      port box                                                 and fails on any overlap (FLW 985, seen on
+                                                               the first floorplan). Write fences not kept
+W3    A fenced unit's gates lost their module       Medium     Run K2's routing ended 2,175 gcells over.
+      name in synthesis and cannot enter its                   Not kept
+      exclusive fence
+C1    The copy fence is 70% full and boxed in by    High       Not kept. Run K4 was stopped in placement
+      the die edge, the box and two fences
+C2    The copies' load gates lie outside the copy   Medium     Not kept
+      fence, each on its copy's loop
+C3    The copy fence's members are not given as a   Medium     Not kept
+      netlist query that stops at the muxes
+B1    A smaller box frees little of the west        Medium     Confirmed in part. Run K5 still placed 1,533
+      column, since the register file stays                    configuration registers west of x = 500 um.
+      pulled to the corner                                     Its first routing was clean, the routing
+                                                               after design repair was not. Open
+B3    A register file east of the macro rows        Low        Open. Run K5 placed 228 of the port's 679
+      sends its 636 read nets through 576 strip                registers east of x = 500 um, and no check
+      tracks                                                   bounds them
+====  ============================================  =========  ============================================
+
+W2, W4, C4, C5 and B2 came from the coordinates in the change text (die
+corners read as centres, the core's offset misstated, a region height
+rounded to 45 um) and are not faults of the placed regions, which the
+scripts take from the macros by query on the row grid. The reviewers also
+noted without figures the clustering of flops and clock buffers in fences
+as a drop hot spot (as P5), and that the HADDR hold check depends on the
+minimum input delay. The runs are recorded in the run record on the
+closure, section 4.7.

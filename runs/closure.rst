@@ -414,6 +414,125 @@ their other ends stay spread over the die. That was not measured net by
 net, and run J also has the new RTL and tree, so the share of each change
 is not known. Run J2's first global routing also ended over, with 5
 gcells and 10.30 m of wire.
+4.7 Runs K1 to K11
+------------------
+
+Runs K1 to K11 separate run J's overflow from its other changes and try
+several ways of keeping the west column and channel 1's mouths clear. All
+start from synthesis with run J's RTL (aba5295). Placement and tree figures
+are setup WNS / TNS in ns, slow corner, in the flow's own constraints.
+
+Run J's placement was read net by net first. Its global routes through
+channel 1's west mouth carry 1,229 nets on Metal3 and Metal5, 83 of them
+from ``in_data`` pins and 102 from ``config_cdc``, and 32 ``in_data`` nets
+reach the east mouth. 1,751 of the 2,778 ``config_cdc`` registers lie west
+of x = 500 um (370 on run G4), and each panel's realigner and skid buffer
+reach x = 1,750 um along their channel (x < 1,250 um on run G4). The
+register file in the box pulls its copies into the west column, and the
+write side is pushed into the channels.
+
+==========================================  ===============  ===============  ==============================
+Run                                         Placement        Clock tree       First global routing
+==========================================  ===============  ===============  ==============================
+J, register port box of 567 x 265 um        -0.04 / -0.14    -0.19 / -0.61    16 gcells over, 9.87 m
+K1, no box (pins where it stood)            -3.01 / -46.2    -3.25 / -72.4    none, 8.72 m
+K2, write fences (realigner, skid)          -1.94 / -63.2    -2.76 / -89.8    2,175 over, 9.99 m
+==========================================  ===============  ===============  ==============================
+
+Run K1 shows that the box alone brings the overflow: without it global
+routing ends clean with 8.72 m of wire, and HRDATA misses by 3.0 ns at
+placement, as on run G4. Its repair on the global routes read -3.75 ns on
+1,785 endpoints, and the run was stopped there.
+
+Run K2 fenced each panel's realigner and skid buffer (345 x 348 um at its
+band, in the west column). The write side stayed at x < 750 um, but the
+configuration copies spread over the die, and the select of the two held
+copies (``u_config_cdc.current``) reached its muxes through a tree that ran
+up the west column, across channel 1 to the east column and back to the
+strip, 3,700 um in all: -2.54 ns at placement to the staged crop sums
+(a crossing into clk_core under the 8.474 ns bound). Its global routing ended
+2,175 gcells over, most of them vertical, in band 0 and channel 0 (x = 600
+to 1,800 um, y = 0 to 800 um). The fences' own gates, which lost their
+module names in synthesis, cannot enter the fences, and the copies and
+shadows filled channel 0.
+
+Run K3 (the fences' members taken as the whole cone of their registers, at
+0.60 density) and run K4 (the write fences with a fence for the two copies,
+their select and muxes above the register port box) were stopped during
+placement once run K2's routing was read, since both keep the write fences
+that made it. The floorplan of run K4 checks that no two fences overlap
+(FLW 986); with the copy fence at 0.65 density the check failed on its
+overlap with the stream control fence, as it should, and at 0.70 it passed.
+
+Run K5 keeps the box but puts in it only the cone of the port's own
+registers (HRDATA, HREADYOUT, HRESP, the write address and flags): the
+address decode, the read mux and the write address path, 1,199 cells of
+13,499 um2 in a box of 567 x 45 um under the pins. The register file's
+outputs are stable from the start of the cycle, so only the select from
+HADDR has to stay short. Run K6, the same with run J2's strip for the
+``in_data`` registers, was stopped in placement for run K7.
+
+==========================================  ===============  ===============  ==============================
+Run                                         Placement        Clock tree       First global routing
+==========================================  ===============  ===============  ==============================
+K5, box of the port's own cone              -0.06 / -0.15    -0.30 / -1.1     none, 8.94 m
+K7, run J with columns of equal width       -0.10 / -0.45    -0.10 / -0.6     none, 9.69 m
+==========================================  ===============  ===============  ==============================
+
+Run K5's placement reads like run J's, and after the tree HRDATA misses by
+0.30 ns on 12 endpoints. Its first global routing ended clean with 8.94 m
+of wire. Design repair on those routes then found 404 slew violations and
+inserted 362 buffers, and the whole design routed again ended 142 gcells
+over, again at channel 1's mouths (x = 619 to 655 um and 1,800 to 1,850
+um, y = 900 to 1,130 um). 262 of the nets in those gcells are column feeds.
+The global placement still put 1,533 ``config_cdc`` registers west of
+x = 500 um, with the register file along the strip from the corner, so the
+smaller box freed less of the west column than its area suggests.
+
+Run K7 is run J with the macro rows moved east so that the two columns are
+equally wide (690 um each, against 591 and 789 um). The box is then
+666 x 227 um. The west column took still more of ``config_cdc`` (about
+2,300 registers west of x = 750 um), and the realigners and skid buffers
+still spread along their channels. After the tree it read -0.10 ns (TNS -0.6 ns, 10
+endpoints, the worst a rate recovery sum), the best of these runs, and its
+first global routing was clean with 9.69 m of wire. Design repair on the
+routes then found 674 slew violations and inserted 834 buffers, and the
+routing after it ended 36 gcells over (10.17 m).
+
+Run K8 is run K5's database after the tree, routed again with the channel
+buffers and column feeds of route preparation made once more after the
+design repair, since that repair buffers along Steiner trees and can put a
+buffer across a macro row from its loads. The design repair inserted the same 362
+buffers, after which 1,328 feed buffers were built (1,017 in route
+preparation), and the routing after it ended 22 gcells over (9.57 m), a
+sixth of run K5's 142. The feed script also had to number its buffers on
+from the first call, since both calls run in one session.
+
+Run K9 is run K5's database after the tree with no design repair on the
+global routes: slew and load are then left to the repair after the tree
+and to an ECO on the routed database. Its timing repair on the global
+routes ended at -0.88 ns (TNS -52.8 ns) with hold at +0.02 ns, and the
+routing after it ended clean with 8.99 m of wire, the first database of the
+current RTL to pass the global routing stage. With setup 0.88 ns short on
+the global routes, detailed routing was not started. Its worst paths are
+panel 1's raster counters (-1.08 ns when read again on the same routes):
+from ``h_count[6]`` in the east column, the path runs through a raster gate
+that was placed at x = 602 um beside the panel's configuration registers
+in the west column, and back, 3,000 um of wire in one cycle. The HRDATA
+paths follow at -0.49 ns and the configuration into the raster's bounds at
+-0.56 ns.
+
+Run K10 is run K7's database routed as run K9. It also routed clean after
+the timing repair (9.78 m), but read -4.22 ns (TNS -156.5 ns, hold
+-0.01 ns): without design repair on the routes, run K7's 674 slew
+violations stay in the paths. Leaving design repair out is therefore not
+kept, and the flow keeps run K8's order.
+
+Run K11 is run K5 with the feeds of run K8, and with each panel's own
+configuration registers in its read fence: 173 of the 636 ``cfg``
+registers per panel drive only that panel's raster and rate recovery (and
+the change detection in ``config_cdc``). K11_TEXT
+
 5. Not done
 ===========
 

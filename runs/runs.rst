@@ -53,6 +53,22 @@ Run J [10]_                 aba5295   clock tree    -0.19      -0.61     +0.08  
 Run J [10]_                 aba5295   global route  --         --        --        16        --     --            4.81 mm2
 Run J2 [10]_                aba5295   clock tree    -0.40      -3.26     +0.08     --        --     --            4.81 mm2
 Run J2 [10]_                aba5295   global route  --         --        --        5         --     --            4.81 mm2
+Run K1 [11]_                aba5295   placement     -3.01      -46.22    --        --        --     --            4.81 mm2
+Run K1 [11]_                aba5295   clock tree    -3.25      -72.40    +0.08     --        --     --            4.81 mm2
+Run K1 [11]_                aba5295   global route  --         --        --        0         --     --            4.81 mm2
+Run K2 [11]_                aba5295   placement     -1.94      -63.21    --        --        --     --            4.81 mm2
+Run K2 [11]_                aba5295   clock tree    -2.76      -89.80    +0.08     --        --     --            4.81 mm2
+Run K2 [11]_                aba5295   global route  --         --        --        2,175     --     --            4.81 mm2
+Run K5 [11]_                aba5295   placement     -0.06      -0.15     --        --        --     --            4.81 mm2
+Run K5 [11]_                aba5295   clock tree    -0.30      -1.10     +0.08     --        --     --            4.81 mm2
+Run K5 [11]_                aba5295   global route  --         --        --        0 / 142   --     --            4.81 mm2
+Run K7 [11]_                aba5295   placement     -0.10      -0.45     --        --        --     --            4.81 mm2
+Run K7 [11]_                aba5295   clock tree    -0.10      -0.60     +0.08     --        --     --            4.81 mm2
+Run K7 [11]_                aba5295   global route  --         --        --        0 / 36    --     --            4.81 mm2
+Run K8 [11]_                aba5295   global route  --         --        --        0 / 22    --     --            4.81 mm2
+Run K9 [11]_                aba5295   global route  -0.88      -52.80    +0.02     0 / 0     --     --            4.81 mm2
+Run K10 [11]_               aba5295   global route  -4.22      -156.53   -0.01     0 / 0     --     --            4.81 mm2
+K11_ROWS
 ==========================  ========  ============  =========  ========  ========  ========  =====  ============  ===========
 
 .. [9] Runs of the sign-off closure (``closure.rst``), with the wire loads
@@ -62,6 +78,17 @@ Run J2 [10]_                aba5295   global route  --         --        --     
    94b1f88, its global routing that of ab2ed25. Run F's overflow is that of
    its global routing, which stopped. Run F2's detailed routing was stopped
    after 12 passes with the violations listed.
+.. [11] Third round of the closure (``closure.rst``, section 4.7), from
+   the flow of a70ad49 with one change each: K1 without the register port
+   box, K2 with fences for the write side, K5 with a box of the port's own
+   cone, K7 with columns of equal width, K8 with K5's database routed
+   again with the feeds made after design repair, K9 with it routed again
+   without design repair on the global routes, K10 with K7's database
+   routed as K9, and K11 with K5's flow, K8's feeds and each panel's own
+   configuration registers in its read fence. Where two overflows are
+   given, the first is that of the first routing and the second that of
+   the routing after design repair. Runs K3, K4 and K6 were stopped in
+   placement and are described in the record only.
 .. [10] Second round of the closure (``closure.rst``, section 4), the flow
    of commit efc325a: run G4 with the read fences, run G3 without them.
    Runs G and G1 (inclusive fences, then virtual resizing) stopped in

@@ -42,16 +42,22 @@ found by new bench cases). Each RTL change is proven against the RTL
 before it by k-induction at the module level (`make proof`): equal outside
 the jam cases for F8 and F9, and equal with the clocks tied for F1.
 
-Run J carries the current RTL and flow (commit 6497bec's flow on the RTL of
-aba5295, 4 threads). After its tree it reads -0.19 ns of setup (TNS
--0.61 ns) and +0.08 ns of hold, against -1.43 ns (TNS -17.4 ns) on run G4
-(RTL of e98d3e3, flow of efc325a). Run J's global routing, however, ended
-with 16 gcells over by one track at channel 1's mouths, with 18% more wire
-than run G4, most likely from the register port box, so the current flow
-does not yet route. Run G4 routed globally without overflow at -1.52 ns
-(TNS -22.4 ns); its detailed routing converged more slowly than run F2's
-and was stopped in pass 10 with 1,513 violations. No layout of these runs
-reached the sign-off command.
+Runs K1 to K11 (RTL of aba5295, 8 threads) found why the flow of run J
+(commit 6497bec) did not route: with the register file in the register
+port box, global placement pulled most of the configuration copies into
+the west column, the write side spread along the channels, and channel 1's
+mouths overflowed. Without the box, routing was clean but HRDATA missed by
+3 ns. The box now holds only the port's decode, read mux and own registers
+(run K5, commit 6e97900): its first global routing is clean (8.94 m of
+wire) with -0.30 ns after the tree. Design repair on the global routes then
+adds buffers at channel 1's mouths, and the routing after it ends over; the
+feeds are now made again after that repair (commit 4f9cf0e), which takes
+that overflow from 142 gcells to 22 on run K5's database (run K8). So the
+committed flow still stops at global routing. Run K9, without that repair,
+routed clean at -0.88 ns on the global routes, where a raster path crossed
+the die twice to reach the panel's configuration registers in the west
+column; run K11 puts those registers in the panels' read fences. No layout
+of the current RTL has reached detailed routing or the sign-off command.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -63,8 +69,8 @@ reached the sign-off command.
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only` mutants at commit 15f5db4, the RTL of aba5295 (`runs/mutants.rst`) |
 | Utilization at global placement | 52% | 52.1%; 52.2% on the current RTL and flow | RTL freeze, `runs/rtl_freeze.rst`; CI floorplan check on a clean clone of fa72304 |
 | Outline aspect ratio | 1.2 to 1.4 | 1.375 (2,571.84 x 1,871.10 um core) | RTL freeze |
-| Global routing overflow | none | run D3: 0 (7.54 m of wire); runs F2 and G4: 0 after each repair (G4: 8.38 m); run J: 16 (9.87 m) | `runs/routing.rst` (run D3, flow of 794e439); `runs/closure.rst` (run F2, flow of ab2ed25; run G4, flow of efc325a, RTL e98d3e3; run J, flow of 6497bec, RTL aba5295) |
-| Setup WNS on the global routes, slow corner | met | run G4: -1.52 ns (TNS -22.4 ns; run F2: -1.67 ns, TNS -97.8 ns); run J after the tree: -0.19 ns (TNS -0.61 ns) | `runs/closure.rst` (run G4: flow of efc325a, RTL e98d3e3; run J: flow of 6497bec, RTL aba5295) |
+| Global routing overflow | none | run D3: 0 (7.54 m of wire); runs F2 and G4: 0 after each repair (G4: 8.38 m); run J: 16 at the first routing (9.87 m); run K5: 0 at the first routing (8.94 m), 142 after design repair; run K8: 22 after design repair | `runs/routing.rst` (run D3, flow of 794e439); `runs/closure.rst` (run F2, flow of ab2ed25; run G4, flow of efc325a, RTL e98d3e3; run J, flow of 6497bec; runs K5 and K8, flows of 6e97900 and 4f9cf0e; RTL aba5295) |
+| Setup WNS on the global routes, slow corner | met | run G4: -1.52 ns (TNS -22.4 ns; run F2: -1.67 ns, TNS -97.8 ns); run K9, no design repair on the routes: -0.88 ns (TNS -52.8 ns); after the tree: run J -0.19 ns, run K5 -0.30 ns (TNS -1.1 ns) | `runs/closure.rst` (run G4: flow of efc325a, RTL e98d3e3; run J: flow of 6497bec; runs K5 and K9: flow of 6e97900, K9 without design repair on the routes; RTL aba5295) |
 | clk_core tree, slow corner, placement estimate | about 2 ns, delay buffers in the tens | run J: taps at 2.53 ns after 165 delay buffers (run F2: 2.96 ns, 326; run D3: 2.77 ns, 432); skew 0.21 ns on run F2's placement, 0.575 ns on its global routes | `runs/closure.rst` (run J: flow of 6497bec with the tree of b29fb76; tree skew: flow of b29fb76) |
 | Detailed routing, DRC, LVS | clean | run D3: no violation; DRC and LVS pass. Run G4: stopped in pass 10 with 1,513 violations after pass 9 | `runs/signoff.rst` (run D3); `runs/closure.rst` (run G4, flow of efc325a) |
 | Equivalence, crossings, structure | pass | pass | `runs/signoff.rst` |
@@ -103,8 +109,8 @@ Closed:
   5), and global routing without overflow on runs D3, F2 and G4.
 - Placement of the plan's regions: each panel's raster generator and rate
   recovery in the east column at its band, the stream controls at their
-  pins, and the register port in the south-west corner under its pins
-  (`runs/closure.rst`, section 4).
+  pins, and the register port's decode and read mux in the south-west
+  corner under its pins (`runs/closure.rst`, section 4).
 - On run D3: detailed routing, fill and the GDS, with DRC, LVS,
   equivalence, the bench on the final netlist, crossings, power and static
   drop passing in the whole sign-off run (`runs/signoff.rst`,
@@ -116,14 +122,16 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Setup: run D3 missed by 1.04 ns in sign-off. Run J, with the current RTL
-  and flow, reads -0.19 ns after the tree (14 endpoints: the register
-  port's read data, a stream control input and eight within 0.03 ns).
-- Global routing of the current flow: run J ended with 16 gcells over by
-  one track at channel 1's mouths and 9.87 m of wire (run G4: none, 8.38 m).
-  The register port box, which took HRDATA from -1.43 to -0.65 ns after the
-  tree, most likely brought the extra wire; not yet separated from the new
-  RTL and tree (`runs/closure.rst`, section 4.6).
+- Setup: run D3 missed by 1.04 ns in sign-off. With the current RTL, run
+  K5 reads -0.30 ns after the tree (12 endpoints, the register port's read
+  data), and run K9 -0.88 ns on its global routes (a raster path through a
+  gate beside the configuration registers in the west column).
+- Global routing of the current flow: with the smaller register port box
+  (run K5) the first routing is clean, but the routing after design repair
+  ends over at channel 1's mouths (142 gcells, 22 with the feeds made again
+  on run K8). The configuration copies still settle in the west column
+  (design review, section 8, B1), so the stage does not yet pass
+  (`runs/closure.rst`, section 4.7).
 - Detailed routing: run G4's (flow of efc325a) converged more slowly than
   run F2's and was stopped in pass 10 (1,513 violations after pass 9,
   against 857 on run F2); both stand in the row `routability`.
@@ -142,9 +150,9 @@ Open (each stands in `signoff/pending` with its figure):
   has not run end to end, so it is out of the chain to GDS (`runs/eco.rst`).
 - Setup, hold, slew and load at the macro pins (`macro_pins`): 12 of 24
   macro clock pins under the 0.05 ns margin on run D3.
-- Design review section 7 of the placement regions: five findings open
-  (`placement_review`), P1 (configuration nets from the register port box
-  across the rows) high.
+- Design review sections 7 and 8 of the placement regions: P1 to P5 and
+  B1 and B3 open (`placement_review`), P1 (configuration nets from the
+  south-west corner across the rows) high.
 - The F9 fix's `frame_open` crosses the die from the east column into the
   write side; timed only at run J's tree stage, not on routes
   (`frame_open_path`).
