@@ -529,9 +529,21 @@ violations stay in the paths. Leaving design repair out is therefore not
 kept, and the flow keeps run K8's order.
 
 Run K11 is run K5 with the feeds of run K8, and with each panel's own
-configuration registers in its read fence: 173 of the 636 ``cfg``
-registers per panel drive only that panel's raster and rate recovery (and
-the change detection in ``config_cdc``). K11_TEXT
+configuration registers in its read fence: for each panel, 173 of the 636
+``cfg`` registers drive only that panel's raster and rate recovery (and
+the change detection in ``config_cdc``). Global placement then put most of
+``config_cdc`` in the east column (about 1,900 registers east of
+x = 1,750 um) and kept the realigners west of x = 750 um and the skid
+buffers west of x = 1,250 um, as on run G4. But the shadows followed the
+active registers east, and the input port's crop compares, which take the
+next bounds from the shadows, then crossed the die: -0.99 ns at placement
+and -1.82 ns after the tree (``shadow_valid`` to ``crop_line[1]``, 46
+endpoints), against -0.06 and -0.30 ns on run K5. Its first global
+routing was clean (9.35 m), and with the feeds of run K8 the routing after
+design repair (568 buffers) was clean too (9.67 m), the only run of the
+current RTL whose routing after that repair ended without overflow. The
+timing repair on those routes stood at -3.11 ns on the same crop compares
+(2,176 endpoints) when the run was stopped. The change was not kept.
 
 5. Not done
 ===========
@@ -540,3 +552,13 @@ No routed database of these runs reached the sign-off command, so the
 fixes for hold in ``shift``, slew, load, fanout and antennas are not yet
 measured, and no drop map after the clock-tree change was made. The ECO
 stage stays out of the chain (``eco.rst``).
+
+Runs K1 to K11 show one cause under the routing and timing misses of the
+current RTL: the configuration path (the register file, two held copies,
+the shadows and the active registers, about 3,200 flops that every panel
+reads) has no placement that suits both columns. Near the register port
+the copies crowd the west column and channel 1's mouths; near the panels
+the crop compares cross the die. Loading the shadows as a burst of words
+(design review, section 7, P1) would cut the wires between the copies and
+the shadows from about 660 to about 40. It is an RTL change and was not
+started.

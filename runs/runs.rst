@@ -68,7 +68,9 @@ Run K7 [11]_                aba5295   global route  --         --        --     
 Run K8 [11]_                aba5295   global route  --         --        --        0 / 22    --     --            4.81 mm2
 Run K9 [11]_                aba5295   global route  -0.88      -52.80    +0.02     0 / 0     --     --            4.81 mm2
 Run K10 [11]_               aba5295   global route  -4.22      -156.53   -0.01     0 / 0     --     --            4.81 mm2
-K11_ROWS
+Run K11 [11]_               aba5295   placement     -0.99      -5.74     --        --        --     --            4.81 mm2
+Run K11 [11]_               aba5295   clock tree    -1.82      -27.30    +0.08     --        --     --            4.81 mm2
+Run K11 [11]_               aba5295   global route  -3.11      --        --        0 / 0     --     --            4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  =====  ============  ===========
 
 .. [9] Runs of the sign-off closure (``closure.rst``), with the wire loads
@@ -85,7 +87,8 @@ K11_ROWS
    again with the feeds made after design repair, K9 with it routed again
    without design repair on the global routes, K10 with K7's database
    routed as K9, and K11 with K5's flow, K8's feeds and each panel's own
-   configuration registers in its read fence. Where two overflows are
+   configuration registers in its read fence. Run K11's setup on the global routes is
+   that of its timing repair when it was stopped. Where two overflows are
    given, the first is that of the first routing and the second that of
    the routing after design repair. Runs K3, K4 and K6 were stopped in
    placement and are described in the record only.

@@ -32,7 +32,8 @@ Since then the flow and the RTL were changed at the causes that the
 routed timing showed (`runs/closure.rst`, `runs/rtl_freeze.rst`). In the
 flow: wire loads fitted to extraction, HCLK balanced to clk_core, each
 panel's raster generator and rate recovery fenced beside its band, the
-register port in a box in the south-west corner with its pins under it,
+register port's decode and read mux in a box in the south-west corner
+with its pins under it,
 repeaters on long wires, no column feeds into the south strip, and a clock
 tree whose leaf trees the trunk script builds (2.52 ns, skew 0.21 ns and
 161 delay buffers at the tree stage, against 2.96 ns, 0.29 ns and 380). In
@@ -42,7 +43,7 @@ found by new bench cases). Each RTL change is proven against the RTL
 before it by k-induction at the module level (`make proof`): equal outside
 the jam cases for F8 and F9, and equal with the clocks tied for F1.
 
-Runs K1 to K11 (RTL of aba5295, 8 threads) found why the flow of run J
+Runs K1 to K11 (RTL of aba5295) found why the flow of run J
 (commit 6497bec) did not route: with the register file in the register
 port box, global placement pulled most of the configuration copies into
 the west column, the write side spread along the channels, and channel 1's
@@ -56,8 +57,12 @@ that overflow from 142 gcells to 22 on run K5's database (run K8). So the
 committed flow still stops at global routing. Run K9, without that repair,
 routed clean at -0.88 ns on the global routes, where a raster path crossed
 the die twice to reach the panel's configuration registers in the west
-column; run K11 puts those registers in the panels' read fences. No layout
-of the current RTL has reached detailed routing or the sign-off command.
+column. Run K11, with each panel's own configuration registers in its
+read fence, routed clean after design repair as well, but the input port's
+crop compares then reached the shadows across the die (-1.82 ns after the
+tree, -3.11 ns on the global routes). The configuration path has no
+placement yet that suits both columns. No layout of the current RTL has
+reached detailed routing or the sign-off command.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -67,7 +72,7 @@ of the current RTL has reached detailed routing or the sign-off command.
 | Testbench, twelve runs | all pass | 12 of 12 on the RTL and on run D3's final netlist; 16 of 16 bench items on the current RTL | `signoff`, bench and gatesim (run D3); `signoff --only` bench at commit aba5295 |
 | Coverage | 90% lines and branches | 99.1% lines, 96.5% branches | `signoff --only` coverage at commit aba5295 (current RTL) |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only` mutants at commit 15f5db4, the RTL of aba5295 (`runs/mutants.rst`) |
-| Utilization at global placement | 52% | 52.1%; 52.2% on the current RTL and flow | RTL freeze, `runs/rtl_freeze.rst`; CI floorplan check on a clean clone of fa72304 |
+| Utilization at global placement | 52% | 52.1%; 52.2% on the current RTL and flow | RTL freeze, `runs/rtl_freeze.rst`; CI floorplan check on a clean clone of 4f9cf0e (placement -0.06 ns, TNS -0.15 ns) |
 | Outline aspect ratio | 1.2 to 1.4 | 1.375 (2,571.84 x 1,871.10 um core) | RTL freeze |
 | Global routing overflow | none | run D3: 0 (7.54 m of wire); runs F2 and G4: 0 after each repair (G4: 8.38 m); run J: 16 at the first routing (9.87 m); run K5: 0 at the first routing (8.94 m), 142 after design repair; run K8: 22 after design repair | `runs/routing.rst` (run D3, flow of 794e439); `runs/closure.rst` (run F2, flow of ab2ed25; run G4, flow of efc325a, RTL e98d3e3; run J, flow of 6497bec; runs K5 and K8, flows of 6e97900 and 4f9cf0e; RTL aba5295) |
 | Setup WNS on the global routes, slow corner | met | run G4: -1.52 ns (TNS -22.4 ns; run F2: -1.67 ns, TNS -97.8 ns); run K9, no design repair on the routes: -0.88 ns (TNS -52.8 ns); after the tree: run J -0.19 ns, run K5 -0.30 ns (TNS -1.1 ns) | `runs/closure.rst` (run G4: flow of efc325a, RTL e98d3e3; run J: flow of 6497bec; runs K5 and K9: flow of 6e97900, K9 without design repair on the routes; RTL aba5295) |
@@ -130,8 +135,10 @@ Open (each stands in `signoff/pending` with its figure):
   (run K5) the first routing is clean, but the routing after design repair
   ends over at channel 1's mouths (142 gcells, 22 with the feeds made again
   on run K8). The configuration copies still settle in the west column
-  (design review, section 8, B1), so the stage does not yet pass
-  (`runs/closure.rst`, section 4.7).
+  (design review, section 8, B1), so the stage does not yet pass. With the
+  panels' configuration registers in their read fences (run K11) it routed
+  clean, at -3.11 ns on the crop compares (`runs/closure.rst`, section
+  4.7).
 - Detailed routing: run G4's (flow of efc325a) converged more slowly than
   run F2's and was stopped in pass 10 (1,513 violations after pass 9,
   against 857 on run F2); both stand in the row `routability`.
@@ -177,10 +184,11 @@ The test command, which CI runs on every landing:
 It runs `signoff run signoff/pilotfish_spl.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement, `signoff
 run --early` on the placed database and the floorplan check. On a clean
-clone of commit fa72304 with an empty HOME it passed 4 of 4 steps, which
-took 3,441 s together; the placed database read -0.04 ns of setup (TNS -0.14 ns) with
-ideal clocks, and 52.2% utilization without buffers. The later commits
-change only documents and the pending list. Other targets:
+clone of commit 4f9cf0e with an empty HOME it passed 4 of 4 steps, which
+took 3,794 s together; the placed database read -0.06 ns of setup (TNS
+-0.15 ns) with ideal clocks, as run K5's did on the same 8 threads, and
+52.2% utilization without buffers. The later commits change only documents
+and the pending list. Other targets:
 
 | Target | Does |
 |---|---|
