@@ -54,11 +54,12 @@ wire) with -0.30 ns after the tree. Design repair on the global routes then
 adds buffers at channel 1's mouths, and the routing after it ends over; the
 feeds are now made again after that repair (commit 4f9cf0e), which takes
 that overflow from 142 gcells to 22 on run K5's database (run K8). So the
-committed flow still stops at global routing. Run K9, without that repair,
+committed flow still stops at global routing. Run K9 (the flow of 6e97900
+without that repair)
 routed clean at -0.88 ns on the global routes, where a raster path crossed
 the die twice to reach the panel's configuration registers in the west
-column. Run K11, with each panel's own configuration registers in its
-read fence, routed clean after design repair as well, but the input port's
+column. Run K11 (the flow of 4f9cf0e with each panel's own configuration
+registers in its read fence, not committed) routed clean after design repair as well, but the input port's
 crop compares then reached the shadows across the die (-1.82 ns after the
 tree, -3.11 ns on the global routes). The configuration path has no
 placement yet that suits both columns. No layout of the current RTL has
