@@ -43,27 +43,27 @@ found by new bench cases). Each RTL change is proven against the RTL
 before it by k-induction at the module level (`make proof`): equal outside
 the jam cases for F8 and F9, and equal with the clocks tied for F1.
 
-Runs K1 to K11 (RTL of aba5295) found why the flow of run J
-(commit 6497bec) did not route: with the register file in the register
-port box, global placement pulled most of the configuration copies into
-the west column, the write side spread along the channels, and channel 1's
-mouths overflowed. Without the box, routing was clean but HRDATA missed by
-3 ns. The box now holds only the port's decode, read mux and own registers
-(run K5, commit 6e97900): its first global routing is clean (8.94 m of
-wire) with -0.30 ns after the tree. Design repair on the global routes then
-adds buffers at channel 1's mouths, and the routing after it ends over; the
+Runs K1 to K11 (RTL of aba5295) found why the flow of run J (commit
+6497bec) did not route: with the register file in the register port box,
+global placement pulled most of the configuration copies into the west
+column, the write side spread along the channels, and channel 1's mouths
+overflowed. Without the box, routing was clean but HRDATA missed by 3 ns.
+The box now holds only the port's decode, read mux and own registers (run
+K5, commit 6e97900): its first global routing is clean (8.94 m of wire)
+with -0.30 ns after the tree. Design repair on the global routes then adds
+buffers at channel 1's mouths, and the routing after it ends over; the
 feeds are now made again after that repair (commit 4f9cf0e), which takes
 that overflow from 142 gcells to 22 on run K5's database (run K8). So the
 committed flow still stops at global routing. Run K9 (the flow of 6e97900
-without that repair)
-routed clean at -0.88 ns on the global routes, where a raster path crossed
-the die twice to reach the panel's configuration registers in the west
-column. Run K11 (the flow of 4f9cf0e with each panel's own configuration
-registers in its read fence, not committed) routed clean after design repair as well, but the input port's
-crop compares then reached the shadows across the die (-1.82 ns after the
-tree, -3.11 ns on the global routes). The configuration path has no
-placement yet that suits both columns. No layout of the current RTL has
-reached detailed routing or the sign-off command.
+without that repair) routed clean at -0.88 ns on the global routes, where a
+raster path crossed the die twice to reach the panel's configuration
+registers in the west column. Run K11 (the flow of 4f9cf0e with each
+panel's own configuration registers in its read fence, not committed)
+routed clean after design repair as well, but the input port's crop
+compares then reached the shadows across the die (-1.82 ns after the tree,
+-3.11 ns on the global routes). The configuration path has no placement yet
+that suits both columns. No layout of the current RTL has reached detailed
+routing or the sign-off command.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
