@@ -481,3 +481,43 @@ noted without figures the clustering of flops and clock buffers in fences
 as a drop hot spot (as P5), and that the HADDR hold check depends on the
 minimum input delay. The runs are recorded in the run record on the
 closure, section 4.7.
+
+9. Review of the crop bounds loaded ahead
+=========================================
+
+Runs K5 to K11 left the input port's crop compares reading a multiplexer
+of the shadow and the active copy, so that no placement of the
+configuration path suited both columns. The change makes the four bounds
+that the compares read (top row, first word, last word, end row) registers
+of ``config_cdc``, loaded a cycle ahead under the next cycle's load
+decision, and puts each panel's own ``cfg`` registers in its read fence. It
+was reviewed against the requirements alone by a reviewer who had only the
+requirements and the change. The findings are listed in the following
+table.
+
+====  ============================================  =========  ============================================
+ID    Failing case                                  Severity   Fix or status
+====  ============================================  =========  ============================================
+A1    A shadow load without a valid copy while a    Medium     Not reachable. The miter's induction proves
+      deferred load is pending would let a frame               that a pending load implies a valid held
+      start change the crop, and the registered                copy and shadow, and that the pending
+      bounds would keep the old one                            shadow's crop and enable equal the active
+                                                               ones (``make proof``)
+A2    The enable carried the restart compare of     High       Fixed before the first run. A panel that
+      about 100 bits from the east fence, and                  holds reloads its bounds from the shadow
+      ``take`` with the W0 frame start, across the             whatever the compare gives, since an
+      die to about 48 flops a panel, estimated at              unchanged crop gives the same bounds, and
+      1.3 ns over the period                                   the active enable replaces ``take``'s
+                                                               select. Both are proved equal in the miter
+A3    The miter's reference predates the            Low        The reference is the RTL before the compares
+      multiplexer                                              moved a cycle ahead. That RTL, the
+                                                               multiplexer's and this one are each proved
+                                                               equal to it in every output and cycle
+====  ============================================  =========  ============================================
+
+The reviewer also asked for a second seeded fault, the active enable in
+place of ``take``'s select. That change is the fix of A2 and holds once A1
+is shown unreachable, so it cannot serve as a fault. The seeded fault of
+the proof removes the holding term, and the proof fails on it. Fence capacity and the hold paths from the held copy in shift
+were not checked by the review and are measured on the run record of the
+closure, section 4.8.

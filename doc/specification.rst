@@ -716,24 +716,29 @@ copy is loaded in the next cycle, with a jam, when the apply changes its crop,
 ``line_offset``, ``phase`` or vertical timing. Other changes are loaded at the
 panel's next input frame start, the W0 cycle of an accepted word with
 ``in_sof``. Such a panel is not loaded in its compare cycle, and a frame start
-in that cycle is served in the next one. The crop's first word is taken from
-the active ``crop_x``. Its last word, last lane, words per line and end row
-are registers loaded at the same edge as the active copy. The sums for the last word, last lane and end row are
-formed from the held copy and registered at the shadow load, beside the
-shadow. The values that the bounds will hold after the next edge are then
-known without an adder, and the input port makes its crop compares with them
-one cycle ahead (section 3.1). A load at a frame start never changes the crop,
-because a crop change is loaded at once, in the compare cycle or the one after
-it. The bounds therefore take the shadow's values only at those immediate
-loads, which are decided from registers, and the W0 frame start does not reach
-the crop compares.
+in that cycle is served in the next one. The last lane and the words per line of a crop are registers loaded at the
+same edge as the active copy. The sums for the last word, last lane and end
+row are formed from the held copy and registered at the shadow load, beside
+the shadow. The input port makes its crop compares one cycle ahead (section
+3.1), with the bounds that will hold after the next edge: the crop's top
+row, first word, last word and end row. These four bounds are registers of
+their own, loaded one cycle before the edge at which the active copy loads,
+from the held copy in a shadow load cycle and from the shadow and the staged
+sums otherwise. Their enable is the load decision of the next cycle,
+formed from the values that the shadow, its flags and the active enable
+take at the edge. The compares therefore read only registers, which are
+placed beside the input port, while the shadow and the active copies are
+placed with the panels. A load at a frame start never changes the crop,
+because a crop change is loaded at once, in the compare cycle or the one
+after it. The bounds therefore follow those immediate loads alone, and the
+W0 frame start does not reach the crop compares.
 An apply that enables a panel also clears its counters.
 
 6.3 Configuration levels
 ------------------------
 
 A panel's configuration is held at five levels, each of 212 bits a panel. Its
-shadow comes with 28 bits of staged crop sums and its active copy with 38 bits
+shadow comes with 28 bits of staged crop sums and its active copy with 62 bits
 of crop bounds derived from it, as listed below.
 
 ==================  ========  ===========  ===========================================================
@@ -745,8 +750,8 @@ Held copy           HCLK      636          Swaps with the waiting copy at step 2
 Core shadow         clk_core  636          At step 3. No reset, and not read before its first load
 Active copies       clk_core  3 x 212      From the shadow as in 6.2. Cleared by ``rst_core_n``
 Staged crop sums    clk_core  3 x 28       At step 3, from the held copy. No reset
-Crop bounds         clk_core  3 x 38       With the active copy. Reset to the values of a zero configuration
-Total                         3,378
+Crop bounds         clk_core  3 x 62       A cycle ahead of the active copy. Reset to the values of a zero configuration
+Total                         3,450
 ==================  ========  ===========  ===========================================================
 
 6.4 Resets of one domain

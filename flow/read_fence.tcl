@@ -63,6 +63,41 @@ for { set p 0 } { $p < 3 } { incr p } {
   if { [llength $cells] == 0 } {
     utl::error FLW 982 "No raster or rate recovery cells found for panel $p"
   }
+
+  # The panel's own configuration registers join it. Left free, they
+  # settled in the west column with the other copies, and the raster's
+  # compares followed them there (run K9: -1.08 ns on the global routes
+  # from the raster's h_count through a gate at x = 602 um and back).
+  set configuration 0
+  foreach cell [get_cells u_config_cdc.cfg*] {
+    set inst [sta::sta_to_db_inst $cell]
+    if { $inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [$inst getGroup] ne "NULL" } {
+      continue
+    }
+    set ends [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -flat]
+    if { [llength $ends] == 0 } {
+      continue
+    }
+    # Loads in the panel's raster and rate recovery, and in the change
+    # detection of config_cdc, but nowhere else
+    set own 0
+    foreach end $ends {
+      set name [get_full_name $end]
+      if { [string match "g_read?$p?.u_raster_gen.*" $name] || [string match "g_read?$p?.u_rate_recovery.*" $name] } {
+        set own 1
+      } elseif { ![string match "u_config_cdc.*" $name] } {
+        set own 0
+        break
+      }
+    }
+    if { $own } {
+      lappend cells $inst
+      incr configuration
+      set master [$inst getMaster]
+      set area [expr { $area + [$master getWidth] * double([$master getHeight]) }]
+    }
+  }
+  utl::info FLW 985 "Panel $p's read fence takes $configuration configuration registers"
   set side [expr { sqrt($area / $read_density) }]
   set rows [expr { int(ceil($side / $row_height)) }]
   set sites [expr { int(ceil($side / $site_width)) }]

@@ -30,12 +30,12 @@ bounds: $(BUILD)/bounds/config_cdc_reference.sv
 	cp $(addprefix $(RTL)/,$(SOURCES)) config_cdc_bounds.sv config_cdc_bounds.sby $(BUILD)/bounds/
 	cd $(BUILD)/bounds && $(SBY) -f config_cdc_bounds.sby prove
 
-# The bounds selected by switching alone miss a crop change through the
+# Bounds loaded ahead of switching alone miss a crop change through the
 # jam, so the miter must fail on them.
 bounds-fault: $(BUILD)/bounds_fault/config_cdc_reference.sv
 	cp $(addprefix $(RTL)/,$(SOURCES)) config_cdc_bounds.sv config_cdc_bounds.sby $(BUILD)/bounds_fault/
-	sed -i 's/= immediate\[p\] ?/= switching[p] ?/' $(BUILD)/bounds_fault/config_cdc.sv
-	grep -c '= switching\[p\] ?' $(BUILD)/bounds_fault/config_cdc.sv | grep -qx 4
+	sed -i 's/|| holding\[p\];/|| 1'"'"'b0;/' $(BUILD)/bounds_fault/config_cdc.sv
+	grep -c "|| 1'b0" $(BUILD)/bounds_fault/config_cdc.sv | grep -qx 1
 	cd $(BUILD)/bounds_fault && { $(SBY) -f config_cdc_bounds.sby fault > fault.log 2>&1; \
 	  grep -q 'DONE (FAIL' fault.log || { echo "planted fault not found"; exit 1; }; }
 	@echo "planted fault found: $$(grep -m1 'failed assertion' $(BUILD)/bounds_fault/fault.log)"

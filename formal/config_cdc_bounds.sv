@@ -280,8 +280,6 @@ module config_cdc_bounds
         assert (u_reference.g_bounds[p].staged_last_word == u_changed.g_bounds[p].staged_last_word);
         assert (u_reference.g_bounds[p].staged_last_lane == u_changed.g_bounds[p].staged_last_lane);
         assert (u_reference.g_bounds[p].staged_end_row == u_changed.g_bounds[p].staged_end_row);
-        assert (u_reference.g_bounds[p].last_word == u_changed.g_bounds[p].last_word);
-        assert (u_reference.g_bounds[p].end_row == u_changed.g_bounds[p].end_row);
         assert (u_reference.g_bounds[p].last_word == cfg_end[X_BITS:2]);
         assert (u_reference.g_bounds[p].end_row == cfg_bottom);
         if (loaded) begin
@@ -291,6 +289,7 @@ module config_cdc_bounds
         end
         if (u_reference.pending[p] && !u_reference.shadow_fresh && !u_reference.decide[p]) begin
           assert (same_crop);
+          assert (u_reference.shadow[p].enable && u_reference.cfg[p].enable);
         end
         if (u_reference.decide[p] && !u_reference.changed[p]) begin
           assert (same_crop);

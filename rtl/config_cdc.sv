@@ -261,50 +261,73 @@ module config_cdc
   // Crop bounds
   // ==========================================================================
 
-  // The crop's end is summed from the held copy as the shadow loads, so the
-  // bounds that load with cfg are known a cycle ahead without an adder. The
-  // input port compares its next word with them. The first word is the top
-  // of cfg's crop_x. Reset values are those of a zero cfg.
+  // The input port compares its next word with the bounds that load at the
+  // same edge. Those bounds are registers of their own here, loaded one
+  // cycle ahead of the decision that selects them, so that the compares
+  // read no logic of the shadow or the active copy, which sit with the
+  // panels across the die. The enable repeats the terms of immediate on the
+  // values that its registers take at the edge.
   //
   // The bounds follow immediate loads alone. A load held for a frame start
   // carries cfg's own crop, because a crop change always loads at once, and
-  // this keeps the W0 frame start out of the input port's compares.
+  // this keeps the W0 frame start out of the input port's compares. The
+  // crop's end is summed from the held copy as the shadow loads, so no adder
+  // lies ahead of the bounds either. Reset values are those of a zero cfg.
   for (genvar p = 0; p < PANELS; p++) begin : g_bounds
     logic [X_BITS:0]        end_pixel;
+    logic [Y_BITS:0]        end_row;
     logic [COLUMN_BITS:0]   staged_last_word;
     logic [1:0]             staged_last_lane;
     logic [Y_BITS:0]        staged_end_row;
-    logic [COLUMN_BITS:0]   last_word;
-    logic [Y_BITS:0]        end_row;
+    logic                   immediate_ahead;
 
     assign end_pixel = {1'b0, held[p].crop_x} + {{(X_BITS-WIDTH_BITS+1){1'b0}}, held[p].crop_width} - 1'b1;
+    assign end_row   = {1'b0, held[p].crop_y} + {1'b0, held[p].crop_height};
 
     always_ff @(posedge clk_core) begin
       if (load_shadow) begin
         staged_last_word <= end_pixel[X_BITS:2];
         staged_last_lane <= end_pixel[1:0];
-        staged_end_row   <= {1'b0, held[p].crop_y} + {1'b0, held[p].crop_height};
+        staged_end_row   <= end_row;
       end
     end
 
-    assign next_crop_y[p]     = immediate[p] ? shadow[p].crop_y : cfg[p].crop_y;
-    assign next_first_word[p] = immediate[p] ? shadow[p].crop_x[X_BITS-1:2] : cfg[p].crop_x[X_BITS-1:2];
-    assign next_last_word[p]  = immediate[p] ? staged_last_word : last_word;
-    assign next_end_row[p]    = immediate[p] ? staged_end_row : end_row;
+    // Terms of immediate for the next cycle. In a shadow load cycle cfg
+    // can take only a pending shadow, whose enable equals its own. A panel
+    // that holds reloads its bounds from the shadow whether or not the
+    // crop changed, because an unchanged crop gives the same bounds, and
+    // this keeps the restart compare out of the enable.
+    assign immediate_ahead = (load_shadow && held_valid && (!held[p].enable || !cfg[p].enable))
+                          || holding[p];
 
     always_ff @(posedge clk_core or negedge rst_n) begin
       if (!rst_n) begin
-        last_word     <= '1;
-        end_row       <= '0;
+        next_crop_y[p]     <= '0;
+        next_first_word[p] <= '0;
+        next_last_word[p]  <= '1;
+        next_end_row[p]    <= '0;
+      end else if (immediate_ahead) begin
+        if (load_shadow) begin
+          next_crop_y[p]     <= held[p].crop_y;
+          next_first_word[p] <= held[p].crop_x[X_BITS-1:2];
+          next_last_word[p]  <= end_pixel[X_BITS:2];
+          next_end_row[p]    <= end_row;
+        end else begin
+          next_crop_y[p]     <= shadow[p].crop_y;
+          next_first_word[p] <= shadow[p].crop_x[X_BITS-1:2];
+          next_last_word[p]  <= staged_last_word;
+          next_end_row[p]    <= staged_end_row;
+        end
+      end
+    end
+
+    always_ff @(posedge clk_core or negedge rst_n) begin
+      if (!rst_n) begin
         last_lane[p]  <= '1;
         line_words[p] <= '0;
-      end else begin
-        last_word  <= next_last_word[p];
-        end_row    <= next_end_row[p];
-        if (take[p]) begin
-          last_lane[p]  <= staged_last_lane;
-          line_words[p] <= shadow[p].crop_width[ADDR_BITS+2:2] + {{ADDR_BITS{1'b0}}, |shadow[p].crop_width[1:0]};
-        end
+      end else if (take[p]) begin
+        last_lane[p]  <= staged_last_lane;
+        line_words[p] <= shadow[p].crop_width[ADDR_BITS+2:2] + {{ADDR_BITS{1'b0}}, |shadow[p].crop_width[1:0]};
       end
     end
   end
