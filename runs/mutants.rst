@@ -322,3 +322,74 @@ of one panel to 1 in ``config_cdc``. That is the mutant of draw all 8 of
 the second run at another panel's bit, judged invisible at the ports there,
 and it was given no new test. The bench passed 16 of 16 items on the same
 RTL, with 99.1% of lines and 96.5% of branches covered.
+
+Ninth run: crop end in the compare cycle
+========================================
+
+The RTL whose four crop bounds are registers loaded a cycle ahead of the
+load decision (specification, section 6.2) was drawn with ``-j 3``. The bench
+as it stood caught 27 of 30 over all modules and 18 of 20 in control logic.
+Control draw 97 was new. It holds at 1 the enable of panel 0's last-word
+bound, so that bound loads in every cycle, from the held copy's sum in a
+shadow load cycle and from the staged sum otherwise.
+
+For an enabled panel the mutated bound differs from the correct one only in
+the compare cycle of an apply that moves the crop end. The word transferred
+at the edge that ends that cycle is then compared with the new last word but
+the old first word, top row and end row. Such an apply changes ``crop_x`` or
+``crop_width``, so it jams the panel at the next edge. The word reaches W1 and
+its write-behind check in the jam cycle, in which the jammed panel drops its
+writes (sections 4.2 and 5.5), and a tail word that it could start would come
+one cycle later. The slot state restarts with crop line 0 of the next input
+frame, and the frame parity flips at the crop start, which does not use the
+last word. The bound also differs while panel 0 is disabled, after
+``rst_core_n`` until the reload and before the first apply. A disabled panel
+drops its writes, and the reload or the apply that enables the panel loads
+the bound in the shadow load cycle. The mutant is therefore judged invisible
+at the ports and registers, and no test was found for it.
+
+``test=apply`` now ends with four applies on a gapless input that keep panel
+0 enabled and move its crop end between 50, 90 and 120 pixels from
+``crop_x`` 21 (phases 0, 8 and 9 of the apply case). Each places one word on
+the edge that ends the compare cycle, and the recorded transfer edges must
+show it there. The words are listed below.
+
+=====  ================  ============================
+Word   Crop change       Position of the word
+=====  ================  ============================
+17     90 to 50 pixels   New last word
+17     50 to 90 pixels   Old last word
+28     90 to 120 pixels  First word past the old crop
+28     120 to 90 pixels  First word past the new crop
+=====  ================  ============================
+
+After each restart every pixel must be shown, no error counted and
+``in_ready`` held high. The placement check failed on all four applies when
+the input kept its gaps, as it must. The mutant was also planted in a copy
+of the RTL outside the repository. A second copy that printed the mutated
+and the correct bound showed them apart in exactly one cycle of each of the
+four applies, the cycle before the placed word's edge. They were also apart
+in 173 single compare cycles of ``test=reset_sweep``, and for 2,951 and
+2,382 cycles of ``test=resets`` and ``test=reset_sweep`` while panel 0 was
+disabled. All twelve runs passed on the planted copy.
+
+The whole check, ``signoff run signoff/pilotfish_spl.toml --only
+lock,design,bench,coverage,mutants -j 3``, gave the figures below.
+
+==========================  ============  ============
+Figure                      Before        After
+==========================  ============  ============
+All modules                 27 of 30      27 of 30
+Control logic               18 of 20      18 of 20
+Bench                       16 of 16      16 of 16
+Lines covered               99.1%         99.1%
+Branches covered            96.4%         96.4%
+``test=apply``, wall time   4.8 s         5.3 s
+Twelve runs, wall time      26.8 s        25.7 s
+==========================  ============  ============
+
+Draw 97 survives with the new case, whose four words land on their planned
+edges in the mutated netlist too. The other survivors are all 9
+(words-per-line rounding), all 10 (BIST address bit 6), all 19 (panel 1's
+realigner clear) and ctl 94 (``pixel_tick`` reset), each judged invisible in
+an earlier run.

@@ -311,9 +311,15 @@ def case_table():
              panel(LEGAL, 150, 0, 40, 3, 64, 10, (8, 12), 8, 1, (6, 7), 1, 60, QUARTER)]
     bit_8 = [half_rate, mid_frame[1],
              panel(LEGAL, 406, 0, 40, 3, 64, 10, (8, 12), 8, 1, (6, 7), 1, 60, QUARTER)]
+
+    # Panel 0's crop end moved in by ten words and out by eight, from the
+    # 90 pixels of the base set, for applies whose compare cycle meets it.
+    # At 120 pixels the window of phase ends at 114, so phase drops to 60.
+    narrow = [panel(LEGAL, 21, 0, 50, 4, 256, 30, (4, 20), 8, 1, (0, 1), 1, 100)] + base[1:]
+    wide = [panel(LEGAL, 21, 0, 120, 4, 256, 30, (4, 20), 8, 1, (0, 1), 1, 60)] + base[1:]
     runs["apply"] = [(small, base), (small, one_change), (small, many_changes),
                      (small, other_change), (small, mid_frame), (small, disabled),
-                     (small, moved), (small, bit_8)]
+                     (small, moved), (small, bit_8), (small, narrow), (small, wide)]
     return runs
 
 

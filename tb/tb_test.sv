@@ -2211,6 +2211,99 @@ package tb_test_pkg;
       stream.short_first_line = 1'b0;
     endtask
 
+    // =======================================================================
+    // Crop end in the compare cycle
+    // =======================================================================
+
+    // Panel 0 stays enabled while an apply moves the end of its crop.  The
+    // word transferred at the edge that ends the compare cycle is compared
+    // with the bounds that hold after that edge, which are still the old
+    // crop's, because the active copy loads one edge later with the jam
+    // (specification, sections 3.1 and 6.2).  That edge comes three edges
+    // after the request edge, and word j of an input line in the crop is
+    // placed on it.  The input runs without gaps, so word j is transferred j
+    // edges after in_sol.  After the restart every pixel must be shown and
+    // no error counted.
+    task crop_end_in_compare_cycle(int k, int word, string label);
+      panel_config_t next [3];
+      longint        first;
+      longint        frame;
+      longint        key;
+      longint        target;
+      longint        from;
+      longint        done;
+      int            line;
+      bit            hit;
+      next = applied;
+      next[0] = case_config(k, 0);
+      write_panel(0, next[0]);
+
+      // Input lines 1 to 3 of the coming frames, until an HCLK edge gives
+      // the request edge
+      record_transfers = 1'b1;
+      hit = 1'b0;
+      for (int attempt = 0; attempt < 6 && !hit; attempt++) begin
+        line = 1 + attempt % 3;
+        if (attempt % 3 == 0) begin
+          while (!(stream.sending && stream.line_index == 0))
+            @(posedge vif.clk_core);
+          first = stream.schedule_line - 1;
+          frame = stream.line_frame;
+          wait_cycles(2);
+        end
+        target = sol_cycle[line_key(frame, 0)] + stream.scheduled(first + line) -
+                 stream.scheduled(first) + word;
+        apply_at_edge(next, target - 3, hit, from, done);
+      end
+      if (!hit) begin
+        record_transfers = 1'b0;
+        fail($sformatf("%s: no HCLK edge placed the request", label));
+        return;
+      end
+      panel_class[0] = case_class(k, 0);
+
+      // The word must have been transferred on its planned edge
+      key = line_key(frame, line);
+      while (!(transfer_edges.exists(key) && transfer_edges[key].size() > word))
+        @(posedge vif.clk_core);
+      record_transfers = 1'b0;
+      $display("%s: word %0d of input line %0d at edge %0d, planned for %0d", label, word, line,
+               transfer_edges[key][word], target);
+      if (transfer_edges[key][word] != target)
+        fail($sformatf("%s: word %0d of input line %0d at edge %0d, planned for %0d", label, word,
+                       line, transfer_edges[key][word], target));
+      wait_frames(1);
+      wait_mid_frame(4);
+      check_all_status(label);
+    endtask
+
+    // The base crop of panel 0 holds words 5 to 27, the narrow one 5 to 17
+    // and the wide one 5 to 35, each from lane 1 and with a tail word.  The
+    // word in the compare cycle is in turn the new last word, the old last
+    // word, the first word past the old crop and the first past the new one.
+    task crop_end_cases();
+      panel_config_t next [3];
+      int            classes [3];
+      int            gaps;
+      int            ready;
+      gaps = stream.gap_percent;
+      ready = ready_mode;
+      stream.gap_percent = 0;
+      next = applied;
+      classes = panel_class;
+      next[0] = case_config(0, 0);
+      classes[0] = case_class(0, 0);
+      apply_settings(next, classes);
+      wait_frames(2);
+      ready_mode = READY_STRICT;
+      crop_end_in_compare_cycle(8, 17, "new last word in the compare cycle");
+      crop_end_in_compare_cycle(0, 17, "old last word in the compare cycle");
+      crop_end_in_compare_cycle(9, 28, "word past the old crop in the compare cycle");
+      crop_end_in_compare_cycle(0, 28, "word past the new crop in the compare cycle");
+      stream.gap_percent = gaps;
+      ready_mode = ready;
+    endtask
+
     task test_apply();
       panel_config_t next [3];
       panel_config_t many [3];
@@ -2349,6 +2442,9 @@ package tb_test_pkg;
       line_after_frame_start();
       crop_ahead_of_jam();
       frame_start_at_line_start();
+
+      // Applies whose compare cycle meets the end of panel 0's crop
+      crop_end_cases();
       stop_stream_at_frame_end();
     endtask
 
