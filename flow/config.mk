@@ -39,6 +39,7 @@ export LIB_FILES      = $(SLOW_LIB_FILES)
 # ----------------------------------------------------------------------------
 
 export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_CANONICALIZE_TCL = flow/keep_copies.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 8474
 
 # The speed script gives slower logic on this kit than the area script

@@ -173,6 +173,14 @@ module config_cdc_bounds
     assert (reference_next_end_row == changed_next_end_row);
   end
 
+  // The write side's copies
+  for (genvar p = 0; p < PANELS; p++) begin : g_copies
+    always_comb begin
+      assert (u_changed.enable_write[p] == u_changed.cfg[p].enable);
+      assert (u_changed.jam_write[p] == u_changed.jam[p]);
+    end
+  end
+
 `ifdef INDUCTION
   // ==========================================================================
   // Invariants for the induction

@@ -25,6 +25,10 @@ module config_cdc
   output logic [PANELS-1:0]            counters_clear,
   output logic                         core_active,
 
+  // Copies of the enable and the jam for the write side
+  output logic [PANELS-1:0]            enable_write,
+  output logic [PANELS-1:0]            jam_write,
+
   // Crop bounds, loaded with cfg
   output logic [PANELS-1:0][1:0]             last_lane,
   output logic [PANELS-1:0][ADDR_BITS:0]     line_words,
@@ -253,6 +257,24 @@ module config_cdc
         missed[p]         <= holding[p] && frame_start;
         jam[p]            <= (compare && enabling[p]) || (decide[p] && changed[p]);
         counters_clear[p] <= compare && enabling[p];
+      end
+    end
+  end
+
+  // The write side sits in the west column and the active copy with the
+  // panels in the east, so the write side's clear takes its own copies of
+  // the enable and the jam. Synthesis keeps them (flow/keep_copies.tcl).
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_write <= '0;
+      jam_write    <= '0;
+    end else begin
+      for (int p = 0; p < PANELS; p++) begin
+        if (take[p]) begin
+          enable_write[p] <= shadow[p].enable;
+        end
+
+        jam_write[p] <= (compare && enabling[p]) || (decide[p] && changed[p]);
       end
     end
   end

@@ -12,6 +12,8 @@ module mbist
 
   // Controls to every line slot
   output logic                         bist_active,
+  output logic                         bist_active_port,
+  output logic [PANELS-1:0]            bist_active_write,
   output logic                         bist_men,
   output logic                         bist_wen,
   output logic                         bist_ren,
@@ -155,6 +157,22 @@ module mbist
         default: begin
         end
       endcase
+    end
+  end
+
+  // Copies of bist_active for the input port and for each panel's write
+  // side, which lie far from the slots and from each other. Synthesis keeps
+  // them (flow/keep_copies.tcl).
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_active_port  <= 1'b0;
+      bist_active_write <= '0;
+    end else if (!bist_request) begin
+      bist_active_port  <= 1'b0;
+      bist_active_write <= '0;
+    end else if (state == IDLE) begin
+      bist_active_port  <= 1'b1;
+      bist_active_write <= '1;
     end
   end
 

@@ -118,6 +118,8 @@ module pilotfish_spl
   logic                       hclk_bist_result_done;
   logic [MACROS-1:0]          hclk_bist_macro_fail;
   logic [PANELS-1:0]          jam;
+  logic [PANELS-1:0]          enable_write;
+  logic [PANELS-1:0]          jam_write;
   logic [PANELS-1:0]          counters_clear;
   logic                       frame_start;
 
@@ -172,6 +174,8 @@ module pilotfish_spl
     .jam             (jam),
     .counters_clear  (counters_clear),
     .core_active     (core_active),
+    .enable_write    (enable_write),
+    .jam_write       (jam_write),
     .last_lane       (last_lane),
     .line_words      (line_words),
     .next_crop_y     (next_crop_y),
@@ -185,6 +189,8 @@ module pilotfish_spl
   // ==========================================================================
 
   logic                          bist_active;
+  logic                          bist_active_port;
+  logic [PANELS-1:0]             bist_active_write;
   logic                          bist_men;
   logic                          bist_wen;
   logic                          bist_ren;
@@ -201,8 +207,10 @@ module pilotfish_spl
     .rst_n            (rst_n),
     .bist_request     (bist_request),
     .slot_fail        (slot_fail),
-    .bist_active      (bist_active),
-    .bist_men         (bist_men),
+    .bist_active       (bist_active),
+    .bist_active_port  (bist_active_port),
+    .bist_active_write (bist_active_write),
+    .bist_men          (bist_men),
     .bist_wen         (bist_wen),
     .bist_ren         (bist_ren),
     .bist_addr        (bist_addr),
@@ -259,7 +267,7 @@ module pilotfish_spl
     .in_sof          (in_sof),
     .in_ready        (in_ready),
     .skid_absorb     (skid_absorb),
-    .bist_active     (bist_active),
+    .bist_active     (bist_active_port),
     .next_crop_y     (next_crop_y),
     .next_first_word (next_first_word),
     .next_last_word  (next_last_word),
@@ -282,6 +290,7 @@ module pilotfish_spl
   // ==========================================================================
 
   logic [PANELS-1:0]                    panel_clear;
+  logic [PANELS-1:0]                    write_clear;
   logic [PANELS-1:0]                    realign_valid;
   logic [PANELS-1:0][WORD_BITS-1:0]     realign_data;
   logic [PANELS-1:0][ADDR_BITS-1:0]     realign_address;
@@ -302,16 +311,20 @@ module pilotfish_spl
   logic [PANELS-1:0]                    line_begin;
   logic [PANELS-1:0][Y_BITS-1:0]        line_number;
   logic [PANELS-1:0]                    lock_lost;
+  logic [PANELS-1:0]                    lock_lost_write;
   logic [PANELS-1:0]                    frame_open;
 
   for (genvar p = 0; p < PANELS; p++) begin : g_write
     assign panel_clear[p] = ~cfg[p].enable | jam[p] | lock_lost[p] | bist_active;
 
+    // The same clear from the write side's own register copies
+    assign write_clear[p] = ~enable_write[p] | jam_write[p] | lock_lost_write[p] | bist_active_write[p];
+
     crop_realign u_crop_realign (
       .clk         (clk_core),
       .rst_n       (rst_n),
       .scan_enable (scan_enable),
-      .enable      (~panel_clear[p]),
+      .enable      (~write_clear[p]),
       .first_lane  (cfg[p].crop_x[1:0]),
       .last_lane   (last_lane[p]),
       .valid       (word_valid),
@@ -330,7 +343,7 @@ module pilotfish_spl
     slot_control u_slot_control (
       .clk            (clk_core),
       .rst_n          (rst_n),
-      .clear          (panel_clear[p]),
+      .clear          (write_clear[p]),
       .counters_clear (counters_clear[p]),
       .crop_start     (crop_start[p]),
       .frame_open     (frame_open[p]),
@@ -352,7 +365,7 @@ module pilotfish_spl
       .clk           (clk_core),
       .rst_n         (rst_n),
       .scan_enable   (scan_enable),
-      .flush         (panel_clear[p]),
+      .flush         (write_clear[p]),
       .offer         (realign_valid[p]),
       .push          (write_accept[p]),
       .push_data     (realign_data[p]),
@@ -539,6 +552,7 @@ module pilotfish_spl
       .shorten_valid   (shorten_valid),
       .shorten         (shorten),
       .lock_lost       (lock_lost[p]),
+      .lock_lost_write (lock_lost_write[p]),
       .frame_open      (frame_open[p]),
       .freq_word       (panel_freq_word[p]),
       .freq_update     (panel_freq_update[p]),

@@ -24,6 +24,7 @@ module rate_recovery
   output logic                  shorten_valid,
   output logic [7:0]            shorten,
   output logic                  lock_lost,
+  output logic                  lock_lost_write,
   output logic                  frame_open,
   output logic [RATE_BITS-1:0]  freq_word,
   output logic                  freq_update,
@@ -429,6 +430,7 @@ module rate_recovery
     if (!rst_n) begin
       locked          <= 1'b0;
       lock_lost       <= 1'b0;
+      lock_lost_write <= 1'b0;
       lock_loss_count <= '0;
     end else begin
       if (halt || lost_now)
@@ -436,7 +438,8 @@ module rate_recovery
       else if (measure_good)
         locked <= 1'b1;
 
-      lock_lost <= lost_now;
+      lock_lost       <= lost_now;
+      lock_lost_write <= lost_now;
 
       if (counters_clear)
         lock_loss_count <= '0;
