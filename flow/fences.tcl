@@ -11,6 +11,11 @@ foreach net [$block getNets] {
   }
 }
 
+# Clear copies back to legalisation
+foreach inst $::clear_copies {
+  $inst setPlacementStatus PLACED
+}
+
 # Buffers from timing repair and the clock tree join no group, and the
 # detailed placer would push them out of every fence, so the fences end here
 # with the members where global placement put them.

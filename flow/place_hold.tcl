@@ -35,3 +35,5 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 990 "[llength $::held_nets] nets held through global placement"
+
+source [file join [file dirname [info script]] clear_copies.tcl]
