@@ -545,6 +545,91 @@ current RTL whose routing after that repair ended without overflow. The
 timing repair on those routes stood at -3.11 ns on the same crop compares
 (2,176 endpoints) when the run was stopped. The change was not kept.
 
+4.8 Runs L1 to L4: crop bounds loaded ahead
+--------------------------------------------
+
+Runs K1 to K11 left one cause: the input port's crop compares read a
+multiplexer of the shadow and the active copy, so the configuration path
+had no placement that suited both columns. The bounds are now registers of
+``config_cdc`` loaded a cycle ahead of the load decision (commit 91acd85,
+specification section 6.2, design review section 9), and each panel's own
+``cfg`` registers join its read fence as on run K11 (185 a panel, since the
+crop fields no longer reach the input port). The miter of ``make proof``
+shows ``config_cdc`` equal to its reference in every output and cycle,
+and fails on its seeded fault at step 8.
+
+Run L1 was started with the first form of the change, whose enable carried
+the restart compare and ``take`` across the die (design review A2), and was
+stopped in placement. Run L2 has the change as committed. Its 150 bound
+registers lie west of x = 500 um beside the input port, and the shadows and
+copies split between the two columns (966 ``config_cdc`` registers west of
+x = 500 um, against 1,533 on run K5). Placement read -0.05 ns (TNS
+-0.14 ns) and the tree -0.15 ns (TNS -0.65 ns). Its first global routing was
+clean (8.86 m), and so was the routing after design repair (241 buffers,
+9.15 m): the first routing without overflow in the committed order of the
+flow. The crop compares no longer read the shadows. The timing repair on
+the routes ended at -1.91 ns (TNS -88.9 ns), 221 of its passes on
+``in_ready``.
+
+Run L2b is run L2's tree routed without design repair on the routes (as
+run K9). It routed clean (8.87 m) at -0.99 ns (TNS -26.1 ns). Its paths
+were read one by one on the global routes:
+
+========  ==========================================  ====================================================
+Slack     Path                                        Cause
+========  ==========================================  ====================================================
+-0.985    ``u_mbist.bist_active`` to ``in_ready``     Into panel 2's write-side clear through a gate at
+                                                      x = 1,418 um and feeds in both columns, then through
+                                                      the skid buffer, 8.1 ns of data path
+-0.797    ``bist_active`` to slot control counters    The same clear
+-0.683    ``sol_q`` to ``next_line``                  A gate of the line index cone at x = 2,094 um, in the
+                                                      east column where the rate recoveries read the index
+-0.569    ``word_valid`` to ``crop_hit[0]``           The input port's own compares, within 100 um
+-0.501    ``HADDR[4]`` to ``HRDATA[17]``              The register port's read mux (design review P3)
+========  ==========================================  ====================================================
+
+Each panel's write-side clear is the OR of ``cfg.enable``, ``jam`` and
+``lock_lost``, whose registers sit with the panels in the east, and of
+``bist_active`` from the BIST controller in band 0's channel. Run L3 gives
+the write side copies of these four registers (commit 1d8cd76, kept
+through synthesis by ``flow/keep_copies.tcl``). Synthesis first kept only
+the copies and removed the originals as their duplicates, so both sides of
+each pair carry the keep attribute. Global placement left the copies
+in the east beside their originals (x = 1,850 to 2,170 um), because their
+D inputs come from there and the clear net's box leaves its OR gate free:
+the tree read -0.30 ns (TNS -1.71 ns), the routing after design repair was
+clean (9.24 m), and timing repair ended at -1.49 ns (TNS -67.6 ns) on slot
+control counters. Run L4 holds the copies at the west mouth of their
+channel through global placement (``flow/clear_copies.tcl``, commit
+9d8716f), where they stay after legalisation (x = 537 to 594 um). The tree
+read -0.29 ns (TNS -1.48 ns), the routing after design repair was clean
+(9.23 m), and timing repair ended at -1.22 ns (TNS -85.9 ns, hold
+-0.03 ns). In runs L3 and L4 alike, 293 and 324 of the timing repair's
+passes were on the overrun counters of slot control, which compare the
+write address with the read side's position from the east column. That
+is the next cause, and it was not worked on.
+
+The figures are listed in the following table, setup WNS and TNS in ns,
+overflow at the routing after design repair.
+
+=======  =====================  =====================  =====================  ==========
+Run      Placement              Tree                   Global routes          Overflow
+=======  =====================  =====================  =====================  ==========
+K11      -0.99 / -5.74          -1.82 / -27.30         -3.11 (stopped)        0
+L2       -0.05 / -0.14          -0.15 / -0.65          -1.91 / -88.88         0
+L2b      as L2                  as L2                  -0.99 / -26.11         0 [1]
+L3       -0.05 / -0.24          -0.30 / -1.71          -1.49 / -67.57         0
+L4       as L3 [2]              -0.29 / -1.48          -1.22 / -85.85         0
+=======  =====================  =====================  =====================  ==========
+
+[1] Without design repair on the routes. [2] Run L4 started from run L3's
+floorplan and I/O placement, and its placement figures were not read.
+
+Run L2b's database went on to detailed routing on 8 threads as the best
+routed database of the current work, although its setup on the global
+routes was not near met. Its router stood at 2,479 violations after its
+tenth pass, 2 h 20 min in, when this record was written.
+
 5. Not done
 ===========
 
@@ -553,12 +638,12 @@ fixes for hold in ``shift``, slew, load, fanout and antennas are not yet
 measured, and no drop map after the clock-tree change was made. The ECO
 stage stays out of the chain (``eco.rst``).
 
-Runs K1 to K11 show one cause under the routing and timing misses of the
-current RTL: the configuration path (the register file, two held copies,
-the shadows and the active registers, about 3,200 flops that every panel
-reads) has no placement that suits both columns. Near the register port
-the copies crowd the west column and channel 1's mouths; near the panels
-the crop compares cross the die. Loading the shadows as a burst of words
-(design review, section 7, P1) would cut the wires between the copies and
-the shadows from about 660 to about 40. It is an RTL change and was not
-started.
+Runs K1 to K11 found the cause under the routing misses of the RTL of
+aba5295: the configuration path had no placement that suited both
+columns, because the input port's crop compares read the shadows. With
+the bounds loaded ahead (runs L2 to L4) every run routes clean after design
+repair, and the misses left on the global routes are single-bit controls
+and compares that cross the die in one cycle: the write-side clear, then
+the overrun counters of slot control. Setup on the global routes is
+-1.22 ns at best (run L4). Loading the shadows as a burst of words (design
+review, section 7, P1) was not needed for routing and was not started.

@@ -71,6 +71,15 @@ Run K10 [11]_               aba5295   global route  -4.22      -156.53   -0.01  
 Run K11 [11]_               aba5295   placement     -0.99      -5.74     --        --        --     --            4.81 mm2
 Run K11 [11]_               aba5295   clock tree    -1.82      -27.30    +0.08     --        --     --            4.81 mm2
 Run K11 [11]_               aba5295   global route  -3.11      --        --        0 / 0     --     --            4.81 mm2
+Run L2 [12]_                91acd85   placement     -0.05      -0.14     --        --        --     --            4.81 mm2
+Run L2 [12]_                91acd85   clock tree    -0.15      -0.65     +0.08     --        --     --            4.81 mm2
+Run L2 [12]_                91acd85   global route  -1.91      -88.88    +0.02     0 / 0     --     --            4.81 mm2
+Run L2b [12]_               91acd85   global route  -0.99      -26.11    +0.04     0 / 0     --     --            4.81 mm2
+Run L3 [12]_                1d8cd76   placement     -0.05      -0.24     --        --        --     --            4.81 mm2
+Run L3 [12]_                1d8cd76   clock tree    -0.30      -1.71     +0.08     --        --     --            4.81 mm2
+Run L3 [12]_                1d8cd76   global route  -1.49      -67.57    +0.02     0 / 0     --     --            4.81 mm2
+Run L4 [12]_                1d8cd76   clock tree    -0.29      -1.48     +0.08     --        --     --            4.81 mm2
+Run L4 [12]_                1d8cd76   global route  -1.22      -85.85    -0.03     0 / 0     --     --            4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  =====  ============  ===========
 
 .. [9] Runs of the sign-off closure (``closure.rst``), with the wire loads
@@ -80,6 +89,12 @@ Run K11 [11]_               aba5295   global route  -3.11      --        --     
    94b1f88, its global routing that of ab2ed25. Run F's overflow is that of
    its global routing, which stopped. Run F2's detailed routing was stopped
    after 12 passes with the violations listed.
+.. [12] Fourth round of the closure (``closure.rst``, section 4.8): the
+   crop bounds loaded a cycle ahead and each panel's own configuration
+   registers in its read fence (L2, flow of 91acd85), L2b with L2's tree
+   routed without design repair on the global routes, L3 with the
+   write-side clear copies (flow of 1d8cd76), and L4 with the copies held
+   at the channel mouths (flow of 9d8716f, started from L3's floorplan).
 .. [11] Third round of the closure (``closure.rst``, section 4.7), from
    the flow of a70ad49 with one change each: K1 without the register port
    box, K2 with fences for the write side, K5 with a box of the port's own

@@ -43,40 +43,38 @@ found by new bench cases). Each RTL change is proven against the RTL
 before it by k-induction at the module level (`make proof`): equal outside
 the jam cases for F8 and F9, and equal with the clocks tied for F1.
 
-Runs K1 to K11 (RTL of aba5295) found why the flow of run J (commit
-6497bec) did not route: with the register file in the register port box,
-global placement pulled most of the configuration copies into the west
-column, the write side spread along the channels, and channel 1's mouths
-overflowed. Without the box, routing was clean but HRDATA missed by 3 ns.
-The box now holds only the port's decode, read mux and own registers (run
-K5, commit 6e97900): its first global routing is clean (8.94 m of wire)
-with -0.30 ns after the tree. Design repair on the global routes then adds
-buffers at channel 1's mouths, and the routing after it ends over; the
-feeds are now made again after that repair (commit 4f9cf0e), which takes
-that overflow from 142 gcells to 22 on run K5's database (run K8). So the
-committed flow still stops at global routing. Run K9 (the flow of 6e97900
-without that repair) routed clean at -0.88 ns on the global routes, where a
-raster path crossed the die twice to reach the panel's configuration
-registers in the west column. Run K11 (the flow of 4f9cf0e with each
-panel's own configuration registers in its read fence, not committed)
-routed clean after design repair as well, but the input port's crop
-compares then reached the shadows across the die (-1.82 ns after the tree,
--3.11 ns on the global routes). The configuration path has no placement yet
-that suits both columns. No layout of the current RTL has reached detailed
-routing or the sign-off command.
+Runs K1 to K11 (RTL of aba5295) found why the flow did not route: the
+input port's crop compares read a multiplexer of the configuration shadows,
+so the configuration path had no placement that suited both columns. Near
+the register port the copies crowded the west column and channel 1's
+mouths overflowed (22 gcells on run K8); with each panel's configuration
+registers in its read fence (run K11) routing was clean but the compares
+crossed the die (-3.11 ns). The four crop bounds are now registers loaded a
+cycle ahead of the load decision (commit 91acd85, proven equal to the RTL
+before by `make proof`, design review section 9), and each panel's own
+configuration registers are placed in its read fence. Runs L2 to L4 then route clean
+after design repair on the global routes (9.15 to 9.24 m of wire). Each
+panel's write side now takes its clear from its own register copies, held
+at its channel's west mouth (commits 1d8cd76 and 9d8716f): run L4 reads
+-0.29 ns after the tree and -1.22 ns (TNS -85.9 ns) on the global routes,
+where the misses left are slot control's overrun counters, compared with
+the read side's position across the die (`runs/closure.rst`, section
+4.8). No layout of the current RTL has been through the sign-off command.
+Run L2b's database (RTL 91acd85, -0.99 ns on its global routes without
+design repair there) was in detailed routing when this was written.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Input throughput, virus run | 4 pixels a cycle | 4.0 | `test=virus` |
 | Virus run length | under 50,000 cycles | 39,733 | `test=virus` |
 | Size | about 32,000 cells | 98,394 in the synthesized netlist as the sign-off counts it, ABC buffers included; the size check passes | `signoff`, size (run D3, RTL bb89d6c; not measured on the current RTL) |
-| Testbench, twelve runs | all pass | 12 of 12 on the RTL and on run D3's final netlist; 16 of 16 bench items on the current RTL | `signoff`, bench and gatesim (run D3); `signoff --only` bench at commit aba5295 |
-| Coverage | 90% lines and branches | 99.1% lines, 96.5% branches | `signoff --only` coverage at commit aba5295 (current RTL) |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only` mutants at commit 15f5db4, the RTL of aba5295 (`runs/mutants.rst`) |
+| Testbench, twelve runs | all pass | 12 of 12 on the RTL and on run D3's final netlist; 16 of 16 bench items on the current RTL | `signoff`, bench and gatesim (run D3); `signoff --only` bench on the RTL of 1d8cd76 |
+| Coverage | 90% lines and branches | 99.1% lines, 96.5% branches | `signoff --only` coverage on the RTL of 1d8cd76 (current RTL) |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff --only` mutants on the RTL of 1d8cd76 (`runs/mutants.rst`, ninth run) |
 | Utilization at global placement | 52% | 52.1%; 52.2% on the current RTL and flow | RTL freeze, `runs/rtl_freeze.rst`; CI floorplan check on a clean clone of 4f9cf0e (placement -0.06 ns, TNS -0.15 ns) |
 | Outline aspect ratio | 1.2 to 1.4 | 1.375 (2,571.84 x 1,871.10 um core) | RTL freeze |
-| Global routing overflow | none | run D3: 0 (7.54 m of wire); runs F2 and G4: 0 after each repair (G4: 8.38 m); run J: 16 at the first routing (9.87 m); run K5: 0 at the first routing (8.94 m), 142 after design repair; run K8: 22 after design repair | `runs/routing.rst` (run D3, flow of 794e439); `runs/closure.rst` (run F2, flow of ab2ed25; run G4, flow of efc325a, RTL e98d3e3; run J, flow of 6497bec; runs K5 and K8, flows of 6e97900 and 4f9cf0e; RTL aba5295) |
-| Setup WNS on the global routes, slow corner | met | run G4: -1.52 ns (TNS -22.4 ns; run F2: -1.67 ns, TNS -97.8 ns); run K9, no design repair on the routes: -0.88 ns (TNS -52.8 ns); after the tree: run J -0.19 ns, run K5 -0.30 ns (TNS -1.1 ns) | `runs/closure.rst` (run G4: flow of efc325a, RTL e98d3e3; run J: flow of 6497bec; runs K5 and K9: flow of 6e97900, K9 without design repair on the routes; RTL aba5295) |
+| Global routing overflow | none | run D3: 0 (7.54 m of wire); runs F2 and G4: 0 after each repair (G4: 8.38 m); run J: 16 at the first routing (9.87 m); run K8: 22 after design repair; runs L2 to L4 (current RTL): 0 after design repair (9.15 to 9.24 m) | `runs/routing.rst` (run D3, flow of 794e439); `runs/closure.rst` (run F2, flow of ab2ed25; run G4, flow of efc325a, RTL e98d3e3; run J, flow of 6497bec; run K8, flow of 4f9cf0e, RTL aba5295; runs L2 to L4, flows of 91acd85 to 9d8716f) |
+| Setup WNS on the global routes, slow corner | met | run L4: -1.22 ns (TNS -85.9 ns), after the tree -0.29 ns; run L2b, no design repair on the routes: -0.99 ns; run G4: -1.52 ns; run K9: -0.88 ns | `runs/closure.rst` (run L4: flow of 9d8716f; run L2b: RTL 91acd85; run G4: flow of efc325a, RTL e98d3e3; run K9: flow of 6e97900, RTL aba5295) |
 | clk_core tree, slow corner, placement estimate | about 2 ns, delay buffers in the tens | run J: taps at 2.53 ns after 165 delay buffers (run F2: 2.96 ns, 326; run D3: 2.77 ns, 432); skew 0.21 ns on run F2's placement, 0.575 ns on its global routes | `runs/closure.rst` (run J: flow of 6497bec with the tree of b29fb76; tree skew: flow of b29fb76) |
 | Detailed routing, DRC, LVS | clean | run D3: no violation; DRC and LVS pass. Run G4: stopped in pass 10 with 1,513 violations after pass 9 | `runs/signoff.rst` (run D3); `runs/closure.rst` (run G4, flow of efc325a) |
 | Equivalence, crossings, structure | pass | pass | `runs/signoff.rst` |
@@ -101,18 +99,22 @@ Closed:
 
 - Specification, interface and design review, the protocol models, the RTL
   with its testbench and reference model. The RTL was frozen at bb89d6c and
-  changed three times since, each change proven at the module level against
-  the RTL before it (`runs/rtl_freeze.rst`; the last two by `make proof`):
-  the crop compares a cycle ahead; the line start and the writes after a jam follow the restart
-  (design review, section 6, F8 and F9, found by bench cases that now run in
-  `test=apply`); and the next crop bounds selected from registers (F1).
+  changed since, each change proven at the module level against the RTL
+  before it (`runs/rtl_freeze.rst`, `runs/closure.rst`; all but the first by
+  `make proof`): the crop compares a cycle ahead; the line start and the
+  writes after a jam follow the restart (design review, section 6, F8 and
+  F9, found by bench cases that now run in `test=apply`); the next crop
+  bounds selected from registers (F1); the bounds as registers loaded a
+  cycle ahead (section 9); and the write side's clear from its own register
+  copies.
 - Tests for mutants 95, 110 and 30 of an earlier draw, control mutant 92
   and the M = 0 loss of lock, and the reset minimums with a judged late-HCLK
   case in the four-state check (`runs/mutants.rst`, `runs/reset_overlap.rst`).
 - Scan in eight chains of 1,456 and 1,457 flops, each ending on a clk_core
   flop after one lockup latch, stitched by placement.
 - The channels resized within the frozen outline (design review, section
-  5), and global routing without overflow on runs D3, F2 and G4.
+  5), and global routing without overflow on runs D3, F2 and G4, and with
+  the current RTL and flow after design repair on runs L2 to L4.
 - Placement of the plan's regions: each panel's raster generator and rate
   recovery in the east column at its band, the stream controls at their
   pins, and the register port's decode and read mux in the south-west
@@ -128,21 +130,17 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Setup: run D3 missed by 1.04 ns in sign-off. With the current RTL, run
-  K5 reads -0.30 ns after the tree (12 endpoints, the register port's read
-  data), and run K9 -0.88 ns on its global routes (a raster path through a
-  gate beside the configuration registers in the west column).
-- Global routing of the current flow: with the smaller register port box
-  (run K5) the first routing is clean, but the routing after design repair
-  ends over at channel 1's mouths (142 gcells, 22 with the feeds made again
-  on run K8). The configuration copies still settle in the west column
-  (design review, section 8, B1), so the stage does not yet pass. With the
-  panels' configuration registers in their read fences (run K11) it routed
-  clean, at -3.11 ns on the crop compares (`runs/closure.rst`, section
-  4.7).
-- Detailed routing: run G4's (flow of efc325a) converged more slowly than
-  run F2's and was stopped in pass 10 (1,513 violations after pass 9,
-  against 857 on run F2); both stand in the row `routability`.
+- Setup: run D3 missed by 1.04 ns in sign-off. With the current RTL and
+  flow, run L4 reads -0.29 ns after the tree and -1.22 ns on its global
+  routes, on slot control's overrun counters, which compare the write
+  address with the read side's position from the east column.
+- Detailed routing of the current flow: not yet run on the committed flow.
+  Run L2b's database (RTL 91acd85, routed without design repair on the
+  global routes) was in detailed routing at 1,394 violations after pass 11
+  when this was written (`routability`).
+- Detailed routing of earlier flows: run G4's (flow of efc325a) converged
+  more slowly than run F2's and was stopped in pass 10 (1,513 violations
+  after pass 9, against 857 on run F2).
 - Hold in `shift` (run D3: -1.02 ns): HCLK is balanced to clk_core, not yet
   measured by a sign-off run.
 - Slew, load and fanout (run D3: 958 slew pins, 15 macro outputs over
@@ -159,8 +157,9 @@ Open (each stands in `signoff/pending` with its figure):
 - Setup, hold, slew and load at the macro pins (`macro_pins`): 12 of 24
   macro clock pins under the 0.05 ns margin on run D3.
 - Design review sections 7 and 8 of the placement regions: P1 to P5 and
-  B1 and B3 open (`placement_review`), P1 (configuration nets from the
-  south-west corner across the rows) high.
+  B1 and B3 open (`placement_review`). P1 (configuration nets from the
+  south-west corner across the rows) is high; the routing overflow that it
+  explained is gone on runs L2 to L4, but the nets remain.
 - The F9 fix's `frame_open` crosses the die from the east column into the
   write side; timed only at run J's tree stage, not on routes
   (`frame_open_path`).
