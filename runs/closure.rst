@@ -606,8 +606,15 @@ read -0.29 ns (TNS -1.48 ns), the routing after design repair was clean
 (9.23 m), and timing repair ended at -1.22 ns (TNS -85.9 ns, hold
 -0.03 ns). In runs L3 and L4 alike, 293 and 324 of the timing repair's
 passes were on the overrun counters of slot control, which compare the
-write address with the read side's position from the east column. That
-is the next cause, and it was not worked on.
+write address with the read side's position from the east column. On
+run L4's global routes the worst of them (-1.39 ns) starts at panel 1's
+read requester line register (x = 1,858 um), runs through 3.5 ns of the
+tag compares placed beside it, then down the east column and along the
+south strip to panel 1's slot control, which global placement put in band
+0's corner of the west column (x = 329, y = 291 um), and ends in the
+16-bit counter's increment. ``in_ready`` follows at -0.59 ns, now from the
+BIST copy of panel 0's write side (-0.99 ns from ``bist_active`` on run
+L2b). That is the next cause, and it was not worked on.
 
 The figures are listed in the following table, setup WNS and TNS in ns,
 overflow at the routing after design repair.
