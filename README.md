@@ -184,11 +184,10 @@ The test command, which CI runs on every landing:
 It runs `signoff run signoff/pilotfish_spl.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement, `signoff
 run --early` on the placed database and the floorplan check. On a clean
-clone of commit 4f9cf0e with an empty HOME it passed 4 of 4 steps, which
-took 3,794 s together; the placed database read -0.06 ns of setup (TNS
--0.15 ns) with ideal clocks, as run K5's did on the same 8 threads, and
-52.2% utilization without buffers. The later commits change only documents
-and the pending list. Other targets:
+clone of commit 9d8716f with an empty HOME it passed 4 of 4 steps, which
+took 4,099 s together; the placed database read -0.06 ns of setup (TNS
+-0.29 ns) with ideal clocks and 52.2% utilization without buffers. The
+later commits change only documents and the pending list. Other targets:
 
 | Target | Does |
 |---|---|
