@@ -635,7 +635,10 @@ floorplan and I/O placement, and its placement figures were not read.
 Run L2b's database went on to detailed routing on 8 threads as the best
 routed database of the current work, although its setup on the global
 routes was not near met. Its router stood at 2,479 violations after its
-tenth pass, 2 h 20 min in, when this record was written.
+tenth pass and 724 after its thirteenth, when it was stopped at the end of
+the session without reaching the sign-off command. Run K9's detailed
+routing (RTL aba5295, 47,852 violations after its first pass) was stopped
+for it.
 
 5. Not done
 ===========

@@ -71,6 +71,7 @@ Run K10 [11]_               aba5295   global route  -4.22      -156.53   -0.01  
 Run K11 [11]_               aba5295   placement     -0.99      -5.74     --        --        --     --            4.81 mm2
 Run K11 [11]_               aba5295   clock tree    -1.82      -27.30    +0.08     --        --     --            4.81 mm2
 Run K11 [11]_               aba5295   global route  -3.11      --        --        0 / 0     --     --            4.81 mm2
+Run L1 [12]_                --        placement     stopped    --        --        --        --     --            4.81 mm2
 Run L2 [12]_                91acd85   placement     -0.05      -0.14     --        --        --     --            4.81 mm2
 Run L2 [12]_                91acd85   clock tree    -0.15      -0.65     +0.08     --        --     --            4.81 mm2
 Run L2 [12]_                91acd85   global route  -1.91      -88.88    +0.02     0 / 0     --     --            4.81 mm2
@@ -95,6 +96,10 @@ Run L4 [12]_                1d8cd76   global route  -1.22      -85.85    -0.03  
    routed without design repair on the global routes, L3 with the
    write-side clear copies (flow of 1d8cd76), and L4 with the copies held
    at the channel mouths (flow of 9d8716f, started from L3's floorplan).
+   Run L1 had the first form of the bounds change, never committed, and
+   was stopped in placement. Run L2b's detailed routing stood at 724
+   violations after pass 13 when it was stopped at the end of the session,
+   and run K9's (RTL aba5295) was stopped in pass 2 for it.
 .. [11] Third round of the closure (``closure.rst``, section 4.7), from
    the flow of a70ad49 with one change each: K1 without the register port
    box, K2 with fences for the write side, K5 with a box of the port's own

@@ -61,7 +61,8 @@ where the misses left are slot control's overrun counters, compared with
 the read side's position across the die (`runs/closure.rst`, section
 4.8). No layout of the current RTL has been through the sign-off command.
 Run L2b's database (RTL 91acd85, -0.99 ns on its global routes without
-design repair there) was in detailed routing when this was written.
+design repair there) reached 724 violations in detailed routing before it
+was stopped at the end of the session.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -136,8 +137,8 @@ Open (each stands in `signoff/pending` with its figure):
   address with the read side's position from the east column.
 - Detailed routing of the current flow: not yet run on the committed flow.
   Run L2b's database (RTL 91acd85, routed without design repair on the
-  global routes) was in detailed routing at 1,394 violations after pass 11
-  when this was written (`routability`).
+  global routes) was stopped in detailed routing at 724 violations after
+  pass 13 (`routability`).
 - Detailed routing of earlier flows: run G4's (flow of efc325a) converged
   more slowly than run F2's and was stopped in pass 10 (1,513 violations
   after pass 9, against 857 on run F2).
