@@ -521,3 +521,49 @@ is shown unreachable, so it cannot serve as a fault. The seeded fault of
 the proof removes the holding term, and the proof fails on it. Fence capacity and the hold paths from the held copy in shift
 were not checked by the review and are measured on the run record of the
 closure, section 4.8.
+
+10. Review of the overrun count a cycle after the refusal
+==========================================================
+
+On run L4's global routes the worst paths ended in slot control's 16-bit
+overrun counters, which global placement put beside the status path in the
+south-west corner, while the refusal that enables them reads the reader's
+position in the east column. The change registers the refusal ahead of the
+count, so the count rises one cycle after the refused word (specification,
+sections 4.2 and 6.6). It was reviewed against the requirements alone by a
+reviewer who had only the requirements and the change. The findings are
+listed in the following table.
+
+====  ============================================  =========  ============================================
+ID    Failing case                                  Severity   Fix or status
+====  ============================================  =========  ============================================
+B1    The register takes only the counter out of    Medium     Open. Run M1 measures the slack at the skid
+      the path that crosses the die. The reader's              push and the slot records on the placed and
+      position still reaches ``write_accept``,                 globally routed database. If they fail in
+      the skid's push in the west column and 97                the same way, the reader's position needs a
+      slot record bits in one cycle                            register on the write side, which is an
+                                                               architecture change with its own review
+B2    The miter allows a count that differs for     Low        Open. A counter clear loads at the edge that
+      one cycle from the old one when a refusal is             clears the panel's write side, after a
+      followed by a counter clear. The chip never              disabled cycle, so the case and the new
+      meets the case, so the clear term in the                 clear term cannot be seen at the ports. The
+      new register and its seeded fault cannot be              specification does not yet state this, and
+      seen at the ports                                        no bench assertion checks it
+B3    The 16 HCLK cycle bound on the status path    Low        Open. The bench's status check allows about
+      is never measured                                        34 HCLK cycles for an overrun. No directed
+                                                               case reads ERRORS every HCLK cycle
+B4    Wording of rule 1 and the RTL comment         Low        Fixed. Rule 1 states only that the count
+                                                               rises a cycle after the refused word
+====  ============================================  =========  ============================================
+
+The reviewer ran the miter of ``make proof`` (``overrun``) with three
+engines, which all passed, and found its seeded fault at step 4 and five
+mutants of the count each failed by the proof. Its one assumption holds the
+reset in the first cycle, and five cover statements were reached, so it does
+not pass vacuously. Its base case was then raised from 3 to 8 steps, so that
+a faulty count gives a trace from reset. The worst status latency was worked
+out as 12.2 HCLK cycles after the change, against 11.4 before, inside the 16
+of the interface. Saturation, the core reset, a jam, disable or BIST in the
+refusal cycle, scan and the ERRORS word's underflow half were found sound.
+Timing on a layout, resets between clock edges and the netlist were not
+checked by the review.

@@ -217,9 +217,10 @@ priority rule.
    line. A later word a of line n is accepted while a lies below the reader's
    registered read address, or at or beyond the older line's accepted count,
    where nothing will be read. A refused word drops the rest of line n for
-   that panel and counts one overrun, and the input is not stalled. A
-   dropped older line protects only the words that it accepted, so writes of
-   line n beyond them proceed without an overrun. A disabled or jammed panel
+   that panel and counts one overrun, and the input is not stalled. The
+   count rises one cycle after the refused word. A dropped older line
+   protects only the words that it accepted, so writes of line n beyond
+   them proceed without an overrun. A disabled or jammed panel
    drops its writes and issues no reads until the next input frame starts
    (section 5.5), without counting overruns.
 2. Read after write. A read of word a of line n is requested only when a lies
@@ -842,7 +843,9 @@ HCLK side sees the request through a ``sync_cell`` and, when it differs from
 its acknowledge, copies the snapshot into the RO registers and sets the
 acknowledge to match. A round thus takes two crossings, where a four-phase
 handshake would take four. A change in the core reaches the RO registers
-within about 12.4 HCLK cycles, inside the 16 that the interface allows. The
+within about 12.4 HCLK cycles, inside the 16 that the interface allows. An
+overrun reaches them one core cycle later (about 13.3 HCLK cycles), because
+its count rises a cycle after the refusal (section 4.2, rule 1). The
 HCLK copy is not reset by ``HRESETn``, so the RO registers go on reflecting
 the core, and it is cleared while ``core_running`` is low. ``bist_enable``
 enters ``clk_core`` through a ``sync_cell``.

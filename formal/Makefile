@@ -11,9 +11,9 @@ REFERENCE := efc325a
 
 SOURCES := pilotfish_pkg.sv sync_cell.sv reset_sync.sv config_cdc.sv
 
-.PHONY: proof bounds bounds-fault bounds-apart jam-raster jam-slot jam-rate
+.PHONY: proof bounds bounds-fault bounds-apart jam-raster jam-slot jam-rate overrun overrun-fault
 
-proof: bounds bounds-fault jam-raster jam-slot jam-rate
+proof: bounds bounds-fault jam-raster jam-slot jam-rate overrun overrun-fault
 
 # ----------------------------------------------------------------------------
 # Bounds selection in config_cdc
@@ -69,3 +69,32 @@ jam-raster jam-slot jam-rate:
 	cd $(BUILD)/$@ && { $(SBY) -f $(subst jam-,jam_,$@).sby plain > plain.log 2>&1; \
 	  grep -q 'DONE (FAIL' plain.log || { echo "plain property held: the miter cannot fail"; exit 1; }; }
 	@echo "$@: proven; plain property fails: $$(grep -m1 'failed assertion\|Assert failed' $(BUILD)/$@/plain.log)"
+
+# ----------------------------------------------------------------------------
+# Overrun count one cycle after the refusal
+# ----------------------------------------------------------------------------
+
+# slot_control as it stood before its refusal was registered ahead of the
+# overrun count. The prove task must pass; the fault task counts a refusal
+# that comes in the cycle of a counter clear, and must fail.
+OVERRUN_REFERENCE := 3867b2a
+
+define overrun_setup
+	mkdir -p $(BUILD)/$@
+	git -C $(CURDIR) show $(OVERRUN_REFERENCE):rtl/slot_control.sv \
+	  | sed 's/^module slot_control$$/module slot_control_reference/' > $(BUILD)/$@/slot_control_reference.sv
+	grep -q '^module slot_control_reference$$' $(BUILD)/$@/slot_control_reference.sv
+	cp $(RTL)/pilotfish_pkg.sv $(RTL)/slot_control.sv overrun_slot.sv overrun_slot.sby $(BUILD)/$@/
+endef
+
+overrun:
+	$(overrun_setup)
+	cd $(BUILD)/$@ && $(SBY) -f overrun_slot.sby prove
+
+overrun-fault:
+	$(overrun_setup)
+	sed -i 's/refused <= refuse & ~counters_clear;/refused <= refuse;/' $(BUILD)/$@/slot_control.sv
+	grep -c 'refused <= refuse;' $(BUILD)/$@/slot_control.sv | grep -qx 1
+	cd $(BUILD)/$@ && { $(SBY) -f overrun_slot.sby fault > fault.log 2>&1; \
+	  grep -q 'DONE (FAIL' fault.log || { echo "planted fault not found"; exit 1; }; }
+	@echo "planted fault found: $$(grep -m1 'failed assertion\|Assert failed' $(BUILD)/$@/fault.log)"

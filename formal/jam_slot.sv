@@ -37,6 +37,24 @@ module jam_slot
     .read_line, .read_pointer, .pending_hit, .readable (b_readable), .overrun_count (b_overruns)
   );
 
+  // The new count rises a cycle after its refusal, so it is compared with
+  // the old count of the cycle before, or zero after a counter clear
+  logic [15:0] a_overruns_q;
+  logic        counters_clear_q;
+  logic        a_refuse_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_overruns_q     <= '0;
+      counters_clear_q <= 1'b0;
+      a_refuse_q       <= 1'b0;
+    end else begin
+      a_overruns_q     <= a_overruns;
+      counters_clear_q <= counters_clear;
+      a_refuse_q       <= u_old.refuse;
+    end
+  end
+
   logic started = 1'b0;
   always_ff @(posedge clk) started <= 1'b1;
 
@@ -53,7 +71,7 @@ module jam_slot
     if (started) begin
       assert (a_accept == b_accept);
       assert (a_readable == b_readable);
-      assert (a_overruns == b_overruns);
+      assert (b_overruns == (counters_clear_q ? 16'd0 : a_overruns_q));
     end
   end
 
@@ -70,6 +88,7 @@ module jam_slot
       assert (u_old.dropping == u_new.dropping);
       assert (u_old.input_frame == u_new.input_frame);
       assert (u_old.read_frame == u_new.read_frame);
+      assert (u_new.refused == (a_refuse_q & ~counters_clear_q));
     end
   end
 `endif

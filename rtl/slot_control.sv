@@ -211,13 +211,21 @@ module slot_control
   // Overrun count
   // ==========================================================================
 
+  // The refusal reads the reader's position in the east column and the count
+  // is read beside the register port, so a refusal is counted a cycle later
+  logic refused;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      refused       <= 1'b0;
       overrun_count <= '0;
-    end else if (counters_clear) begin
-      overrun_count <= '0;
-    end else if (refuse & (overrun_count != '1)) begin
-      overrun_count <= overrun_count + 1'b1;
+    end else begin
+      refused <= refuse & ~counters_clear;
+      if (counters_clear) begin
+        overrun_count <= '0;
+      end else if (refused & (overrun_count != '1)) begin
+        overrun_count <= overrun_count + 1'b1;
+      end
     end
   end
 

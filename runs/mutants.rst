@@ -393,3 +393,23 @@ edges in the mutated netlist too. The other survivors are all 9
 (words-per-line rounding), all 10 (BIST address bit 6), all 19 (panel 1's
 realigner clear) and ctl 94 (``pixel_tick`` reset), each judged invisible in
 an earlier run.
+
+Tenth run: overrun count a cycle after the refusal
+==================================================
+
+The RTL whose overrun count rises one cycle after the refused word
+(specification, section 4.2) was drawn with ``-j 4`` (``signoff run
+signoff/pilotfish_spl.toml --only lock,design,bench,coverage,mutants``). The
+draw moved with the netlist. The bench as it stood caught 27 of 30 over all
+modules and 18 of 20 in control logic, passed 16 of 16 items, and covered
+99.1% of lines and 96.5% of branches.
+
+All 15 is new. It holds panel 0's realigner enabled through a write-side
+clear, which is draw 19 of the second run (panel 1's realigner) at another
+panel. After a clear, no write is taken until word 0 of crop line 0 re-arms
+slot control, so it is judged invisible at the ports by the same argument.
+The 48 disable and enable cycles that were run for panel 1 were not repeated
+for panel 0, and no new test was written. The other survivors are all 9
+(words-per-line rounding), all 10 (BIST address bit 6), ctl 94
+(``pixel_tick`` reset) and ctl 97 (the last-word bound's enable), each
+judged invisible in an earlier run. No mutant of the new register was drawn.
