@@ -102,10 +102,14 @@ foreach cell [get_fanin -to $port_pins -only_cells -flat] {
 }
 
 # The fence is a flat box in the south-west corner of the strip, as wide as
-# the west column, at 55% density. Spread along the strip (1,573 um on run
+# the west column, at 35% density. Spread along the strip (1,573 um on run
 # G4), the read mux visited registers at both ends up to five times on one
-# HRDATA bit and missed by 1.5 ns on the global routes. Four rows along the
-# edge stay outside it for the port buffers, which join no group.
+# HRDATA bit and missed by 1.5 ns on the global routes. At 55% (45 um tall)
+# it held 2,727 of the 5,052 violations after detailed routing's fifth pass
+# on run L2b and 1,185 of 1,394 after its tenth, mostly Metal2 shorts
+# between the mux and the register outputs that enter it, so the box is
+# sized for its wires rather than its cells. Four rows along the edge stay
+# outside it for the port buffers, which join no group.
 set macro_west [$core xMax]
 foreach inst $macros {
   set macro_west [expr { min($macro_west, [[$inst getBBox] xMin]) }]
@@ -119,7 +123,7 @@ set row_height [$site getHeight]
 set fence_bottom [expr { [$core yMin] + 4 * $row_height }]
 set fence_west [expr { [$core xMin] + 8 * $site_width }]
 set fence_sites [expr { ($macro_west - round(20.0 * $dbu) - $fence_west) / $site_width }]
-set fence_rows [expr { int(ceil($port_area / 0.55 / ($fence_sites * $site_width) / $row_height)) }]
+set fence_rows [expr { int(ceil($port_area / 0.35 / ($fence_sites * $site_width) / $row_height)) }]
 set fence_top [expr { $fence_bottom + $fence_rows * $row_height }]
 set fence_east [expr { $fence_west + $fence_sites * $site_width }]
 set region [odb::dbRegion_create $block register_port]
