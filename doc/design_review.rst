@@ -567,3 +567,45 @@ of the interface. Saturation, the core reset, a jam, disable or BIST in the
 refusal cycle, scan and the ERRORS word's underflow half were found sound.
 Timing on a layout, resets between clock edges and the netlist were not
 checked by the review.
+
+11. Review of the line index copies
+===================================
+
+Run M1's worst paths on the global routes ran from the input port's
+registers to gates of its line index in the east column and back to its
+crop registers, because the rate recoveries read the same index and
+synthesis shared its gates. The change gives the rate recoveries a copy of
+the port registers and of the line counter, kept through synthesis
+(``flow/keep_copies.tcl``), and the specification's section 3.1 says so. It
+was reviewed against the requirements alone by a reviewer who had only the
+requirements and the change. The findings are listed in the following
+table.
+
+====  ============================================  =========  ============================================
+ID    Failing case                                  Severity   Fix or status
+====  ============================================  =========  ============================================
+C1    The first form loaded the copies from the     Medium     Fixed before the run. The copies load from
+      west index. ``line_after[0]`` then had the               their own index under their own valid bit,
+      same reset and inputs as                                 so no west register shares their inputs, and
+      ``line_count_copy[0]``, synthesis folded it              synthesis keeps all 12 ``line_after``
+      into the copy, and that one register fed 42              registers (run M2's netlist)
+      crop registers in the west and 43 rate
+      recovery registers in the east
+C2    In the first form 121 gates fed both the      Low        Fixed with C1. The specification names the
+      copies and the crop registers, so the                    framing register and says that the copy's
+      sentence that they share no gate was false               own logic gives it the originals' values
+C3    The seeded fault changed only the line        Low        Fixed. The fault now leaves the framing copy
+      index in the cycle after reset, when no                  unset by a frame start, which changes
+      rate recovery reads it                                   ``line_start``, and the proof fails on it
+                                                               at step 4
+====  ============================================  =========  ============================================
+
+The reviewer ran the prove and fault tasks of ``make proof``
+(``line-copy``), checked that a mutant without the frame start term fails
+and that covers reach line starts of index 0 and 2, and found the keep
+patterns matching all twelve registers, with each pair kept through
+synthesis. Reset release, words before the first frame start, ``in_sol``
+with ``in_sof``, stalls, scan and BIST were found sound. The copies of the
+port registers are fenced with the originals beside the pins by the stream
+fence. Timing, the testbench, the mutants and the netlist's equivalence
+were not checked by the review.

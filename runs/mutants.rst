@@ -413,3 +413,8 @@ for panel 0, and no new test was written. The other survivors are all 9
 (words-per-line rounding), all 10 (BIST address bit 6), ctl 94
 (``pixel_tick`` reset) and ctl 97 (the last-word bound's enable), each
 judged invisible in an earlier run. No mutant of the new register was drawn.
+
+The same check on the RTL with the line index copies (specification,
+section 3.1), drawn with ``-j 3``, drew the same survivors and caught 27
+of 30 and 18 of 20. The bench passed 16 of 16 items and covered 99.1% of
+lines and 96.6% of branches.
