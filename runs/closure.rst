@@ -640,6 +640,86 @@ the session without reaching the sign-off command. Run K9's detailed
 routing (RTL aba5295, 47,852 violations after its first pass) was stopped
 for it.
 
+4.9 Runs M1 and M2: overrun count, register port box, line index copies
+------------------------------------------------------------------------
+
+Run L4 left two causes. Its setup on the global routes ended on slot
+control's overrun counters, which global placement put beside the status
+path in the south-west corner while the refusal that enables them reads the
+read side's position in the east column (section 4.8). The count now rises
+a cycle after the refusal (commit 42a04f9, specification section 4.2,
+design review section 10), so the 16-bit increment has a cycle of its own.
+``make proof`` shows the new unit equal to the old in every output, with
+its count that of the cycle before, or zero after a counter clear, and it
+fails on a seeded fault at step 4. The reviewer's B1 stands: the reader's
+position still reaches ``write_accept`` and the skid's push in the west in
+one cycle.
+
+The second cause is the time of detailed routing. Run L2b's router reports
+placed its violations in two clusters that the global router did not show
+as overflow:
+
+==========================  ===============  ===============  ==========================================
+Area                        After pass 5     After pass 10    Nets
+==========================  ===============  ===============  ==========================================
+Register port box           2,727 of 5,052   1,185 of 1,394   Read mux and the register outputs entering
+                                                              it, 877 of them Metal2 shorts and spacing
+Beside panel 1's requester  615              121              Slot control's tag compares and records
+==========================  ===============  ===============  ==========================================
+
+The kit's note that a Metal2 adjustment of 0.65 and 0.5 on Metal3 halves
+detailed routing was tried first, on run L4's database, since it changes
+only the global routes (run L4g). With 0.50, 0.15, 0.15 and 0.05 on Metal2
+to Metal5 the router ended 60 rounds with 98 gcells over at the channel
+mouths (10.38 m of wire against 9.23 m), and with 0.65 on Metal2 it was
+still over after 27 and 30 rounds and was stopped. The channels set the
+adjustments, so they were kept, and the register port box is sized for its
+wires instead: at 35% density it is 566 x 72 um (45 um at 55%), with 1,293
+cells of 13,895 um2 (``flow/rows.tcl``, commit ea90a01).
+
+Run M1 has both changes. The figures are listed in the following table,
+setup WNS and TNS in ns, in the flow's own constraints at the slow corner.
+
+=====================  =====================  ==============  ========================================
+Stage                  Setup                  Hold            Notes
+=====================  =====================  ==============  ========================================
+Placement              -0.27 / -0.39          --              6,067 buffers from design repair
+Tree                   -0.11 / -0.20          +0.08
+Global routes          -0.66 / -10.80         +0.06           0 over at the first routing (8.99 m)
+                                                              and after design repair (9.35 m)
+=====================  =====================  ==============  ========================================
+
+The timing repair on the routes began at -2.95 ns (TNS -499 ns, 1,413
+endpoints) after design repair, on slot 5's BIST fail register, and ended
+at -0.66 ns on 33 endpoints. Run L4's began at -2.67 ns and ended at
+-1.22 ns (TNS -85.9 ns). No overrun counter is among the failing
+endpoints. The worst paths on the routes are listed below.
+
+========  ==================================================  ==============================================
+Slack     Path                                                Cause
+========  ==================================================  ==============================================
+-0.663    ``word_valid`` to ``crop_line[35]``                 The line index gates, shared with the rate
+                                                              recoveries, placed at x = 1,846 um: the path
+                                                              runs from x = 61 um to the east column and
+                                                              back to the input port
+-0.455    ``crop_realign.out_line`` to ``in_ready``           Panel 0's write check beside its read
+                                                              requester (design review B1), then
+                                                              ``in_ready`` at x = 1,584 um
+-0.358    ``HADDR[5]`` to ``HRDATA[0]``                       The register port's read mux (-0.64 ns on
+                                                              run L4 in the 45 um box)
+-0.327    ``read_requester.line`` to ``pointer``              Panel 1's read check, within 150 um
+-0.322    ``sol_q`` to ``next_line``                          The same line index gates as the first
+========  ==================================================  ==============================================
+
+The first and last have one cause, seen on run L2b too (section 4.8). The
+input port drives the rate recoveries' line index and line start from the
+same registers and gates as its crop compares, and synthesis shares the
+index multiplexer between them. Run M2 gives the rate recoveries copies of
+the port, line count, next-line and framing registers, loaded from the same
+inputs at the same edges (specification section 3.1). ``make proof`` shows
+the new input port equal to the old in every output and cycle, and fails
+on a seeded fault.
+
 5. Not done
 ===========
 

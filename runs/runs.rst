@@ -81,6 +81,10 @@ Run L3 [12]_                1d8cd76   clock tree    -0.30      -1.71     +0.08  
 Run L3 [12]_                1d8cd76   global route  -1.49      -67.57    +0.02     0 / 0     --     --            4.81 mm2
 Run L4 [12]_                1d8cd76   clock tree    -0.29      -1.48     +0.08     --        --     --            4.81 mm2
 Run L4 [12]_                1d8cd76   global route  -1.22      -85.85    -0.03     0 / 0     --     --            4.81 mm2
+Run L4g [13]_               1d8cd76   global route  --         --        --        98        --     --            4.81 mm2
+Run M1 [13]_                42a04f9   placement     -0.27      -0.39     --        --        --     --            4.81 mm2
+Run M1 [13]_                42a04f9   clock tree    -0.11      -0.20     +0.08     --        --     --            4.81 mm2
+Run M1 [13]_                42a04f9   global route  -0.66      -10.80    +0.06     0 / 0     --     --            4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  =====  ============  ===========
 
 .. [9] Runs of the sign-off closure (``closure.rst``), with the wire loads
@@ -90,6 +94,15 @@ Run L4 [12]_                1d8cd76   global route  -1.22      -85.85    -0.03  
    94b1f88, its global routing that of ab2ed25. Run F's overflow is that of
    its global routing, which stopped. Run F2's detailed routing was stopped
    after 12 passes with the violations listed.
+.. [13] Fifth round of the closure (``closure.rst``, section 4.9). Run
+   L4g is run L4's database routed globally again with layer adjustments
+   of 0.50, 0.15, 0.15 and 0.05 on Metal2 to Metal5 (10.38 m of wire after
+   60 rounds); two more with 0.65 on Metal2 and 0.50 or 0.30 on Metal3
+   were stopped after 27 and 30 rounds still over. Run M1 has the overrun
+   count a cycle after the refusal (RTL of 42a04f9) and the register port
+   box at 35% density (flow of ea90a01). Its RTL differs from 42a04f9 only
+   in a comment of ``slot_control``. CI's placement on a clean clone of
+   ea90a01 gave the same figures.
 .. [12] Fourth round of the closure (``closure.rst``, section 4.8): the
    crop bounds loaded a cycle ahead and each panel's own configuration
    registers in its read fence (L2, flow of 91acd85), L2b with L2's tree
