@@ -609,3 +609,10 @@ with ``in_sof``, stalls, scan and BIST were found sound. The copies of the
 port registers are fenced with the originals beside the pins by the stream
 fence. Timing, the testbench, the mutants and the netlist's equivalence
 were not checked by the review.
+
+The change was then measured on run M2 and taken out again, because the run
+read -1.40 ns on its global routes against -0.66 ns on run M1. The crop
+line path still ran to the east column through another shared gate (the
+frame start that ``config_cdc`` reads), and the hold repair put a 0.77 ns
+delay cell on ``in_sof`` ahead of all its loads, the crop compares among
+them, once two registers took it directly (closure record, section 4.9).

@@ -133,11 +133,7 @@ crop bounds that load at edge t, once for each value of ``in_sol`` and
 ``in_sof``, which only select among the results. A realigner's registers are
 therefore reached from W0 through a few gates, and the crop compares never
 cross the die. The positions are the same, cycle for cycle, as those of
-compares made on the W0 word itself. The rate recoveries in the east column
-take the input line start and line index from a copy of the W0 port
-registers and of the line count, next-line and framing registers, whose own
-logic gives them the originals' values at every edge, so the crop compares
-share no gate with them.
+compares made on the W0 word itself.
 
 Slot word k holds crop pixels 4k to 4k + 3. When ``crop_x`` is not a multiple
 of four, these span two input words, and ``crop_realign`` sends slot word k to

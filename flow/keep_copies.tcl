@@ -16,18 +16,6 @@ foreach wire {
   mbist$*/w:bist_active
   mbist$*/w:bist_active_port
   mbist$*/w:bist_active_write
-  input_port$*/w:valid_q
-  input_port$*/w:valid_copy
-  input_port$*/w:sol_q
-  input_port$*/w:sol_copy
-  input_port$*/w:sof_q
-  input_port$*/w:sof_copy
-  input_port$*/w:framed
-  input_port$*/w:framed_copy
-  input_port$*/w:line_count
-  input_port$*/w:line_count_copy
-  input_port$*/w:next_line
-  input_port$*/w:next_line_copy
 } {
   select -assert-min 1 $wire %ci1 {t:*dff*} %i
   setattr -set keep 1 $wire %ci1 {t:*dff*} %i

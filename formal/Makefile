@@ -11,9 +11,9 @@ REFERENCE := efc325a
 
 SOURCES := pilotfish_pkg.sv sync_cell.sv reset_sync.sv config_cdc.sv
 
-.PHONY: proof bounds bounds-fault bounds-apart jam-raster jam-slot jam-rate overrun overrun-fault line-copy line-copy-fault
+.PHONY: proof bounds bounds-fault bounds-apart jam-raster jam-slot jam-rate overrun overrun-fault
 
-proof: bounds bounds-fault jam-raster jam-slot jam-rate overrun overrun-fault line-copy line-copy-fault
+proof: bounds bounds-fault jam-raster jam-slot jam-rate overrun overrun-fault
 
 # ----------------------------------------------------------------------------
 # Bounds selection in config_cdc
@@ -96,34 +96,5 @@ overrun-fault:
 	sed -i 's/refused <= refuse & ~counters_clear;/refused <= refuse;/' $(BUILD)/$@/slot_control.sv
 	grep -c 'refused <= refuse;' $(BUILD)/$@/slot_control.sv | grep -qx 1
 	cd $(BUILD)/$@ && { $(SBY) -f overrun_slot.sby fault > fault.log 2>&1; \
-	  grep -q 'DONE (FAIL' fault.log || { echo "planted fault not found"; exit 1; }; }
-	@echo "planted fault found: $$(grep -m1 'failed assertion\|Assert failed' $(BUILD)/$@/fault.log)"
-
-# ----------------------------------------------------------------------------
-# Line index copies for the rate recoveries
-# ----------------------------------------------------------------------------
-
-# input_port as it stood before the rate recoveries read copies of its port
-# and line registers. The prove task must pass; the fault task leaves the
-# framing copy unset by a frame start, and must fail.
-LINE_REFERENCE := ea90a01
-
-define line_setup
-	mkdir -p $(BUILD)/$@
-	git -C $(CURDIR) show $(LINE_REFERENCE):rtl/input_port.sv \
-	  | sed 's/^module input_port$$/module input_port_reference/' > $(BUILD)/$@/input_port_reference.sv
-	grep -q '^module input_port_reference$$' $(BUILD)/$@/input_port_reference.sv
-	cp $(RTL)/pilotfish_pkg.sv $(RTL)/input_port.sv line_copy.sv line_copy.sby $(BUILD)/$@/
-endef
-
-line-copy:
-	$(line_setup)
-	cd $(BUILD)/$@ && $(SBY) -f line_copy.sby prove
-
-line-copy-fault:
-	$(line_setup)
-	sed -i "s/framed_copy     <= framed_copy | sof_copy;/framed_copy     <= framed_copy;/" $(BUILD)/$@/input_port.sv
-	grep -c "framed_copy     <= framed_copy;" $(BUILD)/$@/input_port.sv | grep -qx 1
-	cd $(BUILD)/$@ && { $(SBY) -f line_copy.sby fault > fault.log 2>&1; \
 	  grep -q 'DONE (FAIL' fault.log || { echo "planted fault not found"; exit 1; }; }
 	@echo "planted fault found: $$(grep -m1 'failed assertion\|Assert failed' $(BUILD)/$@/fault.log)"

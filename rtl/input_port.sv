@@ -85,14 +85,13 @@ module input_port
   logic [Y_BITS-1:0]      line_count;
   logic [Y_BITS-1:0]      next_line;
   logic [Y_BITS-1:0]      line_after;
-  logic [Y_BITS-1:0]      line_index_west;
   logic                   framed;
   logic                   in_frame;
 
   // word_after, next_line and line_after hold word_count + 1, line_count + 1
   // and line_count + 2, to keep the incrementers off the crop compares
   assign word_index = sol_q ? '0 : word_count;
-  assign line_index_west = sof_q ? '0 : (sol_q ? next_line : line_count);
+  assign line_index = sof_q ? '0 : (sol_q ? next_line : line_count);
   assign in_frame   = framed | sof_q;
 
   // Words ahead of the first frame start after reset belong to no line
@@ -107,58 +106,16 @@ module input_port
     end else if (valid_q) begin
       word_count <= word_index + 1'b1;
       word_after <= word_index + COLUMN_BITS'(2);
-      line_count <= line_index_west;
-      next_line  <= line_index_west + 1'b1;
-      line_after <= line_index_west + Y_BITS'(2);
+      line_count <= line_index;
+      next_line  <= line_index + 1'b1;
+      line_after <= line_index + Y_BITS'(2);
       framed     <= in_frame;
     end
   end
 
   assign word_valid  = valid_q;
   assign frame_start = valid_q & sof_q;
-
-  // ==========================================================================
-  // Line position for the rate recoveries
-  // ==========================================================================
-
-  // The rate recoveries in the east column read the line index from a copy
-  // of the port registers and line counter with its own logic. Sharing the
-  // west index with them put its gates in the east, where the crop compares
-  // then fetched them across the die and back (run M1).
-  logic              valid_copy;
-  logic              sol_copy;
-  logic              sof_copy;
-  logic              framed_copy;
-  logic [Y_BITS-1:0] line_count_copy;
-  logic [Y_BITS-1:0] next_line_copy;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_copy <= 1'b0;
-    end else begin
-      valid_copy <= accept;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    sol_copy <= in_sol;
-    sof_copy <= in_sof;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      line_count_copy <= '0;
-      next_line_copy  <= Y_BITS'(1);
-      framed_copy     <= 1'b0;
-    end else if (valid_copy) begin
-      line_count_copy <= line_index;
-      next_line_copy  <= line_index + 1'b1;
-      framed_copy     <= framed_copy | sof_copy;
-    end
-  end
-
-  assign line_index = sof_copy ? '0 : (sol_copy ? next_line_copy : line_count_copy);
-  assign line_start = valid_copy & sol_copy & (framed_copy | sof_copy);
+  assign line_start  = valid_q & sol_q & in_frame;
 
   // ==========================================================================
   // Position of the next word
@@ -172,7 +129,7 @@ module input_port
   logic                   framed_ahead;
 
   assign word_ahead     = !valid_q ? word_count : (sol_q ? COLUMN_BITS'(1) : word_after);
-  assign line_ahead     = !valid_q ? line_count : line_index_west;
+  assign line_ahead     = !valid_q ? line_count : line_index;
   assign new_line_ahead = !valid_q ? next_line : (sof_q ? Y_BITS'(1) : (sol_q ? line_after : next_line));
   assign framed_ahead   = framed | (valid_q & sof_q);
 

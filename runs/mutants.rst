@@ -417,4 +417,5 @@ judged invisible in an earlier run. No mutant of the new register was drawn.
 The same check on the RTL with the line index copies (specification,
 section 3.1), drawn with ``-j 3``, drew the same survivors and caught 27
 of 30 and 18 of 20. The bench passed 16 of 16 items and covered 99.1% of
-lines and 96.6% of branches.
+lines and 96.6% of branches. That change was taken out after run M2, so
+the tenth run's figures are those of the current RTL.
