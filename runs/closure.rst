@@ -714,11 +714,67 @@ Slack     Path                                                Cause
 The first and last have one cause, seen on run L2b too (section 4.8). The
 input port drives the rate recoveries' line index and line start from the
 same registers and gates as its crop compares, and synthesis shares the
-index multiplexer between them. Run M2 gives the rate recoveries copies of
-the port, line count, next-line and framing registers, loaded from the same
-inputs at the same edges (specification section 3.1). ``make proof`` shows
-the new input port equal to the old in every output and cycle, and fails
-on a seeded fault.
+index multiplexer between them. Run M2 gave the rate recoveries a copy of
+the port registers and of the line count, next-line and framing registers
+with its own logic (commit eabe3ee, design review section 11). ``make
+proof`` showed the new input port equal to the old in every output and
+cycle, and failed on a seeded fault at step 4. Its figures, in the same
+form, are listed below.
+
+=====================  =====================  ==============  ========================================
+Stage                  Setup                  Hold            Notes
+=====================  =====================  ==============  ========================================
+Placement              -0.05 / -0.11          --
+Tree                   -0.30 / -0.84          +0.08
+Global routes          -1.40 / -28.86         +0.04           0 over after design repair (9.15 m)
+=====================  =====================  ==============  ========================================
+
+Its worst paths on the routes are listed below.
+
+========  ==================================================  ==============================================
+Slack     Path                                                Cause
+========  ==================================================  ==============================================
+-1.344    ``u_mbist.bist_active`` to panel 0's requester      The BIST flag at x = 1,903, y = 1,323 um,
+          ``pointer``                                         between bands 1 and 2 (as on run M1), and
+                                                              panel 0's read clear 800 um south of it
+-1.208    ``crop_realign.out_line`` to ``in_ready``           Design review B1, as on run M1
+-0.871    ``in_sof`` to ``crop_hit[1]``                       Hold repair put one 0.77 ns delay cell ahead
+                                                              of every load of ``in_sof``, now that two
+                                                              registers take it directly. On run M1 it
+                                                              delayed only some loads
+-0.673    ``enable_write[0]`` to slot control's records       The write side's clear copy in the west and
+                                                              panel 0's slot records beside its requester
+-0.454    ``word_valid`` to ``crop_line[23]``                 Still through a gate at x = 1,815 um, now that
+                                                              of the frame start that ``config_cdc`` reads
+========  ==================================================  ==============================================
+
+The copies removed the shared line index, but the crop line path found
+the next shared gate, and the hold delay on ``in_sof`` cost the crop
+compares 0.6 ns. The change was taken out again (commit 0844fcb), so the
+committed RTL and flow are those of run M1. A second attempt would give
+``config_cdc`` its frame start from the copies as well and keep the hold
+delay on the branches to the two port registers.
+
+Run M1's database went on to detailed routing on 8 threads. The register
+port box now holds few of the violations, but two other areas hold more,
+as the router's report after pass 5 shows.
+
+==================================  ===============  ===============
+Area                                Run L2b          Run M1
+==================================  ===============  ===============
+Register port box                   2,727            102
+Beside panel 0's read requester     117              2,578
+Channel 1's west mouth              144              2,797
+All                                 5,052            6,250
+==================================  ===============  ===============
+
+The area beside the requester is x = 1,800 to 2,000 um and y = 400 to
+600 um, and the mouth x = 400 to 800 um and y = 800 to 1,200 um. Both are Metal2 to Metal4 shorts among the cells of one cluster: panel 0's
+requester, its configuration registers and slot records in the first, and
+panel 1's realigner, capture registers and clear copies in the second. The
+router counted 91,716, 49,765, 47,451, 11,686, 7,350, 6,250 and 5,191
+violations after passes 0 to 6, against 86,283, 46,141, 43,568,
+10,555, 6,680, 5,052 and 4,147 on run L2b.
 
 5. Not done
 ===========

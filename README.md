@@ -45,39 +45,44 @@ the jam cases for F8 and F9, and equal with the clocks tied for F1.
 
 Runs K1 to K11 (RTL of aba5295) found why the flow did not route: the
 input port's crop compares read a multiplexer of the configuration shadows,
-so the configuration path had no placement that suited both columns. Near
-the register port the copies crowded the west column and channel 1's
-mouths overflowed (22 gcells on run K8); with each panel's configuration
-registers in its read fence (run K11) routing was clean but the compares
-crossed the die (-3.11 ns). The four crop bounds are now registers loaded a
-cycle ahead of the load decision (commit 91acd85, proven equal to the RTL
-before by `make proof`, design review section 9), and each panel's own
-configuration registers are placed in its read fence. Runs L2 to L4 then route clean
-after design repair on the global routes (9.15 to 9.24 m of wire). Each
-panel's write side now takes its clear from its own register copies, held
-at its channel's west mouth (commits 1d8cd76 and 9d8716f): run L4 reads
--0.29 ns after the tree and -1.22 ns (TNS -85.9 ns) on the global routes,
-where the misses left are slot control's overrun counters, compared with
-the read side's position across the die (`runs/closure.rst`, section
-4.8). No layout of the current RTL has been through the sign-off command.
-Run L2b's database (RTL 91acd85, -0.99 ns on its global routes without
-design repair there) reached 724 violations in detailed routing before it
-was stopped at the end of the session.
+so the configuration path had no placement that suited both columns. The
+four crop bounds are now registers loaded a cycle ahead of the load
+decision (commit 91acd85, proven equal to the RTL before by `make proof`,
+design review section 9), and each panel's own configuration registers are
+placed in its read fence. Runs L2 to L4 then route clean after design
+repair on the global routes. Each panel's write side takes its clear from
+its own register copies, held at its channel's west mouth (commits 1d8cd76
+and 9d8716f). Slot control now counts an overrun a cycle after the refused
+word (commit 42a04f9, proven by `make proof`, design review section 10),
+and the register port box is sized for its wires at 35% density (commit
+ea90a01). Run M1, of that RTL and flow, reads -0.11 ns after the tree and
+-0.66 ns (TNS -10.8 ns, hold +0.06 ns) on its global routes with no gcell
+over, against -1.22 ns on run L4 (`runs/closure.rst`, section 4.9). Its
+misses are the input port's crop registers, reached through line index
+gates shared with the rate recoveries in the east column, then `in_ready`
+through the write check (design review B1) and the register port's read
+data. Run M2 gave the rate recoveries their own copy of the line position
+and read -1.40 ns, so that change was taken out again (commit 0844fcb). No
+layout of the current RTL has been through the sign-off command: run M1's
+detailed routing stood at 5,191 violations after pass 6 when the figures
+were recorded, still running, with its worst clusters moved from the
+register port box to channel 1's west mouth and beside panel 0's read
+requester.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Input throughput, virus run | 4 pixels a cycle | 4.0 | `test=virus` |
 | Virus run length | under 50,000 cycles | 39,733 | `test=virus` |
 | Size | about 32,000 cells | 98,394 in the synthesized netlist as the sign-off counts it, ABC buffers included; the size check passes | `signoff`, size (run D3, RTL bb89d6c; not measured on the current RTL) |
-| Testbench, twelve runs | all pass | 12 of 12 on the RTL and on run D3's final netlist; 16 of 16 bench items on the current RTL | `signoff`, bench and gatesim (run D3); `signoff --only` bench on the RTL of 1d8cd76 |
-| Coverage | 90% lines and branches | 99.1% lines, 96.5% branches | `signoff --only` coverage on the RTL of 1d8cd76 (current RTL) |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff --only` mutants on the RTL of 1d8cd76 (`runs/mutants.rst`, ninth run) |
-| Utilization at global placement | 52% | 52.1%; 52.2% on the current RTL and flow | RTL freeze, `runs/rtl_freeze.rst`; CI floorplan check on a clean clone of 4f9cf0e (placement -0.06 ns, TNS -0.15 ns) |
+| Testbench, twelve runs | all pass | 12 of 12 on the RTL and on run D3's final netlist; 16 of 16 bench items on the current RTL | `signoff`, bench and gatesim (run D3); `signoff --only` bench on the RTL of 42a04f9 |
+| Coverage | 90% lines and branches | 99.1% lines, 96.5% branches | `signoff --only` coverage on the RTL of 42a04f9 (current RTL) |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff --only` mutants on the RTL of 42a04f9 (current RTL; `runs/mutants.rst`, tenth run) |
+| Utilization at global placement | 52% | 52.1%; 52.2% on the current RTL and flow | RTL freeze, `runs/rtl_freeze.rst`; CI floorplan check on a clean clone of ea90a01 (placement -0.27 ns, TNS -0.39 ns) |
 | Outline aspect ratio | 1.2 to 1.4 | 1.375 (2,571.84 x 1,871.10 um core) | RTL freeze |
-| Global routing overflow | none | run D3: 0 (7.54 m of wire); runs F2 and G4: 0 after each repair (G4: 8.38 m); run J: 16 at the first routing (9.87 m); run K8: 22 after design repair; runs L2 to L4 (current RTL): 0 after design repair (9.15 to 9.24 m) | `runs/routing.rst` (run D3, flow of 794e439); `runs/closure.rst` (run F2, flow of ab2ed25; run G4, flow of efc325a, RTL e98d3e3; run J, flow of 6497bec; run K8, flow of 4f9cf0e, RTL aba5295; runs L2 to L4, flows of 91acd85 to 9d8716f) |
-| Setup WNS on the global routes, slow corner | met | run L4: -1.22 ns (TNS -85.9 ns), after the tree -0.29 ns; run L2b, no design repair on the routes: -0.99 ns; run G4: -1.52 ns; run K9: -0.88 ns | `runs/closure.rst` (run L4: flow of 9d8716f; run L2b: RTL 91acd85; run G4: flow of efc325a, RTL e98d3e3; run K9: flow of 6e97900, RTL aba5295) |
+| Global routing overflow | none | run D3: 0 (7.54 m of wire); runs F2 and G4: 0 after each repair (G4: 8.38 m); run J: 16 at the first routing (9.87 m); run K8: 22 after design repair; runs L2 to L4: 0 after design repair (9.15 to 9.24 m); run M1 (current RTL and flow): 0 (9.35 m) | `runs/routing.rst` (run D3, flow of 794e439); `runs/closure.rst` (run F2, flow of ab2ed25; run G4, flow of efc325a, RTL e98d3e3; run J, flow of 6497bec; run K8, flow of 4f9cf0e, RTL aba5295; runs L2 to L4, flows of 91acd85 to 9d8716f; run M1, flow of ea90a01) |
+| Setup WNS on the global routes, slow corner | met | run M1 (current RTL and flow): -0.66 ns (TNS -10.8 ns), after the tree -0.11 ns; run L4: -1.22 ns (TNS -85.9 ns); run M2: -1.40 ns; run G4: -1.52 ns | `runs/closure.rst` (run M1: flow of ea90a01, RTL 42a04f9; run L4: flow of 9d8716f; run M2: commit eabe3ee; run G4: flow of efc325a, RTL e98d3e3) |
 | clk_core tree, slow corner, placement estimate | about 2 ns, delay buffers in the tens | run J: taps at 2.53 ns after 165 delay buffers (run F2: 2.96 ns, 326; run D3: 2.77 ns, 432); skew 0.21 ns on run F2's placement, 0.575 ns on its global routes | `runs/closure.rst` (run J: flow of 6497bec with the tree of b29fb76; tree skew: flow of b29fb76) |
-| Detailed routing, DRC, LVS | clean | run D3: no violation; DRC and LVS pass. Run G4: stopped in pass 10 with 1,513 violations after pass 9 | `runs/signoff.rst` (run D3); `runs/closure.rst` (run G4, flow of efc325a) |
+| Detailed routing, DRC, LVS | clean | run D3: no violation; DRC and LVS pass. Run M1 (current RTL and flow): 5,191 violations after pass 6, still running; run L2b: 724 after pass 13, stopped | `runs/signoff.rst` (run D3); `runs/closure.rst` (run M1, flow of ea90a01; run L2b, RTL 91acd85) |
 | Equivalence, crossings, structure | pass | pass | `runs/signoff.rst` |
 | Antenna | no violation | 90 nets | `runs/signoff.rst` |
 | Setup WNS, func and bist, slow corner | met | -1.04 ns (70 endpoints) | `runs/signoff.rst` |
@@ -106,8 +111,9 @@ Closed:
   writes after a jam follow the restart (design review, section 6, F8 and
   F9, found by bench cases that now run in `test=apply`); the next crop
   bounds selected from registers (F1); the bounds as registers loaded a
-  cycle ahead (section 9); and the write side's clear from its own register
-  copies.
+  cycle ahead (section 9); the write side's clear from its own register
+  copies; and the overrun count a cycle after the refused word (section
+  10).
 - Tests for mutants 95, 110 and 30 of an earlier draw, control mutant 92
   and the M = 0 loss of lock, and the reset minimums with a judged late-HCLK
   case in the four-state check (`runs/mutants.rst`, `runs/reset_overlap.rst`).
@@ -132,13 +138,17 @@ Closed:
 Open (each stands in `signoff/pending` with its figure):
 
 - Setup: run D3 missed by 1.04 ns in sign-off. With the current RTL and
-  flow, run L4 reads -0.29 ns after the tree and -1.22 ns on its global
-  routes, on slot control's overrun counters, which compare the write
-  address with the read side's position from the east column.
-- Detailed routing of the current flow: not yet run on the committed flow.
-  Run L2b's database (RTL 91acd85, routed without design repair on the
-  global routes) was stopped in detailed routing at 724 violations after
-  pass 13 (`routability`).
+  flow, run M1 reads -0.11 ns after the tree and -0.66 ns on its global
+  routes, on the input port's crop registers through line index gates
+  shared with the rate recoveries, `in_ready` and the register port's read
+  data (`slack`). A first fix of the shared gates (run M2) was taken out
+  again.
+- Detailed routing of the current flow: run M1's router stood at 5,191
+  violations after pass 6 and was still running when these figures were
+  recorded; its worst clusters lie at channel 1's west mouth and beside
+  panel 0's read requester (`routability`).
+- Design review section 10: B1 (the write check still reads the read
+  side's position in the same cycle), B2 and B3 (`overrun_review`).
 - Detailed routing of earlier flows: run G4's (flow of efc325a) converged
   more slowly than run F2's and was stopped in pass 10 (1,513 violations
   after pass 9, against 857 on run F2).
