@@ -772,9 +772,12 @@ The area beside the requester is x = 1,800 to 2,000 um and y = 400 to
 600 um, and the mouth x = 400 to 800 um and y = 800 to 1,200 um. Both are Metal2 to Metal4 shorts among the cells of one cluster: panel 0's
 requester, its configuration registers and slot records in the first, and
 panel 1's realigner, capture registers and clear copies in the second. The
-router counted 91,716, 49,765, 47,451, 11,686, 7,350, 6,250 and 5,191
-violations after passes 0 to 6, against 86,283, 46,141, 43,568,
-10,555, 6,680, 5,052 and 4,147 on run L2b.
+router counted 91,716, 49,765, 47,451, 11,686, 7,350, 6,250, 5,191,
+4,718, 4,114, 3,321 and 1,816 violations after passes 0 to 10, against
+86,283, 46,141, 43,568, 10,555, 6,680, 5,052, 4,147, 3,689, 3,184, 2,479
+and 1,394 on run L2b. It was stopped after pass 10 at the end of the
+session, so no timing, DRC or sign-off figure of a routed layout of the
+current RTL exists.
 
 5. Not done
 ===========

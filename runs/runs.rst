@@ -85,7 +85,7 @@ Run L4g [13]_               1d8cd76   global route  --         --        --     
 Run M1 [13]_                42a04f9   placement     -0.27      -0.39     --        --        --     --            4.81 mm2
 Run M1 [13]_                42a04f9   clock tree    -0.11      -0.20     +0.08     --        --     --            4.81 mm2
 Run M1 [13]_                42a04f9   global route  -0.66      -10.80    +0.06     0 / 0     --     --            4.81 mm2
-Run M1 [13]_                42a04f9   detail route  --         --        --        --        5,191  --            4.81 mm2
+Run M1 [13]_                42a04f9   detail route  --         --        --        --        1,816  --            4.81 mm2
 Run M2 [13]_                eabe3ee   placement     -0.05      -0.11     --        --        --     --            4.81 mm2
 Run M2 [13]_                eabe3ee   clock tree    -0.30      -0.84     +0.08     --        --     --            4.81 mm2
 Run M2 [13]_                eabe3ee   global route  -1.40      -28.86    +0.04     0 / 0     --     --            4.81 mm2
@@ -107,7 +107,7 @@ Run M2 [13]_                eabe3ee   global route  -1.40      -28.86    +0.04  
    box at 35% density (flow of ea90a01). Its RTL differs from 42a04f9 only
    in a comment of ``slot_control``. CI's placement on a clean clone of
    ea90a01 gave the same figures. Run M1's detailed routing is listed with
-   the router's count after pass 6; it was still running at the end of the
+   the router's count after pass 10, when it was stopped at the end of the
    session. Run M2 adds the line index copies of eabe3ee, which were taken
    out again (commit 0844fcb), on 4 threads.
 .. [12] Fourth round of the closure (``closure.rst``, section 4.8): the

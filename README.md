@@ -64,8 +64,8 @@ through the write check (design review B1) and the register port's read
 data. Run M2 gave the rate recoveries their own copy of the line position
 and read -1.40 ns, so that change was taken out again (commit 0844fcb). No
 layout of the current RTL has been through the sign-off command: run M1's
-detailed routing stood at 5,191 violations after pass 6 when the figures
-were recorded, still running, with its worst clusters moved from the
+detailed routing stood at 1,816 violations after pass 10 (run L2b: 1,394)
+when it was stopped at the landing, with its worst clusters moved from the
 register port box to channel 1's west mouth and beside panel 0's read
 requester.
 
@@ -82,7 +82,7 @@ requester.
 | Global routing overflow | none | run D3: 0 (7.54 m of wire); runs F2 and G4: 0 after each repair (G4: 8.38 m); run J: 16 at the first routing (9.87 m); run K8: 22 after design repair; runs L2 to L4: 0 after design repair (9.15 to 9.24 m); run M1 (current RTL and flow): 0 (9.35 m) | `runs/routing.rst` (run D3, flow of 794e439); `runs/closure.rst` (run F2, flow of ab2ed25; run G4, flow of efc325a, RTL e98d3e3; run J, flow of 6497bec; run K8, flow of 4f9cf0e, RTL aba5295; runs L2 to L4, flows of 91acd85 to 9d8716f; run M1, flow of ea90a01) |
 | Setup WNS on the global routes, slow corner | met | run M1 (current RTL and flow): -0.66 ns (TNS -10.8 ns), after the tree -0.11 ns; run L4: -1.22 ns (TNS -85.9 ns); run M2: -1.40 ns; run G4: -1.52 ns | `runs/closure.rst` (run M1: flow of ea90a01, RTL 42a04f9; run L4: flow of 9d8716f; run M2: commit eabe3ee; run G4: flow of efc325a, RTL e98d3e3) |
 | clk_core tree, slow corner, placement estimate | about 2 ns, delay buffers in the tens | run J: taps at 2.53 ns after 165 delay buffers (run F2: 2.96 ns, 326; run D3: 2.77 ns, 432); skew 0.21 ns on run F2's placement, 0.575 ns on its global routes | `runs/closure.rst` (run J: flow of 6497bec with the tree of b29fb76; tree skew: flow of b29fb76) |
-| Detailed routing, DRC, LVS | clean | run D3: no violation; DRC and LVS pass. Run M1 (current RTL and flow): 5,191 violations after pass 6, still running; run L2b: 724 after pass 13, stopped | `runs/signoff.rst` (run D3); `runs/closure.rst` (run M1, flow of ea90a01; run L2b, RTL 91acd85) |
+| Detailed routing, DRC, LVS | clean | run D3: no violation; DRC and LVS pass. Run M1 (current RTL and flow): 1,816 violations after pass 10, stopped; run L2b: 724 after pass 13, stopped | `runs/signoff.rst` (run D3); `runs/closure.rst` (run M1, flow of ea90a01; run L2b, RTL 91acd85) |
 | Equivalence, crossings, structure | pass | pass | `runs/signoff.rst` |
 | Antenna | no violation | 90 nets | `runs/signoff.rst` |
 | Setup WNS, func and bist, slow corner | met | -1.04 ns (70 endpoints) | `runs/signoff.rst` |
@@ -120,8 +120,9 @@ Closed:
 - Scan in eight chains of 1,456 and 1,457 flops, each ending on a clk_core
   flop after one lockup latch, stitched by placement.
 - The channels resized within the frozen outline (design review, section
-  5), and global routing without overflow on runs D3, F2 and G4, and with
-  the current RTL and flow after design repair on runs L2 to L4.
+  5), and global routing without overflow on runs D3, F2 and G4, after
+  design repair on runs L2 to L4, and with the current RTL and flow on run
+  M1.
 - Placement of the plan's regions: each panel's raster generator and rate
   recovery in the east column at its band, the stream controls at their
   pins, and the register port's decode and read mux in the south-west
@@ -143,10 +144,10 @@ Open (each stands in `signoff/pending` with its figure):
   shared with the rate recoveries, `in_ready` and the register port's read
   data (`slack`). A first fix of the shared gates (run M2) was taken out
   again.
-- Detailed routing of the current flow: run M1's router stood at 5,191
-  violations after pass 6 and was still running when these figures were
-  recorded; its worst clusters lie at channel 1's west mouth and beside
-  panel 0's read requester (`routability`).
+- Detailed routing of the current flow: run M1's router stood at 1,816
+  violations after pass 10 when it was stopped at the landing; its worst
+  clusters lie at channel 1's west mouth and beside panel 0's read
+  requester (`routability`).
 - Design review section 10: B1 (the write check still reads the read
   side's position in the same cycle), B2 and B3 (`overrun_review`).
 - Detailed routing of earlier flows: run G4's (flow of efc325a) converged
@@ -195,10 +196,11 @@ The test command, which CI runs on every landing:
 It runs `signoff run signoff/pilotfish_spl.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement, `signoff
 run --early` on the placed database and the floorplan check. On a clean
-clone of commit 9d8716f with an empty HOME it passed 4 of 4 steps, which
-took 4,099 s together; the placed database read -0.06 ns of setup (TNS
--0.29 ns) with ideal clocks and 52.2% utilization without buffers. The
-later commits change only documents and the pending list. Other targets:
+clone of commit 0844fcb with an empty HOME it passed 4 of 4 steps, which
+took 5,426 s together while run M1's detailed routing shared the machine;
+the placed database read -0.27 ns of setup (TNS -0.39 ns) with ideal
+clocks and 52.2% utilization without buffers, as on run M1. The later
+commits change only documents. Other targets:
 
 | Target | Does |
 |---|---|
