@@ -549,9 +549,13 @@ B2    The miter allows a count that differs for     Low        Open. A counter c
       meets the case, so the clear term in the                 clear term cannot be seen at the ports. The
       new register and its seeded fault cannot be              specification does not yet state this, and
       seen at the ports                                        no bench assertion checks it
-B3    The 16 HCLK cycle bound on the status path    Low        Open. The bench's status check allows about
-      is never measured                                        34 HCLK cycles for an overrun. No directed
-                                                               case reads ERRORS every HCLK cycle
+B3    The 16 HCLK cycle bound on the status path    Low        Fixed. ``test=regs`` reads ERRORS in every
+      is never measured                                        HCLK cycle around eight refusals, checks
+                                                               that the count rises by one, and fails
+                                                               above 16 HCLK cycles from the refusal to
+                                                               HRDATA. The RTL read 6.1 to 10.4 cycles,
+                                                               where no synchronizer takes the extra
+                                                               edge of the worst case
 B4    Wording of rule 1 and the RTL comment         Low        Fixed. Rule 1 states only that the count
                                                                rises a cycle after the refused word
 ====  ============================================  =========  ============================================

@@ -280,7 +280,18 @@ def case_table():
         panel(LEGAL, 200, 1, 80, 4, 128, 20, (2, 10), 8, 2, (0, 1), 0, 300, HALF),
         panel(LEGAL, 250, 0, 40, 3, 64, 10, (0, 4), 8, 1, (6, 7), 1, 90, QUARTER),
     ]
-    runs["regs"] = [(small, set_a)]
+    # Status path of an overrun: panel 0 lags its crop by more than two input
+    # lines, so word 0 of crop line 2 is refused in every frame
+    status_stream = stream(128, 4, 4, 512, frames=10)
+    runs["regs"] = [
+        (small, set_a),
+        (status_stream, [off_panel()] * 3),
+        (status_stream, [
+            panel(CHASE, 40, 0, 64, 3, v_total=4, offset=0, phase=300, **slot),
+            off_panel(),
+            off_panel(),
+        ]),
+    ]
     runs["resets"] = [(small, set_a), (small, set_b)]
     runs["reset_sweep"] = [(small, set_a), (small, set_b)]
     runs["bist"] = [(small, set_b)]

@@ -1356,6 +1356,11 @@ package tb_test_pkg;
       if (!status[0] || status[9:8] != 0)
         fail($sformatf("STATUS reads %08h with a running core", status));
       stop_stream_at_frame_end();
+
+      // Status path of an overrun, on a stream of its own
+      while (stream.sending)
+        @(posedge vif.clk_core);
+      overrun_status_path();
     endtask
 
     // HRESETn alone during transfers, then an access in its first cycle after
@@ -1413,6 +1418,170 @@ package tb_test_pkg;
           fail($sformatf("%s: ERROR in the first cycles after HRESETn", label));
       ahb.write_ok(address, 32'h0);
       shadow[address[11:2]] = 0;
+    endtask
+
+    // =======================================================================
+    // Status path of an overrun
+    // =======================================================================
+
+    // A change in the core appears in the RO registers within 16 HCLK cycles
+    // (interface, section 6.3)
+    localparam real STATUS_BOUND_HCLK = 16.0;
+    localparam int  STATUS_FRAMES     = 8;
+    localparam int  STATUS_READS      = 64;
+    localparam int  STATUS_LEAD       = 24;
+
+    bit  edges_recorded = 1'b0;
+    real core_edge_ns [longint];
+    real hclk_edge_ns [$];
+
+    task record_edges();
+      fork
+        forever begin
+          @(posedge vif.clk_core);
+          #0.1;
+          if (edges_recorded)
+            core_edge_ns[vif.cycle] = $realtime - 0.1;
+        end
+        forever begin
+          @(posedge vif.HCLK);
+          if (edges_recorded)
+            hclk_edge_ns.push_back($realtime);
+        end
+      join_none
+    endtask
+
+    // Panel 0 lags its crop by more than two input lines, so word 0 of crop
+    // line 2 is refused in every frame and counts one overrun.  ERRORS is
+    // read in every HCLK cycle around each refusal.
+    task overrun_status_path();
+      longint count;
+      real    lowest;
+      real    highest;
+      apply_phase(1);
+      apply_phase(2);
+      panel_lock_required[0] = 1'b1;
+      record_transfers = 1'b1;
+      record_edges();
+      start_stream(2, 32);
+      ready_mode = READY_STRICT;
+
+      // The apply that enables the panel clears its counters
+      count = 0;
+      lowest = 1.0e9;
+      highest = -1.0e9;
+      for (int f = 0; f < STATUS_FRAMES; f++)
+        overrun_window(f, count, lowest, highest);
+      $display("overrun status path: %0d refusals, %0.2f to %0.2f HCLK cycles from the refusal to HRDATA, bound %0.1f",
+               STATUS_FRAMES, lowest, highest, STATUS_BOUND_HCLK);
+
+      wait_mid_frame(1);
+      check_all_status("overrun status path");
+      stop_stream_at_frame_end();
+      record_transfers = 1'b0;
+      ready_mode = READY_FREE;
+    endtask
+
+    // The refusal is the clk_core edge after the refused word's transfer, at
+    // which the write-behind check acts on it in W1, and the count rises one
+    // cycle later (specification, sections 3.1 and 4.2).  HRDATA comes from
+    // a register, so the new count is at the port from the HCLK edge that
+    // begins the data phase of the first read that returns it.
+    task overrun_window(int f, inout longint count, inout real lowest, inout real highest);
+      panel_config_t c;
+      longint        key;
+      longint        planned;
+      longint        transfer;
+      longint        count_before;
+      longint        count_after;
+      int            word;
+      int            first_new;
+      real           shown_ns [STATUS_READS];
+      real           refusal_ns;
+      real           hclk_ns;
+      real           core_ns;
+      real           latency;
+      c = applied[0];
+      word = c.crop_x / 4;
+      key = line_key(stream.frame_base + f, c.crop_y + 2);
+      planned = stream.scheduled(longint'(f) * stream.frame_lines + c.crop_y + 2) + 1 +
+                longint'(stream.pitch) * word;
+
+      // Back-to-back reads from STATUS_LEAD core cycles before the refusal
+      wait_until(planned - STATUS_LEAD);
+      core_edge_ns.delete();
+      hclk_edge_ns.delete();
+      edges_recorded = 1'b1;
+      ahb.clear();
+      for (int j = 0; j < STATUS_READS; j++)
+        ahb.push(1'b0, panel_register(0, REG_ERRORS), 0);
+      ahb.run();
+      wait_cycles(1);
+      edges_recorded = 1'b0;
+
+      if (!transfer_edges.exists(key) || transfer_edges[key].size() <= word) begin
+        fail($sformatf("overrun %0d: word %0d of input line %0d not transferred", f, word,
+                       c.crop_y + 2));
+        return;
+      end
+      transfer = transfer_edges[key][word];
+      if (!core_edge_ns.exists(transfer + 2)) begin
+        fail($sformatf("overrun %0d: refusal at edge %0d outside the reads", f, transfer + 1));
+        return;
+      end
+      refusal_ns = core_edge_ns[transfer + 1];
+      core_ns = core_edge_ns[transfer + 2] - refusal_ns;
+      hclk_ns = (hclk_edge_ns[hclk_edge_ns.size() - 1] - hclk_edge_ns[0]) /
+                real'(hclk_edge_ns.size() - 1);
+      foreach (ahb.transfers[j]) begin
+        shown_ns[j] = -1.0;
+        foreach (hclk_edge_ns[e])
+          if (hclk_edge_ns[e] < ahb.transfers[j].done_ns)
+            shown_ns[j] = hclk_edge_ns[e];
+        if (ahb.transfers[j].error || ahb.transfers[j].waits != 0)
+          fail($sformatf("overrun %0d: read %0d of ERRORS answered ERROR or waited", f, j));
+      end
+      if (shown_ns[0] < 0.0 || shown_ns[0] > refusal_ns - 2.0 * hclk_ns) begin
+        fail($sformatf("overrun %0d: reads of ERRORS began after the refusal", f));
+        return;
+      end
+
+      // The count rises by one, once, and not before its refusal
+      count_before = longint'(ahb.transfers[0].rdata[31:16]);
+      if (count_before != count)
+        fail($sformatf("overrun %0d: count %0d before the refusal, %0d expected", f, count_before,
+                       count));
+      first_new = -1;
+      foreach (ahb.transfers[j])
+        if (first_new < 0 && longint'(ahb.transfers[j].rdata[31:16]) != count_before)
+          first_new = j;
+      if (first_new < 0) begin
+        fail($sformatf("overrun %0d: count still %0d %0.1f HCLK cycles after the refusal", f,
+                       count_before, (shown_ns[STATUS_READS - 1] - refusal_ns) / hclk_ns));
+        return;
+      end
+      count_after = longint'(ahb.transfers[first_new].rdata[31:16]);
+      if (count_after != count_before + 1)
+        fail($sformatf("overrun %0d: count rose from %0d to %0d", f, count_before, count_after));
+      for (int j = first_new + 1; j < STATUS_READS; j++)
+        if (longint'(ahb.transfers[j].rdata[31:16]) != count_after)
+          fail($sformatf("overrun %0d: count %0d in read %0d, after %0d in read %0d", f,
+                         ahb.transfers[j].rdata[31:16], j, count_after, first_new));
+      if (shown_ns[first_new] <= refusal_ns)
+        fail($sformatf("overrun %0d: count %0d on HRDATA before its refusal", f, count_after));
+      count = count_after;
+
+      latency = (shown_ns[first_new] - refusal_ns) / hclk_ns;
+      $display("overrun %0d: word %0d of input line %0d at edge %0d (planned %0d), count %0d to %0d on HRDATA %0.2f HCLK cycles after the refusal (%0.2f after the transfer, %0.2f to the end of the read), clk_core %0.3f ns, HCLK %0.3f ns",
+               f, word, c.crop_y + 2, transfer, planned, count_before, count_after, latency,
+               latency + core_ns / hclk_ns, latency + 1.0, core_ns, hclk_ns);
+      if (latency > STATUS_BOUND_HCLK)
+        fail($sformatf("overrun %0d: count on HRDATA %0.2f HCLK cycles after the refusal, over %0.1f",
+                       f, latency, STATUS_BOUND_HCLK));
+      if (latency < lowest)
+        lowest = latency;
+      if (latency > highest)
+        highest = latency;
     endtask
 
     // =======================================================================
