@@ -55,6 +55,7 @@ foreach k {0 1 2} {
 set ::mouth_west [expr { $::rows_west - round(20.0 * $dbu) }]
 set ::mouth_east [expr { $::rows_east + round(20.0 * $dbu) }]
 set ::middle [expr { ($::rows_west + $::rows_east) / 2 }]
+set ::level_margin [expr { round(20.0 * $dbu) }]
 
 # Region of a point: W or E column, S strip or channel C0 to C2. A macro pin
 # belongs to the channel that it faces, the nearest one.
@@ -169,6 +170,7 @@ foreach net [$block getNets] {
     }
     if { [$iterm isOutputSignal] } {
       set driver_region [region_of $x $y]
+      set driver_y $y
     } elseif { [$iterm isInputSignal] } {
       lappend loads [list $iterm $x $y]
     }
@@ -177,6 +179,7 @@ foreach net [$block getNets] {
     set box [$bterm getBBox]
     if { [$bterm getIoType] eq "INPUT" } {
       set driver_region [region_of [$box xMin] [$box yMin]]
+      set driver_y [$box yMin]
     }
   }
   if { $clocked || $driver_region eq "" || [llength $loads] == 0 } {
@@ -197,10 +200,20 @@ foreach net [$block getNets] {
   foreach load $loads {
     dict lappend by_region [region_of [lindex $load 1] [lindex $load 2]] $load
   }
+  #
+  # A column's driver level with a channel reaches that channel's loads
+  # straight through its mouth, so those loads alone need no feed. On run
+  # M1's global routes 418 of 2,273 feeds served nets whose loads all lay
+  # within 100 um of their driver, and on run M1p, whose feeds were spread
+  # from the mouths, four of them stood in the pointer path of panel 1's
+  # read requester beside channel 1's east mouth (-1.44 ns).
   set apart 0
   dict for {region members} $by_region {
     if { $region in {C0 C1 C2} && $region ne $driver_region } {
-      set apart 1
+      lassign [lindex $::channels [string index $region 1]] low high
+      if { $driver_region ni {W E} || $driver_y < $low - $::level_margin || $driver_y > $high + $::level_margin } {
+        set apart 1
+      }
     }
     if { $region eq "S" && $driver_region in {C0 C1 C2} } {
       set apart 1
