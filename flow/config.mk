@@ -66,7 +66,7 @@ export POST_PDN_TCL        = flow/supply_pins.tcl
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_PLACE_TCL          = flow/place_hold.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/skip_io.tcl
 export POST_GLOBAL_PLACE_TCL         = flow/fences.tcl
 export PRE_IO_PLACEMENT_TCL  = flow/pins.tcl
 export PLACE_DENSITY         = 0.60

@@ -18,7 +18,7 @@ FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc \
   flow/bands.tcl flow/outline.tcl flow/tracks.tcl flow/fastroute.tcl \
   flow/scan_replace.tcl flow/macros.tcl flow/rows.tcl flow/stream_fence.tcl flow/read_fence.tcl flow/pdn.tcl flow/supply_pins.tcl
 PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan.sha \
-  flow/place_hold.tcl flow/scan_stitch.tcl flow/pins.tcl flow/fences.tcl flow/placed_checks.tcl flow/place_repair.tcl \
+  flow/place_hold.tcl flow/skip_io.tcl flow/column_clones.tcl flow/scan_stitch.tcl flow/pins.tcl flow/fences.tcl flow/placed_checks.tcl flow/place_repair.tcl \
   flow/set_rc.tcl
 CTS_INPUTS       = $(FLOW_STAMPS)/place.sha $(CONSTRAINTS) \
   flow/clock_trunk.tcl flow/clock_balance.tcl flow/post_cts.tcl
