@@ -419,3 +419,14 @@ section 3.1), drawn with ``-j 3``, drew the same survivors and caught 27
 of 30 and 18 of 20. The bench passed 16 of 16 items and covered 99.1% of
 lines and 96.6% of branches. That change was taken out after run M2, so
 the tenth run's figures are those of the current RTL.
+
+Eleventh run: status path of an overrun
+=======================================
+
+``test=regs`` gained a last step that reads ERRORS in every HCLK cycle
+around eight refusals (design review B3). The check of CI on a clean clone
+of commit c1fdde0 (``-j 8``) drew the same survivors as the tenth run (all
+9, all 10, all 15, ctl 94 and ctl 97), caught 27 of 30 over all modules and
+18 of 20 in control logic, passed 16 of 16 bench items, and covered 99.1%
+of lines and 96.5% of branches. The twelve runs took 44 s in all, above
+the 40 s at which the check notes that gatesim and mutants slow down.

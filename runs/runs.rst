@@ -14,82 +14,89 @@ are setup, and hold is the worst hold slack, with ideal clocks at placement
 and the built tree after it, in the flow's own constraints and with
 placement parasitics. Overflow is the global router's total.
 
-==========================  ========  ============  =========  ========  ========  ========  =====  ============  ===========
-Run                         RTL       Stage         WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Cells         Core area
-==========================  ========  ============  =========  ========  ========  ========  =====  ============  ===========
-Synthesis, FIFO_DEPTH 32    b35bce0   synthesis     --         --        --        --        --     48,508 [1]_   --
-Synthesis, FIFO_DEPTH 16    b35bce0   synthesis     --         --        --        --        --     46,291 [1]_   --
-Trial placement             [4]_      placement     -0.67      -4.62     -0.71     --        --     57,260 [2]_   4.92 mm2
-Placement without repair    b35bce0   placement     -1.47      -35.39    -0.68     --        --     --            4.78 mm2
-Placement without repair    590de85   placement     -1.34      -74.68    -0.70     --        --     68,947 [3]_   4.79 mm2
-Placement with repair       417aa7f   placement     -0.01      -0.02     -0.70     --        --     --            4.79 mm2
-Run A, fences [5]_          bb89d6c   global route  -0.48      -1.72     +0.05     60,431    --     --            4.81 mm2
-Run B, committed flow [5]_  bb89d6c   global route  -0.33      -0.71     +0.03     3,836     --     --            4.81 mm2
-Run D1, first heights [6]_  bb89d6c   global route  --         --        --        5,733     --     --            4.81 mm2
-Run D3, new heights [6]_    bb89d6c   global route  -0.18      -0.66     +0.05     0         --     --            4.81 mm2
-Run D3, layout [7]_         bb89d6c   GDS           -1.04      -20.74    -1.02     0         0      --            4.81 mm2
-Run D3, ECO stage [8]_      bb89d6c   ECO routing   --         --        --        --        809    74,278        4.81 mm2
-Run E [9]_                  bb89d6c   clock tree    -0.68      -9.96     +0.08     --        --     --            4.81 mm2
-Run E2 [9]_                 bb89d6c   clock tree    -1.12      -5.56     +0.08     --        --     --            4.81 mm2
-Run F [9]_                  e98d3e3   clock tree    -1.30      -16.91    +0.08     3         --     --            4.81 mm2
-Run F2 [9]_                 e98d3e3   clock tree    -0.09      -0.32     +0.08     --        --     --            4.81 mm2
-Run F2 [9]_                 e98d3e3   global route  -1.67      -97.76    -0.01     0         --     --            4.81 mm2
-Run F2c [9]_                e98d3e3   global route  -1.34      -83.94    -0.01     0         --     --            4.81 mm2
-Run F2 [9]_                 e98d3e3   detail route  --         --        --        --        295    --            4.81 mm2
-Run G [10]_                 e98d3e3   placement     stopped    --        --        --        --     --            4.81 mm2
-Run G1 [10]_                e98d3e3   placement     stopped    --        --        --        --     --            4.81 mm2
-Run G2 [10]_                e98d3e3   placement     --         --        --        --        --     --            4.81 mm2
-Run G3 [10]_                e98d3e3   placement     -0.20      -3.24     --        --        --     --            4.81 mm2
-Run G3 [10]_                e98d3e3   clock tree    -0.42      -11.59    +0.08     --        --     --            4.81 mm2
-Run G3 [10]_                e98d3e3   global route  --         --        --        88        --     --            4.81 mm2
-Run G4 [10]_                e98d3e3   placement     -0.78      -5.94     --        --        --     --            4.81 mm2
-Run G4 [10]_                e98d3e3   clock tree    -1.43      -17.42    -0.03     --        --     --            4.81 mm2
-Run G4 [10]_                e98d3e3   global route  -1.52      -22.42    +0.08     0         --     --            4.81 mm2
-Run G4 [10]_                e98d3e3   detail route  --         --        --        --        1,513  --            4.81 mm2
-Run H [10]_                 e98d3e3   placement     -0.05      -0.20     --        --        --     --            4.81 mm2
-Run H [10]_                 e98d3e3   clock tree    -0.65      -4.54     +0.07     --        --     --            4.81 mm2
-Run J [10]_                 aba5295   placement     -0.04      -0.14     --        --        --     --            4.81 mm2
-Run J [10]_                 aba5295   clock tree    -0.19      -0.61     +0.08     --        --     --            4.81 mm2
-Run J [10]_                 aba5295   global route  --         --        --        16        --     --            4.81 mm2
-Run J2 [10]_                aba5295   clock tree    -0.40      -3.26     +0.08     --        --     --            4.81 mm2
-Run J2 [10]_                aba5295   global route  --         --        --        5         --     --            4.81 mm2
-Run K1 [11]_                aba5295   placement     -3.01      -46.22    --        --        --     --            4.81 mm2
-Run K1 [11]_                aba5295   clock tree    -3.25      -72.40    +0.08     --        --     --            4.81 mm2
-Run K1 [11]_                aba5295   global route  --         --        --        0         --     --            4.81 mm2
-Run K2 [11]_                aba5295   placement     -1.94      -63.21    --        --        --     --            4.81 mm2
-Run K2 [11]_                aba5295   clock tree    -2.76      -89.80    +0.08     --        --     --            4.81 mm2
-Run K2 [11]_                aba5295   global route  --         --        --        2,175     --     --            4.81 mm2
-Run K5 [11]_                aba5295   placement     -0.06      -0.15     --        --        --     --            4.81 mm2
-Run K5 [11]_                aba5295   clock tree    -0.30      -1.10     +0.08     --        --     --            4.81 mm2
-Run K5 [11]_                aba5295   global route  --         --        --        0 / 142   --     --            4.81 mm2
-Run K7 [11]_                aba5295   placement     -0.10      -0.45     --        --        --     --            4.81 mm2
-Run K7 [11]_                aba5295   clock tree    -0.10      -0.60     +0.08     --        --     --            4.81 mm2
-Run K7 [11]_                aba5295   global route  --         --        --        0 / 36    --     --            4.81 mm2
-Run K8 [11]_                aba5295   global route  --         --        --        0 / 22    --     --            4.81 mm2
-Run K9 [11]_                aba5295   global route  -0.88      -52.80    +0.02     0 / 0     --     --            4.81 mm2
-Run K10 [11]_               aba5295   global route  -4.22      -156.53   -0.01     0 / 0     --     --            4.81 mm2
-Run K11 [11]_               aba5295   placement     -0.99      -5.74     --        --        --     --            4.81 mm2
-Run K11 [11]_               aba5295   clock tree    -1.82      -27.30    +0.08     --        --     --            4.81 mm2
-Run K11 [11]_               aba5295   global route  -3.11      --        --        0 / 0     --     --            4.81 mm2
-Run L1 [12]_                --        placement     stopped    --        --        --        --     --            4.81 mm2
-Run L2 [12]_                91acd85   placement     -0.05      -0.14     --        --        --     --            4.81 mm2
-Run L2 [12]_                91acd85   clock tree    -0.15      -0.65     +0.08     --        --     --            4.81 mm2
-Run L2 [12]_                91acd85   global route  -1.91      -88.88    +0.02     0 / 0     --     --            4.81 mm2
-Run L2b [12]_               91acd85   global route  -0.99      -26.11    +0.04     0 / 0     --     --            4.81 mm2
-Run L3 [12]_                1d8cd76   placement     -0.05      -0.24     --        --        --     --            4.81 mm2
-Run L3 [12]_                1d8cd76   clock tree    -0.30      -1.71     +0.08     --        --     --            4.81 mm2
-Run L3 [12]_                1d8cd76   global route  -1.49      -67.57    +0.02     0 / 0     --     --            4.81 mm2
-Run L4 [12]_                1d8cd76   clock tree    -0.29      -1.48     +0.08     --        --     --            4.81 mm2
-Run L4 [12]_                1d8cd76   global route  -1.22      -85.85    -0.03     0 / 0     --     --            4.81 mm2
-Run L4g [13]_               1d8cd76   global route  --         --        --        98        --     --            4.81 mm2
-Run M1 [13]_                42a04f9   placement     -0.27      -0.39     --        --        --     --            4.81 mm2
-Run M1 [13]_                42a04f9   clock tree    -0.11      -0.20     +0.08     --        --     --            4.81 mm2
-Run M1 [13]_                42a04f9   global route  -0.66      -10.80    +0.06     0 / 0     --     --            4.81 mm2
-Run M1 [13]_                42a04f9   detail route  --         --        --        --        1,816  --            4.81 mm2
-Run M2 [13]_                eabe3ee   placement     -0.05      -0.11     --        --        --     --            4.81 mm2
-Run M2 [13]_                eabe3ee   clock tree    -0.30      -0.84     +0.08     --        --     --            4.81 mm2
-Run M2 [13]_                eabe3ee   global route  -1.40      -28.86    +0.04     0 / 0     --     --            4.81 mm2
-==========================  ========  ============  =========  ========  ========  ========  =====  ============  ===========
+==========================  ========  ============  =========  ========  ========  ========  =======  ============  ===========
+Run                         RTL       Stage         WNS (ns)   TNS (ns)  Hold      Overflow  DRC      Cells         Core area
+==========================  ========  ============  =========  ========  ========  ========  =======  ============  ===========
+Synthesis, FIFO_DEPTH 32    b35bce0   synthesis     --         --        --        --        --       48,508 [1]_   --
+Synthesis, FIFO_DEPTH 16    b35bce0   synthesis     --         --        --        --        --       46,291 [1]_   --
+Trial placement             [4]_      placement     -0.67      -4.62     -0.71     --        --       57,260 [2]_   4.92 mm2
+Placement without repair    b35bce0   placement     -1.47      -35.39    -0.68     --        --       --            4.78 mm2
+Placement without repair    590de85   placement     -1.34      -74.68    -0.70     --        --       68,947 [3]_   4.79 mm2
+Placement with repair       417aa7f   placement     -0.01      -0.02     -0.70     --        --       --            4.79 mm2
+Run A, fences [5]_          bb89d6c   global route  -0.48      -1.72     +0.05     60,431    --       --            4.81 mm2
+Run B, committed flow [5]_  bb89d6c   global route  -0.33      -0.71     +0.03     3,836     --       --            4.81 mm2
+Run D1, first heights [6]_  bb89d6c   global route  --         --        --        5,733     --       --            4.81 mm2
+Run D3, new heights [6]_    bb89d6c   global route  -0.18      -0.66     +0.05     0         --       --            4.81 mm2
+Run D3, layout [7]_         bb89d6c   GDS           -1.04      -20.74    -1.02     0         0        --            4.81 mm2
+Run D3, ECO stage [8]_      bb89d6c   ECO routing   --         --        --        --        809      74,278        4.81 mm2
+Run E [9]_                  bb89d6c   clock tree    -0.68      -9.96     +0.08     --        --       --            4.81 mm2
+Run E2 [9]_                 bb89d6c   clock tree    -1.12      -5.56     +0.08     --        --       --            4.81 mm2
+Run F [9]_                  e98d3e3   clock tree    -1.30      -16.91    +0.08     3         --       --            4.81 mm2
+Run F2 [9]_                 e98d3e3   clock tree    -0.09      -0.32     +0.08     --        --       --            4.81 mm2
+Run F2 [9]_                 e98d3e3   global route  -1.67      -97.76    -0.01     0         --       --            4.81 mm2
+Run F2c [9]_                e98d3e3   global route  -1.34      -83.94    -0.01     0         --       --            4.81 mm2
+Run F2 [9]_                 e98d3e3   detail route  --         --        --        --        295      --            4.81 mm2
+Run G [10]_                 e98d3e3   placement     stopped    --        --        --        --       --            4.81 mm2
+Run G1 [10]_                e98d3e3   placement     stopped    --        --        --        --       --            4.81 mm2
+Run G2 [10]_                e98d3e3   placement     --         --        --        --        --       --            4.81 mm2
+Run G3 [10]_                e98d3e3   placement     -0.20      -3.24     --        --        --       --            4.81 mm2
+Run G3 [10]_                e98d3e3   clock tree    -0.42      -11.59    +0.08     --        --       --            4.81 mm2
+Run G3 [10]_                e98d3e3   global route  --         --        --        88        --       --            4.81 mm2
+Run G4 [10]_                e98d3e3   placement     -0.78      -5.94     --        --        --       --            4.81 mm2
+Run G4 [10]_                e98d3e3   clock tree    -1.43      -17.42    -0.03     --        --       --            4.81 mm2
+Run G4 [10]_                e98d3e3   global route  -1.52      -22.42    +0.08     0         --       --            4.81 mm2
+Run G4 [10]_                e98d3e3   detail route  --         --        --        --        1,513    --            4.81 mm2
+Run H [10]_                 e98d3e3   placement     -0.05      -0.20     --        --        --       --            4.81 mm2
+Run H [10]_                 e98d3e3   clock tree    -0.65      -4.54     +0.07     --        --       --            4.81 mm2
+Run J [10]_                 aba5295   placement     -0.04      -0.14     --        --        --       --            4.81 mm2
+Run J [10]_                 aba5295   clock tree    -0.19      -0.61     +0.08     --        --       --            4.81 mm2
+Run J [10]_                 aba5295   global route  --         --        --        16        --       --            4.81 mm2
+Run J2 [10]_                aba5295   clock tree    -0.40      -3.26     +0.08     --        --       --            4.81 mm2
+Run J2 [10]_                aba5295   global route  --         --        --        5         --       --            4.81 mm2
+Run K1 [11]_                aba5295   placement     -3.01      -46.22    --        --        --       --            4.81 mm2
+Run K1 [11]_                aba5295   clock tree    -3.25      -72.40    +0.08     --        --       --            4.81 mm2
+Run K1 [11]_                aba5295   global route  --         --        --        0         --       --            4.81 mm2
+Run K2 [11]_                aba5295   placement     -1.94      -63.21    --        --        --       --            4.81 mm2
+Run K2 [11]_                aba5295   clock tree    -2.76      -89.80    +0.08     --        --       --            4.81 mm2
+Run K2 [11]_                aba5295   global route  --         --        --        2,175     --       --            4.81 mm2
+Run K5 [11]_                aba5295   placement     -0.06      -0.15     --        --        --       --            4.81 mm2
+Run K5 [11]_                aba5295   clock tree    -0.30      -1.10     +0.08     --        --       --            4.81 mm2
+Run K5 [11]_                aba5295   global route  --         --        --        0 / 142   --       --            4.81 mm2
+Run K7 [11]_                aba5295   placement     -0.10      -0.45     --        --        --       --            4.81 mm2
+Run K7 [11]_                aba5295   clock tree    -0.10      -0.60     +0.08     --        --       --            4.81 mm2
+Run K7 [11]_                aba5295   global route  --         --        --        0 / 36    --       --            4.81 mm2
+Run K8 [11]_                aba5295   global route  --         --        --        0 / 22    --       --            4.81 mm2
+Run K9 [11]_                aba5295   global route  -0.88      -52.80    +0.02     0 / 0     --       --            4.81 mm2
+Run K10 [11]_               aba5295   global route  -4.22      -156.53   -0.01     0 / 0     --       --            4.81 mm2
+Run K11 [11]_               aba5295   placement     -0.99      -5.74     --        --        --       --            4.81 mm2
+Run K11 [11]_               aba5295   clock tree    -1.82      -27.30    +0.08     --        --       --            4.81 mm2
+Run K11 [11]_               aba5295   global route  -3.11      --        --        0 / 0     --       --            4.81 mm2
+Run L1 [12]_                --        placement     stopped    --        --        --        --       --            4.81 mm2
+Run L2 [12]_                91acd85   placement     -0.05      -0.14     --        --        --       --            4.81 mm2
+Run L2 [12]_                91acd85   clock tree    -0.15      -0.65     +0.08     --        --       --            4.81 mm2
+Run L2 [12]_                91acd85   global route  -1.91      -88.88    +0.02     0 / 0     --       --            4.81 mm2
+Run L2b [12]_               91acd85   global route  -0.99      -26.11    +0.04     0 / 0     --       --            4.81 mm2
+Run L3 [12]_                1d8cd76   placement     -0.05      -0.24     --        --        --       --            4.81 mm2
+Run L3 [12]_                1d8cd76   clock tree    -0.30      -1.71     +0.08     --        --       --            4.81 mm2
+Run L3 [12]_                1d8cd76   global route  -1.49      -67.57    +0.02     0 / 0     --       --            4.81 mm2
+Run L4 [12]_                1d8cd76   clock tree    -0.29      -1.48     +0.08     --        --       --            4.81 mm2
+Run L4 [12]_                1d8cd76   global route  -1.22      -85.85    -0.03     0 / 0     --       --            4.81 mm2
+Run L4g [13]_               1d8cd76   global route  --         --        --        98        --       --            4.81 mm2
+Run M1 [13]_                42a04f9   placement     -0.27      -0.39     --        --        --       --            4.81 mm2
+Run M1 [13]_                42a04f9   clock tree    -0.11      -0.20     +0.08     --        --       --            4.81 mm2
+Run M1 [13]_                42a04f9   global route  -0.66      -10.80    +0.06     0 / 0     --       --            4.81 mm2
+Run M1 [13]_                42a04f9   detail route  --         --        --        --        1,816    --            4.81 mm2
+Run M2 [13]_                eabe3ee   placement     -0.05      -0.11     --        --        --       --            4.81 mm2
+Run M2 [13]_                eabe3ee   clock tree    -0.30      -0.84     +0.08     --        --       --            4.81 mm2
+Run M2 [13]_                eabe3ee   global route  -1.40      -28.86    +0.04     0 / 0     --       --            4.81 mm2
+Run M1p [14]_               42a04f9   global route  -1.39      -47.68    -0.01     0 / 0     --       --            4.81 mm2
+Run M1p [14]_               42a04f9   detail route  --         --        --        --        89,116   --            4.81 mm2
+Run M1f [14]_               42a04f9   global route  -0.53      -5.68     +0.07     0 / 0     --       --            4.81 mm2
+Run M1f [14]_               42a04f9   detail route  --         --        --        --        67,026   --            4.81 mm2
+Run M3 [14]_                42a04f9   placement     -0.04      -0.08     --        --        --       --            4.81 mm2
+Run M3 [14]_                42a04f9   clock tree    -0.51      -2.98     +0.08     --        --       --            4.81 mm2
+Run M3 [14]_                42a04f9   global route  -0.47      -3.88     +0.04     0 / 0     --       --            4.81 mm2
+==========================  ========  ============  =========  ========  ========  ========  =======  ============  ===========
 
 .. [9] Runs of the sign-off closure (``closure.rst``), with the wire loads
    fitted to extraction, so their figures read more of each long wire than
@@ -110,6 +117,13 @@ Run M2 [13]_                eabe3ee   global route  -1.40      -28.86    +0.04  
    the router's count after pass 10, when it was stopped at the end of the
    session. Run M2 adds the line index copies of eabe3ee, which were taken
    out again (commit 0844fcb), on 4 threads.
+.. [14] Sixth round of the closure (``closure.rst``, section 4.10), each
+   from run M1's tree or floorplan. Run M1p pads the buffers of crowded bins
+   before each legalization on the global routes (not committed), run M1f
+   feeds a channel only for nets that cross a row (commit 14f480c), and run
+   M3 adds the column copies of commit c1fdde0 from placement on. The
+   detailed routing counts of runs M1p and M1f are those after pass 0, on
+   6 threads; both were stopped in pass 1.
 .. [12] Fourth round of the closure (``closure.rst``, section 4.8): the
    crop bounds loaded a cycle ahead and each panel's own configuration
    registers in its read fence (L2, flow of 91acd85), L2b with L2's tree

@@ -69,20 +69,34 @@ when it was stopped at the landing, with its worst clusters moved from the
 register port box to channel 1's west mouth and beside panel 0's read
 requester.
 
+The last round (`runs/closure.rst`, section 4.10) found that those
+clusters are the channel mouths, where feeds, wire repeaters and buffers
+of design repair fill 97 to 98% of the area. Channel feeds now serve only
+nets that cross a row (commit 14f480c), and every gate whose loads stand
+in both columns gets a copy for the far column after the first global
+placement (commit c1fdde0), which ends the crop path's detour to the east.
+Run M3, of the current RTL and flow, reads -0.04 ns at placement and
+-0.47 ns (TNS -3.9 ns, hold +0.04 ns) on its global routes with no gcell
+over, on the register port's read data, one BIST compare and `in_ready`.
+Its mouths are still full of wire repeaters, and its detailed routing
+counted 66,743 violations after pass 0, so it could not finish within the
+round; no layout of the current RTL has been through the sign-off
+command.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Input throughput, virus run | 4 pixels a cycle | 4.0 | `test=virus` |
 | Virus run length | under 50,000 cycles | 39,733 | `test=virus` |
 | Size | about 32,000 cells | 98,394 in the synthesized netlist as the sign-off counts it, ABC buffers included; the size check passes | `signoff`, size (run D3, RTL bb89d6c; not measured on the current RTL) |
-| Testbench, twelve runs | all pass | 12 of 12 on the RTL and on run D3's final netlist; 16 of 16 bench items on the current RTL | `signoff`, bench and gatesim (run D3); `signoff --only` bench on the RTL of 42a04f9 |
-| Coverage | 90% lines and branches | 99.1% lines, 96.5% branches | `signoff --only` coverage on the RTL of 42a04f9 (current RTL) |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff --only` mutants on the RTL of 42a04f9 (current RTL; `runs/mutants.rst`, tenth run) |
-| Utilization at global placement | 52% | 52.1%; 52.2% on the current RTL and flow | RTL freeze, `runs/rtl_freeze.rst`; CI floorplan check on a clean clone of ea90a01 (placement -0.27 ns, TNS -0.39 ns) |
+| Testbench, twelve runs | all pass | 12 of 12 on the RTL and on run D3's final netlist; 16 of 16 bench items on the current RTL | `signoff`, bench and gatesim (run D3); CI's `signoff --only` bench on a clean clone of c1fdde0 (RTL of 42a04f9, bench with the B3 case) |
+| Coverage | 90% lines and branches | 99.1% lines, 96.5% branches | CI's `signoff --only` coverage on a clean clone of c1fdde0 (current RTL and bench) |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | CI's `signoff --only` mutants on a clean clone of c1fdde0 (current RTL and bench; `runs/mutants.rst`, eleventh run) |
+| Utilization at global placement | 52% | 52.1%; 52.2% on the current RTL and flow | RTL freeze, `runs/rtl_freeze.rst`; CI floorplan check on a clean clone of c1fdde0 (placement -0.04 ns, TNS -0.08 ns) |
 | Outline aspect ratio | 1.2 to 1.4 | 1.375 (2,571.84 x 1,871.10 um core) | RTL freeze |
-| Global routing overflow | none | run D3: 0 (7.54 m of wire); runs F2 and G4: 0 after each repair (G4: 8.38 m); run J: 16 at the first routing (9.87 m); run K8: 22 after design repair; runs L2 to L4: 0 after design repair (9.15 to 9.24 m); run M1 (current RTL and flow): 0 (9.35 m) | `runs/routing.rst` (run D3, flow of 794e439); `runs/closure.rst` (run F2, flow of ab2ed25; run G4, flow of efc325a, RTL e98d3e3; run J, flow of 6497bec; run K8, flow of 4f9cf0e, RTL aba5295; runs L2 to L4, flows of 91acd85 to 9d8716f; run M1, flow of ea90a01) |
-| Setup WNS on the global routes, slow corner | met | run M1 (current RTL and flow): -0.66 ns (TNS -10.8 ns), after the tree -0.11 ns; run L4: -1.22 ns (TNS -85.9 ns); run M2: -1.40 ns; run G4: -1.52 ns | `runs/closure.rst` (run M1: flow of ea90a01, RTL 42a04f9; run L4: flow of 9d8716f; run M2: commit eabe3ee; run G4: flow of efc325a, RTL e98d3e3) |
+| Global routing overflow | none | run M3 (current RTL and flow): 0 (8.80 m); run D3: 0 (7.54 m of wire); runs F2 and G4: 0 after each repair (G4: 8.38 m); run J: 16 at the first routing (9.87 m); run K8: 22 after design repair; runs L2 to L4: 0 after design repair (9.15 to 9.24 m); run M1 (current RTL and flow): 0 (9.35 m) | `runs/routing.rst` (run D3, flow of 794e439); `runs/closure.rst` (run M3, flow of c1fdde0; run F2, flow of ab2ed25; run G4, flow of efc325a, RTL e98d3e3; run J, flow of 6497bec; run K8, flow of 4f9cf0e, RTL aba5295; runs L2 to L4, flows of 91acd85 to 9d8716f; run M1, flow of ea90a01) |
+| Setup WNS on the global routes, slow corner | met | run M3 (current RTL and flow): -0.47 ns (TNS -3.9 ns), after the tree -0.51 ns; run M1: -0.66 ns (TNS -10.8 ns), after the tree -0.11 ns; run L4: -1.22 ns (TNS -85.9 ns); run M2: -1.40 ns; run G4: -1.52 ns | `runs/closure.rst` (run M3: flow of c1fdde0, RTL 42a04f9; run M1: flow of ea90a01, RTL 42a04f9; run L4: flow of 9d8716f; run M2: commit eabe3ee; run G4: flow of efc325a, RTL e98d3e3) |
 | clk_core tree, slow corner, placement estimate | about 2 ns, delay buffers in the tens | run J: taps at 2.53 ns after 165 delay buffers (run F2: 2.96 ns, 326; run D3: 2.77 ns, 432); skew 0.21 ns on run F2's placement, 0.575 ns on its global routes | `runs/closure.rst` (run J: flow of 6497bec with the tree of b29fb76; tree skew: flow of b29fb76) |
-| Detailed routing, DRC, LVS | clean | run D3: no violation; DRC and LVS pass. Run M1 (current RTL and flow): 1,816 violations after pass 10, stopped; run L2b: 724 after pass 13, stopped | `runs/signoff.rst` (run D3); `runs/closure.rst` (run M1, flow of ea90a01; run L2b, RTL 91acd85) |
+| Detailed routing, DRC, LVS | clean | run D3: no violation; DRC and LVS pass. Run M3 (current RTL and flow): 66,743 violations after pass 0, not finished; run M1: 1,816 after pass 10, stopped; run L2b: 724 after pass 13, stopped | `runs/signoff.rst` (run D3); `runs/closure.rst` (run M3, flow of c1fdde0; run M1, flow of ea90a01; run L2b, RTL 91acd85) |
 | Equivalence, crossings, structure | pass | pass | `runs/signoff.rst` |
 | Antenna | no violation | 90 nets | `runs/signoff.rst` |
 | Setup WNS, func and bist, slow corner | met | -1.04 ns (70 endpoints) | `runs/signoff.rst` |
@@ -121,8 +135,8 @@ Closed:
   flop after one lockup latch, stitched by placement.
 - The channels resized within the frozen outline (design review, section
   5), and global routing without overflow on runs D3, F2 and G4, after
-  design repair on runs L2 to L4, and with the current RTL and flow on run
-  M1.
+  design repair on runs L2 to L4, and with the current RTL and flow on runs
+  M1 and M3.
 - Placement of the plan's regions: each panel's raster generator and rate
   recovery in the east column at its band, the stream controls at their
   pins, and the register port's decode and read mux in the south-west
@@ -139,17 +153,18 @@ Closed:
 Open (each stands in `signoff/pending` with its figure):
 
 - Setup: run D3 missed by 1.04 ns in sign-off. With the current RTL and
-  flow, run M1 reads -0.11 ns after the tree and -0.66 ns on its global
-  routes, on the input port's crop registers through line index gates
-  shared with the rate recoveries, `in_ready` and the register port's read
-  data (`slack`). A first fix of the shared gates (run M2) was taken out
-  again.
-- Detailed routing of the current flow: run M1's router stood at 1,816
-  violations after pass 10 when it was stopped at the landing; its worst
-  clusters lie at channel 1's west mouth and beside panel 0's read
-  requester (`routability`).
+  flow, run M3 reads -0.47 ns on its global routes (TNS -3.9 ns), on the
+  register port's read multiplexer across its 566 um box, one BIST compare
+  that runs from slot 0 through channel 2 to slot 4's fail register, and
+  `in_ready` through the write check (`slack`).
+- Detailed routing of the current flow: the channel mouths stand at 97 to
+  98% cell area, mostly wire repeaters and buffers of design repair, and
+  run M3's router counted 66,743 violations after pass 0 (run M1, whose
+  routing was stopped after pass 10 at 1,816, had 76,444). No routed layout
+  of the current RTL exists (`routability`).
 - Design review section 10: B1 (the write check still reads the read
-  side's position in the same cycle), B2 and B3 (`overrun_review`).
+  side's position in the same cycle) and B2 (`overrun_review`). B3 is fixed
+  by a case in `test=regs` that reads ERRORS in every HCLK cycle.
 - Detailed routing of earlier flows: run G4's (flow of efc325a) converged
   more slowly than run F2's and was stopped in pass 10 (1,513 violations
   after pass 9, against 857 on run F2).
@@ -196,10 +211,10 @@ The test command, which CI runs on every landing:
 It runs `signoff run signoff/pilotfish_spl.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement, `signoff
 run --early` on the placed database and the floorplan check. On a clean
-clone of commit 0844fcb with an empty HOME it passed 4 of 4 steps, which
-took 5,426 s together while run M1's detailed routing shared the machine;
-the placed database read -0.27 ns of setup (TNS -0.39 ns) with ideal
-clocks and 52.2% utilization without buffers, as on run M1. The later
+clone of commit c1fdde0 with an empty HOME it passed 4 of 4 steps, which
+took 5,423 s together while run M3's detailed routing shared the machine;
+the placed database read -0.04 ns of setup (TNS -0.08 ns) with ideal
+clocks and 52.2% utilization without buffers, as on run M3. The later
 commits change only documents. Other targets:
 
 | Target | Does |
