@@ -96,6 +96,8 @@ Run M1f [14]_               42a04f9   detail route  --         --        --     
 Run M3 [14]_                42a04f9   placement     -0.04      -0.08     --        --        --       --            4.81 mm2
 Run M3 [14]_                42a04f9   clock tree    -0.51      -2.98     +0.08     --        --       --            4.81 mm2
 Run M3 [14]_                42a04f9   global route  -0.47      -3.88     +0.04     0 / 0     --       --            4.81 mm2
+Run M3f [14]_               42a04f9   detail route  --         --        --        --        341      --            4.81 mm2
+Run M4 [14]_                42a04f9   clock tree    -0.51      -2.98     +0.08     --        --       --            4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  =======  ============  ===========
 
 .. [9] Runs of the sign-off closure (``closure.rst``), with the wire loads
@@ -121,7 +123,12 @@ Run M3 [14]_                42a04f9   global route  -0.47      -3.88     +0.04  
    from run M1's tree or floorplan. Run M1p pads the buffers of crowded bins
    before each legalization on the global routes (not committed), run M1f
    feeds a channel only for nets that cross a row (commit 14f480c), and run
-   M3 adds the column copies of commit c1fdde0 from placement on. The
+   M3 adds the column copies of commit c1fdde0 from placement on. Run M4
+   was run M3 with an incremental global placement ahead of legalization,
+   which the placer skipped, and was stopped in global routing. Run M3f is
+   run M3's detailed routing with the fill placed ahead of it, on 8
+   threads, listed with the count after pass 10; it was stopped in pass 11.
+   The
    detailed routing counts of runs M1p and M1f are those after pass 0, on
    6 threads; both were stopped in pass 1.
 .. [12] Fourth round of the closure (``closure.rst``, section 4.8): the
