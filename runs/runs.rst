@@ -96,7 +96,7 @@ Run M1f [14]_               42a04f9   detail route  --         --        --     
 Run M3 [14]_                42a04f9   placement     -0.04      -0.08     --        --        --       --            4.81 mm2
 Run M3 [14]_                42a04f9   clock tree    -0.51      -2.98     +0.08     --        --       --            4.81 mm2
 Run M3 [14]_                42a04f9   global route  -0.47      -3.88     +0.04     0 / 0     --       --            4.81 mm2
-Run M3f [14]_               42a04f9   detail route  --         --        --        --        341      --            4.81 mm2
+Run M3f [14]_               42a04f9   detail route  --         --        --        --        229      --            4.81 mm2
 Run M4 [14]_                42a04f9   clock tree    -0.51      -2.98     +0.08     --        --       --            4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  =======  ============  ===========
 
@@ -127,7 +127,7 @@ Run M4 [14]_                42a04f9   clock tree    -0.51      -2.98     +0.08  
    was run M3 with an incremental global placement ahead of legalization,
    which the placer skipped, and was stopped in global routing. Run M3f is
    run M3's detailed routing with the fill placed ahead of it, on 8
-   threads, listed with the count after pass 10; it was stopped in pass 11.
+   threads, listed with the count after pass 11; it was stopped in pass 12.
    The
    detailed routing counts of runs M1p and M1f are those after pass 0, on
    6 threads; both were stopped in pass 1.

@@ -80,8 +80,8 @@ Run M3, of the current RTL and flow, reads -0.04 ns at placement and
 over, on the register port's read data, one BIST compare and `in_ready`.
 Its mouths are still full of wire repeaters, but its detailed routing
 converges far faster than run M1's: 341 violations after pass 10 (run M1:
-1,816), most of them at channel 0's east mouth. It was stopped in pass 11
-at the landing, so no layout of the current RTL has been through the
+1,816) and 229 after pass 11, most of them at channel 0's east mouth. It
+was stopped in pass 12 at the landing, so no layout of the current RTL has been through the
 sign-off command.
 
 | Target | Specification | Measured | Run |
@@ -97,7 +97,7 @@ sign-off command.
 | Global routing overflow | none | run M3 (current RTL and flow): 0 (8.80 m); run D3: 0 (7.54 m of wire); runs F2 and G4: 0 after each repair (G4: 8.38 m); run J: 16 at the first routing (9.87 m); run K8: 22 after design repair; runs L2 to L4: 0 after design repair (9.15 to 9.24 m); run M1 (current RTL and flow): 0 (9.35 m) | `runs/routing.rst` (run D3, flow of 794e439); `runs/closure.rst` (run M3, flow of c1fdde0; run F2, flow of ab2ed25; run G4, flow of efc325a, RTL e98d3e3; run J, flow of 6497bec; run K8, flow of 4f9cf0e, RTL aba5295; runs L2 to L4, flows of 91acd85 to 9d8716f; run M1, flow of ea90a01) |
 | Setup WNS on the global routes, slow corner | met | run M3 (current RTL and flow): -0.47 ns (TNS -3.9 ns), after the tree -0.51 ns; run M1: -0.66 ns (TNS -10.8 ns), after the tree -0.11 ns; run L4: -1.22 ns (TNS -85.9 ns); run M2: -1.40 ns; run G4: -1.52 ns | `runs/closure.rst` (run M3: flow of c1fdde0, RTL 42a04f9; run M1: flow of ea90a01, RTL 42a04f9; run L4: flow of 9d8716f; run M2: commit eabe3ee; run G4: flow of efc325a, RTL e98d3e3) |
 | clk_core tree, slow corner, placement estimate | about 2 ns, delay buffers in the tens | run J: taps at 2.53 ns after 165 delay buffers (run F2: 2.96 ns, 326; run D3: 2.77 ns, 432); skew 0.21 ns on run F2's placement, 0.575 ns on its global routes | `runs/closure.rst` (run J: flow of 6497bec with the tree of b29fb76; tree skew: flow of b29fb76) |
-| Detailed routing, DRC, LVS | clean | run D3: no violation; DRC and LVS pass. Run M3 (current RTL and flow): 341 violations after pass 10, stopped in pass 11; run M1: 1,816 after pass 10, stopped; run L2b: 724 after pass 13, stopped | `runs/signoff.rst` (run D3); `runs/closure.rst` (run M3, flow of c1fdde0; run M1, flow of ea90a01; run L2b, RTL 91acd85) |
+| Detailed routing, DRC, LVS | clean | run D3: no violation; DRC and LVS pass. Run M3 (current RTL and flow): 229 violations after pass 11, stopped in pass 12; run M1: 1,816 after pass 10, stopped; run L2b: 724 after pass 13, stopped | `runs/signoff.rst` (run D3); `runs/closure.rst` (run M3, flow of c1fdde0; run M1, flow of ea90a01; run L2b, RTL 91acd85) |
 | Equivalence, crossings, structure | pass | pass | `runs/signoff.rst` |
 | Antenna | no violation | 90 nets | `runs/signoff.rst` |
 | Setup WNS, func and bist, slow corner | met | -1.04 ns (70 endpoints) | `runs/signoff.rst` |
@@ -160,9 +160,9 @@ Open (each stands in `signoff/pending` with its figure):
   `in_ready` through the write check (`slack`).
 - Detailed routing of the current flow: the channel mouths stand at 97 to
   98% cell area, mostly wire repeaters and buffers of design repair. Run
-  M3's router stood at 341 violations after pass 10 (run M1: 1,816), most
-  of them at channel 0's east mouth, and was stopped in pass 11 at the
-  landing. No routed layout of the current RTL exists (`routability`).
+  M3's router stood at 229 violations after pass 11 (run M1: 1,816 after
+  pass 10), most of them at channel 0's east mouth, and was stopped in
+  pass 12 at the landing. No routed layout of the current RTL exists (`routability`).
 - Design review section 10: B1 (the write check still reads the read
   side's position in the same cycle) and B2 (`overrun_review`). B3 is fixed
   by a case in `test=regs` that reads ERRORS in every HCLK cycle.
