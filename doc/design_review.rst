@@ -543,19 +543,30 @@ B1    The register takes only the counter out of    Medium     Open. Run M1 meas
       the skid's push in the west column and 97                the same way, the reader's position needs a
       slot record bits in one cycle                            register on the write side, which is an
                                                                architecture change with its own review
-B2    The miter allows a count that differs for     Low        Open. A counter clear loads at the edge that
-      one cycle from the old one when a refusal is             clears the panel's write side, after a
-      followed by a counter clear. The chip never              disabled cycle, so the case and the new
-      meets the case, so the clear term in the                 clear term cannot be seen at the ports. The
-      new register and its seeded fault cannot be              specification does not yet state this, and
-      seen at the ports                                        no bench assertion checks it
+B2    The miter allows a count that differs for     Low        Open in part. The specification (section
+      one cycle from the old one when a refusal is             4.2, rule 1) states that a counter clear
+      followed by a counter clear. The chip never              comes only in a cycle that clears the
+      meets the case, so the clear term in the                 panel's write side, after a disabled one.
+      new register and its seeded fault cannot be              The testbench's bus monitor fails a read
+      seen at the ports                                        of ERRORS, in any run, that falls without
+                                                               an apply that enables the panel or
+                                                               ``rst_core_n``, and ``test=regs`` applies
+                                                               once more after its eight refusals with
+                                                               panel 0 left enabled. Only that read
+                                                               failed on a copy of the RTL that clears
+                                                               the overrun count at every apply to an
+                                                               enabled panel. The same-cycle relation
+                                                               itself cannot be seen at the ports and has
+                                                               no check, because the testbench does not
+                                                               reach inside the design
 B3    The 16 HCLK cycle bound on the status path    Low        Fixed. ``test=regs`` reads ERRORS in every
       is never measured                                        HCLK cycle around eight refusals, checks
                                                                that the count rises by one, and fails
                                                                above 16 HCLK cycles from the refusal to
-                                                               HRDATA. The RTL read 6.1 to 10.4 cycles,
-                                                               where no synchronizer takes the extra
-                                                               edge of the worst case
+                                                               HRDATA. The RTL read 6.1 to 10.4 cycles.
+                                                               The worst case of 14.1 needs a late edge
+                                                               at every synchronizer, which simulation
+                                                               never takes, so it reaches 11.2 at most
 B4    Wording of rule 1 and the RTL comment         Low        Fixed. Rule 1 states only that the count
                                                                rises a cycle after the refused word
 ====  ============================================  =========  ============================================
@@ -565,10 +576,14 @@ engines, which all passed, and found its seeded fault at step 4 and five
 mutants of the count each failed by the proof. Its one assumption holds the
 reset in the first cycle, and five cover statements were reached, so it does
 not pass vacuously. Its base case was then raised from 3 to 8 steps, so that
-a faulty count gives a trace from reset. The worst status latency was worked
-out as 12.2 HCLK cycles after the change, against 11.4 before, inside the 16
-of the interface. Saturation, the core reset, a jam, disable or BIST in the
-refusal cycle, scan and the ERRORS word's underflow half were found sound.
+a faulty count gives a trace from reset. The worst status latency, from the
+edge at which the refused word enters W1 to HRDATA, is 14.1 HCLK cycles after
+the change against 13.2 before (specification, section 6.6), inside the 16
+of the interface. The review's first figures (12.2 and 11.4) began a cycle
+later, at the edge that registers the refusal, and ended at the HCLK copy
+without the register read. Saturation, the core reset, a jam, disable or
+BIST in the refusal cycle, scan and the ERRORS word's underflow half were
+found sound.
 Timing on a layout, resets between clock edges and the netlist were not
 checked by the review.
 

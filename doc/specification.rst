@@ -218,11 +218,16 @@ priority rule.
    registered read address, or at or beyond the older line's accepted count,
    where nothing will be read. A refused word drops the rest of line n for
    that panel and counts one overrun, and the input is not stalled. The
-   count rises one cycle after the refused word. A dropped older line
-   protects only the words that it accepted, so writes of line n beyond
-   them proceed without an overrun. A disabled or jammed panel
-   drops its writes and issues no reads until the next input frame starts
-   (section 5.5), without counting overruns.
+   count rises one cycle after the refused word. It is cleared only by
+   ``rst_core_n`` and by an apply that enables the panel (section 6.2),
+   whose clear and jam are registered together. The clear is therefore
+   asserted only in a cycle in which the panel's write side is cleared, and
+   only after a cycle in which the panel was disabled, so no refusal is
+   pending when the count clears and none is lost or counted across it. A
+   dropped older line protects only the words that it accepted, so writes
+   of line n beyond them proceed without an overrun. A disabled or jammed
+   panel drops its writes and issues no reads until the next input frame
+   starts (section 5.5), without counting overruns.
 2. Read after write. A read of word a of line n is requested only when a lies
    below the accepted count of line n's record and the word is no longer
    waiting in the panel's skid buffer, which compares its entries with the
@@ -842,13 +847,38 @@ the acknowledge that it sees through a ``sync_cell`` equals its request. The
 HCLK side sees the request through a ``sync_cell`` and, when it differs from
 its acknowledge, copies the snapshot into the RO registers and sets the
 acknowledge to match. A round thus takes two crossings, where a four-phase
-handshake would take four. A change in the core reaches the RO registers
-within about 12.4 HCLK cycles, inside the 16 that the interface allows. An
-overrun reaches them one core cycle later (about 13.3 HCLK cycles), because
-its count rises a cycle after the refusal (section 4.2, rule 1). The
-HCLK copy is not reset by ``HRESETn``, so the RO registers go on reflecting
-the core, and it is cleared while ``core_running`` is low. ``bist_enable``
-enters ``clk_core`` through a ``sync_cell``.
+handshake would take four. The HCLK copy is not reset by ``HRESETn``, so
+the RO registers go on reflecting the core, and it is cleared while
+``core_running`` is low. ``bist_enable`` enters ``clk_core`` through a
+``sync_cell``.
+
+A status change can just miss a snapshot, so in the worst case it waits for
+the round in flight and crosses in the next one. Each crossing is acted on
+at the fourth edge of the receiving clock after its toggle (section 6.5),
+and a read loads ``HRDATA`` at the HCLK edge that ends its address phase.
+For an overrun the change is the count. A word transferred at edge t is
+refused in cycle t + 1 (section 3.1), the refusal is registered at edge
+t + 2 and the count loads at edge t + 3 (section 4.2, rule 1). The worst
+case from edge t + 1 to the HCLK edge that loads the new count into
+``HRDATA`` is built up in the table below.
+
+=============================================================  ==========  ========
+Step                                                           Edges       Time
+=============================================================  ==========  ========
+Refusal registered, then the count                             2 clk_core  16.9 ns
+Request of the snapshot that missed the count, to the copy     4 HCLK      40.0 ns
+Acknowledge, to the next snapshot, which holds the count       4 clk_core  33.9 ns
+Request of that snapshot, to the copy                          4 HCLK      40.0 ns
+Read of ERRORS                                                 1 HCLK      10.0 ns
+Total                                                                      140.8 ns
+=============================================================  ==========  ========
+
+The total is 14.1 HCLK cycles, inside the 16 that the interface allows. A
+change of any other status word begins at the second row and takes 123.9 ns
+(12.4 HCLK cycles). In simulation a first stage never goes metastable, so
+each crossing is acted on at the third edge after its toggle, and an overrun
+reaches ``HRDATA`` within 112.4 ns (11.2 HCLK cycles) of edge t + 1. The
+testbench therefore cannot reach the late edges of the worst case.
 
 7. Test
 =======

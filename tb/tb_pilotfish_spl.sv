@@ -37,9 +37,10 @@ module tb_pilotfish_spl;
   );
 
   tb_ahb_bus ahb (
-    .HCLK    (HCLK),
-    .HRESETn (ports.HRESETn),
-    .armed   (ports.armed)
+    .HCLK       (HCLK),
+    .HRESETn    (ports.HRESETn),
+    .rst_core_n (ports.rst_core_n),
+    .armed      (ports.armed)
   );
 
   pilotfish_spl dut (

@@ -1455,9 +1455,10 @@ package tb_test_pkg;
     // line 2 is refused in every frame and counts one overrun.  ERRORS is
     // read in every HCLK cycle around each refusal.
     task overrun_status_path();
-      longint count;
-      real    lowest;
-      real    highest;
+      longint      count;
+      real         lowest;
+      real         highest;
+      logic [31:0] errors;
       apply_phase(1);
       apply_phase(2);
       panel_lock_required[0] = 1'b1;
@@ -1477,6 +1478,13 @@ package tb_test_pkg;
 
       wait_mid_frame(1);
       check_all_status("overrun status path");
+
+      // An apply that keeps the panel enabled must leave its counts, which
+      // the bus monitor checks at the read
+      apply_settings(applied, panel_class);
+      repeat (2 * int'(STATUS_BOUND_HCLK)) @(posedge vif.HCLK);
+      read_register(panel_register(0, REG_ERRORS), errors);
+      $display("overrun status path: ERRORS %08h after an apply that keeps panel 0 enabled", errors);
       stop_stream_at_frame_end();
       record_transfers = 1'b0;
       ready_mode = READY_FREE;
@@ -2778,6 +2786,8 @@ package tb_test_pkg;
       wait_cycles(2);
       report_request = 1'b1;
       wait_cycles(2);
+      $display("counter clears: %0d reads of ERRORS checked, %0d falls", ahb.bus.errors_checked,
+               ahb.bus.errors_cleared);
       if (error_count == 0)
         $display("BENCH PASS");
       else

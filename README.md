@@ -164,8 +164,14 @@ Open (each stands in `signoff/pending` with its figure):
   pass 10), most of them at channel 0's east mouth, and was stopped in
   pass 12 at the landing. No routed layout of the current RTL exists (`routability`).
 - Design review section 10: B1 (the write check still reads the read
-  side's position in the same cycle) and B2 (`overrun_review`). B3 is fixed
-  by a case in `test=regs` that reads ERRORS in every HCLK cycle.
+  side's position in the same cycle) and B2 in part (`overrun_review`). The
+  rule that a counter clear comes only in a cycle that clears the panel's
+  write side is stated, and the bench checks at every read of ERRORS that
+  no count falls without an apply that enables the panel, but the
+  same-cycle relation itself is not visible at the ports. B3 is fixed by a
+  case in `test=regs` that reads ERRORS in every HCLK cycle. The worst-case
+  status latency (14.1 HCLK cycles, specification section 6.6) needs late
+  synchronizer edges that simulation never takes.
 - Detailed routing of earlier flows: run G4's (flow of efc325a) converged
   more slowly than run F2's and was stopped in pass 10 (1,513 violations
   after pass 9, against 857 on run F2).
