@@ -543,22 +543,27 @@ B1    The register takes only the counter out of    Medium     Open. Run M1 meas
       the skid's push in the west column and 97                the same way, the reader's position needs a
       slot record bits in one cycle                            register on the write side, which is an
                                                                architecture change with its own review
-B2    The miter allows a count that differs for     Low        Open in part. The specification (section
-      one cycle from the old one when a refusal is             4.2, rule 1) states that a counter clear
-      followed by a counter clear. The chip never              comes only in a cycle that clears the
-      meets the case, so the clear term in the                 panel's write side, after a disabled one.
-      new register and its seeded fault cannot be              The testbench's bus monitor fails a read
-      seen at the ports                                        of ERRORS, in any run, that falls without
-                                                               an apply that enables the panel or
+B2    The miter allows a count that differs for     Low        Fixed. The specification (section 4.2,
+      one cycle from the old one when a refusal is             rule 1) states that a counter clear comes
+      followed by a counter clear. The chip never              only in a cycle that clears the panel's
+      meets the case, so the clear term in the                 write side, after a disabled one. The
+      new register and its seeded fault cannot be              testbench's bus monitor fails a read of
+      seen at the ports                                        ERRORS, in any run, that falls without an
+                                                               apply that enables the panel or
                                                                ``rst_core_n``, and ``test=regs`` applies
                                                                once more after its eight refusals with
-                                                               panel 0 left enabled. Only that read
-                                                               failed on a copy of the RTL that clears
-                                                               the overrun count at every apply to an
-                                                               enabled panel. The same-cycle relation
-                                                               itself cannot be seen at the ports and has
-                                                               no check, because the testbench does not
-                                                               reach inside the design
+                                                               panel 0 left enabled. Only that read failed
+                                                               on a copy of the RTL that clears the overrun
+                                                               count at every apply to an enabled panel.
+                                                               The same-cycle relation is proven on the top
+                                                               level for every panel and cycle
+                                                               (``make proof``, target ``clear``). The
+                                                               clear comes with the write-side clear, the
+                                                               panel enabled and no refusal pending, after
+                                                               a cycle in which the panel and its write
+                                                               copy were disabled, and the count falls only
+                                                               after the clear or in reset. The proof fails
+                                                               on the clear delayed by one cycle
 B3    The 16 HCLK cycle bound on the status path    Low        Fixed. ``test=regs`` reads ERRORS in every
       is never measured                                        HCLK cycle around eight refusals, checks
                                                                that the count rises by one, and fails

@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile   equivalence proofs of RTL changes after freeze
+# Makefile   proofs of the RTL changes after freeze and the counter clear
 # ============================================================================
 
 SBY       ?= sby
@@ -11,9 +11,9 @@ REFERENCE := efc325a
 
 SOURCES := pilotfish_pkg.sv sync_cell.sv reset_sync.sv config_cdc.sv
 
-.PHONY: proof bounds bounds-fault bounds-apart jam-raster jam-slot jam-rate overrun overrun-fault
+.PHONY: proof bounds bounds-fault bounds-apart jam-raster jam-slot jam-rate overrun overrun-fault clear clear-fault
 
-proof: bounds bounds-fault jam-raster jam-slot jam-rate overrun overrun-fault
+proof: bounds bounds-fault jam-raster jam-slot jam-rate overrun overrun-fault clear clear-fault
 
 # ----------------------------------------------------------------------------
 # Bounds selection in config_cdc
@@ -98,3 +98,43 @@ overrun-fault:
 	cd $(BUILD)/$@ && { $(SBY) -f overrun_slot.sby fault > fault.log 2>&1; \
 	  grep -q 'DONE (FAIL' fault.log || { echo "planted fault not found"; exit 1; }; }
 	@echo "planted fault found: $$(grep -m1 'failed assertion\|Assert failed' $(BUILD)/$@/fault.log)"
+
+# ----------------------------------------------------------------------------
+# Counter clear against the write-side clear, top level
+# ----------------------------------------------------------------------------
+
+# The SRAM and clock gate wrappers are read with their bodies cut off, so
+# they enter as blackboxes and need no kit models.
+BLACKBOXES := sram_512x64 sram_512x32 clock_gate
+
+define clear_setup
+	mkdir -p $(BUILD)/$@
+	cp $(RTL)/*.sv counters_clear.sv counters_clear.sby $(BUILD)/$@/
+	for module in $(BLACKBOXES); do \
+	  sed '/^);$$/,/^endmodule$$/{/^);$$/!{/^endmodule$$/!d}}' $(RTL)/$$module.sv > $(BUILD)/$@/$$module.sv; \
+	  grep -A1 '^);$$' $(BUILD)/$@/$$module.sv | grep -qx endmodule; \
+	done
+endef
+
+# The cover task must reach a clear on every panel, one with the jam as the
+# only cause of the write-side clear, and one of a count above zero
+clear:
+	$(clear_setup)
+	cd $(BUILD)/$@ && $(SBY) -f counters_clear.sby prove
+	cd $(BUILD)/$@ && $(SBY) -f counters_clear.sby cover
+
+# The counter clear a cycle after the jam, as a register stage added for
+# timing would make it, must fail. The second task keeps only the claims of
+# the clear cycle, so that they are seen to fail too.
+clear-fault:
+	$(clear_setup)
+	sed -i -e 's/^  logic \[PANELS-1:0\] pending;$$/&\n  logic [PANELS-1:0] clear_early;/' \
+	  -e "s/^      counters_clear <= '0;$$/&\n      clear_early    <= '0;/" \
+	  -e 's/^        counters_clear\[p\] <= compare && enabling\[p\];$$/        clear_early[p]    <= compare \&\& enabling[p];\n        counters_clear[p] <= clear_early[p];/' \
+	  $(BUILD)/$@/config_cdc.sv
+	grep -c 'clear_early' $(BUILD)/$@/config_cdc.sv | grep -qx 4
+	cd $(BUILD)/$@ && for task in fault fault_same; do \
+	  $(SBY) -f counters_clear.sby $$task > $$task.log 2>&1; \
+	  grep -q 'DONE (FAIL' $$task.log || { echo "planted fault not found by $$task"; exit 1; }; \
+	  echo "planted fault found by $$task: $$(grep -m1 'failed assertion' $$task.log)"; \
+	done

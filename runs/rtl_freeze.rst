@@ -301,3 +301,99 @@ apart, abc pdr found the planted fault at step 19 in 12 min 47 s, but it did
 not close on the change itself (``make -C formal bounds-apart``, kept out of
 ``make proof``). Synthesis, layout and sign-off timing
 were not rerun, and the top level was not proved as a whole.
+
+Proof of the counter clear at the top level
+===========================================
+
+The specification's section 4.2, rule 1, states that a panel's overrun count
+is cleared only by ``rst_core_n`` and by an apply that enables the panel,
+and that the clear comes only in a cycle that clears the panel's write side,
+after a cycle in which the panel was disabled. ``config_cdc`` registers
+``counters_clear`` and ``jam_write`` from the same term, and
+``pilotfish_spl`` ORs ``jam_write`` into ``write_clear``, which clears the
+panel's realigner, skid buffer and slot records. The testbench sees only
+the count at ERRORS, so the same-cycle relation had no check (design review
+B2). ``formal/counters_clear.sv`` now checks it on ``pilotfish_spl`` as a
+whole, with the RTL unchanged. The claims are listed below for every panel
+and every ``clk_core`` cycle after the first.
+
+================================================  ==============================================
+Claim                                             Signals, as the units see them
+================================================  ==============================================
+The clear comes with the write-side clear         ``clear`` of ``slot_control``, ``flush`` of
+                                                  ``write_skid``, ``enable`` of ``crop_realign``
+No refusal in the clear cycle or pending into it  ``refuse`` and ``refused`` of ``slot_control``
+The panel is enabled in the clear cycle           ``cfg[p].enable``
+In the cycle before, the panel and its write      ``cfg[p].enable``, ``enable_write[p]`` and
+copy are disabled and the write side is cleared   ``write_clear[p]``
+The count falls only after the clear or in reset  ``overrun_count``, ``counters_clear``, ``rst_n``
+The write copy of the enable equals the active    ``enable_write[p]``, ``cfg[p].enable``
+one (the invariant that the induction needs)
+================================================  ==============================================
+
+Every port of the top level is free, and the one assumption is that
+``rst_core_n`` is low in the first cycle, the power-up reset of section 6.5.
+The SRAM and clock gate wrappers are read with their bodies cut off, so
+their outputs are free, and so are the 42 flip-flop cells behind clock gates
+that lie in the cone of the claims. The held copy, its valid bit and the
+request are cut where they enter the core, so no HCLK register is left in
+the model, and the claims hold for any phase of the two clocks and any
+outcome of the request synchronizer. The 492 flip-flop cells left (4,203
+bits, the checker's own among them) all run on ``clk_core``. Each cut widens
+what the model can do, so a proof of it holds for the RTL. The table below
+gives the tasks of ``make -C formal clear clear-fault``, run by
+``make proof`` on two threads.
+
+==========  ========================================  ==============================================
+Task        Setting                                   Result
+==========  ========================================  ==============================================
+prove       smtbmc with Yices, k-induction            PASS, k-induction at depth 2, in 5 s
+cover       smtbmc with Yices, 16 steps               PASS, a clear on each panel at step 5 (also
+                                                      with the jam as the only write-side clear) and
+                                                      of a count above zero at step 12, in 22 s
+fault       ``counters_clear`` a cycle after the      FAIL as required, at step 6 (the panel still
+            term, in a copy of ``config_cdc``         enabled in the cycle before), in 6 s
+fault_same  Same copy, claims of the clear cycle      FAIL as required, at step 6 (no write-side
+            only                                      clear), in 8 s
+==========  ========================================  ==============================================
+
+The lines below are from the run::
+
+   SBY 16:06:50 [counters_clear_prove] summary: successful proof by k-induction.
+   SBY 16:06:54 [counters_clear_fault] summary:   failed assertion counters_clear._witness_.check_5143 at counters_clear.sv:112.11-112.37 step 6
+   SBY 16:07:02 [counters_clear_fault_same] summary:   failed assertion counters_clear._witness_.check_5112 at counters_clear.sv:101.11-101.32 step 6
+
+Five mutants on copies of the RTL, run once with the fault task (20 steps
+for the count) and kept out of ``make proof``, each failed a different
+claim. They are listed in
+the following table.
+
+=================================================  ==========================================
+Mutant                                             Failed claim, step
+=================================================  ==========================================
+``jam_write`` left out of ``write_clear``          Write-side clear in the clear cycle, 5
+A refusal raised by ``counters_clear``             No refusal in the clear cycle, 5
+A refusal raised by a write under the clear        No refusal pending into the clear, 11
+The count also cleared by ``write_clear``          Count falls only after the clear, 12
+``enable_write`` loaded by ``immediate`` only      Write copy of the enable, 9
+=================================================  ==========================================
+
+Two further mutants passed, because other terms of the RTL mask them. A
+write taken under the clear (``writing`` without ``~clear``) never
+starts, because ``armed`` falls in the disabled cycle before and
+``restart`` needs the clear low. A refusal raised by ``counters_clear`` with
+``write_valid`` never comes, because the realigner sends nothing in the
+cycle after a disabled one.
+
+The claims cover the overrun count alone. The underflow and lock-loss
+counts of ``raster_gen`` and ``rate_recovery`` take the same
+``counters_clear`` net, but no claim is made on them. Resets act at clock
+edges in the model, so a reset that falls between edges is not modelled
+separately, and ``test_mode`` is free. The netlist was not proven.
+
+``make -C formal proof``, with ``BUILD`` in a scratch folder and two jobs
+on two pinned threads of a loaded machine, passed every target in 10 min
+49 s, against 5 min 33 s for the targets before. The bounds tasks took most
+of both runs and vary with the load (prove 6 min 28 s against 3 min 23 s,
+fault 10 min 8 s against 5 min 21 s). ``make -C formal clear clear-fault``
+alone took 29 s.

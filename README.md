@@ -164,12 +164,12 @@ Open (each stands in `signoff/pending` with its figure):
   pass 10), most of them at channel 0's east mouth, and was stopped in
   pass 12 at the landing. No routed layout of the current RTL exists (`routability`).
 - Design review section 10: B1 (the write check still reads the read
-  side's position in the same cycle) and B2 in part (`overrun_review`). The
-  rule that a counter clear comes only in a cycle that clears the panel's
-  write side is stated, and the bench checks at every read of ERRORS that
-  no count falls without an apply that enables the panel, but the
-  same-cycle relation itself is not visible at the ports. B3 is fixed by a
-  case in `test=regs` that reads ERRORS in every HCLK cycle. The worst-case
+  side's position in the same cycle, `overrun_review`). B2 is fixed. The
+  bench checks at every read of ERRORS that no count falls without an apply
+  that enables the panel, and `make proof` proves on the top level that a
+  counter clear comes only in a cycle that clears the panel's write side,
+  after a disabled one. B3 is fixed by a case in `test=regs` that reads
+  ERRORS in every HCLK cycle. The worst-case
   status latency (14.1 HCLK cycles, specification section 6.6) needs late
   synchronizer edges that simulation never takes.
 - Detailed routing of earlier flows: run G4's (flow of efc325a) converged
@@ -228,7 +228,7 @@ commits change only documents. Other targets:
 |---|---|
 | `make front` | The sign-off command's lock, design and bench checks |
 | `make model` | The three Murphi models |
-| `make proof` | The module proofs of the RTL changes after freeze (SymbiYosys; needs the git history) |
+| `make proof` | The module proofs of the RTL changes after freeze and the top-level proof of the counter clear (SymbiYosys; needs the git history) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow stages, rerun when their inputs' content changes |
 | `make eco` | The ECO stage on the routed database (open: the full repair's routing does not converge) |
 | `make early` | `signoff run --early` on the placed database |
@@ -245,7 +245,7 @@ runs on 8 threads (`FLOW_CORES`), and its results repeat at that count.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `formal/` | Miters and proofs of the RTL changes after freeze |
+| `formal/` | Miters and proofs of the RTL changes after freeze, and the counter clear checker |
 | `tb/` | Testbench |
 | `model/` | Python reference model |
 | `models/` | Murphi models of the line-slot protocol |
