@@ -436,6 +436,15 @@ cone of ``rows.tcl`` is taken through combinational arcs and ends at the
 register outputs, so it should not reach the rate recovery, but no check
 that each instance lies in one region was run. All five findings are open.
 
+``make fences`` (``scripts/check_fences.tcl``, part of ``make
+scripts-check``) now fails when two fences overlap or when a member stands
+more than 30 um outside its own fence or inside another. On run M3's
+placement the fences do not overlap and each fence kept every instance that
+its script claimed, but the three ``lock_lost_write`` registers fail.
+``read_fence.tcl`` puts them in the read fences, while ``clear_copies.tcl``
+holds them at the west mouths of the channels, about 1,490 um away, so P2
+stays open until the read fences leave them out.
+
 8. Review of the west column regions
 ====================================
 
@@ -469,8 +478,10 @@ B1    A smaller box frees little of the west        Medium     Confirmed in part
       pulled to the corner                                     Its first routing was clean, the routing
                                                                after design repair was not. Open
 B3    A register file east of the macro rows        Low        Open. Run K5 placed 228 of the port's 679
-      sends its 636 read nets through 576 strip                registers east of x = 500 um, and no check
-      tracks                                                   bounds them
+      sends its 636 read nets through 576 strip                registers east of x = 500 um. ``make fences``
+      tracks                                                   fails on any east of the macro rows, and
+                                                               run M3 has 278 of 947 there, up to
+                                                               x = 1,275 um
 ====  ============================================  =========  ============================================
 
 W2, W4, C4, C5 and B2 came from the coordinates in the change text (die

@@ -32,7 +32,7 @@ CLOCK_LOAD_MARGIN ?= 5.0
 PICTURE_OUT     ?= build/scripts/pictures
 KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: scan-sim bist-sim xcheck tm2 drop-map floorplan-final clock-report pictures handoff scripts-check
+.PHONY: scan-sim bist-sim xcheck tm2 drop-map floorplan-final fences clock-report pictures handoff scripts-check
 
 # ----------------------------------------------------------------------------
 # Netlist simulations
@@ -60,6 +60,11 @@ drop-map:
 
 floorplan-final:
 	CHECK_ODB=$(FINAL_ODB) openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# Fences are read from the database that global placement started from
+fences:
+	CHECK_ODB=$(FINAL_ODB) FENCE_ODB=$(SCRIPTS_RESULTS)/3_2_place_iop.odb \
+	  openroad -exit -no_splash -threads 1 scripts/check_fences.tcl
 
 clock-report:
 	CLOCK_ODB=$(FINAL_ODB) CLOCK_WORK=$(CLOCK_WORK) $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) \
@@ -97,7 +102,7 @@ handoff:
 scripts-check:
 	@mkdir -p $(dir $(SCRIPTS_RECORD))logs
 	@echo "$(FINAL_ODB) $$(sha256sum $(FINAL_ODB) | cut -c1-16), commit $$(git rev-parse --short HEAD)" > $(SCRIPTS_RECORD).new
-	@failed=0; for target in scan-sim bist-sim xcheck tm2 drop-map floorplan-final clock-report; do \
+	@failed=0; for target in scan-sim bist-sim xcheck tm2 drop-map floorplan-final fences clock-report; do \
 	  log=$(dir $(SCRIPTS_RECORD))logs/$$target.log; \
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target > $$log 2>&1; then verdict=PASS; \
 	  else verdict=FAIL; failed=1; fi; \
