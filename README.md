@@ -234,7 +234,7 @@ commits change only documents. Other targets:
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
 | `make signoff` | From a clean checkout to GDS, then the whole sign-off run and `scripts-check` |
-| `make scripts-check` | Scan shift and BIST on the final netlist, the four-state check, TopMetal2 spacing, drop maps, floorplan and clock report; verdicts in `build/scripts/results.txt` |
+| `make scripts-check` | Scan shift and BIST on the final netlist, the four-state check, TopMetal2 spacing, drop maps, floorplan, fences and the register port's place (`make fences`) and clock report; verdicts in `build/scripts/results.txt` |
 | `make handoff` | From the routed database and its sign-off run (`SIGNOFF_RUN`), into `build/handoff`: GDS, LEF, Liberty (slow, fast), netlist, SPEF (slow, fast), the SDC of each mode, the register map (JSON), the virus vector, the IR report with drop maps and supply pin currents, and a `MANIFEST` of checksums, commit and sign-off run |
 
 `build/` holds every result and may be a link to a cache folder. The flow
