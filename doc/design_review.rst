@@ -300,7 +300,7 @@ ID    Failing case                                  Severity   Fix or status    
 ====  ============================================  =========  ============================================  ==================================
 F1    The next bounds are selected by ``take``,     High       Fixed. The bounds are selected by             The proof, ``make proof``, and its
       which includes the load at a frame start,                ``immediate``. The argument above is proved   figures are in the RTL freeze run
-      so from ``valid_q`` and ``sof_q`` in W0.                 by a miter of ``config_cdc`` against the RTL  record. It was not closed with the
+      so from ``valid_q`` and ``sof_q`` in W0.                 by a miter of ``config_cdc`` against the RTL  record. It also closes with the
       The worst ``clk_core`` path runs from the                before the fix, which closes by k-induction   clocks apart. Both review benches:
       W0 registers into ``config_cdc``, through                with the clocks tied, so a load held for a    no difference in the twelve runs,
       the bound multiplexers and a 13-bit                      frame start carries the active crop. No       nor in 9.4 million unit cycles. The

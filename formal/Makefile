@@ -11,15 +11,15 @@ REFERENCE := efc325a
 
 SOURCES := pilotfish_pkg.sv sync_cell.sv reset_sync.sv config_cdc.sv
 
-.PHONY: proof bounds bounds-fault bounds-apart jam-raster jam-slot jam-rate overrun overrun-fault clear clear-fault
+.PHONY: proof bounds bounds-fault bounds-apart bounds-apart-fault jam-raster jam-slot jam-rate overrun overrun-fault clear clear-fault
 
-proof: bounds bounds-fault jam-raster jam-slot jam-rate overrun overrun-fault clear clear-fault
+proof: bounds bounds-fault bounds-apart bounds-apart-fault jam-raster jam-slot jam-rate overrun overrun-fault clear clear-fault
 
 # ----------------------------------------------------------------------------
 # Bounds selection in config_cdc
 # ----------------------------------------------------------------------------
 
-$(BUILD)/bounds $(BUILD)/bounds_fault $(BUILD)/bounds_apart:
+$(BUILD)/bounds $(BUILD)/bounds_fault $(BUILD)/bounds_apart $(BUILD)/bounds_apart_fault:
 	mkdir -p $@
 
 $(BUILD)/%/config_cdc_reference.sv: | $(BUILD)/%
@@ -30,21 +30,29 @@ bounds: $(BUILD)/bounds/config_cdc_reference.sv
 	cp $(addprefix $(RTL)/,$(SOURCES)) config_cdc_bounds.sv config_cdc_bounds.sby $(BUILD)/bounds/
 	cd $(BUILD)/bounds && $(SBY) -f config_cdc_bounds.sby prove
 
-# Bounds loaded ahead of switching alone miss a crop change through the
-# jam, so the miter must fail on them.
-bounds-fault: $(BUILD)/bounds_fault/config_cdc_reference.sv
-	cp $(addprefix $(RTL)/,$(SOURCES)) config_cdc_bounds.sv config_cdc_bounds.sby $(BUILD)/bounds_fault/
-	sed -i 's/|| holding\[p\];/|| 1'"'"'b0;/' $(BUILD)/bounds_fault/config_cdc.sv
-	grep -c "|| 1'b0" $(BUILD)/bounds_fault/config_cdc.sv | grep -qx 1
-	cd $(BUILD)/bounds_fault && { $(SBY) -f config_cdc_bounds.sby fault > fault.log 2>&1; \
-	  grep -q 'DONE (FAIL' fault.log || { echo "planted fault not found"; exit 1; }; }
-	@echo "planted fault found: $$(grep -m1 'failed assertion' $(BUILD)/bounds_fault/fault.log)"
-
-# With the clocks apart, abc pdr has not closed on the change, so this task
-# stays out of proof
+# HCLK and clk_core as independent clocks, closed by k-induction with the
+# invariants of the handshake after a core reset
 bounds-apart: $(BUILD)/bounds_apart/config_cdc_reference.sv
 	cp $(addprefix $(RTL)/,$(SOURCES)) config_cdc_bounds.sv config_cdc_bounds.sby $(BUILD)/bounds_apart/
 	cd $(BUILD)/bounds_apart && $(SBY) -f config_cdc_bounds.sby apart
+
+# Bounds loaded ahead of switching alone miss a crop change through the
+# jam, so the miter must fail on them, with the clocks tied and apart.
+bounds-fault:       FAULT_DIR  = bounds_fault
+bounds-fault:       FAULT_TASK = fault
+bounds-apart-fault: FAULT_DIR  = bounds_apart_fault
+bounds-apart-fault: FAULT_TASK = apart_fault
+
+bounds-fault: $(BUILD)/bounds_fault/config_cdc_reference.sv
+bounds-apart-fault: $(BUILD)/bounds_apart_fault/config_cdc_reference.sv
+
+bounds-fault bounds-apart-fault:
+	cp $(addprefix $(RTL)/,$(SOURCES)) config_cdc_bounds.sv config_cdc_bounds.sby $(BUILD)/$(FAULT_DIR)/
+	sed -i 's/|| holding\[p\];/|| 1'"'"'b0;/' $(BUILD)/$(FAULT_DIR)/config_cdc.sv
+	grep -c "|| 1'b0" $(BUILD)/$(FAULT_DIR)/config_cdc.sv | grep -qx 1
+	cd $(BUILD)/$(FAULT_DIR) && { $(SBY) -f config_cdc_bounds.sby $(FAULT_TASK) > fault.log 2>&1; \
+	  grep -q 'DONE (FAIL' fault.log || { echo "planted fault not found"; exit 1; }; }
+	@echo "$@: planted fault found: $$(grep -m1 'failed assertion' $(BUILD)/$(FAULT_DIR)/fault.log)"
 
 # ----------------------------------------------------------------------------
 # Line start and write arming after a jam

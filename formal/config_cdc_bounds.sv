@@ -186,15 +186,6 @@ module config_cdc_bounds
   // Invariants for the induction
   // ==========================================================================
 
-  // Set by the first shadow load, after which the staged sums match it
-  logic loaded = 1'b0;
-
-  always_ff @(posedge clk_core) begin
-    if (u_reference.load_shadow) begin
-      loaded <= 1'b1;
-    end
-  end
-
   // Register correspondence
   always_comb begin
     if (started) begin
@@ -222,12 +213,25 @@ module config_cdc_bounds
       assert (u_reference.u_core_active_sync.stage2 == u_changed.u_core_active_sync.stage2);
       assert (u_reference.u_core_reset_sync.stage1 == u_changed.u_core_reset_sync.stage1);
       assert (u_reference.u_core_reset_sync.stage2 == u_changed.u_core_reset_sync.stage2);
-      if (!loaded) begin
-        assert (!u_reference.shadow_fresh);
-        assert (u_reference.decide == '0);
-        assert (u_reference.pending == '0);
-        assert (u_reference.missed == '0);
-      end
+    end
+  end
+
+`ifndef APART
+  // Set by the first shadow load, after which the staged sums match it
+  logic loaded = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (u_reference.load_shadow) begin
+      loaded <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (started && !loaded) begin
+      assert (!u_reference.shadow_fresh);
+      assert (u_reference.decide == '0);
+      assert (u_reference.pending == '0);
+      assert (u_reference.missed == '0);
     end
   end
 
@@ -264,6 +268,81 @@ module config_cdc_bounds
       end
     end
   end
+`else
+  // Handshake after a core reset
+  logic hclk_seen;
+  logic hclk_running;
+  logic request;
+  logic request_first;
+  logic request_core;
+  logic acknowledge;
+  logic core_active;
+  logic fresh;
+  logic loaded;
+
+  assign hclk_seen     = u_reference.u_core_reset_sync.stage1;
+  assign hclk_running  = u_reference.u_core_reset_sync.stage2;
+  assign request       = u_reference.request;
+  assign request_first = u_reference.u_request_sync.stage1;
+  assign request_core  = u_reference.u_request_sync.stage2;
+  assign acknowledge   = u_reference.acknowledge;
+  assign core_active   = u_reference.core_active;
+  assign fresh         = u_reference.shadow_fresh;
+
+  // A load since the core reset, after which the staged sums match it
+  assign loaded        = core_active;
+
+  // With the clocks apart, core_running may stay low for any number of
+  // core cycles after the release, and HRESETn may clear held_valid until
+  // it rises. Until HCLK has taken two edges, request changes at most once,
+  // so the core takes at most one load, and that load meets the zero cfg of
+  // the reset. No decision can start before core_running is high.
+  always_comb begin
+    if (started) begin
+      assert (!hclk_running || hclk_seen);
+
+      // Nothing loaded since the reset
+      if (!core_active) begin
+        assert (u_reference.cfg == '0);
+        assert (!fresh);
+        assert (!acknowledge);
+        assert (u_reference.decide == '0);
+        assert (u_reference.pending == '0);
+        assert (u_reference.missed == '0);
+      end
+
+      // No HCLK edge since the release
+      if (!hclk_seen) begin
+        assert (!request_first || request);
+        assert (!request_core || request_first);
+        if (core_active) begin
+          assert (request_core && acknowledge);
+        end
+      end
+
+      // At most one HCLK edge since the release
+      if (!hclk_running) begin
+        if (request_core && !request_first) begin
+          assert (!request);
+        end
+        assert (u_reference.decide == '0);
+        assert (u_reference.pending == '0);
+        assert (u_reference.missed == '0);
+        if (core_active) begin
+          assert (!request_first || request_core);
+          assert (!request || request_first);
+          assert (acknowledge || !request_core);
+        end
+      end
+
+      if (fresh) begin
+        assert (acknowledge);
+        assert (u_reference.decide == '0);
+        assert (u_reference.missed == '0);
+      end
+    end
+  end
+`endif
 
   // Per panel: the bounds against cfg and the shadow, and the crop of a
   // load that waits for a frame start
@@ -304,6 +383,42 @@ module config_cdc_bounds
         end
       end
     end
+
+`ifdef APART
+    // A decision needs a valid copy that HRESETn can no longer clear. The
+    // changed copy's bounds hold the shadow's from the cycle that they are
+    // selected in, and cfg's otherwise.
+    always_comb begin
+      if (started) begin
+        if (!hclk_running && fresh) begin
+          assert (!u_reference.cfg[p].enable);
+        end
+        if (fresh && u_reference.shadow_valid && u_reference.cfg[p].enable) begin
+          assert (u_reference.held_valid && hclk_running);
+        end
+        if (u_reference.pending[p] || u_reference.decide[p]) begin
+          assert (u_reference.held_valid && u_reference.shadow_valid && hclk_running);
+        end
+        if (u_reference.decide[p]) begin
+          assert (u_reference.shadow[p].enable && u_reference.cfg[p].enable);
+        end
+        if (u_reference.missed[p]) begin
+          assert (u_reference.decide[p]);
+        end
+        if (u_changed.switching[p] || u_reference.decide[p]) begin
+          assert (u_changed.next_crop_y[p] == u_reference.shadow[p].crop_y);
+          assert (u_changed.next_first_word[p] == u_reference.shadow[p].crop_x[X_BITS-1:2]);
+          assert (u_changed.next_last_word[p] == u_reference.g_bounds[p].staged_last_word);
+          assert (u_changed.next_end_row[p] == u_reference.g_bounds[p].staged_end_row);
+        end else begin
+          assert (u_changed.next_crop_y[p] == u_reference.cfg[p].crop_y);
+          assert (u_changed.next_first_word[p] == u_reference.cfg[p].crop_x[X_BITS-1:2]);
+          assert (u_changed.next_last_word[p] == cfg_end[X_BITS:2]);
+          assert (u_changed.next_end_row[p] == cfg_bottom);
+        end
+      end
+    end
+`endif
   end
 `endif
 

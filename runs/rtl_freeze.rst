@@ -296,10 +296,10 @@ remains at its former length. It missed by -0.149 ns on run G4 and may still
 miss. The three endpoints in ``g_bounds[2].staged_last_word`` and
 ``staged_end_row`` (-0.025 ns on run G4) are reached from ``current`` on
 HCLK through the held copy and the adders of finding F4, and this change
-does not touch them. The proof holds for tied clocks only. With the clocks
+does not touch them. This proof holds for tied clocks only. With the clocks
 apart, abc pdr found the planted fault at step 19 in 12 min 47 s, but it did
-not close on the change itself (``make -C formal bounds-apart``, kept out of
-``make proof``). Synthesis, layout and sign-off timing
+not close on the change itself. The proof with the clocks apart is given in
+a section of its own below. Synthesis, layout and sign-off timing
 were not rerun, and the top level was not proved as a whole.
 
 Proof of the counter clear at the top level
@@ -397,3 +397,70 @@ on two pinned threads of a loaded machine, passed every target in 10 min
 of both runs and vary with the load (prove 6 min 28 s against 3 min 23 s,
 fault 10 min 8 s against 5 min 21 s). ``make -C formal clear clear-fault``
 alone took 29 s.
+
+Proof of the bounds selection with the clocks apart
+===================================================
+
+The miter above now also closes with ``HCLK`` and ``clk_core`` as
+independent clocks, on ``config_cdc`` as of commit 1d8cd76 (the bounds as
+registers loaded a cycle ahead, and the write side's copies) against its RTL
+of efc325a. No RTL changed. Under ``multiclock on`` each solver step may
+carry a rising edge of either clock, of both or of neither, and
+``rst_core_n``, ``HRESETn``, ``test_mode`` and every other input may change
+in any step.
+
+abc pdr on the miter without invariants had stopped undecided after 50
+minutes. A second run of that setting, on the current RTL, was stopped after
+60 minutes in frame 19 with neither a proof nor a counterexample. The
+invariants of the tied proof do not hold apart, because they tie the core's
+reset synchronizer to ``core_running``. The task ``apart`` therefore asserts
+and proves its own invariants with the miter, and adds no assumption to
+those of the tied tasks.
+
+The invariants follow the handshake after a core reset. Until HCLK has taken
+two edges after the release of ``rst_core_n``, ``core_running`` is low and
+``HRESETn`` can still clear ``held_valid``, while the core may already run
+any number of cycles. In that time ``request`` changes at most once, so the
+core takes at most one shadow load, and that load meets the zero ``cfg`` of
+the reset and switches. A decision or a pending load therefore needs
+``core_running`` high, and ``held_valid`` cannot fall under it. The changed
+copy's next bounds equal the shadow's bounds in a cycle that switches or
+decides, and the active copy's otherwise. The register correspondence and
+the sums of the tied proof hold as before.
+
+The table below gives the results, each run pinned to one CPU.
+
+=============  ======================================  ==========================
+Task           Setting                                 Result
+=============  ======================================  ==========================
+apart          Clocks apart, smtbmc with Yices,        PASS, k-induction at
+               invariants above                        depth 3, 3 min 22 s
+apart, Z3      The same with Z3, run by hand           PASS, 3 min 45 s
+apart_fault    Bounds selected by ``switching``        FAIL as required, at
+               alone, clocks apart, abc pdr            step 17, in 24 min
+=============  ======================================  ==========================
+
+The tool reported the following lines.
+
+::
+
+   SBY 16:23:52 [config_cdc_bounds_apart] summary: engine_0 (smtbmc yices) returned pass for basecase
+   SBY 16:23:52 [config_cdc_bounds_apart] summary: engine_0 (smtbmc yices) returned pass for induction
+   SBY 16:23:52 [config_cdc_bounds_apart] summary: successful proof by k-induction.
+   SBY 16:47:53 [config_cdc_bounds_apart_fault] summary:   failed assertion config_cdc_bounds._witness_.check_845 at config_cdc_bounds.sv:170.5-170.59 step 17
+
+On the planted fault the task ``apart`` itself ends UNKNOWN, because its
+induction fails on the changed copy's next bounds in a decision cycle (run
+by hand, 1 min 31 s). A second fault run by hand, ``held_valid`` dropped from
+the bounds' load enable, fails the miter without invariants at step 7 in
+1 min 56 s with the clocks apart. ``make proof`` now runs ``bounds-apart``
+and ``bounds-apart-fault`` as well. It passed in 38 min 46 s on one CPU,
+which another job shared for about its first ten minutes.
+
+The model's flip-flops are ideal. A synchronizer takes a changing input at
+its value either before or after the change, and metastability is not
+modelled. Where the core samples the held copy at a shadow load, all its
+bits are taken at once, so the proof does not show that the handshake keeps
+the held copy still at every load after an ``HRESETn`` clear. That part is
+the same logic in both copies, and the miter cannot see it. Clock ratios are
+free, so the proof also covers ratios far from 118 to 100 MHz.

@@ -41,7 +41,8 @@ the RTL: the next crop bounds come from registers (design review F1), and
 the line start and the writes after a jam follow the restart (F8 and F9,
 found by new bench cases). Each RTL change is proven against the RTL
 before it by k-induction at the module level (`make proof`): equal outside
-the jam cases for F8 and F9, and equal with the clocks tied for F1.
+the jam cases for F8 and F9, and equal with the clocks tied and apart for
+F1.
 
 Runs K1 to K11 (RTL of aba5295) found why the flow did not route: the
 input port's crop compares read a multiplexer of the configuration shadows,
@@ -197,9 +198,6 @@ Open (each stands in `signoff/pending` with its figure):
 - The F9 fix's `frame_open` crosses the die from the east column into the
   write side; timed only at run J's tree stage, not on routes
   (`frame_open_path`).
-- The proof of F1 with the two clocks running apart has not closed
-  (stopped at 50 minutes), so only the tied-clock proof stands
-  (`bounds_proof`).
 
 ## Tools
 
