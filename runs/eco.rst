@@ -231,7 +231,49 @@ shorts at the same mouths and in the south strip. Its wire length was
 beside other jobs; the stage in ``flow/eco.tcl`` has not yet run end to
 end as ``make eco``.
 
-5. Not checked
+5. Fifth try: rounds of rip-up
+==============================
+
+The router of the stage never moves a wire that it is not given, so a
+violation between a routed net and a kept one can stay through every pass.
+Two trials on run D3's database (this session, 3 threads, not committed)
+gave the stage rounds: after ten passes, the signal nets of the violations
+left lose their wires and are routed again, three rounds at most. The
+repair and the first routing were those of section 4 (771 cells new or
+changed, 3,395 nets routed), which stood at 20 violations after passes 8
+to 10.
+
+1. The nets named in each violation got back the guides that they had
+   before the round (21 nets each round).
+2. The nets named and every signal net with a wire within 2 um of a
+   violation lost their wires (181, 168 and 158 nets). Their new guides
+   cover the gcells of their old wire, widened by one gcell, on its layers
+   and those above and below.
+
+==========  =====================================  ==================================
+Round       Trial 1, violations after each pass    Trial 2, violations after each pass
+==========  =====================================  ==================================
+First       26,730, 3,016, 2,377, 226, 72, 54,     the same
+routing     46, 46, 20, 20, 20
+1           605, 99, 71, 58, 58, 39, 39, 38, 38,   2,471, 157, 70, 40, 36, 36, 21,
+            34, 34                                 21, 21, 21
+2           619, 113, 85, 72, 72, 53, 53, 52, 52   2,378, 163, 85, 25, 25, 22, 22,
+            (stopped)                              21, 21, 21, 21
+3           --                                     2,213, 172, 61, 36, 28, 27, 27,
+                                                   25, 25, 25, 25
+==========  =====================================  ==================================
+
+Neither trial cleared the violations. Each of the 21 left after trial 2's
+first round stood on the same nets and at the same place as one of the 34
+left after trial 1's first round: Metal4 shorts to VDD and VSS of two nets
+at x = 645 to 680 um beside the macro rows' west end in channel 0, Metal5
+shorts at the rows' west edge (x = 621 um), and Metal2 shorts and spacing
+at channel 0's east mouth and in the south strip. Routing the nets around
+them again, with wider guides, did not move them, so their cause is
+likely in the places or pins of the cells beside them, which were not
+examined. The rounds were not committed.
+
+6. Not checked
 ==============
 
 No figure after routing was measured, and neither the fill stage
