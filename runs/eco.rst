@@ -271,7 +271,12 @@ shorts at the rows' west edge (x = 621 um), and Metal2 shorts and spacing
 at channel 0's east mouth and in the south strip. Routing the nets around
 them again, with wider guides, did not move them, so their cause is
 likely in the places or pins of the cells beside them, which were not
-examined. The rounds were not committed.
+examined. Trial 2 went on into the stage's antenna rounds. The first found
+55 nets over the rules, put in 121 diodes and routed 588 nets to 36
+violations, and its three rip-up rounds ended at 37 each. The second found
+6 nets and changed 12 cells, and its rounds ended at 37, 44 and 47. The trial was
+stopped there, after 3 hours 5 minutes, to free the cores for run R1's
+sign-off, so it wrote no database. The rounds were not committed.
 
 6. Not checked
 ==============
