@@ -79,11 +79,13 @@ placement (commit c1fdde0), which ends the crop path's detour to the east.
 Run M3, of the current RTL and flow, reads -0.04 ns at placement and
 -0.47 ns (TNS -3.9 ns, hold +0.04 ns) on its global routes with no gcell
 over, on the register port's read data, one BIST compare and `in_ready`.
-Its mouths are still full of wire repeaters, but its detailed routing
-converges far faster than run M1's: 341 violations after pass 10 (run M1:
-1,816) and 229 after pass 11, most of them at channel 0's east mouth. It
-was stopped in pass 12 at the landing, so no layout of the current RTL has been through the
-sign-off command.
+Run R1, the detailed routing of run M3's global routes on 8 threads,
+ended without a violation after pass 46, 4 hours 17 minutes after it
+started (`runs/closure.rst`, section 4.11). Its last violations lay at
+channel 0's east mouth, whose cell area the legalizations after design
+repair on the global routes raise from 62% to 92%. Its antenna repair
+after routing (92 nets) was still routing at the landing, so no layout of
+the current RTL has been through the sign-off command yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -98,7 +100,7 @@ sign-off command.
 | Global routing overflow | none | run M3 (current RTL and flow): 0 (8.80 m); run D3: 0 (7.54 m of wire); runs F2 and G4: 0 after each repair (G4: 8.38 m); run J: 16 at the first routing (9.87 m); run K8: 22 after design repair; runs L2 to L4: 0 after design repair (9.15 to 9.24 m); run M1 (current RTL and flow): 0 (9.35 m) | `runs/routing.rst` (run D3, flow of 794e439); `runs/closure.rst` (run M3, flow of c1fdde0; run F2, flow of ab2ed25; run G4, flow of efc325a, RTL e98d3e3; run J, flow of 6497bec; run K8, flow of 4f9cf0e, RTL aba5295; runs L2 to L4, flows of 91acd85 to 9d8716f; run M1, flow of ea90a01) |
 | Setup WNS on the global routes, slow corner | met | run M3 (current RTL and flow): -0.47 ns (TNS -3.9 ns), after the tree -0.51 ns; run M1: -0.66 ns (TNS -10.8 ns), after the tree -0.11 ns; run L4: -1.22 ns (TNS -85.9 ns); run M2: -1.40 ns; run G4: -1.52 ns | `runs/closure.rst` (run M3: flow of c1fdde0, RTL 42a04f9; run M1: flow of ea90a01, RTL 42a04f9; run L4: flow of 9d8716f; run M2: commit eabe3ee; run G4: flow of efc325a, RTL e98d3e3) |
 | clk_core tree, slow corner, placement estimate | about 2 ns, delay buffers in the tens | run J: taps at 2.53 ns after 165 delay buffers (run F2: 2.96 ns, 326; run D3: 2.77 ns, 432); skew 0.21 ns on run F2's placement, 0.575 ns on its global routes | `runs/closure.rst` (run J: flow of 6497bec with the tree of b29fb76; tree skew: flow of b29fb76) |
-| Detailed routing, DRC, LVS | clean | run D3: no violation; DRC and LVS pass. Run M3 (current RTL and flow): 229 violations after pass 11, stopped in pass 12; run M1: 1,816 after pass 10, stopped; run L2b: 724 after pass 13, stopped | `runs/signoff.rst` (run D3); `runs/closure.rst` (run M3, flow of c1fdde0; run M1, flow of ea90a01; run L2b, RTL 91acd85) |
+| Detailed routing, DRC, LVS | clean | run D3: no violation; DRC and LVS pass. Run R1 (current RTL and flow, run M3's global routes): none after pass 46, its antenna repair after routing not finished at the landing; run M3f: 229 after pass 11, stopped; run M1: 1,816 after pass 10, stopped; run L2b: 724 after pass 13, stopped | `runs/signoff.rst` (run D3); `runs/closure.rst` (runs R1 and M3f, flow of c1fdde0; run M1, flow of ea90a01; run L2b, RTL 91acd85) |
 | Equivalence, crossings, structure | pass | pass | `runs/signoff.rst` |
 | Antenna | no violation | 90 nets | `runs/signoff.rst` |
 | Setup WNS, func and bist, slow corner | met | -1.04 ns (70 endpoints) | `runs/signoff.rst` |
@@ -159,11 +161,13 @@ Open (each stands in `signoff/pending` with its figure):
   register port's read multiplexer across its 566 um box, one BIST compare
   that runs from slot 0 through channel 2 to slot 4's fail register, and
   `in_ready` through the write check (`slack`).
-- Detailed routing of the current flow: the channel mouths stand at 97 to
-  98% cell area, mostly wire repeaters and buffers of design repair. Run
-  M3's router stood at 229 violations after pass 11 (run M1: 1,816 after
-  pass 10), most of them at channel 0's east mouth, and was stopped in
-  pass 12 at the landing. No routed layout of the current RTL exists (`routability`).
+- Detailed routing of the current flow: run R1 routed run M3's design
+  without a violation after 46 passes (4 h 17 min on 8 threads), but its
+  antenna repair after routing had not ended at the landing, so no routed
+  layout of the current RTL has reached the sign-off command
+  (`routability`). Its last violations lay at channel 0's east mouth, which
+  the legalizations after design repair on the global routes fill from 62%
+  to 92% by pushing the channel's gates into the column.
 - Design review section 10: B1 (the write check still reads the read
   side's position in the same cycle, `overrun_review`). B2 is fixed. The
   bench checks at every read of ERRORS that no count falls without an apply
@@ -187,12 +191,17 @@ Open (each stands in `signoff/pending` with its figure):
   tree stage against about 2 ns and tens, and on the global routes the
   tree's skew reads 0.575 ns, so it must be balanced on routed parasitics.
 - The ECO stage (`eco_stage`): a hold-only ECO on run D3 routes clean, the
-  full repair stops at 25 violations at channel 0's mouths, and the stage
-  has not run end to end, so it is out of the chain to GDS (`runs/eco.rst`).
+  full repair stops at 20 to 25 violations at channel 0's mouths, which
+  rounds of rip-up of the nets at and beside them did not move, and the
+  stage has not run end to end, so it is out of the chain to GDS
+  (`runs/eco.rst`).
 - Setup, hold, slew and load at the macro pins (`macro_pins`): 12 of 24
   macro clock pins under the 0.05 ns margin on run D3.
 - Design review sections 7 and 8 of the placement regions: P1 to P5 and
-  B1 and B3 open (`placement_review`). P1 (configuration nets from the
+  B1 and B3 open (`placement_review`). `make fences` fails on run M3's
+  placement on the three `lock_lost_write` registers, which the read
+  fences claim while they are held at the west mouths, and on 278 of the
+  register port's 947 registers east of the macro rows. P1 (configuration nets from the
   south-west corner across the rows) is high; the routing overflow that it
   explained is gone on runs L2 to L4, but the nets remain.
 - The F9 fix's `frame_open` crosses the die from the east column into the
@@ -220,7 +229,14 @@ clone of commit c1fdde0 with an empty HOME it passed 4 of 4 steps, which
 took 5,423 s together while run M3's detailed routing shared the machine;
 the placed database read -0.04 ns of setup (TNS -0.08 ns) with ideal
 clocks and 52.2% utilization without buffers, as on run M3. The later
-commits change only documents. Other targets:
+commits change the bench (a check of the counter clears in the bus
+monitor), the proofs, the project's own checks and documents, but no flow
+or RTL file. CI was not run on them. The sign-off command's design, bench,
+coverage and mutants checks on commit f0e3466 (not a clean clone, 4
+cores) passed: 16 of 16 bench items, 99.1% of lines and 96.5% of
+branches, and 27 of 30 and 18 of 20 mutants with the tenth run's
+survivors. `make proof` on the same commit passed in 18 minutes on 2
+cores. Other targets:
 
 | Target | Does |
 |---|---|
