@@ -23,10 +23,19 @@ green. `runs/clock_tree.png` shows the whole clock tree alone.
 ## Status
 
 The design is **not signed off**. The last whole sign-off run is that of
-run D3 (RTL bb89d6c, flow of commit 794e439, figures recorded at commit
-3c6ab63 in `runs/signoff.csv`), which ends SIGNOFF OPEN with slack,
-electrical and antenna misses. The table gives run D3's sign-off figures
-unless it names another run.
+run R1, the current RTL (42a04f9) through the flow of commit c1fdde0,
+routed from run M3's global routes and signed in a checkout of commit
+bcccf7c. Its log ends SIGNOFF FAIL: slack and electrical are open (listed in
+`signoff/pending`), the goals check fails on the outline (die 5.147 mm2
+and core 4.873 mm2 against the goals of 5.085 and 4.812 mm2, not yet
+traced), and the antenna check failed only because its pending row was
+no longer needed, which has since been removed. DRC and LVS pass.
+Setup misses by 0.673 ns at the slow corner in `func` and `bist`, and 73
+pins are over the slew limit at the slow corner. Hold is met in every mode
+and corner, shift included, and antenna, LVS, equivalence, the bench on
+the final netlist, power and static drop pass. The table gives run R1's
+sign-off figures unless it names another run (run D3: RTL bb89d6c, flow of
+794e439).
 
 Since then the flow and the RTL were changed at the causes that the
 routed timing showed (`runs/closure.rst`, `runs/rtl_freeze.rst`). In the
@@ -81,17 +90,17 @@ Run M3, of the current RTL and flow, reads -0.04 ns at placement and
 over, on the register port's read data, one BIST compare and `in_ready`.
 Run R1, the detailed routing of run M3's global routes on 8 threads,
 ended without a violation after pass 46, 4 hours 17 minutes after it
-started (`runs/closure.rst`, section 4.11). Its last violations lay at
-channel 0's east mouth, whose cell area the legalizations after design
-repair on the global routes raise from 62% to 92%. Its antenna repair
-after routing (92 nets) was still routing at the landing, so no layout of
-the current RTL has been through the sign-off command yet.
+started, and its antenna repair after routing (92 nets, then 8) left none
+(`runs/closure.rst`, section 4.11). Its last violations lay at channel 0's
+east mouth, whose cell area the legalizations after design repair on the
+global routes raise from 62% to 92%. The worst setup path passes through
+a gate that they moved 98 um into that box.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Input throughput, virus run | 4 pixels a cycle | 4.0 | `test=virus` |
 | Virus run length | under 50,000 cycles | 39,733 | `test=virus` |
-| Size | about 32,000 cells | 98,394 in the synthesized netlist as the sign-off counts it, ABC buffers included; the size check passes | `signoff`, size (run D3, RTL bb89d6c; not measured on the current RTL) |
+| Size | about 32,000 cells | 104,040 in the synthesized netlist as the sign-off counts it, ABC buffers included; the size check passes (run D3: 98,394) | `signoff`, size (run R1) |
 | Testbench, twelve runs | all pass | 12 of 12 on the RTL and on run D3's final netlist; 16 of 16 bench items on the current RTL | `signoff`, bench and gatesim (run D3); CI's `signoff --only` bench on a clean clone of c1fdde0 (RTL of 42a04f9, bench with the B3 case) |
 | Coverage | 90% lines and branches | 99.1% lines, 96.5% branches | CI's `signoff --only` coverage on a clean clone of c1fdde0 (current RTL and bench) |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | CI's `signoff --only` mutants on a clean clone of c1fdde0 (current RTL and bench; `runs/mutants.rst`, eleventh run) |
@@ -100,22 +109,22 @@ the current RTL has been through the sign-off command yet.
 | Global routing overflow | none | run M3 (current RTL and flow): 0 (8.80 m); run D3: 0 (7.54 m of wire); runs F2 and G4: 0 after each repair (G4: 8.38 m); run J: 16 at the first routing (9.87 m); run K8: 22 after design repair; runs L2 to L4: 0 after design repair (9.15 to 9.24 m); run M1 (current RTL and flow): 0 (9.35 m) | `runs/routing.rst` (run D3, flow of 794e439); `runs/closure.rst` (run M3, flow of c1fdde0; run F2, flow of ab2ed25; run G4, flow of efc325a, RTL e98d3e3; run J, flow of 6497bec; run K8, flow of 4f9cf0e, RTL aba5295; runs L2 to L4, flows of 91acd85 to 9d8716f; run M1, flow of ea90a01) |
 | Setup WNS on the global routes, slow corner | met | run M3 (current RTL and flow): -0.47 ns (TNS -3.9 ns), after the tree -0.51 ns; run M1: -0.66 ns (TNS -10.8 ns), after the tree -0.11 ns; run L4: -1.22 ns (TNS -85.9 ns); run M2: -1.40 ns; run G4: -1.52 ns | `runs/closure.rst` (run M3: flow of c1fdde0, RTL 42a04f9; run M1: flow of ea90a01, RTL 42a04f9; run L4: flow of 9d8716f; run M2: commit eabe3ee; run G4: flow of efc325a, RTL e98d3e3) |
 | clk_core tree, slow corner, placement estimate | about 2 ns, delay buffers in the tens | run J: taps at 2.53 ns after 165 delay buffers (run F2: 2.96 ns, 326; run D3: 2.77 ns, 432); skew 0.21 ns on run F2's placement, 0.575 ns on its global routes | `runs/closure.rst` (run J: flow of 6497bec with the tree of b29fb76; tree skew: flow of b29fb76) |
-| Detailed routing, DRC, LVS | clean | run D3: no violation; DRC and LVS pass. Run R1 (current RTL and flow, run M3's global routes): none after pass 46, its antenna repair after routing not finished at the landing; run M3f: 229 after pass 11, stopped; run M1: 1,816 after pass 10, stopped; run L2b: 724 after pass 13, stopped | `runs/signoff.rst` (run D3); `runs/closure.rst` (runs R1 and M3f, flow of c1fdde0; run M1, flow of ea90a01; run L2b, RTL 91acd85) |
-| Equivalence, crossings, structure | pass | pass | `runs/signoff.rst` |
-| Antenna | no violation | 90 nets | `runs/signoff.rst` |
-| Setup WNS, func and bist, slow corner | met | -1.04 ns (70 endpoints) | `runs/signoff.rst` |
-| Hold WNS, func and bist | met | +0.013 ns worst (fast corner) | `runs/signoff.rst` |
-| Hold WNS, shift | met | -1.02 ns slow, -0.44 ns fast (HCLK into clk_core) | `runs/signoff.rst` |
-| Slew, load, fanout | within Liberty and SDC limits | 958 pins over the slew limit at the slow corner, 15 over their load, 4 over the fanout | `runs/signoff.rst` |
-| Power, virus run | reported | 111.28 mW | `runs/signoff.rst` |
-| Static IR drop at 1.25 times virus power | 24 mV | 4.68 mV (3.74 mV at the measured power) | `runs/ir_drop.rst`, `scripts/drop_map` |
-| Setup, hold, slew and load at the macro pins, every mode, slow and fast | 0.05 ns of margin (load 5 fF) | 12 of 24 macro clock pins under at slow, 6 at fast: slew -0.190 ns, load -45.4 fF, hold +0.016 ns worst | `scripts/clock_report.tcl`, `runs/clock_tree.rst` |
-| Macro clock lead (design aim), slow / fast | 0.8 to 1.0 ns / at least 0.35 ns | 0.855 to 1.149 ns / 0.363 to 0.494 ns | `scripts/clock_report.tcl` |
-| Clock-path slew | 0.75 ns | 0.203 ns worst | `scripts/clock_report.tcl` |
-| Memory BIST on the final netlist | all twelve macros pass | 12 of 12 | `scripts/bist_sim` |
-| Scan shift on the final netlist | every chain passes | 8 of 8 | `scripts/scan_shift_sim` |
-| Timing model against the block, every stream, panel and register port | agree | within 3 ps at slow and fast; inputs 0.32 ns optimistic under OCV, given as chip margin | `runs/handoff.rst` |
-| TopMetal2 spacing | 5 um | 5.000 um smallest gap | `scripts/tm2_spacing` |
+| Detailed routing, DRC, LVS | clean | run R1 (current RTL and flow, run M3's global routes): none after pass 46 and after its antenna repair; DRC and LVS pass in its sign-off run (run D3 also);  run M3f: 229 after pass 11, stopped; run M1: 1,816 after pass 10, stopped; run L2b: 724 after pass 13, stopped | `runs/signoff.rst` (run D3); `runs/closure.rst` (runs R1 and M3f, flow of c1fdde0; run M1, flow of ea90a01; run L2b, RTL 91acd85) |
+| Equivalence, crossings, structure | pass | pass | `signoff` (run R1; run D3 also, `runs/signoff.rst`) |
+| Antenna | no violation | none (run D3: 90 nets) | `signoff`, antenna (run R1) |
+| Setup WNS, func and bist, slow corner | met | -0.673 ns, 59 of 25,443 endpoints (run D3: -1.04 ns) | `signoff`, slack (run R1); `runs/closure.rst`, section 4.11 |
+| Hold WNS, func and bist | met | +0.0015 ns worst (fast corner), +0.030 ns slow | `signoff`, slack (run R1) |
+| Hold WNS, shift | met | +0.0015 ns fast, +0.030 ns slow (run D3: -1.02 ns slow) | `signoff`, slack (run R1) |
+| Slew, load, fanout | within Liberty and SDC limits | 73 pins over the slew limit at the slow corner (worst 1.10 ns) and 1 at typical; load and fanout within; 71 ports meet logic without a buffer (run D3: 958 slew pins, 15 over their load, 4 over the fanout) | `signoff`, electrical (run R1) |
+| Power, virus run | reported | 98.77 mW (run D3: 111.28 mW) | `signoff`, power (run R1) |
+| Static IR drop at 1.25 times virus power | 24 mV | 4.68 mV (3.74 mV at the measured power) on run D3; run R1's sign-off reads 3.46 mV on VDD and 3.27 mV on VSS at its own power, and its drop maps at 1.25 times were not made | `runs/ir_drop.rst`, `scripts/drop_map` (run D3); `signoff`, ir (run R1) |
+| Setup, hold, slew and load at the macro pins, every mode, slow and fast | 0.05 ns of margin (load 5 fF) | 12 of 24 macro clock pins under at slow, 6 at fast: slew -0.190 ns, load -45.4 fF, hold +0.016 ns worst | `scripts/clock_report.tcl`, `runs/clock_tree.rst` (run D3; not yet run on run R1) |
+| Macro clock lead (design aim), slow / fast | 0.8 to 1.0 ns / at least 0.35 ns | 0.855 to 1.149 ns / 0.363 to 0.494 ns | `scripts/clock_report.tcl` (run D3; not yet run on run R1) |
+| Clock-path slew | 0.75 ns | 0.203 ns worst | `scripts/clock_report.tcl` (run D3; not yet run on run R1) |
+| Memory BIST on the final netlist | all twelve macros pass | 12 of 12 | `scripts/bist_sim` (run D3; not yet run on run R1) |
+| Scan shift on the final netlist | every chain passes | 8 of 8 | `scripts/scan_shift_sim` (run D3; not yet run on run R1) |
+| Timing model against the block, every stream, panel and register port | agree | within 3 ps at slow and fast; inputs 0.32 ns optimistic under OCV, given as chip margin | `runs/handoff.rst` (run D3; not yet run on run R1) |
+| TopMetal2 spacing | 5 um | 5.000 um smallest gap | `scripts/tm2_spacing` (run D3; not yet run on run R1) |
 
 ## Closed and open
 
