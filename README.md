@@ -165,11 +165,13 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Setup: run D3 missed by 1.04 ns in sign-off. With the current RTL and
-  flow, run M3 reads -0.47 ns on its global routes (TNS -3.9 ns), on the
-  register port's read multiplexer across its 566 um box, one BIST compare
-  that runs from slot 0 through channel 2 to slot 4's fail register, and
-  `in_ready` through the write check (`slack`).
+- Setup: run R1's sign-off misses by 0.673 ns at the slow corner (59
+  endpoints), on panel 0's read requester pointer through a gate moved
+  into channel 0's crowded east mouth, the register port's read data
+  (-0.48 ns), slot 1's overrun count and `in_ready` through the write
+  check (`slack`).
+- The outline goals: run R1's die is 5.147 mm2 against at most
+  5.085 mm2, a growth since the freeze outline not yet traced (`goals`).
 - Detailed routing of the current flow: run R1 routed run M3's design
   without a violation after 46 passes (4 h 17 min on 8 threads), but its
   antenna repair after routing had not ended at the landing, so no routed
@@ -189,13 +191,12 @@ Open (each stands in `signoff/pending` with its figure):
 - Detailed routing of earlier flows: run G4's (flow of efc325a) converged
   more slowly than run F2's and was stopped in pass 10 (1,513 violations
   after pass 9, against 857 on run F2).
-- Hold in `shift` (run D3: -1.02 ns): HCLK is balanced to clk_core, not yet
-  measured by a sign-off run.
-- Slew, load and fanout (run D3: 958 slew pins, 15 macro outputs over
-  their load, fanout 16 below the south taps): the fixes are in the flow,
-  not yet measured on a routed layout.
-- Antenna (run D3: 90 nets): fill now follows routing and its antenna
-  repair, not yet measured on a routed layout.
+- Slew (run R1: 73 pins at the slow corner, worst 1.10 ns; run D3: 958)
+  and 71 ports without a buffer (`electrical`). Load, fanout and antenna
+  pass on run R1.
+- The project's own checks (`make scripts-check`: scan shift and BIST on
+  the final netlist, clock report, drop maps, fences) and the hand-off
+  views have not yet run on run R1's layout.
 - The clock-tree aims (`clock_tree`): 2.52 ns and 161 delay buffers at the
   tree stage against about 2 ns and tens, and on the global routes the
   tree's skew reads 0.575 ns, so it must be balanced on routed parasitics.
