@@ -99,6 +99,7 @@ Run M3 [14]_                42a04f9   global route  -0.47      -3.88     +0.04  
 Run M3f [14]_               42a04f9   detail route  --         --        --        --        229      --            4.81 mm2
 Run M4 [14]_                42a04f9   clock tree    -0.51      -2.98     +0.08     --        --       --            4.81 mm2
 Run R1 [15]_                42a04f9   detail route  --         --        --        --        0        --            4.81 mm2
+Run R1 [15]_                42a04f9   sign-off      -0.67      -10.78    +0.0015   --        0        --            4.87 mm2
 ==========================  ========  ============  =========  ========  ========  ========  =======  ============  ===========
 
 .. [9] Runs of the sign-off closure (``closure.rst``), with the wire loads
@@ -134,9 +135,10 @@ Run R1 [15]_                42a04f9   detail route  --         --        --     
    6 threads; both were stopped in pass 1.
 .. [15] Seventh round of the closure (``closure.rst``, section 4.11). Run
    R1 is run M3's detailed routing without fill, with antenna repair after
-   routing, on 8 threads. Its count is the router's after pass 46; the
-   antenna repair after routing (92 nets) had not ended when this row was
-   written, so the run has no final database yet.
+   routing, on 8 threads: no violation after pass 46, none after the
+   antenna repair (92 nets, then 8). Its whole sign-off run (checkout of
+   bcccf7c) gave setup -0.67 ns (TNS -10.8 ns) and hold +0.0015 ns, and
+   DRC and LVS passed; it ended SIGNOFF FAIL on the outline goals.
 .. [12] Fourth round of the closure (``closure.rst``, section 4.8): the
    crop bounds loaded a cycle ahead and each panel's own configuration
    registers in its read fence (L2, flow of 91acd85), L2b with L2's tree

@@ -11,8 +11,9 @@ scan and memory BIST.
 
 ![Layout](runs/layout.png)
 
-The picture is drawn from the GDS of run D3, from the flow of commit 794e439
-on the frozen RTL, by `make pictures`: three horizontal bands of two SRAM
+The picture is drawn from the GDS of run R1 (current RTL 42a04f9, flow of
+commit c1fdde0, the layout of the sign-off figures below), by `make
+pictures` in the checkout of commit bcccf7c: three horizontal bands of two SRAM
 rows each (yellow), with the channels between them (190, 175 and 150 um
 from the bottom), the west and east columns beside them and the south strip
 below. Grey squares give the standard-cell density in steps of 20%, fill
