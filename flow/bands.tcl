@@ -16,9 +16,9 @@ set ::north_strip     30.0
 set ::row_gap         10.0
 
 # Outline targets
+# The core keeps its size at RTL freeze, where 52% utilization gave it
 set ::utilization      0.52
-set ::aspect_low       1.22
-set ::aspect_high      1.38
+set ::frozen_core     {2571.84 1871.10}
 set ::die_margin      30.24
 
 # Grids

@@ -13,6 +13,35 @@ proc route_whole { } {
   estimate_parasitics -global_routing
 }
 
+# Legalization after each repair moves only the cells that it added,
+# resized or moved. Left free, it pushed 265 of channel 0's gates into the
+# column at its east mouth (run M3, median 106 um), which went from 62% to
+# 92% cell area and held the detailed router for hours.
+proc cell_places { } {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  return $places
+}
+
+proc legalize_changed { before } {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+         && [dict get $before $name] eq "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  utl::info FLW 1020 "Legalization with [llength $locked] unchanged cells held"
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set_placement_padding -global \
@@ -24,15 +53,17 @@ set_placement_padding -global \
 # macro rows from their loads, so the channel buffers and feeds of
 # route_prep.tcl are made again after it. On run K5's database this took
 # the routing after the repair from 142 gcells over to 22.
+set places [cell_places]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 source [file join [file dirname [info script]] channel_buffers.tcl]
 source [file join [file dirname [info script]] fanout_trees.tcl]
-detailed_placement
+legalize_changed $places
 route_whole
 
 # Setup and hold
+set places [cell_places]
 repair_timing_helper
-detailed_placement
+legalize_changed $places
 route_whole
 report_worst_slack -max
 report_worst_slack -min

@@ -48,18 +48,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set core_area [expr { ($macro_area + $cell_area + $scan_growth) / $::utilization }]
 
-# Height from the stack, width from utilization
-set core_height [nominal_core_height]
-set core_width [expr { $core_area / $core_height }]
-if { $core_width / $core_height < $::aspect_low } {
-  set core_height [expr { sqrt($core_area / $::aspect_low) }]
-} elseif { $core_width / $core_height > $::aspect_high } {
-  set core_height [expr { sqrt($core_area / $::aspect_high) }]
-}
-set core_height [expr { ceil($core_height / $::row_height) * $::row_height }]
-set core_width [snap [expr { $core_area / $core_height }] $::site_width]
+# Outline at RTL freeze
+# Later netlists fill the frozen core a little more densely than 52%,
+# rather than grow the die beyond its outline at freeze
+lassign $::frozen_core core_width core_height
+set core_height [expr { ceil($core_height / $::row_height - 1e-6) * $::row_height }]
+set core_width [snap $core_width $::site_width]
+utl::info FLW 912 [format "Utilization %.3f in the frozen core, %.3f targeted" \
+  [expr { ($macro_area + $cell_area + $scan_growth) / ($core_width * $core_height) }] $::utilization]
 
 lassign [band_stack $core_height] south channels
 utl::info FLW 910 [format "Macros %.0f um2, cells %.0f um2 with %.0f um2 of scan" \

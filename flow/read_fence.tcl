@@ -53,6 +53,12 @@ for { set p 0 } { $p < 3 } { incr p } {
   set area 0.0
   foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
+
+    # The lost-lock copy for the write side stays out: clear_copies.tcl
+    # holds it at the channel's west mouth
+    if { [string match *.lock_lost_write* $name] } {
+      continue
+    }
     if { [string match [string map [list P $p] {g_read\[P\].u_raster_gen.*}] $name]
          || [string match [string map [list P $p] {g_read\[P\].u_rate_recovery.*}] $name] } {
       lappend cells $inst
