@@ -177,3 +177,52 @@ parasitics" and exited 1, and with the file cut in the middle of a line
 with the reader's syntax error. With the margins set to -1 ns and
 -100 fF, where every miss above is inside the bar, it reported 0 of 24 and
 exited 0.
+
+Run R1
+======
+
+Run R1 is the first routed layout with the tree of the trunk script
+(``flow/clock_trunk.tcl``), HCLK balanced to clk_core, and the read capture
+registers placed at their macro pins. ``make scripts-check`` ran on its
+final database with ``SIGNOFF_OUT`` naming its whole sign-off run
+(checkout of commit bcccf7c, 4 threads). The register arrivals on the
+sign-off parasitics read as follows.
+
+=========  ======  ======  =======  =======  =======  ========
+Clock      Corner  Leaves  Min      Mean     Max      Skew
+=========  ======  ======  =======  =======  =======  ========
+clk_core   slow    9,697   2.151    2.332    2.844    0.693
+HCLK       slow    2,236   1.858    2.297    2.511    0.654
+clk_core   fast    9,697   0.958    1.003    1.146    0.189
+HCLK       fast    2,236   0.828    1.010    1.091    0.263
+=========  ======  ======  =======  =======  =======  ========
+
+The mean insertion at the slow corner fell from 2.81 to 2.33 ns, and
+HCLK's mean now lies within 0.04 ns of clk_core's, which closed the shift
+hold misses of run D3. The spread of clk_core's registers at the slow
+corner rose from 0.40 to 0.69 ns on routed parasitics. The aims of about
+2 ns, at most 0.25 ns of skew and delay buffers in the tens are therefore
+not met, and the row ``clock_tree`` stays open.
+
+The macro pin slacks over the 24 macro clock pins are given below for
+``func``. ``bist`` gave the same figures and ``shift`` the same except
+setup (32.043 ns slow, 36.689 ns fast). The load column is the headroom
+below the pin's limit.
+
+======  ============  =========  ========  =========  ==========  ===========
+Corner  Lead (ns)     Setup      Hold      Slew       Load (fF)   Under
+======  ============  =========  ========  =========  ==========  ===========
+Slow    0.754-1.233   0.517      0.164     0.046      51.2        1 of 24
+Fast    0.357-0.478   5.163      0.061     0.190      53.0        0 of 24
+======  ============  =========  ========  =========  ==========  ===========
+
+Against run D3, the ``A_DOUT`` loads and the input slews are within their
+limits on every macro, and hold at the inputs has 0.164 ns at the slow
+corner. One pin stays under the margin in every mode at the slow corner::
+
+    g_slot[1].u_line_slot.u_wide.u_macro/A_CLK         slew     0.046 ns at A_DIN[7]
+
+So the report fails, by 4 ps of slew margin at one data input, and the row
+``macro_pins`` stays open with that figure. The worst clock-path slew is
+0.308 ns at the slow corner and 0.118 ns at the fast one, on 17,196 pins,
+none over 0.75 ns.

@@ -124,7 +124,29 @@ across the edge of each supply pin. Each rail carries 92.7 mA, which matches
 111.28 mW at 1.2 V to 0.01 mA. The south pins carry 58% of it, and the
 largest pin current is 19.14 mA (23.9 mA at 1.25 times the power).
 
-4. Not run or open
+4. Run R1
+=========
+
+``make handoff`` ran again on run R1's final database and GDS (checkout of
+commit bcccf7c, 2 threads, 2 minutes), from its whole sign-off run, which
+ends SIGNOFF FAIL on slack, electrical and the outline goals, so these
+views are not a release either. The manifest lists 47 files and that
+verdict. The lines of the log that judge a view read::
+
+    PASS port timing slow: model within 0.010 ns of the block, inputs within 0.40 ns under OCV
+    PASS port timing fast: model within 0.010 ns of the block, inputs within 0.40 ns under OCV
+    PASS lef_check build/handoff/pilotfish_spl.lef
+    PASS register_map: 49 registers, 90 fields in build/handoff/register_map.json
+
+The abstract is 2,649.12 x 1,942.92 um with 370 signal pins and three
+supply pins of each net on each of the north and south edges, on
+TopMetal2. Each rail carries 82.30 mA, which matches 98.77 mW at 1.2 V.
+The largest pin current is 16.54 mA on the south VSS pin at x = 461.8 um
+(20.67 mA at 1.25 times the power), and the south pins carry 54% of VDD's
+current and 55% of VSS's. The drop maps and figures are those of
+``ir_drop.rst``, section 5.
+
+5. Not run or open
 ==================
 
 * The sign-off run is OPEN (antenna, slack, electrical), so the views are

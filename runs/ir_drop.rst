@@ -145,12 +145,55 @@ macros' supply is reached only at their pins. The run B maps
 (``drop/run_b_*``) were drawn before the marks were added and use the same
 scale.
 
-5. Not checked
+5. Run R1, after the clock-tree change
+======================================
+
+Run R1 is the first layout with the clock tree of the trunk script and
+HCLK balanced to clk_core, in the outline that the netlist then gave
+(2,588.64 x 1,882.44 um core). Its whole sign-off run (checkout of commit
+bcccf7c, described in ``closure.rst``, section 4.11) analysed both rails
+the same way as above, and ``make scripts-check`` and ``make handoff`` drew
+the maps ``drop/run_r1_VDD.png`` and ``drop/run_r1_VSS.png`` from its
+voltages on the same colour scale. The solver's lines read::
+
+    Net              : VDD
+    Total power      : 9.88e-02 W
+    Average IR drop  : 2.37e-03 V
+    Worstcase IR drop: 3.46e-03 V
+
+The table compares the two runs.
+
+==========================  ==================  ==================
+Figure                      Run D3              Run R1
+==========================  ==================  ==================
+Virus power (mW)            111.28              98.77
+Current a rail (mA)         92.7                82.3
+Clock tree (mW, drivers)    46.15 (3,699)       32.36 (2,645)
+Line store (mW)             2.91                2.87
+VDD worst (mV)              3.74                3.46
+VSS worst (mV)              3.48                3.27
+VDD at 1.25 x (mV)          4.68                4.33
+VSS at 1.25 x (mV)          4.35                4.09
+VDD over the line store     3.01                2.69
+VDD over clock clusters     3.74 (64 clusters)  3.16 (15 clusters)
+==========================  ==================  ==================
+
+The clock tree drew 13.8 mW less. It now has 2,645 drivers of clock nets
+(found from the clock ports through buffers, inverters and clock gates on
+the final database), and only 15 squares of 50 um hold 12 or more of them,
+against 64 on run D3. The worst VDD node (601, 759 um, beside the channel
+feed ``feed_394``) lies 20 um west of the macro rows, as on run D3, and
+the drop follows the lower current. The hand estimate of section 3 scales
+with the current and gives 2.9 to 3.6 mV, which brackets the 3.46 mV
+found. Run R1 is not signed off (its sign-off run ends SIGNOFF FAIL on
+setup, slew and the outline goals), so these are not the figures of the
+signed layout.
+
+6. Not checked
 ==============
 
 The analysis is static and at the typical corner only, as the sign-off
-check runs it. No grid or clock-tree change followed this run, because both
-rails hold the limit, so no after map exists yet. The macro current rests
+check runs it. The grid did not change between runs D3 and R1. The macro current rests
 on the typical SRAM model, as said above.
 
 ``scripts/drop_map`` without a sign-off run falls back on OpenROAD's own

@@ -12,7 +12,12 @@ its RTL and the stage it reached. Timing is at the slow corner (1.08 V,
 ``bist`` gave the same figures in every placement run listed. WNS and TNS
 are setup, and hold is the worst hold slack, with ideal clocks at placement
 and the built tree after it, in the flow's own constraints and with
-placement parasitics. Overflow is the global router's total.
+placement parasitics. Overflow is the global router's total. The core
+area is that of the outline that the floorplan derived from the netlist
+(``flow/outline.tcl``), read from each run's floorplan log where the log
+remains (runs D3, F2, J, K9, K11, L2 to L4, M1 to M4 and R1); a run whose
+log is gone is given the area of a run of the same RTL. From commit
+cb0d59d the core keeps the outline at RTL freeze (4.81 mm2).
 
 ==========================  ========  ============  =========  ========  ========  ========  =======  ============  ===========
 Run                         RTL       Stage         WNS (ns)   TNS (ns)  Hold      Overflow  DRC      Cells         Core area
@@ -31,74 +36,74 @@ Run D3, layout [7]_         bb89d6c   GDS           -1.04      -20.74    -1.02  
 Run D3, ECO stage [8]_      bb89d6c   ECO routing   --         --        --        --        809      74,278        4.81 mm2
 Run E [9]_                  bb89d6c   clock tree    -0.68      -9.96     +0.08     --        --       --            4.81 mm2
 Run E2 [9]_                 bb89d6c   clock tree    -1.12      -5.56     +0.08     --        --       --            4.81 mm2
-Run F [9]_                  e98d3e3   clock tree    -1.30      -16.91    +0.08     3         --       --            4.81 mm2
-Run F2 [9]_                 e98d3e3   clock tree    -0.09      -0.32     +0.08     --        --       --            4.81 mm2
-Run F2 [9]_                 e98d3e3   global route  -1.67      -97.76    -0.01     0         --       --            4.81 mm2
-Run F2c [9]_                e98d3e3   global route  -1.34      -83.94    -0.01     0         --       --            4.81 mm2
-Run F2 [9]_                 e98d3e3   detail route  --         --        --        --        295      --            4.81 mm2
-Run G [10]_                 e98d3e3   placement     stopped    --        --        --        --       --            4.81 mm2
-Run G1 [10]_                e98d3e3   placement     stopped    --        --        --        --       --            4.81 mm2
-Run G2 [10]_                e98d3e3   placement     --         --        --        --        --       --            4.81 mm2
-Run G3 [10]_                e98d3e3   placement     -0.20      -3.24     --        --        --       --            4.81 mm2
-Run G3 [10]_                e98d3e3   clock tree    -0.42      -11.59    +0.08     --        --       --            4.81 mm2
-Run G3 [10]_                e98d3e3   global route  --         --        --        88        --       --            4.81 mm2
-Run G4 [10]_                e98d3e3   placement     -0.78      -5.94     --        --        --       --            4.81 mm2
-Run G4 [10]_                e98d3e3   clock tree    -1.43      -17.42    -0.03     --        --       --            4.81 mm2
-Run G4 [10]_                e98d3e3   global route  -1.52      -22.42    +0.08     0         --       --            4.81 mm2
-Run G4 [10]_                e98d3e3   detail route  --         --        --        --        1,513    --            4.81 mm2
-Run H [10]_                 e98d3e3   placement     -0.05      -0.20     --        --        --       --            4.81 mm2
-Run H [10]_                 e98d3e3   clock tree    -0.65      -4.54     +0.07     --        --       --            4.81 mm2
-Run J [10]_                 aba5295   placement     -0.04      -0.14     --        --        --       --            4.81 mm2
-Run J [10]_                 aba5295   clock tree    -0.19      -0.61     +0.08     --        --       --            4.81 mm2
-Run J [10]_                 aba5295   global route  --         --        --        16        --       --            4.81 mm2
-Run J2 [10]_                aba5295   clock tree    -0.40      -3.26     +0.08     --        --       --            4.81 mm2
-Run J2 [10]_                aba5295   global route  --         --        --        5         --       --            4.81 mm2
-Run K1 [11]_                aba5295   placement     -3.01      -46.22    --        --        --       --            4.81 mm2
-Run K1 [11]_                aba5295   clock tree    -3.25      -72.40    +0.08     --        --       --            4.81 mm2
-Run K1 [11]_                aba5295   global route  --         --        --        0         --       --            4.81 mm2
-Run K2 [11]_                aba5295   placement     -1.94      -63.21    --        --        --       --            4.81 mm2
-Run K2 [11]_                aba5295   clock tree    -2.76      -89.80    +0.08     --        --       --            4.81 mm2
-Run K2 [11]_                aba5295   global route  --         --        --        2,175     --       --            4.81 mm2
-Run K5 [11]_                aba5295   placement     -0.06      -0.15     --        --        --       --            4.81 mm2
-Run K5 [11]_                aba5295   clock tree    -0.30      -1.10     +0.08     --        --       --            4.81 mm2
-Run K5 [11]_                aba5295   global route  --         --        --        0 / 142   --       --            4.81 mm2
-Run K7 [11]_                aba5295   placement     -0.10      -0.45     --        --        --       --            4.81 mm2
-Run K7 [11]_                aba5295   clock tree    -0.10      -0.60     +0.08     --        --       --            4.81 mm2
-Run K7 [11]_                aba5295   global route  --         --        --        0 / 36    --       --            4.81 mm2
-Run K8 [11]_                aba5295   global route  --         --        --        0 / 22    --       --            4.81 mm2
-Run K9 [11]_                aba5295   global route  -0.88      -52.80    +0.02     0 / 0     --       --            4.81 mm2
-Run K10 [11]_               aba5295   global route  -4.22      -156.53   -0.01     0 / 0     --       --            4.81 mm2
-Run K11 [11]_               aba5295   placement     -0.99      -5.74     --        --        --       --            4.81 mm2
-Run K11 [11]_               aba5295   clock tree    -1.82      -27.30    +0.08     --        --       --            4.81 mm2
-Run K11 [11]_               aba5295   global route  -3.11      --        --        0 / 0     --       --            4.81 mm2
-Run L1 [12]_                --        placement     stopped    --        --        --        --       --            4.81 mm2
-Run L2 [12]_                91acd85   placement     -0.05      -0.14     --        --        --       --            4.81 mm2
-Run L2 [12]_                91acd85   clock tree    -0.15      -0.65     +0.08     --        --       --            4.81 mm2
-Run L2 [12]_                91acd85   global route  -1.91      -88.88    +0.02     0 / 0     --       --            4.81 mm2
-Run L2b [12]_               91acd85   global route  -0.99      -26.11    +0.04     0 / 0     --       --            4.81 mm2
-Run L3 [12]_                1d8cd76   placement     -0.05      -0.24     --        --        --       --            4.81 mm2
-Run L3 [12]_                1d8cd76   clock tree    -0.30      -1.71     +0.08     --        --       --            4.81 mm2
-Run L3 [12]_                1d8cd76   global route  -1.49      -67.57    +0.02     0 / 0     --       --            4.81 mm2
-Run L4 [12]_                1d8cd76   clock tree    -0.29      -1.48     +0.08     --        --       --            4.81 mm2
-Run L4 [12]_                1d8cd76   global route  -1.22      -85.85    -0.03     0 / 0     --       --            4.81 mm2
-Run L4g [13]_               1d8cd76   global route  --         --        --        98        --       --            4.81 mm2
-Run M1 [13]_                42a04f9   placement     -0.27      -0.39     --        --        --       --            4.81 mm2
-Run M1 [13]_                42a04f9   clock tree    -0.11      -0.20     +0.08     --        --       --            4.81 mm2
-Run M1 [13]_                42a04f9   global route  -0.66      -10.80    +0.06     0 / 0     --       --            4.81 mm2
-Run M1 [13]_                42a04f9   detail route  --         --        --        --        1,816    --            4.81 mm2
-Run M2 [13]_                eabe3ee   placement     -0.05      -0.11     --        --        --       --            4.81 mm2
-Run M2 [13]_                eabe3ee   clock tree    -0.30      -0.84     +0.08     --        --       --            4.81 mm2
-Run M2 [13]_                eabe3ee   global route  -1.40      -28.86    +0.04     0 / 0     --       --            4.81 mm2
-Run M1p [14]_               42a04f9   global route  -1.39      -47.68    -0.01     0 / 0     --       --            4.81 mm2
-Run M1p [14]_               42a04f9   detail route  --         --        --        --        89,116   --            4.81 mm2
-Run M1f [14]_               42a04f9   global route  -0.53      -5.68     +0.07     0 / 0     --       --            4.81 mm2
-Run M1f [14]_               42a04f9   detail route  --         --        --        --        67,026   --            4.81 mm2
-Run M3 [14]_                42a04f9   placement     -0.04      -0.08     --        --        --       --            4.81 mm2
-Run M3 [14]_                42a04f9   clock tree    -0.51      -2.98     +0.08     --        --       --            4.81 mm2
-Run M3 [14]_                42a04f9   global route  -0.47      -3.88     +0.04     0 / 0     --       --            4.81 mm2
-Run M3f [14]_               42a04f9   detail route  --         --        --        --        229      --            4.81 mm2
-Run M4 [14]_                42a04f9   clock tree    -0.51      -2.98     +0.08     --        --       --            4.81 mm2
-Run R1 [15]_                42a04f9   detail route  --         --        --        --        0        --            4.81 mm2
+Run F [9]_                  e98d3e3   clock tree    -1.30      -16.91    +0.08     3         --       --            4.86 mm2
+Run F2 [9]_                 e98d3e3   clock tree    -0.09      -0.32     +0.08     --        --       --            4.86 mm2
+Run F2 [9]_                 e98d3e3   global route  -1.67      -97.76    -0.01     0         --       --            4.86 mm2
+Run F2c [9]_                e98d3e3   global route  -1.34      -83.94    -0.01     0         --       --            4.86 mm2
+Run F2 [9]_                 e98d3e3   detail route  --         --        --        --        295      --            4.86 mm2
+Run G [10]_                 e98d3e3   placement     stopped    --        --        --        --       --            4.86 mm2
+Run G1 [10]_                e98d3e3   placement     stopped    --        --        --        --       --            4.86 mm2
+Run G2 [10]_                e98d3e3   placement     --         --        --        --        --       --            4.86 mm2
+Run G3 [10]_                e98d3e3   placement     -0.20      -3.24     --        --        --       --            4.86 mm2
+Run G3 [10]_                e98d3e3   clock tree    -0.42      -11.59    +0.08     --        --       --            4.86 mm2
+Run G3 [10]_                e98d3e3   global route  --         --        --        88        --       --            4.86 mm2
+Run G4 [10]_                e98d3e3   placement     -0.78      -5.94     --        --        --       --            4.86 mm2
+Run G4 [10]_                e98d3e3   clock tree    -1.43      -17.42    -0.03     --        --       --            4.86 mm2
+Run G4 [10]_                e98d3e3   global route  -1.52      -22.42    +0.08     0         --       --            4.86 mm2
+Run G4 [10]_                e98d3e3   detail route  --         --        --        --        1,513    --            4.86 mm2
+Run H [10]_                 e98d3e3   placement     -0.05      -0.20     --        --        --       --            4.86 mm2
+Run H [10]_                 e98d3e3   clock tree    -0.65      -4.54     +0.07     --        --       --            4.86 mm2
+Run J [10]_                 aba5295   placement     -0.04      -0.14     --        --        --       --            4.87 mm2
+Run J [10]_                 aba5295   clock tree    -0.19      -0.61     +0.08     --        --       --            4.87 mm2
+Run J [10]_                 aba5295   global route  --         --        --        16        --       --            4.87 mm2
+Run J2 [10]_                aba5295   clock tree    -0.40      -3.26     +0.08     --        --       --            4.87 mm2
+Run J2 [10]_                aba5295   global route  --         --        --        5         --       --            4.87 mm2
+Run K1 [11]_                aba5295   placement     -3.01      -46.22    --        --        --       --            4.87 mm2
+Run K1 [11]_                aba5295   clock tree    -3.25      -72.40    +0.08     --        --       --            4.87 mm2
+Run K1 [11]_                aba5295   global route  --         --        --        0         --       --            4.87 mm2
+Run K2 [11]_                aba5295   placement     -1.94      -63.21    --        --        --       --            4.87 mm2
+Run K2 [11]_                aba5295   clock tree    -2.76      -89.80    +0.08     --        --       --            4.87 mm2
+Run K2 [11]_                aba5295   global route  --         --        --        2,175     --       --            4.87 mm2
+Run K5 [11]_                aba5295   placement     -0.06      -0.15     --        --        --       --            4.87 mm2
+Run K5 [11]_                aba5295   clock tree    -0.30      -1.10     +0.08     --        --       --            4.87 mm2
+Run K5 [11]_                aba5295   global route  --         --        --        0 / 142   --       --            4.87 mm2
+Run K7 [11]_                aba5295   placement     -0.10      -0.45     --        --        --       --            4.87 mm2
+Run K7 [11]_                aba5295   clock tree    -0.10      -0.60     +0.08     --        --       --            4.87 mm2
+Run K7 [11]_                aba5295   global route  --         --        --        0 / 36    --       --            4.87 mm2
+Run K8 [11]_                aba5295   global route  --         --        --        0 / 22    --       --            4.87 mm2
+Run K9 [11]_                aba5295   global route  -0.88      -52.80    +0.02     0 / 0     --       --            4.87 mm2
+Run K10 [11]_               aba5295   global route  -4.22      -156.53   -0.01     0 / 0     --       --            4.87 mm2
+Run K11 [11]_               aba5295   placement     -0.99      -5.74     --        --        --       --            4.87 mm2
+Run K11 [11]_               aba5295   clock tree    -1.82      -27.30    +0.08     --        --       --            4.87 mm2
+Run K11 [11]_               aba5295   global route  -3.11      --        --        0 / 0     --       --            4.87 mm2
+Run L1 [12]_                --        placement     stopped    --        --        --        --       --            --
+Run L2 [12]_                91acd85   placement     -0.05      -0.14     --        --        --       --            4.87 mm2
+Run L2 [12]_                91acd85   clock tree    -0.15      -0.65     +0.08     --        --       --            4.87 mm2
+Run L2 [12]_                91acd85   global route  -1.91      -88.88    +0.02     0 / 0     --       --            4.87 mm2
+Run L2b [12]_               91acd85   global route  -0.99      -26.11    +0.04     0 / 0     --       --            4.87 mm2
+Run L3 [12]_                1d8cd76   placement     -0.05      -0.24     --        --        --       --            4.87 mm2
+Run L3 [12]_                1d8cd76   clock tree    -0.30      -1.71     +0.08     --        --       --            4.87 mm2
+Run L3 [12]_                1d8cd76   global route  -1.49      -67.57    +0.02     0 / 0     --       --            4.87 mm2
+Run L4 [12]_                1d8cd76   clock tree    -0.29      -1.48     +0.08     --        --       --            4.87 mm2
+Run L4 [12]_                1d8cd76   global route  -1.22      -85.85    -0.03     0 / 0     --       --            4.87 mm2
+Run L4g [13]_               1d8cd76   global route  --         --        --        98        --       --            4.87 mm2
+Run M1 [13]_                42a04f9   placement     -0.27      -0.39     --        --        --       --            4.87 mm2
+Run M1 [13]_                42a04f9   clock tree    -0.11      -0.20     +0.08     --        --       --            4.87 mm2
+Run M1 [13]_                42a04f9   global route  -0.66      -10.80    +0.06     0 / 0     --       --            4.87 mm2
+Run M1 [13]_                42a04f9   detail route  --         --        --        --        1,816    --            4.87 mm2
+Run M2 [13]_                eabe3ee   placement     -0.05      -0.11     --        --        --       --            4.88 mm2
+Run M2 [13]_                eabe3ee   clock tree    -0.30      -0.84     +0.08     --        --       --            4.88 mm2
+Run M2 [13]_                eabe3ee   global route  -1.40      -28.86    +0.04     0 / 0     --       --            4.88 mm2
+Run M1p [14]_               42a04f9   global route  -1.39      -47.68    -0.01     0 / 0     --       --            4.87 mm2
+Run M1p [14]_               42a04f9   detail route  --         --        --        --        89,116   --            4.87 mm2
+Run M1f [14]_               42a04f9   global route  -0.53      -5.68     +0.07     0 / 0     --       --            4.87 mm2
+Run M1f [14]_               42a04f9   detail route  --         --        --        --        67,026   --            4.87 mm2
+Run M3 [14]_                42a04f9   placement     -0.04      -0.08     --        --        --       --            4.87 mm2
+Run M3 [14]_                42a04f9   clock tree    -0.51      -2.98     +0.08     --        --       --            4.87 mm2
+Run M3 [14]_                42a04f9   global route  -0.47      -3.88     +0.04     0 / 0     --       --            4.87 mm2
+Run M3f [14]_               42a04f9   detail route  --         --        --        --        229      --            4.87 mm2
+Run M4 [14]_                42a04f9   clock tree    -0.51      -2.98     +0.08     --        --       --            4.87 mm2
+Run R1 [15]_                42a04f9   detail route  --         --        --        --        0        --            4.87 mm2
 Run R1 [15]_                42a04f9   sign-off      -0.67      -10.78    +0.0015   --        0        --            4.87 mm2
 ==========================  ========  ============  =========  ========  ========  ========  =======  ============  ===========
 
@@ -139,6 +144,14 @@ Run R1 [15]_                42a04f9   sign-off      -0.67      -10.78    +0.0015
    antenna repair (92 nets, then 8). Its whole sign-off run (checkout of
    bcccf7c) gave setup -0.67 ns (TNS -10.8 ns) and hold +0.0015 ns, and
    DRC and LVS passed; it ended SIGNOFF FAIL on the outline goals.
+   ``make scripts-check`` on its final database, with that sign-off run's
+   parasitics and drop (same checkout, 4 threads, 6 minutes), passed scan
+   shift (8 chains), BIST (12 macros), the four-state check, TopMetal2
+   spacing, the drop maps and the floorplan, and failed the fences (the
+   three lost-lock write copies, 278 port registers east of the rows) and
+   the clock report (one macro pin 4 ps under its slew margin). ``make
+   handoff`` built its 47 views from that run, which names the verdict
+   SIGNOFF FAIL.
 .. [12] Fourth round of the closure (``closure.rst``, section 4.8): the
    crop bounds loaded a cycle ahead and each panel's own configuration
    registers in its read fence (L2, flow of 91acd85), L2b with L2's tree
