@@ -11,6 +11,11 @@ foreach net [$block getNets] {
   }
 }
 
+# Input buffers
+# The flow's port buffering skips every net that is held, so the ports
+# into the fences (the register port, the stream controls) get theirs here
+buffer_ports -inputs
+
 # Clear copies back to legalisation
 foreach inst $::clear_copies {
   $inst setPlacementStatus PLACED

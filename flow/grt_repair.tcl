@@ -61,7 +61,10 @@ legalize_changed $places
 route_whole
 
 # Setup and hold
+# Any input still without a buffer gets one ahead of timing repair, which
+# sizes it
 set places [cell_places]
+buffer_ports -inputs
 repair_timing_helper
 legalize_changed $places
 route_whole

@@ -128,7 +128,7 @@ largest pin current is 19.14 mA (23.9 mA at 1.25 times the power).
 =========
 
 ``make handoff`` ran again on run R1's final database and GDS (checkout of
-commit bcccf7c, 2 threads, 2 minutes), from its whole sign-off run, which
+commit bcccf7c, 2 threads, 5 minutes), from its whole sign-off run, which
 ends SIGNOFF FAIL on slack, electrical and the outline goals, so these
 views are not a release either. The manifest lists 47 files and that
 verdict. The lines of the log that judge a view read::
