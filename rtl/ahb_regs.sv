@@ -76,23 +76,6 @@ module ahb_regs
   // Field packing
   // ==========================================================================
 
-  function automatic logic [31:0] field_mask(logic [3:0] offset);
-    case (offset)
-      CONTROL:   field_mask = 32'h0000_0001;
-      CROP_X:    field_mask = 32'h0000_3FFF;
-      CROP_Y:    field_mask = 32'h0000_0FFF;
-      CROP_SIZE: field_mask = 32'h0FFF_0FFF;
-      H_TIMING:  field_mask = 32'h3FFF_3FFF;
-      H_SYNC:    field_mask = 32'h3FFF_3FFF;
-      V_TIMING:  field_mask = 32'h0FFF_0FFF;
-      V_SYNC:    field_mask = 32'h0FFF_0FFF;
-      LOCK:      field_mask = 32'hFFFF_0001;
-      RATE:      field_mask = 32'h00FF_FFFF;
-      TRIM:      field_mask = 32'h00FF_0F0F;
-      default:   field_mask = 32'h0000_0000;
-    endcase
-  endfunction
-
   function automatic panel_config_t write_field(panel_config_t old, logic [3:0] offset,
                                                 logic [31:0] data);
     write_field = old;
@@ -240,14 +223,20 @@ module ahb_regs
   // Read data
   // ==========================================================================
 
+  // A read is selected in its wait state from the index registered in its
+  // address phase. That cycle follows the data phase of every earlier write,
+  // so the register file and the apply state already hold its effect.
   logic        write_pending;
   logic [6:0]  write_address;
+  logic [6:0]  read_index;
+  logic        read_wait;
   logic [2:0]  panel_locked;
   logic        bist_result_fail;
   logic [31:0] panel_value;
   logic [31:0] read_value;
-  logic        forward;
   logic        apply_pending;
+
+  assign read_wait = !HREADYOUT && !HRESP;
 
   always_comb begin
     for (int p = 0; p < PANELS; p++) begin
@@ -257,49 +246,26 @@ module ahb_regs
 
   assign bist_result_fail = |bist_macro_fail;
 
-  // Read select, decoded straight from HADDR. Each select bit drives one
-  // register's 32 bits, so HADDR does not fan out into a deep mux tree
-  // within its 4.7 ns budget.
-  logic [PANELS*16-1:0] panel_select;
-
-  always_comb begin
-    for (int p = 0; p < PANELS; p++) begin
-      for (int r = 0; r < 16; r++) begin
-        panel_select[p*16+r] = index[5:4] == 2'(p) && index[3:0] == 4'(r);
-      end
-    end
-  end
-
   always_comb begin
     panel_value = '0;
     for (int p = 0; p < PANELS; p++) begin
-      for (int r = 0; r < 16; r++) begin
-        panel_value = panel_value
-                    | ({32{panel_select[p*16+r]}} & read_panel(registers[p], panel_status[p], 4'(r)));
+      if (read_index[5:4] == 2'(p)) begin
+        panel_value = read_panel(registers[p], panel_status[p], read_index[3:0]);
       end
     end
   end
 
-  // A write lands at the end of its data phase, the same edge that loads
-  // HRDATA for a read issued behind it, so that read takes HWDATA instead.
-  // An APPLY read right behind an apply already shows it in flight.
-  assign forward = write_pending && write_address == index && index[6];
-
   always_comb begin
     read_value = '0;
-    if (index[6]) begin
-      if (forward) begin
-        read_value = HWDATA & field_mask(index[3:0]);
-      end else begin
-        read_value = panel_value;
-      end
+    if (read_index[6]) begin
+      read_value = panel_value;
     end else begin
-      case (index[1:0])
+      case (read_index[1:0])
         INDEX_ID[1:0]: begin
           read_value = ID_VALUE;
         end
         INDEX_APPLY[1:0]: begin
-          read_value[0] = apply_in_flight || apply_request;
+          read_value[0] = apply_in_flight;
           read_value[1] = apply_waiting;
           read_value[2] = held_valid;
         end
@@ -326,6 +292,7 @@ module ahb_regs
     if (!HRESETn) begin
       write_pending <= 1'b0;
       write_address <= '0;
+      read_index    <= '0;
       HRDATA        <= '0;
       HREADYOUT     <= 1'b1;
       HRESP         <= 1'b0;
@@ -337,19 +304,22 @@ module ahb_regs
       end
 
       if (transfer && !HWRITE && !bad) begin
+        read_index <= index;
+      end
+
+      if (read_wait) begin
         HRDATA <= read_value;
       end
 
-      // Two-cycle ERROR
+      // One wait state for a read, two-cycle ERROR
       if (!HREADYOUT) begin
         HREADYOUT <= 1'b1;
-        HRESP     <= 1'b1;
-      end else if (transfer && bad) begin
-        HREADYOUT <= 1'b0;
-        HRESP     <= 1'b1;
       end else begin
-        HREADYOUT <= 1'b1;
-        HRESP     <= 1'b0;
+        HREADYOUT <= !(transfer && (bad || !HWRITE));
+      end
+
+      if (HREADYOUT) begin
+        HRESP <= transfer && bad;
       end
     end
   end

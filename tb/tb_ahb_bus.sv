@@ -41,25 +41,85 @@ interface tb_ahb_bus
     HWDATA = '0;
   end
 
-  // The only responses are OKAY with no wait state and the two-cycle ERROR.
-  // Responses are sampled at the falling edge, where they are settled.
-  logic previous_first_error = 1'b0;
-  logic previous_reset = 1'b1;
+  // --------------------------------------------------------------------------
+  // Responses
+  // --------------------------------------------------------------------------
 
+  // A word read of a mapped register completes with exactly one wait state,
+  // a mapped word write and an IDLE or BUSY cycle with none, and every other
+  // transfer with the two-cycle ERROR. Responses are sampled at the falling
+  // edge, where they are settled.
+  localparam int PHASE_NONE  = 0;
+  localparam int PHASE_WRITE = 1;
+  localparam int PHASE_READ  = 2;
+  localparam int PHASE_ERROR = 3;
+
+  int          phase_kind = PHASE_NONE;
+  int          phase_cycle = 0;
+  logic [11:0] phase_address = '0;
+  logic        previous_reset = 1'b1;
+
+  // Address map of the interface, section 6
+  function automatic bit mapped_word(logic [11:0] address, logic [2:0] size);
+    if (size != 3'd2 || address[1:0] != 2'b00)
+      return 1'b0;
+    if (address < 12'h010)
+      return 1'b1;
+    return address >= 12'h100 && address < 12'h1C0 && address[5:2] != 4'hB;
+  endfunction
+
+  function automatic int address_kind();
+    if (!HSEL || !HTRANS[1])
+      return PHASE_NONE;
+    if (!mapped_word(HADDR, HSIZE))
+      return PHASE_ERROR;
+    return HWRITE ? PHASE_WRITE : PHASE_READ;
+  endfunction
+
+  // {HREADYOUT, HRESP} in a cycle of a data phase, counted from 0
+  function automatic logic [1:0] expected_response(int kind, int cycle);
+    case (kind)
+      PHASE_READ:  return (cycle == 0) ? 2'b00 : 2'b10;
+      PHASE_ERROR: return (cycle == 0) ? 2'b01 : 2'b11;
+      default:     return 2'b10;
+    endcase
+  endfunction
+
+  function automatic string phase_name();
+    case (phase_kind)
+      PHASE_WRITE: return $sformatf("write of 0x%03h", phase_address);
+      PHASE_READ:  return $sformatf("read of 0x%03h", phase_address);
+      PHASE_ERROR: return $sformatf("bad transfer at 0x%03h", phase_address);
+      default:     return "idle cycle";
+    endcase
+  endfunction
+
+  // In the first cycle after HRESETn the transfer sampled at the last edge
+  // was accepted only if the reset had ended by then, so either answer holds
   always @(negedge HCLK) begin
+    logic [1:0] response;
+    response = {HREADYOUT, HRESP};
     if (armed) begin
-      if (!HRESETn && (!HREADYOUT || HRESP))
+      if (!HRESETn && response !== 2'b10)
         fail($sformatf("HREADYOUT %0b HRESP %0b while HRESETn is low", HREADYOUT, HRESP));
-      if (HRESETn && !previous_reset) begin
-        if (previous_first_error && !(HREADYOUT && HRESP))
-          fail("ERROR response not completed in its second cycle");
-        if (!previous_first_error && HREADYOUT && HRESP)
-          fail("one-cycle ERROR response");
-        if (!HREADYOUT && !HRESP)
-          fail("wait state inserted by the register port");
-      end
+      if (HRESETn && !previous_reset && response !== expected_response(phase_kind, phase_cycle))
+        fail($sformatf("%s: HREADYOUT %0b HRESP %0b in cycle %0d of its data phase, expected %02b",
+                       phase_name(), HREADYOUT, HRESP, phase_cycle,
+                       expected_response(phase_kind, phase_cycle)));
+      if (HRESETn && previous_reset && response !== 2'b10 &&
+          response !== expected_response(phase_kind, 0))
+        fail($sformatf("%s: HREADYOUT %0b HRESP %0b in the first cycle after HRESETn",
+                       phase_name(), HREADYOUT, HRESP));
     end
-    previous_first_error <= HRESETn && !HREADYOUT && HRESP;
+
+    // Address phase sampled at the next rising edge
+    if (HREADYOUT !== 1'b0) begin
+      phase_kind = address_kind();
+      phase_address = HADDR;
+      phase_cycle = 0;
+    end
+    else
+      phase_cycle++;
     previous_reset <= !HRESETn;
   end
 
@@ -70,8 +130,8 @@ interface tb_ahb_bus
   // Both halves of a panel's ERRORS may fall only after an apply that enables
   // the panel, whose jam clears its write side, or after rst_core_n. Every
   // completed read of ERRORS in every run is held to that. A clear stays
-  // allowed until a read shows it, or until the first read that begins more
-  // than the interface's 16 HCLK cycles after APPLY was read idle.
+  // allowed until a read shows it, or until the first read that takes its
+  // value more than the interface's 16 HCLK cycles after APPLY was read idle.
   //
   // An APPLY write counts once its data phase has ended with HRESETn high.
   // Where a reset leaves the core's enables in doubt (HRESETn near an APPLY
@@ -138,8 +198,7 @@ interface tb_ahb_bus
     bus_reset_seen = 1'b0;
     core_reset_seen = 1'b0;
 
-    // Data phase of the transfer whose address phase ended at the last
-    // rising edge
+    // Transfer whose data phase ends at the next rising edge
     if (armed && data_valid && HRESETn && HREADYOUT && !HRESP) begin
       for (int p = 0; p < PANEL_COUNT; p++) begin
         if (data_write && data_address == panel_register(p, REG_CONTROL))
@@ -157,12 +216,15 @@ interface tb_ahb_bus
             clear_settled[p] = hclk_cycle;
     end
 
-    // Address phase sampled at the next rising edge, whose data phase the
-    // next falling edge sees
-    data_valid = HRESETn && HREADYOUT && HSEL && HTRANS[1];
-    data_address = HADDR;
-    data_write = HWRITE;
-    data_cycle = hclk_cycle;
+    // Address phase sampled at the next rising edge. A read selects its
+    // value in the cycle after that edge, its wait state, and data_cycle
+    // counts that cycle.
+    if (!HRESETn || HREADYOUT) begin
+      data_valid = HRESETn && HSEL && HTRANS[1];
+      data_address = HADDR;
+      data_write = HWRITE;
+      data_cycle = hclk_cycle + 1;
+    end
   end
 
   function automatic void check_errors(int p, logic [31:0] value);

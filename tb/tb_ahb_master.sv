@@ -59,7 +59,8 @@ package tb_ahb_pkg;
     endtask
 
     // Address phase of transfer k overlaps the data phase of transfer k - 1.
-    // During the first cycle of an ERROR the next address phase is held.
+    // While HREADYOUT is 0 (a read's wait state or the first cycle of an
+    // ERROR) the next address phase is held.
     // Responses are sampled at the falling edge and the bus is driven just
     // after the rising edge, so no result depends on the order of processes
     // at an edge.  With from_edge the caller has just seen an HCLK edge, and
@@ -129,7 +130,8 @@ package tb_ahb_pkg;
       error = transfers[0].error;
     endtask
 
-    // Mapped accesses expect OKAY with no wait state
+    // Mapped accesses expect OKAY, a write with no wait state and a read
+    // with exactly one
     task write_ok(logic [11:0] address, logic [31:0] data);
       bit error;
       write(address, data, error);
@@ -141,7 +143,7 @@ package tb_ahb_pkg;
     task read_ok(logic [11:0] address, output logic [31:0] data);
       bit error;
       read(address, data, error);
-      if (error || transfers[0].waits != 0)
+      if (error || transfers[0].waits != 1)
         fail($sformatf("read of 0x%03h: error %0d, %0d wait states", address, error,
                        transfers[0].waits));
     endtask

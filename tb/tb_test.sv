@@ -1128,18 +1128,27 @@ package tb_test_pkg;
       return 1'b0;
     endfunction
 
+    // A mapped word read waits exactly once, every other transfer never
     task run_and_check(string label);
       bit          error;
       bit          check_data;
       logic [31:0] data;
+      int          waits;
       ahb.run();
       foreach (ahb.transfers[j]) begin
         error = model_transfer(ahb.transfers[j], check_data, data);
+        waits = (!error && ahb.transfers[j].select && ahb.transfers[j].trans[1] &&
+                 !ahb.transfers[j].write) ? 1 : 0;
         if (ahb.transfers[j].error != error)
           fail($sformatf("%s: %s of 0x%03h size %0d trans %0d sel %0d answered %s", label,
                          ahb.transfers[j].write ? "write" : "read", ahb.transfers[j].address,
                          ahb.transfers[j].size, ahb.transfers[j].trans,
                          ahb.transfers[j].select, ahb.transfers[j].error ? "ERROR" : "OKAY"));
+        if (ahb.transfers[j].waits != waits)
+          fail($sformatf("%s: %s of 0x%03h size %0d trans %0d sel %0d took %0d wait states, expected %0d",
+                         label, ahb.transfers[j].write ? "write" : "read",
+                         ahb.transfers[j].address, ahb.transfers[j].size, ahb.transfers[j].trans,
+                         ahb.transfers[j].select, ahb.transfers[j].waits, waits));
         if (check_data && ahb.transfers[j].rdata !== data)
           fail($sformatf("%s: read of 0x%03h gave %08h, expected %08h", label,
                          ahb.transfers[j].address, ahb.transfers[j].rdata, data));
@@ -1185,7 +1194,7 @@ package tb_test_pkg;
       // Reset values and responses of the whole window
       check_reset_values("after both resets");
 
-      // Each RW register: ones, zeros, random, each read in the next cycle
+      // Each RW register: ones, zeros, random, each read right after its write
       ahb.clear();
       for (int j = 0; j < 1024; j++)
         if (table_flag(j, FLAG_RW) && !table_flag(j, FLAG_APPLY)) begin
@@ -1319,7 +1328,7 @@ package tb_test_pkg;
       ahb.push(1'b0, REG_APPLY, 0);
       ahb.run();
       if (!ahb.transfers[1].rdata[0])
-        fail($sformatf("APPLY reads %08h in the cycle after an apply", ahb.transfers[1].rdata));
+        fail($sformatf("APPLY reads %08h in the read right after an apply", ahb.transfers[1].rdata));
       held_valid = 1'b1;
       value = 32'h3;
       for (int k = 0; k < 100 && value[1:0] != 0; k++)
@@ -1387,8 +1396,10 @@ package tb_test_pkg;
           wait_ns(40.0 + $urandom_range(10));
         end
       join
+      // A read may have taken its wait state before the reset cut it
       foreach (ahb.transfers[k])
-        if (ahb.transfers[k].in_reset && (ahb.transfers[k].error || ahb.transfers[k].waits))
+        if (ahb.transfers[k].in_reset &&
+            (ahb.transfers[k].error || ahb.transfers[k].waits > (ahb.transfers[k].write ? 0 : 1)))
           fail($sformatf("%s: transfer during HRESETn not answered OKAY at once", label));
 
       // Release on an HCLK edge with a write, a read and a read of ID in the
@@ -1453,7 +1464,7 @@ package tb_test_pkg;
 
     // Panel 0 lags its crop by more than two input lines, so word 0 of crop
     // line 2 is refused in every frame and counts one overrun.  ERRORS is
-    // read in every HCLK cycle around each refusal.
+    // read back to back around each refusal, one read every two HCLK cycles.
     task overrun_status_path();
       longint      count;
       real         lowest;
@@ -1494,7 +1505,7 @@ package tb_test_pkg;
     // which the write-behind check acts on it in W1, and the count rises one
     // cycle later (specification, sections 3.1 and 4.2).  HRDATA comes from
     // a register, so the new count is at the port from the HCLK edge that
-    // begins the data phase of the first read that returns it.
+    // ends the wait state of the first read that returns it.
     task overrun_window(int f, inout longint count, inout real lowest, inout real highest);
       panel_config_t c;
       longint        key;
@@ -1546,8 +1557,9 @@ package tb_test_pkg;
         foreach (hclk_edge_ns[e])
           if (hclk_edge_ns[e] < ahb.transfers[j].done_ns)
             shown_ns[j] = hclk_edge_ns[e];
-        if (ahb.transfers[j].error || ahb.transfers[j].waits != 0)
-          fail($sformatf("overrun %0d: read %0d of ERRORS answered ERROR or waited", f, j));
+        if (ahb.transfers[j].error || ahb.transfers[j].waits != 1)
+          fail($sformatf("overrun %0d: read %0d of ERRORS answered ERROR or took %0d wait states",
+                         f, j, ahb.transfers[j].waits));
       end
       if (shown_ns[0] < 0.0 || shown_ns[0] > refusal_ns - 2.0 * hclk_ns) begin
         fail($sformatf("overrun %0d: reads of ERRORS began after the refusal", f));
@@ -1890,7 +1902,10 @@ package tb_test_pkg;
       int lowest;
       config_words_t words;
 
-      // Length of an apply, from back-to-back reads of APPLY after its write
+      // Length of an apply, from back-to-back reads of APPLY after its write.
+      // Read j takes its value in the HCLK cycle 2j after the write's address
+      // phase, so the sweep starts one cycle earlier to cover the cycle that
+      // the reads step over.
       for (int p = 0; p < 3; p++)
         first_tags[p] = 3 * $urandom_range(7) + p;
       stage_tags(0, first_tags);
@@ -1902,17 +1917,17 @@ package tb_test_pkg;
       duration = -1;
       for (int j = 1; j <= 96; j++)
         if (duration < 0 && !ahb.transfers[j].rdata[0])
-          duration = j;
+          duration = 2 * j;
         else if (duration >= 0 && ahb.transfers[j].rdata[0])
-          fail($sformatf("APPLY[0] reads 1 again %0d cycles after the write", j));
+          fail($sformatf("APPLY[0] reads 1 again %0d cycles after the write", 2 * j));
       if (!ahb.transfers[1].rdata[0])
-        fail("APPLY[0] reads 0 in the cycle after the APPLY write");
+        fail("APPLY[0] reads 0 in the read right after the APPLY write");
       if (duration < 0) begin
-        fail("apply not complete 96 HCLK cycles after its write");
+        fail("apply not complete 192 HCLK cycles after its write");
         return;
       end
       $display("apply completes %0d HCLK cycles after its write", duration);
-      lowest = (duration - 3 > 7) ? duration - 3 : 7;
+      lowest = (duration - 4 > 7) ? duration - 4 : 7;
       if (lowest > duration)
         fail($sformatf("apply completes after %0d cycles, too soon to stage a second one", duration));
 
