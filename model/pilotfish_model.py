@@ -100,14 +100,14 @@ def register_map():
     return table
 
 
-def ahb_response(address, size, trans, select):
-    """Response of one transfer: (kind, cycles, acts) with kind OKAY or ERROR."""
+def ahb_response(address, size, trans, select, write):
+    """Response of one transfer as (kind, cycles, acts), cycles counting its data phase."""
     if not select or trans in (0, 1):
         return ("OKAY", 1, False)
     entry = register_map()[(address >> 2) & 0x3FF]
     if size != 2 or address & 3 or not entry.flags & FLAG_MAPPED:
         return ("ERROR", 2, False)
-    return ("OKAY", 1, True)
+    return ("OKAY", 1 if write else 2, True)
 
 
 class RegisterFile:
@@ -123,7 +123,7 @@ class RegisterFile:
                 self.values[r.address] = 0
 
     def write(self, address, data, size=2, trans=2, select=True):
-        kind, _, acts = ahb_response(address, size, trans, select)
+        kind, _, acts = ahb_response(address, size, trans, select, write=True)
         if acts:
             entry = self.map[address >> 2]
             if entry.flags & FLAG_RW and not entry.flags & FLAG_APPLY:
@@ -131,7 +131,7 @@ class RegisterFile:
         return kind
 
     def read(self, address, size=2, trans=2, select=True):
-        kind, _, acts = ahb_response(address, size, trans, select)
+        kind, _, acts = ahb_response(address, size, trans, select, write=False)
         if not acts:
             return kind, 0
         return kind, self.values[address]

@@ -457,6 +457,12 @@ def self_check():
     registers.reset()
     assert registers.read(0x104) == ("OKAY", 0)
 
+    # Data phase lengths: a mapped read waits once, a write never
+    assert model.ahb_response(0x104, 2, 2, True, write=False) == ("OKAY", 2, True)
+    assert model.ahb_response(0x104, 2, 2, True, write=True) == ("OKAY", 1, True)
+    assert model.ahb_response(0x12C, 2, 2, True, write=False) == ("ERROR", 2, False)
+    assert model.ahb_response(0x104, 2, 0, True, write=False) == ("OKAY", 1, False)
+
     # Trim: left shifts, the sum since the jam, no sum into a clamp
     loop = model.TrimLoop(model.PanelConfig(rate_m=HALF, kp_shift=2, ki_shift=1))
     assert loop.step(3) == HALF + 3 * 4 + 3 * 2
