@@ -80,7 +80,9 @@ All ports           All                                shift       10 ns in, out
 ==================  =================================  ==========  ==============  ========  =====================
 
 The input, ready and panel registers sit at their pins, and ``HRDATA``,
-``HREADYOUT`` and ``HRESP`` come from registers. The constraints assume a
+``HREADYOUT`` and ``HRESP`` come from registers. A register read takes one
+wait state (Pilotfish-SPL interface, section 7), so ``HADDR`` only reaches
+the port's address registers within its budget. The constraints assume a
 ``sg13g2_buf_4`` driving each input, a ``sg13g2_buf_8`` driving each clock
 port and 10 fF on each output. Each external delay counts from the mean clock
 arrival at the block's registers, and the hand-off SDC names the register

@@ -288,8 +288,8 @@ disabled.
 APPLY[0] reads 1 from the APPLY write until the core has loaded the held
 copy and the handover is complete, and also while the core reloads the
 held copy after ``rst_core_n``, which lasts as long as ``rst_core_n`` is
-held low. A read of APPLY in the cycle after writing it already shows [0]
-at 1.
+held low. A read of APPLY issued right behind the APPLY write already shows
+[0] at 1.
 
 RO registers that reflect the core are refreshed from it continuously. A
 change in the core appears in them within 16 HCLK cycles. The counters
@@ -299,17 +299,39 @@ apply and at ``rst_core_n``.
 7. AHB-Lite behaviour
 =====================
 
+``HRDATA``, ``HREADYOUT`` and ``HRESP`` come straight from registers. A
+word read of a mapped address takes exactly one wait state. The data phase
+of each kind of transfer lasts the cycles below, with ``HREADYOUT`` and
+``HRESP`` given for each of them in order.
+
+=================================================  ======  =============  ==========
+Transfer                                           Cycles  ``HREADYOUT``  ``HRESP``
+=================================================  ======  =============  ==========
+Word read of a mapped address                      2       0, 1           0, 0
+Word write of a mapped address                     1       1              0
+Unmapped, not a word, or not word aligned          2       0, 1           1, 1
+IDLE or BUSY transfer, or ``HSEL`` at 0            1       1              0
+=================================================  ======  =============  ==========
+
+While ``HREADYOUT`` is 0 the master holds the next address phase, so no
+transfer is accepted in a wait state or in the first cycle of an ERROR. A
+read returns the value that the register holds in its wait state, and
+``HRDATA`` is valid in the last cycle of its data phase. Back-to-back reads
+therefore complete once every two cycles. A write takes effect at the end of
+its data phase. The outcomes are given in the table below.
+
 ======================================================  =============================================
-Access                                                  Response
+Access                                                  Outcome
 ======================================================  =============================================
-Word read or write of a mapped address                  OKAY with no wait state
+Word read or write of a mapped address                  OKAY
 Write of an RO register or an RO field                  OKAY, the write is ignored
-Unmapped address, HSIZE other than word, or HADDR       Two-cycle ERROR, nothing written
+Unmapped address, HSIZE other than word, or HADDR       ERROR, nothing written
 with bits [1:0] not 0
-IDLE or BUSY transfer, or HSEL at 0                     OKAY with no wait state, no action
-Read of an RW register in the cycle after a write       Returns the value written
-to the same register
-Any transfer while ``HRESETn`` is 0                     Not accepted. HREADYOUT is 1 and HRESP OKAY
+IDLE or BUSY transfer, or HSEL at 0                     OKAY, no action
+Read right behind a write to the same RW register       Returns the value written
+Any transfer while ``HRESETn`` is 0                     Not accepted. HREADYOUT is 1, HRESP OKAY and
+                                                        HRDATA 0
+Read in its wait state as ``HRESETn`` falls             Ends at once with OKAY and HRDATA 0
 Transfer in the first cycle after ``HRESETn`` rises     Served normally
 Transfer while ``rst_core_n`` is 0                      Served normally, RO core fields read as in 6.3
 ======================================================  =============================================

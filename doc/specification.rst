@@ -669,11 +669,25 @@ up one cycle at a time.
 
 ``ahb_regs`` is an AHB-Lite slave with 32-bit registers and word accesses
 only. Other sizes, unaligned addresses and unmapped addresses get a two-cycle
-ERROR response. ``HRDATA``, ``HREADYOUT`` and ``HRESP`` come from registers,
-and a read in the cycle after a write to the same address is served from the
-write data. ``HRESETn`` is used directly in the HCLK domain, because AHB
-releases it on an HCLK edge. A transfer in the first cycle after it rises
-is therefore served. The map is in the Pilotfish-SPL interface, section 6.
+ERROR response. ``HRDATA``, ``HREADYOUT`` and ``HRESP`` come from registers.
+A write takes no wait state and lands in the register file at the end of its
+data phase. A read takes one wait state. Its address phase registers only
+the register index, beside the cheap decode that picks its response, and in
+the wait state the read multiplexer selects the word from that index, so
+``HRDATA`` loads at the end of the wait state and ``HREADYOUT`` rises with it.
+``HADDR`` arrives 5.0 ns into the 10 ns cycle, which leaves too little time
+for the decode and the 48-way multiplexer of the register file across the
+port's placement region, and the wait state gives them a whole cycle.
+
+The wait state comes after the data phase of every earlier transfer, so a
+read right behind a write to the same register finds the written value in the
+register file, and a read of APPLY right behind an APPLY write finds the
+apply in flight, because ``config_cdc`` marks it at the edge that ends the
+APPLY data phase. Neither needs a forward path. ``HRESETn`` is used directly
+in the HCLK domain, because AHB releases it on an HCLK edge. A transfer in
+the first cycle after it rises is therefore served, and a read in its wait
+state as it falls ends at once with ``HRDATA`` at 0. The map is in the
+Pilotfish-SPL interface, section 6.
 
 6.2 Apply handshake
 -------------------
@@ -854,8 +868,12 @@ the RO registers go on reflecting the core, and it is cleared while
 
 A status change can just miss a snapshot, so in the worst case it waits for
 the round in flight and crosses in the next one. Each crossing is acted on
-at the fourth edge of the receiving clock after its toggle (section 6.5),
-and a read loads ``HRDATA`` at the HCLK edge that ends its address phase.
+at the fourth edge of the receiving clock after its toggle (section 6.5).
+A read loads ``HRDATA`` at the HCLK edge that ends its wait state (section
+6.1), with the RO registers as they stand in that cycle, and back-to-back
+reads load it at every second edge. A read that loads ``HRDATA`` at the
+edge at which the copy loads still returns the old count, so the next read
+returns the new one two edges later.
 For an overrun the change is the count. A word transferred at edge t is
 refused in cycle t + 1 (section 3.1), the refusal is registered at edge
 t + 2 and the count loads at edge t + 3 (section 4.2, rule 1). The worst
@@ -869,16 +887,17 @@ Refusal registered, then the count                             2 clk_core  16.9 
 Request of the snapshot that missed the count, to the copy     4 HCLK      40.0 ns
 Acknowledge, to the next snapshot, which holds the count       4 clk_core  33.9 ns
 Request of that snapshot, to the copy                          4 HCLK      40.0 ns
-Read of ERRORS                                                 1 HCLK      10.0 ns
-Total                                                                      140.8 ns
+Back-to-back reads of ERRORS, to the one that returns it       2 HCLK      20.0 ns
+Total                                                                      150.8 ns
 =============================================================  ==========  ========
 
-The total is 14.1 HCLK cycles, inside the 16 that the interface allows. A
-change of any other status word begins at the second row and takes 123.9 ns
-(12.4 HCLK cycles). In simulation a first stage never goes metastable, so
-each crossing is acted on at the third edge after its toggle, and an overrun
-reaches ``HRDATA`` within 112.4 ns (11.2 HCLK cycles) of edge t + 1. The
-testbench therefore cannot reach the late edges of the worst case.
+The total is 15.1 HCLK cycles, inside the 16 that the interface allows. One
+of those cycles is the read's wait state. A change of any other status word begins at the second row and takes
+133.9 ns (13.4 HCLK cycles). In simulation a first stage never goes
+metastable, so each crossing is acted on at the third edge after its toggle,
+and an overrun reaches ``HRDATA`` within 122.4 ns (12.2 HCLK cycles) of edge
+t + 1. The testbench therefore cannot reach the late edges of the worst
+case.
 
 7. Test
 =======

@@ -1397,10 +1397,14 @@ package tb_test_pkg;
         end
       join
       // A read may have taken its wait state before the reset cut it
-      foreach (ahb.transfers[k])
+      foreach (ahb.transfers[k]) begin
         if (ahb.transfers[k].in_reset &&
             (ahb.transfers[k].error || ahb.transfers[k].waits > (ahb.transfers[k].write ? 0 : 1)))
           fail($sformatf("%s: transfer during HRESETn not answered OKAY at once", label));
+        if (ahb.transfers[k].in_reset && !ahb.transfers[k].write && ahb.transfers[k].rdata != 0)
+          fail($sformatf("%s: read ended during HRESETn with HRDATA %08h", label,
+                         ahb.transfers[k].rdata));
+      end
 
       // Release on an HCLK edge with a write, a read and a read of ID in the
       // address phases of the first cycles after it
