@@ -892,12 +892,12 @@ Total                                                                      150.8
 =============================================================  ==========  ========
 
 The total is 15.1 HCLK cycles, inside the 16 that the interface allows. One
-of those cycles is the read's wait state. A change of any other status word begins at the second row and takes
-133.9 ns (13.4 HCLK cycles). In simulation a first stage never goes
-metastable, so each crossing is acted on at the third edge after its toggle,
-and an overrun reaches ``HRDATA`` within 122.4 ns (12.2 HCLK cycles) of edge
-t + 1. The testbench therefore cannot reach the late edges of the worst
-case.
+of those cycles is the read's wait state. A change of any other status word
+begins at the second row and takes 133.9 ns (13.4 HCLK cycles). In
+simulation a first stage never goes metastable, so each crossing is acted on
+at the third edge after its toggle, and an overrun reaches ``HRDATA`` within
+122.4 ns (12.2 HCLK cycles) of edge t + 1. The testbench therefore cannot
+reach the late edges of the worst case.
 
 7. Test
 =======

@@ -170,7 +170,9 @@ Open (each stands in `signoff/pending` with its figure):
   endpoints), on panel 0's read requester pointer through a gate moved
   into channel 0's crowded east mouth, the register port's read data
   (-0.48 ns), slot 1's overrun count and `in_ready` through the write
-  check (`slack`).
+  check (`slack`). A register read now takes one wait state, which takes
+  the read multiplexer out of the `HADDR` path (specification section
+  6.1), and no layout of that RTL has been timed yet.
 - The outline goals: run R1's die is 5.147 mm2 against at most
   5.085 mm2, a growth since the freeze outline not yet traced (`goals`).
 - Detailed routing of the current flow: run R1 routed run M3's design
@@ -186,9 +188,10 @@ Open (each stands in `signoff/pending` with its figure):
   that enables the panel, and `make proof` proves on the top level that a
   counter clear comes only in a cycle that clears the panel's write side,
   after a disabled one. B3 is fixed by a case in `test=regs` that reads
-  ERRORS in every HCLK cycle. The worst-case
-  status latency (14.1 HCLK cycles, specification section 6.6) needs late
-  synchronizer edges that simulation never takes.
+  ERRORS back to back, one read every two HCLK cycles since a read takes
+  one wait state. The worst-case status latency (15.1 HCLK cycles,
+  specification section 6.6) needs late synchronizer edges that simulation
+  never takes.
 - Detailed routing of earlier flows: run G4's (flow of efc325a) converged
   more slowly than run F2's and was stopped in pass 10 (1,513 violations
   after pass 9, against 857 on run F2).
