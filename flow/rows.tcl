@@ -76,11 +76,11 @@ foreach row [$block getRows] {
 }
 
 # Register port fence
-# HADDR arrives 5.0 ns into the 10 ns HCLK cycle and selects HRDATA in the
-# same cycle, so the address decode, the read mux and the port's own
-# registers are fenced together, and pins.tcl puts the register port pins
-# under the fence. Left free, they follow their loads up the east column and
-# the read path crosses the die twice (run G4). The register file itself
+# HADDR arrives 5.0 ns into the 10 ns HCLK cycle, and the read mux takes
+# the wait state after it, so the address decode, the read mux and the
+# port's own registers are fenced together, and pins.tcl puts the register
+# port pins under the fence. Left free, they follow their loads up the east
+# column and the read path crosses the die twice (run G4). The register file itself
 # stays outside: its outputs are stable from the start of the cycle, and
 # with its 636 flops in the fence (run J) the configuration copies crowded
 # the west column and channel 1's mouths overflowed.
