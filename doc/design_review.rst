@@ -575,14 +575,17 @@ B2    The miter allows a count that differs for     Low        Fixed. The specif
                                                                copy were disabled, and the count falls only
                                                                after the clear or in reset. The proof fails
                                                                on the clear delayed by one cycle
-B3    The 16 HCLK cycle bound on the status path    Low        Fixed. ``test=regs`` reads ERRORS in every
-      is never measured                                        HCLK cycle around eight refusals, checks
-                                                               that the count rises by one, and fails
-                                                               above 16 HCLK cycles from the refusal to
-                                                               HRDATA. The RTL read 6.1 to 10.4 cycles.
-                                                               The worst case of 14.1 needs a late edge
-                                                               at every synchronizer, which simulation
-                                                               never takes, so it reaches 11.2 at most
+B3    The 16 HCLK cycle bound on the status path    Low        Fixed. ``test=regs`` reads ERRORS back to
+      is never measured                                        back around eight refusals (one read every
+                                                               two HCLK cycles since reads have a wait
+                                                               state, section 12), checks that the count
+                                                               rises by one, and fails above 16 HCLK
+                                                               cycles from the refusal to the read's
+                                                               wait state. The RTL read 6.6 to 10.5
+                                                               cycles. The worst case of 15.1 needs a
+                                                               late edge at every synchronizer, which
+                                                               simulation never takes, so it reaches 12.2
+                                                               at most
 B4    Wording of rule 1 and the RTL comment         Low        Fixed. Rule 1 states only that the count
                                                                rises a cycle after the refused word
 ====  ============================================  =========  ============================================
@@ -651,3 +654,74 @@ line path still ran to the east column through another shared gate (the
 frame start that ``config_cdc`` reads), and the hold repair put a 0.77 ns
 delay cell on ``in_sof`` ahead of all its loads, the crop compares among
 them, once two registers took it directly (closure record, section 4.9).
+
+12. Review of the register port's read wait state
+=================================================
+
+On run R1's sign-off the register port's read data missed setup by
+0.50 ns at the slow corner. The path ran from the ``HADDR`` pins, 5.0 ns
+into the 10 ns cycle, through the read select and the 48-way multiplexer
+into the ``HRDATA`` registers, and repair on the routed database reached
+only -0.46 ns. The change, the fallback that item P3 of section 7 named,
+gives every mapped word read exactly one wait state. The address phase
+registers the register index, and the multiplexer selects ``HRDATA`` in
+the wait state from that index (interface, section 7; specification,
+sections 6.1 and 6.6). Writes keep no wait state and bad transfers the
+two-cycle ERROR. The change was reviewed by a reviewer who had only the
+requirements, the interface and the specification's section 6, and who
+worked the cases cycle by cycle without the RTL or the testbench. The
+findings are listed in the following table.
+
+====  ============================================  =========  ============================================
+ID    Failing case                                  Severity   Fix or status
+====  ============================================  =========  ============================================
+R1    Two APPLY writes in consecutive cycles: the   High       Open. Bench cases with two and three
+      second capture lands on the swap edge of the             consecutive applies are being written from
+      first, and the plan does not say which copy              the interface; the plan text follows them
+      it writes or whether the waiting flag stays
+      set. One reading leaves the core on an older
+      configuration
+R2    HRESETn cuts an APPLY write's data phase.     Medium     Open. The outcome must be chosen (the cut
+      Section 6.2's explanation contradicts step               write does nothing and a waiting apply
+      1, so either a waiting apply survives, which             still follows), stated in both documents
+      the interface says is lost, or a cleared                 and tested
+      configuration is handed over
+R3    HRESETn asserted within the reset tree's      Medium     Open. Not reachable in zero-delay
+      skew of the edge that ends an APPLY write:               simulation. A clear taken at an HCLK edge
+      the register file clears at different times              from a synchronized assertion would remove
+      while the waiting copy samples it                        it, which is an RTL change not yet made
+R4    The HREADY input is not named in the          Medium     Open in the text. The RTL accepts a
+      acceptance rule, and the interface says the              transfer only with HSEL, HREADY and
+      master holds its address phase during a wait             HTRANS[1] high, but the testbench ties
+      state. A slave built to the text mistimes                HREADY to HREADYOUT, so a wait state of
+      every transfer behind another slave's wait               another slave is never simulated
+      state
+R5    The 16-cycle status bound names no start or   Medium     Open. Section 6.6 counts 15.1 cycles from
+      end event. From the overrunning input                    the refusal to the edge that loads
+      transfer to the end of the read that returns             ``HRDATA``. The bound must be given as port
+      the count, the worst case is 16.9 cycles                 events that a testbench can check
+R6    The APPLY bits of a read right behind an      Low        Open. The bits must be defined from the
+      APPLY write are not defined by the handover              handover state
+      state that the plan lists
+R7    APPLY is marked RW, but a write of 0 reads    Low        Open. APPLY needs its own access type
+      back 0x4 and HRESETn does not clear it
+R8    APPLY[0] and the read-only core fields        Low        Open. The window after ``rst_core_n`` and
+      around ``rst_core_n`` and power-up are not               power-up must be stated
+      given
+====  ============================================  =========  ============================================
+
+The reviewer found the transfer timing of the change sound: reads,
+writes and ERROR responses in every order, a read right behind a write to
+the same register (no forward path is needed, because the wait state
+follows the write's data phase), a write right behind a read, status reads
+while counters move, HRESETn in a read's wait state, the first transfer
+after HRESETn, the arithmetic of section 6.6, the reset minimum and the
+count of configuration flip-flops. Faults R1 to R3 and R6 to R8 lie in the
+apply handover and the resets, which the change did not alter, and R4 and
+R5 in text that it touched. The timing of the address decode and of the
+capture enable, core reset pulses under 40 ns, the specification's
+sections 3.1 and 4.2, and the interface outside the register port were not
+checked by the review. The change itself passed the sign-off command's
+design, bench (16 of 16), coverage (99.1% of lines, 96.4% of branches) and
+mutants (27 of 30 and 18 of 20) checks, and ``make proof``'s counter clear
+proofs, on its branch.
