@@ -22,6 +22,7 @@ interface tb_ahb_bus
   logic [31:0] HRDATA;
   logic        HREADYOUT;
   logic        HRESP;
+  logic        HREADY;
 
   // Copies that drive the design, so that its inputs change through
   // continuous assignments and not only through the master's class
@@ -31,6 +32,37 @@ interface tb_ahb_bus
   wire        dut_HWRITE = HWRITE;
   wire [2:0]  dut_HSIZE  = HSIZE;
   wire [31:0] dut_HWDATA = HWDATA;
+
+  // --------------------------------------------------------------------------
+  // Second slave
+  // --------------------------------------------------------------------------
+
+  // Every NONSEQ or SEQ transfer with HSEL at 0 goes to a second slave, which
+  // answers OKAY after other_stall wait states, as set with its address
+  // phase. HREADY is the response of whichever slave holds the data phase.
+  int   other_stall = 0;
+  bit   other_phase = 1'b0;
+  int   other_left = 0;
+  logic other_ready;
+
+  assign other_ready = other_left == 0;
+  assign HREADY = other_phase ? other_ready : HREADYOUT;
+
+  wire        master_HRESP  = other_phase ? 1'b0 : HRESP;
+  wire [31:0] master_HRDATA = other_phase ? 32'h0BAD_0BAD : HRDATA;
+
+  always @(posedge HCLK or negedge HRESETn) begin
+    if (!HRESETn) begin
+      other_phase <= 1'b0;
+      other_left <= 0;
+    end
+    else if (HREADY) begin
+      other_phase <= !HSEL && HTRANS[1];
+      other_left <= (!HSEL && HTRANS[1]) ? other_stall : 0;
+    end
+    else if (other_left > 0)
+      other_left <= other_left - 1;
+  end
 
   initial begin
     HSEL   = 1'b0;
@@ -113,7 +145,7 @@ interface tb_ahb_bus
     end
 
     // Address phase sampled at the next rising edge
-    if (HREADYOUT !== 1'b0) begin
+    if (HREADY !== 1'b0) begin
       phase_kind = address_kind();
       phase_address = HADDR;
       phase_cycle = 0;
@@ -199,7 +231,7 @@ interface tb_ahb_bus
     core_reset_seen = 1'b0;
 
     // Transfer whose data phase ends at the next rising edge
-    if (armed && data_valid && HRESETn && HREADYOUT && !HRESP) begin
+    if (armed && data_valid && HRESETn && HREADY && !HRESP) begin
       for (int p = 0; p < PANEL_COUNT; p++) begin
         if (data_write && data_address == panel_register(p, REG_CONTROL))
           control_enable[p] = HWDATA[0];
@@ -219,7 +251,7 @@ interface tb_ahb_bus
     // Address phase sampled at the next rising edge. A read selects its
     // value in the cycle after that edge, its wait state, and data_cycle
     // counts that cycle.
-    if (!HRESETn || HREADYOUT) begin
+    if (!HRESETn || HREADY) begin
       data_valid = HRESETn && HSEL && HTRANS[1];
       data_address = HADDR;
       data_write = HWRITE;

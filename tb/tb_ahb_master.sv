@@ -38,16 +38,28 @@ package tb_ahb_pkg;
       t.waits = 0;
       t.in_reset = 1'b0;
       t.done_ns = 0.0;
+      t.stall = 0;
+      t.late = 0;
+      t.filler_set = 1'b0;
+      t.filler = '0;
       transfers.push_back(t);
     endfunction
 
-    task drive_address(int index);
-      if (index < transfers.size()) begin
+    task drive_address(int index, bit shown_idle = 1'b0);
+      if (index < transfers.size() && shown_idle) begin
+        bus.HSEL   = 1'b1;
+        bus.HADDR  = 12'($urandom);
+        bus.HTRANS = 2'b00;
+        bus.HWRITE = !transfers[index].write;
+        bus.HSIZE  = 3'd2;
+      end
+      else if (index < transfers.size()) begin
         bus.HSEL   = transfers[index].select;
         bus.HADDR  = transfers[index].address;
         bus.HTRANS = transfers[index].trans;
         bus.HWRITE = transfers[index].write;
         bus.HSIZE  = transfers[index].size;
+        bus.other_stall = transfers[index].stall;
       end
       else begin
         bus.HSEL   = 1'b0;
@@ -59,8 +71,11 @@ package tb_ahb_pkg;
     endtask
 
     // Address phase of transfer k overlaps the data phase of transfer k - 1.
-    // While HREADYOUT is 0 (a read's wait state or the first cycle of an
-    // ERROR) the next address phase is held.
+    // While HREADY is 0 (a wait state of either slave, or the first cycle of
+    // an ERROR) the next address phase is held. A late transfer is driven as
+    // an IDLE and turns into itself 3 ns into its late-th address cycle, so
+    // it must follow a transfer whose data phase has late - 1 wait states
+    // or more.
     // Responses are sampled at the falling edge and the bus is driven just
     // after the rising edge, so no result depends on the order of processes
     // at an edge.  With from_edge the caller has just seen an HCLK edge, and
@@ -68,20 +83,22 @@ package tb_ahb_pkg;
     task run(bit from_edge = 1'b0);
       int          address_index;
       int          data_index;
+      int          idle_cycles;
       bit          ready;
       bit          response;
       logic [31:0] data;
       address_index = 0;
       data_index = -1;
+      idle_cycles = 0;
       if (!from_edge)
         @(posedge bus.HCLK);
       #0.2;
-      drive_address(0);
+      drive_address(0, transfers.size() > 0 && transfers[0].late > 0);
       forever begin
         @(negedge bus.HCLK);
-        ready = bus.HREADYOUT;
-        response = bus.HRESP;
-        data = bus.HRDATA;
+        ready = bus.HREADY;
+        response = bus.master_HRESP;
+        data = bus.master_HRDATA;
         if (data_index >= 0) begin
           if (!ready) begin
             if (response)
@@ -96,17 +113,34 @@ package tb_ahb_pkg;
             transfers[data_index].done_ns = $realtime;
           end
         end
+        if (address_index < transfers.size() && transfers[address_index].late > 0 &&
+            idle_cycles >= 0 && ready)
+          fail($sformatf("bench: late transfer %0d met HREADY at 1 while still IDLE", address_index));
         @(posedge bus.HCLK);
         if (ready) begin
           data_index = (address_index < transfers.size()) ? address_index : -1;
           #0.2;
-          if (data_index >= 0)
-            bus.HWDATA = transfers[data_index].write ? transfers[data_index].wdata
-                                                     : 32'($urandom);
+          if (data_index >= 0 && transfers[data_index].write)
+            bus.HWDATA = transfers[data_index].wdata;
+          else if (data_index >= 0 && transfers[data_index].filler_set)
+            bus.HWDATA = transfers[data_index].filler;
+          else if (data_index >= 0)
+            bus.HWDATA = 32'($urandom);
           address_index++;
-          drive_address(address_index);
+          idle_cycles = 0;
+          drive_address(address_index,
+                        address_index < transfers.size() && transfers[address_index].late > 0);
           if (data_index < 0)
             break;
+        end
+        if (address_index < transfers.size() && transfers[address_index].late > 0 &&
+            idle_cycles >= 0) begin
+          idle_cycles++;
+          if (idle_cycles >= transfers[address_index].late) begin
+            #2.8;
+            drive_address(address_index);
+            idle_cycles = -1;
+          end
         end
       end
     endtask

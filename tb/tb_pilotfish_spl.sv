@@ -80,7 +80,7 @@ module tb_pilotfish_spl;
     .HWRITE             (ahb.dut_HWRITE),
     .HSIZE              (ahb.dut_HSIZE),
     .HWDATA             (ahb.dut_HWDATA),
-    .HREADY             (ahb.HREADYOUT),
+    .HREADY             (ahb.HREADY),
     .HRDATA             (ahb.HRDATA),
     .HREADYOUT          (ahb.HREADYOUT),
     .HRESP              (ahb.HRESP),

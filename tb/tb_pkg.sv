@@ -537,6 +537,13 @@ package tb_pkg;
     int          waits;
     bit          in_reset;
     real         done_ns;
+    // A transfer with HSEL at 0 goes to a second slave, which inserts stall
+    // wait states. A late transfer is shown as IDLE in its first late
+    // address cycles, and a read with filler_set drives filler on HWDATA.
+    int          stall;
+    int          late;
+    bit          filler_set;
+    logic [31:0] filler;
   } ahb_transfer_t;
 
   // --------------------------------------------------------------------------

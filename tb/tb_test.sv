@@ -1139,6 +1139,8 @@ package tb_test_pkg;
         error = model_transfer(ahb.transfers[j], check_data, data);
         waits = (!error && ahb.transfers[j].select && ahb.transfers[j].trans[1] &&
                  !ahb.transfers[j].write) ? 1 : 0;
+        if (!ahb.transfers[j].select && ahb.transfers[j].trans[1])
+          waits = ahb.transfers[j].stall;
         if (ahb.transfers[j].error != error)
           fail($sformatf("%s: %s of 0x%03h size %0d trans %0d sel %0d answered %s", label,
                          ahb.transfers[j].write ? "write" : "read", ahb.transfers[j].address,
@@ -1180,6 +1182,145 @@ package tb_test_pkg;
         index = $urandom_range(1023);
       return 12'(4 * index);
     endfunction
+
+    function logic [11:0] random_unmapped();
+      int index;
+      index = $urandom_range(1023);
+      while (table_flag(index, FLAG_MAPPED))
+        index = $urandom_range(1023);
+      return 12'(4 * index);
+    endfunction
+
+    // Write to the second slave, with HWDATA at all ones through its wait
+    // states
+    function void push_other(int stall);
+      ahb.push(1'b1, 12'($urandom), 32'hFFFF_FFFF, 3'd2, 2'b10, 1'b0);
+      ahb.transfers[ahb.transfers.size() - 1].stall = stall;
+    endfunction
+
+    function void check_no_apply(string label);
+      foreach (ahb.transfers[j])
+        if (!ahb.transfers[j].write && ahb.transfers[j].select &&
+            ahb.transfers[j].address == REG_APPLY && ahb.transfers[j].rdata != 0)
+          fail($sformatf("%s: APPLY reads %08h with no apply written", label,
+                         ahb.transfers[j].rdata));
+    endfunction
+
+    // A transfer is accepted only at an edge with HSEL, HTRANS[1] and HREADY
+    // at 1. The second slave holds HREADY low for one to three cycles ahead
+    // of a write, a read and an unmapped transfer, and ahead of a write of 0
+    // to APPLY while its own HWDATA[0] is 1.
+    task behind_other_slave();
+      logic [11:0] address;
+      ahb.clear();
+      for (int k = 0; k < 6; k++) begin
+        int stall;
+        stall = k % 3 + 1;
+        address = random_mapped_rw();
+        push_other(stall);
+        ahb.push(1'b1, address, $urandom);
+        push_other(stall);
+        ahb.push(1'b0, address, 0);
+        push_other(stall);
+        ahb.push(1'b0, random_mapped_rw(), 0);
+        push_other(stall);
+        ahb.push(1'b1, random_unmapped(), $urandom);
+        push_other(stall);
+        ahb.push(1'b0, random_unmapped(), 0);
+        push_other(stall);
+        ahb.push(1'b1, REG_APPLY, 32'h0);
+        push_other(stall);
+        ahb.push(1'b0, REG_APPLY, 0);
+        ahb.push(1'b0, address, 0);
+      end
+      run_and_check("behind wait states of another slave");
+      check_no_apply("behind wait states of another slave");
+    endtask
+
+    // An IDLE in the address phase that overlaps this block's wait state (a
+    // read's, or the first cycle of an ERROR) changes to NONSEQ, either
+    // before the edge that ends the wait state or in the cycle after it.
+    // The data phase before each such write carries HWDATA[0] at 1.
+    task idle_to_nonseq();
+      logic [11:0] address;
+      ahb.clear();
+      for (int late = 1; late <= 2; late++)
+        for (int k = 0; k < 3; k++) begin
+          address = random_mapped_rw();
+          ahb.push(1'b0, random_mapped_rw(), 0);
+          ahb.transfers[ahb.transfers.size() - 1].filler_set = 1'b1;
+          ahb.transfers[ahb.transfers.size() - 1].filler = 32'hFFFF_FFFF;
+          ahb.push(1'b1, address, $urandom);
+          ahb.transfers[ahb.transfers.size() - 1].late = late;
+          ahb.push(1'b0, address, 0);
+          ahb.push(1'b0, random_mapped_rw(), 0);
+          ahb.transfers[ahb.transfers.size() - 1].late = late;
+          ahb.push(1'b1, random_unmapped(), 32'hFFFF_FFFF);
+          ahb.push(1'b0, random_unmapped(), 0);
+          ahb.transfers[ahb.transfers.size() - 1].late = late;
+          ahb.push(1'b1, random_unmapped(), 32'hFFFF_FFFF);
+          ahb.push(1'b1, REG_APPLY, 32'h0);
+          ahb.transfers[ahb.transfers.size() - 1].late = late;
+          ahb.push(1'b0, REG_APPLY, 0);
+          ahb.transfers[ahb.transfers.size() - 1].filler_set = 1'b1;
+          ahb.transfers[ahb.transfers.size() - 1].filler = 32'hFFFF_FFFF;
+          ahb.push(1'b1, REG_APPLY, 32'h0);
+          ahb.transfers[ahb.transfers.size() - 1].late = late;
+          ahb.push(1'b0, REG_APPLY, 0);
+        end
+      run_and_check("IDLE changed to NONSEQ in a wait state");
+      check_no_apply("IDLE changed to NONSEQ in a wait state");
+    endtask
+
+    // APPLY[2:0] in the read right behind an APPLY write: 001 for the first
+    // apply after both resets, 101 with no handover running, 111 behind an
+    // apply still being handed over, and 101 behind two or three APPLY
+    // writes in consecutive cycles
+    task apply_read_behind_write();
+      logic [31:0] value;
+      ahb.clear();
+      ahb.push(1'b1, REG_APPLY, 32'h1);
+      ahb.push(1'b0, REG_APPLY, 0);
+      ahb.run();
+      if (ahb.transfers[1].rdata != 32'h1)
+        fail($sformatf("APPLY reads %08h in the read right after the first apply, expected 00000001",
+                       ahb.transfers[1].rdata));
+      held_valid = 1'b1;
+      value = 32'h3;
+      for (int k = 0; k < 100 && value[1:0] != 0; k++)
+        read_register(REG_APPLY, value);
+      if (value != 32'h4)
+        fail($sformatf("APPLY reads %08h after the apply, expected 00000004", value));
+
+      ahb.clear();
+      ahb.push(1'b1, REG_APPLY, 32'h1);
+      ahb.push(1'b0, REG_APPLY, 0);
+      ahb.push(1'b1, REG_APPLY, 32'h1);
+      ahb.push(1'b0, REG_APPLY, 0);
+      ahb.run();
+      if (ahb.transfers[1].rdata != 32'h5 || ahb.transfers[3].rdata != 32'h7)
+        fail($sformatf("APPLY reads %08h and %08h right after an apply with none running and one behind it, expected 00000005 and 00000007",
+                       ahb.transfers[1].rdata, ahb.transfers[3].rdata));
+      value = 32'h3;
+      for (int k = 0; k < 100 && value[1:0] != 0; k++)
+        read_register(REG_APPLY, value);
+
+      for (int count = 2; count <= 3; count++) begin
+        ahb.clear();
+        repeat (count)
+          ahb.push(1'b1, REG_APPLY, 32'h1);
+        ahb.push(1'b0, REG_APPLY, 0);
+        ahb.run();
+        if (ahb.transfers[count].rdata != 32'h5)
+          fail($sformatf("APPLY reads %08h right after %0d APPLY writes in consecutive cycles, expected 00000005",
+                         ahb.transfers[count].rdata, count));
+        value = 32'h3;
+        for (int k = 0; k < 100 && value[1:0] != 0; k++)
+          read_register(REG_APPLY, value);
+        if (value != 32'h4)
+          fail($sformatf("APPLY reads %08h after %0d applies, expected 00000004", value, count));
+      end
+    endtask
 
     task test_regs();
       logic [31:0] value;
@@ -1287,6 +1428,15 @@ package tb_test_pkg;
       end
       run_and_check("random traffic");
 
+      // Acceptance at HREADY
+      idle_to_nonseq();
+      behind_other_slave();
+      repeat (4) begin
+        read_register(REG_APPLY, value);
+        if (value != 0)
+          fail($sformatf("APPLY reads %08h after transfers held by HREADY", value));
+      end
+
       // Transfers while HRESETn is low are not accepted; the first transfer
       // after its release is served
       test_bus_reset_access("register run");
@@ -1323,18 +1473,7 @@ package tb_test_pkg;
       ahb.run();
       if (ahb.transfers[1].rdata[1:0] != 0)
         fail($sformatf("APPLY reads %08h after a write of 0", ahb.transfers[1].rdata));
-      ahb.clear();
-      ahb.push(1'b1, REG_APPLY, 32'h1);
-      ahb.push(1'b0, REG_APPLY, 0);
-      ahb.run();
-      if (!ahb.transfers[1].rdata[0])
-        fail($sformatf("APPLY reads %08h in the read right after an apply", ahb.transfers[1].rdata));
-      held_valid = 1'b1;
-      value = 32'h3;
-      for (int k = 0; k < 100 && value[1:0] != 0; k++)
-        read_register(REG_APPLY, value);
-      if (value != 32'h4)
-        fail($sformatf("APPLY reads %08h after the apply, expected 00000004", value));
+      apply_read_behind_write();
       expect_settings(staged, vif.cycle, vif.cycle, 1'b0);
 
       // Held copy survives HRESETn alone, not both resets
