@@ -1984,6 +1984,9 @@ package tb_test_pkg;
         end
       apply_at_handover();
       waiting_through_bus_reset();
+      back_to_back_applies();
+      apply_on_swap_edge();
+      bus_reset_in_apply_write();
       stop_stream_at_frame_end();
     endtask
 
@@ -2098,6 +2101,137 @@ package tb_test_pkg;
           fail($sformatf("apply written %0d HCLK cycles after another: core holds %0d %0d %0d, expected %0d %0d %0d",
                          gap, seen[0], seen[1], seen[2], second_tags[0], second_tags[1],
                          second_tags[2]));
+      end
+    endtask
+
+    // CROP_X and RATE of panel p for a tag. The crop change makes the core
+    // load the settings at once.
+    function void push_tag(int p, int tag);
+      config_words_t words;
+      words = encode_config(with_tag(case_config(0, p), tag));
+      ahb.push(1'b1, panel_register(p, 12'h04), words[1]);
+      ahb.push(1'b1, panel_register(p, 12'h24), words[9]);
+    endfunction
+
+    function void pick_tags(output int first [3], output int second [3]);
+      for (int p = 0; p < 3; p++) begin
+        first[p] = 3 * $urandom_range(7) + p;
+        second[p] = (first[p] + 3 * $urandom_range(7, 1)) % 24 + 24;
+      end
+    endfunction
+
+    function string tag_text(int tags [3]);
+      return $sformatf("%0d %0d %0d", tags[0], tags[1], tags[2]);
+    endfunction
+
+    // Two and three APPLY writes in consecutive cycles, after settings X
+    // were applied and Y staged: the core must end with Y
+    task back_to_back_applies();
+      int old_tags [3];
+      int new_tags [3];
+      int seen [3];
+      for (int count = 2; count <= 3; count++)
+        for (int k = 0; k < 3; k++) begin
+          pick_tags(old_tags, new_tags);
+          stage_tags(0, old_tags);
+          ahb.write_ok(REG_APPLY, 32'h1);
+          settle_and_tags(seen);
+          stage_tags(0, new_tags);
+          wait_cycles($urandom_range(40));
+          ahb.clear();
+          repeat (count)
+            ahb.push(1'b1, REG_APPLY, 32'h1);
+          ahb.run();
+          settle_and_tags(seen);
+          if (seen != new_tags)
+            fail($sformatf("%0d APPLY writes in consecutive cycles: core holds %s, expected %s",
+                           count, tag_text(seen), tag_text(new_tags)));
+        end
+    endtask
+
+    // Apply A, apply W of a new panel 0 written while A is handed over, then
+    // apply C of another panel 0 whose data phase ends in each HCLK cycle
+    // around the edge at which W goes to the held copy: the core must end
+    // with C. The handshake takes one cycle more or less with the phase of
+    // the clocks, so each cycle is tried three times.
+    task apply_on_swap_edge();
+      int first_tags [3];
+      int second_tags [3];
+      int expected [3];
+      int last_tag;
+      int seen [3];
+      for (int step = 0; step < 36; step++) begin
+        int gap;
+        gap = 6 + step / 3;
+        pick_tags(first_tags, second_tags);
+        last_tag = (second_tags[0] - 24 + 3 * $urandom_range(7, 1)) % 24 + 24;
+        stage_tags(0, first_tags);
+        ahb.clear();
+        ahb.push(1'b1, REG_APPLY, 32'h1);
+        push_tag(0, second_tags[0]);
+        ahb.push(1'b1, REG_APPLY, 32'h1);
+        push_tag(0, last_tag);
+        while (ahb.transfers.size() < gap)
+          ahb.push(1'b0, REG_ID, 0, 3'd2, 2'b00);
+        ahb.push(1'b1, REG_APPLY, 32'h1);
+        ahb.run();
+        staged[0] = with_tag(case_config(0, 0), last_tag);
+        expected = first_tags;
+        expected[0] = last_tag;
+        settle_and_tags(seen);
+        if (seen != expected)
+          fail($sformatf("third apply written %0d HCLK cycles after the first: core holds %s, expected %s (second %0d)",
+                         gap, tag_text(seen), tag_text(expected), second_tags[0]));
+      end
+    endtask
+
+    // HRESETn falls in the data phase of an APPLY write, with no apply
+    // waiting and with one waiting behind an apply in flight. The cut write
+    // has no effect and the waiting apply is lost with it, so the core ends
+    // with the settings it held, or with those of the apply in flight.
+    task bus_reset_in_apply_write();
+      int          old_tags [3];
+      int          new_tags [3];
+      int          waiting_tag;
+      int          seen [3];
+      logic [31:0] value;
+      bit          waiting;
+      for (int k = 0; k < 8; k++) begin
+        waiting = k % 2;
+        pick_tags(old_tags, new_tags);
+        waiting_tag = (new_tags[0] - 24 + 3 * $urandom_range(7, 1)) % 24 + 24;
+        stage_tags(0, old_tags);
+        ahb.write_ok(REG_APPLY, 32'h1);
+        settle_and_tags(seen);
+        stage_tags(0, new_tags);
+        ahb.clear();
+        if (waiting) begin
+          ahb.push(1'b1, REG_APPLY, 32'h1);
+          push_tag(0, waiting_tag);
+          ahb.push(1'b1, REG_APPLY, 32'h1);
+        end
+        ahb.push(1'b1, REG_APPLY, 32'h1);
+        fork
+          ahb.run();
+          begin
+            @(posedge vif.HCLK);
+            repeat (ahb.transfers.size()) @(posedge vif.HCLK);
+            wait_ps(100 + $urandom_range(9800));
+            pulse_resets(1'b0, 1'b1, 40.0 + $urandom_range(999) / 1000.0);
+          end
+        join
+        settle_and_tags(seen);
+        read_register(REG_APPLY, value);
+        if (value != 32'h4)
+          fail($sformatf("HRESETn in an APPLY data phase, %0s waiting: APPLY reads %08h",
+                         waiting ? "an apply" : "none", value));
+        if (!waiting && seen != old_tags)
+          fail($sformatf("HRESETn in an APPLY data phase, none waiting: core holds %s, expected %s",
+                         tag_text(seen), tag_text(old_tags)));
+        if (waiting && seen != new_tags)
+          fail($sformatf("HRESETn in an APPLY data phase, an apply waiting: core holds %s, expected %s of the apply in flight (panel 0 waiting %0d)",
+                         tag_text(seen), tag_text(new_tags), waiting_tag));
+        check_rw_cleared_quick(1, k);
       end
     endtask
 
