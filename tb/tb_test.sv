@@ -498,6 +498,7 @@ package tb_test_pkg;
     // Assert asynchronously now, release each on its own clock at the first
     // edge after the hold time
     longint core_release = 0;
+    real    core_release_ns = 0.0;
 
     function void core_reset_begins();
       vif.rst_core_n = 1'b0;
@@ -514,6 +515,7 @@ package tb_test_pkg;
       #0.2;
       vif.rst_core_n = 1'b1;
       core_release = vif.cycle;
+      core_release_ns = $realtime;
     endtask
 
     // While rst_core_n is low, APPLY[0] shows the reload that follows it,
@@ -546,6 +548,7 @@ package tb_test_pkg;
         if (core) begin
           vif.rst_core_n = 1'b1;
           core_release = vif.cycle;
+          core_release_ns = $realtime;
         end
         if (bus)
           vif.HRESETn = 1'b1;
@@ -565,7 +568,13 @@ package tb_test_pkg;
           staged[p] = '{default: 0};
     endtask
 
-    // Wait until the core reports itself active, then expect the reload
+    // Wait until the core reports itself active, then expect the reload.
+    // With follow set no apply was written since the core reset, so APPLY[0]
+    // must read 0 in every read accepted 170 ns or more after the release
+    // (interface, section 6.3). A read is accepted 15 ns before the falling
+    // edge at which the master takes its data.
+    localparam real RELOAD_BOUND_NS = 170.0;
+
     task core_reload(bit reload_expected, bit follow = 1'b1);
       logic [31:0] status;
       longint      done;
@@ -577,8 +586,13 @@ package tb_test_pkg;
       if (!status[0])
         fail("core not active after rst_core_n was released");
       apply_status = 32'h1;
-      for (int k = 0; k < 200 && apply_status[0]; k++)
+      for (int k = 0; k < 200 && apply_status[0]; k++) begin
         read_register(REG_APPLY, apply_status);
+        if (follow && apply_status[0] &&
+            ahb.transfers[0].done_ns - 15.0 - core_release_ns >= RELOAD_BOUND_NS)
+          fail($sformatf("APPLY reads %08h in a read accepted %0.1f ns after rst_core_n was released",
+                         apply_status, ahb.transfers[0].done_ns - 15.0 - core_release_ns));
+      end
       if (apply_status[0])
         fail($sformatf("reload after rst_core_n not finished: APPLY reads %08h", apply_status));
       if (apply_status[2] != reload_expected)
@@ -1578,8 +1592,8 @@ package tb_test_pkg;
     // Status path of an overrun
     // =======================================================================
 
-    // A change in the core appears in the RO registers within 16 HCLK cycles
-    // (interface, section 6.3)
+    // A read of ERRORS accepted 16 HCLK periods or more after the input
+    // transfer that overran returns the new count (interface, section 6.3)
     localparam real STATUS_BOUND_HCLK = 16.0;
     localparam int  STATUS_FRAMES     = 8;
     localparam int  STATUS_READS      = 64;
@@ -1627,7 +1641,7 @@ package tb_test_pkg;
       highest = -1.0e9;
       for (int f = 0; f < STATUS_FRAMES; f++)
         overrun_window(f, count, lowest, highest);
-      $display("overrun status path: %0d refusals, %0.2f to %0.2f HCLK cycles from the refusal to HRDATA, bound %0.1f",
+      $display("overrun status path: %0d refusals, first read with the new count accepted %0.2f to %0.2f HCLK cycles after the transfer, bound %0.1f",
                STATUS_FRAMES, lowest, highest, STATUS_BOUND_HCLK);
 
       wait_mid_frame(1);
@@ -1646,9 +1660,9 @@ package tb_test_pkg;
 
     // The refusal is the clk_core edge after the refused word's transfer, at
     // which the write-behind check acts on it in W1, and the count rises one
-    // cycle later (specification, sections 3.1 and 4.2).  HRDATA comes from
-    // a register, so the new count is at the port from the HCLK edge that
-    // ends the wait state of the first read that returns it.
+    // cycle later (specification, sections 3.1 and 4.2).  The bound counts
+    // from the clk_core edge of the input transfer to the HCLK edge that
+    // accepts a read, the edge before its wait state.
     task overrun_window(int f, inout longint count, inout real lowest, inout real highest);
       panel_config_t c;
       longint        key;
@@ -1659,6 +1673,8 @@ package tb_test_pkg;
       int            word;
       int            first_new;
       real           shown_ns [STATUS_READS];
+      real           accepted_ns [STATUS_READS];
+      real           transfer_ns;
       real           refusal_ns;
       real           hclk_ns;
       real           core_ns;
@@ -1691,15 +1707,23 @@ package tb_test_pkg;
         fail($sformatf("overrun %0d: refusal at edge %0d outside the reads", f, transfer + 1));
         return;
       end
+      if (!core_edge_ns.exists(transfer)) begin
+        fail($sformatf("overrun %0d: transfer at edge %0d outside the reads", f, transfer));
+        return;
+      end
+      transfer_ns = core_edge_ns[transfer];
       refusal_ns = core_edge_ns[transfer + 1];
       core_ns = core_edge_ns[transfer + 2] - refusal_ns;
       hclk_ns = (hclk_edge_ns[hclk_edge_ns.size() - 1] - hclk_edge_ns[0]) /
                 real'(hclk_edge_ns.size() - 1);
       foreach (ahb.transfers[j]) begin
         shown_ns[j] = -1.0;
+        accepted_ns[j] = -1.0;
         foreach (hclk_edge_ns[e])
-          if (hclk_edge_ns[e] < ahb.transfers[j].done_ns)
+          if (hclk_edge_ns[e] < ahb.transfers[j].done_ns) begin
+            accepted_ns[j] = shown_ns[j];
             shown_ns[j] = hclk_edge_ns[e];
+          end
         if (ahb.transfers[j].error || ahb.transfers[j].waits != 1)
           fail($sformatf("overrun %0d: read %0d of ERRORS answered ERROR or took %0d wait states",
                          f, j, ahb.transfers[j].waits));
@@ -1734,13 +1758,14 @@ package tb_test_pkg;
         fail($sformatf("overrun %0d: count %0d on HRDATA before its refusal", f, count_after));
       count = count_after;
 
-      latency = (shown_ns[first_new] - refusal_ns) / hclk_ns;
-      $display("overrun %0d: word %0d of input line %0d at edge %0d (planned %0d), count %0d to %0d on HRDATA %0.2f HCLK cycles after the refusal (%0.2f after the transfer, %0.2f to the end of the read), clk_core %0.3f ns, HCLK %0.3f ns",
+      latency = (accepted_ns[first_new] - transfer_ns) / hclk_ns;
+      $display("overrun %0d: word %0d of input line %0d at edge %0d (planned %0d), count %0d to %0d in the read accepted %0.2f HCLK cycles after the transfer (HRDATA %0.2f after the refusal), clk_core %0.3f ns, HCLK %0.3f ns",
                f, word, c.crop_y + 2, transfer, planned, count_before, count_after, latency,
-               latency + core_ns / hclk_ns, latency + 1.0, core_ns, hclk_ns);
-      if (latency > STATUS_BOUND_HCLK)
-        fail($sformatf("overrun %0d: count on HRDATA %0.2f HCLK cycles after the refusal, over %0.1f",
-                       f, latency, STATUS_BOUND_HCLK));
+               (shown_ns[first_new] - refusal_ns) / hclk_ns, core_ns, hclk_ns);
+      if (first_new > 0 &&
+          accepted_ns[first_new - 1] - transfer_ns >= STATUS_BOUND_HCLK * hclk_ns)
+        fail($sformatf("overrun %0d: read accepted %0.2f HCLK cycles after the transfer returns the old count, bound %0.1f",
+                       f, (accepted_ns[first_new - 1] - transfer_ns) / hclk_ns, STATUS_BOUND_HCLK));
       if (latency < lowest)
         lowest = latency;
       if (latency > highest)
@@ -1775,6 +1800,9 @@ package tb_test_pkg;
       read_register(REG_ID, value);
       if (value != ID_VALUE)
         fail($sformatf("%s: ID reads %08h while rst_core_n is low", label, value));
+      read_register(panel_register(0, REG_FREQ_WORD), value);
+      if (value != 0)
+        fail($sformatf("%s: FREQ_WORD of panel 0 reads %08h while rst_core_n is low", label, value));
       address = panel_register(1, 12'h24);
       ahb.write_ok(address, 32'h0012_3456);
       read_register(address, value);
