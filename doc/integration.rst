@@ -41,7 +41,11 @@ and every ``panelP_valid`` are low and the register port keeps serving. After
 it, the core reloads the last applied configuration by itself. While
 ``HRESETn`` is low alone, the core keeps its configuration and the panels run
 on, and an apply written before it completes. An APPLY write whose data phase
-``HRESETn`` cuts has no effect, and a waiting apply is lost with it.
+``HRESETn`` cuts has no effect, and a waiting apply is lost with it. The fall
+of ``HRESETn`` must also meet its timing as an HCLK input, as it does when an
+HCLK register drives it, because a fall within the reset tree's skew of the
+edge that ends an APPLY write can hand the core a mixture of old and cleared
+settings (Pilotfish-SPL specification, section 6.4).
 
 At power-up both resets must be low together for at least 40 ns while both
 clocks run. The block's held configuration copy has no reset and is cleared

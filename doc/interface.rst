@@ -214,9 +214,19 @@ frame ends with idle lines).
 
 The register port is an AHB-Lite slave with 32-bit registers. Addresses
 are byte addresses within the 4 KB window that ``HSEL`` selects. Bits
-not shown read 0 and ignore writes. RW registers reset to 0 on
-``HRESETn``. RO registers reflect the core and are described in
-section 6.3.
+not shown read 0 and ignore writes. Each register has one of the access
+types below.
+
+======  ========================================================================
+Access  Behaviour
+======  ========================================================================
+RW      Read and write. A read returns the fields last written. Reset to 0 on
+        ``HRESETn``
+RO      Read only, and writes are ignored. The registers that reflect the core
+        are described in section 6.3
+CMD     A write of 1 to a bit starts an action, a write of 0 has none, and a
+        read returns status. Not reset by ``HRESETn``
+======  ========================================================================
 
 6.1 Global registers
 --------------------
@@ -227,8 +237,8 @@ The global registers lie at the start of the window.
 Offset   Name        Access  Fields
 =======  ==========  ======  =============================================================
 0x000    ID          RO      [31:0] 0x50534C31
-0x004    APPLY       RW      Write: [0] 1 requests an apply. Read: [0] apply in flight,
-                             [1] apply waiting, [2] held copy valid
+0x004    APPLY       CMD     Write: [0] 1 requests an apply. Read: [0] apply in flight,
+                             [1] apply waiting, [2] held copy valid (section 6.3)
 0x008    STATUS      RO      [0] core active, [6:4] panel locked, [8] BIST done,
                              [9] BIST fail
 0x00C    BIST        RO      [11:0] fail bit of each macro (2s for the 512x64 and
@@ -285,16 +295,53 @@ straight to the held copy. After ``rst_core_n`` alone, the core reloads the
 held copy by itself if it is valid, and otherwise stays with every panel
 disabled.
 
-APPLY[0] reads 1 from the APPLY write until the core has loaded the held
-copy and the handover is complete, and also while the core reloads the
-held copy after ``rst_core_n``, which lasts as long as ``rst_core_n`` is
-held low. A read of APPLY issued right behind the APPLY write already shows
-[0] at 1.
+A read of APPLY returns the handover state as it stands in the read's
+wait state. Its bits are 1 under the conditions below.
 
-RO registers that reflect the core are refreshed from it continuously. A
-change in the core appears in them within 16 HCLK cycles. The counters
-saturate at their largest value and clear when the panel is enabled by an
-apply and at ``rst_core_n``.
+===  ===============  ========================================================================
+Bit  Name             Condition
+===  ===============  ========================================================================
+0    Apply in flight  From the cycle after the data phase of an APPLY write until the core
+                      has loaded the last apply and the handshake is idle again, and while
+                      the core reloads a valid held copy after ``rst_core_n``
+1    Apply waiting    An apply has been written that cannot go to the held copy at the end
+                      of the cycle, because the handover of an earlier apply still runs or
+                      because the data phase of a further APPLY write ends at that edge
+2    Held copy valid  An apply has gone to the held copy since both resets were last
+                      asserted together
+===  ===============  ========================================================================
+
+A read right behind an APPLY write therefore returns [1:0] at 01 when no
+handover runs, because the apply goes to the held copy at the end of that
+wait state, and 11 while an earlier apply is still handed over. Bit 2 still
+shows the state before the apply, so the read right behind the first apply
+after both resets returns 001. APPLY writes in consecutive cycles reach the
+held copy as one apply with the values of the last, and the read right
+behind the last of them returns [1:0] at 01 when no handover ran before
+them.
+
+When ``rst_core_n`` falls with a valid held copy, APPLY[0] is 1 in every
+read accepted at the fourth HCLK edge after the fall or later, for as long
+as ``rst_core_n`` stays low. After it rises, APPLY[0] returns to 0 in reads
+accepted 17 HCLK cycles (170 ns) or more later, unless an apply is written
+in the meantime. With no valid held copy, as after power-up and after both
+resets together, APPLY reads 0 until the first APPLY write.
+
+The RO registers that reflect the core (STATUS, BIST, and FREQ_WORD,
+PHASE_ERROR, ERRORS and LOCK_STATUS of each panel) are refreshed from it
+continuously. A read accepted 16 HCLK periods (160 ns) or more after the
+``clk_core`` edge of a change returns the new value, and an earlier read
+may return the old one. For an overrun that edge is the input transfer of
+the refused word, for an underflow the edge at which ``panelP_valid``
+sends the pixel as 0, and for FREQ_WORD the edge at which the new word
+appears on ``panelP_freq_word``.
+
+While ``rst_core_n`` is low, these registers read 0 in every read accepted
+at the first HCLK edge after its fall or later. After it rises they still
+read 0 until the first snapshot of the released core arrives, which every
+read accepted 10 HCLK cycles (100 ns) or more after the rise returns. The
+counters saturate at their largest value and clear when the panel is
+enabled by an apply and at ``rst_core_n``.
 
 7. AHB-Lite behaviour
 =====================
@@ -313,9 +360,14 @@ Unmapped, not a word, or not word aligned          2       0, 1           1, 1
 IDLE or BUSY transfer, or ``HSEL`` at 0            1       1              0
 =================================================  ======  =============  ==========
 
-While ``HREADYOUT`` is 0 the master holds the next address phase, so no
-transfer is accepted in a wait state or in the first cycle of an ERROR. A
-read returns the value that the register holds in its wait state, and
+A transfer is accepted at a rising edge of HCLK at which ``HSEL``,
+``HTRANS[1]`` and the ``HREADY`` input are all 1, and its address phase is
+sampled at that edge alone. Another slave can hold ``HREADY`` low, and the
+address phase presented meanwhile is then not taken. In this block's own
+data phases the bus returns ``HREADYOUT`` on ``HREADY``, so no transfer is
+accepted in a read's wait state or in the first cycle of an ERROR, and the
+master may turn an IDLE into a transfer there, as AHB-Lite allows. A read
+returns the value that the register holds in its wait state, and
 ``HRDATA`` is valid in the last cycle of its data phase. Back-to-back reads
 therefore complete once every two cycles. A write takes effect at the end of
 its data phase. The outcomes are given in the table below.
@@ -328,12 +380,13 @@ Write of an RO register or an RO field                  OKAY, the write is ignor
 Unmapped address, HSIZE other than word, or HADDR       ERROR, nothing written
 with bits [1:0] not 0
 IDLE or BUSY transfer, or HSEL at 0                     OKAY, no action
-Read right behind a write to the same RW register       Returns the value written
+Read right behind a write to the same RW register       The value written, in the fields shown
 Any transfer while ``HRESETn`` is 0                     Not accepted. HREADYOUT is 1, HRESP OKAY and
                                                         HRDATA 0
 Read in its wait state as ``HRESETn`` falls             Ends at once with OKAY and HRDATA 0
 Transfer in the first cycle after ``HRESETn`` rises     Served normally
-Transfer while ``rst_core_n`` is 0                      Served normally, RO core fields read as in 6.3
+Write of 0 to APPLY                                     OKAY, no action
+Transfer while ``rst_core_n`` is 0                      Served normally. RO core fields read 0 (6.3)
 ======================================================  =============================================
 
 8. Resets
@@ -358,8 +411,9 @@ Event                  Outcome
 ``HRESETn`` alone      The RW registers return to 0 and no apply arises from the
                        reset. The core keeps its applied configuration and runs on. An
                        apply written before the reset completes, and a waiting one
-                       follows it. An APPLY write whose data phase the reset cuts has
-                       no effect, and then a waiting apply is lost with it.
+                       follows it. An APPLY write whose data phase the reset cuts
+                       (``HRESETn`` is low at the edge that would end it) has no
+                       effect, and then a waiting apply is lost with it.
 Both together          Every register, the held copy and the core return to their reset
                        state. No panel is enabled until the next apply.
 =====================  ==================================================================

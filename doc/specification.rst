@@ -670,6 +670,13 @@ up one cycle at a time.
 ``ahb_regs`` is an AHB-Lite slave with 32-bit registers and word accesses
 only. Other sizes, unaligned addresses and unmapped addresses get a two-cycle
 ERROR response. ``HRDATA``, ``HREADYOUT`` and ``HRESP`` come from registers.
+A transfer is accepted at an HCLK edge where ``HSEL``, ``HTRANS[1]`` and the
+``HREADY`` input are all 1, and the register index, the write flags and the
+response decode load only at such an edge. ``HREADYOUT`` is not part of the
+acceptance, because another slave can hold ``HREADY`` low while this block's
+``HREADYOUT`` is 1, and a transfer taken then would be taken a second time
+when ``HREADY`` rises. In this block's own wait states ``HREADY`` is 0, so an
+IDLE that the master turns into a transfer there is taken at the next edge.
 A write takes no wait state and lands in the register file at the end of its
 data phase. A read takes one wait state. Its address phase registers only
 the register index, beside the cheap decode that picks its response, and in
@@ -682,9 +689,10 @@ port's placement region, and the wait state gives them a whole cycle.
 The wait state comes after the data phase of every earlier transfer, so a
 read right behind a write to the same register finds the written value in the
 register file, and a read of APPLY right behind an APPLY write finds the
-apply in flight, because ``config_cdc`` marks it at the edge that ends the
-APPLY data phase. Neither needs a forward path. ``HRESETn`` is used directly
-in the HCLK domain, because AHB releases it on an HCLK edge. A transfer in
+apply in flight, because ``config_cdc`` sets its landing flag at the edge
+that ends the APPLY data phase (section 6.2). Neither needs a forward path.
+``HRESETn`` is used directly in the HCLK domain, because AHB releases it on
+an HCLK edge. A transfer in
 the first cycle after it rises is therefore served, and a read in its wait
 state as it falls ends at once with ``HRDATA`` at 0. The map is in the
 Pilotfish-SPL interface, section 6.
@@ -702,9 +710,10 @@ Step  HCLK side                                            Core side
 ====  ===================================================  =========================================
 1     The edge that ends the APPLY data phase copies the
       register file into the waiting copy
-2     At the next edge, when no handover runs, the two
-      copies swap roles, the valid bit is set and the
-      request level rises
+2     At the next edge, when no handover runs and no
+      APPLY data phase ends there, the two copies swap
+      roles, the valid bit is set and the request level
+      rises
 3                                                          Sees the request through a ``sync_cell``,
                                                            loads the held copy and its valid bit into
                                                            the shadow registers at one edge, raises
@@ -721,12 +730,35 @@ The core loads the held copy as qualified data, because the copy has been
 stable for at least two core cycles when the synchronized request rises. An
 apply written while a handover runs overwrites the waiting copy, and a later
 one replaces it again, so the core receives the values of the last apply
-written and never a mixture. An APPLY whose data phase ends in the HCLK cycle
-in which the handover becomes idle goes straight to the held copy at step 2.
-An APPLY write whose data phase ``HRESETn`` cuts does not land. Its capture
-has by then overwritten the waiting copy with the cleared register file, so a
-waiting apply is lost with it, as the interface states. APPLY reads back the apply in flight (bit 0), the waiting apply (bit 1) and
-the valid bit (bit 2).
+written and never a mixture. A capture always writes the copy that waits
+before the edge, and step 2 never runs at an edge with a capture. When the
+data phase of a further APPLY write ends at the edge where step 2 would run,
+that capture replaces the waiting copy and step 2 follows one edge later, so
+APPLY writes in consecutive cycles hand over the last of them once. An APPLY
+whose data phase ends in the HCLK cycle in which the handover becomes idle
+goes straight to the held copy at step 2.
+
+The data phase flag of an APPLY write has no reset, so ``HRESETn`` never
+moves the enable of the 636 copy flip-flops within a cycle. When ``HRESETn``
+cuts the data phase, the capture still takes place at the edge that would
+have ended it and copies the cleared register file into the waiting copy. The
+landing flag samples ``HRESETn`` at that edge and stays 0, so that copy is
+never handed over, and a waiting apply that it overwrote is lost with it, as
+the interface states. Keeping the waiting apply instead would put ``HRESETn``
+into the copy enable.
+
+APPLY reads back the handover state in the read's wait state, formed as in
+the table below.
+
+===  ======================================================================
+Bit  Formed from
+===  ======================================================================
+0    The landing flag, or the waiting flag of a copy that no cut write has
+     overwritten, or the valid bit with the request or the synchronized
+     acknowledge
+1    The first two terms of bit 0 in a cycle at whose end step 2 does not run
+2    The valid bit
+===  ======================================================================
 
 In the cycle after the shadow load, each panel compares the shadow with its
 active copy. An apply that enables the panel is loaded in that cycle, with a
@@ -789,6 +821,20 @@ The AHB logic and the RW register file reset on ``HRESETn``, and
 one domain can therefore neither start an apply nor lose one that was
 written, with the exception of 6.2 for an APPLY write cut by ``HRESETn``.
 
+``HRESETn`` clears the register file and the AHB state asynchronously, while
+the waiting copy and the landing flag sample them at HCLK edges. When
+``HRESETn`` falls within the reset tree's skew and the copies' setup time
+before the edge that ends an APPLY data phase, part of the register file can
+already be cleared as the waiting copy samples it while the landing flag
+still samples ``HRESETn`` at 1, and the core is then handed a mixture. The
+design relies on ``HRESETn`` falling as the functional constraints time it,
+as an HCLK input with 5.0 ns of input delay, so that at one edge its fall
+meets the recovery of the register file, the path through the cleared
+outputs into the copies, and the setup of the landing flag. A reset
+controller that drives ``HRESETn`` from an HCLK register meets this. A truly
+asynchronous assertion in that window can hand over a mixture, and no
+zero-delay simulation reaches the case.
+
 ==================  ======================================  ======================================  ===============
 Event               HCLK side                               Core side                               Handover
 ==================  ======================================  ======================================  ===============
@@ -807,6 +853,26 @@ After ``rst_core_n`` alone, ``in_ready`` rises within 8 core cycles of the
 release without waiting for the reload, and a panel stays disabled until the
 reload lands, which then jams it. When both resets are asserted, they count
 as asserted together only under the overlap rule of 6.5.
+
+``core_active`` falls with ``rst_core_n``, and once its ``sync_cell`` shows
+it on HCLK, after at most three edges, the reload raises the request at the
+fourth. APPLY[0] then shows the reload of a valid held copy until the
+handshake is idle again, which the steps below bound from the release of
+``rst_core_n``.
+
+==============================================================  ==========  ========
+Step                                                            Edges       Time
+==============================================================  ==========  ========
+``reset_sync`` releases the core                                3 clk_core  25.4 ns
+Request through the core's ``sync_cell``, shadow load and       3 clk_core  25.4 ns
+acknowledge
+Acknowledge to HCLK, request lowered                            4 HCLK      40.0 ns
+Request low to the core, acknowledge lowered                    4 clk_core  33.9 ns
+Acknowledge low seen on HCLK, handover idle                     3 HCLK      30.0 ns
+Total                                                                       154.7 ns
+==============================================================  ==========  ========
+
+The total is 15.5 HCLK cycles, inside the 17 that the interface gives.
 
 6.5 Minimum reset length
 ------------------------
@@ -866,38 +932,53 @@ the RO registers go on reflecting the core, and it is cleared while
 ``core_running`` is low. ``bist_enable`` enters ``clk_core`` through a
 ``sync_cell``.
 
-A status change can just miss a snapshot, so in the worst case it waits for
-the round in flight and crosses in the next one. Each crossing is acted on
-at the fourth edge of the receiving clock after its toggle (section 6.5).
-A read loads ``HRDATA`` at the HCLK edge that ends its wait state (section
-6.1), with the RO registers as they stand in that cycle, and back-to-back
-reads load it at every second edge. A read that loads ``HRDATA`` at the
-edge at which the copy loads still returns the old count, so the next read
-returns the new one two edges later.
-For an overrun the change is the count. A word transferred at edge t is
-refused in cycle t + 1 (section 3.1), the refusal is registered at edge
-t + 2 and the count loads at edge t + 3 (section 4.2, rule 1). The worst
-case from edge t + 1 to the HCLK edge that loads the new count into
-``HRDATA`` is built up in the table below.
+The interface bounds the status path with port events. It counts from the
+``clk_core`` edge of a change to the HCLK edge that accepts a read, and a
+read accepted 160 ns (16 HCLK periods) or more after the change must return
+it. A read takes its value in its wait state, the cycle after the edge that
+accepts it (section 6.1), so it returns the new value when the copy has loaded
+at that edge or before. A status change can just miss a snapshot, so in the
+worst case it waits for the round in flight and crosses in the next one. Each
+crossing is acted on at the fourth edge of the receiving clock after its
+toggle (section 6.5).
+
+For an overrun the change is the count, and its port event is the input
+transfer of the refused word. A word transferred at edge t is refused in
+cycle t + 1 (section 3.1), the refusal is registered at edge t + 2 and the
+count loads at edge t + 3 (section 4.2, rule 1). The worst case from edge t
+to the HCLK edge H at which the copy loads the new count is built up in the
+table below.
 
 =============================================================  ==========  ========
 Step                                                           Edges       Time
 =============================================================  ==========  ========
+Input transfer to the refusal                                  1 clk_core  8.5 ns
 Refusal registered, then the count                             2 clk_core  16.9 ns
 Request of the snapshot that missed the count, to the copy     4 HCLK      40.0 ns
 Acknowledge, to the next snapshot, which holds the count       4 clk_core  33.9 ns
-Request of that snapshot, to the copy                          4 HCLK      40.0 ns
-Back-to-back reads of ERRORS, to the one that returns it       2 HCLK      20.0 ns
-Total                                                                      150.8 ns
+Request of that snapshot, to the copy (edge H)                 4 HCLK      40.0 ns
+Total                                                                      139.3 ns
 =============================================================  ==========  ========
 
-The total is 15.1 HCLK cycles, inside the 16 that the interface allows. One
-of those cycles is the read's wait state. A change of any other status word
-begins at the second row and takes 133.9 ns (13.4 HCLK cycles). In
-simulation a first stage never goes metastable, so each crossing is acted on
-at the third edge after its toggle, and an overrun reaches ``HRDATA`` within
-122.4 ns (12.2 HCLK cycles) of edge t + 1. The testbench therefore cannot
-reach the late edges of the worst case.
+The total is 13.9 HCLK cycles, so every read accepted at edge H or later
+returns the count, and the 160 ns of the interface leave 20.7 ns. The
+value reaches ``HRDATA`` one edge after the read is accepted, and the
+master sees it one edge later still. A change of any other status word
+begins at the third row and takes 113.9 ns (11.4 HCLK cycles) from its own
+``clk_core`` edge. In simulation a first stage never goes metastable, so each
+crossing is acted on at the third edge after its toggle, and the copy loads
+an overrun within 110.8 ns (11.1 HCLK cycles) of edge t. The testbench
+therefore cannot reach the late edges of the worst case. It reads ERRORS
+back to back around each refusal, one read accepted every two HCLK cycles,
+and fails when a read accepted 160 ns or more after the input transfer
+returns the old count.
+
+The copy clears at the first HCLK edge after ``rst_core_n`` falls, because
+``core_running`` falls with it. After the release, the first snapshot is
+taken once ``reset_sync`` has released the core (3 clk_core edges) and the
+acknowledge has crossed back at its reset value (3 clk_core edges), and it
+reaches the copy 4 HCLK edges later. That makes 90.8 ns, inside the 100 ns
+that the interface gives.
 
 7. Test
 =======
