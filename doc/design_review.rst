@@ -655,6 +655,7 @@ frame start that ``config_cdc`` reads), and the hold repair put a 0.77 ns
 delay cell on ``in_sof`` ahead of all its loads, the crop compares among
 them, once two registers took it directly (closure record, section 4.9).
 
+<<<<<<< HEAD
 12. Review of the register port's read wait state
 =================================================
 
@@ -670,11 +671,24 @@ sections 6.1 and 6.6). Writes keep no wait state and bad transfers the
 two-cycle ERROR. The change was reviewed by a reviewer who had only the
 requirements, the interface and the specification's section 6, and who
 worked the cases cycle by cycle without the RTL or the testbench. The
+=======
+12. Review of the register port read wait state
+===============================================
+
+The change gives every mapped word read one wait state, so that the read
+multiplexer takes its value from the index registered in the address phase
+(specification, section 6.1). The plan of the change (interface, sections 6
+to 8, and specification, section 6) was reviewed by a reviewer who had only
+the requirements and the plan, and who read no RTL or testbench. Each
+finding was then answered with a testbench case written from the interface,
+run on the RTL, and with a planted fault that the case must catch. The
+>>>>>>> ef98fc4 (Design review: the review of the register port read wait state (W1 to W8), each finding with its outcome on the RTL, the case that covers it and the planted fault that fails the case; W3 (HRESETn within the reset tree's skew of an APPLY capture) stays open)
 findings are listed in the following table.
 
 ====  ============================================  =========  ============================================
 ID    Failing case                                  Severity   Fix or status
 ====  ============================================  =========  ============================================
+<<<<<<< HEAD
 R1    Two APPLY writes in consecutive cycles: the   High       Open. Bench cases with two and three
       second capture lands on the swap edge of the             consecutive applies are being written from
       first, and the plan does not say which copy              the interface; the plan text follows them
@@ -725,3 +739,65 @@ checked by the review. The change itself passed the sign-off command's
 design, bench (16 of 16), coverage (99.1% of lines, 96.4% of branches) and
 mutants (27 of 30 and 18 of 20) checks, and ``make proof``'s counter clear
 proofs, on its branch.
+=======
+W1    Two APPLY writes in consecutive cycles put    High       Not in the RTL, which defers step 2 by one
+      the second capture on the swap edge of the               edge when a capture lands on it, and the
+      first, and the plan does not say which copy              specification (section 6.2) now says so.
+      it writes. A capture into the copy that                  ``test=reset_sweep`` applies two and three
+      becomes held, with the flag set, leaves the              APPLY writes back to back and a third apply
+      core on the older apply                                  in each cycle around the swap edge of a
+                                                               waiting one, checking the core's settings.
+                                                               A swap taken at the capture edge fails both
+W2    ``HRESETn`` cuts the data phase of an APPLY   Medium     The interface's outcome is kept: the cut
+      write. The plan's explanation does not hold,             write has no effect and a waiting apply is
+      and a capture not gated by the reset would               lost with it, because the capture enable
+      hand the cleared file to the core                        has no reset and the landing flag drops the
+                                                               copy. The specification (section 6.2) now
+                                                               explains it. ``test=reset_sweep`` cuts an
+                                                               APPLY data phase with and without a waiting
+                                                               apply. A landing flag that ignores
+                                                               ``HRESETn`` fails it
+W3    ``HRESETn`` falls within the reset tree's     Medium     Open. The design relies on the fall meeting
+      skew of the edge that ends an APPLY write,               the HCLK input timing of the constraints
+      and the waiting copy takes a mixture of                  (specification, section 6.4, and the
+      cleared and written registers                            integration notes). A reset controller that
+                                                               asserts ``HRESETn`` truly asynchronously
+                                                               needs an RTL change. Zero-delay simulation
+                                                               cannot reach the case
+W4    A transfer presented while another slave      Medium     Not in the RTL, which accepts on ``HREADY``.
+      holds ``HREADY`` low is taken early by a                 The interface (section 7) and specification
+      slave that accepts on its own ``HREADYOUT``              (section 6.1) now state the rule. The
+                                                               testbench has a second slave, and
+                                                               ``test=regs`` runs transfers behind one to
+                                                               three of its wait states and IDLEs turned
+                                                               into transfers in this block's wait states.
+                                                               Acceptance on ``HREADYOUT`` or without
+                                                               ``HREADY`` fails them
+W5    The 16 HCLK cycle status bound names no       Medium     Fixed. The interface (section 6.3) bounds a
+      events, and counted from the port events the             read accepted 160 ns after the change, for
+      worst case exceeds it                                    an overrun the input transfer, and the
+                                                               specification (section 6.6) derives 139.3
+                                                               ns to the copy. ``test=regs`` measures the
+                                                               same events (6.0 to 10.5 HCLK cycles) and
+                                                               fails on a copy loaded every fourth round
+W6    The value of APPLY[1:0] in a read right       Low        Fixed. The interface (section 6.3) defines
+      behind an APPLY write is not defined                     the bits from the handover state.
+                                                               ``test=regs`` reads 001, 101, 111 and 101
+                                                               right behind APPLY writes. Bit 1 without
+                                                               the swap term fails it
+W7    APPLY is marked RW, but its read returns      Low        Fixed. APPLY has the access type CMD, and a
+      status and it survives ``HRESETn``                       read behind a write returns only the fields
+                                                               shown (interface, section 6)
+W8    APPLY[0] and the RO core fields around        Low        Fixed. The interface (section 6.3) gives
+      ``rst_core_n`` and power-up are not given                both windows, and the specification
+                                                               (sections 6.4 and 6.6) derives them. The
+                                                               testbench checks APPLY[0] 170 ns after the
+                                                               release and FREQ_WORD in the reset. A
+                                                               reload without end and a status copy kept
+                                                               through the reset fail them
+====  ============================================  =========  ============================================
+
+Every case passes on the RTL, so no RTL change was made. The late edges of
+the status path and the fall of ``HRESETn`` between clock edges were not
+simulated, and the read wait state has not yet been timed on a layout.
+>>>>>>> ef98fc4 (Design review: the review of the register port read wait state (W1 to W8), each finding with its outcome on the RTL, the case that covers it and the planted fault that fails the case; W3 (HRESETn within the reset tree's skew of an APPLY capture) stays open)
