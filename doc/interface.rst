@@ -238,7 +238,7 @@ Offset   Name        Access  Fields
 =======  ==========  ======  =============================================================
 0x000    ID          RO      [31:0] 0x50534C31
 0x004    APPLY       CMD     Write: [0] 1 requests an apply. Read: [0] apply in flight,
-                             [1] apply waiting, [2] held copy valid (section 6.3)
+                             [1] apply waiting, [2] held copy valid
 0x008    STATUS      RO      [0] core active, [6:4] panel locked, [8] BIST done,
                              [9] BIST fail
 0x00C    BIST        RO      [11:0] fail bit of each macro (2s for the 512x64 and
