@@ -655,7 +655,6 @@ frame start that ``config_cdc`` reads), and the hold repair put a 0.77 ns
 delay cell on ``in_sof`` ahead of all its loads, the crop compares among
 them, once two registers took it directly (closure record, section 4.9).
 
-<<<<<<< HEAD
 12. Review of the register port's read wait state
 =================================================
 
@@ -670,76 +669,15 @@ the wait state from that index (interface, section 7; specification,
 sections 6.1 and 6.6). Writes keep no wait state and bad transfers the
 two-cycle ERROR. The change was reviewed by a reviewer who had only the
 requirements, the interface and the specification's section 6, and who
-worked the cases cycle by cycle without the RTL or the testbench. The
-=======
-12. Review of the register port read wait state
-===============================================
-
-The change gives every mapped word read one wait state, so that the read
-multiplexer takes its value from the index registered in the address phase
-(specification, section 6.1). The plan of the change (interface, sections 6
-to 8, and specification, section 6) was reviewed by a reviewer who had only
-the requirements and the plan, and who read no RTL or testbench. Each
-finding was then answered with a testbench case written from the interface,
-run on the RTL, and with a planted fault that the case must catch. The
->>>>>>> ef98fc4 (Design review: the review of the register port read wait state (W1 to W8), each finding with its outcome on the RTL, the case that covers it and the planted fault that fails the case; W3 (HRESETn within the reset tree's skew of an APPLY capture) stays open)
+worked the cases cycle by cycle without the RTL or the testbench. Each
+finding was then answered with a testbench case written from the
+interface, run on the RTL, and with a planted fault that the case must
+catch. The
 findings are listed in the following table.
 
 ====  ============================================  =========  ============================================
 ID    Failing case                                  Severity   Fix or status
 ====  ============================================  =========  ============================================
-<<<<<<< HEAD
-R1    Two APPLY writes in consecutive cycles: the   High       Open. Bench cases with two and three
-      second capture lands on the swap edge of the             consecutive applies are being written from
-      first, and the plan does not say which copy              the interface; the plan text follows them
-      it writes or whether the waiting flag stays
-      set. One reading leaves the core on an older
-      configuration
-R2    HRESETn cuts an APPLY write's data phase.     Medium     Open. The outcome must be chosen (the cut
-      Section 6.2's explanation contradicts step               write does nothing and a waiting apply
-      1, so either a waiting apply survives, which             still follows), stated in both documents
-      the interface says is lost, or a cleared                 and tested
-      configuration is handed over
-R3    HRESETn asserted within the reset tree's      Medium     Open. Not reachable in zero-delay
-      skew of the edge that ends an APPLY write:               simulation. A clear taken at an HCLK edge
-      the register file clears at different times              from a synchronized assertion would remove
-      while the waiting copy samples it                        it, which is an RTL change not yet made
-R4    The HREADY input is not named in the          Medium     Open in the text. The RTL accepts a
-      acceptance rule, and the interface says the              transfer only with HSEL, HREADY and
-      master holds its address phase during a wait             HTRANS[1] high, but the testbench ties
-      state. A slave built to the text mistimes                HREADY to HREADYOUT, so a wait state of
-      every transfer behind another slave's wait               another slave is never simulated
-      state
-R5    The 16-cycle status bound names no start or   Medium     Open. Section 6.6 counts 15.1 cycles from
-      end event. From the overrunning input                    the refusal to the edge that loads
-      transfer to the end of the read that returns             ``HRDATA``. The bound must be given as port
-      the count, the worst case is 16.9 cycles                 events that a testbench can check
-R6    The APPLY bits of a read right behind an      Low        Open. The bits must be defined from the
-      APPLY write are not defined by the handover              handover state
-      state that the plan lists
-R7    APPLY is marked RW, but a write of 0 reads    Low        Open. APPLY needs its own access type
-      back 0x4 and HRESETn does not clear it
-R8    APPLY[0] and the read-only core fields        Low        Open. The window after ``rst_core_n`` and
-      around ``rst_core_n`` and power-up are not               power-up must be stated
-      given
-====  ============================================  =========  ============================================
-
-The reviewer found the transfer timing of the change sound: reads,
-writes and ERROR responses in every order, a read right behind a write to
-the same register (no forward path is needed, because the wait state
-follows the write's data phase), a write right behind a read, status reads
-while counters move, HRESETn in a read's wait state, the first transfer
-after HRESETn, the arithmetic of section 6.6, the reset minimum and the
-count of configuration flip-flops. Faults R1 to R3 and R6 to R8 lie in the
-apply handover and the resets, which the change did not alter, and R4 and
-R5 in text that it touched. The timing of the address decode and of the
-capture enable, core reset pulses under 40 ns, the specification's
-sections 3.1 and 4.2, and the interface outside the register port were not
-checked by the review. The change itself passed the sign-off command's
-design, bench (16 of 16), coverage (99.1% of lines, 96.4% of branches) and
-mutants (27 of 30 and 18 of 20) checks, and ``make proof``'s counter clear
-proofs, on its branch.
-=======
 W1    Two APPLY writes in consecutive cycles put    High       Not in the RTL, which defers step 2 by one
       the second capture on the swap edge of the               edge when a capture lands on it, and the
       first, and the plan does not say which copy              specification (section 6.2) now says so.
@@ -797,7 +735,19 @@ W8    APPLY[0] and the RO core fields around        Low        Fixed. The interf
                                                                through the reset fail them
 ====  ============================================  =========  ============================================
 
+The reviewer found the transfer timing of the change sound: reads,
+writes and ERROR responses in every order, a read right behind a write to
+the same register (no forward path is needed, because the wait state
+follows the write's data phase), a write right behind a read, status reads
+while counters move, HRESETn in a read's wait state, the first transfer
+after HRESETn, the arithmetic of section 6.6, the reset minimum and the
+count of configuration flip-flops. Findings W1 to W3 and W6 to W8 lie in the
+apply handover and the resets, which the change did not alter, and W4 and
+W5 in text that it touched. The timing of the address decode and of the
+capture enable, core reset pulses under 40 ns, the specification's
+sections 3.1 and 4.2, and the interface outside the register port were not
+checked by the review.
+
 Every case passes on the RTL, so no RTL change was made. The late edges of
 the status path and the fall of ``HRESETn`` between clock edges were not
 simulated, and the read wait state has not yet been timed on a layout.
->>>>>>> ef98fc4 (Design review: the review of the register port read wait state (W1 to W8), each finding with its outcome on the RTL, the case that covers it and the planted fault that fails the case; W3 (HRESETn within the reset tree's skew of an APPLY capture) stays open)
