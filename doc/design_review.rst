@@ -576,16 +576,16 @@ B2    The miter allows a count that differs for     Low        Fixed. The specif
                                                                after the clear or in reset. The proof fails
                                                                on the clear delayed by one cycle
 B3    The 16 HCLK cycle bound on the status path    Low        Fixed. ``test=regs`` reads ERRORS back to
-      is never measured                                        back around eight refusals (one read every
-                                                               two HCLK cycles since reads have a wait
-                                                               state, section 12), checks that the count
-                                                               rises by one, and fails above 16 HCLK
-                                                               cycles from the refusal to the read's
-                                                               wait state. The RTL read 6.6 to 10.5
-                                                               cycles. The worst case of 15.1 needs a
-                                                               late edge at every synchronizer, which
-                                                               simulation never takes, so it reaches 12.2
-                                                               at most
+      is never measured                                        back around eight refusals, checks that
+                                                               the count rises by one, and fails when a
+                                                               read accepted 160 ns (16 HCLK periods) or
+                                                               more after the refused input transfer
+                                                               returns the old count (interface, section
+                                                               6.3, as section 12 restated it). The RTL
+                                                               read 5.6 to 10.5 cycles over 8 seeds. The
+                                                               worst case of 139.3 ns needs a late edge at
+                                                               every synchronizer, which simulation never
+                                                               takes, so it reaches 110.8 ns at most
 B4    Wording of rule 1 and the RTL comment         Low        Fixed. Rule 1 states only that the count
                                                                rises a cycle after the refused word
 ====  ============================================  =========  ============================================
