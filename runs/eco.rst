@@ -278,7 +278,40 @@ violations, and its three rip-up rounds ended at 37 each. The second found
 stopped there, after 3 hours 5 minutes, to free the cores for run R1's
 sign-off, so it wrote no database. The rounds were not committed.
 
-6. Not checked
+6. Run R1
+=========
+
+The stage as committed (``flow/eco.tcl``) ran on run R1's routed database
+(``5_2_route.odb``, after its antenna repair) on 4 threads, without the
+rip-up rounds of section 5. Its own extraction read the sign-off run's
+figures before the repair: setup -0.673 ns at the slow corner on 55
+endpoints. Design repair put 62 buffers on 64 nets over the slew and fanout
+limits, setup repair resized 73 cells and left 4 endpoints, all on the
+register port's read data (``HRDATA[10]`` at -0.460 ns), and hold repair
+added 88 buffers. The legalization moved only those 222 cells (at most
+118 um), and 1,346 nets were routed again: 442 whose pins changed and 879
+with wires over the moved cells.
+
+==========  ===================================================================
+Passes      Violations after each pass
+==========  ===================================================================
+0 to 9      16,588, 2,013, 1,782, 634, 320, 218, 136, 112, 110, 97
+10 to 19    89, 84, 80, 79, 79, 79, 35, 35, 35, 28
+20 to 31    27, 26, 26, 24, 24, 24, 24, 22, 22, 21, 21, 21
+==========  ===================================================================
+
+After pass 31, 65 minutes into the routing, 16 of the 21 violations lay in
+the crowded box at channel 0's east mouth (x = 1,860 to 1,960 um,
+y = 440 to 560 um), 3 in the register port box and 2 at channel 1's west
+mouth, 18 of them shorts. The count had not fallen below 21 in the last
+five passes, so the stage was stopped there and wrote no database. The
+repair itself met every setup path but the register port's read data,
+which the RTL now takes out of the address phase (design review,
+section 12). The routing of the repair stalls where the router has no
+free track, and the legalization on the global routes now leaves that box
+less full (``closure.rst``, section 4.12).
+
+7. Not checked
 ==============
 
 No figure after routing was measured, and neither the fill stage

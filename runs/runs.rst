@@ -105,6 +105,15 @@ Run M3f [14]_               42a04f9   detail route  --         --        --     
 Run M4 [14]_                42a04f9   clock tree    -0.51      -2.98     +0.08     --        --       --            4.87 mm2
 Run R1 [15]_                42a04f9   detail route  --         --        --        --        0        --            4.87 mm2
 Run R1 [15]_                42a04f9   sign-off      -0.67      -10.78    +0.0015   --        0        --            4.87 mm2
+Run R1, ECO stage [16]_     42a04f9   ECO routing   --         --        --        --        21       --            4.87 mm2
+Run S1 [16]_                42a04f9   placement     -0.04      -0.09     --        --        --       --            4.81 mm2
+Run S1 [16]_                42a04f9   clock tree    -0.23      -1.53     +0.08     --        --       --            4.81 mm2
+Run S1 [16]_                42a04f9   global route  -0.32      -2.99     -0.08     0 / 0     --       --            4.81 mm2
+Run S2 [16]_                42a04f9   placement     -0.00      -0.00     --        --        --       --            4.81 mm2
+Run S2 [16]_                42a04f9   clock tree    -0.10      -0.14     +0.08     --        --       --            4.81 mm2
+Run S2 [16]_                42a04f9   global route  --         --        --        0 / 43    --       --            4.81 mm2
+Run S3 [16]_                5024197   placement     -0.07      -0.07     --        --        --       --            4.81 mm2
+Run S3 [16]_                5024197   clock tree    -0.06      -0.16     +0.08     --        --       --            4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  =======  ============  ===========
 
 .. [9] Runs of the sign-off closure (``closure.rst``), with the wire loads
@@ -152,6 +161,17 @@ Run R1 [15]_                42a04f9   sign-off      -0.67      -10.78    +0.0015
    the clock report (one macro pin 4 ps under its slew margin). ``make
    handoff`` built its 47 views from that run, which names the verdict
    SIGNOFF FAIL.
+.. [16] Eighth round of the closure (``closure.rst``, section 4.12), with
+   the outline at RTL freeze and the legalization on the global routes
+   moving only new and changed cells (commit cb0d59d), on 4 threads. Run
+   S1 has the flow of commit cb0d59d with the port buffering on the global
+   routes of commit 7d43ba3, whose buffering after global placement came
+   too late for the run. Run S2 is run S1 with a register port box
+   half as wide and twice as tall (not committed); its global routing
+   after design repair ended 43 gcells over at channel 1's mouths and
+   stopped (GRT-0116). Run S3 has the RTL with the read wait state
+   (commit 5024197) and the flow of commit cd57be5. The ECO stage on run R1 (``eco.rst``,
+   section 6) is listed with the count after pass 31, when it was stopped.
 .. [12] Fourth round of the closure (``closure.rst``, section 4.8): the
    crop bounds loaded a cycle ahead and each panel's own configuration
    registers in its read fence (L2, flow of 91acd85), L2b with L2's tree
