@@ -358,6 +358,7 @@ package tb_test_pkg;
       logic [31:0] word;
       logic [31:0] phase_error;
       longint      read_cycle;
+      longint      lock_cycle;
       longint      phase_cycle;
       bit          measured;
       longint      losses_low;
@@ -371,6 +372,7 @@ package tb_test_pkg;
       read_register(panel_register(p, REG_ERRORS), errors);
       read_cycle = vif.cycle;
       read_register(panel_register(p, REG_LOCK_STATUS), lock_status);
+      lock_cycle = vif.cycle;
       read_register(panel_register(p, REG_FREQ_WORD), word);
       read_register(panel_register(p, REG_PHASE_ERROR), phase_error);
       phase_cycle = vif.cycle;
@@ -387,9 +389,20 @@ package tb_test_pkg;
       if (!virus_pixels && (underflow < low || underflow > high))
         fail($sformatf("panel%0d %s: underflow count %0d, %0d to %0d seen at the port", p, label,
                        underflow, low, high));
-      if (lock_status[1] != (underflow != 0))
-        fail($sformatf("panel%0d %s: underflow seen bit %0b with count %0d", p, label,
-                       lock_status[1], underflow));
+
+      // ERRORS and LOCK_STATUS come from separate reads, which may return
+      // different snapshots, so the seen bit is held to the port at its own
+      // read. Only a count read earlier binds it, because the bit never falls
+      // without a clear.
+      if (underflow != 0 && !lock_status[1])
+        fail($sformatf("panel%0d %s: underflow seen bit 0 read after a count of %0d", p, label,
+                       underflow));
+      if (!virus_pixels && lock_status[1] && panels[p].underflows_at(lock_cycle + 4) == 0)
+        fail($sformatf("panel%0d %s: underflow seen bit 1 with no underflow at the port", p,
+                       label));
+      if (!virus_pixels && !lock_status[1] && panels[p].underflows_at(lock_cycle - 24) != 0)
+        fail($sformatf("panel%0d %s: underflow seen bit 0 after %0d underflows at the port", p,
+                       label, panels[p].underflows_at(lock_cycle - 24)));
       if (!panels[p].word_seen(longint'(word[23:0]), read_cycle - 30, read_cycle + 4))
         fail($sformatf("panel%0d %s: FREQ_WORD %06h not on panel%0d_freq_word", p, label, word[23:0],
                        p));
