@@ -341,7 +341,17 @@ at the first HCLK edge after its fall or later. After it rises they still
 read 0 until the first snapshot of the released core arrives, which every
 read accepted 10 HCLK cycles (100 ns) or more after the rise returns. The
 counters saturate at their largest value and clear when the panel is
-enabled by an apply and at ``rst_core_n``.
+enabled by an apply and at ``rst_core_n``. LOCK_STATUS[1] is 1 when the
+underflow count is not 0, so it is set by the first underflow and cleared
+with the counters.
+
+Each read returns the value that its register holds in its own wait state
+(section 7), and the bound above applies to each read alone. Two registers
+read in separate transfers can therefore reflect the core at different
+times. When the first underflow comes less than 160 ns before a read of
+LOCK_STATUS, a read of ERRORS just before it can return an underflow count
+of 0 while LOCK_STATUS returns bit 1 at 1. A count other than 0 is never
+followed by bit 1 at 0 unless the counters were cleared between the reads.
 
 7. AHB-Lite behaviour
 =====================
