@@ -2295,6 +2295,7 @@ package tb_test_pkg;
     // =======================================================================
 
     localparam int SWEEP_STEPS = 12;
+    localparam int SWEEP_RETRIES = 3;
 
     longint sweep_update [3];
     longint sweep_word [3];
@@ -2355,6 +2356,9 @@ package tb_test_pkg;
       bit            loaded [3][SWEEP_STEPS];
       bit            measured [SWEEP_STEPS];
       bit            changed [3][SWEEP_STEPS];
+      int            step;
+      int            attempt;
+      int            retries;
       int            boundary;
       int            normal;
       int            lowest;
@@ -2371,10 +2375,13 @@ package tb_test_pkg;
         end
       end
 
-      for (int k = 0; k < SWEEP_STEPS; k++) begin
+      step = 0;
+      attempt = 0;
+      retries = 0;
+      while (step < SWEEP_STEPS) begin
         longint step_sign;
-        step_sign = (k % 2 == 0) ? 1 : -1;
-        measured[k] = 1'b0;
+        step_sign = (attempt % 2 == 0) ? 1 : -1;
+        measured[step] = 1'b0;
 
         // First apply, deferred to the next frame start
         wait_mid_frame(2);
@@ -2411,7 +2418,7 @@ package tb_test_pkg;
         lead = $realtime + 5.0 * ($realtime - hclk_time) - core_time;
         request_edge = core_edge + longint'($floor(lead / period)) + 1;
         margin = lead - $floor(lead / period) * period;
-        stream.frame_hold = request_edge + k - 4;
+        stream.frame_hold = request_edge + step - 4;
 
         begin_apply(second);
         from = vif.cycle;
@@ -2436,18 +2443,18 @@ package tb_test_pkg;
         wait (sweep_watched[0] && sweep_watched[1] && sweep_watched[2]);
         stream.frame_hold = 0;
 
-        offset[k] = int'(frame_start - request_edge);
-        measured[k] = margin > 0.05 && margin < period - 0.05;
-        note = measured[k] ? "" : ", edges too close";
+        offset[step] = int'(frame_start - request_edge);
+        measured[step] = margin > 0.05 && margin < period - 0.05;
+        note = measured[step] ? "" : ", edges too close";
         for (int q = 0; q < 3; q++) begin
           first_step = first[q].rate_m - held[q];
           second_step = second[q].rate_m - held[q];
-          delay[q][k] = int'(sweep_update[q] - frame_start);
-          loaded[q][k] = sweep_word[q] - sweep_before[q] == second_step;
-          changed[q][k] = sweep_update[q] >= 0;
-          held[q] = loaded[q][k] ? second[q].rate_m : first[q].rate_m;
+          delay[q][step] = int'(sweep_update[q] - frame_start);
+          loaded[q][step] = sweep_word[q] - sweep_before[q] == second_step;
+          changed[q][step] = sweep_update[q] >= 0;
+          held[q] = loaded[q][step] ? second[q].rate_m : first[q].rate_m;
           $display("compare sweep step %0d: frame start %0d cycles from the request edge, panel%0d M %06h to %06h after %0d cycles%s",
-                   k, offset[k], q, sweep_before[q], sweep_word[q], delay[q][k], note);
+                   step, offset[step], q, sweep_before[q], sweep_word[q], delay[q][step], note);
           if (sweep_update[q] < 0)
             fail($sformatf("panel%0d_freq_word unchanged 40 cycles after the frame start that follows a rate_m apply",
                            q));
@@ -2456,6 +2463,16 @@ package tb_test_pkg;
             fail($sformatf("panel%0d_freq_word %06h to %06h after a frame start, expected a step of %0d or %0d",
                            q, sweep_before[q], sweep_word[q], first_step, second_step));
         end
+
+        // A step whose edges lay too close is run again, in a later frame
+        // where the two clocks meet at another phase
+        attempt++;
+        if (measured[step] || retries == SWEEP_RETRIES) begin
+          step++;
+          retries = 0;
+        end
+        else
+          retries++;
       end
 
       // Offsets seen, and for each panel the first that loads the second apply
