@@ -430,3 +430,16 @@ of commit c1fdde0 (``-j 8``) drew the same survivors as the tenth run (all
 18 of 20 in control logic, passed 16 of 16 bench items, and covered 99.1%
 of lines and 96.5% of branches. The twelve runs took 44 s in all, above
 the 40 s at which the check notes that gatesim and mutants slow down.
+
+Twelfth run: read wait state and the review cases
+=================================================
+
+The RTL whose register reads take one wait state (design review, section
+12), with the bench that answers that review and holds the underflow seen
+bit to the port history, was drawn by CI's check on a clean clone of
+commit 9df71ab (``-j 8``, 224 s). The draw kept the same survivors (all 9,
+all 10, all 15, ctl 94 and ctl 97), which lie outside the register port.
+It caught 27 of 30 over all modules and 18 of 20 in control logic, the
+bench passed 16 of 16 items, and coverage was 99.1% of lines and 96.4% of
+branches. All 15 is still judged invisible by argument only, without the
+disable and enable cycles for panel 0 that the tenth run names.
