@@ -1079,6 +1079,8 @@ package tb_test_pkg;
       check_lock_phase("lines 100 ppm longer", -1, low, high, mean);
       check_all_status("lines 100 ppm longer");
       stopped_panels();
+      if ($test$plusargs("loss_misses"))
+        loss_at_frame_start();
       stop_stream_at_frame_end();
     endtask
 
@@ -1108,6 +1110,108 @@ package tb_test_pkg;
                  newest_frame, value);
         if (value[15:8] < 1 || value[15:8] > 5)
           fail($sformatf("panel%0d stopped at M = 0: %0d losses of lock counted", p, value[15:8]));
+      end
+    endtask
+
+    // A loss of lock measured at a lock point restarts the raster on the
+    // first input frame whose W0 cycle comes at least one cycle after that
+    // measurement, and the slot state restarts with crop line 0 of that
+    // frame (specification, section 5.5).  Panel 0 crops from pixel 0 of
+    // line 0, so the frame start word is also its crop's first word.  Input
+    // line 2 is moved half a line late, so the lock point of crop line 1
+    // comes a quarter line or more after its raster line start, and the next
+    // frame start is placed at each cycle around that lock point.  Whichever
+    // frame the raster restarts on, it must show that frame with no
+    // underflow.
+    localparam int LOSS_STEPS = 6;
+
+    task loss_at_frame_start();
+      panel_config_t next [3];
+      int            classes [3];
+      longint        period;
+      longint        late;
+      longint        frame;
+      longint        lock_cycle;
+      longint        target;
+      longint        first;
+      longint        underflows_from;
+      longint        underflows_to;
+      longint        losses_from;
+      longint        start_line;
+      next = applied;
+      for (int p = 0; p < 3; p++) begin
+        next[p].enable = 1'b0;
+        classes[p] = CLASS_OFF;
+      end
+      apply_settings(next, classes);
+
+      // Five line periods a frame, data on lines 0 to 2
+      while (!(stream.line_index == stream.frame_lines - 1 && !stream.sending))
+        @(posedge vif.clk_core);
+      @(negedge vif.clk_core);
+      start_line = stream.schedule_line;
+      first = stream.scheduled(start_line);
+      stream.frame_lines = 5;
+      stream.data_lines = 3;
+      stream.gap_percent = 0;
+      stream.start(first);
+      period = stream.scheduled(1) - stream.scheduled(0);
+      late = period / 2;
+
+      next[0] = case_config(1, 0);
+      next[0].crop_x = 0;
+      next[0].crop_y = 0;
+      next[0].crop_height = 2;
+      next[0].line_offset = 1;
+      next[0].phase = 900;
+      next[0].v_total = 5;
+      next[0].v_active_start = 2;
+      next[0].v_sync_start = 0;
+      next[0].v_sync_end = 2;
+      next[0].enable = 1'b1;
+      classes[0] = CLASS_ANY;
+      panel_scoreboard[0] = 1'b1;
+      panel_lock_required[0] = 1'b0;
+      apply_settings(next, classes);
+      wait_frames(2);
+
+      for (int step = 0; step < LOSS_STEPS; step++) begin
+        // Input line 2 and the lines after it move late
+        while (!(stream.line_index == 1 && stream.sending))
+          @(posedge vif.clk_core);
+        frame = stream.line_frame;
+        underflows_from = panels[0].underflows();
+        losses_from = panels[0].lock_violations;
+        @(negedge vif.clk_core);
+        stream.base_cycle += late;
+        while (!line_start(frame, 2, lock_cycle))
+          @(posedge vif.clk_core);
+        lock_cycle += longint'(next[0].phase);
+        target = lock_cycle + longint'(step - LOSS_STEPS / 2);
+
+        // Next frame start on the placed cycle, lines after it on time
+        while (stream.line_index != 3)
+          @(posedge vif.clk_core);
+        @(negedge vif.clk_core);
+        stream.base_cycle = target - 1 - ((stream.schedule_line + 1) * stream.period_num) /
+                            stream.period_den;
+        while (!line_start(frame + 1, 0, first))
+          @(posedge vif.clk_core);
+        if (first != target)
+          fail($sformatf("loss at a frame start: frame %0d starts at edge %0d, planned for %0d",
+                         frame + 1, first, target));
+        wait_frames(2);
+        wait_mid_frame(2);
+        wait_cycles(int'(monitor_delay) + 1600);
+        underflows_to = panels[0].underflows();
+        $display("loss at a frame start: lock point of crop line 1 at edge %0d, next frame at %0d, %0d underflows",
+                 lock_cycle, target, underflows_to - underflows_from);
+        if (panels[0].lock_violations != losses_from + 1)
+          fail($sformatf("loss at a frame start: %0d losses of lock seen, expected 1",
+                         panels[0].lock_violations - losses_from));
+        if (underflows_to != underflows_from)
+          fail($sformatf("panel0 lost lock at the lock point %0d cycles before frame %0d started: %0d underflows",
+                         target - lock_cycle, frame + 1, underflows_to - underflows_from));
       end
     endtask
 
