@@ -1079,8 +1079,10 @@ package tb_test_pkg;
       check_lock_phase("lines 100 ppm longer", -1, low, high, mean);
       check_all_status("lines 100 ppm longer");
       stopped_panels();
-      if ($test$plusargs("loss_misses"))
-        loss_at_frame_start();
+      if ($test$plusargs("loss_misses")) begin
+        loss_at_frame_start(0);
+        loss_at_frame_start(1);
+      end
       stop_stream_at_frame_end();
     endtask
 
@@ -1116,16 +1118,16 @@ package tb_test_pkg;
     // A loss of lock measured at a lock point restarts the raster on the
     // first input frame whose W0 cycle comes at least one cycle after that
     // measurement, and the slot state restarts with crop line 0 of that
-    // frame (specification, section 5.5).  Panel 0 crops from pixel 0 of
-    // line 0, so the frame start word is also its crop's first word.  Input
-    // line 2 is moved half a line late, so the lock point of crop line 1
-    // comes a quarter line or more after its raster line start, and the next
-    // frame start is placed at each cycle around that lock point.  Whichever
-    // frame the raster restarts on, it must show that frame with no
-    // underflow.
+    // frame (specification, section 5.5).  Panel 0 crops from pixel 0 or 1
+    // of line 0, so the frame start word is its crop's first word, which an
+    // unaligned crop holds for the next one.  Input line 2 is moved half a
+    // line late, so the lock point of crop line 1 comes a quarter line or
+    // more after its raster line start, and the next frame start is placed
+    // at each cycle around that lock point.  Whichever frame the raster
+    // restarts on, it must show that frame with no underflow.
     localparam int LOSS_STEPS = 6;
 
-    task loss_at_frame_start();
+    task loss_at_frame_start(int first_pixel);
       panel_config_t next [3];
       int            classes [3];
       longint        period;
@@ -1159,7 +1161,7 @@ package tb_test_pkg;
       late = period / 2;
 
       next[0] = case_config(1, 0);
-      next[0].crop_x = 0;
+      next[0].crop_x = 14'(first_pixel);
       next[0].crop_y = 0;
       next[0].crop_height = 2;
       next[0].line_offset = 1;
@@ -1204,8 +1206,8 @@ package tb_test_pkg;
         wait_mid_frame(2);
         wait_cycles(int'(monitor_delay) + 1600);
         underflows_to = panels[0].underflows();
-        $display("loss at a frame start: lock point of crop line 1 at edge %0d, next frame at %0d, %0d underflows",
-                 lock_cycle, target, underflows_to - underflows_from);
+        $display("loss at a frame start, crop_x %0d: lock point of crop line 1 at edge %0d, next frame at %0d, %0d underflows",
+                 first_pixel, lock_cycle, target, underflows_to - underflows_from);
         if (panels[0].lock_violations != losses_from + 1)
           fail($sformatf("loss at a frame start: %0d losses of lock seen, expected 1",
                          panels[0].lock_violations - losses_from));
