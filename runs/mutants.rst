@@ -443,3 +443,205 @@ It caught 27 of 30 over all modules and 18 of 20 in control logic, the
 bench passed 16 of 16 items, and coverage was 99.1% of lines and 96.4% of
 branches. All 15 is still judged invisible by argument only, without the
 disable and enable cycles for panel 0 that the tenth run names.
+
+Thirteenth run: the five survivors at the ports
+===============================================
+
+The RTL of commit 18a965c was drawn with ``signoff run
+signoff/pilotfish_spl.toml --only lock,design,bench,coverage,mutants -j 3``.
+It caught 27 of 30 over all modules and 18 of 20 in control logic, with the
+survivors of the tenth to twelfth runs (all 9, all 10, all 15, ctl 94 and
+ctl 97). Each was worked through against the specification and the
+interface. All 15 can be seen at the ports, but only in a case in which the
+RTL itself breaks section 5.5 of the specification, so the case that shows
+it fails without a mutant. The other four equal the design at every port in
+every legal use, for the reasons below.
+
+All 9: words per line rounded up for any width
+----------------------------------------------
+
+The mutant holds bit 1 of panel 0's ``crop_width`` at 1 in the rounding of
+``line_words``, so a width W that is a multiple of 4 gives W/4 + 1 words
+instead of W/4. ``line_words`` is read only by the requester's term
+``pointer < words``. A read also needs ``readable``, which holds only while
+the pointer lies below the accepted count of a live record that carries the
+reader's tag. The states that keep the two designs equal are these.
+
+1. A count is the address of an accepted word plus 1. An aligned crop sends
+   addresses 0 to W/4 - 1. An unaligned crop whose width is a multiple of 4
+   has no tail word (specification, section 3.1), so its last address is
+   W/4 - 1 as well.
+2. ``line_words`` loads only when the panel takes a new configuration. A
+   take that changes ``crop_x`` or ``crop_width`` also jams the panel at the
+   same edge, and the jam clears the requester and drops every slot record
+   at the next edge. A take that keeps the crop leaves ``line_words`` as it
+   was.
+3. Every record that a read can match was therefore written under the
+   current crop, and its count is at most W/4. At pointer W/4 ``readable``
+   is 0 in both designs, so the extra read is never requested, no bank is
+   taken, and ``in_ready``, the FIFO and the panel outputs stay equal.
+
+Only a ``crop_width`` of 4,092 tells them apart, where the mutant's sum
+wraps to 0. The interface allows widths of 1 to 2,048.
+
+All 10: BIST address bit 6 inverted in slot 2
+---------------------------------------------
+
+``bist_addr_q`` drives only ``A_BIST_ADDR`` of slot 2's two macros, which
+take it only while ``A_BIST_EN`` is high. The mutant maps every BIST address
+a to a XOR 64, a one-to-one map of the 512 words, for both macros alike.
+
+1. March C- starts with a write of 0 to every address, so the contents
+   before BIST never matter.
+2. In each later element every address is read once before it is written
+   (the last element only reads), and the read returns the value that the
+   element before wrote to the same array word. The map changes which array word an address reaches but not
+   this order, so every compare of fault-free macros gives the same result.
+3. The march has the same length, so ``bist_done`` rises at the same edge
+   and ``bist_fail`` and the BIST register stay 0.
+4. A BIST cut short by ``bist_enable`` leaves other data in the arrays.
+   During BIST the write side of every panel is cleared, which drops every
+   slot record, and after it a word is read only when a record holds it, so
+   no word that BIST wrote reaches a port.
+
+The bench cannot plant a macro fault, because it does not reach inside the
+design, so no run can show the mutant.
+
+Ctl 94: pacer tick without a reset
+----------------------------------
+
+The mutant removes the asynchronous reset of panel 0's ``pixel_tick``, which
+then keeps its value until the next ``clk_core`` edge.
+
+1. ``rst_core_n`` falls and ``rst_n`` falls with it. The raster goes to its
+   idle state, ``waiting`` to 1 and ``exact_busy`` to 0.
+2. Until the next edge, the mutant's tick can still be 1. It reaches the
+   raster's pixel issue, which the idle state blocks, and the detector's
+   tick count, which is held in reset.
+3. ``rst_n`` rises only at the second edge after ``rst_core_n`` rises, so
+   at least one edge comes with ``rst_n`` low. At that edge the mutant loads
+   0, because ``restart_fire`` is 0 and ``waiting`` is 1. From then on both
+   registers hold the same value.
+
+``HRESETn`` alone does not reach ``rst_n``. With ``test_mode`` at 1 the
+synchronizer is bypassed and step 3 has no edge, but the raster is still
+idle and the detector stopped in the first cycle after the release, so no
+port changes there either. The interface requires ``test_mode`` at 0 in
+functional use.
+
+Ctl 97: last-word bound loaded in every cycle
+---------------------------------------------
+
+The mutant holds at 1 the enable of panel 0's ``next_last_word``. An apply
+runs through the cycles below, numbered by the edge that begins them: the
+shadow load cycle L - 1, the compare cycle L, the decision cycle L + 1 and
+the jam cycle L + 2.
+
+1. At edge L the mutant loads the held copy's last word, which is also the
+   value that ``staged_last_word`` takes there, and it reloads that value at
+   every later edge. The design loads the same value at edge L for a panel
+   that is disabled before or after the apply, and at edge L + 1 for a
+   panel that stays enabled.
+2. For a panel that stays enabled, the bounds differ only in cycle L, and
+   only when the last word changes. The word transferred at edge L + 1 is
+   then compared with the new last word but the old first word and rows.
+3. A new last word needs a new ``crop_x`` or ``crop_width``, so the panel
+   is jammed at edge L + 2. The word reaches W1 in cycle L + 2, in which
+   the write side is cleared, so ``slot_control`` drops it, and the
+   realigner is disabled in that cycle, so neither a tail word nor a held
+   word carries over. The skid buffer loads an entry for the offered word
+   but marks no entry valid. From edge L + 3 the two designs hold the same
+   state.
+4. While panel 0 is disabled the bounds can differ, for example before the
+   first apply after ``rst_core_n``, but a disabled panel drops every write,
+   and the apply that enables it loads both at edge L.
+
+All 15: realigner enabled through a write-side clear
+----------------------------------------------------
+
+The mutant keeps panel 0's realigner enabled while its write side is
+cleared. A clear from a jam or from BIST ends one cycle before
+``rate_recovery``'s own copy of the jam or BIST does, so ``frame_open`` is
+still 0 in the first cycle after the clear, and the word that the mutant
+sends from the last cleared cycle is dropped. A word that it completes one
+cycle later from a word held in that cycle is dropped too, because a frame
+start in the cycle after the clear is not taken for the restart. A disabled
+panel stays cleared until the apply that enables it, which also jams it.
+
+A loss of lock has no such cycle. ``lock_lost_write`` is high in the cycle
+after the measurement, which is the W0 cycle of the first frame start that
+the restart may take (specification, section 5.5). When panel 0's crop
+starts in word 0 of line 0, that W0 word is the crop's first word, and the
+RTL's realigner skips it. An aligned crop then loses slot word 0, so the
+slot state never arms in that frame while the raster restarts on it. An
+unaligned crop does not hold the word, and builds slot word 0 from an older
+held word. The mutant takes the word as usual and shows the frame.
+
+``test=lock`` gained a case for this. Panel 0 crops 200 pixels from pixel
+0 of line 0 over two lines, with ``line_offset`` 1 and ``phase`` 900, on
+frames of five line periods, and panels 1 and 2 are disabled. Input line 2
+comes half a line late, so the lock point of crop line 1 comes 300 cycles
+after its raster line start, and the next frame start is placed at six
+edges around that lock point. Each step must count one loss of lock and no
+underflow, whichever frame the raster restarts on. The six steps are then
+repeated with ``crop_x`` 1, whose first slot word joins input words 0 and 1.
+Because the RTL fails the case, it runs only with ``+loss_misses``, and the
+twelve sign-off runs are unchanged. It was run on the bench built from the
+RTL and on one built from a copy outside the repository with panel 0's
+realigner enable tied to 1.
+
+The table below gives, for each step of seed 7, the frame that the raster
+restarted on (K being the frame of the loss) and what the RTL and the
+mutant showed. Both benches restarted at the same edges. The RTL failed
+the fifth step with either ``crop_x`` and passed the others.
+
+=================================  =============  =========================  ===============
+Frame start after the lock point   Restart frame  RTL, ``crop_x`` 0 and 1    Mutant all 15
+=================================  =============  =========================  ===============
+-3 edges                           K + 2          Correct                    Correct
+-2 edges                           K + 2          Correct                    Correct
+-1 edge                            K + 2          Correct                    Correct
+0 edges                            K + 2          Correct                    Correct
+1 edge                             K + 1          400 underflows, and        Correct
+                                                  pixels 0 to 2 of line 0
+                                                  wrong
+2 edges                            K + 1          Correct                    Correct
+=================================  =============  =========================  ===============
+
+With ``crop_x`` 0 the 400 underflows are every active pixel of the restart
+frame. With ``crop_x`` 1 the RTL writes slot word 0 from the held word of an
+older line, so pixels 0 to 2 are wrong and pixel 3 is right. The RTL's run
+gives the lines below.
+
+::
+
+    ERROR at 1608411.807 ns: panel0 lost lock at the lock point 1 cycles before frame 36 started: 400 underflows
+    ERROR at 2177148.554 ns: panel0 frame 62 line 0 pixel 0: 0bd6c6, expected 947ffc
+    ERROR at 2177157.028 ns: panel0 frame 62 line 0 pixel 1: 1f489e, expected 35603a
+    ERROR at 2177165.502 ns: panel0 frame 62 line 0 pixel 2: 3460f6, expected 8e1b69
+    BENCH FAIL 4 errors
+
+The mutant is therefore not a missing test but a fault of the RTL, which
+this task does not change. Leaving ``lock_lost_write`` out of the
+realigner's enable would give the mutant's behaviour, because
+``slot_control`` still drops the W1 word of the cleared cycle. ``test=lock``
+takes 3.3 s without the case and 7.2 s with it.
+
+The whole check gave the figures below, before the new case (commit
+18a965c) and after it (commit 61efdb0), each on 3 threads.
+
+==========================  ============  ============
+Figure                      Before        After
+==========================  ============  ============
+All modules                 27 of 30      27 of 30
+Control logic               18 of 20      18 of 20
+Bench                       16 of 16      16 of 16
+Lines covered               99.1%         99.1%
+Branches covered            96.4%         96.4%
+Simulation, twelve runs     15.6 s        15.7 s
+==========================  ============  ============
+
+Both draws are the same, and so are the survivors, because the case is
+outside the twelve runs. The mutants took 436 s and 441 s of the check.
+Not run: gate-level simulation, and a BIST cut short and started again,
+which step 4 of all 10 covers by argument only.
