@@ -290,6 +290,7 @@ module pilotfish_spl
   // ==========================================================================
 
   logic [PANELS-1:0]                    panel_clear;
+  logic [PANELS-1:0]                    realign_clear;
   logic [PANELS-1:0]                    write_clear;
   logic [PANELS-1:0]                    realign_valid;
   logic [PANELS-1:0][WORD_BITS-1:0]     realign_data;
@@ -318,13 +319,18 @@ module pilotfish_spl
     assign panel_clear[p] = ~cfg[p].enable | jam[p] | lock_lost[p] | bist_active;
 
     // The same clear from the write side's own register copies
-    assign write_clear[p] = ~enable_write[p] | jam_write[p] | lock_lost_write[p] | bist_active_write[p];
+    assign write_clear[p] = realign_clear[p] | lock_lost_write[p];
+
+    // A loss of lock leaves the realigner running, because the W0 word of
+    // the cycle after the measurement can be the restart frame's first crop
+    // word. slot_control still drops the W1 word of that cycle.
+    assign realign_clear[p] = ~enable_write[p] | jam_write[p] | bist_active_write[p];
 
     crop_realign u_crop_realign (
       .clk         (clk_core),
       .rst_n       (rst_n),
       .scan_enable (scan_enable),
-      .enable      (~write_clear[p]),
+      .enable      (~realign_clear[p]),
       .first_lane  (cfg[p].crop_x[1:0]),
       .last_lane   (last_lane[p]),
       .valid       (word_valid),
