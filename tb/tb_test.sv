@@ -1079,10 +1079,10 @@ package tb_test_pkg;
       check_lock_phase("lines 100 ppm longer", -1, low, high, mean);
       check_all_status("lines 100 ppm longer");
       stopped_panels();
-      if ($test$plusargs("loss_misses")) begin
-        loss_at_frame_start(0);
-        loss_at_frame_start(1);
-      end
+      loss_at_frame_start(0, 0);
+      loss_at_frame_start(0, 1);
+      loss_at_frame_start(1, 2);
+      loss_at_frame_start(2, 3);
       stop_stream_at_frame_end();
     endtask
 
@@ -1118,16 +1118,17 @@ package tb_test_pkg;
     // A loss of lock measured at a lock point restarts the raster on the
     // first input frame whose W0 cycle comes at least one cycle after that
     // measurement, and the slot state restarts with crop line 0 of that
-    // frame (specification, section 5.5).  Panel 0 crops from pixel 0 or 1
-    // of line 0, so the frame start word is its crop's first word, which an
-    // unaligned crop holds for the next one.  Input line 2 is moved half a
-    // line late, so the lock point of crop line 1 comes a quarter line or
-    // more after its raster line start, and the next frame start is placed
-    // at each cycle around that lock point.  Whichever frame the raster
-    // restarts on, it must show that frame with no underflow.
+    // frame (specification, section 5.5).  One panel at a time crops from
+    // pixel crop_x of line 0, so the frame start word is its crop's first
+    // word, which an unaligned crop holds for the next one.  Panel 0 runs
+    // with crop_x 0 and 1, panels 1 and 2 with 2 and 3.  Input line 2 is
+    // moved half a line late, so the lock point of crop line 1 comes a
+    // quarter line or more after its raster line start, and the next frame
+    // start is placed at each cycle around that lock point.  Whichever frame
+    // the raster restarts on, it must show that frame with no underflow.
     localparam int LOSS_STEPS = 6;
 
-    task loss_at_frame_start(int first_pixel);
+    task loss_at_frame_start(int p, int first_pixel);
       panel_config_t next [3];
       int            classes [3];
       longint        period;
@@ -1141,9 +1142,9 @@ package tb_test_pkg;
       longint        losses_from;
       longint        start_line;
       next = applied;
-      for (int p = 0; p < 3; p++) begin
-        next[p].enable = 1'b0;
-        classes[p] = CLASS_OFF;
+      for (int q = 0; q < 3; q++) begin
+        next[q].enable = 1'b0;
+        classes[q] = CLASS_OFF;
       end
       apply_settings(next, classes);
 
@@ -1160,20 +1161,20 @@ package tb_test_pkg;
       period = stream.scheduled(1) - stream.scheduled(0);
       late = period / 2;
 
-      next[0] = case_config(1, 0);
-      next[0].crop_x = 14'(first_pixel);
-      next[0].crop_y = 0;
-      next[0].crop_height = 2;
-      next[0].line_offset = 1;
-      next[0].phase = 900;
-      next[0].v_total = 5;
-      next[0].v_active_start = 2;
-      next[0].v_sync_start = 0;
-      next[0].v_sync_end = 2;
-      next[0].enable = 1'b1;
-      classes[0] = CLASS_ANY;
-      panel_scoreboard[0] = 1'b1;
-      panel_lock_required[0] = 1'b0;
+      next[p] = case_config(1, 0);
+      next[p].crop_x = 14'(first_pixel);
+      next[p].crop_y = 0;
+      next[p].crop_height = 2;
+      next[p].line_offset = 1;
+      next[p].phase = 900;
+      next[p].v_total = 5;
+      next[p].v_active_start = 2;
+      next[p].v_sync_start = 0;
+      next[p].v_sync_end = 2;
+      next[p].enable = 1'b1;
+      classes[p] = CLASS_ANY;
+      panel_scoreboard[p] = 1'b1;
+      panel_lock_required[p] = 1'b0;
       apply_settings(next, classes);
       wait_frames(2);
 
@@ -1182,13 +1183,13 @@ package tb_test_pkg;
         while (!(stream.line_index == 1 && stream.sending))
           @(posedge vif.clk_core);
         frame = stream.line_frame;
-        underflows_from = panels[0].underflows();
-        losses_from = panels[0].lock_violations;
+        underflows_from = panels[p].underflows();
+        losses_from = panels[p].lock_violations;
         @(negedge vif.clk_core);
         stream.base_cycle += late;
         while (!line_start(frame, 2, lock_cycle))
           @(posedge vif.clk_core);
-        lock_cycle += longint'(next[0].phase);
+        lock_cycle += longint'(next[p].phase);
         target = lock_cycle + longint'(step - LOSS_STEPS / 2);
 
         // Next frame start on the placed cycle, lines after it on time
@@ -1200,20 +1201,20 @@ package tb_test_pkg;
         while (!line_start(frame + 1, 0, first))
           @(posedge vif.clk_core);
         if (first != target)
-          fail($sformatf("loss at a frame start: frame %0d starts at edge %0d, planned for %0d",
-                         frame + 1, first, target));
+          fail($sformatf("panel%0d loss at a frame start: frame %0d starts at edge %0d, planned for %0d",
+                         p, frame + 1, first, target));
         wait_frames(2);
         wait_mid_frame(2);
         wait_cycles(int'(monitor_delay) + 1600);
-        underflows_to = panels[0].underflows();
-        $display("loss at a frame start, crop_x %0d: lock point of crop line 1 at edge %0d, next frame at %0d, %0d underflows",
-                 first_pixel, lock_cycle, target, underflows_to - underflows_from);
-        if (panels[0].lock_violations != losses_from + 1)
-          fail($sformatf("loss at a frame start: %0d losses of lock seen, expected 1",
-                         panels[0].lock_violations - losses_from));
+        underflows_to = panels[p].underflows();
+        $display("loss at a frame start, panel%0d, crop_x %0d: lock point of crop line 1 at edge %0d, next frame at %0d, %0d underflows",
+                 p, first_pixel, lock_cycle, target, underflows_to - underflows_from);
+        if (panels[p].lock_violations != losses_from + 1)
+          fail($sformatf("panel%0d loss at a frame start: %0d losses of lock seen, expected 1", p,
+                         panels[p].lock_violations - losses_from));
         if (underflows_to != underflows_from)
-          fail($sformatf("panel0 lost lock at the lock point %0d cycles before frame %0d started: %0d underflows",
-                         target - lock_cycle, frame + 1, underflows_to - underflows_from));
+          fail($sformatf("panel%0d lost lock at the lock point %0d cycles before frame %0d started: %0d underflows",
+                         p, target - lock_cycle, frame + 1, underflows_to - underflows_from));
       end
     endtask
 
