@@ -649,6 +649,43 @@ BIST stops the raster and the detector in the same way, and the panel
 restarts at the first input frame after BIST. During BIST the frequency word
 is ``rate_m``, and I and the trim are kept and used again after it.
 
+The write side takes its clear from its own copies of the disable, the jam,
+the loss of lock and BIST. In a cleared cycle ``slot_control`` drops the W1
+word, releases the line records and disarms its writes, and ``write_skid``
+is flushed. The realigner stops in the cleared cycles of a disable, a jam and
+BIST, so it drops the W0 word of those cycles, keeps no held word from them
+and sends no tail word. It runs on through the clear of a loss of lock,
+because that clear comes in the cycle after the measurement, which is the W0
+cycle of the first frame start that the restart may take. The W0 word of
+that cycle reaches W1 after the clear, as slot word 0 of the restart frame's
+crop line 0, or it is held for that slot word when ``crop_x`` is not a
+multiple of four. The cycles are given below for a jam in cycle j, a
+measurement that loses lock in cycle m and BIST whose ``bist_active`` falls
+at edge b.
+
+============  ===================  ===================  ==================================
+Cause         Write side cleared   Realigner stopped    Earliest W0 cycle of the restart
+                                                        frame start
+============  ===================  ===================  ==================================
+Disable       While disabled       While disabled       As for the jam of the apply that
+                                                        enables the panel
+Jam           Cycle j              Cycle j              j + 2
+Loss of lock  Cycle m + 1          No                   m + 1
+BIST          Up to cycle b - 1    Up to cycle b - 1    b + 2, the first transfer after
+                                                        BIST
+============  ===================  ===================  ==================================
+
+``rate_recovery`` sees a jam and BIST through registers of its own, one
+cycle after the write side. ``frame_open`` is therefore low in the first
+cycle after their clear, and in the second too, because a frame start in the
+first is not taken. A word that the realigner sent in the cleared cycle, or
+completed in the next from a word held in it, would be dropped, so stopping
+the realigner there loses nothing that the restart can use. After a loss of
+lock, the realigner can still send a tail word or a joined word of the frame
+of the loss. It is dropped, because ``slot_control`` arms only at word 0 of
+crop line 0 of a frame admitted by ``frame_open``, and the interface ends
+every crop at least one input line before its frame.
+
 5.6 Full-rate panels
 --------------------
 
