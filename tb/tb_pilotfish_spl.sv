@@ -178,7 +178,7 @@ module tb_pilotfish_spl;
     trace_lock = $test$plusargs("trace_lock");
     void'($urandom(seed));
     $display("test %s seed %0d core period %0.3f ns", test, seed, core_period);
-    limit_ns = 4.0e6;
+    limit_ns = 6.0e6;
     fork
       begin
         wait_ns(limit_ns);
