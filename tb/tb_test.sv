@@ -1083,6 +1083,7 @@ package tb_test_pkg;
       loss_at_frame_start(0, 1);
       loss_at_frame_start(1, 2);
       loss_at_frame_start(2, 3);
+      loss_at_frame_start(0, 0, 1'b1);
       stop_stream_at_frame_end();
     endtask
 
@@ -1115,20 +1116,28 @@ package tb_test_pkg;
       end
     endtask
 
-    // A loss of lock measured at a lock point restarts the raster on the
-    // first input frame whose W0 cycle comes at least one cycle after that
-    // measurement, and the slot state restarts with crop line 0 of that
-    // frame (specification, section 5.5).  One panel at a time crops from
-    // pixel crop_x of line 0, so the frame start word is its crop's first
-    // word, which an unaligned crop holds for the next one.  Panel 0 runs
-    // with crop_x 0 and 1, panels 1 and 2 with 2 and 3.  Input line 2 is
-    // moved half a line late, so the lock point of crop line 1 comes a
-    // quarter line or more after its raster line start, and the next frame
+    // A loss of lock restarts the raster on the first input frame whose W0
+    // cycle comes at least one cycle after the measurement, and the slot
+    // state restarts with crop line 0 of that frame (specification, section
+    // 5.5).  One panel at a time crops from pixel crop_x of line 0, so the
+    // frame start word is its crop's first word, which an unaligned crop
+    // holds for the next one.  Panel 0 runs with crop_x 0 and 1, panels 1
+    // and 2 with 2 and 3.  Input line 2 is moved half a line late, so the
+    // lock point of crop line 1 comes a quarter line or more after its
+    // raster line start and is measured as the loss, and the next frame
     // start is placed at each cycle around that lock point.  Whichever frame
     // the raster restarts on, it must show that frame with no underflow.
+    //
+    // With early set, input line 2 moves half a line early instead, and the
+    // loss is found while the line start is awaited, when more than
+    // h_total/4 pixel periods have passed.  At full rate the measurement
+    // falls h_total/4 + 2 cycles after the lock point, and the steps place
+    // the frame start from one cycle before it.  A frame start further ahead
+    // drops the half-formed pair, so line 1 of that frame is shown from a
+    // record that the frame start dropped (section 4.1).
     localparam int LOSS_STEPS = 6;
 
-    task loss_at_frame_start(int p, int first_pixel);
+    task loss_at_frame_start(int p, int first_pixel, bit early = 1'b0);
       panel_config_t next [3];
       int            classes [3];
       longint        period;
@@ -1179,18 +1188,21 @@ package tb_test_pkg;
       wait_frames(2);
 
       for (int step = 0; step < LOSS_STEPS; step++) begin
-        // Input line 2 and the lines after it move late
+        // Input line 2 and the lines after it move late or early
         while (!(stream.line_index == 1 && stream.sending))
           @(posedge vif.clk_core);
         frame = stream.line_frame;
         underflows_from = panels[p].underflows();
         losses_from = panels[p].lock_violations;
         @(negedge vif.clk_core);
-        stream.base_cycle += late;
+        stream.base_cycle += early ? -late : late;
         while (!line_start(frame, 2, lock_cycle))
           @(posedge vif.clk_core);
         lock_cycle += longint'(next[p].phase);
-        target = lock_cycle + longint'(step - LOSS_STEPS / 2);
+        if (early)
+          target = lock_cycle + longint'(next[p].h_total / 4 + 1 + step);
+        else
+          target = lock_cycle + longint'(step - LOSS_STEPS / 2);
 
         // Next frame start on the placed cycle, lines after it on time
         while (stream.line_index != 3)
@@ -1213,8 +1225,8 @@ package tb_test_pkg;
           fail($sformatf("panel%0d loss at a frame start: %0d losses of lock seen, expected 1", p,
                          panels[p].lock_violations - losses_from));
         if (underflows_to != underflows_from)
-          fail($sformatf("panel%0d lost lock at the lock point %0d cycles before frame %0d started: %0d underflows",
-                         p, target - lock_cycle, frame + 1, underflows_to - underflows_from));
+          fail($sformatf("panel%0d: frame %0d started %0d cycles after the lock point of crop line 1: %0d underflows",
+                         p, frame + 1, target - lock_cycle, underflows_to - underflows_from));
       end
     endtask
 
