@@ -622,10 +622,10 @@ gives the lines below.
     BENCH FAIL 4 errors
 
 The mutant is therefore not a missing test but a fault of the RTL, which
-this task does not change. Leaving ``lock_lost_write`` out of the
-realigner's enable would give the mutant's behaviour, because
-``slot_control`` still drops the W1 word of the cleared cycle. ``test=lock``
-takes 3.3 s without the case and 7.2 s with it.
+this run left unchanged and the fix below removes. Leaving
+``lock_lost_write`` out of the realigner's enable gives the mutant's
+behaviour, because ``slot_control`` still drops the W1 word of the cleared
+cycle. ``test=lock`` took 3.3 s without the case and 7.2 s with it.
 
 The whole check gave the figures below, before the new case (commit
 18a965c) and after it (commit 61efdb0), each on 3 threads.
@@ -645,3 +645,88 @@ Both draws are the same, and so are the survivors, because the case is
 outside the twelve runs. The mutants took 436 s and 441 s of the check.
 Not run: gate-level simulation, and a BIST cut short and started again,
 which step 4 of all 10 covers by argument only.
+
+Fix of the realigner clear
+--------------------------
+
+Commit f4cfa30 takes ``lock_lost_write`` out of the realigner's enable in
+every panel. ``slot_control`` and the skid buffer keep the whole write-side
+clear, so the W1 word of the cleared cycle is still dropped. A disable, a
+jam and BIST still stop the realigner in their cleared cycles, because
+``frame_open`` is low in the two cycles after those clears and nothing that
+the realigner kept there could be written (specification, section 5.5).
+
+The loss-at-frame-start case now runs in every ``test=lock`` run, without
+``+loss_misses``, on each panel in turn: panel 0 with ``crop_x`` 0 and 1,
+panel 1 with ``crop_x`` 2 and panel 2 with ``crop_x`` 3. A fifth case on
+panel 0 moves input line 2 half a line early, so that the loss is found by
+the count of more than ``h_total``/4 pixel periods while the line start is
+awaited, at a cycle that is not a lock point. Its steps place the frame
+start from one cycle before that measurement to four after it. The fixed
+RTL passes all 30 steps on seeds 7, 101 and 202. The same bench on the RTL
+before the fix fails, on every panel and in the fifth case, the step whose
+frame start sits in the cycle after the measurement. Some of its lines are
+given below.
+
+::
+
+    ERROR at 1608411.807 ns: panel0: frame 36 started 1 cycles after the lock point of crop line 1: 400 underflows
+    ERROR at 2177148.554 ns: panel0 frame 62 line 0 pixel 0: 0bd6c6, expected 947ffc
+    ERROR at 2807639.576 ns: panel1 frame 88 line 0 pixel 0: 0d6020, expected af6be1
+    ERROR at 3438130.598 ns: panel2 frame 114 line 0 pixel 0: 7edb83, expected d418b7
+    ERROR at 3925796.587 ns: panel0: frame 132 started 153 cycles after the lock point of crop line 1: 400 underflows
+    BENCH FAIL 8 errors
+
+With an unaligned crop, pixels 0 to 3 - ``crop_x`` of line 0 are wrong,
+since they come from an older held word. ``test=lock`` now ends at 4.23 ms
+of simulated time (499,318 core cycles on seed 7), so the bench's watchdog
+was raised from 4 ms to 6 ms. It still ends a run that cannot proceed.
+
+To see that nothing else changed, the twelve runs were repeated on seeds
+of their own and on seeds 101 and 202, with the bench as it stood before
+this change and with a digest of every output port and every granted slot
+write in each cycle, compiled in from a file outside the repository.
+Before and after the fix, all 36 digests are equal, including the runs of
+``test=beyond``, ``test=bist`` and ``test=lock`` in which
+``lock_lost_write`` rises (in 8, 12 and 12 cycles). Only
+``test=lock +loss_misses`` differs, with 16,524 slot writes after the fix
+against 16,424 before it.
+
+The mutant draw follows the netlist, so it changed with the RTL. The whole
+check gave the figures below on 3 threads, at commit 61efdb0 and after the
+fix and the bench changes (commit ef4cbf8).
+
+==========================  ==================  ==================
+Figure                      Before              After
+==========================  ==================  ==================
+All modules                 27 of 30            28 of 30
+Control logic               18 of 20            18 of 20
+Survivors                   all 9, 10, 15,      all 9, 10,
+                            ctl 94, 97          ctl 94, 97
+Bench                       16 of 16            16 of 16
+Lines covered               99.1%               99.1%
+Branches covered            96.4%               96.4%
+Simulation, twelve runs     15.7 s              29.7 s
+Mutants                     441 s               499 s
+==========================  ==================  ==================
+
+``test=lock`` took 16.5 s of the twelve runs' 29.7 s. Runs of the same
+check at commits 2ced07d and 6751b70, before the fifth case, gave the same
+draw and the same counts. All 15 of the new draw is another change
+(``u_bist_sync.stage1`` never reset), caught by ``test=bist``. The four
+survivors are the changes worked through above. The old all 15, panel 0's
+realigner held enabled, is not in the new draw. Made by hand in a copy of
+the fixed RTL outside the repository, it gave the same digest as the design
+in the 36 runs of the bench before the fifth case and in ``test=lock`` with
+it on seeds 7, 101 and 202, so the bench no longer tells it apart. It now
+differs from the design only in the cleared cycles of a disable, a jam or
+BIST, whose words are dropped as the first paragraph of all 15 states, and
+it is taken as equal to the design at the ports in legal use.
+
+``make -C formal clear clear-fault``, whose top-level miter asserts the
+realigner disabled in every cycle of a counter clear, still proves, its
+cover task reaches every cover, and both planted faults fail. The clear
+comes with ``jam_write``, which still stops the realigner. Not run:
+gate-level simulation, the other proofs (their units did not change), and a
+loss of lock on a panel below full rate, whose count of pixel periods does
+not advance in every cycle.
