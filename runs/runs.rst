@@ -114,6 +114,9 @@ Run S2 [16]_                42a04f9   clock tree    -0.10      -0.14     +0.08  
 Run S2 [16]_                42a04f9   global route  --         --        --        0 / 43    --       --            4.81 mm2
 Run S3 [16]_                5024197   placement     -0.07      -0.07     --        --        --       --            4.81 mm2
 Run S3 [16]_                5024197   clock tree    -0.06      -0.16     +0.08     --        --       --            4.81 mm2
+Run S3 [16]_                5024197   global route  -0.44      -3.77     +0.01     0 / 0     --       --            4.81 mm2
+Run S4 [16]_                5024197   global route  -0.48      -13.52    +0.05     0 / 0     --       --            4.81 mm2
+Run S5 [16]_                5024197   global route  -0.39      -2.98     -0.07     0 / 0     --       --            4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  =======  ============  ===========
 
 .. [9] Runs of the sign-off closure (``closure.rst``), with the wire loads
@@ -170,7 +173,11 @@ Run S3 [16]_                5024197   clock tree    -0.06      -0.16     +0.08  
    half as wide and twice as tall (not committed); its global routing
    after design repair ended 43 gcells over at channel 1's mouths and
    stopped (GRT-0116). Run S3 has the RTL with the read wait state
-   (commit 5024197) and the flow of commit cd57be5. The ECO stage on run R1 (``eco.rst``,
+   (commit 5024197) and the flow of commit cd57be5. Runs S4 and S5 start
+   from run S3's tree with trials of the timing repair on the global
+   routes (not committed): S4 repairs a second time after the routing
+   that follows the first, and S5 legalizes after the timing repair
+   without holding any cell. The ECO stage on run R1 (``eco.rst``,
    section 6) is listed with the count after pass 31, when it was stopped.
 .. [12] Fourth round of the closure (``closure.rst``, section 4.8): the
    crop bounds loaded a cycle ahead and each panel's own configuration
