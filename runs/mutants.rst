@@ -730,3 +730,9 @@ comes with ``jam_write``, which still stops the realigner. Not run:
 gate-level simulation, the other proofs (their units did not change), and a
 loss of lock on a panel below full rate, whose count of pixel periods does
 not advance in every cycle.
+
+CI's check on a clean clone of commit 082c2fa (``-j 8``) drew the same
+survivors and caught 28 of 30 over all modules and 18 of 20 in control
+logic, with 16 of 16 bench items and 99.1% of lines and 96.4% of branches
+covered. ``make proof`` passed on the same commit, every proof and every
+planted fault, in 21 minutes on 3 cores.
