@@ -117,7 +117,7 @@ Run S3 [16]_                5024197   clock tree    -0.06      -0.16     +0.08  
 Run S3 [16]_                5024197   global route  -0.44      -3.77     +0.01     0 / 0     --       --            4.81 mm2
 Run S4 [16]_                5024197   global route  -0.48      -13.52    +0.05     0 / 0     --       --            4.81 mm2
 Run S5 [16]_                5024197   global route  -0.39      -2.98     -0.07     0 / 0     --       --            4.81 mm2
-Run S3 [16]_                5024197   detail route  --         --        --        --        @S3DRC@        --            4.81 mm2
+Run S3 [16]_                5024197   detail route  --         --        --        --        0        --            4.81 mm2
 Run S6 [16]_                f4cfa30   placement     -0.01      -0.01     --        --        --       --            4.81 mm2
 Run S6 [16]_                f4cfa30   clock tree    -0.07      -0.19     +0.08     --        --       --            4.81 mm2
 Run S6 [16]_                f4cfa30   global route  -0.43      -3.49     +0.04     0 / 0     --       --            4.81 mm2
@@ -181,7 +181,9 @@ Run S6 [16]_                f4cfa30   global route  -0.43      -3.49     +0.04  
    from run S3's tree with trials of the timing repair on the global
    routes (not committed): S4 repairs a second time after the routing
    that follows the first, and S5 legalizes after the timing repair
-   without holding any cell. Run S3's detailed routing ran on 8 threads.
+   without holding any cell. Run S3's detailed routing ran on 8 threads
+   and had no violation after pass 43; the routing of its antenna diodes
+   was stopped at the landing (141 violations after its fifth pass).
    Run S6 has the RTL with the realigner fix (commit f4cfa30) and the flow
    of commit 082c2fa. The ECO stage on run R1 (``eco.rst``,
    section 6) is listed with the count after pass 31, when it was stopped.
