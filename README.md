@@ -66,6 +66,12 @@ so run S3 has no GDS and no sign-off run. Run S6, the current RTL with the
 realigner fix below, reached its global routes at -0.43 ns with no gcell
 over, and is the database from which the next detailed routing starts.
 
+The table names each figure's run. Run R1 is RTL 42a04f9 through the flow
+of c1fdde0, signed in a checkout of bcccf7c; runs S1 and S2 are RTL
+42a04f9 through the flow of cb0d59d with the port buffering on the global
+routes of 7d43ba3; run S3 is RTL 5024197 through the flow of cd57be5; run
+S6 is RTL f4cfa30 through the flow of 082c2fa (`runs/runs.rst`).
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Input throughput, virus run | 4 pixels a cycle | 4.0 | `test=virus`, CI on 082c2fa |
@@ -134,10 +140,11 @@ Open (each stands in `signoff/pending` with its figure):
   -0.11 ns on run R1) and the read wait state review's W3
   (`read_wait_review`).
 - The late synchronizer edges of the status path, which simulation never
-  takes (`overrun_review`), and the mutant survivors all 9, all 10, ctl 94
+  takes (`overrun_review`), the mutant survivors all 9, all 10, ctl 94
   and ctl 97, each argued equal to the design at the ports without a
-  proof (`runs/mutants.rst`, thirteenth run).
-- No layout has the realigner fix yet. Run S6, of the current RTL and
+  proof (`mutant_survivors`), and the listed weaknesses of this round's
+  bench cases (`bench_weaknesses`).
+- No layout has the realigner fix yet (`layout_rtl`). Run S6, of the current RTL and
   flow, was started from synthesis and reached its global routes (-0.43
   ns, TNS -3.49 ns, no gcell over) at the landing.
 
