@@ -113,8 +113,10 @@ if { [check_antennas] > 0 } {
   repair_antennas
 }
 
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_gate_cloning -skip_pin_swap
+# Margins cover the difference between this extraction and sign-off's, so
+# that a path or pin repaired here to exactly its limit does not miss there
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.03 -repair_tns 100 -skip_gate_cloning -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # ----------------------------------------------------------------------------
