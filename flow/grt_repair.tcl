@@ -61,13 +61,25 @@ legalize_changed $places
 route_whole
 
 # Setup and hold
-# Any input still without a buffer gets one ahead of timing repair, which
-# sizes it
-set places [cell_places]
-buffer_ports -inputs
-repair_timing_helper
-legalize_changed $places
-route_whole
+# Only the nets that timing repair and its legalization change are routed
+# again. A whole routing after the repair moved 0.8 ns of detour onto
+# unchanged nets across the channels (run S6: -0.12 ns after the repair,
+# -0.43 ns routed). Legalization can still move a resized cell tens of
+# microns, so the repair runs again on the new routes.
+foreach round {1 2} {
+  set places [cell_places]
+  global_route -start_incremental
+  if { $round == 1 } {
+    buffer_ports -inputs
+  }
+  repair_timing_helper
+  legalize_changed $places
+  global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_timing_$round.rpt
+  estimate_parasitics -global_routing
+  report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -format end > $::env(REPORTS_DIR)/diag_round_$round.txt
+  utl::info FLW 1021 "Timing repair round $round: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
