@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile   proofs of the RTL changes after freeze and the counter clear
+# Makefile   proofs of RTL changes, the counter clear and mutants
 # ============================================================================
 
 SBY       ?= sby
@@ -11,9 +11,11 @@ REFERENCE := efc325a
 
 SOURCES := pilotfish_pkg.sv sync_cell.sv reset_sync.sv config_cdc.sv
 
-.PHONY: proof bounds bounds-fault bounds-apart bounds-apart-fault jam-raster jam-slot jam-rate overrun overrun-fault clear clear-fault
+.PHONY: proof bounds bounds-fault bounds-apart bounds-apart-fault jam-raster jam-slot jam-rate overrun overrun-fault clear clear-fault \
+        pacer pacer-fault bound bound-fault words words-fault
 
-proof: bounds bounds-fault bounds-apart bounds-apart-fault jam-raster jam-slot jam-rate overrun overrun-fault clear clear-fault
+proof: bounds bounds-fault bounds-apart bounds-apart-fault jam-raster jam-slot jam-rate overrun overrun-fault clear clear-fault \
+       pacer pacer-fault bound bound-fault words words-fault
 
 # ----------------------------------------------------------------------------
 # Bounds selection in config_cdc
@@ -146,3 +148,55 @@ clear-fault:
 	  grep -q 'DONE (FAIL' $$task.log || { echo "planted fault not found by $$task"; exit 1; }; \
 	  echo "planted fault found by $$task: $$(grep -m1 'failed assertion' $$task.log)"; \
 	done
+
+# ----------------------------------------------------------------------------
+# Survivors of the mutant check
+# ----------------------------------------------------------------------------
+
+# Each mutant is planted by mutants.pl in a copy of the RTL unit, which the
+# miter runs against the unit itself. The prove task must pass; the fault
+# task drops one assumption or moves the change to a register that a port
+# shows, and must fail.
+
+# Ctl 94, panel 0's pixel_tick without its reset, against the rate
+# recovery and raster of one panel. The fault task takes the reset off
+# phase_error instead.
+PACER_SOURCES := pilotfish_pkg.sv reset_sync.sv rate_recovery.sv raster_gen.sv
+
+pacer: PACER_MUTANT = pacer
+pacer: PACER_TASK   = prove
+pacer-fault: PACER_MUTANT = pacer_fault
+pacer-fault: PACER_TASK   = fault
+
+pacer pacer-fault:
+	mkdir -p $(BUILD)/$@
+	cp $(addprefix $(RTL)/,$(PACER_SOURCES)) pacer_reset.sv pacer_reset.sby $(BUILD)/$@/
+	perl mutants.pl $(PACER_MUTANT) < $(RTL)/rate_recovery.sv > $(BUILD)/$@/rate_recovery_mutant.sv
+	cd $(BUILD)/$@ && { $(SBY) -f pacer_reset.sby $(PACER_TASK) > $(PACER_TASK).log 2>&1; \
+	  status=$$?; tail -3 $(PACER_TASK).log; \
+	  if [ $(PACER_TASK) = prove ]; then [ $$status = 0 ]; \
+	  else grep -q 'DONE (FAIL' $(PACER_TASK).log || { echo "planted fault not found"; exit 1; }; fi; }
+
+# Ctl 97 and all 9, on the core side of config_cdc, the input port and
+# panel 0's write path (with its requester for all 9). Clock gates become
+# register enables, because the proofs run without multiclock.
+WRITE_SOURCES := pilotfish_pkg.sv sync_cell.sv reset_sync.sv config_cdc.sv input_port.sv \
+                 slot_control.sv bank_arbiter.sv read_requester.sv
+GATED_SOURCES := crop_realign.sv write_skid.sv
+
+bound bound-fault:       WRITE_MUTANT = bound
+bound bound-fault:       WRITE_MITER  = write_bound
+words words-fault:       WRITE_MUTANT = words
+words words-fault:       WRITE_MITER  = read_words
+bound words:             WRITE_TASK   = prove
+bound-fault words-fault: WRITE_TASK   = fault
+
+bound bound-fault words words-fault:
+	mkdir -p $(BUILD)/$@
+	cp $(addprefix $(RTL)/,$(WRITE_SOURCES)) write_side.sv $(WRITE_MITER).sv $(WRITE_MITER).sby $(BUILD)/$@/
+	for unit in $(GATED_SOURCES:.sv=); do perl mutants.pl gates < $(RTL)/$$unit.sv > $(BUILD)/$@/$$unit.sv; done
+	perl mutants.pl $(WRITE_MUTANT) < $(RTL)/config_cdc.sv > $(BUILD)/$@/config_cdc_mutant.sv
+	cd $(BUILD)/$@ && { $(SBY) -f $(WRITE_MITER).sby $(WRITE_TASK) > $(WRITE_TASK).log 2>&1; \
+	  status=$$?; tail -3 $(WRITE_TASK).log; \
+	  if [ $(WRITE_TASK) = prove ]; then [ $$status = 0 ]; \
+	  else grep -q 'DONE (FAIL' $(WRITE_TASK).log || { echo "planted fault not found"; exit 1; }; fi; }

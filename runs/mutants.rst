@@ -736,3 +736,87 @@ survivors and caught 28 of 30 over all modules and 18 of 20 in control
 logic, with 16 of 16 bench items and 99.1% of lines and 96.4% of branches
 covered. ``make proof`` passed on the same commit, every proof and every
 planted fault, in 21 minutes on 3 cores.
+
+Proofs of the four survivors
+============================
+
+The mutant check was run again on the RTL of commit 92fd70e, which is the
+RTL of f4cfa30 and unchanged since, with ``signoff run
+signoff/pilotfish_spl.toml --only mutants -j 3``. It caught 28 of 30 over
+all modules and 18 of 20 in control logic in 548 s, with the same four
+survivors: all 9, all 10, ctl 94 and ctl 97. No legal use was found in
+which a port tells one of them apart, so none could be given a failing
+bench case, and each was taken to a miter in ``formal/`` instead.
+
+``formal/mutants.pl`` plants each mutant in a copy of its RTL unit at proof
+time, with one edit that must match exactly once, so that the miter follows
+the RTL and stops when the mutant's line moves. The copy is run against the
+unit itself from the same power-up state, and every output that leaves the
+units of the miter is compared in every cycle. Each proof is a k-induction
+on ``smtbmc yices``, and each has a fault task that must fail. The table
+below gives the results of ``make proof -j 3`` on 3 threads.
+
+==========  ===========================  ======================  ===========  ======================================
+Survivor    Target                       Units in the miter      Prove task   Fault task
+==========  ===========================  ======================  ===========  ======================================
+Ctl 94      ``pacer``, ``pacer-fault``   ``rate_recovery`` and   Passed,      The reset taken off ``phase_error``
+                                         ``raster_gen`` of one   depth 3,     instead: fails at step 0, in reset,
+                                         panel, ``reset_sync``   5 s          where the copy keeps its power-up value
+Ctl 97      ``bound``, ``bound-fault``   Core side of            Passed,      The held-copy rule dropped: fails at
+                                         ``config_cdc``,         depth 3,     step 11 (``in_ready``), 74 s
+                                         ``input_port``, panel   67 s
+                                         0's realigner, slot
+                                         control, skid buffer
+                                         and arbiters
+All 9       ``words``, ``words-fault``   As for ctl 97, with     Passed,      The width rule dropped: fails at step
+                                         panel 0's read          depth 3,     12 (``request_valid``, a grant and
+                                         requester               56 s         the pointer), 157 s
+All 10      None                         --                      Not proved   --
+==========  ===========================  ======================  ===========  ======================================
+
+The assumptions are listed below. Each is named in the miter with its
+section.
+
+=========================================================  ==================  ===================
+Assumption                                                 Source              Proofs
+=========================================================  ==================  ===================
+Power-up with ``rst_core_n`` low                           Interface, 8        All three
+``test_mode`` and ``scan_enable`` at 0                     Interface, 1        All three
+``crop_width`` from 1 to 2,048 in the held copy            Interface, 6.2      All 9
+Held copy, valid bit and request cut free, the same on     None, a widening    Ctl 97, all 9
+both sides                                                 of the inputs
+No shadow load of a copy that is not valid while panel 0   Specification, 6.4  Ctl 97, all 9
+is enabled                                                 (argued)
+No push into a skid buffer that holds five words           Specification, 4.4  Ctl 97
+                                                           (argued)
+=========================================================  ==================  ===================
+
+Ctl 94 is settled. The mutant's tick keeps a stale value only in the first
+reset cycle, and the miter shows that neither the raster nor the detector
+takes it there and that the first edge under reset loads 0. The
+assumptions are those of the interface alone.
+
+Ctl 97 and all 9 are proved under the two conditions marked as argued. The
+cut lets the core load a held copy at any time, and with it the solver
+found a difference of ctl 97 that only the cut allows. A load of a copy
+whose valid bit is 0 while panel 0 stays enabled leaves the mutant's last
+word at that copy's value for as long as the panel runs, so that
+``in_ready`` can differ. The valid bit clears only while ``core_running``
+is low, which is within two HCLK edges after ``rst_core_n`` rises, and with
+the clocks of the interface the core cannot load and enable a panel in
+that time. The miters do not model the two clocks, so this is argued. The skid rule is the result of the
+depth derivation in section 4.4 of the specification. Without it, the
+induction reaches states with a full buffer that the derivation excludes.
+In such a state a push and a pop in the same cycle would clear the valid
+bit of the new entry while the count stays at five. This does not happen
+while the derivation holds, and no bench run checks it.
+
+All 10 stays argued as in the thirteenth run. Its proof would need a model
+of the macros, a relation between the design's and the mutant's memory
+that changes with every element of March C-, and the property of the other
+units that no word is read before it is written after BIST.
+
+Ctl 94 was taken out of the row ``mutant_survivors`` of signoff/pending,
+which keeps ctl 97, all 9 and all 10 with what remains argued. Not run: a
+proof with HCLK and clk_core apart, gate-level simulation, and the mutant
+check after these changes, which touch no RTL or bench file.
