@@ -816,7 +816,9 @@ of the macros, a relation between the design's and the mutant's memory
 that changes with every element of March C-, and the property of the other
 units that no word is read before it is written after BIST.
 
-Ctl 94 was taken out of the row ``mutant_survivors`` of signoff/pending,
+The whole of ``make proof -j 3``, with the earlier proofs, passed in
+1,094 s on 3 threads. Ctl 94 was taken out of the row
+``mutant_survivors`` of signoff/pending,
 which keeps ctl 97, all 9 and all 10 with what remains argued. Not run: a
 proof with HCLK and clk_core apart, gate-level simulation, and the mutant
 check after these changes, which touch no RTL or bench file.
