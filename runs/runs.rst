@@ -121,6 +121,8 @@ Run S3 [16]_                5024197   detail route  --         --        --     
 Run S6 [16]_                f4cfa30   placement     -0.01      -0.01     --        --        --       --            4.81 mm2
 Run S6 [16]_                f4cfa30   clock tree    -0.07      -0.19     +0.08     --        --       --            4.81 mm2
 Run S6 [16]_                f4cfa30   global route  -0.43      -3.49     +0.04     0 / 0     --       --            4.81 mm2
+Run S7a [17]_               f4cfa30   global route  -0.27      -0.77     +0.08     0         --       --            4.81 mm2
+Run S7 [17]_                f4cfa30   global route  -0.10      -0.34     +0.08     0         --       --            4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  =======  ============  ===========
 
 .. [9] Runs of the sign-off closure (``closure.rst``), with the wire loads
@@ -187,6 +189,12 @@ Run S6 [16]_                f4cfa30   global route  -0.43      -3.49     +0.04  
    Run S6 has the RTL with the realigner fix (commit f4cfa30) and the flow
    of commit 082c2fa. The ECO stage on run R1 (``eco.rst``,
    section 6) is listed with the count after pass 31, when it was stopped.
+.. [17] Ninth round of the closure (``closure.rst``, section 4.13), from
+   run S6's tree on 2 threads. Run S7a repairs timing on the global routes
+   once with incremental routing of the changed nets (not committed), run
+   S7 twice (commit 2b79414). Their overflow is 0 after the routing of the
+   whole design that precedes the timing repair; the incremental routings
+   after it reported none.
 .. [12] Fourth round of the closure (``closure.rst``, section 4.8): the
    crop bounds loaded a cycle ahead and each panel's own configuration
    registers in its read fence (L2, flow of 91acd85), L2b with L2's tree
