@@ -184,6 +184,23 @@ foreach pattern {clock_tap_* clock_hclk_tap_*} {
       if { [info exists core_target] } {
         set target [expr { max($target, $core_target) }]
       }
+      # The registers can be no earlier than the latest macros plus the lead,
+      # because a macro branch can only be delayed
+      if { $pattern eq "clock_tap_*" } {
+        set macro_latest 0.0
+        foreach net [$block getNets] {
+          if { [string match clock_macro_?_* [$net getName]] } {
+            set macro_latency [mean_latency [lindex [clock_leaves $net] 0]]
+            if { $macro_latency > $macro_latest } {
+              set macro_latest $macro_latency
+              set macro_net [$net getName]
+            }
+          }
+        }
+        utl::info FLW 989 [format "Latest macro branch %s at %.2f ns, register floor %.2f ns, latest register group %.2f ns" \
+          $macro_net $macro_latest [expr { $macro_latest + $lead_target }] $target]
+        set target [expr { max($target, $macro_latest + $lead_target) }]
+      }
       # The latest groups, which set the target
       foreach point [lrange [lsort -stride 2 -index 1 -real -decreasing $means] 0 15] {
         if { [string match *dbITerm $point] } {
