@@ -266,10 +266,17 @@ set root [clock_buffer clock_root sg13g2_buf_16 $root_x $trunk_y $port_net]
 # rows, which is the shortest way into the channels. A band node sits at the
 # channel's mouth, and its taps hang on a branch buffer beside it, so that
 # each trunk stage drives little more than its own wire: with the taps on the
-# trunk net, a stage with a channel tap 730 um away took 0.37 ns. The macro
-# drivers of bands 0 and 1 hang on the branch too, and those of band 2 on
-# the node itself, ahead of the branch, because band 2's macros are the
-# furthest from the root and need their lead over registers clocked as late.
+# trunk net, a stage with a channel tap 730 um away took 0.37 ns. Band 2's
+# node ends the trunk, so its taps hang on the node itself, which saves the
+# branch's 0.14 ns in the band furthest from the root.
+#
+# The macro drivers of bands 0 and 1 hang on the branch too, at the macros'
+# clock pins. Every register must follow the macros by the lead, and a macro
+# branch can only be delayed, so the latest macros set the registers'
+# latency. Band 2's macros are the furthest from the root, so their drivers
+# sit beside the last trunk stage, share its input and drive the wire to the
+# pins. Behind the node, at the pins, they were clocked at 1.58 ns on run
+# S6's placement and held every register at 2.46 ns or later.
 set spine_offset [expr { round(40.0 * $dbu) }]
 set band_nodes {}
 set macro_nodes {}
@@ -277,12 +284,18 @@ foreach side {west east} column [list [expr { $rows_west - $spine_offset }] [exp
   set corner [trunk_run clock_trunk_${side}_south $root $root_x $trunk_y $column $trunk_y]
   set net $corner
   set y $trunk_y
+  set inward [expr { $side eq "west" ? round(10.0 * $dbu) : -round(10.0 * $dbu) }]
   foreach band {0 1 2} channel_y $channel_middles {
     set net [trunk_run clock_trunk_${side}_$band $net $column $y $column $channel_y]
-    set branch_x [expr { $side eq "west" ? $column - round(10.0 * $dbu) : $column + round(10.0 * $dbu) }]
-    set branch [clock_buffer clock_branch_${side}_$band sg13g2_buf_16 $branch_x $channel_y $net]
-    dict set band_nodes $side $band $branch
-    dict set macro_nodes $side $band [expr { $band < 2 ? $branch : $net }]
+    if { $band < 2 } {
+      set branch [clock_buffer clock_branch_${side}_$band sg13g2_buf_16 [expr { $column - $inward }] $channel_y $net]
+      dict set band_nodes $side $band $branch
+      dict set macro_nodes $side $band [list $branch]
+    } else {
+      set stage [[$net getFirstOutput] getInst]
+      dict set band_nodes $side $band $net
+      dict set macro_nodes $side $band [list [[$stage findITerm A] getNet] [expr { $column + $inward }] $channel_y]
+    }
     set y $channel_y
   }
   dict set band_nodes $side south $corner
@@ -318,13 +331,14 @@ dict for {region iterms} $region_sinks {
 # Macro branch
 # ----------------------------------------------------------------------------
 
-# The macros' clock pins hang on their own branch from the band node, above
-# the register leaves, so that they are clocked ahead of the channel
-# registers (clock_balance.tcl sets the lead). One driver per band and side
-# sits in the channel at the macros' clock pins: the 512x64 pair on the west,
-# the 512x32 pair on the east. The driver has no feed buffer ahead of it:
-# with one, band 2's west macros led their channel registers by only 0.55 ns
-# once the register trees were built here.
+# The macros' clock pins hang on their own branch from the trunk, above the
+# register leaves, so that they are clocked ahead of the channel registers
+# (clock_balance.tcl sets the lead). One driver per band and side clocks
+# the 512x64 pair on the west and the 512x32 pair on the east. It sits in
+# the channel at their clock pins in bands 0 and 1, and beside the trunk in
+# band 2. The driver has no feed buffer ahead of it: with one, band 2's west
+# macros led their channel registers by only 0.55 ns once the register trees
+# were built here.
 set macro_drivers {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
@@ -338,14 +352,17 @@ foreach iterm $sinks {
   }
   set side [expr { [$box xMin] == $rows_west ? "west" : "east" }]
   if { ![dict exists $macro_drivers $band,$side] } {
-    set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-    foreach pin [[$inst getMaster] getMTerms] {
-      if { [$pin getName] eq "A_CLK" } {
-        set pin_x [expr { [$box xMin] + [[lindex [[lindex [$pin getMPins] 0] getGeometry] 0] xMin] }]
+    lassign [dict get $macro_nodes $side $band] feed x y
+    if { $x eq "" } {
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      foreach pin [[$inst getMaster] getMTerms] {
+        if { [$pin getName] eq "A_CLK" } {
+          set x [expr { [$box xMin] + [[lindex [[lindex [$pin getMPins] 0] getGeometry] 0] xMin] }]
+        }
       }
+      set y [lindex $channel_middles $band]
     }
-    dict set macro_drivers $band,$side [clock_buffer clock_macro_${band}_$side sg13g2_buf_16 \
-      $pin_x [lindex $channel_middles $band] [dict get $macro_nodes $side $band]]
+    dict set macro_drivers $band,$side [clock_buffer clock_macro_${band}_$side sg13g2_buf_16 $x $y $feed]
   }
   $iterm disconnect
   $iterm connect [dict get $macro_drivers $band,$side]
@@ -362,14 +379,15 @@ foreach iterm $sinks {
 # loads to a buffer, which is the Liberty fanout limit.
 
 # Buffers the load pins a level at a time, eight to a buffer at the middle
-# of its loads, until at most top inputs remain; returns those inputs. The
-# loads of a first-level buffer lie within leaf_span (dbu) if given.
-proc ::clock_levels { name iterms top cell { leaf_span 0 } } {
+# of its loads, until at most top inputs remain or depth levels are built;
+# returns those inputs. The loads of a first-level buffer lie within
+# leaf_span (dbu) if given.
+proc ::clock_levels { name iterms top cell { leaf_span 0 } { depth 0 } } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set items [lmap iterm $iterms { list {*}[::clock_centre [list $iterm]] $iterm }]
   set level 0
-  while { [llength $items] > $top } {
+  while { [llength $items] > $top && ($depth == 0 || $level < $depth) } {
     set next {}
     set index 0
     foreach group [::clock_split $items 8 [expr { $level == 0 ? $leaf_span : 0 }]] {
@@ -403,8 +421,12 @@ set leaf_span [expr { round(100.0 * $dbu) }]
 
 # Below each tap: the ungated registers behind one root, so that the balance
 # can delay them at one pin, and the clock gates fed directly or through one
-# level of feeders. The first buffer of a gate's tree sits beside the gate,
-# because the gate's drive is 1.
+# level of feeders. Every gated tree has two levels, a buffer beside the
+# gate, because the gate's drive is 1, and the leaf buffers, however few its
+# registers. Copies of a gate for one to eight registers in a further
+# region otherwise had four or five delay gates on their path, and on run
+# S6's global routes one such register came 0.32 ns after the balance's
+# target.
 set gate_count 0
 dict for {region iterms} $region_sinks {
   set registers {}
@@ -428,7 +450,7 @@ dict for {region iterms} $region_sinks {
       continue
     }
     lassign [$gate getLocation] x y
-    set first [::clock_levels clock_gated_$gate_count $loads 1 sg13g2_buf_8]
+    set first [::clock_levels clock_gated_$gate_count $loads 0 sg13g2_buf_8 0 2]
     $first disconnect
     $first connect $gated
     if { [string match clock_gated_* [[$first getInst] getName]] } {
