@@ -270,14 +270,34 @@ set root [clock_buffer clock_root sg13g2_buf_16 $root_x $trunk_y $port_net]
 # node ends the trunk, so its taps hang on the node itself, which saves the
 # branch's 0.14 ns in the band furthest from the root.
 #
-# The macro drivers of bands 0 and 1 hang on the branch too, at the macros'
-# clock pins. Every register must follow the macros by the lead, and a macro
-# branch can only be delayed, so the latest macros set the registers'
-# latency. Band 2's macros are the furthest from the root, so their drivers
-# sit beside the last trunk stage, share its input and drive the wire to the
-# pins. Behind the node, at the pins, they were clocked at 1.58 ns on run
-# S6's placement and held every register at 2.46 ns or later.
+# The trunk reaches band 0 and the south strip 0.58 and 0.81 ns before band
+# 2 at the slow corner. Their taps are fed later through buffers and wire
+# like the trunk's rather than through delay gates: band 0's through a
+# buffer 300 um up the column and one back at the band, the south strip's
+# through one more below those. Behind delay gates, run R1's band 0 and
+# south groups came about 0.2 ns after band 2's on its routed layout,
+# because wire on the routes is faster than its estimate and the gates are
+# not. Band 1 keeps its branch, because its column holds groups as late as
+# band 2's.
+#
+# Band 0's macro drivers hang on the same feed as its taps, so that their
+# lead is kept by buffers and wire alone. With the macros on their branch
+# at the node and delay gates ahead of them, the lead of band 0's 512x64 macros read 0.72
+# to 0.79 ns with the kit's wire values against 0.85 ns with the flow's,
+# and input hold at their A_DIN pins failed by 0.045 ns at the slow corner.
+# The rise of 300 um puts these macros at 1.49 ns on run S6's placement,
+# about where band 1's are. With 500 um they came at 1.61 ns and held every
+# register at 2.49 ns. Band 1's macro drivers hang on its branch, and both
+# sit at the macros' clock pins.
+#
+# Every register must follow the macros by the lead, and a macro branch can
+# only be delayed, so the latest macros set the registers' latency. Band 2's
+# macros are the furthest from the root, so their drivers sit beside the
+# last trunk stage, share its input and drive the wire to the pins. Behind
+# the node, at the pins, they were clocked at 1.58 ns on run S6's placement
+# and held every register at 2.46 ns or later.
 set spine_offset [expr { round(40.0 * $dbu) }]
+set trunk_nodes {}
 set band_nodes {}
 set macro_nodes {}
 foreach side {west east} column [list [expr { $rows_west - $spine_offset }] [expr { $rows_east + $spine_offset }]] {
@@ -287,18 +307,28 @@ foreach side {west east} column [list [expr { $rows_west - $spine_offset }] [exp
   set inward [expr { $side eq "west" ? round(10.0 * $dbu) : -round(10.0 * $dbu) }]
   foreach band {0 1 2} channel_y $channel_middles {
     set net [trunk_run clock_trunk_${side}_$band $net $column $y $column $channel_y]
-    if { $band < 2 } {
+    dict set trunk_nodes $side $band $net
+    if { $band == 1 } {
       set branch [clock_buffer clock_branch_${side}_$band sg13g2_buf_16 [expr { $column - $inward }] $channel_y $net]
       dict set band_nodes $side $band $branch
       dict set macro_nodes $side $band [list $branch]
-    } else {
+    } elseif { $band == 2 } {
       set stage [[$net getFirstOutput] getInst]
       dict set band_nodes $side $band $net
       dict set macro_nodes $side $band [list [[$stage findITerm A] getNet] [expr { $column + $inward }] $channel_y]
     }
     set y $channel_y
   }
-  dict set band_nodes $side south $corner
+
+  # Tap feeds of band 0 and the south strip
+  set x [expr { $column - 2 * $inward }]
+  set y0 [lindex $channel_middles 0]
+  set rise [clock_buffer clock_band_${side}_0_up sg13g2_buf_16 $x [expr { $y0 + round(300.0 * $dbu) }] \
+    [dict get $trunk_nodes $side 0]]
+  dict set band_nodes $side 0 [clock_buffer clock_band_${side}_0 sg13g2_buf_16 $x $y0 $rise]
+  dict set macro_nodes $side 0 [list [dict get $band_nodes $side 0]]
+  dict set band_nodes $side south [clock_buffer clock_band_${side}_south sg13g2_buf_16 $x \
+    [expr { $trunk_y + round(20.0 * $dbu) }] [dict get $band_nodes $side 0]]
 }
 
 # ----------------------------------------------------------------------------
