@@ -271,31 +271,20 @@ set root [clock_buffer clock_root sg13g2_buf_16 $root_x $trunk_y $port_net]
 # branch's 0.14 ns in the band furthest from the root.
 #
 # The trunk reaches band 0 and the south strip 0.58 and 0.81 ns before band
-# 2 at the slow corner. Their taps are fed later through buffers and wire
-# like the trunk's rather than through delay gates: band 0's through a
-# buffer 300 um up the column and one back at the band, the south strip's
-# through one more below those. Behind delay gates, run R1's band 0 and
-# south groups came about 0.2 ns after band 2's on its routed layout,
-# because wire on the routes is faster than its estimate and the gates are
-# not. Band 1 keeps its branch, because its column holds groups as late as
-# band 2's.
-#
-# Band 0's macro drivers hang on the same feed as its taps, so that their
-# lead is kept by buffers and wire alone. With the macros on their branch
-# at the node and delay gates ahead of them, the lead of band 0's 512x64 macros read 0.72
-# to 0.79 ns with the kit's wire values against 0.85 ns with the flow's,
-# and input hold at their A_DIN pins failed by 0.045 ns at the slow corner.
-# The rise of 300 um puts these macros at 1.49 ns on run S6's placement,
-# about where band 1's are. With 500 um they came at 1.61 ns and held every
-# register at 2.49 ns. Band 1's macro drivers hang on its branch, and both
-# sit at the macros' clock pins.
+# 2 at the slow corner. Their taps and band 0's macro drivers are fed later
+# through trunk buffers and wire rather than delay gates, because routed
+# wire is faster than its estimate and delay gates are not: on run R1's
+# routed layout the delayed groups came 0.2 ns after band 2's. The feed
+# rises 300 um up the column and returns, which clocks band 0's macros
+# about as late as band 1's. Band 1 keeps its branch, because its column
+# holds groups as late as band 2's.
 #
 # Every register must follow the macros by the lead, and a macro branch can
 # only be delayed, so the latest macros set the registers' latency. Band 2's
-# macros are the furthest from the root, so their drivers sit beside the
-# last trunk stage, share its input and drive the wire to the pins. Behind
-# the node, at the pins, they were clocked at 1.58 ns on run S6's placement
-# and held every register at 2.46 ns or later.
+# macro drivers, the furthest from the root, therefore sit beside the last
+# trunk stage and share its input (behind the node they held every register
+# at 2.46 ns or later on run S6's placement). The drivers of bands 0 and 1
+# sit at the macros' clock pins.
 set spine_offset [expr { round(40.0 * $dbu) }]
 set trunk_nodes {}
 set band_nodes {}
