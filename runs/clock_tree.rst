@@ -226,3 +226,140 @@ So the report fails, by 4 ps of slew margin at one data input, and the row
 ``macro_pins`` stays open with that figure. The worst clock-path slew is
 0.308 ns at the slow corner and 0.118 ns at the fast one, on 17,196 pins,
 none over 0.75 ns.
+
+Runs T1 to T9
+=============
+
+Runs T1 to T9 build the tree again on run S6's placement (RTL of commit
+f4cfa30, placed by the flow of commit 082c2fa), each with one change to the
+tree scripts, on 4 threads. Run T0 is the tree of commit 082c2fa built
+again from the same placement. Its log matched run S6's line for line
+("clock_tap_* taps at 2.44 ns within 0.05 ns after 151 delay buffers in 7
+rounds").
+
+Run T0's latest groups are the gated registers of band 2's west channel and
+column, at 2.44 ns. Of that, 1.36 ns is the trunk to band 2's node (six
+sg13g2_buf_16 stages, about 0.53 ns a millimetre), 0.33 ns the branch and
+tap, 0.13 ns a feeder, 0.22 ns the gate and 0.40 ns the two buffer levels
+below it. The ungated registers of the same tap come 0.25 ns after the tap.
+Band 2's west macros were clocked at 1.58 ns behind the node and must lead
+the registers by 0.88 ns, so no register could come before 2.46 ns whatever
+its own tree. Two more causes showed on earlier layouts. On run S6's global
+routes the spread was 0.46 ns, and the latest registers were copies of
+gates for one to eight registers in a column, with four or five delay gates
+on their path (2.76 ns against the target of 2.44 ns). On run R1's routed
+layout band 2's groups, which take no delay, came first (2.15 to 2.28 ns),
+and the delayed groups of band 0 and the south strip came at 2.33 to 2.53
+ns, because routed wire is faster than its estimate and delay gates are
+not.
+
+Three changes are kept. The balance holds the register target at or above
+the latest macro branch plus the lead (commit a05b78a). Band 2's macro
+drivers sit beside the last trunk stage and take its input, band 2's taps
+hang on its node, and every gated tree has two levels whatever the number
+of its registers (commit 77071b0, run T5). Band 0's taps and macro drivers
+and the south strip's taps are fed through trunk buffers and wire in place
+of delay gates (commit 810143e, run T9).
+
+The table below gives the tree stage of every run at the slow corner. The
+latencies of clk_core's 9,697 registers (min, mean, max and spread, in ns)
+come from an STA session on each clock-tree database with placement
+parasitics and the flow's fitted wire values, without derates. The delay
+buffers are counted on clk_core, HCLK and the macro branches. Setup, TNS
+and hold are the flow's own figures after the stage's repair.
+
+===  ==========================  =====  =====  =====  ======  ========  =============  =====  =====  ====
+Run  Flow                        Min    Mean   Max    Spread  HCLK max  Delay buffers  Setup  TNS    Hold
+===  ==========================  =====  =====  =====  ======  ========  =============  =====  =====  ====
+T0   082c2fa                     2.354  2.430  2.564  0.210   2.558     151, 31, 11    -0.07  -0.19  0.08
+T1   a05b78a, leaf gates         2.357  2.488  2.654  0.297   2.558     1479, 33, 12   -0.13  -0.27  0.08
+T2   a05b78a, tap groups         2.342  2.439  2.590  0.248   2.549     200, 28, 8     -0.08  -0.19  0.08
+T3   a05b78a, drivers at trunk   2.329  2.429  2.595  0.266   2.550     146, 28, 17    -0.06  -0.22  0.08
+T4   T3, two-level gates         2.329  2.429  2.563  0.234   2.550     116, 28, 16    -0.09  -0.24  0.08
+T5   77071b0                     2.326  2.423  2.524  0.198   2.549     125, 28, 10    -0.06  -0.15  0.08
+T6   77071b0, feeds 0, 1, south  2.645  2.730  2.831  0.186   2.847     142, 35, 30    -0.10  -0.32  0.08
+T7   77071b0, feeds 0, south     2.333  2.422  2.522  0.189   2.549     99, 28, 11     -0.07  -0.15  0.08
+T8   T7, macros on feed          2.401  2.483  2.600  0.199   2.594     135, 34, 7     -0.06  -0.19  0.08
+T9   810143e                     2.307  2.392  2.500  0.193   2.477     113, 31, 3     0.00   0.00   0.08
+===  ==========================  =====  =====  =====  ======  ========  =============  =====  =====  ====
+
+Runs T1 to T4 and T6 to T8 were not kept. In run T1 every gate was copied
+for each cluster of four registers (2,179 copies), each copy became a point
+of its own for the balance, and the balance took 1,479 delay buffers. Run
+T2 split each region's taps by the depth of the trees below them, and its
+40 taps took 200 delay buffers. Runs T3 and T4 also moved the macro drivers
+of bands 0 and 1 to the trunk, which gained nothing once band 1's column
+registers set the target, and in run T4 hold at ``A_DIN[15]`` of slot 0's
+512x64 macro kept only 0.046 ns at the fast corner. Run T6 fed band 1 later
+as well, but band 1's west column already held the latest gated groups, and
+the target rose to 2.72 ns. Run T7 fed band 0's taps later but left its
+macros behind delay gates. The clock report with the platform's wire values
+then read 0.72 to 0.79 ns of lead there, and hold at ``A_DIN[56]`` of slot
+0's and slot 1's 512x64 macros failed by 0.045 and 0.038 ns at the slow
+corner. Run T8 put band 0's macros on a feed with a 500 um rise, which
+clocked them at 1.61 ns and raised the target to 2.49 ns.
+
+``scripts/clock_report.tcl`` ran on the clock-tree databases of runs T0,
+T4, T5, T7 and T9 in ``func`` at both corners, with placement parasitics
+and the platform's wire values. Its latencies (ns) and the macro clock pins
+under the margin of 0.05 ns are given below.
+
+===  ========  =========  ========  =========  =========  =============  =====================
+Run  Slow min  Slow mean  Slow max  Slow skew  Fast skew  HCLK slow max  Pins under margin
+===  ========  =========  ========  =========  =========  =============  =====================
+T0   2.064     2.173      2.396     0.332      0.156      2.411          none
+T4   2.063     2.175      2.396     0.333      0.155      2.411          1 (fast, hold 0.046)
+T5   2.062     2.168      2.317     0.255      0.155      2.411          none
+T7   2.054     2.143      2.261     0.207      0.153      2.411          2 (slow, hold -0.045)
+T9   2.034     2.124      2.241     0.207      0.144      2.332          none
+===  ========  =========  ========  =========  =========  =============  =====================
+
+Runs T4, T5 and T9 went on to the global routes. The figures of run T0 on
+its global routes are those of run S6, whose tree is the same. Setup, TNS
+and hold are the flow's figures after its repairs. The latencies are from
+an STA session with the routes' parasitics and the fitted layer values.
+
+===  =====  =====  ====  ========  ========  =====  =====  =====  ======  =============
+Run  Setup  TNS    Hold  Overflow  Wire (m)  Min    Mean   Max    Spread  HCLK min/max
+===  =====  =====  ====  ========  ========  =====  =====  =====  ======  =============
+T0   -0.43  -3.49  0.04  0         8.88      2.305  2.418  2.762  0.457   2.124 / 2.469
+T4   -0.26  -6.47  0.05  0         8.89      2.269  2.394  2.541  0.272   2.107 / 2.473
+T5   -0.21  -4.35  0.01  0         8.89      2.234  2.368  2.513  0.279   2.076 / 2.473
+T9   -0.23  -2.55  0.01  0         8.88      2.168  2.328  2.501  0.333   2.076 / 2.384
+===  =====  =====  ====  ========  ========  =====  =====  =====  ======  =============
+
+Run T9's global routes read -0.23 ns (TNS -2.55 ns) against run S6's -0.43
+ns (TNS -3.49 ns), with no gcell over. In an STA session at the slow corner
+its reset recovery paths met, where run S6's missed by up to 0.11 ns (-1.05
+ns in all) and runs T4's and T5's by up to 0.18 and 0.16 ns. Of its 23
+failing endpoints, 13 are slot control registers (mostly
+``current_count``). The others are ``in_ready``, an input port crop
+register, three rate recovery start registers, three configuration copies,
+a BIST compare and a skid buffer's valid flag. Hold reads +0.01 ns against
++0.04 ns. The worst hold path runs from panel 1's read return in channel
+1's east half to its FIFO in the west half, whose clock comes 0.23 ns after
+the launch at the fast corner. Band 1's two sides are balanced at the slow
+corner, and their delay gates shrink more than buffers and wire at the fast
+one. Run T9's spread on the global routes (0.33 ns) is wider than run T5's
+(0.28 ns), although the means of its bands lie within 0.06 ns (2.28 to 2.34
+ns). The rest is within band 1, which is still balanced by delay gates
+(2.17 to 2.50 ns).
+
+The aims are met in part. The insertion of about 2 ns cannot be reached by
+the tree alone. The latest macro pair of each band is clocked at 1.45 to
+1.50 ns (band 2's west pair is 2.7 mm of trunk from the clock pin), so with
+the lead of 0.88 ns no register can come before about 2.37 ns with the
+fitted wire values, and run T9's target is 2.39 ns (2.12 ns mean with the
+platform's values). A shorter path to band 2's west macros or a smaller
+lead would be needed, and the lead is what keeps their input hold. The skew
+within clk_core is 0.19 to 0.21 ns on the tree's estimate but 0.33 ns on
+the global routes, against the aim of 0.25 ns. Delay buffers on clk_core
+fell from 151 to 113, not into the tens. Of run T9's delay sites, 76 are
+single gates that come before the latest group of their own tap, spread
+over ten of the fourteen taps. Hold on the global routes is 0.03 ns below
+run S6's.
+
+Detailed routing, the sign-off parasitics, the clock report in ``shift``
+and ``bist``, and a drop map after the tree change were not run, so the
+routed skew and the macro pin slacks on the routed layout of these trees
+are not known.
