@@ -1,5 +1,5 @@
 # ============================================================================
-# grt_repair.tcl   repairs on global routes, each routed again whole
+# grt_repair.tcl   repairs on the global routes
 # ============================================================================
 
 # After design repair on the global routes, the flow's incremental global
@@ -14,9 +14,11 @@ proc route_whole { } {
 }
 
 # Legalization after each repair moves only the cells that it added,
-# resized or moved. Left free, it pushed 265 of channel 0's gates into the
-# column at its east mouth (run M3, median 106 um), which went from 62% to
-# 92% cell area and held the detailed router for hours.
+# resized or moved, and their neighbours within a few sites. Left free, it
+# pushed 265 of channel 0's gates into the column at its east mouth (run
+# M3, median 106 um), which went from 62% to 92% cell area and held the
+# detailed router for hours. With every other cell held, a cell sized up
+# among them went up to 157 um away, and a path through it lost 1.1 ns.
 proc cell_places { } {
   set places {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -26,20 +28,71 @@ proc cell_places { } {
 }
 
 proc legalize_changed { before } {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set reach_x [expr { round(10 * $micron) }]
+  set reach_y [expr { round(4 * $micron) }]
+  set bin [expr { 20 * $micron }]
+
+  # Boxes of the changed cells, widened by the reach and listed under every
+  # bin that they touch
+  set boxes {}
+  set changed 0
+  foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+    if { [dict exists $before $name]
          && [dict get $before $name] eq "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      continue
     }
+    incr changed
+    set box [$inst getBBox]
+    set x0 [expr { [$box xMin] - $reach_x }]
+    set x1 [expr { [$box xMax] + $reach_x }]
+    set y0 [expr { [$box yMin] - $reach_y }]
+    set y1 [expr { [$box yMax] + $reach_y }]
+    for { set bx [expr { $x0 / $bin }] } { $bx <= $x1 / $bin } { incr bx } {
+      for { set by [expr { $y0 / $bin }] } { $by <= $y1 / $bin } { incr by } {
+        dict lappend boxes $bx,$by [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+
+  set locked {}
+  set freed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]
+         || [dict get $before $name] ne "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]" } {
+      continue
+    }
+    set box [$inst getBBox]
+    set near 0
+    for { set bx [expr { [$box xMin] / $bin }] } { !$near && $bx <= [$box xMax] / $bin } { incr bx } {
+      for { set by [expr { [$box yMin] / $bin }] } { !$near && $by <= [$box yMax] / $bin } { incr by } {
+        if { ![dict exists $boxes $bx,$by] } {
+          continue
+        }
+        foreach area [dict get $boxes $bx,$by] {
+          lassign $area left bottom right top
+          if { [$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom } {
+            set near 1
+            break
+          }
+        }
+      }
+    }
+    if { $near && ![$inst isDoNotTouch] } {
+      incr freed
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  utl::info FLW 1020 "Legalization with [llength $locked] unchanged cells held"
+  utl::info FLW 1020 "Legalization of $changed changed cells and $freed neighbours, [llength $locked] cells held"
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
