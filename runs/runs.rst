@@ -123,6 +123,9 @@ Run S6 [16]_                f4cfa30   clock tree    -0.07      -0.19     +0.08  
 Run S6 [16]_                f4cfa30   global route  -0.43      -3.49     +0.04     0 / 0     --       --            4.81 mm2
 Run S7a [17]_               f4cfa30   global route  -0.27      -0.77     +0.08     0         --       --            4.81 mm2
 Run S7 [17]_                f4cfa30   global route  -0.10      -0.34     +0.08     0         --       --            4.81 mm2
+Run S8 [17]_                f4cfa30   global route  -0.79      -9.30     +0.08     0         --       --            4.81 mm2
+Run S9 [17]_                f4cfa30   global route  -0.11      -0.19     +0.08     0         --       --            4.81 mm2
+Run S10 [17]_               f4cfa30   global route  -0.19      -0.43     +0.08     0         --       --            4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  =======  ============  ===========
 
 .. [9] Runs of the sign-off closure (``closure.rst``), with the wire loads
@@ -190,11 +193,14 @@ Run S7 [17]_                f4cfa30   global route  -0.10      -0.34     +0.08  
    of commit 082c2fa. The ECO stage on run R1 (``eco.rst``,
    section 6) is listed with the count after pass 31, when it was stopped.
 .. [17] Ninth round of the closure (``closure.rst``, section 4.13), from
-   run S6's tree on 2 threads. Run S7a repairs timing on the global routes
-   once with incremental routing of the changed nets (not committed), run
-   S7 twice (commit 2b79414). Their overflow is 0 after the routing of the
-   whole design that precedes the timing repair; the incremental routings
-   after it reported none.
+   run S6's placement, on 2 threads (run S8 on 4). Run S7a repairs timing
+   on the global routes once with incremental routing of the changed nets
+   (not committed), run S7 twice (commit 2b79414), both on run S6's tree.
+   Runs S8 and S9 have the tree of commit 07dce05 (``clock_tree.rst``, run
+   T9), run S10 run S6's tree; runs S9 and S10 free the neighbours of
+   changed cells in legalization (commit 8f0f017). Their overflow is 0
+   after the routing of the whole design that precedes the timing repair;
+   the incremental routings after it reported none.
 .. [12] Fourth round of the closure (``closure.rst``, section 4.8): the
    crop bounds loaded a cycle ahead and each panel's own configuration
    registers in its read fence (L2, flow of 91acd85), L2b with L2's tree
