@@ -97,9 +97,10 @@ export PRE_GLOBAL_ROUTE_TCL = flow/route_prep.tcl
 
 # Global routing ends without overflow since the channels were resized
 # (run record on routing). The repairs after it and its antenna repair run
-# in grt_repair.tcl, each followed by a global routing of the whole design,
-# in place of the flow's incremental routing, which did not end on runs E
-# and F2. Detailed routing takes as many passes as it needs.
+# in grt_repair.tcl. Design repair is followed by a global routing of the
+# whole design, because the flow's incremental routing did not end after
+# it on runs E and F2; the two rounds of timing repair reroute only the
+# nets that they change. Detailed routing takes as many passes as it needs.
 export SKIP_INCREMENTAL_REPAIR      = 1
 export SKIP_ANTENNA_REPAIR          = 1
 export POST_GLOBAL_ROUTE_TCL        = flow/grt_repair.tcl
