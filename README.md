@@ -26,64 +26,72 @@ green. `runs/clock_tree.png` shows the whole clock tree alone.
 The design is **not signed off**, and no release has been made. Each
 figure below names the run and commit that produced it.
 
-The last whole sign-off run is that of run R1: RTL 42a04f9 through the
-flow of commit c1fdde0, signed in a checkout of commit bcccf7c. It ended
-SIGNOFF FAIL on setup (-0.673 ns at the slow corner in `func` and `bist`),
-on 73 pins over the slew limit and 71 ports without a buffer, and on the
-outline goals (die 5.147 mm2 against at most 5.085 mm2). Hold in every
-mode and corner, DRC, LVS, antenna, equivalence, the bench on the final
-netlist, power and static drop passed. On the same layout `make
+The last whole sign-off run is still that of run R1: RTL 42a04f9 through
+the flow of commit c1fdde0, signed in a checkout of commit bcccf7c. It
+ended SIGNOFF FAIL on setup (-0.673 ns at the slow corner in `func` and
+`bist`), on 73 pins over the slew limit and 71 ports without a buffer, and
+on the outline goals (die 5.147 mm2 against at most 5.085 mm2). Hold in
+every mode and corner, DRC, LVS, antenna, equivalence, the bench on the
+final netlist, power and static drop passed. On the same layout `make
 scripts-check` passed scan shift, BIST, the four-state check, TopMetal2
 spacing, the drop maps and the floorplan, and failed the fences and the
-clock report, by 4 ps of slew margin at one macro pin.
+clock report, by 4 ps of slew margin at one macro pin. The causes of those
+misses were traced and fixed in the last round (`runs/closure.rst`,
+section 4.12), but no layout with the fixes has been through the sign-off
+command yet.
 
-The causes of those misses were traced, and each is fixed in the flow or
-the RTL (`runs/closure.rst`, section 4.12). The core keeps its outline at
-RTL freeze. The legalizations after the repairs on the global routes move
-only the cells that the repairs added or changed, which left channel 0's
-east mouth at 77% cell area instead of 91%. The ports whose nets are held
-through global placement get their input buffers when the hold ends. A
-register read takes one wait state, so that the read multiplexer no longer
-sits behind `HADDR`'s 5.0 ns input delay. That change was reviewed from
-the plan alone (design review, section 12), and its eight findings were
-answered with bench cases that pass on the RTL, one (W3, `HRESETn` falling
-near an APPLY capture) remaining open. A bench case written for surviving
-mutant all 15 found a fault in the RTL: a loss of lock just before a frame
-start switched the realigner off in the cycle that holds the restart
-frame's first crop word (specification, section 5.5). The realigner now
-keeps running through that clear (commit f4cfa30), and `test=lock` runs
-the case on every panel.
+This round found why setup on the global routes read 0.25 to 0.35 ns
+worse than at the end of the timing repair (`runs/closure.rst`, section
+4.13). The whole global routing after the repair gave unchanged nets new
+routes across the channels, so endpoints that the repair had left with
+0.4 to 0.8 ns of slack failed (one net across the macro rows took 0.52 pF
+of wire). The timing repair now runs in two rounds with incremental
+routing of the nets that it changes, and its legalization frees each
+changed cell's neighbours within 10 um, where holding every other cell
+had moved a resized cell 157 um. The clock tree's latest groups were made
+faster instead of delaying the rest (`runs/clock_tree.rst`, runs T1 to
+T9): 113 delay buffers on clk_core instead of 151, but the macro lead sets
+a floor of about 2.37 ns under the registers. With all three changes the
+current flow's global routes (run S9, the current RTL) read -0.11 ns of
+setup (TNS -0.19 ns) and +0.08 ns of hold with no gcell over, against
+-0.43 ns (TNS -3.49 ns) for run S6, the same placement through the
+earlier flow.
 
-Run S3, the RTL with the read wait state (before the realigner fix) and
-the current flow, reads -0.44 ns of setup (TNS -3.77 ns)
-and +0.01 ns of hold on its global routes with no gcell over, and the
-register port is gone from its worst paths, which are `in_ready`, the rate
-recoveries' frame and line start registers and panel 0's read requester.
-Its detailed routing on 8 threads had no violation after pass 43, about
-3 h 30 min after it started (run R1: pass 46, 4 h 17 min). The routing of
-its antenna diodes (83 nets) had not ended at the landing and was stopped,
-so run S3 has no GDS and no sign-off run. Run S6, the current RTL with the
-realigner fix below, reached its global routes at -0.43 ns with no gcell
-over, and is the database from which the next detailed routing starts.
+Two detailed routings of the current RTL were under way at the landing,
+on 8 threads each: run S6 (flow of commit 082c2fa, -0.43 ns on its global
+routes) and run S7 (the incremental timing repair of commit 2b79414 on
+run S6's tree, -0.10 ns). Neither had ended, so neither has a GDS or a
+sign-off run, and no layout has the current RTL yet.
+
+The four mutants that survive the bench were taken to formal miters
+(`runs/mutants.rst`, proofs of the four survivors). Ctl 94 is proved equal
+to the design. All 9 and ctl 97 are proved equal under conditions argued
+from the specification, and all 10 is argued only. One induction showed
+that a skid buffer holding five words mishandles a push and a pop in the
+same cycle, which the specification's depth rules out but which no check
+covers (`skid_full_push`).
 
 The table names each figure's run. Run R1 is RTL 42a04f9 through the flow
 of c1fdde0, signed in a checkout of bcccf7c; runs S1 and S2 are RTL
 42a04f9 through the flow of cb0d59d with the port buffering on the global
 routes of 7d43ba3; run S3 is RTL 5024197 through the flow of cd57be5; run
-S6 is RTL f4cfa30 through the flow of 082c2fa (`runs/runs.rst`).
+S6 is RTL f4cfa30 through the flow of 082c2fa; run S7 is run S6's tree
+through the global routing of 2b79414, and run S9 run S6's placement
+through the tree and global routing of 8f0f017, the current flow
+(`runs/runs.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Input throughput, virus run | 4 pixels a cycle | 4.0 | `test=virus`, CI on 082c2fa |
-| Virus run length | under 50,000 cycles | 39,735 | `test=virus`, CI on 082c2fa |
+| Input throughput, virus run | 4 pixels a cycle | 4.0 | `test=virus`, CI on f4977c9 |
+| Virus run length | under 50,000 cycles | 39,735 | `test=virus`, CI on f4977c9 |
 | Size | about 32,000 cells | 104,040 in the synthesized netlist as the sign-off counts it, ABC buffers included; the size check passes | `signoff`, size (run R1) |
-| Testbench | all pass | 16 of 16 bench items on the current RTL; 24 of 24 gate-level runs on run R1's final netlist | CI's `signoff --only` bench on a clean clone of 082c2fa; `signoff`, gatesim (run R1) |
-| Coverage | 90% lines and branches | 99.1% lines, 96.4% branches | CI on 082c2fa |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | CI on 082c2fa (`runs/mutants.rst`, thirteenth run) |
+| Testbench | all pass | 16 of 16 bench items on the current RTL; 24 of 24 gate-level runs on run R1's final netlist | CI's `signoff --only` bench on a clean clone of f4977c9; `signoff`, gatesim (run R1) |
+| Coverage | 90% lines and branches | 99.1% lines, 96.4% branches | CI on f4977c9 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; of the four survivors ctl 94 proved equal, all 9 and ctl 97 proved under argued conditions, all 10 argued | CI on f4977c9; `make proof` on f4977c9 (`runs/mutants.rst`) |
 | Outline | die at most 5,084,600 um2 | 2,632.32 x 1,931.58 um (5.0846 mm2) on runs S1 to S3; 5.147 mm2 on run R1 | floorplans of runs S1 to S3; `signoff`, goals (run R1) |
-| Utilization at global placement | 52% | 52.8% without buffers in the frozen core (placement at -0.01 ns, TNS -0.01 ns, ideal clocks) | CI's floorplan check on 082c2fa |
-| Global routing overflow | none | 0 on run S3 (8.82 m of wire) and run S1; 43 on run S2 | `runs/closure.rst`, section 4.12 |
-| Setup WNS on the global routes, slow corner | met | -0.44 ns (TNS -3.77 ns) on run S3; -0.32 ns on run S1 (RTL 42a04f9) | `runs/closure.rst`, section 4.12 |
+| Utilization at global placement | 52% | 52.8% without buffers in the frozen core (placement at -0.01 ns, TNS -0.01 ns, ideal clocks) | CI's floorplan check on f4977c9 (placement identical to run S6's) |
+| Global routing overflow | none | 0 on runs S3, S6, S7 and S9; 43 on run S2 | `runs/closure.rst`, sections 4.12 and 4.13 |
+| Setup WNS on the global routes, slow corner | met | -0.11 ns (TNS -0.19 ns, hold +0.08 ns) on run S9, the current flow; -0.10 ns on run S7; -0.43 ns on run S6 | `runs/closure.rst`, section 4.13 |
 | Detailed routing, DRC, LVS | clean | run S3 (read wait state RTL, current flow): none after pass 43, its antenna diodes not yet routed; run R1: none after pass 46 and after its antenna repair, DRC and LVS pass in its sign-off run | `runs/closure.rst` |
 | Setup WNS, func and bist, slow corner | met | -0.673 ns, 59 endpoints | `signoff`, slack (run R1) |
 | Hold WNS, every mode | met | +0.0015 ns worst (fast), +0.030 ns slow, shift included | `signoff`, slack (run R1) |
@@ -94,7 +102,7 @@ S6 is RTL f4cfa30 through the flow of 082c2fa (`runs/runs.rst`).
 | Static IR drop at 1.25 times virus power | 24 mV | 4.33 mV on VDD, 4.09 mV on VSS | `scripts/drop_map` on run R1's sign-off |
 | Setup, hold, slew and load at the macro pins | 0.05 ns of margin (load 5 fF) | 1 of 24 macro clock pins under, by 4 ps of slew margin at slot 1's `A_DIN[7]`; setup 0.517 ns, hold 0.061 ns and up | `scripts/clock_report.tcl` (run R1) |
 | Macro clock lead (design aim), slow / fast | 0.8 to 1.0 ns / at least 0.35 ns | 0.754 to 1.233 ns / 0.357 to 0.478 ns | `scripts/clock_report.tcl` (run R1) |
-| clk_core tree, slow corner | about 2 ns, skew at most 0.25 ns | 2.33 ns mean, registers spread over 0.69 ns on routed parasitics | `scripts/clock_report.tcl` (run R1) |
+| clk_core tree, slow corner | about 2 ns, skew at most 0.25 ns | 2.33 ns mean, registers spread over 0.69 ns on routed parasitics (run R1); current tree 2.39 ns mean, spread 0.19 ns on the tree's estimate and 0.33 ns on the global routes, 113 delay buffers (run T9) | `scripts/clock_report.tcl` (run R1); `runs/clock_tree.rst`, runs T1 to T9 |
 | Clock-path slew | 0.75 ns | 0.308 ns worst | `scripts/clock_report.tcl` (run R1) |
 | Memory BIST on the final netlist | all twelve macros pass | 12 of 12 | `scripts/bist_sim` (run R1) |
 | Scan shift on the final netlist | every chain passes | 8 of 8 | `scripts/scan_shift_sim` (run R1) |
@@ -165,22 +173,19 @@ The test command, which CI runs on every landing:
 It runs `signoff run signoff/pilotfish_spl.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement, `signoff
 run --early` on the placed database and the floorplan check. On a clean
-clone of commit 9df71ab (the read wait state RTL) with an empty HOME it
-passed 4 of 4 steps in 3,226 s: 16 of 16 bench items, 99.1% of lines and
-96.4% of branches, 27 of 30 and 18 of 20 mutants, and a placed database
-at -0.07 ns of setup (TNS -0.07 ns) with ideal clocks and 52.8%
-utilization without buffers, as run S3 read at placement on 4 threads.
-On commit 082c2fa, the current RTL with the realigner fix, it passed 4 of
-4 steps in 3,148 s: 28 of 30 and 18 of 20 mutants, the same bench and
-coverage figures, and -0.01 ns at placement. `make proof` passed on the
-same commit in 21 minutes on 3 cores. The commits after it change records
-and the README only. Other targets:
+clone of commit f4977c9 with an empty HOME it passed 4 of 4 steps in
+3,008 s: 16 of 16 bench items, 99.1% of lines and 96.4% of branches, 28
+of 30 and 18 of 20 mutants, and a placed database at -0.01 ns of setup
+(TNS -0.01 ns) with ideal clocks and 52.8% utilization without buffers,
+identical to run S6's placement on 4 threads. `make proof`, with the
+survivor proofs, passed on the same commit in 18 min 49 s on 3 cores.
+Other targets:
 
 | Target | Does |
 |---|---|
 | `make front` | The sign-off command's lock, design and bench checks |
 | `make model` | The three Murphi models |
-| `make proof` | The module proofs of the RTL changes after freeze and the top-level proof of the counter clear (SymbiYosys; needs the git history). Passed on commit 082c2fa |
+| `make proof` | The module proofs of the RTL changes after freeze, the top-level proof of the counter clear and the miters of the surviving mutants, each with a planted fault that must fail (SymbiYosys; needs the git history). Passed on commit f4977c9 |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow stages, rerun when their inputs' content changes |
 | `make eco` | The ECO stage on the routed database (open: the full repair's routing does not converge) |
 | `make early` | `signoff run --early` on the placed database |
@@ -190,16 +195,16 @@ and the README only. Other targets:
 | `make handoff` | From the routed database and its sign-off run (`SIGNOFF_RUN`), into `build/handoff`: GDS, LEF, Liberty (slow, fast), netlist, SPEF (slow, fast), the SDC of each mode, the register map (JSON), the virus vector, the IR report with drop maps and supply pin currents, and a `MANIFEST` of checksums, commit and sign-off run |
 
 `build/` holds every result and may be a link to a cache folder. The flow
-runs on 8 threads (`FLOW_CORES`). Runs S1 to S3 ran to the global routes on
-4 threads and routed on 8; CI's placement on 8 threads gave run S3's
-figures.
+runs on 8 threads (`FLOW_CORES`). Runs S1 to S6 ran to the global routes on
+4 threads and routed on 8; CI's placement on 8 threads gave run S6's
+database bit for bit.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `formal/` | Miters and proofs of the RTL changes after freeze, and the counter clear checker |
+| `formal/` | Miters and proofs of the RTL changes after freeze, the counter clear checker and the surviving mutants |
 | `tb/` | Testbench |
 | `model/` | Python reference model |
 | `models/` | Murphi models of the line-slot protocol |
