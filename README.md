@@ -126,35 +126,36 @@ Closed:
 - Hold in every mode and corner, DRC, LVS, antenna, the static drop at
   1.25 times the virus power and TopMetal2 spacing, on run R1.
 - The outline kept at RTL freeze, global routing without overflow with
-  the current flow (run S3), and the plan's placement regions.
+  the current flow (run S9), and the plan's placement regions.
+- Mutant survivor ctl 94, proved equal to the design (`make proof`).
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Setup (`slack`): run R1's sign-off misses by 0.673 ns. On run S3 the
-  global routes read -0.44 ns on `in_ready` (design review B1,
-  `overrun_review`), the rate recoveries' line start registers and panel
-  0's read requester. The ECO stage met every path but the register
-  port's read data on run R1's routed database, but its routing stopped at
-  21 violations in channel 0's east mouth (`eco_stage`, `runs/eco.rst`,
-  section 6), so it is out of the chain to GDS.
+- Setup (`slack`): run R1's sign-off misses by 0.673 ns. The current
+  flow's global routes (run S9) read -0.11 ns, on the input port's
+  `crop_hit` and `in_ready` (design review B1, `overrun_review`), panel
+  1's realigner and the rate recoveries' start registers. The ECO stage
+  met every path but the register port's read data on run R1's routed
+  database, but its routing stopped at 21 violations in channel 0's east
+  mouth (`eco_stage`, `runs/eco.rst`, section 6), so it is out of the
+  chain to GDS.
 - Slew and port buffers (`electrical`) and the outline (`goals`): fixed in
   the flow, measured only on run R1.
-- Routing time (`routability`): run S3 took about 3 h 30 min of detailed
-  routing on 8 threads (run R1: 4 h 17 min), before its antenna diodes.
-- The clock-tree aims (`clock_tree`) and the macro pin margins
-  (`macro_pins`).
+- Routing time (`routability`): detailed routing takes three to four
+  hours on 8 threads, so routing, antenna repair and sign-off together do
+  not yet fit one session.
+- The clock-tree aims (`clock_tree`), which the tree alone cannot reach
+  under the macro lead, and the macro pin margins (`macro_pins`).
 - The fences check and the register port's place (`placement_review`),
   the path from the rate recovery into slot control (`frame_open_path`,
   -0.11 ns on run R1) and the read wait state review's W3
   (`read_wait_review`).
 - The late synchronizer edges of the status path, which simulation never
-  takes (`overrun_review`), the mutant survivors all 9, all 10, ctl 94
-  and ctl 97, each argued equal to the design at the ports without a
-  proof (`mutant_survivors`), and the listed weaknesses of this round's
-  bench cases (`bench_weaknesses`).
-- No layout has the realigner fix yet (`layout_rtl`). Run S6, of the current RTL and
-  flow, was started from synthesis and reached its global routes (-0.43
-  ns, TNS -3.49 ns, no gcell over) at the landing.
+  takes (`overrun_review`), the survivors all 9, ctl 97 (proved under
+  argued conditions) and all 10 (argued) (`mutant_survivors`), a push
+  into a full skid buffer (`skid_full_push`), and the listed weaknesses of
+  the last round's bench cases (`bench_weaknesses`).
+- No layout with a GDS has the current RTL (`layout_rtl`).
 
 ## Tools
 
