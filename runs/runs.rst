@@ -126,6 +126,8 @@ Run S7 [17]_                f4cfa30   global route  -0.10      -0.34     +0.08  
 Run S8 [17]_                f4cfa30   global route  -0.79      -9.30     +0.08     0         --       --            4.81 mm2
 Run S9 [17]_                f4cfa30   global route  -0.11      -0.19     +0.08     0         --       --            4.81 mm2
 Run S10 [17]_               f4cfa30   global route  -0.19      -0.43     +0.08     0         --       --            4.81 mm2
+Run S6 [17]_                f4cfa30   detail route  --         --        --        --        5        --            4.81 mm2
+Run S7 [17]_                f4cfa30   detail route  --         --        --        --        1        --            4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  =======  ============  ===========
 
 .. [9] Runs of the sign-off closure (``closure.rst``), with the wire loads
