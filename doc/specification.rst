@@ -1182,8 +1182,12 @@ half has a tap at the middle of its registers and clock gates. The trees below
 the taps are built by the flow's own script with eight loads to a buffer, the
 Liberty fanout limit. The ungated registers of a tap hang behind one root, and
 each clock gate is fed from its tap directly or through one feeder buffer, with
-one buffer beside the gate and one level of leaf buffers below it. Delay
-buffers bring each group of registers to the latest group's latency. HCLK has
+one buffer beside the gate and one level of leaf buffers below it. The taps
+of band 0 and the south strip, which the trunk reaches first, are fed through
+further trunk buffers and wire, and delay buffers then bring each group of
+registers to the latest group's latency. That target is never set below the
+latest macro branch plus the lead given below, because a macro branch can
+only be delayed. HCLK has
 a trunk of the same kind, with leaf trees from the tree builder, and its taps
 are brought to clk_core's latency, because in ``shift`` both clock ports carry
 the tester clock and the configuration copy on HCLK is captured by its shadow
