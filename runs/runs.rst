@@ -126,6 +126,9 @@ Run S7 [17]_                f4cfa30   global route  -0.10      -0.34     +0.08  
 Run S8 [17]_                f4cfa30   global route  -0.79      -9.30     +0.08     0         --       --            4.81 mm2
 Run S9 [17]_                f4cfa30   global route  -0.11      -0.19     +0.08     0         --       --            4.81 mm2
 Run S10 [17]_               f4cfa30   global route  -0.19      -0.43     +0.08     0         --       --            4.81 mm2
+Run T4 [18]_                f4cfa30   global route  -0.26      -6.47     +0.05     0         --       --            4.81 mm2
+Run T5 [18]_                f4cfa30   global route  -0.21      -4.35     +0.01     0         --       --            4.81 mm2
+Run T9 [18]_                f4cfa30   global route  -0.23      -2.55     +0.01     0         --       --            4.81 mm2
 Run S6 [17]_                f4cfa30   detail route  --         --        --        --        5        --            4.81 mm2
 Run S7 [17]_                f4cfa30   detail route  --         --        --        --        1        --            4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  =======  ============  ===========
@@ -203,6 +206,11 @@ Run S7 [17]_                f4cfa30   detail route  --         --        --     
    changed cells in legalization (commit 8f0f017). Their overflow is 0
    after the routing of the whole design that precedes the timing repair;
    the incremental routings after it reported none.
+.. [18] Clock-tree trials on run S6's placement, 4 threads
+   (``clock_tree.rst``, runs T1 to T9): T4 (not committed), T5 (commit
+   0074154) and T9 (commit 07dce05) with the global routing of commit
+   082c2fa, whose whole routing after the repair they share with run S6.
+   Runs T1 to T3 and T6 to T8 stopped at the tree and are listed there.
 .. [12] Fourth round of the closure (``closure.rst``, section 4.8): the
    crop bounds loaded a cycle ahead and each panel's own configuration
    registers in its read fence (L2, flow of 91acd85), L2b with L2's tree

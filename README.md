@@ -61,7 +61,8 @@ Two detailed routings of the current RTL were under way at the landing,
 on 8 threads each: run S6 (flow of commit 082c2fa, -0.43 ns on its global
 routes) and run S7 (the incremental timing repair of commit 2b79414 on
 run S6's tree, -0.10 ns). Neither had ended, so neither has a GDS or a
-sign-off run, and no layout has the current RTL yet.
+sign-off run, and no layout has the current RTL yet. Both were stopped
+after pass 54 at the end of the session, at 5 and 1 violations.
 
 The four mutants that survive the bench were taken to formal miters
 (`runs/mutants.rst`, proofs of the four survivors). Ctl 94 is proved equal
@@ -77,8 +78,8 @@ of c1fdde0, signed in a checkout of bcccf7c; runs S1 and S2 are RTL
 routes of 7d43ba3; run S3 is RTL 5024197 through the flow of cd57be5; run
 S6 is RTL f4cfa30 through the flow of 082c2fa; run S7 is run S6's tree
 through the global routing of 2b79414, and run S9 run S6's placement
-through the tree and global routing of 8f0f017, the current flow
-(`runs/runs.rst`).
+through the tree and global routing of 8f0f017, the current flow; run T9
+is the tree of 07dce05 on run S6's placement (`runs/runs.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
