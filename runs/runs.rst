@@ -205,7 +205,10 @@ Run S7 [17]_                f4cfa30   detail route  --         --        --     
    T9), run S10 run S6's tree; runs S9 and S10 free the neighbours of
    changed cells in legalization (commit 8f0f017). Their overflow is 0
    after the routing of the whole design that precedes the timing repair;
-   the incremental routings after it reported none.
+   the incremental routings after it reported none. The detailed routings
+   of runs S6 and S7 ran on 8 threads side by side and are listed with
+   their counts after pass 50, unchanged up to pass 54, after which both
+   were stopped at the end of the session (``closure.rst``, section 4.14).
 .. [18] Clock-tree trials on run S6's placement, 4 threads
    (``clock_tree.rst``, runs T1 to T9): T4 (not committed), T5 (commit
    0074154) and T9 (commit 07dce05) with the global routing of commit
