@@ -58,13 +58,33 @@ module jam_slot
   logic started = 1'b0;
   always_ff @(posedge clk) started <= 1'b1;
 
+  // Line 0 due: from the start of input line crop_y of an open frame until
+  // word 0 of crop line 0 or a clear
+  logic crop_begun;
+  logic line_due;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crop_begun <= 1'b0;
+      line_due   <= 1'b0;
+    end else begin
+      crop_begun <= crop_start;
+      if (clear || (write_valid && write_address == '0 && write_line == '0 && frame_open))
+        line_due <= 1'b0;
+      else if (crop_begun && frame_open)
+        line_due <= 1'b1;
+    end
+  end
+
   // Outside the jam cases: no word 0 of crop line 0 comes while the raster
-  // waits for the frame of its restart
+  // waits for the frame of its restart. Outside a short crop line 0: the
+  // first word written after the start of input line crop_y is its word 0.
   always_comb begin
     if (!started) assume (!rst_n);
 `ifndef PLAIN
     if (write_valid && !clear && write_address == '0 && write_line == '0) assume (frame_open);
 `endif
+    if (line_due && write_valid && !clear) assume (write_address == '0 && write_line == '0);
   end
 
   always_comb begin
@@ -84,7 +104,8 @@ module jam_slot
       assert (u_old.guard_live == u_new.guard_live);
       assert (u_old.guard_tag == u_new.guard_tag);
       assert (u_old.guard_count == u_new.guard_count);
-      assert (u_old.armed == u_new.armed);
+      assert (u_new.armed == (u_old.armed || line_due));
+      assert (u_new.crop_begun == crop_begun);
       assert (u_old.dropping == u_new.dropping);
       assert (u_old.input_frame == u_new.input_frame);
       assert (u_old.read_frame == u_new.read_frame);

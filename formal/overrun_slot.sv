@@ -63,8 +63,31 @@ module overrun_slot
   logic started = 1'b0;
   always_ff @(posedge clk) started <= 1'b1;
 
+  // Line 0 due: from the start of input line crop_y of an open frame until
+  // word 0 of crop line 0 or a clear
+  logic crop_begun;
+  logic line_due;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crop_begun <= 1'b0;
+      line_due   <= 1'b0;
+    end else begin
+      crop_begun <= crop_start;
+      if (clear || (write_valid && write_address == '0 && write_line == '0 && frame_open))
+        line_due <= 1'b0;
+      else if (crop_begun && frame_open)
+        line_due <= 1'b1;
+    end
+  end
+
+  // Outside a short crop line 0: the first word written after the start of
+  // input line crop_y is its word 0. frame_open falls only with a clear of
+  // the write side or after one, as at the top level.
   always_comb begin
     if (!started) assume (!rst_n);
+    if (line_due && write_valid && !clear) assume (write_address == '0 && write_line == '0);
+    if (line_due && !clear) assume (frame_open);
   end
 
   always_comb begin
@@ -84,7 +107,8 @@ module overrun_slot
       assert (u_ref.guard_live == u_new.guard_live);
       assert (u_ref.guard_tag == u_new.guard_tag);
       assert (u_ref.guard_count == u_new.guard_count);
-      assert (u_ref.armed == u_new.armed);
+      assert (u_new.armed == (u_ref.armed || line_due));
+      assert (u_new.crop_begun == crop_begun);
       assert (u_ref.dropping == u_new.dropping);
       assert (u_ref.input_frame == u_new.input_frame);
       assert (u_ref.read_frame == u_new.read_frame);

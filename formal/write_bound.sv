@@ -428,6 +428,7 @@ module write_bound
       assert (u_design.u_slot_control.guard_tag == u_mutant.u_slot_control.guard_tag);
       assert (u_design.u_slot_control.guard_count == u_mutant.u_slot_control.guard_count);
       assert (u_design.u_slot_control.armed == u_mutant.u_slot_control.armed);
+      assert (u_design.u_slot_control.crop_begun == u_mutant.u_slot_control.crop_begun);
       assert (u_design.u_slot_control.dropping == u_mutant.u_slot_control.dropping);
       assert (u_design.u_slot_control.input_frame == u_mutant.u_slot_control.input_frame);
       assert (u_design.u_slot_control.read_frame == u_mutant.u_slot_control.read_frame);

@@ -54,6 +54,7 @@ module slot_control
   logic [1:0][TAG_BITS-1:0]  guard_tag;
   logic [1:0][ADDR_BITS:0]   guard_count;
   logic                      armed;
+  logic                      crop_begun;
   logic                      dropping;
 
   // ==========================================================================
@@ -160,6 +161,7 @@ module slot_control
       guard_tag     <= '0;
       guard_count   <= '0;
       armed         <= 1'b0;
+      crop_begun    <= 1'b0;
       dropping      <= 1'b0;
     end else begin
       current_live <= current_kept;
@@ -176,9 +178,14 @@ module slot_control
         current_count[slot] <= {1'b0, write_address} + 1'b1;
       end
 
+      // Writes also arm at the start of input line crop_y, because a short
+      // line can end before the crop and bring no word 0. The start is taken
+      // a cycle late, once frame_open has seen a frame start in its W0 cycle.
+      crop_begun <= crop_start;
+
       if (clear) begin
         armed <= 1'b0;
-      end else if (restart) begin
+      end else if (restart | (crop_begun & frame_open)) begin
         armed <= 1'b1;
       end
 
