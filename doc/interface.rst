@@ -203,11 +203,13 @@ phase error) reaches one input frame or more can therefore show pixels of
 a later input frame without counting an error.
 
 While a panel is jammed, its writes are dropped without counting overruns
-until the next input frame starts, and it issues no reads until it
-restarts. The slot state restarts at the first crop line of each input
-frame, so the crop must end at least one input line before the frame does
-(``crop_y`` + ``crop_height`` is less than the frame's line count, or the
-frame ends with idle lines).
+until input line ``crop_y`` of the next input frame starts, and it issues no
+reads until it restarts. Every crop line of that frame is then written, so a
+crop line 0 whose input line ends before ``crop_x`` costs only its own
+pixels, which are sent as 0 and counted as underflows. The slot state
+restarts at the first crop line of each input frame, so the crop must end at
+least one input line before the frame does (``crop_y`` + ``crop_height`` is
+less than the frame's line count, or the frame ends with idle lines).
 
 6. Register map
 ===============

@@ -639,11 +639,14 @@ restarts from ``rate_m``, and the loop stays cleared until the first
 measurement after the restart. From the jam to the next input frame start the
 panel drops its writes without counting overruns and issues no reads. Its
 slot state then restarts with crop line 0 of that frame. ``slot_control``
-arms its writes again at the first word of crop line 0 only while
-``rate_recovery`` runs or has taken the frame start of its restart
-(``frame_open``). A crop that starts later in the frame of its jam is
-therefore not written, and neither is a frame whose start came too soon
-after the jam.
+arms its writes again at the start of input line ``crop_y``, one cycle after
+that line's first word is in W0, only while ``rate_recovery`` runs or has
+taken the frame start of its restart (``frame_open``). A crop that starts
+later in the frame of its jam is therefore not written, and neither is a
+frame whose start came too soon after the jam. Arming does not wait for a
+word of crop line 0, because that input line can end before ``crop_x``.
+Crop line 0 then has no record, its pixels underflow, and the later crop
+lines of the frame are written and shown.
 
 BIST stops the raster and the detector in the same way, and the panel
 restarts at the first input frame after BIST. During BIST the frequency word
@@ -682,9 +685,9 @@ first is not taken. A word that the realigner sent in the cleared cycle, or
 completed in the next from a word held in it, would be dropped, so stopping
 the realigner there loses nothing that the restart can use. After a loss of
 lock, the realigner can still send a tail word or a joined word of the frame
-of the loss. It is dropped, because ``slot_control`` arms only at word 0 of
-crop line 0 of a frame admitted by ``frame_open``, and the interface ends
-every crop at least one input line before its frame.
+of the loss. It is dropped, because ``slot_control`` arms only at the start
+of input line ``crop_y`` of a frame admitted by ``frame_open``, and the
+interface ends every crop at least one input line before its frame.
 
 5.6 Full-rate panels
 --------------------
