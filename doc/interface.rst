@@ -186,7 +186,10 @@ A panel reads the slot word that holds pixels 4k to 4k + 3 of active line
 n after the start of its raster line and before pixel 4k is due, and
 issues no reads outside the raster lines of active lines. A write of line
 n + 2 to that word is refused when the input transfer that completes the
-word comes earlier than that read. In a line dropped in part, the words
+word comes earlier than that read. A line refused at its first word holds
+back nothing, so when line n was refused there, line n + 2 is checked in the
+same way against the reads of the last earlier line whose first word the
+slot accepted. In a line dropped in part, the words
 before the refused one are shown, and every later pixel is sent as 0 and
 counted as an underflow.
 Outside the legal window, reads and writes of one slot can meet, and each

@@ -212,9 +212,11 @@ priority rule.
 1. Write-behind. At word 0 of crop line n, a current line n - 2 that the
    reader is on, and of which it has issued the first read, becomes the older
    line, and line n takes the current record. A line n - 2 that the reader
-   has already left has no record any more. Line n is refused when the
-   reader has not begun line n - 2 or when the slot still holds an older
-   line. A later word a of line n is accepted while a lies below the reader's
+   has already left has no record any more. Line n is refused when the slot
+   still holds an older line, or when the reader has not begun the line of
+   its current record. That record is of line n - 2, or of an earlier line
+   when line n - 2 was refused at its first word, because a line refused
+   there takes no record and holds back nothing. A later word a of line n is accepted while a lies below the reader's
    registered read address, or at or beyond the older line's accepted count,
    where nothing will be read. A refused word drops the rest of line n for
    that panel and counts one overrun, and the input is not stalled. The
@@ -441,8 +443,9 @@ D = 149 in the half-rate example.
 Above the window the writes of line n + 2 begin while line n is still being
 read. A write that would reach a word not yet read drops the rest of line
 n + 2 as an overrun, and its pixels underflow when they are due. The overrun
-is certain when D > 2T + j_first, because word 0 of line n + 2 then meets the
-write-behind check before the reader has issued its first read of line n.
+is certain for line n + 2 when line n was accepted at its first word and
+D > 2T + j_first, because word 0 of line n + 2 then meets the write-behind
+check before the reader has issued its first read of line n.
 
 4.7 Frame wrap
 --------------
