@@ -192,8 +192,10 @@ same way against the reads of the last earlier line whose first word the
 slot accepted. In a line dropped in part, the words
 before the refused one are shown, and every later pixel is sent as 0 and
 counted as an underflow.
-Outside the legal window, reads and writes of one slot can meet, and each
-such burst can lower ``in_ready`` for up to that many cycles.
+Outside the legal window, reads and writes of one slot can meet. At the
+block's FIFO_DEPTH of 16, ``in_ready`` is then low for at most 5
+consecutive cycles, whether the writes of one panel or of several meet
+reads.
 
 ``h_active_start`` must be at least 8, so that the first word of a line
 reaches the pixel FIFO before its first pixel is due.

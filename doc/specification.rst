@@ -273,17 +273,33 @@ back. A burst limiter inserts one idle cycle after FIFO_DEPTH/4 reads in a
 row, so a waiting write gets its bank within FIFO_DEPTH/4 cycles even while
 the raster pops during the burst. Without the limiter a pop during the burst
 lengthened it, to 13 reads at FIFO_DEPTH 48. The longest bursts measured on
-the RTL were 4, 8 and 12 reads at FIFO_DEPTH 16, 32 and 48. The table below
-gives the margins at the depths that the size budget accepts.
+the RTL were 4, 8 and 12 reads at FIFO_DEPTH 16, 32 and 48.
 
-==========  ==================  =======================  ==================
-FIFO_DEPTH  Margin at full      Longest read stall on a  Flip-flops in the
-            rate (pixels)       bank (cycles)            rows of three FIFOs
-==========  ==================  =======================  ==================
-16          6                   4                        1,152
-32          22                  8                        2,304
-48          38                  12                       3,456
-==========  ==================  =======================  ==================
+A stall lowers ``in_ready`` for longer than itself. When the head of a skid
+buffer waits through a whole burst while the crop's tail word arrives, the
+buffer holds five words, and ``in_ready`` stays low until two have left it,
+one cycle longer than the burst. From FIFO_DEPTH 40 on, the pops during a
+burst that starts from an empty FIFO free room for one more read right after
+the idle cycle, which holds the head for a further cycle. The skid buffers of
+several panels drain in parallel, so conflicts of several panels give no
+longer run than those of one. The table below gives the margins and these
+runs at the depths that the size budget accepts.
+
+==========  ==========  ============  ================  ==============
+FIFO_DEPTH  Margin at   Longest read  Longest run of    Flip-flops in
+            full rate   stall on a    ``in_ready`` low  the rows of
+            (pixels)    bank          (cycles)          three FIFOs
+                        (cycles)
+==========  ==========  ============  ================  ==============
+16          6           4             5                 1,152
+32          22          8             9                 2,304
+48          38          12            14                3,456
+==========  ==========  ============  ================  ==============
+
+The run is FIFO_DEPTH/4 + 1 cycles at the depths from 16 to 36 and
+FIFO_DEPTH/4 + 2 from 40 to 48. The RTL reached these runs, and no longer
+ones, with crops that end in a tail word and reads that begin while the last
+words of their own line are written, for one panel and for three.
 
 Any depth from 16 to 48 sustains a full-rate panel, so FIFO_DEPTH is chosen
 for size (section 9). The RTL ran its legal settings without underflow or
