@@ -420,8 +420,9 @@ Four more rules apply to the settings. They are listed below.
   frame must end with idle line periods.
 
 A panel in use is changed by writing its registers and then APPLY. A change of
-crop, ``line_offset``, ``phase`` or vertical timing jams the panel, and its
-picture is lost for up to one frame. A disable takes effect at once. Other
+crop, ``line_offset``, ``phase`` or vertical timing (V_TIMING and V_SYNC) jams
+the panel, and its picture is lost for up to one frame. A disable takes effect
+at once. Other
 changes take effect at the panel's next input frame start. An apply written
 while one is in flight waits, and a later one replaces it, so the core always
 receives the last values applied.

@@ -123,9 +123,9 @@ rising edge, and the edge after which ``panelP_valid`` is 1 for the pixel
 at h = 0. ``phase`` must be at least 16.
 
 When a panel is enabled, and after every apply that changes any bit of
-its crop,
-``line_offset``, ``phase`` or vertical timing, the raster is jammed: its
-outputs go idle (``panelP_valid`` at 0), and it restarts at h = 0, v =
+its crop, ``line_offset``, ``phase`` or vertical timing (V_TIMING and
+V_SYNC), the raster is jammed: its outputs go idle (``panelP_valid`` at
+0), and it restarts at h = 0, v =
 ``v_active_start`` exactly at the lock point of crop line 0 of the next
 input frame. After that, the trim only follows drift. At each start of a
 raster line holding an active line whose lock point exists in the frame,
@@ -289,8 +289,9 @@ stays frozen until the core has loaded it, and then hands it to the core.
 A panel takes new values at its next input frame start, or at once when
 it is disabled after the apply (whether or not it was enabled before), when
 the apply enables it, or when the apply changes its crop, offset, phase or
-vertical timing (which also jams it, section 4). An apply written while one is in flight copies the registers at
-that moment into a waiting copy, which follows the first when it
+vertical timing (V_TIMING and V_SYNC), which also jams it (section 4). An
+apply written while one is in flight copies the registers at that moment
+into a waiting copy, which follows the first when it
 completes. A further apply replaces the waiting copy, so the core gets the
 values of the last apply written, never a mixture.
 
