@@ -711,8 +711,9 @@ interface ends every crop at least one input line before its frame.
 5.6 Full-rate panels
 --------------------
 
-At full rate (M clamped at 2^24 - 1) a panel cannot speed up, so its
-``h_total`` must not exceed the input line period T. When such a panel is
+At full rate (M at 2^24 - 1 when the error is measured) a panel cannot
+speed up, so its ``h_total`` must not exceed the input line period T. When
+such a panel is
 late, it ends the raster line that started late min(e, ``catch_up``) pixel
 periods early, cutting that much horizontal blanking. ``catch_up`` must not exceed
 ``h_total`` - max(``h_active_start`` + ``crop_width``, ``h_sync_end``), so that
