@@ -443,7 +443,9 @@ While ``bist_enable`` is 1, the block runs March C- on all twelve macros
 at the core clock, with ``in_ready`` and every ``panelP_valid`` at 0.
 ``bist_done`` rises when the test ends, and ``bist_fail`` is then 1 if any
 macro failed. Counting as edge 1 the first rising edge of ``clk_core`` at
-which ``bist_enable`` is 1, ``bist_done`` is 1 from edge 5,132 on. When
+which ``bist_enable`` is 1, ``in_ready`` is 0 from edge 4 on, every
+``panelP_valid`` from edge 5 on, and ``bist_done`` is 1 from edge 5,132 on.
+When
 ``bist_enable`` is already 1 as ``rst_core_n`` is released, the test
 starts anew. Counting the first rising edge after the release as edge 1,
 ``bist_done`` is then 1 from edge 5,134 on, and ``in_ready`` may be 1
