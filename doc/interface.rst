@@ -99,6 +99,10 @@ arrived, or its line was dropped as an overrun), the panel sends 0 for it
 with ``panelP_valid`` and ``panelP_de`` at 1, counts an underflow, and
 sends the next pixel in its place. The raster never stalls.
 
+A raster line in progress when a new ``h_total`` takes effect (section 6.3)
+ends at that total, or right after the first pixel period that uses it when
+h has already reached it.
+
 A disabled panel holds ``panelP_valid``, ``panelP_data``, ``panelP_de``,
 ``panelP_hsync`` and ``panelP_vsync`` at 0.
 
@@ -291,9 +295,18 @@ it is disabled after the apply (whether or not it was enabled before), when
 the apply enables it, or when the apply changes its crop, offset, phase or
 vertical timing (V_TIMING and V_SYNC), which also jams it (section 4). An
 apply written while one is in flight copies the registers at that moment
-into a waiting copy, which follows the first when it
-completes. A further apply replaces the waiting copy, so the core gets the
-values of the last apply written, never a mixture.
+into a waiting copy, which follows the first when it completes. A further
+apply replaces the waiting copy, so the core gets the values of the last
+apply written, never a mixture.
+
+New horizontal values (H_TIMING and H_SYNC) taken at a frame start are used
+in every pixel period that ``panelP_valid`` shows at the fourth ``clk_core``
+edge after the transfer of the ``in_sof`` word or later, and in none shown
+at the second edge or earlier. The pixel period at the third edge uses the
+new ``h_active_start``, ``h_sync_start`` and ``h_sync_end`` with the old
+``h_total`` and the old end of the active window. When an apply reaches the
+core in the cycle of that transfer, each of these edges comes one cycle
+later.
 
 The held copy, the waiting copy and the state of the handover survive
 ``HRESETn`` alone and are cleared only when both resets are asserted
