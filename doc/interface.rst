@@ -355,7 +355,12 @@ continuously. A read accepted 16 HCLK periods (160 ns) or more after the
 may return the old one. For an overrun that edge is the input transfer of
 the refused word, for an underflow the edge at which ``panelP_valid``
 sends the pixel as 0, and for FREQ_WORD the edge at which the new word
-appears on ``panelP_freq_word``.
+appears on ``panelP_freq_word``. For PHASE_ERROR, LOCK_STATUS[0] and the
+loss-of-lock count that edge is at most 1 cycle after the later of the line
+start and the lock point at the ports (section 4). For a loss of lock
+declared before the line start, it is at most 1 cycle after the pixel
+period that takes the count past ``h_total``/4, or after the lock point of
+the next crop line, whichever declares the loss.
 
 While ``rst_core_n`` is low, these registers read 0 in every read accepted
 at the first HCLK edge after its fall or later. After it rises they still
