@@ -150,7 +150,8 @@ proportional-integral step changes ``panelP_freq_word`` once, from the
 word of the step before to its new word, within half a raster line of the
 line start, and the word holds between steps. A panel
 at full rate (M at 2^24 - 1 when the error is measured) that is late
-shortens its next horizontal blanking by the error, at most ``catch_up`` pixel periods.
+shortens its next horizontal blanking by the error, at most ``catch_up``
+pixel periods.
 
 5. Line store and shared resources
 ==================================

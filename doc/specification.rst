@@ -216,9 +216,9 @@ priority rule.
    still holds an older line, or when the reader has not begun the line of
    its current record. That record is of line n - 2, or of an earlier line
    when line n - 2 was refused at its first word, because a line refused
-   there takes no record and holds back nothing. A later word a of line n is accepted while a lies below the reader's
-   registered read address, or at or beyond the older line's accepted count,
-   where nothing will be read. A refused word drops the rest of line n for
+   there takes no record and holds back nothing. A later word a of line n is
+   accepted while a lies below the reader's registered read address, or at
+   or beyond the older line's accepted count, where nothing will be read. A refused word drops the rest of line n for
    that panel and counts one overrun, and the input is not stalled. The
    count rises one cycle after the refused word. It is cleared only by
    ``rst_core_n`` and by an apply that enables the panel (section 6.2),
