@@ -25,10 +25,11 @@ set_false_path -hold -from [get_ports bist_enable]
 # Test controls
 # ----------------------------------------------------------------------------
 
-# scan_enable and test_mode change only between shift and capture, which the
-# shift constraints time at 25 MHz. Here they keep their hold checks, and
-# their setup at 118 MHz, which a 12,000-load enable cannot meet behind the
-# clock tree's latency, is not repaired.
+# scan_enable changes between shift and capture, and the shift constraints
+# time it at 25 MHz. test_mode changes only while rst_core_n holds the core
+# in reset, and every sign-off mode holds it by case analysis. Here both
+# keep their hold checks, and their setup at 118 MHz, which a 12,000-load
+# enable cannot meet behind the clock tree's latency, is not repaired.
 set_false_path -setup -from [get_ports {scan_enable test_mode}]
 
 # ----------------------------------------------------------------------------

@@ -1,22 +1,23 @@
 # ============================================================================
-# shift.sdc   scan shift mode constraints
+# shift.sdc   scan shift and capture constraints
 # ============================================================================
 
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
 
-# The chains shift while scan_enable is high
-set_case_analysis 1 [get_ports scan_enable]
-# test_mode bypasses reset_sync so the tester controls the reset from its pin
+# test_mode bypasses reset_sync so the tester controls the reset from its pin.
+# It is set while rst_core_n is low, when both inputs of the bypass are low,
+# and held for the whole test, so its own change needs no timing.
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
-# Both clock ports are driven from one 25 MHz tester clock, so the two clocks
-# share their edges and every path between them is timed.
+# Both clock ports are driven from one 25 MHz tester clock in shift and in
+# capture, so the two clocks share their edges and every path between them
+# is timed.
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
 set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
 set_clock_uncertainty -hold  0.05 [get_clocks clk_core]
@@ -42,10 +43,15 @@ set core_outside [at_mean_arrival clk_core]
 set bus_outside  [at_mean_arrival HCLK]
 
 # Input stream, panels, reset and test pins
-set_input_delay  {*}$core_outside -max 10.0 [get_ports {in_data[*] in_valid in_sol in_sof rst_core_n scan_enable test_mode scan_in[*] bist_enable}]
-set_input_delay  {*}$core_outside -min 0.0  [get_ports {in_data[*] in_valid in_sol in_sof rst_core_n scan_enable test_mode scan_in[*] bist_enable}]
+set_input_delay  {*}$core_outside -max 10.0 [get_ports {in_data[*] in_valid in_sol in_sof rst_core_n test_mode scan_in[*] bist_enable}]
+set_input_delay  {*}$core_outside -min 0.0  [get_ports {in_data[*] in_valid in_sol in_sof rst_core_n test_mode scan_in[*] bist_enable}]
 set_output_delay {*}$core_outside -max 10.0 [get_ports {in_ready panel* scan_out[*] bist_done bist_fail}]
 set_output_delay {*}$core_outside -min 0.0  [get_ports {in_ready panel* scan_out[*] bist_done bist_fail}]
+
+# scan_enable has no case analysis, so its tree to every SCE pin, the shift
+# paths and the capture paths are all timed from this delay
+set_input_delay  {*}$core_outside -max 10.0 [get_ports scan_enable]
+set_input_delay  {*}$core_outside -min 0.0  [get_ports scan_enable]
 
 # AHB-Lite register port
 set_input_delay  {*}$bus_outside -max 10.0 [get_ports {HRESETn HSEL HADDR[*] HTRANS[*] HWRITE HSIZE[*] HWDATA[*] HREADY}]

@@ -217,7 +217,7 @@ Mode       ``scan_enable``  ``test_mode``  ``bist_enable``  Clocks
 =========  ===============  =============  ===============  ===================================================
 func       0                0              0                ``clk_core`` 118 MHz and ``HCLK`` 100 MHz
 shift      1                1              0                Both ports from one 25 MHz tester clock
-capture    0                1              0                One clock port pulsed in each capture cycle
+capture    0                1              0                Both ports or one, pulsed by the tester clock
 bist       0                0              1                ``clk_core`` at 118 MHz, ``HCLK`` running
 =========  ===============  =============  ===============  ===================================================
 
@@ -230,7 +230,12 @@ In run D3 the chains hold 1,456 and 1,457 flops, each with one lockup latch.
 
 The scan procedure is as follows.
 
-1. Hold ``bist_enable`` at 0, ``test_mode`` at 1 and both reset pins high.
+1. With ``rst_core_n`` low, set ``test_mode`` to 1 and hold ``bist_enable``
+   at 0, then raise ``rst_core_n`` and hold both reset pins high. No mode
+   times a change of ``test_mode``, and while ``rst_core_n`` is low both
+   inputs of the reset bypass are low, so the change cannot release the
+   core reset early. ``test_mode`` stays at 1 until the test ends and
+   returns to 0 only while ``rst_core_n`` is low again.
 2. Shift with ``scan_enable`` at 1, both clock ports driven from one 25 MHz
    tester clock (40 ns period). The tester applies ``scan_in`` and samples
    ``scan_out`` within the budgets of the ``shift`` constraints, counted from
@@ -239,21 +244,20 @@ The scan procedure is as follows.
    valid at most 10 ns before that edge, with no hold time asked of the
    tester. A chain shifts one bit at each rising edge, so the first bit in
    appears at ``scan_out[k]`` after as many edges as the chain has flops.
-3. Capture with ``scan_enable`` at 0. ``scan_enable`` changes at least one
-   tester period before the capture pulse and after it, because it is timed
-   as a 25 MHz input. Each capture cycle pulses exactly one of the two clock
-   ports, at the 25 MHz tester rate. The other port stays low.
+3. Capture with ``scan_enable`` at 0. ``scan_enable`` is an input of the
+   ``shift`` constraints with the budget of step 2, so it falls within
+   10 ns after the last shift edge and rises within 10 ns after the capture
+   edge. Each capture cycle pulses both clock ports from the tester clock,
+   or only one of them while the other stays low, at the 25 MHz rate.
 4. Return ``scan_enable`` to 1 and shift the next pattern in while the
    captured one shifts out.
 
-The capture rule follows from the clock trees. They are built separately and
-no mode times the skew between them, so a capture that pulsed both ports
-could make a path between the domains race and fail a good chip. Patterns
-that capture in the ``clk_core`` domain and in the ``HCLK`` domain are
-therefore applied in separate capture cycles. Capture is not at speed. Its
-paths are those of ``func`` with ``test_mode`` at 1, which sign-off times at
-118 and 100 MHz, so a 40 ns capture has margin. No capture pattern has been
-simulated, since the project has no pattern generator.
+Capture is not at speed. Its paths are those of ``func`` with the core reset
+taken from the ``rst_core_n`` pin. Sign-off times them in its ``shift`` mode,
+where ``scan_enable`` is free and both clocks run at 40 ns on common edges,
+together with the shift paths and the ``scan_enable`` tree (Pilotfish-SPL
+specification, section 7.1). No capture pattern has been simulated, since
+the project has no pattern generator.
 
 Memory BIST runs March C- on all twelve macros at once. It is used as follows.
 

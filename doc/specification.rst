@@ -1060,11 +1060,15 @@ at each FIFO row, at each skid entry and at each capture register group.
 ``test_mode`` bypasses the ``reset_sync`` of ``rst_core_n``, and the pin
 controls the core reset during scan.
 
-In shift, both clock ports are driven from one 25 MHz tester clock and the
-shift SDC times the two clocks together. In capture only one clock port is
-pulsed in each capture cycle. A path between the domains is then launched or
-captured by a register that holds still, so the skew between the two trees,
-which no mode times, cannot fail a pattern.
+In shift and in capture both clock ports are driven from one 25 MHz tester
+clock. The shift constraints time the two clocks together with ``test_mode``
+at 1 and ``scan_enable`` free, so the shift paths, the capture paths, the
+core reset from its pin and the ``scan_enable`` tree to every scan flop and
+clock gate are all timed at that rate, with the skew between the two trees.
+A capture that pulses one clock port alone is covered as well, because a
+path between the domains then ends or starts at a register that holds still.
+``test_mode`` is held by case analysis in every mode. It changes only while
+``rst_core_n`` is low, when both inputs of the reset bypass are low.
 
 7.2 Memory BIST
 ---------------
