@@ -24,10 +24,6 @@ set_clock_uncertainty -hold  0.05 [get_clocks HCLK]
 set_max_delay 8.474 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks HCLK]
 # Same bound for the configuration copy and the apply request
 set_max_delay 8.474 -ignore_clock_latency -from [get_clocks HCLK] -to [get_clocks clk_core]
-# No common edge exists between asynchronous clocks, so hold is not checked
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks HCLK]
-# No common edge in this direction either
-set_false_path -hold -from [get_clocks HCLK] -to [get_clocks clk_core]
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

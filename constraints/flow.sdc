@@ -5,8 +5,10 @@
 # The flow runs without case analysis on scan_enable, test_mode and
 # bist_enable. Shift paths and the reset bypass are then timed at 118 MHz,
 # so they get hold repair and a buffered enable tree, and the func, bist and
-# shift constraints each hold a subset of these paths at sign-off. The hold
-# between the two clocks, which only shift checks, is cut here as in func.
+# shift constraints each hold a subset of these paths at sign-off. Hold
+# between the two clocks is kept here, although func and bist cut it,
+# because in shift both clock ports carry the tester clock and the repairs
+# must meet it there.
 source constraints/at_speed.sdc
 
 # ----------------------------------------------------------------------------

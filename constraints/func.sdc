@@ -14,3 +14,12 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports bist_enable]
 
 source constraints/at_speed.sdc
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# No common edge exists between the asynchronous clocks, so hold is not
+# checked between them
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks HCLK]
+set_false_path -hold -from [get_clocks HCLK] -to [get_clocks clk_core]

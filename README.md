@@ -160,8 +160,9 @@ Open (each stands in `signoff/pending` with its figure):
 - Shift timing with `scan_enable` free (`scan_enable_timing`): on the
   clock tree of the current flow the enable meets 25 MHz, but hold from
   the HCLK configuration copy into its clk_core shadow misses by 0.050 ns
-  at the fast corner on 32 registers, with the enable free or held, and
-  the flow does not repair it. Run R1's shift figures above were taken
+  at the fast corner on 32 registers, with the enable free or held. The
+  flow now keeps hold between the clocks, so its repairs see these paths,
+  but no run with that change has been routed. Run R1's shift figures above were taken
   with `scan_enable` held at 1.
 
 ## Tools
