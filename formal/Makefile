@@ -67,9 +67,8 @@ JAM_REFERENCE := efc325a
 
 jam-raster: UNIT = raster_gen
 jam-slot:   UNIT = slot_control
-jam-rate:   UNIT = rate_recovery
 
-jam-raster jam-slot jam-rate:
+jam-raster jam-slot:
 	mkdir -p $(BUILD)/$@
 	git -C $(CURDIR) show $(JAM_REFERENCE):rtl/$(UNIT).sv \
 	  | sed 's/^module $(UNIT)$$/module $(UNIT)_old/' > $(BUILD)/$@/$(UNIT)_old.sv
@@ -78,6 +77,17 @@ jam-raster jam-slot jam-rate:
 	cd $(BUILD)/$@ && $(SBY) -f $(subst jam-,jam_,$@).sby prove
 	cd $(BUILD)/$@ && { $(SBY) -f $(subst jam-,jam_,$@).sby plain > plain.log 2>&1; \
 	  grep -q 'DONE (FAIL' plain.log || { echo "plain property held: the miter cannot fail"; exit 1; }; }
+	@echo "$@: proven; plain property fails: $$(grep -m1 'failed assertion\|Assert failed' $(BUILD)/$@/plain.log)"
+
+# rate_recovery has changed its lock point pairing since that RTL, so its
+# write-side opening is proved on the unit alone. The plain task claims
+# frame_open in every cycle, and must fail.
+jam-rate:
+	mkdir -p $(BUILD)/$@
+	cp $(RTL)/pilotfish_pkg.sv $(RTL)/rate_recovery.sv jam_rate.sv jam_rate.sby $(BUILD)/$@/
+	cd $(BUILD)/$@ && $(SBY) -f jam_rate.sby prove
+	cd $(BUILD)/$@ && { $(SBY) -f jam_rate.sby plain > plain.log 2>&1; \
+	  grep -q 'DONE (FAIL' plain.log || { echo "plain property held: the claim cannot fail"; exit 1; }; }
 	@echo "$@: proven; plain property fails: $$(grep -m1 'failed assertion\|Assert failed' $(BUILD)/$@/plain.log)"
 
 # ----------------------------------------------------------------------------

@@ -203,8 +203,6 @@ module pacer_reset
       assert (u_rate_design.residue == u_rate_mutant.residue);
       assert (u_rate_design.shorten == u_rate_mutant.shorten);
       assert (u_rate_design.shorten_valid == u_rate_mutant.shorten_valid);
-      assert (u_rate_design.skip_line == u_rate_mutant.skip_line);
-      assert (u_rate_design.skip_valid == u_rate_mutant.skip_valid);
       assert (u_rate_design.start_line == u_rate_mutant.start_line);
       assert (u_rate_design.start_valid == u_rate_mutant.start_valid);
       assert (u_rate_design.step_combine == u_rate_mutant.step_combine);
@@ -214,9 +212,25 @@ module pacer_reset
       assert (u_rate_design.trim == u_rate_mutant.trim);
       assert (u_rate_design.trim_sum == u_rate_mutant.trim_sum);
       assert (u_rate_design.waiting == u_rate_mutant.waiting);
+      assert (u_rate_design.frame_parity == u_rate_mutant.frame_parity);
+      assert (u_rate_design.line_last == u_rate_mutant.line_last);
+      assert (u_rate_design.line_period == u_rate_mutant.line_period);
+      assert (u_rate_design.zero_seen == u_rate_mutant.zero_seen);
+      assert (u_rate_design.zero_expected == u_rate_mutant.zero_expected);
+      assert (u_rate_design.zero_queued == u_rate_mutant.zero_queued);
+      assert (u_rate_design.bridge_arm == u_rate_mutant.bridge_arm);
+      assert (u_rate_design.bridge_valid == u_rate_mutant.bridge_valid);
+      assert (u_rate_design.bridge_target == u_rate_mutant.bridge_target);
+      assert (u_rate_design.bridge_frame == u_rate_mutant.bridge_frame);
+      assert (u_rate_design.bridge_done == u_rate_mutant.bridge_done);
+      assert (u_rate_design.exact_frame == u_rate_mutant.exact_frame);
+      assert (u_rate_design.raster_frame == u_rate_mutant.raster_frame);
+      assert (u_rate_design.detect_frame == u_rate_mutant.detect_frame);
+      assert (u_rate_design.rate_zero == u_rate_mutant.rate_zero);
       for (int i = 0; i < 3; i++) begin
         assert (u_rate_design.queue_target[i] == u_rate_mutant.queue_target[i]);
         assert (u_rate_design.queue_line[i] == u_rate_mutant.queue_line[i]);
+        assert (u_rate_design.queue_frame[i] == u_rate_mutant.queue_frame[i]);
       end
       assert (u_raster_design.bist_seen == u_raster_mutant.bist_seen);
       assert (u_raster_design.enabled == u_raster_mutant.enabled);

@@ -63,6 +63,7 @@ module rate_recovery
   logic stop;
   logic waiting;
   logic frame_seen;
+  logic frame_take;
   logic restart_fire;
   logic measure_valid;
   logic measure_lost;
@@ -86,7 +87,10 @@ module rate_recovery
   assign lost_now = measure_valid && measure_lost;
   assign stop     = halt || lost_now;
 
-  // A restart needs a frame start seen after the jam or the loss of lock
+  // The first frame start after a stop is the one that the restart takes.
+  // Lock points queued before it belong to an earlier frame and are flushed.
+  assign frame_take = waiting && !frame_seen && !stop && in_line_start && in_line_index == '0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting    <= 1'b1;
@@ -111,19 +115,43 @@ module rate_recovery
   assign frame_open = !halt && (!waiting || frame_seen);
 
   // ==========================================================================
+  // Input frame parity
+  // ==========================================================================
+
+  logic frame_begin;
+  logic frame_parity;
+  logic start_frame;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_begin  <= 1'b0;
+      frame_parity <= 1'b0;
+    end else begin
+      frame_begin <= in_line_start && in_line_index == '0;
+      if (frame_begin)
+        frame_parity <= !frame_parity;
+    end
+  end
+
+  // Parity of the frame of the line start held in start_line
+  assign start_frame = frame_parity ^ frame_begin;
+
+  // ==========================================================================
   // Lock point queue
   // ==========================================================================
 
   logic [PHASE_BITS-1:0] cycle_count;
   logic [Y_BITS:0]       line_base;
   logic [PHASE_BITS-1:0] phase_delay;
-  logic [Y_BITS+1:0]     line_diff;
+  logic [Y_BITS:0]       line_diff;
   logic                  start_valid;
-  logic [Y_BITS-1:0]     start_line;
+  logic [Y_BITS:0]       start_line;
+  logic                  start_crop;
+  logic                  start_before;
 
-  assign line_diff = {2'b00, in_line_index} - {1'b0, line_base};
+  assign line_diff = {1'b0, in_line_index} - line_base;
 
-  // Crop line number of each input line start
+  // Crop line number of each input line start, -1 for the line before crop line 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_count <= '0;
@@ -140,22 +168,30 @@ module rate_recovery
       else
         phase_delay <= 16'd1;
 
-      start_valid <= in_line_start && !halt && !line_diff[Y_BITS+1];
-      start_line  <= line_diff[Y_BITS-1:0];
+      start_valid <= in_line_start;
+      start_line  <= line_diff;
     end
   end
 
+  assign start_crop   = start_valid && !start_line[Y_BITS] && start_line[Y_BITS-1:0] < cfg.crop_height;
+  assign start_before = start_valid && start_line == '1;
+
   logic [PHASE_BITS-1:0] queue_target [QUEUE_DEPTH];
   logic [Y_BITS-1:0]     queue_line   [QUEUE_DEPTH];
+  logic                  queue_frame  [QUEUE_DEPTH];
   logic [1:0]            queue_count;
   logic [1:0]            queue_slot;
   logic                  queue_match;
   logic                  push;
   logic                  push_taken;
+  logic                  bridge_done;
+  logic                  bridge_frame;
 
+  // Once the bridge below has restarted the panel, a late crop line 0 of that
+  // frame is not queued. The flag clears at the next frame of its parity.
   assign queue_match = queue_count != 2'd0 && cycle_count == queue_target[0];
   assign queue_slot  = queue_match ? queue_count - 2'd1 : queue_count;
-  assign push        = start_valid && !halt && start_line < cfg.crop_height;
+  assign push        = start_crop && !halt && !(bridge_done && start_line == '0 && start_frame == bridge_frame);
   assign push_taken  = push && queue_slot != 2'd3;
 
   // Targets are pushed in time order, so only the head is compared
@@ -165,23 +201,110 @@ module rate_recovery
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         queue_target[i] <= '0;
         queue_line[i]   <= '0;
+        queue_frame[i]  <= 1'b0;
       end
-    end else if (halt) begin
+    end else if (halt || frame_take) begin
       queue_count <= '0;
     end else begin
       if (queue_match) begin
         for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
           queue_target[i] <= queue_target[i+1];
           queue_line[i]   <= queue_line[i+1];
+          queue_frame[i]  <= queue_frame[i+1];
         end
       end
 
       if (push_taken) begin
         queue_target[queue_slot] <= cycle_count + phase_delay;
-        queue_line[queue_slot]   <= start_line;
+        queue_line[queue_slot]   <= start_line[Y_BITS-1:0];
+        queue_frame[queue_slot]  <= start_frame;
       end
 
       queue_count <= queue_slot + {1'b0, push_taken};
+    end
+  end
+
+  // ==========================================================================
+  // Restart bridge
+  // ==========================================================================
+
+  logic [PHASE_BITS-1:0] line_last;
+  logic [PHASE_BITS-1:0] line_period;
+  logic                  zero_push;
+  logic                  zero_seen;
+  logic                  zero_expected;
+  logic                  zero_queued;
+  logic                  bridge_arm;
+  logic                  bridge_valid;
+  logic [PHASE_BITS-1:0] bridge_target;
+  logic                  bridge_load;
+  logic                  bridge_match;
+  logic                  bridge_fire;
+
+  // When input line crop_y + line_offset brought no line start in the last
+  // frame, a waiting panel takes the lock point of crop line 0 from the line
+  // before it, one input line period later. The period is the time between
+  // the last two line starts of one frame. A line start of crop line 0 that
+  // comes 12 cycles or more before that lock point ends the bridge, and its
+  // own lock point restarts the panel.
+  assign zero_push    = push && start_line == '0;
+  assign bridge_load  = start_before && !halt && waiting && !zero_expected && !frame_take;
+  assign bridge_match = bridge_valid && cycle_count == bridge_target;
+  assign bridge_fire  = bridge_match && waiting && frame_seen && !zero_push;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_last     <= '0;
+      line_period   <= '0;
+      zero_seen     <= 1'b0;
+      zero_expected <= 1'b1;
+      zero_queued   <= 1'b0;
+      bridge_arm    <= 1'b0;
+      bridge_valid  <= 1'b0;
+      bridge_target <= '0;
+      bridge_frame  <= 1'b0;
+      bridge_done   <= 1'b0;
+    end else begin
+      if (start_valid) begin
+        line_last <= cycle_count;
+        if (!frame_begin)
+          line_period <= cycle_count - line_last;
+      end
+
+      if (frame_begin) begin
+        zero_seen     <= start_valid && start_line == '0;
+        zero_expected <= zero_seen;
+      end else if (start_valid && start_line == '0) begin
+        zero_seen <= 1'b1;
+      end
+
+      if (stop || frame_take)
+        zero_queued <= 1'b0;
+      else if (zero_push)
+        zero_queued <= 1'b1;
+
+      // Target of the line before crop line 0, then one line period added
+      bridge_arm <= bridge_load;
+      if (bridge_load) begin
+        bridge_target <= cycle_count + phase_delay;
+        bridge_frame  <= start_frame;
+      end else if (bridge_arm) begin
+        bridge_target <= bridge_target + line_period;
+      end
+
+      if (stop || frame_take || zero_push || zero_queued)
+        bridge_valid <= 1'b0;
+      else if (bridge_arm)
+        bridge_valid <= 1'b1;
+      else if (bridge_match)
+        bridge_valid <= 1'b0;
+
+      if (stop)
+        bridge_done <= 1'b0;
+      else if (bridge_fire)
+        bridge_done <= 1'b1;
+      else if (frame_begin && start_frame == bridge_frame)
+        bridge_done <= 1'b0;
     end
   end
 
@@ -190,14 +313,18 @@ module rate_recovery
   // ==========================================================================
 
   logic              emit;
+  logic              emit_queue;
   logic              exact_busy;
   logic              exact_restart;
   logic [3:0]        exact_age;
   logic [Y_BITS-1:0] exact_line;
+  logic              exact_frame;
   logic              lock_exact;
 
-  // While waiting, only line 0 of a new frame is passed on, as the restart
-  assign emit = queue_match && !stop && (!waiting || (frame_seen && queue_line[0] == '0));
+  // While waiting, only crop line 0 of the frame taken is passed on, as the
+  // restart
+  assign emit_queue = queue_match && !stop && (!waiting || (frame_seen && queue_line[0] == '0));
+  assign emit       = emit_queue || (bridge_fire && !stop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -205,8 +332,10 @@ module rate_recovery
       lock_line  <= '0;
     end else begin
       lock_point <= emit;
-      if (emit)
+      if (emit_queue)
         lock_line <= queue_line[0];
+      else if (emit)
+        lock_line <= '0;
     end
   end
 
@@ -219,13 +348,20 @@ module rate_recovery
       exact_restart <= 1'b0;
       exact_age     <= '0;
       exact_line    <= '0;
+      exact_frame   <= 1'b0;
     end else if (stop) begin
       exact_busy <= 1'b0;
     end else if (emit) begin
       exact_busy    <= 1'b1;
       exact_restart <= waiting;
       exact_age     <= '0;
-      exact_line    <= queue_line[0];
+      if (emit_queue) begin
+        exact_line  <= queue_line[0];
+        exact_frame <= queue_frame[0];
+      end else begin
+        exact_line  <= '0;
+        exact_frame <= bridge_frame;
+      end
     end else if (exact_busy) begin
       exact_age <= exact_age + 4'd1;
       if (exact_age == EXACT_AGE)
@@ -272,23 +408,17 @@ module rate_recovery
   // ==========================================================================
 
   detect_state_t     detect_state;
-  detect_state_t     state_now;
   logic [Y_BITS-1:0] detect_line;
+  logic              detect_frame;
   logic [14:0]       detect_cycles;
   logic [12:0]       detect_ticks;
-  logic              frame_begin;
-  logic              skip_valid;
-  logic [Y_BITS-1:0] skip_line;
-  logic              skip_now;
-  logic [Y_BITS-1:0] skip_line_now;
-  logic              lock_skip_held;
-  logic              lock_skip_frame;
-  logic              active_skip_held;
-  logic              active_skip_frame;
-  logic              lock_event;
-  logic              active_event;
+  logic              raster_frame;
+  logic              active_frame;
+  logic              rate_zero;
   logic              ticks_over;
   logic              lock_again;
+  logic              lock_held;
+  logic              active_held;
   logic              pair_same;
   logic              pair_active;
   logic              pair_lock;
@@ -300,50 +430,39 @@ module rate_recovery
   logic [15:0]       error_next;
   logic              lost_next;
 
-  // A deferred configuration is loaded at the edge after an input frame start.
-  // In the next cycle the pending event is dropped, and its partner is ignored
-  // when it arrives, so that it opens no pair that would time out as a false
-  // loss of lock.
+  // A lock point carries the parity of the input frame of its line start,
+  // and a line start that of the raster frame, counted from the restart. Two
+  // events pair only when both line and parity agree, so a pair may straddle
+  // an input frame start but never joins two frames.
+  assign active_frame = active_line == '0 ? !raster_frame : raster_frame;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      frame_begin <= 1'b0;
-    else
-      frame_begin <= in_line_start && in_line_index == '0;
+      raster_frame <= 1'b0;
+    else if (restart_fire)
+      raster_frame <= !exact_frame;
+    else if (active_start)
+      raster_frame <= active_frame;
   end
 
-  always_comb begin
-    if (frame_begin)
-      state_now = DETECT_IDLE;
-    else
-      state_now = detect_state;
-  end
+  assign lock_held   = detect_line == exact_line && detect_frame == exact_frame;
+  assign active_held = detect_line == active_line && detect_frame == active_frame;
 
-  assign skip_now      = frame_begin ? detect_state != DETECT_IDLE : skip_valid;
-  assign skip_line_now = frame_begin ? detect_line : skip_line;
-
-  // Both skip compares are made at once and chosen by frame_begin, so that
-  // frame_begin does not wait for a line compare on its way to the detector.
-  assign lock_skip_held    = skip_valid && exact_line == skip_line;
-  assign lock_skip_frame   = detect_state != DETECT_IDLE && exact_line == detect_line;
-  assign active_skip_held  = skip_valid && active_line == skip_line;
-  assign active_skip_frame = detect_state != DETECT_IDLE && active_line == detect_line;
-  assign lock_event    = lock_exact && !(frame_begin ? lock_skip_frame : lock_skip_held);
-  assign active_event  = active_start && !(frame_begin ? active_skip_frame : active_skip_held);
-
-  // Loss of lock is judged in pixel periods against a quarter of h_total. The
-  // next lock point arriving before the line start also counts, because a panel
-  // stopped at M = 0 brings no pixel periods to count.
+  // Loss of lock is judged in pixel periods against a quarter of h_total. A
+  // lock point also loses lock when another lock point arrives before its
+  // line start, or while M is 0, because a stopped pacer brings no pixel
+  // periods to count.
   assign ticks_over  = detect_ticks > {1'b0, cfg.h_total[H_BITS-1:2]};
-  assign lock_again  = lock_event && state_now == DETECT_LOCK_FIRST && exact_line != detect_line;
+  assign lock_again  = lock_exact && detect_state == DETECT_LOCK_FIRST && !lock_held;
   assign detect_run  = !stop && !waiting;
 
-  assign pair_same   = lock_event && active_event && exact_line == active_line;
-  assign pair_active = active_event && state_now == DETECT_LOCK_FIRST && active_line == detect_line;
-  assign pair_lock   = lock_event && state_now == DETECT_ACTIVE_FIRST && exact_line == detect_line;
-  assign late_over   = state_now == DETECT_LOCK_FIRST && (ticks_over || lock_again);
+  assign pair_same   = lock_exact && active_start && exact_line == active_line && exact_frame == active_frame;
+  assign pair_active = active_start && detect_state == DETECT_LOCK_FIRST && active_held;
+  assign pair_lock   = lock_exact && detect_state == DETECT_ACTIVE_FIRST && lock_held;
+  assign late_over   = detect_state == DETECT_LOCK_FIRST && (ticks_over || lock_again || rate_zero);
   assign measure     = pair_same || pair_active || pair_lock || late_over;
-  assign new_active  = active_event && !pair_same && !pair_active;
-  assign new_lock    = lock_event && !pair_same && !pair_lock;
+  assign new_active  = active_start && !pair_same && !pair_active;
+  assign new_lock    = lock_exact && !pair_same && !pair_lock;
 
   always_comb begin
     if (pair_same) begin
@@ -365,6 +484,7 @@ module rate_recovery
     if (!rst_n) begin
       detect_state  <= DETECT_IDLE;
       detect_line   <= '0;
+      detect_frame  <= 1'b0;
       detect_cycles <= '0;
       detect_ticks  <= '0;
     end else if (!detect_run) begin
@@ -372,31 +492,22 @@ module rate_recovery
     end else if (new_active) begin
       detect_state  <= DETECT_ACTIVE_FIRST;
       detect_line   <= active_line;
+      detect_frame  <= active_frame;
       detect_cycles <= 15'd1;
       detect_ticks  <= '0;
     end else if (new_lock) begin
       detect_state  <= DETECT_LOCK_FIRST;
       detect_line   <= exact_line;
+      detect_frame  <= exact_frame;
       detect_cycles <= 15'd1;
       detect_ticks  <= '0;
-    end else if (measure || frame_begin) begin
+    end else if (measure) begin
       detect_state <= DETECT_IDLE;
     end else begin
       if (detect_cycles != '1)
         detect_cycles <= detect_cycles + 15'd1;
       if (pixel_tick && detect_ticks != '1)
         detect_ticks <= detect_ticks + 13'd1;
-    end
-  end
-
-  // The skip holds until the next frame start
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      skip_valid <= 1'b0;
-      skip_line  <= '0;
-    end else begin
-      skip_valid <= detect_run && skip_now;
-      skip_line  <= skip_line_now;
     end
   end
 
@@ -570,6 +681,7 @@ module rate_recovery
   // ==========================================================================
 
   logic [RATE_BITS-1:0] rate_clamped;
+  logic                 rate_only;
 
   always_comb begin
     if (rate_sum[25])
@@ -580,17 +692,24 @@ module rate_recovery
       rate_clamped = rate_sum[23:0];
   end
 
-  // The trim is kept through BIST, but the word falls back to rate_m
+  // The trim is kept through BIST, but the word falls back to rate_m. A
+  // disable or a jam loads cfg in the cycle before the trim sees it, and the
+  // trim clears two cycles later, so rate_m is taken alone from the load on.
+  // The word then never joins a new rate_m to the trim of the old setting.
+  assign rate_only = bist_seen || jam || !cfg.enable || loop_clear;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rate_sum    <= '0;
+      rate_zero   <= 1'b0;
       freq_word   <= '0;
       freq_update <= 1'b0;
     end else begin
-      if (bist_seen)
+      if (rate_only)
         rate_sum <= {2'b00, cfg.rate_m};
       else
         rate_sum <= {2'b00, cfg.rate_m} + {{2{trim[23]}}, trim};
+      rate_zero   <= at_bottom;
       freq_word   <= rate_clamped;
       freq_update <= rate_clamped != freq_word;
     end
