@@ -131,19 +131,31 @@ its crop, ``line_offset``, ``phase`` or vertical timing (V_TIMING and
 V_SYNC), the raster is jammed: its outputs go idle (``panelP_valid`` at
 0), and it restarts at h = 0, v =
 ``v_active_start`` exactly at the lock point of crop line 0 of the next
-input frame. After that, the trim only follows drift. At each start of a
+input frame. When input line ``crop_y`` + ``line_offset`` brought no
+transfer in the frame before, the start of that line is taken one line
+period after the start of the line before it, the line period being the
+time between the last two line starts of one frame, unless the line's
+``in_sol`` is transferred at least 12 cycles before the lock point so
+derived. After that, the trim only follows drift. At each start of a
 raster line holding an active line whose lock point exists in the frame,
 the phase error (line start minus lock point, in core cycles, positive
 when the panel is late) is measured and a proportional-integral step sets
-the trim. With e the error and I the sum of the errors measured since the
+the trim. The line start and the lock point of one measurement belong to
+one crop line of one input frame, even when the next frame starts between
+them. With e the error and I the sum of the errors measured since the
 jam, the trim is e * 2^``kp_shift`` + I * 2^``ki_shift``, saturated to the
-range of a 24-bit signed number. An error that would push M further past a clamp is not summed
+range of a 24-bit signed number. e saturates at -32,767 and 32,767 cycles,
+in PHASE_ERROR and in the trim. An error that would push M further past a clamp is not summed
 into I, so I never winds up against the clamp. A line whose
 input line never arrives, as after the last line of a frame, is not
 measured and leaves the trim as it is. An error beyond a quarter line
-counts a loss of lock and jams the raster again at the next frame.
+counts a loss of lock and jams the raster again at the next frame. A lock
+point whose line start has not come when another lock point arrives, or
+while M is 0, also counts a loss of lock.
 A jam or a loss of lock clears I and the trim. A disabled panel, and a
-panel during BIST, sends ``rate_m`` as its frequency word. Between a jam
+panel during BIST, sends ``rate_m`` as its frequency word. A disable or a
+jam changes the word from the running word straight to the new
+``rate_m``. Between a jam
 and the restart, and during BIST, all panel outputs but the frequency
 word are 0. Each
 proportional-integral step changes ``panelP_freq_word`` once, from the
@@ -358,10 +370,10 @@ the refused word, for an underflow the edge at which ``panelP_valid``
 sends the pixel as 0, and for FREQ_WORD the edge at which the new word
 appears on ``panelP_freq_word``. For PHASE_ERROR, LOCK_STATUS[0] and the
 loss-of-lock count that edge is at most 1 cycle after the later of the line
-start and the lock point at the ports (section 4). For a loss of lock
-declared before the line start, it is at most 1 cycle after the pixel
-period that takes the count past ``h_total``/4, or after the lock point of
-the next crop line, whichever declares the loss.
+start and the lock point at the ports (section 4). For a loss of lock found
+while a lock point waits for its line start, it is at most 1 cycle after
+the event that declares the loss (section 4), and PHASE_ERROR then holds the
+cycles counted up to the loss.
 
 While ``rst_core_n`` is low, these registers read 0 in every read accepted
 at the first HCLK edge after its fall or later. After it rises they still

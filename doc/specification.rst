@@ -541,7 +541,10 @@ less 2^24. Otherwise it keeps the first sum. The rate is exactly M/N of
 trim, clamped to 0 .. 2^24 - 1. It is sent on ``panelP_freq_word`` with a
 one-cycle ``panelP_freq_update`` when it changes, so the synthesizer and the
 pacer run at one rate. A disabled panel, and every panel during BIST, sends
-``rate_m``.
+``rate_m``. A disable or a jam reaches the trim two cycles after its
+configuration loads, so the trim is left out of the sum from the load until
+it has cleared. The word then goes from the running word straight to the new
+``rate_m``, and a step that lands in those cycles is not sent.
 
 5.2 Raster
 ----------
@@ -563,29 +566,54 @@ The lock point of crop line n is ``phase`` cycles after the transfer of the
 ``in_sol`` word of input line ``crop_y`` + ``line_offset`` + n, taken at the
 ports as the edge after which ``panelP_valid`` is 1 for the pixel at h = 0.
 For each input line start, ``rate_recovery`` finds the crop line whose lock
-point it defines and queues that lock point, up to three at a time. It counts
-``phase`` - 12 cycles from the queue entry, which follows the transfer by two
-cycles, and issues ``lock_point`` to the raster 10 cycles before the lock
-point at the port, so that the raster can place its h = 0 there. A phase
-below 13 acts as 13, and the interface requires at least 16.
+point it defines and queues that lock point with the parity of its input
+frame, up to three at a time. A lock point that finds three queued is
+dropped, and its line is not measured. It counts ``phase`` - 12 cycles from
+the queue entry, which follows the transfer by two cycles, and issues
+``lock_point`` to the raster 10 cycles before the lock point at the port, so
+that the raster can place its h = 0 there. A phase below 13 acts as 13, and
+the interface requires at least 16.
 
-The detector pairs ``line_begin`` of active line n with the lock point of the
-same crop line n, in whichever order they come, in a three-state machine. The
-error e is the number of core cycles between them, counted to 15 bits with
-saturation and positive when the panel is late. While it waits for the second
-event the detector also counts pixel periods. The panel loses lock when more
-than ``h_total``/4 pixel periods (``h_total`` shifted right by two) pass
-between the two events, or when the lock point of another crop line arrives
-while a line start is awaited, which catches a panel stopped at M = 0. A lock
-point that follows the previous one within 10 cycles is not measured.
+A restart needs the lock point of crop line 0 also when input line
+``crop_y`` + ``line_offset`` carries no transfer, as for a crop on the last
+data line at ``line_offset`` = 1 in a frame that ends with idle line
+periods. When that line brought no line start in the previous input frame, a
+waiting panel takes the start of input line ``crop_y`` + ``line_offset`` - 1
+plus the line period T as the start of the missing line, and its lock point
+``phase`` cycles later. T is the time between the last two line starts of
+one frame up to that line. A transfer of the missing line's ``in_sol`` at
+least 12 cycles before that lock point cancels it, and the line's own lock
+point is used. One that comes later in the frame is not queued. The
+derived lock point serves the restart alone.
 
-When the input line of a lock point never arrives, as for the last crop line
-at ``line_offset`` = 1 when the frame ends with idle line periods, no
-measurement is made and the trim is kept. The pending line start is dropped
-at the next frame start, and no loss of lock is counted. A deferred
-configuration load follows a frame start, so at every frame start the
-detector drops a half-formed pair and ignores its partner when it arrives.
-Pending events are also dropped at every jam.
+The detector pairs ``line_begin`` of active line n with the lock point of
+the same crop line n of the same input frame, in whichever order they come,
+in a three-state machine. A line start carries the parity of its raster
+frame, which the restart sets to that of its lock point and which flips at
+each active line 0. Two events pair only when line and parity agree, so a
+pair can straddle an input frame start, and events of different frames
+never pair. The error e is the number of core cycles between them, positive
+when the panel is late. It saturates at -32,767 and 32,767 cycles, in
+``PHASE_ERROR`` and in the trim. While it waits for the second event the
+detector also counts pixel periods.
+
+A lock point that waits for its line start loses lock as soon as the count
+passes ``h_total``/4 (``h_total`` shifted right by two), when a lock point of
+another crop line or frame arrives, or while M is 0, because a stopped
+pacer issues no pixel period to count. A line start that waits for its lock
+point loses lock when the lock point arrives, if the count has passed
+``h_total``/4 by then. While either event waits, an event of another crop
+line or frame replaces it without a measurement or a loss, except that a
+lock point arriving while a lock point waits loses lock as above. A lock
+point that follows the previous one within 10 cycles is not measured. A
+panel stopped at M = 0 therefore loses lock at the first lock point after
+its restart, which with a one-line crop comes in the next input frame.
+
+When the input line of a lock point never arrives, as for the last crop
+line at ``line_offset`` = 1 when the frame ends with idle line periods, no
+measurement is made and the trim is kept. The line start that waits for it
+is replaced by the next event without a loss of lock. Pending events are
+dropped at every stop of the panel.
 
 5.4 Trim and loop gains
 -----------------------
@@ -646,7 +674,11 @@ through its own register, that is the first frame start whose W0 cycle comes
 at least two cycles after the jam, or at least one cycle after the
 measurement that loses lock. The raster then restarts at h = 0,
 v = ``v_active_start`` exactly on the lock point of crop line 0 of that frame.
-The pacer's residue is cleared at the restart, so the pixel periods run from
+That frame start flushes the lock point queue, because a lock point queued
+before it belongs to an earlier frame, whose crop line the jam has dropped.
+When crop line 0 has no line start, the restart takes the lock point derived
+in section 5.3, and when the frame gives it neither, the restart waits for
+the next frame's. The pacer's residue is cleared at the restart, so the pixel periods run from
 the lock point, and the reads of line 0 begin at h = 0 like those of every
 other line. A frame cut short by a jam may end without its vertical sync.
 A ``line_begin`` issued in the jam cycle is dropped, because the read
