@@ -131,8 +131,8 @@ its crop, ``line_offset``, ``phase`` or vertical timing (V_TIMING and
 V_SYNC), the raster is jammed: its outputs go idle (``panelP_valid`` at
 0), and it restarts at h = 0, v =
 ``v_active_start`` exactly at the lock point of crop line 0 of the next
-input frame. When input line ``crop_y`` + ``line_offset`` brought no
-transfer in the frame before, the start of that line is taken one line
+input frame. When input line ``crop_y`` + ``line_offset`` lies beyond the
+last line of the frame before, the start of that line is taken one line
 period after the start of the line before it, the line period being the
 time between the last two line starts of one frame, unless the line's
 ``in_sol`` is transferred at least 12 cycles before the lock point so

@@ -577,10 +577,10 @@ the interface requires at least 16.
 A restart needs the lock point of crop line 0 also when input line
 ``crop_y`` + ``line_offset`` carries no transfer, as for a crop on the last
 data line at ``line_offset`` = 1 in a frame that ends with idle line
-periods. When that line brought no line start in the previous input frame, a
-waiting panel takes the start of input line ``crop_y`` + ``line_offset`` - 1
-plus the line period T as the start of the missing line, and its lock point
-``phase`` cycles later. T is the time between the last two line starts of
+periods. When that line lies beyond the line starts of the previous input
+frame, a waiting panel takes the start of input line ``crop_y`` +
+``line_offset`` - 1 plus the line period T as the start of the missing line,
+and its lock point ``phase`` cycles later. T is the time between the last two line starts of
 one frame up to that line. A transfer of the missing line's ``in_sol`` at
 least 12 cycles before that lock point cancels it, and the line's own lock
 point is used. One that comes later in the frame is not queued. The

@@ -215,8 +215,8 @@ module pacer_reset
       assert (u_rate_design.frame_parity == u_rate_mutant.frame_parity);
       assert (u_rate_design.line_last == u_rate_mutant.line_last);
       assert (u_rate_design.line_period == u_rate_mutant.line_period);
-      assert (u_rate_design.zero_seen == u_rate_mutant.zero_seen);
-      assert (u_rate_design.zero_expected == u_rate_mutant.zero_expected);
+      assert (u_rate_design.line_count == u_rate_mutant.line_count);
+      assert (u_rate_design.frame_lines == u_rate_mutant.frame_lines);
       assert (u_rate_design.zero_queued == u_rate_mutant.zero_queued);
       assert (u_rate_design.bridge_arm == u_rate_mutant.bridge_arm);
       assert (u_rate_design.bridge_valid == u_rate_mutant.bridge_valid);

@@ -230,9 +230,10 @@ module rate_recovery
 
   logic [PHASE_BITS-1:0] line_last;
   logic [PHASE_BITS-1:0] line_period;
+  logic [Y_BITS-1:0]     line_count;
+  logic [Y_BITS-1:0]     frame_lines;
+  logic                  zero_missing;
   logic                  zero_push;
-  logic                  zero_seen;
-  logic                  zero_expected;
   logic                  zero_queued;
   logic                  bridge_arm;
   logic                  bridge_valid;
@@ -241,14 +242,15 @@ module rate_recovery
   logic                  bridge_match;
   logic                  bridge_fire;
 
-  // When input line crop_y + line_offset brought no line start in the last
-  // frame, a waiting panel takes the lock point of crop line 0 from the line
-  // before it, one input line period later. The period is the time between
-  // the last two line starts of one frame. A line start of crop line 0 that
-  // comes 12 cycles or more before that lock point ends the bridge, and its
-  // own lock point restarts the panel.
+  // When input line crop_y + line_offset lies beyond the line starts of the
+  // last frame, a waiting panel takes the lock point of crop line 0 from the
+  // line before it, one input line period later. The period is the time
+  // between the last two line starts of one frame. A line start of crop line
+  // 0 that comes 12 cycles or more before that lock point ends the bridge,
+  // and its own lock point restarts the panel.
+  assign zero_missing = {1'b0, frame_lines} <= line_base;
   assign zero_push    = push && start_line == '0;
-  assign bridge_load  = start_before && !halt && waiting && !zero_expected && !frame_take;
+  assign bridge_load  = start_before && !halt && waiting && zero_missing && !frame_take;
   assign bridge_match = bridge_valid && cycle_count == bridge_target;
   assign bridge_fire  = bridge_match && waiting && frame_seen && !zero_push;
 
@@ -256,8 +258,8 @@ module rate_recovery
     if (!rst_n) begin
       line_last     <= '0;
       line_period   <= '0;
-      zero_seen     <= 1'b0;
-      zero_expected <= 1'b1;
+      line_count    <= '0;
+      frame_lines   <= '1;
       zero_queued   <= 1'b0;
       bridge_arm    <= 1'b0;
       bridge_valid  <= 1'b0;
@@ -271,11 +273,12 @@ module rate_recovery
           line_period <= cycle_count - line_last;
       end
 
+      // Line starts of the last frame
       if (frame_begin) begin
-        zero_seen     <= start_valid && start_line == '0;
-        zero_expected <= zero_seen;
-      end else if (start_valid && start_line == '0) begin
-        zero_seen <= 1'b1;
+        line_count  <= 12'd1;
+        frame_lines <= line_count;
+      end else if (start_valid && line_count != '1) begin
+        line_count <= line_count + 12'd1;
       end
 
       if (stop || frame_take)
