@@ -106,6 +106,7 @@ package tb_panel_pkg;
     longint lines_checked = 0;
     longint syncs = 0;
     longint exact_restarts = 0;
+    longint restarted_at = -1;
     longint measured = 0;
     longint lock_violations = 0;
     longint max_error = 0;
@@ -132,6 +133,7 @@ package tb_panel_pkg;
     longint      word_steady_from = -1;
     longint      trim_steps = 0;
     longint      trim_words_checked = 0;
+    longint      trim_words_cut = 0;
     longint      trim_clamped = 0;
 
     bit     pacer_on = 1'b0;
@@ -530,40 +532,68 @@ package tb_panel_pkg;
       detail = "";
       for (int k = 0; k < (second_ok ? 2 : 1); k++) begin
         f = first + k;
-        if (!line_start(f, settings.crop_y + settings.line_offset, start))
+        if (!line_start(f, settings.crop_y + settings.line_offset, start)) begin
+          if (panel_idle_lock[P] && idle_restart(s, f))
+            return;
+          detail = {detail, $sformatf(" the lock line of frame %0d has not started;", f)};
           continue;
+        end
         error = s.time_cycle - (start + settings.phase);
         detail = {detail, $sformatf(" %0d cycles from that of frame %0d;", error, f)};
         if (error == 0) begin
           $display("panel%0d restarted at cycle %0d, the lock point of line 0 of frame %0d",
                    P, s.time_cycle, f);
-          state = STATE_SYNC;
-          syncs++;
           exact_restarts++;
-          chase_on = panel_chase[P];
-          chase_frame = f;
-          chase_kept = panel_chase_kept[P];
-          chase_dropped = panel_chase_dropped[P];
-          chase_starts.delete();
-          chase_kept_seen.delete();
-          chase_dropped_seen.delete();
-          loss_pending = 1'b0;
-          frame = f;
-          h = 0;
-          v = settings.v_active_start;
-          catch_up_left = 0;
-          cut_expected = -1;
-          check_rate_until(s.time_cycle);
-          check_idle_until(s.time_cycle);
-          trim_on = 1'b1;
-          trim_state = '{default: 0};
-          word_steady_from = s.time_cycle;
+          resume(s, f);
           return;
         end
       end
       fail($sformatf("panel%0d restarts at cycle %0d after a jam, not at a lock point of line 0:%s",
                      P, s.time_cycle, detail));
       state = STATE_WAIT;
+    endfunction
+
+    // An input line without transfers has no in_sol, so a lock line of that
+    // kind is placed on its line period.  The restart is taken within a
+    // quarter line of that period's start plus phase.
+    function bit idle_restart(sample_t s, longint f);
+      longint key;
+      longint error;
+      key = line_key(f, settings.crop_y + settings.line_offset);
+      if (!period_start.exists(key))
+        return 1'b0;
+      error = s.time_cycle - (period_start[key] + settings.phase);
+      if (magnitude(error) > quarter_line(settings))
+        return 1'b0;
+      $display("panel%0d restarted at cycle %0d, %0d cycles from the scheduled lock point of idle line %0d of frame %0d",
+               P, s.time_cycle, error, settings.crop_y + settings.line_offset, f);
+      resume(s, f);
+      return 1'b1;
+    endfunction
+
+    // Raster on h = 0 of active line 0 of frame f
+    function void resume(sample_t s, longint f);
+      restarted_at = s.time_cycle;
+      state = STATE_SYNC;
+      syncs++;
+      chase_on = panel_chase[P];
+      chase_frame = f;
+      chase_kept = panel_chase_kept[P];
+      chase_dropped = panel_chase_dropped[P];
+      chase_starts.delete();
+      chase_kept_seen.delete();
+      chase_dropped_seen.delete();
+      loss_pending = 1'b0;
+      frame = f;
+      h = 0;
+      v = settings.v_active_start;
+      catch_up_left = 0;
+      cut_expected = -1;
+      check_rate_until(s.time_cycle);
+      check_idle_until(s.time_cycle);
+      trim_on = 1'b1;
+      trim_state = '{default: 0};
+      word_steady_from = s.time_cycle;
     endfunction
 
     // Between the end of the apply and the restart, every output but the
@@ -871,6 +901,14 @@ package tb_panel_pkg;
         history_t check;
         check = trim_checks.pop_front();
         step = trim_step_times.pop_front();
+
+        // An apply that began before the check's end may replace the word
+        // before the step lands, so such a step is not judged
+        if (events.size() > 0 && events[0].time_cycle <= check.time_cycle) begin
+          trim_words_cut++;
+          word_steady_from = -1;
+          continue;
+        end
         seen = word_at(check.time_cycle);
         previous = word_at(step);
         trim_words_checked++;
@@ -1114,8 +1152,8 @@ package tb_panel_pkg;
       if (chase_lines_cut + chase_lines_kept > 0)
         $display("panel%0d: %0d chase lines kept whole and %0d dropped in part, %0d of them timed as modelled",
                  P, chase_lines_kept, chase_lines_cut, chase_lines_modelled);
-      $display("panel%0d: %0d trim steps modelled, %0d words checked, %0d stops at a clamp, %0d changes at a frame start",
-               P, trim_steps, trim_words_checked, trim_clamped, soft_switches);
+      $display("panel%0d: %0d trim steps modelled, %0d words checked, %0d cut by an apply, %0d stops at a clamp, %0d changes at a frame start",
+               P, trim_steps, trim_words_checked, trim_words_cut, trim_clamped, soft_switches);
     endfunction
 
   endclass

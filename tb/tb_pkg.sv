@@ -555,6 +555,9 @@ package tb_pkg;
   longint sol_cycle [longint];
   longint newest_frame = -1;
 
+  // Scheduled start of every line period, idle ones included
+  longint period_start [longint];
+
   // Transfer edges of every word of a line, while record_transfers is set
   bit     record_transfers = 1'b0;
   int     input_pitch = 1;
@@ -609,6 +612,7 @@ package tb_pkg;
   logic [31:0] panel_model_sums [3][8];
   bit          panel_model_sums_valid [3];
   bit          panel_chase [3];
+  bit          panel_idle_lock [3];
   int          panel_chase_kept [3][CHASE_LINES];
   int          panel_chase_dropped [3][CHASE_LINES];
   bit          bist_quiet = 1'b0;
