@@ -82,7 +82,10 @@
       "+test=resets +seed=9",
       "+test=reset_sweep +seed=10",
       "+test=apply +seed=11",
-      "+test=bist +seed=12"
+      "+test=bist +seed=12",
+      "+test=restart +seed=13",
+      "+test=rate_word +seed=14",
+      "+test=straddle +seed=15"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3,7 +3,8 @@
 # ============================================================================
 
 BENCH_BUILD   ?= build/tb/make
-BENCH_RUNS    := virus crop crop_edge conflict window beyond lock regs resets reset_sweep apply bist
+BENCH_RUNS    := virus crop crop_edge conflict window beyond lock regs resets reset_sweep apply bist \
+                 restart rate_word straddle
 BENCH_SEED    ?= 1
 BENCH_THREADS ?= 4
 

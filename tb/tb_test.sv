@@ -1231,6 +1231,873 @@ package tb_test_pkg;
     endtask
 
     // =======================================================================
+    // Rate recovery: restarts, losses and word handover
+    // =======================================================================
+
+    // Panel whose vertical sync covers its active lines, so that a raster
+    // stopped in an active line holds a level that a jam takes to 0
+    function panel_config_t lock_panel(int crop_x, int crop_y, int width, int height,
+                                       int h_total, int v_total, int offset, int phase,
+                                       longint rate, int kp, int ki);
+      panel_config_t c;
+      c = '{default: 0};
+      c.enable = 1;
+      c.crop_x = crop_x;
+      c.crop_y = crop_y;
+      c.crop_width = width;
+      c.crop_height = height;
+      c.h_total = h_total;
+      c.h_active_start = 8;
+      c.h_sync_start = 0;
+      c.h_sync_end = 4;
+      c.v_total = v_total;
+      c.v_active_start = 1;
+      c.v_sync_start = 1;
+      c.v_sync_end = 1 + height;
+      c.line_offset = offset;
+      c.phase = phase;
+      c.rate_m = rate;
+      c.kp_shift = kp;
+      c.ki_shift = ki;
+      return c;
+    endfunction
+
+    function void expect_legal(panel_config_t c, longint period, string label);
+      longint lowest;
+      longint highest;
+      legal_window(c, period, 1, 0, 1, c.line_offset, lowest, highest);
+      if (c.phase < lowest || c.phase > highest)
+        fail($sformatf("%s: phase %0d outside the legal window %0d to %0d", label, c.phase,
+                       lowest, highest));
+    endfunction
+
+    // Every panel disabled, then gapless lines of another shape from the
+    // next frame slot on
+    task reshape_stream(longint period, int frame_lines, int data_lines, int pixels);
+      panel_config_t next [3];
+      int            classes [3];
+      longint        first;
+      next = applied;
+      for (int q = 0; q < 3; q++) begin
+        next[q].enable = 1'b0;
+        classes[q] = CLASS_OFF;
+      end
+      if (applied[0].enable || applied[1].enable || applied[2].enable)
+        apply_settings(next, classes);
+      first = vif.cycle + 32;
+      if (stream.running) begin
+        while (!(stream.line_index == stream.frame_lines - 1 && !stream.sending))
+          @(posedge vif.clk_core);
+        @(negedge vif.clk_core);
+        first = stream.scheduled(stream.schedule_line);
+      end
+      stream.period_num = period;
+      stream.period_den = 1;
+      stream.frame_lines = frame_lines;
+      stream.data_lines = data_lines;
+      stream.line_pixels = pixels;
+      stream.gap_budget = 0;
+      stream.gap_percent = 0;
+      stream.virus = 1'b0;
+      stream.pitch = 1;
+      input_pitch = 1;
+      virus_pixels = 1'b0;
+      stream.start(first);
+    endtask
+
+    // Apply and hand back the window in which the core takes it
+    task apply_window(panel_config_t next [3], int classes [3], output longint from,
+                      output longint done);
+      for (int p = 0; p < 3; p++)
+        if (configs_differ(staged[p], next[p]))
+          write_panel(p, next[p]);
+      begin_apply(next);
+      from = vif.cycle;
+      apply_wait(done);
+      expect_settings(next, from, done, 1'b0);
+      panel_class = classes;
+    endtask
+
+    // First cycle at or after a bound that lies the given offset into a frame
+    // of the running schedule
+    function longint frame_offset_cycle(int offset, longint bound);
+      longint k;
+      k = stream.schedule_line / stream.frame_lines - 1;
+      while (stream.frame_cycle(k) + offset < bound)
+        k++;
+      return stream.frame_cycle(k) + offset;
+    endfunction
+
+    // First valid of every enabled panel after a cycle, or -1 after the limit
+    task wait_valids(longint after, longint limit, output longint first [3]);
+      bit pending;
+      for (int p = 0; p < 3; p++)
+        first[p] = -1;
+      do begin
+        @(negedge vif.clk_core);
+        pending = 1'b0;
+        for (int p = 0; p < 3; p++)
+          if (applied[p].enable && first[p] < 0) begin
+            if (vif.panel_valid[p] && vif.cycle > after)
+              first[p] = vif.cycle;
+            else
+              pending = 1'b1;
+          end
+      end while (pending && vif.cycle < limit);
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Output falls
+    // -----------------------------------------------------------------------
+
+    // Cycles in which the outputs of a panel fell to 0 without valid, and
+    // its valids.  With post_falls set, each fall reaches the scoreboard as a
+    // jam, because a loss of lock at M = 0 has no port time of its own.
+    typedef struct {
+      int     panel;
+      bit     fall;
+      longint cycle;
+    } output_mark_t;
+
+    output_mark_t output_marks [$];
+    bit           watch_falls = 1'b0;
+    bit           post_falls [3];
+
+    task watch_outputs();
+      logic [26:0]  previous [3];
+      logic [26:0]  current;
+      output_mark_t mark;
+      for (int p = 0; p < 3; p++)
+        previous[p] = '0;
+      forever begin
+        @(negedge vif.clk_core);
+        for (int p = 0; p < 3; p++) begin
+          current = {vif.panel_vsync[p], vif.panel_hsync[p], vif.panel_de[p], vif.panel_data[p]};
+          mark.panel = p;
+          mark.cycle = vif.cycle;
+          mark.fall = !vif.panel_valid[p];
+          if (watch_falls && (vif.panel_valid[p] || (previous[p] != 0 && current == 0))) begin
+            output_marks.push_back(mark);
+            if (mark.fall && post_falls[p])
+              panels[p].post(vif.cycle - 4, EVENT_JAM, applied[p], vif.cycle - 4, vif.cycle + 4);
+          end
+          previous[p] = current;
+        end
+      end
+    endtask
+
+    function void clear_falls();
+      output_marks.delete();
+    endfunction
+
+    function void marks_of(int p, bit fall, output longint cycles [$]);
+      cycles.delete();
+      foreach (output_marks[k])
+        if (output_marks[k].panel == p && output_marks[k].fall == fall)
+          cycles.push_back(output_marks[k].cycle);
+    endfunction
+
+    function bit lock_cycle(panel_config_t c, longint f, int n, output longint cycle);
+      longint start;
+      cycle = -1;
+      if (!line_start(f, c.crop_y + c.line_offset + n, start))
+        return 1'b0;
+      cycle = start + c.phase;
+      return 1'b1;
+    endfunction
+
+    // First input frame that starts at or after a cycle
+    function bit frame_after(longint cycle, output longint f, output longint start);
+      for (f = 0; f <= newest_frame; f++)
+        if (line_start(f, 0, start) && start >= cycle)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // -----------------------------------------------------------------------
+    // Crop on the last data line at line_offset 1
+    // -----------------------------------------------------------------------
+
+    // Gapless lines of 48 words every 48 cycles, frames of 6 data lines and
+    // idle line periods after them.  Each panel crops 16 pixels of input
+    // line 5 at line_offset 1, so its lock line is idle.  Enabled and then
+    // jammed at random points, each panel must restart once and show its
+    // line in every frame that follows, with no underflow and no loss.
+    task idle_lock_line(int frame_lines, int positions [3]);
+      panel_config_t next [3];
+      int            classes [3];
+      longint        syncs [3];
+      longint        lines [3];
+      longint        from;
+      longint        done;
+      logic [31:0]   value;
+      string         label;
+      label = $sformatf("lock line idle, %0d line periods a frame", frame_lines);
+      reshape_stream(48, frame_lines, 6, 192);
+      for (int p = 0; p < 3; p++) begin
+        next[p] = lock_panel(positions[p], 5, 16, 1, 48, frame_lines, 1, 16, RATE_N, 9, 4);
+        classes[p] = CLASS_ANY;
+        expect_legal(next[p], 48, label);
+        panel_idle_lock[p] = 1'b1;
+        panel_lock_required[p] = 1'b1;
+        panel_scoreboard[p] = 1'b1;
+      end
+      wait_frames(1);
+
+      for (int jam = 0; jam < 4; jam++) begin
+        wait_cycles($urandom_range(48 * frame_lines));
+        for (int p = 0; p < 3; p++) begin
+          syncs[p] = panels[p].syncs;
+          lines[p] = panels[p].lines_checked;
+          if (jam > 0)
+            next[p].phase = 33 - next[p].phase;
+        end
+        apply_window(next, classes, from, done);
+        wait_frames(6);
+        wait_cycles(int'(monitor_delay) + 64);
+        for (int p = 0; p < 3; p++) begin
+          $display("%s, crop_x %0d, %0s %0d: %0d restarts, %0d lines shown", label,
+                   next[p].crop_x, (jam == 0) ? "enable" : "jam", jam,
+                   panels[p].syncs - syncs[p], panels[p].lines_checked - lines[p]);
+          if (panels[p].syncs != syncs[p] + 1)
+            fail($sformatf("panel%0d %s: %0d restarts after the %0s written at cycle %0d", p,
+                           label, panels[p].syncs - syncs[p], (jam == 0) ? "enable" : "jam",
+                           from));
+          if (panels[p].lines_checked < lines[p] + 4)
+            fail($sformatf("panel%0d %s: %0d crop lines shown in the 6 frames after cycle %0d", p,
+                           label, panels[p].lines_checked - lines[p], from));
+        end
+      end
+
+      for (int p = 0; p < 3; p++) begin
+        read_register(panel_register(p, REG_ERRORS), value);
+        if (value != 0)
+          fail($sformatf("panel%0d %s: ERRORS reads %08h", p, label, value));
+        read_register(panel_register(p, REG_LOCK_STATUS), value);
+        if (value[15:8] != 0 || value[1])
+          fail($sformatf("panel%0d %s: LOCK_STATUS reads %08h", p, label, value));
+        if (panels[p].underflows() != 0)
+          fail($sformatf("panel%0d %s: %0d underflows at the port", p, label,
+                         panels[p].underflows()));
+        panel_idle_lock[p] = 1'b0;
+      end
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Lock point of crop line 0 after the next frame start
+    // -----------------------------------------------------------------------
+
+    // 60 words in a 64-cycle line, frames of 9 data lines and 1 idle line.
+    // Each full-rate panel crops 4 pixels of input line 8 at line_offset 0,
+    // and its phase puts the lock point of crop line 0 after the start of
+    // the next frame.  A jam (phase changed by one) or a BIST run of 20 to
+    // 50 cycles is placed at each offset into a frame from first in steps.
+    // The panels must restart on the lock point of crop line 0 of the
+    // first frame that starts after it, which the scoreboard holds them to,
+    // and show that frame's line with no underflow.
+    localparam int EARLY_FRAME = 640;
+
+    task early_restart_sweep(bit bist, int first, int step);
+      panel_config_t next [3];
+      int            classes [3];
+      longint        from;
+      longint        done;
+      longint        target;
+      longint        restarts [3];
+      longint        underflows [3];
+      longint        rise;
+      longint        fall;
+      longint        exact [3];
+      int            length;
+      int            trials;
+      string         label;
+      logic [31:0]   value;
+      label = bist ? "BIST before the lock point" : "jam before the lock point";
+      reshape_stream(64, 10, 9, 240);
+      next[0] = lock_panel(200, 8, 4, 1, 64, 10, 0, 144, RATE_N, 9, 4);
+      next[1] = lock_panel(204, 8, 4, 1, 64, 10, 0, 160, RATE_N, 9, 4);
+      next[2] = lock_panel(208, 8, 4, 1, 64, 10, 0, 131, RATE_N, 9, 4);
+      for (int p = 0; p < 3; p++) begin
+        classes[p] = CLASS_LEGAL;
+        expect_legal(next[p], 64, label);
+        panel_lock_required[p] = 1'b1;
+        panel_scoreboard[p] = 1'b1;
+      end
+      for (int p = 0; p < 3; p++)
+        exact[p] = panels[p].exact_restarts;
+      apply_window(next, classes, from, done);
+      wait_valids(done, done + 4 * EARLY_FRAME, restarts);
+      trials = 0;
+
+      for (int offset = first; offset < EARLY_FRAME; offset += step) begin
+        if (!bist) begin
+          for (int p = 0; p < 3; p++) begin
+            next[p].phase = next[p].phase ^ 1;
+            write_panel(p, next[p]);
+          end
+        end
+        for (int p = 0; p < 3; p++)
+          underflows[p] = panels[p].underflows();
+        target = frame_offset_cycle(offset, vif.cycle + 2);
+        wait_until(target);
+
+        if (bist) begin
+          // Close to the frame start a long run would delay the input lines
+          // of the next frame beyond a quarter line, so it is kept shorter
+          length = (offset > EARLY_FRAME - 60) ? $urandom_range(20, 44) : $urandom_range(20, 50);
+          #0.2;
+          vif.bist_enable = 1'b1;
+          rise = vif.cycle;
+          for (int p = 0; p < 3; p++)
+            panel_zero_change_ok[p] = 1'b1;
+          wait_cycles(length);
+          #0.2;
+          vif.bist_enable = 1'b0;
+          fall = vif.cycle;
+          for (int p = 0; p < 3; p++)
+            panels[p].post(rise, EVENT_JAM, applied[p], fall, fall + 8);
+          done = fall + 8;
+        end
+        else
+          apply_window(next, classes, from, done);
+
+        wait_valids(done, done + 3 * EARLY_FRAME, restarts);
+        wait_cycles(40);
+        for (int p = 0; p < 3; p++) begin
+          panel_zero_change_ok[p] = 1'b0;
+          if (restarts[p] < 0)
+            fail($sformatf("panel%0d %s at offset %0d: no restart within three frames", p,
+                           label, offset));
+          else if (panels[p].underflows() != underflows[p])
+            fail($sformatf("panel%0d %s at offset %0d: %0d underflows after the restart at cycle %0d",
+                           p, label, offset, panels[p].underflows() - underflows[p],
+                           restarts[p]));
+        end
+        trials++;
+      end
+      $display("%s: %0d offsets from %0d in steps of %0d", label, trials, first, step);
+
+      wait_frames(2);
+      wait_cycles(int'(monitor_delay) + 64);
+      for (int p = 0; p < 3; p++) begin
+        if (panels[p].exact_restarts - exact[p] != trials + 1)
+          fail($sformatf("panel%0d %s: %0d exact restarts after the enable and %0d trials", p,
+                         label, panels[p].exact_restarts - exact[p], trials));
+        check_status(p, label);
+      end
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Frequency word across a disable or a jam with a new rate_m
+    // -----------------------------------------------------------------------
+
+    // Words of a running panel are rate_m plus a trim that is a multiple of
+    // 2^min(kp_shift, ki_shift).  A new rate_m that differs from the old one
+    // by another amount shows any mix of the new rate_m and an old trim as a
+    // word of neither configuration.  From the APPLY write on, the word must
+    // be a word of the old configuration, then the new rate_m, which holds
+    // until the restart or, for a disable, to the end of the trial.
+    localparam longint HANDOVER_RATE = 64'd8392802;
+
+    function void check_handover(int p, panel_config_t old, panel_config_t next, longint from,
+                                 longint end_cycle, string label);
+      longint modulus;
+      longint word;
+      bit     arrived;
+      modulus = longint'(1) << ((old.kp_shift < old.ki_shift) ? old.kp_shift : old.ki_shift);
+      if (!old.enable)
+        modulus = 64'd1 << 24;
+      arrived = 1'b0;
+      if (panels[p].word_history.size() == 0 || panels[p].word_history[0].time_cycle > from) begin
+        fail($sformatf("panel%0d %s: word history does not reach cycle %0d", p, label, from));
+        return;
+      end
+      foreach (panels[p].word_history[k]) begin
+        if (panels[p].word_history[k].time_cycle <= from ||
+            panels[p].word_history[k].time_cycle > end_cycle)
+          continue;
+        word = panels[p].word_history[k].value;
+        if (word == next.rate_m)
+          arrived = 1'b1;
+        else if (arrived)
+          fail($sformatf("panel%0d %s: freq_word %06h at cycle %0d after the new rate_m %06h", p,
+                         label, word, panels[p].word_history[k].time_cycle, next.rate_m));
+        else if ((word - old.rate_m) % modulus != 0)
+          fail($sformatf("panel%0d %s: freq_word %06h at cycle %0d belongs to neither rate_m %06h with its trim nor rate_m %06h",
+                         p, label, word, panels[p].word_history[k].time_cycle, old.rate_m,
+                         next.rate_m));
+      end
+      if (panels[p].word_at(end_cycle) != next.rate_m)
+        fail($sformatf("panel%0d %s: freq_word %06h at cycle %0d, new rate_m %06h", p, label,
+                       panels[p].word_at(end_cycle), end_cycle, next.rate_m));
+    endfunction
+
+    task word_handover(int trials);
+      panel_config_t old [3];
+      panel_config_t next [3];
+      int            classes [3];
+      longint        from;
+      longint        done;
+      longint        target;
+      longint        end_cycle [3];
+      longint        restarts [3];
+      int            offset;
+      int            delta;
+      int            trimmed [3];
+      int            counted;
+      string         kind;
+      string         label;
+      reshape_stream(256, 8, 6, 512);
+      next[0] = lock_panel(9, 0, 100, 4, 128, 8, 0, 150, HANDOVER_RATE, 12, 8);
+      next[1] = lock_panel(150, 0, 100, 4, 128, 8, 0, 170, HANDOVER_RATE, 12, 8);
+      next[2] = lock_panel(301, 1, 100, 4, 128, 8, 0, 130, HANDOVER_RATE, 12, 8);
+      for (int p = 0; p < 3; p++) begin
+        classes[p] = CLASS_LEGAL;
+        expect_legal(next[p], 256, "word handover");
+        panel_lock_required[p] = 1'b1;
+        panel_scoreboard[p] = 1'b1;
+        trimmed[p] = 0;
+      end
+      apply_window(next, classes, from, done);
+      wait_frames(3);
+      counted = 0;
+
+      for (int trial = 0; trial < trials; trial++) begin
+        old = applied;
+        next = applied;
+        kind = !old[0].enable ? "enable" : (trial % 4 == 3) ? "disable" : "jam";
+
+        // Trims held by the running panels, for up to four frames
+        if (old[0].enable)
+          for (int k = 0; k < 4 * 2048; k++) begin
+            bit all;
+            @(negedge vif.clk_core);
+            all = 1'b1;
+            for (int p = 0; p < 3; p++)
+              all &= longint'(vif.panel_freq_word[p]) != old[p].rate_m;
+            if (all)
+              break;
+          end
+
+        for (int p = 0; p < 3; p++) begin
+          delta = $urandom_range(1000, 2000);
+          if (delta % 256 == 0)
+            delta++;
+          next[p].rate_m = (old[p].rate_m > HANDOVER_RATE) ? old[p].rate_m - delta
+                                                            : old[p].rate_m + delta;
+          if (kind == "jam")
+            next[p].phase = next[p].phase ^ 1;
+          next[p].enable = kind != "disable";
+          classes[p] = next[p].enable ? CLASS_LEGAL : CLASS_OFF;
+          write_panel(p, next[p]);
+        end
+
+        // APPLY written at a swept point of the input line
+        offset = (trial * 256) / trials + $urandom_range(6);
+        target = stream.scheduled(stream.schedule_line) + offset;
+        wait_until(target);
+        for (int p = 0; p < 3; p++)
+          if (old[p].enable && longint'(vif.panel_freq_word[p]) != old[p].rate_m)
+            trimmed[p]++;
+        apply_window(next, classes, from, done);
+        if (kind == "disable") begin
+          wait_cycles(2048);
+          for (int p = 0; p < 3; p++)
+            end_cycle[p] = vif.cycle;
+        end
+        else begin
+          wait_valids(done, done + 3 * 2048, restarts);
+          end_cycle = restarts;
+        end
+        wait_cycles(8);
+        for (int p = 0; p < 3; p++) begin
+          label = $sformatf("%s with rate_m %06h to %06h, APPLY %0d cycles into the line", kind,
+                            old[p].rate_m, next[p].rate_m, offset);
+          if (end_cycle[p] < 0)
+            fail($sformatf("panel%0d %s: no restart within three frames", p, label));
+          else
+            check_handover(p, old[p], next[p], from, end_cycle[p], label);
+        end
+        if (old[0].enable)
+          counted++;
+      end
+
+      // Most applies must have met a trim other than 0
+      for (int p = 0; p < 3; p++) begin
+        $display("word handover, panel%0d: %0d of %0d applies met a trim other than 0", p,
+                 trimmed[p], counted);
+        if (2 * trimmed[p] < counted)
+          fail($sformatf("panel%0d word handover: only %0d of %0d applies met a trim", p,
+                         trimmed[p], counted));
+      end
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Panels stopped at M = 0
+    // -----------------------------------------------------------------------
+
+    // Lines of 60 words every 640 cycles, frames of 6 data lines and 2 idle
+    // line periods.  A raster line of 16 pixel periods at rate_m N / 40
+    // lasts one input line.  Rate_m is rounded up, so that the line start
+    // falls on its lock point for a thousand lines, because with kp_shift at
+    // 14 a single cycle of error moves M by 4%.
+    localparam longint STOP_RATE = 64'd419431;
+    localparam int     STOP_LINE = 640;
+
+    // With rate_m at 0 every restart shows one pixel period and stops.  The
+    // next lock point then finds no line start, so a loss of lock must be
+    // counted, the outputs fall to 0 before the lock point after it, and the
+    // raster restarts on the lock point of crop line 0 of the first frame
+    // that starts after the loss, or of the next when that frame started
+    // within 4 cycles of the fall.
+    task check_stopped_chain(int p, longint from, longint done, longint end_cycle, string label);
+      panel_config_t c;
+      longint        cause_from;
+      longint        cause_to;
+      longint        f;
+      longint        start;
+      longint        first_lock;
+      longint        second_lock;
+      longint        restart;
+      longint        awaited;
+      longint        deadline;
+      longint        fall;
+      int            vi;
+      int            fi;
+      int            restarts;
+      longint        valid_cycles [$];
+      longint        fall_cycles [$];
+      marks_of(p, 1'b0, valid_cycles);
+      marks_of(p, 1'b1, fall_cycles);
+      c = applied[p];
+      cause_from = from;
+      cause_to = done;
+      vi = 0;
+      fi = 0;
+      restarts = 0;
+      forever begin
+        if (!frame_after(cause_from, f, start) || !lock_cycle(c, f, 0, first_lock) ||
+            first_lock + 8 > end_cycle)
+          break;
+        second_lock = -1;
+        if (start <= cause_to)
+          void'(lock_cycle(c, f + 1, 0, second_lock));
+        if (vi >= valid_cycles.size()) begin
+          fail($sformatf("panel%0d %s: no restart on the lock point %0d of frame %0d", p, label,
+                         first_lock, f));
+          break;
+        end
+        restart = valid_cycles[vi++];
+        if (restart != first_lock && restart != second_lock) begin
+          fail($sformatf("panel%0d %s: valid at cycle %0d, lock point of crop line 0 at %0d (frame %0d)%0s",
+                         p, label, restart, first_lock, f,
+                         (second_lock >= 0) ? $sformatf(" or %0d", second_lock) : ""));
+          break;
+        end
+        if (restart == second_lock)
+          f++;
+        restarts++;
+
+        // The loss comes from the next lock point, which finds no line start
+        if (c.crop_height >= 2) begin
+          void'(lock_cycle(c, f, 1, awaited));
+          void'(lock_cycle(c, f + 1, 0, deadline));
+        end
+        else begin
+          void'(lock_cycle(c, f + 1, 0, awaited));
+          void'(lock_cycle(c, f + 2, 0, deadline));
+        end
+        while (fi < fall_cycles.size() && fall_cycles[fi] <= restart)
+          fi++;
+        if (fi >= fall_cycles.size()) begin
+          if (deadline >= 0 && deadline + 8 < end_cycle)
+            fail($sformatf("panel%0d %s: no loss of lock after the restart at cycle %0d, by the lock point at %0d",
+                           p, label, restart, deadline));
+          break;
+        end
+        fall = fall_cycles[fi++];
+        if (vi < valid_cycles.size() && valid_cycles[vi] < fall) begin
+          fail($sformatf("panel%0d %s: valid at cycle %0d after the restart at %0d", p, label,
+                         valid_cycles[vi], restart));
+          break;
+        end
+        if (awaited < 0 || fall < awaited || (deadline >= 0 && fall > deadline + 16)) begin
+          fail($sformatf("panel%0d %s: outputs fell at cycle %0d, loss of lock expected from the lock point at %0d to 16 cycles after the one at %0d",
+                         p, label, fall, awaited, deadline));
+          break;
+        end
+        cause_from = fall - 4;
+        cause_to = fall + 4;
+      end
+      $display("panel%0d %s: %0d restarts and %0d falls to 0 by cycle %0d", p, label, restarts,
+               fall_cycles.size(), end_cycle);
+    endtask
+
+    // LOCK_STATUS read 40 cycles after the next fall: a loss counted for
+    // every fall, and not locked
+    task check_loss_count(int p, string label);
+      logic [31:0] value;
+      int          falls;
+      longint      limit;
+      longint      fall_cycles [$];
+      marks_of(p, 1'b1, fall_cycles);
+      falls = fall_cycles.size();
+      limit = vif.cycle + 3 * 8 * STOP_LINE;
+      while (fall_cycles.size() == falls && vif.cycle < limit) begin
+        @(posedge vif.clk_core);
+        marks_of(p, 1'b1, fall_cycles);
+      end
+      if (fall_cycles.size() == falls)
+        fail($sformatf("panel%0d %s: no loss of lock in three frames", p, label));
+      wait_cycles(40);
+      read_register(panel_register(p, REG_LOCK_STATUS), value);
+      marks_of(p, 1'b1, fall_cycles);
+      falls = fall_cycles.size();
+      $display("panel%0d %s: LOCK_STATUS %08h after %0d falls to 0", p, label, value, falls);
+      if (value[15:8] != ((falls > 255) ? 255 : falls) || value[0])
+        fail($sformatf("panel%0d %s: LOCK_STATUS reads %08h after %0d losses of lock", p, label,
+                       value, falls));
+    endtask
+
+    // Rate_m 0 with crops of one and two lines, enabled on a running input
+    task stopped_at_zero();
+      panel_config_t next [3];
+      int            classes [3];
+      longint        from;
+      longint        done;
+      string         label;
+      label = "stopped at rate_m 0";
+      reshape_stream(STOP_LINE, 8, 6, 240);
+      next[0] = lock_panel(8, 1, 4, 1, 16, 8, 0, 200, STOP_RATE, 14, 8);
+      next[1] = lock_panel(40, 1, 4, 2, 16, 8, 0, 200, STOP_RATE, 14, 8);
+      next[2] = lock_panel(80, 4, 4, 1, 16, 8, 0, 300, STOP_RATE, 14, 8);
+      for (int p = 0; p < 3; p++) begin
+        expect_legal(next[p], STOP_LINE, label);
+        next[p].rate_m = 0;
+        classes[p] = CLASS_ANY;
+        panel_scoreboard[p] = 1'b0;
+        panel_lock_required[p] = 1'b0;
+        post_falls[p] = 1'b0;
+      end
+      wait_frames(1);
+      wait_cycles($urandom_range(8 * STOP_LINE));
+      clear_falls();
+      watch_falls = 1'b1;
+      apply_window(next, classes, from, done);
+      for (int p = 0; p < 3; p++) begin
+        panel_word_expected[p] = 0;
+        panel_word_check[p] = 1'b1;
+      end
+      wait_frames(7);
+      for (int p = 0; p < 3; p++)
+        check_stopped_chain(p, from, done, vif.cycle, label);
+      for (int p = 0; p < 3; p++)
+        check_loss_count(p, label);
+      watch_falls = 1'b0;
+      for (int p = 0; p < 3; p++) begin
+        panel_word_check[p] = 1'b0;
+        panel_scoreboard[p] = 1'b1;
+      end
+    endtask
+
+    // Rate_m N / 40 and kp_shift 14, crops of five, two and one lines on
+    // input line 1.  That line comes late by 30 to 60 cycles once in a while,
+    // so the trim of its measurement drives M to 0.  Each panel must then
+    // count one loss of lock, its outputs fall to 0 between the next lock
+    // point and the one after it, and the raster restart on the lock point
+    // of crop line 0 of the first frame after the loss, which the
+    // scoreboard checks with every pixel after it.
+    task stopped_by_trim();
+      panel_config_t next [3];
+      int            classes [3];
+      longint        from;
+      longint        done;
+      longint        frame;
+      longint        start;
+      longint        awaited;
+      longint        deadline;
+      longint        late_from;
+      longint        syncs [3];
+      longint        underflows [3];
+      int            late;
+      int            falls;
+      longint        fall_cycles [$];
+      logic [31:0]   value;
+      string         label;
+      reshape_stream(STOP_LINE, 8, 6, 240);
+      next[0] = lock_panel(8, 1, 4, 5, 16, 8, 0, 200, STOP_RATE, 14, 8);
+      next[1] = lock_panel(40, 1, 4, 2, 16, 8, 0, 200, STOP_RATE, 14, 8);
+      next[2] = lock_panel(80, 1, 4, 1, 16, 8, 0, 200, STOP_RATE, 14, 8);
+      for (int p = 0; p < 3; p++) begin
+        expect_legal(next[p], STOP_LINE, "stopped by the trim");
+        classes[p] = CLASS_ANY;
+        panel_scoreboard[p] = 1'b1;
+        panel_lock_required[p] = 1'b0;
+        post_falls[p] = 1'b0;
+      end
+      apply_window(next, classes, from, done);
+      wait_frames(3);
+
+      for (int episode = 0; episode < 4; episode++) begin
+        late = 30 + 9 * episode + $urandom_range(3);
+        label = $sformatf("input line 1 late by %0d cycles", late);
+        clear_falls();
+        for (int p = 0; p < 3; p++) begin
+          syncs[p] = panels[p].syncs;
+          underflows[p] = panels[p].underflows();
+          post_falls[p] = 1'b1;
+        end
+        watch_falls = 1'b1;
+
+        // Input line 1 late, the lines after it on time
+        while (!(stream.sending && stream.line_index == 0))
+          @(posedge vif.clk_core);
+        frame = stream.line_frame;
+        late_from = vif.cycle;
+        @(negedge vif.clk_core);
+        stream.base_cycle += late;
+        while (!line_start(frame, 1, start))
+          @(posedge vif.clk_core);
+        @(negedge vif.clk_core);
+        stream.base_cycle -= late;
+
+        wait_frames(4);
+        wait_mid_frame(3);
+        wait_cycles(int'(monitor_delay) + 64);
+        watch_falls = 1'b0;
+        for (int p = 0; p < 3; p++) begin
+          post_falls[p] = 1'b0;
+          if (next[p].crop_height >= 3) begin
+            void'(lock_cycle(next[p], frame, 1, awaited));
+            void'(lock_cycle(next[p], frame, 2, deadline));
+          end
+          else if (next[p].crop_height == 2) begin
+            void'(lock_cycle(next[p], frame, 1, awaited));
+            void'(lock_cycle(next[p], frame + 1, 0, deadline));
+          end
+          else begin
+            void'(lock_cycle(next[p], frame + 1, 0, awaited));
+            void'(lock_cycle(next[p], frame + 2, 0, deadline));
+          end
+          marks_of(p, 1'b1, fall_cycles);
+          falls = fall_cycles.size();
+          $display("panel%0d %s: %0d falls to 0 (first at %0d), loss expected from %0d to %0d, %0d restarts",
+                   p, label, falls, (falls > 0) ? fall_cycles[0] : -1, awaited, deadline,
+                   panels[p].syncs - syncs[p]);
+          if (falls != 1)
+            fail($sformatf("panel%0d %s, %0d crop lines: %0d losses of lock at the port, expected 1",
+                           p, label, next[p].crop_height, falls));
+          else if (fall_cycles[0] < awaited || fall_cycles[0] > deadline + 16)
+            fail($sformatf("panel%0d %s: outputs fell at cycle %0d, loss expected from %0d to %0d",
+                           p, label, fall_cycles[0], awaited, deadline + 16));
+          if (panels[p].syncs != syncs[p] + falls)
+            fail($sformatf("panel%0d %s: %0d restarts after %0d losses of lock", p, label,
+                           panels[p].syncs - syncs[p], falls));
+          if (panels[p].underflows() != underflows[p])
+            fail($sformatf("panel%0d %s: %0d underflows", p, label,
+                           panels[p].underflows() - underflows[p]));
+          read_register(panel_register(p, REG_LOCK_STATUS), value);
+          $display("panel%0d %s: LOCK_STATUS %08h", p, label, value);
+          if (value[15:8] != episode + 1 || !value[0])
+            fail($sformatf("panel%0d %s, %0d crop lines: LOCK_STATUS reads %08h after %0d episodes",
+                           p, label, next[p].crop_height, value, episode + 1));
+        end
+      end
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Pairs that straddle an input frame start
+    // -----------------------------------------------------------------------
+
+    // The frames of the restart sweep, with half-rate panels of h_total 32
+    // whose lock point of crop line 0 lies a few cycles from the next frame
+    // start, and rate_m 3,000 ppm away from the input.  Every frame must be
+    // measured, each step showing the word of the trim loop, with no loss.
+    task straddle_case(string label, longint rate, int phases [3], int frames);
+      panel_config_t next [3];
+      int            classes [3];
+      longint        from;
+      longint        done;
+      longint        measured [3];
+      longint        checked [3];
+      for (int p = 0; p < 3; p++) begin
+        next[p] = lock_panel(200 + 4 * p, 8, 4, 1, 32, 10, 0, phases[p], rate, 13, 9);
+        classes[p] = CLASS_LEGAL;
+        expect_legal(next[p], 64, label);
+        panel_lock_required[p] = 1'b1;
+        panel_scoreboard[p] = 1'b1;
+      end
+      apply_window(next, classes, from, done);
+      wait_frames(2);
+      wait_cycles(int'(monitor_delay) + 64);
+      for (int p = 0; p < 3; p++) begin
+        measured[p] = panels[p].measured;
+        checked[p] = panels[p].trim_words_checked;
+      end
+      wait_frames(frames);
+      wait_mid_frame(3);
+      check_all_status(label);
+      wait_cycles(int'(monitor_delay) + 64);
+      for (int p = 0; p < 3; p++) begin
+        $display("panel%0d %s, phase %0d: %0d line starts measured, %0d trim words checked in %0d frames",
+                 p, label, phases[p], panels[p].measured - measured[p],
+                 panels[p].trim_words_checked - checked[p], frames);
+        if (panels[p].measured - measured[p] < frames - 1 ||
+            panels[p].trim_words_checked - checked[p] < frames - 1)
+          fail($sformatf("panel%0d %s: %0d trim steps checked in %0d frames", p, label,
+                         panels[p].trim_words_checked - checked[p], frames));
+      end
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Runs
+    // -----------------------------------------------------------------------
+
+    task test_restart();
+      int positions [3];
+      boot();
+      monitor_delay = 400;
+      fork
+        watch_outputs();
+      join_none
+      ready_mode = READY_STRICT;
+      positions = '{0, 12, 28};
+      idle_lock_line(7, positions);
+      positions = '{4, 16, 24};
+      idle_lock_line(8, positions);
+      early_restart_sweep(1'b0, $urandom_range(2), 3);
+      early_restart_sweep(1'b1, $urandom_range(2), 3);
+      stop_stream_at_frame_end();
+    endtask
+
+    task test_rate_word();
+      boot();
+      monitor_delay = 400;
+      fork
+        watch_outputs();
+      join_none
+      ready_mode = READY_STRICT;
+      word_handover(40);
+      ready_mode = READY_BOUNDED;
+      stopped_at_zero();
+      stopped_by_trim();
+      stop_stream_at_frame_end();
+    endtask
+
+    task test_straddle();
+      int phases [3];
+      boot();
+      monitor_delay = 400;
+      ready_mode = READY_STRICT;
+      reshape_stream(64, 10, 9, 240);
+      phases = '{129, 130, 131};
+      straddle_case("panel 3,000 ppm fast", 64'd8413774, phases, 32);
+      phases = '{127, 126, 125};
+      straddle_case("panel 3,000 ppm slow", 64'd8363442, phases, 32);
+      stop_stream_at_frame_end();
+    endtask
+
+    // =======================================================================
     // Register port
     // =======================================================================
 
@@ -3279,6 +4146,9 @@ package tb_test_pkg;
         "window":      test_window();
         "beyond":      test_beyond();
         "lock":        test_lock();
+        "restart":     test_restart();
+        "rate_word":   test_rate_word();
+        "straddle":    test_straddle();
         "regs":        test_regs();
         "resets":      test_resets();
         "reset_sweep": test_reset_sweep();
