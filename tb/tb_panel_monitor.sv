@@ -533,9 +533,14 @@ package tb_panel_pkg;
       for (int k = 0; k < (second_ok ? 2 : 1); k++) begin
         f = first + k;
         if (!line_start(f, settings.crop_y + settings.line_offset, start)) begin
-          if (panel_idle_lock[P] && idle_restart(s, f))
-            return;
-          detail = {detail, $sformatf(" the lock line of frame %0d has not started;", f)};
+          if (panel_idle_lock[P]) begin
+            string idle;
+            if (idle_restart(s, f, idle))
+              return;
+            detail = {detail, idle};
+          end
+          else
+            detail = {detail, $sformatf(" the lock line of frame %0d has not started;", f)};
           continue;
         end
         error = s.time_cycle - (start + settings.phase);
@@ -553,20 +558,25 @@ package tb_panel_pkg;
       state = STATE_WAIT;
     endfunction
 
-    // An input line without transfers has no in_sol, so a lock line of that
-    // kind is placed on its line period.  The restart is taken within a
-    // quarter line of that period's start plus phase.
-    function bit idle_restart(sample_t s, longint f);
-      longint key;
+    // A lock line that brings no transfer starts one line period after the
+    // line before it, the period being the distance of the two line starts
+    // before it in the frame.  The restart must fall on that lock point.
+    function bit idle_restart(sample_t s, longint f, output string detail);
+      int     line;
+      longint last_start;
+      longint previous_start;
       longint error;
-      key = line_key(f, settings.crop_y + settings.line_offset);
-      if (!period_start.exists(key))
+      detail = "";
+      line = settings.crop_y + settings.line_offset;
+      if (!line_start(f, line - 1, last_start) || !line_start(f, line - 2, previous_start))
         return 1'b0;
-      error = s.time_cycle - (period_start[key] + settings.phase);
-      if (magnitude(error) > quarter_line(settings))
+      error = s.time_cycle - (2 * last_start - previous_start + settings.phase);
+      detail = $sformatf(" %0d cycles from the derived lock point of idle line %0d of frame %0d;",
+                         error, line, f);
+      if (error != 0)
         return 1'b0;
-      $display("panel%0d restarted at cycle %0d, %0d cycles from the scheduled lock point of idle line %0d of frame %0d",
-               P, s.time_cycle, error, settings.crop_y + settings.line_offset, f);
+      $display("panel%0d restarted at cycle %0d, the derived lock point of idle line %0d of frame %0d",
+               P, s.time_cycle, line, f);
       resume(s, f);
       return 1'b1;
     endfunction

@@ -555,9 +555,6 @@ package tb_pkg;
   longint sol_cycle [longint];
   longint newest_frame = -1;
 
-  // Scheduled start of every line period, idle ones included
-  longint period_start [longint];
-
   // Transfer edges of every word of a line, while record_transfers is set
   bit     record_transfers = 1'b0;
   int     input_pitch = 1;

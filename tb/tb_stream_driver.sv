@@ -150,7 +150,6 @@ package tb_stream_pkg;
         line_index = int'(schedule_line % frame_lines);
         line_scheduled = rush ? cycle + 1 : scheduled(schedule_line);
         schedule_line++;
-        period_start[line_key(line_frame, line_index)] = line_scheduled;
         if (line_index == 0)
           frames_started++;
         short_line = short_first_line && line_index == 0;

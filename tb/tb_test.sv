@@ -1420,9 +1420,10 @@ package tb_test_pkg;
 
     // Gapless lines of 48 words every 48 cycles, frames of 6 data lines and
     // idle line periods after them.  Each panel crops 16 pixels of input
-    // line 5 at line_offset 1, so its lock line is idle.  Enabled and then
-    // jammed at random points, each panel must restart once and show its
-    // line in every frame that follows, with no underflow and no loss.
+    // line 5 at line_offset 1, so its lock line is idle and its lock point
+    // is derived from the line period.  Enabled and then jammed at random
+    // points, each panel must restart once and show its line in every frame
+    // that follows, with no underflow and no loss.
     task idle_lock_line(int frame_lines, int positions [3]);
       panel_config_t next [3];
       int            classes [3];
@@ -1894,10 +1895,17 @@ package tb_test_pkg;
       for (int p = 0; p < 3; p++)
         check_loss_count(p, label);
       watch_falls = 1'b0;
+
+      // The scoreboard, which cannot follow a raster at M = 0, returns once
+      // it has taken the disable
       for (int p = 0; p < 3; p++) begin
-        panel_word_check[p] = 1'b0;
-        panel_scoreboard[p] = 1'b1;
+        next[p].enable = 1'b0;
+        classes[p] = CLASS_OFF;
       end
+      apply_window(next, classes, from, done);
+      wait_cycles(int'(monitor_delay) + 16);
+      for (int p = 0; p < 3; p++)
+        panel_scoreboard[p] = 1'b1;
     endtask
 
     // Rate_m N / 40 and kp_shift 14, crops of five, two and one lines on
