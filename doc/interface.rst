@@ -150,8 +150,10 @@ into I, so I never winds up against the clamp. A line whose
 input line never arrives, as after the last line of a frame, is not
 measured and leaves the trim as it is. An error beyond a quarter line
 counts a loss of lock and jams the raster again at the next frame. A lock
-point whose line start has not come when another lock point arrives, or
-while M is 0, also counts a loss of lock.
+point whose line start has not come when another lock point arrives also
+counts a loss of lock. While M is 0 the raster cannot reach its next line
+start, so a lock point that waits for its line start and every
+measurement, the one at the restart included, count a loss of lock.
 A jam or a loss of lock clears I and the trim. A disabled panel, and a
 panel during BIST, sends ``rate_m`` as its frequency word. A disable or a
 jam changes the word from the running word straight to the new

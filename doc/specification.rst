@@ -598,16 +598,20 @@ when the panel is late. It saturates at -32,767 and 32,767 cycles, in
 detector also counts pixel periods.
 
 A lock point that waits for its line start loses lock as soon as the count
-passes ``h_total``/4 (``h_total`` shifted right by two), when a lock point of
-another crop line or frame arrives, or while M is 0, because a stopped
-pacer issues no pixel period to count. A line start that waits for its lock
+passes ``h_total``/4 (``h_total`` shifted right by two), or when a lock point
+of another crop line or frame arrives. A line start that waits for its lock
 point loses lock when the lock point arrives, if the count has passed
 ``h_total``/4 by then. While either event waits, an event of another crop
 line or frame replaces it without a measurement or a loss, except that a
 lock point arriving while a lock point waits loses lock as above. A lock
-point that follows the previous one within 10 cycles is not measured. A
-panel stopped at M = 0 therefore loses lock at the first lock point after
-its restart, which with a one-line crop comes in the next input frame.
+point that follows the previous one within 10 cycles is not measured.
+
+While M is 0 the pacer issues no pixel period, so the raster cannot reach
+its next line start. A lock point that waits for its line start then loses
+lock at once, and so does every pair measured, the pair at the restart
+included. A panel restarted at M = 0 therefore loses lock at each restart
+and never reads as locked, and a panel whose trim drives M to 0 loses lock
+at the next lock point.
 
 When the input line of a lock point never arrives, as for the last crop
 line at ``line_offset`` = 1 when the frame ends with idle line periods, no

@@ -453,8 +453,9 @@ module rate_recovery
 
   // Loss of lock is judged in pixel periods against a quarter of h_total. A
   // lock point also loses lock when another lock point arrives before its
-  // line start, or while M is 0, because a stopped pacer brings no pixel
-  // periods to count.
+  // line start. While M is 0 the pacer issues no pixel period, so a waiting
+  // lock point and every pair measured lose lock, the restart's own pair
+  // included.
   assign ticks_over  = detect_ticks > {1'b0, cfg.h_total[H_BITS-1:2]};
   assign lock_again  = lock_exact && detect_state == DETECT_LOCK_FIRST && !lock_held;
   assign detect_run  = !stop && !waiting;
@@ -470,13 +471,13 @@ module rate_recovery
   always_comb begin
     if (pair_same) begin
       error_next = '0;
-      lost_next  = 1'b0;
+      lost_next  = rate_zero;
     end else if (pair_active) begin
       error_next = {1'b0, detect_cycles};
-      lost_next  = ticks_over;
+      lost_next  = ticks_over || rate_zero;
     end else if (pair_lock) begin
       error_next = 16'd0 - {1'b0, detect_cycles};
-      lost_next  = ticks_over;
+      lost_next  = ticks_over || rate_zero;
     end else begin
       error_next = {1'b0, detect_cycles};
       lost_next  = 1'b1;
