@@ -1734,6 +1734,125 @@ package tb_test_pkg;
     endtask
 
     // -----------------------------------------------------------------------
+    // Status edges of lock events
+    // -----------------------------------------------------------------------
+
+    // PHASE_ERROR, LOCK_STATUS[0] and the loss-of-lock count change at most
+    // one cycle after the later of the line start and the lock point, and a
+    // read accepted 160 ns after that edge must return the change.  Reads
+    // are issued back to back around a lock point, one accepted every two
+    // HCLK cycles.
+    localparam int  LOCK_READS      = 40;
+    localparam int  LOCK_LEAD       = 24;
+    localparam real STATUS_BOUND_NS = 160.0;
+
+    typedef struct {
+      logic [11:0] address;
+      logic [31:0] value;
+      real         accepted_ns;
+    } status_read_t;
+
+    bit  edge_watch = 1'b0;
+    real latency_low [string];
+    real latency_high [string];
+    int  edges_judged [string];
+
+    task status_burst(logic [11:0] addresses [$], int reads, output status_read_t result [$]);
+      status_read_t r;
+      real          shown;
+      if (!edge_watch) begin
+        record_edges();
+        edge_watch = 1'b1;
+      end
+      hclk_edge_ns.delete();
+      edges_recorded = 1'b1;
+      ahb.clear();
+      for (int j = 0; j < reads; j++)
+        ahb.push(1'b0, addresses[j % addresses.size()], 0);
+      ahb.run();
+      edges_recorded = 1'b0;
+      result.delete();
+      foreach (ahb.transfers[j]) begin
+        shown = -1.0;
+        r.accepted_ns = -1.0;
+        foreach (hclk_edge_ns[e])
+          if (hclk_edge_ns[e] < ahb.transfers[j].done_ns) begin
+            r.accepted_ns = shown;
+            shown = hclk_edge_ns[e];
+          end
+        if (ahb.transfers[j].error || ahb.transfers[j].waits != 1)
+          fail($sformatf("status read of 0x%03h answered ERROR or took %0d wait states",
+                         ahb.transfers[j].address, ahb.transfers[j].waits));
+        r.address = ahb.transfers[j].address;
+        r.value = ahb.transfers[j].rdata;
+        result.push_back(r);
+      end
+    endtask
+
+    // Every read of the address accepted 160 ns or more after the edge must
+    // show the expected field.  The latency is that of the first read from
+    // which the field holds, when an earlier read showed another value.
+    function void status_after_edge(status_read_t reads [$], logic [11:0] address,
+                                    logic [31:0] mask, logic [31:0] expected, longint edge_cycle,
+                                    string kind, string label);
+      real edge_ns;
+      real latency;
+      int  first_bound;
+      int  first_held;
+      bit  changed;
+      if (!core_edge_ns.exists(edge_cycle)) begin
+        fail($sformatf("%s: edge %0d of the %s outside the reads", label, edge_cycle, kind));
+        return;
+      end
+      edge_ns = core_edge_ns[edge_cycle];
+      first_bound = -1;
+      first_held = -1;
+      changed = 1'b0;
+      foreach (reads[j]) begin
+        if (reads[j].address != address)
+          continue;
+        if (first_bound < 0 && reads[j].accepted_ns - edge_ns >= STATUS_BOUND_NS)
+          first_bound = j;
+        if ((reads[j].value & mask) != expected) begin
+          changed = 1'b1;
+          first_held = -1;
+          if (reads[j].accepted_ns - edge_ns >= STATUS_BOUND_NS) begin
+            fail($sformatf("%s: read of 0x%03h accepted %0.1f ns after edge %0d returns %08h, %s expected %08h under mask %08h",
+                           label, address, reads[j].accepted_ns - edge_ns, edge_cycle,
+                           reads[j].value, kind, expected, mask));
+            return;
+          end
+        end
+        else if (first_held < 0)
+          first_held = j;
+      end
+      if (first_bound < 0) begin
+        fail($sformatf("%s: reads of 0x%03h end before 160 ns after edge %0d of the %s", label,
+                       address, edge_cycle, kind));
+        return;
+      end
+      if (!changed)
+        return;
+      latency = reads[first_held].accepted_ns - edge_ns;
+      if (!edges_judged.exists(kind)) begin
+        edges_judged[kind] = 0;
+        latency_low[kind] = latency;
+        latency_high[kind] = latency;
+      end
+      edges_judged[kind]++;
+      if (latency < latency_low[kind])
+        latency_low[kind] = latency;
+      if (latency > latency_high[kind])
+        latency_high[kind] = latency;
+    endfunction
+
+    function void report_status_edges();
+      foreach (edges_judged[kind])
+        $display("status edge of the %s: %0d changes, first read with it accepted %0.1f to %0.1f ns after the edge, bound %0.1f ns",
+                 kind, edges_judged[kind], latency_low[kind], latency_high[kind], STATUS_BOUND_NS);
+    endfunction
+
+    // -----------------------------------------------------------------------
     // Panels stopped at M = 0
     // -----------------------------------------------------------------------
 
@@ -1745,12 +1864,12 @@ package tb_test_pkg;
     localparam longint STOP_RATE = 64'd419431;
     localparam int     STOP_LINE = 640;
 
-    // With rate_m at 0 every restart shows one pixel period and stops.  The
-    // next lock point then finds no line start, so a loss of lock must be
-    // counted, the outputs fall to 0 before the lock point after it, and the
-    // raster restarts on the lock point of crop line 0 of the first frame
-    // that starts after the loss, or of the next when that frame started
-    // within 4 cycles of the fall.
+    // With rate_m at 0 every restart shows one pixel period and stops.  A
+    // loss of lock must be counted in the frame of the restart, so the
+    // outputs fall to 0 before the next input frame starts, and the raster
+    // restarts on the lock point of crop line 0 of the first frame that
+    // starts after the loss, or of the next when that frame started within
+    // 4 cycles of the fall.
     task check_stopped_chain(int p, longint from, longint done, longint end_cycle, string label);
       panel_config_t c;
       longint        cause_from;
@@ -1799,20 +1918,14 @@ package tb_test_pkg;
           f++;
         restarts++;
 
-        // The loss comes from the next lock point, which finds no line start
-        if (c.crop_height >= 2) begin
-          void'(lock_cycle(c, f, 1, awaited));
-          void'(lock_cycle(c, f + 1, 0, deadline));
-        end
-        else begin
-          void'(lock_cycle(c, f + 1, 0, awaited));
-          void'(lock_cycle(c, f + 2, 0, deadline));
-        end
+        awaited = restart + 1;
+        if (!line_start(f + 1, 0, deadline))
+          deadline = -1;
         while (fi < fall_cycles.size() && fall_cycles[fi] <= restart)
           fi++;
         if (fi >= fall_cycles.size()) begin
           if (deadline >= 0 && deadline + 8 < end_cycle)
-            fail($sformatf("panel%0d %s: no loss of lock after the restart at cycle %0d, by the lock point at %0d",
+            fail($sformatf("panel%0d %s: no loss of lock after the restart at cycle %0d, by the frame start at %0d",
                            p, label, restart, deadline));
           break;
         end
@@ -1822,9 +1935,9 @@ package tb_test_pkg;
                          valid_cycles[vi], restart));
           break;
         end
-        if (awaited < 0 || fall < awaited || (deadline >= 0 && fall > deadline + 16)) begin
-          fail($sformatf("panel%0d %s: outputs fell at cycle %0d, loss of lock expected from the lock point at %0d to 16 cycles after the one at %0d",
-                         p, label, fall, awaited, deadline));
+        if (fall < awaited || (deadline >= 0 && fall > deadline)) begin
+          fail($sformatf("panel%0d %s, %0d crop lines: outputs fell at cycle %0d, loss of lock expected after the restart at %0d and by the next frame start at %0d",
+                         p, label, c.crop_height, fall, restart, deadline));
           break;
         end
         cause_from = fall - 4;
@@ -1860,6 +1973,154 @@ package tb_test_pkg;
                        value, falls));
     endtask
 
+    // LOCK_STATUS of every panel 40 cycles after each input frame start and
+    // early in input line 5, where no lock point lies near, and back to back
+    // around the lock points of crop lines 0 and 1.  With rate_m at 0 each
+    // input frame must show one restart, one fall to 0 and one loss of lock
+    // counted, and locked must read 0 in every sample.  A lock point that
+    // finds M at 0 and no line start loses lock, so crop line 1 of a frame
+    // that restarted and lost no lock at crop line 0 must count one.
+    task stopped_frames(int frames, string label);
+      panel_config_t c;
+      logic [31:0]   value;
+      logic [31:0]   first;
+      logic [31:0]   last;
+      logic [11:0]   address;
+      logic [11:0]   addresses [$];
+      longint        frame;
+      longint        frame_start;
+      longint        lock;
+      longint        group_first;
+      longint        frame_cycles [$];
+      logic [31:0]   frame_status [$];
+      longint        points [$];
+      longint        valid_cycles [$];
+      longint        fall_cycles [$];
+      status_read_t  reads [$];
+      bit            lost [3];
+      bit            restarted;
+      bit            seen;
+      int            restarts;
+      int            falls;
+      int            losses;
+      for (int k = 0; k <= frames; k++) begin
+        wait_frames(1);
+        frame = stream.line_frame;
+        wait_cycles(40);
+        frame_cycles.push_back(vif.cycle);
+        for (int p = 0; p < 3; p++) begin
+          read_register(panel_register(p, REG_LOCK_STATUS), value);
+          frame_status.push_back(value);
+          if (value[0])
+            fail($sformatf("panel%0d %s: LOCK_STATUS %08h 40 cycles into input frame %0d", p,
+                           label, value, frame));
+        end
+        if (k == frames)
+          break;
+
+        // Lock points of crop lines 0 and 1, as panel * 2 + line keyed by
+        // their cycle on the gapless schedule, in bursts of those that lie
+        // within 64 cycles of each other
+        void'(line_start(frame, 0, frame_start));
+        points.delete();
+        for (int p = 0; p < 3; p++) begin
+          lost[p] = 1'b0;
+          c = applied[p];
+          for (int n = 0; n < 2 && n < c.crop_height; n++)
+            points.push_back((frame_start + longint'(c.crop_y + c.line_offset + n) * STOP_LINE +
+                              c.phase) * 8 + 2 * p + n);
+        end
+        points.sort();
+        while (points.size() > 0) begin
+          group_first = points[0] / 8;
+          addresses.delete();
+          foreach (points[j])
+            if (points[j] / 8 <= group_first + 64) begin
+              address = panel_register(int'(points[j] % 8) / 2, REG_LOCK_STATUS);
+              seen = 1'b0;
+              foreach (addresses[a])
+                if (addresses[a] == address)
+                  seen = 1'b1;
+              if (!seen)
+                addresses.push_back(address);
+            end
+          wait_until(group_first - LOCK_LEAD);
+          status_burst(addresses, LOCK_READS, reads);
+          while (points.size() > 0 && points[0] / 8 <= group_first + 64) begin
+            int p;
+            int n;
+            p = int'(points[0] % 8) / 2;
+            n = int'(points[0] % 2);
+            void'(points.pop_front());
+            c = applied[p];
+            address = panel_register(p, REG_LOCK_STATUS);
+            if (!lock_cycle(c, frame, n, lock)) begin
+              fail($sformatf("panel%0d %s: input line of crop line %0d of frame %0d not started",
+                             p, label, n, frame));
+              continue;
+            end
+            seen = 1'b0;
+            foreach (reads[j])
+              if (reads[j].address == address) begin
+                if (!seen)
+                  first = reads[j].value;
+                seen = 1'b1;
+                last = reads[j].value;
+              end
+            marks_of(p, 1'b0, valid_cycles);
+            restarted = 1'b0;
+            foreach (valid_cycles[j])
+              if (lock_cycle(c, frame, 0, lock) && valid_cycles[j] == lock)
+                restarted = 1'b1;
+            void'(lock_cycle(c, frame, n, lock));
+            if (last[15:8] != first[15:8]) begin
+              lost[p] = 1'b1;
+              status_after_edge(reads, address, 32'h0000ff01,
+                                {16'h0, (first[15:8] == 8'hff) ? 8'hff : first[15:8] + 8'h1, 8'h00},
+                                lock + 1, "loss of lock at M = 0",
+                                $sformatf("panel%0d %s, frame %0d, lock point of crop line %0d at %0d",
+                                          p, label, frame, n, lock));
+            end
+            else if (n == 1 && restarted && !lost[p])
+              fail($sformatf("panel%0d %s: LOCK_STATUS %08h to %08h around the lock point of crop line 1 at %0d, which finds M at 0 after the restart of frame %0d",
+                             p, label, first, last, lock, frame));
+          end
+        end
+
+        wait_mid_frame(5);
+        for (int p = 0; p < 3; p++) begin
+          read_register(panel_register(p, REG_LOCK_STATUS), value);
+          if (value[0])
+            fail($sformatf("panel%0d %s: LOCK_STATUS %08h in input line 5 of frame %0d", p,
+                           label, value, frame));
+        end
+      end
+
+      // Losses counted in each frame, against the restarts and falls to 0
+      for (int p = 0; p < 3; p++) begin
+        marks_of(p, 1'b0, valid_cycles);
+        marks_of(p, 1'b1, fall_cycles);
+        for (int k = 0; k < frames; k++) begin
+          restarts = 0;
+          falls = 0;
+          foreach (valid_cycles[j])
+            if (valid_cycles[j] >= frame_cycles[k] && valid_cycles[j] < frame_cycles[k + 1])
+              restarts++;
+          foreach (fall_cycles[j])
+            if (fall_cycles[j] >= frame_cycles[k] && fall_cycles[j] < frame_cycles[k + 1])
+              falls++;
+          losses = int'(frame_status[3 * k + 3 + p][15:8]) - int'(frame_status[3 * k + p][15:8]);
+          $display("panel%0d %s, %0d crop lines, input frame from cycle %0d: %0d restarts, %0d falls to 0, %0d losses counted, LOCK_STATUS %08h",
+                   p, label, applied[p].crop_height, frame_cycles[k], restarts, falls, losses,
+                   frame_status[3 * k + 3 + p]);
+          if (restarts != 1 || falls != 1 || losses != 1)
+            fail($sformatf("panel%0d %s, %0d crop lines: input frame from cycle %0d shows %0d restarts, %0d falls to 0 and %0d losses of lock counted, expected one of each",
+                           p, label, applied[p].crop_height, frame_cycles[k], restarts, falls,
+                           losses));
+        end
+      end
+    endtask
+
     // Rate_m 0 with crops of one and two lines, enabled on a running input
     task stopped_at_zero();
       panel_config_t next [3];
@@ -1889,7 +2150,7 @@ package tb_test_pkg;
         panel_word_expected[p] = 0;
         panel_word_check[p] = 1'b1;
       end
-      wait_frames(7);
+      stopped_frames(6, label);
       for (int p = 0; p < 3; p++)
         check_stopped_chain(p, from, done, vif.cycle, label);
       for (int p = 0; p < 3; p++)
@@ -2017,6 +2278,73 @@ package tb_test_pkg;
     // Pairs that straddle an input frame start
     // -----------------------------------------------------------------------
 
+    // One status register of a panel read back to back around the lock
+    // point of its crop line 0 in the next frame, judged once the scoreboard
+    // has measured that line start at the ports
+    int           burst_panels [$];
+    longint       burst_locks [$];
+    status_read_t burst_reads [$][$];
+
+    task lock_point_burst(int p, panel_config_t c, logic [11:0] offset, longint after = 0);
+      logic [11:0]  addresses [$];
+      status_read_t reads [$];
+      longint       frame;
+      longint       start;
+      while (!(stream.sending && stream.line_index == c.crop_y + c.line_offset &&
+               line_start(stream.line_frame, 0, start) && start >= after))
+        @(posedge vif.clk_core);
+      frame = stream.line_frame;
+      while (!line_start(frame, c.crop_y + c.line_offset, start))
+        @(posedge vif.clk_core);
+      wait_until(start + c.phase - LOCK_LEAD);
+      addresses.push_back(panel_register(p, offset));
+      status_burst(addresses, LOCK_READS, reads);
+      burst_panels.push_back(p);
+      burst_locks.push_back(start + c.phase);
+      burst_reads.push_back(reads);
+    endtask
+
+    // The new error and a locked bit of 1 from 160 ns after the later of the
+    // line start and the lock point
+    function void judge_lock_bursts(string label);
+      int     p;
+      int     unmeasured;
+      longint lock;
+      longint line_begin;
+      longint error;
+      bit     found;
+      string  detail;
+      unmeasured = 0;
+      foreach (burst_panels[b]) begin
+        p = burst_panels[b];
+        lock = burst_locks[b];
+        found = 1'b0;
+        foreach (panels[p].error_history[k])
+          if (panels[p].error_history[k].time_cycle - panels[p].error_history[k].value == lock) begin
+            found = 1'b1;
+            line_begin = panels[p].error_history[k].time_cycle;
+            error = panels[p].error_history[k].value;
+          end
+        detail = $sformatf("panel%0d %s, line start %0d, lock point %0d", p, label, line_begin,
+                           lock);
+        if (!found)
+          unmeasured++;
+        else if (burst_reads[b][0].address == panel_register(p, REG_PHASE_ERROR))
+          status_after_edge(burst_reads[b], panel_register(p, REG_PHASE_ERROR), 32'h0000ffff,
+                            {16'h0, 16'(error)}, ((line_begin > lock) ? line_begin : lock) + 1,
+                            "phase error", detail);
+        else
+          status_after_edge(burst_reads[b], panel_register(p, REG_LOCK_STATUS), 32'h0000ff01,
+                            32'h1, ((line_begin > lock) ? line_begin : lock) + 1, "locked bit",
+                            detail);
+      end
+      $display("%s: %0d lock points read around, %0d of them not measured at the ports", label,
+               burst_panels.size(), unmeasured);
+      if (2 * unmeasured > burst_panels.size())
+        fail($sformatf("%s: %0d of %0d lock points read around were not measured", label,
+                       unmeasured, burst_panels.size()));
+    endfunction
+
     // The frames of the restart sweep, with half-rate panels of h_total 32
     // whose lock point of crop line 0 lies a few cycles from the next frame
     // start, and rate_m 3,000 ppm away from the input.  Every frame must be
@@ -2035,17 +2363,25 @@ package tb_test_pkg;
         panel_lock_required[p] = 1'b1;
         panel_scoreboard[p] = 1'b1;
       end
+      burst_panels.delete();
+      burst_locks.delete();
+      burst_reads.delete();
       apply_window(next, classes, from, done);
+
+      // The restart sets the locked bit, unless it waits for the next frame
+      lock_point_burst(0, next[0], REG_LOCK_STATUS, from);
       wait_frames(2);
       wait_cycles(int'(monitor_delay) + 64);
       for (int p = 0; p < 3; p++) begin
         measured[p] = panels[p].measured;
         checked[p] = panels[p].trim_words_checked;
       end
-      wait_frames(frames);
+      for (int k = 0; k < frames; k++)
+        lock_point_burst(k % 3, next[k % 3], REG_PHASE_ERROR);
       wait_mid_frame(3);
       check_all_status(label);
       wait_cycles(int'(monitor_delay) + 64);
+      judge_lock_bursts(label);
       for (int p = 0; p < 3; p++) begin
         $display("panel%0d %s, phase %0d: %0d line starts measured, %0d trim words checked in %0d frames",
                  p, label, phases[p], panels[p].measured - measured[p],
@@ -2090,6 +2426,7 @@ package tb_test_pkg;
       stopped_at_zero();
       stopped_by_trim();
       stop_stream_at_frame_end();
+      report_status_edges();
     endtask
 
     task test_straddle();
@@ -2103,6 +2440,7 @@ package tb_test_pkg;
       phases = '{127, 126, 125};
       straddle_case("panel 3,000 ppm slow", 64'd8363442, phases, 32);
       stop_stream_at_frame_end();
+      report_status_edges();
     endtask
 
     // =======================================================================
