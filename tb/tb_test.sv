@@ -1739,12 +1739,15 @@ package tb_test_pkg;
 
     // PHASE_ERROR, LOCK_STATUS[0] and the loss-of-lock count change at most
     // one cycle after the later of the line start and the lock point, and a
-    // read accepted 160 ns after that edge must return the change.  Reads
-    // are issued back to back around a lock point, one accepted every two
-    // HCLK cycles.
+    // read accepted 160 ns after that edge must return the change.  The
+    // status path itself takes at most 113.9 ns from that edge, so a read
+    // accepted later must return it too, which catches a change moved a few
+    // cycles late that the 160 ns would still allow.  Reads are issued back
+    // to back around a lock point, one accepted every two HCLK cycles.
     localparam int  LOCK_READS      = 40;
     localparam int  LOCK_LEAD       = 24;
     localparam real STATUS_BOUND_NS = 160.0;
+    localparam real STATUS_PATH_NS  = 113.9;
 
     typedef struct {
       logic [11:0] address;
@@ -1816,10 +1819,11 @@ package tb_test_pkg;
         if ((reads[j].value & mask) != expected) begin
           changed = 1'b1;
           first_held = -1;
-          if (reads[j].accepted_ns - edge_ns >= STATUS_BOUND_NS) begin
-            fail($sformatf("%s: read of 0x%03h accepted %0.1f ns after edge %0d returns %08h, %s expected %08h under mask %08h",
+          if (reads[j].accepted_ns - edge_ns >= STATUS_PATH_NS) begin
+            fail($sformatf("%s: read of 0x%03h accepted %0.1f ns after edge %0d returns %08h, %s expected %08h under mask %08h (bound %0.1f ns, status path %0.1f ns)",
                            label, address, reads[j].accepted_ns - edge_ns, edge_cycle,
-                           reads[j].value, kind, expected, mask));
+                           reads[j].value, kind, expected, mask, STATUS_BOUND_NS,
+                           STATUS_PATH_NS));
             return;
           end
         end
@@ -1848,8 +1852,9 @@ package tb_test_pkg;
 
     function void report_status_edges();
       foreach (edges_judged[kind])
-        $display("status edge of the %s: %0d changes, first read with it accepted %0.1f to %0.1f ns after the edge, bound %0.1f ns",
-                 kind, edges_judged[kind], latency_low[kind], latency_high[kind], STATUS_BOUND_NS);
+        $display("status edge of the %s: %0d changes, first read with it accepted %0.1f to %0.1f ns after the edge, bound %0.1f ns, status path %0.1f ns",
+                 kind, edges_judged[kind], latency_low[kind], latency_high[kind], STATUS_BOUND_NS,
+                 STATUS_PATH_NS);
     endfunction
 
     // -----------------------------------------------------------------------
