@@ -2023,9 +2023,9 @@ package tb_test_pkg;
         if (k == frames)
           break;
 
-        // Lock points of crop lines 0 and 1, as panel * 2 + line keyed by
-        // their cycle on the gapless schedule, in bursts of those that lie
-        // within 64 cycles of each other
+        // Lock points of crop lines 0 and 1 on the gapless schedule, coded
+        // as cycle * 8 + panel * 2 + line, read in one burst for those that
+        // lie within 64 cycles of each other
         void'(line_start(frame, 0, frame_start));
         points.delete();
         for (int p = 0; p < 3; p++) begin
