@@ -85,7 +85,8 @@
       "+test=bist +seed=12",
       "+test=restart +seed=13",
       "+test=rate_word +seed=14",
-      "+test=straddle +seed=15"
+      "+test=straddle +seed=15",
+      "+test=short_restart +seed=16"
     ]
   },
   "spec": "doc/specification.rst",

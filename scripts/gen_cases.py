@@ -17,6 +17,7 @@ N = model.N
 HALF = 1 << 23
 QUARTER = 1 << 22
 THREE_QUARTER = (3 * N) // 4
+FOUR_FIFTHS = (4 * N) // 5
 
 # Distance kept from each edge of the legal window
 GUARD = 32
@@ -37,6 +38,7 @@ TRIM_ERRORS = (0, 3, -2, 7, -5, 1, 0, -1, 4, -3, 12, -9)
 RUNS = {
     "virus": 1, "crop": 2, "crop_edge": 3, "conflict": 4, "window": 5, "beyond": 6,
     "lock": 7, "regs": 8, "resets": 9, "reset_sweep": 10, "apply": 11, "bist": 12,
+    "short_restart": 16,
 }
 
 
@@ -295,6 +297,16 @@ def case_table():
     runs["resets"] = [(small, set_a), (small, set_b)]
     runs["reset_sweep"] = [(small, set_a), (small, set_b)]
     runs["bist"] = [(small, set_b)]
+
+    # 64 words in a 70-cycle line.  The testbench cuts input line 2 of every
+    # other frame to 40 words or fewer, so that crop line 0 of those frames
+    # brings no crop word to any panel.
+    short = stream(70, 11, 10, 256, frames=3)
+    runs["short_restart"] = [(short, [
+        panel(LEGAL, 176, 2, 32, 5, 70, 8, (48, 56), 11, 1, (9, 10), 0, 100),
+        panel(LEGAL, 201, 2, 20, 4, 35, 8, (24, 28), 11, 1, (9, 10), 0, 98, HALF),
+        panel(LEGAL, 230, 2, 24, 6, 56, 8, (40, 46), 11, 1, (9, 10), 0, 112, FOUR_FIFTHS),
+    ])]
 
     # Applies: base, one field changed, many changed, another single change,
     # a mid-frame change with and without a jam, a disable, and a crop that

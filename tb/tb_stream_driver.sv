@@ -37,6 +37,9 @@ package tb_stream_pkg;
     // Line 0 of each frame carries one word, and line 1 follows it at once
     bit     short_first_line = 1'b0;
 
+    // Words of chosen lines, by line key, in place of the full line
+    int     line_limit [longint];
+
     // -----------------------------------------------------------------------
     // Progress
     // -----------------------------------------------------------------------
@@ -156,6 +159,8 @@ package tb_stream_pkg;
         if (line_index < data_lines) begin
           sending = 1'b1;
           line_words = short_line ? 1 : (line_pixels + 3) / 4;
+          if (line_limit.exists(line_key(line_frame, line_index)))
+            line_words = line_limit[line_key(line_frame, line_index)];
           word = 0;
         end
       end

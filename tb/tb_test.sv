@@ -4313,6 +4313,221 @@ package tb_test_pkg;
     endtask
 
     // =======================================================================
+    // Restarts on a frame whose crop line 0 brings no crop word
+    // =======================================================================
+
+    // Input line cut_line of every odd frame carries 1 to 40 words, all of
+    // them ahead of the first crop word of every panel
+    localparam int CUT_FRAMES   = 400;
+    localparam int CUT_WORDS    = 40;
+    localparam int RESTART_IDLE = 32;
+
+    int cut_line = 0;
+    int restart_zeros [3][$];
+    int restart_widths [3][$];
+
+    function void cut_odd_frames(int line);
+      cut_line = line;
+      for (int f = 1; f < CUT_FRAMES; f += 2)
+        stream.line_limit[line_key(f, line)] = $urandom_range(CUT_WORDS, 1);
+    endfunction
+
+    function bit cut_frame(longint f);
+      return stream.line_limit.exists(line_key(f, cut_line));
+    endfunction
+
+    // A given input line of a whole frame that a cut one follows
+    task wait_before_cut(int line, output longint f);
+      while (!(stream.sending && stream.line_index == line && !cut_frame(stream.line_frame) &&
+               cut_frame(stream.line_frame + 1)))
+        @(posedge vif.clk_core);
+      f = stream.line_frame;
+    endtask
+
+    // The raster must restart exactly at the lock point of crop line 0 of
+    // frame f after RESTART_IDLE cycles or more without a valid.  From there
+    // the pixels sent as 0 are counted in each active line.
+    task watch_restart(int p, longint f, int frames);
+      panel_config_t c;
+      longint        lock_cycle;
+      longint        last_valid;
+      longint        limit;
+      int            zeros;
+      int            width;
+      bit            active;
+      c = applied[p];
+      restart_zeros[p].delete();
+      restart_widths[p].delete();
+      while (!line_start(f, c.crop_y + c.line_offset, lock_cycle))
+        @(posedge vif.clk_core);
+      lock_cycle += longint'(c.phase);
+      last_valid = -1;
+      @(negedge vif.clk_core);
+      while (vif.cycle < lock_cycle) begin
+        if (vif.panel_valid[p])
+          last_valid = vif.cycle;
+        @(negedge vif.clk_core);
+      end
+      if (!vif.panel_valid[p] || last_valid >= lock_cycle - RESTART_IDLE) begin
+        fail($sformatf("panel%0d: no restart at edge %0d, the lock point of crop line 0 of frame %0d (valid %0b, last valid before it at %0d)",
+                       p, lock_cycle, f, vif.panel_valid[p], last_valid));
+        return;
+      end
+
+      limit = lock_cycle + 2 * longint'(frames) * (stream.frame_cycle(1) - stream.frame_cycle(0));
+      active = 1'b0;
+      zeros = 0;
+      width = 0;
+      while (restart_zeros[p].size() < frames * c.crop_height && vif.cycle < limit) begin
+        if (vif.panel_valid[p] && vif.panel_de[p]) begin
+          if (!active) begin
+            zeros = 0;
+            width = 0;
+          end
+          active = 1'b1;
+          width++;
+          if (vif.panel_data[p] == 0)
+            zeros++;
+        end
+        else if (vif.panel_valid[p] && active) begin
+          restart_zeros[p].push_back(zeros);
+          restart_widths[p].push_back(width);
+          active = 1'b0;
+        end
+        @(negedge vif.clk_core);
+      end
+      if (restart_zeros[p].size() < frames * c.crop_height)
+        fail($sformatf("panel%0d: %0d active lines in %0d frames from the restart at edge %0d",
+                       p, restart_zeros[p].size(), frames, lock_cycle));
+    endtask
+
+    // Only the pixels of crop line 0 of a cut frame are missing
+    function void check_restart_lines(int p, longint f, string label);
+      panel_config_t c;
+      longint        frame;
+      int            n;
+      int            expected;
+      c = applied[p];
+      if (!cut_frame(f))
+        fail($sformatf("%s: restart frame %0d of panel%0d is not a cut one", label, f, p));
+      foreach (restart_zeros[p][k]) begin
+        n = k % c.crop_height;
+        frame = f + k / c.crop_height;
+        expected = (n == 0 && cut_frame(frame)) ? c.crop_width : 0;
+        if (restart_widths[p][k] != c.crop_width || restart_zeros[p][k] != expected)
+          fail($sformatf("panel%0d %s: frame %0d crop line %0d sends %0d of %0d pixels as 0, expected %0d of %0d",
+                         p, label, frame, n, restart_zeros[p][k], restart_widths[p][k], expected,
+                         c.crop_width));
+      end
+    endfunction
+
+    task check_no_overrun(string label);
+      logic [31:0] errors;
+      for (int p = 0; p < 3; p++) begin
+        read_register(panel_register(p, REG_ERRORS), errors);
+        if (errors[31:16] != 0)
+          fail($sformatf("panel%0d %s: %0d overruns counted", p, label, errors[31:16]));
+      end
+    endtask
+
+    task restart_frames(longint f, string label);
+      $display("%s: restart frame %0d, input line %0d cut to %0d words", label, f, cut_line,
+               cut_frame(f) ? stream.line_limit[line_key(f, cut_line)] : -1);
+      fork
+        watch_restart(0, f, 3);
+        watch_restart(1, f, 3);
+        watch_restart(2, f, 3);
+      join
+      for (int p = 0; p < 3; p++)
+        check_restart_lines(p, f, label);
+      check_all_status(label);
+      check_no_overrun(label);
+    endtask
+
+    task test_short_restart();
+      panel_config_t next [3];
+      int            classes [3];
+      longint        f;
+      longint        period;
+      int            edges;
+      load_case("short_restart");
+      set_monitor_delay();
+      boot();
+      for (int p = 0; p < 3; p++) begin
+        next[p] = case_config(0, p);
+        classes[p] = CLASS_ANY;
+        if (next[p].crop_y != next[0].crop_y || next[p].crop_x / 4 <= CUT_WORDS)
+          fail($sformatf("panel%0d: crop of the case does not start after the cut line's words", p));
+      end
+      start_stream(0, 32);
+      cut_odd_frames(next[0].crop_y);
+      period = stream.scheduled(1) - stream.scheduled(0);
+      ready_mode = READY_STRICT;
+
+      // Enable
+      wait_before_cut(4, f);
+      for (int p = 0; p < 3; p++)
+        panel_lock_required[p] = 1'b1;
+      apply_settings(next, classes);
+      if (newest_frame != f)
+        fail("enable: apply not landed in the frame before the cut one");
+      restart_frames(f + 1, "restart after an enable");
+
+      // Jam by a phase one cycle later
+      wait_before_cut(4, f);
+      for (int p = 0; p < 3; p++)
+        next[p].phase++;
+      apply_settings(next, classes);
+      if (newest_frame != f)
+        fail("jam: apply not landed in the frame before the cut one");
+      restart_frames(f + 1, "restart after a jam");
+
+      // Loss of lock: input line 4 and the lines after it come half a line
+      // late, so crop line 2 starts a quarter line or more ahead of its lock
+      // point
+      wait_before_cut(3, f);
+      for (int p = 0; p < 3; p++)
+        panel_lock_required[p] = 1'b0;
+      @(negedge vif.clk_core);
+      stream.base_cycle += period / 2;
+      restart_frames(f + 1, "restart after a loss of lock");
+      for (int p = 0; p < 3; p++) begin
+        if (panels[p].lock_violations != 1)
+          fail($sformatf("panel%0d: %0d losses of lock seen at the ports, expected 1", p,
+                         panels[p].lock_violations));
+        panel_lock_required[p] = 1'b1;
+      end
+
+      // BIST between two frames, the stream resuming with a cut frame
+      wait_before_cut(stream.data_lines - 1, f);
+      stream.stop();
+      while (stream.sending)
+        @(posedge vif.clk_core);
+      ready_mode = READY_FREE;
+      for (int p = 0; p < 3; p++) begin
+        panels[p].post(vif.cycle, EVENT_SUSPEND, applied[p]);
+        panel_zero_change_ok[p] = 1'b1;
+      end
+      wait_ns($urandom_range(8) + 0.2);
+      vif.bist_enable = 1'b1;
+      bist_edges(1'b1, edges);
+      vif.bist_enable = 1'b0;
+      wait_cycles(12);
+      bist_quiet = 1'b0;
+      for (int p = 0; p < 3; p++)
+        panel_word_check[p] = 1'b0;
+      stream.start(vif.cycle + 32);
+      if (stream.frame_base != f + 1)
+        fail($sformatf("BIST: stream resumes with frame %0d, not %0d", stream.frame_base, f + 1));
+      for (int p = 0; p < 3; p++)
+        panels[p].post(vif.cycle, EVENT_RESYNC, applied[p]);
+      restart_frames(f + 1, "restart after BIST");
+      for (int p = 0; p < 3; p++)
+        panel_zero_change_ok[p] = 1'b0;
+      stop_stream_at_frame_end();
+    endtask
+
+    // =======================================================================
     // Memory BIST
     // =======================================================================
 
@@ -4504,6 +4719,7 @@ package tb_test_pkg;
         "resets":      test_resets();
         "reset_sweep": test_reset_sweep();
         "apply":       test_apply();
+        "short_restart": test_short_restart();
         "bist":        test_bist();
         default:       fail($sformatf("unknown test %s", test));
       endcase
