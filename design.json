@@ -86,7 +86,8 @@
       "+test=restart +seed=13",
       "+test=rate_word +seed=14",
       "+test=straddle +seed=15",
-      "+test=short_restart +seed=16"
+      "+test=short_restart +seed=16",
+      "+test=reset_gap +seed=17"
     ]
   },
   "spec": "doc/specification.rst",

@@ -38,7 +38,7 @@ TRIM_ERRORS = (0, 3, -2, 7, -5, 1, 0, -1, 4, -3, 12, -9)
 RUNS = {
     "virus": 1, "crop": 2, "crop_edge": 3, "conflict": 4, "window": 5, "beyond": 6,
     "lock": 7, "regs": 8, "resets": 9, "reset_sweep": 10, "apply": 11, "bist": 12,
-    "short_restart": 16,
+    "short_restart": 16, "reset_gap": 17,
 }
 
 
@@ -297,6 +297,7 @@ def case_table():
     runs["resets"] = [(small, set_a), (small, set_b)]
     runs["reset_sweep"] = [(small, set_a), (small, set_b)]
     runs["bist"] = [(small, set_b)]
+    runs["reset_gap"] = [(small, set_b)]
 
     # 64 words in a 70-cycle line.  The testbench cuts input line 2 of every
     # other frame to 40 words or fewer, so that crop line 0 of those frames

@@ -4,7 +4,7 @@
 
 BENCH_BUILD   ?= build/tb/make
 BENCH_RUNS    := virus crop crop_edge conflict window beyond lock regs resets reset_sweep apply bist \
-                 restart rate_word straddle short_restart
+                 restart rate_word straddle short_restart reset_gap
 BENCH_SEED    ?= 1
 BENCH_THREADS ?= 4
 

@@ -4528,6 +4528,265 @@ package tb_test_pkg;
     endtask
 
     // =======================================================================
+    // HRESETn soon after rst_core_n
+    // =======================================================================
+
+    // Times of a reset pair: rst_core_n rises 0.2 ns after a clk_core edge,
+    // and HRESETn falls 0.1 ns after an HCLK edge, gap_ns later or up to
+    // 0.3 ns more.  The search runs over the next 300 clk_core edges, and
+    // rst_core_n must be able to fall low_ns before its rise.
+    task reset_pair_times(real gap_ns, real low_ns, output real rise, output real fall);
+      real core_edge;
+      real core_period;
+      real hclk_edge;
+      real hclk_period;
+      real best;
+      real excess;
+      real candidate;
+      real bus_fall;
+      @(posedge vif.clk_core);
+      core_edge = $realtime;
+      @(posedge vif.clk_core);
+      core_period = $realtime - core_edge;
+      core_edge = $realtime;
+      @(posedge vif.HCLK);
+      hclk_edge = $realtime;
+      @(posedge vif.HCLK);
+      hclk_period = $realtime - hclk_edge;
+      hclk_edge = $realtime;
+      best = 1.0e9;
+      rise = 0.0;
+      fall = 0.0;
+      for (int k = 1; k < 300 && best >= 0.3; k++) begin
+        candidate = core_edge + real'(k) * core_period + 0.2;
+        if (candidate - low_ns < $realtime + 1.0)
+          continue;
+        bus_fall = hclk_edge + $ceil((candidate + gap_ns - 0.1 - hclk_edge) / hclk_period) *
+                   hclk_period + 0.1;
+        excess = bus_fall - candidate - gap_ns;
+        if (excess >= 0.0 && excess < best) begin
+          best = excess;
+          rise = candidate;
+          fall = bus_fall;
+        end
+      end
+    endtask
+
+    task wait_restarts(longint counts [3], string label);
+      longint from;
+      longint limit;
+      bit     done;
+      from = vif.cycle;
+      limit = from + 3 * (stream.frame_cycle(1) - stream.frame_cycle(0));
+      done = 1'b0;
+      while (vif.cycle < limit && !done) begin
+        @(posedge vif.clk_core);
+        done = 1'b1;
+        for (int p = 0; p < 3; p++)
+          if (panels[p].exact_restarts <= counts[p])
+            done = 1'b0;
+      end
+      for (int p = 0; p < 3; p++)
+        if (panels[p].exact_restarts <= counts[p])
+          fail($sformatf("%s: panel%0d has not restarted after %0d cycles", label, p,
+                         vif.cycle - from));
+    endtask
+
+    task restart_counts(output longint counts [3]);
+      for (int p = 0; p < 3; p++)
+        counts[p] = panels[p].exact_restarts;
+    endtask
+
+    // The frequency word of a reloaded panel is rate_m until its first
+    // measurement after the restart, and close to it after that
+    function void check_reload_words(string label);
+      longint word;
+      for (int p = 0; p < 3; p++) begin
+        word = longint'(vif.panel_freq_word[p]);
+        if (word == 0 || word < applied[p].rate_m - 64'h2_0000 ||
+            word > applied[p].rate_m + 64'h2_0000)
+          fail($sformatf("%s: panel%0d_freq_word %06h, rate_m %06h", label, p, word,
+                         applied[p].rate_m));
+      end
+    endfunction
+
+    // rst_core_n alone for low_ns, then HRESETn alone for bus_cycles HCLK
+    // cycles from gap_ns after its rise.  Each reset acts alone, so the held
+    // copy stays valid and the core reloads it.
+    task reset_gap_trial(panel_config_t settings [3], real gap_ns, real low_ns, int bus_cycles);
+      int          classes [3];
+      longint      counts [3];
+      logic [31:0] value;
+      logic [31:0] status;
+      real         rise;
+      real         fall;
+      real         bus_low;
+      real         accepted;
+      bit          kept;
+      string       label;
+      for (int p = 0; p < 3; p++)
+        classes[p] = CLASS_LEGAL;
+      restart_counts(counts);
+      reset_pair_times(gap_ns, low_ns, rise, fall);
+      if (rise == 0.0) begin
+        fail($sformatf("reset gap %0.1f ns: no pair of clock edges found", gap_ns));
+        return;
+      end
+      wait_ns(rise - low_ns - $realtime);
+      core_reset_begins();
+      wait_ns(rise - $realtime);
+      vif.rst_core_n = 1'b1;
+      core_release = vif.cycle;
+      core_release_ns = $realtime;
+      wait_ns(fall - $realtime);
+      vif.HRESETn = 1'b0;
+      bus_low = $realtime;
+      repeat (bus_cycles) @(posedge vif.HCLK);
+      #0.2;
+      vif.HRESETn = 1'b1;
+      bus_low = $realtime - bus_low;
+      for (int p = 0; p < 3; p++)
+        staged[p] = '{default: 0};
+      label = $sformatf("HRESETn %0.2f ns after rst_core_n rose", fall - core_release_ns);
+
+      // APPLY[2] holds through both, and the reload ends within 170 ns of
+      // the release of rst_core_n
+      read_register(REG_APPLY, value);
+      kept = value[2];
+      for (int k = 0; k < 40 && value[1:0] != 0 && value[2]; k++) begin
+        read_register(REG_APPLY, value);
+        accepted = ahb.transfers[0].done_ns - 15.0 - core_release_ns;
+        if (value[0] && accepted >= RELOAD_BOUND_NS)
+          fail($sformatf("%s: APPLY reads %08h in a read accepted %0.1f ns after the release", label,
+                         value, accepted));
+      end
+      kept = kept && value == 32'h4;
+      read_register(REG_STATUS, status);
+      $display("reset gap %0.2f ns (sought %0.1f), rst_core_n low %0.1f ns, HRESETn low %0.1f ns: APPLY %08h, STATUS %08h",
+               fall - core_release_ns, gap_ns, low_ns, bus_low, value, status);
+      if (!kept)
+        fail($sformatf("%s: APPLY reads %08h afterwards, the held copy of three panels is lost",
+                       label, value));
+      if (!status[0])
+        fail($sformatf("%s: STATUS %08h, core not active", label, status));
+      check_reload_words(label);
+
+      if (kept) begin
+        expect_settings(applied, core_release, vif.cycle, 1'b1);
+        wait_restarts(counts, label);
+        return;
+      end
+
+      // Settings lost: the scoreboard follows a fresh apply of them
+      held_valid = 1'b0;
+      for (int p = 0; p < 3; p++) begin
+        applied[p] = '{default: 0};
+        panels[p].post(vif.cycle, EVENT_OFF, applied[p]);
+        panels[p].hold = 1'b0;
+      end
+      restart_counts(counts);
+      apply_settings(settings, classes);
+      wait_restarts(counts, {label, ", applied again"});
+    endtask
+
+    // Both resets together with an overlap of 40 ns from the later fall:
+    // the held copy is cleared and every panel is disabled until an apply
+    task reset_overlap_trial(panel_config_t settings [3], real lead_ns);
+      int          classes [3];
+      longint      counts [3];
+      logic [31:0] value;
+      real         later;
+      real         overlap;
+      real         core_rise;
+      real         bus_rise;
+      for (int p = 0; p < 3; p++)
+        classes[p] = CLASS_LEGAL;
+      wait_ps($urandom_range(9999));
+      if (lead_ns >= 0.0) begin
+        core_reset_begins();
+        wait_ns(lead_ns);
+        vif.HRESETn = 1'b0;
+      end
+      else begin
+        vif.HRESETn = 1'b0;
+        wait_ns(-lead_ns);
+        core_reset_begins();
+      end
+      held_valid = 1'b0;
+      later = $realtime;
+      wait_ns(40.0);
+      fork
+        begin
+          release_core();
+          core_rise = $realtime;
+        end
+        begin
+          @(posedge vif.HCLK);
+          #0.2;
+          vif.HRESETn = 1'b1;
+          bus_rise = $realtime;
+        end
+      join
+      for (int p = 0; p < 3; p++)
+        staged[p] = '{default: 0};
+      overlap = ((core_rise < bus_rise) ? core_rise : bus_rise) - later;
+      core_reload(1'b0);
+      read_register(REG_APPLY, value);
+      $display("resets overlapping by %0.2f ns, HRESETn falling %0.1f ns after rst_core_n: APPLY %08h",
+               overlap, lead_ns, value);
+      if (value != 0)
+        fail($sformatf("resets overlapping by %0.2f ns: APPLY reads %08h", overlap, value));
+      wait_cycles(8);
+      for (int p = 0; p < 3; p++)
+        if (vif.panel_freq_word[p] != 0)
+          fail($sformatf("resets overlapping by %0.2f ns: panel%0d_freq_word %06h", overlap, p,
+                         vif.panel_freq_word[p]));
+      restart_counts(counts);
+      apply_settings(settings, classes);
+      wait_restarts(counts, "apply after both resets");
+    endtask
+
+    task test_reset_gap();
+      panel_config_t settings [3];
+      int            classes [3];
+      logic [31:0]   value;
+      real           gaps [$];
+      load_case("reset_gap");
+      set_monitor_delay();
+      boot();
+      for (int p = 0; p < 3; p++) begin
+        settings[p] = case_config(0, p);
+        classes[p] = CLASS_LEGAL;
+        panel_lock_required[p] = 1'b1;
+      end
+      start_stream(0, 32);
+      apply_settings(settings, classes);
+      read_register(REG_APPLY, value);
+      if (value != 32'h4)
+        fail($sformatf("APPLY reads %08h with three panels applied", value));
+      wait_frames(2);
+
+      // Fine steps up to 12 ns, where HRESETn falls within about one HCLK
+      // period of the release, then coarser ones to 250 ns
+      for (int k = 0; k <= 24; k++)
+        gaps.push_back((k == 0) ? 0.05 : 0.5 * real'(k));
+      gaps.push_back(14.0);
+      for (int k = 0; k < 14; k++)
+        gaps.push_back(17.0 + 17.9 * real'(k));
+      foreach (gaps[k])
+        reset_gap_trial(settings, gaps[k], 40.0 + real'($urandom_range(20000)) / 1000.0,
+                        $urandom_range(6, 4));
+
+      // Both together, HRESETn falling before, with or after rst_core_n
+      for (int k = 0; k < 7; k++)
+        reset_overlap_trial(settings, -20.0 + 6.6 * real'(k));
+      wait_frames(1);
+      wait_mid_frame(3);
+      check_all_status("after the reset gaps");
+      stop_stream_at_frame_end();
+    endtask
+
+    // =======================================================================
     // Memory BIST
     // =======================================================================
 
@@ -4720,6 +4979,7 @@ package tb_test_pkg;
         "reset_sweep": test_reset_sweep();
         "apply":       test_apply();
         "short_restart": test_short_restart();
+        "reset_gap":     test_reset_gap();
         "bist":        test_bist();
         default:       fail($sformatf("unknown test %s", test));
       endcase
