@@ -4316,8 +4316,8 @@ package tb_test_pkg;
     // Restarts on a frame whose crop line 0 brings no crop word
     // =======================================================================
 
-    // Input line cut_line of every odd frame carries 1 to 40 words, all of
-    // them ahead of the first crop word of every panel
+    // Input line cut_line of every other frame of the stream carries 1 to
+    // 40 words, all of them ahead of the first crop word of every panel
     localparam int CUT_FRAMES   = 400;
     localparam int CUT_WORDS    = 40;
     localparam int RESTART_IDLE = 32;
@@ -4328,7 +4328,7 @@ package tb_test_pkg;
 
     function void cut_odd_frames(int line);
       cut_line = line;
-      for (int f = 1; f < CUT_FRAMES; f += 2)
+      for (longint f = stream.frame_base + 1; f < stream.frame_base + CUT_FRAMES; f += 2)
         stream.line_limit[line_key(f, line)] = $urandom_range(CUT_WORDS, 1);
     endfunction
 
