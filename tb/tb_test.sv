@@ -4464,8 +4464,9 @@ package tb_test_pkg;
       period = stream.scheduled(1) - stream.scheduled(0);
       ready_mode = READY_STRICT;
 
-      // Enable
+      // Enable, with one word on the cut line
       wait_before_cut(4, f);
+      stream.line_limit[line_key(f + 1, cut_line)] = 1;
       for (int p = 0; p < 3; p++)
         panel_lock_required[p] = 1'b1;
       apply_settings(next, classes);
@@ -4473,8 +4474,9 @@ package tb_test_pkg;
         fail("enable: apply not landed in the frame before the cut one");
       restart_frames(f + 1, "restart after an enable");
 
-      // Jam by a phase one cycle later
+      // Jam by a phase one cycle later, with the most words on the cut line
       wait_before_cut(4, f);
+      stream.line_limit[line_key(f + 1, cut_line)] = CUT_WORDS;
       for (int p = 0; p < 3; p++)
         next[p].phase++;
       apply_settings(next, classes);
