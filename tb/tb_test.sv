@@ -4535,9 +4535,10 @@ package tb_test_pkg;
 
     // Times of a reset pair: rst_core_n rises 0.2 ns after a clk_core edge,
     // and HRESETn falls 0.1 ns after an HCLK edge, gap_ns later or up to
-    // 0.3 ns more.  The search runs over the next 300 clk_core edges, and
-    // rst_core_n must be able to fall low_ns before its rise.
-    task reset_pair_times(real gap_ns, real low_ns, output real rise, output real fall);
+    // the tolerance more.  The search runs over the next 1,000 clk_core
+    // edges, and rst_core_n must be able to fall low_ns before its rise.
+    task reset_pair_times(real gap_ns, real tolerance, real low_ns, output real rise,
+                          output real fall);
       real core_edge;
       real core_period;
       real hclk_edge;
@@ -4559,7 +4560,7 @@ package tb_test_pkg;
       best = 1.0e9;
       rise = 0.0;
       fall = 0.0;
-      for (int k = 1; k < 300 && best >= 0.3; k++) begin
+      for (int k = 1; k < 1000 && best >= tolerance; k++) begin
         candidate = core_edge + real'(k) * core_period + 0.2;
         if (candidate - low_ns < $realtime + 1.0)
           continue;
@@ -4629,7 +4630,7 @@ package tb_test_pkg;
       for (int p = 0; p < 3; p++)
         classes[p] = CLASS_LEGAL;
       restart_counts(counts);
-      reset_pair_times(gap_ns, low_ns, rise, fall);
+      reset_pair_times(gap_ns, (gap_ns < 0.5) ? 0.05 : 0.3, low_ns, rise, fall);
       if (rise == 0.0) begin
         fail($sformatf("reset gap %0.1f ns: no pair of clock edges found", gap_ns));
         return;
@@ -4664,7 +4665,7 @@ package tb_test_pkg;
       end
       kept = kept && value == 32'h4;
       read_register(REG_STATUS, status);
-      $display("reset gap %0.2f ns (sought %0.1f), rst_core_n low %0.1f ns, HRESETn low %0.1f ns: APPLY %08h, STATUS %08h",
+      $display("reset gap %0.2f ns (sought %0.2f), rst_core_n low %0.1f ns, HRESETn low %0.1f ns: APPLY %08h, STATUS %08h",
                fall - core_release_ns, gap_ns, low_ns, bus_low, value, status);
       if (!kept)
         fail($sformatf("%s: APPLY reads %08h afterwards, the held copy of three panels is lost",
@@ -4770,8 +4771,9 @@ package tb_test_pkg;
 
       // Fine steps up to 12 ns, where HRESETn falls within about one HCLK
       // period of the release, then coarser ones to 250 ns
+      gaps.push_back(0.01);
       for (int k = 0; k <= 24; k++)
-        gaps.push_back((k == 0) ? 0.05 : 0.5 * real'(k));
+        gaps.push_back((k == 0) ? 0.1 : 0.5 * real'(k));
       gaps.push_back(14.0);
       for (int k = 0; k < 14; k++)
         gaps.push_back(17.0 + 17.9 * real'(k));
