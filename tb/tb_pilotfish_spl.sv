@@ -99,7 +99,6 @@ module tb_pilotfish_spl;
 
   longint bist_high = 0;
   longint bist_low = 100;
-  longint low_run = 0;
 
   always @(posedge clk_core)
     ports.cycle <= ports.cycle + 1;

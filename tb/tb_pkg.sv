@@ -584,6 +584,7 @@ package tb_pkg;
 
   int     ready_mode = READY_FREE;
   longint since_release = 0;
+  longint low_run = 0;
   longint low_stretches = 0;
   longint longest_low = 0;
   longint low_cycles = 0;
@@ -617,6 +618,51 @@ package tb_pkg;
   bit          trace_lock = 1'b0;
   longint      monitor_delay = 1200;
   bit          report_request = 1'b0;
+
+  // Start values for the next test of a run. trace_lock comes from the
+  // command line and stays.
+  function automatic void clear_shared();
+    sol_cycle.delete();
+    newest_frame = -1;
+    record_transfers = 1'b0;
+    input_pitch = 1;
+    transfer_edges.delete();
+    foreach (case_words[j])
+      case_words[j] = '0;
+    foreach (register_table[j])
+      register_table[j] = '0;
+    ready_mode = READY_FREE;
+    since_release = 0;
+    low_run = 0;
+    low_stretches = 0;
+    longest_low = 0;
+    low_cycles = 0;
+    window_transfers = 0;
+    window_from = -1;
+    window_to = -1;
+    for (int p = 0; p < 3; p++) begin
+      panel_scoreboard[p] = 1'b0;
+      panel_lock_required[p] = 1'b0;
+      panel_expect_disabled[p] = 1'b0;
+      panel_zero_change_ok[p] = 1'b0;
+      panel_word_check[p] = 1'b0;
+      panel_word_expected[p] = 0;
+      panel_word_in_apply[p] = -1;
+      foreach (panel_model_sums[p][n])
+        panel_model_sums[p][n] = '0;
+      panel_model_sums_valid[p] = 1'b0;
+      panel_chase[p] = 1'b0;
+      panel_idle_lock[p] = 1'b0;
+      foreach (panel_chase_kept[p][n]) begin
+        panel_chase_kept[p][n] = 0;
+        panel_chase_dropped[p][n] = 0;
+      end
+    end
+    bist_quiet = 1'b0;
+    virus_pixels = 1'b0;
+    monitor_delay = 1200;
+    report_request = 1'b0;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Delays

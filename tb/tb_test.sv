@@ -4945,12 +4945,16 @@ package tb_test_pkg;
     // Run selection
     // =======================================================================
 
-    task finish_bench();
+    // Drain the scoreboards, then print the monitors' totals
+    task end_test();
       wait_cycles(int'(monitor_delay) + 8);
       monitor_delay = 0;
       wait_cycles(2);
       report_request = 1'b1;
       wait_cycles(2);
+    endtask
+
+    task finish_bench();
       $display("counter clears: %0d reads of ERRORS checked, %0d falls", ahb.bus.errors_checked,
                ahb.bus.errors_cleared);
       if (error_count == 0)
@@ -4960,7 +4964,7 @@ package tb_test_pkg;
       $finish;
     endtask
 
-    task run_test(string test);
+    task dispatch(string test);
       fork
         stream.run();
         panels[0].run();
@@ -4987,6 +4991,52 @@ package tb_test_pkg;
         "bist":        test_bist();
         default:       fail($sformatf("unknown test %s", test));
       endcase
+      end_test();
+    endtask
+
+    // Ports and bus records as the testbench starts them
+    function void clear_ports();
+      vif.armed = 1'b0;
+      vif.rst_core_n = 1'b0;
+      vif.HRESETn = 1'b0;
+      vif.scan_enable = 1'b0;
+      vif.test_mode = 1'b0;
+      vif.scan_in = 8'h00;
+      vif.bist_enable = 1'b0;
+      ahb.bus.errors_seen = '0;
+      ahb.bus.errors_last = '{default: '0};
+      clear_shared();
+    endfunction
+
+    // A comma-separated list of tests runs in order in one simulation. Each
+    // test gets fresh driver, monitor and test objects, and every process
+    // that it forked is stopped before the next one boots.
+    task run_test(string list);
+      string  names [$];
+      int     first;
+      int     errors_before;
+      tb_test single;
+      first = 0;
+      for (int i = 0; i <= list.len(); i++)
+        if (i == list.len() || list[i] == ",") begin
+          names.push_back(list.substr(first, i - 1));
+          first = i + 1;
+        end
+
+      foreach (names[n]) begin
+        if (n > 0)
+          clear_ports();
+        errors_before = error_count;
+        $display("test %s from %0.1f ns", names[n], $realtime);
+        single = new(vif, ahb.bus);
+        fork
+          begin
+            single.dispatch(names[n]);
+            disable fork;
+          end
+        join
+        $display("test %s: %0d errors", names[n], error_count - errors_before);
+      end
       finish_bench();
     endtask
 
