@@ -72,22 +72,14 @@
     ],
     "plusargs": [
       "+test=virus",
-      "+test=crop +seed=2",
-      "+test=crop_edge +seed=3",
-      "+test=conflict +seed=4",
-      "+test=window +seed=5",
-      "+test=beyond +seed=6",
+      "+test=crop,crop_edge +seed=2",
+      "+test=conflict,window,beyond +seed=4",
       "+test=lock +seed=7",
-      "+test=regs +seed=8",
-      "+test=resets +seed=9",
-      "+test=reset_sweep +seed=10",
-      "+test=apply +seed=11",
-      "+test=bist +seed=12",
+      "+test=regs,apply,bist +seed=8",
+      "+test=resets,reset_sweep,reset_gap +seed=9",
       "+test=restart +seed=13",
       "+test=rate_word +seed=14",
-      "+test=straddle +seed=15",
-      "+test=short_restart +seed=16",
-      "+test=reset_gap +seed=17"
+      "+test=straddle,short_restart +seed=15"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3,8 +3,8 @@
 # ============================================================================
 
 BENCH_BUILD   ?= build/tb/make
-BENCH_RUNS    := virus crop crop_edge conflict window beyond lock regs resets reset_sweep apply bist \
-                 restart rate_word straddle short_restart reset_gap
+BENCH_RUNS    := virus crop,crop_edge conflict,window,beyond lock regs,apply,bist \
+                 resets,reset_sweep,reset_gap restart rate_word straddle,short_restart
 BENCH_SEED    ?= 1
 BENCH_THREADS ?= 4
 
@@ -36,13 +36,15 @@ $(BENCH_BUILD)/obj/tb_pilotfish_spl: $(BENCH_RTL) $(BENCH_FILES) tb/sg13g2_slgcp
 	  -Mdir $(BENCH_BUILD)/obj -o tb_pilotfish_spl \
 	  $(SRAM_MODELS) tb/sg13g2_slgcp_1.v $(BENCH_RTL) $(BENCH_FILES)
 
-# Every run, with the clock period that sign-off adds.  Verilator prints its
-# own report after the bench's verdict, so the verdict is the last BENCH line.
+# Every run, with the clock period that sign-off adds.  A run may list several
+# tests.  Verilator prints its own report after the bench's verdict, so the
+# verdict is the last BENCH line.
 bench: cases-check bench-build
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  $(BENCH_BUILD)/obj/tb_pilotfish_spl +test=$$run +seed=$(BENCH_SEED) +period_ns=8.474 \
 	    > $(BENCH_BUILD)/$$run.log 2>&1; \
 	  verdict=$$(grep '^BENCH' $(BENCH_BUILD)/$$run.log | tail -n 1); \
-	  echo "$$run: $$verdict"; \
+	  seconds=$$(sed -n 's/.*walltime \([0-9.]*\) s;.*/\1/p' $(BENCH_BUILD)/$$run.log); \
+	  echo "$$run: $$verdict ($$seconds s)"; \
 	  case "$$verdict" in "BENCH PASS") ;; *) failed=1 ;; esac; \
 	done; exit $$failed
