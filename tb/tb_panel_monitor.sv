@@ -393,13 +393,6 @@ package tb_panel_pkg;
       previous_reset = !rst_core_n;
     endtask
 
-    task run();
-      forever begin
-        @(negedge vif.clk_core);
-        sample();
-      end
-    endtask
-
     // -----------------------------------------------------------------------
     // Deferred scoreboard
     // -----------------------------------------------------------------------

@@ -184,22 +184,20 @@ package tb_stream_pkg;
         present_idle();
     endfunction
 
-    task run();
+    function void idle();
       vif.in_data  = '0;
       vif.in_valid = 1'b0;
       vif.in_sol   = 1'b0;
       vif.in_sof   = 1'b0;
-      forever begin
-        @(negedge vif.clk_core);
-        tick();
-        @(posedge vif.clk_core);
-        #0.2;
-        vif.in_data  = next_data;
-        vif.in_valid = next_valid;
-        vif.in_sol   = next_sol;
-        vif.in_sof   = next_sof;
-      end
-    endtask
+    endfunction
+
+    // Called 0.2 ns after each rising edge of clk_core
+    function void drive();
+      vif.in_data  = next_data;
+      vif.in_valid = next_valid;
+      vif.in_sol   = next_sol;
+      vif.in_sof   = next_sof;
+    endfunction
 
   endclass
 

@@ -4965,11 +4965,21 @@ package tb_test_pkg;
     endtask
 
     task dispatch(string test);
+      // Input driver and panel monitors share one process, because every
+      // process woken on a clock edge costs more than its own checks
       fork
-        stream.run();
-        panels[0].run();
-        panels[1].run();
-        panels[2].run();
+        begin
+          stream.idle();
+          forever begin
+            @(negedge vif.clk_core);
+            stream.tick();
+            for (int p = 0; p < 3; p++)
+              panels[p].sample();
+            @(posedge vif.clk_core);
+            #0.2;
+            stream.drive();
+          end
+        end
       join_none
       case (test)
         "virus":       test_virus();
