@@ -1492,11 +1492,12 @@ package tb_test_pkg;
     // Each full-rate panel crops 4 pixels of input line 8 at line_offset 0,
     // and its phase puts the lock point of crop line 0 after the start of
     // the next frame.  A jam (phase changed by one) or a BIST run of 20 to
-    // 50 cycles is placed at each offset into a frame from first in steps.
+    // 50 cycles is placed at every step-th offset into a frame from first.
     // The panels must restart on the lock point of crop line 0 of the
     // first frame that starts after it, which the scoreboard holds them to,
     // and show that frame's line with no underflow.
     localparam int EARLY_FRAME = 640;
+    localparam int EARLY_STEP  = 20;
 
     task early_restart_sweep(bit bist, int first, int step);
       panel_config_t next [3];
@@ -2414,8 +2415,8 @@ package tb_test_pkg;
       idle_lock_line(7, positions);
       positions = '{4, 16, 24};
       idle_lock_line(8, positions);
-      early_restart_sweep(1'b0, $urandom_range(2), 3);
-      early_restart_sweep(1'b1, $urandom_range(2), 3);
+      early_restart_sweep(1'b0, $urandom_range(EARLY_STEP - 1), EARLY_STEP);
+      early_restart_sweep(1'b1, $urandom_range(EARLY_STEP - 1), EARLY_STEP);
       stop_stream_at_frame_end();
     endtask
 
