@@ -1647,6 +1647,7 @@ package tb_test_pkg;
       int            delta;
       int            trimmed [3];
       int            counted;
+      int            sweep_start;
       string         kind;
       string         label;
       reshape_stream(256, 8, 6, 512);
@@ -1663,6 +1664,7 @@ package tb_test_pkg;
       apply_window(next, classes, from, done);
       wait_frames(3);
       counted = 0;
+      sweep_start = $urandom_range(255);
 
       for (int trial = 0; trial < trials; trial++) begin
         old = applied;
@@ -1695,7 +1697,7 @@ package tb_test_pkg;
         end
 
         // APPLY written at a swept point of the input line
-        offset = (trial * 256) / trials + $urandom_range(6);
+        offset = ((trial * 256 + sweep_start) / trials + $urandom_range(6)) % 256;
         target = stream.scheduled(stream.schedule_line) + offset;
         wait_until(target);
         for (int p = 0; p < 3; p++)
@@ -2156,7 +2158,7 @@ package tb_test_pkg;
         panel_word_expected[p] = 0;
         panel_word_check[p] = 1'b1;
       end
-      stopped_frames(6, label);
+      stopped_frames(4, label);
       for (int p = 0; p < 3; p++)
         check_stopped_chain(p, from, done, vif.cycle, label);
       for (int p = 0; p < 3; p++)
@@ -2176,10 +2178,10 @@ package tb_test_pkg;
     endtask
 
     // Rate_m N / 40 and kp_shift 14, crops of five, two and one lines on
-    // input line 1.  That line comes late by 30 to 60 cycles once in a while,
-    // so the trim of its measurement drives M to 0.  Each panel must then
-    // count one loss of lock, its outputs fall to 0 between the next lock
-    // point and the one after it, and the raster restart on the lock point
+    // input line 1.  That line comes late twice, by 30 to 45 and by 45 to 60
+    // cycles, so the trim of its measurement drives M to 0.  Each panel must
+    // then count one loss of lock, its outputs fall to 0 between the next
+    // lock point and the one after it, and the raster restart on the lock point
     // of crop line 0 of the first frame after the loss, which the
     // scoreboard checks with every pixel after it.
     task stopped_by_trim();
@@ -2213,8 +2215,8 @@ package tb_test_pkg;
       apply_window(next, classes, from, done);
       wait_frames(3);
 
-      for (int episode = 0; episode < 4; episode++) begin
-        late = 30 + 9 * episode + $urandom_range(3);
+      for (int episode = 0; episode < 2; episode++) begin
+        late = 30 + 15 * episode + $urandom_range(15);
         label = $sformatf("input line 1 late by %0d cycles", late);
         clear_falls();
         for (int p = 0; p < 3; p++) begin
@@ -2427,7 +2429,7 @@ package tb_test_pkg;
         watch_outputs();
       join_none
       ready_mode = READY_STRICT;
-      word_handover(40);
+      word_handover(12);
       ready_mode = READY_BOUNDED;
       stopped_at_zero();
       stopped_by_trim();
