@@ -2444,9 +2444,9 @@ package tb_test_pkg;
       ready_mode = READY_STRICT;
       reshape_stream(64, 10, 9, 240);
       phases = '{129, 130, 131};
-      straddle_case("panel 3,000 ppm fast", 64'd8413774, phases, 32);
+      straddle_case("panel 3,000 ppm fast", 64'd8413774, phases, 12);
       phases = '{127, 126, 125};
-      straddle_case("panel 3,000 ppm slow", 64'd8363442, phases, 32);
+      straddle_case("panel 3,000 ppm slow", 64'd8363442, phases, 12);
       stop_stream_at_frame_end();
       report_status_edges();
     endtask
