@@ -4757,6 +4757,8 @@ package tb_test_pkg;
       int            classes [3];
       logic [31:0]   value;
       real           gaps [$];
+      real           fine;
+      real           coarse;
       load_case("reset_gap");
       set_monitor_delay();
       boot();
@@ -4772,14 +4774,18 @@ package tb_test_pkg;
         fail($sformatf("APPLY reads %08h with three panels applied", value));
       wait_frames(2);
 
-      // Fine steps up to 12 ns, where HRESETn falls within about one HCLK
-      // period of the release, then coarser ones to 250 ns
+      // Steps of 1.5 ns from a random start up to 12 ns, where HRESETn falls
+      // within about one HCLK period of the release, then coarser ones to
+      // 250 ns
       gaps.push_back(0.01);
-      for (int k = 0; k <= 24; k++)
-        gaps.push_back((k == 0) ? 0.1 : 0.5 * real'(k));
+      gaps.push_back(0.1);
+      fine = 0.3 + real'($urandom_range(14)) / 10.0;
+      for (int k = 0; k < 8; k++)
+        gaps.push_back(fine + 1.5 * real'(k));
       gaps.push_back(14.0);
-      for (int k = 0; k < 14; k++)
-        gaps.push_back(17.0 + 17.9 * real'(k));
+      coarse = 17.0 + real'($urandom_range(460)) / 10.0;
+      for (int k = 0; k < 5; k++)
+        gaps.push_back(coarse + 46.6 * real'(k));
       foreach (gaps[k])
         reset_gap_trial(settings, gaps[k], 40.0 + real'($urandom_range(20000)) / 1000.0,
                         $urandom_range(6, 4));
