@@ -94,6 +94,11 @@ at the raster's origin:
   (``crop_x`` + i) of input line (``crop_y`` + n) of the current input
   frame. Outside it, ``panelP_data`` is 0.
 
+``v_total`` must equal the number of line periods in one input frame, idle
+lines included, because the raster runs on by itself between restarts.
+``crop_height`` must be at least 1, and ``v_active_start`` + ``crop_height``
+must not exceed ``v_total``.
+
 When a pixel of the active window is not available in time (it has not
 arrived, or its line was dropped as an overrun), the panel sends 0 for it
 with ``panelP_valid`` and ``panelP_de`` at 1, counts an underflow, and
@@ -134,7 +139,7 @@ V_SYNC), the raster is jammed: its outputs go idle (``panelP_valid`` at
 input frame. When input line ``crop_y`` + ``line_offset`` lies beyond the
 last line of the frame before, the start of that line is taken one line
 period after the start of the line before it, the line period being the
-time between the last two line starts of one frame, unless the line's
+time between the last two line starts of the frame in progress, unless the line's
 ``in_sol`` is transferred at least 12 cycles before the lock point so
 derived. After that, the trim only follows drift. At each start of a
 raster line holding an active line whose lock point exists in the frame,
@@ -149,15 +154,37 @@ in PHASE_ERROR and in the trim. An error that would push M further past a clamp 
 into I, so I never winds up against the clamp. A line whose
 input line never arrives, as after the last line of a frame, is not
 measured and leaves the trim as it is. An error beyond a quarter line
-counts a loss of lock and jams the raster again at the next frame. A lock
-point whose line start has not come when another lock point arrives also
-counts a loss of lock. While M is 0 the raster cannot reach its next line
-start, so a lock point that waits for its line start and every
-measurement, the one at the restart included, count a loss of lock.
+counts a loss of lock and jams the raster again. A lock point whose line
+start has not come when another lock point arrives also counts a loss of
+lock. After a loss the raster restarts in the first input frame whose
+``in_sof`` is transferred at least one edge after the event that declares
+the loss. While M is 0 the raster cannot reach its next line start, so a
+lock point that waits for its line start and every measurement, the one at
+the restart included, count a loss of lock. A lock point that loses lock
+in this way is followed by a restart only from an ``in_sof`` transferred
+two edges after it or later.
 A jam or a loss of lock clears I and the trim. A disabled panel, and a
 panel during BIST, sends ``rate_m`` as its frequency word. A disable or a
 jam changes the word from the running word straight to the new
-``rate_m``. Between a jam
+``rate_m``. The edges at which the word changes are given below, where it
+changes at all.
+
+=====================================  ==============================================================
+Cause                                  Edge at which the new word appears
+=====================================  ==============================================================
+Disable, loss of lock                  The edge at which the panel outputs fall
+Jam                                    One edge after the panel outputs fall
+New ``rate_m`` taken at a frame start  The third edge after the ``in_sof`` transfer, or the fourth
+                                       when the apply reaches the core in the cycle of that
+                                       transfer. The word is the new ``rate_m`` plus the trim
+Start of BIST                          Edge 6, counted as in section 9
+End of BIST                            Edge 6, counting as edge 1 the first rising edge of
+                                       ``clk_core`` at which ``bist_enable`` is 0. The word is
+                                       ``rate_m`` plus the trim kept through BIST
+=====================================  ==============================================================
+
+Where the panel outputs are already 0, the edge at which they would fall
+counts. Between a jam
 and the restart, and during BIST, all panel outputs but the frequency
 word are 0. Each
 proportional-integral step changes ``panelP_freq_word`` once, from the
@@ -372,7 +399,11 @@ the refused word, for an underflow the edge at which ``panelP_valid``
 sends the pixel as 0, and for FREQ_WORD the edge at which the new word
 appears on ``panelP_freq_word``. For PHASE_ERROR, LOCK_STATUS[0] and the
 loss-of-lock count that edge is at most 1 cycle after the later of the line
-start and the lock point at the ports (section 4). For a loss of lock found
+start and the lock point at the ports (section 4). LOCK_STATUS[0] falls at
+a disable and at the start of BIST at the edge at which the panel outputs
+fall, and at a jam one edge later. It stays 0 until the restart, whose own
+line start and lock point meet in one cycle. That measurement finds an
+error of 0 and sets LOCK_STATUS[0] again, unless M is 0. For a loss of lock found
 while a lock point waits for its line start, it is at most 1 cycle after
 the event that declares the loss (section 4), and PHASE_ERROR then holds the
 cycles counted up to the loss.
@@ -478,6 +509,9 @@ at the core clock, with ``in_ready`` and every ``panelP_valid`` at 0.
 macro failed. Counting as edge 1 the first rising edge of ``clk_core`` at
 which ``bist_enable`` is 1, ``in_ready`` is 0 from edge 4 on, every
 ``panelP_valid`` from edge 5 on, and ``bist_done`` is 1 from edge 5,132 on.
+These edges are exact in simulation. ``bist_enable`` enters through a
+two-stage synchronizer, whose first stage can miss edge 1 on silicon, so
+each event can then come one edge later.
 When
 ``bist_enable`` is already 1 as ``rst_core_n`` is released, the test
 starts anew. Counting the first rising edge after the release as edge 1,
