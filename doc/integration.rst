@@ -413,10 +413,14 @@ T = 2,200) the window of D is 514 to 2,254. ``line_offset`` = 0 with ``phase``
 = 1,000 lies well inside it, while ``line_offset`` = 1 leaves only the phases
 from 16 to 54.
 
-Four more rules apply to the settings. They are listed below.
+Seven more rules apply to the settings. They are listed below.
 
 * ``phase`` must be at least 16.
 * ``h_active_start`` must be at least 8.
+* ``v_total`` must equal the number of line periods in one input frame, idle
+  lines included.
+* ``crop_height`` must be at least 1.
+* ``v_active_start`` + ``crop_height`` must not exceed ``v_total``.
 * ``catch_up`` must not exceed ``h_total`` - max(``h_active_start`` +
   ``crop_width``, ``h_sync_end``).
 * The crop must end at least one input line before the frame does, so

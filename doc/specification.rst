@@ -543,8 +543,10 @@ one-cycle ``panelP_freq_update`` when it changes, so the synthesizer and the
 pacer run at one rate. A disabled panel, and every panel during BIST, sends
 ``rate_m``. A disable or a jam reaches the trim two cycles after its
 configuration loads, so the trim is left out of the sum from the load until
-it has cleared. The word then goes from the running word straight to the new
-``rate_m``, and a step that lands in those cycles is not sent.
+it has cleared. The clear empties all five stages, so no step of an earlier
+measurement lands after it. The word then goes from the running word
+straight to the new ``rate_m``, and a step that lands in those cycles is
+not sent.
 
 5.2 Raster
 ----------
@@ -589,8 +591,9 @@ derived lock point serves the restart alone.
 The detector pairs ``line_begin`` of active line n with the lock point of
 the same crop line n of the same input frame, in whichever order they come,
 in a three-state machine. A line start carries the parity of its raster
-frame, which the restart sets to that of its lock point and which flips at
-each active line 0. Two events pair only when line and parity agree, so a
+frame, which flips at each active line 0. The restart sets it to the
+inverse of its lock point's parity, so that the restart line, itself active
+line 0, takes the parity of that lock point. Two events pair only when line and parity agree, so a
 pair can straddle an input frame start, and events of different frames
 never pair. The error e is the number of core cycles between them, positive
 when the panel is late. It saturates at -32,767 and 32,767 cycles, in
