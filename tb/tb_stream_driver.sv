@@ -40,6 +40,10 @@ package tb_stream_pkg;
     // Words of chosen lines, by line key, in place of the full line
     int     line_limit [longint];
 
+    // Frames sent without in_sof, so the block takes them as more lines of
+    // the frame before
+    bit     sof_dropped [longint];
+
     // -----------------------------------------------------------------------
     // Progress
     // -----------------------------------------------------------------------
@@ -110,7 +114,7 @@ package tb_stream_pkg;
       next_valid = 1'b1;
       next_data  = input_word(line_frame, line_index, word, virus);
       next_sol   = (word == 0);
-      next_sof   = (word == 0) && (line_index == 0);
+      next_sof   = (word == 0) && (line_index == 0) && !sof_dropped.exists(line_frame);
     endfunction
 
     function void hold_word();
@@ -135,7 +139,7 @@ package tb_stream_pkg;
       if (accepted) begin
         if (vif.in_sol) begin
           sol_cycle[line_key(line_frame, line_index)] = cycle + 1;
-          if (line_index == 0)
+          if (vif.in_sof)
             newest_frame = line_frame;
         end
         if (record_transfers)

@@ -4533,6 +4533,311 @@ package tb_test_pkg;
     endtask
 
     // =======================================================================
+    // Lock without a frame start or a lock line
+    // =======================================================================
+
+    localparam int STOP_GAP     = 16;
+    localparam int JITTER_STEP  = 2;
+    localparam int JUDGED_LOCKS = 6;
+
+    longint lock_line_starts [3][$];
+    longint lock_word_steps [3][$];
+    longint lock_resumes [3][$];
+
+    // Port edge of h = 0 on every raster line that holds an active line, of
+    // every word step, and of the first valid after a stop
+    task watch_lock_ports(int p, int h_active_start);
+      longint valids [$];
+      longint last_valid;
+      bit     last_de;
+      last_valid = -1000;
+      last_de = 1'b0;
+      forever begin
+        @(negedge vif.clk_core);
+        if (vif.panel_freq_update[p])
+          lock_word_steps[p].push_back(vif.cycle);
+        if (!vif.panel_de[p])
+          last_de = 1'b0;
+        if (vif.panel_valid[p]) begin
+          if (vif.cycle - last_valid >= STOP_GAP)
+            lock_resumes[p].push_back(vif.cycle);
+          last_valid = vif.cycle;
+          valids.push_back(vif.cycle);
+          if (valids.size() > h_active_start + 1)
+            void'(valids.pop_front());
+          if (vif.panel_de[p] && !last_de && valids.size() == h_active_start + 1)
+            lock_line_starts[p].push_back(valids[0]);
+          last_de = vif.panel_de[p];
+        end
+      end
+    endtask
+
+    // Input frame starts alternately JITTER_STEP cycles late and back, so
+    // that the errors of two frames in a row seldom agree
+    task jitter_frames();
+      forever begin
+        while (!(stream.line_index == stream.frame_lines - 1 && !stream.sending))
+          @(posedge vif.clk_core);
+        stream.base_cycle += (stream.line_frame % 2 == 0) ? JITTER_STEP : -JITTER_STEP;
+        while (stream.line_index == stream.frame_lines - 1)
+          @(posedge vif.clk_core);
+      end
+    endtask
+
+    // Lock point of crop line n in frame f.  A lock line without a transfer
+    // is taken one line period after the line before it.
+    function bit crop_lock_point(panel_config_t c, longint f, int n, output longint lock);
+      longint start;
+      longint previous;
+      if (line_start(f, c.crop_y + c.line_offset + n, start)) begin
+        lock = start + c.phase;
+        return 1'b1;
+      end
+      if (c.line_offset == 1 && line_start(f, c.crop_y + n, start) &&
+          line_start(f, c.crop_y + n - 1, previous)) begin
+        lock = 2 * start - previous + c.phase;
+        return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // Frame whose lock point of crop line 0 a resume hits exactly, or -1
+    function longint resume_frame(panel_config_t c, longint resume);
+      longint lock;
+      for (longint f = stream.frame_base; f <= stream.line_frame; f++)
+        if (crop_lock_point(c, f, 0, lock) && lock == resume)
+          return f;
+      return -1;
+    endfunction
+
+    longint      measured_cycle [3];
+    longint      measured_frame [3];
+    longint      measured_error [3];
+    logic [15:0] error_read [3];
+
+    function void clear_lock_records(int p);
+      lock_line_starts[p].delete();
+      lock_word_steps[p].delete();
+      lock_resumes[p].delete();
+      measured_cycle[p] = -1;
+      measured_frame[p] = -10;
+      measured_error[p] = 0;
+      error_read[p] = 16'h8000;
+    endfunction
+
+    // Frame f is measured when every crop line starts within a quarter line
+    // of its lock point and PHASE_ERROR then reads the error of the last.
+    // That value must be new, or come with a word step, or repeat the error
+    // measured in the frame before.  LOCK_STATUS[0] may read 1 only within a
+    // frame of the last measurement.
+    task judge_lock_frame(int p, panel_config_t c, longint f, string label, output bit measured);
+      longint      lock;
+      longint      start;
+      longint      error;
+      longint      later;
+      longint      frame_cycles;
+      longint      window;
+      bit          found;
+      bit          stepped;
+      int          n;
+      logic [31:0] phase_error;
+      logic [31:0] status;
+      string       starts;
+      measured = 1'b1;
+      starts = "";
+      frame_cycles = longint'(stream.frame_lines) * stream.period_num;
+      window = stream.period_num / 2;
+      for (n = 0; n < c.crop_height; n++) begin
+        while (!crop_lock_point(c, f, n, lock) && stream.line_frame <= f + 1)
+          @(posedge vif.clk_core);
+        if (!crop_lock_point(c, f, n, lock)) begin
+          fail($sformatf("panel%0d %s: no lock point of crop line %0d in frame %0d", p, label, n,
+                         f));
+          measured = 1'b0;
+          return;
+        end
+        wait_until(lock + window);
+        found = 1'b0;
+        foreach (lock_line_starts[p][k])
+          if (lock_line_starts[p][k] > lock - window && lock_line_starts[p][k] < lock + window) begin
+            found = 1'b1;
+            start = lock_line_starts[p][k];
+          end
+        error = found ? start - lock : 0;
+        if (!found || ((error < 0) ? -error : error) > quarter_line(c))
+          measured = 1'b0;
+        starts = {starts, $sformatf(" %0d:%0s", lock, found ? $sformatf("%0d", error) : "none")};
+      end
+      later = (found && start > lock) ? start : lock;
+      wait_until(later + 40);
+      stepped = 1'b0;
+      foreach (lock_word_steps[p][k])
+        if (lock_word_steps[p][k] >= later && lock_word_steps[p][k] <= later + c.h_total)
+          stepped = 1'b1;
+      read_register(panel_register(p, REG_PHASE_ERROR), phase_error);
+      read_register(panel_register(p, REG_LOCK_STATUS), status);
+      measured = measured && phase_error[15:0] == 16'(error) &&
+                 (phase_error[15:0] != error_read[p] || stepped ||
+                  (measured_frame[p] == f - 1 && measured_error[p] == error));
+      $display("panel%0d %s: frame %0d lock points and errors%0s, PHASE_ERROR %0d, LOCK_STATUS %08h, word step %0b: %0s",
+               p, label, f, starts, $signed(phase_error[15:0]), status, stepped,
+               measured ? "measured" : "not measured");
+      if (!measured && status[0] && vif.cycle - measured_cycle[p] > frame_cycles)
+        fail($sformatf("panel%0d %s: LOCK_STATUS reads locked in frame %0d, with no measurement since edge %0d",
+                       p, label, f, measured_cycle[p]));
+      if (measured && !status[0])
+        fail($sformatf("panel%0d %s: frame %0d measured, LOCK_STATUS %08h", p, label, f, status));
+      if (measured) begin
+        measured_cycle[p] = later;
+        measured_frame[p] = f;
+        measured_error[p] = error;
+      end
+      error_read[p] = phase_error[15:0];
+    endtask
+
+    // Enable a crop and find the frame of its restart
+    task enable_lock_panel(int p, panel_config_t c, string label, output longint f);
+      panel_config_t next [3];
+      int            classes [3];
+      longint        from;
+      longint        done;
+      longint        limit;
+      next = applied;
+      for (int q = 0; q < 3; q++) begin
+        next[q].enable = 1'b0;
+        classes[q] = CLASS_OFF;
+      end
+      next[p] = c;
+      classes[p] = CLASS_LEGAL;
+      expect_legal(c, stream.period_num, label);
+      panel_scoreboard[p] = 1'b0;
+      panel_lock_required[p] = 1'b0;
+      clear_lock_records(p);
+      apply_window(next, classes, from, done);
+      limit = vif.cycle + 3 * longint'(stream.frame_lines) * stream.period_num;
+      while (lock_resumes[p].size() == 0 && vif.cycle < limit)
+        @(posedge vif.clk_core);
+      f = (lock_resumes[p].size() == 0) ? -1 : resume_frame(c, lock_resumes[p][0]);
+      if (f < 0)
+        fail($sformatf("panel%0d %s: no restart at a lock point of crop line 0 (first valid at %0d)",
+                       p, label, (lock_resumes[p].size() == 0) ? -1 : lock_resumes[p][0]));
+      else
+        $display("panel%0d %s: restart at edge %0d, frame %0d", p, label, lock_resumes[p][0], f);
+    endtask
+
+    // Crop line 0 on the last data line at line_offset 1, so its lock line
+    // is an idle line period.  Every frame must be measured, with no loss.
+    task idle_lock_line_crop(int p);
+      panel_config_t c;
+      longint        f;
+      bit            measured;
+      int            unmeasured;
+      string         label;
+      label = "crop on the last data line";
+      c = lock_panel(200 + 4 * p, stream.data_lines - 1, 4, 1, 32, stream.frame_lines, 1, 50,
+                     64'd8413774, 13, 9);
+      fork
+        watch_lock_ports(p, c.h_active_start);
+      join_none
+      enable_lock_panel(p, c, label, f);
+      if (f < 0)
+        return;
+      unmeasured = 0;
+      for (int k = 0; k < JUDGED_LOCKS; k++) begin
+        judge_lock_frame(p, c, f + k, label, measured);
+        if (!measured)
+          unmeasured++;
+      end
+      $display("panel%0d %s: %0d of %0d frames not measured, %0d word steps, %0d resumes", p,
+               label, unmeasured, JUDGED_LOCKS, lock_word_steps[p].size(), lock_resumes[p].size());
+      if (unmeasured > 0)
+        fail($sformatf("panel%0d %s: %0d of %0d frames from the restart not measured", p, label,
+                       unmeasured, JUDGED_LOCKS));
+      if (lock_resumes[p].size() != 1)
+        fail($sformatf("panel%0d %s: %0d restarts, lock lost after the first", p, label,
+                       lock_resumes[p].size()));
+    endtask
+
+    // A locked panel, then one input frame sent without in_sof.  The raster
+    // passes its active line twice in that longer frame.  From the frames
+    // after it the panel must be measured again within two frames, or lose
+    // lock, restart exactly at a lock point of crop line 0 and be measured.
+    // The input moves by step cycles in that frame, within a quarter line.
+    task merged_frame_crop(int p, longint rate, int step, string label);
+      panel_config_t c;
+      longint        f;
+      longint        merged;
+      bit            measured [$];
+      bit            restarted [$];
+      bit            one;
+      bit            ok;
+      int            first;
+      int            resumes_before;
+      c = lock_panel(200 + 4 * p, 2, 4, 2, 32, stream.frame_lines, 0, 100, rate, 13, 9);
+      fork
+        watch_lock_ports(p, c.h_active_start);
+      join_none
+      enable_lock_panel(p, c, label, f);
+      if (f < 0)
+        return;
+      merged = f + 3;
+      stream.sof_dropped[merged] = 1'b1;
+      for (longint g = f; g < merged; g++) begin
+        judge_lock_frame(p, c, g, label, one);
+        if (!one)
+          fail($sformatf("panel%0d %s: frame %0d not measured ahead of the frame without in_sof",
+                         p, label, g));
+      end
+      while (!(stream.line_frame == merged && stream.line_index == 4))
+        @(posedge vif.clk_core);
+      stream.base_cycle += step;
+
+      resumes_before = lock_resumes[p].size();
+      for (int k = 0; k < JUDGED_LOCKS; k++) begin
+        judge_lock_frame(p, c, merged + 1 + k, label, one);
+        measured.push_back(one);
+      end
+      foreach (measured[k])
+        restarted.push_back(1'b0);
+      for (int r = resumes_before; r < lock_resumes[p].size(); r++) begin
+        longint g;
+        g = resume_frame(c, lock_resumes[p][r]);
+        if (g <= merged)
+          fail($sformatf("panel%0d %s: restart at edge %0d not at a lock point of crop line 0 after the frame without in_sof",
+                         p, label, lock_resumes[p][r]));
+        else if (g - merged - 1 < measured.size())
+          restarted[g - merged - 1] = 1'b1;
+      end
+      first = -1;
+      foreach (measured[k])
+        if (measured[k] && first < 0)
+          first = k;
+      ok = first >= 0 && (first <= 1 || (first == 2 && restarted[first]));
+      for (int k = first + 1; k < measured.size() && ok; k++)
+        ok = measured[k];
+      $display("panel%0d %s: frame %0d sent without in_sof, first measured frame after it %0d, %0d restarts after it",
+               p, label, merged, (first < 0) ? -1 : merged + 1 + first,
+               lock_resumes[p].size() - resumes_before);
+      if (!ok)
+        fail($sformatf("panel%0d %s: measured frames after frame %0d are %p, restarts at %p",
+                       p, label, merged, measured, restarted));
+    endtask
+
+    task test_unmeasured_lock();
+      boot();
+      monitor_delay = 400;
+      ready_mode = READY_STRICT;
+      reshape_stream(64, 8, 7, 240);
+      fork
+        jitter_frames();
+      join_none
+      idle_lock_line_crop(1);
+      merged_frame_crop(0, 64'd8413774, 0, "frame without in_sof, panel early");
+      merged_frame_crop(2, 64'd8363442, -6, "frame without in_sof, panel late");
+      stop_stream_at_frame_end();
+    endtask
+
+    // =======================================================================
     // HRESETn soon after rst_core_n
     // =======================================================================
 
@@ -5006,6 +5311,7 @@ package tb_test_pkg;
         "reset_sweep": test_reset_sweep();
         "apply":       test_apply();
         "short_restart": test_short_restart();
+        "unmeasured_lock": test_unmeasured_lock();
         "reset_gap":     test_reset_gap();
         "bist":        test_bist();
         default:       fail($sformatf("unknown test %s", test));
