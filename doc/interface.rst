@@ -141,8 +141,9 @@ last line of the frame before, the start of that line is taken one line
 period after the start of the line before it, the line period being the
 time between the last two line starts of the frame in progress, unless the line's
 ``in_sol`` is transferred at least 12 cycles before the lock point so
-derived. After that, the trim only follows drift. At each start of a
-raster line holding an active line whose lock point exists in the frame,
+derived. A running panel derives the lock point of such a line in the same
+way in every frame. After that, the trim only follows drift. At each start
+of a raster line holding an active line whose lock point exists in the frame,
 the phase error (line start minus lock point, in core cycles, positive
 when the panel is late) is measured and a proportional-integral step sets
 the trim. The line start and the lock point of one measurement belong to
@@ -156,13 +157,16 @@ input line never arrives, as after the last line of a frame, is not
 measured and leaves the trim as it is. An error beyond a quarter line
 counts a loss of lock and jams the raster again. A lock point whose line
 start has not come when another lock point arrives also counts a loss of
-lock. After a loss the raster restarts in the first input frame whose
-``in_sof`` is transferred at least one edge after the event that declares
-the loss. While M is 0 the raster cannot reach its next line start, so a
-lock point that waits for its line start and every measurement, the one at
-the restart included, count a loss of lock. A lock point that loses lock
-in this way is followed by a restart only from an ``in_sof`` transferred
-two edges after it or later.
+lock. So do a line start and a lock point of one crop line but of
+different input frames that come within a quarter line of each other, as
+after an input frame whose ``in_sof`` was lost. PHASE_ERROR then holds the
+error that the two would give as a pair. After a loss the raster restarts
+in the first input frame whose ``in_sof`` is transferred at least one edge
+after the event that declares the loss. While M is 0 the raster cannot
+reach its next line start, so a lock point that waits for its line start
+and every measurement, the one at the restart included, count a loss of
+lock. A lock point that loses lock in this way is followed by a restart
+only from an ``in_sof`` transferred two edges after it or later.
 A jam or a loss of lock clears I and the trim. A disabled panel, and a
 panel during BIST, sends ``rate_m`` as its frequency word. A disable or a
 jam changes the word from the running word straight to the new

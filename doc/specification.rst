@@ -576,17 +576,18 @@ the queue entry, which follows the transfer by two cycles, and issues
 that the raster can place its h = 0 there. A phase below 13 acts as 13, and
 the interface requires at least 16.
 
-A restart needs the lock point of crop line 0 also when input line
-``crop_y`` + ``line_offset`` carries no transfer, as for a crop on the last
-data line at ``line_offset`` = 1 in a frame that ends with idle line
-periods. When that line lies beyond the line starts of the previous input
-frame, a waiting panel takes the start of input line ``crop_y`` +
-``line_offset`` - 1 plus the line period T as the start of the missing line,
-and its lock point ``phase`` cycles later. T is the time between the last two line starts of
-one frame up to that line. A transfer of the missing line's ``in_sol`` at
-least 12 cycles before that lock point cancels it, and the line's own lock
-point is used. One that comes later in the frame is not queued. The
-derived lock point serves the restart alone.
+The lock point of crop line 0 is also needed when input line ``crop_y`` +
+``line_offset`` carries no transfer, as for a crop on the last data line at
+``line_offset`` = 1 in a frame that ends with idle line periods. When that
+line lies beyond the line starts of the previous input frame, the panel
+takes the start of input line ``crop_y`` + ``line_offset`` - 1 plus the line
+period T as the start of the missing line, and its lock point ``phase``
+cycles later. T is the time between the last two line starts of one frame
+up to that line. A transfer of the missing line's ``in_sol`` at least 12
+cycles before that lock point cancels it, and the line's own lock point is
+used. One that comes later in the frame is not queued. The derived lock
+point restarts a waiting panel, and a running panel takes it in every frame,
+so that its crop line 0 is measured once a frame.
 
 The detector pairs ``line_begin`` of active line n with the lock point of
 the same crop line n of the same input frame, in whichever order they come,
@@ -605,9 +606,14 @@ passes ``h_total``/4 (``h_total`` shifted right by two), or when a lock point
 of another crop line or frame arrives. A line start that waits for its lock
 point loses lock when the lock point arrives, if the count has passed
 ``h_total``/4 by then. While either event waits, an event of another crop
-line or frame replaces it without a measurement or a loss, except that a
-lock point arriving while a lock point waits loses lock as above. A lock
-point that follows the previous one within 10 cycles is not measured.
+line replaces it without a measurement or a loss, except that a lock point
+arriving while a lock point waits loses lock as above. An event of the same
+crop line but of another frame loses lock, with the error that a pair would
+give, if the count has not passed ``h_total``/4, and otherwise replaces the
+waiting event. Such a near miss means that the raster counts its frames
+apart from the input, as after a frame whose ``in_sof`` was lost, and
+without the loss the two would never pair again. A lock point that follows
+the previous one within 10 cycles is not measured.
 
 While M is 0 the pacer issues no pixel period, so the raster cannot reach
 its next line start. A lock point that waits for its line start then loses

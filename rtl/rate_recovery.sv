@@ -187,8 +187,9 @@ module rate_recovery
   logic                  bridge_done;
   logic                  bridge_frame;
 
-  // Once the bridge below has restarted the panel, a late crop line 0 of that
-  // frame is not queued. The flag clears at the next frame of its parity.
+  // Once the bridge below has given the lock point of crop line 0, a late
+  // line start of that line in the same frame is not queued. The flag clears
+  // at the next frame of its parity.
   assign queue_match = queue_count != 2'd0 && cycle_count == queue_target[0];
   assign queue_slot  = queue_match ? queue_count - 2'd1 : queue_count;
   assign push        = start_crop && !halt && !(bridge_done && start_line == '0 && start_frame == bridge_frame);
@@ -243,16 +244,17 @@ module rate_recovery
   logic                  bridge_fire;
 
   // When input line crop_y + line_offset lies beyond the line starts of the
-  // last frame, a waiting panel takes the lock point of crop line 0 from the
-  // line before it, one input line period later. The period is the time
-  // between the last two line starts of one frame. A line start of crop line
-  // 0 that comes 12 cycles or more before that lock point ends the bridge,
-  // and its own lock point restarts the panel.
+  // last frame, the panel takes the lock point of crop line 0 from the line
+  // before it, one input line period later, for the restart and again in
+  // every frame while it runs. The period is the time between the last two
+  // line starts of one frame. A line start of crop line 0 that comes 12
+  // cycles or more before that lock point ends the bridge, and its own lock
+  // point is used instead.
   assign zero_missing = {1'b0, frame_lines} <= line_base;
   assign zero_push    = push && start_line == '0;
-  assign bridge_load  = start_before && !halt && waiting && zero_missing && !frame_take;
+  assign bridge_load  = start_before && !halt && zero_missing && !frame_take;
   assign bridge_match = bridge_valid && cycle_count == bridge_target;
-  assign bridge_fire  = bridge_match && waiting && frame_seen && !zero_push;
+  assign bridge_fire  = bridge_match && (!waiting || frame_seen) && !zero_push;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -285,6 +287,8 @@ module rate_recovery
         zero_queued <= 1'b0;
       else if (zero_push)
         zero_queued <= 1'b1;
+      else if (frame_begin)
+        zero_queued <= 1'b0;
 
       // Target of the line before crop line 0, then one line period added
       bridge_arm <= bridge_load;
@@ -425,6 +429,9 @@ module rate_recovery
   logic              pair_same;
   logic              pair_active;
   logic              pair_lock;
+  logic              cross_same;
+  logic              cross_active;
+  logic              cross_lock;
   logic              late_over;
   logic              measure;
   logic              new_active;
@@ -464,7 +471,16 @@ module rate_recovery
   assign pair_active = active_start && detect_state == DETECT_LOCK_FIRST && active_held;
   assign pair_lock   = lock_exact && detect_state == DETECT_ACTIVE_FIRST && lock_held;
   assign late_over   = detect_state == DETECT_LOCK_FIRST && (ticks_over || lock_again || rate_zero);
-  assign measure     = pair_same || pair_active || pair_lock || late_over;
+
+  // A line start and a lock point of one crop line but of different frames
+  // lose lock when they meet within a quarter line. The raster then counts
+  // its frames apart from the input, as after a lost in_sof, and its events
+  // would never pair again.
+  assign cross_same   = lock_exact && active_start && exact_line == active_line && exact_frame != active_frame;
+  assign cross_active = active_start && detect_state == DETECT_LOCK_FIRST && detect_line == active_line && detect_frame != active_frame;
+  assign cross_lock   = lock_exact && detect_state == DETECT_ACTIVE_FIRST && detect_line == exact_line && detect_frame != exact_frame && !ticks_over;
+
+  assign measure     = pair_same || pair_active || pair_lock || late_over || cross_same || cross_active || cross_lock;
   assign new_active  = active_start && !pair_same && !pair_active;
   assign new_lock    = lock_exact && !pair_same && !pair_lock;
 
@@ -478,6 +494,12 @@ module rate_recovery
     end else if (pair_lock) begin
       error_next = 16'd0 - {1'b0, detect_cycles};
       lost_next  = ticks_over || rate_zero;
+    end else if (cross_same) begin
+      error_next = '0;
+      lost_next  = 1'b1;
+    end else if (cross_lock) begin
+      error_next = 16'd0 - {1'b0, detect_cycles};
+      lost_next  = 1'b1;
     end else begin
       error_next = {1'b0, detect_cycles};
       lost_next  = 1'b1;
