@@ -751,3 +751,88 @@ checked by the review.
 Every case passes on the RTL, so no RTL change was made. The late edges of
 the status path and the fall of ``HRESETn`` between clock edges were not
 simulated, and the read wait state has not yet been timed on a layout.
+
+13. Review of the event pairing and the restart arming
+======================================================
+
+The rate recovery now pairs a lock point and a line start only within one
+input frame, by a frame parity that each carries, flushes its queue at the
+frame start that a waiting panel takes, derives the lock point of a crop
+line 0 whose input line carries no transfer from the measured line period,
+counts a loss of lock for a panel stopped at M = 0, and sends ``rate_m``
+alone while a jam or a disable clears the trim (specification, sections
+5.1, 5.3 and 5.5; interface, section 4). Slot control arms its writes at
+the start of input line ``crop_y`` of the admitted frame (specification,
+section 5.5). The changed plan was reviewed by a reviewer who had only the
+requirements and the three documents. Each finding was then checked
+against the RTL by a directed simulation of the unit or by reading it,
+and is listed in the following table.
+
+====  ============================================  =========  ============================================
+ID    Failing case                                  Severity   Fix or status
+====  ============================================  =========  ============================================
+E1    One input frame loses its ``in_sof``, so      High       Fixed. A line start and a lock point of one
+      the block sees a frame of twice the lines.               crop line but of different frames that come
+      The raster flips its frame parity twice,                 within a quarter line of each other count a
+      the lock points once, and no pair matches                loss of lock, and the panel restarts at the
+      again: the panel stays locked and unmeasured             next frame. ``test=unmeasured_lock`` drops
+                                                               one ``in_sof`` under a late panel; the RTL
+                                                               before the fix fails it
+E2    The recommended gains of section 5.4 assume   Medium     Open. A loop model with the blanking gap
+      one measurement a line period, but across                loses lock for most crop heights below
+      the vertical blanking the trim acts for                  about 120 lines at half rate, and a unit
+      F - h + 1 lines. Short crops lose lock                   simulation at 91 ppm lost lock with a crop
+      again and again                                          of 10 lines every third frame. The gains or
+                                                               the proportional step across the blanking
+                                                               must be derived again
+E3    A crop line 0 whose input line carries no     Medium     Fixed. A running panel derives that lock
+      transfer restarts on the derived lock point,             point in every frame, cancelled by a real
+      but no lock point is queued while the panel              line start as at the restart.
+      runs: after the restart the loop stays open              ``test=unmeasured_lock`` runs a one-line
+      while LOCK_STATUS reads locked                           crop on the last data line with drift; the
+                                                               RTL before the fix fails it
+E4    Lock point of crop line 0 after the next      Medium     Not a fault of the RTL: only the first frame
+      frame's ``in_sof`` (D = 4,900, crop_y 1,123)             start after a stop flushes the queue, and
+                                                               the unit simulation restarts 500 cycles
+                                                               into the next frame
+E5    Line period of the bridge across a change     Medium     Not a fault of the RTL, which measures the
+      of format (T from 2,200 to 2,400)                        period in the frame in progress (unit
+                                                               simulation). The interface now says so
+E6    Bridge state after a reset, before the        Medium     Not a fault in the case given: the unit
+      first ``in_sof``                                         simulation restarts at t(1) + 30. The lines
+                                                               counted before the first ``in_sof`` become
+                                                               the previous frame's count; not simulated
+E7    A proportional-integral step lands after      Medium     Not a fault of the RTL: the clear empties
+      the trim has cleared at a jam                            every stage of the step (unit simulation,
+                                                               jams 0 to 7 cycles after a measurement);
+                                                               specification 5.1 now says so
+E8    Edges of the frequency word for a loss, a     Low        Fixed in the interface (section 4), from
+      RATE-only apply and BIST are not given                   the RTL; not checked at the ports
+E9    A lock point queued after the flush           Low        Not a fault of the RTL: the flush wins over
+      (one-word last line before ``in_sof``)                   a push in the same cycle (unit simulation)
+E10   The restart's parity wording reads as set     Low        Fixed in the specification (section 5.3)
+      then flipped
+E11   New ``h_active_start`` taken at a frame       Low        Open. The RTL uses ``h_active_start``
+      start in the middle of an active line                    directly and the window end through a
+      lengthens that line's active window (1,034               register (unit simulation: 1,034 pixels).
+      pixels instead of 1,024)                                 Latching both at h = 0 would mend it
+E12   The restart frame after a loss declared       Low        Fixed in the interface (section 4), from
+      near an ``in_sof`` is not given                          the RTL
+E13   LOCK_STATUS[0] between a stop and the         Low        Fixed in the interface (section 6.3): it
+      restart is not given                                     clears at every stop (unit simulation)
+E14   The BIST edges of interface 9 are exact       Low        Fixed in the interface (section 9): exact
+      only where the synchronizer takes the first              in simulation, and a ``sync_cell`` can add
+      edge                                                     one edge
+E15   No rules tie ``v_total``, ``crop_height``     Low        Fixed in the interface (section 3) and the
+      and ``v_active_start`` to the input frame                integration notes (section 10)
+====  ============================================  =========  ============================================
+
+The reviewer found the queue depth within the legal window, the 12-cycle
+cancel of the derived lock point, its behaviour when the line count grows
+or shrinks, a pair that straddles a frame start, the M = 0 rule, the
+quarter-line losses, a jam and a loss in one frame, a restart with
+``crop_y`` 0, the arming for a crop line 0 without words, the refusal rule
+after a line refused at its first word, the ``in_ready`` low run and the
+new ``h_total`` rule sound. The findings' unit simulations drove the rate
+recovery and the raster alone, without the input port or the apply
+handover.
