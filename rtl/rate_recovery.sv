@@ -108,8 +108,9 @@ module rate_recovery
     end
   end
 
-  // The write side arms again only on crop line 0 of the frame that the
-  // restart takes, so that a frame the raster will not show is not written.
+  // The write side arms again only at the input line of crop line 0 of the
+  // frame that the restart takes, so that a frame the raster will not show
+  // is not written.
   // halt keeps it low in the cycle after a jam, when a frame start of the jam
   // cycle has set frame_seen and the stop has not yet cleared it.
   assign frame_open = !halt && (!waiting || frame_seen);
