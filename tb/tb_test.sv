@@ -4695,34 +4695,78 @@ package tb_test_pkg;
       error_read[p] = phase_error[15:0];
     endtask
 
-    // Enable a crop and find the frame of its restart
-    task enable_lock_panel(int p, panel_config_t c, string label, output longint f);
+    bit lock_watched [3];
+
+    task watch_lock_panel(int p, int h_active_start);
+      fork
+        watch_lock_ports(p, h_active_start);
+      join_none
+    endtask
+
+    // Enable alike crops on the panels of which, the others off, and find
+    // the frame of each restart.  A chosen panel that is on is turned off
+    // first, so that its restart shows at the ports.  The restart is taken
+    // as the first resume after the apply, because Verilator can keep old
+    // entries in an array of queues after a delete.
+    task enable_lock_panels(bit [2:0] which, panel_config_t c [3], string label,
+                            output longint f [3]);
       panel_config_t next [3];
       int            classes [3];
       longint        from;
       longint        done;
       longint        limit;
+      bit            running;
       next = applied;
-      for (int q = 0; q < 3; q++) begin
-        next[q].enable = 1'b0;
-        classes[q] = CLASS_OFF;
+      running = 1'b0;
+      for (int p = 0; p < 3; p++) begin
+        next[p].enable = 1'b0;
+        classes[p] = CLASS_OFF;
+        f[p] = -1;
+        running |= which[p] && applied[p].enable;
       end
-      next[p] = c;
-      classes[p] = CLASS_LEGAL;
-      expect_legal(c, stream.period_num, label);
-      panel_scoreboard[p] = 1'b0;
-      panel_lock_required[p] = 1'b0;
-      clear_lock_records(p);
+      if (running)
+        apply_window(next, classes, from, done);
+
+      for (int p = 0; p < 3; p++)
+        if (which[p]) begin
+          if (!lock_watched[p])
+            watch_lock_panel(p, c[p].h_active_start);
+          lock_watched[p] = 1'b1;
+          next[p] = c[p];
+          classes[p] = CLASS_LEGAL;
+          expect_legal(c[p], stream.period_num, label);
+          panel_scoreboard[p] = 1'b0;
+          panel_lock_required[p] = 1'b0;
+          clear_lock_records(p);
+        end
       apply_window(next, classes, from, done);
       limit = vif.cycle + 3 * longint'(stream.frame_lines) * stream.period_num;
-      while (lock_resumes[p].size() == 0 && vif.cycle < limit)
-        @(posedge vif.clk_core);
-      f = (lock_resumes[p].size() == 0) ? -1 : resume_frame(c, lock_resumes[p][0]);
-      if (f < 0)
-        fail($sformatf("panel%0d %s: no restart at a lock point of crop line 0 (first valid at %0d)",
-                       p, label, (lock_resumes[p].size() == 0) ? -1 : lock_resumes[p][0]));
-      else
-        $display("panel%0d %s: restart at edge %0d, frame %0d", p, label, lock_resumes[p][0], f);
+
+      for (int p = 0; p < 3; p++)
+        if (which[p]) begin
+          longint resume;
+          resume = -1;
+          while (resume < 0 && vif.cycle < limit) begin
+            @(posedge vif.clk_core);
+            foreach (lock_resumes[p][k])
+              if (resume < 0 && lock_resumes[p][k] >= from)
+                resume = lock_resumes[p][k];
+          end
+          f[p] = (resume < 0) ? -1 : resume_frame(c[p], resume);
+          if (f[p] < 0)
+            fail($sformatf("panel%0d %s: no restart at a lock point of crop line 0 (first valid at %0d)",
+                           p, label, resume));
+          else
+            $display("panel%0d %s: restart at edge %0d, frame %0d", p, label, resume, f[p]);
+        end
+    endtask
+
+    task enable_lock_panel(int p, panel_config_t c, string label, output longint f);
+      panel_config_t set [3];
+      longint        frames [3];
+      set[p] = c;
+      enable_lock_panels(3'b001 << p, set, label, frames);
+      f = frames[p];
     endtask
 
     // Crop line 0 on the last data line at line_offset 1, so its lock line
@@ -4736,9 +4780,6 @@ package tb_test_pkg;
       label = "crop on the last data line";
       c = lock_panel(200 + 4 * p, stream.data_lines - 1, 4, 1, 32, stream.frame_lines, 1, 50,
                      64'd8413774, 13, 9);
-      fork
-        watch_lock_ports(p, c.h_active_start);
-      join_none
       enable_lock_panel(p, c, label, f);
       if (f < 0)
         return;
@@ -4758,69 +4799,84 @@ package tb_test_pkg;
                        lock_resumes[p].size()));
     endtask
 
-    // A locked panel, then one input frame sent without in_sof.  The raster
+    // Locked panels, then one input frame sent without in_sof.  The raster
     // passes its active line twice in that longer frame.  From the frames
-    // after it the panel must be measured again within two frames, or lose
+    // after it every panel must be measured again within two frames, or lose
     // lock, restart exactly at a lock point of crop line 0 and be measured.
     // The input moves by step cycles in that frame, within a quarter line.
-    task merged_frame_crop(int p, longint rate, int step, string label);
-      panel_config_t c;
-      longint        f;
+    task merged_frame_crop(bit [2:0] which, longint rate, int step, string label);
+      panel_config_t c [3];
+      longint        f [3];
       longint        merged;
-      bit            measured [$];
-      bit            restarted [$];
+      bit            measured [3][JUDGED_LOCKS];
+      bit            restarted [3][JUDGED_LOCKS];
       bit            one;
       bit            ok;
       int            first;
-      int            resumes_before;
-      c = lock_panel(200 + 4 * p, 2, 4, 2, 32, stream.frame_lines, 0, 100, rate, 13, 9);
-      fork
-        watch_lock_ports(p, c.h_active_start);
-      join_none
-      enable_lock_panel(p, c, label, f);
-      if (f < 0)
-        return;
-      merged = f + 3;
-      stream.sof_dropped[merged] = 1'b1;
-      for (longint g = f; g < merged; g++) begin
-        judge_lock_frame(p, c, g, label, one);
-        if (!one)
-          fail($sformatf("panel%0d %s: frame %0d not measured ahead of the frame without in_sof",
-                         p, label, g));
+      int            resumes_before [3];
+      for (int p = 0; p < 3; p++)
+        c[p] = lock_panel(200 + 4 * p, 2, 4, 2, 32, stream.frame_lines, 0, 100, rate, 13, 9);
+      enable_lock_panels(which, c, label, f);
+      merged = -1;
+      for (int p = 0; p < 3; p++) begin
+        if (which[p] && f[p] < 0)
+          return;
+        if (which[p] && f[p] + 3 > merged)
+          merged = f[p] + 3;
       end
+      stream.sof_dropped[merged] = 1'b1;
+
+      // Frames ahead of the lost in_sof
+      for (longint g = merged - 3; g < merged; g++)
+        for (int p = 0; p < 3; p++) begin
+          if (!which[p] || g < f[p])
+            continue;
+          judge_lock_frame(p, c[p], g, label, one);
+          if (!one)
+            fail($sformatf("panel%0d %s: frame %0d not measured ahead of the frame without in_sof",
+                           p, label, g));
+        end
       while (!(stream.line_frame == merged && stream.line_index == 4))
         @(posedge vif.clk_core);
       stream.base_cycle += step;
 
-      resumes_before = lock_resumes[p].size();
-      for (int k = 0; k < JUDGED_LOCKS; k++) begin
-        judge_lock_frame(p, c, merged + 1 + k, label, one);
-        measured.push_back(one);
+      // Frames after it
+      for (int p = 0; p < 3; p++)
+        resumes_before[p] = lock_resumes[p].size();
+      for (int k = 0; k < JUDGED_LOCKS; k++)
+        for (int p = 0; p < 3; p++)
+          if (which[p]) begin
+            judge_lock_frame(p, c[p], merged + 1 + k, label, one);
+            measured[p][k] = one;
+            restarted[p][k] = 1'b0;
+          end
+
+      for (int p = 0; p < 3; p++) begin
+        if (!which[p])
+          continue;
+        for (int r = resumes_before[p]; r < lock_resumes[p].size(); r++) begin
+          longint g;
+          g = resume_frame(c[p], lock_resumes[p][r]);
+          if (g <= merged)
+            fail($sformatf("panel%0d %s: restart at edge %0d not at a lock point of crop line 0 after the frame without in_sof",
+                           p, label, lock_resumes[p][r]));
+          else if (g - merged - 1 < JUDGED_LOCKS)
+            restarted[p][g - merged - 1] = 1'b1;
+        end
+        first = -1;
+        foreach (measured[p][k])
+          if (measured[p][k] && first < 0)
+            first = k;
+        ok = first >= 0 && (first <= 1 || (first == 2 && restarted[p][first]));
+        for (int k = first + 1; k < JUDGED_LOCKS && ok; k++)
+          ok = measured[p][k];
+        $display("panel%0d %s: frame %0d sent without in_sof, first measured frame after it %0d, %0d restarts after it",
+                 p, label, merged, (first < 0) ? -1 : merged + 1 + first,
+                 lock_resumes[p].size() - resumes_before[p]);
+        if (!ok)
+          fail($sformatf("panel%0d %s: measured frames after frame %0d are %p, restarts at %p",
+                         p, label, merged, measured[p], restarted[p]));
       end
-      foreach (measured[k])
-        restarted.push_back(1'b0);
-      for (int r = resumes_before; r < lock_resumes[p].size(); r++) begin
-        longint g;
-        g = resume_frame(c, lock_resumes[p][r]);
-        if (g <= merged)
-          fail($sformatf("panel%0d %s: restart at edge %0d not at a lock point of crop line 0 after the frame without in_sof",
-                         p, label, lock_resumes[p][r]));
-        else if (g - merged - 1 < measured.size())
-          restarted[g - merged - 1] = 1'b1;
-      end
-      first = -1;
-      foreach (measured[k])
-        if (measured[k] && first < 0)
-          first = k;
-      ok = first >= 0 && (first <= 1 || (first == 2 && restarted[first]));
-      for (int k = first + 1; k < measured.size() && ok; k++)
-        ok = measured[k];
-      $display("panel%0d %s: frame %0d sent without in_sof, first measured frame after it %0d, %0d restarts after it",
-               p, label, merged, (first < 0) ? -1 : merged + 1 + first,
-               lock_resumes[p].size() - resumes_before);
-      if (!ok)
-        fail($sformatf("panel%0d %s: measured frames after frame %0d are %p, restarts at %p",
-                       p, label, merged, measured, restarted));
     endtask
 
     task test_unmeasured_lock();
@@ -4832,8 +4888,8 @@ package tb_test_pkg;
         jitter_frames();
       join_none
       idle_lock_line_crop(1);
-      merged_frame_crop(0, 64'd8413774, 0, "frame without in_sof, panel early");
-      merged_frame_crop(2, 64'd8363442, -6, "frame without in_sof, panel late");
+      merged_frame_crop(3'b001, 64'd8413774, 0, "frame without in_sof, panel early");
+      merged_frame_crop(3'b111, 64'd8363442, -6, "frame without in_sof, panels late");
       stop_stream_at_frame_end();
     endtask
 
