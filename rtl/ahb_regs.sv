@@ -7,7 +7,7 @@ module ahb_regs
 (
   // AHB-Lite slave
   input  logic                         HCLK,
-  // Also sampled as data for the APPLY data phase
+  // Also sampled as data where a transfer is accepted
   /* verilator lint_off SYNCASYNCNET */
   input  logic                         HRESETn,
   /* verilator lint_on SYNCASYNCNET */
@@ -25,6 +25,7 @@ module ahb_regs
   // Register file and apply
   output panel_config_t [PANELS-1:0]   registers,
   output logic                         apply_request,
+  output logic                         bus_running,
   input  logic                         apply_in_flight,
   input  logic                         apply_waiting,
   input  logic                         held_valid,
@@ -288,21 +289,16 @@ module ahb_regs
   // Transfer pipeline and response
   // ==========================================================================
 
+  // The response registers reset on HRESETn at once, so a read in its wait
+  // state ends as the reset falls. Nothing that the register file or the
+  // apply takes at an edge has that reset.
   always_ff @(posedge HCLK or negedge HRESETn) begin
     if (!HRESETn) begin
-      write_pending <= 1'b0;
-      write_address <= '0;
-      read_index    <= '0;
-      HRDATA        <= '0;
-      HREADYOUT     <= 1'b1;
-      HRESP         <= 1'b0;
+      read_index <= '0;
+      HRDATA     <= '0;
+      HREADYOUT  <= 1'b1;
+      HRESP      <= 1'b0;
     end else begin
-      write_pending <= transfer && HWRITE && !bad && writable;
-
-      if (transfer && HWRITE && !bad && writable) begin
-        write_address <= index;
-      end
-
       if (transfer && !HWRITE && !bad) begin
         read_index <= index;
       end
@@ -324,29 +320,44 @@ module ahb_regs
     end
   end
 
-  // ==========================================================================
-  // Register file and apply
-  // ==========================================================================
+  // Writes and the APPLY data phase are accepted only while HRESETn is
+  // high. Each takes HRESETn in one flop, so a fall at the edge gives one
+  // answer to all that it enables.
+  always_ff @(posedge HCLK) begin
+    write_pending <= transfer && HWRITE && !bad && writable && HRESETn;
+    apply_pending <= transfer && HWRITE && !bad && index == INDEX_APPLY && HRESETn;
 
-  always_ff @(posedge HCLK or negedge HRESETn) begin
-    if (!HRESETn) begin
-      registers <= '0;
-    end else begin
-      for (int p = 0; p < PANELS; p++) begin
-        if (write_pending && write_address[6] && write_address[5:4] == 2'(p)) begin
-          registers[p] <= write_field(registers[p], write_address[3:0], HWDATA);
-        end
-      end
+    if (transfer && HWRITE && !bad && writable) begin
+      write_address <= index;
     end
   end
 
-  // APPLY data phase, without an asynchronous reset so that HRESETn cannot
-  // move the copy enable in mid-cycle. config_cdc checks HRESETn at the
-  // capture edge itself.
-  always_ff @(posedge HCLK) begin
-    apply_pending <= transfer && HWRITE && !bad && index == INDEX_APPLY && HRESETn;
-  end
-
   assign apply_request = apply_pending && HWDATA[0];
+
+  // ==========================================================================
+  // Register file
+  // ==========================================================================
+
+  // HRESETn as HCLK samples it. The register file clears at the edges where
+  // this is low, never between edges, so a copy taken at an edge is whole.
+  sync_cell u_bus_reset_sync (
+    .clk   (HCLK),
+    .rst_n (1'b1),
+    .d     (HRESETn),
+    .q     (bus_running)
+  );
+
+  // The clear outlasts the release by two edges. A write that lands there
+  // goes over the cleared register, so the first transfer after the
+  // release is kept.
+  always_ff @(posedge HCLK) begin
+    for (int p = 0; p < PANELS; p++) begin
+      if (write_pending && write_address[6] && write_address[5:4] == 2'(p)) begin
+        registers[p] <= write_field(bus_running ? registers[p] : '0, write_address[3:0], HWDATA);
+      end else if (!bus_running) begin
+        registers[p] <= '0;
+      end
+    end
+  end
 
 endmodule

@@ -8,6 +8,7 @@ module config_cdc
   // Register port side
   input  logic                         HCLK,
   input  logic                         HRESETn,
+  input  logic                         bus_running,
   input  panel_config_t [PANELS-1:0]   registers,
   input  logic                         apply_request,
   output logic                         apply_in_flight,
@@ -17,7 +18,10 @@ module config_cdc
 
   // Core side
   input  logic                         clk_core,
+  // Also sampled on HCLK for the handover clear
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                         rst_core_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic                         rst_n,
   input  logic                         frame_start,
   output panel_config_t [PANELS-1:0]   cfg,
@@ -56,19 +60,29 @@ module config_cdc
   logic                            acknowledge;
   logic                            acknowledge_hclk;
   logic                            core_active_hclk;
+  logic                            core_released;
+  logic                            both_reset;
   logic                            clear;
   logic                            idle;
   logic                            outstanding;
   logic                            flip;
   logic                            reload;
 
-  // Core reset as seen on HCLK. rst_core_n asserts it at once and HRESETn
-  // never touches it, so HRESETn alone cannot clear the handover.
+  // Core reset as seen on HCLK, asserted at once, for the status copy
   sync_cell u_core_reset_sync (
     .clk   (HCLK),
     .rst_n (rst_core_n),
     .d     (1'b1),
     .q     (core_running)
+  );
+
+  // Core reset sampled on HCLK like HRESETn in bus_running, so that both
+  // reach the clear two edges late
+  sync_cell u_core_reset_sample (
+    .clk   (HCLK),
+    .rst_n (1'b1),
+    .d     (rst_core_n),
+    .q     (core_released)
   );
 
   sync_cell u_acknowledge_sync (
@@ -92,30 +106,36 @@ module config_cdc
     end
   end
 
-  // HRESETn may fall during the data phase and clear the register file
-  // under the capture. Such an apply did not land, and the copy it
-  // overwrote is dropped.
+  // An apply whose data phase HRESETn cuts does not land, and the copy
+  // that its capture overwrote is dropped. The register file clears only at
+  // edges, so the copy is whole whichever way the flag takes the fall.
   always_ff @(posedge HCLK) begin
     touched <= apply_request;
     landed  <= apply_request && HRESETn;
   end
 
+  // Resets that do not overlap give at most one edge at which both
+  // samples are low, so the clear needs two in a row
+  always_ff @(posedge HCLK) begin
+    both_reset <= !bus_running && !core_released;
+  end
+
   // Commit and reload
-  assign clear       = !HRESETn && !core_running;
+  assign clear       = both_reset && !bus_running && !core_released;
   assign idle        = !request && !acknowledge_hclk;
   assign outstanding = landed || (waiting && !touched);
   assign flip        = idle && outstanding && !apply_request;
   assign reload      = idle && !outstanding && !apply_request && !core_active_hclk;
 
-  // The handover has no asynchronous reset and clears only while both
-  // resets are low. The select clears one edge after the valid bit, so a
-  // clear cut short can never point a valid bit at the other copy.
+  // The handover has no asynchronous reset and clears only when both
+  // resets were asserted together. The clear outlasts the release of
+  // HRESETn by two edges, and an apply captured there keeps its select.
   always_ff @(posedge HCLK) begin
     if (clear) begin
       waiting    <= 1'b0;
       request    <= 1'b0;
       held_valid <= 1'b0;
-      if (!held_valid) begin
+      if (!apply_request) begin
         current <= 1'b0;
       end
     end else begin

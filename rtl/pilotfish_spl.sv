@@ -107,6 +107,7 @@ module pilotfish_spl
   panel_status_t [PANELS-1:0] status;
   panel_status_t [PANELS-1:0] hclk_status;
   logic                       apply_request;
+  logic                       bus_running;
   logic                       apply_in_flight;
   logic                       apply_waiting;
   logic                       held_valid;
@@ -146,6 +147,7 @@ module pilotfish_spl
     .HRESP            (HRESP),
     .registers        (registers),
     .apply_request    (apply_request),
+    .bus_running      (bus_running),
     .apply_in_flight  (apply_in_flight),
     .apply_waiting    (apply_waiting),
     .held_valid       (held_valid),
@@ -160,6 +162,7 @@ module pilotfish_spl
   config_cdc u_config_cdc (
     .HCLK            (HCLK),
     .HRESETn         (HRESETn),
+    .bus_running     (bus_running),
     .registers       (registers),
     .apply_request   (apply_request),
     .apply_in_flight (apply_in_flight),
