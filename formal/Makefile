@@ -12,10 +12,10 @@ REFERENCE := efc325a
 SOURCES := pilotfish_pkg.sv sync_cell.sv reset_sync.sv config_cdc.sv
 
 .PHONY: proof bounds bounds-fault bounds-apart bounds-apart-fault jam-raster jam-slot jam-rate overrun overrun-fault clear clear-fault \
-        pacer pacer-fault bound bound-fault words words-fault
+        pacer pacer-fault bound bound-fault words words-fault reset-split reset-split-before reset-split-fault
 
 proof: bounds bounds-fault bounds-apart bounds-apart-fault jam-raster jam-slot jam-rate overrun overrun-fault clear clear-fault \
-       pacer pacer-fault bound bound-fault words words-fault
+       pacer pacer-fault bound bound-fault words words-fault reset-split reset-split-before reset-split-fault
 
 # ----------------------------------------------------------------------------
 # Bounds selection in config_cdc
@@ -210,3 +210,68 @@ bound bound-fault words words-fault:
 	  status=$$?; tail -3 $(WRITE_TASK).log; \
 	  if [ $(WRITE_TASK) = prove ]; then [ $$status = 0 ]; \
 	  else grep -q 'DONE (FAIL' $(WRITE_TASK).log || { echo "planted fault not found"; exit 1; }; fi; }
+
+# ----------------------------------------------------------------------------
+# Apply under an asynchronous HRESETn assertion
+# ----------------------------------------------------------------------------
+
+# The register port and config_cdc are flattened to gates, and
+# reset_split.py gives every flip-flop its own view of HRESETn, which the
+# harness lets take the fall at either side of the edge. The core side drops
+# out behind a free acknowledge and core_active. The prove task closes by
+# k-induction on the current RTL. The RTL before the register file lost its
+# HRESETn clear (commit 92182b9) and the current RTL with a clear that moves
+# the copy select under a capture must both fail the bmc task.
+SPLIT_BEFORE  := 92182b9
+SPLIT_SOURCES := pilotfish_pkg.sv sync_cell.sv ahb_regs.sv config_cdc.sv
+SPLIT_EXPOSE  := u_config_cdc.copy=copy u_config_cdc.current=current u_config_cdc.landed=landed \
+                 u_config_cdc.touched=touched u_config_cdc.held_valid=held_valid \
+                 u_config_cdc.apply_request=apply_request
+SPLIT_INVARIANT := u_config_cdc.waiting=waiting registers=registers \
+                 u_ahb_regs.write_pending=write_pending u_ahb_regs.write_address=write_address \
+                 u_ahb_regs.u_bus_reset_sync.stage1=bus_first bus_running=bus_running \
+                 u_reference.write_pending=reference_pending u_reference.write_address=reference_address \
+                 u_reference.u_bus_reset_sync.stage1=reference_first \
+                 u_reference.u_bus_reset_sync.stage2=reference_running
+
+reset-split:        SPLIT_DEFINES = 
+reset-split:        SPLIT_PORTS   = $(SPLIT_EXPOSE) $(SPLIT_INVARIANT)
+reset-split-before: SPLIT_DEFINES = -D BEFORE
+reset-split-before: SPLIT_PORTS   = $(SPLIT_EXPOSE)
+reset-split-fault:  SPLIT_DEFINES = 
+reset-split-fault:  SPLIT_PORTS   = $(SPLIT_EXPOSE)
+
+define split_netlist
+	cp reset_split_design.sv reset_split.sv reset_split.sby $(BUILD)/$@/
+	cd $(BUILD)/$@ && yosys -q -l netlist.log -p "read_slang $(SPLIT_DEFINES) $(SPLIT_SOURCES) reset_split_design.sv --top reset_split_design; \
+	  hierarchy -top reset_split_design; proc; flatten; \
+	  expose $(foreach port,$(SPLIT_PORTS),w:$(firstword $(subst =, ,$(port)))); \
+	  cutpoint w:u_config_cdc.acknowledge w:u_config_cdc.core_active; \
+	  opt -fast; techmap; opt_clean; write_json netlist.json"
+	cd $(BUILD)/$@ && python3 $(CURDIR)/reset_split.py netlist.json reset_split_cut.json reset_split_sizes.vh \
+	  --expose $(SPLIT_PORTS)
+endef
+
+reset-split:
+	mkdir -p $(BUILD)/$@
+	cp $(addprefix $(RTL)/,$(SPLIT_SOURCES)) $(BUILD)/$@/
+	$(split_netlist)
+	cd $(BUILD)/$@ && $(SBY) -f reset_split.sby prove
+
+reset-split-before:
+	mkdir -p $(BUILD)/$@
+	for source in $(SPLIT_SOURCES); do git -C $(CURDIR) show $(SPLIT_BEFORE):rtl/$$source > $(BUILD)/$@/$$source; done
+	$(split_netlist)
+	cd $(BUILD)/$@ && { $(SBY) -f reset_split.sby bmc > bmc.log 2>&1; \
+	  grep -q 'DONE (FAIL' bmc.log || { echo "the RTL before the change passed"; exit 1; }; }
+	@echo "$@: fails as it must: $$(grep -m1 'failed assertion' $(BUILD)/$@/bmc.log)"
+
+reset-split-fault:
+	mkdir -p $(BUILD)/$@
+	cp $(addprefix $(RTL)/,$(SPLIT_SOURCES)) $(BUILD)/$@/
+	perl -0pi -e 's/      if \(!apply_request\) begin\n        current <= 1.b0;\n      end/      current <= 1'"'"'b0;/' $(BUILD)/$@/config_cdc.sv
+	grep -c "^      current <= 1'b0;" $(BUILD)/$@/config_cdc.sv | grep -qx 1
+	$(split_netlist)
+	cd $(BUILD)/$@ && { $(SBY) -f reset_split.sby bmc > bmc.log 2>&1; \
+	  grep -q 'DONE (FAIL' bmc.log || { echo "planted fault not found"; exit 1; }; }
+	@echo "$@: planted fault found: $$(grep -m1 'failed assertion' $(BUILD)/$@/bmc.log)"
