@@ -6,7 +6,9 @@ SBY       ?= sby
 BUILD     ?= $(CURDIR)/../build/formal
 RTL       := $(CURDIR)/../rtl
 
-# config_cdc as it stood before its bounds were selected by immediate
+# config_cdc as it stood before its bounds were selected by immediate. Its
+# register port side is replaced by the current one, so the two differ only
+# in the core side.
 REFERENCE := efc325a
 
 SOURCES := pilotfish_pkg.sv sync_cell.sv reset_sync.sv config_cdc.sv
@@ -24,9 +26,13 @@ proof: bounds bounds-fault bounds-apart bounds-apart-fault jam-raster jam-slot j
 $(BUILD)/bounds $(BUILD)/bounds_fault $(BUILD)/bounds_apart $(BUILD)/bounds_apart_fault:
 	mkdir -p $@
 
-$(BUILD)/%/config_cdc_reference.sv: | $(BUILD)/%
-	git -C $(CURDIR) show $(REFERENCE):rtl/config_cdc.sv \
+$(BUILD)/%/config_cdc_reference.sv: $(RTL)/config_cdc.sv Makefile | $(BUILD)/%
+	{ awk '/^  \/\/ Core side handshake$$/ { exit } NR > 1 { print previous } { previous = $$0 }' $(RTL)/config_cdc.sv; \
+	  git -C $(CURDIR) show $(REFERENCE):rtl/config_cdc.sv \
+	    | awk '/^  \/\/ Core side handshake$$/ { found = 1; print previous } found { print } { previous = $$0 }'; } \
 	  | sed 's/^module config_cdc$$/module config_cdc_reference/' > $@
+	grep -c '^  // Core side handshake$$' $@ | grep -qx 1
+	grep -q '^module config_cdc_reference$$' $@
 
 bounds: $(BUILD)/bounds/config_cdc_reference.sv
 	cp $(addprefix $(RTL)/,$(SOURCES)) config_cdc_bounds.sv config_cdc_bounds.sby $(BUILD)/bounds/

@@ -16,8 +16,16 @@ module config_cdc_bounds
 );
 
   // Without multiclock every step is an edge of both clocks. rst_n comes
-  // from reset_sync, as at the top.
+  // from reset_sync and bus_running from a sync_cell, as at the top.
   logic rst_n;
+  logic bus_running;
+
+  sync_cell u_bus_reset_sync (
+    .clk   (HCLK),
+    .rst_n (1'b1),
+    .d     (HRESETn),
+    .q     (bus_running)
+  );
 
   reset_sync u_reset_sync (
     .clk         (clk_core),
@@ -63,6 +71,7 @@ module config_cdc_bounds
   config_cdc_reference u_reference (
     .HCLK            (HCLK),
     .HRESETn         (HRESETn),
+    .bus_running     (bus_running),
     .registers       (registers),
     .apply_request   (apply_request),
     .apply_in_flight (reference_apply_in_flight),
@@ -88,6 +97,7 @@ module config_cdc_bounds
   config_cdc u_changed (
     .HCLK            (HCLK),
     .HRESETn         (HRESETn),
+    .bus_running     (bus_running),
     .registers       (registers),
     .apply_request   (apply_request),
     .apply_in_flight (changed_apply_in_flight),
@@ -139,6 +149,9 @@ module config_cdc_bounds
       assume (u_reference.u_acknowledge_sync.stage2 == u_changed.u_acknowledge_sync.stage2);
       assume (u_reference.u_core_active_sync.stage1 == u_changed.u_core_active_sync.stage1);
       assume (u_reference.u_core_active_sync.stage2 == u_changed.u_core_active_sync.stage2);
+      assume (u_reference.u_core_reset_sample.stage1 == u_changed.u_core_reset_sample.stage1);
+      assume (u_reference.u_core_reset_sample.stage2 == u_changed.u_core_reset_sample.stage2);
+      assume (u_reference.both_reset == u_changed.both_reset);
     end
   end
 
@@ -213,6 +226,9 @@ module config_cdc_bounds
       assert (u_reference.u_core_active_sync.stage2 == u_changed.u_core_active_sync.stage2);
       assert (u_reference.u_core_reset_sync.stage1 == u_changed.u_core_reset_sync.stage1);
       assert (u_reference.u_core_reset_sync.stage2 == u_changed.u_core_reset_sync.stage2);
+      assert (u_reference.u_core_reset_sample.stage1 == u_changed.u_core_reset_sample.stage1);
+      assert (u_reference.u_core_reset_sample.stage2 == u_changed.u_core_reset_sample.stage2);
+      assert (u_reference.both_reset == u_changed.both_reset);
     end
   end
 
@@ -300,6 +316,11 @@ module config_cdc_bounds
   always_comb begin
     if (started) begin
       assert (!hclk_running || hclk_seen);
+
+      // The sampled core reset, which the handover clear reads, is low at
+      // least as long as core_running, so the clear needs core_running low
+      assert (!hclk_seen || u_reference.u_core_reset_sample.stage1);
+      assert (!hclk_running || u_reference.u_core_reset_sample.stage2);
 
       // Nothing loaded since the reset
       if (!core_active) begin
