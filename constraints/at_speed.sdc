@@ -55,9 +55,11 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports in_ready]
 set_output_delay {*}$core_outside -max 3.8 [get_ports panel*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports panel*]
 
-# AHB-Lite register port. HRESETn drives the HCLK flops without a
-# synchronizer, because AHB releases it on an HCLK edge, so its recovery and
-# removal are timed as for any other register port input.
+# AHB-Lite register port. AHB releases HRESETn on an HCLK edge, so its
+# release is timed as any other register port input, into the recovery and
+# removal of the response registers and into the flops that sample it. Its
+# assertion may come at any time, and the register file and the apply take
+# it only through those samples.
 set_input_delay  {*}$bus_outside -max 5.0 [get_ports {HRESETn HSEL HADDR[*] HTRANS[*] HWRITE HSIZE[*] HWDATA[*] HREADY}]
 set_input_delay  {*}$bus_outside -min 0.0 [get_ports {HRESETn HSEL HADDR[*] HTRANS[*] HWRITE HSIZE[*] HWDATA[*] HREADY}]
 set_output_delay {*}$bus_outside -max 5.0 [get_ports {HRDATA[*] HREADYOUT HRESP}]

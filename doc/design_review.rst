@@ -695,13 +695,16 @@ W2    ``HRESETn`` cuts the data phase of an APPLY   Medium     The interface's o
                                                                APPLY data phase with and without a waiting
                                                                apply. A landing flag that ignores
                                                                ``HRESETn`` fails it
-W3    ``HRESETn`` falls within the reset tree's     Medium     Open. The design relies on the fall meeting
-      skew of the edge that ends an APPLY write,               the HCLK input timing of the constraints
-      and the waiting copy takes a mixture of                  (specification, section 6.4, and the
-      cleared and written registers                            integration notes). A reset controller that
-                                                               asserts ``HRESETn`` truly asynchronously
-                                                               needs an RTL change. Zero-delay simulation
-                                                               cannot reach the case
+W3    ``HRESETn`` falls within the reset tree's     Medium     Fixed in the RTL. The register file clears
+      skew of the edge that ends an APPLY write,               at HCLK edges from a ``sync_cell`` sample
+      and the waiting copy takes a mixture of                  of ``HRESETn``, and no flip-flop that the
+      cleared and written registers                            copy or the landing flag takes has a reset
+                                                               on it (specification, sections 6.1 and
+                                                               6.4). Zero-delay simulation cannot reach
+                                                               the case, so ``make -C formal reset-split``
+                                                               proves it with every flip-flop taking the
+                                                               fall on either side of the edge. The RTL
+                                                               with the asynchronous clear fails it
 W4    A transfer presented while another slave      Medium     Not in the RTL, which accepts on ``HREADY``.
       holds ``HREADY`` low is taken early by a                 The interface (section 7) and specification
       slave that accepts on its own ``HREADYOUT``              (section 6.1) now state the rule. The
@@ -748,8 +751,8 @@ capture enable, core reset pulses under 40 ns, the specification's
 sections 3.1 and 4.2, and the interface outside the register port were not
 checked by the review.
 
-Every case passes on the RTL, so no RTL change was made. The late edges of
-the status path and the fall of ``HRESETn`` between clock edges were not
+Every case but W3 passes on the RTL as the review found it, and W3 needed
+the RTL change given in its row. The late edges of the status path were not
 simulated, and the read wait state has not yet been timed on a layout.
 
 13. Review of the event pairing and the restart arming

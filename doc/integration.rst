@@ -28,9 +28,10 @@ Port              Source                       Rate or length       Requirement
 ``rst_core_n``    Chip reset controller        At least 40 ns low   Asserted asynchronously, released inside
                                                                     through a two-stage synchronizer.
                                                                     ``clk_core`` runs while it is low
-``HRESETn``       AHB-Lite reset               At least 40 ns low   Asserted asynchronously, released on an HCLK
-                                                                    edge, timed as an HCLK input. HCLK runs
-                                                                    while it is low
+``HRESETn``       AHB-Lite reset               At least 40 ns low   Asserted asynchronously at any time,
+                                                                    released on an HCLK edge within the
+                                                                    register port's input timing (section 2).
+                                                                    HCLK runs while it is low
 ================  ===========================  ===================  ==============================================
 
 Each reset must be held low for at least the minimum length that the
@@ -41,19 +42,20 @@ and every ``panelP_valid`` are low and the register port keeps serving. After
 it, the core reloads the last applied configuration by itself. While
 ``HRESETn`` is low alone, the core keeps its configuration and the panels run
 on, and an apply written before it completes. An APPLY write whose data phase
-``HRESETn`` cuts has no effect, and a waiting apply is lost with it. The fall
-of ``HRESETn`` must also meet its timing as an HCLK input, as it does when an
-HCLK register drives it, because a fall within the reset tree's skew of the
-edge that ends an APPLY write can hand the core a mixture of old and cleared
-settings (Pilotfish-SPL specification, section 6.4).
+``HRESETn`` cuts has no effect, and a waiting apply is lost with it. When
+``HRESETn`` falls at the edge that ends the data phase, the apply lands whole
+or has no effect. The block takes the fall of ``HRESETn`` into its register
+file and apply logic only at ``HCLK`` edges, so its assertion needs no timing
+(Pilotfish-SPL specification, section 6.4).
 
 At power-up both resets must be low together for at least 40 ns while both
-clocks run. The block's held configuration copy has no reset and is cleared
-only at ``HCLK`` edges inside that overlap. A clock that starts after the
-resets fall counts only from its start, so ``HCLK`` must start while both
-resets are low, and the reset controller must hold both low for at least
-40 ns after ``HCLK`` starts. A chip that starts ``HCLK`` after releasing a
-reset leaves the copy and its handover in an unknown state, and the first
+clocks run. The block's held configuration copy and its RW registers have no
+asynchronous reset and are cleared only at ``HCLK`` edges during that overlap
+and up to two edges after it. A clock that starts after the resets fall
+counts only from its start, so ``HCLK`` must start while both resets are
+low, and the reset controller must hold both low for at least 40 ns after
+``HCLK`` starts. A chip that starts ``HCLK`` after releasing a reset leaves
+the registers, the copy and its handover in an unknown state, and the first
 apply may then never complete.
 
 The frequency word of panel P sets its synthesizer to 118 MHz times

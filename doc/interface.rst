@@ -302,6 +302,9 @@ Offset   Name        Access  Fields
                              2s + 1 for the 512x32 of slot s), [16] done, [17] fail
 =======  ==========  ======  =============================================================
 
+STATUS[0] is 1 once the core has loaded the held copy since ``rst_core_n``,
+valid or not.
+
 6.2 Panel registers
 -------------------
 
@@ -343,7 +346,12 @@ vertical timing (V_TIMING and V_SYNC), which also jams it (section 4). An
 apply written while one is in flight copies the registers at that moment
 into a waiting copy, which follows the first when it completes. A further
 apply replaces the waiting copy, so the core gets the values of the last
-apply written, never a mixture.
+apply written, never a mixture. An apply written while APPLY[0] is 0 and
+``rst_core_n`` has been high for 170 ns or more reaches the core within
+44 ns of the HCLK edge that ends its data phase, after which each panel
+takes it as above. A read of APPLY accepted 15 HCLK cycles (150 ns) or more
+after that edge returns [1:0] at 0 unless a further apply was written in
+the meantime.
 
 New horizontal values (H_TIMING and H_SYNC) taken at a frame start are used
 in every pixel period that ``panelP_valid`` shows at the fourth ``clk_core``
@@ -478,14 +486,16 @@ Transfer while ``rst_core_n`` is 0                      Served normally. RO core
 8. Resets
 =========
 
-Each reset is asserted asynchronously and released on its own clock.
-``rst_core_n`` is released inside the block through a two-stage
-synchronizer on ``clk_core``. ``HRESETn`` must already be released on an
-HCLK edge, as AHB requires. Each reset must be held low for at least 40
-ns while its own clock runs, which covers four periods of either clock and
-clears every handshake between them. Both resets count as asserted together
-when they overlap by at least 40 ns while both clocks run, as at power-up.
-When HCLK starts during the reset, the overlap counts from its start.
+Each reset may be asserted asynchronously at any time and is released on
+its own clock. ``rst_core_n`` is released inside the block through a
+two-stage synchronizer on ``clk_core``. ``HRESETn`` must already be released
+on an HCLK edge, as AHB requires. Each reset must be held low for at least
+40 ns while its own clock runs, which covers four periods of either clock
+and clears every handshake between them. Both resets count as asserted
+together when they overlap by at least 40 ns while both clocks run, as at
+power-up. When HCLK starts during the reset, the overlap counts from its
+start. A shorter overlap acts either as both together or as each alone, and
+APPLY[2] shows which. Resets that do not overlap always act alone.
 
 =====================  ==================================================================
 Event                  Outcome
@@ -499,7 +509,9 @@ Event                  Outcome
                        apply written before the reset completes, and a waiting one
                        follows it. An APPLY write whose data phase the reset cuts
                        (``HRESETn`` is low at the edge that would end it) has no
-                       effect, and then a waiting apply is lost with it.
+                       effect, and then a waiting apply is lost with it. When
+                       ``HRESETn`` falls at that edge, the apply either lands whole
+                       or has no effect.
 Both together          Every register, the held copy and the core return to their reset
                        state. No panel is enabled until the next apply.
 =====================  ==================================================================

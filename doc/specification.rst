@@ -796,10 +796,17 @@ read right behind a write to the same register finds the written value in the
 register file, and a read of APPLY right behind an APPLY write finds the
 apply in flight, because ``config_cdc`` sets its landing flag at the edge
 that ends the APPLY data phase (section 6.2). Neither needs a forward path.
-``HRESETn`` is used directly in the HCLK domain, because AHB releases it on
-an HCLK edge. A transfer in
-the first cycle after it rises is therefore served, and a read in its wait
-state as it falls ends at once with ``HRDATA`` at 0. The map is in the
+
+``HRESETn`` may fall at any time and rises on an HCLK edge. The response
+registers (``HRDATA``, ``HREADYOUT``, ``HRESP`` and the read index) reset on
+it at once, so a read in its wait state as it falls ends at once with
+``HRDATA`` at 0. The write flag and the APPLY data phase flag take
+``HRESETn`` as data in the edge that accepts the transfer, and a transfer
+in the first cycle after the release is therefore served. The register file
+has no asynchronous reset. A ``sync_cell`` samples ``HRESETn`` on HCLK
+(``bus_running``), and the register file clears at every edge at which that
+sample is low. The clear outlasts the release by two edges, and a write that
+lands at such an edge goes over the cleared register. The map is in the
 Pilotfish-SPL interface, section 6.
 
 6.2 Apply handshake
@@ -843,14 +850,40 @@ APPLY writes in consecutive cycles hand over the last of them once. An APPLY
 whose data phase ends in the HCLK cycle in which the handover becomes idle
 goes straight to the held copy at step 2.
 
+With no handover running, an apply reaches the core and the handshake
+becomes idle within the times below, counted from the HCLK edge that ends
+the APPLY data phase. Each crossing counts the four edges of section 6.5,
+and the last one three, because the idle state is formed without a further
+register.
+
+==============================================================  ==========  ========
+Step                                                            Edges       Time
+==============================================================  ==========  ========
+Step 2, the swap and the request                                1 HCLK      10.0 ns
+Request through the core's ``sync_cell``, shadow load           4 clk_core  33.9 ns
+Acknowledge to HCLK, request lowered                            4 HCLK      40.0 ns
+Request low to the core, acknowledge lowered                    4 clk_core  33.9 ns
+Acknowledge low seen on HCLK, handover idle                     3 HCLK      30.0 ns
+Total                                                                       147.8 ns
+==============================================================  ==========  ========
+
+The shadow holds the apply 43.9 ns after the edge, and each panel takes it
+from there as described below. The total is 14.8 HCLK cycles, so a read of
+APPLY accepted 15 HCLK cycles or more after that edge returns bits 1 and 0
+at 0 unless another apply was written since.
+
 The data phase flag of an APPLY write has no reset, so ``HRESETn`` never
 moves the enable of the 636 copy flip-flops within a cycle. When ``HRESETn``
 cuts the data phase, the capture still takes place at the edge that would
-have ended it and copies the cleared register file into the waiting copy. The
-landing flag samples ``HRESETn`` at that edge and stays 0, so that copy is
-never handed over, and a waiting apply that it overwrote is lost with it, as
-the interface states. Keeping the waiting apply instead would put ``HRESETn``
-into the copy enable.
+have ended it. The landing flag samples ``HRESETn`` at that edge and stays
+0, so that copy is never handed over, and a waiting apply that it overwrote
+is lost with it, as the interface states. Keeping the waiting apply instead
+would put ``HRESETn`` into the copy enable. The register file changes only
+at HCLK edges, and its clear follows the fall by two edges at least, so the
+capture takes the register file whole. A fall at the edge itself reaches
+the landing flag on one side of the edge, and the apply then lands whole or
+not at all. The claim is proved with every flip-flop taking the fall on
+either side of the edge (``make -C formal reset-split``).
 
 APPLY reads back the handover state in the read's wait state, formed as in
 the table below.
@@ -901,7 +934,7 @@ of crop bounds derived from it, as listed below.
 ==================  ========  ===========  ===========================================================
 Level               Clock     Flip-flops   Loaded
 ==================  ========  ===========  ===========================================================
-Register file       HCLK      636          By AHB writes. Cleared by ``HRESETn``
+Register file       HCLK      636          By AHB writes. Cleared at the edges where ``bus_running`` is 0
 Waiting copy        HCLK      636          At the end of each APPLY data phase. No reset
 Held copy           HCLK      636          Swaps with the waiting copy at step 2. No reset
 Core shadow         clk_core  636          At step 3. No reset, and not read before its first load
@@ -915,30 +948,35 @@ Total                         3,450
 ------------------------
 
 The handover state on HCLK has no asynchronous reset. It comprises the
-request level, the waiting flag, the valid bit and the copy select, and it is
-cleared synchronously on HCLK only at an edge where ``HRESETn`` and the HCLK
-view of ``rst_core_n`` are both low. That view is a ``sync_cell`` on HCLK
-(``core_running``) which ``rst_core_n`` asserts asynchronously and ``HRESETn``
-never resets. The valid bit clears at the first such edge and the copy select
-at the next, so a clear cut short cannot point a valid bit at the other copy.
-The AHB logic and the RW register file reset on ``HRESETn``, and
-``rst_core_n`` clears the core side, including its acknowledge. A reset of
-one domain can therefore neither start an apply nor lose one that was
+request level, the waiting flag, the valid bit and the copy select. Both
+reset pins are sampled on HCLK by ``sync_cell`` instances without a reset,
+``HRESETn`` in ``bus_running`` and ``rst_core_n`` in ``core_released``, so
+that each reaches the handover two edges after it is sampled and both with
+the same delay. The state is cleared synchronously at an edge at which both
+samples are low and were low at the edge before. Resets that do not overlap
+give at most one edge at which both samples are low, and then only when
+one falls within a sample's setup window of the other's release, so they
+never clear the handover. The valid bit and the copy select clear at the
+same edge, from registers alone, so a clear cut short cannot point a valid
+bit at the other copy. An apply captured at a clear edge keeps its select,
+because its capture took the copy that the select leaves waiting. Such an
+edge can come two edges after the release of ``HRESETn`` at the latest,
+and an APPLY whose data phase ends there is handed over normally.
+
+The AHB response registers reset on ``HRESETn`` at once, and the RW register
+file clears at HCLK edges while ``bus_running`` is low (section 6.1).
+``rst_core_n`` clears the core side, including its acknowledge, and asserts
+``core_running``, the HCLK view that the status copy uses, at once. A reset
+of one domain can therefore neither start an apply nor lose one that was
 written, with the exception of 6.2 for an APPLY write cut by ``HRESETn``.
 
-``HRESETn`` clears the register file and the AHB state asynchronously, while
-the waiting copy and the landing flag sample them at HCLK edges. When
-``HRESETn`` falls within the reset tree's skew and the copies' setup time
-before the edge that ends an APPLY data phase, part of the register file can
-already be cleared as the waiting copy samples it while the landing flag
-still samples ``HRESETn`` at 1, and the core is then handed a mixture. The
-design relies on ``HRESETn`` falling as the functional constraints time it,
-as an HCLK input with 5.0 ns of input delay, so that at one edge its fall
-meets the recovery of the register file, the path through the cleared
-outputs into the copies, and the setup of the landing flag. A reset
-controller that drives ``HRESETn`` from an HCLK register meets this. A truly
-asynchronous assertion in that window can hand over a mixture, and no
-zero-delay simulation reaches the case.
+``HRESETn`` may be asserted asynchronously at any time. No flip-flop whose
+value the waiting copy or the landing flag takes at an edge has a reset on
+``HRESETn``. The write flag, the APPLY data phase flag, the landing flag and
+the first stage of ``bus_running`` each take ``HRESETn`` as data in one
+flip-flop, so a fall at an edge gives each of them one answer for all that
+it enables. The copy therefore takes the register file whole at every
+edge, and an apply lands whole or not at all (section 6.2).
 
 ==================  ======================================  ======================================  ===============
 Event               HCLK side                               Core side                               Handover
@@ -957,7 +995,13 @@ Both together       All reset                               All reset, and the r
 After ``rst_core_n`` alone, ``in_ready`` rises within 8 core cycles of the
 release without waiting for the reload, and a panel stays disabled until the
 reload lands, which then jams it. When both resets are asserted, they count
-as asserted together only under the overlap rule of 6.5.
+as asserted together only under the overlap rule of 6.5. The clear comes at
+most two HCLK edges (20 ns) after the last edge at which both pins are
+sampled low, which is no later than the release of ``rst_core_n``. The
+released core samples the request at its third ``clk_core`` edge after the
+release at the earliest (16.9 ns) and loads the held copy at the fifth
+(33.9 ns), so a reload that starts before the clear loads the valid bit at
+0 and leaves every panel disabled.
 
 ``core_active`` falls with ``rst_core_n``, and once its ``sync_cell`` shows
 it on HCLK, after at most three edges, the reload raises the request at the
@@ -982,25 +1026,28 @@ The total is 15.5 HCLK cycles, inside the 17 that the interface gives.
 6.5 Minimum reset length
 ------------------------
 
-Each reset is asserted asynchronously, so the flops of its own domain clear at
-once. A level that crosses through a ``sync_cell`` is acted on within four
-edges of the receiving clock: one at which the first stage may go
-metastable, the two stages, and the edge of the register that decides. The
-cases are listed below.
+Each reset is asserted asynchronously, so the flops that reset on it clear
+at once. A level that crosses through a ``sync_cell`` is acted on within
+four edges of the receiving clock: one at which the first stage may go
+metastable, the two stages, and the edge of the register that decides. A
+reset pin sampled by a ``sync_cell`` needs a low sample at one edge after
+the one at which it may go metastable. The cases are listed below.
 
 ====================================  ===================================================  ==================
 Case                                  What must happen before the reset ends               Time
 ====================================  ===================================================  ==================
-Both resets clear the handover        ``core_running`` falls at once, and two HCLK edges   2 x 10 = 20 ns
-                                      with ``HRESETn`` low clear the valid bit and then
-                                      the copy select
-``HRESETn`` alone                     Nothing in the core. The handover is untouched       One flop's minimum
-                                                                                           pulse
+Both resets clear the handover        Both pins are sampled low at two edges in a row,     3 x 10 = 30 ns
+                                      after one edge at which a sample may go
+                                      metastable. The clear follows two edges later
+``HRESETn`` alone                     ``HRESETn`` is sampled low at the edge before the    2 x 10 = 20 ns
+                                      one it is released after, so that the register
+                                      file is clear for a transfer in the first cycle
+                                      after the release
 ``rst_core_n`` alone                  Nothing in the HCLK domain. ``reset_sync`` releases  One flop's minimum
                                       the core two edges after the pin rises               pulse
 ====================================  ===================================================  ==================
 
-Each reset is specified at 40 ns, which adds two HCLK periods to the longest
+Each reset is specified at 40 ns, which adds one HCLK period to the longest
 case. Any 40 ns window holds at least four rising edges of HCLK and four of
 ``clk_core``, so every level that a reset drives through a ``sync_cell`` is
 acted on while it lasts. The chip must meet the lengths below.
@@ -1014,14 +1061,17 @@ Both together                40 ns of overlap     HCLK and ``clk_core``
 ===========================  ===================  ====================================
 
 Two resets that overlap by less than this, or without HCLK running, do not
-count as asserted together. At power-up a clock may start after the resets
+count as asserted together. A shorter overlap acts either as both together
+or as each alone, and APPLY[2] shows which, because the handover clears at
+one edge or not at all. At power-up a clock may start after the resets
 fall, and the overlap is then counted from its start. HCLK must therefore
 start while both resets are low and run for at least 40 ns before either
-rises. Without two rising HCLK edges inside the overlap the valid bit, the
-copy select and the request level keep their power-up values, and an apply
-can then hand unknown settings to the core or never complete. The four-state
-check starts HCLK 300 ns into the reset and releases both resets 40 ns later,
-which leaves four rising edges inside the overlap.
+rises. Without the samples of section 6.4 inside the overlap, the valid
+bit, the copy select, the request level and the register file keep their
+power-up values, and an apply can then hand unknown settings to the core or
+never complete. The four-state check starts HCLK 300 ns into the reset and
+releases both resets 40 ns later, which leaves four rising edges inside the
+overlap.
 
 6.6 Status path
 ---------------

@@ -58,7 +58,7 @@ reason = "AHB-Lite: a transfer is NONSEQ or SEQ, which HTRANS[1] alone tells; th
 scheme = "reset"
 from   = ["rst_core_n"]
 modes  = ["func", "bist"]
-reason = "asserted asynchronously and released through reset_sync"
+reason = "asserted asynchronously, released through reset_sync, and taken on HCLK only by the sync_cells of the handover clear and the status copy"
 
 [[crossing]]
 scheme = "other"

@@ -147,10 +147,9 @@ Open (each stands in `signoff/pending` with its figure):
   not yet fit one session.
 - The clock-tree aims (`clock_tree`), which the tree alone cannot reach
   under the macro lead, and the macro pin margins (`macro_pins`).
-- The fences check and the register port's place (`placement_review`),
-  the path from the rate recovery into slot control (`frame_open_path`,
-  -0.11 ns on run R1) and the read wait state review's W3
-  (`read_wait_review`).
+- The fences check and the register port's place (`placement_review`)
+  and the path from the rate recovery into slot control (`frame_open_path`,
+  -0.11 ns on run R1).
 - The late synchronizer edges of the status path, which simulation never
   takes (`overrun_review`), the survivors all 9, ctl 97 (proved under
   argued conditions) and all 10 (argued) (`mutant_survivors`), a push
