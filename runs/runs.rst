@@ -131,8 +131,17 @@ Run T5 [18]_                f4cfa30   global route  -0.21      -4.35     +0.01  
 Run T9 [18]_                f4cfa30   global route  -0.23      -2.55     +0.01     0         --       --            4.81 mm2
 Run S6 [17]_                f4cfa30   detail route  --         --        --        --        5        --            4.81 mm2
 Run S7 [17]_                f4cfa30   detail route  --         --        --        --        1        --            4.81 mm2
+Run U1 [19]_                f4cfa30   global route  -0.11      -0.19     +0.08     0         --       --            4.81 mm2
+Run U2 [19]_                8a4ae13   global route  -0.52      -1.92     +0.08     0         --       --            4.81 mm2
+Run U3 [19]_                c62a862   global route  -1.50      -91.00    +0.08     0         --       --            4.81 mm2
+Run U1 [19]_                f4cfa30   detail route  --         --        --        --        218      --            4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  =======  ============  ===========
 
+.. [19] Tenth round (``closure.rst``, section 4.15), on a new machine:
+   every database built again from synthesis. Run U1 is commit 92182b9 (RTL
+   f4cfa30, 8 threads), run U2 commit 8a4ae13 and run U3 the RTL and
+   constraints of commit c62a862 (6 threads each). Runs U2 and U3 have the
+   flow's hold between the two clocks.
 .. [9] Runs of the sign-off closure (``closure.rst``), with the wire loads
    fitted to extraction, so their figures read more of each long wire than
    those of the runs above. From run F on the RTL has the crop compares a

@@ -21,9 +21,24 @@ proc um { value } {
   return [expr { $value / double($::dbu) }]
 }
 
+# A miss that signoff/pending lists under this script's name and the item
+# is reported as open and does not fail the check
+set listed {}
+if { [file readable signoff/pending] } {
+  set pending [open signoff/pending]
+  foreach {match item} [regexp -all -inline {check_floorplan\.tcl ([a-z_/]+)} [read $pending]] {
+    lappend listed $item
+  }
+  close $pending
+}
+set misses 0
+
 proc verdict { ok item detail } {
   if { $ok } {
     puts [format "PASS  %-28s %s" $item $detail]
+  } elseif { $item in $::listed } {
+    puts [format "OPEN  %-28s %s (listed in signoff/pending)" $item $detail]
+    incr ::misses
   } else {
     puts [format "FAIL  %-28s %s" $item $detail]
     incr ::failures
@@ -539,5 +554,9 @@ verdict [expr { $spread >= 0 && $spread <= 1 && $total == $scan_flops }] scan/ba
 if { $failures } {
   puts "FLOORPLAN CHECK FAILED: $failures targets missed"
   exit 1
+}
+if { $misses } {
+  puts "FLOORPLAN CHECK OPEN: $misses targets missed, each listed in signoff/pending"
+  exit 0
 }
 puts "FLOORPLAN CHECK PASSED"

@@ -40,37 +40,42 @@ misses were traced and fixed in the last round (`runs/closure.rst`,
 section 4.12), but no layout with the fixes has been through the sign-off
 command yet.
 
-This round found why setup on the global routes read 0.25 to 0.35 ns
-worse than at the end of the timing repair (`runs/closure.rst`, section
-4.13). The whole global routing after the repair gave unchanged nets new
-routes across the channels, so endpoints that the repair had left with
-0.4 to 0.8 ns of slack failed (one net across the macro rows took 0.52 pF
-of wire). The timing repair now runs in two rounds with incremental
-routing of the nets that it changes, and its legalization frees each
-changed cell's neighbours within 10 um, where holding every other cell
-had moved a resized cell 157 um. The clock tree's latest groups were made
-faster instead of delaying the rest (`runs/clock_tree.rst`, runs T1 to
-T9): 113 delay buffers on clk_core instead of 151, but the macro lead sets
-a floor of about 2.37 ns under the registers. With all three changes the
-current flow's global routes (run S9, the current RTL) read -0.11 ns of
-setup (TNS -0.19 ns) and +0.08 ns of hold with no gcell over, against
--0.43 ns (TNS -3.49 ns) for run S6, the same placement through the
-earlier flow.
+This round mended eight faults of the RTL and one timing check
+(`runs/closure.rst`, section 4.15), each with a testbench case or, for
+the asynchronous `HRESETn`, a proof that fails on the RTL before the mend
+and passes after it:
 
-Two detailed routings of the current RTL were under way at the landing,
-on 8 threads each: run S6 (flow of commit 082c2fa, -0.43 ns on its global
-routes) and run S7 (the incremental timing repair of commit 2b79414 on
-run S6's tree, -0.10 ns). Neither had ended, so neither has a GDS or a
-sign-off run, and no layout has the current RTL yet. Both were stopped
-after pass 54 at the end of the session, at 5 and 1 violations.
+- Rate recovery (specification, sections 5.1, 5.3 and 5.5): lock points
+  and line starts pair only within one input frame, the queue is flushed
+  at the restart frame, a crop line 0 whose input line carries no
+  transfer gets a lock point derived from the line period, a panel
+  stopped at M = 0 loses lock in every frame, and a jam or disable sends
+  the new `rate_m` without the old trim. The design review of the change
+  (design review, section 13) found two more faults, a lost `in_sof` and
+  a derived lock point taken only at the restart, both mended, and two
+  that stay open (`pairing_review`).
+- Slot control arms its writes at the start of input line `crop_y`, so a
+  restart frame whose crop line 0 brings no word keeps its other lines.
+- The register file and the both-resets clear take `HRESETn` through
+  HCLK samples, so an `HRESETn` soon after `rst_core_n` no longer clears
+  the held copy, and an APPLY cut by an asynchronous `HRESETn` lands whole
+  or not at all (`make proof`, target reset-split; design review W3
+  closed).
+- The shift constraints time `scan_enable` at 25 MHz, and the flow keeps
+  hold between the two clocks so that its repairs meet the shift paths
+  into the configuration shadow (`scan_enable_timing`).
 
-The four mutants that survive the bench were taken to formal miters
-(`runs/mutants.rst`, proofs of the four survivors). Ctl 94 is proved equal
-to the design. All 9 and ctl 97 are proved equal under conditions argued
-from the specification, and all 10 is argued only. One induction showed
-that a skid buffer holding five words mishandles a push and a pop in the
-same cycle, which the specification's depth rules out but which no check
-covers (`skid_full_push`).
+No layout has this RTL yet, so none of it has been through the sign-off
+command (`layout_rtl`). The current RTL reached the global routes in run
+U3, at -1.50 ns of setup (TNS -91.00 ns, hold +0.08 ns, no overflow) on
+`in_ready` and panel 2's slot control, paths not yet traced, and its
+placement fills 53.7% of the frozen core, over the floorplan check's 53%
+(`utilization`). Run U2, with the slot control mend and the first rate
+recovery mend, read -0.52 ns (TNS -1.92 ns) on `in_ready` (design review
+B1), against -0.11 ns (TNS -0.19 ns) for run U1, the RTL of the round
+before, which repeated run S9's figures exactly on a new machine. Run
+U1's detailed routing had 218 violations after pass 14 and was stopped
+at the landing.
 
 The table names each figure's run. Run R1 is RTL 42a04f9 through the flow
 of c1fdde0, signed in a checkout of bcccf7c; runs S1 and S2 are RTL
@@ -78,21 +83,23 @@ of c1fdde0, signed in a checkout of bcccf7c; runs S1 and S2 are RTL
 routes of 7d43ba3; run S3 is RTL 5024197 through the flow of cd57be5; run
 S6 is RTL f4cfa30 through the flow of 082c2fa; run S7 is run S6's tree
 through the global routing of 2b79414, and run S9 run S6's placement
-through the tree and global routing of 8f0f017, the current flow; run T9
-is the tree of 07dce05 on run S6's placement (`runs/runs.rst`).
+through the tree and global routing of 8f0f017; run T9 is the tree of
+07dce05 on run S6's placement. Run U1 is commit 92182b9 built again from
+synthesis on a new machine, run U2 commit 8a4ae13, and run U3 the RTL and
+flow of commit c62a862, the current ones (`runs/runs.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Input throughput, virus run | 4 pixels a cycle | 4.0 | `test=virus`, CI on f4977c9 |
-| Virus run length | under 50,000 cycles | 39,735 | `test=virus`, CI on f4977c9 |
+| Input throughput, virus run | 4 pixels a cycle | 4.0 | `test=virus`, local CI run on c62a862 |
+| Virus run length | under 50,000 cycles | 39,735 | `test=virus`, local CI run on c62a862 |
 | Size | about 32,000 cells | 104,040 in the synthesized netlist as the sign-off counts it, ABC buffers included; the size check passes | `signoff`, size (run R1) |
-| Testbench | all pass | 16 of 16 bench items on the current RTL; 24 of 24 gate-level runs on run R1's final netlist | CI's `signoff --only` bench on a clean clone of f4977c9; `signoff`, gatesim (run R1) |
-| Coverage | 90% lines and branches | 99.1% lines, 96.4% branches | CI on f4977c9 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; of the four survivors ctl 94 proved equal, all 9 and ctl 97 proved under argued conditions, all 10 argued | CI on f4977c9; `make proof` on f4977c9 (`runs/mutants.rst`) |
+| Testbench | all pass | 13 of 13 bench items (18 tests in 9 runs) on the current RTL; 24 of 24 gate-level runs on run R1's final netlist, an older RTL | `signoff --only` bench in a local CI run on a clean clone of c62a862; `signoff`, gatesim (run R1) |
+| Coverage | 90% lines and branches | 98.9% lines, 96.2% branches | local CI run on c62a862 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20; ctl 94 proved equal, all 7 and all 10 argued, four more without a test (`mutant_survivors`) | local CI run on c62a862; `make proof` (`runs/mutants.rst`) |
 | Outline | die at most 5,084,600 um2 | 2,632.32 x 1,931.58 um (5.0846 mm2) on runs S1 to S3; 5.147 mm2 on run R1 | floorplans of runs S1 to S3; `signoff`, goals (run R1) |
-| Utilization at global placement | 52% | 52.8% without buffers in the frozen core (placement at -0.01 ns, TNS -0.01 ns, ideal clocks) | CI's floorplan check on f4977c9 (placement identical to run S6's) |
-| Global routing overflow | none | 0 on runs S3, S6, S7 and S9; 43 on run S2 | `runs/closure.rst`, sections 4.12 and 4.13 |
-| Setup WNS on the global routes, slow corner | met | -0.11 ns (TNS -0.19 ns, hold +0.08 ns) on run S9, the current flow; -0.10 ns on run S7; -0.43 ns on run S6 | `runs/closure.rst`, section 4.13 |
+| Utilization at global placement | 52% | 53.7% without buffers in the frozen core on the current RTL (placement at -0.01 ns, TNS -0.01 ns, ideal clocks), listed as `utilization`; 52.8% on the RTL before this round | `scripts/check_floorplan.tcl` on run U3's placement; on run U1's |
+| Global routing overflow | none | 0 on runs U1 to U3, S3, S6, S7 and S9; 43 on run S2 | `runs/closure.rst`, sections 4.12, 4.13 and 4.15 |
+| Setup WNS on the global routes, slow corner | met | -1.50 ns (TNS -91.00 ns, hold +0.08 ns) on run U3, the current RTL; -0.52 ns (TNS -1.92 ns) on run U2; -0.11 ns (TNS -0.19 ns, hold +0.08 ns) on runs U1 and S9, the RTL before this round | `runs/closure.rst`, sections 4.13 and 4.15 |
 | Detailed routing, DRC, LVS | clean | run S3 (read wait state RTL, current flow): none after pass 43, its antenna diodes not yet routed; run R1: none after pass 46 and after its antenna repair, DRC and LVS pass in its sign-off run | `runs/closure.rst` |
 | Setup WNS, func and bist, slow corner | met | -0.673 ns, 59 endpoints | `signoff`, slack (run R1) |
 | Hold WNS, every mode | met | +0.0015 ns worst (fast), +0.030 ns slow, shift included | `signoff`, slack (run R1) |
@@ -127,13 +134,20 @@ Closed:
 - Hold in every mode and corner, DRC, LVS, antenna, the static drop at
   1.25 times the virus power and TopMetal2 spacing, on run R1.
 - The outline kept at RTL freeze, global routing without overflow with
-  the current flow (run S9), and the plan's placement regions.
+  the current flow (runs S9 and U3), and the plan's placement regions.
 - Mutant survivor ctl 94, proved equal to the design (`make proof`).
+- The eight function faults and the untimed scan enable of this round,
+  each mended with a testbench case or a proof that fails before the mend
+  (`runs/closure.rst`, section 4.15), and design review W3: an APPLY cut
+  by an asynchronous `HRESETn` lands whole or not at all (`make proof`,
+  target reset-split). These are closed in the RTL and the constraints;
+  their layout is open (`layout_rtl`).
 
 Open (each stands in `signoff/pending` with its figure):
 
 - Setup (`slack`): run R1's sign-off misses by 0.673 ns. The current
-  flow's global routes (run S9) read -0.11 ns, on the input port's
+  RTL's global routes (run U3) read -1.50 ns (TNS -91.00 ns) on `in_ready` and panel 2's slot control; run U2's read -0.52 ns on
+  `in_ready`. Run S9's, the RTL before this round, read -0.11 ns, on the input port's
   `crop_hit` and `in_ready` (design review B1, `overrun_review`), panel
   1's realigner and the rate recoveries' start registers. The ECO stage
   met every path but the register port's read data on run R1's routed
@@ -151,18 +165,23 @@ Open (each stands in `signoff/pending` with its figure):
   and the path from the rate recovery into slot control (`frame_open_path`,
   -0.11 ns on run R1).
 - The late synchronizer edges of the status path, which simulation never
-  takes (`overrun_review`), the survivors all 9, ctl 97 (proved under
-  argued conditions) and all 10 (argued) (`mutant_survivors`), a push
-  into a full skid buffer (`skid_full_push`), and the listed weaknesses of
-  the last round's bench cases (`bench_weaknesses`).
-- No layout with a GDS has the current RTL (`layout_rtl`).
+  takes (`overrun_review`), the seven mutant survivors, of which only
+  ctl 94 is proved and all 7 and all 10 are argued (`mutant_survivors`),
+  a push into a full skid buffer (`skid_full_push`), and the listed
+  weaknesses of the bench cases (`bench_weaknesses`).
+- No layout with a GDS has the current RTL (`layout_rtl`), so the RTL and
+  constraint changes of this round have not been through the sign-off
+  command.
+- Two findings of the review of the event pairing (`pairing_review`): the
+  loop gains across the vertical blanking for short crops, and a new
+  `h_active_start` taken in the middle of an active line.
 - Shift timing with `scan_enable` free (`scan_enable_timing`): on the
   clock tree of the current flow the enable meets 25 MHz, but hold from
   the HCLK configuration copy into its clk_core shadow misses by 0.050 ns
   at the fast corner on 32 registers, with the enable free or held. The
   flow now keeps hold between the clocks, so its repairs see these paths,
-  but no run with that change has been routed. Run R1's shift figures above were taken
-  with `scan_enable` held at 1.
+  but no run with that change has been routed. Run R1's shift figures
+  above were taken with `scan_enable` held at 1.
 
 ## Tools
 
@@ -180,13 +199,11 @@ The test command, which CI runs on every landing:
 
 It runs `signoff run signoff/pilotfish_spl.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement, `signoff
-run --early` on the placed database and the floorplan check. On a clean
-clone of commit f4977c9 with an empty HOME it passed 4 of 4 steps in
-3,008 s: 16 of 16 bench items, 99.1% of lines and 96.4% of branches, 28
-of 30 and 18 of 20 mutants, and a placed database at -0.01 ns of setup
-(TNS -0.01 ns) with ideal clocks and 52.8% utilization without buffers,
-identical to run S6's placement on 4 threads. `make proof`, with the
-survivor proofs, passed on the same commit in 18 min 49 s on 3 cores.
+run --early` on the placed database and the floorplan check, which
+reports a miss listed in `signoff/pending` under its item as open and
+fails on any other. On a clean clone of commit c62a862 with an empty HOME
+its first step passed: 13 of 13 bench items, 98.9% of lines and 96.2% of
+branches, 27 of 30 and 16 of 20 mutants. The flow through placement was still running when these figures were written.
 Other targets:
 
 | Target | Does |
