@@ -203,14 +203,20 @@ run --early` on the placed database and the floorplan check, which
 reports a miss listed in `signoff/pending` under its item as open and
 fails on any other. On a clean clone of commit c62a862 with an empty HOME
 its first step passed: 13 of 13 bench items, 98.9% of lines and 96.2% of
-branches, 27 of 30 and 16 of 20 mutants. The flow through placement was still running when these figures were written.
+branches, 27 of 30 and 16 of 20 mutants. The flow through placement
+and `signoff run --early` passed (run on 8 threads beside other runs, 80
+minutes in all), and the floorplan check of that commit failed on the
+utilization (53.7%). The check and the pending row of commit bd64f45 then
+read the same placed database as OPEN, with that one listed miss. `make
+proof`, with the survivor proofs and the reset-split proof, passed on
+commit c62a862 in 58 minutes.
 Other targets:
 
 | Target | Does |
 |---|---|
 | `make front` | The sign-off command's lock, design and bench checks |
 | `make model` | The three Murphi models |
-| `make proof` | The module proofs of the RTL changes after freeze, the top-level proof of the counter clear and the miters of the surviving mutants, each with a planted fault that must fail (SymbiYosys; needs the git history). Passed on commit f4977c9 |
+| `make proof` | The module proofs of the RTL changes after freeze, the top-level proof of the counter clear and the miters of the surviving mutants, each with a planted fault that must fail, and the reset-split proof of the register port (SymbiYosys; needs the git history). Passed on commit c62a862 |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow stages, rerun when their inputs' content changes |
 | `make eco` | The ECO stage on the routed database (open: the full repair's routing does not converge) |
 | `make early` | `signoff run --early` on the placed database |
