@@ -133,6 +133,8 @@ Run S6 [17]_                f4cfa30   detail route  --         --        --     
 Run S7 [17]_                f4cfa30   detail route  --         --        --        --        1        --            4.81 mm2
 Run U1 [19]_                f4cfa30   global route  -0.11      -0.19     +0.08     0         --       --            4.81 mm2
 Run U2 [19]_                8a4ae13   global route  -0.52      -1.92     +0.08     0         --       --            4.81 mm2
+Run U3 [19]_                c62a862   placement     -0.01      -0.01     --        --        --       --            4.81 mm2
+Run U3 [19]_                c62a862   clock tree    -0.10      -0.22     +0.08     --        --       --            4.81 mm2
 Run U3 [19]_                c62a862   global route  -1.50      -91.00    +0.08     0         --       --            4.81 mm2
 Run U1 [19]_                f4cfa30   detail route  --         --        --        --        218      --            4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  =======  ============  ===========
