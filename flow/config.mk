@@ -108,9 +108,15 @@ export POST_GLOBAL_ROUTE_TCL        = flow/grt_repair.tcl
 # mouth of channel 0 (Metal5), so the router gets more rounds
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 
-# Antenna repair after detailed routing reads the real wires. Fill follows
-# it, so its diodes find free sites.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# The router's passes after the first dozen are spent on a few shorts at the
+# channel mouths, each pass on one thread for up to 40 minutes. It stops
+# after 12 passes, and route_clean.tcl reroutes from the routed database,
+# which clears what is left in a few minutes a pass. Antenna repair after
+# detailed routing reads the real wires, and fill follows it, so its diodes
+# find free sites.
+export DETAILED_ROUTE_END_ITERATION = 12
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+export ROUTE_CLEAN_END_ITERATION    = 30
 
 # Fill without decap cells, after routing
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -24,7 +24,7 @@ CTS_INPUTS       = $(FLOW_STAMPS)/place.sha $(CONSTRAINTS) \
   flow/clock_trunk.tcl flow/clock_balance.tcl flow/post_cts.tcl
 GRT_INPUTS       = $(FLOW_STAMPS)/cts.sha flow/fastroute.tcl flow/route_prep.tcl flow/channel_buffers.tcl \
   flow/fanout_trees.tcl flow/grt_repair.tcl
-ROUTE_INPUTS     = $(FLOW_STAMPS)/grt.sha
+ROUTE_INPUTS     = $(FLOW_STAMPS)/grt.sha flow/route_clean.tcl
 ECO_INPUTS       = $(FLOW_STAMPS)/route.sha $(CONSTRAINTS) flow/eco.tcl flow/extract.tcl
 FINAL_INPUTS     = $(FLOW_STAMPS)/route.sha
 
@@ -102,8 +102,18 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
 	$(ORFS) do-5_1_grt
 
+# Detailed routing stops after its pass limit, and route_clean.tcl reroutes
+# what is left before fill. ORFS's run target pipes the log through tee, so
+# success is read from the database it writes.
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route
+	rm -f $(FLOW_RESULTS)/5_2_route_clean.odb
+	$(ORFS) run RUN_SCRIPT=flow/route_clean.tcl RUN_LOG_NAME_STEM=5_2_route_clean
+	test -s $(FLOW_RESULTS)/5_2_route_clean.odb
+	! grep -E '^\[ERROR|^Error' $(FLOW_LOGS)/5_2_route_clean.log
+	mv $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_capped.odb
+	mv $(FLOW_RESULTS)/5_2_route_clean.odb $(FLOW_RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The ECO stage (flow/eco.tcl) is not part of the chain to GDS, because its
 # detailed routing beside the kept wires does not converge yet (record:
