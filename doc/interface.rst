@@ -415,7 +415,8 @@ start and the lock point at the ports (section 4). LOCK_STATUS[0] falls at
 a disable and at the start of BIST at the edge at which the panel outputs
 fall, and at a jam one edge later. It stays 0 until the restart, whose own
 line start and lock point meet in one cycle. That measurement finds an
-error of 0 and sets LOCK_STATUS[0] again, unless M is 0. For a loss of lock found
+error of 0 and sets LOCK_STATUS[0] again, unless M is 0 or the next lock
+point follows within 9 cycles. For a loss of lock found
 while a lock point waits for its line start, it is at most 1 cycle after
 the event that declares the loss (section 4), and PHASE_ERROR then holds the
 cycles counted up to the loss.

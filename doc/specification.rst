@@ -612,8 +612,9 @@ crop line but of another frame loses lock, with the error that a pair would
 give, if the count has not passed ``h_total``/4, and otherwise replaces the
 waiting event. Such a near miss means that the raster counts its frames
 apart from the input, as after a frame whose ``in_sof`` was lost, and
-without the loss the two would never pair again. A lock point that follows
-the previous one within 10 cycles is not measured.
+without the loss the two would never pair again. Of two lock points less
+than 10 cycles apart, only the later is measured; one less than 9 cycles
+after a restart's lock point is dropped.
 
 While M is 0 the pacer issues no pixel period, so the raster cannot reach
 its next line start. A lock point that waits for its line start then loses
