@@ -14,10 +14,12 @@ REFERENCE := efc325a
 SOURCES := pilotfish_pkg.sv sync_cell.sv reset_sync.sv config_cdc.sv
 
 .PHONY: proof bounds bounds-fault bounds-apart bounds-apart-fault jam-raster jam-slot jam-rate overrun overrun-fault clear clear-fault \
-        pacer pacer-fault bound bound-fault words words-fault reset-split reset-split-before reset-split-fault
+        pacer pacer-fault bound bound-fault words words-fault reset-split reset-split-before reset-split-fault \
+        write-first write-first-fault
 
 proof: bounds bounds-fault bounds-apart bounds-apart-fault jam-raster jam-slot jam-rate overrun overrun-fault clear clear-fault \
-       pacer pacer-fault bound bound-fault words words-fault reset-split reset-split-before reset-split-fault
+       pacer pacer-fault bound bound-fault words words-fault reset-split reset-split-before reset-split-fault \
+       write-first write-first-fault
 
 # ----------------------------------------------------------------------------
 # Bounds selection in config_cdc
@@ -281,3 +283,38 @@ reset-split-fault:
 	cd $(BUILD)/$@ && { $(SBY) -f reset_split.sby bmc > bmc.log 2>&1; \
 	  grep -q 'DONE (FAIL' bmc.log || { echo "planted fault not found"; exit 1; }; }
 	@echo "$@: planted fault found: $$(grep -m1 'failed assertion' $(BUILD)/$@/bmc.log)"
+
+# ----------------------------------------------------------------------------
+# Word 0 flag of the realigner
+# ----------------------------------------------------------------------------
+
+# The realigner and slot control against the pair of commit c62a862, which
+# compared the write address with zero in slot control. The prove task
+# closes by k-induction. The fault task flushes a flag decoded from the
+# wrong word and must fail.
+FIRST_REFERENCE := c62a862
+
+define first_setup
+	mkdir -p $(BUILD)/$@
+	for unit in crop_realign slot_control; do \
+	  git -C $(CURDIR) show $(FIRST_REFERENCE):rtl/$$unit.sv \
+	    | sed "s/^module $$unit$$/module $${unit}_reference/" > $(BUILD)/$@/$${unit}_reference.sv; \
+	  grep -q "^module $${unit}_reference$$" $(BUILD)/$@/$${unit}_reference.sv; \
+	done
+	perl mutants.pl gates < $(BUILD)/$@/crop_realign_reference.sv > $(BUILD)/$@/crop_realign_gated.sv
+	mv $(BUILD)/$@/crop_realign_gated.sv $(BUILD)/$@/crop_realign_reference.sv
+	perl mutants.pl gates < $(RTL)/crop_realign.sv > $(BUILD)/$@/crop_realign.sv
+	cp $(RTL)/pilotfish_pkg.sv $(RTL)/slot_control.sv write_first.sv write_first.sby $(BUILD)/$@/
+endef
+
+write-first:
+	$(first_setup)
+	cd $(BUILD)/$@ && $(SBY) -f write_first.sby prove
+
+write-first-fault:
+	$(first_setup)
+	sed -i "s/: (word == ADDR_BITS'(1));/: (word == '0);/" $(BUILD)/$@/crop_realign.sv
+	grep -c ": (word == '0);" $(BUILD)/$@/crop_realign.sv | grep -qx 1
+	cd $(BUILD)/$@ && { $(SBY) -f write_first.sby fault > fault.log 2>&1; \
+	  grep -q 'DONE (FAIL' fault.log || { echo "planted fault not found"; exit 1; }; }
+	@echo "$@: planted fault found: $$(grep -m1 'failed assertion' $(BUILD)/$@/fault.log)"

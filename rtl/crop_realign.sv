@@ -27,6 +27,7 @@ module crop_realign
   output logic                  out_valid,
   output logic [WORD_BITS-1:0]  out_data,
   output logic [ADDR_BITS-1:0]  out_address,
+  output logic                  out_first,
   output logic [Y_BITS-1:0]     out_line
 );
 
@@ -44,6 +45,7 @@ module crop_realign
   logic                          out_load;
   logic [WORD_BITS-1:PIXEL_BITS] held_data;
   logic [ADDR_BITS-1:0]          held_address;
+  logic                          held_first;
   logic [Y_BITS-1:0]             held_line;
   logic [WORD_BITS-1:0]          shifted;
   logic [ADDR_BITS-1:0]          word_before;
@@ -104,6 +106,7 @@ module crop_realign
   always_ff @(posedge held_clk) begin
     held_data    <= word_data[WORD_BITS-1:PIXEL_BITS];
     held_address <= word;
+    held_first   <= word == '0;
     held_line    <= line;
   end
 
@@ -120,13 +123,17 @@ module crop_realign
     .gated_clk   (out_clk)
   );
 
+  // The word 0 flag is decoded from the W0 word, to keep a compare of
+  // out_address out of slot_control's write check, a critical path.
   always_ff @(posedge out_clk) begin
     out_data <= shifted;
     if (flush) begin
       out_address <= held_address;
+      out_first   <= held_first;
       out_line    <= held_line;
     end else begin
       out_address <= aligned ? word : word_before;
+      out_first   <= aligned ? (word == '0) : (word == ADDR_BITS'(1));
       out_line    <= line;
     end
   end

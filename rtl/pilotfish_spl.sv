@@ -298,6 +298,7 @@ module pilotfish_spl
   logic [PANELS-1:0]                    realign_valid;
   logic [PANELS-1:0][WORD_BITS-1:0]     realign_data;
   logic [PANELS-1:0][ADDR_BITS-1:0]     realign_address;
+  logic [PANELS-1:0]                    realign_first;
   logic [PANELS-1:0][Y_BITS-1:0]        realign_line;
   logic [PANELS-1:0]                    write_accept;
   logic [PANELS-1:0]                    head_valid;
@@ -346,6 +347,7 @@ module pilotfish_spl
       .out_valid   (realign_valid[p]),
       .out_data    (realign_data[p]),
       .out_address (realign_address[p]),
+      .out_first   (realign_first[p]),
       .out_line    (realign_line[p])
     );
 
@@ -358,6 +360,7 @@ module pilotfish_spl
       .frame_open     (frame_open[p]),
       .write_valid    (realign_valid[p]),
       .write_address  (realign_address[p]),
+      .write_first    (realign_first[p]),
       .write_line     (realign_line[p]),
       .write_accept   (write_accept[p]),
       .line_begin     (line_begin[p]),

@@ -16,9 +16,10 @@ module slot_control
   // Raster running, or its restart frame started
   input  logic                  frame_open,
 
-  // Write candidate (W1)
+  // Write candidate (W1), write_first asserted at address 0
   input  logic                  write_valid,
   input  logic [ADDR_BITS-1:0]  write_address,
+  input  logic                  write_first,
   input  logic [Y_BITS-1:0]     write_line,
   output logic                  write_accept,
 
@@ -92,7 +93,6 @@ module slot_control
   // Releases
   // ==========================================================================
 
-  logic       first;
   logic       restart;
   logic       leave;
   logic [1:0] on_current;
@@ -102,8 +102,7 @@ module slot_control
   logic [1:0] current_kept;
   logic [1:0] guard_kept;
 
-  assign first   = write_address == '0;
-  assign restart = write_valid & ~clear & frame_open & first & (write_line == '0);
+  assign restart = write_valid & ~clear & frame_open & write_first & (write_line == '0);
   assign leave   = read_active & line_begin;
 
   // Both lines of a slot carry the reader's tag only when the panel lags by
@@ -138,12 +137,12 @@ module slot_control
   // end, where nothing will be read.
   assign slot     = write_line[0];
   assign writing  = write_valid & ~clear & (armed | restart);
-  assign attempt  = writing & (first | ~dropping);
+  assign attempt  = writing & (write_first | ~dropping);
   assign first_ok = ~guard_kept[slot] & (~current_kept[slot] | (on_current[slot] & (read_pointer != '0)));
   assign behind   = on_guard[slot] & ({1'b0, write_address} < read_pointer);
   assign beyond   = {1'b0, write_address} >= guard_count[slot];
   assign next_ok  = ~guard_kept[slot] | behind | beyond;
-  assign allowed  = first ? first_ok : next_ok;
+  assign allowed  = write_first ? first_ok : next_ok;
 
   assign write_accept = attempt & allowed;
   assign refuse       = attempt & ~allowed;
@@ -167,7 +166,7 @@ module slot_control
       current_live <= current_kept;
       guard_live   <= guard_kept;
 
-      if (write_accept & first) begin
+      if (write_accept & write_first) begin
         guard_live[slot]    <= current_kept[slot];
         guard_tag[slot]     <= current_tag[slot];
         guard_count[slot]   <= current_count[slot];
@@ -190,7 +189,7 @@ module slot_control
       end
 
       // A refused word drops the rest of its line
-      if (writing & first) begin
+      if (writing & write_first) begin
         dropping <= ~first_ok;
       end else if (refuse) begin
         dropping <= 1'b1;
