@@ -137,8 +137,20 @@ Run U3 [19]_                c62a862   placement     -0.01      -0.01     --     
 Run U3 [19]_                c62a862   clock tree    -0.10      -0.22     +0.08     --        --       --            4.81 mm2
 Run U3 [19]_                c62a862   global route  -1.50      -91.00    +0.08     0         --       --            4.81 mm2
 Run U1 [19]_                f4cfa30   detail route  --         --        --        --        218      --            4.81 mm2
+Run V0 [20]_                c62a862   detail route  --         --        --        --        22       --            4.81 mm2
+Run V0c [20]_               c62a862   detail route  --         --        --        --        0        --            4.81 mm2
+Run V0c [20]_               c62a862   sign-off      -1.46      -117.99   -0.0075   --        0        --            4.81 mm2
+Run V1 [20]_                36ae924   clock tree    -0.21      -0.63     +0.07     --        --       --            4.81 mm2
+Run V1 [20]_                36ae924   global route  -0.50      -1.53     +0.08     0         --       --            4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  =======  ============  ===========
 
+.. [20] Eleventh round (``closure.rst``, section 4.16). Run V0 is run U3's
+   global routes through detailed routing capped at 12 passes (12
+   threads), and run V0c that database after the route cleanup stage of
+   commit 14f1136 (12 threads). Its sign-off row is the whole sign-off run
+   in a checkout of commit 14f1136, whose hold miss is in ``shift`` at the
+   fast corner. Run V1 is the RTL of commit 36ae924 with the flow of commit
+   1675258 (4 threads), not routed.
 .. [19] Tenth round (``closure.rst``, section 4.15), on a new machine:
    every database built again from synthesis. Run U1 is commit 92182b9 (RTL
    f4cfa30, 8 threads), run U2 commit 8a4ae13 and run U3 the RTL and
