@@ -142,7 +142,10 @@ period after the start of the line before it, the line period being the
 time between the last two line starts of the frame in progress, unless the line's
 ``in_sol`` is transferred at least 12 cycles before the lock point so
 derived. A running panel derives the lock point of such a line in the same
-way in every frame. After that, the trim only follows drift. At each start
+way in every frame. No lock point is derived in the first input frame after
+``rst_core_n``, because the frame before it is not counted, and a derived
+lock point needs a line period of at most 16,711,680 core cycles
+(2^24 - 2^16). After that, the trim only follows drift. At each start
 of a raster line holding an active line whose lock point exists in the frame,
 the phase error (line start minus lock point, in core cycles, positive
 when the panel is late) is measured and a proportional-integral step sets

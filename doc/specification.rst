@@ -583,11 +583,19 @@ line lies beyond the line starts of the previous input frame, the panel
 takes the start of input line ``crop_y`` + ``line_offset`` - 1 plus the line
 period T as the start of the missing line, and its lock point ``phase``
 cycles later. T is the time between the last two line starts of one frame
-up to that line. A transfer of the missing line's ``in_sol`` at least 12
+up to that line. Line starts are counted from the first input frame start
+after ``rst_core_n``, so no lock point is derived in the first input frame
+after the reset. A transfer of the missing line's ``in_sol`` at least 12
 cycles before that lock point cancels it, and the line's own lock point is
 used. One that comes later in the frame is not queued. The derived lock
 point restarts a waiting panel, and a running panel takes it in every frame,
 so that its crop line 0 is measured once a frame.
+
+The derived lock point is timed on a 24-bit count of core cycles. It is
+exact for any phase below 65,536 while T is at most 16,711,680 cycles
+(2^24 - 2^16, about 142 ms at 118 MHz). The input stream itself does not
+limit T, since gaps may stretch a line. The bound is about 4,000 times a
+gapless line of 4,096 words, far beyond the line period of any display.
 
 The detector pairs ``line_begin`` of active line n with the lock point of
 the same crop line n of the same input frame, in whichever order they come,

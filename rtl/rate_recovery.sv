@@ -44,6 +44,7 @@ module rate_recovery
   localparam logic [3:0]            FIRE_AGE    = 4'd7;
   localparam logic [3:0]            EXACT_AGE   = 4'd9;
   localparam int                    QUEUE_DEPTH = 3;
+  localparam int                    COUNT_BITS  = 24;
 
   typedef enum logic [1:0] {
     DETECT_IDLE,
@@ -141,7 +142,7 @@ module rate_recovery
   // Lock point queue
   // ==========================================================================
 
-  logic [PHASE_BITS-1:0] cycle_count;
+  logic [COUNT_BITS-1:0] cycle_count;
   logic [Y_BITS:0]       line_base;
   logic [PHASE_BITS-1:0] phase_delay;
   logic [Y_BITS:0]       line_diff;
@@ -161,7 +162,8 @@ module rate_recovery
       start_valid <= 1'b0;
       start_line  <= '0;
     end else begin
-      cycle_count <= cycle_count + 16'd1;
+      // The queue times on the low 16 bits, the bridge below on all 24
+      cycle_count <= cycle_count + 24'd1;
       line_base   <= {1'b0, cfg.crop_y} + {{Y_BITS{1'b0}}, cfg.line_offset};
 
       if (cfg.phase > PHASE_LEAD)
@@ -191,7 +193,7 @@ module rate_recovery
   // Once the bridge below has given the lock point of crop line 0, a late
   // line start of that line in the same frame is not queued. The flag clears
   // at the next frame of its parity.
-  assign queue_match = queue_count != 2'd0 && cycle_count == queue_target[0];
+  assign queue_match = queue_count != 2'd0 && cycle_count[PHASE_BITS-1:0] == queue_target[0];
   assign queue_slot  = queue_match ? queue_count - 2'd1 : queue_count;
   assign push        = start_crop && !halt && !(bridge_done && start_line == '0 && start_frame == bridge_frame);
   assign push_taken  = push && queue_slot != 2'd3;
@@ -217,7 +219,7 @@ module rate_recovery
       end
 
       if (push_taken) begin
-        queue_target[queue_slot] <= cycle_count + phase_delay;
+        queue_target[queue_slot] <= cycle_count[PHASE_BITS-1:0] + phase_delay;
         queue_line[queue_slot]   <= start_line[Y_BITS-1:0];
         queue_frame[queue_slot]  <= start_frame;
       end
@@ -230,16 +232,18 @@ module rate_recovery
   // Restart bridge
   // ==========================================================================
 
-  logic [PHASE_BITS-1:0] line_last;
-  logic [PHASE_BITS-1:0] line_period;
+  logic [COUNT_BITS-1:0] line_last;
+  logic [COUNT_BITS-1:0] line_period;
   logic [Y_BITS-1:0]     line_count;
   logic [Y_BITS-1:0]     frame_lines;
+  logic [Y_BITS-1:0]     last_lines;
   logic                  zero_missing;
   logic                  zero_push;
   logic                  zero_queued;
   logic                  bridge_arm;
   logic                  bridge_valid;
-  logic [PHASE_BITS-1:0] bridge_target;
+  logic [COUNT_BITS-1:0] bridge_target;
+  logic                  bridge_hit;
   logic                  bridge_load;
   logic                  bridge_match;
   logic                  bridge_fire;
@@ -250,30 +254,40 @@ module rate_recovery
   // every frame while it runs. The period is the time between the last two
   // line starts of one frame. A line start of crop line 0 that comes 12
   // cycles or more before that lock point ends the bridge, and its own lock
-  // point is used instead.
-  assign zero_missing = {1'b0, frame_lines} <= line_base;
+  // point is used instead. The 24-bit count holds a line period of up to
+  // 2^24 - 2^16 cycles at any phase.
+  //
+  // line_count leaves reset saturated, so the first frame start stores no
+  // count and nothing is derived until a whole frame has been counted. Input
+  // line 0 starts with its frame, so for the line before crop line 0 it
+  // takes the count being stored.
+  assign last_lines   = frame_begin ? line_count : frame_lines;
+  assign zero_missing = {1'b0, last_lines} <= line_base;
   assign zero_push    = push && start_line == '0;
   assign bridge_load  = start_before && !halt && zero_missing && !frame_take;
-  assign bridge_match = bridge_valid && cycle_count == bridge_target;
+  assign bridge_match = bridge_valid && bridge_hit;
   assign bridge_fire  = bridge_match && (!waiting || frame_seen) && !zero_push;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_last     <= '0;
       line_period   <= '0;
-      line_count    <= '0;
+      line_count    <= '1;
       frame_lines   <= '1;
       zero_queued   <= 1'b0;
       bridge_arm    <= 1'b0;
       bridge_valid  <= 1'b0;
       bridge_target <= '0;
+      bridge_hit    <= 1'b0;
       bridge_frame  <= 1'b0;
       bridge_done   <= 1'b0;
     end else begin
+      // The match is registered and lands one cycle after its compare, so
+      // line_period holds the period less one (count + ~last).
       if (start_valid) begin
         line_last <= cycle_count;
         if (!frame_begin)
-          line_period <= cycle_count - line_last;
+          line_period <= cycle_count + ~line_last;
       end
 
       // Line starts of the last frame
@@ -294,11 +308,14 @@ module rate_recovery
       // Target of the line before crop line 0, then one line period added
       bridge_arm <= bridge_load;
       if (bridge_load) begin
-        bridge_target <= cycle_count + phase_delay;
+        bridge_target <= cycle_count + COUNT_BITS'(phase_delay);
         bridge_frame  <= start_frame;
       end else if (bridge_arm) begin
         bridge_target <= bridge_target + line_period;
       end
+
+      // The arm cycle's partial target is not compared
+      bridge_hit <= !bridge_arm && cycle_count == bridge_target;
 
       if (stop || frame_take || zero_push || zero_queued)
         bridge_valid <= 1'b0;
