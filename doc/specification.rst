@@ -771,9 +771,10 @@ such a panel is
 late, it ends the raster line that started late min(e, ``catch_up``) pixel
 periods early, cutting that much horizontal blanking. ``catch_up`` must not exceed
 ``h_total`` - max(``h_active_start`` + ``crop_width``, ``h_sync_end``), so that
-no active pixel or sync period is cut. With ``h_total`` = T and an input
-100 ppm fast, the virus panel falls behind by 0.22 cycles a line and is caught
-up one cycle at a time.
+no active pixel or sync period is cut. A cut line can end on its last active
+pixel, so a cut of all the blanking after the active window is made in full.
+With ``h_total`` = T and an input 100 ppm fast, the virus panel falls behind
+by 0.22 cycles a line and is caught up one cycle at a time.
 
 6. Register port and crossings
 ==============================

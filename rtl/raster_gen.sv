@@ -81,6 +81,7 @@ module raster_gen
   logic [H_BITS-1:0] h_count;
   logic [V_BITS-1:0] v_count;
   logic [H_BITS:0]   h_end;
+  logic [H_BITS:0]   active_last;
   logic [V_BITS:0]   v_end;
   logic [H_BITS-1:0] short_last;
   logic [H_BITS-1:0] h_last;
@@ -98,7 +99,7 @@ module raster_gen
   // incrementer. A new total therefore acts one cycle after it is loaded.
   assign h_next      = h_count + 1'b1;
   assign v_next      = v_count + 1'b1;
-  assign past_active = {1'b0, h_count} >= h_end;
+  assign past_active = {1'b0, h_count} >= active_last;
   assign line_done   = h_count >= h_last
                     || (short_pending && past_active && h_count >= short_last);
   assign frame_done  = v_count >= v_last;
@@ -109,6 +110,7 @@ module raster_gen
       h_count       <= '0;
       v_count       <= '0;
       h_end         <= '0;
+      active_last   <= '0;
       v_end         <= '0;
       h_last        <= '0;
       v_last        <= '0;
@@ -127,6 +129,12 @@ module raster_gen
         v_last <= '0;
       else
         v_last <= cfg.v_total - 1'b1;
+
+      // Last active position, the earliest at which a cut line may end
+      if (h_end == '0)
+        active_last <= '0;
+      else
+        active_last <= h_end - 1'b1;
 
       if (stop) begin
         state         <= RASTER_IDLE;
