@@ -37,6 +37,10 @@ package tb_stream_pkg;
     // Line 0 of each frame carries one word, and line 1 follows it at once
     bit     short_first_line = 1'b0;
 
+    // Cycles by which line i of every frame starts after its place in the
+    // schedule, so that one line of a frame can last longer than the period
+    int     line_shift [int];
+
     // Words of chosen lines, by line key, in place of the full line
     int     line_limit [longint];
 
@@ -63,6 +67,13 @@ package tb_stream_pkg;
 
     function longint scheduled(longint k);
       return base_cycle + (k * period_num) / period_den;
+    endfunction
+
+    // Start of line k with the shift of its place in the frame
+    function longint line_due(longint k);
+      int i;
+      i = int'(k % frame_lines);
+      return scheduled(k) + (line_shift.exists(i) ? longint'(line_shift[i]) : 0);
     endfunction
 
     // Start a schedule whose line 0 is a frame start at the given cycle
@@ -151,11 +162,11 @@ package tb_stream_pkg;
 
       // Next line of the schedule, or line 1 at once after a short line 0
       rush = short_line && line_index == 0;
-      if (!sending && running && (cycle + 1 >= scheduled(schedule_line) || rush) &&
+      if (!sending && running && (cycle + 1 >= line_due(schedule_line) || rush) &&
           (schedule_line % frame_lines != 0 || cycle + 1 >= frame_hold)) begin
         line_frame = frame_base + schedule_line / frame_lines;
         line_index = int'(schedule_line % frame_lines);
-        line_scheduled = rush ? cycle + 1 : scheduled(schedule_line);
+        line_scheduled = rush ? cycle + 1 : line_due(schedule_line);
         schedule_line++;
         if (line_index == 0)
           frames_started++;
@@ -173,7 +184,7 @@ package tb_stream_pkg;
       if (vif.in_valid && !accepted)
         hold_word();
       else if (sending) begin
-        next = scheduled(schedule_line);
+        next = line_due(schedule_line);
         lag = int'(cycle + 1 - line_scheduled) - word;
         remaining = int'(next - (cycle + 1));
         if (longint'(pitch) * word > cycle + 1 - line_scheduled)

@@ -1276,7 +1276,6 @@ package tb_test_pkg;
     task reshape_stream(longint period, int frame_lines, int data_lines, int pixels);
       panel_config_t next [3];
       int            classes [3];
-      longint        first;
       next = applied;
       for (int q = 0; q < 3; q++) begin
         next[q].enable = 1'b0;
@@ -1284,6 +1283,12 @@ package tb_test_pkg;
       end
       if (applied[0].enable || applied[1].enable || applied[2].enable)
         apply_settings(next, classes);
+      next_shape(period, frame_lines, data_lines, pixels);
+    endtask
+
+    // Lines of another shape from the next frame slot on
+    task next_shape(longint period, int frame_lines, int data_lines, int pixels);
+      longint first;
       first = vif.cycle + 32;
       if (stream.running) begin
         while (!(stream.line_index == stream.frame_lines - 1 && !stream.sending))
@@ -1291,6 +1296,11 @@ package tb_test_pkg;
         @(negedge vif.clk_core);
         first = stream.scheduled(stream.schedule_line);
       end
+      shape_stream(period, frame_lines, data_lines, pixels);
+      stream.start(first);
+    endtask
+
+    function void shape_stream(longint period, int frame_lines, int data_lines, int pixels);
       stream.period_num = period;
       stream.period_den = 1;
       stream.frame_lines = frame_lines;
@@ -1300,10 +1310,10 @@ package tb_test_pkg;
       stream.gap_percent = 0;
       stream.virus = 1'b0;
       stream.pitch = 1;
+      stream.line_shift.delete();
       input_pitch = 1;
       virus_pixels = 1'b0;
-      stream.start(first);
-    endtask
+    endfunction
 
     // Apply and hand back the window in which the core takes it
     task apply_window(panel_config_t next [3], int classes [3], output longint from,
@@ -5161,6 +5171,416 @@ package tb_test_pkg;
     endtask
 
     // =======================================================================
+    // Lock points after rst_core_n and on long lines, catch-up at its limit
+    // =======================================================================
+
+    function longint nominal_rate(int h_total, longint period);
+      return (longint'(h_total) * RATE_N + period / 2) / period;
+    endfunction
+
+    function longint distance(longint a, longint b);
+      return (a > b) ? a - b : b - a;
+    endfunction
+
+    // First port edge of a record after a cycle, or -1
+    function longint edge_after(longint edges [$], longint after);
+      foreach (edges[k])
+        if (edges[k] > after)
+          return edges[k];
+      return -1;
+    endfunction
+
+    // Port edge of a record nearest to a cycle, if one lies within reach
+    function bit edge_near(longint edges [$], longint target, longint reach,
+                           output longint found);
+      bit any;
+      any = 1'b0;
+      found = -1;
+      foreach (edges[k])
+        if (distance(edges[k], target) <= reach &&
+            (!any || distance(edges[k], target) < distance(found, target))) begin
+          any = 1'b1;
+          found = edges[k];
+        end
+      return any;
+    endfunction
+
+    // -----------------------------------------------------------------------
+    // Restart after rst_core_n alone
+    // -----------------------------------------------------------------------
+
+    // 56 words in a 128-cycle line, frames of 8 data lines and 1 idle line.
+    // Input line long_line lasts 208 cycles and the idle line 48, so frames
+    // and crop lines keep their periods while the line before the lock line
+    // of crop line 0 lasts longer than the line period.
+    localparam int RELOAD_PERIOD = 128;
+    localparam int RELOAD_DELAY  = 80;
+
+    // A frame that starts this soon after the release of rst_core_n may come
+    // before the jam of the reload, and the restart may then take the next
+    localparam int RELOAD_WINDOW = 21;
+
+    task reload_stream(int long_line);
+      reshape_stream(RELOAD_PERIOD, 9, 8, 224);
+      for (int i = long_line + 1; i < 9; i++)
+        stream.line_shift[i] = RELOAD_DELAY;
+    endtask
+
+    // Full, one third and one fifth rate, h_total pixel periods to a line
+    function void reload_panels(int crop_y, int offset, output panel_config_t c [3]);
+      c[0] = lock_panel(20, crop_y, 64, 4, 128, 9, offset, 27, RATE_N, 14, 10);
+      c[1] = lock_panel(100, crop_y, 24, 4, 42, 9, offset, 44,
+                        nominal_rate(42, RELOAD_PERIOD), 13, 9);
+      c[2] = lock_panel(160, crop_y, 12, 4, 26, 9, offset, 60,
+                        nominal_rate(26, RELOAD_PERIOD), 12, 8);
+    endfunction
+
+    // Three locked panels, then rst_core_n alone for 40 to 60 ns from the
+    // given offset into a frame.  The reload jams each panel, which must
+    // restart exactly on the lock point of crop line 0, phase cycles after
+    // the transfer of input line crop_y + line_offset, in the first frame
+    // that starts after the jam.  Every frame carries that line, so no lock
+    // point is derived.  Crop line 0 of the two frames after the restart
+    // must start on its own lock point too, exactly at full rate and within
+    // 2 cycles at the lower rates.
+    task reload_trial(int long_line, int crop_y, int offset, int reset_offset, string label);
+      panel_config_t next [3];
+      int            classes [3];
+      longint        from;
+      longint        done;
+      longint        target;
+      longint        first_frame;
+      longint        first_start;
+      longint        resume;
+      longint        start;
+      longint        previous;
+      longint        lock;
+      longint        found;
+      longint        restart_frame;
+      longint        error;
+      bit            second_ok;
+      int            line;
+      int            tolerance;
+      logic [31:0]   value;
+      line = crop_y + offset;
+      reload_stream(long_line);
+      reload_panels(crop_y, offset, next);
+      for (int p = 0; p < 3; p++) begin
+        classes[p] = CLASS_LEGAL;
+        expect_legal(next[p], RELOAD_PERIOD, label);
+        panel_lock_required[p] = 1'b1;
+        panel_scoreboard[p] = 1'b1;
+      end
+      apply_window(next, classes, from, done);
+      wait_frames(3);
+      for (int p = 0; p < 3; p++) begin
+        read_register(panel_register(p, REG_LOCK_STATUS), value);
+        if (!value[0])
+          fail($sformatf("panel%0d %s: LOCK_STATUS %08h before rst_core_n", p, label, value));
+      end
+
+      // rst_core_n alone, asynchronous to both clocks
+      target = frame_offset_cycle(reset_offset, vif.cycle + 2);
+      wait_until(target);
+      wait_ps(200 + $urandom_range(8000));
+      core_reset_begins();
+      wait_ns(40.0 + real'($urandom_range(20000)) / 1000.0);
+      release_core();
+      core_reload(1'b1);
+      while (!frame_after(core_release, first_frame, first_start))
+        @(posedge vif.clk_core);
+      second_ok = first_start < core_release + RELOAD_WINDOW;
+      $display("%s: rst_core_n released at edge %0d, frame %0d starts at %0d", label,
+               core_release, first_frame, first_start);
+      wait_frames(4);
+
+      for (int p = 0; p < 3; p++) begin
+        resume = edge_after(lock_resumes[p], core_release);
+        restart_frame = -1;
+        for (int k = 0; k < (second_ok ? 2 : 1); k++)
+          if (restart_frame < 0 && line_start(first_frame + k, line, start) &&
+              resume == start + next[p].phase)
+            restart_frame = first_frame + k;
+        if (restart_frame < 0) begin
+          string expected;
+          expected = "";
+          for (int k = 0; k < (second_ok ? 2 : 1); k++)
+            if (line_start(first_frame + k, line, start))
+              expected = {expected, (k > 0) ? " or" : "",
+                          $sformatf(" %0d (frame %0d, input line %0d at %0d)",
+                                    start + next[p].phase, first_frame + k, line, start)};
+          previous = -1;
+          for (longint f = first_frame; f <= first_frame + 1; f++)
+            if (line_start(f, line - 1, start) && start < resume)
+              previous = start;
+          fail($sformatf("panel%0d %s: restart at edge %0d, %0d cycles after the start of input line %0d; expected the lock point of crop line 0 at%0s, phase %0d",
+                         p, label, resume, resume - previous, line - 1, expected, next[p].phase));
+
+          // The later frames are judged from the frame nearest the restart
+          restart_frame = first_frame;
+          if (second_ok && line_start(first_frame, line, start) &&
+              line_start(first_frame + 1, line, lock) && distance(resume, lock) < distance(resume, start))
+            restart_frame = first_frame + 1;
+        end
+        else
+          $display("panel%0d %s: restart at edge %0d, expected %0d, the lock point of crop line 0 of frame %0d",
+                   p, label, resume, resume, restart_frame);
+
+        // The frames after the restart
+        tolerance = (next[p].rate_m == RATE_N) ? 0 : 2;
+        for (longint f = restart_frame + 1; f <= restart_frame + 2; f++) begin
+          if (!line_start(f, line, start)) begin
+            fail($sformatf("panel%0d %s: frame %0d has no input line %0d", p, label, f, line));
+            continue;
+          end
+          lock = start + next[p].phase;
+          if (!edge_near(lock_line_starts[p], lock, quarter_line(next[p]), found)) begin
+            fail($sformatf("panel%0d %s: no start of crop line 0 of frame %0d within a quarter line of its lock point %0d",
+                           p, label, f, lock));
+            continue;
+          end
+          error = found - lock;
+          $display("panel%0d %s: crop line 0 of frame %0d starts at edge %0d, lock point %0d",
+                   p, label, f, found, lock);
+          if (distance(found, lock) > tolerance)
+            fail($sformatf("panel%0d %s: crop line 0 of frame %0d starts at edge %0d, expected %0d (lock point), %0d cycles off",
+                           p, label, f, found, lock, error));
+        end
+      end
+    endtask
+
+    task test_reset_lock();
+      boot();
+      monitor_delay = 400;
+      ready_mode = READY_STRICT;
+      for (int p = 0; p < 3; p++)
+        watch_lock_panel(p, 8);
+
+      // Input line 1 long, crop line 0 on input line 2, reset in line 4
+      reload_trial(1, 2, 0, 2 * RELOAD_PERIOD + RELOAD_DELAY + 2 * RELOAD_PERIOD +
+                   $urandom_range(60), "rst_core_n mid-frame, lock line 2");
+
+      // Input line 0 long, lock line 1 at line_offset 1.  A reset in the idle
+      // line leaves no line start of the frame to count, and one across the
+      // frame start lets the restart take the second frame after it.
+      reload_trial(0, 0, 1, 8 * RELOAD_PERIOD + RELOAD_DELAY + $urandom_range(4),
+                   "rst_core_n in the idle line, lock line 1");
+      reload_trial(0, 0, 1, 9 * RELOAD_PERIOD - 7, "rst_core_n across the frame start, lock line 1");
+      stop_stream_at_frame_end();
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Derived lock point beyond 65,536 cycles
+    // -----------------------------------------------------------------------
+
+    // 48 words in a 40,000-cycle line, frames of 6 data lines and 1 idle
+    // line, after one short frame.  The panel crops input line 5 at
+    // line_offset 1 with phase 25,740, so the lock point of crop line 0 is
+    // derived, 40,000 + 25,740 cycles after the start of line 5.  The restart
+    // must fall on it, and the one active line of the next frame must start
+    // on it exactly, since the raster line lasts 40,000 cycles at the
+    // nominal rate of 2/5.  Each frame costs about 280,000 cycles, so two
+    // frames are judged.
+    localparam int LONG_PERIOD = 40000;
+    localparam int LONG_FRAMES = 2;
+
+    task test_long_lock();
+      panel_config_t next [3];
+      int            classes [3];
+      panel_config_t c;
+      longint        from;
+      longint        done;
+      longint        first;
+      longint        last_start;
+      longint        previous_start;
+      longint        lock;
+      longint        found;
+      string         label;
+      label = "lock point beyond 65,536 cycles";
+      boot();
+      c = lock_panel(64, 5, 16, 1, 16000, 7, 1, 25740, nominal_rate(16000, LONG_PERIOD), 5, 1);
+      monitor_delay = quarter_line(c) + 64;
+      ready_mode = READY_STRICT;
+      expect_legal(c, LONG_PERIOD, label);
+      watch_lock_panel(0, c.h_active_start);
+      next = applied;
+      next[0] = c;
+      classes = '{CLASS_LEGAL, CLASS_OFF, CLASS_OFF};
+      panel_idle_lock[0] = 1'b1;
+      panel_lock_required[0] = 1'b1;
+      panel_scoreboard[0] = 1'b1;
+
+      // Enabled in a short frame with data on lines 0 and 1 only, which
+      // gives no lock point of crop line 0.  The restart frame then follows
+      // a whole frame counted since rst_core_n.
+      next_shape(64, 7, 2, 192);
+      apply_window(next, classes, from, done);
+      if (stream.line_frame != stream.frame_base)
+        fail($sformatf("panel0 %s: the enable landed after the short frame", label));
+      next_shape(LONG_PERIOD, 7, 6, 192);
+      first = stream.frame_base;
+
+      for (longint f = first; f < first + LONG_FRAMES; f++) begin
+        while (!line_start(f, c.crop_y, last_start))
+          @(posedge vif.clk_core);
+        void'(line_start(f, c.crop_y - 1, previous_start));
+        lock = 2 * last_start - previous_start + c.phase;
+        wait_until(lock + quarter_line(c) + 16);
+        if (f == first)
+          found = edge_after(lock_resumes[0], done);
+        else if (!edge_near(lock_line_starts[0], lock, quarter_line(c), found)) begin
+          fail($sformatf("panel0 %s: no start of crop line 0 of frame %0d within a quarter line of its lock point %0d",
+                         label, f, lock));
+          continue;
+        end
+        $display("panel0 %s: %0s of frame %0d at edge %0d, expected %0d (input line %0d at %0d, %0d cycles after line %0d, phase %0d)",
+                 label, (f == first) ? "restart" : "crop line 0", f, found, lock, c.crop_y,
+                 last_start, last_start - previous_start, c.crop_y - 1, c.phase);
+        if (found != lock)
+          fail($sformatf("panel0 %s: %0s of frame %0d at edge %0d, expected %0d, %0d cycles off",
+                         label, (f == first) ? "restart" : "crop line 0", f, found, lock,
+                         found - lock));
+      end
+      panel_idle_lock[0] = 1'b0;
+      stream.stop();
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Catch-up of all the blanking after the active window
+    // -----------------------------------------------------------------------
+
+    // Port edge of h = 0 of every raster line of a full-rate panel, from the
+    // rise of its horizontal sync
+    longint sync_line_starts [3][$];
+
+    task watch_sync_starts(int p, int h_sync_start);
+      bit last_sync;
+      last_sync = 1'b0;
+      forever begin
+        @(negedge vif.clk_core);
+        if (vif.panel_valid[p]) begin
+          if (vif.panel_hsync[p] && !last_sync)
+            sync_line_starts[p].push_back(vif.cycle - h_sync_start);
+          last_sync = vif.panel_hsync[p];
+        end
+      end
+    endtask
+
+    // Frames of 10 line periods, data on lines 0 to 8.  Line 1 lasts one
+    // cycle less than h_total and line 4 four less, so a full-rate panel on
+    // crop lines 0 to 7 starts up to 4 cycles late.  The active window ends
+    // one pixel period before h_total, and catch_up is that one period.
+    // After each line start the next raster line must start h_total pixel
+    // periods later, less min(e, catch_up) when the line started e cycles
+    // late.
+    localparam int CATCH_FRAMES = 3;
+
+    task catch_up_case(int h_total, int crop_width, int phase);
+      panel_config_t next [3];
+      int            classes [3];
+      panel_config_t c;
+      longint        from;
+      longint        done;
+      longint        period;
+      longint        lock;
+      longint        start;
+      longint        line_begin;
+      longint        following;
+      longint        expected;
+      longint        error;
+      longint        restart;
+      longint        last_frame;
+      int            offsets [10];
+      int            late;
+      int            on_time;
+      int            cut;
+      bit            matched;
+      string         label;
+      label = $sformatf("catch-up at h_total %0d", h_total);
+      reshape_stream(h_total, 10, 9, 4 * ((h_total + 3) / 4));
+
+      // Frame of 10 * h_total - 5 cycles, lines placed by their shifts
+      stream.period_num = 10 * h_total - 5;
+      stream.period_den = 10;
+      offsets[0] = 0;
+      for (int i = 1; i < 10; i++)
+        offsets[i] = offsets[i - 1] + h_total - ((i == 2) ? 1 : (i == 5) ? 4 : 0);
+      for (int i = 1; i < 10; i++)
+        stream.line_shift[i] = offsets[i] - int'((longint'(i) * stream.period_num) / 10);
+
+      c = lock_panel(0, 0, crop_width, 8, h_total, 10, 0, phase, RATE_N, 9, 4);
+      c.h_active_start = 11;
+      c.h_sync_start = 62;
+      c.h_sync_end = 63;
+      c.catch_up = h_total - (c.h_active_start + crop_width);
+      expect_legal(c, h_total, label);
+      next = applied;
+      next[0] = c;
+      classes = '{CLASS_LEGAL, CLASS_OFF, CLASS_OFF};
+      panel_lock_required[0] = 1'b1;
+      panel_scoreboard[0] = 1'b1;
+      apply_window(next, classes, from, done);
+      wait_frames(CATCH_FRAMES + 2);
+      wait_cycles(2 * h_total);
+
+      // Each crop line start after the restart, against its lock point
+      restart = edge_after(lock_resumes[0], done);
+      last_frame = newest_frame - 1;
+      late = 0;
+      on_time = 0;
+      foreach (lock_line_starts[0][k]) begin
+        line_begin = lock_line_starts[0][k];
+        if (line_begin < restart)
+          continue;
+        matched = 1'b0;
+        for (longint f = 0; f <= last_frame && !matched; f++)
+          for (int n = 0; n < c.crop_height && !matched; n++)
+            if (line_start(f, c.crop_y + n, start) &&
+                distance(line_begin, start + c.phase) <= quarter_line(c)) begin
+              matched = 1'b1;
+              lock = start + c.phase;
+            end
+        if (!matched)
+          continue;
+        error = line_begin - lock;
+        if (panels[0].word_at(line_begin) != RATE_N) begin
+          fail($sformatf("panel0 %s: freq_word %06h at the line start at edge %0d", label,
+                         panels[0].word_at(line_begin), line_begin));
+          continue;
+        end
+        cut = (error <= 0) ? 0 : (error < c.catch_up) ? int'(error) : c.catch_up;
+        expected = line_begin + h_total - cut;
+        following = edge_after(sync_line_starts[0], line_begin);
+        if (error > 0)
+          late++;
+        else
+          on_time++;
+        if (trace_lock || error > 0)
+          $display("panel0 %s: line start at edge %0d, %0d cycles from its lock point, next line at %0d, expected %0d",
+                   label, line_begin, error, following, expected);
+        if (following != expected)
+          fail($sformatf("panel0 %s: line start at edge %0d, %0d cycles from its lock point; next raster line at edge %0d, expected %0d",
+                         label, line_begin, error, following, expected));
+      end
+      $display("panel0 %s: %0d late line starts and %0d others checked", label, late, on_time);
+      if (late < 4 * CATCH_FRAMES)
+        fail($sformatf("panel0 %s: only %0d late line starts checked", label, late));
+    endtask
+
+    task test_catch_up();
+      boot();
+      monitor_delay = 400;
+      ready_mode = READY_STRICT;
+      watch_lock_panel(0, 11);
+      fork
+        watch_sync_starts(0, 62);
+      join_none
+      catch_up_case(80, 68, 45);
+      catch_up_case(100, 88, 55);
+      stop_stream_at_frame_end();
+    endtask
+
+    // =======================================================================
     // Memory BIST
     // =======================================================================
 
@@ -5369,6 +5789,9 @@ package tb_test_pkg;
         "short_restart": test_short_restart();
         "unmeasured_lock": test_unmeasured_lock();
         "reset_gap":     test_reset_gap();
+        "reset_lock":    test_reset_lock();
+        "long_lock":     test_long_lock();
+        "catch_up":      test_catch_up();
         "bist":        test_bist();
         default:       fail($sformatf("unknown test %s", test));
       endcase
