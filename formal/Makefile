@@ -76,11 +76,23 @@ JAM_REFERENCE := efc325a
 jam-raster: UNIT = raster_gen
 jam-slot:   UNIT = slot_control
 
+# The raster's reference also gets the catch-up mend of commit 0649cc9, a
+# cut line ending on its last active pixel, so that the two differ only in
+# the jam fix.
+jam-raster: REFERENCE_EDIT = perl -0pi -e \
+  's/(  logic \[H_BITS:0\]   h_end;\n)/$$1  logic [H_BITS:0]   active_last;\n/; \
+   s/>= h_end;/>= active_last;/; \
+   s/(      h_end         <= .0;\n)/$$1      active_last   <= '"'"'0;\n/; \
+   s/(        v_last <= cfg.v_total - 1.b1;\n)/$$1\n      if (h_end == '"'"'0)\n        active_last <= '"'"'0;\n      else\n        active_last <= h_end - 1'"'"'b1;\n/' \
+  $(BUILD)/$@/$(UNIT)_old.sv && test $$(grep -c active_last $(BUILD)/$@/$(UNIT)_old.sv) = 5
+jam-slot:   REFERENCE_EDIT = true
+
 jam-raster jam-slot:
 	mkdir -p $(BUILD)/$@
 	git -C $(CURDIR) show $(JAM_REFERENCE):rtl/$(UNIT).sv \
 	  | sed 's/^module $(UNIT)$$/module $(UNIT)_old/' > $(BUILD)/$@/$(UNIT)_old.sv
 	grep -q '^module $(UNIT)_old$$' $(BUILD)/$@/$(UNIT)_old.sv
+	$(REFERENCE_EDIT)
 	cp $(RTL)/pilotfish_pkg.sv $(RTL)/$(UNIT).sv $(subst jam-,jam_,$@).sv $(subst jam-,jam_,$@).sby $(BUILD)/$@/
 	cd $(BUILD)/$@ && $(SBY) -f $(subst jam-,jam_,$@).sby prove
 	cd $(BUILD)/$@ && { $(SBY) -f $(subst jam-,jam_,$@).sby plain > plain.log 2>&1; \

@@ -93,6 +93,7 @@ module jam_raster
       assert (u_old.h_count == u_new.h_count);
       assert (u_old.v_count == u_new.v_count);
       assert (u_old.h_end == u_new.h_end);
+      assert (u_old.active_last == u_new.active_last);
       assert (u_old.v_end == u_new.v_end);
       assert (u_old.h_last == u_new.h_last);
       assert (u_old.v_last == u_new.v_last);

@@ -32,7 +32,7 @@ module jam_slot
   );
 
   slot_control u_new (
-    .clk, .rst_n, .clear, .counters_clear, .crop_start, .frame_open, .write_valid, .write_address,
+    .clk, .rst_n, .clear, .counters_clear, .crop_start, .frame_open, .write_valid, .write_address, .write_first (write_address == '0),
     .write_line, .write_accept (b_accept), .line_begin, .line_number, .read_active,
     .read_line, .read_pointer, .pending_hit, .readable (b_readable), .overrun_count (b_overruns)
   );

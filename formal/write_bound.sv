@@ -150,9 +150,11 @@ module write_bound
       assume (u_design.u_crop_realign.held_data == u_mutant.u_crop_realign.held_data);
       assume (u_design.u_crop_realign.held_address == u_mutant.u_crop_realign.held_address);
       assume (u_design.u_crop_realign.held_line == u_mutant.u_crop_realign.held_line);
+      assume (u_design.u_crop_realign.held_first == u_mutant.u_crop_realign.held_first);
       assume (u_design.u_crop_realign.out_data == u_mutant.u_crop_realign.out_data);
       assume (u_design.u_crop_realign.out_address == u_mutant.u_crop_realign.out_address);
       assume (u_design.u_crop_realign.out_line == u_mutant.u_crop_realign.out_line);
+      assume (u_design.u_crop_realign.out_first == u_mutant.u_crop_realign.out_first);
       assume (u_design.u_write_skid.entry_data == u_mutant.u_write_skid.entry_data);
       assume (u_design.u_write_skid.entry_address == u_mutant.u_write_skid.entry_address);
       assume (u_design.u_write_skid.entry_slot == u_mutant.u_write_skid.entry_slot);
@@ -408,9 +410,11 @@ module write_bound
       assert (u_design.u_crop_realign.held_data == u_mutant.u_crop_realign.held_data);
       assert (u_design.u_crop_realign.held_address == u_mutant.u_crop_realign.held_address);
       assert (u_design.u_crop_realign.held_line == u_mutant.u_crop_realign.held_line);
+      assert (u_design.u_crop_realign.held_first == u_mutant.u_crop_realign.held_first);
       assert (u_design.u_crop_realign.out_data == u_mutant.u_crop_realign.out_data);
       assert (u_design.u_crop_realign.out_address == u_mutant.u_crop_realign.out_address);
       assert (u_design.u_crop_realign.out_line == u_mutant.u_crop_realign.out_line);
+      assert (u_design.u_crop_realign.out_first == u_mutant.u_crop_realign.out_first);
       if (u_design.u_crop_realign.out_valid != u_mutant.u_crop_realign.out_valid
           || u_design.u_crop_realign.flush != u_mutant.u_crop_realign.flush) begin
         assert (a_jam_write[0]);

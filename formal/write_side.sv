@@ -143,6 +143,7 @@ module write_side
   logic                 realign_valid;
   logic [WORD_BITS-1:0] realign_data;
   logic [ADDR_BITS-1:0] realign_address;
+  logic                 realign_first;
   logic [Y_BITS-1:0]    realign_line;
   logic                 write_accept;
   logic                 pending_hit;
@@ -155,13 +156,14 @@ module write_side
     .last_lane (last_lane[0]), .valid (word_valid), .word_data, .hit (crop_hit[0]),
     .first (crop_first[0]), .last (crop_last[0]), .line (crop_line[0]), .word (crop_word[0]),
     .out_valid (realign_valid), .out_data (realign_data), .out_address (realign_address),
-    .out_line (realign_line)
+    .out_first (realign_first), .out_line (realign_line)
   );
 
   slot_control u_slot_control (
     .clk, .rst_n, .clear (write_clear), .counters_clear (counters_clear[0]),
     .crop_start (crop_start[0]), .frame_open, .write_valid (realign_valid),
-    .write_address (realign_address), .write_line (realign_line), .write_accept, .line_begin,
+    .write_address (realign_address), .write_first (realign_first), .write_line (realign_line),
+    .write_accept, .line_begin,
     .line_number, .read_active, .read_line, .read_pointer, .pending_hit, .readable,
     .overrun_count
   );
