@@ -802,9 +802,10 @@ E5    Line period of the bridge across a change     Medium     Not a fault of th
       of format (T from 2,200 to 2,400)                        period in the frame in progress (unit
                                                                simulation). The interface now says so
 E6    Bridge state after a reset, before the        Medium     Not a fault in the case given: the unit
-      first ``in_sof``                                         simulation restarts at t(1) + 30. The lines
-                                                               counted before the first ``in_sof`` become
-                                                               the previous frame's count; not simulated
+      first ``in_sof``                                         simulation restarts at t(1) + 30. No line
+                                                               is counted before the first ``in_sof``, so
+                                                               no lock point is derived in that frame
+                                                               (bench test reset_lock)
 E7    A proportional-integral step lands after      Medium     Not a fault of the RTL: the clear empties
       the trim has cleared at a jam                            every stage of the step (unit simulation,
                                                                jams 0 to 7 cycles after a measurement);
