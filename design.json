@@ -79,7 +79,8 @@
       "+test=resets,reset_sweep,reset_gap +seed=9",
       "+test=restart +seed=13",
       "+test=rate_word +seed=14",
-      "+test=straddle,short_restart,unmeasured_lock +seed=15"
+      "+test=straddle,short_restart,unmeasured_lock,reset_lock,catch_up +seed=15",
+      "+test=long_lock +seed=16"
     ]
   },
   "spec": "doc/specification.rst",
