@@ -142,6 +142,9 @@ Run V0c [20]_               c62a862   detail route  --         --        --     
 Run V0c [20]_               c62a862   sign-off      -1.46      -117.99   -0.0075   --        0        --            4.81 mm2
 Run V1 [20]_                36ae924   clock tree    -0.21      -0.63     +0.07     --        --       --            4.81 mm2
 Run V1 [20]_                36ae924   global route  -0.50      -1.53     +0.08     0         --       --            4.81 mm2
+Run V2 [20]_                3443bf3   placement     -0.18      -2.73     --        --        --       --            4.81 mm2
+Run V2 [20]_                3443bf3   clock tree    -1.15      -174.64   +0.08     --        --       --            4.81 mm2
+Run V2 [20]_                3443bf3   global route  -1.67      -345.16   +0.08     0         --       --            4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  =======  ============  ===========
 
 .. [20] Eleventh round (``closure.rst``, section 4.16). Run V0 is run U3's
@@ -150,7 +153,8 @@ Run V1 [20]_                36ae924   global route  -0.50      -1.53     +0.08  
    commit 14f1136 (12 threads). Its sign-off row is the whole sign-off run
    in a checkout of commit 14f1136, whose hold miss is in ``shift`` at the
    fast corner. Run V1 is the RTL of commit 36ae924 with the flow of commit
-   1675258 (4 threads), not routed.
+   1675258 (4 threads), not routed. Run V2 is commit 3443bf3, the RTL of
+   this round, from synthesis (12 threads).
 .. [19] Tenth round (``closure.rst``, section 4.15), on a new machine:
    every database built again from synthesis. Run U1 is commit 92182b9 (RTL
    f4cfa30, 8 threads), run U2 commit 8a4ae13 and run U3 the RTL and
