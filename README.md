@@ -43,14 +43,18 @@ shift, BIST, the four-state check, TopMetal2 spacing, the drop maps and
 the floorplan, and failed the fences and the clock report, by 6 ps of hold
 margin at one macro pin.
 
-The worst setup paths run from panel 2's realigner address through slot
-control's compare of the write address with zero (`runs/closure.rst`,
-section 4.16). Commit 36ae924 registers a word 0 flag in the realigner
-instead, proved equal to the RTL before it (`make proof`, target
-write-first). Run V1 with it reached -0.50 ns (TNS -1.53 ns) on its
-global routes, against -1.50 ns for the same RTL without it (run U3), but
-it has not been routed, so the sign-off figures below are still those of
-the RTL without the flag.
+This round added the word 0 flag of the realigner (commit 36ae924), which
+takes slot control's compare of the write address with zero off the worst
+paths of run V0c, and mended three faults of the derived lock point and
+the raster's catch-up (`runs/closure.rst`, section 4.17), each with a
+bench case that fails before the mend and passes after it. Run V2 takes
+this RTL (commit 3443bf3) from synthesis. Its global routes read -1.67 ns
+(TNS -345.16 ns, hold +0.08 ns, no overflow), worst on the derived lock
+point's and the lock point queue's targets, which the input port's line
+start now reaches across the die through a wider load. Run V2 was being
+routed when this README was written, so the current RTL has not been
+through the sign-off command (`layout_rtl`), and the sign-off figures
+below are those of run V0c.
 
 The table names each figure's run. Run V0c is described above; run R1 is
 RTL 42a04f9 through the flow of c1fdde0, an older layout whose hand-off
@@ -61,13 +65,14 @@ views are the last made (`runs/runs.rst`).
 | Input throughput, virus run | 4 pixels a cycle | 4.0 | `test=virus`, local CI run on c62a862 |
 | Virus run length | under 50,000 cycles | 39,735 | `test=virus`, local CI run on c62a862 |
 | Size | about 32,000 cells | 107,771 in the synthesized netlist as the sign-off counts it, ABC buffers included; 85,626 placed; the size check passes | `signoff`, size (run V0c) |
-| Testbench | all pass | 13 of 13 bench items (18 tests in 9 runs, 50 s of runs); 18 of 18 gate-level items on run V0c's final netlist | `signoff`, bench and gatesim (run V0c); the 9 runs also pass on commit 36ae924 |
+| Testbench | all pass | 13 of 13 bench items (18 tests in 9 runs, 50 s of runs) and 18 of 18 gate-level items on run V0c's final netlist; on the current RTL 14 of 14 bench items (21 tests in 10 runs, 84 s of runs) | `signoff`, bench and gatesim (run V0c); `signoff --only` lock, design, bench on commit d7a1879 |
 | Coverage | 90% lines and branches | 98.86% lines, 96.20% branches | `signoff`, coverage (run V0c) |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20; ctl 94 proved equal, all 7 and all 10 argued, four more without a test (`mutant_survivors`) | `signoff`, mutants (run V0c); `make proof` (`runs/mutants.rst`) |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 on the current RTL (the same on run V0c's); ctl 94 proved equal, all 8, all 11 and all 30 argued, three more without a test (`mutant_survivors`) | `signoff --only` mutants on the RTL of commit 3443bf3 with the bench before 479344a; `make proof` (`runs/mutants.rst`) |
 | Outline | die at most 5,084,600 um2 | 5.0845 mm2, core 4.8122 mm2, aspect 1.3745 | `signoff`, goals (run V0c) |
 | Utilization at global placement | 52% | 53.7% without buffers in the frozen core, listed as `utilization` | `scripts/check_floorplan.tcl` on run U3's placement |
-| Global routing overflow | none | 0 on runs U3 and V1 | `runs/closure.rst`, sections 4.15 and 4.16 |
+| Global routing overflow | none | 0 on runs U3, V1 and V2 | `runs/closure.rst`, sections 4.15 to 4.17 |
 | Detailed routing, DRC, LVS | clean | 0 violations after the cleanup stage (22 after the 12 capped passes); DRC and LVS pass | `signoff`, routing, drc and lvs (run V0c) |
+| Setup WNS on the global routes, slow corner | met | -1.67 ns (TNS -345.16 ns, hold +0.08 ns) on run V2, the current RTL; -0.50 ns on run V1 (the word 0 flag alone) | flow log of run V2's global routing; `runs/closure.rst`, sections 4.16 and 4.17 |
 | Setup WNS, func and bist, slow corner | met | -1.464 ns, 222 of 25,912 endpoints, TNS -117.99 ns | `signoff`, slack (run V0c) |
 | Hold WNS, every mode | met | -0.0075 ns in shift at the fast corner (`bist_enable` into its synchronizer); +0.013 ns func fast, +0.075 ns shift slow | `signoff`, slack (run V0c) |
 | Slew, load, fanout, port buffers | within Liberty and SDC limits, a buffer at every port | 51 pins over the slew limit at the slow corner (worst 1.112 ns); load and fanout within; 48 ports without a buffer | `signoff`, electrical (run V0c) |
@@ -107,13 +112,26 @@ Closed:
   round, each mended with a testbench case or a proof that fails before
   the mend (`runs/closure.rst`, section 4.15), laid out in run V0c and
   through the whole sign-off.
+- The three faults of the derived lock point after `rst_core_n` and
+  beyond 65,536 cycles and of the catch-up at its largest value, each
+  mended with a bench case that fails before the mend (`runs/closure.rst`,
+  section 4.17), and the word 0 flag, proved equal to the RTL before it
+  (`make proof`, target write-first). `make proof` passed on commit
+  b12f4b0 in 83 minutes. These are closed in the RTL; their layout and
+  sign-off are open (`layout_rtl`).
+- The specification's rule on two lock points less than 10 cycles apart
+  (specification, section 5.3, and interface, section 6.3).
 
 Open (each stands in `signoff/pending` with its figure):
 
+- The layout of the current RTL and its sign-off (`layout_rtl`): run V2
+  was being routed.
 - Setup and hold (`slack`): run V0c misses setup by 1.464 ns, on paths
   that the word 0 flag of commit 36ae924 takes off (run V1: -0.50 ns on
   the global routes, not routed), and hold in `shift` by 0.0075 ns at
-  `bist_enable`. The ECO stage is out of the chain to GDS (`eco_stage`,
+  `bist_enable`. Run V2, with the flag and the mends of the derived lock
+  point, reads -1.67 ns on its global routes, on the derived lock point's
+  and the queue's targets (`runs/closure.rst`, section 4.17). The ECO stage is out of the chain to GDS (`eco_stage`,
   `runs/eco.rst`).
 - Slew and port buffers (`electrical`).
 - The clock-tree aims (`clock_tree`) and the macro pin margins
@@ -156,10 +174,9 @@ and `signoff run --early` passed (run on 8 threads beside other runs, 80
 minutes in all), and the floorplan check of that commit failed on the
 utilization (53.7%). The check and the pending row of commit bd64f45 then
 read the same placed database as OPEN, with that one listed miss. `make
-proof`, with the survivor proofs and the reset-split proof, passed on
-commit c62a862 in 58 minutes; its targets write-first and
-write-first-fault, added with commit 36ae924, passed there on their own.
-CI passed on the landing of commit 14f1136.
+proof`, with the survivor proofs, the reset-split proof and the
+write-first proof, passed on commit b12f4b0 in 83 minutes. CI passed on
+the landing of commit 14f1136.
 Other targets:
 
 | Target | Does |
@@ -168,7 +185,7 @@ Other targets:
 | `make model` | The three Murphi models |
 | `make proof` | The module proofs of the RTL changes after freeze, the top-level proof of the counter clear and the miters of the surviving mutants, each with a planted fault that must fail, and the reset-split proof of the register port (SymbiYosys; needs the git history). Passed on commit c62a862 |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow stages, rerun when their inputs' content changes. `route` runs 12 passes of detailed routing and then the cleanup stage (`flow/route_clean.tcl`) on the routed database |
-| `make eco` | The ECO stage on the routed database (open: the full repair's routing does not converge) |
+| `make eco` | The ECO stage on the routed database, outside the chain to GDS and CI (open: the full repair's routing does not converge). The script of commit c18fd6d ran on run R1's routed database (`runs/eco.rst`, section 6); the margins of commit 882b8a4 have not been run |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
 | `make signoff` | From a clean checkout to GDS, then the whole sign-off run and `scripts-check` |
