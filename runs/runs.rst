@@ -145,6 +145,8 @@ Run V1 [20]_                36ae924   global route  -0.50      -1.53     +0.08  
 Run V2 [20]_                3443bf3   placement     -0.18      -2.73     --        --        --       --            4.81 mm2
 Run V2 [20]_                3443bf3   clock tree    -1.15      -174.64   +0.08     --        --       --            4.81 mm2
 Run V2 [20]_                3443bf3   global route  -1.67      -345.16   +0.08     0         --       --            4.81 mm2
+Run V1r [20]_               36ae924   detail route  --         --        --        --        136      --            4.81 mm2
+Run V2 [20]_                3443bf3   detail route  --         --        --        --        52       --            4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  =======  ============  ===========
 
 .. [20] Eleventh round (``closure.rst``, section 4.16). Run V0 is run U3's
@@ -154,7 +156,11 @@ Run V2 [20]_                3443bf3   global route  -1.67      -345.16   +0.08  
    in a checkout of commit 14f1136, whose hold miss is in ``shift`` at the
    fast corner. Run V1 is the RTL of commit 36ae924 with the flow of commit
    1675258 (4 threads), not routed. Run V2 is commit 3443bf3, the RTL of
-   this round, from synthesis (12 threads).
+   this round, from synthesis (12 threads). Run V1r is run V1's global
+   routes through the capped detailed routing (4 threads). The detail route
+   rows of runs V1r and V2 are the violations after pass 12; both were
+   stopped in the rerouting after their antenna repair (83 and 82 nets),
+   before the cleanup stage, to land within the session.
 .. [19] Tenth round (``closure.rst``, section 4.15), on a new machine:
    every database built again from synthesis. Run U1 is commit 92182b9 (RTL
    f4cfa30, 8 threads), run U2 commit 8a4ae13 and run U3 the RTL and

@@ -51,10 +51,12 @@ bench case that fails before the mend and passes after it. Run V2 takes
 this RTL (commit 3443bf3) from synthesis. Its global routes read -1.67 ns
 (TNS -345.16 ns, hold +0.08 ns, no overflow), worst on the derived lock
 point's and the lock point queue's targets, which the input port's line
-start now reaches across the die through a wider load. Run V2 was being
-routed when this README was written, so the current RTL has not been
-through the sign-off command (`layout_rtl`), and the sign-off figures
-below are those of run V0c.
+start now reaches across the die through a wider load. Its detailed
+routing ended its 12 capped passes with 52 violations and was stopped in
+the reroute after the antenna repair, so that this round could land. The
+current RTL therefore has no GDS and has not been through the sign-off
+command (`layout_rtl`), and the sign-off figures below are those of run
+V0c.
 
 The table names each figure's run. Run V0c is described above; run R1 is
 RTL 42a04f9 through the flow of c1fdde0, an older layout whose hand-off
@@ -71,7 +73,7 @@ views are the last made (`runs/runs.rst`).
 | Outline | die at most 5,084,600 um2 | 5.0845 mm2, core 4.8122 mm2, aspect 1.3745 | `signoff`, goals (run V0c) |
 | Utilization at global placement | 52% | 53.7% without buffers in the frozen core, listed as `utilization` | `scripts/check_floorplan.tcl` on run U3's placement |
 | Global routing overflow | none | 0 on runs U3, V1 and V2 | `runs/closure.rst`, sections 4.15 to 4.17 |
-| Detailed routing, DRC, LVS | clean | 0 violations after the cleanup stage (22 after the 12 capped passes); DRC and LVS pass | `signoff`, routing, drc and lvs (run V0c) |
+| Detailed routing, DRC, LVS | clean | 0 violations after the cleanup stage (22 after the 12 capped passes); DRC and LVS pass. Run V2: 52 after the capped passes, stopped before the cleanup | `signoff`, routing, drc and lvs (run V0c); run V2's flow log |
 | Setup WNS on the global routes, slow corner | met | -1.67 ns (TNS -345.16 ns, hold +0.08 ns) on run V2, the current RTL; -0.50 ns on run V1 (the word 0 flag alone) | flow log of run V2's global routing; `runs/closure.rst`, sections 4.16 and 4.17 |
 | Setup WNS, func and bist, slow corner | met | -1.464 ns, 222 of 25,912 endpoints, TNS -117.99 ns | `signoff`, slack (run V0c) |
 | Hold WNS, every mode | met | -0.0075 ns in shift at the fast corner (`bist_enable` into its synchronizer); +0.013 ns func fast, +0.075 ns shift slow | `signoff`, slack (run V0c) |
@@ -125,7 +127,8 @@ Closed:
 Open (each stands in `signoff/pending` with its figure):
 
 - The layout of the current RTL and its sign-off (`layout_rtl`): run V2
-  was being routed.
+  was stopped in detailed routing, and its setup paths need the RTL
+  change described in `runs/closure.rst`, section 4.17.
 - Setup and hold (`slack`): run V0c misses setup by 1.464 ns, on paths
   that the word 0 flag of commit 36ae924 takes off (run V1: -0.50 ns on
   the global routes, not routed), and hold in `shift` by 0.0075 ns at
