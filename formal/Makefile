@@ -15,11 +15,11 @@ SOURCES := pilotfish_pkg.sv sync_cell.sv reset_sync.sv config_cdc.sv
 
 .PHONY: proof bounds bounds-fault bounds-apart bounds-apart-fault jam-raster jam-slot jam-rate overrun overrun-fault clear clear-fault \
         pacer pacer-fault bound bound-fault words words-fault reset-split reset-split-before reset-split-fault \
-        write-first write-first-fault
+        write-first write-first-fault retime retime-plain retime-fault
 
 proof: bounds bounds-fault bounds-apart bounds-apart-fault jam-raster jam-slot jam-rate overrun overrun-fault clear clear-fault \
        pacer pacer-fault bound bound-fault words words-fault reset-split reset-split-before reset-split-fault \
-       write-first write-first-fault
+       write-first write-first-fault retime retime-plain retime-fault
 
 # ----------------------------------------------------------------------------
 # Bounds selection in config_cdc
@@ -328,5 +328,44 @@ write-first-fault:
 	sed -i "s/: (word == ADDR_BITS'(1));/: (word == '0);/" $(BUILD)/$@/crop_realign.sv
 	grep -c ": (word == '0);" $(BUILD)/$@/crop_realign.sv | grep -qx 1
 	cd $(BUILD)/$@ && { $(SBY) -f write_first.sby fault > fault.log 2>&1; \
+	  grep -q 'DONE (FAIL' fault.log || { echo "planted fault not found"; exit 1; }; }
+	@echo "$@: planted fault found: $$(grep -m1 'failed assertion' $(BUILD)/$@/fault.log)"
+
+# ----------------------------------------------------------------------------
+# Lock point targets loaded off the frame start
+# ----------------------------------------------------------------------------
+
+# rate_recovery against its RTL of commit 3443bf3, before the frame start was
+# taken off the enables of the lock point queue's entries and of the derived
+# lock point's target. The prove task claims every output equal from reset on
+# (k-induction); the plain task claims those registers equal in every cycle,
+# and must fail, since the current unit writes them in cycles in which the
+# reference does not; the fault task loads the derived lock point at a frame
+# start that the restart takes, and must fail.
+RETIME_REFERENCE := 3443bf3
+
+define retime_setup
+	mkdir -p $(BUILD)/$@
+	git -C $(CURDIR) show $(RETIME_REFERENCE):rtl/rate_recovery.sv \
+	  | sed 's/^module rate_recovery$$/module rate_recovery_old/' > $(BUILD)/$@/rate_recovery_old.sv
+	grep -q '^module rate_recovery_old$$' $(BUILD)/$@/rate_recovery_old.sv
+	cp $(RTL)/pilotfish_pkg.sv $(RTL)/rate_recovery.sv rate_retime.sv rate_retime.sby $(BUILD)/$@/
+endef
+
+retime:
+	$(retime_setup)
+	cd $(BUILD)/$@ && $(SBY) -f rate_retime.sby prove
+
+retime-plain:
+	$(retime_setup)
+	cd $(BUILD)/$@ && { $(SBY) -f rate_retime.sby plain > plain.log 2>&1; \
+	  grep -q 'DONE (FAIL' plain.log || { echo "plain claim held: the registers never differ"; exit 1; }; }
+	@echo "$@: plain claim fails: $$(grep -m1 'failed assertion' $(BUILD)/$@/plain.log)"
+
+retime-fault:
+	$(retime_setup)
+	sed -i 's/bridge_start \&\& !halt \&\& !frame_take;/bridge_start \&\& !halt;/' $(BUILD)/$@/rate_recovery.sv
+	grep -q 'bridge_load  = bridge_start && !halt;' $(BUILD)/$@/rate_recovery.sv
+	cd $(BUILD)/$@ && { $(SBY) -f rate_retime.sby fault > fault.log 2>&1; \
 	  grep -q 'DONE (FAIL' fault.log || { echo "planted fault not found"; exit 1; }; }
 	@echo "$@: planted fault found: $$(grep -m1 'failed assertion' $(BUILD)/$@/fault.log)"

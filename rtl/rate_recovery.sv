@@ -198,7 +198,10 @@ module rate_recovery
   assign push        = start_crop && !halt && !(bridge_done && start_line == '0 && start_frame == bridge_frame);
   assign push_taken  = push && queue_slot != 2'd3;
 
-  // Targets are pushed in time order, so only the head is compared
+  // Targets are pushed in time order, so only the head is compared. A clear
+  // empties the queue through its count alone: entries at and above the
+  // count are never read, so the shift and push may write them in that
+  // cycle, and the frame start stays off the entries' enables.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= '0;
@@ -207,8 +210,6 @@ module rate_recovery
         queue_line[i]   <= '0;
         queue_frame[i]  <= 1'b0;
       end
-    end else if (halt || frame_take) begin
-      queue_count <= '0;
     end else begin
       if (queue_match) begin
         for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
@@ -224,7 +225,10 @@ module rate_recovery
         queue_frame[queue_slot]  <= start_frame;
       end
 
-      queue_count <= queue_slot + {1'b0, push_taken};
+      if (halt || frame_take)
+        queue_count <= '0;
+      else
+        queue_count <= queue_slot + {1'b0, push_taken};
     end
   end
 
@@ -244,6 +248,7 @@ module rate_recovery
   logic                  bridge_valid;
   logic [COUNT_BITS-1:0] bridge_target;
   logic                  bridge_hit;
+  logic                  bridge_start;
   logic                  bridge_load;
   logic                  bridge_match;
   logic                  bridge_fire;
@@ -264,7 +269,8 @@ module rate_recovery
   assign last_lines   = frame_begin ? line_count : frame_lines;
   assign zero_missing = {1'b0, last_lines} <= line_base;
   assign zero_push    = push && start_line == '0;
-  assign bridge_load  = start_before && !halt && zero_missing && !frame_take;
+  assign bridge_start = start_before && zero_missing;
+  assign bridge_load  = bridge_start && !halt && !frame_take;
   assign bridge_match = bridge_valid && bridge_hit;
   assign bridge_fire  = bridge_match && (!waiting || frame_seen) && !zero_push;
 
@@ -305,14 +311,17 @@ module rate_recovery
       else if (frame_begin)
         zero_queued <= 1'b0;
 
-      // Target of the line before crop line 0, then one line period added
+      // Target of the line before crop line 0, then one line period added.
+      // The target loads on every such line start; the load decision, which
+      // reads the frame start, enables only the arm, and bridge_valid is
+      // cleared in any cycle in which a line start loads without arming.
       bridge_arm <= bridge_load;
-      if (bridge_load) begin
+      if (bridge_load)
+        bridge_frame <= start_frame;
+      if (bridge_start)
         bridge_target <= cycle_count + COUNT_BITS'(phase_delay);
-        bridge_frame  <= start_frame;
-      end else if (bridge_arm) begin
+      else if (bridge_arm)
         bridge_target <= bridge_target + line_period;
-      end
 
       // The arm cycle's partial target is not compared
       bridge_hit <= !bridge_arm && cycle_count == bridge_target;
