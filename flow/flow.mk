@@ -23,7 +23,7 @@ PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan.sha \
 CTS_INPUTS       = $(FLOW_STAMPS)/place.sha $(CONSTRAINTS) \
   flow/clock_trunk.tcl flow/clock_balance.tcl flow/post_cts.tcl
 GRT_INPUTS       = $(FLOW_STAMPS)/cts.sha flow/fastroute.tcl flow/route_prep.tcl flow/channel_buffers.tcl \
-  flow/fanout_trees.tcl flow/grt_repair.tcl
+  flow/fanout_trees.tcl flow/grt_repair.tcl flow/port_buffers.tcl
 ROUTE_INPUTS     = $(FLOW_STAMPS)/grt.sha flow/route_clean.tcl
 ECO_INPUTS       = $(FLOW_STAMPS)/route.sha $(CONSTRAINTS) flow/eco.tcl flow/extract.tcl
 FINAL_INPUTS     = $(FLOW_STAMPS)/route.sha

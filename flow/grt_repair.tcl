@@ -95,6 +95,8 @@ proc legalize_changed { before } {
   utl::info FLW 1020 "Legalization of $changed changed cells and $freed neighbours, [llength $locked] cells held"
 }
 
+source [file join [file dirname [info script]] port_buffers.tcl]
+
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set_placement_padding -global \
@@ -123,7 +125,7 @@ foreach round {1 2} {
   set places [cell_places]
   global_route -start_incremental
   if { $round == 1 } {
-    buffer_ports -inputs
+    port_buffers sg13g2_buf_4
   }
   repair_timing_helper
   legalize_changed $places
@@ -136,6 +138,7 @@ foreach round {1 2} {
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+utl::info FLW 1032 "Ports without a buffer of their own: [port_buffers_missing]"
 
 # Antennas on the final routes
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
