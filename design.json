@@ -80,7 +80,8 @@
       "+test=restart +seed=13",
       "+test=rate_word +seed=14",
       "+test=straddle,short_restart,unmeasured_lock,reset_lock,catch_up +seed=15",
-      "+test=long_lock +seed=16"
+      "+test=long_lock +seed=16",
+      "+test=lost_sof_early,derived_restart +seed=17"
     ]
   },
   "spec": "doc/specification.rst",

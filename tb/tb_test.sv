@@ -4903,6 +4903,259 @@ package tb_test_pkg;
       stop_stream_at_frame_end();
     endtask
 
+    // -----------------------------------------------------------------------
+    // Line start ahead of another frame's lock point
+    // -----------------------------------------------------------------------
+
+    localparam int EARLY_SHIFT = 8;
+
+    // Port edge of h = 0 on each raster line that holds active line 0, from
+    // the rise of the vertical sync, which lock_panel starts on that line
+    longint first_line_starts [3][$];
+
+    task watch_first_lines(int p);
+      bit last_sync;
+      last_sync = 1'b0;
+      forever begin
+        @(negedge vif.clk_core);
+        if (!vif.panel_vsync[p])
+          last_sync = 1'b0;
+        if (vif.panel_valid[p]) begin
+          if (vif.panel_vsync[p] && !last_sync)
+            first_line_starts[p].push_back(vif.cycle);
+          last_sync = vif.panel_vsync[p];
+        end
+      end
+    endtask
+
+    // Locked panels, then one input frame sent without in_sof, and the
+    // input moved EARLY_SHIFT cycles later from the middle of that frame.
+    // In the next frame each raster starts active line 0 that many cycles
+    // ahead of the lock point of crop line 0, which belongs to another input
+    // frame.  The lock point must count one loss of lock, PHASE_ERROR must
+    // then hold the negative error of the two as a pair, and the raster must
+    // restart at the lock point of crop line 0 of the frame after.
+    task test_lost_sof_early();
+      panel_config_t c [3];
+      longint        f [3];
+      longint        merged;
+      longint        lock;
+      longint        restart;
+      longint        start;
+      longint        error;
+      longint        losses [3];
+      int            resumes_before [3];
+      logic [31:0]   phase_error;
+      logic [31:0]   status;
+      bit            one;
+      string         label;
+      label = "line start ahead after a frame without in_sof";
+      boot();
+      monitor_delay = 400;
+      ready_mode = READY_STRICT;
+      reshape_stream(64, 8, 7, 240);
+      fork
+        jitter_frames();
+      join_none
+      for (int p = 0; p < 3; p++) begin
+        c[p] = lock_panel(200 + 4 * p, 2, 4, 2, 32, stream.frame_lines, 0, 100, 64'd8388608, 13, 9);
+        fork
+          automatic int q = p;
+          watch_first_lines(q);
+        join_none
+      end
+      enable_lock_panels(3'b111, c, label, f);
+      merged = -1;
+      for (int p = 0; p < 3; p++) begin
+        if (f[p] < 0)
+          return;
+        if (f[p] + 2 > merged)
+          merged = f[p] + 2;
+      end
+      stream.sof_dropped[merged] = 1'b1;
+
+      // Locked ahead of the frame without in_sof
+      for (int p = 0; p < 3; p++) begin
+        judge_lock_frame(p, c[p], merged - 1, label, one);
+        if (!one)
+          fail($sformatf("panel%0d %s: frame %0d not measured", p, label, merged - 1));
+        read_register(panel_register(p, REG_LOCK_STATUS), status);
+        losses[p] = longint'(status[15:8]);
+        resumes_before[p] = lock_resumes[p].size();
+      end
+      while (!(stream.line_frame == merged && stream.line_index == 4))
+        @(posedge vif.clk_core);
+      stream.base_cycle += EARLY_SHIFT;
+
+      // Loss at the lock point of crop line 0 of the next frame.  The
+      // registers are read from 40 cycles after it, more than 160 ns after
+      // the edge that the status path counts from, and long before the
+      // restart measures again.
+      while (!crop_lock_point(c[0], merged + 1, 0, lock))
+        @(posedge vif.clk_core);
+      wait_until(lock + 40);
+      for (int p = 0; p < 3; p++) begin
+        void'(crop_lock_point(c[p], merged + 1, 0, lock));
+        start = -1;
+        foreach (first_line_starts[p][k])
+          if (first_line_starts[p][k] > lock - quarter_line(c[p]) && first_line_starts[p][k] <= lock)
+            start = first_line_starts[p][k];
+        read_register(panel_register(p, REG_PHASE_ERROR), phase_error);
+        read_register(panel_register(p, REG_LOCK_STATUS), status);
+        error = start - lock;
+        $display("panel%0d %s: frame %0d lock point %0d, active line 0 at %0d, PHASE_ERROR %0d, LOCK_STATUS %08h",
+                 p, label, merged + 1, lock, start, $signed(phase_error[15:0]), status);
+        if (start < 0 || error >= 0) begin
+          fail($sformatf("panel%0d %s: no start of active line 0 within a quarter line ahead of the lock point %0d",
+                         p, label, lock));
+          continue;
+        end
+        if (phase_error[15:0] != 16'(error))
+          fail($sformatf("panel%0d %s: PHASE_ERROR %0d after the loss, expected %0d", p, label,
+                         $signed(phase_error[15:0]), error));
+        if (status[0] || longint'(status[15:8]) != losses[p] + 1)
+          fail($sformatf("panel%0d %s: LOCK_STATUS %08h after the loss, expected unlocked and %0d losses",
+                         p, label, status, losses[p] + 1));
+      end
+
+      // Restart in the frame after
+      for (int p = 0; p < 3; p++) begin
+        while (!crop_lock_point(c[p], merged + 2, 0, restart))
+          @(posedge vif.clk_core);
+        wait_until(restart + 16);
+        if (lock_resumes[p].size() != resumes_before[p] + 1 ||
+            lock_resumes[p][lock_resumes[p].size() - 1] != restart)
+          fail($sformatf("panel%0d %s: %0d restarts after the loss, expected one at edge %0d", p,
+                         label, lock_resumes[p].size() - resumes_before[p], restart));
+      end
+      for (int p = 0; p < 3; p++) begin
+        judge_lock_frame(p, c[p], merged + 3, label, one);
+        if (!one)
+          fail($sformatf("panel%0d %s: frame %0d not measured after the restart", p, label,
+                         merged + 3));
+      end
+      stop_stream_at_frame_end();
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Derived lock point after a jam in mid-crop
+    // -----------------------------------------------------------------------
+
+    // Panels locked on crop lines 0 to 4 at phase 100, longer than the line
+    // period, so that lock points of two crop lines are due at a time.  An
+    // apply written as input line 4 starts, with the lock points of crop
+    // lines 2 and 3 due, moves every crop to the last data line at
+    // line_offset 1, whose lock line is an idle line period.  The jam drops
+    // the lock points that are due.  Each panel must restart at the derived
+    // lock point of crop line 0 of the next frame, and be measured there and
+    // in the frame after without a loss.
+    task test_derived_restart();
+      panel_config_t tall [3];
+      panel_config_t moved [3];
+      int            classes [3];
+      longint        f [3];
+      longint        frame;
+      longint        from;
+      longint        done;
+      longint        written;
+      longint        first_lock;
+      longint        last_lock;
+      longint        resume;
+      bit            restarted [3];
+      bit            one;
+      string         label;
+      label = "restart on a derived lock point after a jam in mid-crop";
+      boot();
+      monitor_delay = 400;
+      ready_mode = READY_STRICT;
+      reshape_stream(64, 8, 7, 240);
+      fork
+        jitter_frames();
+      join_none
+      for (int p = 0; p < 3; p++) begin
+        tall[p] = lock_panel(200 + 4 * p, 1, 4, 5, 32, stream.frame_lines, 0, 100, 64'd8388608, 13, 9);
+        moved[p] = lock_panel(200 + 4 * p, stream.data_lines - 1, 4, 1, 32, stream.frame_lines, 1,
+                              50, 64'd8388608, 13, 9);
+        expect_legal(moved[p], stream.period_num, label);
+        classes[p] = CLASS_LEGAL;
+      end
+      enable_lock_panels(3'b111, tall, label, f);
+      frame = -1;
+      for (int p = 0; p < 3; p++) begin
+        if (f[p] < 0)
+          return;
+        if (f[p] + 1 > frame)
+          frame = f[p] + 1;
+      end
+      for (int p = 0; p < 3; p++) begin
+        judge_lock_frame(p, tall[p], frame, label, one);
+        if (!one)
+          fail($sformatf("panel%0d %s: frame %0d not measured", p, label, frame));
+      end
+
+      // Apply in input line 4 of the next frame
+      frame++;
+      for (int p = 0; p < 3; p++)
+        write_panel(p, moved[p]);
+      while (!(stream.line_frame == frame && stream.line_index == 4 && stream.sending))
+        @(posedge vif.clk_core);
+      written = vif.cycle;
+      begin_apply(moved);
+      from = vif.cycle;
+      apply_wait(done);
+      expect_settings(moved, from, done, 1'b0);
+      panel_class = classes;
+
+      // Restart on the derived lock point of the next frame
+      for (int p = 0; p < 3; p++) begin
+        longint expected;
+        while (!crop_lock_point(moved[p], frame + 1, 0, expected))
+          @(posedge vif.clk_core);
+        wait_until(expected + 16);
+        resume = -1;
+        foreach (lock_resumes[p][k])
+          if (resume < 0 && lock_resumes[p][k] >= from)
+            resume = lock_resumes[p][k];
+        $display("panel%0d %s: restart at edge %0d, derived lock point of frame %0d at %0d", p,
+                 label, resume, frame + 1, expected);
+        restarted[p] = resume >= 0 && resume == expected;
+        if (!restarted[p])
+          fail($sformatf("panel%0d %s: restart at edge %0d, expected the derived lock point %0d of frame %0d",
+                         p, label, resume, expected, frame + 1));
+      end
+
+      // The APPLY write must come after the lock point of crop line 0 and
+      // at least 64 cycles before that of crop line 4, so that the jam finds
+      // lock points of later crop lines due
+      void'(crop_lock_point(tall[0], frame, 0, first_lock));
+      void'(crop_lock_point(tall[0], frame, 4, last_lock));
+      $display("%s: APPLY written at edge %0d, lock points of crop lines 0 and 4 at %0d and %0d",
+               label, written, first_lock, last_lock);
+      if (written <= first_lock || written + 64 >= last_lock)
+        fail($sformatf("%s: APPLY written at edge %0d, not between the lock points %0d and %0d",
+                       label, written, first_lock, last_lock - 64));
+      for (longint g = frame + 1; g <= frame + 2; g++)
+        for (int p = 0; p < 3; p++) begin
+          if (!restarted[p])
+            continue;
+          judge_lock_frame(p, moved[p], g, label, one);
+          if (!one)
+            fail($sformatf("panel%0d %s: frame %0d not measured", p, label, g));
+        end
+      for (int p = 0; p < 3; p++) begin
+        int count;
+        if (!restarted[p])
+          continue;
+        count = 0;
+        foreach (lock_resumes[p][k])
+          if (lock_resumes[p][k] >= from)
+            count++;
+        if (count != 1)
+          fail($sformatf("panel%0d %s: %0d restarts after the apply", p, label, count));
+      end
+      stop_stream_at_frame_end();
+    endtask
+
     // =======================================================================
     // HRESETn soon after rst_core_n
     // =======================================================================
@@ -5788,6 +6041,8 @@ package tb_test_pkg;
         "apply":       test_apply();
         "short_restart": test_short_restart();
         "unmeasured_lock": test_unmeasured_lock();
+        "lost_sof_early":  test_lost_sof_early();
+        "derived_restart": test_derived_restart();
         "reset_gap":     test_reset_gap();
         "reset_lock":    test_reset_lock();
         "long_lock":     test_long_lock();
