@@ -15,11 +15,11 @@ SOURCES := pilotfish_pkg.sv sync_cell.sv reset_sync.sv config_cdc.sv
 
 .PHONY: proof bounds bounds-fault bounds-apart bounds-apart-fault jam-raster jam-slot jam-rate overrun overrun-fault clear clear-fault \
         pacer pacer-fault bound bound-fault words words-fault reset-split reset-split-before reset-split-fault \
-        write-first write-first-fault
+        write-first write-first-fault skid-full skid-full-fault
 
 proof: bounds bounds-fault bounds-apart bounds-apart-fault jam-raster jam-slot jam-rate overrun overrun-fault clear clear-fault \
        pacer pacer-fault bound bound-fault words words-fault reset-split reset-split-before reset-split-fault \
-       write-first write-first-fault
+       write-first write-first-fault skid-full skid-full-fault
 
 # ----------------------------------------------------------------------------
 # Bounds selection in config_cdc
@@ -328,5 +328,40 @@ write-first-fault:
 	sed -i "s/: (word == ADDR_BITS'(1));/: (word == '0);/" $(BUILD)/$@/crop_realign.sv
 	grep -c ": (word == '0);" $(BUILD)/$@/crop_realign.sv | grep -qx 1
 	cd $(BUILD)/$@ && { $(SBY) -f write_first.sby fault > fault.log 2>&1; \
+	  grep -q 'DONE (FAIL' fault.log || { echo "planted fault not found"; exit 1; }; }
+	@echo "$@: planted fault found: $$(grep -m1 'failed assertion' $(BUILD)/$@/fault.log)"
+
+# ----------------------------------------------------------------------------
+# No push into a full write skid buffer
+# ----------------------------------------------------------------------------
+
+# Panel 0's write path from the input port to its arbiters. The reader,
+# panels 1 and 2 and the configuration are free, but for the harness's crop
+# rule. The prove task closes by pdr, and the cover task must reach a full
+# buffer. The plain task drops the crop rule, and the fault task keeps back
+# one entry instead of two, so that the tail word of an unaligned crop finds
+# the buffer full. Both must fail on the push claim. Each run stops at the
+# 40 minute timeout of the .sby file, which counts as not proved.
+SKID_SOURCES := pilotfish_pkg.sv input_port.sv slot_control.sv bank_arbiter.sv
+
+define skid_setup
+	mkdir -p $(BUILD)/$@
+	cp $(addprefix $(RTL)/,$(SKID_SOURCES)) skid_full.sv skid_full.sby $(BUILD)/$@/
+	for unit in crop_realign write_skid; do perl mutants.pl gates < $(RTL)/$$unit.sv > $(BUILD)/$@/$$unit.sv; done
+endef
+
+skid-full:
+	$(skid_setup)
+	cd $(BUILD)/$@ && $(SBY) -f skid_full.sby prove
+	cd $(BUILD)/$@ && $(SBY) -f skid_full.sby cover
+
+skid-full-fault:
+	$(skid_setup)
+	cd $(BUILD)/$@ && { $(SBY) -f skid_full.sby plain > plain.log 2>&1; \
+	  grep -q 'DONE (FAIL' plain.log || { echo "plain claim held: the crop rule is not needed"; exit 1; }; }
+	@echo "$@: plain claim fails: $$(grep -m1 'failed assertion' $(BUILD)/$@/plain.log)"
+	sed -i 's/localparam int LATER_WORDS  = 2;/localparam int LATER_WORDS  = 1;/' $(BUILD)/$@/write_skid.sv
+	grep -c 'LATER_WORDS  = 1;' $(BUILD)/$@/write_skid.sv | grep -qx 1
+	cd $(BUILD)/$@ && { $(SBY) -f skid_full.sby fault > fault.log 2>&1; \
 	  grep -q 'DONE (FAIL' fault.log || { echo "planted fault not found"; exit 1; }; }
 	@echo "$@: planted fault found: $$(grep -m1 'failed assertion' $(BUILD)/$@/fault.log)"
