@@ -15,11 +15,11 @@ SOURCES := pilotfish_pkg.sv sync_cell.sv reset_sync.sv config_cdc.sv
 
 .PHONY: proof bounds bounds-fault bounds-apart bounds-apart-fault jam-raster jam-slot jam-rate overrun overrun-fault clear clear-fault \
         pacer pacer-fault bound bound-fault words words-fault reset-split reset-split-before reset-split-fault \
-        write-first write-first-fault skid-full skid-full-fault
+        write-first write-first-fault skid-full skid-full-fault crop-rule crop-rule-fault
 
 proof: bounds bounds-fault bounds-apart bounds-apart-fault jam-raster jam-slot jam-rate overrun overrun-fault clear clear-fault \
        pacer pacer-fault bound bound-fault words words-fault reset-split reset-split-before reset-split-fault \
-       write-first write-first-fault skid-full skid-full-fault
+       write-first write-first-fault skid-full skid-full-fault crop-rule crop-rule-fault
 
 # ----------------------------------------------------------------------------
 # Bounds selection in config_cdc
@@ -336,8 +336,8 @@ write-first-fault:
 # ----------------------------------------------------------------------------
 
 # Panel 0's write path from the input port to its arbiters. The reader,
-# panels 1 and 2 and the configuration are free, but for the harness's crop
-# rule. The prove task closes by pdr, and the cover task must reach a full
+# panels 1 and 2 and the configuration are free, but for the crop rule that
+# crop-rule below proves. The prove task closes by pdr, and the cover task must reach a full
 # buffer. The plain task drops the crop rule, and the fault task keeps back
 # one entry instead of two, so that the tail word of an unaligned crop finds
 # the buffer full. Both must fail on the push claim. Each run stops at the
@@ -363,5 +363,27 @@ skid-full-fault:
 	sed -i 's/localparam int LATER_WORDS  = 2;/localparam int LATER_WORDS  = 1;/' $(BUILD)/$@/write_skid.sv
 	grep -c 'LATER_WORDS  = 1;' $(BUILD)/$@/write_skid.sv | grep -qx 1
 	cd $(BUILD)/$@ && { $(SBY) -f skid_full.sby fault > fault.log 2>&1; \
+	  grep -q 'DONE (FAIL' fault.log || { echo "planted fault not found"; exit 1; }; }
+	@echo "$@: planted fault found: $$(grep -m1 'failed assertion' $(BUILD)/$@/fault.log)"
+
+# The crop rule that skid-full takes, proved on config_cdc whole with HCLK
+# and clk_core apart, by k-induction. The fault task drops the jam of a crop
+# change from the write side's copy, with the clocks tied, and must fail.
+CROP_SOURCES := pilotfish_pkg.sv sync_cell.sv reset_sync.sv config_cdc.sv
+
+define crop_setup
+	mkdir -p $(BUILD)/$@
+	cp $(addprefix $(RTL)/,$(CROP_SOURCES)) crop_change.sv crop_change.sby $(BUILD)/$@/
+endef
+
+crop-rule:
+	$(crop_setup)
+	cd $(BUILD)/$@ && $(SBY) -f crop_change.sby prove
+
+crop-rule-fault:
+	$(crop_setup)
+	sed -i 's/^        jam_write\[p\] <= (compare && enabling\[p\]) || (decide\[p\] && changed\[p\]);$$/        jam_write[p] <= compare \&\& enabling[p];/' $(BUILD)/$@/config_cdc.sv
+	grep -c '^        jam_write\[p\] <= compare && enabling\[p\];$$' $(BUILD)/$@/config_cdc.sv | grep -qx 1
+	cd $(BUILD)/$@ && { $(SBY) -f crop_change.sby fault > fault.log 2>&1; \
 	  grep -q 'DONE (FAIL' fault.log || { echo "planted fault not found"; exit 1; }; }
 	@echo "$@: planted fault found: $$(grep -m1 'failed assertion' $(BUILD)/$@/fault.log)"

@@ -170,7 +170,7 @@ module skid_full
   // section 6.2). Its bounds load one edge before the active copy, so that
   // the crop flags of the W0 word in the jam cycle take them, and its lanes
   // load at the edge of the jam. The realigner is stopped in that cycle
-  // (section 5.5).
+  // (section 5.5). crop_change.sv proves this rule on config_cdc.
   logic                     crop_seen = 1'b0;
   logic [1:0]               first_lane_before;
   logic [1:0]               last_lane_before;
