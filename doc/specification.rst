@@ -350,6 +350,11 @@ after three lost arbitrations, and a threshold of 2 words stalled a gapless
 input with no conflict. The model's realigner carries no partial word, so it
 has no tail word. The RTL keeps the fifth entry for that word.
 
+The ``make proof`` target ``skid-full`` proves that no word is pushed into a
+full buffer, whatever the reads and the input do, given that a crop changes
+only with a jam or a disable, which the target ``crop-rule`` proves for
+``config_cdc``.
+
 4.5 Legal window of line_offset and phase
 -----------------------------------------
 
