@@ -112,6 +112,7 @@ set places [cell_places]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 source [file join [file dirname [info script]] channel_buffers.tcl]
 source [file join [file dirname [info script]] fanout_trees.tcl]
+port_buffers sg13g2_buf_4
 legalize_changed $places
 route_whole
 
@@ -124,9 +125,6 @@ route_whole
 foreach round {1 2} {
   set places [cell_places]
   global_route -start_incremental
-  if { $round == 1 } {
-    port_buffers sg13g2_buf_4
-  }
   repair_timing_helper
   legalize_changed $places
   global_route -end_incremental \

@@ -7,6 +7,8 @@
 # with 137 ports wired straight to logic. Each port whose net reaches
 # anything but one buffer gets a buffer beside its pin here, and its net is
 # held, so that the repair after it may size that buffer but not remove it.
+# The edits bypass the resizer, so a whole global routing and estimate must
+# follow before any repair (EST-0104 otherwise).
 
 proc port_is_buffered { net } {
   set iterms [$net getITerms]
