@@ -387,6 +387,10 @@ crop-rule-fault:
 	sed -i 's/^        jam_write\[p\] <= (compare && enabling\[p\]) || (decide\[p\] && changed\[p\]);$$/        jam_write[p] <= compare \&\& enabling[p];/' $(BUILD)/$@/config_cdc.sv
 	grep -c '^        jam_write\[p\] <= compare && enabling\[p\];$$' $(BUILD)/$@/config_cdc.sv | grep -qx 1
 	cd $(BUILD)/$@ && { $(SBY) -f crop_change.sby fault > fault.log 2>&1; \
+	  grep -q 'DONE (FAIL' fault.log || { echo "planted fault not found"; exit 1; }; }
+	@echo "$@: planted fault found: $$(grep -m1 'failed assertion' $(BUILD)/$@/fault.log)"
+
+# ----------------------------------------------------------------------------
 # Lock point targets loaded off the frame start
 # ----------------------------------------------------------------------------
 
