@@ -147,8 +147,23 @@ Run V2 [20]_                3443bf3   clock tree    -1.15      -174.64   +0.08  
 Run V2 [20]_                3443bf3   global route  -1.67      -345.16   +0.08     0         --       --            4.81 mm2
 Run V1r [20]_               36ae924   detail route  --         --        --        --        136      --            4.81 mm2
 Run V2 [20]_                3443bf3   detail route  --         --        --        --        52       --            4.81 mm2
+Run V2b [21]_               3443bf3   detail route  --         --        --        --        0        --            4.81 mm2
+Run V3 [21]_                115878c   placement     -0.06      -0.13     --        --        --       --            4.81 mm2
+Run V3 [21]_                115878c   clock tree    -0.05      -0.05     +0.08     --        --       --            4.81 mm2
+Run V3 [21]_                115878c   global route  -0.55      -1.22     +0.08     0         --       --            4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  =======  ============  ===========
 
+.. [21] Twelfth round (``closure.rst``, section 4.18). Run V2b is run V2's
+   global routes (RTL 3443bf3) through detailed routing again on 8
+   threads: the capped passes repeated run V2's counts pass for pass (52
+   violations after pass 12), the reroute after the antenna repair ended
+   at 80 with 4 antenna nets, and the cleanup stage left none of either.
+   Run V3 is commit 115878c (the RTL with the lock point targets off the
+   frame start, and the port buffers) from synthesis on 6 threads, routed
+   on 8; its detailed routing was ended by the replacement of the machine
+   (96 violations in the reroute after the antenna repair), as was run
+   V2b's sign-off run before its verdict. Run V3r is commit e38ad44, whose
+   layout inputs are run V3's, from synthesis on 12 threads.
 .. [20] Eleventh round (``closure.rst``, section 4.16). Run V0 is run U3's
    global routes through detailed routing capped at 12 passes (12
    threads), and run V0c that database after the route cleanup stage of

@@ -123,6 +123,11 @@ Closed:
   sign-off are open (`layout_rtl`).
 - The specification's rule on two lock points less than 10 cycles apart
   (specification, section 5.3, and interface, section 6.3).
+- The lock point targets of rate recovery loaded off the frame start
+  (commit cbeaae5), proved equal at the unit's outputs to the RTL before
+  it (`make proof`, target retime), and no push into a full write skid
+  buffer (targets skid-full and crop-rule). `make proof` passed on commit
+  e38ad44 in 33 minutes (3 jobs).
 
 Open (each stands in `signoff/pending` with its figure):
 
@@ -143,11 +148,13 @@ Open (each stands in `signoff/pending` with its figure):
   the path from the rate recovery into slot control (`frame_open_path`)
   and the utilization at global placement (`utilization`).
 - The late synchronizer edges of the status path, which simulation never
-  takes (`overrun_review`), the seven mutant survivors, of which only
-  ctl 94 is proved and all 7 and all 10 are argued (`mutant_survivors`),
-  a push into a full skid buffer (`skid_full_push`), the flops that take
-  the asynchronous `HRESETn` fall as data (`reset_samples`) and the listed
-  weaknesses of the bench cases (`bench_weaknesses`).
+  takes (`overrun_review`), the mutant survivors without a test (ctl 94
+  proved equal, all 8, all 11, all 30 and ctl 98 argued; ctl 96 and
+  ctl 109 now have bench cases, not yet through the mutant check with
+  them, `mutant_survivors`), what stays argued around the proof that no
+  word is pushed into a full skid buffer (`skid_full_push`), the flops
+  that take the asynchronous `HRESETn` fall as data (`reset_samples`) and
+  the listed weaknesses of the bench cases (`bench_weaknesses`).
 - Two findings of the review of the event pairing (`pairing_review`): the
   loop gains across the vertical blanking for short crops, and a new
   `h_active_start` taken in the middle of an active line.
@@ -178,7 +185,9 @@ minutes in all), and the floorplan check of that commit failed on the
 utilization (53.7%). The check and the pending row of commit bd64f45 then
 read the same placed database as OPEN, with that one listed miss. `make
 proof`, with the survivor proofs, the reset-split proof and the
-write-first proof, passed on commit b12f4b0 in 83 minutes. CI passed on
+write-first proof, passed on commit b12f4b0 in 83 minutes, and with the
+retime, skid-full and crop-rule targets on commit e38ad44 in 33 minutes
+(`make -C formal -k proof -j 3`). CI passed on
 the landing of commit 14f1136.
 Other targets:
 
@@ -186,7 +195,7 @@ Other targets:
 |---|---|
 | `make front` | The sign-off command's lock, design and bench checks |
 | `make model` | The three Murphi models |
-| `make proof` | The module proofs of the RTL changes after freeze, the top-level proof of the counter clear and the miters of the surviving mutants, each with a planted fault that must fail, and the reset-split proof of the register port (SymbiYosys; needs the git history). Passed on commit c62a862 |
+| `make proof` | The module proofs of the RTL changes after freeze, the top-level proof of the counter clear and the miters of the surviving mutants, each with a planted fault that must fail, the reset-split proof of the register port, and the skid buffer and crop rule proofs (SymbiYosys; needs the git history). Passed on commit e38ad44 |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow stages, rerun when their inputs' content changes. `route` runs 12 passes of detailed routing and then the cleanup stage (`flow/route_clean.tcl`) on the routed database |
 | `make eco` | The ECO stage on the routed database, outside the chain to GDS and CI (open: the full repair's routing does not converge). The script of commit c18fd6d ran on run R1's routed database (`runs/eco.rst`, section 6); the margins of commit 882b8a4 have not been run |
 | `make early` | `signoff run --early` on the placed database |
