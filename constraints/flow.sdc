@@ -15,14 +15,17 @@ source constraints/at_speed.sdc
 # BIST request
 # ----------------------------------------------------------------------------
 
-# bist_enable is held by case analysis in every sign-off mode. Here it is
-# free: a level that enters clk_core through a sync_cell, timed from the pin.
-# Its delay counts from the clock's edge, as for rst_core_n.
-set_input_delay -clock clk_core 0.0 [get_ports bist_enable]
+# bist_enable is held by case analysis in func (0) and bist (1). In shift it
+# is a tester input like the others, timed for setup and hold from the
+# shift constraints' input delays (minimum 0), so here it is free as well: a
+# level that enters clk_core through a sync_cell, timed from the pin, with
+# its hold checked so that the flow's hold repair meets the shift check.
+# Its latest arrival counts from the clock's edge, as for rst_core_n; its
+# earliest counts from the mean clock arrival at the registers, as in shift.
+set_input_delay -clock clk_core -max 0.0 [get_ports bist_enable]
+set_input_delay {*}$core_outside -min 0.0 -add_delay [get_ports bist_enable]
 # Bound on its wire to the sync_cell, one clk_core period
 set_max_delay 8.474 -ignore_clock_latency -from [get_ports bist_enable]
-# The sync_cell resolves any arrival, so hold is not checked
-set_false_path -hold -from [get_ports bist_enable]
 
 # ----------------------------------------------------------------------------
 # Test controls
