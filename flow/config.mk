@@ -118,6 +118,23 @@ export DETAILED_ROUTE_END_ITERATION = 12
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export ROUTE_CLEAN_END_ITERATION    = 30
 
+# The ECO stage (flow/eco.tcl) repairs the routed database on its own
+# extraction and routes only the nets that it unwires: the guides of every
+# net that keeps its wires are cleared (on run V3r's repair without skew
+# this left 1 violation after 30 passes; keeping every net's guides, as the
+# route cleanup does, stood at 31 after 9). Rip-up rounds then take on what
+# is left. Its hold margin is smaller than the stages' above because it
+# reads extracted wires instead of the fit.
+export ECO_KEEP_GUIDES              = 0
+export ECO_END_ITERATION            = 30
+export ECO_HOLD_MARGIN              = 0.03
+export ECO_RIPUP_ROUNDS             = 3
+# Useful skew in the ECO stage (eco_skew.tcl): a skewed register's launched
+# paths keep this margin, and its D is brought to the target where a chain
+# of delay cells allows
+export ECO_SKEW_MARGIN              = 0.15
+export ECO_SKEW_TARGET              = 0.05
+
 # Fill without decap cells, after routing
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 

@@ -116,8 +116,14 @@ if { [check_antennas] > 0 } {
 # Margins cover the difference between this extraction and sign-off's, so
 # that a path or pin repaired here to exactly its limit does not miss there
 repair_design -slew_margin 10 -cap_margin 10
+
+# Registers that miss setup while the paths that they launch have slack
+# capture later behind delay cells on their clock pins (eco_skew.tcl)
+source [file join [file dirname [info script]] eco_skew.tcl]
+eco_skew $::env(ECO_SKEW_MARGIN) $::env(ECO_SKEW_TARGET)
+
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -skip_gate_cloning -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # ----------------------------------------------------------------------------
 # Legalisation of new and resized cells
@@ -245,25 +251,33 @@ proc wire_over { wire boxes bin } {
   return 0
 }
 
-# The routed database keeps the guides of every net, and the router routes
-# every net that has guides, beside the wires that it already has. Only
-# the nets left without wires keep theirs.
+# Detailed routing after the repair. With ECO_KEEP_GUIDES at 1 the router
+# starts from the routed database as the route cleanup does: every net keeps
+# its guides and wires, the nets without wires get theirs from the
+# incremental global routing, and the search and repair passes work where
+# violations or new pins are, so they may move kept wires there too.
+# Otherwise the guides of every net that keeps its wires are cleared, and
+# only the nets without wires are routed, beside kept wires that the router
+# never moves.
 proc route_unwired { } {
   set routed 0
+  set keep [expr { [env_var_exists_and_non_empty ECO_KEEP_GUIDES] && $::env(ECO_KEEP_GUIDES) }]
   foreach net [[ord::get_db_block] getNets] {
     if { [$net isSpecial] } {
       continue
     }
-    if { [$net getWire] ne "NULL" } {
-      $net clearGuides
-    } else {
+    if { [$net getWire] eq "NULL" } {
       incr routed
+    } elseif { !$keep } {
+      $net clearGuides
     }
   }
-  utl::info FLW 971 "Detailed routing of $routed nets without wires"
+  utl::info FLW 971 "Detailed routing of $routed nets without wires (guides kept: $keep)"
   set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
     -drc_report_iter_step 5]
-  if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
+  if { [env_var_exists_and_non_empty ECO_END_ITERATION] } {
+    lappend arguments -droute_end_iter $::env(ECO_END_ITERATION)
+  } elseif { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
     lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
   detailed_route {*}$arguments
@@ -298,6 +312,50 @@ while { [check_antennas] > 0 && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) }
 }
 
 # ----------------------------------------------------------------------------
+# Rip-up of the last violations
+# ----------------------------------------------------------------------------
+
+# The router never moves a kept wire whose guides were cleared, so a
+# violation between a routed net and a kept one can stay through every pass
+# (run V3r's ECO without skew: 1 short on Metal4 left after 30 passes). Each
+# round takes the wires off the signal nets that the router's report names,
+# the kept one included, gives them new guides and routes them again.
+proc violation_nets { report } {
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      # split, not list parsing, keeps the backslashes of the names
+      foreach token [split [string trim $sources] " "] {
+        if { [string match net:* $token] } {
+          dict set names [string range $token 4 end] 1
+        }
+      }
+    }
+  }
+  close $file
+  return [dict keys $names]
+}
+
+set rounds 0
+while { [detailed_route_num_drvs] > 0 && $rounds < $::env(ECO_RIPUP_ROUNDS) } {
+  global_route -start_incremental
+  set unwired 0
+  foreach name [violation_nets $::env(REPORTS_DIR)/5_4_eco_drc.rpt] {
+    set net [$block findNet $name]
+    if { $net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" } {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
+  }
+  incr rounds
+  utl::info FLW 974 "Rip-up round $rounds: [detailed_route_num_drvs] violations, $unwired nets unwired"
+  global_route -end_incremental -allow_congestion
+  route_unwired
+}
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 
@@ -305,6 +363,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+set left [detailed_route_num_drvs]
+set unrouted [expr { ![design_is_routed] }]
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
 
@@ -326,4 +386,11 @@ dict set figures after "cells added" \
 puts [format "%-24s %12s %12s" figure before after]
 foreach name [dict keys [dict get $figures after]] {
   puts [format "%-24s %12s %12s" $name [dict get $figures before $name] [dict get $figures after $name]]
+}
+
+# The database is written for inspection either way; the stage fails when
+# the routing is not clean
+utl::info FLW 972 "ECO routing: $left violations left"
+if { $left > 0 || $unrouted } {
+  utl::error FLW 973 "ECO routing left $left violations (unrouted nets: $unrouted)"
 }
