@@ -122,7 +122,7 @@ export ROUTE_CLEAN_END_ITERATION    = 30
 # extraction and routes only the nets that it unwires: the guides of every
 # net that keeps its wires are cleared (on run V3r's repair without skew
 # this left 1 violation after 30 passes; keeping every net's guides, as the
-# route cleanup does, stood at 31 after 9). Rip-up rounds then take on what
+# route cleanup does, stood at 31 after 8). Rip-up rounds then take on what
 # is left. Its hold margin is smaller than the stages' above because it
 # reads extracted wires instead of the fit.
 export ECO_KEEP_GUIDES              = 0

@@ -251,6 +251,35 @@ proc wire_over { wire boxes bin } {
   return 0
 }
 
+# Guides of the nets whose guides the routing below clears, by net name, so
+# that a net that a later round unwires (over a new diode, or named in a
+# violation) gets them back: the incremental global routing gives guides
+# only to nets whose pins or cells change.
+set saved_guides [dict create]
+
+proc save_guides { net } {
+  global saved_guides
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+      [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  dict set saved_guides [$net getName] $guides
+}
+
+proc restore_guides { net } {
+  global saved_guides
+  foreach saved [dict get $saved_guides [$net getName]] {
+    lassign $saved layer via x0 y0 x1 y1 congested jumper connected
+    set box [odb::Rect]
+    $box init $x0 $y0 $x1 $y1
+    set guide [odb::dbGuide_create $net $layer $via $box $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $connected
+  }
+}
+
 # Detailed routing after the repair. With ECO_KEEP_GUIDES at 1 the router
 # starts from the routed database as the route cleanup does: every net keeps
 # its guides and wires, the nets without wires get theirs from the
@@ -260,7 +289,9 @@ proc wire_over { wire boxes bin } {
 # only the nets without wires are routed, beside kept wires that the router
 # never moves.
 proc route_unwired { } {
+  global saved_guides
   set routed 0
+  set restored 0
   set keep [expr { [env_var_exists_and_non_empty ECO_KEEP_GUIDES] && $::env(ECO_KEEP_GUIDES) }]
   foreach net [[ord::get_db_block] getNets] {
     if { [$net isSpecial] } {
@@ -268,10 +299,18 @@ proc route_unwired { } {
     }
     if { [$net getWire] eq "NULL" } {
       incr routed
+      if { [llength [$net getGuides]] == 0 && [dict exists $saved_guides [$net getName]] } {
+        restore_guides $net
+        incr restored
+      }
     } elseif { !$keep } {
+      if { ![dict exists $saved_guides [$net getName]] } {
+        save_guides $net
+      }
       $net clearGuides
     }
   }
+  utl::info FLW 975 "$restored nets without wires got back their guides"
   utl::info FLW 971 "Detailed routing of $routed nets without wires (guides kept: $keep)"
   set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
     -drc_report_iter_step 5]

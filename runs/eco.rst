@@ -7,12 +7,12 @@ Run record: ECO stage
 =========================
 
 The ECO stage (``flow/eco.tcl``) repairs slew, load, fanout, setup and hold
-on the detail-routed database, legalises the new and resized cells and
-routes again only what changed. It reads ``5_2_route.odb`` and writes
-``5_4_eco.odb``, which ``flow/fill_routed.tcl`` fills to make the
-``5_route.odb`` of the final stage. The runs below were made on the routed
-database of run D3 (RTL bb89d6c, flow of commit 794e439), whose fill had
-been placed before detailed routing, on 4 threads.
+on the detail-routed database, legalises the new and resized cells, routes
+again only what changed and places the fill again. It reads
+``5_2_route.odb`` and writes ``5_4_eco.odb``; it is not part of the chain
+to GDS. Sections 1 to 7 record runs on the routed databases of run D3 (RTL
+bb89d6c, flow of commit 794e439, fill placed before detailed routing) and
+run R1, on 4 threads; section 8 records the runs on run V3r's.
 
 1. Causes
 =========
@@ -319,3 +319,56 @@ No figure after routing was measured, and neither the fill stage
 The chain in ``flow/flow.mk`` was checked with ``make -n fill`` only. The
 antenna rounds after routing did not run. The stage was run only on a
 database with fill, which it removes first. Sign-off was not run.
+
+8. Run V3r
+==========
+
+The stage ran on run V3r's routed database (``5_2_route.odb`` after the
+route cleanup, no violation, RTL e38ad44), each run in a copy of that
+build folder on 6 threads, beside one another and a DRC run. Its own
+extraction read -0.854 ns after design repair against the sign-off run's
+-0.865 ns before it. Design repair put 73 buffers on 76 nets and resized 8
+cells for 83 slew violations in every run.
+
+=======  ==========================  ==================  ====================================
+Run      Script                      Repair              Routing
+=======  ==========================  ==================  ====================================
+ECO-A    without skew, every net     31 cells resized,   47 violations after pass 4, 31 after
+         keeps its guides            2 hold buffers;     passes 7 and 8; stopped
+                                     -0.798 ns at
+                                     ``in_ready``
+ECO-B    without skew, guides of     as ECO-A            734 nets: 33 after pass 7, 2 after
+         kept nets cleared                               pass 25, 1 after pass 30 (62 min);
+                                                         9 antenna nets, 13 diodes, 78 nets
+                                                         routed again, 2 violations left
+ECO-C    with skew, every net        see ECO-D           stopped in its first pass, once
+         keeps its guides                                ECO-B had shown the better mode
+ECO-D    with skew (commit           114 registers       1,416 nets: 31 after pass 7, 1 after
+         c3c70b2), guides of kept    skewed (117 delay   pass 21 to pass 30; 12 antenna nets,
+         nets cleared, rip-up        cells), 20 cells    18 diodes, 105 nets routed again, 2
+         rounds                      resized, 23 hold    violations (Metal5 spacing at
+                                     buffers; -0.071 ns  x = 1,937 um, y = 482 um, channel 0's
+                                     on one endpoint     east mouth) after 30 passes; rip-up
+                                                         round 1 under way at the landing
+=======  ==========================  ==================  ====================================
+
+ECO-B wrote its database and stopped with the stage's error, with 2
+violations and nets left without wires. Read back, its database has 44
+signal and clock nets of two or more pins without a wire, and
+``design_is_routed`` is false. None of them has a guide. The first
+routing clears the guides of every net that keeps its wires, and the
+incremental global routing gives guides only to nets whose pins or cells
+change, so a net that a later round unwires only because it passes over a
+new cell (20 in ECO-B's antenna round) is never routed again. Which round
+unwired each of the 44 was not traced.
+Reconnecting a pin of each of them inside ``global_route
+-start_incremental`` and ``-end_incremental``, in a session on ECO-B's
+database, gave none of them a guide either. The rip-up rounds of ECO-D
+unwire nets in the same way and meet the same fault. The stage now keeps
+the guides that it clears, by net name, and gives them back to any net
+that a later round leaves without wires and without guides (FLW-0975). A
+session on run V3r's routed database that cleared every kept net's guides
+and then unwired one of them restored its eight guides; the stage has not
+yet routed with it end to end (run ECO-E below). Until it has, the stage
+stays out of the chain to GDS, no ECO database has reached the sign-off
+command, and no figure after the ECO's routing is given.

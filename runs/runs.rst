@@ -151,6 +151,11 @@ Run V2b [21]_               3443bf3   detail route  --         --        --     
 Run V3 [21]_                115878c   placement     -0.06      -0.13     --        --        --       --            4.81 mm2
 Run V3 [21]_                115878c   clock tree    -0.05      -0.05     +0.08     --        --       --            4.81 mm2
 Run V3 [21]_                115878c   global route  -0.55      -1.22     +0.08     0         --       --            4.81 mm2
+Run V3r [21]_               e38ad44   placement     -0.06      -0.13     --        --        --       --            4.81 mm2
+Run V3r [21]_               e38ad44   clock tree    -0.05      -0.05     +0.08     --        --       --            4.81 mm2
+Run V3r [21]_               e38ad44   global route  -0.55      -1.22     +0.08     0         --       --            4.81 mm2
+Run V3r [21]_               e38ad44   detail route  --         --        --        --        0        --            4.81 mm2
+Run V3r [21]_               e38ad44   sign-off      -0.87      -20.34    +0.0071   --        --       --            4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  =======  ============  ===========
 
 .. [21] Twelfth round (``closure.rst``, section 4.18). Run V2b is run V2's
@@ -163,7 +168,19 @@ Run V3 [21]_                115878c   global route  -0.55      -1.22     +0.08  
    on 8; its detailed routing was ended by the replacement of the machine
    (96 violations in the reroute after the antenna repair), as was run
    V2b's sign-off run before its verdict. Run V3r is commit e38ad44, whose
-   layout inputs are run V3's, from synthesis on 12 threads.
+   layout inputs are run V3's, from synthesis on 12 threads: every figure
+   of its placement, tree and global routes, and the 186 port buffers,
+   equal run V3's on 6 threads. Its detailed routing on 12 threads, capped at
+   12 passes, ended at 37 violations (77,728 after pass 0); the antenna
+   repair put in 71 diodes and its reroute ended at 38, and the route
+   cleanup left 0 after 16 passes (route stage 3 h 35 min). Its sign-off
+   run (``-j 10``, commit 4319a3a, layout inputs those of e38ad44) gave a
+   verdict for every view but DRC, whose decks were still running when the
+   session ended: slack and electrical open, all others passed (setup in
+   ``func`` and ``bist`` at the slow corner -0.865 ns on 151 of 26,205
+   endpoints, TNS -20.34 ns, worst ``in_ready``; hold +0.0071 ns at the
+   fast corner from ``in_data[58]``, recovery and removal met; slew over
+   0.75 ns on 25 pins, worst 0.929 ns).
 .. [20] Eleventh round (``closure.rst``, section 4.16). Run V0 is run U3's
    global routes through detailed routing capped at 12 passes (12
    threads), and run V0c that database after the route cleanup stage of
