@@ -100,3 +100,16 @@ Drop maps                VDD 3.71 mV, VSS 3.32 mV worst (4.64 and 4.15 mV at
 The drop maps are in ``drop/``: ``run_v0c_*`` from this layout, beside the
 maps of earlier runs, all at the power of their sign-off run's virus
 workload and on the same colour scale.
+
+Run V3r
+=======
+
+Run V3r (commit e38ad44 from synthesis, ``runs/closure.rst``, section
+4.19) was signed with ``signoff run signoff/pilotfish_spl.toml -j 10
+--record`` in a checkout of commit 4319a3a. The session ended while its
+DRC decks ran, after every other view had its verdict, so the run wrote
+no SIGNOFF line and no record to ``signoff.csv``. DRC was then run alone
+on the same GDS (``--only drc -j 3``, 8,966 s) and passed.
+``signoff_v3r/summary.txt`` holds the console output of both runs, and
+``signoff_v3r/setup_func_slow.txt`` the worst setup path, read with
+OpenSTA on the run's database, SPEF and ``func`` constraints.
