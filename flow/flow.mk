@@ -25,7 +25,7 @@ CTS_INPUTS       = $(FLOW_STAMPS)/place.sha $(CONSTRAINTS) \
 GRT_INPUTS       = $(FLOW_STAMPS)/cts.sha flow/fastroute.tcl flow/route_prep.tcl flow/channel_buffers.tcl \
   flow/fanout_trees.tcl flow/grt_repair.tcl flow/port_buffers.tcl
 ROUTE_INPUTS     = $(FLOW_STAMPS)/grt.sha flow/route_clean.tcl
-ECO_INPUTS       = $(FLOW_STAMPS)/route.sha $(CONSTRAINTS) flow/eco.tcl flow/extract.tcl
+ECO_INPUTS       = $(FLOW_STAMPS)/route.sha $(CONSTRAINTS) flow/eco.tcl flow/eco_skew.tcl flow/extract.tcl
 FINAL_INPUTS     = $(FLOW_STAMPS)/route.sha
 
 # A constraint whose object is missing only warns in OpenSTA
