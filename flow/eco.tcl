@@ -310,7 +310,7 @@ proc route_unwired { } {
       $net clearGuides
     }
   }
-  utl::info FLW 975 "$restored nets without wires got back their guides"
+  utl::info FLW 1042 "$restored nets without wires got back their guides"
   utl::info FLW 971 "Detailed routing of $routed nets without wires (guides kept: $keep)"
   set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
     -drc_report_iter_step 5]
@@ -389,7 +389,7 @@ while { [detailed_route_num_drvs] > 0 && $rounds < $::env(ECO_RIPUP_ROUNDS) } {
     incr unwired
   }
   incr rounds
-  utl::info FLW 974 "Rip-up round $rounds: [detailed_route_num_drvs] violations, $unwired nets unwired"
+  utl::info FLW 1045 "Rip-up round $rounds: [detailed_route_num_drvs] violations, $unwired nets unwired"
   global_route -end_incremental -allow_congestion
   route_unwired
 }
@@ -429,7 +429,7 @@ foreach name [dict keys [dict get $figures after]] {
 
 # The database is written for inspection either way; the stage fails when
 # the routing is not clean
-utl::info FLW 972 "ECO routing: $left violations left"
+utl::info FLW 1043 "ECO routing: $left violations left"
 if { $left > 0 || $unrouted } {
-  utl::error FLW 973 "ECO routing left $left violations (unrouted nets: $unrouted)"
+  utl::error FLW 1044 "ECO routing left $left violations (unrouted nets: $unrouted)"
 }

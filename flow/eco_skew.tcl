@@ -112,8 +112,8 @@ proc eco_skew { margin target } {
   }
   foreach entry $chosen {
     lassign $entry flop cells d q d_pin clock_pin
-    utl::info FLW 980 [format "Skew %-60s %-70s D %7.3f to %7.3f, launched %7.3f to %7.3f" \
+    utl::info FLW 1040 [format "Skew %-60s %-70s D %7.3f to %7.3f, launched %7.3f to %7.3f" \
       $flop [join $cells +] $d [eco_skew_d $d_pin] $q [eco_skew_q $clock_pin]]
   }
-  utl::info FLW 981 "[llength $chosen] of [llength $flops] registers that miss setup skewed, $count delay cells"
+  utl::info FLW 1041 "[llength $chosen] of [llength $flops] registers that miss setup skewed, $count delay cells"
 }

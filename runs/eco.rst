@@ -366,7 +366,7 @@ Reconnecting a pin of each of them inside ``global_route
 database, gave none of them a guide either. The rip-up rounds of ECO-D
 unwire nets in the same way and meet the same fault. The stage now keeps
 the guides that it clears, by net name, and gives them back to any net
-that a later round leaves without wires and without guides (FLW-0975). A
+that a later round leaves without wires and without guides (message FLW-0975 at commit d77ad3e, FLW-1042 since). A
 session on run V3r's routed database that cleared every kept net's guides
 and then unwired one of them restored its eight guides; the stage has not
 yet routed with it end to end (run ECO-E below). Until it has, the stage
