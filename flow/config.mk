@@ -118,6 +118,13 @@ export DETAILED_ROUTE_END_ITERATION = 12
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export ROUTE_CLEAN_END_ITERATION    = 30
 
+# Fill without decap cells, after routing
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ----------------------------------------------------------------------------
+# ECO stage
+# ----------------------------------------------------------------------------
+
 # The ECO stage (flow/eco.tcl) repairs the routed database on its own
 # extraction and routes only the nets that it unwires: the guides of every
 # net that keeps its wires are cleared (on run V3r's repair without skew
@@ -129,14 +136,16 @@ export ECO_KEEP_GUIDES              = 0
 export ECO_END_ITERATION            = 30
 export ECO_HOLD_MARGIN              = 0.03
 export ECO_RIPUP_ROUNDS             = 3
-# Useful skew in the ECO stage (eco_skew.tcl): a skewed register's launched
-# paths keep this margin, and its D is brought to the target where a chain
-# of delay cells allows
+# Useful skew (eco_skew.tcl). A register moved to an earlier clock keeps
+# this margin at its D, and one delayed behind delay cells keeps it on the
+# paths that it launches, while its D is brought to the target where a
+# chain allows. No register's clock leaves the window of ECO_SKEW_LATE
+# about its clock's mean arrival: the sign-off command's 300 ps for the
+# registers at ports, less 50 ps for the difference between the stage's
+# extraction and sign-off's.
 export ECO_SKEW_MARGIN              = 0.15
 export ECO_SKEW_TARGET              = 0.05
-
-# Fill without decap cells, after routing
-export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export ECO_SKEW_LATE                = 0.25
 
 # ----------------------------------------------------------------------------
 # Timing repair

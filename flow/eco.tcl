@@ -117,10 +117,13 @@ if { [check_antennas] > 0 } {
 # that a path or pin repaired here to exactly its limit does not miss there
 repair_design -slew_margin 10 -cap_margin 10
 
-# Registers that miss setup while the paths that they launch have slack
-# capture later behind delay cells on their clock pins (eco_skew.tcl)
+# Useful skew (eco_skew.tcl): registers that launch setup misses while
+# their D has slack take an earlier clock, and registers that miss setup
+# while the paths that they launch have slack capture later behind delay
+# cells on their clock pins
 source [file join [file dirname [info script]] eco_skew.tcl]
-eco_skew $::env(ECO_SKEW_MARGIN) $::env(ECO_SKEW_TARGET)
+eco_skew_advance $::env(ECO_SKEW_MARGIN) $::env(ECO_SKEW_LATE)
+eco_skew $::env(ECO_SKEW_MARGIN) $::env(ECO_SKEW_TARGET) $::env(ECO_SKEW_LATE)
 
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -skip_gate_cloning -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

@@ -26,7 +26,7 @@ GRT_INPUTS       = $(FLOW_STAMPS)/cts.sha flow/fastroute.tcl flow/route_prep.tcl
   flow/fanout_trees.tcl flow/grt_repair.tcl flow/port_buffers.tcl
 ROUTE_INPUTS     = $(FLOW_STAMPS)/grt.sha flow/route_clean.tcl
 ECO_INPUTS       = $(FLOW_STAMPS)/route.sha $(CONSTRAINTS) flow/eco.tcl flow/eco_skew.tcl flow/extract.tcl
-FINAL_INPUTS     = $(FLOW_STAMPS)/route.sha
+FINAL_INPUTS     = $(FLOW_STAMPS)/eco.sha
 
 # A constraint whose object is missing only warns in OpenSTA
 UNMATCHED = '\[WARNING STA-[0-9]+\].*(not found|no valid objects)'
@@ -70,9 +70,9 @@ $(FLOW_STAMPS)/route.sha: $(FLOW_RESULTS)/5_1_grt.odb FORCE
 	$(call hash_inputs,$(ROUTE_INPUTS),Routing)
 
 $(FLOW_STAMPS)/eco.sha: $(FLOW_RESULTS)/5_route.odb FORCE
-	$(call hash_inputs,$(ECO_INPUTS),Routing Timing)
+	$(call hash_inputs,$(ECO_INPUTS),Routing Timing ECO)
 
-$(FLOW_STAMPS)/final.sha: $(FLOW_RESULTS)/5_route.odb FORCE
+$(FLOW_STAMPS)/final.sha: $(FLOW_RESULTS)/5_4_eco.odb FORCE
 	$(call hash_inputs,$(FINAL_INPUTS),Routing)
 
 # ----------------------------------------------------------------------------
@@ -115,11 +115,9 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha
 	mv $(FLOW_RESULTS)/5_2_route_clean.odb $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The ECO stage (flow/eco.tcl) is not part of the chain to GDS: on run
-# V3r's routed database its routing came to 1 or 2 violations but left nets
-# without wires, whose guides it now keeps, and it has not yet run end to
-# end with them (record: runs/eco.rst, section 8). It reads 5_2_route.odb and writes
-# 5_4_eco.odb beside the routed database, and fails when its routing is not
+# The ECO stage (flow/eco.tcl) repairs the routed database on its own
+# extraction, routes the changes and places the fill again. It reads
+# 5_2_route.odb and writes 5_4_eco.odb, and fails when its routing is not
 # clean. ORFS's run target pipes the log through tee, so success is read
 # from the database it writes and from the log.
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.sha
@@ -128,8 +126,14 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.sha
 	test -s $@ && test -s $(FLOW_RESULTS)/5_4_eco.sdc
 	! grep -E '^\[ERROR|^Error' $(FLOW_LOGS)/5_4_eco.log
 
+# The final report starts from the ECO database. The platform places no
+# density fill, so ORFS's fill step would only copy its input: the ECO
+# database is copied in its place.
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.sha
-	$(ORFS) do-finish
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/6_final.sdc
+	$(ORFS) do-6_report elapsed
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) do-gds

@@ -9,10 +9,11 @@ Run record: ECO stage
 The ECO stage (``flow/eco.tcl``) repairs slew, load, fanout, setup and hold
 on the detail-routed database, legalises the new and resized cells, routes
 again only what changed and places the fill again. It reads
-``5_2_route.odb`` and writes ``5_4_eco.odb``; it is not part of the chain
-to GDS. Sections 1 to 7 record runs on the routed databases of run D3 (RTL
+``5_2_route.odb`` and writes ``5_4_eco.odb``, from which the final stage
+starts. Sections 1 to 7 record runs on the routed databases of run D3 (RTL
 bb89d6c, flow of commit 794e439, fill placed before detailed routing) and
-run R1, on 4 threads; section 8 records the runs on run V3r's.
+run R1, on 4 threads; section 8 records the runs on run V3r's, and
+section 9 the limit on useful skew at the registers' clocks.
 
 1. Causes
 =========
@@ -350,7 +351,17 @@ ECO-D    with skew (commit           114 registers       1,416 nets: 31 after pa
                                      buffers; -0.071 ns  x = 1,937 um, y = 482 um, channel 0's
                                      on one endpoint     east mouth) after 30 passes; rip-up
                                                          round 1 under way at the landing
+ECO-E    as ECO-D, with the guides   as ECO-D            1 after pass 30; antenna round: 12
+         given back (commit                              nets, 18 diodes, 50 nets without
+         d77ad3e), 12 threads                            wires got back their guides, 2 after
+                                                         30 passes; rip-up round 1: 2 nets
+                                                         unwired, 1 got its guides back,
+                                                         routing 3 nets when the session
+                                                         ended
 =======  ==========================  ==================  ====================================
+
+The machine was replaced before run ECO-E could be read again, so its end
+and its database are lost.
 
 ECO-B wrote its database and stopped with the stage's error, with 2
 violations and nets left without wires. Read back, its database has 44
@@ -369,6 +380,30 @@ the guides that it clears, by net name, and gives them back to any net
 that a later round leaves without wires and without guides (message FLW-0975 at commit d77ad3e, FLW-1042 since). A
 session on run V3r's routed database that cleared every kept net's guides
 and then unwired one of them restored its eight guides; the stage has not
-yet routed with it end to end (run ECO-E below). Until it has, the stage
-stays out of the chain to GDS, no ECO database has reached the sign-off
-command, and no figure after the ECO's routing is given.
+yet routed with it end to end: run ECO-E reached its first rip-up round
+with the guides given back and did not end. No ECO database has reached
+the sign-off command, and no figure after the ECO's routing is given.
+
+9. Skew at the registers at ports
+=================================
+
+The sign-off command holds the registers at ports within 300 ps of their
+clock's mean arrival at every corner ('clocks'). The mode ``shift`` times
+``scan_enable`` into the scan enable pin of every scan register, so every
+register is taken here as one at a port. The skew of runs ECO-D and ECO-E
+took no account of this. Its chains go up to 0.98 ns, and its choice rule
+gives ``in_ready`` (D at -0.85 ns, launched paths at +1.116 ns) the chain
+of 0.79 ns, which puts that register's clock about 0.7 ns after the mean;
+on run V3r it arrived 0.055 ns before the mean (2.140 ns against 2.195 ns
+at the slow corner). Which chain the runs gave it is not in a kept log. Its estimate of -0.071 ns
+therefore rests on a clock that sign-off refuses.
+
+The stage now measures each register's clock against its clock's mean
+arrival at each corner, with the same measure as the constraints' port
+budgets (``at_mean_arrival``), and takes only a chain whose delay leaves
+the clock no later than 0.25 ns after the mean (``ECO_SKEW_LATE``: the
+command's 300 ps, less 50 ps for the difference between the stage's
+extraction and sign-off's). Message FLW-1041 counts the registers that
+this holds short of the target. For ``in_ready`` this allows about 0.3 ns,
+so the stage's repair of that path cannot close it: its estimate without
+skew was -0.798 ns (run ECO-A).
