@@ -106,11 +106,18 @@ proc eco_skew_advance { margin late } {
   set starts {}
   foreach path [sta::find_timing_paths -path_delay max -group_path_count 100000 \
                   -endpoint_path_count 1 -slack_max 0] {
-    set start [get_property $path startpoint]
-    if { [get_property $start lib_pin_name] ne "CLK" } {
+    if { [get_property [$path pin] lib_pin_name] ne "D" } {
       continue
     }
-    dict set starts [get_full_name $start] $start
+    set start [get_property $path startpoint]
+    if { [$start is_top_level_port] } {
+      continue
+    }
+    set clock_pin [[$start instance] find_pin CLK]
+    if { $clock_pin eq "NULL" || $clock_pin eq "" } {
+      continue
+    }
+    dict set starts [get_full_name $clock_pin] $clock_pin
   }
 
   set moved 0
@@ -189,6 +196,7 @@ proc eco_skew { margin target late } {
     # The shortest chain that brings D to ECO_SKEW_TARGET, or else the one
     # that leaves the smaller of the two slacks largest
     set best {}
+    set best_delay 0
     set best_value [expr { min($d, $q - $margin) }]
     set limited 0
     foreach {cells delay} $eco_skew_chains {
@@ -201,15 +209,17 @@ proc eco_skew { margin target late } {
       }
       if { $d + $delay >= $target } {
         set best $cells
+        set best_delay $delay
         break
       }
       set value [expr { min($d + $delay, $q - $delay - $margin) }]
       if { $value > $best_value } {
         set best $cells
+        set best_delay $delay
         set best_value $value
       }
     }
-    if { $limited && ($d < $target) } {
+    if { $limited && $d + $best_delay < $target } {
       incr held
     }
     if { [llength $best] } {
