@@ -538,6 +538,9 @@ starts anew. Counting the first rising edge after the release as edge 1,
 ``bist_done`` is then 1 from edge 5,134 on, and ``in_ready`` may be 1
 after edges 3 to 5, before the test takes the port. Both hold until ``bist_enable`` falls and then return to 0.
 The BIST register holds the result of the last test until the next test
-starts or ``rst_core_n`` is asserted. STATUS[9:8] follow ``bist_done`` and
+starts or ``rst_core_n`` is asserted. A test clears it as it starts, at
+edge 3 (edge 5 for a test that starts at the release of ``rst_core_n``),
+so from then until ``bist_done`` rises the register reads 0, with the
+refresh delay of section 6.3. STATUS[9:8] follow ``bist_done`` and
 ``bist_fail``. The line store's
 contents are lost, and each panel restarts its slots at the next frame.

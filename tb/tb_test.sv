@@ -5867,6 +5867,22 @@ package tb_test_pkg;
         fail("bist_done never rose");
     endtask
 
+    // The BIST register reads 0 from 160 ns after edge 3 until bist_done,
+    // counting edges as bist_edges does
+    task check_bist_cleared(string label);
+      logic [31:0] value;
+      repeat (3) @(posedge vif.clk_core);
+      wait_ns(160.0);
+      read_register(REG_BIST, value);
+      if (value != 0)
+        fail($sformatf("%s: BIST reads %08h 160 ns after edge 3, not 0", label, value));
+
+      repeat (BIST_EDGES / 2) @(posedge vif.clk_core);
+      read_register(REG_BIST, value);
+      if (value != 0)
+        fail($sformatf("%s: BIST reads %08h midway through the test, not 0", label, value));
+    endtask
+
     task test_bist();
       logic [31:0] value;
       int          edges;
@@ -5886,7 +5902,10 @@ package tb_test_pkg;
       end
       wait_ns($urandom_range(8) + 0.2);
       vif.bist_enable = 1'b1;
-      bist_edges(1'b1, edges);
+      fork
+        bist_edges(1'b1, edges);
+        check_bist_cleared("BIST");
+      join
       $display("BIST done at the %0d-th clk_core edge from the first one with bist_enable high",
                edges);
       if (edges != BIST_EDGES)
@@ -5969,7 +5988,10 @@ package tb_test_pkg;
       core_reset_begins();
       wait_ns(40.0 + $urandom_range(20));
       release_core();
-      bist_edges(1'b1, edges);
+      fork
+        bist_edges(1'b1, edges);
+        check_bist_cleared("BIST through rst_core_n");
+      join
       $display("BIST done at the %0d-th clk_core edge from the release of rst_core_n", edges);
       if (edges != BIST_RESET_EDGES)
         fail($sformatf("BIST done at edge %0d after rst_core_n was released, not %0d", edges,
