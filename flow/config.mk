@@ -127,15 +127,14 @@ export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_f
 
 # The ECO stage (flow/eco.tcl) repairs the routed database on its own
 # extraction and routes only the nets that it unwires: the guides of every
-# net that keeps its wires are cleared (on run V3r's repair without skew
-# this left 1 violation after 30 passes; keeping every net's guides, as the
-# route cleanup does, stood at 31 after 8). Rip-up rounds then take on what
-# is left. Its hold margin is smaller than the stages' above because it
-# reads extracted wires instead of the fit.
+# net that keeps its wires are set aside (on run V3r's repair without skew
+# this left 1 violation after 30 passes; keeping every net's guides stood at
+# 31 after 8). eco_clean.tcl then routes what is left with every guide back,
+# for as many passes as the route cleanup. Its hold margin is smaller than
+# the stages' above because it reads extracted wires instead of the fit.
 export ECO_KEEP_GUIDES              = 0
 export ECO_END_ITERATION            = 30
 export ECO_HOLD_MARGIN              = 0.03
-export ECO_RIPUP_ROUNDS             = 3
 # Useful skew (eco_skew.tcl). A register moved to an earlier clock keeps
 # this margin at its D, and one delayed behind delay cells keeps it on the
 # paths that it launches, while its D is brought to the target where a

@@ -10,57 +10,15 @@ set_propagated_clock [all_clocks]
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-set extract_script [file join [file dirname [info script]] extract.tcl]
 
-# ----------------------------------------------------------------------------
-# Figures
-# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] eco_figures.tcl]
 
-# Extraction reorders every wire that it reads, and the router then takes an
-# extended point at the end of a reordered path for a diagonal segment
-# (DRT-1010) and stops. Each database is therefore extracted in a session of
-# its own, and this one keeps its wires as routed.
-proc eco_parasitics { odb } {
-  set stem [file rootname [file tail $odb]]
-  set ::env(EXTRACT_DB) $odb
-  set ::env(EXTRACT_SPEF) $::env(OBJECTS_DIR)/$stem.spef
-  exec {*}$::env(OPENROAD_CMD) -no_splash $::extract_script \
-    >& $::env(LOG_DIR)/5_4_eco_extract_$stem.log
-
-  # The kit's rules are nominal. Capacitance is 12% higher at the slow
-  # corner and 12% lower at the fast one, as in sign-off.
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set spef $::env(OBJECTS_DIR)/${stem}_$corner.spef
-    exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $::env(EXTRACT_SPEF) > $spef
-    read_spef -corner $corner $spef
-  }
-}
-
-proc eco_figures { label } {
-  global block figures
-  set cells 0
-  foreach inst [$block getInsts] {
-    if { ![[$inst getMaster] isFiller] } {
-      incr cells
-    }
-  }
-  # The fanout count crashes in a session whose fanout checks have not been
-  # reported yet
-  report_check_types -max_slew -max_capacitance -max_fanout -violators \
-    > $::env(REPORTS_DIR)/5_4_eco_checks_$label.rpt
-  dict set figures $label [dict create \
-    "setup WNS (ns)"         [format %.3f [worst_slack -max]] \
-    "setup TNS (ns)"         [format %.3f [total_negative_slack -max]] \
-    "setup endpoints"        [sta::endpoint_violation_count max] \
-    "hold WNS slow (ns)"     [format %.3f [worst_slack -min -corner slow]] \
-    "hold WNS fast (ns)"     [format %.3f [worst_slack -min -corner fast]] \
-    "hold endpoints"         [sta::endpoint_violation_count min] \
-    "slew violations"        [sta::max_slew_violation_count] \
-    "capacitance violations" [sta::max_capacitance_violation_count] \
-    "fanout violations"      [sta::max_fanout_violation_count] \
-    "antenna nets"           [check_antennas] \
-    "cells"                  $cells]
-}
+# A net that the repair changes loses its extracted parasitics. With no
+# estimate behind them the resizer takes such nets as wires of no length
+# (EST-0027), and passes slews and loads that their routed wires then miss.
+# The estimate from placement goes in first, and the extraction replaces it
+# on every net that it covers.
+estimate_parasitics -placement
 
 set figures {}
 eco_parasitics $::env(RESULTS_DIR)/5_2_route.odb
@@ -254,26 +212,61 @@ proc wire_over { wire boxes bin } {
   return 0
 }
 
-# Guides of the nets whose guides the routing below clears, by net name, so
-# that a net that a later round unwires (over a new diode, or named in a
-# violation) gets them back: the incremental global routing gives guides
-# only to nets whose pins or cells change.
+# Detailed routing after the repair. With ECO_KEEP_GUIDES at 1 the router
+# starts from the routed database as the route cleanup does: every net keeps
+# its guides and wires, the nets without wires get theirs from the
+# incremental global routing, and the search and repair passes work where
+# violations or new pins are, so they may move kept wires there too.
+# Otherwise the guides of every net that keeps its wires are set aside, and
+# only the nets without wires are routed, beside kept wires that the router
+# never moves.
+#
+# Without -allow_congestion, incremental global routing clears its overflow
+# by rerouting, and so unwiring, nets that did not change (1,751 after the
+# repair on run D3). Their new routes then held half of the detailed
+# router's violations, at the mouths of channel 0 and in the south strip.
+unwire_changed $pins_before $places_before
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set keep [expr { [env_var_exists_and_non_empty ECO_KEEP_GUIDES] && $::env(ECO_KEEP_GUIDES) }]
+set routed 0
 set saved_guides [dict create]
-
-proc save_guides { net } {
-  global saved_guides
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
-      [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
   }
-  dict set saved_guides [$net getName] $guides
+  if { [$net getWire] eq "NULL" } {
+    incr routed
+  } elseif { !$keep } {
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+        [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] \
+        [$guide isConnectedToTerm]]
+    }
+    dict set saved_guides [$net getName] $guides
+    $net clearGuides
+  }
 }
+utl::info FLW 971 "Detailed routing of $routed nets without wires (guides kept: $keep)"
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
+  -drc_report_iter_step 5 -droute_end_iter $::env(ECO_END_ITERATION)
 
-proc restore_guides { net } {
-  global saved_guides
-  foreach saved [dict get $saved_guides [$net getName]] {
+# ----------------------------------------------------------------------------
+# Handover to the cleanup
+# ----------------------------------------------------------------------------
+
+# A second detailed routing in the same session starts from the router's
+# state and not from the database. In a trial it left 92 violations that a
+# new session on the same database cleared in four passes. Every net
+# therefore gets back its guides, and eco_clean.tcl repairs antennas and
+# routes what is left in a session of its own, as the route cleanup does.
+set left [detailed_route_num_drvs]
+dict for {name guides} $saved_guides {
+  set net [$block findNet $name]
+  foreach saved $guides {
     lassign $saved layer via x0 y0 x1 y1 congested jumper connected
     set box [odb::Rect]
     $box init $x0 $y0 $x1 $y1
@@ -282,157 +275,11 @@ proc restore_guides { net } {
     $guide setIsConnectedToTerm $connected
   }
 }
+utl::info FLW 1043 "ECO routing: $left violations left, [dict size $saved_guides] nets got\
+  back their guides"
 
-# Detailed routing after the repair. With ECO_KEEP_GUIDES at 1 the router
-# starts from the routed database as the route cleanup does: every net keeps
-# its guides and wires, the nets without wires get theirs from the
-# incremental global routing, and the search and repair passes work where
-# violations or new pins are, so they may move kept wires there too.
-# Otherwise the guides of every net that keeps its wires are cleared, and
-# only the nets without wires are routed, beside kept wires that the router
-# never moves.
-proc route_unwired { } {
-  global saved_guides
-  set routed 0
-  set restored 0
-  set keep [expr { [env_var_exists_and_non_empty ECO_KEEP_GUIDES] && $::env(ECO_KEEP_GUIDES) }]
-  foreach net [[ord::get_db_block] getNets] {
-    if { [$net isSpecial] } {
-      continue
-    }
-    if { [$net getWire] eq "NULL" } {
-      incr routed
-      if { [llength [$net getGuides]] == 0 && [dict exists $saved_guides [$net getName]] } {
-        restore_guides $net
-        incr restored
-      }
-    } elseif { !$keep } {
-      if { ![dict exists $saved_guides [$net getName]] } {
-        save_guides $net
-      }
-      $net clearGuides
-    }
-  }
-  utl::info FLW 1042 "$restored nets without wires got back their guides"
-  utl::info FLW 971 "Detailed routing of $routed nets without wires (guides kept: $keep)"
-  set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
-    -drc_report_iter_step 5]
-  if { [env_var_exists_and_non_empty ECO_END_ITERATION] } {
-    lappend arguments -droute_end_iter $::env(ECO_END_ITERATION)
-  } elseif { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
-    lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-  }
-  detailed_route {*}$arguments
-}
-
-# Without -allow_congestion, incremental global routing clears its overflow
-# by rerouting, and so unwiring, nets that did not change (1,751 after the
-# repair on run D3). Their new routes then held half of the detailed
-# router's violations, at the mouths of channel 0 and in the south strip.
-unwire_changed $pins_before $places_before
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-route_unwired
-
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
-# Rerouted nets can break the antenna rules again. Diodes change the pins of
-# their nets, which are then routed like the nets that repair changed. Each
-# round costs a detailed routing, pin access included.
-set rounds 0
-while { [check_antennas] > 0 && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
-  global_route -start_incremental
-  set pins_before [net_pins]
-  set places_before [cell_places]
-  repair_antennas
-  unwire_changed $pins_before $places_before
-  global_route -end_incremental -allow_congestion
-  route_unwired
-  incr rounds
-}
-
-# ----------------------------------------------------------------------------
-# Rip-up of the last violations
-# ----------------------------------------------------------------------------
-
-# The router never moves a kept wire whose guides were cleared, so a
-# violation between a routed net and a kept one can stay through every pass
-# (run V3r's ECO without skew: 1 short on Metal4 left after 30 passes). Each
-# round takes the wires off the signal nets that the router's report names,
-# the kept one included, gives them new guides and routes them again.
-proc violation_nets { report } {
-  set names {}
-  set file [open $report]
-  foreach line [split [read $file] \n] {
-    if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
-      # split, not list parsing, keeps the backslashes of the names
-      foreach token [split [string trim $sources] " "] {
-        if { [string match net:* $token] } {
-          dict set names [string range $token 4 end] 1
-        }
-      }
-    }
-  }
-  close $file
-  return [dict keys $names]
-}
-
-set rounds 0
-while { [detailed_route_num_drvs] > 0 && $rounds < $::env(ECO_RIPUP_ROUNDS) } {
-  global_route -start_incremental
-  set unwired 0
-  foreach name [violation_nets $::env(REPORTS_DIR)/5_4_eco_drc.rpt] {
-    set net [$block findNet $name]
-    if { $net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" } {
-      continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    incr unwired
-  }
-  incr rounds
-  utl::info FLW 1045 "Rip-up round $rounds: [detailed_route_num_drvs] violations, $unwired nets unwired"
-  global_route -end_incremental -allow_congestion
-  route_unwired
-}
-
-# ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-set left [detailed_route_num_drvs]
-set unrouted [expr { ![design_is_routed] }]
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
-
-# ----------------------------------------------------------------------------
-# Figures after
-# ----------------------------------------------------------------------------
-
-eco_parasitics $::env(RESULTS_DIR)/5_4_eco.odb
-eco_figures after
-set report [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-set drc [regexp -all -line {^violation type:} [read $report]]
-close $report
-dict set figures before "DRC violations" --
-dict set figures after "DRC violations" $drc
-dict set figures before "cells added" --
-dict set figures after "cells added" \
-  [expr { [dict get $figures after cells] - [dict get $figures before cells] }]
-
-puts [format "%-24s %12s %12s" figure before after]
-foreach name [dict keys [dict get $figures after]] {
-  puts [format "%-24s %12s %12s" $name [dict get $figures before $name] [dict get $figures after $name]]
-}
-
-# The database is written for inspection either way; the stage fails when
-# the routing is not clean
-utl::info FLW 1043 "ECO routing: $left violations left"
-if { $left > 0 || $unrouted } {
-  utl::error FLW 1044 "ECO routing left $left violations (unrouted nets: $unrouted)"
-}
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_route.sdc
+set file [open $::env(RESULTS_DIR)/5_4_eco_before.dict w]
+puts $file [dict get $figures before]
+close $file

@@ -25,7 +25,8 @@ CTS_INPUTS       = $(FLOW_STAMPS)/place.sha $(CONSTRAINTS) \
 GRT_INPUTS       = $(FLOW_STAMPS)/cts.sha flow/fastroute.tcl flow/route_prep.tcl flow/channel_buffers.tcl \
   flow/fanout_trees.tcl flow/grt_repair.tcl flow/port_buffers.tcl
 ROUTE_INPUTS     = $(FLOW_STAMPS)/grt.sha flow/route_clean.tcl
-ECO_INPUTS       = $(FLOW_STAMPS)/route.sha $(CONSTRAINTS) flow/eco.tcl flow/eco_skew.tcl flow/extract.tcl
+ECO_INPUTS       = $(FLOW_STAMPS)/route.sha $(CONSTRAINTS) flow/eco.tcl flow/eco_skew.tcl flow/eco_figures.tcl \
+  flow/eco_clean.tcl flow/extract.tcl
 FINAL_INPUTS     = $(FLOW_STAMPS)/eco.sha
 
 # A constraint whose object is missing only warns in OpenSTA
@@ -115,16 +116,20 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha
 	mv $(FLOW_RESULTS)/5_2_route_clean.odb $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The ECO stage (flow/eco.tcl) repairs the routed database on its own
-# extraction, routes the changes and places the fill again. It reads
-# 5_2_route.odb and writes 5_4_eco.odb, and fails when its routing is not
-# clean. ORFS's run target pipes the log through tee, so success is read
-# from the database it writes and from the log.
+# The ECO stage repairs the routed database on its own extraction and
+# routes the changes (flow/eco.tcl), then repairs antennas, reroutes what is
+# left and places the fill again in a session of its own (eco_clean.tcl).
+# It reads 5_2_route.odb and writes 5_4_eco.odb, and fails when its routing
+# is not clean. ORFS's run target pipes the log through tee, so success is
+# read from the databases it writes and from the logs.
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.sha
-	rm -f $@ $(FLOW_RESULTS)/5_4_eco.sdc
+	rm -f $@ $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_4_eco_route.odb
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	test -s $@ && test -s $(FLOW_RESULTS)/5_4_eco.sdc
+	test -s $(FLOW_RESULTS)/5_4_eco_route.odb
 	! grep -E '^\[ERROR|^Error' $(FLOW_LOGS)/5_4_eco.log
+	$(ORFS) run RUN_SCRIPT=flow/eco_clean.tcl RUN_LOG_NAME_STEM=5_4_eco_clean
+	test -s $@ && test -s $(FLOW_RESULTS)/5_4_eco.sdc
+	! grep -E '^\[ERROR|^Error' $(FLOW_LOGS)/5_4_eco_clean.log
 
 # The final report starts from the ECO database. The platform places no
 # density fill, so ORFS's fill step would only copy its input: the ECO
