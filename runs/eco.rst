@@ -6,14 +6,16 @@
 Run record: ECO stage
 =========================
 
-The ECO stage (``flow/eco.tcl``) repairs slew, load, fanout, setup and hold
-on the detail-routed database, legalises the new and resized cells, routes
-again only what changed and places the fill again. It reads
+The ECO stage (``flow/eco.tcl`` and ``flow/eco_clean.tcl``) repairs slew,
+load, fanout, setup and hold on the detail-routed database, legalises the
+new and resized cells, routes again only what changed, clears what the
+routing leaves in a session of its own and places the fill again. It reads
 ``5_2_route.odb`` and writes ``5_4_eco.odb``, from which the final stage
 starts. Sections 1 to 7 record runs on the routed databases of run D3 (RTL
 bb89d6c, flow of commit 794e439, fill placed before detailed routing) and
-run R1, on 4 threads; section 8 records the runs on run V3r's, and
-section 9 the limit on useful skew at the registers' clocks.
+run R1, on 4 threads; section 8 records the runs on run V3r's, section 9
+the limit on useful skew at the registers' clocks, and section 10 the
+stage's parasitics and cleanup since commit 0ac9336.
 
 1. Causes
 =========
@@ -109,30 +111,34 @@ That helped only a little (section 3). This cause is open.
 2. Stage
 ========
 
-One round of the stage runs as follows:
+The stage runs as follows:
 
 1. Extraction of the input in a session of its own, read at the slow corner
    with the capacitance raised by 12% and at the fast corner lowered by
-   12%, as sign-off does with the kit's nominal rules. On run D3 this gave
-   the sign-off figures of ``func`` at the slow corner (WNS -1.04 ns, 958
-   slew pins, 90 antenna nets).
+   12%, as sign-off does with the kit's nominal rules, over the estimate
+   from placement, which stays on the nets that the repair changes. On run
+   D3 this gave the sign-off figures of ``func`` at the slow corner (WNS
+   -1.04 ns, 958 slew pins, 90 antenna nets).
 2. ``remove_fillers``, ``global_route -start_incremental``, and the pins
    and places of every cell and net.
 3. ``repair_antennas`` for any violation left by the route stage, then
-   ``repair_design``, ``repair_timing -setup`` and ``repair_timing -hold``
-   (margin ``HOLD_SLACK_MARGIN``).
+   ``repair_design``, useful skew (``flow/eco_skew.tcl``, section 9),
+   ``repair_timing -setup`` and ``repair_timing -hold`` (margin
+   ``ECO_HOLD_MARGIN``).
 4. ``detailed_placement`` with every cell LOCKED whose master did not
    change, and PLACED again after.
 5. ``odb::dbWire_destroy`` on every net whose pins changed or moved and on
    every net with a Metal1 or Metal2 shape, or a Via1 or Via2, over a new
    or changed cell widened by two Metal2 tracks a side, ``global_route
-   -end_incremental -allow_congestion``, guides cleared on every net that
-   still has wires, and ``detailed_route``.
-6. ``check_antennas``, and while it finds violations (at most
-   ``MAX_REPAIR_ANTENNAS_ITER_DRT`` rounds), ``repair_antennas`` and step 5
-   again.
-7. Fill placed again, ``global_connect``, ``5_4_eco.odb`` and its SDC,
-   extraction of that database, and the figures after.
+   -end_incremental -allow_congestion``, guides set aside on every net that
+   still has wires, and ``detailed_route`` (``ECO_END_ITERATION`` passes).
+6. Every set-aside guide given back, and ``5_4_eco_route.odb`` written.
+7. In a new session (``eco_clean.tcl``): ``repair_antennas`` where
+   ``check_antennas`` finds violations, ``detailed_route`` with every net's
+   guides (``ROUTE_CLEAN_END_ITERATION`` passes), the antennas again, fill,
+   ``global_connect``, ``5_4_eco.odb`` and its SDC, extraction of that
+   database, the figures before and after, and message FLW-1044 (an error)
+   unless the routing is clean and every net routed.
 
 Note that ``global_route -end_incremental`` also reroutes, and unwires,
 some nets that did not change (1,745 in a trial on run D3).
@@ -407,3 +413,66 @@ extraction and sign-off's). Message FLW-1041 counts the registers that
 this holds short of the target. For ``in_ready`` this allows about 0.3 ns,
 so the stage's repair of that path cannot close it: its estimate without
 skew was -0.798 ns (run ECO-A).
+
+10. Parasitics of changed nets and the cleanup session
+======================================================
+
+A build of commit 252a299 from a clean checkout on two other machines
+stopped in this stage, with the stage's error after its three rip-up
+rounds. Its output, as reported and not run again here, read:
+
+=======================  ==========  ==========
+Figure                   Before      After
+=======================  ==========  ==========
+Slew violations          31          218
+Capacitance violations   0           28
+Fanout violations        3           2
+DRC violations           --          36
+Unrouted nets            --          0
+=======================  ==========  ==========
+
+Two causes were found in trials on the flow's small example design of the
+same platform (``gcd``, routed by the flow's own scripts on 2 threads),
+with the stage's settings and its own extraction.
+
+1. The stage read its extraction without any estimate behind it. A net
+   that the resizer changes loses its extracted parasitics, and with no
+   estimate the resizer takes it as a wire of no length::
+
+       [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+   After a design repair at a 0.2 ns slew limit, 88 drivers had no
+   parasitics against 7 with the estimate from placement read first, and
+   the repair's own view of setup was 0.17 ns better than with the
+   estimate (-0.461 ns against -0.628 ns). With the estimate first, a net
+   that the repair leaves keeps its extracted load (0.0012 pF of wire on
+   ``_082_`` either way, 0.0021 pF by the estimate alone), so the figures
+   before the repair are the same. The stage now reads the estimate first
+   (step 1 of section 2).
+2. A second detailed routing in one session did not start from the
+   database. The stage with one routing pass (``ECO_END_ITERATION`` = 1)
+   and one rip-up round left 60 violations after the routing and 92 after
+   the round. A routing of every net with its
+   guides given back, in the same session, stood at 124, 124, 124, 93, 92,
+   92, 92 and 92 after passes 0 to 6 and 10. The database that it wrote,
+   routed in a new session with the same settings, read 23, 23, 23 and 0
+   after passes 0 to 3. The stage now routes the changed nets once and
+   hands what is left to a session of its own (steps 6 and 7 of
+   section 2), and the in-session antenna and rip-up rounds are gone.
+
+The stage as committed at 0ac9336, on the same trial database:
+
+===========================  ===========================  ================
+Setting                      Routing of the changed nets  Cleanup session
+===========================  ===========================  ================
+``ECO_END_ITERATION`` = 1    178, 60                      82, 82, 82, 0
+``ECO_END_ITERATION`` = 30   178, 60, 49, 0               23, 23, 23, 0
+===========================  ===========================  ================
+
+No EST-0027 warning was printed, and both runs ended with the stage's
+figures (setup -0.820 ns before, -0.533 and -0.566 ns after, no slew,
+load or antenna violation) and no DRC violation. The count of 0 at the
+end of the first session was not what the new session found on the same
+database (23 after its first pass), so the stage's verdict is taken from
+the cleanup session only. The stage has not run on this design's routed
+database since these changes (``closure.rst``, section 4.21).

@@ -156,8 +156,28 @@ Run V3r [21]_               e38ad44   clock tree    -0.05      -0.05     +0.08  
 Run V3r [21]_               e38ad44   global route  -0.55      -1.22     +0.08     0         --       --            4.81 mm2
 Run V3r [21]_               e38ad44   detail route  --         --        --        --        0        --            4.81 mm2
 Run V3r [21]_               e38ad44   sign-off      -0.87      -20.34    +0.0071   --        --       --            4.81 mm2
+Run W1 [22]_                252a299   placement     -0.06      -0.13     --        --        --       --            4.81 mm2
+Run W1 [22]_                252a299   clock tree    -0.05      -0.05     +0.08     --        --       --            4.81 mm2
+Run W1 [22]_                252a299   global route  -0.62      -0.85     +0.08     0         --       --            4.81 mm2
+Run W1 [22]_                252a299   detail route  --         --        --        --        15       --            4.81 mm2
+Run W2 [23]_                0ac9336   placement     -0.06      -0.13     --        --        --       --            4.81 mm2
+Run W2 [23]_                0ac9336   clock tree    -0.05      -0.05     +0.08     --        --       --            4.81 mm2
+Run W2 [23]_                0ac9336   global route  -0.62      -0.85     +0.08     0         --       --            4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  =======  ============  ===========
 
+.. [23] Fourteenth round (``closure.rst``, section 4.21). Run W2 is commit
+   0ac9336 from synthesis on 12 threads, started in a checkout of 252a299,
+   whose inputs up to the routed database are the same. Its detailed routing had not ended
+   when the round landed.
+.. [22] Thirteenth round (``closure.rst``, section 4.20), on a new machine.
+   Run W1 is commit 252a299 from synthesis on 12 threads: the RTL of
+   e38ad44, the constraints of 10c07d0 and the ECO stage back in the chain
+   (synthesis to placement ran in a checkout of 2243b00, whose inputs to
+   those stages are the same). Its
+   detail route row is the count after the 12 capped passes (78,354 after
+   pass 0); the reroute after its antenna repair (69 nets, 90 diodes) stood
+   at 95 after its fifth pass, and its sixth pass was still running on one
+   thread after more than an hour when the machine was replaced.
 .. [21] Twelfth round (``closure.rst``, section 4.18). Run V2b is run V2's
    global routes (RTL 3443bf3) through detailed routing again on 8
    threads: the capped passes repeated run V2's counts pass for pass (52

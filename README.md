@@ -46,13 +46,20 @@ the four-state check, TopMetal2 spacing, the drop maps and the floorplan,
 and failed the fences (the register port's place) and the clock report
 (one macro clock pin under its margin at each corner).
 
-The ECO stage, which would repair the setup and slew misses on the routed
-database, is not yet able to hand over a routed database: with useful skew
-its own estimate after repair is -0.071 ns, and its routing came to 1 or 2
-violations, but it left nets without wires (`runs/eco.rst`, section 8). It
-stays out of the chain to GDS. The constraints changed after run V3r
-(commit 10c07d0: `bist_enable`'s hold is timed in the flow as in `shift`),
-so `make gds` at this commit makes a layout that has not been made yet.
+The ECO stage, which repairs setup and slew on the routed database, is in
+the chain to GDS, so `make gds` and `make signoff` run it. A build of
+commit 252a299 from a clean checkout stopped there without a sign-off: the
+stage's routing left 36 violations, and across the stage the slew
+violations rose from 31 to 218 (`runs/eco.rst`, section 10). Commit
+0ac9336 gives the nets that the repair changes an estimate of their wires
+and routes what the stage leaves in a session of its own
+(`flow/eco_clean.tcl`). On the flow's small example design the stage then
+ended clean, but it has not yet run on this design's routed database. Run
+W2, the chain of commit 0ac9336 from synthesis, repeated run W1 up to its
+detailed routing, which had not ended when this round landed. `make
+signoff` at this commit therefore makes a layout that has not been
+finished, and every layout figure below is from run V3r (commit e38ad44)
+or older.
 
 The table names each figure's run. Run V0c (RTL c62a862, flow 14f1136) is
 the last layout signed in one whole run; run R1 is RTL 42a04f9 through the
@@ -64,9 +71,9 @@ flow of c1fdde0, an older layout whose hand-off views are the last made
 | Input throughput, virus run | 4 pixels a cycle | 4.0 | `test=virus`, local CI run on c62a862 |
 | Virus run length | under 50,000 cycles | 39,735 | `test=virus`, local CI run on c62a862 |
 | Size | about 32,000 cells | 107,771 in the synthesized netlist as the sign-off counts it, ABC buffers included; 85,626 placed (run V0c); the size check passes on run V3r | `signoff`, size (runs V0c and V3r) |
-| Testbench | all pass | 15 of 15 bench items (107 s of runs) and 22 of 22 gate-level items on run V3r's final netlist | `signoff`, bench and gatesim (run V3r) |
+| Testbench | all pass | 15 of 15 bench items (107 s of runs) and 22 of 22 gate-level items on run V3r's final netlist; 15 of 15 (62 s of runs) with the BIST register check of commit 4b34102 | `signoff`, bench and gatesim (run V3r); `make front` on commit 4b34102 |
 | Coverage | 90% lines and branches | 98.86% lines, 96.20% branches (run V0c); the coverage check passes on run V3r, whose figures were not read out | `signoff`, coverage (runs V0c and V3r) |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 on the current RTL; ctl 94 proved equal, all 8, all 11, all 30, ctl 96 and ctl 98 argued, none with a killing test (`mutant_survivors`) | `signoff`, mutants (run V3r) and `signoff --only mutants` on commit 4319a3a; `make proof` (`runs/mutants.rst`) |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 on the current RTL; ctl 94 proved equal, all 8, all 11, all 30, ctl 96 and ctl 98 argued, none with a killing test (`mutant_survivors`) | `signoff`, mutants (run V3r) and `signoff --only mutants` on commits 4319a3a and 4b34102; `make proof` (`runs/mutants.rst`) |
 | Outline | die at most 5,084,600 um2 | 5.0845 mm2, core 4.8122 mm2, aspect 1.3745 | `signoff`, goals (run V0c) |
 | Utilization at global placement | 52% | 53.7% without buffers in the frozen core, listed as `utilization` | `scripts/check_floorplan.tcl` on run U3's placement |
 | Global routing overflow | none | 0 on runs V2, V3 and V3r | `runs/closure.rst`, sections 4.17 and 4.18 |
@@ -118,13 +125,18 @@ Closed:
   in run V3r's layout.
 - The specification's rule on two lock points less than 10 cycles apart
   (specification, section 5.3, and interface, section 6.3).
+- The BIST register's clear at the start of a test (interface, section
+  9), read by test=bist during each of its tests; a fault that sets the
+  fail bits instead fails it (commit 4b34102).
 
 Open (each stands in `signoff/pending` with its figure):
 
 - Setup (`slack`): run V3r misses by 0.865 ns on 151 endpoints, worse
-  than the 0.673 ns listed before the function mends; the ECO stage with
-  useful skew estimates -0.071 ns after its repair but cannot yet hand
-  over its routed database (`eco_stage`, `runs/eco.rst`, section 8).
+  than the 0.673 ns listed before the function mends. Held to the clock
+  window of the registers at ports, the ECO stage's repair leaves
+  `in_ready` about 0.25 to 0.4 ns short by its own estimate, and the stage
+  has not yet run end to end on a routed database of this design
+  (`eco_stage`, `runs/eco.rst`, sections 9 and 10).
 - Slew (`electrical`): 25 pins on run V3r.
 - One sign-off run of the current RTL's layout with its own verdict, and
   the layout that the flow makes at this commit (`layout_rtl`).
@@ -184,7 +196,7 @@ Other targets:
 | `make model` | The three Murphi models |
 | `make proof` | The module proofs of the RTL changes after freeze, the top-level proof of the counter clear and the miters of the surviving mutants, each with a planted fault that must fail, the reset-split proof of the register port, and the skid buffer and crop rule proofs (SymbiYosys; needs the git history). Passed on commit e38ad44 |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow stages, rerun when their inputs' content changes. `route` runs 12 passes of detailed routing and then the cleanup stage (`flow/route_clean.tcl`) on the routed database |
-| `make eco` | The ECO stage on the routed database (`flow/eco.tcl`, with useful skew in `flow/eco_skew.tcl`), outside the chain to GDS and CI: it fails when its routing is not clean. Its runs on run V3r's routed database used the script of commit c3c70b2 and, with the guides that it clears kept, of commit d77ad3e (`runs/eco.rst`, section 8) |
+| `make eco` | The ECO stage on the routed database, in the chain to GDS and outside CI: repair with useful skew (`flow/eco.tcl`, `flow/eco_skew.tcl`), then antennas, the last violations and fill in a session of its own (`flow/eco_clean.tcl`). It fails when its routing is not clean. Its runs on run V3r's routed database used the script of commit c3c70b2 and, with the guides that it clears kept, of commit d77ad3e (`runs/eco.rst`, section 8) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
 | `make signoff` | From a clean checkout to GDS, then the whole sign-off run and `scripts-check` |
