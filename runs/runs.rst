@@ -176,7 +176,7 @@ Run W2 [23]_                0ac9336   global route  -0.62      -0.85     +0.08  
    those stages are the same). Its
    detail route row is the count after the 12 capped passes (78,354 after
    pass 0); the reroute after its antenna repair (69 nets, 90 diodes) stood
-   at 95 after its fifth pass, and its sixth pass was still running on one
+   at 95 after pass 5, and pass 6 was still running on one
    thread after more than an hour when the machine was replaced.
 .. [21] Twelfth round (``closure.rst``, section 4.18). Run V2b is run V2's
    global routes (RTL 3443bf3) through detailed routing again on 8
