@@ -65,12 +65,6 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Diodes that the route stage left out go in with the repair, so that their
-# nets are routed in the same pass
-if { [check_antennas] > 0 } {
-  repair_antennas
-}
-
 # Margins cover the difference between this extraction and sign-off's, so
 # that a path or pin repaired here to exactly its limit does not miss there
 repair_design -slew_margin 10 -cap_margin 10

@@ -121,8 +121,7 @@ The stage runs as follows:
    -1.04 ns, 958 slew pins, 90 antenna nets).
 2. ``remove_fillers``, ``global_route -start_incremental``, and the pins
    and places of every cell and net.
-3. ``repair_antennas`` for any violation left by the route stage, then
-   ``repair_design``, useful skew (``flow/eco_skew.tcl``, section 9),
+3. ``repair_design``, useful skew (``flow/eco_skew.tcl``, section 9),
    ``repair_timing -setup`` and ``repair_timing -hold`` (margin
    ``ECO_HOLD_MARGIN``).
 4. ``detailed_placement`` with every cell LOCKED whose master did not
