@@ -110,12 +110,14 @@ export GLOBAL_ROUTE_ARGS            = -congestion_iterations 60 -congestion_repo
 
 # The router's passes after the first dozen are spent on a few shorts at the
 # channel mouths, each pass on one thread for up to 40 minutes. It stops
-# after 12 passes, and route_clean.tcl reroutes from the routed database,
-# which clears what is left in a few minutes a pass. Antenna repair after
-# detailed routing reads the real wires, and fill follows it, so its diodes
-# find free sites.
+# after 12 passes, and route_clean.tcl repairs antennas on the real wires
+# and reroutes from the routed database in a session of its own, which
+# clears what is left in a few minutes a pass. The flow's own antenna
+# repair after detailed routing is skipped: it reroutes in the same
+# session, whose passes after the repair took up to an hour each on one
+# thread (runs W1 and W2). Fill follows, so the diodes find free sites.
 export DETAILED_ROUTE_END_ITERATION = 12
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export ROUTE_CLEAN_END_ITERATION    = 30
 
 # Fill without decap cells, after routing

@@ -5,15 +5,20 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 
-# Detailed routing from the routed database starts from its wires and works
-# only where violations or new pins are, so its passes take minutes
+# The route stage stops after its pass limit without repairing antennas
+# (SKIP_ANTENNA_REPAIR_POST_DRT): its own repair reroutes in the same
+# session, where the passes after the antenna repair ran on one thread for
+# an hour each. Here the diodes go in first, and detailed routing from the
+# routed database starts from its wires and works only where violations or
+# new pins are.
 set arguments [list \
   -output_drc $::env(REPORTS_DIR)/5_2_route_clean_drc.rpt \
   -droute_end_iter $::env(ROUTE_CLEAN_END_ITERATION) \
   -verbose 1]
+if { [check_antennas] > 0 } {
+  repair_antennas
+}
 detailed_route {*}$arguments
-
-# Antenna repair
 if { [check_antennas] > 0 } {
   repair_antennas
   detailed_route {*}$arguments
