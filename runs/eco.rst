@@ -473,5 +473,21 @@ figures (setup -0.820 ns before, -0.533 and -0.566 ns after, no slew,
 load or antenna violation) and no DRC violation. The count of 0 at the
 end of the first session was not what the new session found on the same
 database (23 after its first pass), so the stage's verdict is taken from
-the cleanup session only. The stage has not run on this design's routed
-database since these changes (``closure.rst``, section 4.21).
+the cleanup session only.
+
+On this design the stage of commit 0ac9336 (with ``ECO_END_ITERATION``
+set to 10 for the trial) was started once, as run ECO-F, on a copy of run
+W2's global routes taken through the 12 capped passes of detailed routing
+without the flow's antenna repair (15 violations left, 69 nets over the
+antenna rules). Its antenna repair ahead of ``repair_design`` put in 90
+diodes, and ``repair_design`` then stopped the stage, once the estimate
+from placement was in::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+Commit 402dd8b removed that repair from ``flow/eco.tcl``: the cleanup
+session repairs antennas before it routes (step 7), and since commit
+16aa941 the route cleanup repairs the route stage's antennas before the
+ECO stage starts (Run record: sign-off closure, section 4.22). The stage
+has not run to its end on this design's routed database since these
+changes.

@@ -163,8 +163,18 @@ Run W1 [22]_                252a299   detail route  --         --        --     
 Run W2 [23]_                0ac9336   placement     -0.06      -0.13     --        --        --       --            4.81 mm2
 Run W2 [23]_                0ac9336   clock tree    -0.05      -0.05     +0.08     --        --       --            4.81 mm2
 Run W2 [23]_                0ac9336   global route  -0.62      -0.85     +0.08     0         --       --            4.81 mm2
+Run X1 [24]_                16aa941   placement     -0.06      -0.13     --        --        --       --            4.81 mm2
+Run X1 [24]_                16aa941   clock tree    -0.05      -0.05     +0.08     --        --       --            4.81 mm2
+Run X1 [24]_                16aa941   global route  -0.62      -0.85     +0.08     0         --       --            4.81 mm2
+Run X1 [24]_                16aa941   detail route  --         --        --        --        15       --            4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  =======  ============  ===========
 
+.. [24] Fifteenth round (Run record: sign-off closure, section 4.22), on
+   a new machine. Run X1 is commit 16aa941 from synthesis on 12 threads,
+   with the route stage's antennas repaired in the route cleanup. Its
+   detail route row is the count after the 13 capped passes (0 to 12);
+   the route cleanup put in 90 diodes for 69 antenna nets and stood at
+   32 violations after pass 4 of its reroute when the round landed.
 .. [23] Fourteenth round (``closure.rst``, section 4.21). Run W2 is commit
    0ac9336 from synthesis on 12 threads, started in a checkout of 252a299,
    whose inputs up to the routed database are the same. Its detailed routing had not ended

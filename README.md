@@ -53,12 +53,18 @@ stage's routing left 36 violations, and across the stage the slew
 violations rose from 31 to 218 (`runs/eco.rst`, section 10). Commit
 0ac9336 gives the nets that the repair changes an estimate of their wires
 and routes what the stage leaves in a session of its own
-(`flow/eco_clean.tcl`). On the flow's small example design the stage then
-ended clean, but it has not yet run on this design's routed database. Run
-W2, the chain of commit 0ac9336 from synthesis, repeated run W1 up to its
-detailed routing, which had not ended when this round landed. `make
-signoff` at this commit therefore makes a layout that has not been
-finished, and every layout figure below is from run V3r (commit e38ad44)
+(`flow/eco_clean.tcl`), and commit 402dd8b leaves the antennas to that
+session, since the stage's own antenna repair stopped it with EST-0104 on
+this design (run ECO-F). On the flow's small example design the stage
+ended clean; it has not yet run to its end on this design's routed
+database. Commit 16aa941 repairs the route stage's antennas in the route
+cleanup session instead of the flow's reroute in the routing session,
+whose pass 6 ran on one thread for more than an hour (runs W1 and W2).
+Run X1, the chain of commit 16aa941 from synthesis (`runs/closure.rst`,
+section 4.22), repeated run W2 through the global routes; its route cleanup put in 90
+diodes for 69 antenna nets and stood at 32 violations after pass 4 of its
+reroute when this round landed, so it has not reached the ECO stage. `make signoff` at this commit has therefore not
+been seen to reach a sign-off, and every layout figure below is from run V3r (commit e38ad44)
 or older.
 
 The table names each figure's run. Run V0c (RTL c62a862, flow 14f1136) is
@@ -195,7 +201,7 @@ Other targets:
 | `make front` | The sign-off command's lock, design and bench checks |
 | `make model` | The three Murphi models |
 | `make proof` | The module proofs of the RTL changes after freeze, the top-level proof of the counter clear and the miters of the surviving mutants, each with a planted fault that must fail, the reset-split proof of the register port, and the skid buffer and crop rule proofs (SymbiYosys; needs the git history). Passed on commit e38ad44 |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow stages, rerun when their inputs' content changes. `route` runs 12 passes of detailed routing and then the cleanup stage (`flow/route_clean.tcl`) on the routed database |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow stages, rerun when their inputs' content changes. `route` runs 13 capped passes of detailed routing and then the cleanup stage (`flow/route_clean.tcl`), which repairs antennas and reroutes from the routed database in a session of its own |
 | `make eco` | The ECO stage on the routed database, in the chain to GDS and outside CI: repair with useful skew (`flow/eco.tcl`, `flow/eco_skew.tcl`), then antennas, the last violations and fill in a session of its own (`flow/eco_clean.tcl`). It fails when its routing is not clean. Its runs on run V3r's routed database used the script of commit c3c70b2 and, with the guides that it clears kept, of commit d77ad3e (`runs/eco.rst`, section 8) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
