@@ -173,8 +173,9 @@ Run X1 [24]_                16aa941   detail route  --         --        --     
    a new machine. Run X1 is commit 16aa941 from synthesis on 12 threads,
    with the route stage's antennas repaired in the route cleanup. Its
    detail route row is the count after the 13 capped passes (0 to 12);
-   the route cleanup put in 90 diodes for 69 antenna nets and stood at
-   32 violations after pass 4 of its reroute when the round landed.
+   the route cleanup put in 90 diodes for 69 antenna nets, read 0
+   violations after pass 19 of its reroute (67 minutes), and was routing
+   again after one more diode when the round landed.
 .. [23] Fourteenth round (``closure.rst``, section 4.21). Run W2 is commit
    0ac9336 from synthesis on 12 threads, started in a checkout of 252a299,
    whose inputs up to the routed database are the same. Its detailed routing had not ended

@@ -62,8 +62,9 @@ cleanup session instead of the flow's reroute in the routing session,
 whose pass 6 ran on one thread for more than an hour (runs W1 and W2).
 Run X1, the chain of commit 16aa941 from synthesis (`runs/closure.rst`,
 section 4.22), repeated run W2 through the global routes; its route cleanup put in 90
-diodes for 69 antenna nets and stood at 32 violations after pass 4 of its
-reroute when this round landed, so it has not reached the ECO stage. `make signoff` at this commit has therefore not
+diodes for 69 antenna nets, read no violation after pass 19 of its
+reroute (67 minutes), and was routing again after one more diode when
+this round landed, so it has not reached the ECO stage. `make signoff` at this commit has therefore not
 been seen to reach a sign-off, and every layout figure below is from run V3r (commit e38ad44)
 or older.
 
