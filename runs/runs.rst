@@ -167,6 +167,7 @@ Run X1 [24]_                16aa941   placement     -0.06      -0.13     --     
 Run X1 [24]_                16aa941   clock tree    -0.05      -0.05     +0.08     --        --       --            4.81 mm2
 Run X1 [24]_                16aa941   global route  -0.62      -0.85     +0.08     0         --       --            4.81 mm2
 Run X1 [24]_                16aa941   detail route  --         --        --        --        15       --            4.81 mm2
+Run ECO-F [24]_             0ac9336   ECO repair    --         --        --        --        --       --            4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  =======  ============  ===========
 
 .. [24] Fifteenth round (Run record: sign-off closure, section 4.22), on
@@ -176,6 +177,11 @@ Run X1 [24]_                16aa941   detail route  --         --        --     
    the route cleanup put in 90 diodes for 69 antenna nets, read 0
    violations after pass 19 of its reroute (67 minutes), and was routing
    again after one more diode when the round landed.
+   Run ECO-F, of the previous round, took a copy of run W2's global
+   routes through the same 13 capped passes (15 violations) and started
+   the ECO stage of 0ac9336 on them; the stage's antenna repair put in 90
+   diodes and ``repair_design`` then stopped with EST-0104 (Run record:
+   ECO stage, section 10), which commit 402dd8b removed.
 .. [23] Fourteenth round (``closure.rst``, section 4.21). Run W2 is commit
    0ac9336 from synthesis on 12 threads, started in a checkout of 252a299,
    whose inputs up to the routed database are the same. Its detailed routing had not ended
