@@ -25,13 +25,14 @@ Port              Source                       Rate or length       Requirement
 ``clk_core``      Chip core clock              118 MHz (8.474 ns)   Drives the data path, panels and BIST
 ``HCLK``          AHB-Lite fabric clock        100 MHz (10.0 ns)    Any phase and frequency relation to
                                                                     ``clk_core``
-``rst_core_n``    Chip reset controller        At least 40 ns low   Asserted asynchronously, released inside
-                                                                    through a two-stage synchronizer.
-                                                                    ``clk_core`` runs while it is low
-``HRESETn``       AHB-Lite reset               At least 40 ns low   Asserted asynchronously at any time,
-                                                                    released on an HCLK edge within the
-                                                                    register port's input timing (section 2).
-                                                                    HCLK runs while it is low
+``rst_core_n``    Chip reset controller        Low for at least     Asserted asynchronously, released inside
+                                               40 ns and four       through a two-stage synchronizer.
+                                               periods of each      ``clk_core`` runs while it is low
+                                               running clock
+``HRESETn``       AHB-Lite reset               Low for at least     Asserted asynchronously at any time,
+                                               40 ns and four       released on an HCLK edge within the
+                                               periods of each      register port's input timing (section 2).
+                                               running clock        HCLK runs while it is low
 ================  ===========================  ===================  ==============================================
 
 Each reset must be held low for at least the minimum length that the
@@ -48,12 +49,13 @@ or has no effect. The block takes the fall of ``HRESETn`` into its register
 file and apply logic only at ``HCLK`` edges, so its assertion needs no timing
 (Pilotfish-SPL specification, section 6.4).
 
-At power-up both resets must be low together for at least 40 ns while both
-clocks run. The block's held configuration copy and its RW registers have no
-asynchronous reset and are cleared only at ``HCLK`` edges during that overlap
-and up to two edges after it. A clock that starts after the resets fall
-counts only from its start, so ``HCLK`` must start while both resets are
-low, and the reset controller must hold both low for at least 40 ns after
+At power-up both resets must be low together for at least 40 ns and four
+periods of each running clock while both clocks run. The block's held
+configuration copy and its RW registers have no asynchronous reset and are
+cleared only at ``HCLK`` edges during that overlap and up to two edges after
+it. A clock that starts after the resets fall counts only from its start, so
+``HCLK`` must start while both resets are low, and the reset controller must
+hold both low for at least 40 ns and four periods of each running clock after
 ``HCLK`` starts. A chip that starts ``HCLK`` after releasing a reset leaves
 the registers, the copy and its handover in an unknown state, and the first
 apply may then never complete.
@@ -359,7 +361,9 @@ sequence below.
 ====  =======================================  ========================================================
 Step  Access                                   Purpose
 ====  =======================================  ========================================================
-1     Both resets low together, 40 ns or more  Clears the held configuration copy (``HCLK`` running)
+1     Both resets low together for at least    Clears the held configuration copy (``HCLK`` running)
+      40 ns and four periods of each running
+      clock
 2     Read ID (0x000)                          Expect 0x50534C31
 3     Write CROP_X, CROP_Y, CROP_SIZE          Crop window of the input
 4     Write H_TIMING, H_SYNC, V_TIMING,        Raster of the panel

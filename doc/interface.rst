@@ -490,16 +490,17 @@ Transfer while ``rst_core_n`` is 0                      Served normally. RO core
 8. Resets
 =========
 
-Each reset may be asserted asynchronously at any time and is released on
-its own clock. ``rst_core_n`` is released inside the block through a
-two-stage synchronizer on ``clk_core``. ``HRESETn`` must already be released
-on an HCLK edge, as AHB requires. Each reset must be held low for at least
-40 ns while its own clock runs, which covers four periods of either clock
-and clears every handshake between them. Both resets count as asserted
-together when they overlap by at least 40 ns while both clocks run, as at
-power-up. When HCLK starts during the reset, the overlap counts from its
-start. A shorter overlap acts either as both together or as each alone, and
-APPLY[2] shows which. Resets that do not overlap always act alone.
+Each reset may be asserted asynchronously at any time and is released on its
+own clock. ``rst_core_n`` is released inside the block through a two-stage
+synchronizer on ``clk_core``. ``HRESETn`` must already be released on an
+HCLK edge, as AHB requires. Each reset must be held low for at least 40 ns
+and four periods of each running clock while its own clock runs, which
+clears every handshake between the clocks. Both resets count as asserted
+together when they overlap by at least 40 ns and four periods of each
+running clock while both clocks run, as at power-up. When HCLK starts during
+the reset, the overlap counts from its start. A shorter overlap acts either
+as both together or as each alone, and APPLY[2] shows which. Resets that do
+not overlap always act alone.
 
 =====================  ==================================================================
 Event                  Outcome

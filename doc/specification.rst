@@ -1062,31 +1062,33 @@ Both resets clear the handover        Both pins are sampled low at two edges in 
                                       the core two edges after the pin rises               pulse
 ====================================  ===================================================  ==================
 
-Each reset is specified at 40 ns, which adds one HCLK period to the longest
-case. Any 40 ns window holds at least four rising edges of HCLK and four of
-``clk_core``, so every level that a reset drives through a ``sync_cell`` is
-acted on while it lasts. The chip must meet the lengths below.
+Each reset is specified at the longer of 40 ns and four periods of each
+running clock, which is at least one HCLK period more than the longest
+case. The minimum holds at least four rising edges of each running clock,
+so every level that a reset drives through a ``sync_cell`` is acted on
+while it lasts. At the rated clocks of 100 MHz HCLK and 118 MHz
+``clk_core`` it is 40 ns. The chip must meet the lengths below.
 
-===========================  ===================  ====================================
-Reset                        Minimum              Clock running throughout
-===========================  ===================  ====================================
-``rst_core_n`` alone         40 ns low            ``clk_core``
-``HRESETn`` alone            40 ns low            HCLK
-Both together                40 ns of overlap     HCLK and ``clk_core``
-===========================  ===================  ====================================
+===========================  =======================================================  ====================================
+Reset                        Minimum                                                  Clock running throughout
+===========================  =======================================================  ====================================
+``rst_core_n`` alone         Low for 40 ns and four periods of each running clock     ``clk_core``
+``HRESETn`` alone            Low for 40 ns and four periods of each running clock     HCLK
+Both together                Overlap of 40 ns and four periods of each running clock  HCLK and ``clk_core``
+===========================  =======================================================  ====================================
 
 Two resets that overlap by less than this, or without HCLK running, do not
 count as asserted together. A shorter overlap acts either as both together
 or as each alone, and APPLY[2] shows which, because the handover clears at
 one edge or not at all. At power-up a clock may start after the resets
 fall, and the overlap is then counted from its start. HCLK must therefore
-start while both resets are low and run for at least 40 ns before either
-rises. Without the samples of section 6.4 inside the overlap, the valid
-bit, the copy select, the request level and the register file keep their
-power-up values, and an apply can then hand unknown settings to the core or
-never complete. The four-state check starts HCLK 300 ns into the reset and
-releases both resets 40 ns later, which leaves four rising edges inside the
-overlap.
+start while both resets are low and run for at least 40 ns and four periods
+of each running clock before either rises. Without the samples of
+section 6.4 inside the overlap, the valid bit, the copy select, the request
+level and the register file keep their power-up values, and an apply can
+then hand unknown settings to the core or never complete. The four-state
+check starts HCLK 300 ns into the reset and releases both resets 40 ns
+later, which leaves four rising edges inside the overlap.
 
 6.6 Status path
 ---------------
