@@ -151,7 +151,11 @@ the phase error (line start minus lock point, in core cycles, positive
 when the panel is late) is measured and a proportional-integral step sets
 the trim. The line start and the lock point of one measurement belong to
 one crop line of one input frame, even when the next frame starts between
-them. With e the error and I the sum of the errors measured since the
+them. A line start that a jam, a disable, BIST or a loss of lock keeps
+from the ports is not measured, and neither is a lock point whose line
+start has not reached the ports when the panel stops. Such events change
+neither PHASE_ERROR nor the loss-of-lock count nor the trim. With e the
+error and I the sum of the errors measured since the
 jam, the trim is e * 2^``kp_shift`` + I * 2^``ki_shift``, saturated to the
 range of a 24-bit signed number. e saturates at -32,767 and 32,767 cycles,
 in PHASE_ERROR and in the trim. An error that would push M further past a clamp is not summed

@@ -565,6 +565,11 @@ an active pixel, and reaches the port registers one cycle later.
 ``line_begin`` is the pixel stage of h = 0 on a raster line that holds an
 active line. It starts the reads of the line and is the line start that the
 phase detector measures, and it comes one cycle ahead of the port's h = 0.
+A jam clears the port registers in its own cycle, so a ``line_begin`` of
+that cycle never reaches the port and the detector does not measure it.
+The raster's other halts (a disable, BIST and a loss of lock) reach the
+raster and the detector through registers that load at the same edge, so a
+line start that they keep from the port is not measured either.
 
 5.3 Lock point and phase detector
 ---------------------------------

@@ -396,7 +396,9 @@ crop-rule-fault:
 
 # rate_recovery against its RTL of commit 3443bf3, before the frame start was
 # taken off the enables of the lock point queue's entries and of the derived
-# lock point's target. The prove task claims every output equal from reset on
+# lock point's target. The reference takes the later change that keeps a
+# line start of the jam cycle out of the phase detector (line_sent), so
+# that the two differ only in the retime. The prove task claims every output equal from reset on
 # (k-induction); the plain task claims those registers equal in every cycle,
 # and must fail, since the current unit writes them in cycles in which the
 # reference does not; the fault task loads the derived lock point at a frame
@@ -408,6 +410,8 @@ define retime_setup
 	git -C $(CURDIR) show $(RETIME_REFERENCE):rtl/rate_recovery.sv \
 	  | sed 's/^module rate_recovery$$/module rate_recovery_old/' > $(BUILD)/$@/rate_recovery_old.sv
 	grep -q '^module rate_recovery_old$$' $(BUILD)/$@/rate_recovery_old.sv
+	perl -0pi -e 's/else if \(active_start\)/else if (line_sent)/; s/(lock_exact \&\& |= )active_start \&\&/$$1line_sent \&\&/g; s/(\n  assign active_frame = [^\n]*\n)/$$1  logic line_sent;\n  assign line_sent = active_start \&\& !jam;\n/' $(BUILD)/$@/rate_recovery_old.sv
+	grep -c line_sent $(BUILD)/$@/rate_recovery_old.sv | grep -qx 8
 	cp $(RTL)/pilotfish_pkg.sv $(RTL)/rate_recovery.sv rate_retime.sv rate_retime.sby $(BUILD)/$@/
 endef
 

@@ -464,6 +464,7 @@ module rate_recovery
   logic              new_active;
   logic              new_lock;
   logic              detect_run;
+  logic              line_sent;
   logic [15:0]       error_next;
   logic              lost_next;
 
@@ -473,12 +474,17 @@ module rate_recovery
   // an input frame start but never joins two frames.
   assign active_frame = active_line == '0 ? !raster_frame : raster_frame;
 
+  // raster_gen clears its output stage on the raw jam, so a line start that
+  // meets a jam never reaches the ports and is not a measurement. The rest
+  // of the raster's halts are the same registers as halt here.
+  assign line_sent = active_start && !jam;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       raster_frame <= 1'b0;
     else if (restart_fire)
       raster_frame <= !exact_frame;
-    else if (active_start)
+    else if (line_sent)
       raster_frame <= active_frame;
   end
 
@@ -494,8 +500,8 @@ module rate_recovery
   assign lock_again  = lock_exact && detect_state == DETECT_LOCK_FIRST && !lock_held;
   assign detect_run  = !stop && !waiting;
 
-  assign pair_same   = lock_exact && active_start && exact_line == active_line && exact_frame == active_frame;
-  assign pair_active = active_start && detect_state == DETECT_LOCK_FIRST && active_held;
+  assign pair_same   = lock_exact && line_sent && exact_line == active_line && exact_frame == active_frame;
+  assign pair_active = line_sent && detect_state == DETECT_LOCK_FIRST && active_held;
   assign pair_lock   = lock_exact && detect_state == DETECT_ACTIVE_FIRST && lock_held;
   assign late_over   = detect_state == DETECT_LOCK_FIRST && (ticks_over || lock_again || rate_zero);
 
@@ -503,12 +509,12 @@ module rate_recovery
   // lose lock when they meet within a quarter line. The raster then counts
   // its frames apart from the input, as after a lost in_sof, and its events
   // would never pair again.
-  assign cross_same   = lock_exact && active_start && exact_line == active_line && exact_frame != active_frame;
-  assign cross_active = active_start && detect_state == DETECT_LOCK_FIRST && detect_line == active_line && detect_frame != active_frame;
+  assign cross_same   = lock_exact && line_sent && exact_line == active_line && exact_frame != active_frame;
+  assign cross_active = line_sent && detect_state == DETECT_LOCK_FIRST && detect_line == active_line && detect_frame != active_frame;
   assign cross_lock   = lock_exact && detect_state == DETECT_ACTIVE_FIRST && detect_line == exact_line && detect_frame != exact_frame && !ticks_over;
 
   assign measure     = pair_same || pair_active || pair_lock || late_over || cross_same || cross_active || cross_lock;
-  assign new_active  = active_start && !pair_same && !pair_active;
+  assign new_active  = line_sent && !pair_same && !pair_active;
   assign new_lock    = lock_exact && !pair_same && !pair_lock;
 
   always_comb begin

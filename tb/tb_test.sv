@@ -5833,6 +5833,407 @@ package tb_test_pkg;
       stop_stream_at_frame_end();
     endtask
 
+    // -----------------------------------------------------------------------
+    // Jam in the cycle of a measured pair
+    // -----------------------------------------------------------------------
+
+    // Input lines of 30 words every 32 cycles, frames of 14 line periods.
+    // Panel 0 alternates between two settings whose raster line lasts the
+    // input line period at rate_m 0xEFFFFF.  After each restart the pacer
+    // starts from a cleared residue, so crop line 1 starts one cycle after
+    // its lock point and crop line 2 on its lock point.  Each apply jams
+    // the panel in its restart frame, with the APPLY write ending at an
+    // offset from the lock point of crop line 2 that narrows most the gaps
+    // left by the attempts before it.  Where the jam withholds that line
+    // start, PHASE_ERROR must keep the error of crop line 1.
+    localparam int  JAM_LINE       = 2;
+    localparam int  JAM_READ_DELAY = 200;
+    localparam int  JAM_ATTEMPTS   = 32;
+
+    // Window of write ends around the lock point, wider than the 44 ns in
+    // which an apply reaches the core by several core cycles on each side
+    localparam real JAM_LOW_NS     = -100.0;
+    localparam real JAM_HIGH_NS    = 30.0;
+
+    typedef struct {
+      real    offset_ns;
+      bit     shown;
+      longint error;
+      longint previous;
+    } jam_attempt_t;
+
+    jam_attempt_t jam_attempts [$];
+    longint       jam_valids [$];
+    real          jam_period = 8.474;
+
+    // Port edge of every valid
+    task watch_jam_valids(int p);
+      forever begin
+        @(negedge vif.clk_core);
+        if (vif.panel_valid[p])
+          jam_valids.push_back(vif.cycle);
+      end
+    endtask
+
+    // Steps between neighbouring offsets of the attempts and the window's
+    // ends, with one more offset added: the widest, and the sum of their
+    // squares, which an offset in the middle of the widest lowers most
+    function void offset_gaps(real extra, output real widest, output real spread);
+      real offsets [$];
+      offsets.push_back(JAM_LOW_NS);
+      offsets.push_back(JAM_HIGH_NS);
+      offsets.push_back(extra);
+      foreach (jam_attempts[k])
+        offsets.push_back(jam_attempts[k].offset_ns);
+      offsets.sort();
+      widest = 0.0;
+      spread = 0.0;
+      for (int k = 1; k < offsets.size(); k++)
+        if (offsets[k] >= JAM_LOW_NS && offsets[k - 1] <= JAM_HIGH_NS) begin
+          if (offsets[k] - offsets[k - 1] > widest)
+            widest = offsets[k] - offsets[k - 1];
+          spread += (offsets[k] - offsets[k - 1]) * (offsets[k] - offsets[k - 1]);
+        end
+    endfunction
+
+    function real widest_gap();
+      real widest;
+      real spread;
+      offset_gaps(JAM_LOW_NS, widest, spread);
+      return widest;
+    endfunction
+
+    // Write APPLY from the HCLK edge whose data phase ends at the offset
+    // that narrows the gaps most.  The address phase is sampled at the
+    // first HCLK edge after the start and the data phase ends at the second.
+    task aim_apply(panel_config_t next [3], longint lock, output bit placed, output real offset,
+                   output longint from, output longint done);
+      longint reference_edge;
+      real    reference_ns;
+      real    period;
+      real    hclk_ns;
+      real    hclk_period;
+      real    lock_ns;
+      real    candidate;
+      real    widest;
+      real    spread;
+      real    best_spread;
+      int     best;
+      @(posedge vif.clk_core);
+      #0.1;
+      reference_edge = vif.cycle;
+      reference_ns = $realtime - 0.1;
+      @(posedge vif.clk_core);
+      period = $realtime - reference_ns;
+      jam_period = period;
+      @(posedge vif.HCLK);
+      hclk_ns = $realtime;
+      @(posedge vif.HCLK);
+      hclk_period = $realtime - hclk_ns;
+      hclk_ns = $realtime;
+      lock_ns = reference_ns + real'(lock - reference_edge) * period;
+      placed = 1'b0;
+      offset = 0.0;
+      from = vif.cycle;
+      done = vif.cycle;
+      best = -1;
+      best_spread = 0.0;
+      for (int k = 0; hclk_ns + real'(k + 2) * hclk_period - lock_ns <= JAM_HIGH_NS; k++) begin
+        candidate = hclk_ns + real'(k + 2) * hclk_period - lock_ns;
+        if (candidate < JAM_LOW_NS)
+          continue;
+        offset_gaps(candidate, widest, spread);
+        if (best < 0 || spread < best_spread - 0.001) begin
+          best = k;
+          best_spread = spread;
+        end
+      end
+      if (best < 0) begin
+        fail($sformatf("jam_measure: no HCLK edge left before the lock point at edge %0d", lock));
+        return;
+      end
+      repeat (best)
+        @(posedge vif.HCLK);
+      placed = 1'b1;
+      offset = $realtime + 2.0 * hclk_period - lock_ns;
+      begin_apply(next);
+      from = vif.cycle;
+      ahb.clear();
+      ahb.push(1'b1, REG_APPLY, 32'h1);
+      ahb.run(1'b1);
+
+      // The response is sampled half a period before the data phase ends
+      if (ahb.transfers[0].error || ahb.transfers[0].waits != 0 ||
+          distance(longint'(1000.0 * (ahb.transfers[0].done_ns + hclk_period / 2.0 - lock_ns)),
+                   longint'(1000.0 * offset)) > 10)
+        fail($sformatf("jam_measure: APPLY write ended %0.3f ns from the lock point, planned %0.3f ns",
+                       ahb.transfers[0].done_ns + hclk_period / 2.0 - lock_ns, offset));
+      held_valid = 1'b1;
+      settle_apply(done);
+      expect_settings(next, from, done, 1'b0);
+    endtask
+
+    // Crop line of a line start in frame f, by its lock point within a
+    // quarter line
+    function bit line_of_start(panel_config_t c, longint f, longint start, output int n,
+                               output longint lock);
+      for (n = 0; n < c.crop_height; n++)
+        if (crop_lock_point(c, f, n, lock) && distance(start, lock) <= quarter_line(c))
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Line starts shown at the ports from the restart to the last valid: the
+    // restart, every start of an active line found from its first active
+    // pixel, and the start of the next line when its h = 0 was shown before
+    // the active pixels
+    function void shown_starts(panel_config_t c, longint f, longint restart, longint last_valid,
+                               output longint starts [$]);
+      longint newest;
+      longint lock;
+      int     n;
+      int     count;
+      starts.delete();
+      starts.push_back(restart);
+      foreach (lock_line_starts[0][k])
+        if (lock_line_starts[0][k] > restart && lock_line_starts[0][k] <= last_valid)
+          starts.push_back(lock_line_starts[0][k]);
+      newest = starts[starts.size() - 1];
+      count = 0;
+      foreach (jam_valids[k])
+        if (jam_valids[k] > newest && jam_valids[k] <= last_valid) begin
+          count++;
+          if (count == c.h_total && line_of_start(c, f, newest, n, lock) &&
+              n + 1 < c.crop_height)
+            starts.push_back(jam_valids[k]);
+        end
+    endfunction
+
+    // One jam: the old settings in force since the restart in frame f, the
+    // lock point of the aimed pair, the reads after the jam and the restart
+    // of the next settings.  A line start shown at the ports is measured
+    // once its lock point has come.  A lock point that comes in the cycle of
+    // the jam or the one before may or may not be paired, so either value
+    // passes then.
+    function void judge_jam(int attempt, string label, panel_config_t old, panel_config_t next,
+                            longint f, longint restart, real offset, longint aimed,
+                            longint read_cycle, longint read_end, logic [31:0] status,
+                            logic [31:0] phase_error, longint resume);
+      longint       starts [$];
+      longint       last_valid;
+      longint       lock;
+      longint       expected;
+      longint       alternative;
+      longint       error;
+      longint       line_zero;
+      longint       value;
+      int           n;
+      bit           shown;
+      jam_attempt_t record;
+      string        detail;
+      last_valid = -1;
+      foreach (jam_valids[k])
+        if (jam_valids[k] < resume)
+          last_valid = jam_valids[k];
+      shown_starts(old, f, restart, last_valid, starts);
+
+      expected = 0;
+      alternative = 0;
+      shown = 1'b0;
+      error = 0;
+      detail = "";
+      foreach (starts[k]) begin
+        if (!line_of_start(old, f, starts[k], n, lock))
+          continue;
+        detail = {detail, $sformatf(" %0d:%0d", n, starts[k] - lock)};
+        if (lock == aimed) begin
+          shown = 1'b1;
+          error = starts[k] - lock;
+        end
+        if (lock <= starts[k] || lock < last_valid) begin
+          expected = starts[k] - lock;
+          alternative = expected;
+        end
+        else if (lock <= last_valid + 1) begin
+          alternative = expected;
+          expected = starts[k] - lock;
+        end
+      end
+      value = longint'($signed(phase_error[15:0]));
+      $display("jam_measure %0d %s: APPLY write ends %0.1f ns from the lock point of crop line %0d at edge %0d, outputs fell after edge %0d, line start %0s, errors at the ports%0s, last %0d, PHASE_ERROR %0d, LOCK_STATUS %08h, restart at edge %0d",
+               attempt, label, offset, JAM_LINE, aimed, last_valid, shown ? "shown" : "withheld",
+               detail, expected, value, status, resume);
+
+      if ((value != expected && value != alternative) || phase_error[31:16] != 0)
+        fail($sformatf("jam_measure %0d %s: PHASE_ERROR %08h read at edge %0d after the jam, last error measured at the ports %0d",
+                       attempt, label, phase_error, read_cycle, expected));
+      if (status[0] || status[15:8] != 0)
+        fail($sformatf("jam_measure %0d %s: LOCK_STATUS %08h read at edge %0d after the jam",
+                       attempt, label, status, read_cycle));
+
+      // Reads past the refresh bound of the fall and ahead of the restart
+      if (read_cycle < last_valid + 24 || read_end >= resume)
+        fail($sformatf("jam_measure %0d %s: reads from edge %0d to %0d, outputs fell after edge %0d, restart at %0d",
+                       attempt, label, read_cycle, read_end, last_valid, resume));
+      foreach (lock_word_steps[0][k])
+        if (lock_word_steps[0][k] > last_valid + 3 && lock_word_steps[0][k] < resume)
+          fail($sformatf("jam_measure %0d %s: panel0_freq_word steps at edge %0d between the jam and the restart",
+                         attempt, label, lock_word_steps[0][k]));
+      if (!crop_lock_point(next, f + 1, 0, line_zero) || resume != line_zero)
+        fail($sformatf("jam_measure %0d %s: restart at edge %0d, lock point of crop line 0 of frame %0d at %0d",
+                       attempt, label, resume, f + 1, line_zero));
+
+      record.offset_ns = offset;
+      record.shown = shown;
+      record.error = error;
+      record.previous = expected;
+      jam_attempts.push_back(record);
+    endfunction
+
+    // Sorted by offset, the attempts must withhold the line start up to one
+    // offset and show it from the next on, less than a core cycle apart.
+    // The jam of the last one withheld is then raised in the cycle of the
+    // pair, whatever the latency of the apply.
+    function void judge_jam_sweep();
+      jam_attempt_t sorted [$];
+      int           first_shown;
+      int           withheld;
+      sorted = jam_attempts;
+      sorted.sort() with (item.offset_ns);
+      first_shown = -1;
+      withheld = 0;
+      foreach (sorted[k]) begin
+        if (sorted[k].shown && first_shown < 0)
+          first_shown = k;
+        if (!sorted[k].shown) begin
+          withheld++;
+          if (first_shown >= 0)
+            fail($sformatf("jam_measure: line start withheld by the write at %0.1f ns, shown by the earlier one at %0.1f ns",
+                           sorted[k].offset_ns, sorted[first_shown].offset_ns));
+        end
+      end
+      $display("jam_measure: %0d attempts, %0d withheld the line start, widest gap %0.2f ns from %0.1f to %0.1f ns",
+               sorted.size(), withheld, widest_gap(), JAM_LOW_NS, JAM_HIGH_NS);
+      if (widest_gap() >= jam_period)
+        fail($sformatf("jam_measure: the writes leave a gap of %0.2f ns, a core cycle is %0.3f ns",
+                       widest_gap(), jam_period));
+      if (first_shown <= 0) begin
+        fail($sformatf("jam_measure: no attempt %0s the line start",
+                       (first_shown < 0) ? "showed" : "withheld"));
+        return;
+      end
+      $display("jam_measure: last withheld at %0.1f ns after an error of %0d, first shown at %0.1f ns with an error of %0d",
+               sorted[first_shown - 1].offset_ns, sorted[first_shown - 1].previous,
+               sorted[first_shown].offset_ns, sorted[first_shown].error);
+      if (sorted[first_shown].offset_ns - sorted[first_shown - 1].offset_ns >= jam_period)
+        fail("jam_measure: the last withheld and the first shown line start are a core cycle or more apart");
+      if (sorted[first_shown].error != 0)
+        fail($sformatf("jam_measure: the aimed line start is %0d cycles from its lock point",
+                       sorted[first_shown].error));
+      if (sorted[first_shown - 1].previous == 0)
+        fail("jam_measure: the error before the withheld line start is 0, so the read cannot tell");
+    endfunction
+
+    task test_jam_measure();
+      panel_config_t settings [2];
+      panel_config_t next [3];
+      int            classes [3];
+      longint        f;
+      longint        restart;
+      longint        aimed;
+      longint        resume;
+      longint        from;
+      longint        done;
+      longint        read_cycle;
+      longint        read_end;
+      logic [31:0]   status;
+      logic [31:0]   phase_error;
+      real           offset;
+      bit            placed;
+      int            old;
+      boot();
+      monitor_delay = 400;
+      ready_mode = READY_BOUNDED;
+      settings[0] = lock_panel(12, 2, 8, 6, 30, 14, 1, 141, 64'hEFFFFF, 15, 12);
+      settings[0].h_active_start = 16;
+      settings[0].h_sync_start = 6;
+      settings[0].h_sync_end = 15;
+      settings[0].v_active_start = 3;
+      settings[0].v_sync_start = 11;
+      settings[0].v_sync_end = 13;
+      settings[1] = settings[0];
+      settings[1].crop_x = 8;
+      settings[1].crop_y = 1;
+      settings[1].phase = 85;
+      settings[1].h_sync_start = 2;
+      settings[1].h_sync_end = 10;
+      settings[1].v_sync_start = 12;
+      settings[1].v_sync_end = 14;
+      next_shape(32, 14, 12, 120);
+      jam_attempts.delete();
+      fork
+        watch_jam_valids(0);
+      join_none
+      watch_lock_panel(0, settings[0].h_active_start);
+      clear_lock_records(0);
+
+      // Enable, then find the restart
+      panel_scoreboard[0] = 1'b0;
+      next = applied;
+      next[0] = settings[0];
+      classes = '{CLASS_ANY, CLASS_OFF, CLASS_OFF};
+      apply_window(next, classes, from, done);
+      restart = -1;
+      while (restart < 0 && vif.cycle < done + 2000) begin
+        @(posedge vif.clk_core);
+        restart = edge_after(lock_resumes[0], from);
+      end
+      f = resume_frame(settings[0], restart);
+      if (f < 0) begin
+        fail($sformatf("jam_measure: enable restarts at edge %0d, not at a lock point of crop line 0",
+                       restart));
+        return;
+      end
+
+      // One jam in each restart frame, alternating the settings
+      old = 0;
+      for (int attempt = 0; attempt < JAM_ATTEMPTS; attempt++) begin
+        if (attempt >= 2 && widest_gap() < jam_period - 0.1)
+          break;
+        write_panel(0, settings[1 - old]);
+        next = applied;
+        next[0] = settings[1 - old];
+        while (!crop_lock_point(settings[old], f, JAM_LINE, aimed))
+          @(posedge vif.clk_core);
+        aim_apply(next, aimed, placed, offset, from, done);
+        if (!placed)
+          break;
+        wait_until(aimed + JAM_READ_DELAY);
+        read_cycle = vif.cycle;
+        read_register(panel_register(0, REG_LOCK_STATUS), status);
+        read_register(panel_register(0, REG_PHASE_ERROR), phase_error);
+        read_end = vif.cycle;
+        resume = -1;
+        while (resume < 0 && vif.cycle < aimed + 2000) begin
+          @(posedge vif.clk_core);
+          resume = edge_after(lock_resumes[0], aimed);
+        end
+        if (resume < 0) begin
+          fail($sformatf("jam_measure %0d: no restart after the jam at the lock point %0d", attempt,
+                         aimed));
+          break;
+        end
+        wait_cycles(2);
+        judge_jam(attempt, old ? "B to A" : "A to B", settings[old], settings[1 - old], f, restart,
+                  offset, aimed, read_cycle, read_end, status, phase_error, resume);
+        restart = resume;
+        f++;
+        old = 1 - old;
+      end
+      judge_jam_sweep();
+      stream.stop();
+    endtask
+
     // =======================================================================
     // Memory BIST
     // =======================================================================
@@ -6069,6 +6470,7 @@ package tb_test_pkg;
         "reset_lock":    test_reset_lock();
         "long_lock":     test_long_lock();
         "catch_up":      test_catch_up();
+        "jam_measure":   test_jam_measure();
         "bist":        test_bist();
         default:       fail($sformatf("unknown test %s", test));
       endcase
