@@ -840,3 +840,61 @@ after a line refused at its first word, the ``in_ready`` low run and the
 new ``h_total`` rule sound. The findings' unit simulations drove the rate
 recovery and the raster alone, without the input port or the apply
 handover.
+
+14. Review of the offered-word ready rule
+=========================================
+
+The ready register now counts the W1 word offered to a panel whether the
+write-behind check accepts it or not, so that the check, which reads the
+reader's state across the die, no longer ends in ``in_ready``
+(specification, section 4.4). The phase detector takes no line start of
+the cycle in which a jam reaches the panel, because the jam clears the
+port registers in that cycle and the line start never reaches the ports
+(specification, section 5.2; interface, section 4). The changed plan was
+reviewed by a reviewer who had only the requirements, the specification
+and the interface, and who worked each case cycle by cycle at FIFO_DEPTH
+16 without the RTL or the testbench. The findings are listed in the
+following table.
+
+====  ============================================  =========  ============================================
+ID    Failing case                                  Severity   Fix or status
+====  ============================================  =========  ============================================
+R1    A line start reaches the ports before a       Medium     Fixed in the interface (section 4): a line
+      halt and its lock point comes after it. The              start kept from the ports is not measured,
+      interface measured every line start whose                and neither is a lock point whose line start
+      lock point exists in the frame, while the                has not reached the ports when the panel
+      specification drops pending events at every              stops. The edge at which each cause cuts
+      stop                                                     off a pair is not stated
+R2    The interface said that ``in_ready`` falls    Low        Fixed in the interface (sections 2 and 5):
+      only when a write buffer cannot take the                 it falls only while a buffer holds a word
+      words in flight. One denied cycle and one                that a read kept back, and an overrun can
+      refused word now lower it with room left                 lower it only then
+R3    The specification said that each denied       Low        Fixed in the specification (section 4.4):
+      cycle costs exactly one transfer. A stall                at most one, and one more when the tail
+      that meets a tail word costs one more                    word arrives during the stall
+R4    "A dropped line is counted as if written"     Low        Fixed in the specification (section 4.4):
+      is inexact, since each dropped word counts               the count lies between the true fill and
+      for one cycle only                                       the count with every word accepted
+R5    The head's grant of the cycle still runs      Low        Fixed in the specification (section 4.4):
+      from the read request in the east column                 the path is named and stays. Its slack is
+      into the ready register                                  to be read on the next layout
+R6    Only the jam cycle's ``line_begin`` is said   Low        Fixed in the specification (section 5.5):
+      to be dropped. The other halts are not                   a disable and BIST hold the requester
+      covered                                                  cleared, and a loss of lock clears it in
+                                                               the cycle of the last ``line_begin``, where
+                                                               the clear wins (read from the RTL)
+====  ============================================  =========  ============================================
+
+The reviewer found the new count never below the buffer's true fill and
+never above the count with every word accepted, so that neither an
+overflow nor a longer run can arise, and worked six cases: an overrun
+from a line's first word on a gapless input, a head denied through a
+burst while another panel's line is refused, a refusal in the granted
+cycle, a clear during a run, a refused line ending in a tail word (4 low
+cycles, against 3 under the former rule and 5 with every word written)
+and three panels in conflict at once (5 cycles). The jam's line start and
+the lock status edges of the other halts were found to agree. The review
+did not check FIFO_DEPTH 40 to 48, inputs with gaps, the order of
+detector events within one cycle or any path's timing.
+``make proof`` holds the ready rule against the former one (target
+``write-check``) and runs ``skid-full`` on the changed buffer.

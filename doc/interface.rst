@@ -69,9 +69,9 @@ block counts lines from the last ``in_sof``. Words of a line beyond the
 last crop are accepted and dropped.
 
 ``in_ready`` comes straight from a register. It is 0 while ``rst_core_n``
-is 0 or BIST runs, and it falls only when a panel's write buffer cannot
-take the words still in flight, which happens only after bank conflicts
-(section 5). An underflow or an overrun never lowers it. In a sustained
+is 0 or BIST runs, and it falls only while a panel's write buffer holds a
+word that a read kept back from its bank (section 5). An underflow never
+lowers it, and an overrun can lower it only in such a cycle. In a sustained
 stream with legal settings (section 5) no bank conflict occurs, so the
 block accepts four pixels in every cycle.
 
@@ -216,8 +216,8 @@ requests meet are fixed as follows.
 Requests that meet                      Outcome
 ======================================  =============================================================
 Read and write at one slot in a cycle   The read wins. The write waits in the panel's write buffer.
-                                        ``in_ready`` falls only when that buffer cannot absorb the
-                                        words still in flight. No word is lost or reordered.
+                                        ``in_ready`` falls only while that buffer holds a word that
+                                        a read kept back. No word is lost or reordered.
 Write of line n at a word that line     The write is dropped with the rest of line n for that panel.
 n - 2 has not yet read                  The line counts one overrun and its unread pixels underflow.
                                         The input is not stalled.

@@ -316,13 +316,28 @@ The register is loaded at each edge as follows.
 ::
 
     in_ready <= !bist_active and, for every panel p,
-                count_next(p) + w0_valid + in_ready <= SKID_DEPTH - 2
+                count_offered(p) + w0_valid + in_ready <= SKID_DEPTH - 2
 
-Here count_next(p) is the buffer's fill after the edge, including the W1 word
-that the panel accepts, w0_valid counts the word in W0 whether or not it lies
+Here count_offered(p) is the buffer's fill after the edge with the W1 word
+offered to the panel counted as written, whether the write-behind check
+accepts it or not. w0_valid counts the word in W0 whether or not it lies
 in the panel's crop, and the last term counts the transfer of the current
 cycle. The two entries kept back hold the transfer that the new ``in_ready``
-still allows and the tail word of an unaligned crop. The depth follows from
+still allows and the tail word of an unaligned crop.
+
+The offered word is counted so that the write-behind check, which reads the
+reader's state across the die, stays off the ready register. A refused word
+then holds back one entry for one cycle. On a gapless input without
+conflicts the sum is 3 with the offered word counted, so a refused word
+lowers ``in_ready`` only while the buffer still holds a word that a read
+kept back, and rule 3 remains the only cause of a low ``in_ready``. The
+count is never below the buffer's true fill and never above the count that
+the same words would give if all were accepted, so the buffer cannot
+overflow and the runs of section 4.3 are not lengthened. The count still
+holds the head's grant of the cycle, which runs from the read request
+register in the east column through the arbiter to the ready register in
+the west column. Without it a gapless input would stall, so that path
+stays, and its slack is read in the run record of each layout. The depth follows from
 the words that are held or on their way at the last edge that loads
 ``in_ready`` high on a gapless input. If the head loses from then on, all of
 them end up in the buffer. They are listed below.
@@ -341,7 +356,8 @@ Tail word of an unaligned crop line        1      Sent in the cycle after the la
 
 ``SKID_DEPTH`` is therefore 5. On a gapless input with no conflict the sum is
 3, so ``in_ready`` stays high. Each cycle in which a read takes a bank from a
-waiting write costs exactly one input transfer, whatever the depth.
+waiting write costs at most one input transfer, and a stall costs one more
+when the crop's tail word arrives during it (section 4.3).
 
 The pipeline model of the Pilotfish-SPL line slot protocol models (section
 3.4) found 4 entries, W2 included, and a threshold of 3 words the smallest
@@ -527,8 +543,8 @@ records                                             0 follows behind it. The oth
                                                     checked by ``slot_rtl``
 The legal window covers the frame wrap     4.7      Met by the interface's rule that the crop ends one
 for an odd ``crop_height``                          input line before the frame
-``in_ready`` counts every word in W0 and   4.4      Every W0 word counts, and the W1 word when the
-W1                                                  panel accepts it, which is every word that can
+``in_ready`` counts every word in W0 and   4.4      Every W0 word counts, and every W1 word offered
+W1                                                  to the panel, which covers every word that can
                                                     enter its buffer
 =========================================  =======  ==================================================
 
@@ -715,7 +731,10 @@ the lock point, and the reads of line 0 begin at h = 0 like those of every
 other line. A frame cut short by a jam may end without its vertical sync.
 A ``line_begin`` issued in the jam cycle is dropped, because the read
 requester is cleared in that cycle and would otherwise take the line in the
-next one and stay on it until the restart.
+next one and stay on it until the restart. The other halts need no such
+drop. A disable and BIST hold the requester cleared while the raster stops,
+and a loss of lock clears it in the cycle of the last ``line_begin`` that
+the raster can issue, and a clear wins over a ``line_begin`` of its cycle.
 
 A jam, a loss of lock and a disable clear I and the trim, so the loop
 restarts from ``rate_m``, and the loop stays cleared until the first

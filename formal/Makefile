@@ -16,12 +16,12 @@ SOURCES := pilotfish_pkg.sv sync_cell.sv reset_sync.sv config_cdc.sv
 .PHONY: proof bounds bounds-fault bounds-apart bounds-apart-fault jam-raster jam-slot jam-rate overrun overrun-fault clear clear-fault \
         pacer pacer-fault bound bound-fault words words-fault reset-split reset-split-before reset-split-fault \
         write-first write-first-fault skid-full skid-full-fault crop-rule crop-rule-fault \
-        retime retime-plain retime-fault
+        retime retime-plain retime-fault write-check write-check-fault
 
 proof: bounds bounds-fault bounds-apart bounds-apart-fault jam-raster jam-slot jam-rate overrun overrun-fault clear clear-fault \
        pacer pacer-fault bound bound-fault words words-fault reset-split reset-split-before reset-split-fault \
        write-first write-first-fault skid-full skid-full-fault crop-rule crop-rule-fault \
-       retime retime-plain retime-fault
+       retime retime-plain retime-fault write-check write-check-fault
 
 # ----------------------------------------------------------------------------
 # Bounds selection in config_cdc
@@ -432,3 +432,47 @@ retime-fault:
 	cd $(BUILD)/$@ && { $(SBY) -f rate_retime.sby fault > fault.log 2>&1; \
 	  grep -q 'DONE (FAIL' fault.log || { echo "planted fault not found"; exit 1; }; }
 	@echo "$@: planted fault found: $$(grep -m1 'failed assertion' $(BUILD)/$@/fault.log)"
+
+# ----------------------------------------------------------------------------
+# Clear and push at the end of the write check
+# ----------------------------------------------------------------------------
+
+# slot_control and write_skid against their RTL of commit ae7b3f1, before the
+# clear was taken to the end of the write check and the ready sum counted
+# the offered word. The prove task claims every output and register equal,
+# and the ready sum no higher and different only with a refused offer
+# (k-induction). The fault tasks take the clear off the write accept, and
+# the W1 word out of the ready sum, and each must fail.
+CHECK_REFERENCE := ae7b3f1
+
+define check_setup
+	mkdir -p $(BUILD)/$@
+	for unit in slot_control write_skid; do \
+	  git -C $(CURDIR) show $(CHECK_REFERENCE):rtl/$$unit.sv \
+	    | sed "s/^module $$unit$$/module $${unit}_reference/" > $(BUILD)/$@/$${unit}_reference.sv; \
+	  grep -q "^module $${unit}_reference$$" $(BUILD)/$@/$${unit}_reference.sv; \
+	done
+	perl mutants.pl gates < $(BUILD)/$@/write_skid_reference.sv > $(BUILD)/$@/write_skid_gated.sv
+	mv $(BUILD)/$@/write_skid_gated.sv $(BUILD)/$@/write_skid_reference.sv
+	perl mutants.pl gates < $(RTL)/write_skid.sv > $(BUILD)/$@/write_skid.sv
+	cp $(RTL)/pilotfish_pkg.sv $(RTL)/slot_control.sv write_check.sv write_check.sby $(BUILD)/$@/
+endef
+
+write-check:
+	$(check_setup)
+	cd $(BUILD)/$@ && $(SBY) -f write_check.sby prove
+
+write-check-fault:
+	$(check_setup)
+	cp $(BUILD)/$@/slot_control.sv $(BUILD)/$@/slot_control.keep
+	sed -i 's/^  assign write_accept = ~clear & attempt & allowed;$$/  assign write_accept = attempt \& allowed;/' $(BUILD)/$@/slot_control.sv
+	grep -c '^  assign write_accept = attempt & allowed;$$' $(BUILD)/$@/slot_control.sv | grep -qx 1
+	cd $(BUILD)/$@ && { $(SBY) -f write_check.sby fault > fault.log 2>&1; \
+	  grep -q 'DONE (FAIL' fault.log || { echo "planted fault not found"; exit 1; }; }
+	@echo "$@: planted fault in the accept found: $$(grep -m1 'failed assertion' $(BUILD)/$@/fault.log)"
+	mv $(BUILD)/$@/slot_control.keep $(BUILD)/$@/slot_control.sv
+	sed -i 's/\((COUNT_BITS+1).\)(offer)/\1(pop)/' $(BUILD)/$@/write_skid.sv
+	grep -c '(COUNT_BITS+1).(pop) - (COUNT_BITS+1).(pop);$$' $(BUILD)/$@/write_skid.sv | grep -qx 1
+	cd $(BUILD)/$@ && { $(SBY) -f write_check.sby fault > skid_fault.log 2>&1; \
+	  grep -q 'DONE (FAIL' skid_fault.log || { echo "planted fault not found"; exit 1; }; }
+	@echo "$@: planted fault in the ready sum found: $$(grep -m1 'failed assertion' $(BUILD)/$@/skid_fault.log)"

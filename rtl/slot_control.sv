@@ -93,17 +93,23 @@ module slot_control
   // Releases
   // ==========================================================================
 
+  logic       restart_open;
   logic       restart;
   logic       leave;
   logic [1:0] on_current;
   logic [1:0] on_guard;
   logic [1:0] leave_current;
   logic [1:0] leave_guard;
+  logic [1:0] current_stays;
+  logic [1:0] guard_stays;
   logic [1:0] current_kept;
   logic [1:0] guard_kept;
 
-  assign restart = write_valid & ~clear & frame_open & write_first & (write_line == '0);
-  assign leave   = read_active & line_begin;
+  // The clear comes from the far end of the die, so the check below is
+  // built on the terms without it, and the clear gates only its results
+  assign restart_open = write_valid & frame_open & write_first & (write_line == '0);
+  assign restart      = restart_open & ~clear;
+  assign leave        = read_active & line_begin;
 
   // Both lines of a slot carry the reader's tag only when the panel lags by
   // more than a frame. The reader then leaves the older one, the guard.
@@ -112,10 +118,10 @@ module slot_control
     assign on_guard[s]      = read_active & (read_tag == guard_tag[s]);
     assign leave_guard[s]   = leave & guard_live[s] & on_guard[s];
     assign leave_current[s] = leave & on_current[s] & ~leave_guard[s];
-    assign current_kept[s]  = current_live[s] & ~clear & ~leave_current[s]
-                            & ~(restart & ~on_current[s]);
-    assign guard_kept[s]    = guard_live[s] & ~clear & ~leave_guard[s]
-                            & ~(restart & ~on_guard[s]);
+    assign current_stays[s] = current_live[s] & ~leave_current[s] & ~(restart_open & ~on_current[s]);
+    assign guard_stays[s]   = guard_live[s] & ~leave_guard[s] & ~(restart_open & ~on_guard[s]);
+    assign current_kept[s]  = current_stays[s] & ~clear;
+    assign guard_kept[s]    = guard_stays[s] & ~clear;
   end
 
   // ==========================================================================
@@ -136,16 +142,16 @@ module slot_control
   // later word must stay behind the read of the guarded line, or lie past its
   // end, where nothing will be read.
   assign slot     = write_line[0];
-  assign writing  = write_valid & ~clear & (armed | restart);
+  assign writing  = write_valid & (armed | restart_open);
   assign attempt  = writing & (write_first | ~dropping);
-  assign first_ok = ~guard_kept[slot] & (~current_kept[slot] | (on_current[slot] & (read_pointer != '0)));
+  assign first_ok = ~guard_stays[slot] & (~current_stays[slot] | (on_current[slot] & (read_pointer != '0)));
   assign behind   = on_guard[slot] & ({1'b0, write_address} < read_pointer);
   assign beyond   = {1'b0, write_address} >= guard_count[slot];
-  assign next_ok  = ~guard_kept[slot] | behind | beyond;
+  assign next_ok  = ~guard_stays[slot] | behind | beyond;
   assign allowed  = write_first ? first_ok : next_ok;
 
-  assign write_accept = attempt & allowed;
-  assign refuse       = attempt & ~allowed;
+  assign write_accept = ~clear & attempt & allowed;
+  assign refuse       = ~clear & attempt & ~allowed;
 
   // ==========================================================================
   // State update
@@ -189,7 +195,7 @@ module slot_control
       end
 
       // A refused word drops the rest of its line
-      if (writing & write_first) begin
+      if (~clear & writing & write_first) begin
         dropping <= ~first_ok;
       end else if (refuse) begin
         dropping <= 1'b1;

@@ -49,12 +49,17 @@ module write_skid
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   count;
   logic [COUNT_BITS-1:0]   count_next;
+  logic [COUNT_BITS:0]     count_offered;
   logic [SKID_DEPTH-1:0]   valid;
 
-  assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
-  assign absorb     = count_next + COUNT_BITS'(stream_word) + COUNT_BITS'(stream_ready)
-                    <= COUNT_BITS'(SKID_DEPTH - LATER_WORDS);
-  assign head_valid = count != '0;
+  // Ready counts the offered word as if it were pushed, because push ends
+  // slot_control's write check. A refused word then holds back one entry
+  // for a cycle, which matters only while the head waits for its bank.
+  assign count_next    = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+  assign count_offered = {1'b0, count} + (COUNT_BITS+1)'(offer) - (COUNT_BITS+1)'(pop);
+  assign absorb        = count_offered + (COUNT_BITS+1)'(stream_word) + (COUNT_BITS+1)'(stream_ready)
+                       <= (COUNT_BITS+1)'(SKID_DEPTH - LATER_WORDS);
+  assign head_valid    = count != '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
