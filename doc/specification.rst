@@ -320,7 +320,8 @@ The register is loaded at each edge as follows.
 
 Here count_offered(p) is the buffer's fill after the edge with the W1 word
 offered to the panel counted as written, whether the write-behind check
-accepts it or not. w0_valid counts the word in W0 whether or not it lies
+accepts it or not. A word offered in a cycle in which the write side is
+cleared (section 5.5) is dropped, and it is not counted. w0_valid counts the word in W0 whether or not it lies
 in the panel's crop, and the last term counts the transfer of the current
 cycle. The two entries kept back hold the transfer that the new ``in_ready``
 still allows and the tail word of an unaligned crop.

@@ -471,7 +471,7 @@ write-check-fault:
 	  grep -q 'DONE (FAIL' fault.log || { echo "planted fault not found"; exit 1; }; }
 	@echo "$@: planted fault in the accept found: $$(grep -m1 'failed assertion' $(BUILD)/$@/fault.log)"
 	mv $(BUILD)/$@/slot_control.keep $(BUILD)/$@/slot_control.sv
-	sed -i 's/\((COUNT_BITS+1).\)(offer)/\1(pop)/' $(BUILD)/$@/write_skid.sv
+	sed -i 's/\((COUNT_BITS+1).\)(offer & ~flush)/\1(pop)/' $(BUILD)/$@/write_skid.sv
 	grep -c '(COUNT_BITS+1).(pop) - (COUNT_BITS+1).(pop);$$' $(BUILD)/$@/write_skid.sv | grep -qx 1
 	cd $(BUILD)/$@ && { $(SBY) -f write_check.sby fault > skid_fault.log 2>&1; \
 	  grep -q 'DONE (FAIL' skid_fault.log || { echo "planted fault not found"; exit 1; }; }

@@ -54,9 +54,10 @@ module write_skid
 
   // Ready counts the offered word as if it were pushed, because push ends
   // slot_control's write check. A refused word then holds back one entry
-  // for a cycle, which matters only while the head waits for its bank.
+  // for a cycle, which matters only while a read keeps words in the buffer.
+  // A word offered while the buffer is flushed is dropped, and not counted.
   assign count_next    = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
-  assign count_offered = {1'b0, count} + (COUNT_BITS+1)'(offer) - (COUNT_BITS+1)'(pop);
+  assign count_offered = {1'b0, count} + (COUNT_BITS+1)'(offer & ~flush) - (COUNT_BITS+1)'(pop);
   assign absorb        = count_offered + (COUNT_BITS+1)'(stream_word) + (COUNT_BITS+1)'(stream_ready)
                        <= (COUNT_BITS+1)'(SKID_DEPTH - LATER_WORDS);
   assign head_valid    = count != '0;
