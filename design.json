@@ -82,7 +82,7 @@
       "+test=straddle,short_restart,unmeasured_lock,reset_lock,catch_up +seed=15",
       "+test=long_lock +seed=16",
       "+test=lost_sof_early,derived_restart +seed=17",
-      "+test=jam_measure +seed=18"
+      "+test=jam_measure,skid_stall +seed=18"
     ]
   },
   "spec": "doc/specification.rst",

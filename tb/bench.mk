@@ -6,7 +6,7 @@ BENCH_BUILD   ?= build/tb/make
 BENCH_RUNS    := virus crop,crop_edge conflict,window,beyond lock regs,apply,bist \
                  resets,reset_sweep,reset_gap restart rate_word \
                  straddle,short_restart,unmeasured_lock,reset_lock,catch_up long_lock \
-                 lost_sof_early,derived_restart jam_measure
+                 lost_sof_early,derived_restart jam_measure,skid_stall
 BENCH_SEED    ?= 1
 BENCH_THREADS ?= 4
 

@@ -988,6 +988,349 @@ package tb_test_pkg;
     endtask
 
     // =======================================================================
+    // Skid buffer at its fill limit
+    // =======================================================================
+
+    // The crop starts in lane 1 and ends with a tail word, and its last
+    // input word is word 26 of a 128-cycle line.  Below the legal window the
+    // first read burst of crop line n takes the slot that the last words of
+    // line n still go to.  Each step of phase moves the burst one cycle
+    // along those words, so the sweep meets the alignment in which the
+    // burst holds the skid head while the tail word arrives.  With
+    // h_active_start at 40 the reads after the burst begin once every word
+    // of the line has landed, so the burst is the only read that meets a
+    // write.
+    localparam int SKID_FIFO_DEPTH  = 16;
+    localparam int SKID_BURST       = SKID_FIFO_DEPTH / 4;
+    localparam int SKID_LOW_BOUND   = SKID_BURST + 1;
+    localparam int SKID_DEPTH       = 5;
+    localparam int SKID_READY_SUM   = SKID_DEPTH - 2;
+    localparam int SKID_CROP_X      = 41;
+    localparam int SKID_CROP_WIDTH  = 65;
+    localparam int SKID_CROP_HEIGHT = 3;
+    localparam int SKID_ACTIVE      = 40;
+    localparam int SKID_LINE        = 128;
+    localparam int SKID_PHASE_FIRST = 16;
+    localparam int SKID_PHASE_LAST  = 33;
+    localparam int SKID_FRAMES      = 2;
+    localparam int SKID_RECORD      = 4096;
+
+    typedef struct {
+      bit in_valid;
+      bit in_ready;
+      bit in_sol;
+      bit in_sof;
+      bit valid [3];
+      bit de [3];
+    } skid_sample_t;
+
+    longint       ready_run_lengths [$];
+    longint       ready_run_ends [$];
+    bit           skid_recording = 1'b0;
+    skid_sample_t skid_samples [$];
+    longint       skid_record_start = 0;
+
+    // Low runs of in_ready, each recorded at its first cycle with in_ready
+    // high, valid pixels of unknown value, and the ports of a window
+    task watch_ready_runs();
+      longint       length;
+      skid_sample_t sample;
+      length = 0;
+      forever begin
+        @(negedge vif.clk_core);
+        for (int p = 0; p < 3; p++)
+          if (vif.panel_valid[p] && $isunknown(vif.panel_data[p]))
+            fail($sformatf("panel%0d_data %06h unknown with valid", p, vif.panel_data[p]));
+        if (vif.rst_core_n && !vif.in_ready)
+          length++;
+        else begin
+          if (length > 0) begin
+            ready_run_lengths.push_back(length);
+            ready_run_ends.push_back(vif.cycle);
+          end
+          length = 0;
+        end
+        if (skid_recording) begin
+          if (skid_samples.size() == 0)
+            skid_record_start = vif.cycle;
+          sample.in_valid = vif.in_valid;
+          sample.in_ready = vif.in_ready;
+          sample.in_sol = vif.in_sol;
+          sample.in_sof = vif.in_sof;
+          for (int p = 0; p < 3; p++) begin
+            sample.valid[p] = vif.panel_valid[p];
+            sample.de[p] = vif.panel_de[p];
+          end
+          skid_samples.push_back(sample);
+        end
+      end
+    endtask
+
+    function void runs_between(longint from_cycle, longint to_cycle, output longint longest,
+                               output int count);
+      longest = 0;
+      count = 0;
+      foreach (ready_run_ends[k])
+        if (ready_run_ends[k] > from_cycle && ready_run_ends[k] <= to_cycle) begin
+          count++;
+          if (ready_run_lengths[k] > longest)
+            longest = ready_run_lengths[k];
+        end
+    endfunction
+
+    // in_ready of each recorded cycle against the ready register of the
+    // specification, from a window that opens with every skid buffer
+    // empty.  A slot word is offered in the cycle after the transfer that
+    // completes it, and a tail word one cycle later.  The skid head is
+    // granted in every cycle but those of the first read burst of a line,
+    // whose reads are registered from the edge after h = 0 on.
+    //
+    // A sum that leaves out the offered word still fits the buffer here.
+    // in_ready then only falls one edge late, which no pixel shows, so the
+    // register is held to the sum itself.
+    function int ready_mismatches(panel_config_t c [3], string label, output int compared,
+                                  output int deepest);
+      int n;
+      int line;
+      int word;
+      int zero;
+      int mismatches;
+      int first_word [3];
+      int last_word [3];
+      bit tail [3];
+      int fill [3];
+      int valids [3][SKID_RECORD];
+      int valid_count [3];
+      bit last_de [3];
+      bit offered [3][SKID_RECORD];
+      bit conflict [3][SKID_RECORD];
+      bit first_pixel [3][SKID_RECORD];
+      bit w0 [SKID_RECORD];
+      bit ready;
+      n = skid_samples.size();
+      compared = 0;
+      deepest = 0;
+      if (n + 4 > SKID_RECORD) begin
+        fail($sformatf("skid_stall %s: %0d cycles recorded, room for %0d", label, n, SKID_RECORD));
+        return 1;
+      end
+      for (int k = 0; k < SKID_RECORD; k++) begin
+        w0[k] = 1'b0;
+        for (int p = 0; p < 3; p++) begin
+          offered[p][k] = 1'b0;
+          conflict[p][k] = 1'b0;
+          first_pixel[p][k] = 1'b0;
+        end
+      end
+      for (int p = 0; p < 3; p++) begin
+        first_word[p] = (c[p].crop_x + ((c[p].crop_width < 4) ? c[p].crop_width : 4) - 1) / 4;
+        last_word[p] = (c[p].crop_x + c[p].crop_width - 1) / 4;
+        tail[p] = c[p].crop_x % 4 != 0 &&
+                  (c[p].crop_x + c[p].crop_width - 1) % 4 >= c[p].crop_x % 4;
+        fill[p] = 0;
+        valid_count[p] = 0;
+        last_de[p] = 1'b0;
+      end
+
+      // Offered words and read bursts
+      line = -1;
+      word = 0;
+      for (int k = 0; k < n; k++) begin
+        if (skid_samples[k].in_valid && skid_samples[k].in_ready) begin
+          w0[k + 1] = 1'b1;
+          if (skid_samples[k].in_sof)
+            line = 0;
+          else if (skid_samples[k].in_sol && line >= 0)
+            line++;
+          word = skid_samples[k].in_sol ? 0 : word + 1;
+          for (int p = 0; p < 3; p++)
+            if (c[p].enable && line >= c[p].crop_y && line < c[p].crop_y + c[p].crop_height &&
+                word >= first_word[p] && word <= last_word[p]) begin
+              offered[p][k + 2] = 1'b1;
+              if (word == last_word[p] && tail[p])
+                offered[p][k + 3] = 1'b1;
+            end
+        end
+        for (int p = 0; p < 3; p++)
+          if (c[p].enable && skid_samples[k].valid[p]) begin
+            valids[p][valid_count[p]] = k;
+            valid_count[p]++;
+            if (skid_samples[k].de[p] && !last_de[p]) begin
+              if (valid_count[p] <= c[p].h_active_start) begin
+                fail($sformatf("skid_stall %s: panel%0d line start before the window", label, p));
+                return 1;
+              end
+              zero = valids[p][valid_count[p] - 1 - c[p].h_active_start];
+              first_pixel[p][k] = 1'b1;
+              for (int r = 1; r <= SKID_BURST; r++)
+                conflict[p][zero + r] = 1'b1;
+            end
+            last_de[p] = skid_samples[k].de[p];
+          end
+      end
+
+      // Ready sum, one edge at a time
+      mismatches = 0;
+      for (int k = 0; k + 1 < n; k++) begin
+        ready = 1'b1;
+        for (int p = 0; p < 3; p++)
+          if (c[p].enable) begin
+            if (fill[p] > 0 && !conflict[p][k])
+              fill[p]--;
+            if (offered[p][k])
+              fill[p]++;
+            if (fill[p] > deepest)
+              deepest = fill[p];
+
+            // Later reads could meet a word still held here
+            if (first_pixel[p][k] && fill[p] != 0)
+              fail($sformatf("skid_stall %s: panel%0d holds %0d words at its first active pixel",
+                             label, p, fill[p]));
+            if (fill[p] + int'(w0[k]) + int'(skid_samples[k].in_ready) > SKID_READY_SUM)
+              ready = 1'b0;
+          end
+        compared++;
+        if (ready != skid_samples[k + 1].in_ready) begin
+          mismatches++;
+          if (mismatches <= 3)
+            fail($sformatf("skid_stall %s: in_ready %0b at edge %0d, the ready sum gives %0b",
+                           label, skid_samples[k + 1].in_ready, skid_record_start + k + 1,
+                           ready));
+        end
+      end
+      return mismatches;
+    endfunction
+
+    function panel_config_t skid_panel(int phase);
+      panel_config_t c;
+      c = lock_panel(SKID_CROP_X, 0, SKID_CROP_WIDTH, SKID_CROP_HEIGHT, SKID_LINE, 4, 0, phase,
+                     RATE_N, 14, 10);
+      c.h_active_start = SKID_ACTIVE;
+      return c;
+    endfunction
+
+    // One setting through a jam and the frames after its restart
+    task skid_attempt(panel_config_t next [3], string label, output longint longest,
+                      output int count);
+      int     classes [3];
+      int     compared;
+      int     deepest;
+      int     mismatches;
+      longint from;
+      longint done;
+      longint frame;
+      longint window_start;
+      for (int p = 0; p < 3; p++)
+        classes[p] = next[p].enable ? CLASS_CONFLICT : CLASS_OFF;
+      apply_window(next, classes, from, done);
+      frame = stream.frames_started;
+      while (stream.frames_started == frame)
+        @(posedge vif.clk_core);
+      window_start = vif.cycle;
+      skid_samples.delete();
+      skid_recording = 1'b1;
+      wait_frames(SKID_FRAMES);
+      skid_recording = 1'b0;
+      runs_between(window_start, vif.cycle, longest, count);
+      mismatches = ready_mismatches(next, label, compared, deepest);
+      $display("skid_stall %s: %0d runs of in_ready low, longest %0d cycles, skid fill at most %0d by the ready sum, in_ready off the sum in %0d of %0d cycles",
+               label, count, longest, deepest, mismatches, compared);
+    endtask
+
+    task test_skid_stall();
+      panel_config_t next [3];
+      longint        lowest;
+      longint        highest;
+      longint        longest;
+      longint        worst;
+      longint        lines_before [3];
+      int            attempts [3];
+      int            count;
+      int            worst_phase;
+      boot();
+      monitor_delay = 400;
+      ready_mode = READY_BOUNDED;
+      next_shape(SKID_LINE, 4, 4, 448);
+      ready_run_lengths.delete();
+      ready_run_ends.delete();
+      fork
+        watch_ready_runs();
+      join_none
+      legal_window(skid_panel(SKID_PHASE_FIRST), SKID_LINE, 1, 0, 1, 0, lowest, highest);
+      if (lowest <= SKID_PHASE_FIRST || lowest > SKID_PHASE_LAST)
+        fail($sformatf("skid_stall: legal window from phase %0d, sweep %0d to %0d", lowest,
+                       SKID_PHASE_FIRST, SKID_PHASE_LAST));
+      for (int p = 0; p < 3; p++) begin
+        lines_before[p] = panels[p].lines_checked;
+        panel_lock_required[p] = 1'b1;
+        attempts[p] = 0;
+      end
+
+      // Panel 0 alone
+      worst = 0;
+      worst_phase = -1;
+      for (int phase = SKID_PHASE_FIRST; phase <= SKID_PHASE_LAST; phase++) begin
+        next = applied;
+        next[0] = skid_panel(phase);
+        skid_attempt(next, $sformatf("panel0 phase %0d", phase), longest, count);
+        attempts[0]++;
+        if (phase >= lowest && count != 0)
+          fail($sformatf("skid_stall: in_ready low %0d times at phase %0d, inside the legal window",
+                         count, phase));
+        if (longest > worst) begin
+          worst = longest;
+          worst_phase = phase;
+        end
+      end
+      $display("skid_stall panel0: longest in_ready low run %0d cycles, first at phase %0d",
+               worst, worst_phase);
+      if (worst != SKID_LOW_BOUND)
+        fail($sformatf("skid_stall panel0: longest in_ready low run %0d cycles, bound %0d",
+                       worst, SKID_LOW_BOUND));
+      check_status(0, "one panel");
+
+      // Three panels on the same crop, their phases one cycle apart
+      worst = 0;
+      worst_phase = -1;
+      for (int phase = SKID_PHASE_FIRST; phase + 2 < lowest; phase++) begin
+        next = applied;
+        for (int p = 0; p < 3; p++)
+          next[p] = skid_panel(phase + p);
+        skid_attempt(next, $sformatf("panels phase %0d to %0d", phase, phase + 2), longest,
+                     count);
+        for (int p = 0; p < 3; p++)
+          attempts[p]++;
+        if (longest > worst) begin
+          worst = longest;
+          worst_phase = phase;
+        end
+      end
+      $display("skid_stall three panels: longest in_ready low run %0d cycles, first at phase %0d",
+               worst, worst_phase);
+      if (worst != SKID_LOW_BOUND)
+        fail($sformatf("skid_stall three panels: longest in_ready low run %0d cycles, bound %0d",
+                       worst, SKID_LOW_BOUND));
+      check_all_status("three panels");
+
+      // Every run, and every crop line shown through the scoreboard
+      wait_cycles(int'(monitor_delay) + 16);
+      runs_between(0, vif.cycle, longest, count);
+      $display("skid_stall: %0d runs of in_ready low in all, longest %0d cycles", count, longest);
+      if (longest > SKID_LOW_BOUND)
+        fail($sformatf("skid_stall: in_ready low for %0d cycles, bound %0d", longest,
+                       SKID_LOW_BOUND));
+      for (int p = 0; p < 3; p++) begin
+        $display("skid_stall panel%0d: %0d crop lines checked, %0d underflows", p,
+                 panels[p].lines_checked - lines_before[p], panels[p].underflows());
+        if (panels[p].lines_checked - lines_before[p] < attempts[p] * SKID_FRAMES * SKID_CROP_HEIGHT)
+          fail($sformatf("skid_stall panel%0d: %0d crop lines checked in %0d attempts", p,
+                         panels[p].lines_checked - lines_before[p], attempts[p]));
+        if (panels[p].underflows() != 0)
+          fail($sformatf("skid_stall panel%0d: %0d underflows", p, panels[p].underflows()));
+      end
+    endtask
+
+    // =======================================================================
     // Frame lock against a drifting input
     // =======================================================================
 
@@ -6471,6 +6814,7 @@ package tb_test_pkg;
         "long_lock":     test_long_lock();
         "catch_up":      test_catch_up();
         "jam_measure":   test_jam_measure();
+        "skid_stall":    test_skid_stall();
         "bist":        test_bist();
         default:       fail($sformatf("unknown test %s", test));
       endcase
