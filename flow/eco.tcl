@@ -223,6 +223,77 @@ unwire_changed $pins_before $places_before
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# Incremental global routing counts the kept routes as usage, so around the
+# write check it sent nets of a few tens of microns round loops of 1.1 mm
+# (run X1: a nand4_1 at 0.252 pF and a skew cell's clock pin at 1.48 ns of
+# slew, setup from -0.86 to -4.32 ns). A net whose guides reach more than
+# twice its pins' box plus four gcells instead gets one guide on each layer
+# over that box and a gcell round it, and the detailed router finds its
+# tracks there.
+proc box_guides { } {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set gcell [expr { round(7.2 * [$block getDbUnitsPerMicron]) }]
+  set die [$block getDieArea]
+  set layers {}
+  foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    lappend layers [$tech findLayer $name]
+  }
+  set boxed 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]] == 0 } {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    if { [llength $xs] == 0 } {
+      continue
+    }
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    set gx {}
+    set gy {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend gx [$box xMin] [$box xMax]
+      lappend gy [$box yMin] [$box yMax]
+    }
+    set span [expr { [tcl::mathfunc::max {*}$gx] - [tcl::mathfunc::min {*}$gx] \
+                   + [tcl::mathfunc::max {*}$gy] - [tcl::mathfunc::min {*}$gy] }]
+    if { $span <= 2 * ($x1 - $x0 + $y1 - $y0) + 4 * $gcell } {
+      continue
+    }
+    set x0 [expr { max(0, ($x0 / $gcell - 1) * $gcell) }]
+    set y0 [expr { max(0, ($y0 / $gcell - 1) * $gcell) }]
+    set x1 [expr { min([$die xMax], ($x1 / $gcell + 2) * $gcell) }]
+    set y1 [expr { min([$die yMax], ($y1 / $gcell + 2) * $gcell) }]
+    $net clearGuides
+    for { set i 0 } { $i < [llength $layers] } { incr i } {
+      set layer [lindex $layers $i]
+      set above [lindex $layers [expr { min($i + 1, [llength $layers] - 1) }]]
+      set box [odb::Rect]
+      $box init $x0 $y0 $x1 $y1
+      set guide [odb::dbGuide_create $net $layer $above $box 0]
+      $guide setIsConnectedToTerm [expr { $i == 0 }]
+    }
+    incr boxed
+  }
+  utl::info FLW 972 "$boxed nets with detoured guides take one box on each layer"
+}
+box_guides
+
 set keep [expr { [env_var_exists_and_non_empty ECO_KEEP_GUIDES] && $::env(ECO_KEEP_GUIDES) }]
 set routed 0
 set saved_guides [dict create]
