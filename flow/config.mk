@@ -132,11 +132,13 @@ export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_f
 # net that keeps its wires are set aside (on run V3r's repair without skew
 # this left 1 violation after 30 passes; keeping every net's guides stood at
 # 31 after 8). eco_clean.tcl then routes what is left with every guide back,
-# for as many passes as the route cleanup. Its hold margin is smaller than
-# the stages' above because it reads extracted wires instead of the fit.
+# for as many passes as the route cleanup. Its hold margin is that of the
+# stages above: at 0.03 ns a register that took a delay cell on its clock
+# missed hold at its scan input by 0.038 ns at the fast corner once the
+# changed nets were routed (run ECO-G).
 export ECO_KEEP_GUIDES              = 0
 export ECO_END_ITERATION            = 30
-export ECO_HOLD_MARGIN              = 0.03
+export ECO_HOLD_MARGIN              = 0.08
 # Useful skew (eco_skew.tcl). A register moved to an earlier clock keeps
 # this margin at its D, and one delayed behind delay cells keeps it on the
 # paths that it launches, while its D is brought to the target where a
