@@ -491,3 +491,26 @@ session repairs antennas before it routes (step 7), and since commit
 ECO stage starts (Run record: sign-off closure, section 4.22). The stage
 has not run to its end on this design's routed database since these
 changes.
+
+11. First run to the end, detoured guides and run ECO-G
+=======================================================
+
+Run X1 (commit 16aa941) took the stage to its end on this design's routed
+database: design repair, skew on 122 registers, timing repair, routing of
+1,469 unwired nets (17,758 violations after pass 0, none after pass 26)
+and the cleanup session (8 diodes for 6 antenna nets; 178, 11, 11 and 0).
+Its own extraction then read setup -4.323 ns against -0.859 ns before,
+and hold -0.614 ns at the fast corner. The nets that it rerouted took
+their guides from the incremental global routing, which counted the kept
+routes as usage and sent some of them in loops of more than a millimetre
+round the write check (Run record: sign-off closure, section 4.24).
+
+Since commit 92565e2 a net to be routed whose guides reach more than twice
+its pins' box plus four gcells gets one guide on each of Metal1 to Metal5
+over that box and a gcell round it, and the stage logs their number
+(FLW 972). Run ECO-G, the stage of 92565e2 on a copy of run X1's routed
+database, boxed 36 nets and ended clean (1 violation after pass 26 of the
+routing, 0 after pass 3 of the cleanup) with setup at -0.310 ns (7
+endpoints), slew on 7 pins and one hold miss of 0.038 ns at the fast
+corner, at the scan input of a register behind a delay cell. The
+stage's hold repair had used a margin of 0.03 ns.

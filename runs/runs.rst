@@ -168,8 +168,30 @@ Run X1 [24]_                16aa941   clock tree    -0.05      -0.05     +0.08  
 Run X1 [24]_                16aa941   global route  -0.62      -0.85     +0.08     0         --       --            4.81 mm2
 Run X1 [24]_                16aa941   detail route  --         --        --        --        15       --            4.81 mm2
 Run ECO-F [24]_             0ac9336   ECO repair    --         --        --        --        --       --            4.81 mm2
+Run X1 [25]_                16aa941   cleanup       --         --        --        --        0        --            4.81 mm2
+Run X1 [25]_                16aa941   ECO stage     -4.32      -382.80   -0.614    --        0        87,140        4.81 mm2
+Run X1 [25]_                16aa941   sign-off      -4.32      -382.80   -1.524    --        --       --            4.81 mm2
+Run ECO-G [25]_             16aa941   ECO stage     -0.31      -0.89     -0.038    --        0        87,136        4.81 mm2
+Run Y1 [25]_                eb904bd   placement     -0.03      -0.03     --        --        --       --            4.81 mm2
+Run Y1 [25]_                eb904bd   clock tree    -0.00      -0.00     +0.08     --        --       --            4.81 mm2
+Run Y1 [25]_                eb904bd   global route  -0.12      -0.14     +0.08     0         --       --            4.81 mm2
+Run ECO-H [25]_             16aa941   ECO stage     -0.34      -1.02     -0.020    --        0        87,203        4.81 mm2
+Run Y1 [25]_                eb904bd   detail route  --         --        --        --        145      --            4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  =======  ============  ===========
 
+.. [25] Sixteenth round (Run record: sign-off closure, sections 4.22 to
+   4.24). Run X1's route cleanup was run again from its capped database
+   on 12 threads in the same build folder, and its chain went on through
+   the ECO stage of 16aa941 to GDS and the sign-off command. The ECO row
+   gives the stage's own extraction after it (hold at the fast corner),
+   the sign-off row the sign-off command's figures (hold at the slow
+   corner). Run ECO-G is the ECO stage of commit 92565e2 (flow) on a copy
+   of run X1's routed database (RTL of 16aa941), on 12 threads; run
+   ECO-H the same with a hold margin of 0.08 ns. Run Y1 is commit eb904bd from
+   synthesis on 12 threads, whose inputs to the global routes differ from
+   later commits' only in the bench list of ``design.json``. Its detail
+   route row is the count after the 13 capped passes; it was in its route
+   cleanup when the round landed.
 .. [24] Fifteenth round (Run record: sign-off closure, section 4.22), on
    a new machine. Run X1 is commit 16aa941 from synthesis on 12 threads,
    with the route stage's antennas repaired in the route cleanup. Its

@@ -26,47 +26,29 @@ blue and green. `runs/clock_tree.png` shows the whole clock tree alone.
 The design is **not signed off**, and no release has been made. Each
 figure below names the run and commit that produced it.
 
-The layout of the current RTL is run V3r: commit e38ad44 from synthesis,
-which carries every RTL change of the open function issues, the word 0
-flag and the lock point targets taken off the frame start, and a buffer at
-every port. Its sign-off run (`signoff run --record -j 10` in a checkout
-of commit 4319a3a, whose layout inputs are those of e38ad44) gave a
-verdict for every view but DRC before the session that started it ended;
-DRC was then run alone on the same GDS (`--only drc`) and passed. No single
-sign-off run with its own SIGNOFF line therefore covers this layout.
-Slack and electrical are open: setup misses by 0.865 ns at the slow corner
-in `func` and `bist` (151 endpoints, TNS -20.34 ns, worst `in_ready`),
-worse than the 0.673 ns listed before the function mends, and 25 pins
-exceed the slew limit. Hold (+0.0071 ns worst), recovery and removal pass
-in every mode and corner, and so do port buffers, routing, antenna, DRC,
-LVS, equivalence, crossings, the bench on the RTL and on the final netlist,
-coverage, mutants, power and static drop (`runs/closure.rst`, section
-4.19). On the same layout `make scripts-check` passed scan shift, BIST,
-the four-state check, TopMetal2 spacing, the drop maps and the floorplan,
-and failed the fences (the register port's place) and the clock report
-(one macro clock pin under its margin at each corner).
+The current RTL (commits 4da1e08 to eb904bd: the phase detector takes no
+line start of a jam cycle, the write check's clear enters at its end and
+the skid ready sum counts the offered word) has no routed layout and no
+sign-off. Its run Y1 (eb904bd from synthesis, 12 threads) read -0.12 ns
+on its global routes against -0.62 ns for the RTL before, with
+`in_ready` and `current_tag` no longer among the misses, and was in its
+route cleanup when this round landed (`runs/closure.rst`, section 4.23).
 
-The ECO stage, which repairs setup and slew on the routed database, is in
-the chain to GDS, so `make gds` and `make signoff` run it. A build of
-commit 252a299 from a clean checkout stopped there without a sign-off: the
-stage's routing left 36 violations, and across the stage the slew
-violations rose from 31 to 218 (`runs/eco.rst`, section 10). Commit
-0ac9336 gives the nets that the repair changes an estimate of their wires
-and routes what the stage leaves in a session of its own
-(`flow/eco_clean.tcl`), and commit 402dd8b leaves the antennas to that
-session, since the stage's own antenna repair stopped it with EST-0104 on
-this design (run ECO-F). On the flow's small example design the stage
-ended clean; it has not yet run to its end on this design's routed
-database. Commit 16aa941 repairs the route stage's antennas in the route
-cleanup session instead of the flow's reroute in the routing session,
-whose pass 6 ran on one thread for more than an hour (runs W1 and W2).
-Run X1, the chain of commit 16aa941 from synthesis (`runs/closure.rst`,
-section 4.22), repeated run W2 through the global routes; its route cleanup put in 90
-diodes for 69 antenna nets, read no violation after pass 19 of its
-reroute (67 minutes), and was routing again after one more diode when
-this round landed, so it has not reached the ECO stage. `make signoff` at this commit has therefore not
-been seen to reach a sign-off, and every layout figure below is from run V3r (commit e38ad44)
-or older.
+The chain to GDS now runs through the ECO stage to a sign-off verdict:
+run X1 (the RTL of e38ad44 through the flow of commit 16aa941) ended
+`SIGNOFF FAIL` with 26 views passed (DRC, LVS, routing, antenna,
+equivalence, bench, gatesim and IR drop among them), clocks and record
+failed and slack and electrical open. Its ECO stage routed clean, but
+detoured the nets that it rerouted and made setup 3.5 ns worse (-4.32 ns
+at sign-off). Commit 92565e2 gives such nets box guides and commit
+4311d05 raises the stage's hold margin; on a copy of run X1's routed
+database the stage then improved setup from -0.859 to -0.342 ns by its
+own extraction, with one hold miss of 0.020 ns at the fast corner (runs
+ECO-G and ECO-H, section 4.24). No sign-off run has read that database,
+and `make signoff` at this commit has not been run to its end. The best
+signed setup figure of the former RTL remains run V3r's -0.865 ns (RTL
+and flow of e38ad44), worse than the 0.673 ns listed before the function
+mends, and the layout picture and most figures below are still run V3r's.
 
 The table names each figure's run. Run V0c (RTL c62a862, flow 14f1136) is
 the last layout signed in one whole run; run R1 is RTL 42a04f9 through the
@@ -78,9 +60,9 @@ flow of c1fdde0, an older layout whose hand-off views are the last made
 | Input throughput, virus run | 4 pixels a cycle | 4.0 | `test=virus`, local CI run on c62a862 |
 | Virus run length | under 50,000 cycles | 39,735 | `test=virus`, local CI run on c62a862 |
 | Size | about 32,000 cells | 107,771 in the synthesized netlist as the sign-off counts it, ABC buffers included; 85,626 placed (run V0c); the size check passes on run V3r | `signoff`, size (runs V0c and V3r) |
-| Testbench | all pass | 15 of 15 bench items (107 s of runs) and 22 of 22 gate-level items on run V3r's final netlist; 15 of 15 (62 s of runs) with the BIST register check of commit 4b34102 | `signoff`, bench and gatesim (run V3r); `make front` on commit 4b34102 |
+| Testbench | all pass | 15 of 15 bench items (107 s of runs) and 22 of 22 gate-level items on run V3r's final netlist; 16 of 16 on the current RTL, with test=jam_measure and test=skid_stall (95 s of runs) | `signoff`, bench and gatesim (run V3r); `signoff --only lock,design,bench,coverage,mutants` on commit f8124e5 |
 | Coverage | 90% lines and branches | 98.86% lines, 96.20% branches (run V0c); the coverage check passes on run V3r, whose figures were not read out | `signoff`, coverage (runs V0c and V3r) |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 on the current RTL; ctl 94 proved equal, all 8, all 11, all 30, ctl 96 and ctl 98 argued, none with a killing test (`mutant_survivors`) | `signoff`, mutants (run V3r) and `signoff --only mutants` on commits 4319a3a and 4b34102; `make proof` (`runs/mutants.rst`) |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 on the current RTL; ctl 93 proved equal, all 8, 12, 27 and 30 and ctl 95 and 97 argued, none with a killing test (`mutant_survivors`) | `signoff --only ...,mutants` on commit f8124e5; `make proof` (`runs/mutants.rst`) |
 | Outline | die at most 5,084,600 um2 | 5.0845 mm2, core 4.8122 mm2, aspect 1.3745 | `signoff`, goals (run V0c) |
 | Utilization at global placement | 52% | 53.7% without buffers in the frozen core, listed as `utilization` | `scripts/check_floorplan.tcl` on run U3's placement |
 | Global routing overflow | none | 0 on runs V2, V3 and V3r | `runs/closure.rst`, sections 4.17 and 4.18 |
@@ -121,7 +103,7 @@ Closed:
 - Routing (no violation after the cleanup stage), DRC, LVS, antenna, hold,
   recovery and removal in every mode and corner, port buffers, the static
   drop and TopMetal2 spacing, on run V3r.
-- Mutant survivor ctl 94, proved equal to the design (`make proof`).
+- Mutant survivor ctl 93 (formerly ctl 94), proved equal to the design (`make proof`).
 - The function faults of the two open function issues, each mended in the
   RTL with a testbench case or a proof that fails before the mend
   (`runs/closure.rst`, sections 4.15 and 4.17), the word 0 flag and the
@@ -135,16 +117,24 @@ Closed:
 - The BIST register's clear at the start of a test (interface, section
   9), read by test=bist during each of its tests; a fault that sets the
   fail bits instead fails it (commit 4b34102).
+- No phase measurement from a line start that a jam keeps from the ports
+  (commit 4da1e08, test=jam_measure fails on the RTL before it), and the
+  write check off the ready register (commits 50ff290 and eb904bd, proved
+  by `make proof` targets write-check and skid-full; design review,
+  section 14). `make proof` passed whole on commit eb904bd.
+- The reset minimum of 40 ns and four periods of each running clock
+  (interface, section 8; integration notes, section 1; specification,
+  section 6.5).
 
 Open (each stands in `signoff/pending` with its figure):
 
 - Setup (`slack`): run V3r misses by 0.865 ns on 151 endpoints, worse
-  than the 0.673 ns listed before the function mends. Held to the clock
-  window of the registers at ports, the ECO stage's repair leaves
-  `in_ready` about 0.25 to 0.4 ns short by its own estimate, and the stage
-  has not yet run end to end on a routed database of this design
-  (`eco_stage`, `runs/eco.rst`, sections 9 and 10).
-- Slew (`electrical`): 25 pins on run V3r.
+  than the 0.673 ns listed before the function mends; run X1's sign-off
+  by 4.32 ns through its ECO stage's detours; the current RTL's layout
+  (run Y1) is not finished (`eco_stage`, `layout_rtl`).
+- Clock slew and a late port register on run X1 (`clocks`), and its
+  record figures (`record`).
+- Slew (`electrical`): 25 pins on run V3r, 47 on run X1.
 - One sign-off run of the current RTL's layout with its own verdict, and
   the layout that the flow makes at this commit (`layout_rtl`).
 - The clock-tree aims (`clock_tree`) and the macro pin margins
@@ -154,8 +144,8 @@ Open (each stands in `signoff/pending` with its figure):
   and the utilization at global placement (`utilization`).
 - The late synchronizer edges of the status path, which simulation never
   takes (`overrun_review`), the mutant survivors without a test
-  (`mutant_survivors`: all 8, all 11, all 30, ctl 96 and ctl 98 argued;
-  the copy of ctl 96 planted by hand earlier was not the drawn mutant),
+  (`mutant_survivors`: all 8, 12, 27 and 30 and ctl 95 and 97 argued, in
+  the draw of commit f8124e5),
   what stays argued around the proof that no word is pushed into a full
   skid buffer (`skid_full_push`), the flops that take the asynchronous
   `HRESETn` fall as data (`reset_samples`) and the listed weaknesses of
