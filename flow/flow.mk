@@ -13,7 +13,13 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 
 RTL_FILES        = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS      = $(wildcard constraints/*.sdc)
-SYNTH_INPUTS     = design.json $(RTL_FILES) $(CONSTRAINTS)
+SYNTH_INPUTS     = $(RTL_FILES) $(CONSTRAINTS)
+# Of design.json, synthesis reads the file list (config.mk); the stamp
+# hashes the entries that name the design, so that a change to the bench's
+# list of runs or to the goals does not rerun synthesis. A stamp whose
+# inputs cannot be read is not written.
+SYNTH_KEYS       = python3 -c 'import json; d = json.load(open("design.json")); \
+  print(json.dumps({k: d[k] for k in ("top", "files", "inc", "macros", "platform")}, sort_keys=True))'
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc \
   flow/bands.tcl flow/outline.tcl flow/tracks.tcl flow/fastroute.tcl \
   flow/scan_replace.tcl flow/macros.tcl flow/rows.tcl flow/stream_fence.tcl flow/read_fence.tcl flow/pdn.tcl flow/supply_pins.tcl
@@ -48,12 +54,13 @@ config_sections = awk -v names="$(1)" 'BEGIN { split(names, wanted) } \
 
 define hash_inputs
 	@mkdir -p $(FLOW_STAMPS)
-	@{ sha256sum $(1); $(call config_sections,Sources Corners $(2)); } | sha256sum > $@.new
+	@set -o pipefail; { $(if $(3),$(3) &&) sha256sum $(1) && $(call config_sections,Sources Corners $(2)); } \
+	  | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 $(FLOW_STAMPS)/synth.sha: FORCE
-	$(call hash_inputs,$(SYNTH_INPUTS),Synthesis)
+	$(call hash_inputs,$(SYNTH_INPUTS),Synthesis,$(SYNTH_KEYS))
 
 $(FLOW_STAMPS)/floorplan.sha: $(FLOW_RESULTS)/1_synth.odb FORCE
 	$(call hash_inputs,$(FLOORPLAN_INPUTS),Floorplan)
