@@ -30,8 +30,9 @@ CTS_INPUTS       = $(FLOW_STAMPS)/place.sha $(CONSTRAINTS) \
   flow/clock_trunk.tcl flow/clock_balance.tcl flow/post_cts.tcl
 GRT_INPUTS       = $(FLOW_STAMPS)/cts.sha flow/fastroute.tcl flow/route_prep.tcl flow/channel_buffers.tcl \
   flow/fanout_trees.tcl flow/grt_repair.tcl flow/port_buffers.tcl
-ROUTE_INPUTS     = $(FLOW_STAMPS)/grt.sha flow/route_clean.tcl
-ECO_INPUTS       = $(FLOW_STAMPS)/route.sha $(CONSTRAINTS) flow/eco.tcl flow/eco_skew.tcl flow/eco_figures.tcl \
+ROUTE_INPUTS     = $(FLOW_STAMPS)/grt.sha
+CLEAN_INPUTS     = $(FLOW_STAMPS)/route.sha flow/route_clean.tcl
+ECO_INPUTS       = $(FLOW_STAMPS)/clean.sha $(CONSTRAINTS) flow/eco.tcl flow/eco_skew.tcl flow/eco_figures.tcl \
   flow/eco_clean.tcl flow/extract.tcl
 FINAL_INPUTS     = $(FLOW_STAMPS)/eco.sha
 
@@ -77,6 +78,9 @@ $(FLOW_STAMPS)/grt.sha: $(FLOW_RESULTS)/4_cts.odb FORCE
 $(FLOW_STAMPS)/route.sha: $(FLOW_RESULTS)/5_1_grt.odb FORCE
 	$(call hash_inputs,$(ROUTE_INPUTS),Routing)
 
+$(FLOW_STAMPS)/clean.sha: $(FLOW_RESULTS)/5_2_route_capped.odb FORCE
+	$(call hash_inputs,$(CLEAN_INPUTS),Routing)
+
 $(FLOW_STAMPS)/eco.sha: $(FLOW_RESULTS)/5_route.odb FORCE
 	$(call hash_inputs,$(ECO_INPUTS),Routing Timing ECO)
 
@@ -110,16 +114,23 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
 	$(ORFS) do-5_1_grt
 
-# Detailed routing stops after its pass limit, and route_clean.tcl reroutes
-# what is left before fill. ORFS's run target pipes the log through tee, so
-# success is read from the database it writes.
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha
+# Detailed routing stops after its pass limit; its database is kept as
+# 5_2_route_capped.odb, so that a chain stopped later, or a change to
+# route_clean.tcl, starts again from it. route_clean.tcl then reroutes what
+# is left, from a copy of it, before fill. ORFS's run target pipes the log
+# through tee, so success is read from the database it writes.
+$(FLOW_RESULTS)/5_2_route_capped.odb: $(FLOW_STAMPS)/route.sha
+	rm -f $@
 	$(ORFS) do-5_2_route
+	cp $(FLOW_RESULTS)/5_2_route.odb $@.tmp
+	mv $@.tmp $@
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/clean.sha
+	cp $(FLOW_RESULTS)/5_2_route_capped.odb $(FLOW_RESULTS)/5_2_route.odb
 	rm -f $(FLOW_RESULTS)/5_2_route_clean.odb
 	$(ORFS) run RUN_SCRIPT=flow/route_clean.tcl RUN_LOG_NAME_STEM=5_2_route_clean
 	test -s $(FLOW_RESULTS)/5_2_route_clean.odb
 	! grep -E '^\[ERROR|^Error' $(FLOW_LOGS)/5_2_route_clean.log
-	mv $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_capped.odb
 	mv $(FLOW_RESULTS)/5_2_route_clean.odb $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
