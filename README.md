@@ -192,7 +192,7 @@ Other targets:
 | `make front` | The sign-off command's lock, design and bench checks |
 | `make model` | The three Murphi models |
 | `make proof` | The module proofs of the RTL changes after freeze, the top-level proof of the counter clear and the miters of the surviving mutants, each with a planted fault that must fail, the reset-split proof of the register port, and the skid buffer and crop rule proofs and the write-check proof (SymbiYosys; needs the git history). Passed on commit eb904bd |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow stages, rerun when their inputs' content changes. `route` runs 13 capped passes of detailed routing and then the cleanup stage (`flow/route_clean.tcl`), which repairs antennas and reroutes from the routed database in a session of its own |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow stages, rerun when their inputs' content changes. `route` runs 13 capped passes of detailed routing, keeps their database (`5_2_route_capped.odb`), and then the cleanup stage (`flow/route_clean.tcl`), which repairs antennas and reroutes from a copy of it in a session of its own; a stopped chain or a changed cleanup script starts again from the capped database |
 | `make eco` | The ECO stage on the routed database, in the chain to GDS and outside CI: repair with useful skew (`flow/eco.tcl`, `flow/eco_skew.tcl`), then antennas, the last violations and fill in a session of its own (`flow/eco_clean.tcl`). It fails when its routing is not clean. Its runs on run V3r's routed database used the script of commit c3c70b2 and, with the guides that it clears kept, of commit d77ad3e (`runs/eco.rst`, section 8) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
