@@ -77,12 +77,12 @@ source [file join [file dirname [info script]] eco_skew.tcl]
 eco_skew_advance $::env(ECO_SKEW_MARGIN) $::env(ECO_SKEW_LATE)
 eco_skew $::env(ECO_SKEW_MARGIN) $::env(ECO_SKEW_TARGET) $::env(ECO_SKEW_LATE)
 
-# No buffer removal. On run Y1 the stage stopped at the repair's first
-# move, a buffer removal on the reset path into slot control, with
-# GRT-0703 (no segment of the incremental global routes at the pin
-# position); from the database after the skew step the repair failed the
-# same way, and without removal met its margin. Why the joined route
-# misses the pin was not found.
+# No buffer removal. On run Y1 the stage stopped on the repair's first
+# endpoint, the reset path into slot control, with GRT-0703 (no segment of
+# the incremental global routes at the pin position); buffer removal is the
+# first move that the repair tries there. From the database after the skew
+# step the repair failed the same way, and without removal met its margin.
+# Which move and net the router failed on was not found.
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -skip_gate_cloning -skip_pin_swap \
   -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

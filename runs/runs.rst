@@ -177,8 +177,27 @@ Run Y1 [25]_                eb904bd   clock tree    -0.00      -0.00     +0.08  
 Run Y1 [25]_                eb904bd   global route  -0.12      -0.14     +0.08     0         --       --            4.81 mm2
 Run ECO-H [25]_             16aa941   ECO stage     -0.34      -1.02     -0.020    --        0        87,203        4.81 mm2
 Run Y1 [25]_                eb904bd   detail route  --         --        --        --        145      --            4.81 mm2
+Run Y1 [26]_                eb904bd   cleanup       --         --        --        --        0        --            4.81 mm2
+Run Y1 [26]_                eb904bd   sign-off      -0.32      -9.52     -0.036    --        --       --            4.81 mm2
+Run Z1 [26]_                eb904bd   placement     -0.03      -0.03     --        --        --       --            4.81 mm2
+Run Z1 [26]_                eb904bd   clock tree    -0.00      -0.00     +0.08     --        --       --            4.81 mm2
+Run Z1 [26]_                eb904bd   global route  -0.12      -0.14     +0.08     0         --       --            4.81 mm2
 ==========================  ========  ============  =========  ========  ========  ========  =======  ============  ===========
 
+.. [26] Seventeenth round (Run record: sign-off closure, section 4.25).
+   Run Y1's route cleanup was run again from its capped database on 12
+   threads in a worktree of commit c63fe92 (same RTL and flow to the
+   routes); its ECO stage stopped with GRT-0703, and the sign-off row is
+   the sign-off command on the routed database after the cleanup and fill,
+   without the ECO stage (hold: the worst of every mode, at the fast
+   corner in ``shift``); its run was in DRC at landing. Run Y1-E, the ECO
+   stage of commit a5c378c on a copy of run Y1's routed database, was
+   routing at landing and has no row. Run Z1 is
+   ``make`` in a clean build folder: synthesis to placement at commit
+   787dd3f (placement on 3 threads), the tree and global routes at
+   8475a37 (3 threads), detailed routing at a5c378c (12 threads); its
+   databases equal run Y1's to the tree, and its global routes equal them
+   in DEF and guides.
 .. [25] Sixteenth round (Run record: sign-off closure, sections 4.22 to
    4.24). Run X1's route cleanup was run again from its capped database
    on 12 threads in the same build folder, and its chain went on through

@@ -11,9 +11,10 @@ wait state on reads), full scan and memory BIST.
 
 ![Layout](runs/layout.png)
 
-The picture is drawn from the GDS of run V3r (RTL and flow of commit
-e38ad44, the layout of the sign-off figures below) by `make pictures` in a
-checkout of commit 4319a3a, and copied from `build/scripts/pictures`:
+The picture is drawn from the GDS of run Y1 (the current RTL of eb904bd,
+its routed database without the ECO stage, the layout of the sign-off
+figures below) by `make pictures` in its worktree of commit c63fe92, and
+copied from `build/scripts/pictures`:
 three horizontal bands of two SRAM rows each (yellow), with the channels
 between them, the west and east columns beside them and the south strip
 below. Grey squares give the standard-cell density in steps of 20%, fill
@@ -28,27 +29,26 @@ figure below names the run and commit that produced it.
 
 The current RTL (commits 4da1e08 to eb904bd: the phase detector takes no
 line start of a jam cycle, the write check's clear enters at its end and
-the skid ready sum counts the offered word) has no routed layout and no
-sign-off. Its run Y1 (eb904bd from synthesis, 12 threads) read -0.12 ns
-on its global routes against -0.62 ns for the RTL before, with
-`in_ready` and `current_tag` no longer among the misses, and was in its
-route cleanup when this round landed (`runs/closure.rst`, section 4.23).
-
-The chain to GDS now runs through the ECO stage to a sign-off verdict:
-run X1 (the RTL of e38ad44 through the flow of commit 16aa941) ended
-`SIGNOFF FAIL` with 26 views passed (DRC, LVS, routing, antenna,
-equivalence, bench, gatesim and IR drop among them), clocks and record
-failed and slack and electrical open. Its ECO stage routed clean, but
-detoured the nets that it rerouted and made setup 3.5 ns worse (-4.32 ns
-at sign-off). Commit 92565e2 gives such nets box guides and commit
-4311d05 raises the stage's hold margin; on a copy of run X1's routed
-database the stage then improved setup from -0.859 to -0.342 ns by its
-own extraction, with one hold miss of 0.020 ns at the fast corner (runs
-ECO-G and ECO-H, section 4.24). No sign-off run has read that database,
-and `make signoff` at this commit has not been run to its end. The best
-signed setup figure of the former RTL remains run V3r's -0.865 ns (RTL
-and flow of e38ad44), worse than the 0.673 ns listed before the function
-mends, and the layout picture and most figures below are still run V3r's.
+the skid ready sum counts the offered word) has one signed layout, run Y1
+(eb904bd from synthesis on 12 threads, the route cleanup and the final
+stage at commit c63fe92, whose flow to the routes is the same). Its
+sign-off run was in DRC when this round landed, so its verdict was not
+seen; antenna and clocks had failed (the latter on a stale pending row,
+now removed) and 23 views had passed, LVS, routing, gatesim and IR drop
+among them. Its ECO stage stopped with GRT-0703 in its setup repair, so the
+sign-off read the routed database after the route cleanup, without the
+ECO stage. Setup in `func` and `bist` at the slow corner misses by
+0.317 ns on 85 endpoints, within the 0.673 ns listed before the function
+mends; recovery misses by 0.112 ns (19 endpoints, the core reset into slot
+control), hold at the fast corner by 0.010 ns (`func`, `bist`) and 0.036
+ns (`shift`), slew on 28 pins, and one antenna net breaks the ratio
+(`runs/closure.rst`, section 4.25). Commit a5c378c takes buffer removal
+out of the ECO stage's setup repair, which cleared the stop on a copy of
+the database (run Y1-E, whose routing was running at landing); no sign-off run has read an ECO
+database of this RTL, and `make signoff` has not been run to its end at
+any commit since the ECO stage entered the chain (run Z1, the same chain
+by `make` in a clean build folder, was in its detailed routing at
+landing).
 
 The table names each figure's run. Run V0c (RTL c62a862, flow 14f1136) is
 the last layout signed in one whole run; run R1 is RTL 42a04f9 through the
@@ -60,21 +60,21 @@ flow of c1fdde0, an older layout whose hand-off views are the last made
 | Input throughput, virus run | 4 pixels a cycle | 4.0 | `test=virus`, local CI run on c62a862 |
 | Virus run length | under 50,000 cycles | 39,735 | `test=virus`, local CI run on c62a862 |
 | Size | about 32,000 cells | 107,771 in the synthesized netlist as the sign-off counts it, ABC buffers included; 85,626 placed (run V0c); the size check passes on run V3r | `signoff`, size (runs V0c and V3r) |
-| Testbench | all pass | 15 of 15 bench items (107 s of runs) and 22 of 22 gate-level items on run V3r's final netlist; 16 of 16 on the current RTL, with test=jam_measure and test=skid_stall (95 s of runs) | `signoff`, bench and gatesim (run V3r); `signoff --only lock,design,bench,coverage,mutants` on commit f8124e5 |
+| Testbench | all pass | 16 of 16 bench items (169 s of runs, with test=jam_measure and test=skid_stall) and 24 of 24 gate-level items on run Y1's final netlist | `signoff`, bench and gatesim (run Y1) |
 | Coverage | 90% lines and branches | 98.86% lines, 96.20% branches (run V0c); the coverage check passes on run V3r, whose figures were not read out | `signoff`, coverage (runs V0c and V3r) |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 on the current RTL; ctl 93 proved equal, all 8, 12, 27 and 30 and ctl 95 and 97 argued, none with a killing test (`mutant_survivors`) | `signoff --only ...,mutants` on commit f8124e5; `make proof` (`runs/mutants.rst`) |
 | Outline | die at most 5,084,600 um2 | 5.0845 mm2, core 4.8122 mm2, aspect 1.3745 | `signoff`, goals (run V0c) |
 | Utilization at global placement | 52% | 53.7% without buffers in the frozen core, listed as `utilization` | `scripts/check_floorplan.tcl` on run U3's placement |
-| Global routing overflow | none | 0 on runs V2, V3 and V3r | `runs/closure.rst`, sections 4.17 and 4.18 |
-| Detailed routing, DRC, LVS | clean | 0 violations after the cleanup stage (37 after the 12 capped passes, 38 after the antenna reroute); routing, DRC (run alone on the same GDS) and LVS pass | `signoff`, routing and lvs (run V3r); `signoff --only drc` on run V3r's GDS |
-| Setup WNS on the global routes, slow corner | met | -0.553 ns (TNS -1.22 ns, hold +0.080 ns) on runs V3 and V3r | flow log of run V3r's global routing; `runs/closure.rst`, section 4.18 |
-| Setup WNS, func and bist, slow corner | met | -0.865 ns, 151 of 26,205 endpoints, TNS -20.34 ns (worst `in_ready`) | `signoff`, slack (run V3r) |
-| Hold WNS, every mode | met | +0.0071 ns at the fast corner (`in_data[58]`); recovery and removal met | `signoff`, slack (run V3r) |
-| Slew, load, fanout, port buffers | within Liberty and SDC limits, a buffer at every port | 25 pins over the slew limit at the slow corner (worst 0.929 ns); load, fanout and port buffers pass | `signoff`, electrical (run V3r) |
-| Antenna | no violation | none | `signoff`, antenna (run V3r) |
-| Equivalence, crossings, structure | pass | pass | `signoff` (run V3r) |
-| Power, virus run | reported | 102 mW (sign-off's drop analysis; run V0c: 101.03 mW, 34.09 mW of it in clocks) | `signoff`, power and ir (run V3r) |
-| Static IR drop at 1.25 times virus power | 24 mV | 4.21 mV on VDD and 3.34 mV on VSS at the virus power (5.3 mV and 4.2 mV scaled to 1.25 times) | `signoff`, ir (run V3r) |
+| Global routing overflow | none | 0 on runs V2, V3, V3r and Y1 | `runs/closure.rst`, sections 4.17, 4.18 and 4.23 |
+| Detailed routing, DRC, LVS | clean | 0 violations after the route cleanup (145 after the 13 capped passes); routing and LVS pass; DRC was running at landing (run V3r: pass) | `signoff`, routing and lvs (run Y1) |
+| Setup WNS on the global routes, slow corner | met | -0.12 ns (TNS -0.14 ns, hold +0.08 ns) on runs Y1 and Z1 | flow log of run Y1's global routing; `runs/closure.rst`, section 4.23 |
+| Setup WNS, func and bist, slow corner | met | -0.317 ns, 85 of 26,213 endpoints, TNS -9.52 ns (worst the read requester's `pointer[8]`); recovery -0.112 ns on 19 endpoints | `signoff`, slack (run Y1, without the ECO stage) |
+| Hold WNS, every mode | met | -0.0102 ns at the fast corner in `func` and `bist` (`in_data[60]`, 3 endpoints), -0.0360 ns in `shift` (`scan_in[3]`, 5 endpoints) | `signoff`, slack (run Y1) |
+| Slew, load, fanout, port buffers | within Liberty and SDC limits, a buffer at every port | 28 pins over the slew limit at the slow corner (worst 1.729 ns), 3 at the typical one; load, fanout and port buffers pass | `signoff`, electrical (run Y1) |
+| Antenna | no violation | one net, ratio 311.93 against 200 (`net45029`, Metal3) | `signoff`, antenna (run Y1) |
+| Equivalence, crossings, structure | pass | pass | `signoff` (run Y1) |
+| Power, virus run | reported | 102 mW (sign-off's drop analysis; run V0c: 101.03 mW, 34.09 mW of it in clocks) | `signoff`, power and ir (run Y1) |
+| Static IR drop at 1.25 times virus power | 24 mV | 3.52 mV on VDD and 3.36 mV on VSS at the virus power (4.4 mV and 4.2 mV scaled to 1.25 times) | `signoff`, ir (run Y1) |
 | Setup, hold, slew and load at the macro pins | 0.05 ns of margin (load 5 fF) | 1 of 24 macro clock pins under at each corner: slot 4's 512x64 `A_CLK` at the slow corner (slew margin 0.035 ns), slot 5's 512x64 `A_CLK` at the fast corner (hold 0.028 ns at `A_DIN[56]`) | `scripts/clock_report.tcl` (run V3r) |
 | Macro clock lead (design aim), slow | 0.8 to 1.0 ns | 0.774 to 1.067 ns at the `A_CLK` pins | `scripts/clock_report.tcl` (run V3r) |
 | clk_core tree, slow corner | about 2 ns, skew at most 0.25 ns | 2.195 ns mean, registers spread over 0.380 ns (fast: 0.162 ns) | `scripts/clock_report.tcl` (run V3r) |
@@ -100,9 +100,9 @@ Closed:
   10c07d0). The hand-off views (`make handoff`) were last made on run R1
   from a sign-off run that failed, so they are not a release
   (`runs/handoff.rst`, section 4).
-- Routing (no violation after the cleanup stage), DRC, LVS, antenna, hold,
-  recovery and removal in every mode and corner, port buffers, the static
-  drop and TopMetal2 spacing, on run V3r.
+- Routing (no violation after the cleanup stage), LVS, port buffers and
+  the static drop on run Y1, the current RTL's layout; DRC, antenna, hold,
+  recovery, removal and TopMetal2 spacing on run V3r, the former RTL's.
 - Mutant survivor ctl 93 (formerly ctl 94), proved equal to the design (`make proof`).
 - The function faults of the two open function issues, each mended in the
   RTL with a testbench case or a proof that fails before the mend
@@ -128,15 +128,14 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Setup (`slack`): run V3r misses by 0.865 ns on 151 endpoints, worse
-  than the 0.673 ns listed before the function mends; run X1's sign-off
-  by 4.32 ns through its ECO stage's detours; the current RTL's layout
-  (run Y1) is not finished (`eco_stage`, `layout_rtl`).
-- Clock slew and a late port register on run X1 (`clocks`), and its
-  record figures (`record`).
-- Slew (`electrical`): 25 pins on run V3r, 47 on run X1.
-- One sign-off run of the current RTL's layout with its own verdict, and
-  the layout that the flow makes at this commit (`layout_rtl`).
+- Setup, recovery and hold (`slack`) on run Y1, the current RTL's layout
+  without the ECO stage: -0.317 ns, -0.112 ns and -0.036 ns; the ECO
+  stage stopped on it, and its mended stage (`eco_stage`, run Y1-E) has
+  not been signed.
+- Slew (`electrical`) on 28 pins and one antenna net (`antenna`) on run
+  Y1, and the record figures of the last failing runs (`record`).
+- One sign-off run of the layout that `make signoff` builds at this
+  commit, with the ECO stage (`layout_rtl`, run Z1).
 - The clock-tree aims (`clock_tree`) and the macro pin margins
   (`macro_pins`).
 - The fences check and the register port's place (`placement_review`),
