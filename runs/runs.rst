@@ -190,7 +190,7 @@ Run Z1 [26]_                eb904bd   global route  -0.12      -0.14     +0.08  
    routes); its ECO stage stopped with GRT-0703, and the sign-off row is
    the sign-off command on the routed database after the cleanup and fill,
    without the ECO stage (hold: the worst of every mode, at the fast
-   corner in ``shift``); its run was in DRC at landing. Run Y1-E, the ECO
+   corner in ``shift``); it ended SIGNOFF FAIL. Run Y1-E, the ECO
    stage of commit a5c378c on a copy of run Y1's routed database, was
    routing at landing and has no row. Run Z1 is
    ``make`` in a clean build folder: synthesis to placement at commit

@@ -31,11 +31,11 @@ The current RTL (commits 4da1e08 to eb904bd: the phase detector takes no
 line start of a jam cycle, the write check's clear enters at its end and
 the skid ready sum counts the offered word) has one signed layout, run Y1
 (eb904bd from synthesis on 12 threads, the route cleanup and the final
-stage at commit c63fe92, whose flow to the routes is the same). Its
-sign-off run was in DRC when this round landed, so its verdict was not
-seen; antenna and clocks had failed (the latter on a stale pending row,
-now removed) and 23 views had passed, LVS, routing, gatesim and IR drop
-among them. Its ECO stage stopped with GRT-0703 in its setup repair, so the
+stage at commit c63fe92, whose flow to the routes is the same).  Its
+sign-off run ended `SIGNOFF FAIL`: 25 views passed (DRC, LVS, routing,
+gatesim and IR drop among them), antenna and clocks failed (the latter
+only on a stale pending row, now removed), and slack, electrical and
+record are open. Its ECO stage stopped with GRT-0703 in its setup repair, so the
 sign-off read the routed database after the route cleanup, without the
 ECO stage. Setup in `func` and `bist` at the slow corner misses by
 0.317 ns on 85 endpoints, within the 0.673 ns listed before the function
@@ -63,10 +63,10 @@ flow of c1fdde0, an older layout whose hand-off views are the last made
 | Testbench | all pass | 16 of 16 bench items (169 s of runs, with test=jam_measure and test=skid_stall) and 24 of 24 gate-level items on run Y1's final netlist | `signoff`, bench and gatesim (run Y1) |
 | Coverage | 90% lines and branches | 98.86% lines, 96.20% branches (run V0c); the coverage check passes on run V3r, whose figures were not read out | `signoff`, coverage (runs V0c and V3r) |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 on the current RTL; ctl 93 proved equal, all 8, 12, 27 and 30 and ctl 95 and 97 argued, none with a killing test (`mutant_survivors`) | `signoff --only ...,mutants` on commit f8124e5; `make proof` (`runs/mutants.rst`) |
-| Outline | die at most 5,084,600 um2 | 5.0845 mm2, core 4.8122 mm2, aspect 1.3745 | `signoff`, goals (run V0c) |
+| Outline | die at most 5,084,600 um2 | 5.0845 mm2, core 4.8122 mm2, aspect 1.3745 (run V0c); the goals check passes on run Y1 | `signoff`, goals (runs V0c and Y1) |
 | Utilization at global placement | 52% | 53.7% without buffers in the frozen core, listed as `utilization` | `scripts/check_floorplan.tcl` on run U3's placement |
 | Global routing overflow | none | 0 on runs V2, V3, V3r and Y1 | `runs/closure.rst`, sections 4.17, 4.18 and 4.23 |
-| Detailed routing, DRC, LVS | clean | 0 violations after the route cleanup (145 after the 13 capped passes); routing and LVS pass; DRC was running at landing (run V3r: pass) | `signoff`, routing and lvs (run Y1) |
+| Detailed routing, DRC, LVS | clean | 0 violations after the route cleanup (145 after the 13 capped passes); routing, DRC and LVS pass | `signoff`, routing, drc and lvs (run Y1) |
 | Setup WNS on the global routes, slow corner | met | -0.12 ns (TNS -0.14 ns, hold +0.08 ns) on runs Y1 and Z1 | flow log of run Y1's global routing; `runs/closure.rst`, section 4.23 |
 | Setup WNS, func and bist, slow corner | met | -0.317 ns, 85 of 26,213 endpoints, TNS -9.52 ns (worst the read requester's `pointer[8]`); recovery -0.112 ns on 19 endpoints | `signoff`, slack (run Y1, without the ECO stage) |
 | Hold WNS, every mode | met | -0.0102 ns at the fast corner in `func` and `bist` (`in_data[60]`, 3 endpoints), -0.0360 ns in `shift` (`scan_in[3]`, 5 endpoints) | `signoff`, slack (run Y1) |
@@ -79,10 +79,10 @@ flow of c1fdde0, an older layout whose hand-off views are the last made
 | Macro clock lead (design aim), slow | 0.8 to 1.0 ns | 0.774 to 1.067 ns at the `A_CLK` pins | `scripts/clock_report.tcl` (run V3r) |
 | clk_core tree, slow corner | about 2 ns, skew at most 0.25 ns | 2.195 ns mean, registers spread over 0.380 ns (fast: 0.162 ns) | `scripts/clock_report.tcl` (run V3r) |
 | Clock-path slew | 0.75 ns | 0.232 ns worst | `scripts/clock_report.tcl` (run V3r) |
-| Memory BIST on the final netlist | all twelve macros pass | 12 of 12 | `scripts/bist_sim` (run V3r) |
-| Scan shift on the final netlist | every chain passes | 8 of 8, 1,538 to 1,539 flops each | `scripts/scan_shift_sim` (run V3r) |
+| Memory BIST on the final netlist | all twelve macros pass | 12 of 12 | `scripts/bist_sim` (run Y1) |
+| Scan shift on the final netlist | every chain passes | 8 of 8, 1,538 to 1,539 flops each | `scripts/scan_shift_sim` (run Y1) |
 | Timing model against the block | agree | within 0.010 ns at slow and fast; inputs within 0.40 ns under OCV | `make handoff` (run R1) |
-| TopMetal2 spacing | 5 um | 5.000 um smallest gap | `scripts/tm2_spacing` (run V3r) |
+| TopMetal2 spacing | 5 um | 5.000 um smallest gap | `scripts/tm2_spacing` (run Y1) |
 
 ## Closed and open
 
@@ -100,9 +100,10 @@ Closed:
   10c07d0). The hand-off views (`make handoff`) were last made on run R1
   from a sign-off run that failed, so they are not a release
   (`runs/handoff.rst`, section 4).
-- Routing (no violation after the cleanup stage), LVS, port buffers and
-  the static drop on run Y1, the current RTL's layout; DRC, antenna, hold,
-  recovery, removal and TopMetal2 spacing on run V3r, the former RTL's.
+- Routing (no violation after the cleanup stage), DRC, LVS, port buffers
+  and the static drop on run Y1, the current RTL's layout; antenna, hold,
+  recovery and removal on run V3r, the former RTL's; scan shift, BIST and
+  TopMetal2 spacing on both.
 - Mutant survivor ctl 93 (formerly ctl 94), proved equal to the design (`make proof`).
 - The function faults of the two open function issues, each mended in the
   RTL with a testbench case or a proof that fails before the mend
