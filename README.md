@@ -29,9 +29,10 @@ figure below names the run and commit that produced it.
 
 The current RTL (commits 4da1e08 to eb904bd: the phase detector takes no
 line start of a jam cycle, the write check's clear enters at its end and
-the skid ready sum counts the offered word) has one signed layout, run Y1
+the skid ready sum counts the offered word) has one layout taken through
+a sign-off run, run Y1
 (eb904bd from synthesis on 12 threads, the route cleanup and the final
-stage at commit c63fe92, whose flow to the routes is the same).  Its
+stage at commit c63fe92, whose flow to the routes is the same). Its
 sign-off run ended `SIGNOFF FAIL`: 25 views passed (DRC, LVS, routing,
 gatesim and IR drop among them), antenna and clocks failed (the latter
 only on a stale pending row, now removed), and slack, electrical and
@@ -50,10 +51,11 @@ any commit since the ECO stage entered the chain (run Z1, the same chain
 by `make` in a clean build folder, was in its detailed routing at
 landing).
 
-The table names each figure's run. Run V0c (RTL c62a862, flow 14f1136) is
-the last layout signed in one whole run; run R1 is RTL 42a04f9 through the
-flow of c1fdde0, an older layout whose hand-off views are the last made
-(`runs/runs.rst`).
+The table names each figure's run. Run Y1 is the current RTL's layout,
+taken through one whole sign-off run; runs V3r and V0c are layouts of former RTL; run
+R1 is RTL 42a04f9 through the flow of c1fdde0, an older layout whose
+hand-off views are the last made (`runs/runs.rst`). This README's
+figures are those recorded up to commit bf50422.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
