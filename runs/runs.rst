@@ -178,6 +178,8 @@ Run Y1 [25]_                eb904bd   global route  -0.12      -0.14     +0.08  
 Run ECO-H [25]_             16aa941   ECO stage     -0.34      -1.02     -0.020    --        0        87,203        4.81 mm2
 Run Y1 [25]_                eb904bd   detail route  --         --        --        --        145      --            4.81 mm2
 Run Y1 [26]_                eb904bd   cleanup       --         --        --        --        0        --            4.81 mm2
+Run Y1 [26]_                eb904bd   ECO stage     --         --        --        --        --       --            4.81 mm2
+Run Y1-T [26]_              eb904bd   ECO repair    +0.04      --        --        --        --       --            4.81 mm2
 Run Y1 [26]_                eb904bd   sign-off      -0.32      -9.52     -0.036    --        --       --            4.81 mm2
 Run Z1 [26]_                eb904bd   placement     -0.03      -0.03     --        --        --       --            4.81 mm2
 Run Z1 [26]_                eb904bd   clock tree    -0.00      -0.00     +0.08     --        --       --            4.81 mm2
@@ -190,7 +192,11 @@ Run Z1 [26]_                eb904bd   global route  -0.12      -0.14     +0.08  
    routes); its ECO stage stopped with GRT-0703, and the sign-off row is
    the sign-off command on the routed database after the cleanup and fill,
    without the ECO stage (hold: the worst of every mode, at the fast
-   corner in ``shift``); it ended SIGNOFF FAIL. Run Y1-E, the ECO
+   corner in ``shift``); it ended SIGNOFF FAIL. Its ECO stage row has no
+   figures: the stage stopped with GRT-0703 in its setup repair. Run Y1-T
+   is the trial of that repair from the stage's database after its skew
+   step, one thread: without buffer removal it met its margin (+0.037 ns
+   on the stage's estimate), with it it stopped the same way. Run Y1-E, the ECO
    stage of commit a5c378c on a copy of run Y1's routed database, was
    routing at landing and has no row. Run Z1 is
    ``make`` in a clean build folder: synthesis to placement at commit
